@@ -1,0 +1,509 @@
+smb_extractor interface
+=======================
+
+smb_extractor takes the reassembled TCP payload of one 400GbE monitor port, finds the SMB2 and SMB3 messages in it, and sends one file-operation record for every CREATE, CLOSE, READ or WRITE response that pairs with its request. This document gives what you see at the ports and registers, in enough detail to verify the block from it. Sizes are for ``ENGINES = 8``.
+
+Ports
+-----
+
+All ports of the ingress and record interfaces are sampled and driven on the rising edge of ``core_clk``. The AHB-Lite port is on ``fabric_clk``. South-edge pin order is given by the pin file of the layout (flow/pins.tcl) and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.41 GHz (709 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``s_axis_tdata``
+     - in
+     - 512
+     - core
+     - Payload, byte *i* of the beat in bits ``8i+7:8i``
+   * - ``s_axis_tkeep``
+     - in
+     - 64
+     - core
+     - Byte *i* present
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - Last beat of a segment
+   * - ``s_axis_tuser``
+     - in
+     - 16
+     - core
+     - Flow ID and flags, see below
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - Beat accepted when high with ``s_axis_tvalid``
+   * - ``rec_data``
+     - out
+     - 256
+     - core
+     - Record beat
+   * - ``rec_valid``
+     - out
+     - 1
+     - core
+     - Record beat valid
+   * - ``rec_ready``
+     - in
+     - 1
+     - core
+     - Record writer accepts the beat
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 800 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - Fabric reset, active low, asserted and released synchronously to ``fabric_clk``
+   * - ``ahb_*``
+     - 
+     - 
+     - fabric
+     - AHB-Lite slave: ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift
+     - Scan chain ends
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - Scan shift enable, 0 in functional and BIST mode
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     - Test mode, 0 in functional and BIST mode
+
+Ingress stream
+--------------
+
+A *flow* is one direction of one TCP connection. The reassembly block numbers the two directions of a connection with flow IDs that differ only in bit 0, so ``flow[9:1]`` is the connection number. Which direction carries requests does not matter, because the SMB2 header tells requests from responses.
+
+A *segment* is the beats up to and including one with ``s_axis_tlast``. All beats of a segment carry the same ``s_axis_tuser``. Every beat but a segment's last has ``s_axis_tkeep`` all ones. The last beat has ``s_axis_tkeep`` ones from bit 0 up (1 to 64 bytes). A *marker segment* is one beat with ``s_axis_tlast`` high and ``s_axis_tkeep`` all zeros; it carries only flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s_axis_tuser`` bits
+     - Name
+     - Meaning
+   * - 9:0
+     - flow
+     - Flow ID
+   * - 10
+     - flow_start
+     - First segment of a new connection on this flow ID. The reassembly block gives it on both flow IDs of the connection, with a marker segment where a direction has no payload yet.
+   * - 11
+     - flow_end
+     - Last segment of the connection on this flow ID
+   * - 15:12
+     - reserved
+     - Ignored
+
+Bytes of one flow arrive in order. Segments of different flows may interleave at segment boundaries only.
+
+Framing
+-------
+
+Each flow's byte stream is a sequence of NetBIOS session messages, each a 4-byte header (type byte, then a 24-bit big-endian length) and that many bytes. A message of type 0x00 holds one SMB2 message or a compound of them; other types are skipped. The block keeps each flow's framing state across segments, so any header may be cut at a segment end.
+
+The first four bytes of a type 0x00 message decide what it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ProtocolId
+     - Action
+   * - ``FE 'S' 'M' 'B'``
+     - SMB2 message, split at each NextCommand
+   * - ``FD 'S' 'M' 'B'``
+     - Encrypted transform, counted in ``TRANSFORM_COUNT`` and skipped
+   * - ``FC 'S' 'M' 'B'``
+     - Compressed transform, counted in ``TRANSFORM_COUNT`` and skipped
+   * - anything else
+     - Counted in ``FRAMING_ERRORS`` and the whole NetBIOS message skipped
+
+An SMB2 message whose NextCommand (header bytes 20 to 23) is not zero is followed by the next element of its compound at that offset from its own start. A NextCommand that is below 64, not a multiple of 8, or reaches past the NetBIOS message is a framing error: the rest of the NetBIOS message is skipped and counted. The last element ends with its NetBIOS message.
+
+Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command is CREATE (5), CLOSE (6), READ (8) or WRITE (9) are decoded. Others are counted only.
+
+Slots and copies
+----------------
+
+A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or when it has waited ``SLOT_AGE`` x 1,024 core cycles; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the element is skipped and counted in ``SLOT_SKIPS``, and the ingress port does not wait for a slot.
+
+Decoding
+--------
+
+Offsets are from the start of the SMB2 header, little-endian. Flags bit 0 (SERVER_TO_REDIR) marks a response, bit 1 an async header, bit 2 a related operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Fields used
+   * - every header
+     - Status 8:11, Command 12:13, Flags 16:19, NextCommand 20:23, MessageId 24:31
+   * - CREATE request
+     - NameOffset 108:109, NameLength 110:111, path bytes from NameOffset
+   * - CREATE response
+     - FileId 128:143
+   * - READ request
+     - Length 68:71, Offset 72:79, FileId 80:95
+   * - WRITE request
+     - Length 68:71, Offset 72:79, FileId 80:95
+   * - CLOSE request
+     - FileId 72:87
+
+The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less any part that lies beyond byte 255 of the element. Its length in bytes goes into the record. A FileId of all ones in a related request stands for the FileId of the compound's CREATE.
+
+Pairing
+-------
+
+A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 4-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``.
+
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by a hash of the FileId. A FileId that is not in the table gets a slot with no path. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, and once the response compound has ended the slot moves into the FileId's set. A related CLOSE response in the same compound cancels the move and frees the slot. A failed CREATE frees the slot. A CLOSE response frees the slot of its FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
+
+A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
+
+A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port. A response that arrives earlier may not pair. Real request-to-response times are many microseconds, so this bound never binds in use.
+
+Records
+-------
+
+A record is two 256-bit beats on ``rec_data``, sent in order. Bit 255 is 1 in the first beat and 0 in the second. ``rec_valid`` stays high until ``rec_ready`` takes the beat, and ``rec_data`` does not change while it waits.
+
+First beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 255
+     - 1, first beat
+   * - 254:253
+     - Command: 0 CREATE, 1 CLOSE, 2 READ, 3 WRITE
+   * - 252
+     - Path valid: the path bytes hold the request's path
+   * - 251
+     - Path lost: the request had a slot, but it was taken again before the response
+   * - 250
+     - Interim seen: an interim response came first
+   * - 249:248
+     - 0
+   * - 247:216
+     - Status of the response
+   * - 215:206
+     - Flow ID of the response
+   * - 205:142
+     - MessageId of the response
+   * - 141:136
+     - Path length in bytes (0 to 48)
+   * - 135:0
+     - Path bytes 0 to 16, byte *i* in bits ``8i+7:8i``
+
+Second beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field when path valid
+     - Field when not
+   * - 255
+     - 0
+     - 0
+   * - 254:248
+     - 0
+     - 0
+   * - 247:0
+     - Path bytes 17 to 47, byte *17+i* in bits ``8i+7:8i``
+     - FileId in 247:120, request Length[23:0] in 119:96, request Offset[45:0] in 95:50, 0 in 49:0
+
+Path bytes beyond the path length are 0. For CREATE and CLOSE the Length and Offset fields are 0. The FileId field is the one that the request named, or all zeros where none is known.
+
+The record writer drops a second beat that has no first beat before it, because a core reset can cut a record between its beats.
+
+Pending entry and flow context
+------------------------------
+
+The pending entry is 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127
+     - Valid
+   * - 126:118
+     - Connection (``flow[9:1]``)
+   * - 117:114
+     - Generation
+   * - 113:95
+     - MessageId[18:0]
+   * - 94:93
+     - Command
+   * - 92
+     - Interim seen
+   * - 91:84
+     - Entry order (8-bit insertion stamp, oldest replaced first)
+   * - 83:60
+     - Length[23:0]
+   * - 59:14
+     - Offset[45:0]
+   * - 13
+     - Has a path slot
+   * - 12:4
+     - Path slot
+   * - 3:0
+     - Path slot generation
+
+MessageId bits 18:0 are unique within any credit window that a client grants, which is at most 8,192 requests.
+
+The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flow[1:0]``: generation (4), framing state (2), bytes left in the NetBIOS message (24), bytes left in the element (24), a cut header's saved fields (36, with a 5-bit count of its bytes already seen), the copy in progress (valid, slot 5, bytes copied 8), the open compound's CREATE path slot (valid, slot 9, generation 4), and 5 spare bits.
+
+Ingress flow control
+--------------------
+
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. A beat that holds more than one header start takes one extra cycle for each further header, and the ingress buffer absorbs that.
+
+Latency
+-------
+
+Counted in core cycles from the cycle in which the beat is accepted (cycle 0), without contention:
+
+* A segment's first beat to the first copy write of the first element that starts in it: at most 6, also for back-to-back segments of one flow.
+* A response's first beat to the first beat of its record at ``rec_data`` with ``rec_valid``: at most 19, with ``rec_ready`` high.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
+     - Clears every core register, the path table's flags and all counters. ``s_axis_tready`` and ``rec_valid`` fall in the same cycle as ``core_rst_n`` (asynchronously), so no beat is taken or offered on the edge where the reset takes effect. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles, and 4 ``core_clk`` cycles when a register access is in flight
+     - Clears the AHB slave and the fabric registers. A core register access in flight is abandoned and its result discarded. The core keeps running. The slave takes a transfer in the first cycle after the reset ends.
+
+Both resets may be asserted together, in any order and at any time.
+
+AHB registers
+-------------
+
+Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or an address that is not listed, ends with an ERROR response. ``hburst`` and ``hprot`` are ignored. Registers marked *core* sit in the core domain and are reached through a request/acknowledge handshake, so an access to them takes wait states (at most 16 ``fabric_clk`` cycles). Fabric registers answer with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - fabric
+     - RO
+     - 0x534D4201
+     - Block identifier
+   * - 0x0004
+     - ``STATUS``
+     - fabric
+     - RO
+     - 0
+     - Bit 0 core in reset or sweeping, bit 1 BIST busy, bit 2 BIST done, bit 3 BIST fail (any macro failed)
+   * - 0x0008
+     - ``SCRATCH``
+     - fabric
+     - RW
+     - 0
+     - Free for software
+   * - 0x0010
+     - ``CONTROL``
+     - core
+     - RW
+     - 0x0000_0001
+     - Bit 0 port enable (0 holds ``s_axis_tready`` low), bits 15:8 ``SLOT_AGE`` (0 means never)
+   * - 0x0014
+     - ``COUNTER_CLEAR``
+     - core
+     - WO
+     -
+     - Writing 1 in bit 0 clears every counter
+   * - 0x0020
+     - ``MESSAGE_COUNT``
+     - core
+     - RO
+     - 0
+     - SMB2 elements seen
+   * - 0x0024
+     - ``RECORD_COUNT``
+     - core
+     - RO
+     - 0
+     - Records sent (counted at the first beat)
+   * - 0x0028
+     - ``TRANSFORM_COUNT``
+     - core
+     - RO
+     - 0
+     - Encrypted and compressed messages skipped
+   * - 0x002C
+     - ``FRAMING_ERRORS``
+     - core
+     - RO
+     - 0
+     - NetBIOS messages skipped for a bad ProtocolId or NextCommand
+   * - 0x0030
+     - ``SLOT_SKIPS``
+     - core
+     - RO
+     - 0
+     - Decoded elements skipped because no slot was free
+   * - 0x0034
+     - ``SLOT_TIMEOUTS``
+     - core
+     - RO
+     - 0
+     - Cut elements dropped at flow end or by age
+   * - 0x0038
+     - ``PENDING_EVICTIONS``
+     - core
+     - RO
+     - 0
+     - Requests that replaced an entry of a full set
+   * - 0x003C
+     - ``INTERIM_COUNT``
+     - core
+     - RO
+     - 0
+     - Interim responses
+   * - 0x0040
+     - ``UNPAIRED_RESPONSES``
+     - core
+     - RO
+     - 0
+     - Responses with no entry
+   * - 0x0100
+     - ``BIST_CONTROL``
+     - core
+     - WO
+     -
+     - Writing 1 in bit 0 starts BIST
+   * - 0x0104
+     - ``BIST_STATUS``
+     - core
+     - RO
+     - 0
+     - Bit 0 busy, bit 1 done, bits 6:4 state (0 idle, 1 draining, 2 march A, 3 march B, 4 march C, 5 sweep)
+   * - 0x0108
+     - ``BIST_PASS_LOW``
+     - core
+     - RO
+     - 0
+     - Pass bits of macros 0 to 31 (bit *n* is macro *n*)
+   * - 0x010C
+     - ``BIST_PASS_HIGH``
+     - core
+     - RO
+     - 0
+     - Pass bits of macros 32 to 27 + 2 x ``ENGINES``
+   * - 0x0110
+     - ``BIST_FAIL_ADDRESS``
+     - core
+     - RO
+     - 0
+     - First failing address of group A (7:0), B (15:8) and C (23:16)
+
+Counters are 32 bits and wrap. A read of a counter returns one consistent value.
+
+Memory BIST
+-----------
+
+A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready``, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. BIST discards all table state, so no pending request pairs afterwards. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. The whole run takes under 20,000 core cycles from the start write to the done bit.
+
+.. list-table:: BIST macro map
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+   * - 0 to 7
+     - Ingress lanes 0 to 7
+   * - 8 to 11
+     - Flow-context banks 0 to 3
+   * - 12 to 19
+     - Pending ways 0 to 7
+   * - 20 to 23
+     - Path table way 0 low, way 0 high, way 1 low, way 1 high
+   * - 24 to 27
+     - Egress banks 0 to 3
+   * - 28 + 2e, 29 + 2e
+     - Engine *e* buffer low and high
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Back-to-back segments of one flow
+     - The second sees the framing state that the first left. No stall.
+   * - Segments of flows in one context bank
+     - No stall at the specification's rate. Write-backs are posted and forwarded.
+   * - Two requests with one key
+     - The second is entered as a separate entry. The first response pairs with the earlier one.
+   * - A full pending set
+     - The oldest entry is replaced and counted
+   * - A slot taken again while named
+     - The record reports the path as lost
+   * - Responses of different flows
+     - The order of their records is free
+   * - Responses of one flow
+     - Records in response order
+   * - No free message slot
+     - The element is skipped and counted
+   * - BIST start during traffic
+     - Port closed, units drained, tables cleared as above
+   * - AHB access to a core register during a core reset
+     - ERROR response
+   * - ``COUNTER_CLEAR`` in the same cycle as a count
+     - The counter reads 0 afterwards

@@ -1,0 +1,178 @@
+smb_extractor microarchitecture
+===============================
+
+This document gives the units of ``smb_extractor``, the signals between them and the rules that each unit keeps, so that you can read, change or test one unit without the others. The ports and registers of the block are in the interface document.
+
+Every unit runs on ``core_clk`` (``clk`` below) with the synchronous active-high reset ``rst``, except the fabric half of ``ahb_regs``. ``ENGINES`` is the number of extractor engines (3 to 10, 8 by default). A message slot is named by its engine ``e`` and its slot ``k`` (0 to 3) inside that engine's buffer. Widths in the tables are for the signal of one engine where a signal is repeated per engine (``[ENGINES]`` arrays, unpacked).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_core_reset``
+     - ``reset_sync``
+     - Releases ``core_rst_n`` into ``rst``
+   * - ``u_ingress``, ``u_framer``, ``u_dispatcher``
+     - ``ingress``, ``framer``, ``dispatcher``
+     - Port registers, ingress buffer, framing state, element split, slot choice and copy into the engine buffers. These three form the front end.
+   * - ``g_engine[e].u_engine``
+     - ``extract_engine``
+     - Header and body decode of its four slots, commands to pairing
+   * - ``u_pairing``
+     - ``pairing``
+     - Pending table, path table, record build
+   * - ``u_egress``
+     - ``egress``
+     - Record buffer and the record port
+   * - ``u_ahb_regs``
+     - ``ahb_regs``
+     - AHB-Lite slave, register crossing, counters, BIST control
+   * - ``u_mbist``
+     - ``mbist``
+     - March controller and results
+
+Front end to engines
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``start_valid``
+     - 1
+     - An element starts in slot ``start_slot``; no later than its first copy write
+   * - ``start_slot``
+     - 2
+     - Slot in this engine
+   * - ``start_flow``
+     - 10
+     - Flow ID
+   * - ``start_generation``
+     - 4
+     - Flow generation
+   * - ``start_command``
+     - 2
+     - 0 CREATE, 1 CLOSE, 2 READ, 3 WRITE
+   * - ``start_response``
+     - 1
+     - Flags bit 0
+   * - ``start_related``
+     - 1
+     - Flags bit 2
+   * - ``start_last``
+     - 1
+     - NextCommand is 0, so the element ends its compound
+   * - ``start_length``
+     - 9
+     - Bytes that the copy will write (1 to 256)
+   * - ``start_path_valid``, ``start_path_slot``, ``start_path_generation``
+     - 1, 9, 4
+     - Path slot of the compound's CREATE request: the one taken for a CREATE request, the flow's open one for a related request
+   * - ``copy_valid``
+     - 1
+     - One write into the buffer
+   * - ``copy_slot``
+     - 2
+     - Slot
+   * - ``copy_word``
+     - 4
+     - 16-byte word of the slot; byte ``j`` of word ``w`` is element byte ``16w + j``
+   * - ``copy_data``, ``copy_mask``
+     - 128, 16
+     - Data and byte enables
+   * - ``copy_header``
+     - 1
+     - With this write, element bytes 0 to 31 are all written
+   * - ``copy_done``
+     - 1
+     - With this write, all ``start_length`` bytes are written
+   * - ``drop_valid``, ``drop_slot``
+     - 1, 2
+     - A waiting cut element is dropped; the engine releases the slot without decoding it
+   * - ``release_valid``, ``release_slot``
+     - 1, 2
+     - From the engine: the slot is free again
+
+Copy writes to a slot cover each of its ``start_length`` bytes exactly once, in ascending order, at most one write a cycle to an engine. ``copy_header`` comes before or with ``copy_done``.
+
+The front end takes path slots for CREATE requests from a queue that pairing fills:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``free_path_valid``, ``free_path_slot``, ``free_path_generation``
+     - 1, 9, 4
+     - From pairing: a free path slot, held until taken
+   * - ``free_path_take``
+     - 1
+     - From the front end: the slot is taken
+
+Engines to pairing
+------------------
+
+Each engine has one command link to pairing, with ``command_valid``, ``command_ready``, ``command_kind[2:0]``, ``command_tag[5:0]`` (``4e + k``) and ``command_data[255:0]``. A command is one beat, except CREATE requests, which take three. Pairing takes commands from the engines in the order in which they became valid (round robin among equals).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Command
+     - ``command_data``
+   * - 0
+     - Lookup (a response header)
+     - MessageId 63:0, Status 95:64, flow 105:96, generation 109:106, command 111:110, async 112, last 113, related 114
+   * - 1
+     - FileId of a CREATE response with Status 0
+     - FileId 127:0
+   * - 2
+     - Request (READ, WRITE, CLOSE)
+     - The request beat layout below
+   * - 3
+     - CREATE request, beat 0
+     - The request beat layout below, with the path length
+   * - 4
+     - CREATE request, beats 1 and 2
+     - Path bytes 0 to 31, then 32 to 47 in bits 127:0
+
+Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[26:19]`` MessageId[7:0], ``[36:27]`` flow, ``[40:37]`` generation, ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0.
+
+A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. An engine releases a slot when its last command for it has been taken.
+
+Pairing to egress and the front end
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``record_valid``, ``record_data``, ``record_first``
+     - 1, 256, 1
+     - One record beat to egress; the two beats of a record go in consecutive cycles
+   * - ``record_space``
+     - 1
+     - From egress: at least two beats are free, so a record can start
+   * - ``pending_idle``, ``egress_idle``, ``front_idle``, ``engine_idle``
+     - 1 each
+     - The unit holds nothing; used by BIST before the march
+
+Counters
+--------
+
+Each counted event is a one-cycle pulse into ``ahb_regs``: ``count_message``, ``count_transform``, ``count_framing_error``, ``count_slot_skip``, ``count_slot_timeout`` from the front end, and ``count_record``, ``count_eviction``, ``count_interim``, ``count_unpaired`` from pairing. The configuration reaches the units as ``port_enable`` and ``slot_age[7:0]``.
+
+Table sweep
+-----------
+
+``sweep`` is high from the release of ``rst`` (or from the BIST's sweep request) until the framer and pairing have written every entry of the flow-context and pending tables to zero, 256 cycles, and ``sweep_done`` rises. ``s_axis_tready`` stays low until then.
