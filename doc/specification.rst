@@ -1,0 +1,595 @@
+smb_extractor specification
+===========================
+
+smb_extractor is the SMB2 and SMB3 stage of the storage-traffic analyzer. It takes the in-order TCP payload of one 400GbE monitor port from the reassembly block, finds the SMB2 messages in it, splits compounds, decodes CREATE, READ, WRITE and CLOSE, pairs each response with its request and sends one file-operation record for every pair to the record writer. The analyzer chip has four monitor ports and four copies of this block, one per port, and every copy is the same GDS. All figures in this document are for one copy.
+
+The block is one flat level in ASAP7, clocked at 1.41 GHz (709 ps), with 44 SRAM macros, memory BIST and 16 scan chains. The level is named ``smb_extractor`` in the RTL, the constraints, the layout and the sign-off configuration. What you see at the ports and registers is specified in *smb_extractor interface*, and the units with the signals between them in *smb_extractor microarchitecture*. This document gives the plan that both follow: sizes, floorplan, clocking, budgets and the figures that verification measures.
+
+Function and data flow
+----------------------
+
+Data enters at the south edge, moves north through the buffers and engines to the tables, and returns to the south-east as records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Job
+   * - Ingress
+     - ``ingress``
+     - 8 x ``fakeregfile_128x64``
+     - Port registers and the 128-beat ingress buffer, one 64-bit lane per macro
+   * - Framer
+     - ``framer``
+     - 4 x ``fakeram_256x128``
+     - NetBIOS length state of 1,024 flows, read at a segment's start and written back at its end
+   * - Dispatcher
+     - ``dispatcher``
+     -
+     - Split at NetBIOS lengths and NextCommand offsets, transform headers counted and skipped, slot choice, copy of up to 256 bytes
+   * - Engines (``ENGINES``)
+     - ``extract_engine``
+     - 2 x ``fakeregfile_64x64`` each
+     - Header and body decode at 16 bytes a cycle, FileId and path prefix, compound FileId inheritance
+   * - Pairing
+     - ``pairing``
+     - 8 x ``fakeram_256x128``, 4 x ``fakeram7_256x256``
+     - Pending-request table, FileId-to-path table, record build
+   * - Egress
+     - ``egress``
+     - 4 x ``fakeregfile_64x64``
+     - 64-deep record buffer and the record port
+   * - Registers
+     - ``ahb_regs``
+     -
+     - AHB-Lite slave on ``fabric_clk``, configuration, counters, BIST control and results
+   * - Memory BIST
+     - ``mbist``
+     -
+     - March controller, group sequencing and per-macro results
+
+``ENGINES`` is the sizing parameter. The plan uses 8, and any value from 3 to 10 is accepted. It is set once, from the first synthesis, to the value whose placed cell count comes nearest 80,000, and the macro count is then 28 + 2 x ``ENGINES``.
+
+Throughput
+~~~~~~~~~~
+
+The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 GHz, so a 400GbE port loads it to 55%. The shortest Ethernet frame takes 84 byte times on the line (64 bytes, preamble and gap), so a port carries at most 595 million segments a second, which is one segment every 2.37 core cycles.
+
+An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the message is skipped and counted, and the port does not stall for it.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that holds the only BIST logic on its functional inputs (one 2:1 multiplexer on each input) and registers the read data once. The kit's behavioural models of these macros are unusable, so the project's own models in ``models/`` stand in for them in simulation. Sizes are from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Size (um)
+     - Count
+     - Organization
+     - Ports
+   * - Ingress buffer
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8
+     - 128 beats, one 64-bit lane each
+     - 1R 1W
+   * - Flow context
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 1,024 flows x 128 bits, banked by ``flow[1:0]``
+     - 1RW
+   * - Engine buffer
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2 per engine
+     - 64 x 128 bits, four 256-byte slots
+     - 1R 1W
+   * - Pending table
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 256 sets x 8 ways, one way per macro, 2,048 entries of 128 bits
+     - 1RW
+   * - Path table
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 4
+     - 256 sets x 2 ways, two macros per way (128 bits of FileId, 384 of path)
+     - 1RW
+   * - Egress buffer
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 4
+     - 64 records x 256 bits
+     - 1R 1W
+
+The layouts of the pending entry and the flow context are in *smb_extractor interface*, section Pending entry and flow context.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - bist
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 709 ps
+     - 709 ps
+     - 5.0 ns
+     - 21 ps
+     - 8 ps
+   * - ``fabric_clk``
+     - 1.25 ns
+     - 1.25 ns
+     - 5.0 ns
+     - 30 ps
+     - 8 ps
+
+The SDC clock names equal the port names in every mode. ``core_clk`` and ``fabric_clk`` are asynchronous in func and bist mode. In shift mode the tester drives both ports from one 200 MHz source in phase, so paths between them are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - BIST selects
+     - Timed paths
+   * - func
+     - 0
+     - 0
+     - 0
+     - Functional inputs of every SRAM multiplexer
+   * - bist
+     - 0
+     - 0
+     - 1
+     - March paths into the SRAM inputs, at 1.41 GHz
+   * - shift
+     - 1
+     - 1
+     - free
+     - Scan chains at 200 MHz
+
+Each BIST select is one register output per memory group, driven through a named buffer cell (``u_mbist/u_sel_buffer_a`` to ``_c``) that the constraints of each mode hold at a constant value.
+
+Each clock domain has its own active-low reset. ``core_rst_n`` asserts asynchronously and is released through a two-stage synchronizer. ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and is timed as an AHB input. All flops use synchronous reset, because the kit has no scan flop with an asynchronous reset. The minimum lengths of the resets and what a reset of one domain alone does are given in *smb_extractor interface*, section Resets.
+
+Clock domains are crossed in three ways only: a two-flop synchronizer for single bits and toggle pulses, a request and acknowledge handshake with held data for register accesses, counter reads and BIST results, and the reset synchronizers. Every crossing and the ``core_rst_n`` path are bounded by a ``set_max_delay`` of 709 ps, which is the specification's longest allowed ``set_max_delay``, with no hold check.
+
+Latency
+-------
+
+Latencies are counted in core cycles from the cycle in which a beat is accepted at the port (cycle 0), without contention. The specification's limits are 6 cycles for the dispatch path and 19 for the pairing path.
+
+.. list-table:: Dispatch path, a segment's first beat to its first copy write
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 0 to 1
+     - Port register, ingress-buffer write, flow-context read issued
+   * - 2 to 3
+     - Context data, NetBIOS arithmetic, forwarding from the post buffer
+   * - 4 to 5
+     - Split, header check, slot choice, first copy write
+
+.. list-table:: Pairing path, a response's first beat to the first beat of its record
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 0 to 3
+     - As for the dispatch path
+   * - 4 to 6
+     - Split, header check, slot choice, copy of header words 0 and 1
+   * - 6 to 8
+     - Engine reads header words 0 and 1 (MessageId, status, command, flags)
+   * - 9 to 11
+     - Lookup register under the pending row, pending-table read, 8-way compare
+   * - 12 to 13
+     - Path-table read by the entry's slot
+   * - 14 to 18
+     - Record build, wire stage to the south-east, egress-buffer bypass, output register
+
+The tables agree with the stages of *smb_extractor microarchitecture*. The ``copy_header`` write of a response falls in cycle 6 at the latest, and a lookup leaves its engine at most three cycles later, so it reaches the lookup register by cycle 9. Pairing spends two cycles in each of its stages A, B and C, which covers cycles 9 to 14, and the record beat then needs the wire stage, the egress bypass and the output register. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macro area at the LEF sizes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 8
+     - 2,247
+   * - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 12
+     - 16,854
+   * - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 20
+     - 4,682
+   * - ``fakeram7_256x256``, 33.25 x 84.0 um
+     - 4
+     - 11,172
+   * - Total
+     - 44
+     - 34,955
+
+The standard-cell estimate is about 80,000 cells, of which about 24,000 are scan flops. A ``SDFHx1`` flop takes 1.35 x 0.27 um (0.36 um2), so the flops come to 8,750 um2, and the other 56,000 cells at about 0.1 um2 each (a ``NAND2x1`` takes 0.087 um2 and an ``AO22x1`` 0.131 um2) to 5,600 um2. With clock buffers and taps that is about 14,500 um2.
+
+Macros and cells together take 49,455 um2. At the specification's utilization of 63% the outline needs 78,500 um2, which as a 2:1 rectangle is 396 x 198 um. The first floorplan uses 400 x 200 um (80,000 um2, 61.8% utilization), with the long edge south. At RTL freeze the outline is fixed from the standard-cell area that the first placement of the frozen RTL reports, at 63% and 2:1, and that run's record in ``runs/`` gives the resulting width and height.
+
+Macro rows
+~~~~~~~~~~
+
+Every macro has its pins on one long side, on M4. Macros therefore stand in facing pairs, one of each pair mirrored, so that both pin sides open onto one channel. Neighbouring pairs stand back to back, 3 um apart. The layout scripts find every macro by master and instance name and place it at the coordinates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Channel
+     - x (um)
+     - y (um)
+   * - North
+     - 8 pending ways (west), 4 path-table macros (east)
+     - 14 um, 20 um between path-table macros
+     - 12 to 389.8
+     - 112 to 196
+   * - Flow context
+     - 4 context banks, two pairs
+     - 14 um
+     - 10 to 107.9
+     - 16 to 100
+   * - Ingress buffer
+     - 8 lanes, four pairs
+     - 14 um
+     - 112.9 to 244.8
+     - 16 to 49.6
+   * - Engines
+     - 2 x ``ENGINES``, one pair per engine at a pitch of 34.9 um
+     - 14 um
+     - 112.9 to 392
+     - 66 to 94
+   * - Egress buffer
+     - 4 banks, two pairs
+     - 14 um
+     - 320 to 384.4
+     - 16 to 44
+
+The north row holds 8 x 16.72 um of pending ways with four 14 um channels and 4 x 33.25 um of path table with two 20 um channels, which is 362.8 um. With five 3 um gaps between pairs it is 377.8 um, and from x = 12 um it ends 10.2 um short of the east edge. The path-table channels are wider because each of those channels carries about 1,040 signal pins (256 bits of read data, 256 of write data and the address and controls of two macros). Wires leave a pin edge on M5 and M7 over the macro as well as along the channel, so the channel is not their only exit.
+
+The pending ways lie west in the north row and the path table east, nearer the egress pins. The flow context stands 10 um from the west edge, above the ingress pins, so that the 10-bit flow ID and the 128-bit context stay short. The ingress buffer lies just north of the ingress port registers. Each engine's pair faces its own decode logic. The egress buffer lies behind the record pins. The AHB slave, the BIST controller and the scan ports use the 10 um strip along the west edge. The gaps between rows (16.4 um between the ingress buffer and the engines, 18 um between the engines and the north row) and the area east of the ingress buffer hold the dispatcher and the pairing logic.
+
+Pins
+~~~~
+
+All pins are placed by the project's pin file, which alone holds the south-edge order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Layer
+   * - South
+     - Ingress, in the reassembly block's output order
+     - 595
+     - 14 to 196
+     - 0.306 (6.4 tracks)
+     - M5
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 199 to 201
+     -
+     - M5
+   * - South
+     - Records, in the record writer's input order
+     - 258
+     - 204 to 388
+     - 0.716 (14.9 tracks)
+     - M5
+   * - West
+     - Test, fabric clock and reset, AHB-Lite
+     - 133
+     - 14 to 186
+     - 1.30, alternating
+     - M4 and M6
+
+The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 400 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.6 um, which is 54 M4 tracks or 40 M6 tracks.
+
+Cross-die wiring
+~~~~~~~~~~~~~~~~
+
+Each bus that crosses the die is given a length estimate, a number of register stages and a layer pair before placement.
+
+The length of a bus is the distance between its two ends in the floorplan above, plus the mean length of a net inside the unit that it reaches. The second term comes from netlist connectivity. By Rent's rule and the stochastic wire-length distribution (*Interconnect Limits on Gigascale Integration (GSI) in the 21st Century*, section VI, and *Three-dimensional global interconnect based on a design window*, section 2), 80,000 cells in the 45,045 um2 that the macros leave free have a gate pitch of 0.75 um, and the longest wire of the distribution is 2(sqrt(80,000) - 1) = 564 pitches, or 423 um, which matches the outline's span. For a Rent exponent of 0.6 the mean net inside a unit of 5,000 to 20,000 cells is 6 to 8 pitches, which adds only 5 to 6 um. The lengths are therefore set by the floorplan, and the estimate is refined at RTL freeze with the Rent exponent measured on the synthesized netlist.
+
+A layer is chosen by a delay budget per period, following *Three-dimensional global interconnect based on a design window*, section 3. Each register stage gives a quarter of the period, 177 ps, to its wire, and the rest to the launching flop, logic, setup and uncertainty. Wire delay is computed as in *3D ICs Interconnect Performance Modeling and Analysis*, chapter 2, section 2.1 (Interconnect Limited IC Performance). An unrepeated segment uses the segment model of that section with a 1 kOhm driver, and a repeated wire takes 2L sqrt(rc t_FO4). The kit's extraction values give rc products of 3.85 (M4), 3.31 (M5), 2.09 (M6) and 1.84 (M7) fs/um2. The fanout-of-4 delay is 18.5 ps at the slow corner (``INVx2`` with 4.6 fF of load). Every delay below includes the 5% late derate.
+
+A bus stays on the lower pair (M4 horizontal, M5 vertical) when its longest stage meets 177 ps unrepeated on M4. Otherwise, or where it must cross a macro row on which M4 is blocked and no repeater can stand, it goes on the upper pair (M6 horizontal, M7 vertical). On M4 an unrepeated stage reaches the budget at 280 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Length estimate (um)
+     - Stages
+     - Longest stage (um)
+     - Stage delay (ps)
+     - Layers
+   * - Ingress port registers to ingress-buffer lanes
+     - 576
+     - 105
+     - 1
+     - 105
+     - 39
+     - M4, M5
+   * - Flow ID to the flow-context banks, context back to the framer
+     - 10 + 2 x 128
+     - 125
+     - 1 each way
+     - 125
+     - 49
+     - M4, M5
+   * - Ingress-buffer lanes to the engine buffers (copy)
+     - 8 x 156
+     - 280
+     - 2
+     - 150
+     - 65
+     - M4, M5
+   * - Engine command links to the lookup register
+     - 8 x 267
+     - 290
+     - 1
+     - 290
+     - 120
+     - M6, M7
+   * - Lookup register to the pending ways, read data back
+     - 8 + 8 x 128
+     - 120
+     - 1 each way
+     - 120
+     - 46
+     - M4, M5
+   * - Pending compare to the path table (slot, FileId and path)
+     - 9 + 512
+     - 280
+     - 1
+     - 280
+     - 112
+     - M6, M7
+   * - Record build to the egress buffer
+     - 258
+     - 180
+     - 2
+     - 90
+     - 23
+     - M6, M7
+   * - Egress output registers to the record pins
+     - 258
+     - 120
+     - 1
+     - 120
+     - 46
+     - M4, M5
+   * - BIST controller to the farthest group (path table)
+     - 14 per group
+     - 400
+     - 1
+     - 400
+     - 165 (repeated)
+     - M6, M7
+
+The copy bus has its register stage at the centre of the engine row (x = 250 um), so no stage is longer than 150 um. The command link of the eastmost engine is the longest data stage, at 290 um. On M4 it would take 188 ps, and on M6 and M7 it takes 120 ps, which leaves 57 ps of the stage budget. The eight links would cross 2,136 wires at the lookup register if all ran there. The held command registers of pairing therefore stand beside their engines, and the select among them is built as a chain along the engine row, so that no cut carries more than two links. The record bus crosses the engine row, where M4 is blocked, so it runs on the upper pair although it is short. The BIST bus is the only one that needs repeaters, which are placed in the standard-cell area between the rows.
+
+These lengths are estimates from the floorplan. The first placement reports the real net lengths and the slow-corner slack of each bus, and that run's record in ``runs/`` compares them with the table.
+
+Timing budgets
+--------------
+
+SRAM figures in this section rest on the kit's macro models, which have only a typical view. They are estimates, and the constraints derate every macro's own delays by 10% each way.
+
+SRAM read
+~~~~~~~~~
+
+A macro read takes 218 ps from the clock, 240 ps with the 10% derate. The wrapper registers the read data next to the macro, and bank selection and compare happen in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 709
+   * - Macro clock to read data, derated
+     - 240
+   * - Wire to the wrapper register
+     - 20
+   * - Register setup
+     - 30
+   * - Setup uncertainty
+     - 21
+   * - Margin before the early macro clock
+     - 398
+   * - Margin with the macro clocked 60 to 100 ps early
+     - 458 to 498
+
+SRAM input
+~~~~~~~~~~
+
+An SRAM input path holds the launching flop, the wire, the one BIST multiplexer and the macro's setup, which is 50 ps and 55 ps with the derate. The early macro clock is paid for on this path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 709
+   * - Early macro clock, upper end
+     - 100
+   * - Macro setup, derated
+     - 55
+   * - Setup uncertainty
+     - 21
+   * - Launch flop clock to output, slow corner
+     - 55
+   * - BIST multiplexer
+     - 25
+   * - Left for logic and wire
+     - about 450
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are taken off the register tree at an earlier tap, so that every macro is clocked 60 to 100 ps before the flops around it. This meets the macros' 50 ps input hold by skew instead of delay cells, and it gives the same amount to the read path.
+
+At the fast corner a macro input must see its data no earlier than the hold time plus the hold uncertainty after the macro clock (50 + 8 = 58 ps). The macro clock is early by the offset, less the 5% OCV on each side of the clock branches that the two taps do not share (about 25 ps on roughly 250 ps of branch). The shortest data path is the launching flop's clock to output at the fast corner (about 28 ps, 26.6 ps with the early derate), and the multiplexer adds little to it. At a 60 ps offset the hold margin is therefore about 3 ps, so you must aim the tree at the upper end of the window. At 100 ps the margin is about 43 ps, and the read and input budgets above already assume it.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. Every input and output of the stream and record interfaces meets a port register, except that the synchronized core reset is ANDed into ``s_axis_tready`` and ``rec_valid`` after their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block
+     - Inside, before uncertainty
+   * - Ingress stream, in and out
+     - ``core_clk``
+     - 280 ps
+     - 429 ps
+   * - Records, in and out
+     - ``core_clk``
+     - 320 ps
+     - 389 ps
+   * - AHB-Lite and ``fabric_rst_n``
+     - ``fabric_clk``
+     - 600 ps
+     - 650 ps
+   * - Scan ports (shift mode)
+     - ``core_clk``
+     - 1.5 ns
+     - 3.5 ns
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF. Placed timing at the slow corner is judged from the first placement with scan flops, clock gates, 5% OCV and the uncertainties above.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails under the standard cells, M5 and M6 straps over the core, with M5 straps over the macros to reach their M4 supply pins, and M8 and M9 straps over the whole block. The M8 and M9 straps are the block's supply pins, and no signal uses M8 or M9.
+
+Static IR drop must stay within the specification's limit of 3% on each rail, which is 18.9 mV at the 0.63 V of the slow corner. The chip's own grid adds its drop to the block's, so this block is held to its share, and the 3% is that share. The macro load, by the specification's per-macro estimates, is 2.0 mW for a ``fakeram7_256x256``, 1.2 mW for a ``fakeram_256x128`` and 0.6 mW for a two-port macro. With every macro accessed that is 39.2 mW (8.0 + 14.4 + 16.8 mW), or 62 mA at 0.63 V. The standard-cell load comes from the activity of the sustained workload run, and the IR-drop figure is the one that the sign-off run of the routed block reports.
+
+Memory BIST
+-----------
+
+BIST runs a March C- on every macro, with 10 operations an address. The groups run one after the other, so that no group draws more than the functional worst case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Power (mW)
+     - Addresses
+     - Cycles
+   * - A
+     - Path table (4) and pending ways 0 to 3
+     - 4 x 2.0 + 4 x 1.2 = 12.8
+     - 256
+     - 2,560
+   * - B
+     - Pending ways 4 to 7 and the flow context (4)
+     - 8 x 1.2 = 9.6
+     - 256
+     - 2,560
+   * - C
+     - Every two-port macro (8 ingress, 4 egress, 2 x ``ENGINES``)
+     - 28 x 0.6 = 16.8
+     - 128 (64 for the 64x64 macros)
+     - 1,280
+   * - Total
+     -
+     -
+     -
+     - 6,400
+
+Every group draws less than half of the 39.2 mW that the functional worst case draws, so the IR-drop check of functional mode covers BIST. The march takes 6,400 cycles. The drain before it, the table sweep of 256 cycles after it and the register crossings add the overhead, and the whole run from the start write to the done bit must stay within the specification's limit of 20,000 cycles. The BIST run measures it. The BIST macro map, the registers and what BIST does to traffic are given in *smb_extractor interface*, section Memory BIST.
+
+Scan
+----
+
+After the floorplan every flop is replaced by the kit's ``SDFH`` scan flop, except those that stay out of the chains (below). The scan flops are stitched by location after global placement into 16 chains, which the specification requires to be within 5% of each other in length. The stitch orders the ``fabric_clk`` flops first and the ``core_clk`` flops after them along a serpentine of 10 um bands, and cuts the order into 16 equal parts, so chain lengths differ by at most one flop. Only the chain that holds the boundary between the domains changes clock, and a lockup latch (``DLLx1``) is placed at that point.
+
+A chain holds the scan flop count divided by 16. At the plan's estimate of 24,000 flops that is 1,500 flops, or 7.5 us a load at 200 MHz, and the stitch report of the frozen design gives the final length. The following stay out of the chains: both stages of the reset synchronizers, the first stage of every two-flop synchronizer, the lockup latch and the latches inside the clock gates. No chain ends on a synchronizer's first stage. Clock gates are ``ICGx`` cells behind the ``clock_gate`` wrapper, with their test enable driven by ``scan_en``, and ``scan_en`` gets its own buffer tree.
+
+Cells and layers
+----------------
+
+Synthesis and optimization use the LVT and SLVT cells. SLVT must stay within the specification's limit of 35% of cells, and the share is reported from the synthesized and the routed netlists. RVT cells appear only where the RTL instantiates them (the BIST select buffers and the clock gates). Cells smaller than x1, ``DFFHQx4`` and the falling-edge flops, which have no scan equivalent, are not used.
+
+Signals are routed on M1 to M7, as the specification requires. M4 is the macro pin layer, M5 and M6 carry block-level wiring, and M6 and M7 carry the buses that cross the die. Pins are on M5 (south) and on M4 and M6 (west). M8 and M9 carry power only.
+
+Verification figures
+--------------------
+
+The testbench prints these lines, and the sign-off goals read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Run
+     - Meaning
+     - Limit
+   * - ``FIGURE ingress_bytes_per_cycle V``
+     - ``+test=workload``
+     - 64 x beats accepted / cycles with ``s_axis_tvalid`` high
+     - at least 64
+   * - ``FIGURE dispatch_latency_cycles N``
+     - ``+test=latency``
+     - Worst first-beat-to-first-copy latency without contention
+     - at most 6
+   * - ``FIGURE pairing_latency_cycles N``
+     - ``+test=latency``
+     - Worst response-first-beat-to-record latency without contention
+     - at most 19
+   * - ``FIGURE bist_cycles N``
+     - ``+test=bist``
+     - Cycles from the BIST start write to the done bit, read over AHB
+     - at most 20,000
+
+The workload run sends sustained traffic of many connections in segments of up to 1,448 bytes, with headers no closer than the specification's one every two cycles. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
