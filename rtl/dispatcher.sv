@@ -1,0 +1,1418 @@
+// Message dispatcher
+
+module dispatcher #(
+  parameter int ENGINES = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         sweep,
+  input  logic [7:0]   slot_age,
+
+  // Beats from the ingress
+  input  logic         beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic [6:0]   beat_bytes,
+  input  logic         beat_first,
+  input  logic         beat_last,
+  input  logic [9:0]   beat_flow,
+  input  logic         beat_flow_start,
+  input  logic         beat_flow_end,
+  input  logic [6:0]   beat_address,
+  output logic [7:0]   held_beats,
+  output logic [3:0]   window_beats,
+
+  // Lane reads of the ingress buffer
+  output logic         lane_rd_en [8],
+  output logic [6:0]   lane_rd_addr [8],
+  input  logic [63:0]  lane_rd_data [8],
+
+  // Flow contexts
+  input  logic         context_valid,
+  input  logic [9:0]   context_flow,
+  input  logic [127:0] context_data,
+  input  logic         context_flow_start,
+  input  logic         context_short_end,
+  input  logic [6:0]   context_hint,
+  output logic         context_take,
+  output logic         writeback_valid,
+  output logic [9:0]   writeback_flow,
+  output logic [127:0] writeback_data,
+  input  logic         writeback_ready,
+
+  input  logic         ingress_empty,
+  input  logic         framer_idle,
+  output logic         front_idle,
+
+  // Element starts
+  output logic         start_valid [ENGINES],
+  output logic [1:0]   start_slot [ENGINES],
+  output logic [9:0]   start_flow [ENGINES],
+  output logic [3:0]   start_generation [ENGINES],
+  output logic [1:0]   start_command [ENGINES],
+  output logic         start_response [ENGINES],
+  output logic         start_related [ENGINES],
+  output logic         start_last [ENGINES],
+  output logic [8:0]   start_length [ENGINES],
+  output logic         start_path_valid [ENGINES],
+  output logic [8:0]   start_path_slot [ENGINES],
+  output logic [3:0]   start_path_generation [ENGINES],
+
+  // Copies into the engine buffers
+  output logic         copy_valid [ENGINES],
+  output logic [1:0]   copy_slot [ENGINES],
+  output logic [3:0]   copy_word [ENGINES],
+  output logic [127:0] copy_data [ENGINES],
+  output logic [15:0]  copy_mask [ENGINES],
+  output logic         copy_header [ENGINES],
+  output logic         copy_done [ENGINES],
+
+  // Slot drops and releases
+  output logic         drop_valid [ENGINES],
+  output logic [1:0]   drop_slot [ENGINES],
+  input  logic         release_valid [ENGINES],
+  input  logic [1:0]   release_slot [ENGINES],
+
+  // Path slots for CREATE requests
+  input  logic         free_path_valid,
+  input  logic [8:0]   free_path_slot,
+  input  logic [3:0]   free_path_generation,
+  output logic         free_path_take,
+
+  // Counter events
+  output logic         count_message,
+  output logic         count_transform,
+  output logic         count_framing_error,
+  output logic         count_slot_skip,
+  output logic         count_slot_timeout
+);
+
+  typedef struct packed {
+    logic [1:0]  spare;
+    logic        copy_store;
+    logic [3:0]  open_generation;
+    logic [8:0]  open_slot;
+    logic        open_valid;
+    logic [7:0]  copy_count;
+    logic [5:0]  copy_slot;
+    logic        copy_valid;
+    logic [35:0] saved;
+    logic [4:0]  seen;
+    logic [24:0] nb_end;
+    logic [24:0] distance;
+    logic        kind;
+    logic [3:0]  generation;
+  } context_t;
+
+  typedef struct packed {
+    logic [6:0] bytes;
+    logic       first;
+    logic       last;
+    logic [9:0] flow;
+    logic       flow_start;
+    logic       flow_end;
+  } meta_t;
+
+  typedef enum logic {
+    PHASE_WALK,
+    PHASE_EVENT
+  } phase_t;
+
+  localparam int STORES = 2;
+
+  // Walker state
+  phase_t       phase;
+  logic [6:0]   walker_beat;
+  logic [6:0]   newest;
+  logic         at_start;
+  logic [5:0]   vstart_offset;
+  logic         vstart_previous;
+  logic         continuation;
+  context_t     state;
+  logic [10:0]  element;
+  logic [8:0]   copy_length;
+  logic [9:0]   flow;
+
+  // Ring of recent beats
+  meta_t        meta [8];
+  meta_t        meta_beat;
+  meta_t        meta_next;
+  meta_t        meta_after;
+  logic [2:0]   ring_index;
+  logic [1023:0] window;
+  logic [287:0] extract;
+
+  // Event pipeline registers
+  logic [7:0]   header [36];
+  logic [7:0]   event_vstart;
+  logic [5:0]   event_available;
+  logic [24:0]  event_room;
+
+  // Cut header store
+  logic         store_valid [STORES];
+  logic [9:0]   store_owner [STORES];
+  logic [1:0]   store_age [STORES];
+  logic         age_epoch;
+  logic [191:0] store_bytes [STORES];
+
+  // Slot table and channels
+  logic         candidate_valid;
+  logic [5:0]   candidate_slot;
+  logic         candidate_window;
+  logic         query_hit;
+  logic         expire_valid;
+  logic [5:0]   expire_slot;
+  logic         expire_take;
+  logic         channel_space [ENGINES];
+  logic         channel_window [ENGINES];
+  logic         channel_empty [ENGINES];
+  logic         channel_begin [ENGINES];
+  logic         channel_hold_valid [ENGINES];
+  logic [6:0]   channel_hold [ENGINES];
+  logic         channel_request [ENGINES];
+  logic [7:0]   channel_lanes [ENGINES];
+  logic [55:0]  channel_beat [ENGINES];
+  logic         channel_grant [ENGINES];
+  logic         channel_write_valid [ENGINES];
+  logic [1:0]   channel_write_slot [ENGINES];
+  logic [3:0]   channel_write_word [ENGINES];
+  logic [127:0] channel_write_data [ENGINES];
+  logic [15:0]  channel_write_mask [ENGINES];
+  logic         channel_write_header [ENGINES];
+  logic         channel_write_done [ENGINES];
+
+  // Job and cut requests of this cycle
+  logic         job_valid;
+  logic         job_drop;
+  logic [5:0]   job_slot;
+  logic [12:0]  job_source;
+  logic [7:0]   job_start;
+  logic [8:0]   job_end;
+  logic         job_header_valid;
+  logic [4:0]   job_header_byte;
+  logic         cut_valid;
+  logic [5:0]   cut_slot;
+  logic [8:0]   cut_end;
+
+  logic         park_valid;
+  logic         resume_valid;
+  logic         unpark_valid;
+  logic         allocate_valid;
+
+  // Helpers
+  function automatic context_t reset_framing(input context_t value);
+    context_t result;
+    result = '0;
+    result.generation = value.generation;
+    return result;
+  endfunction
+
+  function automatic logic [24:0] less_beats(input logic [24:0] value, input logic [1:0] beats);
+    return value - {17'd0, beats, 6'd0};
+  endfunction
+
+  function automatic logic [10:0] element_less(input logic [10:0] value, input logic [7:0] amount);
+    logic [10:0] result;
+    result = value - {3'd0, amount};
+    if (result[10] && result[9:8] != 2'b11) begin
+      result = 11'h600;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] class_byte(input logic [1:0] code);
+    case (code)
+      2'd1: return 8'hFE;
+      2'd2: return 8'hFD;
+      2'd3: return 8'hFC;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] command_byte(input logic [1:0] code);
+    case (code)
+      2'd0: return 8'd5;
+      2'd1: return 8'd6;
+      2'd2: return 8'd8;
+      default: return 8'd9;
+    endcase
+  endfunction
+
+  // Beat ring
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      meta[beat_address[2:0]] <= '{bytes: beat_bytes, first: beat_first, last: beat_last, flow: beat_flow,
+                                   flow_start: beat_flow_start, flow_end: beat_flow_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      newest <= 7'd0;
+    end else if (beat_valid) begin
+      newest <= beat_address + 7'd1;
+    end
+  end
+
+  front_beat_ring u_ring (
+    .clk         (clk),
+    .write_valid (beat_valid),
+    .write_index (beat_address[2:0]),
+    .write_data  (beat_data),
+    .read_index  (ring_index),
+    .window      (window)
+  );
+
+  // Walk: load, skip, segment end and header extract
+
+  logic         present_beat;
+  logic         present_next;
+  logic         need_load;
+  logic         drop_at_load;
+  logic         load_go;
+  context_t     head;
+  context_t     base_state;
+  context_t     walk_state;
+  logic         base_copy_slot;
+  logic         base_copy_store;
+  logic         store_hit;
+  logic [25:0]  walk_vstart;
+  logic         present_after;
+  logic         skip;
+  context_t     probe_state;
+  meta_t        probe_meta;
+  meta_t        probe_next;
+  logic         probe_present_next;
+  logic         walk_previous;
+  logic         walk_event;
+  logic         walk_need_next;
+  logic         walk_blocked;
+  logic [7:0]   walk_available_end;
+  logic [8:0]   walk_available;
+  logic [10:0]  walk_element;
+  logic [8:0]   walk_copy_length;
+  logic [8:0]   resume_count;
+  logic [8:0]   resume_total;
+  logic         resume_job;
+  logic         load_drop;
+  logic [3:0]   walk_engine;
+  logic         walk_space;
+  logic         walk_go;
+  logic         end_step;
+  logic         end_copy_active;
+  logic         end_copy_cut;
+  logic         end_drop;
+  context_t     end_state;
+  logic         advance_two;
+  context_t     advance_state;
+  logic         free_store_walk;
+  logic [7:0]   end_state_copy_count;
+
+  assign meta_beat = meta[walker_beat[2:0]];
+  assign meta_next = meta[3'(walker_beat[2:0] + 3'd1)];
+  assign meta_after = meta[3'(walker_beat[2:0] + 3'd2)];
+  assign present_beat = walker_beat != newest;
+  assign present_next = present_beat & (7'(walker_beat + 7'd1) != newest);
+  assign need_load = at_start;
+  assign head = context_t'(context_data);
+
+  // A segment of the flow just ended continues from the walker's own state
+  assign base_state = continuation ? state : head;
+  assign base_copy_slot = base_state.copy_valid & ~base_state.copy_store;
+  assign base_copy_store = base_state.copy_valid & base_state.copy_store;
+
+  always_comb begin
+    store_hit = 1'b0;
+    for (int i = 0; i < STORES; i++) begin
+      if (base_state.copy_slot[1:0] == 2'(i)) begin
+        store_hit = store_valid[i] & (store_owner[i] == context_flow);
+      end
+    end
+  end
+
+  always_comb begin
+    walk_state = state;
+    if (need_load) begin
+      if (context_flow_start) begin
+        walk_state = reset_framing(base_state);
+        walk_state.generation = base_state.generation + 4'd1;
+      end else begin
+        walk_state = base_state;
+        if (base_copy_slot && (!query_hit || drop_at_load)) begin
+          walk_state.copy_valid = 1'b0;
+        end
+        if (base_copy_store && !store_hit) begin
+          walk_state.copy_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Copy resumed at the segment start
+  assign resume_count = {1'b0, 8'd255 - walk_state.copy_count} + 9'd1;
+  // A flow that starts again, or ends in a one-beat segment, drops its waiting copy at the load
+
+  assign drop_at_load = context_flow_start | context_short_end;
+  assign resume_job = need_load & ~drop_at_load & base_copy_slot & query_hit;
+  assign load_drop = need_load & drop_at_load & base_copy_slot & query_hit;
+  assign resume_total = ({16'd0, resume_count} > walk_state.distance)
+                      ? 9'(walk_state.distance) : resume_count;
+
+  always_comb begin
+    walk_element = element;
+    walk_copy_length = copy_length;
+    if (need_load) begin
+      if (!walk_state.copy_store) begin
+        walk_element = -{3'd0, walk_state.copy_count};
+        walk_copy_length = {1'b0, walk_state.copy_count} + resume_total;
+      end else begin
+        walk_element = 11'd4 - {6'd0, walk_state.seen};
+        walk_copy_length = 9'd0;
+      end
+    end
+  end
+
+  // Look for the boundary in the next beat at once when it lies there, so that a header three
+  // beats after the last costs no cycle of its own
+  assign present_after = present_next & (7'(walker_beat + 7'd2) != newest);
+  assign skip = ~need_load & ~meta_beat.last & present_next
+              & (state.distance[24:7] == 18'd0) & state.distance[6];
+
+  always_comb begin
+    probe_state = walk_state;
+    probe_meta = meta_beat;
+    probe_next = meta_next;
+    probe_present_next = present_next;
+    if (skip) begin
+      probe_state.distance = less_beats(walk_state.distance, 2'd1);
+      probe_state.nb_end = less_beats(walk_state.nb_end, 2'd1);
+      probe_meta = meta_next;
+      probe_next = meta_after;
+      probe_present_next = present_after;
+    end
+  end
+
+  assign walk_vstart = {1'b0, probe_state.distance} - {21'd0, probe_state.seen};
+  assign walk_previous = walk_vstart[25];
+  assign walk_event = (probe_state.distance < {18'd0, probe_meta.bytes});
+  assign walk_need_next = ~probe_meta.last & ~walk_previous & (walk_vstart[6:0] > 7'd28);
+  assign walk_blocked = walk_event & walk_need_next & ~probe_present_next;
+
+  // Bytes of the segment from the start of this beat
+  always_comb begin
+    if (probe_meta.last) begin
+      walk_available_end = {1'b0, probe_meta.bytes};
+    end else if (probe_present_next && probe_next.last) begin
+      walk_available_end = 8'd64 + {1'b0, probe_next.bytes};
+    end else begin
+      walk_available_end = 8'd128;
+    end
+    walk_available = {1'b0, walk_available_end} - {walk_vstart[7], walk_vstart[7:0]};
+  end
+
+  // Take the extract position from registers, or from the framer's hint for a loaded context
+  logic [5:0] extract_offset;
+  logic       extract_previous;
+
+  always_comb begin
+    extract_offset = vstart_offset;
+    extract_previous = skip ? (state.distance[5:0] < {1'b0, state.seen}) : vstart_previous;
+    if (need_load && context_flow_start) begin
+      extract_offset = 6'd0;
+      extract_previous = 1'b0;
+    end else if (need_load && !continuation) begin
+      extract_offset = context_hint[5:0];
+      extract_previous = context_hint[6];
+    end
+  end
+
+  assign ring_index = walker_beat[2:0] + {2'd0, skip} - {2'd0, extract_previous};
+
+  front_header_extract #(
+    .BYTES (36)
+  ) u_extract (
+    .window (window),
+    .offset (extract_offset),
+    .header (extract)
+  );
+
+  // Segment end
+  assign end_step = ~walk_event & meta_beat.last & ~skip;
+  assign end_copy_active = walk_state.copy_valid & ~walk_state.copy_store;
+  assign end_copy_cut = end_copy_active
+                      & ($signed({walk_element[10], walk_element} + {3'd0, walk_copy_length})
+                         > $signed({5'd0, meta_beat.bytes}));
+  assign end_drop = end_copy_cut & meta_beat.flow_end;
+
+  assign end_state_copy_count = 8'({1'b0, meta_beat.bytes} - walk_element[7:0]);
+
+  always_comb begin
+    end_state = walk_state;
+    end_state.distance = walk_state.distance - {18'd0, meta_beat.bytes};
+    end_state.nb_end = walk_state.nb_end - {18'd0, meta_beat.bytes};
+    if (end_copy_active) begin
+      end_state.copy_valid = end_copy_cut;
+      end_state.copy_count = end_state_copy_count;
+    end
+    if (meta_beat.flow_end) begin
+      end_state = reset_framing(walk_state);
+    end
+  end
+
+  assign free_store_walk = end_step & meta_beat.flow_end & walk_state.copy_valid & walk_state.copy_store;
+
+  // Skip one or two beats with no boundary
+  assign advance_two = present_next & ~meta_next.last & (walk_state.distance >= 25'd128);
+
+  always_comb begin
+    advance_state = walk_state;
+    advance_state.distance = less_beats(walk_state.distance, advance_two ? 2'd2 : 2'd1);
+    advance_state.nb_end = less_beats(walk_state.nb_end, advance_two ? 2'd2 : 2'd1);
+  end
+
+  // Resources that the step needs
+  assign walk_engine = (resume_job | load_drop) ? base_state.copy_slot[5:2] : walk_state.copy_slot[5:2];
+
+  always_comb begin
+    walk_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (walk_engine == 4'(e)) begin
+        walk_space = channel_space[e];
+      end
+    end
+  end
+
+  // A resumed copy whose channel is full waits in one pending register, so the walker goes on
+  logic         pending_valid;
+  logic [5:0]   pending_slot;
+  logic [12:0]  pending_source;
+  logic [7:0]   pending_start;
+  logic [8:0]   pending_end;
+  logic         pending_header_valid;
+  logic [4:0]   pending_header_byte;
+  logic         pending_space;
+  logic         pending_push;
+  logic         pending_hit_load;
+  logic         pending_hit_end;
+  logic         resume_direct;
+  logic         resume_park;
+  logic         end_cut_pending;
+
+  assign pending_hit_load = pending_valid & (pending_slot == base_state.copy_slot);
+  assign pending_hit_end = pending_valid & (pending_slot == walk_state.copy_slot);
+  assign resume_direct = resume_job & walk_space & ~pending_hit_load;
+  assign resume_park = resume_job & ~resume_direct & ~pending_valid;
+
+  assign walk_go = (phase == PHASE_WALK)
+                 & present_beat
+                 & (~need_load | load_go)
+                 & ~walk_blocked
+                 & (~(end_step & end_drop) | (walk_space & ~pending_hit_end))
+                 & (~end_step | ~writeback_valid | writeback_ready);
+
+  // A load commits on its own, so that the framer's queue sees a short path
+  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid
+                 & (~load_drop | walk_space)
+                 & (~resume_job | resume_direct | resume_park);
+  assign context_take = load_go;
+
+  // Merge the bytes seen before a cut into the extract
+
+  logic [7:0]   merged [36];
+  logic [1:0]   saved_class;
+  logic         saved_match;
+  logic [1:0]   saved_command;
+  logic         saved_decodable;
+  logic         saved_high_zero;
+  logic         saved_response;
+  logic         saved_related;
+  logic [191:0] store_read;
+
+  assign saved_class = walk_state.saved[26:25];
+  assign saved_match = walk_state.saved[27];
+  assign saved_command = walk_state.saved[29:28];
+  assign saved_decodable = walk_state.saved[30];
+  assign saved_high_zero = walk_state.saved[31];
+  assign saved_response = walk_state.saved[32];
+  assign saved_related = walk_state.saved[33];
+
+  always_comb begin
+    store_read = store_bytes[0];
+    for (int i = 0; i < STORES; i++) begin
+      if (walk_state.copy_slot[1:0] == 2'(i)) begin
+        store_read = store_bytes[i];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [7:0] rebuilt [36];
+    for (int k = 0; k < 36; k++) begin
+      rebuilt[k] = extract[8*k +: 8];
+    end
+    if (walk_state.seen < 5'd4) begin
+      rebuilt[0] = walk_state.saved[7:0];
+      rebuilt[1] = walk_state.saved[15:8];
+      rebuilt[2] = walk_state.saved[23:16];
+    end else if (walk_state.copy_valid && walk_state.copy_store) begin
+      for (int j = 0; j < 24; j++) begin
+        rebuilt[4 + j] = store_read[8*j +: 8];
+      end
+    end else begin
+      rebuilt[4] = class_byte(saved_class);
+      rebuilt[5] = saved_match ? 8'h53 : 8'h00;
+      rebuilt[6] = saved_match ? 8'h4D : 8'h00;
+      rebuilt[7] = saved_match ? 8'h42 : 8'h00;
+      rebuilt[16] = saved_decodable ? command_byte(saved_command) : 8'hFF;
+      rebuilt[17] = saved_high_zero ? 8'h00 : 8'h01;
+      rebuilt[20] = {5'd0, saved_related, 1'b0, saved_response};
+      rebuilt[24] = walk_state.saved[7:0];
+      rebuilt[25] = walk_state.saved[15:8];
+      rebuilt[26] = walk_state.saved[23:16];
+      rebuilt[27] = {7'd0, walk_state.saved[24]};
+    end
+    for (int k = 0; k < 36; k++) begin
+      merged[k] = (5'(k) < walk_state.seen) ? rebuilt[k] : extract[8*k +: 8];
+    end
+  end
+
+  // Event: header checks, next boundary, slot and copy
+
+  logic         nb_phase;
+  logic [7:0]   event_element;
+  logic [23:0]  nb_length;
+  logic [24:0]  room;
+  logic         have_nb;
+  logic         have_protocol;
+  logic         have_command;
+  logic         have_next;
+  logic [1:0]   protocol_class;
+  logic         protocol_match;
+  logic         is_smb2;
+  logic         is_transform;
+  logic         decodable;
+  logic [1:0]   command_code;
+  logic         response;
+  logic         related;
+  logic [23:0]  next_command;
+  logic         next_over;
+  logic         next_zero;
+  logic         next_ok;
+  logic         too_short;
+  logic         cut_nb;
+  logic         skip_type;
+  logic         short_error;
+  logic         cut_protocol;
+  logic         not_smb2;
+  logic         cut_header;
+  logic         element_ok;
+  logic         next_error;
+  logic         cut_any;
+  logic         skip_to_end;
+  logic [25:0]  event_element_wide;
+  logic [25:0]  boundary;
+  logic         boundary_kind;
+  logic [4:0]   boundary_seen;
+  logic [25:0]  message_end;
+  logic [8:0]   copy_total;
+  logic         store_resume;
+  logic         has_bytes;
+  logic         slot_ok;
+  logic         need_window;
+  logic         use_window;
+  logic [5:0]   window_limit;
+  logic [4:0]   header_byte;
+  logic         window_job;
+  logic         direct_job;
+  logic         event_job;
+  logic         event_space;
+  logic         event_go;
+  logic         create_request;
+  logic         take_path;
+  logic         possibly_decoded;
+  logic         keep_store;
+  logic         new_store;
+  logic [1:0]   store_free_index;
+  logic         store_free_any;
+  logic [35:0]  cut_saved;
+  context_t     event_state;
+  logic         event_advance_one;
+  logic         event_advance_two;
+  logic [10:0]  event_element_next;
+
+  assign nb_phase = state.seen < 5'd4;
+  assign event_element = event_vstart + 8'd4;
+  assign event_element_wide = {{18{event_element[7]}}, event_element};
+  assign nb_length = {header[1], header[2], header[3]};
+  assign room = nb_phase ? {1'b0, nb_length} : event_room;
+
+  assign have_nb = event_available >= 6'd4;
+  assign have_protocol = event_available >= 6'd8;
+  assign have_command = event_available >= 6'd18;
+  assign have_next = event_available >= 6'd28;
+
+  always_comb begin
+    case (header[4])
+      8'hFE: protocol_class = 2'd1;
+      8'hFD: protocol_class = 2'd2;
+      8'hFC: protocol_class = 2'd3;
+      default: protocol_class = 2'd0;
+    endcase
+    protocol_match = 1'b1;
+    if (have_protocol || event_available > 6'd5) begin
+      protocol_match = protocol_match & (header[5] == 8'h53);
+    end
+    if (have_protocol || event_available > 6'd6) begin
+      protocol_match = protocol_match & (header[6] == 8'h4D);
+    end
+    if (have_protocol) begin
+      protocol_match = protocol_match & (header[7] == 8'h42);
+    end
+  end
+
+  assign is_smb2 = (protocol_class == 2'd1) & protocol_match;
+  assign is_transform = ((protocol_class == 2'd2) | (protocol_class == 2'd3)) & protocol_match;
+
+  always_comb begin
+    decodable = header[17] == 8'h00;
+    case (header[16])
+      8'd5: command_code = 2'd0;
+      8'd6: command_code = 2'd1;
+      8'd8: command_code = 2'd2;
+      8'd9: command_code = 2'd3;
+      default: begin
+        command_code = 2'd0;
+        decodable = 1'b0;
+      end
+    endcase
+  end
+
+  assign response = header[20][0];
+  assign related = header[20][2];
+  assign next_command = {header[26], header[25], header[24]};
+  assign next_over = header[27] != 8'h00;
+  assign next_zero = (next_command == 24'd0) & ~next_over;
+  assign next_ok = ~next_over
+                 & (next_command >= 24'd64)
+                 & (next_command[2:0] == 3'd0)
+                 & ({1'b0, next_command} < room);
+  assign too_short = room < 25'd64;
+
+  // Outcome of the event
+  assign cut_nb = nb_phase & ~have_nb;
+  assign skip_type = nb_phase & have_nb & (header[0] != 8'h00);
+  assign short_error = ~cut_nb & ~skip_type & too_short;
+  assign cut_protocol = ~cut_nb & ~skip_type & ~too_short & ~have_protocol;
+  assign not_smb2 = ~cut_nb & ~skip_type & ~too_short & have_protocol & ~is_smb2;
+  assign cut_header = ~cut_nb & ~skip_type & ~too_short & is_smb2 & ~have_next;
+  assign element_ok = ~cut_nb & ~skip_type & ~too_short & is_smb2 & have_next & (next_zero | next_ok);
+  assign next_error = ~cut_nb & ~skip_type & ~too_short & is_smb2 & have_next & ~(next_zero | next_ok);
+  assign cut_any = cut_nb | cut_protocol | cut_header;
+  assign skip_to_end = short_error | not_smb2 | next_error;
+
+  assign message_end = event_element_wide + {1'b0, room};
+
+  always_comb begin
+    boundary_kind = 1'b0;
+    boundary_seen = 5'd0;
+    if (cut_any) begin
+      boundary = {{18{event_vstart[7]}}, event_vstart} + {20'd0, event_available};
+      boundary_kind = state.kind;
+      boundary_seen = 5'(event_available);
+    end else if (skip_type) begin
+      boundary = event_element_wide + {2'd0, nb_length};
+    end else if (element_ok && !next_zero) begin
+      boundary = event_element_wide + {2'd0, next_command};
+      boundary_kind = 1'b1;
+      boundary_seen = 5'd4;
+    end else begin
+      boundary = message_end;
+    end
+  end
+
+  // Slot and copy for a decoded element
+  assign copy_total = (room > 25'd255 && next_zero) || (!next_zero && next_command > 24'd255)
+                    ? 9'd256 : (next_zero ? 9'(room) : 9'(next_command));
+  assign store_resume = state.seen > 5'd4;
+  assign has_bytes = ~store_resume | (state.copy_valid & state.copy_store);
+  assign slot_ok = element_ok & decodable & has_bytes & candidate_valid;
+  assign need_window = store_resume;
+  assign use_window = candidate_window;
+  assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
+                      : 6'(event_available - 6'd4);
+  assign header_byte = (copy_total > 9'd31) ? 5'd31 : 5'(copy_total - 9'd1);
+  assign window_job = use_window & (copy_total > 9'd32) & (event_available == 6'd36);
+  assign direct_job = ~use_window;
+  assign event_job = slot_ok & (window_job | direct_job);
+
+  always_comb begin
+    event_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (candidate_slot[5:2] == 4'(e)) begin
+        event_space = channel_space[e];
+      end
+    end
+  end
+
+  assign event_go = (phase == PHASE_EVENT)
+                  & (~event_job | event_space)
+                  & ~(slot_ok & need_window & ~use_window);
+
+  // Path slot of the compound
+  assign create_request = decodable & (command_code == 2'd0) & ~response;
+  assign take_path = event_go & slot_ok & create_request & free_path_valid;
+
+  // Cut header bookkeeping
+  assign possibly_decoded = (~have_protocol | is_smb2) & (~have_command | decodable);
+  assign keep_store = (cut_protocol | cut_header) & possibly_decoded & store_resume
+                    & state.copy_valid & state.copy_store;
+
+  always_comb begin
+    store_free_any = 1'b0;
+    store_free_index = 2'd0;
+    for (int i = STORES - 1; i >= 0; i--) begin
+      if (!store_valid[i]) begin
+        store_free_any = 1'b1;
+        store_free_index = 2'(i);
+      end
+    end
+  end
+
+  assign new_store = (cut_protocol | cut_header) & possibly_decoded & ~keep_store
+                   & (event_available > 6'd4) & store_free_any;
+
+  always_comb begin
+    cut_saved = '0;
+    if (cut_nb) begin
+      cut_saved[23:0] = {header[2], header[1], header[0]};
+    end else begin
+      cut_saved[23:0] = {header[26], header[25], header[24]};
+      cut_saved[24] = next_over;
+      cut_saved[26:25] = protocol_class;
+      cut_saved[27] = protocol_match;
+      cut_saved[29:28] = command_code;
+      cut_saved[30] = (header[16] == 8'd5) | (header[16] == 8'd6) | (header[16] == 8'd8) | (header[16] == 8'd9);
+      cut_saved[31] = header[17] == 8'h00;
+      cut_saved[32] = response;
+      cut_saved[33] = related;
+    end
+  end
+
+  // State after the event
+  always_comb begin
+    event_state = state;
+    event_state.distance = boundary[24:0];
+    event_state.kind = boundary_kind;
+    event_state.seen = boundary_seen;
+    event_state.nb_end = cut_nb ? boundary[24:0] : (skip_type ? boundary[24:0] : message_end[24:0]);
+    event_state.saved = cut_any ? cut_saved : '0;
+    event_state.copy_valid = 1'b0;
+    event_state.copy_store = 1'b0;
+    if (cut_protocol || cut_header) begin
+      event_state.copy_valid = keep_store | new_store;
+      event_state.copy_store = 1'b1;
+      event_state.copy_slot = keep_store ? state.copy_slot : {4'd0, store_free_index};
+      event_state.copy_count = 8'(event_available - 6'd4);
+    end else if (cut_nb) begin
+      event_state.copy_valid = 1'b0;
+    end else if (element_ok) begin
+      event_state.copy_valid = slot_ok;
+      event_state.copy_slot = candidate_slot;
+    end
+    if (element_ok && create_request) begin
+      event_state.open_valid = take_path;
+      event_state.open_slot = free_path_slot;
+      event_state.open_generation = free_path_generation;
+    end
+    if ((element_ok && next_zero) || skip_to_end || skip_type) begin
+      event_state.open_valid = 1'b0;
+    end
+  end
+
+  assign event_advance_one = ~meta_beat.last & ~boundary[25] & (boundary[24:0] >= 25'd64);
+  assign event_advance_two = event_advance_one & present_next & ~meta_next.last & (boundary[24:0] >= 25'd128);
+  assign event_element_next = {{3{event_element[7]}}, event_element};
+
+  logic [24:0] event_final_distance;
+
+  assign event_final_distance = less_beats(boundary[24:0],
+                                           event_advance_two ? 2'd2 : (event_advance_one ? 2'd1 : 2'd0));
+
+  // Jobs, cuts and slot table requests
+
+  always_comb begin
+    job_valid = 1'b0;
+    job_drop = 1'b0;
+    job_slot = candidate_slot;
+    job_source = {walker_beat, 6'd0} + 13'(event_element_wide + (window_job ? 26'd32 : 26'd0));
+    job_start = window_job ? 8'd32 : 8'd0;
+    job_end = copy_total;
+    job_header_valid = ~window_job;
+    job_header_byte = header_byte;
+    if (phase == PHASE_EVENT) begin
+      job_valid = event_go & event_job;
+    end else if (load_go && (resume_direct || load_drop)) begin
+      job_valid = 1'b1;
+      job_drop = load_drop;
+      job_slot = base_state.copy_slot;
+      job_source = {walker_beat, 6'd0};
+      job_start = walk_state.copy_count;
+      job_end = walk_copy_length;
+      job_header_valid = (walk_copy_length > 9'd31) ? (walk_state.copy_count <= 8'd31)
+                                                     : 1'b1;
+      job_header_byte = (walk_copy_length > 9'd31) ? 5'd31 : 5'(walk_copy_length - 9'd1);
+    end else if (walk_go && end_step && end_drop) begin
+      job_valid = 1'b1;
+      job_drop = 1'b1;
+      job_slot = walk_state.copy_slot;
+    end else if (pending_push) begin
+      job_valid = 1'b1;
+      job_slot = pending_slot;
+      job_source = pending_source;
+      job_start = pending_start;
+      job_end = pending_end;
+      job_header_valid = pending_header_valid;
+      job_header_byte = pending_header_byte;
+    end else if (expire_take) begin
+      job_valid = 1'b1;
+      job_drop = 1'b1;
+      job_slot = expire_slot;
+    end
+  end
+
+  always_comb begin
+    pending_space = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (pending_slot[5:2] == 4'(e)) begin
+        pending_space = channel_space[e];
+      end
+    end
+  end
+
+  assign pending_push = pending_valid & pending_space
+                      & ~((phase == PHASE_EVENT) & event_go & event_job)
+                      & ~(load_go & (resume_direct | load_drop))
+                      & ~(walk_go & end_step & end_drop);
+  assign end_cut_pending = walk_go & end_step & end_copy_cut & pending_hit_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (load_go && resume_park) begin
+      pending_valid <= 1'b1;
+    end else if (pending_push) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go && resume_park) begin
+      pending_slot <= base_state.copy_slot;
+      pending_source <= {walker_beat, 6'd0};
+      pending_start <= walk_state.copy_count;
+      pending_end <= walk_copy_length;
+      pending_header_valid <= (walk_copy_length > 9'd31) ? (walk_state.copy_count <= 8'd31) : 1'b1;
+      pending_header_byte <= (walk_copy_length > 9'd31) ? 5'd31 : 5'(walk_copy_length - 9'd1);
+    end else if (end_cut_pending && !pending_push && pending_end > {1'b0, end_state_copy_count}) begin
+      pending_end <= {1'b0, end_state_copy_count};
+    end
+  end
+
+  // Expired slots go out when the walker leaves the channels alone
+  always_comb begin
+    logic space;
+    space = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (expire_slot[5:2] == 4'(e)) begin
+        space = channel_space[e];
+      end
+    end
+    expire_take = expire_valid & space
+                & ~((phase == PHASE_EVENT) & event_go & event_job)
+                & ~(load_go & (resume_direct | load_drop))
+                & ~(walk_go & end_step & end_drop)
+                & ~pending_push
+                & ~(load_go & base_copy_slot & (base_state.copy_slot == expire_slot));
+  end
+
+  // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job
+  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push);
+  assign cut_slot = walk_state.copy_slot;
+  assign cut_end = {1'b0, end_state_copy_count};
+
+  assign park_valid = walk_go & end_step & end_copy_cut & ~meta_beat.flow_end;
+  assign resume_valid = load_go & resume_job;
+  assign unpark_valid = load_go & load_drop;
+  assign allocate_valid = event_go & slot_ok;
+
+  front_slot_table #(
+    .ENGINES (ENGINES)
+  ) u_slot_table (
+    .clk              (clk),
+    .rst              (rst),
+    .sweep            (sweep),
+    .slot_age         (slot_age),
+    .age_epoch        (age_epoch),
+    .allocate_valid   (allocate_valid),
+    .allocate_slot    (candidate_slot),
+    .candidate_valid  (candidate_valid),
+    .candidate_slot   (candidate_slot),
+    .candidate_window (candidate_window),
+    .channel_idle     (channel_window),
+    .channel_space    (channel_space),
+    .release_valid    (release_valid),
+    .release_slot     (release_slot),
+    .park_valid       (park_valid),
+    .park_slot        (walk_state.copy_slot),
+    .park_flow        (flow),
+    .resume_valid     (resume_valid),
+    .resume_slot      (base_state.copy_slot),
+    .unpark_valid     (unpark_valid),
+    .unpark_slot      (base_state.copy_slot),
+    .query_slot       (base_state.copy_slot),
+    .query_flow       (context_flow),
+    .query_hit        (query_hit),
+    .expire_valid     (expire_valid),
+    .expire_slot      (expire_slot),
+    .expire_take      (expire_take)
+  );
+
+  // Walker registers
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_WALK;
+      walker_beat <= 7'd0;
+      at_start <= 1'b1;
+      vstart_offset <= 6'd0;
+      vstart_previous <= 1'b0;
+      continuation <= 1'b0;
+      state <= '0;
+      element <= 11'h600;
+      copy_length <= 9'd0;
+      flow <= 10'd0;
+    end else if (sweep) begin
+      continuation <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_WALK: begin
+          if (load_go && !walk_go) begin
+            at_start <= 1'b0;
+            flow <= context_flow;
+            continuation <= 1'b0;
+            state <= walk_state;
+            element <= walk_element;
+            copy_length <= walk_copy_length;
+            vstart_offset <= extract_offset;
+            vstart_previous <= extract_previous;
+          end
+          if (walk_go) begin
+            if (need_load) begin
+              at_start <= 1'b0;
+              flow <= context_flow;
+                continuation <= 1'b0;
+            end
+            if (walk_event) begin
+              state <= probe_state;
+              element <= skip ? element_less(walk_element, 8'd64) : walk_element;
+              walker_beat <= walker_beat + {6'd0, skip};
+              copy_length <= walk_copy_length;
+              phase <= PHASE_EVENT;
+              vstart_offset <= extract_offset;
+              vstart_previous <= extract_previous;
+            end else if (end_step) begin
+              state <= end_state;
+              element <= 11'h600;
+              copy_length <= walk_copy_length;
+              walker_beat <= walker_beat + 7'd1;
+              at_start <= 1'b1;
+              vstart_offset <= end_state.distance[5:0] - {1'b0, end_state.seen};
+              vstart_previous <= end_state.distance < {20'd0, end_state.seen};
+              continuation <= present_next & (meta_next.flow == meta_beat.flow);
+            end else begin
+              state <= advance_state;
+              element <= element_less(walk_element, advance_two ? 8'd128 : 8'd64);
+              copy_length <= walk_copy_length;
+              walker_beat <= walker_beat + (advance_two ? 7'd2 : 7'd1);
+              vstart_offset <= extract_offset;
+              vstart_previous <= advance_state.distance < {20'd0, advance_state.seen};
+            end
+          end
+        end
+        default: begin
+          if (event_go) begin
+            phase <= PHASE_WALK;
+            state <= event_state;
+            vstart_offset <= boundary[5:0] - {1'b0, boundary_seen};
+            vstart_previous <= event_final_distance < {20'd0, boundary_seen};
+            if (event_advance_two) begin
+              walker_beat <= walker_beat + 7'd2;
+              state.distance <= less_beats(event_state.distance, 2'd2);
+              state.nb_end <= less_beats(event_state.nb_end, 2'd2);
+            end else if (event_advance_one) begin
+              walker_beat <= walker_beat + 7'd1;
+              state.distance <= less_beats(event_state.distance, 2'd1);
+              state.nb_end <= less_beats(event_state.nb_end, 2'd1);
+            end
+            if (element_ok) begin
+              element <= element_less(event_element_next,
+                                      event_advance_two ? 8'd128 : (event_advance_one ? 8'd64 : 8'd0));
+              copy_length <= copy_total;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Event registers
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_WALK) begin
+      for (int k = 0; k < 36; k++) begin
+        header[k] <= merged[k];
+      end
+      event_vstart <= walk_vstart[7:0];
+      event_available <= (walk_available > 9'd36) ? 6'd36 : 6'(walk_available);
+      event_room <= walk_state.nb_end - walk_state.distance + {20'd0, walk_state.seen} - 25'd4;
+    end
+  end
+
+  // Cut header store
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      for (int i = 0; i < STORES; i++) begin
+        store_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < STORES; i++) begin
+        if (event_go && (keep_store || new_store) && event_state.copy_slot[1:0] == 2'(i)) begin
+          store_valid[i] <= 1'b1;
+        end else if (event_go && store_resume && state.copy_valid && state.copy_store
+                     && state.copy_slot[1:0] == 2'(i)) begin
+          store_valid[i] <= 1'b0;
+        end else if (load_go && base_copy_store && base_state.copy_slot[1:0] == 2'(i)
+                     && (context_flow_start || !store_hit)) begin
+          store_valid[i] <= 1'b0;
+        end else if (walk_go && free_store_walk && walk_state.copy_slot[1:0] == 2'(i)) begin
+          store_valid[i] <= 1'b0;
+        end else if (store_valid[i] && store_age[i] == 2'd2) begin
+          store_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORES; i++) begin
+      if (event_go && (keep_store || new_store) && event_state.copy_slot[1:0] == 2'(i)) begin
+        store_owner[i] <= flow;
+        store_age[i] <= 2'd0;
+        for (int j = 0; j < 24; j++) begin
+          store_bytes[i][8*j +: 8] <= header[4 + j];
+        end
+      end else if (age_epoch && store_age[i] != 2'd2) begin
+        store_age[i] <= store_age[i] + 2'd1;
+      end
+    end
+  end
+
+  // Write-back of the state at a segment end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_valid <= 1'b0;
+    end else if (walk_go && end_step) begin
+      writeback_valid <= 1'b1;
+    end else if (writeback_ready) begin
+      writeback_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_go && end_step) begin
+      writeback_flow <= flow;
+      writeback_data <= end_state;
+    end
+  end
+
+  // Start descriptors and window writes
+
+  logic         start_pulse [ENGINES];
+  logic [1:0]   start_slot_q;
+  logic [9:0]   start_flow_q;
+  logic [3:0]   start_generation_q;
+  logic [1:0]   start_command_q;
+  logic         start_response_q;
+  logic         start_related_q;
+  logic         start_last_q;
+  logic [8:0]   start_length_q;
+  logic         start_path_valid_q;
+  logic [8:0]   start_path_slot_q;
+  logic [3:0]   start_path_generation_q;
+
+  logic         window_first_valid;
+  logic         window_second_valid;
+  logic         window_second_pending;
+  logic         window_first_hit [ENGINES];
+  logic         window_second_hit [ENGINES];
+  logic [1:0]   window_slot;
+  logic [127:0] window_first_data;
+  logic [127:0] window_second_data;
+  logic [15:0]  window_first_mask;
+  logic [15:0]  window_second_mask;
+  logic         window_first_header;
+  logic         window_first_done;
+  logic         window_second_header;
+  logic         window_second_done;
+  logic [15:0]  first_mask;
+  logic [15:0]  second_mask;
+  logic         window_now;
+  logic         window_second_engine [ENGINES];
+
+  assign window_now = event_go & slot_ok & use_window;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      first_mask[j] = 6'(j) < window_limit;
+      second_mask[j] = 6'(16 + j) < window_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        start_pulse[e] <= 1'b0;
+        window_first_hit[e] <= 1'b0;
+        window_second_hit[e] <= 1'b0;
+        window_second_engine[e] <= 1'b0;
+      end
+      window_first_valid <= 1'b0;
+      window_second_valid <= 1'b0;
+      window_second_pending <= 1'b0;
+      free_path_take <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        start_pulse[e] <= event_go & slot_ok & (candidate_slot[5:2] == 4'(e));
+      end
+      window_first_valid <= window_now & (|first_mask);
+      window_second_pending <= window_now & (|second_mask);
+      window_second_valid <= window_second_pending;
+      for (int e = 0; e < ENGINES; e++) begin
+        window_first_hit[e] <= window_now & (|first_mask) & (candidate_slot[5:2] == 4'(e));
+        window_second_hit[e] <= window_second_pending & window_second_engine[e];
+      end
+      free_path_take <= take_path;
+      for (int e = 0; e < ENGINES; e++) begin
+        window_second_engine[e] <= window_now & (candidate_slot[5:2] == 4'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_go && slot_ok) begin
+      start_slot_q <= candidate_slot[1:0];
+      start_flow_q <= flow;
+      start_generation_q <= state.generation;
+      start_command_q <= command_code;
+      start_response_q <= response;
+      start_related_q <= related;
+      start_last_q <= next_zero;
+      start_length_q <= copy_total;
+      start_path_valid_q <= create_request ? take_path : (related & ~response & state.open_valid);
+      start_path_slot_q <= create_request ? free_path_slot : state.open_slot;
+      start_path_generation_q <= create_request ? free_path_generation : state.open_generation;
+    end
+    if (window_now) begin
+      window_slot <= candidate_slot[1:0];
+      for (int j = 0; j < 16; j++) begin
+        window_first_data[8*j +: 8] <= header[4 + j];
+        window_second_data[8*j +: 8] <= header[20 + j];
+      end
+      window_first_mask <= first_mask;
+      window_second_mask <= second_mask;
+      window_first_header <= ({1'b0, header_byte} < 6'd16) & ({1'b0, header_byte} < window_limit);
+      window_first_done <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
+      window_second_header <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
+      window_second_done <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_port
+    logic first_hit;
+    logic second_hit;
+
+    assign start_valid[e] = start_pulse[e];
+    assign start_slot[e] = start_slot_q;
+    assign start_flow[e] = start_flow_q;
+    assign start_generation[e] = start_generation_q;
+    assign start_command[e] = start_command_q;
+    assign start_response[e] = start_response_q;
+    assign start_related[e] = start_related_q;
+    assign start_last[e] = start_last_q;
+    assign start_length[e] = start_length_q;
+    assign start_path_valid[e] = start_path_valid_q;
+    assign start_path_slot[e] = start_path_slot_q;
+    assign start_path_generation[e] = start_path_generation_q;
+
+    // Window words and channel writes never meet on one engine
+    assign first_hit = window_first_hit[e];
+    assign second_hit = window_second_hit[e];
+
+    assign copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
+    assign copy_slot[e] = (first_hit | second_hit) ? window_slot : channel_write_slot[e];
+    assign copy_word[e] = first_hit ? 4'd0 : (second_hit ? 4'd1 : channel_write_word[e]);
+    assign copy_data[e] = first_hit ? window_first_data
+                        : (second_hit ? window_second_data : channel_write_data[e]);
+    assign copy_mask[e] = first_hit ? window_first_mask
+                        : (second_hit ? window_second_mask : channel_write_mask[e]);
+    assign copy_header[e] = first_hit ? window_first_header
+                          : (second_hit ? window_second_header : channel_write_header[e]);
+    assign copy_done[e] = first_hit ? window_first_done
+                        : (second_hit ? window_second_done : channel_write_done[e]);
+  end
+
+  // Copy channels
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_channel
+    logic job_here;
+    logic cut_here;
+
+    assign job_here = job_valid & (job_slot[5:2] == 4'(e));
+    assign cut_here = cut_valid & (cut_slot[5:2] == 4'(e));
+
+    front_copy_channel u_channel (
+      .clk              (clk),
+      .rst              (rst),
+      .job_valid        (job_here),
+      .job_drop         (job_drop),
+      .job_slot         (job_slot[1:0]),
+      .job_source       (job_source),
+      .job_start        (job_start),
+      .job_end          (job_end),
+      .job_header_valid (job_header_valid),
+      .job_header_byte  (job_header_byte),
+      .job_space        (channel_space[e]),
+      .window_ok        (channel_window[e]),
+      .empty            (channel_empty[e]),
+      .job_begin        (channel_begin[e]),
+      .cut_valid        (cut_here),
+      .cut_slot         (cut_slot[1:0]),
+      .cut_end          (cut_end),
+      .frontier         (walker_beat),
+      .hold_valid       (channel_hold_valid[e]),
+      .hold_beat        (channel_hold[e]),
+      .request          (channel_request[e]),
+      .request_lanes    (channel_lanes[e]),
+      .request_beat     (channel_beat[e]),
+      .grant            (channel_grant[e]),
+      .lane_data        (lane_rd_data),
+      .write_valid      (channel_write_valid[e]),
+      .write_slot       (channel_write_slot[e]),
+      .write_word       (channel_write_word[e]),
+      .write_data       (channel_write_data[e]),
+      .write_mask       (channel_write_mask[e]),
+      .write_header     (channel_write_header[e]),
+      .write_done       (channel_write_done[e]),
+      .drop_valid       (drop_valid[e]),
+      .drop_slot        (drop_slot[e])
+    );
+  end
+
+  front_lane_arbiter #(
+    .ENGINES (ENGINES)
+  ) u_arbiter (
+    .clk           (clk),
+    .rst           (rst),
+    .request       (channel_request),
+    .request_lanes (channel_lanes),
+    .request_beat  (channel_beat),
+    .job_begin     (channel_begin),
+    .grant         (channel_grant),
+    .lane_rd_en    (lane_rd_en),
+    .lane_rd_addr  (lane_rd_addr)
+  );
+
+  // Counters, occupancy and idle
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_message <= 1'b0;
+      count_transform <= 1'b0;
+      count_framing_error <= 1'b0;
+      count_slot_skip <= 1'b0;
+      count_slot_timeout <= 1'b0;
+    end else begin
+      count_message <= event_go & element_ok;
+      count_transform <= event_go & not_smb2 & is_transform;
+      count_framing_error <= event_go & (short_error | (not_smb2 & ~is_transform) | next_error);
+      count_slot_skip <= event_go & element_ok & decodable & ~slot_ok;
+      count_slot_timeout <= expire_take | (load_go & load_drop) | (walk_go & end_step & end_drop);
+    end
+  end
+
+  logic [6:0] newest_next;
+  logic [6:0] walker_next;
+  logic [6:0] hold_max;
+  logic       channels_empty;
+
+  assign newest_next = beat_valid ? beat_address + 7'd1 : newest;
+
+  always_comb begin
+    walker_next = walker_beat;
+    if (phase == PHASE_WALK && walk_go && walk_event) begin
+      walker_next = walker_beat + {6'd0, skip};
+    end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
+      walker_next = walker_beat + ((end_step || !advance_two) ? 7'd1 : 7'd2);
+    end else if (phase == PHASE_EVENT && event_go) begin
+      walker_next = walker_beat + (event_advance_two ? 7'd2 : (event_advance_one ? 7'd1 : 7'd0));
+    end
+  end
+
+  // Register each channel's age first, since the port needs the figure only for its limit
+  logic [6:0] hold_age [ENGINES];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (channel_hold_valid[e] && 7'(newest - channel_hold[e]) <= 7'd120) begin
+        hold_age[e] <= 7'(newest - channel_hold[e]);
+      end else begin
+        hold_age[e] <= 7'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    hold_max = newest - walker_beat;
+    if (pending_valid && 7'(newest - pending_source[12:6]) > hold_max) begin
+      hold_max = 7'(newest - pending_source[12:6]);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (hold_age[e] > hold_max) begin
+        hold_max = hold_age[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_beats <= 8'd0;
+      window_beats <= 4'd0;
+      front_idle <= 1'b0;
+    end else begin
+      held_beats <= {1'b0, hold_max} + 8'd1;
+      window_beats <= (7'(newest_next - walker_next) > 7'd15) ? 4'd15 : 4'(newest_next - walker_next);
+      front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
+                  & ~writeback_valid & ~pending_valid & ~window_first_valid & ~window_second_pending & ~window_second_valid
+                  & channels_empty;
+    end
+  end
+
+  always_comb begin
+    channels_empty = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      channels_empty = channels_empty & channel_empty[e] & ~channel_write_valid[e] & ~drop_valid[e];
+    end
+  end
+
+
+endmodule

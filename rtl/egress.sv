@@ -1,0 +1,156 @@
+// Record egress buffer
+
+module egress (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         reset_n_async,
+
+  input  logic         record_valid,
+  input  logic [255:0] record_data,
+  input  logic         record_first,
+  output logic         record_space,
+
+  output logic [255:0] rec_data,
+  output logic         rec_valid,
+  input  logic         rec_ready,
+
+  output logic         egress_idle,
+
+  input  logic         bist_sel,
+  input  logic         bist_rd_en,
+  input  logic         bist_wr_en,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_expect,
+  output logic [3:0]   bist_fail
+);
+
+  localparam int DEPTH = 64;
+  localparam int STAGE_ENTRIES = 3;
+
+  // Pairing decides on record_space up to five operations ahead of the beats
+  // it sends, so the flag reserves ten beats rather than the two of one record.
+  localparam int RECORD_RESERVE = 10;
+
+  logic [255:0] beat;
+  logic [5:0]   write_pointer_q;
+  logic [5:0]   read_pointer_q;
+  logic [6:0]   stored_q;
+  logic [6:0]   stored_next;
+  logic [1:0]   reading_q;
+  logic [1:0]   in_flight;
+  logic [255:0] read_data;
+  logic [255:0] stage_q [STAGE_ENTRIES];
+  logic [1:0]   stage_count_q;
+  logic [1:0]   stage_count_next;
+  logic [1:0]   push_index;
+  logic         out_valid_q;
+  logic         space_q;
+  logic         pop;
+  logic         bypass;
+  logic         write;
+  logic         read;
+  logic         land;
+  logic         push;
+  logic [255:0] push_data;
+
+  assign beat = {record_first, record_data[254:0]};
+
+  // Route each beat past the buffer when nothing is queued
+  assign in_flight = 2'(reading_q[0]) + 2'(reading_q[1]);
+  assign pop = out_valid_q && rec_ready;
+  assign bypass = record_valid && (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q != 2'd3);
+  assign write = record_valid && !bypass;
+
+  // Read ahead while the output stage has room for the data
+  assign read = (stored_q != 7'd0) && ((3'(stage_count_q) + 3'(in_flight)) < (3'(STAGE_ENTRIES) + 3'(pop)));
+  assign land = reading_q[1];
+  assign push = land || bypass;
+  assign push_data = land ? read_data : beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer_q <= 6'd0;
+      read_pointer_q <= 6'd0;
+      stored_q <= 7'd0;
+      reading_q <= 2'd0;
+    end else begin
+      if (write) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+      stored_q <= stored_next;
+      reading_q <= {reading_q[0], read};
+    end
+  end
+
+  assign stored_next = stored_q + 7'(write) - 7'(read);
+
+  // Advance the output stage
+  assign stage_count_next = stage_count_q - 2'(pop) + 2'(push);
+  assign push_index = stage_count_q - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count_q <= 2'd0;
+      out_valid_q <= 1'b0;
+    end else begin
+      stage_count_q <= stage_count_next;
+      out_valid_q <= stage_count_next != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
+      if (push && (push_index == 2'(entry))) begin
+        stage_q[entry] <= push_data;
+      end else if (pop && (entry < STAGE_ENTRIES - 1)) begin
+        stage_q[entry] <= stage_q[entry + 1];
+      end
+    end
+  end
+
+  // Drive the record port
+  // The core reset falls asynchronously, so it is gated in after the register
+  // to keep a beat from being taken on the edge where the reset takes effect.
+  assign rec_data = stage_q[0];
+  assign rec_valid = out_valid_q && reset_n_async;
+
+  // Tell pairing whether a record can start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      space_q <= 1'b0;
+    end else begin
+      space_q <= stored_next <= 7'(DEPTH - RECORD_RESERVE);
+    end
+  end
+
+  assign record_space = space_q;
+  assign egress_idle = (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q == 2'd0) && !record_valid;
+
+  // Record buffer, 64 bits per bank
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    ram_2p_64x64 u_buffer (
+      .clk         (clk),
+      .rd_en       (read),
+      .rd_addr     (read_pointer_q),
+      .rd_data     (read_data[64 * bank +: 64]),
+      .wr_en       (write),
+      .wr_addr     (write_pointer_q),
+      .wr_data     (beat[64 * bank +: 64]),
+      .wr_mask     ({64{1'b1}}),
+      .bist_sel    (bist_sel),
+      .bist_rd_en  (bist_rd_en),
+      .bist_wr_en  (bist_wr_en),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_cmp    (bist_cmp),
+      .bist_expect (bist_expect),
+      .bist_fail   (bist_fail[bank])
+    );
+  end
+
+endmodule

@@ -1,0 +1,740 @@
+// SMB2 extractor engine
+
+module extract_engine #(
+  parameter int ENGINE_INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Element start
+  input  logic         start_valid,
+  input  logic [1:0]   start_slot,
+  input  logic [9:0]   start_flow,
+  input  logic [3:0]   start_generation,
+  input  logic [1:0]   start_command,
+  input  logic         start_response,
+  input  logic         start_related,
+  input  logic         start_last,
+  input  logic [8:0]   start_length,
+  input  logic         start_path_valid,
+  input  logic [8:0]   start_path_slot,
+  input  logic [3:0]   start_path_generation,
+
+  // Copy writes
+  input  logic         copy_valid,
+  input  logic [1:0]   copy_slot,
+  input  logic [3:0]   copy_word,
+  input  logic [127:0] copy_data,
+  input  logic [15:0]  copy_mask,
+  input  logic         copy_header,
+  input  logic         copy_done,
+
+  // Drops and releases
+  input  logic         drop_valid,
+  input  logic [1:0]   drop_slot,
+  output logic         release_valid,
+  output logic [1:0]   release_slot,
+
+  // Command link
+  output logic         command_valid,
+  input  logic         command_ready,
+  output logic [2:0]   command_kind,
+  output logic [5:0]   command_tag,
+  output logic [255:0] command_data,
+
+  output logic         engine_idle,
+
+  // Buffer BIST
+  input  logic         bist_sel,
+  input  logic         bist_rd_en,
+  input  logic         bist_wr_en,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_expect,
+  output logic [1:0]   bist_fail
+);
+
+  localparam logic [3:0] ENGINE_TAG = 4'(ENGINE_INDEX);
+
+  localparam logic [1:0] COMMAND_CREATE = 2'd0;
+  localparam logic [1:0] COMMAND_CLOSE = 2'd1;
+
+  localparam logic [2:0] KIND_LOOKUP = 3'd0;
+  localparam logic [2:0] KIND_FILE_ID = 3'd1;
+  localparam logic [2:0] KIND_REQUEST = 3'd2;
+  localparam logic [2:0] KIND_CREATE_FIRST = 3'd3;
+  localparam logic [2:0] KIND_CREATE_PATH = 3'd4;
+
+  localparam logic [4:0] WORD_REQUEST = 5'd4;
+  localparam logic [4:0] WORD_NAME = 5'd6;
+  localparam logic [4:0] WORD_FILE_ID = 5'd8;
+
+  // Slot state
+  logic [3:0]   slot_busy;
+  logic [3:0]   slot_done;
+  logic [3:0]   slot_dropped;
+  logic [3:0]   lookup_waiting;
+  logic [3:0]   decode_waiting;
+  logic [3:0]   slot_releasable;
+  logic [1:0]   release_pick;
+
+  // Slot descriptors
+  logic [3:0]   slot_response;
+  logic [3:0]   slot_related;
+  logic [3:0]   slot_last;
+  logic [3:0]   slot_path_valid;
+  logic [1:0]   slot_command [4];
+  logic [9:0]   slot_flow [4];
+  logic [3:0]   slot_generation [4];
+  logic [8:0]   slot_length [4];
+  logic [8:0]   slot_path_slot [4];
+  logic [3:0]   slot_path_generation [4];
+
+  // Header fields taken from the copy port
+  logic [31:0]  slot_status [4];
+  logic [63:0]  slot_message_id [4];
+  logic [3:0]   slot_async;
+
+  // Copy port decode
+  logic         copy_start_hit;
+  logic         copy_response;
+  logic [1:0]   copy_command;
+  logic         copy_lookup;
+  logic         copy_decode;
+
+  // Lookup queue
+  logic         lookup_push;
+  logic         lookup_pop;
+  logic         lookup_empty;
+  logic [1:0]   lookup_head;
+  logic         lookup_bypass;
+  logic         lookup_available;
+  logic [1:0]   lookup_slot;
+  logic [31:0]  lookup_status;
+  logic [63:0]  lookup_message_id;
+  logic         lookup_async;
+  logic [255:0] lookup_data;
+
+  // Decode queue
+  logic         decode_push;
+  logic         decode_pop;
+  logic         decode_empty;
+  logic [1:0]   decode_head;
+  logic         decode_skip;
+
+  // Decoder
+  logic         decode_active;
+  logic [1:0]   decode_slot;
+  logic [1:0]   decode_beat;
+  logic         decode_ready;
+  logic         decode_create;
+  logic         decode_file_id;
+  logic         decode_close;
+  logic         decode_last_beat;
+  logic [2:0]   decode_kind;
+  logic [255:0] decode_data;
+  logic [8:0]   decode_length;
+
+  // Buffer reads
+  logic         read_active;
+  logic [4:0]   read_word;
+  logic [1:0]   read_left;
+  logic [1:0]   read_index;
+  logic         read_name;
+  logic         return1_valid;
+  logic [4:0]   return1_word;
+  logic [1:0]   return1_index;
+  logic         return1_name;
+  logic         return2_valid;
+  logic [1:0]   return2_index;
+  logic         return2_name;
+  logic [63:0]  buffer_rd_data_low;
+  logic [63:0]  buffer_rd_data_high;
+  logic [127:0] return_data;
+  logic [15:0]  return1_byte_valid;
+  logic [15:0]  return2_byte_valid;
+  logic [127:0] return_masked;
+  logic [127:0] return_rotated;
+  logic [3:0]   rotation;
+  logic [127:0] rotate_stage [5];
+
+  // Decoded fields
+  logic [127:0] chunk [3];
+  logic [2:0]   file_id_ones;
+  logic [15:0]  name_offset;
+  logic [15:0]  name_length;
+  logic         name_outside;
+  logic [8:0]   name_available;
+  logic [5:0]   name_clip;
+  logic [5:0]   path_length;
+  logic [47:0]  path_byte_valid;
+  logic [383:0] path_bytes;
+  logic [23:0]  request_length;
+  logic [45:0]  request_offset;
+  logic [127:0] request_file_id;
+  logic         request_file_id_ones;
+
+  // Command register
+  logic         command_free;
+  logic         load_continue;
+  logic         load_lookup;
+  logic         load_decode;
+  logic         command_load;
+  logic         command_valid_next;
+  logic [3:0]   slot_busy_next;
+
+  // Gated data clock
+  logic         data_enable;
+  logic         data_clk;
+  logic         command_clk;
+
+  // Buffer write masks
+  logic [63:0]  copy_bit_mask_low;
+  logic [63:0]  copy_bit_mask_high;
+  logic         copy_write_low;
+  logic         copy_write_high;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      copy_bit_mask_low[8*j +: 8] = {8{copy_mask[j]}};
+      copy_bit_mask_high[8*j +: 8] = {8{copy_mask[8+j]}};
+    end
+  end
+
+  assign copy_write_low = copy_valid & (|copy_mask[7:0]);
+  assign copy_write_high = copy_valid & (|copy_mask[15:8]);
+
+  // Message buffer, bytes 0 to 7 and 8 to 15 of each word
+  ram_2p_64x64 u_buffer_lo (
+    .clk         (clk),
+    .rd_en       (read_active),
+    .rd_addr     ({decode_slot, read_word[3:0]}),
+    .rd_data     (buffer_rd_data_low),
+    .wr_en       (copy_write_low),
+    .wr_addr     ({copy_slot, copy_word}),
+    .wr_data     (copy_data[63:0]),
+    .wr_mask     (copy_bit_mask_low),
+    .bist_sel    (bist_sel),
+    .bist_rd_en  (bist_rd_en),
+    .bist_wr_en  (bist_wr_en),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_cmp    (bist_cmp),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[0])
+  );
+
+  ram_2p_64x64 u_buffer_hi (
+    .clk         (clk),
+    .rd_en       (read_active),
+    .rd_addr     ({decode_slot, read_word[3:0]}),
+    .rd_data     (buffer_rd_data_high),
+    .wr_en       (copy_write_high),
+    .wr_addr     ({copy_slot, copy_word}),
+    .wr_data     (copy_data[127:64]),
+    .wr_mask     (copy_bit_mask_high),
+    .bist_sel    (bist_sel),
+    .bist_rd_en  (bist_rd_en),
+    .bist_wr_en  (bist_wr_en),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_cmp    (bist_cmp),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail[1])
+  );
+
+  // Gate the data registers while no slot is in use
+  assign data_enable = (|slot_busy) | start_valid;
+
+  clock_gate u_data_clock_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Resolve a start in the same cycle as the copy write
+  assign copy_start_hit = start_valid & (start_slot == copy_slot);
+  assign copy_response = copy_start_hit ? start_response : slot_response[copy_slot];
+  assign copy_command = copy_start_hit ? start_command : slot_command[copy_slot];
+
+  assign copy_lookup = copy_valid & copy_header & copy_response;
+  assign copy_decode = copy_valid & copy_done & (~copy_response | (copy_command == COMMAND_CREATE));
+
+  // Load descriptors on their own slot clocks
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic        slot_clk;
+    logic [41:0] descriptor;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (start_valid && start_slot == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      descriptor <= {start_response, start_related, start_last, start_command, start_flow, start_generation,
+                     start_length, start_path_valid, start_path_slot, start_path_generation};
+    end
+
+    assign slot_response[k] = descriptor[41];
+    assign slot_related[k] = descriptor[40];
+    assign slot_last[k] = descriptor[39];
+    assign slot_command[k] = descriptor[38:37];
+    assign slot_flow[k] = descriptor[36:27];
+    assign slot_generation[k] = descriptor[26:23];
+    assign slot_length[k] = descriptor[22:14];
+    assign slot_path_valid[k] = descriptor[13];
+    assign slot_path_slot[k] = descriptor[12:4];
+    assign slot_path_generation[k] = descriptor[3:0];
+  end
+
+  // Capture header fields
+  always_ff @(posedge data_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (copy_valid && copy_slot == 2'(k) && copy_word == 4'd0 && copy_mask[8+j]) begin
+          slot_status[k][8*j +: 8] <= copy_data[64+8*j +: 8];
+        end else if (start_valid && start_slot == 2'(k)) begin
+          slot_status[k][8*j +: 8] <= 8'd0;
+        end
+      end
+
+      for (int j = 0; j < 8; j++) begin
+        if (copy_valid && copy_slot == 2'(k) && copy_word == 4'd1 && copy_mask[8+j]) begin
+          slot_message_id[k][8*j +: 8] <= copy_data[64+8*j +: 8];
+        end else if (start_valid && start_slot == 2'(k)) begin
+          slot_message_id[k][8*j +: 8] <= 8'd0;
+        end
+      end
+
+      if (copy_valid && copy_slot == 2'(k) && copy_word == 4'd1 && copy_mask[0]) begin
+        slot_async[k] <= copy_data[1];
+      end else if (start_valid && start_slot == 2'(k)) begin
+        slot_async[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Order lookups by their header writes
+  engine_slot_queue u_lookup_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (lookup_push),
+    .push_slot (copy_slot),
+    .pop       (lookup_pop),
+    .empty     (lookup_empty),
+    .head_slot (lookup_head)
+  );
+
+  // A header write with nothing queued goes straight to the command register
+  assign lookup_bypass = copy_lookup & lookup_empty & ~copy_start_hit;
+  assign lookup_available = ~lookup_empty | lookup_bypass;
+  assign lookup_slot = lookup_empty ? copy_slot : lookup_head;
+  assign lookup_pop = load_lookup & ~lookup_empty;
+  assign lookup_push = copy_lookup & ~(load_lookup & lookup_empty);
+
+  // Merge header bytes written in this cycle
+  always_comb begin
+    lookup_status = slot_status[lookup_slot];
+    lookup_message_id = slot_message_id[lookup_slot];
+    lookup_async = slot_async[lookup_slot];
+    if (copy_valid && copy_slot == lookup_slot && copy_word == 4'd0) begin
+      for (int j = 0; j < 4; j++) begin
+        if (copy_mask[8+j]) begin
+          lookup_status[8*j +: 8] = copy_data[64+8*j +: 8];
+        end
+      end
+    end
+    if (copy_valid && copy_slot == lookup_slot && copy_word == 4'd1) begin
+      for (int j = 0; j < 8; j++) begin
+        if (copy_mask[8+j]) begin
+          lookup_message_id[8*j +: 8] = copy_data[64+8*j +: 8];
+        end
+      end
+      if (copy_mask[0]) begin
+        lookup_async = copy_data[1];
+      end
+    end
+  end
+
+  // Build the lookup beat
+  always_comb begin
+    lookup_data = '0;
+    lookup_data[63:0] = lookup_message_id;
+    lookup_data[95:64] = lookup_status;
+    lookup_data[105:96] = slot_flow[lookup_slot];
+    lookup_data[109:106] = slot_generation[lookup_slot];
+    lookup_data[111:110] = slot_command[lookup_slot];
+    lookup_data[112] = lookup_async;
+    lookup_data[113] = slot_last[lookup_slot];
+    lookup_data[114] = slot_related[lookup_slot];
+  end
+
+  // Order decodes by their last copy writes
+  engine_slot_queue u_decode_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (decode_push),
+    .push_slot (copy_slot),
+    .pop       (decode_pop),
+    .empty     (decode_empty),
+    .head_slot (decode_head)
+  );
+
+  assign decode_push = copy_decode;
+  assign decode_pop = ~decode_active & ~decode_empty;
+
+  // Skip a failed CREATE response
+  assign decode_skip = slot_response[decode_head] & (slot_status[decode_head] != 32'd0);
+
+  // Decoder state
+  assign decode_create = ~slot_response[decode_slot] & (slot_command[decode_slot] == COMMAND_CREATE);
+  assign decode_file_id = slot_response[decode_slot];
+  assign decode_close = slot_command[decode_slot] == COMMAND_CLOSE;
+  assign decode_length = slot_length[decode_slot];
+  assign decode_ready = decode_active & ~read_active & ~return1_valid & ~return2_valid;
+  assign decode_last_beat = ~decode_create | (decode_beat == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_active <= 1'b0;
+      decode_slot <= 2'd0;
+      decode_beat <= 2'd0;
+    end else if (decode_pop) begin
+      decode_active <= ~decode_skip;
+      decode_slot <= decode_head;
+      decode_beat <= 2'd0;
+    end else if (load_continue || load_decode) begin
+      decode_beat <= decode_beat + 2'd1;
+      if (decode_last_beat) begin
+        decode_active <= 1'b0;
+      end
+    end
+  end
+
+  // Issue buffer reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_word <= 5'd0;
+      read_left <= 2'd0;
+      read_index <= 2'd0;
+      read_name <= 1'b0;
+    end else if (decode_pop && !decode_skip) begin
+      read_active <= 1'b1;
+      read_index <= 2'd0;
+      if (slot_response[decode_head]) begin
+        read_word <= WORD_FILE_ID;
+        read_left <= 2'd0;
+        read_name <= 1'b0;
+      end else if (slot_command[decode_head] == COMMAND_CREATE) begin
+        read_word <= WORD_NAME;
+        read_left <= 2'd0;
+        read_name <= 1'b1;
+      end else begin
+        read_word <= WORD_REQUEST;
+        read_left <= 2'd1;
+        read_name <= 1'b0;
+      end
+    end else if (return2_valid && return2_name) begin
+      read_active <= 1'b1;
+      read_word <= {1'b0, return_masked[103:100]};
+      read_left <= 2'd3;
+      read_index <= 2'd0;
+      read_name <= 1'b0;
+    end else if (read_active) begin
+      if (read_left == 2'd0) begin
+        read_active <= 1'b0;
+      end
+      read_word <= read_word + 5'd1;
+      read_left <= read_left - 2'd1;
+      read_index <= read_index + 2'd1;
+    end
+  end
+
+  // Follow reads to their data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return1_valid <= 1'b0;
+      return2_valid <= 1'b0;
+    end else begin
+      return1_valid <= read_active;
+      return2_valid <= return1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return1_word <= read_word;
+    return1_index <= read_index;
+    return1_name <= read_name;
+    return2_index <= return1_index;
+    return2_name <= return1_name;
+  end
+
+  // Mark bytes past the copied length a cycle ahead of the data
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      return1_byte_valid[j] = (return1_word < decode_length[8:4])
+                            | ((return1_word == decode_length[8:4]) & (4'(j) < decode_length[3:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return2_byte_valid <= return1_byte_valid;
+  end
+
+  // Clear bytes past the copied length
+  assign return_data = {buffer_rd_data_high, buffer_rd_data_low};
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      return_masked[8*j +: 8] = return_data[8*j +: 8] & {8{return2_byte_valid[j]}};
+    end
+  end
+
+  // Align path bytes to the name offset
+  assign rotate_stage[0] = return_masked;
+  assign rotate_stage[1] = rotation[0] ? {rotate_stage[0][7:0], rotate_stage[0][127:8]} : rotate_stage[0];
+  assign rotate_stage[2] = rotation[1] ? {rotate_stage[1][15:0], rotate_stage[1][127:16]} : rotate_stage[1];
+  assign rotate_stage[3] = rotation[2] ? {rotate_stage[2][31:0], rotate_stage[2][127:32]} : rotate_stage[2];
+  assign rotate_stage[4] = rotation[3] ? {rotate_stage[3][63:0], rotate_stage[3][127:64]} : rotate_stage[3];
+  assign return_rotated = rotate_stage[4];
+
+  // Assemble decoded words
+  always_ff @(posedge data_clk) begin
+    if (decode_pop) begin
+      rotation <= 4'd0;
+    end else if (return2_valid && return2_name) begin
+      rotation <= return_masked[99:96];
+    end
+
+    if (return2_valid && return2_name) begin
+      name_offset <= return_masked[111:96];
+      name_length <= return_masked[127:112];
+    end
+
+    for (int c = 0; c < 3; c++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (return2_valid && !return2_name
+            && (return2_index == 2'(c)
+                || (return2_index == 2'(c + 1) && (5'(j) + {1'b0, rotation}) >= 5'd16))) begin
+          chunk[c][8*j +: 8] <= return_rotated[8*j +: 8];
+        end
+      end
+    end
+
+    if (return2_valid && !return2_name && return2_index == 2'd0) begin
+      file_id_ones[0] <= &return_masked[127:64];
+    end
+    if (return2_valid && !return2_name && return2_index == 2'd1) begin
+      file_id_ones[1] <= &return_masked[63:0];
+      file_id_ones[2] <= &return_masked[127:64];
+    end
+  end
+
+  // Clip the path to the name and the copied bytes
+  always_ff @(posedge data_clk) begin
+    name_outside <= (name_offset[15:8] != 8'd0) | ({1'b0, name_offset[7:0]} >= decode_length);
+    name_available <= decode_length - {1'b0, name_offset[7:0]};
+    name_clip <= (name_length > 16'd48) ? 6'd48 : name_length[5:0];
+    if (name_outside) begin
+      path_length <= 6'd0;
+    end else if (name_available < {3'd0, name_clip}) begin
+      path_length <= name_available[5:0];
+    end else begin
+      path_length <= name_clip;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 48; i++) begin
+      path_byte_valid[i] = 6'(i) < path_length;
+      path_bytes[8*i +: 8] = chunk[i / 16][8*(i % 16) +: 8] & {8{path_byte_valid[i]}};
+    end
+  end
+
+  // Request fields
+  always_comb begin
+    if (decode_close) begin
+      request_length = 24'd0;
+      request_offset = 46'd0;
+      request_file_id = {chunk[1][63:0], chunk[0][127:64]};
+      request_file_id_ones = file_id_ones[0] & file_id_ones[1];
+    end else begin
+      request_length = (chunk[0][63:56] != 8'd0) ? 24'hFFFFFF : chunk[0][55:32];
+      request_offset = chunk[0][109:64];
+      request_file_id = chunk[1];
+      request_file_id_ones = file_id_ones[1] & file_id_ones[2];
+    end
+  end
+
+  // Build the decoder beat
+  always_comb begin
+    decode_data = '0;
+    decode_kind = KIND_REQUEST;
+    if (decode_file_id) begin
+      decode_kind = KIND_FILE_ID;
+      decode_data[127:0] = chunk[0];
+    end else if (decode_create && decode_beat == 2'd1) begin
+      decode_kind = KIND_CREATE_PATH;
+      decode_data = path_bytes[255:0];
+    end else if (decode_create && decode_beat == 2'd2) begin
+      decode_kind = KIND_CREATE_PATH;
+      decode_data[127:0] = path_bytes[383:256];
+    end else begin
+      decode_data[18:0] = slot_message_id[decode_slot][18:0];
+      decode_data[26:19] = slot_message_id[decode_slot][7:0];
+      decode_data[36:27] = slot_flow[decode_slot];
+      decode_data[40:37] = slot_generation[decode_slot];
+      decode_data[42:41] = slot_command[decode_slot];
+      decode_data[242] = slot_path_valid[decode_slot];
+      decode_data[251:243] = slot_path_slot[decode_slot];
+      decode_data[255:252] = slot_path_generation[decode_slot];
+      if (decode_create) begin
+        decode_kind = KIND_CREATE_FIRST;
+        decode_data[48:43] = path_length;
+      end else begin
+        decode_data[66:43] = request_length;
+        decode_data[112:67] = request_offset;
+        decode_data[240:113] = request_file_id;
+        decode_data[241] = request_file_id_ones & slot_related[decode_slot];
+      end
+    end
+  end
+
+  // Choose the next command: CREATE beats stay together, then lookups, then decodes
+  assign command_free = ~command_valid | command_ready;
+  assign load_continue = command_free & decode_ready & decode_create & (decode_beat != 2'd0);
+  assign load_lookup = command_free & ~load_continue & lookup_available;
+  assign load_decode = command_free & ~load_continue & ~lookup_available & decode_ready;
+  assign command_load = load_continue | load_lookup | load_decode;
+  assign command_valid_next = command_load | (command_valid & ~command_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+      command_kind <= 3'd0;
+      command_tag <= 6'd0;
+    end else begin
+      command_valid <= command_valid_next;
+      if (load_lookup) begin
+        command_kind <= KIND_LOOKUP;
+        command_tag <= {ENGINE_TAG, lookup_slot};
+      end else if (load_continue || load_decode) begin
+        command_kind <= decode_kind;
+        command_tag <= {ENGINE_TAG, decode_slot};
+      end
+    end
+  end
+
+  clock_gate u_command_clock_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (load_lookup) begin
+      command_data <= lookup_data;
+    end else begin
+      command_data <= decode_data;
+    end
+  end
+
+  // Free a slot once nothing of it is left to send
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_releasable[k] = slot_busy[k]
+                         & (slot_done[k] | slot_dropped[k])
+                         & ~lookup_waiting[k]
+                         & ~decode_waiting[k]
+                         & ~(decode_active & (decode_slot == 2'(k)))
+                         & ~(command_valid & ~command_ready & (command_tag[1:0] == 2'(k)));
+    end
+  end
+
+  always_comb begin
+    release_pick = 2'd3;
+    for (int k = 3; k >= 0; k--) begin
+      if (slot_releasable[k]) begin
+        release_pick = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+      release_slot <= 2'd0;
+    end else begin
+      release_valid <= |slot_releasable;
+      release_slot <= release_pick;
+    end
+  end
+
+  always_comb begin
+    slot_busy_next = slot_busy;
+    if (|slot_releasable) begin
+      slot_busy_next[release_pick] = 1'b0;
+    end
+    if (start_valid) begin
+      slot_busy_next[start_slot] = 1'b1;
+    end
+  end
+
+  // Track slot events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_busy <= 4'd0;
+      slot_done <= 4'd0;
+      slot_dropped <= 4'd0;
+      lookup_waiting <= 4'd0;
+      decode_waiting <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if ((|slot_releasable) && release_pick == 2'(k)) begin
+          slot_busy[k] <= 1'b0;
+          slot_done[k] <= 1'b0;
+          slot_dropped[k] <= 1'b0;
+        end
+        if (start_valid && start_slot == 2'(k)) begin
+          slot_busy[k] <= 1'b1;
+          slot_done[k] <= 1'b0;
+          slot_dropped[k] <= 1'b0;
+        end
+        if (copy_valid && copy_done && copy_slot == 2'(k)) begin
+          slot_done[k] <= 1'b1;
+        end
+        if (drop_valid && drop_slot == 2'(k)) begin
+          slot_dropped[k] <= slot_busy[k];
+        end
+
+        if (lookup_push && copy_slot == 2'(k)) begin
+          lookup_waiting[k] <= 1'b1;
+        end else if (lookup_pop && lookup_head == 2'(k)) begin
+          lookup_waiting[k] <= 1'b0;
+        end
+
+        if (decode_push && copy_slot == 2'(k)) begin
+          decode_waiting[k] <= 1'b1;
+        end else if (decode_pop && decode_head == 2'(k)) begin
+          decode_waiting[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_idle <= 1'b1;
+    end else begin
+      engine_idle <= (slot_busy_next == 4'd0) & ~command_valid_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,318 @@
+// Flow context store
+
+module framer #(
+  parameter int QUEUE_DEPTH = 8,
+  parameter int POST_DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         sweep,
+  output logic         framer_sweep_done,
+
+  // Context read at a segment's first beat
+  input  logic         read_valid,
+  input  logic [9:0]   read_flow,
+  input  logic         read_flow_start,
+  input  logic         read_short_end,
+
+  // Contexts in segment order
+  output logic         context_valid,
+  output logic [9:0]   context_flow,
+  output logic [127:0] context_data,
+  output logic         context_flow_start,
+  output logic         context_short_end,
+  output logic [6:0]   context_hint,
+  input  logic         context_take,
+
+  // Write-back at a segment's end
+  input  logic         writeback_valid,
+  input  logic [9:0]   writeback_flow,
+  input  logic [127:0] writeback_data,
+  output logic         writeback_ready,
+
+  output logic         framer_idle,
+
+  // Memory test
+  input  logic         bist_sel,
+  input  logic         bist_en,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_expect,
+  output logic [3:0]   bist_fail
+);
+
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  logic               read_stage1_valid;
+  logic [9:0]         read_stage1_flow;
+  logic               read_stage1_start;
+  logic               read_stage1_end;
+  logic               read_stage2_end;
+  logic               read_stage2_valid;
+  logic [9:0]         read_stage2_flow;
+  logic               read_stage2_start;
+  logic [127:0]       bank_rd_data [4];
+  logic [127:0]       read_data;
+  logic [127:0]       forward_data;
+
+  logic               post_valid [POST_DEPTH];
+  logic               post_dirty [POST_DEPTH];
+  logic               post_retire [POST_DEPTH];
+  logic [9:0]         post_flow [POST_DEPTH];
+  logic [127:0]       post_data [POST_DEPTH];
+  logic               post_match [POST_DEPTH];
+  logic               post_free [POST_DEPTH];
+  logic               post_insert [POST_DEPTH];
+  logic               post_drain [POST_DEPTH];
+  logic               writeback_hit;
+  logic               writeback_accept;
+
+  logic               bank_en [4];
+  logic               bank_we [4];
+  logic [7:0]         bank_addr [4];
+  logic [127:0]       bank_wr_data [4];
+
+  logic [9:0]         queue_flow [QUEUE_DEPTH];
+  logic [127:0]       queue_data [QUEUE_DEPTH];
+  logic               queue_start [QUEUE_DEPTH];
+  logic               queue_end [QUEUE_DEPTH];
+  logic [6:0]         queue_hint [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic               queue_push;
+  logic               queue_pop;
+
+  logic [7:0]         sweep_count;
+  logic               sweep_finished;
+
+  // Read pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_stage1_valid <= 1'b0;
+      read_stage2_valid <= 1'b0;
+    end else begin
+      read_stage1_valid <= read_valid & ~sweep;
+      read_stage2_valid <= read_stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage1_flow <= read_flow;
+    read_stage2_flow <= read_stage1_flow;
+    read_stage1_start <= read_flow_start;
+    read_stage2_start <= read_stage1_start;
+    read_stage1_end <= read_short_end;
+    read_stage2_end <= read_stage1_end;
+  end
+
+  // Compute where the next header starts, as an offset in the first beat and whether it began in
+  // the segment before. The dispatcher extracts from it, so the context data stays off that path.
+  function automatic logic [6:0] extract_hint(input logic [127:0] data);
+    logic [24:0] distance;
+    logic [4:0]  seen;
+    distance = data[29:5];
+    seen = data[59:55];
+    return {(distance < {20'd0, seen}), 6'(distance[5:0] - {1'b0, seen})};
+  endfunction
+
+  // Select the bank of the returning read
+  assign read_data = bank_rd_data[read_stage2_flow[1:0]];
+
+  // Forward the newest state of the flow
+  always_comb begin
+    forward_data = read_data;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      if (post_valid[i] && post_flow[i] == read_stage2_flow) begin
+        forward_data = post_data[i];
+      end
+    end
+    if (writeback_accept && writeback_flow == read_stage2_flow) begin
+      forward_data = writeback_data;
+    end
+  end
+
+  // Post buffer, one entry per flow
+  assign writeback_accept = writeback_valid & writeback_ready;
+
+  always_comb begin
+    writeback_hit = 1'b0;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      post_match[i] = post_valid[i] & (post_flow[i] == writeback_flow);
+      post_free[i] = ~post_valid[i];
+      writeback_hit = writeback_hit | post_match[i];
+    end
+  end
+
+  always_comb begin
+    logic placed;
+    placed = 1'b0;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      post_insert[i] = 1'b0;
+      if (writeback_accept) begin
+        if (writeback_hit) begin
+          post_insert[i] = post_match[i];
+        end else if (post_free[i] && !placed) begin
+          post_insert[i] = 1'b1;
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    writeback_ready = 1'b0;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      writeback_ready = writeback_ready | post_free[i];
+    end
+  end
+
+  // Drain into banks that have no read this cycle
+  always_comb begin
+    logic bank_taken [4];
+    for (int j = 0; j < 4; j++) begin
+      bank_taken[j] = sweep | (read_valid && read_flow[1:0] == 2'(j));
+      bank_en[j] = 1'b0;
+      bank_we[j] = 1'b0;
+      bank_addr[j] = read_flow[9:2];
+      bank_wr_data[j] = '0;
+      if (sweep) begin
+        bank_en[j] = ~sweep_finished;
+        bank_we[j] = 1'b1;
+        bank_addr[j] = sweep_count;
+      end else if (read_valid && read_flow[1:0] == 2'(j)) begin
+        bank_en[j] = 1'b1;
+      end
+    end
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      post_drain[i] = 1'b0;
+      if (post_dirty[i] && !bank_taken[post_flow[i][1:0]]) begin
+        post_drain[i] = 1'b1;
+        bank_taken[post_flow[i][1:0]] = 1'b1;
+        bank_en[post_flow[i][1:0]] = 1'b1;
+        bank_we[post_flow[i][1:0]] = 1'b1;
+        bank_addr[post_flow[i][1:0]] = post_flow[i][9:2];
+        bank_wr_data[post_flow[i][1:0]] = post_data[i];
+      end
+    end
+  end
+
+  // Keep a drained entry one more cycle for the read already in flight
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      for (int i = 0; i < POST_DEPTH; i++) begin
+        post_valid[i] <= 1'b0;
+        post_dirty[i] <= 1'b0;
+        post_retire[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < POST_DEPTH; i++) begin
+        if (post_insert[i]) begin
+          post_valid[i] <= 1'b1;
+          post_dirty[i] <= 1'b1;
+          post_retire[i] <= 1'b0;
+        end else if (post_drain[i]) begin
+          post_dirty[i] <= 1'b0;
+          post_retire[i] <= 1'b1;
+        end else if (post_retire[i]) begin
+          post_valid[i] <= 1'b0;
+          post_retire[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      if (post_insert[i]) begin
+        post_flow[i] <= writeback_flow;
+        post_data[i] <= writeback_data;
+      end
+    end
+  end
+
+  // Context queue, updated by every later write-back of its flow
+  assign queue_push = read_stage2_valid;
+  assign queue_pop = context_take & (queue_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && queue_tail == QUEUE_BITS'(i)) begin
+        queue_flow[i] <= read_stage2_flow;
+        queue_data[i] <= forward_data;
+        queue_start[i] <= read_stage2_start;
+        queue_end[i] <= read_stage2_end;
+        queue_hint[i] <= extract_hint(forward_data);
+      end else if (writeback_accept && queue_flow[i] == writeback_flow) begin
+        queue_data[i] <= writeback_data;
+        queue_hint[i] <= extract_hint(writeback_data);
+      end
+    end
+  end
+
+  assign context_valid = queue_count != '0;
+  assign context_flow = queue_flow[queue_head];
+  assign context_data = queue_data[queue_head];
+  assign context_flow_start = queue_start[queue_head];
+  assign context_short_end = queue_end[queue_head];
+  assign context_hint = queue_hint[queue_head];
+
+  // Sweep every entry to zero
+  always_ff @(posedge clk) begin
+    if (rst || !sweep) begin
+      sweep_count <= 8'd0;
+      sweep_finished <= 1'b0;
+    end else if (!sweep_finished) begin
+      sweep_count <= sweep_count + 8'd1;
+      sweep_finished <= sweep_count == 8'd255;
+    end
+  end
+
+  assign framer_sweep_done = sweep & sweep_finished;
+
+  always_comb begin
+    framer_idle = ~read_stage1_valid & ~read_stage2_valid & (queue_count == '0);
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      framer_idle = framer_idle & ~post_valid[i];
+    end
+  end
+
+  // Context banks by flow[1:0]
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    ram_1p_256x128 u_context (
+      .clk         (clk),
+      .en          (bank_en[bank]),
+      .we          (bank_we[bank]),
+      .addr        (bank_addr[bank]),
+      .wr_data     (bank_wr_data[bank]),
+      .rd_data     (bank_rd_data[bank]),
+      .bist_sel    (bist_sel),
+      .bist_en     (bist_en),
+      .bist_we     (bist_we),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_cmp    (bist_cmp),
+      .bist_expect (bist_expect),
+      .bist_fail   (bist_fail[bank])
+    );
+  end
+
+endmodule

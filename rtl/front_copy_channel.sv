@@ -1,0 +1,418 @@
+// Copy channel of one engine
+
+module front_copy_channel (
+  input  logic         clk,
+  input  logic         rst,
+
+  // Jobs in element order, in element bytes start to end
+  input  logic         job_valid,
+  input  logic         job_drop,
+  input  logic [1:0]   job_slot,
+  input  logic [12:0]  job_source,
+  input  logic [7:0]   job_start,
+  input  logic [8:0]   job_end,
+  input  logic         job_header_valid,
+  input  logic [4:0]   job_header_byte,
+  output logic         job_space,
+  output logic         window_ok,
+  output logic         empty,
+  output logic         job_begin,
+
+  // Segment end: the newest job of the slot stops at cut_end
+  input  logic         cut_valid,
+  input  logic [1:0]   cut_slot,
+  input  logic [8:0]   cut_end,
+
+  // Beats before the frontier are final
+  input  logic [6:0]   frontier,
+  output logic         hold_valid,
+  output logic [6:0]   hold_beat,
+
+  // Lane reads
+  output logic         request,
+  output logic [7:0]   request_lanes,
+  output logic [55:0]  request_beat,
+  input  logic         grant,
+  input  logic [63:0]  lane_data [8],
+
+  // Buffer writes
+  output logic         write_valid,
+  output logic [1:0]   write_slot,
+  output logic [3:0]   write_word,
+  output logic [127:0] write_data,
+  output logic [15:0]  write_mask,
+  output logic         write_header,
+  output logic         write_done,
+  output logic         drop_valid,
+  output logic [1:0]   drop_slot
+);
+
+  typedef struct packed {
+    logic        drop;
+    logic [1:0]  slot;
+    logic [12:0] source;
+    logic [7:0]  start;
+    logic [8:0]  stop;
+    logic        final_write;
+    logic        header_valid;
+    logic [4:0]  header_byte;
+  } job_t;
+
+  typedef struct packed {
+    logic        drop;
+    logic        single;
+    logic        write;
+    logic [1:0]  slot;
+    logic [2:0]  lane;
+    logic [2:0]  rotate;
+    logic [3:0]  word;
+    logic [15:0] mask;
+    logic        header;
+    logic        done;
+  } step_t;
+
+  job_t        incoming;
+  job_t        queue [2];
+  logic        queue_valid [2];
+  job_t        active;
+  logic        active_valid;
+  logic [4:0]  step;
+
+  logic [12:0] base;
+  logic [3:0]  first_word;
+  logic [3:0]  last_word;
+  logic [4:0]  last_step;
+  logic        need_a;
+  logic        need_b;
+  logic [9:0]  lane_a;
+  logic [9:0]  lane_b;
+  logic        step_ready;
+  logic        issue;
+  logic        finish;
+  logic        load;
+  logic        empty_job;
+  logic [3:0]  step_word;
+  logic [15:0] step_mask;
+  step_t       issued;
+  step_t       stage1;
+  step_t       stage2;
+  step_t       stage3;
+  logic        stage1_valid;
+  logic        stage2_valid;
+  logic        stage3_valid;
+  logic [63:0] carry;
+  logic [63:0] data_a;
+  logic [63:0] data_b;
+  logic [191:0] joined;
+  logic        cut_queue [2];
+  logic        cut_active;
+
+  function automatic job_t clamp(input job_t job, input logic [8:0] limit);
+    job_t result;
+    result = job;
+    if (job.stop > limit) begin
+      result.stop = ({1'b0, job.start} > limit) ? {1'b0, job.start} : limit;
+      result.final_write = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // Apply a cut to the newest job of its slot
+  always_comb begin
+    incoming.drop = job_drop;
+    incoming.slot = job_slot;
+    incoming.source = job_source;
+    incoming.start = job_start;
+    incoming.stop = job_end;
+    incoming.final_write = 1'b1;
+    incoming.header_valid = job_header_valid;
+    incoming.header_byte = job_header_byte;
+    cut_queue[1] = 1'b0;
+    cut_queue[0] = 1'b0;
+    cut_active = 1'b0;
+    if (cut_valid && job_valid && !job_drop && job_slot == cut_slot) begin
+      incoming = clamp(incoming, cut_end);
+    end else if (cut_valid && queue_valid[1] && !queue[1].drop && queue[1].slot == cut_slot) begin
+      cut_queue[1] = 1'b1;
+    end else if (cut_valid && queue_valid[0] && !queue[0].drop && queue[0].slot == cut_slot) begin
+      cut_queue[0] = 1'b1;
+    end else if (cut_valid && active_valid && !active.drop && active.slot == cut_slot) begin
+      cut_active = 1'b1;
+    end
+  end
+
+  // Active job geometry, with base the source of the first word's byte 0
+  assign base = active.source - {9'd0, active.start[3:0]};
+  assign first_word = active.start[7:4];
+  assign last_word = 4'((active.stop - 9'd1) >> 4);
+  assign last_step = {1'b0, last_word} - {1'b0, first_word} + 5'd1;
+  assign empty_job = active.stop <= {1'b0, active.start};
+
+  // Lanes of the step, one lane first, then two a cycle, prepared a cycle ahead for the
+  // three cases (hold, next step, new job) so that the grant only selects among them
+  typedef struct packed {
+    logic [9:0] lane_a;
+    logic [5:0] offset_a;
+    logic       need_a;
+    logic       need_b;
+    logic       ready;
+  } plan_t;
+
+  logic [5:0]  offset_a_q;
+  logic [9:0]  lane_a_q;
+  logic        need_a_q;
+  logic        need_b_q;
+  logic        ready_q;
+  plan_t       plan_hold;
+  plan_t       plan_step;
+  plan_t       plan_load;
+  plan_t       plan_next;
+  logic [5:0]  active_first_needed;
+  logic [5:0]  active_last_needed;
+  logic [8:0]  active_last_offset;
+  logic [12:0] load_base;
+  logic [5:0]  load_first_needed;
+  logic [5:0]  load_last_needed;
+  logic [8:0]  load_last_offset;
+
+  function automatic plan_t make_plan(input logic [9:0] first, input logic [5:0] offset_a, input logic single,
+                                      input logic [5:0] first_needed, input logic [5:0] last_needed,
+                                      input logic [6:0] mark);
+    plan_t plan;
+    logic [6:0] distance;
+    plan.lane_a = first;
+    plan.offset_a = offset_a;
+    plan.need_a = (offset_a >= first_needed) & (offset_a <= last_needed);
+    plan.need_b = ~single & (offset_a + 6'd1 >= first_needed) & (offset_a + 6'd1 <= last_needed);
+    distance = mark - first[9:3];
+    plan.ready = (distance != 7'd0) & (distance <= 7'd100)
+               & (~plan.need_b | (first[2:0] != 3'd7) | (distance != 7'd1));
+    return plan;
+  endfunction
+
+  assign active_first_needed = 6'(({3'd0, base[2:0]} + {2'd0, active.start[3:0]}) >> 3);
+  assign active_last_offset = {6'd0, base[2:0]} + active.stop - 9'd1 - {1'b0, first_word, 4'd0};
+  assign active_last_needed = active_last_offset[8:3];
+  assign load_base = queue[0].source - {9'd0, queue[0].start[3:0]};
+  assign load_first_needed = 6'(({3'd0, load_base[2:0]} + {2'd0, queue[0].start[3:0]}) >> 3);
+  assign load_last_offset = {6'd0, load_base[2:0]} + queue[0].stop - 9'd1 - {1'b0, queue[0].start[7:4], 4'd0};
+  assign load_last_needed = load_last_offset[8:3];
+
+  assign plan_hold = make_plan(lane_a_q, offset_a_q, step == 5'd0, active_first_needed, active_last_needed,
+                               frontier);
+  assign plan_step = make_plan(lane_a_q + ((step == 5'd0) ? 10'd1 : 10'd2),
+                               offset_a_q + ((step == 5'd0) ? 6'd1 : 6'd2), 1'b0,
+                               active_first_needed, active_last_needed, frontier);
+  assign plan_load = make_plan(load_base[12:3], 6'd0, 1'b1, load_first_needed, load_last_needed, frontier);
+
+  // Resolve the plan for both grant outcomes, then let the grant pick
+  logic  issue_free;
+  logic  finish_granted;
+  logic  finish_refused;
+  plan_t plan_granted;
+  plan_t plan_refused;
+
+  assign issue_free = (step_ready & ~(need_a | need_b)) | (active_valid & active.drop);
+  assign finish_granted = active_valid & (active.drop | empty_job | (step == last_step));
+  assign finish_refused = active_valid & (active.drop | empty_job | (issue_free & (step == last_step)));
+
+  always_comb begin
+    if (queue_valid[0] && (!active_valid || finish_granted)) begin
+      plan_granted = plan_load;
+    end else if (!finish_granted) begin
+      plan_granted = plan_step;
+    end else begin
+      plan_granted = plan_hold;
+    end
+    if (queue_valid[0] && (!active_valid || finish_refused)) begin
+      plan_refused = plan_load;
+    end else if (issue_free && !finish_refused) begin
+      plan_refused = plan_step;
+    end else begin
+      plan_refused = plan_hold;
+    end
+    plan_next = (request & grant) ? plan_granted : plan_refused;
+  end
+
+  always_ff @(posedge clk) begin
+    offset_a_q <= plan_next.offset_a;
+    lane_a_q <= plan_next.lane_a;
+    need_a_q <= plan_next.need_a;
+    need_b_q <= plan_next.need_b;
+    ready_q <= plan_next.ready;
+  end
+
+  assign lane_a = lane_a_q;
+  assign lane_b = lane_a_q + 10'd1;
+  assign need_a = need_a_q;
+  assign need_b = need_b_q;
+  assign step_ready = active_valid & ~active.drop & ~empty_job & (~(need_a | need_b) | ready_q);
+
+  always_comb begin
+    request_lanes = 8'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      request_beat[7*lane +: 7] = lane_a[9:3];
+    end
+    if (need_a) begin
+      request_lanes[lane_a[2:0]] = 1'b1;
+    end
+    if (need_b) begin
+      request_lanes[lane_b[2:0]] = 1'b1;
+      request_beat[7*lane_b[2:0] +: 7] = lane_b[9:3];
+    end
+  end
+
+  assign request = step_ready & (need_a | need_b);
+  assign issue = (step_ready & ~(need_a | need_b)) | (request & grant) | (active_valid & active.drop);
+  assign finish = active_valid & (active.drop | empty_job | (issue & (step == last_step)));
+
+  // Byte mask of the step's word
+  assign step_word = first_word + step[3:0] - 4'd1;
+
+  always_comb begin
+    logic [3:0] low;
+    logic [3:0] high;
+    low = (step == 5'd1) ? active.start[3:0] : 4'd0;
+    high = (step == last_step) ? 4'(active.stop - 9'd1) : 4'd15;
+    for (int j = 0; j < 16; j++) begin
+      step_mask[j] = (4'(j) >= low) && (4'(j) <= high);
+    end
+  end
+
+  always_comb begin
+    issued.drop = active.drop;
+    issued.single = step == 5'd0;
+    issued.write = ~active.drop & (step != 5'd0);
+    issued.slot = active.slot;
+    issued.lane = lane_a[2:0];
+    issued.rotate = base[2:0];
+    issued.word = step_word;
+    issued.mask = step_mask;
+    issued.header = active.header_valid & (step_word == {3'd0, active.header_byte[4]})
+                  & step_mask[active.header_byte[3:0]];
+    issued.done = active.final_write & (step == last_step);
+  end
+
+  // Job queue
+  assign job_space = ~queue_valid[1];
+  assign load = queue_valid[0] & (~active_valid | finish);
+  assign job_begin = load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+      active_valid <= 1'b0;
+      step <= 5'd0;
+    end else begin
+      if (load) begin
+        queue_valid[0] <= queue_valid[1] | job_valid;
+        queue_valid[1] <= queue_valid[1] & job_valid;
+      end else if (job_valid) begin
+        if (!queue_valid[0]) begin
+          queue_valid[0] <= 1'b1;
+        end else begin
+          queue_valid[1] <= 1'b1;
+        end
+      end
+
+      if (load) begin
+        active_valid <= 1'b1;
+        step <= 5'd0;
+      end else if (finish) begin
+        active_valid <= 1'b0;
+        step <= 5'd0;
+      end else if (issue) begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
+      if (queue_valid[1]) begin
+        queue[0] <= cut_queue[1] ? clamp(queue[1], cut_end) : queue[1];
+        queue[1] <= incoming;
+      end else begin
+        queue[0] <= incoming;
+      end
+    end else begin
+      if (cut_active) begin
+        active <= clamp(active, cut_end);
+      end
+      if (cut_queue[0]) begin
+        queue[0] <= clamp(queue[0], cut_end);
+      end
+      if (cut_queue[1]) begin
+        queue[1] <= clamp(queue[1], cut_end);
+      end
+      if (job_valid && !queue_valid[0]) begin
+        queue[0] <= incoming;
+      end else if (job_valid && !queue_valid[1]) begin
+        queue[1] <= incoming;
+      end
+    end
+  end
+
+  // Read pipeline, lane data returns in the third cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue & active_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1 <= issued;
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
+
+  // Join the carry with the two new lanes and rotate to the word
+  assign data_a = lane_data[stage3.lane];
+  assign data_b = lane_data[stage3.lane + 3'd1];
+  assign joined = {data_b, data_a, carry};
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      carry <= stage3.single ? data_a : data_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      drop_valid <= 1'b0;
+    end else begin
+      write_valid <= stage3_valid & stage3.write & (|stage3.mask);
+      drop_valid <= stage3_valid & stage3.drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      write_slot <= stage3.slot;
+      write_word <= stage3.word;
+      write_data <= 128'(joined >> {stage3.rotate, 3'd0});
+      write_mask <= stage3.mask;
+      write_header <= stage3.header;
+      write_done <= stage3.done;
+      drop_slot <= stage3.slot;
+    end
+  end
+
+  // Status
+  assign window_ok = ~stage1_valid & ~stage2_valid;
+  assign empty = ~active_valid & ~queue_valid[0] & ~stage1_valid & ~stage2_valid & ~stage3_valid;
+
+  // Later jobs start at later beats, so the active job's first beat is the oldest held
+  assign hold_valid = active_valid | queue_valid[0];
+  assign hold_beat = active_valid ? base[12:6] : queue[0].source[12:6];
+
+endmodule

@@ -1,0 +1,206 @@
+// Command link arbiter
+
+module pairing_arbiter #(
+  parameter int ENGINES = 8
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               command_valid [ENGINES],
+  output logic               command_ready [ENGINES],
+  input  logic [2:0]         command_kind [ENGINES],
+  input  logic [5:0]         command_tag [ENGINES],
+  input  logic [255:0]       command_data [ENGINES],
+
+  output logic [ENGINES-1:0] held,
+  output logic [ENGINES-1:0] winner,
+  output logic [2:0]         held_kind [ENGINES],
+  output logic [5:0]         held_tag [ENGINES],
+  output logic [255:0]       held_data [ENGINES],
+  output logic [7:0]         held_pending_set [ENGINES],
+  output logic [7:0]         held_path_set [ENGINES],
+  output logic               create_open,
+  output logic               create_last_beat,
+
+  input  logic [ENGINES-1:0] take
+);
+
+  localparam int INDEX_BITS = $clog2(ENGINES);
+
+  localparam logic [2:0] KIND_LOOKUP = 3'd0;
+  localparam logic [2:0] KIND_CREATE = 3'd3;
+  localparam logic [2:0] KIND_PATH = 3'd4;
+
+  logic [ENGINES-1:0]    held_q;
+  logic [ENGINES-1:0]    arrive;
+  logic [ENGINES-1:0]    older_q [ENGINES];
+  logic [INDEX_BITS-1:0] pointer_q;
+  logic [INDEX_BITS-1:0] distance [ENGINES];
+  logic [ENGINES-1:0]    eligible;
+  logic                  lock_q;
+  logic [INDEX_BITS-1:0] lock_engine_q;
+  logic                  lock_last_q;
+  logic [INDEX_BITS-1:0] taken_index;
+  logic [2:0]            taken_kind;
+
+  // Accept into an empty input register
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      command_ready[e] = !held_q[e];
+      arrive[e] = command_valid[e] && !held_q[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_q <= '0;
+    end else begin
+      held_q <= (held_q & ~take) | arrive;
+    end
+  end
+
+  // Capture the command and its table sets
+  // The FileId fold is done here, ahead of the register, so that the issue
+  // stage compares sets without a 128-bit XOR tree in its path.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_input
+    logic [2:0]   kind_q;
+    logic [5:0]   tag_q;
+    logic [255:0] data_q;
+    logic [7:0]   pending_set_q;
+    logic [7:0]   path_set_q;
+    logic [7:0]   lookup_set;
+    logic [7:0]   request_set;
+    logic [7:0]   request_fold;
+    logic         input_clk;
+
+    assign lookup_set = command_data[e][7:0] ^ command_data[e][104:97];
+    assign request_set = command_data[e][26:19] ^ command_data[e][35:28];
+
+    always_comb begin
+      request_fold = 8'd0;
+      for (int b = 0; b < 16; b++) begin
+        request_fold = request_fold ^ command_data[e][113 + 8 * b +: 8];
+      end
+    end
+
+    clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (arrive[e]),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      kind_q <= command_kind[e];
+      tag_q <= command_tag[e];
+      data_q <= command_data[e];
+      pending_set_q <= (command_kind[e] == KIND_LOOKUP) ? lookup_set : request_set;
+      path_set_q <= request_fold;
+    end
+
+    assign held_kind[e] = kind_q;
+    assign held_tag[e] = tag_q;
+    assign held_data[e] = data_q;
+    assign held_pending_set[e] = pending_set_q;
+    assign held_path_set[e] = path_set_q;
+  end
+
+  assign held = held_q;
+
+  // Rank engines that arrive together from the round-robin pointer
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (e >= int'(pointer_q)) begin
+        distance[e] = INDEX_BITS'(e - int'(pointer_q));
+      end else begin
+        distance[e] = INDEX_BITS'(e + ENGINES - int'(pointer_q));
+      end
+    end
+  end
+
+  // Keep the arrival order
+  // older_q[i][j] is set when engine i has waited longer than engine j.
+  // Rows of engines that hold nothing are masked, so the matrix needs no reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENGINES; i++) begin
+      for (int j = 0; j < ENGINES; j++) begin
+        if (i != j) begin
+          if (arrive[i] && arrive[j]) begin
+            older_q[i][j] <= distance[i] < distance[j];
+          end else if (arrive[i]) begin
+            older_q[i][j] <= 1'b0;
+          end else if (arrive[j]) begin
+            older_q[i][j] <= 1'b1;
+          end
+        end else begin
+          older_q[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pick the engine that has waited longest
+  // Beats of an open CREATE request come from its own engine only, so that
+  // its path beats reach the table in order.
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      eligible[e] = held_q[e] && (!lock_q || (lock_engine_q == INDEX_BITS'(e)));
+    end
+    for (int i = 0; i < ENGINES; i++) begin
+      winner[i] = eligible[i];
+      for (int j = 0; j < ENGINES; j++) begin
+        if (eligible[j] && older_q[j][i]) begin
+          winner[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Decode the taken engine
+  always_comb begin
+    taken_index = '0;
+    taken_kind = 3'd0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (take[e]) begin
+        taken_index = INDEX_BITS'(e);
+        taken_kind = held_kind[e];
+      end
+    end
+  end
+
+  // Step the pointer past each engine served
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer_q <= '0;
+    end else if (|take) begin
+      if (int'(taken_index) == ENGINES - 1) begin
+        pointer_q <= '0;
+      end else begin
+        pointer_q <= taken_index + INDEX_BITS'(1);
+      end
+    end
+  end
+
+  // Hold the lock over the three beats of a CREATE request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_q <= 1'b0;
+      lock_engine_q <= '0;
+      lock_last_q <= 1'b0;
+    end else if (|take) begin
+      if (taken_kind == KIND_CREATE) begin
+        lock_q <= 1'b1;
+        lock_engine_q <= taken_index;
+        lock_last_q <= 1'b0;
+      end else if (taken_kind == KIND_PATH && lock_q) begin
+        lock_q <= !lock_last_q;
+        lock_last_q <= 1'b1;
+      end
+    end
+  end
+
+  assign create_open = lock_q;
+  assign create_last_beat = lock_last_q;
+
+endmodule

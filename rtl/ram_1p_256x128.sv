@@ -1,0 +1,56 @@
+// 256x128 single-port RAM wrapper
+
+module ram_1p_256x128 (
+  input  logic         clk,
+  input  logic         en,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wr_data,
+  output logic [127:0] rd_data,
+  input  logic         bist_sel,
+  input  logic         bist_en,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_expect,
+  output logic         bist_fail
+);
+
+  logic         macro_en;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wr_data;
+  logic [127:0] macro_rd_data;
+  logic         all_ones;
+  logic         any_one;
+
+  // Select test inputs
+  assign macro_en = bist_sel ? bist_en : en;
+  assign macro_we = bist_sel ? bist_we : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wr_data = bist_sel ? {128{bist_data}} : wr_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_en),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wr_data),
+    .rd_out  (macro_rd_data)
+  );
+
+  // Register read data
+  always_ff @(posedge clk) begin
+    rd_data <= macro_rd_data;
+  end
+
+  // Compare with solid background
+  assign all_ones = &rd_data;
+  assign any_one = |rd_data;
+
+  always_ff @(posedge clk) begin
+    bist_fail <= bist_cmp & (bist_expect ? ~all_ones : any_one);
+  end
+
+endmodule

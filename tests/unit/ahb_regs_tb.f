@@ -1,0 +1,3 @@
+tests/unit/ahb_regs_tb.sv
+rtl/ahb_regs.sv
+rtl/sync_2ff.sv

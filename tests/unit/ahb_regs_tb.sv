@@ -1,0 +1,399 @@
+// AHB register block unit bench
+
+`timescale 1ns / 1ps
+
+module ahb_regs_tb;
+
+  localparam int ENGINES = 8;
+  localparam int MACROS = 28 + 2 * ENGINES;
+  localparam int SWEEP_CYCLES = 256;
+  localparam logic OKAY = 1'b0;
+  localparam logic ERROR = 1'b1;
+
+  logic clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic rst = 1'b1;
+  logic fabric_rst = 1'b1;
+  int   errors = 0;
+  int   most_waits = 0;
+
+  always #0.3545 clk = ~clk;
+  always #0.625 fabric_clk = ~fabric_clk;
+
+  logic              hsel = 1'b0;
+  logic [15:0]       haddr = 16'd0;
+  logic [1:0]        htrans = 2'd0;
+  logic              hwrite = 1'b0;
+  logic [2:0]        hsize = 3'd2;
+  logic [31:0]       hwdata = 32'd0;
+  logic              hreadyout;
+  logic              hresp;
+  logic [31:0]       hrdata;
+  logic              sweep_done = 1'b0;
+  logic              port_enable;
+  logic [7:0]        slot_age;
+  logic [8:0]        count_event = 9'd0;
+  logic              bist_start;
+  logic              bist_busy = 1'b0;
+  logic              bist_done = 1'b0;
+  logic [2:0]        bist_state = 3'd0;
+  logic [MACROS-1:0] bist_pass = '0;
+  logic [7:0]        bist_fail_addr_a = 8'd0;
+  logic [7:0]        bist_fail_addr_b = 8'd0;
+  logic [7:0]        bist_fail_addr_c = 8'd0;
+
+  ahb_regs #(
+    .ENGINES (ENGINES)
+  ) u_ahb_regs (
+    .clk                 (clk),
+    .rst                 (rst),
+    .fabric_clk          (fabric_clk),
+    .fabric_rst          (fabric_rst),
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
+    .hwrite              (hwrite),
+    .hsize               (hsize),
+    .hwdata              (hwdata),
+    .hready              (hreadyout),
+    .hreadyout           (hreadyout),
+    .hresp               (hresp),
+    .hrdata              (hrdata),
+    .sweep_done          (sweep_done),
+    .port_enable         (port_enable),
+    .slot_age            (slot_age),
+    .count_message       (count_event[0]),
+    .count_record        (count_event[1]),
+    .count_transform     (count_event[2]),
+    .count_framing_error (count_event[3]),
+    .count_slot_skip     (count_event[4]),
+    .count_slot_timeout  (count_event[5]),
+    .count_eviction      (count_event[6]),
+    .count_interim       (count_event[7]),
+    .count_unpaired      (count_event[8]),
+    .bist_start          (bist_start),
+    .bist_busy           (bist_busy),
+    .bist_done           (bist_done),
+    .bist_state          (bist_state),
+    .bist_pass           (bist_pass),
+    .bist_fail_addr_a    (bist_fail_addr_a),
+    .bist_fail_addr_b    (bist_fail_addr_b),
+    .bist_fail_addr_c    (bist_fail_addr_c)
+  );
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 20) begin
+      $display("ERROR at %0t ns: %s", $time, message);
+    end
+  endtask
+
+  // Model the table sweep after each core reset
+  int sweep_count = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sweep_count <= 0;
+      sweep_done <= 1'b0;
+    end else if (sweep_count < SWEEP_CYCLES) begin
+      sweep_count <= sweep_count + 1;
+    end else begin
+      sweep_done <= 1'b1;
+    end
+  end
+
+  // Count events and start pulses
+  int event_total [0:8];
+  int start_pulses = 0;
+  bit random_events = 1'b0;
+
+  always @(posedge clk) begin
+    if (u_ahb_regs.counter_clear || rst) begin
+      for (int counter = 0; counter < 9; counter++) begin
+        event_total[counter] = 0;
+      end
+    end else begin
+      for (int counter = 0; counter < 9; counter++) begin
+        event_total[counter] += count_event[counter];
+      end
+    end
+    if (bist_start && !rst) begin
+      start_pulses++;
+    end
+    #0.05;
+    if (random_events) begin
+      count_event = 9'($urandom) & 9'($urandom);
+    end
+  end
+
+  task automatic fabric_step(int cycles = 1);
+    repeat (cycles) @(posedge fabric_clk);
+    #0.1;
+  endtask
+
+  // Run one AHB transfer and check its response
+  task automatic transfer(logic write, logic [15:0] address, logic [2:0] size, logic [31:0] data,
+                          logic response, output logic [31:0] read_data);
+    int waits;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    while (!hreadyout) fabric_step();
+    fabric_step();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    waits = 0;
+    while (!hreadyout) begin
+      waits++;
+      fabric_step();
+    end
+    read_data = hrdata;
+    if (hresp !== response) begin
+      fail($sformatf("%s 0x%04h: response %b, expected %b", write ? "write" : "read", address, hresp, response));
+    end
+    if (waits > most_waits) begin
+      most_waits = waits;
+    end
+    fabric_step();
+  endtask
+
+  task automatic write(logic [15:0] address, logic [31:0] data, logic response = OKAY);
+    logic [31:0] ignored;
+    transfer(1'b1, address, 3'd2, data, response, ignored);
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] expected, logic response = OKAY);
+    logic [31:0] data;
+    transfer(1'b0, address, 3'd2, 32'd0, response, data);
+    if (response == OKAY && data !== expected) begin
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h", address, data, expected));
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    while (!sweep_done) @(posedge clk);
+    fabric_step(4);
+  endtask
+
+  logic [31:0] data;
+
+  initial begin
+    for (int counter = 0; counter < 9; counter++) begin
+      event_total[counter] = 0;
+    end
+
+    $display("ahb_regs_tb: reset");
+    fabric_step(4);
+    if ($isunknown({hreadyout, hresp})) fail("unknown AHB control during reset");
+    fabric_rst = 1'b0;
+    repeat (6) @(posedge clk);
+    rst = 1'b0;
+    if ($isunknown({port_enable, slot_age, bist_start, hrdata})) fail("unknown output after reset");
+
+    $display("ahb_regs_tb: core registers during the sweep");
+    check_read(16'h0000, 32'h534D_4201);
+    check_read(16'h0004, 32'h0000_0001);
+    check_read(16'h0010, 32'd0, ERROR);
+    write(16'h0010, 32'd0, ERROR);
+    if (port_enable !== 1'b1) fail("port enable changed by a refused write");
+    wait_core_ready();
+    check_read(16'h0004, 32'h0000_0000);
+
+    $display("ahb_regs_tb: fabric registers");
+    check_read(16'h0008, 32'd0);
+    write(16'h0008, 32'hDEAD_BEEF);
+    check_read(16'h0008, 32'hDEAD_BEEF);
+    write(16'h0000, 32'h1234_5678);
+    check_read(16'h0000, 32'h534D_4201);
+
+    $display("ahb_regs_tb: write then read in back-to-back cycles");
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = 16'h0008;
+    hwrite = 1'b1;
+    fabric_step();
+    hwdata = 32'h0BAD_F00D;
+    hwrite = 1'b0;
+    fabric_step();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    if (!hreadyout || hresp || hrdata !== 32'h0BAD_F00D) fail($sformatf("forwarded read gave 0x%08h", hrdata));
+    fabric_step();
+
+    $display("ahb_regs_tb: refused accesses");
+    transfer(1'b0, 16'h0000, 3'd0, 32'd0, ERROR, data);
+    transfer(1'b1, 16'h0008, 3'd1, 32'd0, ERROR, data);
+    transfer(1'b0, 16'h0010, 3'd1, 32'd0, ERROR, data);
+    check_read(16'h000C, 32'd0, ERROR);
+    check_read(16'h0012, 32'd0, ERROR);
+    check_read(16'h0044, 32'd0, ERROR);
+    check_read(16'h0114, 32'd0, ERROR);
+    check_read(16'h8010, 32'd0, ERROR);
+    check_read(16'h0008, 32'h0BAD_F00D);
+
+    $display("ahb_regs_tb: configuration");
+    check_read(16'h0010, 32'h0000_0001);
+    write(16'h0010, 32'hFFFF_2A00);
+    if (port_enable !== 1'b0 || slot_age !== 8'h2A) fail("configuration outputs wrong");
+    check_read(16'h0010, 32'h0000_2A00);
+    write(16'h0010, 32'h0000_0001);
+    check_read(16'h0010, 32'h0000_0001);
+
+    $display("ahb_regs_tb: core write and read back to back");
+    for (int value = 1; value < 9; value++) begin
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = 16'h0010;
+      hwrite = 1'b1;
+      fabric_step();
+      hwdata = 32'h0000_0100 * value;
+      hwrite = 1'b0;
+      while (!hreadyout) fabric_step();
+      fabric_step();
+      hsel = 1'b0;
+      htrans = 2'b00;
+      while (!hreadyout) fabric_step();
+      if (hresp || hrdata !== 32'h0000_0100 * value) fail($sformatf("back-to-back read gave 0x%08h", hrdata));
+      fabric_step();
+    end
+    write(16'h0010, 32'h0000_0001);
+
+    $display("ahb_regs_tb: counters");
+    random_events = 1'b1;
+    repeat (500) @(posedge clk);
+    random_events = 1'b0;
+    #0.2;
+    count_event = 9'd0;
+    repeat (4) @(posedge clk);
+    for (int counter = 0; counter < 9; counter++) begin
+      check_read(16'h0020 + 16'(4 * counter), 32'(event_total[counter]));
+    end
+    count_event = 9'h1FF;
+    write(16'h0014, 32'h0000_0001);
+    count_event = 9'd0;
+    repeat (4) @(posedge clk);
+    for (int counter = 0; counter < 9; counter++) begin
+      check_read(16'h0020 + 16'(4 * counter), 32'(event_total[counter]));
+    end
+    write(16'h0014, 32'h0000_0000);
+    check_read(16'h0014, 32'd0);
+
+    $display("ahb_regs_tb: BIST control and results");
+    write(16'h0100, 32'h0000_0000);
+    write(16'h0100, 32'h0000_0001);
+    repeat (4) @(posedge clk);
+    if (start_pulses != 1) fail($sformatf("%0d BIST start pulses, expected 1", start_pulses));
+    bist_busy = 1'b1;
+    bist_state = 3'd3;
+    fabric_step(6);
+    check_read(16'h0004, 32'h0000_0002);
+    check_read(16'h0104, 32'h0000_0031);
+    bist_busy = 1'b0;
+    bist_state = 3'd0;
+    bist_done = 1'b1;
+    bist_pass = {MACROS{1'b1}};
+    bist_pass[5] = 1'b0;
+    bist_pass[40] = 1'b0;
+    bist_fail_addr_a = 8'd37;
+    bist_fail_addr_b = 8'd0;
+    bist_fail_addr_c = 8'd100;
+    fabric_step(6);
+    check_read(16'h0004, 32'h0000_000C);
+    check_read(16'h0104, 32'h0000_0002);
+    check_read(16'h0108, 32'hFFFF_FFDF);
+    check_read(16'h010C, 32'h0000_0EFF);
+    check_read(16'h0110, 32'h0064_0025);
+    bist_pass = {MACROS{1'b1}};
+    fabric_step(6);
+    check_read(16'h0004, 32'h0000_0004);
+
+    $display("ahb_regs_tb: fabric reset at each cycle of a core access");
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          transfer(1'b1, 16'h0010, 3'd2, 32'h0000_0100 * offset, OKAY, data);
+        end
+        begin
+          fabric_step(offset + 1);
+          fabric_rst = 1'b1;
+          fabric_step(4);
+          fabric_rst = 1'b0;
+        end
+      join_any
+      disable fork;
+      fabric_rst = 1'b0;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      fabric_step(5);
+      write(16'h0010, 32'h0000_0001 | (32'h0000_0100 * offset));
+      check_read(16'h0010, 32'h0000_0001 | (32'h0000_0100 * offset));
+    end
+
+    $display("ahb_regs_tb: access in the first cycle after a fabric reset");
+    fabric_rst = 1'b1;
+    fabric_step(4);
+    fabric_rst = 1'b0;
+    write(16'h0010, 32'h0000_0701);
+    check_read(16'h0010, 32'h0000_0701);
+    fabric_rst = 1'b1;
+    fabric_step(4);
+    fabric_rst = 1'b0;
+    write(16'h0008, 32'h0000_5555);
+    check_read(16'h0008, 32'h0000_5555);
+
+    $display("ahb_regs_tb: core reset at each cycle of a core access");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic response;
+      logic [31:0] read_data;
+      fork
+        begin
+          hsel = 1'b1;
+          htrans = 2'b10;
+          haddr = 16'h0010;
+          hwrite = 1'b0;
+          hsize = 3'd2;
+          fabric_step();
+          hsel = 1'b0;
+          htrans = 2'b00;
+          while (!hreadyout) fabric_step();
+          response = hresp;
+          read_data = hrdata;
+          fabric_step();
+        end
+        begin
+          repeat (offset + 1) @(posedge clk);
+          rst = 1'b1;
+          repeat (4) @(posedge clk);
+          rst = 1'b0;
+        end
+      join
+      if (response == OKAY && read_data !== 32'h0000_0701) fail($sformatf("read across a core reset gave 0x%08h", read_data));
+      check_read(16'h0010, 32'd0, ERROR);
+      check_read(16'h0004, 32'h0000_0005);
+      wait_core_ready();
+      check_read(16'h0010, 32'h0000_0001);
+      write(16'h0010, 32'h0000_0701);
+    end
+
+    $display("ahb_regs_tb: most wait states %0d", most_waits);
+    if (most_waits > 16) fail("more than 16 wait states");
+    $display("ahb_regs_tb: %0d errors", errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #60000;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,252 @@
+// Egress unit bench
+
+`timescale 1ns / 1ps
+
+module egress_tb;
+
+  localparam int RECORDS = 2000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic reset_n_async = 1'b0;
+  int   errors = 0;
+  int   checks = 0;
+  int   cycle = 0;
+
+  always #0.3545 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic         record_valid = 1'b0;
+  logic [255:0] record_data = '0;
+  logic         record_first = 1'b0;
+  logic         record_space;
+  logic [255:0] rec_data;
+  logic         rec_valid;
+  logic         rec_ready = 1'b0;
+  logic         egress_idle;
+  logic [3:0]   bist_fail;
+
+  egress u_dut (
+    .clk           (clk),
+    .rst           (rst),
+    .reset_n_async (reset_n_async),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_first  (record_first),
+    .record_space  (record_space),
+    .rec_data      (rec_data),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .egress_idle   (egress_idle),
+    .bist_sel      (1'b0),
+    .bist_rd_en    (1'b0),
+    .bist_wr_en    (1'b0),
+    .bist_addr     (6'd0),
+    .bist_data     (1'b0),
+    .bist_cmp      (1'b0),
+    .bist_expect   (1'b0),
+    .bist_fail     (bist_fail)
+  );
+
+  // Expected beats in order
+  logic [255:0] expected [$];
+  logic [255:0] held_data;
+  logic         waiting = 1'b0;
+  int           received = 0;
+  int           ready_percent = 100;
+
+  // Check every beat taken and that a waiting beat holds still
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (waiting && rec_valid && (rec_data !== held_data)) begin
+        $display("ERROR: rec_data changed while waiting at cycle %0d", cycle);
+        errors++;
+      end
+      if (rec_valid && rec_ready) begin
+        checks++;
+        received++;
+        if (expected.size() == 0) begin
+          $display("ERROR: unexpected beat %h", rec_data);
+          errors++;
+        end else begin
+          if (rec_data !== expected[0]) begin
+            $display("ERROR: beat %0d\n  got  %h\n  want %h", received, rec_data, expected[0]);
+            errors++;
+          end
+          void'(expected.pop_front());
+        end
+      end
+      waiting <= rec_valid && !rec_ready;
+      held_data <= rec_data;
+    end
+  end
+
+  // Drive rec_ready at a chosen duty
+  always @(posedge clk) begin
+    #0.1;
+    rec_ready = ($urandom_range(99) < ready_percent);
+  end
+
+  // Send one record of two beats once there is space
+  task automatic send_record(int number);
+    logic [255:0] beat;
+    logic         first;
+    while (!record_space) begin
+      @(posedge clk);
+      #0.1;
+    end
+    for (int index = 0; index < 2; index++) begin
+      first = index == 0;
+      beat = {first, 7'd0, 24'(number), 24'(index), {24{8'(number + index)}}, 8'h5a};
+      record_valid = 1'b1;
+      record_data = beat;
+      record_first = first;
+      expected.push_back(beat);
+      @(posedge clk);
+      #0.1;
+    end
+    record_valid = 1'b0;
+    if ($urandom_range(3) == 0) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic drain();
+    int limit;
+    limit = 0;
+    ready_percent = 100;
+    while ((expected.size() != 0 || !egress_idle) && limit < 2000) begin
+      @(posedge clk);
+      #0.1;
+      limit++;
+    end
+  endtask
+
+  int number = 0;
+
+  initial begin
+    repeat (3) @(posedge clk);
+    #0.1;
+    reset_n_async = 1'b1;
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.1;
+
+    // Idle egress adds only its output register
+    $display("egress_tb: bypass latency");
+    for (int index = 0; index < 2; index++) begin
+      record_valid = 1'b1;
+      record_data = {index == 0 ? 1'b1 : 1'b0, 255'(index + 77)};
+      record_first = index == 0;
+      expected.push_back(record_data);
+      @(posedge clk);
+      #0.1;
+      record_valid = 1'b0;
+      checks++;
+      if (!rec_valid || (rec_data !== expected[expected.size() - 1])) begin
+        $display("ERROR: beat %0d not at the port one cycle after it arrived", index);
+        errors++;
+      end
+    end
+    drain();
+
+    // Full rate with the port always ready
+    $display("egress_tb: full rate");
+    for (int index = 0; index < 200; index++) begin
+      send_record(number++);
+    end
+    drain();
+
+    // Back-pressure at several duties
+    for (int duty = 10; duty < 100; duty += 40) begin
+      $display("egress_tb: rec_ready %0d percent", duty);
+      ready_percent = duty;
+      for (int index = 0; index < RECORDS / 4; index++) begin
+        send_record(number++);
+      end
+      drain();
+    end
+
+    // Stop the port until the buffer fills
+    $display("egress_tb: buffer full");
+    ready_percent = 0;
+    repeat (2) @(posedge clk);
+    #0.1;
+    for (int index = 0; index < 40 && record_space; index++) begin
+      send_record(number++);
+      repeat (2) @(posedge clk);
+      #0.1;
+    end
+    checks++;
+    if (record_space) begin
+      $display("ERROR: record_space high with %0d beats queued", expected.size());
+      errors++;
+    end
+    $display("egress_tb: %0d beats held at the stop", expected.size());
+    drain();
+
+    // Core reset empties the buffer and gates rec_valid at once
+    $display("egress_tb: reset in traffic");
+    ready_percent = 0;
+    for (int index = 0; index < 4; index++) begin
+      send_record(number++);
+    end
+    #0.2;
+    reset_n_async = 1'b0;
+    #0.01;
+    checks++;
+    if (rec_valid) begin
+      $display("ERROR: rec_valid high in reset");
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    rst = 1'b1;
+    expected.delete();
+    repeat (4) @(posedge clk);
+    #0.1;
+    reset_n_async = 1'b1;
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    @(posedge clk);
+    #0.1;
+    checks++;
+    if (rec_valid || !egress_idle) begin
+      $display("ERROR: not empty after reset");
+      errors++;
+    end
+    ready_percent = 70;
+    for (int index = 0; index < 50; index++) begin
+      send_record(number++);
+    end
+    drain();
+
+    checks++;
+    if (expected.size() != 0 || !egress_idle) begin
+      $display("ERROR: %0d beats never left", expected.size());
+      errors++;
+    end
+    $display("egress_tb: %0d beats, %0d checks, %0d errors", received, checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Unit benches in Verilator
+
+set -u
+cd "$(dirname "$0")/../.."
+
+build=${UNIT_BUILD:-build/unit}
+passed=0
+failed=0
+
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "unit: FLOW_HOME is not set, so the kit's cell models cannot be found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Build and run one bench; extra arguments go to Verilator
+run_bench() {
+  local bench=$1
+  local label=$2
+  shift 2
+  local dir=$build/$label
+  mkdir -p "$dir"
+
+  echo "unit: building $label"
+  if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module "$bench" "$@" \
+      -f "tests/unit/$bench.f" > "$dir/build.log" 2>&1; then
+    echo "unit: $label did not build, see $dir/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  echo "unit: running $label"
+  "$dir/V$bench" +verilator+rand+reset+2 > "$dir/run.log" 2>&1
+  if grep -qx "BENCH PASS" "$dir/run.log" && ! grep -q "BENCH FAIL" "$dir/run.log"; then
+    echo "unit: $label passed"
+    passed=$((passed + 1))
+  else
+    grep -E "ERROR|BENCH FAIL" "$dir/run.log" | head -5
+    echo "unit: $label failed, see $dir/run.log"
+    failed=$((failed + 1))
+  fi
+}
+
+run_bench ram_wrappers_tb ram_wrappers_tb
+run_bench sync_tb sync_tb
+run_bench ahb_regs_tb ahb_regs_tb
+run_bench mbist_tb mbist_tb
+run_bench mbist_tb mbist_tb_engines3 -GENGINES=3
+run_bench mbist_tb mbist_tb_engines10 -GENGINES=10
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
