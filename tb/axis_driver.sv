@@ -1,0 +1,96 @@
+// AXI4-Stream segment driver
+
+module axis_driver (
+  input  logic         clk,
+  output logic [511:0] tdata,
+  output logic [63:0]  tkeep,
+  output logic         tlast,
+  output logic [15:0]  tuser,
+  output logic         tvalid,
+  input  logic         tready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+
+  import smb_message_pkg::*;
+
+  segment queue[$];
+  segment current;
+  int position = 0;
+  int gap = 0;
+  bit started = 0;
+  bit taken = 0;
+  bit fill_markers = 0;
+  int marker_flow = 0;
+  longint beats_offered = 0;
+
+  initial begin
+    tdata = '0;
+    tkeep = '0;
+    tlast = 1'b0;
+    tuser = '0;
+    tvalid = 1'b0;
+  end
+
+  // Sample the handshake at the rising edge
+  always @(posedge clk) taken <= tvalid && tready;
+
+  // Drive the next beat at the falling edge
+  always @(negedge clk) begin
+    if (!tvalid || taken) load_next();
+  end
+
+  function automatic bit idle();
+    return queue.size() == 0 && (current == null || (started && position >= current.data.size())) &&
+           (!tvalid || taken);
+  endfunction
+
+  task automatic load_next();
+    int count;
+    if (current == null || (started && position >= current.data.size())) begin
+      current = null;
+      if (queue.size() == 0) begin
+        if (fill_markers) begin
+          tuser = 16'(marker_flow);
+          tkeep = '0;
+          tdata = '0;
+          tlast = 1'b1;
+          tvalid = 1'b1;
+        end else begin
+          tvalid = 1'b0;
+        end
+        return;
+      end
+      current = queue.pop_front();
+      position = 0;
+      started = 0;
+      gap = current.gap_before;
+    end
+    if (gap > 0) begin
+      gap--;
+      tvalid = 1'b0;
+      return;
+    end
+
+    // Cut the next 64 bytes of the segment
+    count = current.data.size() - position;
+    if (count > 64) count = 64;
+    tdata = '0;
+    for (int i = 0; i < count; i++) tdata[8*i +: 8] = current.data[position + i];
+    tkeep = count == 64 ? {64{1'b1}} : (64'(1) << count) - 64'(1);
+    tlast = position + 64 >= current.data.size();
+    tuser = {4'b0000, current.end_flag, current.start_flag, 10'(current.flow)};
+    tvalid = 1'b1;
+    position += 64;
+    started = 1;
+    beats_offered++;
+  endtask
+
+  // Drop everything queued, leaving an offered beat in place
+  function automatic void clear_queue();
+    queue.delete();
+  endfunction
+
+endmodule

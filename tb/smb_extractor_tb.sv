@@ -1,0 +1,1210 @@
+// smb_extractor testbench
+
+module smb_extractor_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import smb_message_pkg::*;
+  import smb_model_pkg::*;
+  import smb_traffic_pkg::*;
+
+  localparam int ENGINES_EXPECTED = 8;
+  localparam int SLOTS = 4 * ENGINES_EXPECTED;
+  localparam int MACROS = 28 + 2 * ENGINES_EXPECTED;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_SCRATCH = 16'h0008;
+  localparam logic [15:0] REG_CONTROL = 16'h0010;
+  localparam logic [15:0] REG_COUNTER_CLEAR = 16'h0014;
+  localparam logic [15:0] REG_MESSAGE_COUNT = 16'h0020;
+  localparam logic [15:0] REG_BIST_CONTROL = 16'h0100;
+  localparam logic [15:0] REG_BIST_STATUS = 16'h0104;
+  localparam logic [15:0] REG_BIST_PASS_LOW = 16'h0108;
+  localparam logic [15:0] REG_BIST_PASS_HIGH = 16'h010C;
+
+  // Clocks and resets
+  real core_period_ns = 0.709;
+  real fabric_period_ns = 1.25;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+
+  // Ports
+  wire [511:0] s_axis_tdata;
+  wire [63:0]  s_axis_tkeep;
+  wire         s_axis_tlast;
+  wire [15:0]  s_axis_tuser;
+  wire         s_axis_tvalid;
+  wire         s_axis_tready;
+  wire [255:0] rec_data;
+  wire         rec_valid;
+  wire         rec_ready;
+  wire         ahb_hsel;
+  wire [15:0]  ahb_haddr;
+  wire [1:0]   ahb_htrans;
+  wire         ahb_hwrite;
+  wire [2:0]   ahb_hsize;
+  wire [2:0]   ahb_hburst;
+  wire [3:0]   ahb_hprot;
+  wire [31:0]  ahb_hwdata;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire [31:0]  ahb_hrdata;
+  logic [15:0]  scan_in = '0;
+  wire [15:0]  scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  smb_extractor dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .rec_data      (rec_data),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  axis_driver u_driver (
+    .clk    (core_clk),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tuser  (s_axis_tuser),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  record_writer u_writer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .rec_data  (rec_data),
+    .rec_valid (rec_valid),
+    .rec_ready (rec_ready)
+  );
+
+  ahb_master u_ahb (
+    .clk       (fabric_clk),
+    .rst_n     (fabric_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  smb_model model;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  string first_error;
+  longint cycle = 0;
+
+  // Generate both clocks with exact periods at 1 ps resolution
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - high) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    real high;
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    high = $floor(fabric_period_ns * 500.0) / 1000.0;
+    #0.2;
+    forever begin
+      #(fabric_period_ns - high) fabric_clk = 1'b1;
+      #(high) fabric_clk = 1'b0;
+    end
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (first_error == "") first_error = text;
+    if (errors <= 30) $display("ERROR: [%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Ingress monitor and reset checker
+  bit in_segment = 0;
+  bit forbid_beats = 0;
+  realtime forbidden_beat_time = -1;
+  bit measuring = 0;
+  longint beats_accepted = 0;
+  longint valid_cycles = 0;
+  longint stall_cycles = 0;
+  longint stall_cycles_total = 0;
+  longint last_beat_cycle = 0;
+  longint first_ready_cycle = 0;
+  longint first_beat_after_reset = 0;
+  bit watch_first_beat = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (!core_rst_n && ((s_axis_tvalid && s_axis_tready) || (rec_valid && rec_ready)))
+      fail("handshake while core_rst_n is asserted");
+    if (measuring && s_axis_tvalid) begin
+      valid_cycles++;
+      if (!s_axis_tready) stall_cycles++;
+    end
+    if (s_axis_tvalid && !s_axis_tready && core_rst_n) stall_cycles_total++;
+    if (watch_first_beat && s_axis_tready && first_ready_cycle < 0) first_ready_cycle = cycle;
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (forbid_beats && forbidden_beat_time < 0) forbidden_beat_time = $realtime;
+      if (watch_first_beat && first_beat_after_reset < 0) first_beat_after_reset = cycle;
+      if (measuring) beats_accepted++;
+      last_beat_cycle = cycle;
+      model.put_beat(int'(s_axis_tuser[9:0]), s_axis_tuser[10], s_axis_tuser[11], in_segment ? 1'b0 : 1'b1, s_axis_tlast,
+                     s_axis_tdata, $countones(s_axis_tkeep), cycle);
+      in_segment = s_axis_tlast ? 1'b0 : 1'b1;
+    end
+  end
+
+  // Small helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  function automatic void send(segment s);
+    u_driver.queue.push_back(s);
+  endfunction
+
+  function automatic void send_bytes(int flow, byte_queue data, bit flow_start = 0, bit flow_end = 0,
+                                     int gap = 0);
+    segment s = new(flow, flow_start, flow_end);
+    s.data = data;
+    s.gap_before = gap;
+    send(s);
+  endfunction
+
+  // Send a byte stream as segments of at most segment_bytes
+  function automatic void send_stream(int flow, byte_queue data, int segment_bytes = SEGMENT_BYTES);
+    for (int position = 0; position < data.size(); position += segment_bytes) begin
+      segment s = new(flow, 0, 0);
+      for (int i = position; i < position + segment_bytes && i < data.size(); i++) s.data.push_back(data[i]);
+      send(s);
+    end
+  endfunction
+
+  function automatic void send_markers(int connection, bit flow_start, bit flow_end);
+    segment request_side = new(2 * connection, flow_start, flow_end);
+    segment response_side = new(2 * connection + 1, flow_start, flow_end);
+    send(request_side);
+    send(response_side);
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    int waited = 0;
+    while (!u_driver.idle() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) fail("ingress did not take every segment");
+    core_cycles(2);
+  endtask
+
+  // Wait for the records that the model expects, then a quiet time
+  task automatic settle(int quiet = 60, int limit = 3000);
+    int waited = 0;
+    wait_sent();
+    while (model.outstanding() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_cycles(quiet);
+  endtask
+
+  // Wait until no record beat has been taken for a while
+  task automatic wait_quiet(int quiet = 500, int limit = 20000);
+    int last_count = -1;
+    int still = 0;
+    wait_sent();
+    for (int waited = 0; waited < limit && still < quiet; waited++) begin
+      @(posedge core_clk);
+      if (u_writer.beats_taken == last_count) still++;
+      else still = 0;
+      last_count = u_writer.beats_taken;
+    end
+  endtask
+
+  // Register access
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, bit expect_error = 0);
+    bit error;
+    u_ahb.write(address, data, error);
+    if (error != expect_error)
+      fail($sformatf("AHB write to 0x%04h gave %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    u_ahb.read(address, data, error);
+    if (error != expect_error)
+      fail($sformatf("AHB read of 0x%04h gave %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, value));
+  endtask
+
+  // Compare every counter with the model
+  int record_count_low = -1;
+
+  task automatic check_counters();
+    string names[9] = '{"MESSAGE_COUNT", "RECORD_COUNT", "TRANSFORM_COUNT", "FRAMING_ERRORS", "SLOT_SKIPS",
+                        "SLOT_TIMEOUTS", "PENDING_EVICTIONS", "INTERIM_COUNT", "UNPAIRED_RESPONSES"};
+    longint unsigned want[9];
+    logic [31:0] data;
+    want = '{model.message_count, model.record_count, model.transform_count, model.framing_errors,
+             model.slot_skips, model.slot_timeouts, model.evictions, model.interim_count, model.unpaired};
+    for (int i = 0; i < 9; i++) begin
+      reg_read(REG_MESSAGE_COUNT + 16'(4 * i), data);
+      if (i == 0 && model.message_slack > 0) begin
+        if (data > want[i][31:0] || data < want[i][31:0] - model.message_slack)
+          fail($sformatf("MESSAGE_COUNT reads %0d, expected %0d to %0d", data, want[i] - model.message_slack, want[i]));
+      end else if (i == 1 && record_count_low >= 0) begin
+        if (data < record_count_low || data > want[i][31:0])
+          fail($sformatf("RECORD_COUNT reads %0d, expected %0d to %0d", data, record_count_low, want[i]));
+      end else if (data !== want[i][31:0]) begin
+        fail($sformatf("%s reads %0d, expected %0d", names[i], data, want[i]));
+      end
+    end
+    note($sformatf("counters: messages %0d, records %0d, transforms %0d, framing %0d, skips %0d, timeouts %0d, evictions %0d, interim %0d, unpaired %0d",
+                   want[0], want[1], want[2], want[3], want[4], want[5], want[6], want[7], want[8]));
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited = 0;
+    while (!(s_axis_tready === 1'b1) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) fail("s_axis_tready did not rise after reset");
+
+    // Wait for the core-side state to reach the register block
+    begin
+      logic [31:0] status;
+      bit error;
+      waited = 0;
+      do begin
+        u_ahb.read(REG_STATUS, status, error);
+        waited++;
+      end while (status[0] && waited < 50);
+      if (status[0]) fail("STATUS bit 0 stayed high after the sweep");
+    end
+  endtask
+
+  // Both resets at their minimum lengths, then wait for the table sweep
+  task automatic start_up();
+    #0.1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric_cycles(4);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    core_cycles(1);
+    #(core_period_ns / 3.0);
+    core_rst_n = 1'b1;
+    wait_ready();
+    note("out of reset");
+  endtask
+
+  // One CREATE, READ and CLOSE on a fresh connection, every record checked
+  task automatic exchange(int connection, bit [63:0] first_message_id = 64'h40);
+    bit [127:0] file_id = random_file_id();
+    int client = 2 * connection;
+    int server = client + 1;
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(create_request(first_message_id, $sformatf("exchange\\c%0d.txt", connection))));
+    core_cycles(RIPE_BEATS);
+    send_bytes(server, single(create_response(first_message_id, file_id)));
+    core_cycles(RIPE_BEATS);
+    send_bytes(client, single(read_request(first_message_id + 1, file_id, 8192, 65536, 124)));
+    core_cycles(RIPE_BEATS);
+    send_bytes(server, single(simple_response(COMMAND_READ, first_message_id + 1, 200)));
+    send_bytes(client, single(close_request(first_message_id + 2, file_id, 124)));
+    core_cycles(RIPE_BEATS);
+    send_bytes(server, single(simple_response(COMMAND_CLOSE, first_message_id + 2, 124)));
+    settle();
+    model.check_drained();
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    workload_generator generator = new();
+    longint start_cycle;
+    real figure;
+    generator.target_beats = 5000;
+    generator.run();
+    note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers",
+                   generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers));
+    u_writer.ready_percent = 97;
+    measuring = 1;
+    start_cycle = cycle;
+    foreach (generator.output_queue[i]) send(generator.output_queue[i]);
+    wait_sent(30000);
+    measuring = 0;
+    note($sformatf("traffic took %0d cycles, %0d beats in %0d valid cycles, %0d stall cycles",
+                   cycle - start_cycle, beats_accepted, valid_cycles, stall_cycles));
+    settle(100);
+    u_writer.ready_percent = 100;
+    figure = valid_cycles > 0 ? 64.0 * beats_accepted / valid_cycles : 0.0;
+    if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the workload", stall_cycles));
+    if (model.degraded * 20 > model.matched)
+      fail($sformatf("%0d of %0d records lost their path", model.degraded, model.matched));
+    note($sformatf("%0d records matched, %0d without their path, worst pairing latency %0d", model.matched,
+                   model.degraded, model.latency_max));
+    $display("FIGURE ingress_bytes_per_cycle %0.2f", figure);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Directed latency cases without contention
+  task automatic test_latency();
+    bit [127:0] file_id = random_file_id();
+    bit [127:0] other_id = random_file_id();
+    smb_element elements[$];
+    byte_queue data;
+    int client = 10;
+    int server = 11;
+    model.verbose = 1;
+
+    note("single CREATE, READ, WRITE and CLOSE");
+    send_bytes(client, single(create_request(100, "latency\\first.bin")));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(create_response(100, file_id)));
+    settle(RIPE_BEATS);
+    send_bytes(client, single(read_request(101, file_id, 4096, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(simple_response(COMMAND_READ, 101, 300)));
+    settle();
+    send_bytes(client, single(write_request(102, file_id, 64, 4096)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(simple_response(COMMAND_WRITE, 102, 124)));
+    settle();
+
+    note("back-to-back segments of one flow");
+    send_bytes(client, single(read_request(103, other_id, 1024, 8192, 124)));
+    send_bytes(client, single(read_request(104, other_id, 2048, 16384, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(simple_response(COMMAND_READ, 103, 124)));
+    send_bytes(server, single(simple_response(COMMAND_READ, 104, 124)));
+    settle();
+    send_bytes(client, single(read_request(105, other_id, 1024, 0, 124)));
+    send_bytes(client, single(read_request(106, other_id, 1024, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(simple_response(COMMAND_READ, 105, 300)));
+    send_bytes(server, single(simple_response(COMMAND_READ, 106, 300)));
+    settle();
+
+    note("response starting late in a beat");
+    send_bytes(client, single(read_request(107, other_id, 512, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    data = single(other_element(COMMAND_ECHO, 1, 99, 52));
+    append(data, single(simple_response(COMMAND_READ, 107, 160)));
+    send_bytes(server, data);
+    settle();
+
+    note("compound CREATE, READ and CLOSE");
+    elements.push_back(create_request(110, "latency\\compound.txt"));
+    elements.push_back(read_request(111, FILE_ID_COMPOUND, 4096, 0, 128));
+    elements[1].related = 1;
+    elements.push_back(close_request(112, FILE_ID_COMPOUND, 124));
+    elements[2].related = 1;
+    send_bytes(client, message(elements));
+    core_cycles(RIPE_BEATS + 20);
+    elements.delete();
+    elements.push_back(create_response(110, random_file_id()));
+    elements.push_back(simple_response(COMMAND_READ, 111, 128));
+    elements[1].related = 1;
+    elements.push_back(simple_response(COMMAND_CLOSE, 112, 124));
+    elements[2].related = 1;
+    send_bytes(server, message(elements));
+    settle();
+
+    send_bytes(client, single(close_request(113, file_id, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(server, single(simple_response(COMMAND_CLOSE, 113, 124)));
+    settle();
+
+    note("the dispatch point is inside the block, so the dispatch figure is the record latency from the segment's first beat");
+    $display("FIGURE dispatch_latency_cycles %0d", model.segment_latency_max);
+    $display("FIGURE pairing_latency_cycles %0d", model.latency_max);
+  endtask
+
+  // Start BIST and poll for done; returns the core cycles taken
+  task automatic run_bist(output int cycles_taken, input int limit = 25000);
+    logic [31:0] status;
+    realtime started;
+    realtime last_busy_read = 0;
+    realtime read_start;
+    reg_write(REG_BIST_CONTROL, 1);
+    started = u_ahb.data_phase_time;
+    forbidden_beat_time = -1;
+    u_writer.forbidden_offer_time = -1;
+    forbid_beats = 1;
+    u_writer.forbid_offers = 1;
+    model.clear_tables();
+    do begin
+      read_start = $realtime;
+      reg_read(REG_BIST_STATUS, status);
+      if (!status[1]) last_busy_read = read_start;
+    end while (!status[1] && ($realtime - started) < limit * core_period_ns);
+    cycles_taken = int'(($realtime - started) / core_period_ns);
+    forbid_beats = 0;
+    u_writer.forbid_offers = 0;
+    if (!status[1]) fail("BIST done bit did not rise");
+    if (status[0]) fail("BIST busy bit still set at done");
+
+    // The port may reopen while the done bit crosses, so only a handshake before a busy read counts
+    if (forbidden_beat_time >= 0 && forbidden_beat_time < last_busy_read)
+      fail($sformatf("beat accepted %0.1f ns after the BIST start while BIST was busy", forbidden_beat_time - started));
+    if (u_writer.forbidden_offer_time >= 0 && u_writer.forbidden_offer_time < last_busy_read)
+      fail($sformatf("record beat offered %0.1f ns after the BIST start while BIST was busy",
+                     u_writer.forbidden_offer_time - started));
+  endtask
+
+  task automatic check_bist_results();
+    logic [31:0] data;
+    reg_expect(REG_BIST_PASS_LOW, 32'hFFFF_FFFF, "BIST_PASS_LOW");
+    reg_expect(REG_BIST_PASS_HIGH, (32'(1) << (MACROS - 32)) - 1, "BIST_PASS_HIGH");
+    reg_read(REG_STATUS, data);
+    if (data[3:1] !== 3'b010) fail($sformatf("STATUS reads 0x%08h after BIST, expected done and no fail", data));
+  endtask
+
+  task automatic test_bist();
+    int cycles_taken;
+    workload_generator earlier = new();
+    workload_generator later = new();
+
+    note("BIST on an idle block");
+    run_bist(cycles_taken);
+    check_bist_results();
+    $display("FIGURE bist_cycles %0d", cycles_taken);
+    note($sformatf("BIST took %0d core cycles", cycles_taken));
+    wait_ready();
+    exchange(300);
+
+    note("BIST in the middle of traffic, rec_ready low for part of it");
+    earlier.target_beats = 1500;
+    earlier.last_connection = 255;
+    earlier.run();
+    foreach (earlier.output_queue[i]) send(earlier.output_queue[i]);
+    core_cycles(900);
+    u_writer.hold_low = 1;
+    core_cycles(40);
+    fork
+      run_bist(cycles_taken);
+      begin
+        core_cycles(300);
+        u_writer.hold_low = 0;
+      end
+    join
+    u_driver.clear_queue();
+    model.drop_expected();
+    record_count_low = u_writer.records_taken;
+    check_bist_results();
+    note($sformatf("BIST under traffic took %0d core cycles, %0d records lost", cycles_taken, model.lost_records));
+
+    note("new connections after BIST");
+    later.target_beats = 1500;
+    later.first_connection = 256;
+    later.run();
+    foreach (later.output_queue[i]) send(later.output_queue[i]);
+    settle(100);
+    exchange(200);
+    record_count_low = record_count_low + model.matched;
+  endtask
+
+  // Queue generated traffic without waiting for it
+  function automatic void start_traffic(int beats, int first_connection, int last_connection);
+    workload_generator generator = new();
+    generator.target_beats = beats;
+    generator.first_connection = first_connection;
+    generator.last_connection = last_connection;
+    generator.run();
+    foreach (generator.output_queue[i]) send(generator.output_queue[i]);
+  endfunction
+
+  // Assert the core reset at an offset into a core cycle
+  task automatic assert_core_reset(real offset_ns);
+    @(posedge core_clk);
+    #(offset_ns);
+    core_rst_n = 1'b0;
+    model.reset_core();
+    u_driver.clear_queue();
+    record_count_low = -1;
+  endtask
+
+  task automatic release_core_reset(int cycles = 4);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(int cycles = 4);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b0;
+    repeat (cycles) @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Check that a held beat is taken in the first cycle that the core is ready
+  task automatic release_and_check_first_beat(int connection);
+    logic [31:0] data;
+    send_markers(connection, 1, 0);
+    first_ready_cycle = -1;
+    first_beat_after_reset = -1;
+    watch_first_beat = 1;
+    release_core_reset();
+    core_cycles(8);
+    reg_read(REG_MESSAGE_COUNT, data, 1);
+    wait_ready();
+    core_cycles(3);
+    watch_first_beat = 0;
+    if (first_beat_after_reset != first_ready_cycle)
+      fail($sformatf("first beat after reset taken in cycle %0d, port ready in cycle %0d", first_beat_after_reset,
+                     first_ready_cycle));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+
+    note("core reset alone in mid-traffic");
+    start_traffic(1200, 0, 127);
+    core_cycles(700);
+    assert_core_reset(core_period_ns * 0.3);
+    reg_read(REG_MESSAGE_COUNT, data, 1);
+    reg_write(REG_SCRATCH, 32'hA5A5_0001);
+    reg_expect(REG_SCRATCH, 32'hA5A5_0001, "SCRATCH during core reset");
+    reg_read(REG_STATUS, data);
+    if (!data[0]) fail("STATUS bit 0 low during core reset");
+    release_and_check_first_beat(130);
+    exchange(131);
+    check_counters();
+
+    note("fabric reset alone in mid-traffic, accesses in the first three cycles after it");
+    start_traffic(1500, 140, 255);
+    for (int k = 0; k < 3; k++) begin
+      fabric_cycles(40);
+      fabric_reset();
+      repeat (k) @(negedge fabric_clk);
+      u_ahb.transfer(1, REG_SCRATCH, 32'h5C00_0000 + k, data, error, 3'd2, 1);
+      if (error) fail($sformatf("SCRATCH write %0d cycles after the fabric reset gave ERROR", k));
+      reg_expect(REG_SCRATCH, 32'h5C00_0000 + k, "SCRATCH after fabric reset");
+      fabric_reset();
+      repeat (k) @(negedge fabric_clk);
+      u_ahb.transfer(1, REG_CONTROL, 32'h0000_FF01 - 32'(k << 8), data, error, 3'd2, 1);
+      if (error) fail($sformatf("CONTROL write %0d cycles after the fabric reset gave ERROR", k));
+      reg_expect(REG_CONTROL, 32'h0000_FF01 - 32'(k << 8), "CONTROL after fabric reset");
+    end
+    fabric_reset();
+    reg_expect(REG_SCRATCH, 0, "SCRATCH after fabric reset");
+    reg_write(REG_CONTROL, 1);
+    settle(100);
+    check_counters();
+
+    note("core reset at eight offsets within a core cycle, traffic present");
+    for (int k = 0; k < 8; k++) begin
+      start_traffic(300, 260 + 16 * k, 275 + 16 * k);
+      core_cycles(150);
+      assert_core_reset((k + 0.5) * core_period_ns / 8.0);
+      release_core_reset();
+      wait_ready();
+    end
+    exchange(400);
+    check_counters();
+
+    note("core reset in each cycle of a record with rec_ready low between its beats");
+    for (int k = 0; k < 5; k++) begin
+      int waited = 0;
+      int connection = 410 + 2 * k;
+      send_markers(connection, 1, 0);
+      send_bytes(2 * connection, single(create_request(1, "reset\\record.txt")));
+      core_cycles(RIPE_BEATS + 20);
+      if (k == 0) u_writer.hold_low = 1;
+      else u_writer.hold_after_first = 1;
+      send_bytes(2 * connection + 1, single(create_response(1, random_file_id())));
+      while (!(k == 0 ? rec_valid : u_writer.have_first) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 200) fail("record did not start");
+      core_cycles(k);
+      assert_core_reset(core_period_ns * 0.6);
+      release_core_reset();
+      u_writer.hold_low = 0;
+      u_writer.hold_after_first = 0;
+      wait_ready();
+      exchange(connection + 1);
+    end
+    note($sformatf("record writer dropped %0d first beats and %0d second beats", u_writer.first_dropped,
+                   u_writer.second_dropped));
+    check_counters();
+  endtask
+
+  // Resets at their minimum lengths, alone, together and across register accesses
+  task automatic test_reset_lengths();
+    logic [31:0] data;
+    bit error;
+
+    note("core reset alone at its minimum length");
+    start_traffic(400, 0, 63);
+    core_cycles(200);
+    assert_core_reset(core_period_ns * 0.5);
+    release_core_reset(4);
+    wait_ready();
+    exchange(70);
+
+    note("fabric reset alone at its minimum length");
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    fabric_reset(4);
+    reg_expect(REG_SCRATCH, 0, "SCRATCH after fabric reset");
+    reg_expect(REG_ID, 32'h534D_4201, "ID");
+
+    note("both resets together, in both orders");
+    for (int order = 0; order < 2; order++) begin
+      start_traffic(300, 80 + 20 * order, 99 + 20 * order);
+      core_cycles(150);
+      if (order == 0) begin
+        assert_core_reset(0.1);
+        fabric_reset(4);
+        release_core_reset(1);
+      end else begin
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        assert_core_reset(0.2);
+        fabric_cycles(4);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+        release_core_reset(4);
+      end
+      wait_ready();
+      reg_expect(REG_CONTROL, 1, "CONTROL after both resets");
+      exchange(130 + order);
+    end
+
+    note("core reset in each fabric cycle of a core register access");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          u_ahb.read(REG_CONTROL, data, error);
+        end
+        begin
+          @(negedge fabric_clk);
+          repeat (k) @(posedge fabric_clk);
+          #0.05;
+          core_rst_n = 1'b0;
+          model.reset_core();
+          fabric_cycles(4);
+          #0.1;
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_ready();
+      reg_expect(REG_CONTROL, 1, "CONTROL after a core reset during an access");
+    end
+
+    note("fabric reset in each fabric cycle of a core register access");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          u_ahb.read(REG_CONTROL, data, error);
+        end
+        begin
+          @(negedge fabric_clk);
+          repeat (k) @(negedge fabric_clk);
+          fabric_rst_n = 1'b0;
+          repeat (4) @(negedge fabric_clk);
+          fabric_rst_n = 1'b1;
+        end
+      join
+      reg_expect(REG_CONTROL, 1, "CONTROL after a fabric reset during an access");
+    end
+    exchange(140);
+    check_counters();
+  endtask
+
+  // Message slots: cut elements, exhaustion and timeouts
+  function automatic void send_cut(int flow, byte_queue data, int first_bytes, bit flow_end = 0);
+    byte_queue head;
+    for (int i = 0; i < first_bytes; i++) head.push_back(data[i]);
+    send_bytes(flow, head, 0, flow_end);
+  endfunction
+
+  function automatic void send_rest(int flow, byte_queue data, int first_bytes);
+    byte_queue tail;
+    for (int i = first_bytes; i < data.size(); i++) tail.push_back(data[i]);
+    send_bytes(flow, tail);
+  endfunction
+
+  task automatic cut_creates(int first_connection, int count);
+    byte_queue messages[$];
+    for (int i = 0; i < count; i++) begin
+      messages.push_back(single(create_request(64'h100 + i, $sformatf("slots\\cut_%0d.txt", i), 200)));
+      send_cut(2 * (first_connection + i), messages[i], 104);
+    end
+    core_cycles(40);
+    for (int i = 0; i < count; i++) send_rest(2 * (first_connection + i), messages[i], 104);
+    core_cycles(RIPE_BEATS + 40);
+    for (int i = 0; i < count; i++)
+      send_bytes(2 * (first_connection + i) + 1, single(create_response(64'h100 + i, random_file_id())));
+  endtask
+
+  task automatic test_slots();
+    byte_queue data;
+    int lost;
+
+    note("nine flows each cut a CREATE 100 bytes in");
+    cut_creates(20, 9);
+    settle();
+
+    note("a cut element dropped by SLOT_AGE");
+    reg_write(REG_CONTROL, 32'h0000_0101);
+    data = single(create_request(64'h200, "slots\\aged.txt", 200));
+    send_cut(80, data, 104);
+    core_cycles(2600);
+    model.drop_cut_element(80);
+    send_rest(80, data, 104);
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(81, single(create_response(64'h200, random_file_id())));
+    settle();
+    reg_write(REG_CONTROL, 1);
+
+    note("a cut element dropped at flow end");
+    data = single(create_request(64'h300, "slots\\ended.txt", 200));
+    send_cut(82, data, 104, 1);
+    core_cycles(40);
+    exchange(41);
+    check_counters();
+
+    note("forty flows exhaust the slots");
+    cut_creates(100, 40);
+    wait_quiet();
+    lost = model.outstanding();
+    note($sformatf("%0d of 40 CREATE records missing, expected at least %0d skips", lost, 40 - SLOTS));
+    if (lost < 40 - SLOTS) fail($sformatf("only %0d elements skipped with %0d cut at once", lost, 40));
+    model.drop_expected();
+    model.slot_skips += lost;
+    model.record_count -= lost;
+    model.unpaired += lost;
+    check_counters();
+    exchange(150);
+  endtask
+
+  // Compounds in one segment and split across segments
+  function automatic byte_queue compound_request(bit [63:0] first_id, string name);
+    smb_element elements[$];
+    elements.push_back(create_request(first_id, name));
+    elements.push_back(read_request(first_id + 1, FILE_ID_COMPOUND, 4096, 0, 128));
+    elements[1].related = 1;
+    elements.push_back(close_request(first_id + 2, FILE_ID_COMPOUND, 124));
+    elements[2].related = 1;
+    return message(elements);
+  endfunction
+
+  function automatic byte_queue compound_response(bit [63:0] first_id, bit [127:0] file_id);
+    smb_element elements[$];
+    elements.push_back(create_response(first_id, file_id));
+    elements.push_back(simple_response(COMMAND_READ, first_id + 1, 128));
+    elements[1].related = 1;
+    elements.push_back(simple_response(COMMAND_CLOSE, first_id + 2, 124));
+    elements[2].related = 1;
+    return message(elements);
+  endfunction
+
+  task automatic test_compound();
+    bit [127:0] file_id = random_file_id();
+    bit [127:0] split_id = random_file_id();
+    byte_queue data;
+    model.verbose = 1;
+
+    note("compound request and response in one segment each");
+    send_bytes(60, compound_request(10, "compound\\one.txt"));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(61, compound_response(10, file_id));
+    settle();
+    note("no entry remains for the FileId after the related CLOSE");
+    send_bytes(60, single(read_request(13, file_id, 777, 4096, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(61, single(simple_response(COMMAND_READ, 13, 124)));
+    settle();
+
+    note("compound request and response split with another flow between");
+    data = compound_request(20, "compound\\split.txt");
+    send_cut(62, data, 170);
+    send_bytes(64, single(other_element(COMMAND_QUERY_INFO, 0, 5, 150)));
+    send_rest(62, data, 170);
+    core_cycles(RIPE_BEATS + 20);
+    data = compound_response(20, split_id);
+    send_cut(63, data, 250);
+    send_bytes(65, single(other_element(COMMAND_QUERY_INFO, 1, 5, 150)));
+    send_rest(63, data, 250);
+    settle();
+    send_bytes(62, single(read_request(23, split_id, 888, 8192, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(63, single(simple_response(COMMAND_READ, 23, 124)));
+    settle();
+    if (model.latency_max > 19) fail($sformatf("pairing latency %0d in the compound cases", model.latency_max));
+  endtask
+
+  // Path table: unknown FileIds, long paths, reverse order and more than 512 FileIds
+  task automatic test_paths();
+    bit [127:0] file_ids[$];
+    byte_queue data;
+    int valid;
+
+    note("READ on an unknown FileId");
+    send_bytes(40, single(read_request(1, random_file_id(), 65536, 64'd1048576, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(41, single(simple_response(COMMAND_READ, 1, 200)));
+    settle();
+
+    note("CREATE with a 24-character path and with a longer one");
+    send_bytes(40, single(create_request(2, "abcdefghij\\klmnopqrs.txt")));
+    send_bytes(40, single(create_request(3, "very\\long\\folder\\name\\beyond\\the\\prefix.txt")), 0, 0, 20);
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(41, single(create_response(2, random_file_id())));
+    send_bytes(41, single(create_response(3, random_file_id())), 0, 0, 20);
+    settle();
+
+    note("24 READs on distinct FileIds answered in reverse order");
+    data.delete();
+    for (int i = 0; i < 24; i++) begin
+      file_ids.push_back(random_file_id());
+      append(data, single(read_request(100 + i, file_ids[i], 4096 * (i + 1), 64'(i) << 20, 124)));
+    end
+    send_stream(42, data);
+    core_cycles(RIPE_BEATS + 20);
+    data.delete();
+    for (int i = 23; i >= 0; i--) append(data, single(simple_response(COMMAND_READ, 100 + i, 124)));
+    send_stream(43, data);
+    settle();
+
+    note("600 open FileIds in three batches, then a READ on each");
+    file_ids.delete();
+    for (int batch = 0; batch < 3; batch++) begin
+      data.delete();
+      for (int i = 0; i < 200; i++)
+        append(data, single(create_request(1000 + 200 * batch + i, $sformatf("many\\f%0d", 200 * batch + i))));
+      send_stream(44, data);
+      core_cycles(RIPE_BEATS + 20);
+      data.delete();
+      for (int i = 0; i < 200; i++) begin
+        file_ids.push_back(random_file_id());
+        append(data, single(create_response(1000 + 200 * batch + i, file_ids[200 * batch + i])));
+      end
+      send_stream(45, data);
+      settle();
+    end
+    core_cycles(RIPE_BEATS);
+    data.delete();
+    for (int i = 0; i < 600; i++) append(data, single(read_request(2000 + i, file_ids[i], 512, 0, 124)));
+    send_stream(44, data);
+    core_cycles(RIPE_BEATS + 20);
+    data.delete();
+    for (int i = 0; i < 600; i++) append(data, single(simple_response(COMMAND_READ, 2000 + i, 124)));
+    send_stream(45, data);
+    settle(200);
+    valid = model.matched - model.degraded;
+    note($sformatf("%0d records, %0d kept their path, %0d reported it lost or unknown", model.matched, valid,
+                   model.degraded));
+  endtask
+
+  // Bursts at the header rate and above it
+  task automatic test_bursts();
+    bit [127:0] file_ids[$];
+    byte_queue data;
+    byte_queue streams[8];
+    int position[8];
+
+    note("100 CLOSE responses back to back");
+    for (int i = 0; i < 100; i++) append(data, single(close_request(3000 + i, random_file_id(), 124)));
+    send_stream(140, data, 1408);
+    core_cycles(RIPE_BEATS + 20);
+    wait_sent();
+    data.delete();
+    for (int i = 0; i < 100; i++) append(data, single(simple_response(COMMAND_CLOSE, 3000 + i, 124)));
+    stall_cycles = 0;
+    measuring = 1;
+    send_stream(141, data, 1408);
+    wait_sent();
+    measuring = 0;
+    if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the CLOSE burst", stall_cycles));
+    settle();
+
+    note("sustained READ responses on known paths");
+    for (int i = 0; i < 16; i++) begin
+      file_ids.push_back(random_file_id());
+      send_bytes(142, single(create_request(4000 + i, $sformatf("burst\\file_%0d.bin", i))), 0, 0, 30);
+    end
+    core_cycles(RIPE_BEATS + 20);
+    for (int i = 0; i < 16; i++) send_bytes(143, single(create_response(4000 + i, file_ids[i])), 0, 0, 30);
+    settle(RIPE_BEATS);
+    data.delete();
+    for (int i = 0; i < 160; i++) append(data, single(read_request(5000 + i, file_ids[i % 16], 1024, 0, 124)));
+    send_stream(142, data, 1408);
+    core_cycles(RIPE_BEATS + 20);
+    wait_sent();
+    data.delete();
+    for (int i = 0; i < 160; i++) append(data, single(simple_response(COMMAND_READ, 5000 + i, 124)));
+    stall_cycles = 0;
+    measuring = 1;
+    send_stream(143, data, 1408);
+    wait_sent();
+    measuring = 0;
+    if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the READ response run", stall_cycles));
+    settle();
+
+    note("eight flows of one context bank round-robin at line rate");
+    for (int side = 0; side < 2; side++) begin
+      stall_cycles = 0;
+      measuring = 1;
+      for (int round = 0; round < 40; round++) begin
+        for (int i = 0; i < 8; i++) begin
+          int flow = 4 * (8 + i) + side;
+          segment s = new(flow, 0, 0);
+          if (side == 0) s.data = single(read_request(6000 + round, 128'(1000 + i), 4096, 0, 124));
+          else s.data = single(simple_response(COMMAND_READ, 6000 + round, 124));
+          s.gap_before = (i == 0) ? 3 : 0;
+          send(s);
+        end
+      end
+      wait_sent();
+      measuring = 0;
+      if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles at line rate", stall_cycles));
+      core_cycles(RIPE_BEATS + 20);
+    end
+    settle();
+
+    note("one segment a cycle from eight flows of one bank");
+    for (int side = 0; side < 2; side++) begin
+      longint stalls_before = stall_cycles_total;
+      for (int i = 0; i < 8; i++) begin
+        int lead = i % 4;
+        streams[i].delete();
+        position[i] = 0;
+        if (lead > 0) begin
+          byte_queue filler;
+          for (int j = 0; j < 64 * lead - 4; j++) filler.push_back(8'h00);
+          append(streams[i], netbios(filler, 8'h85));
+        end
+        for (int m = 0; m < 16; m++) begin
+          if (side == 0) append(streams[i], single(read_request(7000 + 16 * i + m, 128'(2000 + i), 2048, 0, 252)));
+          else append(streams[i], single(simple_response(COMMAND_READ, 7000 + 16 * i + m, 252)));
+        end
+      end
+      for (int chunk = 0; chunk < 68; chunk++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (position[i] < streams[i].size()) begin
+            segment s = new(4 * (16 + i) + 2 + side, 0, 0);
+            for (int j = 0; j < 64 && position[i] < streams[i].size(); j++) s.data.push_back(streams[i][position[i]++]);
+            send(s);
+          end
+        end
+      end
+      wait_sent();
+      note($sformatf("%0d stall cycles in the burst", stall_cycles_total - stalls_before));
+      core_cycles(RIPE_BEATS + 20);
+    end
+    settle();
+  endtask
+
+  // Framing errors, transforms, pairing corner cases and registers
+  task automatic test_errors();
+    smb_element element;
+    byte_queue data;
+    byte_queue payload;
+    logic [31:0] value;
+    bit error;
+
+    note("registers");
+    reg_expect(REG_ID, 32'h534D_4201, "ID");
+    reg_expect(REG_CONTROL, 32'h0000_0001, "CONTROL");
+    reg_write(REG_SCRATCH, 32'hDEAD_BEEF);
+    reg_expect(REG_SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    u_ahb.transfer(0, REG_ID, 0, value, error, 3'd0);
+    if (!error) fail("byte read did not give ERROR");
+    u_ahb.transfer(1, REG_SCRATCH, 1, value, error, 3'd1);
+    if (!error) fail("halfword write did not give ERROR");
+    reg_read(16'h0050, value, 1);
+    reg_read(16'h0002, value, 1);
+
+    note("transform headers and a bad ProtocolId");
+    send_bytes(200, netbios(transform(8'hFD, 180)));
+    send_bytes(200, netbios(transform(8'hFC, 120)));
+    payload = transform(8'hFE, 100);
+    payload[0] = "X";
+    send_bytes(200, netbios(payload));
+
+    note("bad NextCommand values");
+    for (int i = 0; i < 3; i++) begin
+      int next_values[3] = '{60, 132, 1000};
+      element = other_element(COMMAND_ECHO, 0, 50 + i, 136);
+      payload = element.build(next_values[i]);
+      element = other_element(COMMAND_ECHO, 0, 60 + i, 96);
+      append(payload, element.build(0));
+      send_bytes(200, netbios(payload));
+    end
+
+    note("other NetBIOS message types");
+    data.delete();
+    send_bytes(200, netbios(data, 8'h85));
+    payload = transform(8'hFE, 68);
+    send_bytes(200, netbios(payload, 8'h81));
+    send_bytes(200, single(create_request(70, "errors\\after.txt")));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(201, single(create_response(70, random_file_id())));
+    settle();
+    check_counters();
+
+    note("counter clear");
+    reg_write(REG_COUNTER_CLEAR, 1);
+    model.clear_counters();
+    check_counters();
+
+    note("reused flow ID");
+    send_bytes(210, single(read_request(77, random_file_id(), 100, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_markers(105, 1, 0);
+    send_bytes(211, single(simple_response(COMMAND_READ, 77, 124)));
+    send_bytes(210, single(read_request(78, random_file_id(), 200, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(211, single(simple_response(COMMAND_READ, 78, 124)));
+    settle();
+
+    note("nine requests in one pending set");
+    data.delete();
+    for (int k = 0; k < 9; k++) append(data, single(read_request(64'h1_0005 + 256 * k, 128'(5), 100 + k, 0, 124)));
+    send_stream(212, data);
+    core_cycles(RIPE_BEATS + 20);
+    data.delete();
+    for (int k = 0; k < 9; k++) append(data, single(simple_response(COMMAND_READ, 64'h1_0005 + 256 * k, 124)));
+    send_stream(213, data);
+    settle();
+
+    note("two requests with one key");
+    send_bytes(214, single(read_request(500, 128'(6), 1000, 0, 124)));
+    send_bytes(214, single(read_request(500, 128'(6), 2000, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(215, single(simple_response(COMMAND_READ, 500, 124)));
+    send_bytes(215, single(simple_response(COMMAND_READ, 500, 124)), 0, 0, 10);
+    settle();
+
+    note("interim response, then the final one");
+    send_bytes(216, single(read_request(600, 128'(7), 4096, 0, 124)));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(217, single(interim_response(COMMAND_READ, 600, 64'h77)));
+    core_cycles(50);
+    element = simple_response(COMMAND_READ, 600, 200);
+    element.async_header = 1;
+    element.async_id = 64'h77;
+    send_bytes(217, single(element));
+    settle();
+
+    note("unpaired response and failed CREATE");
+    send_bytes(219, single(simple_response(COMMAND_WRITE, 999, 124)));
+    send_bytes(218, single(create_request(601, "errors\\missing.txt")));
+    core_cycles(RIPE_BEATS + 20);
+    send_bytes(219, single(create_response(601, 0, STATUS_NOT_FOUND, 124)));
+    settle();
+  endtask
+
+  // Test selection
+  initial begin
+    int watchdog_ns;
+    watchdog_ns = 60000;
+    model = new();
+    u_writer.model = model;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    void'($urandom(seed));
+    if ($test$plusargs("trace")) model.verbose = 1;
+    first_ready_cycle = -1;
+    first_beat_after_reset = -1;
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        $display("BENCH FAIL watchdog expired in test %s at cycle %0d", test_name, cycle);
+        $finish;
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bist": test_bist();
+      "resets": test_resets();
+      "reset_lengths": test_reset_lengths();
+      "slots": test_slots();
+      "compound": test_compound();
+      "paths": test_paths();
+      "bursts": test_bursts();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Final checks
+    settle(100);
+    model.check_drained();
+    check_counters();
+    if (u_writer.second_dropped > 0 && test_name != "resets" && test_name != "reset_lengths")
+      fail($sformatf("%0d second beats had no first beat", u_writer.second_dropped));
+    errors += model.errors + u_writer.protocol_errors + u_ahb.timeouts;
+    if (first_error == "" && model.errors > 0) first_error = "record mismatch";
+    if (first_error == "" && errors > 0) first_error = "record port or AHB protocol";
+    note($sformatf("%0d records checked, %0d beats taken, %0d cycles", model.matched, u_writer.beats_taken, cycle));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,658 @@
+// SMB extractor reference model
+
+package smb_model_pkg;
+
+  import smb_message_pkg::*;
+
+  localparam int FLOWS = 1024;
+  localparam int PENDING_SETS = 256;
+  localparam int PENDING_WAYS = 8;
+
+  typedef enum int {
+    FRAME_HEADER,
+    FRAME_ELEMENT,
+    FRAME_SKIP
+  } frame_state_e;
+
+  // File-operation record, two 256-bit beats
+  class smb_record;
+    int command_code = 0;
+    bit path_valid = 0;
+    bit path_lost = 0;
+    bit interim = 0;
+    bit [31:0] status = 0;
+    bit [9:0] flow = 0;
+    bit [63:0] message_id = 0;
+    int path_length = 0;
+    byte unsigned path[48] = '{default: 0};
+    bit [127:0] file_id = 0;
+    bit [23:0] length = 0;
+    bit [45:0] offset = 0;
+
+    bit [127:0] named_file_id = 0;
+    bit allow_degrade = 0;
+    longint start_cycle = 0;
+    longint segment_cycle = 0;
+    longint receive_cycle = 0;
+    bit [255:0] raw_first = 0;
+    bit [255:0] raw_second = 0;
+
+    function void pack(output bit [255:0] first, output bit [255:0] second);
+      first = '0;
+      second = '0;
+      first[255] = 1'b1;
+      first[254:253] = command_code[1:0];
+      first[252] = path_valid;
+      first[251] = path_lost;
+      first[250] = interim;
+      first[247:216] = status;
+      first[215:206] = flow;
+      first[205:142] = message_id;
+      first[141:136] = path_length[5:0];
+      for (int i = 0; i < 17; i++) first[8*i +: 8] = path[i];
+      if (path_valid) begin
+        for (int i = 0; i < 31; i++) second[8*i +: 8] = path[17 + i];
+      end else begin
+        second[247:120] = file_id;
+        second[119:96] = length;
+        second[95:50] = offset;
+      end
+    endfunction
+
+    static function smb_record unpack(bit [255:0] first, bit [255:0] second);
+      smb_record record = new();
+      record.raw_first = first;
+      record.raw_second = second;
+      record.command_code = int'(first[254:253]);
+      record.path_valid = first[252];
+      record.path_lost = first[251];
+      record.interim = first[250];
+      record.status = first[247:216];
+      record.flow = first[215:206];
+      record.message_id = first[205:142];
+      record.path_length = int'(first[141:136]);
+      for (int i = 0; i < 17; i++) record.path[i] = first[8*i +: 8];
+      for (int i = 0; i < 31; i++) record.path[17 + i] = second[8*i +: 8];
+      record.file_id = second[247:120];
+      record.length = second[119:96];
+      record.offset = second[95:50];
+      return record;
+    endfunction
+
+    function string describe();
+      string text;
+      string names[4] = '{"CREATE", "CLOSE", "READ", "WRITE"};
+      text = $sformatf("%s flow %0d msgid 0x%0h status 0x%08h%s%s%s", names[command_code], flow,
+                       message_id, status, path_valid ? " path" : "", path_lost ? " lost" : "",
+                       interim ? " interim" : "");
+      if (path_valid) begin
+        text = {text, $sformatf(" len %0d \"", path_length)};
+        for (int i = 0; i < path_length && i < 48; i += 2) begin
+          byte unsigned c = path[i];
+          text = {text, (c >= 32 && c < 127) ? string'(c) : "?"};
+        end
+        text = {text, "\""};
+      end else begin
+        text = {text, $sformatf(" fid %032h length %0d offset %0d", file_id, length, offset)};
+      end
+      return text;
+    endfunction
+  endclass
+
+  // Path-table slot as the record sees it
+  class path_slot;
+    bit has_path = 0;
+    int path_length = 0;
+    byte unsigned path[48] = '{default: 0};
+    bit has_file_id = 0;
+    bit [127:0] file_id = 0;
+    bit alive = 1;
+    bit moved = 0;
+  endclass
+
+  class pending_entry;
+    bit [8:0] connection = 0;
+    bit [3:0] generation = 0;
+    bit [18:0] message_id = 0;
+    int command_code = 0;
+    bit interim = 0;
+    bit [23:0] length = 0;
+    bit [45:0] offset = 0;
+    path_slot slot;
+    bit [127:0] named_file_id = 0;
+  endclass
+
+  class flow_state;
+    frame_state_e state = FRAME_HEADER;
+    byte unsigned frame_header[4];
+    int frame_count = 0;
+    int unsigned message_left = 0;
+    int unsigned skip_left = 0;
+    bit first_element = 0;
+    byte unsigned element[256];
+    int unsigned element_position = 0;
+    int unsigned element_length = 0;
+    int unsigned element_available = 0;
+    int command = 0;
+    bit dropped = 0;
+    bit [3:0] generation = 0;
+    path_slot open_create;
+    path_slot moves[$];
+    longint element_cycle = 0;
+    longint segment_cycle = 0;
+
+    function void restart();
+      state = FRAME_HEADER;
+      frame_count = 0;
+      message_left = 0;
+      skip_left = 0;
+      element_position = 0;
+      open_create = null;
+      moves.delete();
+    endfunction
+  endclass
+
+  class smb_model;
+    longint unsigned message_count = 0;
+    longint unsigned record_count = 0;
+    longint unsigned transform_count = 0;
+    longint unsigned framing_errors = 0;
+    longint unsigned slot_skips = 0;
+    longint unsigned slot_timeouts = 0;
+    longint unsigned evictions = 0;
+    longint unsigned interim_count = 0;
+    longint unsigned unpaired = 0;
+    longint unsigned message_slack = 0;
+
+    flow_state flows[FLOWS];
+    pending_entry sets[PENDING_SETS][$];
+    path_slot known[bit [127:0]];
+    int resident = 0;
+    int resident_peak = 0;
+
+    smb_record expected[FLOWS][$];
+    smb_record received[FLOWS][$];
+    int errors = 0;
+    int matched = 0;
+    int degraded = 0;
+    int lost_records = 0;
+    int dropped_beats = 0;
+    int latency_max = 0;
+    longint latency_total = 0;
+    int latency_count = 0;
+    int segment_latency_max = 0;
+    bit verbose = 0;
+
+    function new();
+      foreach (flows[i]) flows[i] = new();
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= 20) $display("ERROR: %s", text);
+    endfunction
+
+    // BIST discards every table, counters stay
+    function void clear_tables();
+      foreach (flows[i]) begin
+        flows[i].restart();
+        flows[i].generation = 0;
+      end
+      foreach (sets[i]) sets[i].delete();
+      known.delete();
+      resident = 0;
+      resident_peak = 0;
+    endfunction
+
+    // Core reset clears tables and counters, and loses records in flight
+    function void reset_core();
+      clear_tables();
+      drop_expected();
+      clear_counters();
+    endfunction
+
+    function void clear_counters();
+      message_count = 0;
+      message_slack = 0;
+      record_count = 0;
+      transform_count = 0;
+      framing_errors = 0;
+      slot_skips = 0;
+      slot_timeouts = 0;
+      evictions = 0;
+      interim_count = 0;
+      unpaired = 0;
+    endfunction
+
+    // Forget records that have not come out, and flag ones that never had a match
+    function void drop_expected();
+      foreach (expected[f]) begin
+        lost_records += expected[f].size();
+        expected[f].delete();
+        for (int i = 0; i < received[f].size(); i++) error($sformatf("record without a request: %s", received[f][i].describe()));
+        received[f].delete();
+      end
+    endfunction
+
+    function int outstanding();
+      int count = 0;
+      foreach (expected[f]) count += expected[f].size();
+      return count;
+    endfunction
+
+    function int unmatched_received();
+      int count = 0;
+      foreach (received[f]) count += received[f].size();
+      return count;
+    endfunction
+
+    // Report every record that has not come out
+    function void check_drained();
+      foreach (expected[f]) begin
+        for (int i = 0; i < expected[f].size(); i++) error($sformatf("record missing: %s", expected[f][i].describe()));
+        expected[f].delete();
+      end
+      foreach (received[f]) begin
+        for (int i = 0; i < received[f].size(); i++) error($sformatf("record without a request: %s", received[f][i].describe()));
+        received[f].delete();
+      end
+    endfunction
+
+    function void allocate_slot();
+      resident++;
+      if (resident > resident_peak) resident_peak = resident;
+    endfunction
+
+    function void free_slot(path_slot slot);
+      if (slot != null && slot.alive) begin
+        slot.alive = 0;
+        resident--;
+        if (slot.moved && known.exists(slot.file_id) && known[slot.file_id] == slot) known.delete(slot.file_id);
+      end
+    endfunction
+
+    // Ingress beats in port order
+    function void put_beat(int flow, bit flow_start, bit flow_end, bit first_beat, bit last_beat,
+                           bit [511:0] data, int count, longint cycle);
+      flow_state state = flows[flow];
+      if (first_beat) begin
+        state.segment_cycle = cycle;
+        if (flow_start) begin
+          state.generation++;
+          state.restart();
+        end
+      end
+      for (int i = 0; i < count; i++) put_byte(flow, state, data[8*i +: 8], cycle);
+      if (last_beat && flow_end) end_flow(flow, state);
+    endfunction
+
+    function void end_flow(int flow, flow_state state);
+      int unsigned copy_length;
+      if (state.state == FRAME_ELEMENT && state.element_position >= 14 && is_decoded(state.command) && !state.dropped) begin
+        copy_length = state.element_length > 0 && state.element_length < 256 ? state.element_length : 256;
+        if (state.element_position < copy_length) begin
+          slot_timeouts++;
+          if (verbose) $display("  model: flow %0d ends inside an element at byte %0d", flow, state.element_position);
+        end
+      end
+      state.restart();
+    endfunction
+
+    // A cut element that waited past SLOT_AGE is dropped and counted
+    function void drop_cut_element(int flow);
+      flow_state state = flows[flow];
+      int unsigned copy_length;
+      if (state.state == FRAME_ELEMENT && state.element_position >= 14 && is_decoded(state.command)) begin
+        copy_length = state.element_length > 0 && state.element_length < 256 ? state.element_length : 256;
+        if (state.element_position < copy_length) begin
+          slot_timeouts++;
+          state.dropped = 1;
+        end
+      end
+    endfunction
+
+    function bit is_decoded(int command);
+      return command == COMMAND_CREATE || command == COMMAND_CLOSE || command == COMMAND_READ ||
+             command == COMMAND_WRITE;
+    endfunction
+
+    function void put_byte(int flow, flow_state state, byte unsigned value, longint cycle);
+      int unsigned length;
+      case (state.state)
+        FRAME_HEADER: begin
+          state.frame_header[state.frame_count] = value;
+          state.frame_count++;
+          if (state.frame_count == 4) begin
+            state.frame_count = 0;
+            length = {state.frame_header[1], state.frame_header[2], state.frame_header[3]};
+            if (length == 0) return;
+            if (state.frame_header[0] != 8'h00) begin
+              state.state = FRAME_SKIP;
+              state.skip_left = length;
+              return;
+            end
+            state.state = FRAME_ELEMENT;
+            state.message_left = length;
+            state.first_element = 1;
+            begin_element(state);
+          end
+        end
+        FRAME_SKIP: begin
+          state.skip_left--;
+          if (state.skip_left == 0) state.state = FRAME_HEADER;
+        end
+        FRAME_ELEMENT: element_byte(flow, state, value, cycle);
+      endcase
+    endfunction
+
+    function void begin_element(flow_state state);
+      state.element_position = 0;
+      state.element_length = 0;
+      state.element_available = state.message_left;
+      state.command = -1;
+      state.dropped = 0;
+    endfunction
+
+    function void skip_rest(flow_state state);
+      if (state.message_left == 0) begin
+        state.state = FRAME_HEADER;
+      end else begin
+        state.state = FRAME_SKIP;
+        state.skip_left = state.message_left;
+      end
+    endfunction
+
+    function logic [127:0] field(flow_state state, int offset, int count);
+      logic [127:0] value = '0;
+      for (int i = 0; i < count; i++) value[8*i +: 8] = state.element[offset + i];
+      return value;
+    endfunction
+
+    function void element_byte(int flow, flow_state state, byte unsigned value, longint cycle);
+      int unsigned next_command;
+      int unsigned copy_length;
+      if (state.element_position == 0) state.element_cycle = cycle;
+      if (state.element_position < 256) state.element[state.element_position] = value;
+      state.element_position++;
+      state.message_left--;
+
+      // Check the ProtocolId of a message's first element
+      if (state.first_element && state.element_position == 4) begin
+        if (state.element[1] != "S" || state.element[2] != "M" || state.element[3] != "B" ||
+            state.element[0] < 8'hFC || state.element[0] == 8'hFF) begin
+          framing_errors++;
+          if (verbose) $display("  model: flow %0d bad ProtocolId %02h%02h%02h%02h", flow, state.element[0],
+                                state.element[1], state.element[2], state.element[3]);
+          skip_rest(state);
+          return;
+        end
+        if (state.element[0] != 8'hFE) begin
+          transform_count++;
+          skip_rest(state);
+          return;
+        end
+      end
+
+      // Take the element length from NextCommand
+      if (state.element_position == 24) begin
+        message_count++;
+        next_command = field(state, 20, 4);
+        if (next_command != 0 && (next_command < 64 || next_command % 8 != 0 ||
+                                  next_command > state.element_available)) begin
+          framing_errors++;
+
+          // Whether the element that carries a bad NextCommand is counted as a message is left open
+          message_slack++;
+          if (verbose) $display("  model: flow %0d bad NextCommand %0d of %0d", flow, next_command,
+                                state.element_available);
+          finish_compound(flow, state);
+          skip_rest(state);
+          return;
+        end
+        state.element_length = next_command != 0 ? next_command : state.element_available;
+        state.command = int'(field(state, 12, 2));
+      end
+
+      // Decode once the copied bytes are complete
+      if (state.element_length >= 64) begin
+        copy_length = state.element_length < 256 ? state.element_length : 256;
+        if (state.element_position == copy_length && is_decoded(state.command) && !state.dropped)
+          decode_element(flow, state);
+      end
+
+      // Move to the next element or message
+      if (state.element_position == state.element_available ||
+          (state.element_length > 0 && state.element_position == state.element_length)) begin
+        if (state.message_left == 0) begin
+          finish_compound(flow, state);
+          state.state = FRAME_HEADER;
+        end else begin
+          state.first_element = 0;
+          begin_element(state);
+        end
+      end
+    endfunction
+
+    // A response compound has ended: successful CREATEs move into their FileId's set
+    function void finish_compound(int flow, flow_state state);
+      foreach (state.moves[i]) begin
+        path_slot slot = state.moves[i];
+        if (slot.alive) begin
+          if (known.exists(slot.file_id) && known[slot.file_id] != slot) free_slot(known[slot.file_id]);
+          known[slot.file_id] = slot;
+          slot.moved = 1;
+        end
+      end
+      state.moves.delete();
+      state.open_create = null;
+    endfunction
+
+    function int command_code(int command);
+      case (command)
+        COMMAND_CREATE: return 0;
+        COMMAND_CLOSE: return 1;
+        COMMAND_READ: return 2;
+        default: return 3;
+      endcase
+    endfunction
+
+    function int set_index(bit [9:0] flow, bit [63:0] message_id);
+      return int'(message_id[7:0] ^ flow[8:1]);
+    endfunction
+
+    function void decode_element(int flow, flow_state state);
+      bit [31:0] status = field(state, 8, 4);
+      bit [31:0] flags = field(state, 16, 4);
+      bit [63:0] message_id = field(state, 24, 8);
+      if (flags[0]) decode_response(flow, state, status, flags, message_id);
+      else decode_request(flow, state, flags, message_id);
+    endfunction
+
+    function void decode_request(int flow, flow_state state, bit [31:0] flags, bit [63:0] message_id);
+      pending_entry entry = new();
+      bit [9:0] flow_id = flow;
+      int set = set_index(flow_id, message_id);
+      bit [127:0] file_id;
+      entry.connection = flow_id[9:1];
+      entry.generation = state.generation;
+      entry.message_id = message_id[18:0];
+      entry.command_code = command_code(state.command);
+      if (state.command == COMMAND_CREATE) begin
+        int name_offset = int'(field(state, 108, 2));
+        int name_length = int'(field(state, 110, 2));
+        path_slot slot = new();
+        slot.has_path = 1;
+        slot.path_length = 0;
+        for (int i = 0; i < name_length && i < 48; i++) begin
+          if (name_offset + i > 255 || name_offset + i >= state.element_length) break;
+          slot.path[i] = state.element[name_offset + i];
+          slot.path_length++;
+        end
+        allocate_slot();
+        state.open_create = slot;
+        entry.slot = slot;
+      end else begin
+        if (state.command == COMMAND_CLOSE) begin
+          file_id = field(state, 72, 16);
+        end else begin
+          entry.length = field(state, 68, 4);
+          entry.offset = field(state, 72, 8);
+          file_id = field(state, 80, 16);
+        end
+        entry.named_file_id = file_id;
+        if (flags[2] && file_id == FILE_ID_COMPOUND && state.open_create != null) begin
+          entry.slot = state.open_create;
+        end else if (known.exists(file_id) && known[file_id].alive) begin
+          entry.slot = known[file_id];
+        end else begin
+          path_slot slot = new();
+          slot.has_file_id = 1;
+          slot.file_id = file_id;
+          slot.moved = 1;
+          allocate_slot();
+          known[file_id] = slot;
+          entry.slot = slot;
+        end
+      end
+
+      // Enter the request, replacing the oldest way of a full set
+      if (sets[set].size() >= PENDING_WAYS) begin
+        void'(sets[set].pop_front());
+        evictions++;
+      end
+      sets[set].push_back(entry);
+    endfunction
+
+    function void decode_response(int flow, flow_state state, bit [31:0] status, bit [31:0] flags,
+                                  bit [63:0] message_id);
+      bit [9:0] flow_id = flow;
+      int set = set_index(flow_id, message_id);
+      int found = -1;
+      pending_entry entry;
+      smb_record record;
+      path_slot slot;
+
+      // Find the earliest entry with this key
+      for (int i = 0; i < sets[set].size(); i++) begin
+        if (found < 0 && sets[set][i].connection == flow_id[9:1] &&
+            sets[set][i].generation == state.generation && sets[set][i].message_id == message_id[18:0])
+          found = i;
+      end
+      if (found < 0) begin
+        unpaired++;
+        return;
+      end
+      entry = sets[set][found];
+
+      // Interim response keeps the entry
+      if (status == STATUS_PENDING && flags[1]) begin
+        interim_count++;
+        entry.interim = 1;
+        return;
+      end
+      sets[set].delete(found);
+
+      // Build the expected record
+      record = new();
+      record.command_code = entry.command_code;
+      record.status = status;
+      record.flow = flow_id;
+      record.message_id = message_id;
+      record.interim = entry.interim;
+      record.named_file_id = entry.named_file_id;
+      record.start_cycle = state.element_cycle;
+      record.segment_cycle = state.segment_cycle;
+      record.allow_degrade = resident_peak > 2 || (entry.slot != null && !entry.slot.alive);
+      if (entry.command_code >= 2) begin
+        record.length = entry.length;
+        record.offset = entry.offset;
+      end
+      slot = entry.slot;
+      if (slot != null && slot.has_path) begin
+        record.path_valid = 1;
+        record.path_length = slot.path_length;
+        for (int i = 0; i < slot.path_length; i++) record.path[i] = slot.path[i];
+      end else begin
+        if (slot != null && slot.has_file_id) record.file_id = slot.file_id;
+      end
+      record_count++;
+      expected[flow].push_back(record);
+      match(flow);
+
+      // Update the path table
+      if (state.command == COMMAND_CREATE && slot != null) begin
+        if (status == STATUS_SUCCESS) begin
+          slot.has_file_id = 1;
+          slot.file_id = field(state, 128, 16);
+          state.moves.push_back(slot);
+        end else begin
+          free_slot(slot);
+        end
+      end else if (state.command == COMMAND_CLOSE && slot != null) begin
+        foreach (state.moves[i]) if (state.moves[i] == slot) state.moves.delete(i);
+        free_slot(slot);
+      end
+    endfunction
+
+    // Record port: compare each flow's records in order
+    function void receive(bit [255:0] first, bit [255:0] second, longint cycle);
+      smb_record record = smb_record::unpack(first, second);
+      record.receive_cycle = cycle;
+      received[record.flow].push_back(record);
+      match(record.flow);
+    endfunction
+
+    function void match(int flow);
+      while (expected[flow].size() > 0 && received[flow].size() > 0) begin
+        smb_record want = expected[flow].pop_front();
+        smb_record got = received[flow].pop_front();
+        compare(want, got);
+      end
+    endfunction
+
+    function void compare(smb_record want, smb_record got);
+      bit [255:0] first;
+      bit [255:0] second;
+      int latency;
+      want.pack(first, second);
+      latency = int'(got.receive_cycle - want.start_cycle);
+      if (verbose) $display("  record %s, latency %0d", got.describe(), latency);
+      if (first == got.raw_first && second == got.raw_second) begin
+        matched++;
+        note_latency(want, got, latency);
+        return;
+      end
+      if (want.allow_degrade && degraded_form(want, got)) begin
+        matched++;
+        degraded++;
+        note_latency(want, got, latency);
+        return;
+      end
+      error($sformatf("record differs\n    expected %s\n    received %s", want.describe(), got.describe()));
+    endfunction
+
+    function void note_latency(smb_record want, smb_record got, int latency);
+      if (latency > latency_max) latency_max = latency;
+      latency_total += latency;
+      latency_count++;
+      if (want.start_cycle == want.segment_cycle && int'(got.receive_cycle - want.segment_cycle) > segment_latency_max)
+        segment_latency_max = int'(got.receive_cycle - want.segment_cycle);
+    endfunction
+
+    // The path-table hash is not specified, so a record may lose its path to a set conflict
+    function bit degraded_form(smb_record want, smb_record got);
+      bit [255:0] first;
+      bit [255:0] second;
+      want.pack(first, second);
+      if (got.raw_first[255:253] != first[255:253] || got.raw_first[252] != 1'b0) return 0;
+      if (got.raw_first[250:142] != first[250:142]) return 0;
+      if (got.raw_first[141:0] != '0) return 0;
+      if (got.raw_second[255:248] != '0 || got.raw_second[49:0] != '0) return 0;
+      if (want.command_code >= 2 && (got.length != want.length || got.offset != want.offset)) return 0;
+      if (want.command_code < 2 && (got.length != 0 || got.offset != 0)) return 0;
+      if (got.path_lost) return got.file_id == 0 || got.file_id == want.named_file_id;
+      return got.file_id == want.named_file_id && want.named_file_id != 0;
+    endfunction
+  endclass
+
+endpackage
