@@ -160,6 +160,8 @@ Slots and copies
 
 A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or when it has waited ``SLOT_AGE`` x 1,024 core cycles; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the element is skipped and counted in ``SLOT_SKIPS``, and the ingress port does not wait for a slot.
 
+A segment may also end inside the first 32 bytes of an element's SMB2 header. The element then takes its slot only when the header is complete, and the header bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free.
+
 Decoding
 --------
 
@@ -183,14 +185,14 @@ Offsets are from the start of the SMB2 header, little-endian. Flags bit 0 (SERVE
    * - CLOSE request
      - FileId 72:87
 
-The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less any part that lies beyond byte 255 of the element. Its length in bytes goes into the record. A FileId of all ones in a related request stands for the FileId of the compound's CREATE.
+The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less any part that lies beyond byte 255 of the element. The path table keeps no length, so the record's path length counts the bytes up to and including the last UTF-16 code unit that is not zero. It is always even, and a name that ends in zero code units is reported shorter than its NameLength. A FileId of all ones in a related request stands for the FileId of the compound's CREATE.
 
 Pairing
 -------
 
 A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 4-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``.
 
-Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by a hash of the FileId. A FileId that is not in the table gets a slot with no path. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, and once the response compound has ended the slot moves into the FileId's set. A related CLOSE response in the same compound cancels the move and frees the slot. A failed CREATE frees the slot. A CLOSE response frees the slot of its FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by a hash of the FileId. A FileId that is not in the table gets a slot with no path. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
 
@@ -316,7 +318,7 @@ Resets
      - What it does
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
-     - Clears every core register, the path table's flags and all counters. ``s_axis_tready`` and ``rec_valid`` fall in the same cycle as ``core_rst_n`` (asynchronously), so no beat is taken or offered on the edge where the reset takes effect. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
+     - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. ``s_axis_tready`` and ``rec_valid`` fall in the same cycle as ``core_rst_n`` (asynchronously), so no beat is taken or offered on the edge where the reset takes effect. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles, and 4 ``core_clk`` cycles when a register access is in flight
      - Clears the AHB slave and the fabric registers. A core register access in flight is abandoned and its result discarded. The core keeps running. The slave takes a transfer in the first cycle after the reset ends.
@@ -355,6 +357,12 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - RW
      - 0
      - Free for software
+   * - 0x000C
+     - ``HW_CONFIG``
+     - fabric
+     - RO
+     - fixed
+     - Bits 3:0 ``ENGINES``, bits 15:8 the number of macros (28 + 2 x ``ENGINES``)
    * - 0x0010
      - ``CONTROL``
      - core
@@ -421,6 +429,12 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - RO
      - 0
      - Responses with no entry
+   * - 0x0044
+     - ``DISPATCH_LATENCY``
+     - core
+     - RO
+     - 0
+     - Worst cycles from a segment's first beat to its first element leaving the dispatcher, cleared by ``COUNTER_CLEAR``
    * - 0x0100
      - ``BIST_CONTROL``
      - core
@@ -498,7 +512,7 @@ Where requests meet
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow
-     - Records in response order
+     - The order of their records is free as well, because engines decode in parallel and a later response can pair first. Each record carries its flow and MessageId.
    * - No free message slot
      - The element is skipped and counted
    * - BIST start during traffic

@@ -18,6 +18,8 @@ module dispatcher #(
   input  logic         beat_flow_start,
   input  logic         beat_flow_end,
   input  logic [6:0]   beat_address,
+  input  logic [7:0]   beat_stamp,
+  input  logic [7:0]   cycle_stamp,
   output logic [7:0]   held_beats,
   output logic [3:0]   window_beats,
 
@@ -83,7 +85,11 @@ module dispatcher #(
   output logic         count_transform,
   output logic         count_framing_error,
   output logic         count_slot_skip,
-  output logic         count_slot_timeout
+  output logic         count_slot_timeout,
+
+  // Dispatch latency monitor
+  input  logic         counter_clear,
+  output logic [7:0]   dispatch_latency_worst
 );
 
   typedef struct packed {
@@ -104,6 +110,7 @@ module dispatcher #(
   } context_t;
 
   typedef struct packed {
+    logic [7:0] stamp;
     logic [6:0] bytes;
     logic       first;
     logic       last;
@@ -241,8 +248,8 @@ module dispatcher #(
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      meta[beat_address[2:0]] <= '{bytes: beat_bytes, first: beat_first, last: beat_last, flow: beat_flow,
-                                   flow_start: beat_flow_start, flow_end: beat_flow_end};
+      meta[beat_address[2:0]] <= '{stamp: beat_stamp, bytes: beat_bytes, first: beat_first, last: beat_last,
+                                   flow: beat_flow, flow_start: beat_flow_start, flow_end: beat_flow_end};
     end
   end
 
@@ -292,6 +299,7 @@ module dispatcher #(
   logic [10:0]  walk_element;
   logic [8:0]   walk_copy_length;
   logic [8:0]   resume_count;
+  logic         short_resume_fits;
   logic [8:0]   resume_total;
   logic         resume_job;
   logic         load_drop;
@@ -307,6 +315,7 @@ module dispatcher #(
   context_t     advance_state;
   logic         free_store_walk;
   logic [7:0]   end_state_copy_count;
+  logic [9:0]   walk_flow;
 
   assign meta_beat = meta[walker_beat[2:0]];
   assign meta_next = meta[3'(walker_beat[2:0] + 3'd1)];
@@ -350,9 +359,12 @@ module dispatcher #(
 
   // Copy resumed at the segment start
   assign resume_count = {1'b0, 8'd255 - walk_state.copy_count} + 9'd1;
-  // A flow that starts again, or ends in a one-beat segment, drops its waiting copy at the load
+  // A flow that starts again drops its waiting copy at the load. So does a flow that ends in a
+  // one-beat segment, unless that beat completes the copy.
 
-  assign drop_at_load = context_flow_start | context_short_end;
+  assign short_resume_fits = ({1'b0, 8'd255 - base_state.copy_count} + 9'd1 <= {2'd0, meta_beat.bytes})
+                           | (base_state.distance <= {18'd0, meta_beat.bytes});
+  assign drop_at_load = context_flow_start | (context_short_end & ~short_resume_fits);
   assign resume_job = need_load & ~drop_at_load & base_copy_slot & query_hit;
   assign load_drop = need_load & drop_at_load & base_copy_slot & query_hit;
   assign resume_total = ({16'd0, resume_count} > walk_state.distance)
@@ -460,6 +472,9 @@ module dispatcher #(
   end
 
   assign free_store_walk = end_step & meta_beat.flow_end & walk_state.copy_valid & walk_state.copy_store;
+
+  // A one-beat segment loads and ends in the same step, before the flow register follows
+  assign walk_flow = need_load ? context_flow : flow;
 
   // Skip one or two beats with no boundary
   assign advance_two = present_next & ~meta_next.last & (walk_state.distance >= 25'd128);
@@ -754,9 +769,25 @@ module dispatcher #(
     end
   end
 
+  // A CREATE request waits a few cycles for pairing's next free path slot, which follows a take
+  // after about four cycles. Past the limit it goes on without a path, so the walker never hangs.
+  logic [2:0] path_wait;
+  logic       path_hold;
+
+  assign path_hold = slot_ok & create_request & ~free_path_valid & (path_wait != 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (rst || phase != PHASE_EVENT) begin
+      path_wait <= 3'd0;
+    end else if (path_hold) begin
+      path_wait <= path_wait + 3'd1;
+    end
+  end
+
   assign event_go = (phase == PHASE_EVENT)
                   & (~event_job | event_space)
-                  & ~(slot_ok & need_window & ~use_window);
+                  & ~(slot_ok & need_window & ~use_window)
+                  & ~path_hold;
 
   // Path slot of the compound
   assign create_request = decodable & (command_code == 2'd0) & ~response;
@@ -840,11 +871,19 @@ module dispatcher #(
 
   // Jobs, cuts and slot table requests
 
+  // Form both source addresses of an event's job from registers, so that the late window choice
+  // only selects between two sums
+  logic [12:0] event_source;
+  logic [12:0] event_source_window;
+
+  assign event_source = {walker_beat, 6'd0} + 13'(event_element_wide);
+  assign event_source_window = {walker_beat, 6'd0} + 13'(event_element_wide) + 13'd32;
+
   always_comb begin
     job_valid = 1'b0;
     job_drop = 1'b0;
     job_slot = candidate_slot;
-    job_source = {walker_beat, 6'd0} + 13'(event_element_wide + (window_job ? 26'd32 : 26'd0));
+    job_source = window_job ? event_source_window : event_source;
     job_start = window_job ? 8'd32 : 8'd0;
     job_end = copy_total;
     job_header_valid = ~window_job;
@@ -964,7 +1003,7 @@ module dispatcher #(
     .release_slot     (release_slot),
     .park_valid       (park_valid),
     .park_slot        (walk_state.copy_slot),
-    .park_flow        (flow),
+    .park_flow        (walk_flow),
     .resume_valid     (resume_valid),
     .resume_slot      (base_state.copy_slot),
     .unpark_valid     (unpark_valid),
@@ -1130,7 +1169,7 @@ module dispatcher #(
 
   always_ff @(posedge clk) begin
     if (walk_go && end_step) begin
-      writeback_flow <= flow;
+      writeback_flow <= walk_flow;
       writeback_data <= end_state;
     end
   end
@@ -1331,6 +1370,56 @@ module dispatcher #(
     .lane_rd_en    (lane_rd_en),
     .lane_rd_addr  (lane_rd_addr)
   );
+
+  // Dispatch latency monitor
+
+  logic         monitor_armed;
+  logic [6:0]   monitor_beat;
+  logic [7:0]   monitor_stamp;
+  logic         monitor_first_beat;
+  logic         measure_valid;
+  logic [7:0]   measure_stamp;
+  logic [7:0]   measure_latency;
+
+  // The first element counts only when it starts in the segment's first beat
+  assign monitor_first_beat = ((walker_beat == monitor_beat) & ~event_element[7] & ~event_element[6])
+                            | ((walker_beat == 7'(monitor_beat + 7'd1)) & (event_element[7:6] == 2'b11));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      monitor_armed <= 1'b0;
+      measure_valid <= 1'b0;
+    end else begin
+      measure_valid <= 1'b0;
+      if (load_go) begin
+        monitor_armed <= 1'b1;
+      end else if (phase == PHASE_EVENT && event_go && element_ok) begin
+        monitor_armed <= 1'b0;
+        measure_valid <= monitor_armed & monitor_first_beat & slot_ok;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      monitor_beat <= walker_beat;
+      monitor_stamp <= meta_beat.stamp;
+    end
+    if (phase == PHASE_EVENT && event_go) begin
+      measure_stamp <= monitor_stamp;
+    end
+  end
+
+  // Cycle 0 is the beat's acceptance at the port, so the count ends with start_valid
+  assign measure_latency = cycle_stamp - measure_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst || counter_clear) begin
+      dispatch_latency_worst <= 8'd0;
+    end else if (measure_valid && measure_latency > dispatch_latency_worst) begin
+      dispatch_latency_worst <= measure_latency;
+    end
+  end
 
   // Counters, occupancy and idle
 

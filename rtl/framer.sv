@@ -56,12 +56,16 @@ module framer #(
   logic [127:0]       bank_rd_data [4];
   logic [127:0]       read_data;
   logic [127:0]       forward_data;
+  logic [6:0]         forward_hint;
+  logic [6:0]         read_hint;
+  logic [6:0]         writeback_hint;
 
   logic               post_valid [POST_DEPTH];
   logic               post_dirty [POST_DEPTH];
   logic               post_retire [POST_DEPTH];
   logic [9:0]         post_flow [POST_DEPTH];
   logic [127:0]       post_data [POST_DEPTH];
+  logic [6:0]         post_hint [POST_DEPTH];
   logic               post_match [POST_DEPTH];
   logic               post_free [POST_DEPTH];
   logic               post_insert [POST_DEPTH];
@@ -76,14 +80,29 @@ module framer #(
 
   logic [9:0]         queue_flow [QUEUE_DEPTH];
   logic [127:0]       queue_data [QUEUE_DEPTH];
+  logic [6:0]         queue_hint [QUEUE_DEPTH];
   logic               queue_start [QUEUE_DEPTH];
   logic               queue_end [QUEUE_DEPTH];
-  logic [6:0]         queue_hint [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
   logic               queue_push;
   logic               queue_pop;
+  logic               queue_empty;
+  logic               head_valid;
+  logic               head_take;
+  logic               head_load;
+  logic               head_from_queue;
+  logic [9:0]         head_flow;
+  logic [127:0]       head_data;
+  logic               head_start;
+  logic               head_end;
+  logic [6:0]         head_hint;
+  logic [9:0]         next_flow;
+  logic [127:0]       next_data;
+  logic [6:0]         next_hint;
+  logic               next_start;
+  logic               next_end;
 
   logic [7:0]         sweep_count;
   logic               sweep_finished;
@@ -121,16 +140,23 @@ module framer #(
   // Select the bank of the returning read
   assign read_data = bank_rd_data[read_stage2_flow[1:0]];
 
-  // Forward the newest state of the flow
+  // Forward the newest state of the flow. Each source carries its own hint, so that the head's
+  // hint register sees only the selects and not the hint arithmetic.
+  assign read_hint = extract_hint(read_data);
+  assign writeback_hint = extract_hint(writeback_data);
+
   always_comb begin
     forward_data = read_data;
+    forward_hint = read_hint;
     for (int i = 0; i < POST_DEPTH; i++) begin
       if (post_valid[i] && post_flow[i] == read_stage2_flow) begin
         forward_data = post_data[i];
+        forward_hint = post_hint[i];
       end
     end
     if (writeback_accept && writeback_flow == read_stage2_flow) begin
       forward_data = writeback_data;
+      forward_hint = writeback_hint;
     end
   end
 
@@ -229,13 +255,19 @@ module framer #(
       if (post_insert[i]) begin
         post_flow[i] <= writeback_flow;
         post_data[i] <= writeback_data;
+        post_hint[i] <= writeback_hint;
       end
     end
   end
 
-  // Context queue, updated by every later write-back of its flow
-  assign queue_push = read_stage2_valid;
-  assign queue_pop = context_take & (queue_count != '0);
+  // Context queue, updated by every later write-back of its flow. The head sits in its own
+  // register so that the dispatcher's load logic starts from a flop, not from a queue mux.
+  assign queue_empty = queue_count == '0;
+  assign head_take = context_take & head_valid;
+  assign head_load = ~head_valid | head_take;
+  assign head_from_queue = head_load & ~queue_empty;
+  assign queue_push = read_stage2_valid & ~(head_load & queue_empty);
+  assign queue_pop = head_from_queue;
 
   always_ff @(posedge clk) begin
     if (rst || sweep) begin
@@ -258,22 +290,64 @@ module framer #(
       if (queue_push && queue_tail == QUEUE_BITS'(i)) begin
         queue_flow[i] <= read_stage2_flow;
         queue_data[i] <= forward_data;
+        queue_hint[i] <= forward_hint;
         queue_start[i] <= read_stage2_start;
         queue_end[i] <= read_stage2_end;
-        queue_hint[i] <= extract_hint(forward_data);
       end else if (writeback_accept && queue_flow[i] == writeback_flow) begin
         queue_data[i] <= writeback_data;
-        queue_hint[i] <= extract_hint(writeback_data);
+        queue_hint[i] <= writeback_hint;
       end
     end
   end
 
-  assign context_valid = queue_count != '0;
-  assign context_flow = queue_flow[queue_head];
-  assign context_data = queue_data[queue_head];
-  assign context_flow_start = queue_start[queue_head];
-  assign context_short_end = queue_end[queue_head];
-  assign context_hint = queue_hint[queue_head];
+  // Pick the next head from the queue, or from the read in flight when the queue is empty
+  always_comb begin
+    if (queue_empty) begin
+      next_flow = read_stage2_flow;
+      next_data = forward_data;
+      next_hint = forward_hint;
+      next_start = read_stage2_start;
+      next_end = read_stage2_end;
+    end else begin
+      next_flow = queue_flow[queue_head];
+      next_data = queue_data[queue_head];
+      next_hint = queue_hint[queue_head];
+      next_start = queue_start[queue_head];
+      next_end = queue_end[queue_head];
+      if (writeback_accept && next_flow == writeback_flow) begin
+        next_data = writeback_data;
+        next_hint = writeback_hint;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= ~queue_empty | read_stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_flow <= next_flow;
+      head_data <= next_data;
+      head_start <= next_start;
+      head_end <= next_end;
+      head_hint <= next_hint;
+    end else if (writeback_accept && head_flow == writeback_flow) begin
+      head_data <= writeback_data;
+      head_hint <= writeback_hint;
+    end
+  end
+
+  assign context_valid = head_valid;
+  assign context_flow = head_flow;
+  assign context_data = head_data;
+  assign context_flow_start = head_start;
+  assign context_short_end = head_end;
+  assign context_hint = head_hint;
 
   // Sweep every entry to zero
   always_ff @(posedge clk) begin
@@ -289,7 +363,7 @@ module framer #(
   assign framer_sweep_done = sweep & sweep_finished;
 
   always_comb begin
-    framer_idle = ~read_stage1_valid & ~read_stage2_valid & (queue_count == '0);
+    framer_idle = ~read_stage1_valid & ~read_stage2_valid & queue_empty & ~head_valid;
     for (int i = 0; i < POST_DEPTH; i++) begin
       framer_idle = framer_idle & ~post_valid[i];
     end

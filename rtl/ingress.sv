@@ -29,6 +29,8 @@ module ingress #(
   output logic         beat_flow_start,
   output logic         beat_flow_end,
   output logic [6:0]   beat_address,
+  output logic [7:0]   beat_stamp,
+  output logic [7:0]   cycle_stamp,
 
   // Occupancy from the dispatcher
   input  logic [7:0]   held_beats,
@@ -56,12 +58,13 @@ module ingress #(
   logic         accept;
   logic         port_valid;
   logic [511:0] port_data;
-  logic [63:0]  port_keep;
   logic         port_last;
   logic [15:0]  port_user;
   logic         in_segment;
   logic [6:0]   write_pointer;
   logic [6:0]   keep_count;
+  logic [6:0]   port_bytes;
+  logic [7:0]   port_stamp;
 
   // Open the port only with room for the beats in flight
   assign tready_next = port_enable
@@ -92,12 +95,22 @@ module ingress #(
     end
   end
 
+  // Count cycles for the dispatch latency monitor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_stamp <= 8'd0;
+    end else begin
+      cycle_stamp <= cycle_stamp + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
+      port_stamp <= cycle_stamp;
       port_data <= s_axis_tdata;
-      port_keep <= s_axis_tkeep;
       port_last <= s_axis_tlast;
       port_user <= s_axis_tuser;
+      port_bytes <= s_axis_tlast ? keep_count : 7'd64;
     end
   end
 
@@ -110,12 +123,15 @@ module ingress #(
     end
   end
 
-  // Count the bytes kept, which fill from byte 0 up
+  // Count the bytes kept at the port, so that the beat's size leaves a register. The keep bits
+  // fill from byte 0 up, so the count decodes from their edges in two gate levels, not as a
+  // priority encoder on the input path.
   always_comb begin
     keep_count = 7'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (port_keep[i]) begin
-        keep_count = 7'(i + 1);
+    keep_count[6] = s_axis_tkeep[63];
+    for (int k = 0; k < 6; k++) begin
+      for (int m = 0; m < 64; m += 2 << k) begin
+        keep_count[k] = keep_count[k] | (s_axis_tkeep[m + (1 << k) - 1] & ~s_axis_tkeep[m + (2 << k) - 1]);
       end
     end
   end
@@ -131,13 +147,14 @@ module ingress #(
 
   assign beat_valid = port_valid;
   assign beat_data = port_data;
-  assign beat_bytes = port_last ? keep_count : 7'd64;
+  assign beat_bytes = port_bytes;
   assign beat_first = ~in_segment;
   assign beat_last = port_last;
   assign beat_flow = port_user[9:0];
   assign beat_flow_start = port_user[10];
   assign beat_flow_end = port_user[11];
   assign beat_address = write_pointer;
+  assign beat_stamp = port_stamp;
   assign ingress_empty = ~port_valid;
 
   // Beat buffer, one lane of eight bytes per macro

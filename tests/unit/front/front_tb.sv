@@ -36,6 +36,10 @@ module front_tb;
   logic         beat_flow_start;
   logic         beat_flow_end;
   logic [6:0]   beat_address;
+  logic [7:0]   beat_stamp;
+  logic [7:0]   cycle_stamp;
+  logic         counter_clear = 1'b0;
+  logic [7:0]   dispatch_latency_worst;
   logic [7:0]   held_beats;
   logic [3:0]   window_beats;
   logic         ingress_empty;
@@ -102,6 +106,7 @@ module front_tb;
     .beat_valid (beat_valid), .beat_data (beat_data), .beat_bytes (beat_bytes), .beat_first (beat_first),
     .beat_last (beat_last), .beat_flow (beat_flow), .beat_flow_start (beat_flow_start),
     .beat_flow_end (beat_flow_end), .beat_address (beat_address),
+    .beat_stamp (beat_stamp), .cycle_stamp (cycle_stamp),
     .held_beats (held_beats), .window_beats (window_beats), .ingress_empty (ingress_empty),
     .lane_rd_en (lane_rd_en), .lane_rd_addr (lane_rd_addr), .lane_rd_data (lane_rd_data),
     .bist_sel (1'b0), .bist_rd_en (1'b0), .bist_wr_en (1'b0), .bist_addr (7'd0), .bist_data (1'b0),
@@ -126,6 +131,7 @@ module front_tb;
     .beat_valid (beat_valid), .beat_data (beat_data), .beat_bytes (beat_bytes), .beat_first (beat_first),
     .beat_last (beat_last), .beat_flow (beat_flow), .beat_flow_start (beat_flow_start),
     .beat_flow_end (beat_flow_end), .beat_address (beat_address),
+    .beat_stamp (beat_stamp), .cycle_stamp (cycle_stamp),
     .held_beats (held_beats), .window_beats (window_beats),
     .lane_rd_en (lane_rd_en), .lane_rd_addr (lane_rd_addr), .lane_rd_data (lane_rd_data),
     .context_valid (context_valid), .context_flow (context_flow), .context_data (context_data),
@@ -147,7 +153,8 @@ module front_tb;
     .free_path_generation (free_path_generation), .free_path_take (free_path_take),
     .count_message (count_message), .count_transform (count_transform),
     .count_framing_error (count_framing_error), .count_slot_skip (count_slot_skip),
-    .count_slot_timeout (count_slot_timeout)
+    .count_slot_timeout (count_slot_timeout),
+    .counter_clear (counter_clear), .dispatch_latency_worst (dispatch_latency_worst)
   );
 
   // Reference streams and expected elements
@@ -178,10 +185,20 @@ module front_tb;
   int         stall_cycles = 0;
   int         valid_cycles = 0;
   int         first_copy_cycle = -1;
+  int         first_start_cycle = -1;
   int         paths_taken = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Note the first element start for the latency monitor
+  always @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (start_valid[e] && first_start_cycle < 0) begin
+        first_start_cycle = cycle;
+      end
+    end
+  end
 
   function automatic logic [7:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -520,6 +537,10 @@ module front_tb;
       $display("ERROR %s: %0d elements completed and %0d started of %0d", name, completed, started, elements);
       errors++;
     end
+    if (skips_seen != 0 || timeouts_seen != 0) begin
+      $display("front_tb: %s: %0d messages skipped for want of a slot, %0d slots dropped by age", name,
+               skips_seen, timeouts_seen);
+    end
     if (messages_seen != messages_expected) begin
       $display("ERROR %s: message count %0d, expected %0d", name, messages_seen, messages_expected);
       errors++;
@@ -527,6 +548,9 @@ module front_tb;
   endtask
 
   int total;
+  int seed;
+  int flow_rotate = 0;
+  string only = "";
 
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -534,175 +558,230 @@ module front_tb;
       release_slot[e] = 2'd0;
     end
 
-    // Compound in one segment
-    $display("front_tb: compound in one segment");
-    reset_block();
-    begin_message();
-    add_element(5, 0, 120);
-    add_element(8, 4, 49);
-    add_element(6, 4, 24);
-    end_message(0);
-    begin_message();
-    add_element(8, 1, 300);
-    end_message(0);
-    first_copy_cycle = -1;
-    total = cycle;
-    fork
-      send_segment(0, stream_length[0], 1'b1, 1'b0);
-      begin
-        @(posedge clk iff (s_axis_tvalid && s_axis_tready));
-        total = cycle;
-      end
-    join
-    drain();
-    check_counts("compound", 4);
-    if (paths_taken != 1) begin
-      $display("ERROR one path slot expected for the CREATE request, %0d taken", paths_taken);
-      errors++;
+    // Take the random seed, the flow order and one test by name from the command line
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = (seed == 0) ? 32'h1234_5678 : 32'(seed);
+      flow_rotate = seed % FLOWS;
+      $display("front_tb: seed %0d, flow order from %0d", seed, flow_rotate);
     end
-    $display("front_tb: first copy write %0d cycles after the first beat", first_copy_cycle - total);
-    if (first_copy_cycle - total > 6) begin
-      $display("ERROR dispatch latency %0d cycles", first_copy_cycle - total);
-      errors++;
+    void'($value$plusargs("only=%s", only));
+
+    // Compound in one segment
+    if (only == "" || only == "compound") begin
+      $display("front_tb: compound in one segment");
+      reset_block();
+      begin_message();
+      add_element(5, 0, 120);
+      add_element(8, 4, 49);
+      add_element(6, 4, 24);
+      end_message(0);
+      begin_message();
+      add_element(8, 1, 300);
+      end_message(0);
+      first_copy_cycle = -1;
+      first_start_cycle = -1;
+      total = cycle;
+      fork
+        send_segment(0, stream_length[0], 1'b1, 1'b0);
+        begin
+          @(posedge clk iff (s_axis_tvalid && s_axis_tready));
+          total = cycle;
+        end
+      join
+      drain();
+      check_counts("compound", 4);
+      if (paths_taken != 1) begin
+        $display("ERROR one path slot expected for the CREATE request, %0d taken", paths_taken);
+        errors++;
+      end
+      $display("front_tb: first copy write %0d cycles after the first beat", first_copy_cycle - total);
+      if (first_copy_cycle - total > 6) begin
+        $display("ERROR dispatch latency %0d cycles", first_copy_cycle - total);
+        errors++;
+      end
+      $display("front_tb: latency monitor reads %0d, first start %0d cycles after the first beat",
+               dispatch_latency_worst, first_start_cycle - total);
+      if (int'(dispatch_latency_worst) != first_start_cycle - total || dispatch_latency_worst > 8'd6) begin
+        $display("ERROR latency monitor reads %0d", dispatch_latency_worst);
+        errors++;
+      end
+      @(negedge clk);
+      counter_clear = 1'b1;
+      @(negedge clk);
+      counter_clear = 1'b0;
+      if (dispatch_latency_worst != 8'd0) begin
+        $display("ERROR latency monitor not cleared");
+        errors++;
+      end
     end
 
     // Every split point of a stream, two flows interleaved
-    $display("front_tb: segment cuts at every offset");
-    for (int cut = 1; cut < 200; cut += 1) begin
-      reset_block();
-      for (int f = 0; f < 2; f++) begin
-        begin_message();
-        add_element(9, 0, 100);
-        end_message(f);
-        begin_message();
-        add_element(5, 0, 40);
-        add_element(8, 4, 16);
-        end_message(f);
-        begin_message();
-        add_element(6, 1, 24);
-        end_message(f);
-      end
-      send_segment(0, cut, 1'b1, 1'b0);
-      send_segment(1, cut + 7, 1'b1, 1'b0);
-      send_segment(0, stream_length[0] - cut, 1'b0, 1'b0);
-      send_segment(1, stream_length[1] - cut - 7, 1'b0, 1'b0);
-      drain();
-      check_counts($sformatf("cut %0d", cut), 8);
-      if (errors > 20) begin
-        break;
+    if (only == "" || only == "cuts") begin
+      $display("front_tb: segment cuts at every offset");
+      for (int cut = 1; cut < 200; cut += 1) begin
+        reset_block();
+        for (int f = 0; f < 2; f++) begin
+          begin_message();
+          add_element(9, 0, 100);
+          end_message(f);
+          begin_message();
+          add_element(5, 0, 40);
+          add_element(8, 4, 16);
+          end_message(f);
+          begin_message();
+          add_element(6, 1, 24);
+          end_message(f);
+        end
+        send_segment(0, cut, 1'b1, 1'b0);
+        send_segment(1, cut + 7, 1'b1, 1'b0);
+        send_segment(0, stream_length[0] - cut, 1'b0, 1'b0);
+        send_segment(1, stream_length[1] - cut - 7, 1'b0, 1'b0);
+        drain();
+        check_counts($sformatf("cut %0d", cut), 8);
+        if (errors > 20) begin
+          break;
+        end
       end
     end
 
     // Transforms, other NetBIOS types and bad NextCommand
-    $display("front_tb: skipped messages");
-    reset_block();
-    add_raw(0, 8'h85, 0, 8'h00);
-    add_raw(0, 0, 90, 8'hFD);
-    add_raw(0, 0, 70, 8'h12);
-    begin_message();
-    add_element(8, 0, 10);
-    end_message(0);
-    send_segment(0, stream_length[0], 1'b1, 1'b0);
-    drain();
-    check_counts("skipped", 1);
-    if (transforms_seen != 1 || framing_seen != 1) begin
-      $display("ERROR transform %0d and framing error %0d counts", transforms_seen, framing_seen);
-      errors++;
+    if (only == "" || only == "skipped") begin
+      $display("front_tb: skipped messages");
+      reset_block();
+      add_raw(0, 8'h85, 0, 8'h00);
+      add_raw(0, 0, 90, 8'hFD);
+      add_raw(0, 0, 70, 8'h12);
+      begin_message();
+      add_element(8, 0, 10);
+      end_message(0);
+      send_segment(0, stream_length[0], 1'b1, 1'b0);
+      drain();
+      check_counts("skipped", 1);
+      if (transforms_seen != 1 || framing_seen != 1) begin
+        $display("ERROR transform %0d and framing error %0d counts", transforms_seen, framing_seen);
+        errors++;
+      end
     end
 
     // Waiting copies dropped by age and by the flow's end
-    $display("front_tb: slot drops by age and flow end");
-    reset_block();
-    slot_age = 8'd1;
-    begin_message();
-    add_element(8, 0, 200);
-    end_message(0);
-    begin_message();
-    add_element(9, 0, 40);
-    end_message(0);
-    begin_message();
-    add_element(5, 0, 100);
-    end_message(1);
-    send_segment(0, 100, 1'b1, 1'b0);
-    send_segment(1, 50, 1'b1, 1'b0);
-    repeat (2200) @(posedge clk);
-    if (timeouts_seen != 2) begin
-      $display("ERROR %0d slots dropped by age, expected 2", timeouts_seen);
-      errors++;
-    end
-    send_segment(0, stream_length[0] - 100, 1'b0, 1'b0);
-    slot_age = 8'd0;
-    begin_message();
-    add_element(8, 0, 100);
-    end_message(1);
-    send_segment(1, 178, 1'b0, 1'b0);
-    send_segment(1, 0, 1'b0, 1'b1);
-    drain();
-    if (timeouts_seen != 3 || completed != 1) begin
-      $display("ERROR drops: %0d timeouts and %0d completed, expected 3 and 1", timeouts_seen, completed);
-      errors++;
+    if (only == "" || only == "drops") begin
+      $display("front_tb: slot drops by age and flow end");
+      reset_block();
+      slot_age = 8'd1;
+      begin_message();
+      add_element(8, 0, 200);
+      end_message(0);
+      begin_message();
+      add_element(9, 0, 40);
+      end_message(0);
+      begin_message();
+      add_element(5, 0, 100);
+      end_message(1);
+      send_segment(0, 100, 1'b1, 1'b0);
+      send_segment(1, 50, 1'b1, 1'b0);
+      repeat (2200) @(posedge clk);
+      if (timeouts_seen != 2) begin
+        $display("ERROR %0d slots dropped by age, expected 2", timeouts_seen);
+        errors++;
+      end
+      send_segment(0, stream_length[0] - 100, 1'b0, 1'b0);
+      slot_age = 8'd0;
+      begin_message();
+      add_element(8, 0, 100);
+      end_message(1);
+      send_segment(1, 178, 1'b0, 1'b0);
+      send_segment(1, 0, 1'b0, 1'b1);
+      drain();
+      if (timeouts_seen != 3 || completed != 1) begin
+        $display("ERROR drops: %0d timeouts and %0d completed, expected 3 and 1", timeouts_seen, completed);
+        errors++;
+      end
     end
 
     // Sustained 128-byte READ responses at 64 bytes a cycle
-    $display("front_tb: sustained 128-byte responses");
-    reset_block();
-    for (int f = 0; f < FLOWS; f++) begin
-      for (int m = 0; m < 150; m++) begin
-        begin_message();
-        add_element(8, 1, 64);
-        end_message(f);
-      end
-    end
-    stall_cycles = 0;
-    valid_cycles = 0;
-    for (int round = 0; round < 15; round++) begin
+    if (only == "" || only == "sustained") begin
+      $display("front_tb: sustained 128-byte responses");
+      reset_block();
       for (int f = 0; f < FLOWS; f++) begin
-        int length;
-        length = (round == 14) ? stream_length[f] - stream_sent[f] : 1320;
-        send_segment(f, length, round == 0, 1'b0);
+        for (int m = 0; m < 150; m++) begin
+          begin_message();
+          add_element(8, 1, 64);
+          end_message(f);
+        end
       end
-    end
-    drain();
-    check_counts("sustained", 4 * 150);
-    $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
-    if (stall_cycles != 0) begin
-      $display("ERROR the port stalled at the specified rate");
-      errors++;
+      stall_cycles = 0;
+      valid_cycles = 0;
+      for (int round = 0; round < 15; round++) begin
+        for (int f = 0; f < FLOWS; f++) begin
+          int length;
+          length = (round == 14) ? stream_length[f] - stream_sent[f] : 1320;
+          send_segment(f, length, round == 0, 1'b0);
+        end
+      end
+      drain();
+      check_counts("sustained", 4 * 150);
+      $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
+      if (stall_cycles != 0) begin
+        $display("ERROR the port stalled at the specified rate");
+        errors++;
+      end
     end
 
     // Mixed sizes, headers at least 128 bytes apart
-    $display("front_tb: sustained mixed sizes");
-    reset_block();
-    for (int f = 0; f < FLOWS; f++) begin
-      for (int m = 0; m < 100; m++) begin
-        int body;
-        body = 60 + int'(next_random()) % 177;
-        begin_message();
-        add_element((m % 3 == 0) ? 9 : 8, 1, body);
-        end_message(f);
-      end
-    end
-    stall_cycles = 0;
-    valid_cycles = 0;
-    while (stream_sent[0] < stream_length[0] || stream_sent[1] < stream_length[1]
-           || stream_sent[2] < stream_length[2] || stream_sent[3] < stream_length[3]) begin
+    if (only == "" || only == "mixed") begin
+      $display("front_tb: sustained mixed sizes");
+      reset_block();
       for (int f = 0; f < FLOWS; f++) begin
-        int length;
-        length = stream_length[f] - stream_sent[f];
-        if (length > 1448) begin
-          length = 1448;
-        end
-        if (length > 0) begin
-          send_segment(f, length, stream_sent[f] == 0, 1'b0);
+        for (int m = 0; m < 100; m++) begin
+          int body;
+          body = 60 + int'(next_random()) % 177;
+          begin_message();
+          add_element((m % 3 == 0) ? 9 : 8, 1, body);
+          end_message(f);
         end
       end
+      stall_cycles = 0;
+      valid_cycles = 0;
+      while (stream_sent[0] < stream_length[0] || stream_sent[1] < stream_length[1]
+             || stream_sent[2] < stream_length[2] || stream_sent[3] < stream_length[3]) begin
+        for (int i = 0; i < FLOWS; i++) begin
+          int f;
+          int length;
+          f = (i + flow_rotate) % FLOWS;
+          length = stream_length[f] - stream_sent[f];
+          if (length > 1448) begin
+            length = 1448;
+          end
+          if (length > 0) begin
+            send_segment(f, length, stream_sent[f] == 0, 1'b0);
+          end
+        end
+      end
+      drain();
+      check_counts("mixed", 4 * 100);
+      $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
+      if (stall_cycles != 0) begin
+        $display("ERROR the port stalled at the specified rate");
+        errors++;
+      end
     end
-    drain();
-    check_counts("mixed", 4 * 100);
-    $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
-    if (stall_cycles != 0) begin
-      $display("ERROR the port stalled at the specified rate");
-      errors++;
+
+    // Finish a cut element in a one-beat segment that ends the flow
+    if (only == "" || only == "short_end") begin
+      $display("front_tb: cut element completed by a one-beat flow end");
+      reset_block();
+      begin_message();
+      add_element(8, 0, 120);
+      end_message(2);
+      send_segment(2, stream_length[2] - 40, 1'b1, 1'b0);
+      repeat (20) @(posedge clk);
+      send_segment(2, 40, 1'b0, 1'b1);
+      drain();
+      if (timeouts_seen != 0 || completed != 1) begin
+        $display("ERROR one-beat flow end: %0d timeouts and %0d completed, expected 0 and 1", timeouts_seen,
+                 completed);
+        errors++;
+      end
     end
 
     if (errors == 0) begin
