@@ -32,6 +32,8 @@ module ahb_regs #(
   input  logic                      count_eviction,
   input  logic                      count_interim,
   input  logic                      count_unpaired,
+  output logic                      counter_clear,
+  input  logic [7:0]                dispatch_latency_worst,
 
   output logic                      bist_start,
   input  logic                      bist_busy,
@@ -46,15 +48,17 @@ module ahb_regs #(
   localparam int MACROS = 28 + 2 * ENGINES;
   localparam int COUNTERS = 9;
   localparam logic [31:0] BLOCK_ID = 32'h534D_4201;
+  localparam logic [31:0] HW_CONFIG = {16'd0, 8'(MACROS), 4'd0, 4'(ENGINES)};
 
-  localparam logic [3:0] INDEX_CONTROL = 4'd0;
-  localparam logic [3:0] INDEX_COUNTER_CLEAR = 4'd1;
-  localparam logic [3:0] INDEX_COUNTER_FIRST = 4'd2;
-  localparam logic [3:0] INDEX_BIST_CONTROL = 4'd11;
-  localparam logic [3:0] INDEX_BIST_STATUS = 4'd12;
-  localparam logic [3:0] INDEX_BIST_PASS_LOW = 4'd13;
-  localparam logic [3:0] INDEX_BIST_PASS_HIGH = 4'd14;
-  localparam logic [3:0] INDEX_BIST_FAIL_ADDRESS = 4'd15;
+  localparam logic [4:0] INDEX_CONTROL = 5'd0;
+  localparam logic [4:0] INDEX_COUNTER_CLEAR = 5'd1;
+  localparam logic [4:0] INDEX_COUNTER_FIRST = 5'd2;
+  localparam logic [4:0] INDEX_BIST_CONTROL = 5'd11;
+  localparam logic [4:0] INDEX_BIST_STATUS = 5'd12;
+  localparam logic [4:0] INDEX_BIST_PASS_LOW = 5'd13;
+  localparam logic [4:0] INDEX_BIST_PASS_HIGH = 5'd14;
+  localparam logic [4:0] INDEX_BIST_FAIL_ADDRESS = 5'd15;
+  localparam logic [4:0] INDEX_DISPATCH_LATENCY = 5'd16;
 
   localparam logic [2:0] PHASE_IDLE = 3'd0;
   localparam logic [2:0] PHASE_ERROR_FIRST = 3'd1;
@@ -67,14 +71,14 @@ module ahb_regs #(
   logic        accept;
   logic        address_known;
   logic        core_access;
-  logic [3:0]  core_index;
+  logic [4:0]  core_index;
   logic        legal;
   logic [31:0] fabric_read_data;
   logic [2:0]  phase_q;
   logic        scratch_write_q;
   logic [31:0] scratch_q;
   logic        request_q;
-  logic [3:0]  index_q;
+  logic [4:0]  index_q;
   logic        write_q;
   logic        write_bit_q;
   logic [7:0]  write_age_q;
@@ -94,10 +98,11 @@ module ahb_regs #(
   logic                bist_busy_q;
   logic                bist_done_q;
   logic                bist_fail_q;
-  logic                counter_clear;
+  logic                clear_counters;
   logic [COUNTERS-1:0] count_event;
   logic [31:0]         counter_q [0:COUNTERS-1];
   logic [63:0]         pass_wide;
+  logic [31:0]         counter_read;
 
   // Decode the address phase
   assign accept = hsel && htrans[1] && hready;
@@ -110,17 +115,19 @@ module ahb_regs #(
       16'h0000: core_access = 1'b0;
       16'h0004: core_access = 1'b0;
       16'h0008: core_access = 1'b0;
+      16'h000C: core_access = 1'b0;
       16'h0010: core_index = INDEX_CONTROL;
       16'h0014: core_index = INDEX_COUNTER_CLEAR;
       16'h0020: core_index = INDEX_COUNTER_FIRST;
-      16'h0024: core_index = INDEX_COUNTER_FIRST + 4'd1;
-      16'h0028: core_index = INDEX_COUNTER_FIRST + 4'd2;
-      16'h002C: core_index = INDEX_COUNTER_FIRST + 4'd3;
-      16'h0030: core_index = INDEX_COUNTER_FIRST + 4'd4;
-      16'h0034: core_index = INDEX_COUNTER_FIRST + 4'd5;
-      16'h0038: core_index = INDEX_COUNTER_FIRST + 4'd6;
-      16'h003C: core_index = INDEX_COUNTER_FIRST + 4'd7;
-      16'h0040: core_index = INDEX_COUNTER_FIRST + 4'd8;
+      16'h0024: core_index = INDEX_COUNTER_FIRST + 5'd1;
+      16'h0028: core_index = INDEX_COUNTER_FIRST + 5'd2;
+      16'h002C: core_index = INDEX_COUNTER_FIRST + 5'd3;
+      16'h0030: core_index = INDEX_COUNTER_FIRST + 5'd4;
+      16'h0034: core_index = INDEX_COUNTER_FIRST + 5'd5;
+      16'h0038: core_index = INDEX_COUNTER_FIRST + 5'd6;
+      16'h003C: core_index = INDEX_COUNTER_FIRST + 5'd7;
+      16'h0040: core_index = INDEX_COUNTER_FIRST + 5'd8;
+      16'h0044: core_index = INDEX_DISPATCH_LATENCY;
       16'h0100: core_index = INDEX_BIST_CONTROL;
       16'h0104: core_index = INDEX_BIST_STATUS;
       16'h0108: core_index = INDEX_BIST_PASS_LOW;
@@ -139,7 +146,8 @@ module ahb_regs #(
     case (haddr[3:2])
       2'd0: fabric_read_data = BLOCK_ID;
       2'd1: fabric_read_data = {28'd0, bist_fail_sync, bist_done_sync, bist_busy_sync, !core_ready_sync};
-      default: fabric_read_data = scratch_write_q ? hwdata : scratch_q;
+      2'd2: fabric_read_data = scratch_write_q ? hwdata : scratch_q;
+      default: fabric_read_data = HW_CONFIG;
     endcase
   end
 
@@ -299,13 +307,13 @@ module ahb_regs #(
   end
 
   // Count events
-  assign counter_clear = serve && write_q && (index_q == INDEX_COUNTER_CLEAR) && write_bit_q;
+  assign clear_counters = serve && write_q && (index_q == INDEX_COUNTER_CLEAR) && write_bit_q;
   assign count_event = {count_unpaired, count_interim, count_eviction, count_slot_timeout, count_slot_skip,
                         count_framing_error, count_transform, count_record, count_message};
 
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      if (rst || counter_clear) begin
+      if (rst || clear_counters) begin
         counter_q[counter] <= 32'd0;
       end else if (count_event[counter]) begin
         counter_q[counter] <= counter_q[counter] + 32'd1;
@@ -313,8 +321,26 @@ module ahb_regs #(
     end
   end
 
+  // Pass the clear to counters kept in other units
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_clear <= 1'b0;
+    end else begin
+      counter_clear <= clear_counters;
+    end
+  end
+
   // Read core registers
   assign pass_wide = 64'(bist_pass);
+
+  always_comb begin
+    counter_read = 32'd0;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (index_q == INDEX_COUNTER_FIRST + 5'(counter)) begin
+        counter_read = counter_q[counter];
+      end
+    end
+  end
 
   always_comb begin
     case (index_q)
@@ -325,7 +351,8 @@ module ahb_regs #(
       INDEX_BIST_FAIL_ADDRESS: core_read_data = {8'd0, bist_fail_addr_c, bist_fail_addr_b, bist_fail_addr_a};
       INDEX_COUNTER_CLEAR: core_read_data = 32'd0;
       INDEX_BIST_CONTROL: core_read_data = 32'd0;
-      default: core_read_data = counter_q[index_q - INDEX_COUNTER_FIRST];
+      INDEX_DISPATCH_LATENCY: core_read_data = {24'd0, dispatch_latency_worst};
+      default: core_read_data = counter_read;
     endcase
   end
 

@@ -144,8 +144,8 @@ module dispatcher #(
   meta_t        meta_beat;
   meta_t        meta_next;
   meta_t        meta_after;
-  logic [2:0]   ring_index;
-  logic [1023:0] window;
+  logic [2047:0] ring_entries;
+  logic [287:0] candidates [3];
   logic [287:0] extract;
 
   // Event pipeline registers
@@ -266,8 +266,8 @@ module dispatcher #(
     .write_valid (beat_valid),
     .write_index (beat_address[2:0]),
     .write_data  (beat_data),
-    .read_index  (ring_index),
-    .window      (window)
+    .read_index  (walker_beat[2:0]),
+    .entries     (ring_entries)
   );
 
   // Walk: load, skip, segment end and header extract
@@ -438,15 +438,24 @@ module dispatcher #(
     end
   end
 
-  assign ring_index = walker_beat[2:0] + {2'd0, skip} - {2'd0, extract_previous};
-
+  // Extract the header at the three beats it can start in, one before the walker's beat up to one
+  // after it. The skip and the previous-beat flag settle late, so they only pick the candidate.
   front_header_extract #(
-    .BYTES (36)
+    .BYTES      (36),
+    .CANDIDATES (3)
   ) u_extract (
-    .window (window),
-    .offset (extract_offset),
-    .header (extract)
+    .entries (ring_entries),
+    .offset  (extract_offset),
+    .header  (candidates)
   );
+
+  always_comb begin
+    case ({skip, extract_previous})
+      2'b01: extract = candidates[0];
+      2'b10: extract = candidates[2];
+      default: extract = candidates[1];
+    endcase
+  end
 
   // Segment end
   assign end_step = ~walk_event & meta_beat.last & ~skip;
@@ -1379,7 +1388,8 @@ module dispatcher #(
   logic         monitor_first_beat;
   logic         measure_valid;
   logic [7:0]   measure_stamp;
-  logic [7:0]   measure_latency;
+  logic         latency_valid;
+  logic [7:0]   latency;
 
   // The first element counts only when it starts in the segment's first beat
   assign monitor_first_beat = ((walker_beat == monitor_beat) & ~event_element[7] & ~event_element[6])
@@ -1410,14 +1420,27 @@ module dispatcher #(
     end
   end
 
-  // Cycle 0 is the beat's acceptance at the port, so the count ends with start_valid
-  assign measure_latency = cycle_stamp - measure_stamp;
+  // Cycle 0 is the beat's acceptance at the port, so the count ends with start_valid. Register the
+  // count before the compare, because the cycle stamp comes from the ingress.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latency_valid <= 1'b0;
+    end else begin
+      latency_valid <= measure_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure_valid) begin
+      latency <= cycle_stamp - measure_stamp;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || counter_clear) begin
       dispatch_latency_worst <= 8'd0;
-    end else if (measure_valid && measure_latency > dispatch_latency_worst) begin
-      dispatch_latency_worst <= measure_latency;
+    end else if (latency_valid && latency > dispatch_latency_worst) begin
+      dispatch_latency_worst <= latency;
     end
   end
 

@@ -4,6 +4,7 @@ module egress (
   input  logic         clk,
   input  logic         rst,
   input  logic         reset_n_async,
+  input  logic         hold,
 
   input  logic         record_valid,
   input  logic [255:0] record_data,
@@ -54,23 +55,28 @@ module egress (
   logic         land;
   logic         push;
   logic [255:0] push_data;
+  logic         keep;
+  logic         queue_empty_q;
 
   assign beat = {record_first, record_data[254:0]};
 
   // Route each beat past the buffer when nothing is queued
   assign in_flight = 2'(reading_q[0]) + 2'(reading_q[1]);
   assign pop = out_valid_q && rec_ready;
-  assign bypass = record_valid && (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q != 2'd3);
-  assign write = record_valid && !bypass;
+  assign bypass = record_valid && !hold && queue_empty_q && (stage_count_q != 2'd3);
+  assign write = record_valid && !hold && !bypass;
 
   // Read ahead while the output stage has room for the data
-  assign read = (stored_q != 7'd0) && ((3'(stage_count_q) + 3'(in_flight)) < (3'(STAGE_ENTRIES) + 3'(pop)));
-  assign land = reading_q[1];
+  assign read = !hold && (stored_q != 7'd0) && ((3'(stage_count_q) + 3'(in_flight)) < (3'(STAGE_ENTRIES) + 3'(pop)));
+  assign land = reading_q[1] && !hold;
   assign push = land || bypass;
   assign push_data = land ? read_data : beat;
 
+  // Empty the buffer while BIST holds the block
+  // Only a beat that is already on the port stays until it is taken. Every
+  // other beat is dropped, so a record can be cut between its beats.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || hold) begin
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
       stored_q <= 7'd0;
@@ -89,8 +95,18 @@ module egress (
 
   assign stored_next = stored_q + 7'(write) - 7'(read);
 
+  // Note an empty buffer a cycle ahead, to keep the bypass decision short
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      queue_empty_q <= 1'b1;
+    end else begin
+      queue_empty_q <= (stored_next == 7'd0) && !reading_q[0] && !read;
+    end
+  end
+
   // Advance the output stage
-  assign stage_count_next = stage_count_q - 2'(pop) + 2'(push);
+  assign keep = out_valid_q && !rec_ready;
+  assign stage_count_next = hold ? 2'(keep) : (stage_count_q - 2'(pop) + 2'(push));
   assign push_index = stage_count_q - 2'(pop);
 
   always_ff @(posedge clk) begin

@@ -183,7 +183,7 @@ module extract_engine #(
   logic         load_decode;
   logic         command_load;
   logic         command_valid_next;
-  logic [3:0]   slot_busy_next;
+  logic         engine_work;
 
   // Gated data clock
   logic         data_enable;
@@ -677,16 +677,6 @@ module extract_engine #(
     end
   end
 
-  always_comb begin
-    slot_busy_next = slot_busy;
-    if (|slot_releasable) begin
-      slot_busy_next[release_pick] = 1'b0;
-    end
-    if (start_valid) begin
-      slot_busy_next[start_slot] = 1'b1;
-    end
-  end
-
   // Track slot events
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -729,11 +719,19 @@ module extract_engine #(
     end
   end
 
+  // Report idle while no slot has work left in the engine
+  // A slot that waits for the rest of a cut element is not work here: its copy
+  // resumes only through the front end, which BIST holds, and the table sweep
+  // after the march drops it.
+  assign engine_work = (|(slot_busy & (slot_done | slot_dropped))) | (|lookup_waiting) | (|decode_waiting)
+                     | decode_active | read_active | return1_valid | return2_valid | command_valid
+                     | start_valid | copy_valid | drop_valid | release_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_idle <= 1'b1;
     end else begin
-      engine_idle <= (slot_busy_next == 4'd0) & ~command_valid_next;
+      engine_idle <= ~engine_work;
     end
   end
 

@@ -67,6 +67,8 @@ module framer #(
   logic [127:0]       post_data [POST_DEPTH];
   logic [6:0]         post_hint [POST_DEPTH];
   logic               post_match [POST_DEPTH];
+  logic               post_read_flow [POST_DEPTH];
+  logic               post_read_hit [POST_DEPTH];
   logic               post_free [POST_DEPTH];
   logic               post_insert [POST_DEPTH];
   logic               post_drain [POST_DEPTH];
@@ -92,7 +94,6 @@ module framer #(
   logic               head_valid;
   logic               head_take;
   logic               head_load;
-  logic               head_from_queue;
   logic [9:0]         head_flow;
   logic [127:0]       head_data;
   logic               head_start;
@@ -145,15 +146,30 @@ module framer #(
   assign read_hint = extract_hint(read_data);
   assign writeback_hint = extract_hint(writeback_data);
 
-  always_comb begin
-    forward_data = read_data;
-    forward_hint = read_hint;
+  // Compare the post entries with the read one stage early, taking the entry that is written
+  // in that cycle
+  always_ff @(posedge clk) begin
     for (int i = 0; i < POST_DEPTH; i++) begin
-      if (post_valid[i] && post_flow[i] == read_stage2_flow) begin
-        forward_data = post_data[i];
-        forward_hint = post_hint[i];
-      end
+      post_read_flow[i] <= (post_insert[i] ? writeback_flow : post_flow[i]) == read_stage1_flow;
     end
+  end
+
+  // At most one post entry holds a flow, so the entries merge without priority
+  always_comb begin
+    logic         post_any;
+    logic [127:0] post_value;
+    logic [6:0]   post_value_hint;
+    post_any = 1'b0;
+    post_value = '0;
+    post_value_hint = '0;
+    for (int i = 0; i < POST_DEPTH; i++) begin
+      post_read_hit[i] = post_valid[i] & post_read_flow[i];
+      post_any = post_any | post_read_hit[i];
+      post_value = post_value | (post_data[i] & {128{post_read_hit[i]}});
+      post_value_hint = post_value_hint | (post_hint[i] & {7{post_read_hit[i]}});
+    end
+    forward_data = post_any ? post_value : read_data;
+    forward_hint = post_any ? post_value_hint : read_hint;
     if (writeback_accept && writeback_flow == read_stage2_flow) begin
       forward_data = writeback_data;
       forward_hint = writeback_hint;
@@ -265,9 +281,10 @@ module framer #(
   assign queue_empty = queue_count == '0;
   assign head_take = context_take & head_valid;
   assign head_load = ~head_valid | head_take;
-  assign head_from_queue = head_load & ~queue_empty;
-  assign queue_push = read_stage2_valid & ~(head_load & queue_empty);
-  assign queue_pop = head_from_queue;
+  // Every read enters the queue, so that its write enables do not wait for the dispatcher's take.
+  // A read that goes straight to the head leaves the queue in the same cycle.
+  assign queue_push = read_stage2_valid;
+  assign queue_pop = head_load & (~queue_empty | read_stage2_valid);
 
   always_ff @(posedge clk) begin
     if (rst || sweep) begin

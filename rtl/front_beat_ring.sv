@@ -8,17 +8,19 @@ module front_beat_ring (
   input  logic [2:0]    write_index,
   input  logic [511:0]  write_data,
 
-  // Two consecutive entries from read_index
+  // Four consecutive entries, from the one before read_index up
   input  logic [2:0]    read_index,
-  output logic [1023:0] window
+  output logic [2047:0] entries
 );
 
   logic [511:0] even_entry [4];
   logic [511:0] odd_entry [4];
   logic [1:0]   pair;
-  logic [511:0] even_first;
-  logic [511:0] odd_first;
-  logic [511:0] even_second;
+  logic [1:0]   odd_pair;
+  logic [511:0] even_low;
+  logic [511:0] even_high;
+  logic [511:0] odd_low;
+  logic [511:0] odd_high;
 
   // Even and odd entries in separate banks
   always_ff @(posedge clk) begin
@@ -30,13 +32,15 @@ module front_beat_ring (
     end
   end
 
-  // Read one entry from each bank, then order them
+  // Read two entries from each bank, then order them
   assign pair = read_index[2:1];
-  assign even_first = even_entry[pair];
-  assign odd_first = odd_entry[pair];
-  assign even_second = even_entry[pair + 2'd1];
+  assign odd_pair = pair - {1'b0, ~read_index[0]};
+  assign even_low = even_entry[pair];
+  assign even_high = even_entry[pair + 2'd1];
+  assign odd_low = odd_entry[odd_pair];
+  assign odd_high = odd_entry[odd_pair + 2'd1];
 
-  assign window[511:0] = read_index[0] ? odd_first : even_first;
-  assign window[1023:512] = read_index[0] ? even_second : odd_first;
+  assign entries = read_index[0] ? {odd_high, even_high, odd_low, even_low}
+                                 : {even_high, odd_high, even_low, odd_low};
 
 endmodule

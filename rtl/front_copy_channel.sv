@@ -80,7 +80,6 @@ module front_copy_channel (
 
   logic [12:0] base;
   logic [3:0]  first_word;
-  logic [3:0]  last_word;
   logic [4:0]  last_step;
   logic        need_a;
   logic        need_b;
@@ -106,6 +105,37 @@ module front_copy_channel (
   logic [191:0] joined;
   logic        cut_queue [2];
   logic        cut_active;
+
+  typedef struct packed {
+    logic [5:0]  first_needed;
+    logic [5:0]  last_needed;
+    logic [4:0]  last_step;
+    logic        empty;
+  } shape_t;
+
+  shape_t      active_shape;
+  shape_t      load_shape;
+
+  // Lanes and steps of a job that stops at stop, with the lanes counted from the first word's lane
+  function automatic shape_t job_shape(input job_t job, input logic [8:0] stop);
+    shape_t     result;
+    logic [2:0] base_lane;
+    logic [8:0] last_offset;
+    logic [3:0] last_word;
+    base_lane = job.source[2:0] - job.start[2:0];
+    last_offset = {6'd0, base_lane} + stop - 9'd1 - {1'b0, job.start[7:4], 4'd0};
+    last_word = 4'((stop - 9'd1) >> 4);
+    result.first_needed = 6'(({3'd0, base_lane} + {2'd0, job.start[3:0]}) >> 3);
+    result.last_needed = last_offset[8:3];
+    result.last_step = {1'b0, last_word} - {1'b0, job.start[7:4]} + 5'd1;
+    result.empty = stop <= {1'b0, job.start};
+    return result;
+  endfunction
+
+  // Shape after a cut. A job cut before its start is empty, and its lanes are then never read.
+  function automatic shape_t clamp_shape(input job_t job, input shape_t shape, input logic [8:0] limit);
+    return (job.stop > limit) ? job_shape(job, limit) : shape;
+  endfunction
 
   function automatic job_t clamp(input job_t job, input logic [8:0] limit);
     job_t result;
@@ -144,9 +174,8 @@ module front_copy_channel (
   // Active job geometry, with base the source of the first word's byte 0
   assign base = active.source - {9'd0, active.start[3:0]};
   assign first_word = active.start[7:4];
-  assign last_word = 4'((active.stop - 9'd1) >> 4);
-  assign last_step = {1'b0, last_word} - {1'b0, first_word} + 5'd1;
-  assign empty_job = active.stop <= {1'b0, active.start};
+  assign last_step = active_shape.last_step;
+  assign empty_job = active_shape.empty;
 
   // Lanes of the step, one lane first, then two a cycle, prepared a cycle ahead for the
   // three cases (hold, next step, new job) so that the grant only selects among them
@@ -167,13 +196,7 @@ module front_copy_channel (
   plan_t       plan_step;
   plan_t       plan_load;
   plan_t       plan_next;
-  logic [5:0]  active_first_needed;
-  logic [5:0]  active_last_needed;
-  logic [8:0]  active_last_offset;
   logic [12:0] load_base;
-  logic [5:0]  load_first_needed;
-  logic [5:0]  load_last_needed;
-  logic [8:0]  load_last_offset;
 
   function automatic plan_t make_plan(input logic [9:0] first, input logic [5:0] offset_a, input logic single,
                                       input logic [5:0] first_needed, input logic [5:0] last_needed,
@@ -190,20 +213,16 @@ module front_copy_channel (
     return plan;
   endfunction
 
-  assign active_first_needed = 6'(({3'd0, base[2:0]} + {2'd0, active.start[3:0]}) >> 3);
-  assign active_last_offset = {6'd0, base[2:0]} + active.stop - 9'd1 - {1'b0, first_word, 4'd0};
-  assign active_last_needed = active_last_offset[8:3];
   assign load_base = queue[0].source - {9'd0, queue[0].start[3:0]};
-  assign load_first_needed = 6'(({3'd0, load_base[2:0]} + {2'd0, queue[0].start[3:0]}) >> 3);
-  assign load_last_offset = {6'd0, load_base[2:0]} + queue[0].stop - 9'd1 - {1'b0, queue[0].start[7:4], 4'd0};
-  assign load_last_needed = load_last_offset[8:3];
+  assign load_shape = job_shape(queue[0], queue[0].stop);
 
-  assign plan_hold = make_plan(lane_a_q, offset_a_q, step == 5'd0, active_first_needed, active_last_needed,
-                               frontier);
+  assign plan_hold = make_plan(lane_a_q, offset_a_q, step == 5'd0, active_shape.first_needed,
+                               active_shape.last_needed, frontier);
   assign plan_step = make_plan(lane_a_q + ((step == 5'd0) ? 10'd1 : 10'd2),
                                offset_a_q + ((step == 5'd0) ? 6'd1 : 6'd2), 1'b0,
-                               active_first_needed, active_last_needed, frontier);
-  assign plan_load = make_plan(load_base[12:3], 6'd0, 1'b1, load_first_needed, load_last_needed, frontier);
+                               active_shape.first_needed, active_shape.last_needed, frontier);
+  assign plan_load = make_plan(load_base[12:3], 6'd0, 1'b1, load_shape.first_needed, load_shape.last_needed,
+                               frontier);
 
   // Resolve the plan for both grant outcomes, then let the grant pick
   logic  issue_free;
@@ -331,6 +350,7 @@ module front_copy_channel (
   always_ff @(posedge clk) begin
     if (load) begin
       active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
+      active_shape <= cut_queue[0] ? clamp_shape(queue[0], load_shape, cut_end) : load_shape;
       if (queue_valid[1]) begin
         queue[0] <= cut_queue[1] ? clamp(queue[1], cut_end) : queue[1];
         queue[1] <= incoming;
@@ -340,6 +360,7 @@ module front_copy_channel (
     end else begin
       if (cut_active) begin
         active <= clamp(active, cut_end);
+        active_shape <= clamp_shape(active, active_shape, cut_end);
       end
       if (cut_queue[0]) begin
         queue[0] <= clamp(queue[0], cut_end);

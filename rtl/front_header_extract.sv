@@ -1,19 +1,21 @@
 // Header byte extractor
 
 module front_header_extract #(
-  parameter int BYTES = 36
+  parameter int BYTES = 36,
+  parameter int CANDIDATES = 3
 ) (
-  input  logic [1023:0]      window,
-  input  logic [5:0]         offset,
-  output logic [8*BYTES-1:0] header
+  input  logic [512*(CANDIDATES+1)-1:0] entries,
+  input  logic [5:0]                    offset,
+  output logic [8*BYTES-1:0]            header [CANDIDATES]
 );
 
-  localparam int WIDTH0 = BYTES + 63;
-  localparam int WIDTH1 = BYTES + 62;
-  localparam int WIDTH2 = BYTES + 60;
-  localparam int WIDTH3 = BYTES + 56;
-  localparam int WIDTH4 = BYTES + 48;
-  localparam int WIDTH5 = BYTES + 32;
+  localparam int WIDTH0 = 64 * (CANDIDATES - 1) + BYTES + 63;
+  localparam int WIDTH1 = WIDTH0 - 1;
+  localparam int WIDTH2 = WIDTH1 - 2;
+  localparam int WIDTH3 = WIDTH2 - 4;
+  localparam int WIDTH4 = WIDTH3 - 8;
+  localparam int WIDTH5 = WIDTH4 - 16;
+  localparam int WIDTH6 = WIDTH5 - 32;
 
   logic [8*WIDTH0-1:0] stage0;
   logic [8*WIDTH1-1:0] stage1;
@@ -21,10 +23,11 @@ module front_header_extract #(
   logic [8*WIDTH3-1:0] stage3;
   logic [8*WIDTH4-1:0] stage4;
   logic [8*WIDTH5-1:0] stage5;
+  logic [8*WIDTH6-1:0] stage6;
 
-  assign stage0 = window[8*WIDTH0-1:0];
+  assign stage0 = entries[8*WIDTH0-1:0];
 
-  // Shift by the low offset bits first, which settle earliest
+  // Shift every candidate at once by the low offset bits first, which settle earliest
   for (genvar i = 0; i < WIDTH1; i++) begin : g_shift1
     assign stage1[8*i +: 8] = offset[0] ? stage0[8*(i+1) +: 8] : stage0[8*i +: 8];
   end
@@ -45,8 +48,13 @@ module front_header_extract #(
     assign stage5[8*i +: 8] = offset[4] ? stage4[8*(i+16) +: 8] : stage4[8*i +: 8];
   end
 
-  for (genvar i = 0; i < BYTES; i++) begin : g_shift32
-    assign header[8*i +: 8] = offset[5] ? stage5[8*(i+32) +: 8] : stage5[8*i +: 8];
+  for (genvar i = 0; i < WIDTH6; i++) begin : g_shift32
+    assign stage6[8*i +: 8] = offset[5] ? stage5[8*(i+32) +: 8] : stage5[8*i +: 8];
+  end
+
+  // Candidate k starts k beats after the first entry
+  for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
+    assign header[k] = stage6[512*k +: 8*BYTES];
   end
 
 endmodule

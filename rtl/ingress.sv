@@ -62,8 +62,8 @@ module ingress #(
   logic [15:0]  port_user;
   logic         in_segment;
   logic [6:0]   write_pointer;
+  logic [63:0]  port_keep;
   logic [6:0]   keep_count;
-  logic [6:0]   port_bytes;
   logic [7:0]   port_stamp;
 
   // Open the port only with room for the beats in flight
@@ -110,7 +110,7 @@ module ingress #(
       port_data <= s_axis_tdata;
       port_last <= s_axis_tlast;
       port_user <= s_axis_tuser;
-      port_bytes <= s_axis_tlast ? keep_count : 7'd64;
+      port_keep <= s_axis_tkeep;
     end
   end
 
@@ -123,15 +123,14 @@ module ingress #(
     end
   end
 
-  // Count the bytes kept at the port, so that the beat's size leaves a register. The keep bits
-  // fill from byte 0 up, so the count decodes from their edges in two gate levels, not as a
-  // priority encoder on the input path.
+  // Count the kept bytes behind the port register. The keep bits fill from byte 0 up, so the count
+  // decodes from their edges in two gate levels, not as a priority encoder.
   always_comb begin
     keep_count = 7'd0;
-    keep_count[6] = s_axis_tkeep[63];
+    keep_count[6] = port_keep[63];
     for (int k = 0; k < 6; k++) begin
       for (int m = 0; m < 64; m += 2 << k) begin
-        keep_count[k] = keep_count[k] | (s_axis_tkeep[m + (1 << k) - 1] & ~s_axis_tkeep[m + (2 << k) - 1]);
+        keep_count[k] = keep_count[k] | (port_keep[m + (1 << k) - 1] & ~port_keep[m + (2 << k) - 1]);
       end
     end
   end
@@ -147,7 +146,7 @@ module ingress #(
 
   assign beat_valid = port_valid;
   assign beat_data = port_data;
-  assign beat_bytes = port_bytes;
+  assign beat_bytes = port_last ? keep_count : 7'd64;
   assign beat_first = ~in_segment;
   assign beat_last = port_last;
   assign beat_flow = port_user[9:0];

@@ -250,10 +250,6 @@ module pairing #(
   logic [247:0] beat_first;
   logic [247:0] beat_second;
   logic         record_build;
-  logic         out_valid_q;
-  logic [5:0]   out_head_q;
-  logic [247:0] out_body_q;
-  logic         out_first_q;
   logic         second_valid_q;
   logic [247:0] second_body_q;
 
@@ -282,7 +278,6 @@ module pairing #(
   logic         stage_b_clk;
   logic         result_clk;
   logic         stage_c_clk;
-  logic         out_clk;
   logic         second_clk;
   logic         buffer_low_clk;
   logic         buffer_high_clk;
@@ -808,7 +803,16 @@ module pairing #(
   // Look up the slot flags
   assign snapshot_set = a_path_set_q;
   assign look_slot = b_last ? b_entry_q[12:4] : b_slot_q;
-  assign look_busy = (b_first && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE])) || (b_last && (b_is_q[OP_LOOKUP] || b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]));
+
+  // Claim the flag read port a cycle ahead
+  // The claim is registered so that the slot mux select comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_busy <= 1'b0;
+    end else begin
+      look_busy <= (a_last && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_MOVE_WRITE))) || (b_first && (b_is_q[OP_LOOKUP] || b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]));
+    end
+  end
 
   // Take a slot in stage B and free one in stage C
   always_comb begin
@@ -1031,26 +1035,17 @@ module pairing #(
   end
 
   // Send the record to egress
+  // The first beat goes to egress straight from the path-table read register,
+  // which saves the cycle of a separate output register on the pairing path.
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q <= 1'b0;
-      out_first_q <= 1'b0;
       second_valid_q <= 1'b0;
       count_record <= 1'b0;
     end else begin
-      out_valid_q <= record_build || second_valid_q;
-      out_first_q <= record_build;
       second_valid_q <= record_build;
       count_record <= record_build;
     end
   end
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (record_build || second_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
 
   clock_gate u_second_gate (
     .clk         (clk),
@@ -1059,23 +1054,13 @@ module pairing #(
     .gated_clk   (second_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (record_build) begin
-      out_head_q <= beat_head;
-      out_body_q <= beat_first;
-    end else begin
-      out_head_q <= 6'd0;
-      out_body_q <= second_body_q;
-    end
-  end
-
   always_ff @(posedge second_clk) begin
     second_body_q <= beat_second;
   end
 
-  assign record_valid = out_valid_q;
-  assign record_data = {out_head_q, 2'd0, out_body_q};
-  assign record_first = out_first_q;
+  assign record_valid = record_build || second_valid_q;
+  assign record_first = record_build;
+  assign record_data = record_build ? {beat_head, 2'd0, beat_first} : {8'd0, second_body_q};
 
   // Queue the free of a moved copy after a related CLOSE
   assign close_fold = fold(record_low[127:0]);
@@ -1117,7 +1102,7 @@ module pairing #(
   end
 
   assign sweep_done = sweep_done_q;
-  assign pending_idle = !(|held) && !a_valid_q && !b_valid_q && !c_valid_q && !out_valid_q && !second_valid_q && !close_pending_q && !create_open;
+  assign pending_idle = !(|held) && !a_valid_q && !b_valid_q && !c_valid_q && !record_build && !second_valid_q && !close_pending_q && !create_open;
 
   // Pending table, one way per macro
   for (genvar way = 0; way < 8; way++) begin : g_way

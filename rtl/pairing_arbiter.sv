@@ -34,6 +34,7 @@ module pairing_arbiter #(
 
   logic [ENGINES-1:0]    held_q;
   logic [ENGINES-1:0]    arrive;
+  logic [ENGINES-1:0]    waited_q;
   logic [ENGINES-1:0]    older_q [ENGINES];
   logic [INDEX_BITS-1:0] pointer_q;
   logic [INDEX_BITS-1:0] distance [ENGINES];
@@ -119,15 +120,32 @@ module pairing_arbiter #(
     end
   end
 
+  // Note commands that were offered while their input register was full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waited_q <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        waited_q[e] <= command_valid[e] && held_q[e];
+      end
+    end
+  end
+
   // Keep the arrival order
   // older_q[i][j] is set when engine i has waited longer than engine j.
-  // Rows of engines that hold nothing are masked, so the matrix needs no reset
+  // Rows of engines that hold nothing are masked, so the matrix needs no reset.
+  // Of two commands that arrive together, one that was offered earlier and had
+  // to wait goes first, so that lookups of one flow keep their order.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENGINES; i++) begin
       for (int j = 0; j < ENGINES; j++) begin
         if (i != j) begin
           if (arrive[i] && arrive[j]) begin
-            older_q[i][j] <= distance[i] < distance[j];
+            if (waited_q[i] != waited_q[j]) begin
+              older_q[i][j] <= waited_q[i];
+            end else begin
+              older_q[i][j] <= distance[i] < distance[j];
+            end
           end else if (arrive[i]) begin
             older_q[i][j] <= 1'b0;
           end else if (arrive[j]) begin

@@ -36,6 +36,9 @@ module pairing_path_flags (
   localparam logic [1:0] SCAN_PICK = 2'd1;
   localparam logic [1:0] SCAN_CHECK = 2'd2;
 
+  localparam int GROUPS = 16;
+  localparam int GROUP_SLOTS = 512 / GROUPS;
+
   logic       valid_q [512];
   logic       parked_q [512];
   logic [3:0] generation_q [512];
@@ -43,7 +46,7 @@ module pairing_path_flags (
 
   logic [1:0] scan_state_q;
   logic [5:0] window_q;
-  logic [7:0] window_free_q;
+  logic [7:0] window_free;
   logic [2:0] pick;
   logic       pick_found;
   logic [8:0] probe_slot_q;
@@ -54,44 +57,79 @@ module pairing_path_flags (
   logic       offer_q;
   logic [8:0] offer_slot_q;
   logic [3:0] offer_generation_q;
-  logic       clear_all;
+  logic       write_enable;
   logic       write_valid;
   logic       write_parked;
   logic [3:0] write_generation;
+  logic [8:0] write_slot;
+  logic       write_lru;
+
+  logic       held_write_q;
+  logic       held_clear_q;
+  logic [8:0] held_slot_q;
+  logic       held_valid_q;
+  logic       held_parked_q;
+  logic [3:0] held_generation_q;
+  logic       held_lru_q;
+  logic [1:0] snapshot_hit;
+  logic       look_hit;
+  logic [7:0] window_hit;
+
+  // Forward the write that is still on its way into the flags
+  // Flag writes land one cycle after they are issued, so every read port
+  // takes the held write in place of the stored value of its slot.
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      snapshot_hit[way] = held_write_q && (held_slot_q == {way[0], snapshot_set});
+    end
+    look_hit = held_write_q && (held_slot_q == read_slot);
+    for (int index = 0; index < 8; index++) begin
+      window_hit[index] = held_write_q && (held_slot_q == {window_q, index[2:0]});
+    end
+  end
 
   // Read the two ways of a set
   always_ff @(posedge clk) begin
     for (int way = 0; way < 2; way++) begin
-      snapshot_valid[way] <= valid_q[{way[0], snapshot_set}];
-      snapshot_parked[way] <= parked_q[{way[0], snapshot_set}];
-      snapshot_generation[way] <= generation_q[{way[0], snapshot_set}];
+      snapshot_valid[way] <= snapshot_hit[way] ? held_valid_q : valid_q[{way[0], snapshot_set}];
+      snapshot_parked[way] <= snapshot_hit[way] ? held_parked_q : parked_q[{way[0], snapshot_set}];
+      snapshot_generation[way] <= snapshot_hit[way] ? held_generation_q : generation_q[{way[0], snapshot_set}];
     end
-    snapshot_lru <= lru_q[snapshot_set];
+    if (held_lru_q && (held_slot_q[7:0] == snapshot_set)) begin
+      snapshot_lru <= !held_slot_q[8];
+    end else begin
+      snapshot_lru <= lru_q[snapshot_set];
+    end
   end
 
   // Read one slot for the pipeline, or for the scanner when the pipeline leaves the port free
   assign read_slot = look_busy ? look_slot : {window_q, pick};
 
   always_ff @(posedge clk) begin
-    look_valid <= valid_q[read_slot];
-    look_parked <= parked_q[read_slot];
-    look_generation <= generation_q[read_slot];
+    look_valid <= look_hit ? held_valid_q : valid_q[read_slot];
+    look_parked <= look_hit ? held_parked_q : parked_q[read_slot];
+    look_generation <= look_hit ? held_generation_q : generation_q[read_slot];
   end
 
   // Find a free slot in a window of eight
-  always_ff @(posedge clk) begin
+  // The pick is registered, so that the slot mux of the scanner's read starts at a flop.
+  always_comb begin
     for (int index = 0; index < 8; index++) begin
-      window_free_q[index] <= !valid_q[{window_q, index[2:0]}] && !parked_q[{window_q, index[2:0]}];
+      if (window_hit[index]) begin
+        window_free[index] = !held_valid_q && !held_parked_q;
+      end else begin
+        window_free[index] = !valid_q[{window_q, index[2:0]}] && !parked_q[{window_q, index[2:0]}];
+      end
     end
   end
 
-  always_comb begin
-    pick = 3'd0;
-    pick_found = 1'b0;
+  always_ff @(posedge clk) begin
+    pick <= 3'd0;
+    pick_found <= 1'b0;
     for (int index = 7; index >= 0; index--) begin
-      if (window_free_q[index]) begin
-        pick = index[2:0];
-        pick_found = 1'b1;
+      if (window_free[index]) begin
+        pick <= index[2:0];
+        pick_found <= 1'b1;
       end
     end
   end
@@ -159,49 +197,99 @@ module pairing_path_flags (
   assign free_path_slot = offer_slot_q;
   assign free_path_generation = offer_generation_q;
 
-  // Write one slot a cycle through its own clock gate
+  // Choose the one flag write of this cycle
   // The pipeline and the scanner share one write word, so the scanner waits
   // for a cycle in which the pipeline writes no flags.
-  assign clear_all = rst || clear;
-  assign write_valid = clear_all ? 1'b0 : (update_valid && !update_free);
-  assign write_parked = !clear_all && !update_valid;
-  assign write_generation = clear_all ? 4'd0 : (update_valid ? update_generation : look_generation + 4'd1);
+  assign write_enable = update_valid || scan_take;
+  assign write_slot = update_valid ? update_slot : probe_slot_q;
+  assign write_valid = update_valid && !update_free;
+  assign write_parked = !update_valid;
+  assign write_generation = update_valid ? update_generation : look_generation + 4'd1;
+  assign write_lru = update_valid && !update_free;
 
-  for (genvar slot = 0; slot < 512; slot++) begin : g_slot
-    logic slot_clk;
-    logic slot_write;
+  // Hold the write for forwarding and for the set order bits
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      held_write_q <= 1'b0;
+      held_clear_q <= 1'b1;
+      held_lru_q <= 1'b0;
+    end else begin
+      held_write_q <= write_enable;
+      held_clear_q <= 1'b0;
+      held_lru_q <= write_lru;
+    end
+  end
 
-    assign slot_write = clear_all || (update_valid && (update_slot == 9'(slot))) || (scan_take && (probe_slot_q == 9'(slot)));
+  always_ff @(posedge clk) begin
+    held_slot_q <= write_slot;
+    held_valid_q <= write_valid;
+    held_parked_q <= write_parked;
+    held_generation_q <= write_generation;
+  end
 
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (slot_write),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
+  // Write the slots from a register copy of their own group
+  // Each group of 32 slots has its own copy of the write and of the clear, so
+  // that no net after the last register fans out to more than one group.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic       group_write_q;
+    logic       group_clear_q;
+    logic [4:0] group_index_q;
+    logic       group_valid_q;
+    logic       group_parked_q;
+    logic [3:0] group_generation_q;
 
-    logic       slot_valid_q;
-    logic       slot_parked_q;
-    logic [3:0] slot_generation_q;
-
-    always_ff @(posedge slot_clk) begin
-      slot_valid_q <= write_valid;
-      slot_parked_q <= write_parked;
-      slot_generation_q <= write_generation;
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        group_write_q <= 1'b0;
+        group_clear_q <= 1'b1;
+      end else begin
+        group_write_q <= write_enable && (write_slot[8:5] == 4'(group));
+        group_clear_q <= 1'b0;
+      end
     end
 
-    assign valid_q[slot] = slot_valid_q;
-    assign parked_q[slot] = slot_parked_q;
-    assign generation_q[slot] = slot_generation_q;
+    always_ff @(posedge clk) begin
+      group_index_q <= write_slot[4:0];
+      group_valid_q <= write_valid && !rst && !clear;
+      group_parked_q <= write_parked && !rst && !clear;
+      group_generation_q <= (rst || clear) ? 4'd0 : write_generation;
+    end
+
+    for (genvar member = 0; member < GROUP_SLOTS; member++) begin : g_slot
+      logic       slot_clk;
+      logic       slot_write;
+      logic       slot_valid_q;
+      logic       slot_parked_q;
+      logic [3:0] slot_generation_q;
+
+      assign slot_write = group_clear_q || (group_write_q && (group_index_q == 5'(member)));
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_valid_q <= group_valid_q;
+        slot_parked_q <= group_parked_q;
+        slot_generation_q <= group_generation_q;
+      end
+
+      assign valid_q[GROUP_SLOTS * group + member] = slot_valid_q;
+      assign parked_q[GROUP_SLOTS * group + member] = slot_parked_q;
+      assign generation_q[GROUP_SLOTS * group + member] = slot_generation_q;
+    end
   end
 
   // Point each set's LRU bit at the way not used last
   always_ff @(posedge clk) begin
     for (int set = 0; set < 256; set++) begin
-      if (rst || clear) begin
+      if (held_clear_q) begin
         lru_q[set] <= 1'b0;
-      end else if (update_valid && !update_free && (update_slot[7:0] == 8'(set))) begin
-        lru_q[set] <= !update_slot[8];
+      end else if (held_lru_q && (held_slot_q[7:0] == 8'(set))) begin
+        lru_q[set] <= !held_slot_q[8];
       end
     end
   end

@@ -85,6 +85,8 @@ module smb_extractor #(
   logic       count_framing_error;
   logic       count_slot_skip;
   logic       count_slot_timeout;
+  logic       counter_clear;
+  logic [7:0] dispatch_latency_worst;
   logic       count_record;
   logic       count_eviction;
   logic       count_interim;
@@ -145,6 +147,8 @@ module smb_extractor #(
   logic         beat_flow_start;
   logic         beat_flow_end;
   logic [6:0]   beat_address;
+  logic [7:0]   beat_stamp;
+  logic [7:0]   cycle_stamp;
   logic [7:0]   held_beats;
   logic [3:0]   window_beats;
   logic         ingress_empty;
@@ -241,6 +245,8 @@ module smb_extractor #(
     .beat_flow_start (beat_flow_start),
     .beat_flow_end   (beat_flow_end),
     .beat_address    (beat_address),
+    .beat_stamp      (beat_stamp),
+    .cycle_stamp     (cycle_stamp),
     .held_beats      (held_beats),
     .window_beats    (window_beats),
     .ingress_empty   (ingress_empty),
@@ -310,6 +316,8 @@ module smb_extractor #(
     .beat_flow_start       (beat_flow_start),
     .beat_flow_end         (beat_flow_end),
     .beat_address          (beat_address),
+    .beat_stamp            (beat_stamp),
+    .cycle_stamp           (cycle_stamp),
     .held_beats            (held_beats),
     .window_beats          (window_beats),
     .lane_rd_en            (lane_rd_en),
@@ -360,7 +368,9 @@ module smb_extractor #(
     .count_transform       (count_transform),
     .count_framing_error   (count_framing_error),
     .count_slot_skip       (count_slot_skip),
-    .count_slot_timeout    (count_slot_timeout)
+    .count_slot_timeout    (count_slot_timeout),
+    .counter_clear         (counter_clear),
+    .dispatch_latency_worst (dispatch_latency_worst)
   );
 
   // Extractor engines
@@ -461,6 +471,7 @@ module smb_extractor #(
     .clk           (core_clk),
     .rst           (rst),
     .reset_n_async (core_reset_n),
+    .hold          (bist_hold),
     .record_valid  (record_valid),
     .record_data   (record_data),
     .record_first  (record_first),
@@ -509,6 +520,8 @@ module smb_extractor #(
     .count_eviction      (count_eviction),
     .count_interim       (count_interim),
     .count_unpaired      (count_unpaired),
+    .counter_clear       (counter_clear),
+    .dispatch_latency_worst (dispatch_latency_worst),
     .bist_start          (bist_start),
     .bist_busy           (bist_busy),
     .bist_done           (bist_done),

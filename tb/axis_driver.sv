@@ -25,6 +25,11 @@ module axis_driver (
   bit fill_markers = 0;
   int marker_flow = 0;
   longint beats_offered = 0;
+  int header_spacing = 1;
+  longint cycle = 0;
+  longint last_header_cycle = -1000;
+  bit header_offered = 0;
+  longint pace_cycles = 0;
 
   initial begin
     tdata = '0;
@@ -35,7 +40,11 @@ module axis_driver (
   end
 
   // Sample the handshake at the rising edge
-  always @(posedge clk) taken <= tvalid && tready;
+  always @(posedge clk) begin
+    cycle++;
+    taken <= tvalid && tready;
+    if (tvalid && tready && header_offered) last_header_cycle = cycle;
+  end
 
   // Drive the next beat at the falling edge
   always @(negedge clk) begin
@@ -52,6 +61,7 @@ module axis_driver (
     if (current == null || (started && position >= current.data.size())) begin
       current = null;
       if (queue.size() == 0) begin
+        header_offered = 0;
         if (fill_markers) begin
           tuser = 16'(marker_flow);
           tkeep = '0;
@@ -71,6 +81,16 @@ module axis_driver (
     if (gap > 0) begin
       gap--;
       tvalid = 1'b0;
+      header_offered = 0;
+      return;
+    end
+
+    // Hold a beat with an element start until the header spacing has passed
+    header_offered = current.has_header(position / 64);
+    if (header_offered && cycle + 1 - last_header_cycle < header_spacing) begin
+      tvalid = 1'b0;
+      header_offered = 0;
+      pace_cycles++;
       return;
     end
 

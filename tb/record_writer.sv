@@ -22,6 +22,7 @@ module record_writer (
   bit forbid_offers = 0;
   bit have_first = 0;
   bit [255:0] first_beat = 0;
+  longint first_cycle = 0;
   bit waiting = 0;
   bit [255:0] waiting_data = 0;
   int beats_taken = 0;
@@ -64,10 +65,11 @@ module record_writer (
         if (have_first) first_dropped++;
         have_first = 1;
         first_beat = rec_data;
+        first_cycle = cycle;
       end else if (have_first) begin
         have_first = 0;
         records_taken++;
-        if (model != null) model.receive(first_beat, rec_data, cycle);
+        if (model != null) model.receive(first_beat, rec_data, first_cycle);
       end else begin
         second_dropped++;
       end

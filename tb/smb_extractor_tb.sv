@@ -9,16 +9,17 @@ module smb_extractor_tb;
   import smb_model_pkg::*;
   import smb_traffic_pkg::*;
 
-  localparam int ENGINES_EXPECTED = 8;
-  localparam int SLOTS = 4 * ENGINES_EXPECTED;
-  localparam int MACROS = 28 + 2 * ENGINES_EXPECTED;
+  localparam int ENGINES_LEAST = 3;
+  localparam int ENGINES_MOST = 10;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_SCRATCH = 16'h0008;
+  localparam logic [15:0] REG_HW_CONFIG = 16'h000C;
   localparam logic [15:0] REG_CONTROL = 16'h0010;
   localparam logic [15:0] REG_COUNTER_CLEAR = 16'h0014;
   localparam logic [15:0] REG_MESSAGE_COUNT = 16'h0020;
+  localparam logic [15:0] REG_DISPATCH_LATENCY = 16'h0044;
   localparam logic [15:0] REG_BIST_CONTROL = 16'h0100;
   localparam logic [15:0] REG_BIST_STATUS = 16'h0104;
   localparam logic [15:0] REG_BIST_PASS_LOW = 16'h0108;
@@ -127,7 +128,15 @@ module smb_extractor_tb;
     .hrdata    (ahb_hrdata)
   );
 
+  // Block size, read from HW_CONFIG after reset
+  logic [31:0] hw_config = '0;
+  int engines = ENGINES_LEAST;
+  int slots = 4 * ENGINES_LEAST;
+  int macros = 28 + 2 * ENGINES_LEAST;
+  int header_spacing = (16 + ENGINES_LEAST - 1) / ENGINES_LEAST;
+
   smb_model model;
+  header_finder finders[1024];
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
@@ -210,8 +219,30 @@ module smb_extractor_tb;
     repeat (count) @(posedge fabric_clk);
   endtask
 
+  // Queue a segment, marking the beats that start an element so the driver can pace them
   function automatic void send(segment s);
+    header_finder finder = finders[s.flow];
+    if (s.start_flag) finder.restart();
+    foreach (s.data[i]) begin
+      if (finder.take(s.data[i]) && !s.has_header(i / 64)) s.header_beats.push_back(i / 64);
+    end
     u_driver.queue.push_back(s);
+  endfunction
+
+  function automatic void drop_queued();
+    u_driver.clear_queue();
+    foreach (finders[i]) finders[i].restart();
+  endfunction
+
+  // Set the header spacing on generated traffic
+  function automatic workload_generator new_generator(longint beats, int first_connection = 0,
+                                                      int last_connection = 511);
+    workload_generator generator = new();
+    generator.header_spacing = header_spacing;
+    generator.target_beats = beats;
+    generator.first_connection = first_connection;
+    generator.last_connection = last_connection;
+    return generator;
   endfunction
 
   function automatic void send_bytes(int flow, byte_queue data, bit flow_start = 0, bit flow_end = 0,
@@ -246,6 +277,12 @@ module smb_extractor_tb;
     end
     if (waited >= limit) fail("ingress did not take every segment");
     core_cycles(2);
+  endtask
+
+  // Let every queued request go out and enter the pending table
+  task automatic ripen(int cycles = RIPE_BEATS + 20);
+    wait_sent();
+    core_cycles(cycles);
   endtask
 
   // Wait for the records that the model expects, then a quiet time
@@ -355,6 +392,32 @@ module smb_extractor_tb;
     note("out of reset");
   endtask
 
+  // Derive the slot count, macro count and header spacing from HW_CONFIG
+  task automatic read_hw_config();
+    bit error;
+    int macro_field;
+    u_ahb.read(REG_HW_CONFIG, hw_config, error);
+    macro_field = int'(hw_config[15:8]);
+    if (error) begin
+      fail("HW_CONFIG read gave ERROR");
+    end else if (hw_config[3:0] < ENGINES_LEAST || hw_config[3:0] > ENGINES_MOST) begin
+      fail($sformatf("HW_CONFIG reads 0x%08h, ENGINES outside %0d to %0d", hw_config, ENGINES_LEAST, ENGINES_MOST));
+    end else begin
+      engines = int'(hw_config[3:0]);
+      if (macro_field != 28 + 2 * engines)
+        fail($sformatf("HW_CONFIG gives %0d macros, expected %0d for %0d engines", macro_field, 28 + 2 * engines,
+                       engines));
+    end
+
+    // Fall back to the smallest accepted size after a failure, because it has the widest spacing
+    slots = 4 * engines;
+    macros = 28 + 2 * engines;
+    header_spacing = (16 + engines - 1) / engines;
+    u_driver.header_spacing = header_spacing;
+    note($sformatf("HW_CONFIG 0x%08h: %0d engines, %0d slots, %0d macros, header spacing %0d cycles", hw_config,
+                   engines, slots, macros, header_spacing));
+  endtask
+
   // One CREATE, READ and CLOSE on a fresh connection, every record checked
   task automatic exchange(int connection, bit [63:0] first_message_id = 64'h40);
     bit [127:0] file_id = random_file_id();
@@ -362,36 +425,46 @@ module smb_extractor_tb;
     int server = client + 1;
     send_markers(connection, 1, 0);
     send_bytes(client, single(create_request(first_message_id, $sformatf("exchange\\c%0d.txt", connection))));
-    core_cycles(RIPE_BEATS);
+    ripen(RIPE_BEATS);
     send_bytes(server, single(create_response(first_message_id, file_id)));
-    core_cycles(RIPE_BEATS);
+    ripen(RIPE_BEATS);
     send_bytes(client, single(read_request(first_message_id + 1, file_id, 8192, 65536, 124)));
-    core_cycles(RIPE_BEATS);
+    ripen(RIPE_BEATS);
     send_bytes(server, single(simple_response(COMMAND_READ, first_message_id + 1, 200)));
     send_bytes(client, single(close_request(first_message_id + 2, file_id, 124)));
-    core_cycles(RIPE_BEATS);
+    ripen(RIPE_BEATS);
     send_bytes(server, single(simple_response(COMMAND_CLOSE, first_message_id + 2, 124)));
     settle();
     model.check_drained();
   endtask
 
+  // A run at the specification's rate must never need the driver's pacing
+  function automatic void check_unpaced(longint paced_before, string run);
+    if (u_driver.pace_cycles != paced_before)
+      fail($sformatf("the %s traffic needed %0d idle cycles to keep the header spacing", run,
+                     u_driver.pace_cycles - paced_before));
+  endfunction
+
   // Sustained workload
   task automatic test_workload();
-    workload_generator generator = new();
+    workload_generator generator = new_generator(5000);
     longint start_cycle;
+    longint paced_before;
     real figure;
-    generator.target_beats = 5000;
     generator.run();
-    note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers",
-                   generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers));
+    note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers, header spacing %0d cycles",
+                   generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers,
+                   header_spacing));
     u_writer.ready_percent = 97;
     measuring = 1;
     start_cycle = cycle;
+    paced_before = u_driver.pace_cycles;
     foreach (generator.output_queue[i]) send(generator.output_queue[i]);
     wait_sent(30000);
     measuring = 0;
     note($sformatf("traffic took %0d cycles, %0d beats in %0d valid cycles, %0d stall cycles",
                    cycle - start_cycle, beats_accepted, valid_cycles, stall_cycles));
+    check_unpaced(paced_before, "workload");
     settle(100);
     u_writer.ready_percent = 100;
     figure = valid_cycles > 0 ? 64.0 * beats_accepted / valid_cycles : 0.0;
@@ -412,39 +485,46 @@ module smb_extractor_tb;
     byte_queue data;
     int client = 10;
     int server = 11;
+    logic [31:0] dispatch_latency;
+    int message_bytes = 64 * header_spacing;
     model.verbose = 1;
+
+    note("clear the counters and the dispatch latency");
+    reg_write(REG_COUNTER_CLEAR, 1);
+    model.clear_counters();
 
     note("single CREATE, READ, WRITE and CLOSE");
     send_bytes(client, single(create_request(100, "latency\\first.bin")));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(server, single(create_response(100, file_id)));
     settle(RIPE_BEATS);
     send_bytes(client, single(read_request(101, file_id, 4096, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(server, single(simple_response(COMMAND_READ, 101, 300)));
     settle();
     send_bytes(client, single(write_request(102, file_id, 64, 4096)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(server, single(simple_response(COMMAND_WRITE, 102, 124)));
     settle();
 
+    // Size each message to the header spacing, so the segments stay back to back
     note("back-to-back segments of one flow");
-    send_bytes(client, single(read_request(103, other_id, 1024, 8192, 124)));
-    send_bytes(client, single(read_request(104, other_id, 2048, 16384, 124)));
-    core_cycles(RIPE_BEATS + 20);
-    send_bytes(server, single(simple_response(COMMAND_READ, 103, 124)));
-    send_bytes(server, single(simple_response(COMMAND_READ, 104, 124)));
+    send_bytes(client, single(read_request(103, other_id, 1024, 8192, message_bytes - 4)));
+    send_bytes(client, single(read_request(104, other_id, 2048, 16384, message_bytes - 4)));
+    ripen();
+    send_bytes(server, single(simple_response(COMMAND_READ, 103, message_bytes - 4)));
+    send_bytes(server, single(simple_response(COMMAND_READ, 104, message_bytes - 4)));
     settle();
-    send_bytes(client, single(read_request(105, other_id, 1024, 0, 124)));
-    send_bytes(client, single(read_request(106, other_id, 1024, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
-    send_bytes(server, single(simple_response(COMMAND_READ, 105, 300)));
-    send_bytes(server, single(simple_response(COMMAND_READ, 106, 300)));
+    send_bytes(client, single(read_request(105, other_id, 1024, 0, message_bytes - 4)));
+    send_bytes(client, single(read_request(106, other_id, 1024, 0, message_bytes - 4)));
+    ripen();
+    send_bytes(server, single(simple_response(COMMAND_READ, 105, message_bytes + 172)));
+    send_bytes(server, single(simple_response(COMMAND_READ, 106, message_bytes + 172)));
     settle();
 
     note("response starting late in a beat");
     send_bytes(client, single(read_request(107, other_id, 512, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     data = single(other_element(COMMAND_ECHO, 1, 99, 52));
     append(data, single(simple_response(COMMAND_READ, 107, 160)));
     send_bytes(server, data);
@@ -457,7 +537,7 @@ module smb_extractor_tb;
     elements.push_back(close_request(112, FILE_ID_COMPOUND, 124));
     elements[2].related = 1;
     send_bytes(client, message(elements));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     elements.delete();
     elements.push_back(create_response(110, random_file_id()));
     elements.push_back(simple_response(COMMAND_READ, 111, 128));
@@ -468,12 +548,15 @@ module smb_extractor_tb;
     settle();
 
     send_bytes(client, single(close_request(113, file_id, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(server, single(simple_response(COMMAND_CLOSE, 113, 124)));
     settle();
 
-    note("the dispatch point is inside the block, so the dispatch figure is the record latency from the segment's first beat");
-    $display("FIGURE dispatch_latency_cycles %0d", model.segment_latency_max);
+    // Zero means that the monitor saw no segment, so the figure would be empty
+    reg_read(REG_DISPATCH_LATENCY, dispatch_latency);
+    if (dispatch_latency < 1) fail($sformatf("DISPATCH_LATENCY reads %0d after the directed cases", dispatch_latency));
+    note($sformatf("DISPATCH_LATENCY reads %0d, worst record latency %0d", dispatch_latency, model.latency_max));
+    $display("FIGURE dispatch_latency_cycles %0d", dispatch_latency);
     $display("FIGURE pairing_latency_cycles %0d", model.latency_max);
   endtask
 
@@ -511,16 +594,17 @@ module smb_extractor_tb;
 
   task automatic check_bist_results();
     logic [31:0] data;
-    reg_expect(REG_BIST_PASS_LOW, 32'hFFFF_FFFF, "BIST_PASS_LOW");
-    reg_expect(REG_BIST_PASS_HIGH, (32'(1) << (MACROS - 32)) - 1, "BIST_PASS_HIGH");
+    logic [63:0] pass = (64'(1) << macros) - 64'(1);
+    reg_expect(REG_BIST_PASS_LOW, pass[31:0], "BIST_PASS_LOW");
+    reg_expect(REG_BIST_PASS_HIGH, pass[63:32], "BIST_PASS_HIGH");
     reg_read(REG_STATUS, data);
     if (data[3:1] !== 3'b010) fail($sformatf("STATUS reads 0x%08h after BIST, expected done and no fail", data));
   endtask
 
   task automatic test_bist();
     int cycles_taken;
-    workload_generator earlier = new();
-    workload_generator later = new();
+    workload_generator earlier = new_generator(1500, 0, 255);
+    workload_generator later = new_generator(1500, 256, 511);
 
     note("BIST on an idle block");
     run_bist(cycles_taken);
@@ -531,8 +615,6 @@ module smb_extractor_tb;
     exchange(300);
 
     note("BIST in the middle of traffic, rec_ready low for part of it");
-    earlier.target_beats = 1500;
-    earlier.last_connection = 255;
     earlier.run();
     foreach (earlier.output_queue[i]) send(earlier.output_queue[i]);
     core_cycles(900);
@@ -545,15 +627,13 @@ module smb_extractor_tb;
         u_writer.hold_low = 0;
       end
     join
-    u_driver.clear_queue();
+    drop_queued();
     model.drop_expected();
     record_count_low = u_writer.records_taken;
     check_bist_results();
     note($sformatf("BIST under traffic took %0d core cycles, %0d records lost", cycles_taken, model.lost_records));
 
     note("new connections after BIST");
-    later.target_beats = 1500;
-    later.first_connection = 256;
     later.run();
     foreach (later.output_queue[i]) send(later.output_queue[i]);
     settle(100);
@@ -563,10 +643,7 @@ module smb_extractor_tb;
 
   // Queue generated traffic without waiting for it
   function automatic void start_traffic(int beats, int first_connection, int last_connection);
-    workload_generator generator = new();
-    generator.target_beats = beats;
-    generator.first_connection = first_connection;
-    generator.last_connection = last_connection;
+    workload_generator generator = new_generator(beats, first_connection, last_connection);
     generator.run();
     foreach (generator.output_queue[i]) send(generator.output_queue[i]);
   endfunction
@@ -577,7 +654,7 @@ module smb_extractor_tb;
     #(offset_ns);
     core_rst_n = 1'b0;
     model.reset_core();
-    u_driver.clear_queue();
+    drop_queued();
     record_count_low = -1;
   endtask
 
@@ -621,6 +698,7 @@ module smb_extractor_tb;
     core_cycles(700);
     assert_core_reset(core_period_ns * 0.3);
     reg_read(REG_MESSAGE_COUNT, data, 1);
+    reg_expect(REG_HW_CONFIG, hw_config, "HW_CONFIG during core reset");
     reg_write(REG_SCRATCH, 32'hA5A5_0001);
     reg_expect(REG_SCRATCH, 32'hA5A5_0001, "SCRATCH during core reset");
     reg_read(REG_STATUS, data);
@@ -667,7 +745,7 @@ module smb_extractor_tb;
       int connection = 410 + 2 * k;
       send_markers(connection, 1, 0);
       send_bytes(2 * connection, single(create_request(1, "reset\\record.txt")));
-      core_cycles(RIPE_BEATS + 20);
+      ripen();
       if (k == 0) u_writer.hold_low = 1;
       else u_writer.hold_after_first = 1;
       send_bytes(2 * connection + 1, single(create_response(1, random_file_id())));
@@ -784,22 +862,30 @@ module smb_extractor_tb;
     send_bytes(flow, tail);
   endfunction
 
+  // Give flow i the MessageId that selects pending set i, so no set overflows
+  function automatic bit [63:0] cut_message_id(int connection, int index);
+    return {56'h1, 8'(connection) ^ 8'(index)};
+  endfunction
+
   task automatic cut_creates(int first_connection, int count);
     byte_queue messages[$];
     for (int i = 0; i < count; i++) begin
-      messages.push_back(single(create_request(64'h100 + i, $sformatf("slots\\cut_%0d.txt", i), 200)));
+      messages.push_back(single(create_request(cut_message_id(first_connection + i, i),
+                                               $sformatf("slots\\cut_%0d.txt", i), 200)));
       send_cut(2 * (first_connection + i), messages[i], 104);
     end
     core_cycles(40);
     for (int i = 0; i < count; i++) send_rest(2 * (first_connection + i), messages[i], 104);
-    core_cycles(RIPE_BEATS + 40);
+    ripen(RIPE_BEATS + 40);
     for (int i = 0; i < count; i++)
-      send_bytes(2 * (first_connection + i) + 1, single(create_response(64'h100 + i, random_file_id())));
+      send_bytes(2 * (first_connection + i) + 1, single(create_response(cut_message_id(first_connection + i, i),
+                                                                        random_file_id())));
   endtask
 
   task automatic test_slots();
     byte_queue data;
     int lost;
+    int flows;
 
     note("nine flows each cut a CREATE 100 bytes in");
     cut_creates(20, 9);
@@ -812,7 +898,7 @@ module smb_extractor_tb;
     core_cycles(2600);
     model.drop_cut_element(80);
     send_rest(80, data, 104);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(81, single(create_response(64'h200, random_file_id())));
     settle();
     reg_write(REG_CONTROL, 1);
@@ -824,12 +910,14 @@ module smb_extractor_tb;
     exchange(41);
     check_counters();
 
-    note("forty flows exhaust the slots");
-    cut_creates(100, 40);
+    // Cut eight more elements than there are slots, so exactly eight find none free
+    flows = slots + 8;
+    note($sformatf("%0d flows exhaust the %0d slots", flows, slots));
+    cut_creates(100, flows);
     wait_quiet();
     lost = model.outstanding();
-    note($sformatf("%0d of 40 CREATE records missing, expected at least %0d skips", lost, 40 - SLOTS));
-    if (lost < 40 - SLOTS) fail($sformatf("only %0d elements skipped with %0d cut at once", lost, 40));
+    note($sformatf("%0d of %0d CREATE records missing, expected %0d skips", lost, flows, flows - slots));
+    if (lost != flows - slots) fail($sformatf("%0d elements skipped with %0d cut at once and %0d slots", lost, flows, slots));
     model.drop_expected();
     model.slot_skips += lost;
     model.record_count -= lost;
@@ -867,12 +955,12 @@ module smb_extractor_tb;
 
     note("compound request and response in one segment each");
     send_bytes(60, compound_request(10, "compound\\one.txt"));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(61, compound_response(10, file_id));
     settle();
     note("no entry remains for the FileId after the related CLOSE");
     send_bytes(60, single(read_request(13, file_id, 777, 4096, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(61, single(simple_response(COMMAND_READ, 13, 124)));
     settle();
 
@@ -881,14 +969,14 @@ module smb_extractor_tb;
     send_cut(62, data, 170);
     send_bytes(64, single(other_element(COMMAND_QUERY_INFO, 0, 5, 150)));
     send_rest(62, data, 170);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     data = compound_response(20, split_id);
     send_cut(63, data, 250);
     send_bytes(65, single(other_element(COMMAND_QUERY_INFO, 1, 5, 150)));
     send_rest(63, data, 250);
     settle();
     send_bytes(62, single(read_request(23, split_id, 888, 8192, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(63, single(simple_response(COMMAND_READ, 23, 124)));
     settle();
     if (model.latency_max > 19) fail($sformatf("pairing latency %0d in the compound cases", model.latency_max));
@@ -902,14 +990,14 @@ module smb_extractor_tb;
 
     note("READ on an unknown FileId");
     send_bytes(40, single(read_request(1, random_file_id(), 65536, 64'd1048576, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(41, single(simple_response(COMMAND_READ, 1, 200)));
     settle();
 
     note("CREATE with a 24-character path and with a longer one");
     send_bytes(40, single(create_request(2, "abcdefghij\\klmnopqrs.txt")));
     send_bytes(40, single(create_request(3, "very\\long\\folder\\name\\beyond\\the\\prefix.txt")), 0, 0, 20);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(41, single(create_response(2, random_file_id())));
     send_bytes(41, single(create_response(3, random_file_id())), 0, 0, 20);
     settle();
@@ -921,35 +1009,36 @@ module smb_extractor_tb;
       append(data, single(read_request(100 + i, file_ids[i], 4096 * (i + 1), 64'(i) << 20, 124)));
     end
     send_stream(42, data);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     data.delete();
     for (int i = 23; i >= 0; i--) append(data, single(simple_response(COMMAND_READ, 100 + i, 124)));
     send_stream(43, data);
     settle();
 
-    note("600 open FileIds in three batches, then a READ on each");
+    // Open more FileIds than the path table holds, then READ every fourth one
+    note("520 open FileIds in two batches, then a READ on every fourth");
     file_ids.delete();
-    for (int batch = 0; batch < 3; batch++) begin
+    for (int batch = 0; batch < 2; batch++) begin
       data.delete();
-      for (int i = 0; i < 200; i++)
-        append(data, single(create_request(1000 + 200 * batch + i, $sformatf("many\\f%0d", 200 * batch + i))));
+      for (int i = 0; i < 260; i++)
+        append(data, single(create_request(1000 + 260 * batch + i, $sformatf("many\\f%0d", 260 * batch + i))));
       send_stream(44, data);
-      core_cycles(RIPE_BEATS + 20);
+      ripen();
       data.delete();
-      for (int i = 0; i < 200; i++) begin
+      for (int i = 0; i < 260; i++) begin
         file_ids.push_back(random_file_id());
-        append(data, single(create_response(1000 + 200 * batch + i, file_ids[200 * batch + i])));
+        append(data, single(create_response(1000 + 260 * batch + i, file_ids[260 * batch + i])));
       end
       send_stream(45, data);
       settle();
     end
     core_cycles(RIPE_BEATS);
     data.delete();
-    for (int i = 0; i < 600; i++) append(data, single(read_request(2000 + i, file_ids[i], 512, 0, 124)));
+    for (int i = 0; i < 520; i += 4) append(data, single(read_request(2000 + i, file_ids[i], 512, 0, 124)));
     send_stream(44, data);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     data.delete();
-    for (int i = 0; i < 600; i++) append(data, single(simple_response(COMMAND_READ, 2000 + i, 124)));
+    for (int i = 0; i < 520; i += 4) append(data, single(simple_response(COMMAND_READ, 2000 + i, 124)));
     send_stream(45, data);
     settle(200);
     valid = model.matched - model.degraded;
@@ -957,25 +1046,38 @@ module smb_extractor_tb;
                    model.degraded));
   endtask
 
+  // Filler that the framer skips (NetBIOS keepalive type)
+  function automatic byte_queue keepalive(int bytes);
+    byte_queue filler;
+    for (int i = 0; i < bytes - 4; i++) filler.push_back(8'h00);
+    return netbios(filler, 8'h85);
+  endfunction
+
   // Bursts at the header rate and above it
   task automatic test_bursts();
     bit [127:0] file_ids[$];
     byte_queue data;
     byte_queue streams[8];
     int position[8];
+    int message_bytes = 64 * header_spacing;
+    longint paced_before;
+
+    note($sformatf("header spacing %0d cycles, so the sustained runs use %0d-byte messages", header_spacing,
+                   message_bytes));
 
     note("100 CLOSE responses back to back");
     for (int i = 0; i < 100; i++) append(data, single(close_request(3000 + i, random_file_id(), 124)));
     send_stream(140, data, 1408);
-    core_cycles(RIPE_BEATS + 20);
-    wait_sent();
+    ripen();
     data.delete();
-    for (int i = 0; i < 100; i++) append(data, single(simple_response(COMMAND_CLOSE, 3000 + i, 124)));
+    for (int i = 0; i < 100; i++) append(data, single(simple_response(COMMAND_CLOSE, 3000 + i, message_bytes - 4)));
     stall_cycles = 0;
+    paced_before = u_driver.pace_cycles;
     measuring = 1;
     send_stream(141, data, 1408);
     wait_sent();
     measuring = 0;
+    check_unpaced(paced_before, "CLOSE burst");
     if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the CLOSE burst", stall_cycles));
     settle();
 
@@ -984,74 +1086,97 @@ module smb_extractor_tb;
       file_ids.push_back(random_file_id());
       send_bytes(142, single(create_request(4000 + i, $sformatf("burst\\file_%0d.bin", i))), 0, 0, 30);
     end
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     for (int i = 0; i < 16; i++) send_bytes(143, single(create_response(4000 + i, file_ids[i])), 0, 0, 30);
     settle(RIPE_BEATS);
     data.delete();
     for (int i = 0; i < 160; i++) append(data, single(read_request(5000 + i, file_ids[i % 16], 1024, 0, 124)));
     send_stream(142, data, 1408);
-    core_cycles(RIPE_BEATS + 20);
-    wait_sent();
+    ripen();
     data.delete();
-    for (int i = 0; i < 160; i++) append(data, single(simple_response(COMMAND_READ, 5000 + i, 124)));
+    for (int i = 0; i < 160; i++) append(data, single(simple_response(COMMAND_READ, 5000 + i, message_bytes - 4)));
     stall_cycles = 0;
+    paced_before = u_driver.pace_cycles;
     measuring = 1;
     send_stream(143, data, 1408);
     wait_sent();
     measuring = 0;
+    check_unpaced(paced_before, "READ response");
     if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the READ response run", stall_cycles));
     settle();
 
+    // Two-beat segments back to back; a segment carries a message only where the spacing allows,
+    // and a keepalive otherwise, so that the context bank sees line rate within the header rate
     note("eight flows of one context bank round-robin at line rate");
     for (int side = 0; side < 2; side++) begin
+      int time_cycles = 0;
+      int last_header = -1000;
       stall_cycles = 0;
+      paced_before = u_driver.pace_cycles;
       measuring = 1;
       for (int round = 0; round < 40; round++) begin
         for (int i = 0; i < 8; i++) begin
           int flow = 4 * (8 + i) + side;
           segment s = new(flow, 0, 0);
-          if (side == 0) s.data = single(read_request(6000 + round, 128'(1000 + i), 4096, 0, 124));
-          else s.data = single(simple_response(COMMAND_READ, 6000 + round, 124));
           s.gap_before = (i == 0) ? 3 : 0;
+          time_cycles += s.gap_before;
+          if (time_cycles - last_header >= header_spacing) begin
+            last_header = time_cycles;
+            if (side == 0) s.data = single(read_request(6000 + round, 128'(1000 + i), 4096, 0, 124));
+            else s.data = single(simple_response(COMMAND_READ, 6000 + round, 124));
+          end else begin
+            s.data = keepalive(128);
+          end
+          time_cycles += 2;
           send(s);
         end
       end
       wait_sent();
       measuring = 0;
+      check_unpaced(paced_before, "line-rate");
       if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles at line rate", stall_cycles));
-      core_cycles(RIPE_BEATS + 20);
+      ripen();
     end
     settle();
 
+    // One-beat segments; messages of an odd number of beats with a keepalive lead per flow
+    // put the element starts of the eight flows exactly that many cycles apart
     note("one segment a cycle from eight flows of one bank");
-    for (int side = 0; side < 2; side++) begin
-      longint stalls_before = stall_cycles_total;
+    begin
+      int beats_per_message = header_spacing > 5 ? header_spacing | 1 : 5;
+      int lead[8];
+      int lead_most = 0;
       for (int i = 0; i < 8; i++) begin
-        int lead = i % 4;
-        streams[i].delete();
-        position[i] = 0;
-        if (lead > 0) begin
-          byte_queue filler;
-          for (int j = 0; j < 64 * lead - 4; j++) filler.push_back(8'h00);
-          append(streams[i], netbios(filler, 8'h85));
-        end
-        for (int m = 0; m < 16; m++) begin
-          if (side == 0) append(streams[i], single(read_request(7000 + 16 * i + m, 128'(2000 + i), 2048, 0, 252)));
-          else append(streams[i], single(simple_response(COMMAND_READ, 7000 + 16 * i + m, 252)));
-        end
+        lead[i] = ((i * beats_per_message) % 8 * beats_per_message - i) / 8;
+        if (lead[i] > lead_most) lead_most = lead[i];
       end
-      for (int chunk = 0; chunk < 68; chunk++) begin
+      note($sformatf("%0d-beat messages, element starts %0d cycles apart", beats_per_message, beats_per_message));
+      for (int side = 0; side < 2; side++) begin
+        longint stalls_before = stall_cycles_total;
+        int chunks = 0;
         for (int i = 0; i < 8; i++) begin
-          if (position[i] < streams[i].size()) begin
+          streams[i].delete();
+          position[i] = 0;
+          if (lead[i] > 0) append(streams[i], keepalive(64 * lead[i]));
+          for (int m = 0; m < 8; m++) begin
+            int id = 7000 + 16 * i + m;
+            if (side == 0) append(streams[i], single(read_request(id, 128'(2000 + i), 2048, 0, 64 * beats_per_message - 4)));
+            else append(streams[i], single(simple_response(COMMAND_READ, id, 64 * beats_per_message - 4)));
+          end
+          if (lead[i] < lead_most) append(streams[i], keepalive(64 * (lead_most - lead[i])));
+          chunks = streams[i].size() / 64;
+        end
+        for (int chunk = 0; chunk < chunks; chunk++) begin
+          for (int i = 0; i < 8; i++) begin
             segment s = new(4 * (16 + i) + 2 + side, 0, 0);
-            for (int j = 0; j < 64 && position[i] < streams[i].size(); j++) s.data.push_back(streams[i][position[i]++]);
+            for (int j = 0; j < 64; j++) s.data.push_back(streams[i][position[i]++]);
             send(s);
           end
         end
+        wait_sent();
+        note($sformatf("%0d stall cycles in the burst", stall_cycles_total - stalls_before));
+        ripen();
       end
-      wait_sent();
-      note($sformatf("%0d stall cycles in the burst", stall_cycles_total - stalls_before));
-      core_cycles(RIPE_BEATS + 20);
     end
     settle();
   endtask
@@ -1099,7 +1224,7 @@ module smb_extractor_tb;
     payload = transform(8'hFE, 68);
     send_bytes(200, netbios(payload, 8'h81));
     send_bytes(200, single(create_request(70, "errors\\after.txt")));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(201, single(create_response(70, random_file_id())));
     settle();
     check_counters();
@@ -1111,11 +1236,11 @@ module smb_extractor_tb;
 
     note("reused flow ID");
     send_bytes(210, single(read_request(77, random_file_id(), 100, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_markers(105, 1, 0);
     send_bytes(211, single(simple_response(COMMAND_READ, 77, 124)));
     send_bytes(210, single(read_request(78, random_file_id(), 200, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(211, single(simple_response(COMMAND_READ, 78, 124)));
     settle();
 
@@ -1123,7 +1248,7 @@ module smb_extractor_tb;
     data.delete();
     for (int k = 0; k < 9; k++) append(data, single(read_request(64'h1_0005 + 256 * k, 128'(5), 100 + k, 0, 124)));
     send_stream(212, data);
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     data.delete();
     for (int k = 0; k < 9; k++) append(data, single(simple_response(COMMAND_READ, 64'h1_0005 + 256 * k, 124)));
     send_stream(213, data);
@@ -1132,14 +1257,14 @@ module smb_extractor_tb;
     note("two requests with one key");
     send_bytes(214, single(read_request(500, 128'(6), 1000, 0, 124)));
     send_bytes(214, single(read_request(500, 128'(6), 2000, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(215, single(simple_response(COMMAND_READ, 500, 124)));
     send_bytes(215, single(simple_response(COMMAND_READ, 500, 124)), 0, 0, 10);
     settle();
 
     note("interim response, then the final one");
     send_bytes(216, single(read_request(600, 128'(7), 4096, 0, 124)));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(217, single(interim_response(COMMAND_READ, 600, 64'h77)));
     core_cycles(50);
     element = simple_response(COMMAND_READ, 600, 200);
@@ -1151,7 +1276,7 @@ module smb_extractor_tb;
     note("unpaired response and failed CREATE");
     send_bytes(219, single(simple_response(COMMAND_WRITE, 999, 124)));
     send_bytes(218, single(create_request(601, "errors\\missing.txt")));
-    core_cycles(RIPE_BEATS + 20);
+    ripen();
     send_bytes(219, single(create_response(601, 0, STATUS_NOT_FOUND, 124)));
     settle();
   endtask
@@ -1159,9 +1284,10 @@ module smb_extractor_tb;
   // Test selection
   initial begin
     int watchdog_ns;
-    watchdog_ns = 60000;
+    watchdog_ns = 40000;
     model = new();
     u_writer.model = model;
+    foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -1178,6 +1304,7 @@ module smb_extractor_tb;
     join_none
 
     start_up();
+    read_hw_config();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();

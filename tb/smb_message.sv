@@ -247,6 +247,7 @@ package smb_message_pkg;
     bit end_flag = 0;
     byte_queue data;
     int gap_before = 0;
+    int header_beats[$];
 
     function new(int flow_id = 0, bit start = 0, bit finish = 0);
       flow = flow_id;
@@ -256,6 +257,68 @@ package smb_message_pkg;
 
     function int beats();
       return data.size() == 0 ? 1 : (data.size() + 63) / 64;
+    endfunction
+
+    function bit has_header(int beat);
+      foreach (header_beats[i]) if (header_beats[i] == beat) return 1;
+      return 0;
+    endfunction
+  endclass
+
+  // Element starts in one flow's byte stream, found ahead of the port to pace headers.
+  // A bad NextCommand is taken as running to the message end, which can only add pacing.
+  class header_finder;
+    int state = 0;
+    int count = 0;
+    byte unsigned netbios[4];
+    int unsigned message_left = 0;
+    int unsigned element_position = 0;
+    int unsigned element_length = 0;
+    byte unsigned next_command[4];
+
+    function void restart();
+      state = 0;
+      count = 0;
+    endfunction
+
+    // Take one byte; returns 1 when it is the first byte of an element
+    function bit take(byte unsigned value);
+      bit start = 0;
+      case (state)
+        0: begin
+          netbios[count] = value;
+          count++;
+          if (count == 4) begin
+            count = 0;
+            message_left = {netbios[1], netbios[2], netbios[3]};
+            element_position = 0;
+            element_length = message_left;
+            if (message_left != 0) state = netbios[0] == 8'h00 ? 1 : 2;
+          end
+        end
+        1: begin
+          int unsigned next;
+          start = element_position == 0;
+          if (element_position >= 20 && element_position < 24) next_command[element_position - 20] = value;
+          element_position++;
+          message_left--;
+          if (element_position == 24) begin
+            next = {next_command[3], next_command[2], next_command[1], next_command[0]};
+            if (next >= 64 && next % 8 == 0 && next <= element_length) element_length = next;
+          end
+          if (message_left == 0) begin
+            state = 0;
+          end else if (element_position == element_length) begin
+            element_position = 0;
+            element_length = message_left;
+          end
+        end
+        default: begin
+          message_left--;
+          if (message_left == 0) state = 0;
+        end
+      endcase
+      return start;
     endfunction
   endclass
 

@@ -32,7 +32,6 @@ package smb_model_pkg;
     bit [127:0] named_file_id = 0;
     bit allow_degrade = 0;
     longint start_cycle = 0;
-    longint segment_cycle = 0;
     longint receive_cycle = 0;
     bit [255:0] raw_first = 0;
     bit [255:0] raw_second = 0;
@@ -108,6 +107,8 @@ package smb_model_pkg;
     bit [127:0] file_id = 0;
     bit alive = 1;
     bit moved = 0;
+    bit kept = 0;
+    int freed_allocation = 0;
   endclass
 
   class pending_entry;
@@ -137,9 +138,7 @@ package smb_model_pkg;
     bit dropped = 0;
     bit [3:0] generation = 0;
     path_slot open_create;
-    path_slot moves[$];
     longint element_cycle = 0;
-    longint segment_cycle = 0;
 
     function void restart();
       state = FRAME_HEADER;
@@ -148,7 +147,6 @@ package smb_model_pkg;
       skip_left = 0;
       element_position = 0;
       open_create = null;
-      moves.delete();
     endfunction
   endclass
 
@@ -169,6 +167,7 @@ package smb_model_pkg;
     path_slot known[bit [127:0]];
     int resident = 0;
     int resident_peak = 0;
+    int allocations = 0;
 
     smb_record expected[FLOWS][$];
     smb_record received[FLOWS][$];
@@ -180,7 +179,6 @@ package smb_model_pkg;
     int latency_max = 0;
     longint latency_total = 0;
     int latency_count = 0;
-    int segment_latency_max = 0;
     bit verbose = 0;
 
     function new();
@@ -259,6 +257,7 @@ package smb_model_pkg;
     endfunction
 
     function void allocate_slot();
+      allocations++;
       resident++;
       if (resident > resident_peak) resident_peak = resident;
     endfunction
@@ -266,6 +265,7 @@ package smb_model_pkg;
     function void free_slot(path_slot slot);
       if (slot != null && slot.alive) begin
         slot.alive = 0;
+        slot.freed_allocation = allocations;
         resident--;
         if (slot.moved && known.exists(slot.file_id) && known[slot.file_id] == slot) known.delete(slot.file_id);
       end
@@ -275,12 +275,9 @@ package smb_model_pkg;
     function void put_beat(int flow, bit flow_start, bit flow_end, bit first_beat, bit last_beat,
                            bit [511:0] data, int count, longint cycle);
       flow_state state = flows[flow];
-      if (first_beat) begin
-        state.segment_cycle = cycle;
-        if (flow_start) begin
-          state.generation++;
-          state.restart();
-        end
+      if (first_beat && flow_start) begin
+        state.generation++;
+        state.restart();
       end
       for (int i = 0; i < count; i++) put_byte(flow, state, data[8*i +: 8], cycle);
       if (last_beat && flow_end) end_flow(flow, state);
@@ -433,18 +430,15 @@ package smb_model_pkg;
       end
     endfunction
 
-    // A response compound has ended: successful CREATEs move into their FileId's set
+    // A compound has ended, so later requests no longer name its CREATE's slot
     function void finish_compound(int flow, flow_state state);
-      foreach (state.moves[i]) begin
-        path_slot slot = state.moves[i];
-        if (slot.alive) begin
-          if (known.exists(slot.file_id) && known[slot.file_id] != slot) free_slot(known[slot.file_id]);
-          known[slot.file_id] = slot;
-          slot.moved = 1;
-        end
-      end
-      state.moves.delete();
       state.open_create = null;
+    endfunction
+
+    // A freed slot keeps its path until an allocation may have taken it again
+    function bit slot_may_be_lost(path_slot slot);
+      if (slot == null || slot.alive) return 0;
+      return !slot.kept || allocations != slot.freed_allocation;
     endfunction
 
     function int command_code(int command);
@@ -482,12 +476,14 @@ package smb_model_pkg;
         int name_length = int'(field(state, 110, 2));
         path_slot slot = new();
         slot.has_path = 1;
-        slot.path_length = 0;
         for (int i = 0; i < name_length && i < 48; i++) begin
           if (name_offset + i > 255 || name_offset + i >= state.element_length) break;
           slot.path[i] = state.element[name_offset + i];
-          slot.path_length++;
         end
+
+        // Count up to the last code unit that is not zero, because the table keeps no length
+        slot.path_length = 0;
+        for (int i = 0; i < 48; i += 2) if (slot.path[i] != 0 || slot.path[i + 1] != 0) slot.path_length = i + 2;
         allocate_slot();
         state.open_create = slot;
         entry.slot = slot;
@@ -561,8 +557,7 @@ package smb_model_pkg;
       record.interim = entry.interim;
       record.named_file_id = entry.named_file_id;
       record.start_cycle = state.element_cycle;
-      record.segment_cycle = state.segment_cycle;
-      record.allow_degrade = resident_peak > 2 || (entry.slot != null && !entry.slot.alive);
+      record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot);
       if (entry.command_code >= 2) begin
         record.length = entry.length;
         record.offset = entry.offset;
@@ -579,22 +574,36 @@ package smb_model_pkg;
       expected[flow].push_back(record);
       match(flow);
 
-      // Update the path table
+      // Copy a created file's slot into its FileId's set and free the parked slot
       if (state.command == COMMAND_CREATE && slot != null) begin
         if (status == STATUS_SUCCESS) begin
+          path_slot copy = new();
           slot.has_file_id = 1;
           slot.file_id = field(state, 128, 16);
-          state.moves.push_back(slot);
+          copy.has_path = slot.has_path;
+          copy.path_length = slot.path_length;
+          copy.path = slot.path;
+          copy.has_file_id = 1;
+          copy.file_id = slot.file_id;
+          copy.moved = 1;
+          if (known.exists(copy.file_id)) free_slot(known[copy.file_id]);
+          allocate_slot();
+          known[copy.file_id] = copy;
+          free_slot(slot);
+          slot.kept = 1;
         end else begin
           free_slot(slot);
         end
+
+      // Free the closed slot and the FileId's own slot
       end else if (state.command == COMMAND_CLOSE && slot != null) begin
-        foreach (state.moves[i]) if (state.moves[i] == slot) state.moves.delete(i);
+        bit [127:0] closed_id = slot.has_file_id ? slot.file_id : entry.named_file_id;
         free_slot(slot);
+        if (known.exists(closed_id)) free_slot(known[closed_id]);
       end
     endfunction
 
-    // Record port: compare each flow's records in order
+    // Record port: records of one flow may leave in any order, so pair them by MessageId
     function void receive(bit [255:0] first, bit [255:0] second, longint cycle);
       smb_record record = smb_record::unpack(first, second);
       record.receive_cycle = cycle;
@@ -603,10 +612,23 @@ package smb_model_pkg;
     endfunction
 
     function void match(int flow);
-      while (expected[flow].size() > 0 && received[flow].size() > 0) begin
-        smb_record want = expected[flow].pop_front();
-        smb_record got = received[flow].pop_front();
-        compare(want, got);
+      int index = 0;
+      while (index < received[flow].size()) begin
+        smb_record got = received[flow][index];
+        int found = -1;
+        for (int i = 0; i < expected[flow].size(); i++) begin
+          if (expected[flow][i].message_id == got.message_id) begin
+            found = i;
+            break;
+          end
+        end
+        if (found < 0) begin
+          index++;
+          continue;
+        end
+        compare(expected[flow][found], got);
+        expected[flow].delete(found);
+        received[flow].delete(index);
       end
     endfunction
 
@@ -635,8 +657,6 @@ package smb_model_pkg;
       if (latency > latency_max) latency_max = latency;
       latency_total += latency;
       latency_count++;
-      if (want.start_cycle == want.segment_cycle && int'(got.receive_cycle - want.segment_cycle) > segment_latency_max)
-        segment_latency_max = int'(got.receive_cycle - want.segment_cycle);
     endfunction
 
     // The path-table hash is not specified, so a record may lose its path to a set conflict

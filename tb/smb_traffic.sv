@@ -165,6 +165,7 @@ package smb_traffic_pkg;
   // Sustained traffic of many connections, every segment at most 1,448 bytes
   class workload_generator;
     int active_target = 6;
+    int header_spacing = 2;
     longint target_beats = 6000;
     longint beat = 0;
     longint last_header_beat = -10;
@@ -225,6 +226,15 @@ package smb_traffic_pkg;
     function smb_element pad(smb_element element, int size);
       element.size = size - 4;
       return element;
+    endfunction
+
+    // Pad elements so that headers in one stream are at least the header spacing apart
+    function void widen(smb_element elements[$]);
+      int least = 64 * header_spacing;
+      foreach (elements[i]) begin
+        int want = i + 1 < elements.size() ? least : least - 4;
+        if (elements[i].total_size() < want) elements[i].size = want;
+      end
     endfunction
 
     // Choose the client's next request; returns 0 when it has nothing to send
@@ -295,6 +305,7 @@ package smb_traffic_pkg;
         elements.push_back(other_element(COMMAND_QUERY_INFO, 0, request.message_ids[0], message_size() - 4));
       end
 
+      widen(elements);
       begin
         int position = 4;
         foreach (elements[i]) begin
@@ -381,6 +392,7 @@ package smb_traffic_pkg;
         end
       end
 
+      widen(elements);
       begin
         int position = 4;
         foreach (elements[i]) begin
@@ -453,7 +465,7 @@ package smb_traffic_pkg;
 
     // Check the header spacing rule for a stream's next segment
     function bit spacing_ok(flow_stream stream);
-      return beat + header_offset(stream) / 64 >= last_header_beat + 2;
+      return beat + header_offset(stream) / 64 >= last_header_beat + header_spacing;
     endfunction
 
     function bit can_send(connection c, bit server);

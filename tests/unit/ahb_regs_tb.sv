@@ -33,6 +33,8 @@ module ahb_regs_tb;
   logic              port_enable;
   logic [7:0]        slot_age;
   logic [8:0]        count_event = 9'd0;
+  logic              counter_clear;
+  logic [7:0]        dispatch_latency_worst = 8'd0;
   logic              bist_start;
   logic              bist_busy = 1'b0;
   logic              bist_done = 1'b0;
@@ -71,6 +73,8 @@ module ahb_regs_tb;
     .count_eviction      (count_event[6]),
     .count_interim       (count_event[7]),
     .count_unpaired      (count_event[8]),
+    .counter_clear       (counter_clear),
+    .dispatch_latency_worst (dispatch_latency_worst),
     .bist_start          (bist_start),
     .bist_busy           (bist_busy),
     .bist_done           (bist_done),
@@ -105,10 +109,11 @@ module ahb_regs_tb;
   // Count events and start pulses
   int event_total [0:8];
   int start_pulses = 0;
+  int clear_pulses = 0;
   bit random_events = 1'b0;
 
   always @(posedge clk) begin
-    if (u_ahb_regs.counter_clear || rst) begin
+    if (u_ahb_regs.clear_counters || rst) begin
       for (int counter = 0; counter < 9; counter++) begin
         event_total[counter] = 0;
       end
@@ -116,6 +121,9 @@ module ahb_regs_tb;
       for (int counter = 0; counter < 9; counter++) begin
         event_total[counter] += count_event[counter];
       end
+    end
+    if (counter_clear && !rst) begin
+      clear_pulses++;
     end
     if (bist_start && !rst) begin
       start_pulses++;
@@ -227,12 +235,20 @@ module ahb_regs_tb;
     transfer(1'b0, 16'h0000, 3'd0, 32'd0, ERROR, data);
     transfer(1'b1, 16'h0008, 3'd1, 32'd0, ERROR, data);
     transfer(1'b0, 16'h0010, 3'd1, 32'd0, ERROR, data);
-    check_read(16'h000C, 32'd0, ERROR);
     check_read(16'h0012, 32'd0, ERROR);
-    check_read(16'h0044, 32'd0, ERROR);
+    check_read(16'h0048, 32'd0, ERROR);
     check_read(16'h0114, 32'd0, ERROR);
     check_read(16'h8010, 32'd0, ERROR);
     check_read(16'h0008, 32'h0BAD_F00D);
+
+    $display("ahb_regs_tb: hardware configuration and dispatch latency");
+    check_read(16'h000C, {16'd0, 8'(MACROS), 4'd0, 4'(ENGINES)});
+    write(16'h000C, 32'hFFFF_FFFF);
+    check_read(16'h000C, {16'd0, 8'(MACROS), 4'd0, 4'(ENGINES)});
+    dispatch_latency_worst = 8'd6;
+    check_read(16'h0044, 32'd6);
+    dispatch_latency_worst = 8'hA5;
+    check_read(16'h0044, 32'h0000_00A5);
 
     $display("ahb_regs_tb: configuration");
     check_read(16'h0010, 32'h0000_0001);
@@ -280,6 +296,7 @@ module ahb_regs_tb;
     end
     write(16'h0014, 32'h0000_0000);
     check_read(16'h0014, 32'd0);
+    if (clear_pulses != 1) fail($sformatf("%0d counter clear pulses, expected 1", clear_pulses));
 
     $display("ahb_regs_tb: BIST control and results");
     write(16'h0100, 32'h0000_0000);

@@ -9,6 +9,7 @@ module egress_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic reset_n_async = 1'b0;
+  logic hold = 1'b0;
   int   errors = 0;
   int   checks = 0;
   int   cycle = 0;
@@ -33,6 +34,7 @@ module egress_tb;
     .clk           (clk),
     .rst           (rst),
     .reset_n_async (reset_n_async),
+    .hold          (hold),
     .record_valid  (record_valid),
     .record_data   (record_data),
     .record_first  (record_first),
