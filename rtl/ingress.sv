@@ -66,10 +66,26 @@ module ingress #(
   logic [6:0]   keep_count;
   logic [7:0]   port_stamp;
 
-  // Open the port only with room for the beats in flight
+  // Track the segment at the port
+  logic segment_open_q;
+  logic segment_open_next;
+
+  assign segment_open_next = accept ? ~s_axis_tlast : segment_open_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_open_q <= 1'b0;
+    end else begin
+      segment_open_q <= segment_open_next;
+    end
+  end
+
+  // Open the port only with room for the beats in flight. BIST closes it only
+  // between segments, because the copies of a segment cut by the hold would
+  // wait for bytes that can't arrive until BIST is done.
   assign tready_next = port_enable
                      & ~sweep
-                     & ~bist_hold
+                     & ~(bist_hold & ~segment_open_next)
                      & (held_beats <= 8'(BUFFER_LIMIT))
                      & (window_beats <= 4'(WINDOW_LIMIT));
 

@@ -200,7 +200,8 @@ module smb_extractor_tb;
     if (s_axis_tvalid && !s_axis_tready && core_rst_n) stall_cycles_total++;
     if (watch_first_beat && s_axis_tready && first_ready_cycle < 0) first_ready_cycle = cycle;
     if (s_axis_tvalid && s_axis_tready) begin
-      if (forbid_beats && forbidden_beat_time < 0) forbidden_beat_time = $realtime;
+      // The segment in progress at the BIST start is allowed to finish
+      if (forbid_beats && !in_segment && forbidden_beat_time < 0) forbidden_beat_time = $realtime;
       if (watch_first_beat && first_beat_after_reset < 0) first_beat_after_reset = cycle;
       if (measuring) beats_accepted++;
       last_beat_cycle = cycle;
