@@ -1,0 +1,166 @@
+# smb_extractor build
+
+DESIGN      := smb_extractor
+BUILD       ?= build
+DESIGN_JSON ?= design.json
+THREADS     ?= 4
+PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/config.mk
+
+export OUT      := $(abspath $(BUILD))/$(DESIGN)
+export THREADS
+STAMPS          := $(OUT)/stamps
+LOGS            := $(OUT)/logs
+
+# Sources from the design description
+design_field     = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+export RTL_TOP     := $(call design_field,["top"])
+export RTL_FILES   := $(call design_field,["files"])
+export RTL_INCDIRS := $(call design_field,["inc"])
+export RTL_DEFINES := $(call design_field,.get("defines", []))
+
+FLOW_SDC    := constraints/flow.sdc
+MODE_SDC    := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+SDC_FILES   := constraints/smb_extractor.sdc $(FLOW_SDC) $(MODE_SDC)
+export FLOW_SDC
+FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
+
+layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+
+.PHONY: all synth floorplan place cts route routed-check finish gds eco views picture targets clean
+all: finish gds
+
+# Content stamps: a stage runs again only when the bytes of its inputs change
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# Synthesis
+$(STAMPS)/synth.sum: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILES) flow/config.mk tools/tools.mk
+$(OUT)/1_synth.v: $(STAMPS)/synth.sum
+	SYNTH_DIR=$(OUT)/synth SYNTH_SDC=$(FLOW_SDC) $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(OUT)/synth/1_synth.v $@
+synth: $(OUT)/1_synth.v
+
+# Floorplan: outline, rows, macros, pins and taps
+$(STAMPS)/floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call layout,floorplan,2_1_floorplan)
+
+# Power grid
+$(STAMPS)/pdn.sum: $(OUT)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(OUT)/2_2_pdn.odb: $(STAMPS)/pdn.sum
+	$(call layout,pdn,2_2_pdn)
+
+# Scan flop swap
+$(STAMPS)/scan_swap.sum: $(OUT)/2_2_pdn.odb flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_COMMON)
+$(OUT)/2_3_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call layout,scan_swap,2_3_scan_swap)
+floorplan: $(OUT)/2_3_scan_swap.odb
+
+# Global placement
+$(STAMPS)/global_place.sum: $(OUT)/2_3_scan_swap.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/3_1_global_place.odb: $(STAMPS)/global_place.sum
+	$(call layout,global_place,3_1_global_place)
+
+# Scan stitch by location
+$(STAMPS)/scan_stitch.sum: $(OUT)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON)
+$(OUT)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call layout,scan_stitch,3_2_scan_stitch)
+
+# Detailed placement and timing repair
+$(STAMPS)/detail_place.sum: $(OUT)/3_2_scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/3_3_place.odb: $(STAMPS)/detail_place.sum
+	$(call layout,detail_place,3_3_place)
+place: $(OUT)/3_3_place.odb $(OUT)/reports/place_timing.txt
+
+# Placed timing per mode at the slow corner
+$(OUT)/reports/place_timing.txt: $(OUT)/3_3_place.odb flow/report_timing.tcl $(SDC_FILES)
+	for mode in func bist shift; do \
+	    STAGE=3_3_place MODE=$$mode $(LAYOUT_RUN) flow/report_timing.tcl 2>&1 | tee $(LOGS)/3_4_report_$$mode.log; \
+	done
+	cat $(OUT)/reports/3_3_place_{func,bist,shift}.summary > $@
+
+# Clock tree
+$(STAMPS)/cts.sum: $(OUT)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/4_1_cts.odb: $(STAMPS)/cts.sum
+	$(call layout,cts,4_1_cts)
+
+# Timing repair after the tree, with the constraints read again
+$(STAMPS)/repair.sum: $(OUT)/4_1_cts.odb flow/repair.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/4_2_repair.odb: $(STAMPS)/repair.sum
+	$(call layout,repair,4_2_repair)
+cts: $(OUT)/4_2_repair.odb
+
+# Global route
+$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/5_1_global_route.odb: $(STAMPS)/global_route.sum
+	$(call layout,global_route,5_1_global_route)
+
+# Detailed route and antenna repair
+$(STAMPS)/detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl flow/reroute.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/5_2_route.odb: $(STAMPS)/detail_route.sum
+	$(call layout,detail_route,5_2_route)
+route: $(OUT)/5_2_route.odb
+
+# Routed timing per mode, and the routed results against the open items
+$(OUT)/reports/route_timing.txt: $(OUT)/5_2_route.odb flow/report_timing.tcl $(SDC_FILES)
+	for mode in func bist shift; do \
+	    STAGE=5_2_route MODE=$$mode $(LAYOUT_RUN) flow/report_timing.tcl 2>&1 | tee $(LOGS)/5_3_report_$$mode.log; \
+	done
+	cat $(OUT)/reports/5_2_route_{func,bist,shift}.summary > $@
+routed-check: $(OUT)/reports/route_timing.txt
+	tests/check_routed.sh $(OUT)
+
+# Fill and final database
+$(STAMPS)/finish.sum: $(OUT)/5_2_route.odb flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/6_final.odb: $(STAMPS)/finish.sum
+	$(call layout,finish,6_final)
+finish: $(OUT)/6_final.odb
+
+# GDS merge
+$(STAMPS)/gds.sum: $(OUT)/6_final.odb flow/gds_merge.py flow/config.mk
+$(OUT)/6_final.gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(OUT)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
+gds: $(OUT)/6_final.gds
+
+# ECO on the routed database
+$(STAMPS)/eco.sum: $(OUT)/6_final.odb flow/eco.tcl flow/reroute.tcl $(wildcard eco/*.tcl) $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call layout,eco,7_eco)
+eco: $(OUT)/7_eco.odb
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+$(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(OUT)/views/$(DESIGN).lef: $(STAMPS)/views.sum
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_$$corner.log; \
+	done
+	cp $(OUT)/6_final.gds $(OUT)/views/$(DESIGN).gds
+views: $(OUT)/views/$(DESIGN).lef
+
+# Picture of the placed layout
+$(OUT)/reports/3_3_place.png: $(OUT)/3_3_place.odb flow/picture.tcl
+	STAGE=3_3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
+picture: $(OUT)/reports/3_3_place.png
+
+# Floorplan and scan targets of the placed design, and the same check on a damaged copy, which must fail
+targets: $(OUT)/3_3_place.odb
+	$(LAYOUT_RUN) tests/check_targets.tcl 2>&1 | tee $(LOGS)/3_6_targets.log
+	if TARGET_CASE=tests/cases/turned_macro.tcl $(LAYOUT_RUN) tests/check_targets.tcl > $(LOGS)/3_7_targets_case.log 2>&1; then \
+	    echo "target check passed a turned macro"; exit 1; \
+	else \
+	    grep -E '^(FAIL|OPEN)' $(LOGS)/3_7_targets_case.log; echo "target check caught the turned macro"; \
+	fi
+
+clean:
+	rm -rf $(OUT)

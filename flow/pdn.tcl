@@ -1,0 +1,41 @@
+# Power grid
+set corners slow
+source flow/common.tcl
+open_stage 2_1_floorplan
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps over the whole block as its supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the cuts of the upper stacks: the default arrays break the via spacing rules of the kit
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid: M5 straps across each macro reach its M4 supply pins and join the M6 and M8 straps above.
+# The core straps keep the macro halo clear, because their via stacks block the M4 wires that leave the SRAM pins.
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128 fakeram7_256x256 fakeregfile_64x64} \
+    -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 2_2_pdn

@@ -1,0 +1,20 @@
+# Layout picture
+# The layout tool draws no pictures and its database is not readable here, so the stage is read back from DEF.
+set out $::env(OUT)
+set stage $::env(STAGE)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $out/$stage.def
+
+# Draw cells, macros and pins without the supply wires
+set image $out/reports/$stage.png
+gui::show "
+    gui::set_display_controls Nets/Power visible false
+    gui::set_display_controls Nets/Ground visible false
+    gui::set_display_controls Layers/* visible false
+    gui::set_display_controls Instances/* visible true
+    save_image -resolution 0.25 $image
+" false
+puts "wrote $image"

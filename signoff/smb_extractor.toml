@@ -1,0 +1,103 @@
+# smb_extractor sign-off
+include = "signoff/smb_extractor.limits.toml"
+design = "design.json"
+
+# The build folder; a run outside the checkout gives its own with -D build=PATH
+[vars]
+build = "build"
+
+[files]
+synth = "$build/smb_extractor/1_synth.v"
+def = "$build/smb_extractor/6_final.def"
+gds = "$build/smb_extractor/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification's limits leave open, as the constraints set them: the AHB budget for
+# fabric_rst_n, which is released synchronously to fabric_clk, the scan ports outside shift mode, and the
+# functional ports and core_rst_n in shift mode
+[[timing.port]]
+name = "fabric_rst_n"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# SRAMs with the project's own models, since the kit's have missing or wrong ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches 16 chains after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from fabric_clk to core_clk"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous core reset, released through the two-stage synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the core reset straight from its pin, and the tester drives it as a timed input in shift mode"

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Routed results against the open items
+# Fails on a router violation or a negative slack that signoff/pending does not list.
+set -euo pipefail
+out="$1"
+pending=signoff/pending
+listed() {
+    [ -f "$pending" ] && grep -q "^$1" "$pending"
+}
+passed=0
+failed=0
+
+# Router violations of the last detailed route
+violations=$(grep -c "violation type" "$out/reports/route_drc.rpt" || true)
+if [ "$violations" -eq 0 ]; then
+    echo "PASS  routing  no router violations"
+    passed=$((passed + 1))
+elif listed "smb_extractor:routing"; then
+    echo "OPEN  routing  $violations router violations"
+else
+    echo "FAIL  routing  $violations router violations"
+    failed=$((failed + 1))
+fi
+
+# Setup and hold per mode on the extracted wires
+for mode in func bist shift; do
+    read -r _ _ _ _ setup _ _ _ _ _ _ hold _ < "$out/reports/5_2_route_$mode.summary"
+    for check in setup hold; do
+        slack=${!check}
+        if awk "BEGIN { exit !($slack >= 0) }"; then
+            echo "PASS  slack  $check/$mode $slack ps"
+            passed=$((passed + 1))
+        elif listed "smb_extractor:slack"; then
+            echo "OPEN  slack  $check/$mode $slack ps"
+        else
+            echo "FAIL  slack  $check/$mode $slack ps"
+            failed=$((failed + 1))
+        fi
+    done
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
