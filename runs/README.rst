@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow at full size, with ``ENGINES`` as the RTL sets it. Slack and hold are the
+worst of the functional and BIST modes at the slow corner, hold at both corners on extracted wires. Area is
+the placed design with its macros, and cells are the synthesized count. A run that decided something has a
+record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `first_synthesis <first_synthesis.rst>`_, ``ENGINES = 8``
+     - synthesis
+     - -267 (estimate)
+     -
+     -
+     -
+     -
+     - 57,657
+     - 155,817
+   * - `first_synthesis <first_synthesis.rst>`_, ``ENGINES = 3``
+     - synthesis
+     - -211 (estimate)
+     -
+     -
+     -
+     -
+     - 47,649
+     - 103,007
+   * - `first_layout <first_layout.rst>`_
+     - detailed route
+     - -172.5 placed, -179.5 routed
+     - -104,319 placed
+     - 1.5, shift -59.5
+     - 1,914
+     - 0
+     - 52,038
+     - 106,153
+   * - `shift_hold <shift_hold.rst>`_, layout constraints
+     - detailed route
+     - -193.4 placed, -207.0 routed
+     - -182,093 placed, -278,320 routed
+     - 4.9, shift -15.1
+     - 2,266
+     - 0
+     - 53,439
+     - 118,094
+   * - `shift_hold <shift_hold.rst>`_, synchronizer exception
+     - detailed route, fill, GDS, views, ECO
+     - -170.8 placed, -171.0 routed
+     - -212,146 routed
+     - 6.8, shift 6.8
+     - 1,096
+     - 0
+     - 53,011
+     - 113,551
+   * - latest
+     - placement
+     - -161.3 placed
+     - -109,384 placed
+     -
+     -
+     -
+     - 53,475
+     - 118,219
+
+The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
+is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
+closed every layout without a violation. Slack stays negative because of the RTL's own paths, which
+``signoff/pending`` lists. The picture shows the placed layout of the latest run and is made by
+``make picture``.
+
+.. image:: placed.png
+   :width: 100%
