@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow at full size, with ``ENGINES`` as the RTL sets it. Slack and hold are the
 worst of the functional and BIST modes at the slow corner, hold at both corners on extracted wires. Area is
 the placed design with its macros, and cells are the synthesized count. A run that decided something has a
-record of its own.
+record of its own. The testbench rounds are in `bench_first_pass <bench_first_pass.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,15 @@ record of its own.
      -
      - 53,475
      - 118,219
+   * - `signoff_subset <signoff_subset.rst>`_, commit 2f5045a
+     - sign-off timing and layout checks
+     - -204.8 routed (sign-off)
+     -
+     - -3.0 shift, FF
+     -
+     - 0
+     -
+     - about 106,000
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
