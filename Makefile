@@ -28,13 +28,14 @@ export RTL_DEFINES := $(call design_field,.get("defines", []))
 
 FLOW_SDC    := constraints/flow.sdc
 MODE_SDC    := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-SDC_FILES   := constraints/smb_extractor.sdc $(FLOW_SDC) $(MODE_SDC)
+FLOW_SDCS   := constraints/smb_extractor.sdc $(FLOW_SDC)
+SDC_FILES   := $(FLOW_SDCS) $(MODE_SDC)
 export FLOW_SDC
 FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 
 layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all synth floorplan place cts route routed-check finish gds eco views picture targets clean
+.PHONY: all synth floorplan place cts route routed-check finish gds eco views picture targets signoff clean
 all: finish gds
 
 # Content stamps: a stage runs again only when the bytes of its inputs change
@@ -45,14 +46,14 @@ $(STAMPS)/%.sum: FORCE
 FORCE:
 
 # Synthesis
-$(STAMPS)/synth.sum: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILES) flow/config.mk tools/tools.mk
+$(STAMPS)/synth.sum: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(FLOW_SDCS) flow/config.mk tools/tools.mk
 $(OUT)/1_synth.v: $(STAMPS)/synth.sum
 	SYNTH_DIR=$(OUT)/synth SYNTH_SDC=$(FLOW_SDC) $(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(OUT)/synth/1_synth.v $@
 synth: $(OUT)/1_synth.v
 
 # Floorplan: outline, rows, macros, pins and taps
-$(STAMPS)/floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call layout,floorplan,2_1_floorplan)
 
@@ -68,7 +69,7 @@ $(OUT)/2_3_scan_swap.odb: $(STAMPS)/scan_swap.sum
 floorplan: $(OUT)/2_3_scan_swap.odb
 
 # Global placement
-$(STAMPS)/global_place.sum: $(OUT)/2_3_scan_swap.odb flow/global_place.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/global_place.sum: $(OUT)/2_3_scan_swap.odb flow/global_place.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/3_1_global_place.odb: $(STAMPS)/global_place.sum
 	$(call layout,global_place,3_1_global_place)
 
@@ -78,7 +79,7 @@ $(OUT)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call layout,scan_stitch,3_2_scan_stitch)
 
 # Detailed placement and timing repair
-$(STAMPS)/detail_place.sum: $(OUT)/3_2_scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/detail_place.sum: $(OUT)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/3_3_place.odb: $(STAMPS)/detail_place.sum
 	$(call layout,detail_place,3_3_place)
 place: $(OUT)/3_3_place.odb $(OUT)/reports/place_timing.txt
@@ -91,23 +92,23 @@ $(OUT)/reports/place_timing.txt: $(OUT)/3_3_place.odb flow/report_timing.tcl $(S
 	cat $(OUT)/reports/3_3_place_{func,bist,shift}.summary > $@
 
 # Clock tree
-$(STAMPS)/cts.sum: $(OUT)/3_3_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/cts.sum: $(OUT)/3_3_place.odb flow/cts.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call layout,cts,4_1_cts)
 
 # Timing repair after the tree, with the constraints read again
-$(STAMPS)/repair.sum: $(OUT)/4_1_cts.odb flow/repair.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/repair.sum: $(OUT)/4_1_cts.odb flow/repair.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/4_2_repair.odb: $(STAMPS)/repair.sum
 	$(call layout,repair,4_2_repair)
 cts: $(OUT)/4_2_repair.odb
 
 # Global route
-$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call layout,global_route,5_1_global_route)
 
 # Detailed route and antenna repair
-$(STAMPS)/detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl flow/reroute.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl flow/reroute.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_2_route.odb: $(STAMPS)/detail_route.sum
 	$(call layout,detail_route,5_2_route)
 route: $(OUT)/5_2_route.odb
@@ -122,7 +123,7 @@ routed-check: $(OUT)/reports/route_timing.txt
 	tests/check_routed.sh $(OUT)
 
 # Fill and final database
-$(STAMPS)/finish.sum: $(OUT)/5_2_route.odb flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/finish.sum: $(OUT)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)
 $(OUT)/6_final.odb: $(STAMPS)/finish.sum
 	$(call layout,finish,6_final)
 finish: $(OUT)/6_final.odb
@@ -134,7 +135,7 @@ $(OUT)/6_final.gds: $(STAMPS)/gds.sum
 gds: $(OUT)/6_final.gds
 
 # ECO on the routed database
-$(STAMPS)/eco.sum: $(OUT)/6_final.odb flow/eco.tcl flow/reroute.tcl $(wildcard eco/*.tcl) $(SDC_FILES) $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(OUT)/6_final.odb flow/eco.tcl flow/reroute.tcl $(wildcard eco/*.tcl) $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call layout,eco,7_eco)
 eco: $(OUT)/7_eco.odb
@@ -161,6 +162,10 @@ targets: $(OUT)/3_3_place.odb
 	else \
 	    grep -E '^(FAIL|OPEN)' $(LOGS)/3_7_targets_case.log; echo "target check caught the turned macro"; \
 	fi
+
+# Sign-off of the finished layout, a run of several minutes
+signoff: $(OUT)/6_final.gds
+	signoff run -j $(THREADS) -D build=$(BUILD) signoff/smb_extractor.toml
 
 clean:
 	rm -rf $(OUT)

@@ -118,7 +118,12 @@ if {$sdc_mode eq "shift"} {
 # Clock domain crossings
 # core_clk and fabric_clk are asynchronous outside shift mode. Every crossing goes through a two-flop synchronizer
 # or a handshake whose data are held, so each direction is bounded within one core period and has no hold check.
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode eq "shift"} {
+    # In shift mode the clocks are timed together, and the first stages of the two-flop synchronizers still
+    # sample the other domain. No chain runs through them, and their second stage resolves any arrival, so
+    # their hold check is left out.
+    set_false_path -hold -to [get_pins -hierarchical *stage1_q*/D]
+} else {
     set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -43,6 +43,8 @@ proc read_constraints {{sdc ""}} {
     }
     read_sdc $sdc
     source $::env(RC_TCL)
+
+    # The kit's wire values leave out M8 and M9, which carry the grid, so they get the extraction rules' values
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_dont_use $::env(DONT_USE)

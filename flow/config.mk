@@ -30,13 +30,10 @@ export TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Cells kept out of every stage: sub-x1 drives, DFFHQx4 and the falling-edge flops (no scan twin),
 # RVT (only the instantiated BIST select buffers and clock gates use it) and the scan flops until the swap
 export DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* *_ASAP7_75t_R
-export SCAN_FLOP_PREFIX := SDFH
 export LOCKUP_CELL  := DLLx1_ASAP7_75t_L
-export TIE_LO_CELL  := TIELOx1_ASAP7_75t_L
 
 # Synthesis
 export SYNTH_EFFORT := high
-export SYNTH_CORNER := SS
 
 # Floorplan
 export DIE_WIDTH    := 400

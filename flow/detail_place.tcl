@@ -19,6 +19,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Report the stage
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

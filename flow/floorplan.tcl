@@ -38,7 +38,7 @@ proc find_macros {master pattern} {
 set pair_gap 3.0
 
 # The SRAM pins are 24 nm squares on the macro edge. Each column of pins is moved east to the middle between
-# two M5 tracks (offset 0.012 um, pitch 0.048 um), so that no track runs through a pin: where one did, the
+# two M5 tracks (offset 0.012 um, pitch 0.048 um), so that no track runs through a pin. Where one did, the
 # router broke the spacing to the macro's own supply bars.
 proc between_tracks {centre} {
     expr {0.048 * ceil(($centre - 0.036) / 0.048 - 1e-6) + 0.036}

@@ -9,6 +9,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -cl
 # Place for timing and routability, with the scan flops already in
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Report the stage
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -6,20 +6,21 @@ read_constraints
 keep_named_cells
 set_propagated_clock [all_clocks]
 
-# Route signals on M2 to M7 and clocks from M4 up; M8 and M9 carry only the grid
+# Route signals on M2 to M7 and clocks from M4 up, leaving M8 and M9 to the grid
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) 0.25
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
 
-# Repair timing on the routed wire estimates
+# Repair timing on the routed wire estimates and route the changes
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 
+# Report the stage
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

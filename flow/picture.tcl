@@ -1,11 +1,11 @@
 # Layout picture
-# The layout tool draws no pictures and its database is not readable here, so the stage is read back from DEF.
 set out $::env(OUT)
 set stage $::env(STAGE)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+# Read the stage back from DEF, since the layout tool draws no pictures and its database is not readable here
 read_def $out/$stage.def
 
 # Draw cells, macros and pins without the supply wires

@@ -17,6 +17,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 
+# Report the stage
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -1,8 +1,8 @@
 # Timing report of one mode
-# Placed stages are timed at the slow corner with ideal clocks on estimated wires, routed stages at both
-# corners with the built tree on extracted wires.
 set stage $::env(STAGE)
 set mode $::env(MODE)
+# Time placed stages at the slow corner with ideal clocks on estimated wires, and routed stages at both
+# corners with the built tree on extracted wires
 set placed [string match 3_* $stage]
 set corners [expr {$placed ? "slow" : "slow fast"}]
 source flow/common.tcl

@@ -45,7 +45,7 @@ if {[llength $order] != $total} {
     error "[expr {$total - [llength $order]}] scan flops are on neither core_clk nor fabric_clk"
 }
 
-# Connect a pin to the net of a port, making the net where the port has none
+# Return the net of a port, making one where the port has none
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set net [$bterm getNet]

@@ -64,12 +64,12 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 53,011
      - 113,551
    * - latest
-     - placement
-     - -161.3 placed
-     - -109,384 placed
-     -
-     -
-     -
+     - detailed route
+     - -161.3 placed, -216.5 routed
+     - -109,384 placed, -237,499 routed
+     - 3.5, shift 3.5
+     - 4,444
+     - 0
      - 53,475
      - 118,219
    * - `signoff_subset <signoff_subset.rst>`_, commit 2f5045a

@@ -101,3 +101,13 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the core reset straight from its pin, and the tester drives it as a timed input in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.acknowledge_q*", "u_ahb_regs.core_ready_q*", "u_ahb_regs.bist_busy_q*", "u_ahb_regs.bist_done_q*", "u_ahb_regs.bist_fail_q*"]
+reason = "core status levels into the fabric domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_q*"]
+reason = "the AHB request level into the core domain, acknowledged back through u_acknowledge_sync"

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / $um / $um}]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
         lappend cells $inst
     }
     set used [expr {$used + $area}]
