@@ -2,6 +2,9 @@
 include = "signoff/smb_extractor.limits.toml"
 design = "design.json"
 
+# The timing audit of every endpoint across two asynchronous clocks takes over an hour at this size
+patience = 3
+
 # The build folder; a run outside the checkout gives its own with -D build=PATH
 [vars]
 build = "build"
@@ -111,3 +114,10 @@ reason = "core status levels into the fabric domain through two-flop synchronize
 scheme = "synchroniser"
 from = ["u_ahb_regs.request_q*"]
 reason = "the AHB request level into the core domain, acknowledged back through u_acknowledge_sync"
+
+# Power of each accessed macro, the specification's estimates
+[power]
+macro_mw.fakeram7_256x256 = 2.0
+macro_mw.fakeram_256x128 = 1.2
+macro_mw.fakeregfile_128x64 = 0.6
+macro_mw.fakeregfile_64x64 = 0.6
