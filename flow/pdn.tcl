@@ -9,12 +9,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps over the whole block as its supply pins
+# Core grid: M1 and M2 rails, M5 to M7 straps, and M8 and M9 straps over the whole block as its supply pins.
+# M6 and M8 both run east to west, so the M7 straps carry the current down from M8 to every M6 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -22,7 +24,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the cuts of the upper stacks: the default arrays break the via spacing rules of the kit
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across each macro reach its M4 supply pins and join the M6 and M8 straps above.
