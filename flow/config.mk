@@ -44,12 +44,15 @@ export TAP_CELL     := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
 export MACRO_HALO   := 3.0
 export WEST_STRIP   := 10
+export PIN_STRIP    := 4.0
+export PIN_STRIP_DENSITY := 40
 
 # Routing layers
 export SIGNAL_LAYER_MIN := M2
 export SIGNAL_LAYER_MAX := M7
 export CLOCK_LAYER_MIN  := M4
 export SUPPLY_LAYER_TOP := M9
+export M6_ADJUSTMENT    := 0.10
 
 # Placement
 export PLACE_DENSITY := 0.62

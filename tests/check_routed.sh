@@ -22,6 +22,27 @@ else
     failed=$((failed + 1))
 fi
 
+# Global-route overflow handed to detailed routing: the last figure that the global route stage printed,
+# from the congestion table's total or from the incremental route's summary, whichever came last
+overflow=$(awk '/GRT-9010/ { if (match($0, /by [0-9]+ tracks/)) { value = substr($0, RSTART + 3, RLENGTH - 10) } }
+                /^Total / && NF >= 8 { value = $NF }
+                END { if (value == "") exit 1; print value }' "$out/logs/5_1_global_route.log") || {
+    echo "FAIL  overflow  no overflow figure in $out/logs/5_1_global_route.log"
+    overflow=""
+    failed=$((failed + 1))
+}
+if [ -n "$overflow" ]; then
+    if [ "$overflow" -eq 0 ]; then
+        echo "PASS  overflow  no global-route overflow before detailed routing"
+        passed=$((passed + 1))
+    elif listed "global_route_overflow"; then
+        echo "OPEN  overflow  $overflow tracks of global-route overflow before detailed routing"
+    else
+        echo "FAIL  overflow  $overflow tracks of global-route overflow before detailed routing"
+        failed=$((failed + 1))
+    fi
+fi
+
 # Setup and hold per mode on the extracted wires
 for mode in func bist shift; do
     read -r _ _ _ _ setup _ _ _ _ _ _ hold _ < "$out/reports/5_2_route_$mode.summary"
