@@ -151,6 +151,8 @@ The first four bytes of a type 0x00 message decide what it is:
    * - anything else
      - Counted in ``FRAMING_ERRORS`` and the whole NetBIOS message skipped
 
+A type 0x00 message of fewer than 64 bytes, including one of length 0, cannot hold an SMB2 header and is counted in ``FRAMING_ERRORS`` whatever its first bytes are. Note that a flow that resumes in the middle of a message after a core reset or BIST (section Resets) often meets zero bytes, which read as a run of such length-0 messages, each counted.
+
 An SMB2 message whose NextCommand (header bytes 20 to 23) is not zero is followed by the next element of its compound at that offset from its own start. A NextCommand that is below 64, not a multiple of 8, or reaches past the NetBIOS message is a framing error: the rest of the NetBIOS message is skipped and counted. The last element ends with its NetBIOS message.
 
 Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command is CREATE (5), CLOSE (6), READ (8) or WRITE (9) are decoded. Others are counted only.
