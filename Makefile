@@ -169,3 +169,105 @@ signoff: $(OUT)/6_final.gds
 
 clean:
 	rm -rf $(OUT)
+
+# Project checks beside the sign-off command. CHECK_STAGE picks the layout that they read, the finished one by
+# default, and CI gives them its routed one.
+CHECK_STAGE  ?= 6_final
+CHECK_NET    := $(OUT)/$(CHECK_STAGE).v
+CHECK_TIME   := 1800
+SIM          := $(OUT)/sim
+CELL_MODELS  := $(SIM)/asap7_cells.v
+MACRO_MODELS := $(wildcard models/*.v)
+.PHONY: checks scan-sim reset-sim-rtl reset-sim slvt-share ir-groups equivalence equivalence-case
+
+checks: scan-sim reset-sim slvt-share equivalence-case ir-groups
+
+# Netlists of the routed and the finished layout
+$(OUT)/5_2_route.v: $(OUT)/5_2_route.odb flow/write_netlist.tcl
+	STAGE=5_2_route $(LAYOUT_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/5_4_netlist.log
+$(OUT)/6_final.v: $(OUT)/6_final.odb
+
+# Cell models under every threshold voltage name
+$(CELL_MODELS): tests/gates/cell_models.sh
+	tests/gates/cell_models.sh $@
+
+# Scan shift through every chain, then through a copy with chain 7 broken, which must fail on that chain alone
+scan-sim: $(CHECK_NET) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
+	tests/scan/file_list.sh $(CHECK_NET) $(OUT)/reports/scan_chains.txt $(MACRO_MODELS) $(CELL_MODELS) > $(SIM)/scan.f
+	timeout $(CHECK_TIME) $(call simulate,$(SIM)/scan.f,scan_shift_tb) 2>&1 | tee $(LOGS)/9_scan_shift.log
+	grep -q '^SCAN PASS' $(LOGS)/9_scan_shift.log
+	tests/cases/scan_broken_chain.sh $(CHECK_NET) $(OUT)/reports/scan_chains.txt $(SIM)/broken_chain.v
+	tests/scan/file_list.sh $(SIM)/broken_chain.v $(OUT)/reports/scan_chains.txt $(MACRO_MODELS) $(CELL_MODELS) > $(SIM)/scan_case.f
+	if timeout $(CHECK_TIME) $(call simulate,$(SIM)/scan_case.f,scan_shift_tb) > $(LOGS)/9_scan_case.log 2>&1; then \
+	    echo "scan shift passed a broken chain"; exit 1; \
+	fi
+	grep '^FAIL chain' $(LOGS)/9_scan_case.log
+	grep -q '^FAIL chain 7:' $(LOGS)/9_scan_case.log && [ "$$(grep -c '^PASS chain' $(LOGS)/9_scan_case.log)" -eq 15 ]
+	echo "scan shift caught the broken chain"
+
+# Control outputs after reset from an unknown state, at the minimum reset lengths and with a register access in
+# flight, on the RTL, then on an RTL copy with the sweep flag left out of the reset, which must fail
+reset-sim-rtl: $(CELL_MODELS) tests/reset/reset_x_tb.sv
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) tests/reset/reset_x_tb.sv > $(SIM)/reset_rtl.f
+	for flight in "" +in_flight; do \
+	    log=$(LOGS)/9_reset_rtl$${flight:+_in_flight}.log; \
+	    timeout $(CHECK_TIME) $(call simulate,$(SIM)/reset_rtl.f,reset_x_tb,$$flight) 2>&1 | tee $$log; \
+	    grep -q '^RESET PASS' $$log; \
+	done
+	tests/cases/reset_term_removed.sh $(SIM)/reset_case
+	printf '%s\n' $(patsubst rtl/%,$(SIM)/reset_case/%,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS) tests/reset/reset_x_tb.sv > $(SIM)/reset_case.f
+	if timeout $(CHECK_TIME) $(call simulate,$(SIM)/reset_case.f,reset_x_tb) > $(LOGS)/9_reset_case.log 2>&1; then \
+	    echo "reset check passed an RTL without the sweep reset"; exit 1; \
+	fi
+	grep -q '^FAIL core cycle' $(LOGS)/9_reset_case.log
+	echo "reset check caught the missing reset term"
+
+# The same on the netlist
+reset-sim: reset-sim-rtl $(CHECK_NET)
+	printf '%s\n' $(CHECK_NET) $(MACRO_MODELS) $(CELL_MODELS) tests/reset/reset_x_tb.sv > $(SIM)/reset_gates.f
+	for flight in "" +in_flight; do \
+	    log=$(LOGS)/9_reset_gates$${flight:+_in_flight}.log; \
+	    timeout $(CHECK_TIME) $(call simulate,$(SIM)/reset_gates.f,reset_x_tb,$$flight) 2>&1 | tee $$log; \
+	    grep -q '^RESET PASS' $$log; \
+	done
+
+# SLVT share and utilization, then the same count with every cell swapped to SLVT, which must fail
+slvt-share: $(OUT)/$(CHECK_STAGE).odb flow/slvt_share.tcl
+	STAGE=$(CHECK_STAGE) $(LAYOUT_RUN) flow/slvt_share.tcl 2>&1 | tee $(LOGS)/9_slvt_share.log
+	if STAGE=$(CHECK_STAGE) SLVT_CASE=tests/cases/slvt_swap.tcl $(LAYOUT_RUN) flow/slvt_share.tcl > $(LOGS)/9_slvt_case.log 2>&1; then \
+	    echo "share check passed an all-SLVT layout"; exit 1; \
+	fi
+	grep '^FAIL  slvt_share' $(LOGS)/9_slvt_case.log | grep -q 'above 35%'
+	echo "share check caught the all-SLVT layout"
+
+# Static IR drop of each BIST group, after a run with hot path-table macros, which must fail
+ir-groups: $(OUT)/$(CHECK_STAGE).odb $(OUT)/5_2_route.odb flow/ir_groups.tcl constraints/bist.sdc
+	if STAGE=$(CHECK_STAGE) IR_CASE=tests/cases/ir_hot_macro.tcl $(LAYOUT_RUN) flow/ir_groups.tcl > $(LOGS)/9_ir_case.log 2>&1; then \
+	    echo "drop check passed hot macros"; exit 1; \
+	fi
+	grep -q '^FIGURE ir_drop_a_vdd_pct' $(LOGS)/9_ir_case.log && grep -q '^FAIL  ir_groups  [0-9]* rails' $(LOGS)/9_ir_case.log
+	echo "drop check caught the hot macros"
+	STAGE=$(CHECK_STAGE) $(LAYOUT_RUN) flow/ir_groups.tcl 2>&1 | tee $(LOGS)/9_ir_groups.log
+	grep -q '^PASS  ir_groups' $(LOGS)/9_ir_groups.log
+
+# Equivalence of CI's last netlist with the RTL
+EQUIV := $(OUT)/equivalence
+equivalence: $(OUT)/5_2_route.v $(OUT)/1_synth.v
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	$(call equivalence_ref,$(EQUIV)) 2>&1 | tee $(LOGS)/5_5_equivalence_ref.log
+	tests/equivalence/strip_scan_out.sh $(OUT)/5_2_route.v $(EQUIV)/in/net.v
+	cp -r $(OUT)/synth/stages $(EQUIV)/in/stages
+	$(call equivalence_job,$(EQUIV))
+	cd $(EQUIV) && timeout $(CHECK_TIME) $(EQUIV_RUN) 2>&1 | tee $(LOGS)/5_5_equivalence.log
+
+# The same with ahb_hresp inverted, which must end as a difference and not as a failed run
+equivalence-case: equivalence
+	rm -rf $(EQUIV)_case
+	mkdir -p $(EQUIV)_case/in
+	cp -r $(EQUIV)/in/ref.v $(EQUIV)/in/ref.v.boxes $(EQUIV)/in/stages $(EQUIV)_case/in/
+	tests/cases/equivalence_inverted_port.sh $(EQUIV)/in/net.v $(EQUIV)_case/in/net.v
+	$(call equivalence_job,$(EQUIV)_case)
+	status=0; cd $(EQUIV)_case && timeout $(CHECK_TIME) $(EQUIV_RUN) > $(LOGS)/5_6_equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence check of the inverted port ended with $$status, not 1"; exit 1; fi
+	echo "equivalence check caught the inverted port"
