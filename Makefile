@@ -189,6 +189,7 @@ $(OUT)/6_final.v: $(OUT)/6_final.odb
 
 # Cell models under every threshold voltage name
 $(CELL_MODELS): tests/gates/cell_models.sh
+	mkdir -p $(SIM) $(LOGS)
 	tests/gates/cell_models.sh $@
 
 # Scan shift through every chain, then through a copy with chain 7 broken, which must fail on that chain alone
