@@ -61,8 +61,9 @@ module reset_x_tb;
     .test_mode     (1'b0)
   );
 
-  // Hold each reset for its minimum length. With +in_flight both last 4 cycles of either clock, the minimum
-  // when a register access is in flight, which an unknown start state may hold.
+  // Hold each reset for its minimum length. With +in_flight the core reset lasts 8 core_clk cycles, which
+  // covers 4 fabric_clk cycles, the minimum when a register access is in flight. An unknown start state may
+  // hold such an access.
   initial begin
     int core_hold;
     int fabric_hold;
@@ -71,7 +72,6 @@ module reset_x_tb;
     fabric_hold = RESET_CYCLES;
     if ($test$plusargs("in_flight")) begin
       core_hold = RESET_CYCLES * 2;
-      fabric_hold = RESET_CYCLES;
     end
     $display("reset: core_rst_n for %0d core_clk cycles, fabric_rst_n for %0d fabric_clk cycles",
              core_hold, fabric_hold);
@@ -132,7 +132,11 @@ module reset_x_tb;
         $display("reset: core cycle %0d after release", cycle);
       end
     end
-    $display("reset: s_axis_tready rises %0d core cycles after the release", tready_rise);
+    if (tready_rise > 0) begin
+      $display("reset: s_axis_tready rises %0d core cycles after the release", tready_rise);
+    end else begin
+      $display("reset: s_axis_tready stays low");
+    end
     $display("FIGURE reset_unknown_core_cycles %0d", core_unknown);
     $display("FIGURE reset_unknown_fabric_cycles %0d", fabric_unknown);
     if (core_unknown > 0 || fabric_unknown > 0) begin
