@@ -127,8 +127,8 @@ set supply_of(VSS) 0.0
 write_sources VDD $out/ir/VDD.src
 write_sources VSS $out/ir/VSS.src
 
-# Return the worst drop in mV and its place from a voltage file of the analysis
-proc worst_drop {path rail} {
+# Return the worst drop in mV, its place, and the worst drop at the pins of the listed macros
+proc worst_drop {path rail macros} {
     set file [open $path]
     gets $file header
     if {[lindex [split $header ,] end] ne "Voltage"} {
@@ -136,6 +136,7 @@ proc worst_drop {path rail} {
         exit 1
     }
     set worst ""
+    set at_macros 0.0
     while {[gets $file line] >= 0} {
         lassign [split $line ,] inst pin layer x y volts
         if {![string is double -strict $volts]} {
@@ -147,13 +148,16 @@ proc worst_drop {path rail} {
             set worst $drop
             set place "$x $y"
         }
+        if {$inst in $macros && $drop > $at_macros} {
+            set at_macros $drop
+        }
     }
     close $file
     if {$worst eq ""} {
         puts "FAIL  ir_groups  no voltages in $path"
         exit 1
     }
-    list [expr {$worst * 1e3}] $place
+    list [expr {$worst * 1e3}] $place [expr {$at_macros * 1e3}]
 }
 
 # Analyse both rails with each group's macros accessed and the others idle
@@ -168,10 +172,12 @@ foreach group $groups {
     foreach rail {VDD VSS} {
         puts "ir groups: group $group, $rail"
         analyze_power_grid -net $rail -corner slow -vsrc $out/ir/$rail.src -voltage_file $out/ir/${group}_$rail.csv
-        lassign [worst_drop $out/ir/${group}_$rail.csv $rail] drop place
+        set names [lmap inst $members($group) {$inst getName}]
+        lassign [worst_drop $out/ir/${group}_$rail.csv $rail $names] drop place at_macros
         set pct [expr {100.0 * $drop / 1e3 / $supply}]
-        lappend row $drop $pct
-        puts [format "ir groups: group %s %s worst drop %.1f mV at (%s) um" $group $rail $drop [join $place ", "]]
+        lappend row $drop $pct $at_macros
+        puts [format "ir groups: group %s %s worst drop %.1f mV at (%s) um, %.1f mV at the group's macros" \
+            $group $rail $drop [join $place ", "] $at_macros]
         puts [format "FIGURE ir_drop_%s_%s_pct %.3f" [string tolower $group] [string tolower $rail] $pct]
         if {$pct > $limit_pct} {
             incr failed
@@ -181,10 +187,11 @@ foreach group $groups {
 }
 
 # Report the table
-puts [format "%-6s %9s %9s %7s %9s %7s" group "macro mW" "VDD mV" "VDD %" "VSS mV" "VSS %"]
+puts [format "%-6s %9s %9s %7s %11s %9s %7s %11s" group "macro mW" "VDD mV" "VDD %" "at macros" "VSS mV" "VSS %" "at macros"]
 foreach row $table {
-    lassign $row group macros vdd_mv vdd_pct vss_mv vss_pct
-    puts [format "%-6s %9.1f %9.2f %7.3f %9.2f %7.3f" $group $macros $vdd_mv $vdd_pct $vss_mv $vss_pct]
+    lassign $row group macros vdd_mv vdd_pct vdd_macros vss_mv vss_pct vss_macros
+    puts [format "%-6s %9.1f %9.2f %7.3f %11.2f %9.2f %7.3f %11.2f" $group $macros $vdd_mv $vdd_pct $vdd_macros \
+        $vss_mv $vss_pct $vss_macros]
 }
 if {$failed > 0} {
     puts "FAIL  ir_groups  $failed rails above $limit_pct% of $supply V"
