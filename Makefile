@@ -163,9 +163,11 @@ targets: $(OUT)/3_3_place.odb
 	    grep -E '^(FAIL|OPEN)' $(LOGS)/3_7_targets_case.log; echo "target check caught the turned macro"; \
 	fi
 
-# Sign-off of the finished layout, a run of several minutes
+# Sign-off of the finished layout, a run of several minutes, then the project's own checks
 signoff: $(OUT)/6_final.gds
-	signoff run -j $(THREADS) -D build=$(BUILD) signoff/smb_extractor.toml
+	signoff run -j $(THREADS) -D build=$(BUILD) signoff/smb_extractor.toml; echo $$? > $(OUT)/signoff.status
+	$(MAKE) -k checks
+	exit $$(cat $(OUT)/signoff.status)
 
 clean:
 	rm -rf $(OUT)
@@ -241,14 +243,16 @@ slvt-share: $(OUT)/$(CHECK_STAGE).odb flow/slvt_share.tcl
 	grep '^FAIL  slvt_share' $(LOGS)/9_slvt_case.log | grep -q 'above 35%'
 	echo "share check caught the all-SLVT layout"
 
-# Static IR drop of each BIST group, after a run with hot path-table macros, which must fail
+# Static IR drop of each BIST group, after a run with hot path-table macros, which must fail. IR_ACTIVITY sets one
+# toggle rate for every net in place of the default activity.
+IR_ACTIVITY ?=
 ir-groups: $(OUT)/$(CHECK_STAGE).odb $(OUT)/5_2_route.odb flow/ir_groups.tcl constraints/bist.sdc
 	if STAGE=$(CHECK_STAGE) IR_CASE=tests/cases/ir_hot_macro.tcl $(LAYOUT_RUN) flow/ir_groups.tcl > $(LOGS)/9_ir_case.log 2>&1; then \
 	    echo "drop check passed hot macros"; exit 1; \
 	fi
 	grep -q '^FIGURE ir_drop_a_vdd_pct' $(LOGS)/9_ir_case.log && grep -q '^FAIL  ir_groups  [0-9]* rails' $(LOGS)/9_ir_case.log
 	echo "drop check caught the hot macros"
-	STAGE=$(CHECK_STAGE) $(LAYOUT_RUN) flow/ir_groups.tcl 2>&1 | tee $(LOGS)/9_ir_groups.log
+	IR_ACTIVITY=$(IR_ACTIVITY) STAGE=$(CHECK_STAGE) $(LAYOUT_RUN) flow/ir_groups.tcl 2>&1 | tee $(LOGS)/9_ir_groups.log
 	grep -q '^PASS  ir_groups' $(LOGS)/9_ir_groups.log
 
 # Equivalence of CI's last netlist with the RTL

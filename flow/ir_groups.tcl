@@ -67,9 +67,13 @@ foreach group $groups {
     puts [format "ir groups: group %s holds %d macros, %.1f mW" $group [llength $members($group)] $total]
 }
 
-# Logic power at the slow corner with the default activity. Every group is charged the whole logic's power,
-# although BIST closes the ports and most of the logic idles. The macros' own Liberty power is left out, because
+# Logic power at the slow corner with the default activity, or with IR_ACTIVITY toggles a cycle on every net.
+# Every group is charged the whole logic's power, although BIST closes the ports and most of the logic idles. The macros' own Liberty power is left out, because
 # the estimates take its place.
+if {[info exists ::env(IR_ACTIVITY)] && $::env(IR_ACTIVITY) ne ""} {
+    set_power_activity -global -activity $::env(IR_ACTIVITY)
+    puts "ir groups: activity $::env(IR_ACTIVITY) on every net but the clocks"
+}
 with_output_to_variable power_report {report_power -corner slow}
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_w]
         || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro_w]} {
