@@ -25,18 +25,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the cuts of the upper stacks: the default arrays break the via spacing rules of the kit
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.16 0.16}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid: M5 straps across each macro reach its M4 supply pins and join the M6 and M8 straps above.
-# The core straps keep the macro halo clear, because their via stacks block the M4 wires that leave the SRAM pins.
+# SRAM grid: M5 straps across each macro reach its M4 supply pins, and M6 and M7 straps over it carry them up to
+# the M8 straps as the core grid does. The core straps keep the macro halo clear, because their via stacks block
+# the M4 wires that leave the SRAM pins. A stack from M5 straight to M8 would leave M6 pads as tall as an M8
+# strap, over the layer's width limit, so each layer is joined only to the next.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128 fakeram7_256x256 fakeregfile_64x64} \
     -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.16 0.16}
 
 pdngen
 check_power_grid -net VDD
