@@ -158,7 +158,7 @@ Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command i
 Slots and copies
 ----------------
 
-A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or when it has waited ``SLOT_AGE`` x 1,024 core cycles; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the element is skipped and counted in ``SLOT_SKIPS``, and the ingress port does not wait for a slot.
+A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or when it has waited ``SLOT_AGE`` x 1,024 core cycles; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
 
 A segment may also end inside the first 32 bytes of an element's SMB2 header. The element then takes its slot only when the header is complete, and the header bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free.
 
@@ -514,7 +514,7 @@ Where requests meet
    * - Responses of one flow
      - The order of their records is free as well, because engines decode in parallel and a later response can pair first. Each record carries its flow and MessageId.
    * - No free message slot
-     - The element is skipped and counted
+     - The element waits, with the port stalled once the ingress buffer fills, while any slot is held by an element being copied or decoded. It is skipped and counted only when every slot holds a cut element that waits for a later segment.
    * - BIST start during traffic
      - Port closed, units drained, tables cleared as above
    * - AHB access to a core register during a core reset

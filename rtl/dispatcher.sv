@@ -165,6 +165,7 @@ module dispatcher #(
   logic         candidate_valid;
   logic [5:0]   candidate_slot;
   logic         candidate_window;
+  logic         all_parked;
   logic         query_hit;
   logic         expire_valid;
   logic [5:0]   expire_slot;
@@ -642,6 +643,7 @@ module dispatcher #(
   logic         store_resume;
   logic         has_bytes;
   logic         slot_ok;
+  logic         slot_wait;
   logic         need_window;
   logic         use_window;
   logic [5:0]   window_limit;
@@ -760,6 +762,10 @@ module dispatcher #(
   assign store_resume = state.seen > 5'd4;
   assign has_bytes = ~store_resume | (state.copy_valid & state.copy_store);
   assign slot_ok = element_ok & decodable & has_bytes & candidate_valid;
+
+  // Wait for a slot while one is still being copied or decoded, and skip only when every slot waits
+  // for a later segment
+  assign slot_wait = element_ok & decodable & has_bytes & ~candidate_valid & ~all_parked;
   assign need_window = store_resume;
   assign use_window = candidate_window;
   assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
@@ -796,6 +802,7 @@ module dispatcher #(
   assign event_go = (phase == PHASE_EVENT)
                   & (~event_job | event_space)
                   & ~(slot_ok & need_window & ~use_window)
+                  & ~slot_wait
                   & ~path_hold;
 
   // Path slot of the compound
@@ -1006,6 +1013,8 @@ module dispatcher #(
     .candidate_valid  (candidate_valid),
     .candidate_slot   (candidate_slot),
     .candidate_window (candidate_window),
+    .all_parked       (all_parked),
+    .resume_possible  (need_load),
     .channel_idle     (channel_window),
     .channel_space    (channel_space),
     .release_valid    (release_valid),
@@ -1321,6 +1330,13 @@ module dispatcher #(
 
   // Copy channels
 
+  // While the walker holds an element start, every job already issued ends at or before it, so the
+  // walker's own beat is final for them. The element before can then finish its copy and free its
+  // slot while the walker waits for one.
+  logic [6:0] copy_frontier;
+
+  assign copy_frontier = walker_beat + {6'd0, phase == PHASE_EVENT};
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_channel
     logic job_here;
     logic cut_here;
@@ -1346,7 +1362,7 @@ module dispatcher #(
       .cut_valid        (cut_here),
       .cut_slot         (cut_slot[1:0]),
       .cut_end          (cut_end),
-      .frontier         (walker_beat),
+      .frontier         (copy_frontier),
       .hold_valid       (channel_hold_valid[e]),
       .hold_beat        (channel_hold[e]),
       .request          (channel_request[e]),

@@ -15,6 +15,8 @@ module front_slot_table #(
   output logic       candidate_valid,
   output logic [5:0] candidate_slot,
   output logic       candidate_window,
+  output logic       all_parked,
+  input  logic       resume_possible,
   input  logic       channel_idle [ENGINES],
   input  logic       channel_space [ENGINES],
 
@@ -126,6 +128,25 @@ module front_slot_table #(
       if (query_slot == 6'(s)) begin
         query_hit = waiting[s] & (owner[s] == query_flow);
       end
+    end
+  end
+
+  // Every slot held by a cut element that waits for its flow's next segment. The flag may rise a
+  // cycle late but never falls late, so an element is never skipped while a slot can still come
+  // free: any release, expiry or resume in this cycle clears it at once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      all_parked <= 1'b0;
+    end else begin
+      logic parked;
+      parked = ~expire_valid & ~resume_possible;
+      for (int s = 0; s < SLOTS; s++) begin
+        parked = parked & busy[s] & waiting[s];
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        parked = parked & ~release_valid[e];
+      end
+      all_parked <= parked;
     end
   end
 

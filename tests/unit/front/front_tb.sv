@@ -5,7 +5,9 @@
 module front_tb;
 
   localparam int ENGINES = 8;
-  localparam int FLOWS = 4;
+  localparam int FLOWS = 36;
+  localparam int TRAFFIC_FLOWS = 4;
+  localparam int SLOTS = 4 * ENGINES;
   localparam int STREAM_MAX = 65536;
   localparam int ELEMENTS_MAX = 4096;
 
@@ -16,6 +18,7 @@ module front_tb;
   logic bist_hold = 1'b0;
   logic port_enable = 1'b1;
   logic [7:0] slot_age = 8'd0;
+  logic       release_hold = 1'b0;
 
   logic [511:0] s_axis_tdata = '0;
   logic [63:0]  s_axis_tkeep = '0;
@@ -354,7 +357,8 @@ module front_tb;
   always @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       release_valid[e] <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      // Hold every release while the engines are told to wait, as for a stalled record port
+      for (int k = 0; k < 4 && !release_hold; k++) begin
         if (release_countdown[e][k] == 1) begin
           release_valid[e] <= 1'b1;
           release_slot[e] <= 2'(k);
@@ -561,7 +565,7 @@ module front_tb;
     // Take the random seed, the flow order and one test by name from the command line
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = (seed == 0) ? 32'h1234_5678 : 32'(seed);
-      flow_rotate = seed % FLOWS;
+      flow_rotate = seed % TRAFFIC_FLOWS;
       $display("front_tb: seed %0d, flow order from %0d", seed, flow_rotate);
     end
     void'($value$plusargs("only=%s", only));
@@ -702,7 +706,7 @@ module front_tb;
     if (only == "" || only == "sustained") begin
       $display("front_tb: sustained 128-byte responses");
       reset_block();
-      for (int f = 0; f < FLOWS; f++) begin
+      for (int f = 0; f < TRAFFIC_FLOWS; f++) begin
         for (int m = 0; m < 150; m++) begin
           begin_message();
           add_element(8, 1, 64);
@@ -712,7 +716,7 @@ module front_tb;
       stall_cycles = 0;
       valid_cycles = 0;
       for (int round = 0; round < 15; round++) begin
-        for (int f = 0; f < FLOWS; f++) begin
+        for (int f = 0; f < TRAFFIC_FLOWS; f++) begin
           int length;
           length = (round == 14) ? stream_length[f] - stream_sent[f] : 1320;
           send_segment(f, length, round == 0, 1'b0);
@@ -731,7 +735,7 @@ module front_tb;
     if (only == "" || only == "mixed") begin
       $display("front_tb: sustained mixed sizes");
       reset_block();
-      for (int f = 0; f < FLOWS; f++) begin
+      for (int f = 0; f < TRAFFIC_FLOWS; f++) begin
         for (int m = 0; m < 100; m++) begin
           int body;
           body = 60 + int'(next_random()) % 177;
@@ -744,10 +748,10 @@ module front_tb;
       valid_cycles = 0;
       while (stream_sent[0] < stream_length[0] || stream_sent[1] < stream_length[1]
              || stream_sent[2] < stream_length[2] || stream_sent[3] < stream_length[3]) begin
-        for (int i = 0; i < FLOWS; i++) begin
+        for (int i = 0; i < TRAFFIC_FLOWS; i++) begin
           int f;
           int length;
-          f = (i + flow_rotate) % FLOWS;
+          f = (i + flow_rotate) % TRAFFIC_FLOWS;
           length = stream_length[f] - stream_sent[f];
           if (length > 1448) begin
             length = 1448;
@@ -780,6 +784,91 @@ module front_tb;
       if (timeouts_seen != 0 || completed != 1) begin
         $display("ERROR one-beat flow end: %0d timeouts and %0d completed, expected 0 and 1", timeouts_seen,
                  completed);
+        errors++;
+      end
+    end
+
+    // One element more than there are slots while the engines hold every slot: it waits, not skipped
+    if (only == "" || only == "slot_wait") begin
+      $display("front_tb: element waits while the engines hold every slot");
+      reset_block();
+      for (int m = 0; m <= SLOTS; m++) begin
+        begin_message();
+        add_element(8, 1, 64);
+        end_message(0);
+      end
+      release_hold = 1'b1;
+      fork
+        send_segment(0, stream_length[0], 1'b1, 1'b0);
+        begin
+          repeat (300) @(posedge clk);
+          $display("front_tb: %0d elements started and %0d skipped with every slot held", expected_started[0],
+                   skips_seen);
+          if (expected_started[0] != SLOTS || skips_seen != 0) begin
+            $display("ERROR slot wait: %0d started and %0d skipped, expected %0d and 0", expected_started[0],
+                     skips_seen, SLOTS);
+            errors++;
+          end
+          release_hold = 1'b0;
+        end
+      join
+      drain();
+      check_counts("slot wait", SLOTS + 1);
+      if (skips_seen != 0) begin
+        $display("ERROR slot wait: %0d elements skipped", skips_seen);
+        errors++;
+      end
+    end
+
+    // Every slot but one held by a cut element. The last slot goes to an element whose copy needs
+    // the beat where the next element starts, and that element waits for it.
+    if (only == "" || only == "slot_parked") begin
+      $display("front_tb: cut elements in all slots but one, then every slot");
+      reset_block();
+      for (int f = 0; f < SLOTS; f++) begin
+        begin_message();
+        add_element(8, 0, 200);
+        end_message(f);
+      end
+      for (int f = 0; f < SLOTS - 1; f++) begin
+        send_segment(f, 100, 1'b1, 1'b0);
+      end
+      for (int m = 0; m < 2; m++) begin
+        begin_message();
+        add_element(9, 0, 36);
+        end_message(SLOTS);
+      end
+      send_segment(SLOTS, stream_length[SLOTS], 1'b1, 1'b0);
+      drain();
+      $display("front_tb: %0d skipped with one slot free for two elements", skips_seen);
+      if (skips_seen != 0 || expected_started[SLOTS] != 2) begin
+        $display("ERROR slot parked: %0d skipped and %0d started on the last flow, expected 0 and 2", skips_seen,
+                 expected_started[SLOTS]);
+        errors++;
+      end
+
+      // Park the last free slot too, so the next element finds every slot waiting and is skipped
+      send_segment(SLOTS - 1, 100, 1'b1, 1'b0);
+      begin_message();
+      add_element(5, 0, 40);
+      end_message(SLOTS + 1);
+      send_segment(SLOTS + 1, stream_length[SLOTS + 1], 1'b1, 1'b0);
+      drain();
+      $display("front_tb: %0d skipped with every slot waiting", skips_seen);
+      if (skips_seen != 1 || expected_started[SLOTS + 1] != 0) begin
+        $display("ERROR all parked: %0d skipped and %0d started, expected 1 and 0", skips_seen,
+                 expected_started[SLOTS + 1]);
+        errors++;
+      end
+
+      // Complete the cut elements
+      for (int f = 0; f < SLOTS; f++) begin
+        send_segment(f, stream_length[f] - stream_sent[f], 1'b0, 1'b0);
+      end
+      drain();
+      if (completed != SLOTS + 2 || timeouts_seen != 0) begin
+        $display("ERROR slot parked: %0d completed and %0d timeouts, expected %0d and 0", completed, timeouts_seen,
+                 SLOTS + 2);
         errors++;
       end
     end
