@@ -144,6 +144,7 @@ module dispatcher #(
   meta_t        meta_beat;
   meta_t        meta_next;
   meta_t        meta_after;
+  logic [2:0]   ring_position [4];
   logic [2047:0] ring_entries;
   logic [287:0] candidates [3];
   logic [287:0] extract;
@@ -171,6 +172,8 @@ module dispatcher #(
   logic [5:0]   expire_slot;
   logic         expire_take;
   logic         channel_space [ENGINES];
+  logic         channel_room [ENGINES];
+  logic         channel_vacant [ENGINES];
   logic         channel_window [ENGINES];
   logic         channel_empty [ENGINES];
   logic         channel_begin [ENGINES];
@@ -263,12 +266,12 @@ module dispatcher #(
   end
 
   front_beat_ring u_ring (
-    .clk         (clk),
-    .write_valid (beat_valid),
-    .write_index (beat_address[2:0]),
-    .write_data  (beat_data),
-    .read_index  (walker_beat[2:0]),
-    .entries     (ring_entries)
+    .clk           (clk),
+    .write_valid   (beat_valid),
+    .write_index   (beat_address[2:0]),
+    .write_data    (beat_data),
+    .read_position (ring_position),
+    .entries       (ring_entries)
   );
 
   // Walk: load, skip, segment end and header extract
@@ -535,10 +538,26 @@ module dispatcher #(
                  & (~(end_step & end_drop) | (walk_space & ~pending_hit_end))
                  & (~end_step | ~writeback_valid | writeback_ready);
 
-  // A load commits on its own, so that the framer's queue sees a short path
-  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid
-                 & (~load_drop | walk_space)
-                 & (~resume_job | resume_direct | resume_park);
+  // A load commits on its own, so that the framer's queue sees a short path. It waits while a copy
+  // that the context names might need a channel or the pending register that is not free, which
+  // covers every resume or drop that could not go on. The owner check and the drop decision stay
+  // off this path.
+  logic load_block;
+  logic load_space;
+
+  always_comb begin
+    load_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (base_state.copy_slot[5:2] == 4'(e)) begin
+        load_space = channel_space[e];
+      end
+    end
+  end
+
+  assign load_block = base_copy_slot
+                    & ((pending_valid & (~load_space | pending_hit_load))
+                       | (~load_space & (context_flow_start | context_short_end)));
+  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
 
   // Merge the bytes seen before a cut into the extract
@@ -876,14 +895,72 @@ module dispatcher #(
     end
   end
 
-  assign event_advance_one = ~meta_beat.last & ~boundary[25] & (boundary[24:0] >= 25'd64);
-  assign event_advance_two = event_advance_one & present_next & ~meta_next.last & (boundary[24:0] >= 25'd128);
   assign event_element_next = {{3{event_element[7]}}, event_element};
 
-  logic [24:0] event_final_distance;
+  // Settle each possible boundary on its own: the beats to advance, the distance left and the next
+  // extract position. The header checks then only select one, instead of feeding a compare and a
+  // subtract after the select.
+  typedef struct packed {
+    logic        one;
+    logic        two;
+    logic [24:0] distance;
+    logic [5:0]  offset;
+    logic        previous;
+  } settle_t;
 
-  assign event_final_distance = less_beats(boundary[24:0],
-                                           event_advance_two ? 2'd2 : (event_advance_one ? 2'd1 : 2'd0));
+  function automatic settle_t settle(input logic [25:0] position, input logic [4:0] seen,
+                                     input logic beat_last, input logic next_open);
+    settle_t result;
+    result.one = ~beat_last & ~position[25] & (position[24:0] >= 25'd64);
+    result.two = result.one & next_open & (position[24:0] >= 25'd128);
+    result.distance = less_beats(position[24:0], result.two ? 2'd2 : {1'b0, result.one});
+    result.offset = position[5:0] - {1'b0, seen};
+    result.previous = result.distance < {20'd0, seen};
+    return result;
+  endfunction
+
+  settle_t     settle_cut;
+  settle_t     settle_type;
+  settle_t     settle_next;
+  settle_t     settle_end;
+  settle_t     event_settle;
+  logic        next_open;
+  logic [24:0] event_nb_end;
+
+  assign next_open = present_next & ~meta_next.last;
+  assign settle_cut = settle({{18{event_vstart[7]}}, event_vstart} + {20'd0, event_available},
+                             5'(event_available), meta_beat.last, next_open);
+  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open);
+  assign settle_next = settle(event_element_wide + {2'd0, next_command}, 5'd4, meta_beat.last, next_open);
+  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open);
+
+  always_comb begin
+    if (cut_any) begin
+      event_settle = settle_cut;
+    end else if (skip_type) begin
+      event_settle = settle_type;
+    end else if (element_ok && !next_zero) begin
+      event_settle = settle_next;
+    end else begin
+      event_settle = settle_end;
+    end
+  end
+
+  assign event_advance_one = event_settle.one;
+  assign event_advance_two = event_settle.two;
+
+  // The message end moves with the walker like the distance
+  always_comb begin
+    if (cut_nb || skip_type) begin
+      event_nb_end = event_settle.distance;
+    end else if (event_settle.two) begin
+      event_nb_end = less_beats(message_end[24:0], 2'd2);
+    end else if (event_settle.one) begin
+      event_nb_end = less_beats(message_end[24:0], 2'd1);
+    end else begin
+      event_nb_end = message_end[24:0];
+    end
+  end
 
   // Jobs, cuts and slot table requests
 
@@ -1100,16 +1177,14 @@ module dispatcher #(
           if (event_go) begin
             phase <= PHASE_WALK;
             state <= event_state;
-            vstart_offset <= boundary[5:0] - {1'b0, boundary_seen};
-            vstart_previous <= event_final_distance < {20'd0, boundary_seen};
+            state.distance <= event_settle.distance;
+            state.nb_end <= event_nb_end;
+            vstart_offset <= event_settle.offset;
+            vstart_previous <= event_settle.previous;
             if (event_advance_two) begin
               walker_beat <= walker_beat + 7'd2;
-              state.distance <= less_beats(event_state.distance, 2'd2);
-              state.nb_end <= less_beats(event_state.nb_end, 2'd2);
             end else if (event_advance_one) begin
               walker_beat <= walker_beat + 7'd1;
-              state.distance <= less_beats(event_state.distance, 2'd1);
-              state.nb_end <= less_beats(event_state.nb_end, 2'd1);
             end
             if (element_ok) begin
               element <= element_less(event_element_next,
@@ -1119,6 +1194,32 @@ module dispatcher #(
           end
         end
       endcase
+    end
+  end
+
+  // Follow the walker with the ring's own copies of its beat, one before it up to two after it
+  logic [1:0] walker_advance;
+
+  always_comb begin
+    walker_advance = 2'd0;
+    if (phase == PHASE_WALK && walk_go && walk_event) begin
+      walker_advance = {1'b0, skip};
+    end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
+      walker_advance = (end_step || !advance_two) ? 2'd1 : 2'd2;
+    end else if (phase == PHASE_EVENT && event_go) begin
+      walker_advance = event_advance_two ? 2'd2 : {1'b0, event_advance_one};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        ring_position[k] <= 3'(k - 1);
+      end
+    end else if (!sweep) begin
+      for (int k = 0; k < 4; k++) begin
+        ring_position[k] <= ring_position[k] + {1'b0, walker_advance};
+      end
     end
   end
 
@@ -1337,32 +1438,84 @@ module dispatcher #(
 
   assign copy_frontier = walker_beat + {6'd0, phase == PHASE_EVENT};
 
+  // Register jobs, cuts and the frontier before the channels, which stand beside their engines. The
+  // channels then run one cycle behind the walker, and all three keep their order.
+  logic         channel_job [ENGINES];
+  logic         channel_cut [ENGINES];
+  logic [6:0]   channel_frontier [ENGINES];
+  logic         job_q_drop;
+  logic [1:0]   job_q_slot;
+  logic [12:0]  job_q_source;
+  logic [7:0]   job_q_start;
+  logic [8:0]   job_q_end;
+  logic         job_q_header_valid;
+  logic [4:0]   job_q_header_byte;
+  logic [1:0]   cut_q_slot;
+  logic [8:0]   cut_q_end;
+  logic         job_q_any;
+  logic         cut_q_any;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        channel_job[e] <= 1'b0;
+        channel_cut[e] <= 1'b0;
+      end
+      job_q_any <= 1'b0;
+      cut_q_any <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        channel_job[e] <= job_valid & (job_slot[5:2] == 4'(e));
+        channel_cut[e] <= cut_valid & (cut_slot[5:2] == 4'(e));
+      end
+      job_q_any <= job_valid;
+      cut_q_any <= cut_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_q_drop <= job_drop;
+    job_q_slot <= job_slot[1:0];
+    job_q_source <= job_source;
+    job_q_start <= job_start;
+    job_q_end <= job_end;
+    job_q_header_valid <= job_header_valid;
+    job_q_header_byte <= job_header_byte;
+    cut_q_slot <= cut_slot[1:0];
+    cut_q_end <= cut_end;
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_frontier[e] <= copy_frontier;
+    end
+  end
+
+  // A job in the register takes one more place in its channel's queue
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_space[e] = channel_job[e] ? channel_vacant[e] : channel_room[e];
+    end
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_channel
-    logic job_here;
-    logic cut_here;
-
-    assign job_here = job_valid & (job_slot[5:2] == 4'(e));
-    assign cut_here = cut_valid & (cut_slot[5:2] == 4'(e));
-
     front_copy_channel u_channel (
       .clk              (clk),
       .rst              (rst),
-      .job_valid        (job_here),
-      .job_drop         (job_drop),
-      .job_slot         (job_slot[1:0]),
-      .job_source       (job_source),
-      .job_start        (job_start),
-      .job_end          (job_end),
-      .job_header_valid (job_header_valid),
-      .job_header_byte  (job_header_byte),
-      .job_space        (channel_space[e]),
+      .job_valid        (channel_job[e]),
+      .job_drop         (job_q_drop),
+      .job_slot         (job_q_slot),
+      .job_source       (job_q_source),
+      .job_start        (job_q_start),
+      .job_end          (job_q_end),
+      .job_header_valid (job_q_header_valid),
+      .job_header_byte  (job_q_header_byte),
+      .job_space        (channel_room[e]),
+      .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),
       .empty            (channel_empty[e]),
       .job_begin        (channel_begin[e]),
-      .cut_valid        (cut_here),
-      .cut_slot         (cut_slot[1:0]),
-      .cut_end          (cut_end),
-      .frontier         (copy_frontier),
+      .cut_valid        (channel_cut[e]),
+      .cut_slot         (cut_q_slot),
+      .cut_end          (cut_q_end),
+      .frontier         (channel_frontier[e]),
       .hold_valid       (channel_hold_valid[e]),
       .hold_beat        (channel_hold[e]),
       .request          (channel_request[e]),
@@ -1478,23 +1631,14 @@ module dispatcher #(
     end
   end
 
-  logic [6:0] newest_next;
-  logic [6:0] walker_next;
+  logic [6:0] window_span;
   logic [6:0] hold_max;
   logic       channels_empty;
 
-  assign newest_next = beat_valid ? beat_address + 7'd1 : newest;
-
-  always_comb begin
-    walker_next = walker_beat;
-    if (phase == PHASE_WALK && walk_go && walk_event) begin
-      walker_next = walker_beat + {6'd0, skip};
-    end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
-      walker_next = walker_beat + ((end_step || !advance_two) ? 7'd1 : 7'd2);
-    end else if (phase == PHASE_EVENT && event_go) begin
-      walker_next = walker_beat + (event_advance_two ? 7'd2 : (event_advance_one ? 7'd1 : 7'd0));
-    end
-  end
+  // Take the ring occupancy straight from the two pointers. Both are registers, so the port's flow
+  // control no longer waits for the walker's step decision.
+  assign window_span = newest - walker_beat;
+  assign window_beats = (window_span > 7'd15) ? 4'd15 : 4'(window_span);
 
   // Register each channel's age first, since the port needs the figure only for its limit
   logic [6:0] hold_age [ENGINES];
@@ -1509,28 +1653,35 @@ module dispatcher #(
     end
   end
 
+  // Take the oldest held beat by a tree of compares, not a chain
   always_comb begin
-    hold_max = newest - walker_beat;
-    if (pending_valid && 7'(newest - pending_source[12:6]) > hold_max) begin
-      hold_max = 7'(newest - pending_source[12:6]);
+    logic [6:0] age [16];
+    for (int i = 0; i < 16; i++) begin
+      age[i] = 7'd0;
     end
+    age[0] = newest - walker_beat;
+    age[1] = pending_valid ? 7'(newest - pending_source[12:6]) : 7'd0;
+    age[2] = (job_q_any && !job_q_drop) ? 7'(newest - job_q_source[12:6]) : 7'd0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (hold_age[e] > hold_max) begin
-        hold_max = hold_age[e];
+      age[3 + e] = hold_age[e];
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        age[i] = (age[2*i + 1] > age[2*i]) ? age[2*i + 1] : age[2*i];
       end
     end
+    hold_max = age[0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_beats <= 8'd0;
-      window_beats <= 4'd0;
       front_idle <= 1'b0;
     end else begin
       held_beats <= {1'b0, hold_max} + 8'd1;
-      window_beats <= (7'(newest_next - walker_next) > 7'd15) ? 4'd15 : 4'(newest_next - walker_next);
       front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
-                  & ~writeback_valid & ~pending_valid & ~window_first_valid & ~window_second_pending & ~window_second_valid
+                  & ~writeback_valid & ~pending_valid & ~job_q_any & ~cut_q_any
+                  & ~window_first_valid & ~window_second_pending & ~window_second_valid
                   & channels_empty;
     end
   end

@@ -14,6 +14,7 @@ module front_copy_channel (
   input  logic         job_header_valid,
   input  logic [4:0]   job_header_byte,
   output logic         job_space,
+  output logic         job_vacant,
   output logic         window_ok,
   output logic         empty,
   output logic         job_begin,
@@ -71,8 +72,18 @@ module front_copy_channel (
     logic        done;
   } step_t;
 
+  typedef struct packed {
+    logic [5:0]  first_needed;
+    logic [5:0]  last_needed;
+    logic [4:0]  last_step;
+    logic        empty;
+  } shape_t;
+
   job_t        incoming;
+  shape_t      incoming_shape;
   job_t        queue [2];
+  shape_t      queue_shape [2];
+  logic [9:0]  queue_first [2];
   logic        queue_valid [2];
   job_t        active;
   logic        active_valid;
@@ -106,15 +117,7 @@ module front_copy_channel (
   logic        cut_queue [2];
   logic        cut_active;
 
-  typedef struct packed {
-    logic [5:0]  first_needed;
-    logic [5:0]  last_needed;
-    logic [4:0]  last_step;
-    logic        empty;
-  } shape_t;
-
   shape_t      active_shape;
-  shape_t      load_shape;
 
   // Lanes and steps of a job that stops at stop, with the lanes counted from the first word's lane
   function automatic shape_t job_shape(input job_t job, input logic [8:0] stop);
@@ -171,6 +174,9 @@ module front_copy_channel (
     end
   end
 
+  // Each queued job carries its shape and first lane, so a load only selects them
+  assign incoming_shape = job_shape(incoming, incoming.stop);
+
   // Active job geometry, with base the source of the first word's byte 0
   assign base = active.source - {9'd0, active.start[3:0]};
   assign first_word = active.start[7:4];
@@ -196,7 +202,6 @@ module front_copy_channel (
   plan_t       plan_step;
   plan_t       plan_load;
   plan_t       plan_next;
-  logic [12:0] load_base;
 
   function automatic plan_t make_plan(input logic [9:0] first, input logic [5:0] offset_a, input logic single,
                                       input logic [5:0] first_needed, input logic [5:0] last_needed,
@@ -213,15 +218,13 @@ module front_copy_channel (
     return plan;
   endfunction
 
-  assign load_base = queue[0].source - {9'd0, queue[0].start[3:0]};
-  assign load_shape = job_shape(queue[0], queue[0].stop);
 
   assign plan_hold = make_plan(lane_a_q, offset_a_q, step == 5'd0, active_shape.first_needed,
                                active_shape.last_needed, frontier);
   assign plan_step = make_plan(lane_a_q + ((step == 5'd0) ? 10'd1 : 10'd2),
                                offset_a_q + ((step == 5'd0) ? 6'd1 : 6'd2), 1'b0,
                                active_shape.first_needed, active_shape.last_needed, frontier);
-  assign plan_load = make_plan(load_base[12:3], 6'd0, 1'b1, load_shape.first_needed, load_shape.last_needed,
+  assign plan_load = make_plan(queue_first[0], 6'd0, 1'b1, queue_shape[0].first_needed, queue_shape[0].last_needed,
                                frontier);
 
   // Resolve the plan for both grant outcomes, then let the grant pick
@@ -314,6 +317,7 @@ module front_copy_channel (
 
   // Job queue
   assign job_space = ~queue_valid[1];
+  assign job_vacant = ~queue_valid[0];
   assign load = queue_valid[0] & (~active_valid | finish);
   assign job_begin = load;
 
@@ -347,15 +351,27 @@ module front_copy_channel (
     end
   end
 
+  function automatic logic [9:0] first_lane(input job_t job);
+    logic [12:0] base_byte;
+    base_byte = job.source - {9'd0, job.start[3:0]};
+    return base_byte[12:3];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (load) begin
       active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
-      active_shape <= cut_queue[0] ? clamp_shape(queue[0], load_shape, cut_end) : load_shape;
+      active_shape <= cut_queue[0] ? clamp_shape(queue[0], queue_shape[0], cut_end) : queue_shape[0];
       if (queue_valid[1]) begin
         queue[0] <= cut_queue[1] ? clamp(queue[1], cut_end) : queue[1];
+        queue_shape[0] <= cut_queue[1] ? clamp_shape(queue[1], queue_shape[1], cut_end) : queue_shape[1];
+        queue_first[0] <= queue_first[1];
         queue[1] <= incoming;
+        queue_shape[1] <= incoming_shape;
+        queue_first[1] <= first_lane(incoming);
       end else begin
         queue[0] <= incoming;
+        queue_shape[0] <= incoming_shape;
+        queue_first[0] <= first_lane(incoming);
       end
     end else begin
       if (cut_active) begin
@@ -364,14 +380,20 @@ module front_copy_channel (
       end
       if (cut_queue[0]) begin
         queue[0] <= clamp(queue[0], cut_end);
+        queue_shape[0] <= clamp_shape(queue[0], queue_shape[0], cut_end);
       end
       if (cut_queue[1]) begin
         queue[1] <= clamp(queue[1], cut_end);
+        queue_shape[1] <= clamp_shape(queue[1], queue_shape[1], cut_end);
       end
       if (job_valid && !queue_valid[0]) begin
         queue[0] <= incoming;
+        queue_shape[0] <= incoming_shape;
+        queue_first[0] <= first_lane(incoming);
       end else if (job_valid && !queue_valid[1]) begin
         queue[1] <= incoming;
+        queue_shape[1] <= incoming_shape;
+        queue_first[1] <= first_lane(incoming);
       end
     end
   end

@@ -470,6 +470,15 @@ module front_tb;
       errors++;
     end
 
+    // Check the ring's copies of the walker's beat
+    for (int k = 0; k < 4; k++) begin
+      if (!rst && u_dispatcher.ring_position[k] != 3'(u_dispatcher.walker_beat[2:0] + 3'(k) - 3'd1)) begin
+        $display("ERROR ring position %0d is %0d with the walker at beat %0d", k, u_dispatcher.ring_position[k],
+                 u_dispatcher.walker_beat);
+        errors++;
+      end
+    end
+
     if (free_path_take) begin
       free_path_slot <= free_path_slot + 9'd1;
       paths_taken++;
