@@ -129,6 +129,8 @@ module dispatcher #(
   // Walker state
   phase_t       phase;
   logic [6:0]   walker_beat;
+  logic [6:0]   walker_plus_one;
+  logic [6:0]   walker_plus_two;
   logic [6:0]   newest;
   logic         at_start;
   logic [5:0]   vstart_offset;
@@ -144,7 +146,7 @@ module dispatcher #(
   meta_t        meta_beat;
   meta_t        meta_next;
   meta_t        meta_after;
-  logic [2:0]   ring_position [4];
+  logic [2:0]   ring_position [4][4];
   logic [2047:0] ring_entries;
   logic [287:0] candidates [3];
   logic [287:0] extract;
@@ -265,7 +267,9 @@ module dispatcher #(
     end
   end
 
-  front_beat_ring u_ring (
+  front_beat_ring #(
+    .PARTS (4)
+  ) u_ring (
     .clk           (clk),
     .write_valid   (beat_valid),
     .write_index   (beat_address[2:0]),
@@ -321,6 +325,8 @@ module dispatcher #(
   logic [7:0]   end_state_copy_count;
   logic [9:0]   walk_flow;
 
+  assign walker_plus_one = walker_beat + 7'd1;
+  assign walker_plus_two = walker_beat + 7'd2;
   assign meta_beat = meta[walker_beat[2:0]];
   assign meta_next = meta[3'(walker_beat[2:0] + 3'd1)];
   assign meta_after = meta[3'(walker_beat[2:0] + 3'd2)];
@@ -442,14 +448,44 @@ module dispatcher #(
     end
   end
 
+  // Give each part of the shifter its own copy of the position and its own select, so that no
+  // select fans out to the whole shifter. The copies follow the same next value as vstart_offset.
+  localparam int OFFSET_COPIES = 8;
+
+  logic [5:0] offset_next;
+  logic [5:0] offset_copy [OFFSET_COPIES];
+  logic [5:0] shift_offset [OFFSET_COPIES];
+  logic       fresh_select;
+  logic [5:0] fresh_offset;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OFFSET_COPIES; i++) begin
+      if (rst) begin
+        offset_copy[i] <= 6'd0;
+      end else if (!sweep) begin
+        offset_copy[i] <= offset_next;
+      end
+    end
+  end
+
+  assign fresh_select = need_load & (context_flow_start | ~continuation);
+  assign fresh_offset = context_flow_start ? 6'd0 : context_hint[5:0];
+
+  always_comb begin
+    for (int i = 0; i < OFFSET_COPIES; i++) begin
+      shift_offset[i] = fresh_select ? fresh_offset : offset_copy[i];
+    end
+  end
+
   // Extract the header at the three beats it can start in, one before the walker's beat up to one
   // after it. The skip and the previous-beat flag settle late, so they only pick the candidate.
   front_header_extract #(
     .BYTES      (36),
-    .CANDIDATES (3)
+    .CANDIDATES (3),
+    .COPIES     (OFFSET_COPIES)
   ) u_extract (
     .entries (ring_entries),
-    .offset  (extract_offset),
+    .offset  (shift_offset),
     .header  (candidates)
   );
 
@@ -464,9 +500,16 @@ module dispatcher #(
   // Segment end
   assign end_step = ~walk_event & meta_beat.last & ~skip;
   assign end_copy_active = walk_state.copy_valid & ~walk_state.copy_store;
+  // At a load the copy ends where the resumed part ends, which is the nearer of the slot's end and
+  // the element's end, so compare each with the beat directly instead of adding up the position
+  logic load_cut;
+
+  assign load_cut = ({1'b0, 8'd255 - walk_state.copy_count} + 9'd1 > {2'd0, meta_beat.bytes})
+                  & (walk_state.distance > {18'd0, meta_beat.bytes});
   assign end_copy_cut = end_copy_active
-                      & ($signed({walk_element[10], walk_element} + {3'd0, walk_copy_length})
-                         > $signed({5'd0, meta_beat.bytes}));
+                      & (need_load ? load_cut
+                                   : ($signed({element[10], element} + {3'd0, copy_length})
+                                      > $signed({5'd0, meta_beat.bytes})));
   assign end_drop = end_copy_cut & meta_beat.flow_end;
 
   assign end_state_copy_count = 8'({1'b0, meta_beat.bytes} - walk_element[7:0]);
@@ -510,6 +553,19 @@ module dispatcher #(
     end
   end
 
+  // Space for a drop at the segment end. Its slot is the walker's own, also at a load, because a
+  // flow start clears the copy and so never drops here.
+  logic drop_space;
+
+  always_comb begin
+    drop_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (walk_state.copy_slot[5:2] == 4'(e)) begin
+        drop_space = channel_space[e];
+      end
+    end
+  end
+
   // A resumed copy whose channel is full waits in one pending register, so the walker goes on
   logic         pending_valid;
   logic [5:0]   pending_slot;
@@ -535,7 +591,7 @@ module dispatcher #(
                  & present_beat
                  & (~need_load | load_go)
                  & ~walk_blocked
-                 & (~(end_step & end_drop) | (walk_space & ~pending_hit_end))
+                 & (~(end_step & end_drop) | (drop_space & ~pending_hit_end))
                  & (~end_step | ~writeback_valid | writeback_ready);
 
   // A load commits on its own, so that the framer's queue sees a short path. It waits while a copy
@@ -1111,6 +1167,23 @@ module dispatcher #(
     .expire_take      (expire_take)
   );
 
+  // Next extract position, which the shifter's copies follow
+  always_comb begin
+    offset_next = vstart_offset;
+    if (phase == PHASE_WALK) begin
+      if (load_go) begin
+        offset_next = extract_offset;
+      end
+      if (walk_go && !walk_event && end_step) begin
+        offset_next = end_state.distance[5:0] - {1'b0, end_state.seen};
+      end else if (walk_go) begin
+        offset_next = extract_offset;
+      end
+    end else if (event_go) begin
+      offset_next = event_settle.offset;
+    end
+  end
+
   // Walker registers
 
   always_ff @(posedge clk) begin
@@ -1149,7 +1222,7 @@ module dispatcher #(
             if (walk_event) begin
               state <= probe_state;
               element <= skip ? element_less(walk_element, 8'd64) : walk_element;
-              walker_beat <= walker_beat + {6'd0, skip};
+              walker_beat <= skip ? walker_plus_one : walker_beat;
               copy_length <= walk_copy_length;
               phase <= PHASE_EVENT;
               vstart_offset <= extract_offset;
@@ -1158,7 +1231,7 @@ module dispatcher #(
               state <= end_state;
               element <= 11'h600;
               copy_length <= walk_copy_length;
-              walker_beat <= walker_beat + 7'd1;
+              walker_beat <= walker_plus_one;
               at_start <= 1'b1;
               vstart_offset <= end_state.distance[5:0] - {1'b0, end_state.seen};
               vstart_previous <= end_state.distance < {20'd0, end_state.seen};
@@ -1167,7 +1240,7 @@ module dispatcher #(
               state <= advance_state;
               element <= element_less(walk_element, advance_two ? 8'd128 : 8'd64);
               copy_length <= walk_copy_length;
-              walker_beat <= walker_beat + (advance_two ? 7'd2 : 7'd1);
+              walker_beat <= advance_two ? walker_plus_two : walker_plus_one;
               vstart_offset <= extract_offset;
               vstart_previous <= advance_state.distance < {20'd0, advance_state.seen};
             end
@@ -1182,9 +1255,9 @@ module dispatcher #(
             vstart_offset <= event_settle.offset;
             vstart_previous <= event_settle.previous;
             if (event_advance_two) begin
-              walker_beat <= walker_beat + 7'd2;
+              walker_beat <= walker_plus_two;
             end else if (event_advance_one) begin
-              walker_beat <= walker_beat + 7'd1;
+              walker_beat <= walker_plus_one;
             end
             if (element_ok) begin
               element <= element_less(event_element_next,
@@ -1214,11 +1287,19 @@ module dispatcher #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < 4; k++) begin
-        ring_position[k] <= 3'(k - 1);
+        for (int part = 0; part < 4; part++) begin
+          ring_position[k][part] <= 3'(k - 1);
+        end
       end
     end else if (!sweep) begin
       for (int k = 0; k < 4; k++) begin
-        ring_position[k] <= ring_position[k] + {1'b0, walker_advance};
+        for (int part = 0; part < 4; part++) begin
+          case (walker_advance)
+            2'd1: ring_position[k][part] <= ring_position[k][part] + 3'd1;
+            2'd2: ring_position[k][part] <= ring_position[k][part] + 3'd2;
+            default: ring_position[k][part] <= ring_position[k][part];
+          endcase
+        end
       end
     end
   end
@@ -1631,14 +1712,31 @@ module dispatcher #(
     end
   end
 
-  logic [6:0] window_span;
-  logic [6:0] hold_max;
+  logic [7:0] hold_max;
   logic       channels_empty;
 
-  // Take the ring occupancy straight from the two pointers. Both are registers, so the port's flow
-  // control no longer waits for the walker's step decision.
-  assign window_span = newest - walker_beat;
-  assign window_beats = (window_span > 7'd15) ? 4'd15 : 4'(window_span);
+  // Form the ring occupancy for each step that the walker can take, so that its late step decision
+  // only selects one
+  logic [6:0] window_span;
+  logic [3:0] window_step [3];
+
+  assign window_span = (beat_valid ? beat_address + 7'd1 : newest) - walker_beat;
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      logic [6:0] span;
+      span = window_span - 7'(step);
+      window_step[step] = (span > 7'd15) ? 4'd15 : 4'(span);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_beats <= 4'd0;
+    end else begin
+      window_beats <= window_step[walker_advance];
+    end
+  end
 
   // Register each channel's age first, since the port needs the figure only for its limit
   logic [6:0] hold_age [ENGINES];
@@ -1653,17 +1751,26 @@ module dispatcher #(
     end
   end
 
-  // Take the oldest held beat by a tree of compares, not a chain
+  // Register the walker's, the pending job's and the job register's ages like the channels' ages,
+  // one beat older to cover the cycle, then take the oldest by a tree of compares
+  logic [7:0] own_age [3];
+
+  always_ff @(posedge clk) begin
+    own_age[0] <= {1'b0, 7'(newest - walker_beat)} + 8'd1;
+    own_age[1] <= pending_valid ? {1'b0, 7'(newest - pending_source[12:6])} + 8'd1 : 8'd0;
+    own_age[2] <= (job_q_any && !job_q_drop) ? {1'b0, 7'(newest - job_q_source[12:6])} + 8'd1 : 8'd0;
+  end
+
   always_comb begin
-    logic [6:0] age [16];
+    logic [7:0] age [16];
     for (int i = 0; i < 16; i++) begin
-      age[i] = 7'd0;
+      age[i] = 8'd0;
     end
-    age[0] = newest - walker_beat;
-    age[1] = pending_valid ? 7'(newest - pending_source[12:6]) : 7'd0;
-    age[2] = (job_q_any && !job_q_drop) ? 7'(newest - job_q_source[12:6]) : 7'd0;
+    for (int i = 0; i < 3; i++) begin
+      age[i] = own_age[i];
+    end
     for (int e = 0; e < ENGINES; e++) begin
-      age[3 + e] = hold_age[e];
+      age[3 + e] = {1'b0, hold_age[e]};
     end
     for (int width = 8; width >= 1; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
@@ -1678,7 +1785,7 @@ module dispatcher #(
       held_beats <= 8'd0;
       front_idle <= 1'b0;
     end else begin
-      held_beats <= {1'b0, hold_max} + 8'd1;
+      held_beats <= hold_max + 8'd1;
       front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
                   & ~writeback_valid & ~pending_valid & ~job_q_any & ~cut_q_any
                   & ~window_first_valid & ~window_second_pending & ~window_second_valid

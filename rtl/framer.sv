@@ -88,6 +88,7 @@ module framer #(
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
+  logic               queue_writeback [QUEUE_DEPTH];
   logic               queue_push;
   logic               queue_pop;
   logic               queue_empty;
@@ -310,10 +311,18 @@ module framer #(
         queue_hint[i] <= forward_hint;
         queue_start[i] <= read_stage2_start;
         queue_end[i] <= read_stage2_end;
-      end else if (writeback_accept && queue_flow[i] == writeback_flow) begin
+      end else if (queue_writeback[i]) begin
         queue_data[i] <= writeback_data;
         queue_hint[i] <= writeback_hint;
       end
+    end
+  end
+
+  // Compare every queue entry with the write-back at once, so that the head's choice only selects
+  // a match bit instead of comparing after the queue select
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_writeback[i] = writeback_accept & (queue_flow[i] == writeback_flow);
     end
   end
 
@@ -331,7 +340,7 @@ module framer #(
       next_hint = queue_hint[queue_head];
       next_start = queue_start[queue_head];
       next_end = queue_end[queue_head];
-      if (writeback_accept && next_flow == writeback_flow) begin
+      if (queue_writeback[queue_head]) begin
         next_data = writeback_data;
         next_hint = writeback_hint;
       end

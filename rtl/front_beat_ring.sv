@@ -1,6 +1,8 @@
 // Recent beats for the dispatcher
 
-module front_beat_ring (
+module front_beat_ring #(
+  parameter int PARTS = 4
+) (
   input  logic          clk,
 
   // Beat write
@@ -8,8 +10,8 @@ module front_beat_ring (
   input  logic [2:0]    write_index,
   input  logic [511:0]  write_data,
 
-  // Four consecutive entries, each by its own registered position
-  input  logic [2:0]    read_position [4],
+  // Four consecutive entries, each part of each by its own registered position
+  input  logic [2:0]    read_position [4][PARTS],
   output logic [2047:0] entries
 );
 
@@ -21,9 +23,13 @@ module front_beat_ring (
     end
   end
 
-  // Each output has its own copy of the position, so no select drives more than one beat's width
+  // Each part of an output has its own copy of the position, so no select drives more than a part
+  localparam int PART_BITS = 512 / PARTS;
+
   for (genvar k = 0; k < 4; k++) begin : g_read
-    assign entries[512*k +: 512] = entry[read_position[k]];
+    for (genvar part = 0; part < PARTS; part++) begin : g_part
+      assign entries[512*k + PART_BITS*part +: PART_BITS] = entry[read_position[k][part]][PART_BITS*part +: PART_BITS];
+    end
   end
 
 endmodule

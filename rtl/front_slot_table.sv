@@ -84,6 +84,26 @@ module front_slot_table #(
 
   assign tick = prescale == 10'd1023;
 
+  // Register a park before it reaches the slot state, since it comes from the walker's late step
+  // decision. A resume or drop of the slot in the next cycle wins over it, and the owner check sees
+  // it through the bypass below.
+  logic       park_q;
+  logic [5:0] park_slot_q;
+  logic [9:0] park_flow_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_q <= 1'b0;
+    end else begin
+      park_q <= park_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_slot_q <= park_slot;
+    park_flow_q <= park_flow;
+  end
+
   // Slot state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,12 +119,12 @@ module front_slot_table #(
           busy[s] <= 1'b0;
         end
 
-        if (park_valid && park_slot == 6'(s)) begin
-          waiting[s] <= 1'b1;
-        end else if ((resume_valid && resume_slot == 6'(s))
-                     || (unpark_valid && unpark_slot == 6'(s))
-                     || (expire_take && expire_slot == 6'(s))) begin
+        if ((resume_valid && resume_slot == 6'(s))
+            || (unpark_valid && unpark_slot == 6'(s))
+            || (expire_take && expire_slot == 6'(s))) begin
           waiting[s] <= 1'b0;
+        end else if (park_q && park_slot_q == 6'(s)) begin
+          waiting[s] <= 1'b1;
         end
       end
     end
@@ -112,8 +132,8 @@ module front_slot_table #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (park_valid && park_slot == 6'(s)) begin
-        owner[s] <= park_flow;
+      if (park_q && park_slot_q == 6'(s)) begin
+        owner[s] <= park_flow_q;
         age[s] <= 2'd0;
       end else if (age_epoch && waiting[s] && age[s] != 2'd2) begin
         age[s] <= age[s] + 2'd1;
@@ -123,10 +143,10 @@ module front_slot_table #(
 
   // Owner check for a resumed copy
   always_comb begin
-    query_hit = 1'b0;
+    query_hit = park_q & (park_slot_q == query_slot) & (park_flow_q == query_flow);
     for (int s = 0; s < SLOTS; s++) begin
-      if (query_slot == 6'(s)) begin
-        query_hit = waiting[s] & (owner[s] == query_flow);
+      if (query_slot == 6'(s) && waiting[s] && owner[s] == query_flow) begin
+        query_hit = 1'b1;
       end
     end
   end

@@ -470,12 +470,23 @@ module front_tb;
       errors++;
     end
 
+    // Check the shifter's copies of the extract position
+    for (int i = 0; i < 8; i++) begin
+      if (!rst && u_dispatcher.offset_copy[i] != u_dispatcher.vstart_offset) begin
+        $display("ERROR extract position copy %0d is %0d, not %0d", i, u_dispatcher.offset_copy[i],
+                 u_dispatcher.vstart_offset);
+        errors++;
+      end
+    end
+
     // Check the ring's copies of the walker's beat
     for (int k = 0; k < 4; k++) begin
-      if (!rst && u_dispatcher.ring_position[k] != 3'(u_dispatcher.walker_beat[2:0] + 3'(k) - 3'd1)) begin
-        $display("ERROR ring position %0d is %0d with the walker at beat %0d", k, u_dispatcher.ring_position[k],
-                 u_dispatcher.walker_beat);
-        errors++;
+      for (int part = 0; part < 4; part++) begin
+        if (!rst && u_dispatcher.ring_position[k][part] != 3'(u_dispatcher.walker_beat[2:0] + 3'(k) - 3'd1)) begin
+          $display("ERROR ring position %0d.%0d is %0d with the walker at beat %0d", k, part,
+                   u_dispatcher.ring_position[k][part], u_dispatcher.walker_beat);
+          errors++;
+        end
       end
     end
 
