@@ -308,7 +308,6 @@ module dispatcher #(
   logic [8:0]   walk_copy_length;
   logic [8:0]   resume_count;
   logic         short_resume_fits;
-  logic [8:0]   resume_total;
   logic         resume_job;
   logic         load_drop;
   logic [3:0]   walk_engine;
@@ -377,8 +376,13 @@ module dispatcher #(
   assign drop_at_load = context_flow_start | (context_short_end & ~short_resume_fits);
   assign resume_job = need_load & ~drop_at_load & base_copy_slot & query_hit;
   assign load_drop = need_load & drop_at_load & base_copy_slot & query_hit;
-  assign resume_total = ({16'd0, resume_count} > walk_state.distance)
-                      ? 9'(walk_state.distance) : resume_count;
+  // The resumed copy ends at the element's end when that comes first, else at the slot's end. Form
+  // the sum beside the compare instead of after it.
+  logic       resume_short;
+  logic [8:0] resume_end;
+
+  assign resume_short = {16'd0, resume_count} > walk_state.distance;
+  assign resume_end = {1'b0, walk_state.copy_count} + 9'(walk_state.distance);
 
   always_comb begin
     walk_element = element;
@@ -386,7 +390,7 @@ module dispatcher #(
     if (need_load) begin
       if (!walk_state.copy_store) begin
         walk_element = -{3'd0, walk_state.copy_count};
-        walk_copy_length = {1'b0, walk_state.copy_count} + resume_total;
+        walk_copy_length = resume_short ? resume_end : 9'd256;
       end else begin
         walk_element = 11'd4 - {6'd0, walk_state.seen};
         walk_copy_length = 9'd0;
@@ -1304,6 +1308,24 @@ module dispatcher #(
     end
   end
 
+  // Room left in the NetBIOS message, formed for the walker's own state and for the framer's head
+  // at once, so that the load only selects
+  function automatic logic [24:0] room_left(input context_t value);
+    return value.nb_end - value.distance + {20'd0, value.seen} - 25'd4;
+  endfunction
+
+  logic [24:0] event_room_next;
+
+  always_comb begin
+    if (need_load && context_flow_start) begin
+      event_room_next = -25'd4;
+    end else if (need_load && !continuation) begin
+      event_room_next = room_left(head);
+    end else begin
+      event_room_next = room_left(state);
+    end
+  end
+
   // Event registers
   always_ff @(posedge clk) begin
     if (phase == PHASE_WALK) begin
@@ -1312,7 +1334,7 @@ module dispatcher #(
       end
       event_vstart <= walk_vstart[7:0];
       event_available <= (walk_available > 9'd36) ? 6'd36 : 6'(walk_available);
-      event_room <= walk_state.nb_end - walk_state.distance + {20'd0, walk_state.seen} - 25'd4;
+      event_room <= event_room_next;
     end
   end
 
@@ -1752,7 +1774,7 @@ module dispatcher #(
   end
 
   // Register the walker's, the pending job's and the job register's ages like the channels' ages,
-  // one beat older to cover the cycle, then take the oldest by a tree of compares
+  // one beat older to cover the cycle
   logic [7:0] own_age [3];
 
   always_ff @(posedge clk) begin
@@ -1761,7 +1783,11 @@ module dispatcher #(
     own_age[2] <= (job_q_any && !job_q_drop) ? {1'b0, 7'(newest - job_q_source[12:6])} + 8'd1 : 8'd0;
   end
 
-  always_comb begin
+  // Halve the candidates twice, register the four that are left one beat older, and take the
+  // oldest of those in the next cycle
+  logic [7:0] age_quarter [4];
+
+  always_ff @(posedge clk) begin
     logic [7:0] age [16];
     for (int i = 0; i < 16; i++) begin
       age[i] = 8'd0;
@@ -1772,12 +1798,21 @@ module dispatcher #(
     for (int e = 0; e < ENGINES; e++) begin
       age[3 + e] = {1'b0, hold_age[e]};
     end
-    for (int width = 8; width >= 1; width = width / 2) begin
+    for (int width = 8; width >= 4; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
         age[i] = (age[2*i + 1] > age[2*i]) ? age[2*i + 1] : age[2*i];
       end
     end
-    hold_max = age[0];
+    for (int i = 0; i < 4; i++) begin
+      age_quarter[i] <= age[i] + 8'd1;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] half [2];
+    half[0] = (age_quarter[1] > age_quarter[0]) ? age_quarter[1] : age_quarter[0];
+    half[1] = (age_quarter[3] > age_quarter[2]) ? age_quarter[3] : age_quarter[2];
+    hold_max = (half[1] > half[0]) ? half[1] : half[0];
   end
 
   always_ff @(posedge clk) begin
