@@ -46,15 +46,15 @@ A write-back at a segment's end goes into a post buffer of four entries, one per
 Dispatcher
 ----------
 
-The dispatcher walks the ring of the eight newest beats with one pointer, the walker. In a walk cycle it advances one or two beats, loads a segment's context at its first beat, or ends the segment and writes the state back. When a boundary falls in the beat, it extracts 36 header bytes into registers and spends the next cycle on the event: the header checks, the next boundary, the slot and the copy job. Every boundary that the event can reach is settled in parallel, so the header checks only select one of them. The ring and the header shifter read by copies of the walker's pointer and of the extract position, and the unit bench checks that every copy equals its original.
+The dispatcher walks the ring of the eight newest beats with one pointer, the walker. In a walk cycle it advances one or two beats, loads a segment's context at its first beat, or ends the segment and writes the state back. When a boundary falls in the beat, it extracts 36 header bytes into registers and spends the next cycle on the event: the header checks, the next boundary, the slot and the copy job. Every boundary that the event can reach is settled in parallel, so the header checks only select one of them. An event that skips a NetBIOS message of another type (a keepalive, for example) reaching past the segment's last beat also ends the segment, so a two-beat segment that opens with one takes two cycles instead of three. A segment that ends its flow still takes an ordinary end step. The ring and the header shifter read by copies of the walker's pointer and of the extract position, and the unit bench checks that every copy equals its original.
 
 A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy. The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
 
-A decoded element takes the slot that the slot table offers. The table prefers an engine whose copy channel is idle, and the first two words of the element are then written from the header registers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late: any release, expiry or load in the cycle clears it.
+A decoded element takes the slot that the slot table offers. The table prefers an engine whose copy channel is idle, and the first two words of the element are then written from the header registers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late, because any release, expiry or load in the cycle clears it.
 
-While the walker holds an event, its own beat is final for every copy channel, because every job already issued ends at or before the event. The channels may then read that beat. Without this, the element before the held one could wait for the beat in which the held one starts, and neither would move.
+A channel reads only beats before the frontier, which is normally the walker's own beat, because a segment end there may still cut its job. While the walker holds an event, the frontier moves one beat on, because every job already issued ends at or before the event. Without this, the element before the held one could wait for the beat in which the held one starts, and neither would move.
 
-Jobs, cuts and that frontier pass one register on the way to the channels, which stand beside their engines, so a channel works one cycle behind the walker. The space that the walker sees for a channel counts the job in that register, and the held-beat count includes its source beat. Each queued job carries its shape (first and last lane, steps) and its first lane, so a load in the channel only selects them. A park of a cut element is also registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
+Jobs, cuts and the frontier pass one register on the way to the channels, which stand beside their engines, so a channel works one cycle behind the walker. The space that the walker sees for a channel counts the job in that register, and the held-beat count includes its source beat. Each queued job carries its shape (first and last lane, steps) and its first lane, so a load in the channel only selects them. A park of a cut element is also registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
 
 Front end to engines
 --------------------

@@ -966,16 +966,23 @@ module dispatcher #(
     logic [24:0] distance;
     logic [5:0]  offset;
     logic        previous;
+    logic        finish;
+    logic [24:0] end_distance;
   } settle_t;
 
+  // A boundary that lies past the next beat, when that beat ends the segment, also finishes the
+  // segment, so the event can do the segment end as well
   function automatic settle_t settle(input logic [25:0] position, input logic [4:0] seen,
-                                     input logic beat_last, input logic next_open);
+                                     input logic beat_last, input logic next_open, input logic next_last,
+                                     input logic [6:0] next_bytes);
     settle_t result;
     result.one = ~beat_last & ~position[25] & (position[24:0] >= 25'd64);
     result.two = result.one & next_open & (position[24:0] >= 25'd128);
     result.distance = less_beats(position[24:0], result.two ? 2'd2 : {1'b0, result.one});
     result.offset = position[5:0] - {1'b0, seen};
     result.previous = result.distance < {20'd0, seen};
+    result.finish = result.one & next_last & (position[24:0] >= 25'd64 + {18'd0, next_bytes});
+    result.end_distance = position[24:0] - 25'd64 - {18'd0, next_bytes};
     return result;
   endfunction
 
@@ -987,12 +994,17 @@ module dispatcher #(
   logic        next_open;
   logic [24:0] event_nb_end;
 
+  logic        next_last;
+
   assign next_open = present_next & ~meta_next.last;
+  assign next_last = present_next & meta_next.last;
   assign settle_cut = settle({{18{event_vstart[7]}}, event_vstart} + {20'd0, event_available},
-                             5'(event_available), meta_beat.last, next_open);
-  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open);
-  assign settle_next = settle(event_element_wide + {2'd0, next_command}, 5'd4, meta_beat.last, next_open);
-  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open);
+                             5'(event_available), meta_beat.last, next_open, next_last, meta_next.bytes);
+  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open, next_last,
+                              meta_next.bytes);
+  assign settle_next = settle(event_element_wide + {2'd0, next_command}, 5'd4, meta_beat.last, next_open,
+                              next_last, meta_next.bytes);
+  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open, next_last, meta_next.bytes);
 
   always_comb begin
     if (cut_any) begin
@@ -1008,6 +1020,22 @@ module dispatcher #(
 
   assign event_advance_one = event_settle.one;
   assign event_advance_two = event_settle.two;
+
+  // Finish the segment in the event when it skips a NetBIOS message of another type (a keepalive)
+  // that reaches past the segment's last beat. A two-beat segment that opens with one then takes two
+  // cycles, not three. Only that outcome qualifies, because its check is early and it leaves no
+  // copy behind. A flow end still takes the ordinary segment end, which handles drops.
+  logic     event_finish;
+  context_t finish_state;
+
+  assign event_finish = (phase == PHASE_EVENT) & skip_type & settle_type.finish
+                      & ~meta_next.flow_end & (~writeback_valid | writeback_ready);
+
+  always_comb begin
+    finish_state = event_state;
+    finish_state.distance = settle_type.end_distance;
+    finish_state.nb_end = settle_type.end_distance;
+  end
 
   // The message end moves with the walker like the distance
   always_comb begin
@@ -1184,7 +1212,7 @@ module dispatcher #(
         offset_next = extract_offset;
       end
     end else if (event_go) begin
-      offset_next = event_settle.offset;
+      offset_next = event_finish ? settle_type.end_distance[5:0] : event_settle.offset;
     end
   end
 
@@ -1268,6 +1296,15 @@ module dispatcher #(
                                       event_advance_two ? 8'd128 : (event_advance_one ? 8'd64 : 8'd0));
               copy_length <= copy_total;
             end
+            if (event_finish) begin
+              state <= finish_state;
+              element <= 11'h600;
+              walker_beat <= walker_plus_two;
+              at_start <= 1'b1;
+              vstart_offset <= settle_type.end_distance[5:0];
+              vstart_previous <= 1'b0;
+              continuation <= present_after & (meta_after.flow == meta_next.flow);
+            end
           end
         end
       endcase
@@ -1284,7 +1321,7 @@ module dispatcher #(
     end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
       walker_advance = (end_step || !advance_two) ? 2'd1 : 2'd2;
     end else if (phase == PHASE_EVENT && event_go) begin
-      walker_advance = event_advance_two ? 2'd2 : {1'b0, event_advance_one};
+      walker_advance = (event_advance_two || event_finish) ? 2'd2 : {1'b0, event_advance_one};
     end
   end
 
@@ -1382,17 +1419,19 @@ module dispatcher #(
   always_ff @(posedge clk) begin
     if (rst) begin
       writeback_valid <= 1'b0;
-    end else if (walk_go && end_step) begin
+    end else if ((walk_go && end_step) || (event_go && event_finish)) begin
       writeback_valid <= 1'b1;
     end else if (writeback_ready) begin
       writeback_valid <= 1'b0;
     end
   end
 
+  // Load the write-back register in every cycle in which it is free, so that only the phase picks its
+  // source and the step decision stays off its enable
   always_ff @(posedge clk) begin
-    if (walk_go && end_step) begin
+    if (!writeback_valid || writeback_ready) begin
       writeback_flow <= walk_flow;
-      writeback_data <= end_state;
+      writeback_data <= (phase == PHASE_EVENT) ? finish_state : end_state;
     end
   end
 
