@@ -129,6 +129,8 @@ module dispatcher #(
   // Walker state
   phase_t       phase;
   logic [6:0]   walker_beat;
+  logic [6:0]   walker_plus_one;
+  logic [6:0]   walker_plus_two;
   logic [6:0]   newest;
   logic         at_start;
   logic [5:0]   vstart_offset;
@@ -144,6 +146,7 @@ module dispatcher #(
   meta_t        meta_beat;
   meta_t        meta_next;
   meta_t        meta_after;
+  logic [2:0]   ring_position [4][4];
   logic [2047:0] ring_entries;
   logic [287:0] candidates [3];
   logic [287:0] extract;
@@ -165,11 +168,14 @@ module dispatcher #(
   logic         candidate_valid;
   logic [5:0]   candidate_slot;
   logic         candidate_window;
+  logic         all_parked;
   logic         query_hit;
   logic         expire_valid;
   logic [5:0]   expire_slot;
   logic         expire_take;
   logic         channel_space [ENGINES];
+  logic         channel_room [ENGINES];
+  logic         channel_vacant [ENGINES];
   logic         channel_window [ENGINES];
   logic         channel_empty [ENGINES];
   logic         channel_begin [ENGINES];
@@ -261,13 +267,15 @@ module dispatcher #(
     end
   end
 
-  front_beat_ring u_ring (
-    .clk         (clk),
-    .write_valid (beat_valid),
-    .write_index (beat_address[2:0]),
-    .write_data  (beat_data),
-    .read_index  (walker_beat[2:0]),
-    .entries     (ring_entries)
+  front_beat_ring #(
+    .PARTS (4)
+  ) u_ring (
+    .clk           (clk),
+    .write_valid   (beat_valid),
+    .write_index   (beat_address[2:0]),
+    .write_data    (beat_data),
+    .read_position (ring_position),
+    .entries       (ring_entries)
   );
 
   // Walk: load, skip, segment end and header extract
@@ -300,7 +308,6 @@ module dispatcher #(
   logic [8:0]   walk_copy_length;
   logic [8:0]   resume_count;
   logic         short_resume_fits;
-  logic [8:0]   resume_total;
   logic         resume_job;
   logic         load_drop;
   logic [3:0]   walk_engine;
@@ -317,6 +324,8 @@ module dispatcher #(
   logic [7:0]   end_state_copy_count;
   logic [9:0]   walk_flow;
 
+  assign walker_plus_one = walker_beat + 7'd1;
+  assign walker_plus_two = walker_beat + 7'd2;
   assign meta_beat = meta[walker_beat[2:0]];
   assign meta_next = meta[3'(walker_beat[2:0] + 3'd1)];
   assign meta_after = meta[3'(walker_beat[2:0] + 3'd2)];
@@ -367,8 +376,13 @@ module dispatcher #(
   assign drop_at_load = context_flow_start | (context_short_end & ~short_resume_fits);
   assign resume_job = need_load & ~drop_at_load & base_copy_slot & query_hit;
   assign load_drop = need_load & drop_at_load & base_copy_slot & query_hit;
-  assign resume_total = ({16'd0, resume_count} > walk_state.distance)
-                      ? 9'(walk_state.distance) : resume_count;
+  // The resumed copy ends at the element's end when that comes first, else at the slot's end. Form
+  // the sum beside the compare instead of after it.
+  logic       resume_short;
+  logic [8:0] resume_end;
+
+  assign resume_short = {16'd0, resume_count} > walk_state.distance;
+  assign resume_end = {1'b0, walk_state.copy_count} + 9'(walk_state.distance);
 
   always_comb begin
     walk_element = element;
@@ -376,7 +390,7 @@ module dispatcher #(
     if (need_load) begin
       if (!walk_state.copy_store) begin
         walk_element = -{3'd0, walk_state.copy_count};
-        walk_copy_length = {1'b0, walk_state.copy_count} + resume_total;
+        walk_copy_length = resume_short ? resume_end : 9'd256;
       end else begin
         walk_element = 11'd4 - {6'd0, walk_state.seen};
         walk_copy_length = 9'd0;
@@ -438,14 +452,44 @@ module dispatcher #(
     end
   end
 
+  // Give each part of the shifter its own copy of the position and its own select, so that no
+  // select fans out to the whole shifter. The copies follow the same next value as vstart_offset.
+  localparam int OFFSET_COPIES = 8;
+
+  logic [5:0] offset_next;
+  logic [5:0] offset_copy [OFFSET_COPIES];
+  logic [5:0] shift_offset [OFFSET_COPIES];
+  logic       fresh_select;
+  logic [5:0] fresh_offset;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OFFSET_COPIES; i++) begin
+      if (rst) begin
+        offset_copy[i] <= 6'd0;
+      end else if (!sweep) begin
+        offset_copy[i] <= offset_next;
+      end
+    end
+  end
+
+  assign fresh_select = need_load & (context_flow_start | ~continuation);
+  assign fresh_offset = context_flow_start ? 6'd0 : context_hint[5:0];
+
+  always_comb begin
+    for (int i = 0; i < OFFSET_COPIES; i++) begin
+      shift_offset[i] = fresh_select ? fresh_offset : offset_copy[i];
+    end
+  end
+
   // Extract the header at the three beats it can start in, one before the walker's beat up to one
   // after it. The skip and the previous-beat flag settle late, so they only pick the candidate.
   front_header_extract #(
     .BYTES      (36),
-    .CANDIDATES (3)
+    .CANDIDATES (3),
+    .COPIES     (OFFSET_COPIES)
   ) u_extract (
     .entries (ring_entries),
-    .offset  (extract_offset),
+    .offset  (shift_offset),
     .header  (candidates)
   );
 
@@ -460,9 +504,16 @@ module dispatcher #(
   // Segment end
   assign end_step = ~walk_event & meta_beat.last & ~skip;
   assign end_copy_active = walk_state.copy_valid & ~walk_state.copy_store;
+  // At a load the copy ends where the resumed part ends, which is the nearer of the slot's end and
+  // the element's end, so compare each with the beat directly instead of adding up the position
+  logic load_cut;
+
+  assign load_cut = ({1'b0, 8'd255 - walk_state.copy_count} + 9'd1 > {2'd0, meta_beat.bytes})
+                  & (walk_state.distance > {18'd0, meta_beat.bytes});
   assign end_copy_cut = end_copy_active
-                      & ($signed({walk_element[10], walk_element} + {3'd0, walk_copy_length})
-                         > $signed({5'd0, meta_beat.bytes}));
+                      & (need_load ? load_cut
+                                   : ($signed({element[10], element} + {3'd0, copy_length})
+                                      > $signed({5'd0, meta_beat.bytes})));
   assign end_drop = end_copy_cut & meta_beat.flow_end;
 
   assign end_state_copy_count = 8'({1'b0, meta_beat.bytes} - walk_element[7:0]);
@@ -506,6 +557,19 @@ module dispatcher #(
     end
   end
 
+  // Space for a drop at the segment end. Its slot is the walker's own, also at a load, because a
+  // flow start clears the copy and so never drops here.
+  logic drop_space;
+
+  always_comb begin
+    drop_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (walk_state.copy_slot[5:2] == 4'(e)) begin
+        drop_space = channel_space[e];
+      end
+    end
+  end
+
   // A resumed copy whose channel is full waits in one pending register, so the walker goes on
   logic         pending_valid;
   logic [5:0]   pending_slot;
@@ -531,13 +595,29 @@ module dispatcher #(
                  & present_beat
                  & (~need_load | load_go)
                  & ~walk_blocked
-                 & (~(end_step & end_drop) | (walk_space & ~pending_hit_end))
+                 & (~(end_step & end_drop) | (drop_space & ~pending_hit_end))
                  & (~end_step | ~writeback_valid | writeback_ready);
 
-  // A load commits on its own, so that the framer's queue sees a short path
-  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid
-                 & (~load_drop | walk_space)
-                 & (~resume_job | resume_direct | resume_park);
+  // A load commits on its own, so that the framer's queue sees a short path. It waits while a copy
+  // that the context names might need a channel or the pending register that is not free, which
+  // covers every resume or drop that could not go on. The owner check and the drop decision stay
+  // off this path.
+  logic load_block;
+  logic load_space;
+
+  always_comb begin
+    load_space = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (base_state.copy_slot[5:2] == 4'(e)) begin
+        load_space = channel_space[e];
+      end
+    end
+  end
+
+  assign load_block = base_copy_slot
+                    & ((pending_valid & (~load_space | pending_hit_load))
+                       | (~load_space & (context_flow_start | context_short_end)));
+  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
 
   // Merge the bytes seen before a cut into the extract
@@ -642,6 +722,7 @@ module dispatcher #(
   logic         store_resume;
   logic         has_bytes;
   logic         slot_ok;
+  logic         slot_wait;
   logic         need_window;
   logic         use_window;
   logic [5:0]   window_limit;
@@ -760,6 +841,10 @@ module dispatcher #(
   assign store_resume = state.seen > 5'd4;
   assign has_bytes = ~store_resume | (state.copy_valid & state.copy_store);
   assign slot_ok = element_ok & decodable & has_bytes & candidate_valid;
+
+  // Wait for a slot while one is still being copied or decoded, and skip only when every slot waits
+  // for a later segment
+  assign slot_wait = element_ok & decodable & has_bytes & ~candidate_valid & ~all_parked;
   assign need_window = store_resume;
   assign use_window = candidate_window;
   assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
@@ -796,6 +881,7 @@ module dispatcher #(
   assign event_go = (phase == PHASE_EVENT)
                   & (~event_job | event_space)
                   & ~(slot_ok & need_window & ~use_window)
+                  & ~slot_wait
                   & ~path_hold;
 
   // Path slot of the compound
@@ -869,14 +955,100 @@ module dispatcher #(
     end
   end
 
-  assign event_advance_one = ~meta_beat.last & ~boundary[25] & (boundary[24:0] >= 25'd64);
-  assign event_advance_two = event_advance_one & present_next & ~meta_next.last & (boundary[24:0] >= 25'd128);
   assign event_element_next = {{3{event_element[7]}}, event_element};
 
-  logic [24:0] event_final_distance;
+  // Settle each possible boundary on its own: the beats to advance, the distance left and the next
+  // extract position. The header checks then only select one, instead of feeding a compare and a
+  // subtract after the select.
+  typedef struct packed {
+    logic        one;
+    logic        two;
+    logic [24:0] distance;
+    logic [5:0]  offset;
+    logic        previous;
+    logic        finish;
+    logic [24:0] end_distance;
+  } settle_t;
 
-  assign event_final_distance = less_beats(boundary[24:0],
-                                           event_advance_two ? 2'd2 : (event_advance_one ? 2'd1 : 2'd0));
+  // A boundary that lies past the next beat, when that beat ends the segment, also finishes the
+  // segment, so the event can do the segment end as well
+  function automatic settle_t settle(input logic [25:0] position, input logic [4:0] seen,
+                                     input logic beat_last, input logic next_open, input logic next_last,
+                                     input logic [6:0] next_bytes);
+    settle_t result;
+    result.one = ~beat_last & ~position[25] & (position[24:0] >= 25'd64);
+    result.two = result.one & next_open & (position[24:0] >= 25'd128);
+    result.distance = less_beats(position[24:0], result.two ? 2'd2 : {1'b0, result.one});
+    result.offset = position[5:0] - {1'b0, seen};
+    result.previous = result.distance < {20'd0, seen};
+    result.finish = result.one & next_last & (position[24:0] >= 25'd64 + {18'd0, next_bytes});
+    result.end_distance = position[24:0] - 25'd64 - {18'd0, next_bytes};
+    return result;
+  endfunction
+
+  settle_t     settle_cut;
+  settle_t     settle_type;
+  settle_t     settle_next;
+  settle_t     settle_end;
+  settle_t     event_settle;
+  logic        next_open;
+  logic [24:0] event_nb_end;
+
+  logic        next_last;
+
+  assign next_open = present_next & ~meta_next.last;
+  assign next_last = present_next & meta_next.last;
+  assign settle_cut = settle({{18{event_vstart[7]}}, event_vstart} + {20'd0, event_available},
+                             5'(event_available), meta_beat.last, next_open, next_last, meta_next.bytes);
+  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open, next_last,
+                              meta_next.bytes);
+  assign settle_next = settle(event_element_wide + {2'd0, next_command}, 5'd4, meta_beat.last, next_open,
+                              next_last, meta_next.bytes);
+  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open, next_last, meta_next.bytes);
+
+  always_comb begin
+    if (cut_any) begin
+      event_settle = settle_cut;
+    end else if (skip_type) begin
+      event_settle = settle_type;
+    end else if (element_ok && !next_zero) begin
+      event_settle = settle_next;
+    end else begin
+      event_settle = settle_end;
+    end
+  end
+
+  assign event_advance_one = event_settle.one;
+  assign event_advance_two = event_settle.two;
+
+  // Finish the segment in the event when it skips a NetBIOS message of another type (a keepalive)
+  // that reaches past the segment's last beat. A two-beat segment that opens with one then takes two
+  // cycles, not three. Only that outcome qualifies, because its check is early and it leaves no
+  // copy behind. A flow end still takes the ordinary segment end, which handles drops.
+  logic     event_finish;
+  context_t finish_state;
+
+  assign event_finish = (phase == PHASE_EVENT) & skip_type & settle_type.finish
+                      & ~meta_next.flow_end & (~writeback_valid | writeback_ready);
+
+  always_comb begin
+    finish_state = event_state;
+    finish_state.distance = settle_type.end_distance;
+    finish_state.nb_end = settle_type.end_distance;
+  end
+
+  // The message end moves with the walker like the distance
+  always_comb begin
+    if (cut_nb || skip_type) begin
+      event_nb_end = event_settle.distance;
+    end else if (event_settle.two) begin
+      event_nb_end = less_beats(message_end[24:0], 2'd2);
+    end else if (event_settle.one) begin
+      event_nb_end = less_beats(message_end[24:0], 2'd1);
+    end else begin
+      event_nb_end = message_end[24:0];
+    end
+  end
 
   // Jobs, cuts and slot table requests
 
@@ -1006,6 +1178,8 @@ module dispatcher #(
     .candidate_valid  (candidate_valid),
     .candidate_slot   (candidate_slot),
     .candidate_window (candidate_window),
+    .all_parked       (all_parked),
+    .resume_possible  (need_load),
     .channel_idle     (channel_window),
     .channel_space    (channel_space),
     .release_valid    (release_valid),
@@ -1024,6 +1198,23 @@ module dispatcher #(
     .expire_slot      (expire_slot),
     .expire_take      (expire_take)
   );
+
+  // Next extract position, which the shifter's copies follow
+  always_comb begin
+    offset_next = vstart_offset;
+    if (phase == PHASE_WALK) begin
+      if (load_go) begin
+        offset_next = extract_offset;
+      end
+      if (walk_go && !walk_event && end_step) begin
+        offset_next = end_state.distance[5:0] - {1'b0, end_state.seen};
+      end else if (walk_go) begin
+        offset_next = extract_offset;
+      end
+    end else if (event_go) begin
+      offset_next = event_finish ? settle_type.end_distance[5:0] : event_settle.offset;
+    end
+  end
 
   // Walker registers
 
@@ -1063,7 +1254,7 @@ module dispatcher #(
             if (walk_event) begin
               state <= probe_state;
               element <= skip ? element_less(walk_element, 8'd64) : walk_element;
-              walker_beat <= walker_beat + {6'd0, skip};
+              walker_beat <= skip ? walker_plus_one : walker_beat;
               copy_length <= walk_copy_length;
               phase <= PHASE_EVENT;
               vstart_offset <= extract_offset;
@@ -1072,7 +1263,7 @@ module dispatcher #(
               state <= end_state;
               element <= 11'h600;
               copy_length <= walk_copy_length;
-              walker_beat <= walker_beat + 7'd1;
+              walker_beat <= walker_plus_one;
               at_start <= 1'b1;
               vstart_offset <= end_state.distance[5:0] - {1'b0, end_state.seen};
               vstart_previous <= end_state.distance < {20'd0, end_state.seen};
@@ -1081,7 +1272,7 @@ module dispatcher #(
               state <= advance_state;
               element <= element_less(walk_element, advance_two ? 8'd128 : 8'd64);
               copy_length <= walk_copy_length;
-              walker_beat <= walker_beat + (advance_two ? 7'd2 : 7'd1);
+              walker_beat <= advance_two ? walker_plus_two : walker_plus_one;
               vstart_offset <= extract_offset;
               vstart_previous <= advance_state.distance < {20'd0, advance_state.seen};
             end
@@ -1091,25 +1282,84 @@ module dispatcher #(
           if (event_go) begin
             phase <= PHASE_WALK;
             state <= event_state;
-            vstart_offset <= boundary[5:0] - {1'b0, boundary_seen};
-            vstart_previous <= event_final_distance < {20'd0, boundary_seen};
+            state.distance <= event_settle.distance;
+            state.nb_end <= event_nb_end;
+            vstart_offset <= event_settle.offset;
+            vstart_previous <= event_settle.previous;
             if (event_advance_two) begin
-              walker_beat <= walker_beat + 7'd2;
-              state.distance <= less_beats(event_state.distance, 2'd2);
-              state.nb_end <= less_beats(event_state.nb_end, 2'd2);
+              walker_beat <= walker_plus_two;
             end else if (event_advance_one) begin
-              walker_beat <= walker_beat + 7'd1;
-              state.distance <= less_beats(event_state.distance, 2'd1);
-              state.nb_end <= less_beats(event_state.nb_end, 2'd1);
+              walker_beat <= walker_plus_one;
             end
             if (element_ok) begin
               element <= element_less(event_element_next,
                                       event_advance_two ? 8'd128 : (event_advance_one ? 8'd64 : 8'd0));
               copy_length <= copy_total;
             end
+            if (event_finish) begin
+              state <= finish_state;
+              element <= 11'h600;
+              walker_beat <= walker_plus_two;
+              at_start <= 1'b1;
+              vstart_offset <= settle_type.end_distance[5:0];
+              vstart_previous <= 1'b0;
+              continuation <= present_after & (meta_after.flow == meta_next.flow);
+            end
           end
         end
       endcase
+    end
+  end
+
+  // Follow the walker with the ring's own copies of its beat, one before it up to two after it
+  logic [1:0] walker_advance;
+
+  always_comb begin
+    walker_advance = 2'd0;
+    if (phase == PHASE_WALK && walk_go && walk_event) begin
+      walker_advance = {1'b0, skip};
+    end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
+      walker_advance = (end_step || !advance_two) ? 2'd1 : 2'd2;
+    end else if (phase == PHASE_EVENT && event_go) begin
+      walker_advance = (event_advance_two || event_finish) ? 2'd2 : {1'b0, event_advance_one};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int part = 0; part < 4; part++) begin
+          ring_position[k][part] <= 3'(k - 1);
+        end
+      end
+    end else if (!sweep) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int part = 0; part < 4; part++) begin
+          case (walker_advance)
+            2'd1: ring_position[k][part] <= ring_position[k][part] + 3'd1;
+            2'd2: ring_position[k][part] <= ring_position[k][part] + 3'd2;
+            default: ring_position[k][part] <= ring_position[k][part];
+          endcase
+        end
+      end
+    end
+  end
+
+  // Room left in the NetBIOS message, formed for the walker's own state and for the framer's head
+  // at once, so that the load only selects
+  function automatic logic [24:0] room_left(input context_t value);
+    return value.nb_end - value.distance + {20'd0, value.seen} - 25'd4;
+  endfunction
+
+  logic [24:0] event_room_next;
+
+  always_comb begin
+    if (need_load && context_flow_start) begin
+      event_room_next = -25'd4;
+    end else if (need_load && !continuation) begin
+      event_room_next = room_left(head);
+    end else begin
+      event_room_next = room_left(state);
     end
   end
 
@@ -1121,7 +1371,7 @@ module dispatcher #(
       end
       event_vstart <= walk_vstart[7:0];
       event_available <= (walk_available > 9'd36) ? 6'd36 : 6'(walk_available);
-      event_room <= walk_state.nb_end - walk_state.distance + {20'd0, walk_state.seen} - 25'd4;
+      event_room <= event_room_next;
     end
   end
 
@@ -1169,17 +1419,19 @@ module dispatcher #(
   always_ff @(posedge clk) begin
     if (rst) begin
       writeback_valid <= 1'b0;
-    end else if (walk_go && end_step) begin
+    end else if ((walk_go && end_step) || (event_go && event_finish)) begin
       writeback_valid <= 1'b1;
     end else if (writeback_ready) begin
       writeback_valid <= 1'b0;
     end
   end
 
+  // Load the write-back register in every cycle in which it is free, so that only the phase picks its
+  // source and the step decision stays off its enable
   always_ff @(posedge clk) begin
-    if (walk_go && end_step) begin
+    if (!writeback_valid || writeback_ready) begin
       writeback_flow <= walk_flow;
-      writeback_data <= end_state;
+      writeback_data <= (phase == PHASE_EVENT) ? finish_state : end_state;
     end
   end
 
@@ -1321,32 +1573,91 @@ module dispatcher #(
 
   // Copy channels
 
+  // While the walker holds an element start, every job already issued ends at or before it, so the
+  // walker's own beat is final for them. The element before can then finish its copy and free its
+  // slot while the walker waits for one.
+  logic [6:0] copy_frontier;
+
+  assign copy_frontier = walker_beat + {6'd0, phase == PHASE_EVENT};
+
+  // Register jobs, cuts and the frontier before the channels, which stand beside their engines. The
+  // channels then run one cycle behind the walker, and all three keep their order.
+  logic         channel_job [ENGINES];
+  logic         channel_cut [ENGINES];
+  logic [6:0]   channel_frontier [ENGINES];
+  logic         job_q_drop;
+  logic [1:0]   job_q_slot;
+  logic [12:0]  job_q_source;
+  logic [7:0]   job_q_start;
+  logic [8:0]   job_q_end;
+  logic         job_q_header_valid;
+  logic [4:0]   job_q_header_byte;
+  logic [1:0]   cut_q_slot;
+  logic [8:0]   cut_q_end;
+  logic         job_q_any;
+  logic         cut_q_any;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        channel_job[e] <= 1'b0;
+        channel_cut[e] <= 1'b0;
+      end
+      job_q_any <= 1'b0;
+      cut_q_any <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        channel_job[e] <= job_valid & (job_slot[5:2] == 4'(e));
+        channel_cut[e] <= cut_valid & (cut_slot[5:2] == 4'(e));
+      end
+      job_q_any <= job_valid;
+      cut_q_any <= cut_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_q_drop <= job_drop;
+    job_q_slot <= job_slot[1:0];
+    job_q_source <= job_source;
+    job_q_start <= job_start;
+    job_q_end <= job_end;
+    job_q_header_valid <= job_header_valid;
+    job_q_header_byte <= job_header_byte;
+    cut_q_slot <= cut_slot[1:0];
+    cut_q_end <= cut_end;
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_frontier[e] <= copy_frontier;
+    end
+  end
+
+  // A job in the register takes one more place in its channel's queue
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_space[e] = channel_job[e] ? channel_vacant[e] : channel_room[e];
+    end
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_channel
-    logic job_here;
-    logic cut_here;
-
-    assign job_here = job_valid & (job_slot[5:2] == 4'(e));
-    assign cut_here = cut_valid & (cut_slot[5:2] == 4'(e));
-
     front_copy_channel u_channel (
       .clk              (clk),
       .rst              (rst),
-      .job_valid        (job_here),
-      .job_drop         (job_drop),
-      .job_slot         (job_slot[1:0]),
-      .job_source       (job_source),
-      .job_start        (job_start),
-      .job_end          (job_end),
-      .job_header_valid (job_header_valid),
-      .job_header_byte  (job_header_byte),
-      .job_space        (channel_space[e]),
+      .job_valid        (channel_job[e]),
+      .job_drop         (job_q_drop),
+      .job_slot         (job_q_slot),
+      .job_source       (job_q_source),
+      .job_start        (job_q_start),
+      .job_end          (job_q_end),
+      .job_header_valid (job_q_header_valid),
+      .job_header_byte  (job_q_header_byte),
+      .job_space        (channel_room[e]),
+      .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),
       .empty            (channel_empty[e]),
       .job_begin        (channel_begin[e]),
-      .cut_valid        (cut_here),
-      .cut_slot         (cut_slot[1:0]),
-      .cut_end          (cut_end),
-      .frontier         (walker_beat),
+      .cut_valid        (channel_cut[e]),
+      .cut_slot         (cut_q_slot),
+      .cut_end          (cut_q_end),
+      .frontier         (channel_frontier[e]),
       .hold_valid       (channel_hold_valid[e]),
       .hold_beat        (channel_hold[e]),
       .request          (channel_request[e]),
@@ -1462,21 +1773,29 @@ module dispatcher #(
     end
   end
 
-  logic [6:0] newest_next;
-  logic [6:0] walker_next;
-  logic [6:0] hold_max;
+  logic [7:0] hold_max;
   logic       channels_empty;
 
-  assign newest_next = beat_valid ? beat_address + 7'd1 : newest;
+  // Form the ring occupancy for each step that the walker can take, so that its late step decision
+  // only selects one
+  logic [6:0] window_span;
+  logic [3:0] window_step [3];
+
+  assign window_span = (beat_valid ? beat_address + 7'd1 : newest) - walker_beat;
 
   always_comb begin
-    walker_next = walker_beat;
-    if (phase == PHASE_WALK && walk_go && walk_event) begin
-      walker_next = walker_beat + {6'd0, skip};
-    end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
-      walker_next = walker_beat + ((end_step || !advance_two) ? 7'd1 : 7'd2);
-    end else if (phase == PHASE_EVENT && event_go) begin
-      walker_next = walker_beat + (event_advance_two ? 7'd2 : (event_advance_one ? 7'd1 : 7'd0));
+    for (int step = 0; step < 3; step++) begin
+      logic [6:0] span;
+      span = window_span - 7'(step);
+      window_step[step] = (span > 7'd15) ? 4'd15 : 4'(span);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_beats <= 4'd0;
+    end else begin
+      window_beats <= window_step[walker_advance];
     end
   end
 
@@ -1493,28 +1812,57 @@ module dispatcher #(
     end
   end
 
-  always_comb begin
-    hold_max = newest - walker_beat;
-    if (pending_valid && 7'(newest - pending_source[12:6]) > hold_max) begin
-      hold_max = 7'(newest - pending_source[12:6]);
+  // Register the walker's, the pending job's and the job register's ages like the channels' ages,
+  // one beat older to cover the cycle
+  logic [7:0] own_age [3];
+
+  always_ff @(posedge clk) begin
+    own_age[0] <= {1'b0, 7'(newest - walker_beat)} + 8'd1;
+    own_age[1] <= pending_valid ? {1'b0, 7'(newest - pending_source[12:6])} + 8'd1 : 8'd0;
+    own_age[2] <= (job_q_any && !job_q_drop) ? {1'b0, 7'(newest - job_q_source[12:6])} + 8'd1 : 8'd0;
+  end
+
+  // Halve the candidates twice, register the four that are left one beat older, and take the
+  // oldest of those in the next cycle
+  logic [7:0] age_quarter [4];
+
+  always_ff @(posedge clk) begin
+    logic [7:0] age [16];
+    for (int i = 0; i < 16; i++) begin
+      age[i] = 8'd0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      age[i] = own_age[i];
     end
     for (int e = 0; e < ENGINES; e++) begin
-      if (hold_age[e] > hold_max) begin
-        hold_max = hold_age[e];
+      age[3 + e] = {1'b0, hold_age[e]};
+    end
+    for (int width = 8; width >= 4; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        age[i] = (age[2*i + 1] > age[2*i]) ? age[2*i + 1] : age[2*i];
       end
     end
+    for (int i = 0; i < 4; i++) begin
+      age_quarter[i] <= age[i] + 8'd1;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] half [2];
+    half[0] = (age_quarter[1] > age_quarter[0]) ? age_quarter[1] : age_quarter[0];
+    half[1] = (age_quarter[3] > age_quarter[2]) ? age_quarter[3] : age_quarter[2];
+    hold_max = (half[1] > half[0]) ? half[1] : half[0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_beats <= 8'd0;
-      window_beats <= 4'd0;
       front_idle <= 1'b0;
     end else begin
-      held_beats <= {1'b0, hold_max} + 8'd1;
-      window_beats <= (7'(newest_next - walker_next) > 7'd15) ? 4'd15 : 4'(newest_next - walker_next);
+      held_beats <= hold_max + 8'd1;
       front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
-                  & ~writeback_valid & ~pending_valid & ~window_first_valid & ~window_second_pending & ~window_second_valid
+                  & ~writeback_valid & ~pending_valid & ~job_q_any & ~cut_q_any
+                  & ~window_first_valid & ~window_second_pending & ~window_second_valid
                   & channels_empty;
     end
   end
