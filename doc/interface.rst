@@ -406,7 +406,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RO
      - 0
-     - Decoded elements skipped because no slot was free
+     - Decoded elements skipped because cut elements held every slot, or both header stores were taken
    * - 0x0034
      - ``SLOT_TIMEOUTS``
      - core

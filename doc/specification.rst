@@ -57,7 +57,7 @@ Throughput
 
 The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 GHz, so a 400GbE port loads it to 55%. The shortest Ethernet frame takes 84 byte times on the line (64 bytes, preamble and gap), so a port carries at most 595 million segments a second, which is one segment every 2.37 core cycles.
 
-An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the message is skipped and counted, and the port does not stall for it.
+An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
 Memories
 --------
