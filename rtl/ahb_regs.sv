@@ -67,6 +67,12 @@ module ahb_regs #(
   localparam logic [2:0] PHASE_CORE_REQUEST = 3'd4;
   localparam logic [2:0] PHASE_CORE_DONE = 3'd5;
 
+  // A request cut by the fabric reset can still reach the core up to four
+  // core_clk cycles later, and its acknowledge needs three fabric_clk cycles
+  // to come back. Six fabric_clk cycles after the release cover both at the
+  // specified clocks, so no new request is raised before then.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+
   // Fabric side
   logic        accept;
   logic        address_known;
@@ -75,8 +81,12 @@ module ahb_regs #(
   logic        legal;
   logic [31:0] fabric_read_data;
   logic [2:0]  phase_q;
+  logic [2:0]  settle_q;
   logic        scratch_write_q;
   logic [31:0] scratch_q;
+  logic [4:0]  access_index_q;
+  logic        access_write_q;
+  logic        raise;
   logic        request_q;
   logic [4:0]  index_q;
   logic        write_q;
@@ -152,15 +162,15 @@ module ahb_regs #(
   end
 
   // Sequence the data phase
+  assign raise = (phase_q == PHASE_CORE_WAIT) && !acknowledge_sync && (settle_q == 3'd0);
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       phase_q <= PHASE_IDLE;
       scratch_write_q <= 1'b0;
+      access_index_q <= INDEX_CONTROL;
+      access_write_q <= 1'b0;
       request_q <= 1'b0;
-      index_q <= INDEX_CONTROL;
-      write_q <= 1'b0;
-      write_bit_q <= 1'b0;
-      write_age_q <= 8'd0;
       hrdata <= 32'd0;
     end else begin
       scratch_write_q <= 1'b0;
@@ -169,11 +179,9 @@ module ahb_regs #(
           phase_q <= PHASE_ERROR_SECOND;
         end
         PHASE_CORE_WAIT: begin
-          if (!acknowledge_sync) begin
+          if (raise) begin
             phase_q <= PHASE_CORE_REQUEST;
             request_q <= 1'b1;
-            write_bit_q <= hwdata[0];
-            write_age_q <= hwdata[15:8];
           end
         end
         PHASE_CORE_REQUEST: begin
@@ -193,8 +201,8 @@ module ahb_regs #(
               phase_q <= PHASE_ERROR_FIRST;
             end else if (core_access) begin
               phase_q <= PHASE_CORE_WAIT;
-              index_q <= core_index;
-              write_q <= hwrite;
+              access_index_q <= core_index;
+              access_write_q <= hwrite;
             end else begin
               scratch_write_q <= hwrite && (haddr[3:2] == 2'd2);
               hrdata <= fabric_read_data;
@@ -202,6 +210,28 @@ module ahb_regs #(
           end
         end
       endcase
+    end
+  end
+
+  // Hold off new requests after a fabric reset
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      settle_q <= SETTLE_CYCLES;
+    end else if (settle_q != 3'd0) begin
+      settle_q <= settle_q - 3'd1;
+    end
+  end
+
+  // Load the request data as the request rises
+  // The core samples these registers whenever it sees a request, including
+  // one that a fabric reset has just cut, so the reset leaves them alone and
+  // they change only with the next request.
+  always_ff @(posedge fabric_clk) begin
+    if (raise && !fabric_rst) begin
+      index_q <= access_index_q;
+      write_q <= access_write_q;
+      write_bit_q <= hwdata[0];
+      write_age_q <= hwdata[15:8];
     end
   end
 

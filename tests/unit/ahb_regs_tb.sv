@@ -134,6 +134,44 @@ module ahb_regs_tb;
     end
   end
 
+  // Check that the request data hold still while the core can serve them
+  logic [14:0] request_fields;
+  logic [14:0] raised_fields;
+  logic        request_before = 1'b0;
+
+  assign request_fields = {u_ahb_regs.index_q, u_ahb_regs.write_q, u_ahb_regs.write_bit_q, u_ahb_regs.write_age_q};
+
+  always @(posedge fabric_clk) begin
+    #0.01;
+    if (u_ahb_regs.request_q && !request_before) begin
+      raised_fields = request_fields;
+    end
+    request_before = u_ahb_regs.request_q;
+  end
+
+  always @(posedge clk) begin
+    if (u_ahb_regs.serve && (request_fields !== raised_fields)) begin
+      fail($sformatf("core served request data 0x%04h, raised with 0x%04h", request_fields, raised_fields));
+    end
+  end
+
+  // Count pulses that follow a core reset
+  bit watch_core_reset = 1'b0;
+  bit core_reset_seen = 1'b0;
+  int pulses_after_reset = 0;
+  int late_pulses = 0;
+  int writes_taken = 0;
+
+  always @(posedge clk) begin
+    if (!watch_core_reset) begin
+      core_reset_seen = 1'b0;
+    end else if (rst) begin
+      core_reset_seen = 1'b1;
+    end else if (core_reset_seen && (bist_start || counter_clear)) begin
+      pulses_after_reset++;
+    end
+  end
+
   task automatic fabric_step(int cycles = 1);
     repeat (cycles) @(posedge fabric_clk);
     #0.1;
@@ -184,6 +222,21 @@ module ahb_regs_tb;
   task automatic wait_core_ready();
     while (!sweep_done) @(posedge clk);
     fabric_step(4);
+  endtask
+
+  task automatic reset_fabric(int cycles);
+    fabric_rst = 1'b1;
+    fabric_step(cycles);
+    fabric_rst = 1'b0;
+  endtask
+
+  task automatic reset_core(int cycles);
+    @(posedge clk);
+    #0.1;
+    rst = 1'b1;
+    repeat (cycles) @(posedge clk);
+    #0.1;
+    rst = 1'b0;
   endtask
 
   logic [31:0] data;
@@ -393,6 +446,82 @@ module ahb_regs_tb;
       wait_core_ready();
       check_read(16'h0010, 32'h0000_0001);
       write(16'h0010, 32'h0000_0701);
+    end
+
+    $display("ahb_regs_tb: BIST start, then each reset alone");
+    start_pulses = 0;
+    clear_pulses = 0;
+    write(16'h0010, 32'h0000_2A01);
+    write(16'h0100, 32'h0000_0001);
+    repeat (4) @(posedge clk);
+    if (start_pulses != 1) fail($sformatf("%0d BIST start pulses after one start, expected 1", start_pulses));
+    reset_fabric(4);
+    repeat (40) @(posedge clk);
+    if (start_pulses != 1) fail("BIST started by a fabric reset alone");
+    reset_core(4);
+    repeat (40) @(posedge clk);
+    if (start_pulses != 1) fail("BIST started by a core reset alone");
+    wait_core_ready();
+    repeat (40) @(posedge clk);
+    if (start_pulses != 1) fail("BIST started after the core reset ended");
+    if (clear_pulses != 0) fail("counters cleared by a reset alone");
+    check_read(16'h0010, 32'h0000_0001);
+
+    $display("ahb_regs_tb: fabric reset in each cycle of a BIST start or counter clear");
+    write(16'h0010, 32'h0000_2A01);
+    for (int offset = 0; offset < 24; offset++) begin
+      start_pulses = 0;
+      clear_pulses = 0;
+      fork
+        begin
+          transfer(1'b1, offset[0] ? 16'h0014 : 16'h0100, 3'd2, 32'h0000_0001, OKAY, data);
+        end
+        begin
+          fabric_step(offset / 2 + 1);
+          reset_fabric(4);
+        end
+      join
+      late_pulses = start_pulses + clear_pulses;
+      writes_taken += late_pulses;
+      if (late_pulses > 1) fail($sformatf("one write in flight gave %0d pulses", late_pulses));
+      write(16'h0008, 32'h0000_0000);
+      repeat (20) @(posedge clk);
+      if (start_pulses + clear_pulses != late_pulses) fail("pulse after the fabric reset had ended");
+      check_read(16'h0010, 32'h0000_2A01);
+    end
+    $display("ahb_regs_tb: %0d of 24 writes cut by the fabric reset took effect", writes_taken);
+    write(16'h0010, 32'h0000_0001);
+
+    $display("ahb_regs_tb: core reset in each cycle of a BIST start or counter clear");
+    for (int offset = 0; offset < 24; offset++) begin
+      logic response;
+      pulses_after_reset = 0;
+      watch_core_reset = 1'b1;
+      fork
+        begin
+          hsel = 1'b1;
+          htrans = 2'b10;
+          haddr = offset[0] ? 16'h0014 : 16'h0100;
+          hwrite = 1'b1;
+          hsize = 3'd2;
+          fabric_step();
+          hsel = 1'b0;
+          htrans = 2'b00;
+          hwdata = 32'h0000_0001;
+          while (!hreadyout) fabric_step();
+          response = hresp;
+          fabric_step();
+        end
+        begin
+          repeat (offset / 2 + 1) @(posedge clk);
+          reset_core(4);
+        end
+      join
+      wait_core_ready();
+      repeat (40) @(posedge clk);
+      watch_core_reset = 1'b0;
+      if (pulses_after_reset != 0) fail($sformatf("%0d pulses after a core reset at offset %0d", pulses_after_reset, offset));
+      check_read(16'h0010, 32'h0000_0001);
     end
 
     $display("ahb_regs_tb: most wait states %0d", most_waits);
