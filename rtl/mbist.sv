@@ -129,13 +129,6 @@ module mbist #(
   logic              sel_a_q;
   logic              sel_b_q;
   logic              sel_c_q;
-  logic              a_read_q;
-  logic              a_value_q;
-  logic              b_read_q;
-  logic              b_value_q;
-  logic              c_read_q;
-  logic              c_half_read_q;
-  logic              c_value_q;
   logic [7:0]        address_delay_q [0:3];
   logic [MACROS-1:0] fail_q;
   logic              done_q;
@@ -337,37 +330,25 @@ module mbist #(
   end
 
   // Time the compares to the registered read data
+  // Each wrapper registers the compare once more beside its macro, so the
+  // compare leaves here one cycle before the read data are registered.
   always_ff @(posedge controller_clk) begin
     if (rst) begin
-      a_read_q <= 1'b0;
-      a_value_q <= 1'b0;
       a_cmp <= 1'b0;
       a_expect <= 1'b0;
-      b_read_q <= 1'b0;
-      b_value_q <= 1'b0;
       b_cmp <= 1'b0;
       b_expect <= 1'b0;
-      c_read_q <= 1'b0;
-      c_half_read_q <= 1'b0;
-      c_value_q <= 1'b0;
       c_cmp <= 1'b0;
       c_half_cmp <= 1'b0;
       c_expect <= 1'b0;
     end else begin
-      a_read_q <= a_en && !a_we;
-      a_value_q <= a_data;
-      a_cmp <= a_read_q;
-      a_expect <= a_value_q;
-      b_read_q <= b_en && !b_we;
-      b_value_q <= b_data;
-      b_cmp <= b_read_q;
-      b_expect <= b_value_q;
-      c_read_q <= c_rd_en;
-      c_half_read_q <= c_half_rd_en;
-      c_value_q <= c_data;
-      c_cmp <= c_read_q;
-      c_half_cmp <= c_half_read_q;
-      c_expect <= c_value_q;
+      a_cmp <= a_en && !a_we;
+      a_expect <= a_data;
+      b_cmp <= b_en && !b_we;
+      b_expect <= b_data;
+      c_cmp <= c_rd_en;
+      c_half_cmp <= c_half_rd_en;
+      c_expect <= c_data;
     end
   end
 

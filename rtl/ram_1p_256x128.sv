@@ -24,6 +24,8 @@ module ram_1p_256x128 (
   logic [127:0] macro_rd_data;
   logic         all_ones;
   logic         any_one;
+  logic         cmp_q;
+  logic         expect_q;
 
   // Select test inputs
   assign macro_en = bist_sel ? bist_en : en;
@@ -46,11 +48,19 @@ module ram_1p_256x128 (
   end
 
   // Compare with solid background
+  // The controller sends the compare one cycle ahead and it is registered here,
+  // because its wire from the west strip and its fanout into the compare do
+  // not fit in the cycle with the reduction of the read data.
+  always_ff @(posedge clk) begin
+    cmp_q <= bist_cmp;
+    expect_q <= bist_expect;
+  end
+
   assign all_ones = &rd_data;
   assign any_one = |rd_data;
 
   always_ff @(posedge clk) begin
-    bist_fail <= bist_cmp & (bist_expect ? ~all_ones : any_one);
+    bist_fail <= cmp_q & (expect_q ? ~all_ones : any_one);
   end
 
 endmodule

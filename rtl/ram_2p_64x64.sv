@@ -28,6 +28,8 @@ module ram_2p_64x64 (
   logic [63:0] macro_wr_mask;
   logic        all_ones;
   logic        any_one;
+  logic        cmp_q;
+  logic        expect_q;
 
   // Select test inputs
   assign macro_rd_en = bist_sel ? bist_rd_en : rd_en;
@@ -55,11 +57,19 @@ module ram_2p_64x64 (
   end
 
   // Compare with solid background
+  // The controller sends the compare one cycle ahead and it is registered here,
+  // because its wire from the west strip and its fanout into the compare do
+  // not fit in the cycle with the reduction of the read data.
+  always_ff @(posedge clk) begin
+    cmp_q <= bist_cmp;
+    expect_q <= bist_expect;
+  end
+
   assign all_ones = &rd_data;
   assign any_one = |rd_data;
 
   always_ff @(posedge clk) begin
-    bist_fail <= bist_cmp & (bist_expect ? ~all_ones : any_one);
+    bist_fail <= cmp_q & (expect_q ? ~all_ones : any_one);
   end
 
 endmodule
