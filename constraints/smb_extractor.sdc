@@ -100,15 +100,11 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Core reset
-# core_rst_n is asynchronous. It clears the reset synchronizer and reaches the AND gates behind the s_axis_tready
-# and rec_valid registers, so it is bounded within one core period and has no hold check. In shift mode
-# test_mode passes the pin straight to the core's reset, and the tester drives it like the scan inputs.
+# core_rst_n is asynchronous and reaches only the first stage of its two-flop synchronizer, so like the other
+# crossings it is bounded within one core period and has no hold check. In shift mode test_mode passes the pin
+# straight to the core's reset and to the port gates, and the tester drives it like the scan inputs.
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core_ports -max $scan_budget [get_ports core_rst_n]
-    set_input_delay {*}$core_ports -min 0 [get_ports core_rst_n]
-} elseif {$sdc_mode eq "flow"} {
-    # The layout keeps the bound and also repairs removal at the shift mode's minimum delay
-    set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
     set_input_delay {*}$core_ports -min 0 [get_ports core_rst_n]
 } else {
     set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]

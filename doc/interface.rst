@@ -25,7 +25,7 @@ All ports of the ingress and record interfaces are sampled and driven on the ris
      - in
      - 1
      - async
-     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - Core reset, active low, taken on both edges through a two-flop synchronizer on ``core_clk``
    * - ``s_axis_tdata``
      - in
      - 512
@@ -310,6 +310,8 @@ Counted in core cycles from the cycle in which the beat is accepted (cycle 0), w
 Resets
 ------
 
+``core_rst_n`` is taken on both edges by a two-flop synchronizer on ``core_clk``. The core enters reset at the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the second rising edge after ``core_rst_n`` rises. ``s_axis_tready`` and ``rec_valid`` are register outputs, so they change only at rising edges of ``core_clk``. Both are low from the edge at which the core enters reset. ``s_axis_tready`` stays low through the release and the table sweep, and ``rec_valid`` stays low until a record is ready again. A beat accepted before that edge is discarded by the reset, and so is a record beat that was offered and not taken. In test mode (``test_mode`` high) ``core_rst_n`` reaches the core and both port gates directly.
+
 .. list-table::
    :header-rows: 1
 
@@ -317,13 +319,13 @@ Resets
      - Minimum length
      - What it does
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
-     - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. ``s_axis_tready`` and ``rec_valid`` fall in the same cycle as ``core_rst_n`` (asynchronously), so no beat is taken or offered on the edge where the reset takes effect. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
+     - 6 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
+     - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
    * - ``fabric_rst_n``
-     - 4 ``fabric_clk`` cycles, and 4 ``core_clk`` cycles when a register access is in flight
+     - 4 ``fabric_clk`` cycles
      - Clears the AHB slave and the fabric registers. A core register access in flight is abandoned and its result discarded. The core keeps running. The slave takes a transfer in the first cycle after the reset ends.
 
-Both resets may be asserted together, in any order and at any time.
+Both resets may be asserted together, in any order and at any time. Neither reset starts BIST or clears the counters by itself. The effect of a core register write that a reset cuts is given in section AHB registers.
 
 AHB registers
 -------------
@@ -467,6 +469,8 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - First failing address of group A (7:0), B (15:8) and C (23:16)
 
 Counters are 32 bits and wrap. A read of a counter returns one consistent value.
+
+A write to a core register (``CONTROL``, ``COUNTER_CLEAR`` or ``BIST_CONTROL``) that a fabric reset cuts takes effect in the core once or not at all, and never after the reset has ended. The first core register access after a fabric reset can take up to six more wait states, within the bound of 16. A write that a core reset cuts can leave no trace, because the reset clears the core registers and the BIST controller.
 
 Memory BIST
 -----------

@@ -3,7 +3,7 @@
 module egress (
   input  logic         clk,
   input  logic         rst,
-  input  logic         reset_n_async,
+  input  logic         port_reset_n,
   input  logic         hold,
 
   input  logic         record_valid,
@@ -130,10 +130,10 @@ module egress (
   end
 
   // Drive the record port
-  // The core reset falls asynchronously, so it is gated in after the register
-  // to keep a beat from being taken on the edge where the reset takes effect.
+  // port_reset_n is a register of its own beside this port. It falls on the
+  // edge where the core enters reset, a cycle before out_valid_q is cleared.
   assign rec_data = stage_q[0];
-  assign rec_valid = out_valid_q && reset_n_async;
+  assign rec_valid = out_valid_q && port_reset_n;
 
   // Tell pairing whether a record can start
   always_ff @(posedge clk) begin

@@ -6,7 +6,7 @@ module ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         reset_n_async,
+  input  logic         port_reset_n,
   input  logic         sweep,
   input  logic         bist_hold,
   input  logic         port_enable,
@@ -97,8 +97,10 @@ module ingress #(
     end
   end
 
-  // The reset takes the port down at once, ahead of the synchronous clear
-  assign s_axis_tready = tready_q & reset_n_async;
+  // Take the port down on the edge where the core enters reset
+  // port_reset_n is a register of its own beside this port, so the gate adds
+  // no path from the core's reset tree to the pin.
+  assign s_axis_tready = tready_q & port_reset_n;
 
   assign accept = s_axis_tvalid & tready_q;
 

@@ -41,12 +41,17 @@ module smb_extractor #(
   localparam int MACROS = 28 + 2 * ENGINES;
 
   // Core reset
-  logic core_reset_n_sync;
-  logic core_reset_n;
-  logic rst;
-  logic fabric_rst;
+  logic [2:0] core_reset_n_sync;
+  logic       core_reset_n;
+  logic       ingress_reset_n;
+  logic       egress_reset_n;
+  logic       rst;
+  logic       fabric_rst;
 
-  reset_sync u_core_reset (
+  // Copy 0 resets the core, copies 1 and 2 gate s_axis_tready and rec_valid
+  reset_sync #(
+    .COPIES (3)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_reset_n_sync)
@@ -54,7 +59,9 @@ module smb_extractor #(
 
   // The tester drives the core reset directly in test mode, so that every
   // register that it clears stays controllable through the scan chains.
-  assign core_reset_n = test_mode ? core_rst_n : core_reset_n_sync;
+  assign core_reset_n = test_mode ? core_rst_n : core_reset_n_sync[0];
+  assign ingress_reset_n = test_mode ? core_rst_n : core_reset_n_sync[1];
+  assign egress_reset_n = test_mode ? core_rst_n : core_reset_n_sync[2];
   assign rst = ~core_reset_n;
   assign fabric_rst = ~fabric_rst_n;
 
@@ -226,7 +233,7 @@ module smb_extractor #(
   ingress u_ingress (
     .clk             (core_clk),
     .rst             (rst),
-    .reset_n_async   (core_reset_n),
+    .port_reset_n    (ingress_reset_n),
     .sweep           (sweep),
     .bist_hold       (bist_hold),
     .port_enable     (port_enable),
@@ -470,7 +477,7 @@ module smb_extractor #(
   egress u_egress (
     .clk           (core_clk),
     .rst           (rst),
-    .reset_n_async (core_reset_n),
+    .port_reset_n  (egress_reset_n),
     .hold          (bist_hold),
     .record_valid  (record_valid),
     .record_data   (record_data),

@@ -97,7 +97,7 @@ reason = "lockup latches where a scan chain passes from fabric_clk to core_clk"
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
-reason = "asynchronous core reset, released through the two-stage synchronizer u_core_reset"
+reason = "asynchronous core reset, taken on both edges by the two-flop synchronizer u_core_reset, whose second stage has one copy for the core and one beside each of s_axis_tready and rec_valid"
 
 [[crossing]]
 scheme = "other"

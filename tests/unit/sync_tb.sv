@@ -26,15 +26,117 @@ module sync_tb;
     .q   (q)
   );
 
-  // Reset synchronizer
-  logic rst_n_in = 1'b0;
-  logic rst_n_out;
+  // Reset synchronizer and the two port gates, wired as the top level wires them
+  logic       rst_n_in = 1'b0;
+  logic [2:0] rst_n_out;
+  logic       core_rst;
 
-  reset_sync u_reset_sync (
+  reset_sync #(
+    .COPIES (3)
+  ) u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n_in),
     .rst_n_out (rst_n_out)
   );
+
+  assign core_rst = ~rst_n_out[0];
+
+  logic        sweep = 1'b0;
+  logic        tvalid = 1'b0;
+  logic        tready;
+  logic        record_valid = 1'b0;
+  logic        record_space;
+  logic        rec_valid;
+  logic [63:0] lane_rd_data [8];
+  logic        lane_rd_en [8];
+  logic [6:0]  lane_rd_addr [8];
+  logic [7:0]  ingress_fail;
+  logic [3:0]  egress_fail;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_rd_en[lane] = 1'b0;
+      lane_rd_addr[lane] = 7'd0;
+    end
+  end
+
+  ingress u_ingress (
+    .clk             (clk),
+    .rst             (core_rst),
+    .port_reset_n    (rst_n_out[1]),
+    .sweep           (sweep),
+    .bist_hold       (1'b0),
+    .port_enable     (1'b1),
+    .s_axis_tdata    ('0),
+    .s_axis_tkeep    ({64{1'b1}}),
+    .s_axis_tlast    (1'b1),
+    .s_axis_tuser    (16'd5),
+    .s_axis_tvalid   (tvalid),
+    .s_axis_tready   (tready),
+    .beat_valid      (),
+    .beat_data       (),
+    .beat_bytes      (),
+    .beat_first      (),
+    .beat_last       (),
+    .beat_flow       (),
+    .beat_flow_start (),
+    .beat_flow_end   (),
+    .beat_address    (),
+    .beat_stamp      (),
+    .cycle_stamp     (),
+    .held_beats      (8'd0),
+    .window_beats    (4'd0),
+    .ingress_empty   (),
+    .lane_rd_en      (lane_rd_en),
+    .lane_rd_addr    (lane_rd_addr),
+    .lane_rd_data    (lane_rd_data),
+    .bist_sel        (1'b0),
+    .bist_rd_en      (1'b0),
+    .bist_wr_en      (1'b0),
+    .bist_addr       (7'd0),
+    .bist_data       (1'b0),
+    .bist_cmp        (1'b0),
+    .bist_expect     (1'b0),
+    .bist_fail       (ingress_fail)
+  );
+
+  egress u_egress (
+    .clk           (clk),
+    .rst           (core_rst),
+    .port_reset_n  (rst_n_out[2]),
+    .hold          (1'b0),
+    .record_valid  (record_valid),
+    .record_data   ({1'b1, 255'd77}),
+    .record_first  (1'b1),
+    .record_space  (record_space),
+    .rec_data      (),
+    .rec_valid     (rec_valid),
+    .rec_ready     (1'b0),
+    .egress_idle   (),
+    .bist_sel      (1'b0),
+    .bist_rd_en    (1'b0),
+    .bist_wr_en    (1'b0),
+    .bist_addr     (6'd0),
+    .bist_data     (1'b0),
+    .bist_cmp      (1'b0),
+    .bist_expect   (1'b0),
+    .bist_fail     (egress_fail)
+  );
+
+  // Flag any port change away from a rising edge
+  realtime last_edge = 0;
+  bit      watch_ports = 1'b0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(tready or rec_valid) begin
+    if (watch_ports && ($realtime != last_edge)) begin
+      fail($sformatf("port changed %0.3f ns after a rising edge (tready %b, rec_valid %b)", $realtime - last_edge,
+                     tready, rec_valid));
+    end
+  end
 
   // Clock gate
   logic enable = 1'b0;
@@ -92,23 +194,74 @@ module sync_tb;
     if (q !== 1'b0) fail("synchronizer reset did not clear the first stage");
 
     $display("sync_tb: reset synchronizer");
+    step(1);
+    if (rst_n_out !== 3'b000) fail("reset not asserted after two edges");
+    #0.1;
     rst_n_in = 1'b1;
     #0.01;
-    if (rst_n_out !== 1'b0) fail("reset released without a clock");
+    if (rst_n_out !== 3'b000) fail("reset released without a clock");
     step(1);
-    if (rst_n_out !== 1'b0) fail("reset released after one edge");
+    if (rst_n_out !== 3'b000) fail("reset released after one edge");
     step(1);
-    if (rst_n_out !== 1'b1) fail("reset not released after two edges");
+    if (rst_n_out !== 3'b111) fail("reset not released after two edges");
     #0.1;
     rst_n_in = 1'b0;
     #0.01;
-    if (rst_n_out !== 1'b0) fail("reset did not assert between edges");
+    if (rst_n_out !== 3'b111) fail("reset asserted between edges");
+    step(1);
+    if (rst_n_out !== 3'b111) fail("reset asserted after one edge");
+    step(1);
+    if (rst_n_out !== 3'b000) fail("reset not asserted after two edges");
     #0.1;
     rst_n_in = 1'b1;
-    step(1);
-    if (rst_n_out !== 1'b0) fail("short reset released after one edge");
-    step(1);
-    if (rst_n_out !== 1'b1) fail("short reset not released after two edges");
+    step(2);
+    if (rst_n_out !== 3'b111) fail("short reset not released after two edges");
+
+    $display("sync_tb: port gates when core_rst_n falls between edges");
+    watch_ports = 1'b1;
+    for (int offset = 0; offset < 8; offset++) begin
+      real fall_at;
+      fall_at = (offset + 0.5) * 0.709 / 8.0;
+
+      // Open both ports
+      tvalid = 1'b1;
+      record_valid = 1'b1;
+      @(posedge clk);
+      #0.05;
+      record_valid = 1'b0;
+      step(3);
+      if (tready !== 1'b1 || rec_valid !== 1'b1) fail($sformatf("ports not open before the reset (%b %b)", tready, rec_valid));
+
+      // Lower the reset inside a cycle
+      @(posedge clk);
+      #(fall_at);
+      rst_n_in = 1'b0;
+      @(posedge clk);
+      #0.01;
+      if (tready !== 1'b1 || rec_valid !== 1'b1 || core_rst) fail($sformatf("offset %0d: reset took effect at the first edge", offset));
+      @(posedge clk);
+      #0.01;
+      if (tready !== 1'b0 || rec_valid !== 1'b0) fail($sformatf("offset %0d: ports high after the second edge", offset));
+      if (!core_rst) fail($sformatf("offset %0d: core not in reset at the second edge", offset));
+
+      // Release with the sweep running, then end the sweep
+      sweep = 1'b1;
+      step(2);
+      #(fall_at);
+      rst_n_in = 1'b1;
+      step(1);
+      if (!core_rst) fail($sformatf("offset %0d: reset released at the first edge", offset));
+      step(1);
+      if (core_rst) fail($sformatf("offset %0d: reset not released at the second edge", offset));
+      step(8);
+      if (tready !== 1'b0) fail($sformatf("offset %0d: s_axis_tready rose during the sweep", offset));
+      if (rec_valid !== 1'b0) fail($sformatf("offset %0d: rec_valid rose with no record", offset));
+      sweep = 1'b0;
+      step(2);
+      if (tready !== 1'b1) fail($sformatf("offset %0d: s_axis_tready did not rise after the sweep", offset));
+    end
+    watch_ports = 1'b0;
+    tvalid = 1'b0;
 
     $display("sync_tb: clock gate");
     count_edges("disabled", 5, 0);

@@ -7,8 +7,10 @@ module egress_tb;
   localparam int RECORDS = 2000;
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
-  logic reset_n_async = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [1:0] reset_n;
+  logic rst;
+  logic port_reset_n;
   logic hold = 1'b0;
   int   errors = 0;
   int   checks = 0;
@@ -30,10 +32,22 @@ module egress_tb;
   logic         egress_idle;
   logic [3:0]   bist_fail;
 
+  // Core reset as the top level builds it
+  reset_sync #(
+    .COPIES (2)
+  ) u_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (reset_n)
+  );
+
+  assign rst = ~reset_n[0];
+  assign port_reset_n = reset_n[1];
+
   egress u_dut (
     .clk           (clk),
     .rst           (rst),
-    .reset_n_async (reset_n_async),
+    .port_reset_n  (port_reset_n),
     .hold          (hold),
     .record_valid  (record_valid),
     .record_data   (record_data),
@@ -133,11 +147,8 @@ module egress_tb;
   initial begin
     repeat (3) @(posedge clk);
     #0.1;
-    reset_n_async = 1'b1;
-    @(posedge clk);
-    #0.1;
-    rst = 1'b0;
-    repeat (2) @(posedge clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
     #0.1;
 
     // Idle egress adds only its output register
@@ -193,30 +204,45 @@ module egress_tb;
     $display("egress_tb: %0d beats held at the stop", expected.size());
     drain();
 
-    // Core reset empties the buffer and gates rec_valid at once
+    // Core reset empties the buffer, and rec_valid falls at the edge where it takes effect
     $display("egress_tb: reset in traffic");
     ready_percent = 0;
     for (int index = 0; index < 4; index++) begin
       send_record(number++);
     end
     #0.2;
-    reset_n_async = 1'b0;
+    core_rst_n = 1'b0;
     #0.01;
     checks++;
-    if (rec_valid) begin
-      $display("ERROR: rec_valid high in reset");
+    if (!rec_valid) begin
+      $display("ERROR: rec_valid fell between clock edges");
       errors++;
     end
     @(posedge clk);
     #0.1;
-    rst = 1'b1;
+    checks++;
+    if (!rec_valid) begin
+      $display("ERROR: rec_valid fell at the first edge of the reset");
+      errors++;
+    end
+    @(posedge clk);
+    #0.01;
+    checks++;
+    if (rec_valid || !rst) begin
+      $display("ERROR: rec_valid %b and rst %b after the second edge of the reset", rec_valid, rst);
+      errors++;
+    end
     expected.delete();
     repeat (4) @(posedge clk);
     #0.1;
-    reset_n_async = 1'b1;
-    @(posedge clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
     #0.1;
-    rst = 1'b0;
+    checks++;
+    if (rst) begin
+      $display("ERROR: reset not released two edges after core_rst_n rose");
+      errors++;
+    end
     @(posedge clk);
     #0.1;
     checks++;
