@@ -110,6 +110,7 @@ module ahb_regs #(
   logic                bist_fail_q;
   logic                clear_counters;
   logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0] count_event_q;
   logic [31:0]         counter_q [0:COUNTERS-1];
   logic [63:0]         pass_wide;
   logic [31:0]         counter_read;
@@ -341,11 +342,22 @@ module ahb_regs #(
   assign count_event = {count_unpaired, count_interim, count_eviction, count_slot_timeout, count_slot_skip,
                         count_framing_error, count_transform, count_record, count_message};
 
+  // Register the events first, because they come from units across the die.
+  // The clear also drops the events of its own cycle, so that a count that
+  // meets the clear still leaves the counter at 0.
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      count_event_q <= '0;
+    end else begin
+      count_event_q <= count_event;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (rst || clear_counters) begin
         counter_q[counter] <= 32'd0;
-      end else if (count_event[counter]) begin
+      end else if (count_event_q[counter]) begin
         counter_q[counter] <= counter_q[counter] + 32'd1;
       end
     end

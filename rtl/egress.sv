@@ -136,11 +136,13 @@ module egress (
   assign rec_valid = out_valid_q && port_reset_n;
 
   // Tell pairing whether a record can start
+  // The count leaves out this cycle's read, which follows rec_ready, to keep
+  // the port input off this path. The flag can fall a beat early, never late.
   always_ff @(posedge clk) begin
     if (rst) begin
       space_q <= 1'b0;
     end else begin
-      space_q <= stored_next <= 7'(DEPTH - RECORD_RESERVE);
+      space_q <= (stored_q + 7'(write)) <= 7'(DEPTH - RECORD_RESERVE);
     end
   end
 
