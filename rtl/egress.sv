@@ -43,9 +43,10 @@ module egress (
   logic [1:0]   in_flight;
   logic [255:0] read_data;
   logic [255:0] stage_q [STAGE_ENTRIES];
+  logic [255:0] stage_stay [STAGE_ENTRIES];
+  logic [255:0] stage_shift [STAGE_ENTRIES];
   logic [1:0]   stage_count_q;
   logic [1:0]   stage_count_next;
-  logic [1:0]   push_index;
   logic         out_valid_q;
   logic         space_q;
   logic         pop;
@@ -107,7 +108,6 @@ module egress (
   // Advance the output stage
   assign keep = out_valid_q && !rec_ready;
   assign stage_count_next = hold ? 2'(keep) : (stage_count_q - 2'(pop) + 2'(push));
-  assign push_index = stage_count_q - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,13 +119,24 @@ module egress (
     end
   end
 
+  // Build each entry's next value for a pop and for no pop from registers
+  // alone, so that rec_ready steers only the last multiplexer before the flops.
+  always_comb begin
+    for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
+      stage_stay[entry] = (push && (stage_count_q == 2'(entry))) ? push_data : stage_q[entry];
+      if (push && (stage_count_q == 2'(entry + 1))) begin
+        stage_shift[entry] = push_data;
+      end else if (entry < STAGE_ENTRIES - 1) begin
+        stage_shift[entry] = stage_q[entry + 1];
+      end else begin
+        stage_shift[entry] = stage_q[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
-      if (push && (push_index == 2'(entry))) begin
-        stage_q[entry] <= push_data;
-      end else if (pop && (entry < STAGE_ENTRIES - 1)) begin
-        stage_q[entry] <= stage_q[entry + 1];
-      end
+      stage_q[entry] <= pop ? stage_shift[entry] : stage_stay[entry];
     end
   end
 
