@@ -102,7 +102,7 @@ if {$sdc_mode eq "flow"} {
 # Core reset
 # core_rst_n is asynchronous and reaches only the first stage of its two-flop synchronizer, so like the other
 # crossings it is bounded within one core period and has no hold check. In shift mode test_mode passes the pin
-# straight to the core's reset and to the port gates, and the tester drives it like the scan inputs.
+# straight to the core's reset, and the tester drives it like the scan inputs.
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core_ports -max $scan_budget [get_ports core_rst_n]
     set_input_delay {*}$core_ports -min 0 [get_ports core_rst_n]

@@ -54,6 +54,7 @@ module ingress #(
 );
 
   logic         tready_q;
+  logic         port_enable_q;
   logic         tready_next;
   logic         accept;
   logic         port_valid;
@@ -83,7 +84,7 @@ module ingress #(
   // Open the port only with room for the beats in flight. BIST closes it only
   // between segments, because the copies of a segment cut by the hold would
   // wait for bytes that can't arrive until BIST is done.
-  assign tready_next = port_enable
+  assign tready_next = port_enable_q
                      & ~sweep
                      & ~(bist_hold & ~segment_open_next)
                      & (held_beats <= 8'(BUFFER_LIMIT))
@@ -94,6 +95,15 @@ module ingress #(
       tready_q <= 1'b0;
     end else begin
       tready_q <= tready_next;
+    end
+  end
+
+  // Take the port enable from the register block in the west strip a cycle early
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_enable_q <= 1'b1;
+    end else begin
+      port_enable_q <= port_enable;
     end
   end
 

@@ -133,6 +133,9 @@ module mbist #(
   logic [MACROS-1:0] fail_q;
   logic              done_q;
   logic              sweep_armed_q;
+  logic              idle_q;
+  logic              busy_q;
+  logic              sweep_q;
 
   // Run the controller only while it has work
   assign clock_enable = rst | start | busy;
@@ -181,7 +184,7 @@ module mbist #(
         end
       end
       STATE_DRAIN: begin
-        if (!idle) begin
+        if (!idle_q) begin
           quiet_d = 3'd0;
         end else if (quiet_q == QUIET_CYCLES_LAST) begin
           state_d = STATE_MARCH_A;
@@ -241,6 +244,22 @@ module mbist #(
       second_q <= second_d;
       address_q <= address_d;
       quiet_q <= quiet_d;
+    end
+  end
+
+  // Register the idle flag and the state flags
+  // The idle flags come from every unit and the hold and sweep flags go back to
+  // every unit across the die, so each gets a flop of its own here. busy_q and
+  // sweep_q follow state_q exactly. idle_q adds a cycle to the drain.
+  always_ff @(posedge controller_clk) begin
+    if (rst) begin
+      idle_q <= 1'b0;
+      busy_q <= 1'b0;
+      sweep_q <= 1'b0;
+    end else begin
+      idle_q <= idle;
+      busy_q <= state_d != STATE_IDLE;
+      sweep_q <= state_d == STATE_SWEEP;
     end
   end
 
@@ -407,9 +426,9 @@ module mbist #(
   end
 
   // Report
-  assign busy = state_q != STATE_IDLE;
-  assign hold = busy;
-  assign sweep = state_q == STATE_SWEEP;
+  assign busy = busy_q;
+  assign hold = busy_q;
+  assign sweep = sweep_q;
   assign state = state_q;
   assign done = done_q;
   assign pass = {MACROS{done_q}} & ~fail_q;

@@ -58,10 +58,13 @@ module smb_extractor #(
   );
 
   // The tester drives the core reset directly in test mode, so that every
-  // register that it clears stays controllable through the scan chains.
+  // register that it clears stays controllable through the scan chains. The
+  // port gates keep their copies in test mode too, because a bypass beside
+  // the core's was merged with it in synthesis, and the timer then no longer
+  // saw test_mode block the pin in functional mode.
   assign core_reset_n = test_mode ? core_rst_n : core_reset_n_sync[0];
-  assign ingress_reset_n = test_mode ? core_rst_n : core_reset_n_sync[1];
-  assign egress_reset_n = test_mode ? core_rst_n : core_reset_n_sync[2];
+  assign ingress_reset_n = core_reset_n_sync[1];
+  assign egress_reset_n = core_reset_n_sync[2];
   assign rst = ~core_reset_n;
   assign fabric_rst = ~fabric_rst_n;
 
