@@ -475,7 +475,7 @@ A write to a core register (``CONTROL``, ``COUNTER_CLEAR`` or ``BIST_CONTROL``) 
 Memory BIST
 -----------
 
-A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. BIST discards all table state, so no pending request pairs afterwards. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. The whole run takes under 20,000 core cycles from the start write to the done bit.
+A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. The whole run takes under 20,000 core cycles from the start write to the done bit.
 
 .. list-table:: BIST macro map
    :header-rows: 1
