@@ -111,7 +111,9 @@ module ahb_regs #(
   logic                clear_counters;
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_event_q;
-  logic [31:0]         counter_q [0:COUNTERS-1];
+  logic [15:0]         count_low_q [0:COUNTERS-1];
+  logic [15:0]         count_high_q [0:COUNTERS-1];
+  logic [COUNTERS-1:0] carry_q;
   logic [63:0]         pass_wide;
   logic [31:0]         counter_read;
 
@@ -293,7 +295,7 @@ module ahb_regs #(
     .q   (request_sync)
   );
 
-  assign serve = request_sync && !acknowledge_q && core_ready_q;
+  assign serve = request_sync && !acknowledge_q && core_ready_q && !(|carry_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,12 +355,23 @@ module ahb_regs #(
     end
   end
 
+  // Count in two halves with the carry registered between them
+  // For one cycle after the low half wraps the high half is behind, so a
+  // request is not served in that cycle and every read stays consistent.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (rst || clear_counters) begin
-        counter_q[counter] <= 32'd0;
-      end else if (count_event_q[counter]) begin
-        counter_q[counter] <= counter_q[counter] + 32'd1;
+        count_low_q[counter] <= 16'd0;
+        count_high_q[counter] <= 16'd0;
+        carry_q[counter] <= 1'b0;
+      end else begin
+        carry_q[counter] <= count_event_q[counter] && (count_low_q[counter] == 16'hFFFF);
+        if (count_event_q[counter]) begin
+          count_low_q[counter] <= count_low_q[counter] + 16'd1;
+        end
+        if (carry_q[counter]) begin
+          count_high_q[counter] <= count_high_q[counter] + 16'd1;
+        end
       end
     end
   end
@@ -379,7 +392,7 @@ module ahb_regs #(
     counter_read = 32'd0;
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (index_q == INDEX_COUNTER_FIRST + 5'(counter)) begin
-        counter_read = counter_q[counter];
+        counter_read = {count_high_q[counter], count_low_q[counter]};
       end
     end
   end

@@ -134,6 +134,7 @@ module mbist #(
   logic              done_q;
   logic              sweep_armed_q;
   logic              idle_q;
+  logic              sweep_done_q;
   logic              busy_q;
   logic              sweep_q;
 
@@ -221,7 +222,7 @@ module mbist #(
         end
       end
       STATE_SWEEP: begin
-        if (sweep_done && sweep_armed_q) begin
+        if (sweep_done_q && sweep_armed_q) begin
           state_d = STATE_IDLE;
         end
       end
@@ -247,17 +248,20 @@ module mbist #(
     end
   end
 
-  // Register the idle flag and the state flags
-  // The idle flags come from every unit and the hold and sweep flags go back to
+  // Register the idle, sweep and state flags
+  // The idle and sweep-done flags come from every unit and the hold and sweep flags go back to
   // every unit across the die, so each gets a flop of its own here. busy_q and
-  // sweep_q follow state_q exactly. idle_q adds a cycle to the drain.
+  // sweep_q follow state_q exactly. idle_q and sweep_done_q add a cycle to the
+  // drain and to the sweep.
   always_ff @(posedge controller_clk) begin
     if (rst) begin
       idle_q <= 1'b0;
+      sweep_done_q <= 1'b0;
       busy_q <= 1'b0;
       sweep_q <= 1'b0;
     end else begin
       idle_q <= idle;
+      sweep_done_q <= sweep_done;
       busy_q <= state_d != STATE_IDLE;
       sweep_q <= state_d == STATE_SWEEP;
     end
@@ -393,7 +397,7 @@ module mbist #(
       sweep_armed_q <= 1'b0;
     end else if (state_q != STATE_SWEEP) begin
       sweep_armed_q <= 1'b0;
-    end else if (!sweep_done) begin
+    end else if (!sweep_done_q) begin
       sweep_armed_q <= 1'b1;
     end
   end
@@ -419,7 +423,7 @@ module mbist #(
       if (|(macro_fail & GROUP_C) && !(|(fail_q & GROUP_C))) begin
         fail_addr_c <= address_delay_q[3];
       end
-      if ((state_q == STATE_SWEEP) && sweep_done && sweep_armed_q) begin
+      if ((state_q == STATE_SWEEP) && sweep_done_q && sweep_armed_q) begin
         done_q <= 1'b1;
       end
     end

@@ -42,6 +42,7 @@ module smb_extractor #(
 
   // Core reset
   logic [2:0] core_reset_n_sync;
+  logic       core_reset_select;
   logic       core_reset_n;
   logic       ingress_reset_n;
   logic       egress_reset_n;
@@ -59,10 +60,18 @@ module smb_extractor #(
 
   // The tester drives the core reset directly in test mode, so that every
   // register that it clears stays controllable through the scan chains. The
-  // port gates keep their copies in test mode too, because a bypass beside
-  // the core's was merged with it in synthesis, and the timer then no longer
-  // saw test_mode block the pin in functional mode.
-  assign core_reset_n = test_mode ? core_rst_n : core_reset_n_sync[0];
+  // port gates keep their synchronized copies in test mode as well.
+  assign core_reset_select = test_mode ? core_rst_n : core_reset_n_sync[0];
+
+  // Buffer the core reset with a kept cell
+  // Synthesis merged the bypass into the logic that the reset drives, and the
+  // timer then saw core_rst_n reach the core in functional mode. The kept
+  // buffer leaves the bypass as a gate of its own, which test_mode blocks.
+  BUFx4_ASAP7_75t_R u_core_reset_buffer (
+    .A (core_reset_select),
+    .Y (core_reset_n)
+  );
+
   assign ingress_reset_n = core_reset_n_sync[1];
   assign egress_reset_n = core_reset_n_sync[2];
   assign rst = ~core_reset_n;

@@ -351,6 +351,24 @@ module ahb_regs_tb;
     check_read(16'h0014, 32'd0);
     if (clear_pulses != 1) fail($sformatf("%0d counter clear pulses, expected 1", clear_pulses));
 
+    $display("ahb_regs_tb: counter reads across the carry between its halves");
+    write(16'h0014, 32'h0000_0001);
+    count_event = 9'h001;
+    repeat (65400) @(posedge clk);
+    while (event_total[0] < 65536 + 400) begin
+      int count_before;
+      logic [31:0] value;
+      count_before = event_total[0];
+      transfer(1'b0, 16'h0020, 3'd2, 32'd0, OKAY, value);
+      if (value + 2 < count_before || value > event_total[0]) begin
+        fail($sformatf("MESSAGE_COUNT read 0x%08h while the count went from 0x%08h to 0x%08h", value, count_before, event_total[0]));
+      end
+    end
+    count_event = 9'd0;
+    repeat (4) @(posedge clk);
+    check_read(16'h0020, 32'(event_total[0]));
+    write(16'h0014, 32'h0000_0001);
+
     $display("ahb_regs_tb: BIST control and results");
     write(16'h0100, 32'h0000_0000);
     write(16'h0100, 32'h0000_0001);
@@ -537,7 +555,7 @@ module ahb_regs_tb;
 
   // Watchdog
   initial begin
-    #60000;
+    #150000;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
