@@ -288,9 +288,12 @@ module ahb_regs #(
   );
 
   // Take requests into the core domain
+  // The core reset leaves this synchronizer alone, so that its first stage
+  // takes request_q straight from the fabric flop and stays out of the scan
+  // chains. No request is served before the sweep has ended.
   sync_2ff u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request_q),
     .q   (request_sync)
   );
