@@ -559,7 +559,7 @@ A chain holds the scan flop count divided by 16. At the plan's estimate of 24,00
 Cells and layers
 ----------------
 
-Synthesis and optimization use the LVT and SLVT cells. SLVT must stay within the specification's limit of 35% of cells, and the share is reported from the synthesized and the routed netlists. RVT cells appear only where the RTL instantiates them (the BIST select buffers and the clock gates). Cells smaller than x1, ``DFFHQx4`` and the falling-edge flops, which have no scan equivalent, are not used.
+Synthesis and optimization use the LVT and SLVT cells. SLVT must stay within the specification's limit of 35% of cells, and the share is reported from the synthesized and the routed netlists. RVT cells appear only where the RTL instantiates them (the BIST select buffers, the core reset buffer and the clock gates). Cells smaller than x1, ``DFFHQx4`` and the falling-edge flops, which have no scan equivalent, are not used.
 
 Signals are routed on M1 to M7, as the specification requires. M4 is the macro pin layer, M5 and M6 carry block-level wiring, and M6 and M7 carry the buses that cross the die. Pins are on M5 (south) and on M4 and M6 (west). M8 and M9 carry power only.
 
