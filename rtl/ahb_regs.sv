@@ -67,6 +67,12 @@ module ahb_regs #(
   localparam logic [2:0] PHASE_CORE_REQUEST = 3'd4;
   localparam logic [2:0] PHASE_CORE_DONE = 3'd5;
 
+  // A request cut by the fabric reset can still reach the core up to four
+  // core_clk cycles later, and its acknowledge needs three fabric_clk cycles
+  // to come back. Six fabric_clk cycles after the release cover both at the
+  // specified clocks, so no new request is raised before then.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+
   // Fabric side
   logic        accept;
   logic        address_known;
@@ -75,8 +81,12 @@ module ahb_regs #(
   logic        legal;
   logic [31:0] fabric_read_data;
   logic [2:0]  phase_q;
+  logic [2:0]  settle_q;
   logic        scratch_write_q;
   logic [31:0] scratch_q;
+  logic [4:0]  access_index_q;
+  logic        access_write_q;
+  logic        raise;
   logic        request_q;
   logic [4:0]  index_q;
   logic        write_q;
@@ -100,7 +110,10 @@ module ahb_regs #(
   logic                bist_fail_q;
   logic                clear_counters;
   logic [COUNTERS-1:0] count_event;
-  logic [31:0]         counter_q [0:COUNTERS-1];
+  logic [COUNTERS-1:0] count_event_q;
+  logic [15:0]         count_low_q [0:COUNTERS-1];
+  logic [15:0]         count_high_q [0:COUNTERS-1];
+  logic [COUNTERS-1:0] carry_q;
   logic [63:0]         pass_wide;
   logic [31:0]         counter_read;
 
@@ -152,15 +165,15 @@ module ahb_regs #(
   end
 
   // Sequence the data phase
+  assign raise = (phase_q == PHASE_CORE_WAIT) && !acknowledge_sync && (settle_q == 3'd0);
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       phase_q <= PHASE_IDLE;
       scratch_write_q <= 1'b0;
+      access_index_q <= INDEX_CONTROL;
+      access_write_q <= 1'b0;
       request_q <= 1'b0;
-      index_q <= INDEX_CONTROL;
-      write_q <= 1'b0;
-      write_bit_q <= 1'b0;
-      write_age_q <= 8'd0;
       hrdata <= 32'd0;
     end else begin
       scratch_write_q <= 1'b0;
@@ -169,11 +182,9 @@ module ahb_regs #(
           phase_q <= PHASE_ERROR_SECOND;
         end
         PHASE_CORE_WAIT: begin
-          if (!acknowledge_sync) begin
+          if (raise) begin
             phase_q <= PHASE_CORE_REQUEST;
             request_q <= 1'b1;
-            write_bit_q <= hwdata[0];
-            write_age_q <= hwdata[15:8];
           end
         end
         PHASE_CORE_REQUEST: begin
@@ -193,8 +204,8 @@ module ahb_regs #(
               phase_q <= PHASE_ERROR_FIRST;
             end else if (core_access) begin
               phase_q <= PHASE_CORE_WAIT;
-              index_q <= core_index;
-              write_q <= hwrite;
+              access_index_q <= core_index;
+              access_write_q <= hwrite;
             end else begin
               scratch_write_q <= hwrite && (haddr[3:2] == 2'd2);
               hrdata <= fabric_read_data;
@@ -202,6 +213,28 @@ module ahb_regs #(
           end
         end
       endcase
+    end
+  end
+
+  // Hold off new requests after a fabric reset
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      settle_q <= SETTLE_CYCLES;
+    end else if (settle_q != 3'd0) begin
+      settle_q <= settle_q - 3'd1;
+    end
+  end
+
+  // Load the request data as the request rises
+  // The core samples these registers whenever it sees a request, including
+  // one that a fabric reset has just cut, so the reset leaves them alone and
+  // they change only with the next request.
+  always_ff @(posedge fabric_clk) begin
+    if (raise && !fabric_rst) begin
+      index_q <= access_index_q;
+      write_q <= access_write_q;
+      write_bit_q <= hwdata[0];
+      write_age_q <= hwdata[15:8];
     end
   end
 
@@ -255,14 +288,17 @@ module ahb_regs #(
   );
 
   // Take requests into the core domain
+  // The core reset leaves this synchronizer alone, so that its first stage
+  // takes request_q straight from the fabric flop and stays out of the scan
+  // chains. No request is served before the sweep has ended.
   sync_2ff u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request_q),
     .q   (request_sync)
   );
 
-  assign serve = request_sync && !acknowledge_q && core_ready_q;
+  assign serve = request_sync && !acknowledge_q && core_ready_q && !(|carry_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,12 +347,34 @@ module ahb_regs #(
   assign count_event = {count_unpaired, count_interim, count_eviction, count_slot_timeout, count_slot_skip,
                         count_framing_error, count_transform, count_record, count_message};
 
+  // Register the events first, because they come from units across the die.
+  // The clear also drops the events of its own cycle, so that a count that
+  // meets the clear still leaves the counter at 0.
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      count_event_q <= '0;
+    end else begin
+      count_event_q <= count_event;
+    end
+  end
+
+  // Count in two halves with the carry registered between them
+  // For one cycle after the low half wraps the high half is behind, so a
+  // request is not served in that cycle and every read stays consistent.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (rst || clear_counters) begin
-        counter_q[counter] <= 32'd0;
-      end else if (count_event[counter]) begin
-        counter_q[counter] <= counter_q[counter] + 32'd1;
+        count_low_q[counter] <= 16'd0;
+        count_high_q[counter] <= 16'd0;
+        carry_q[counter] <= 1'b0;
+      end else begin
+        carry_q[counter] <= count_event_q[counter] && (count_low_q[counter] == 16'hFFFF);
+        if (count_event_q[counter]) begin
+          count_low_q[counter] <= count_low_q[counter] + 16'd1;
+        end
+        if (carry_q[counter]) begin
+          count_high_q[counter] <= count_high_q[counter] + 16'd1;
+        end
       end
     end
   end
@@ -337,7 +395,7 @@ module ahb_regs #(
     counter_read = 32'd0;
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (index_q == INDEX_COUNTER_FIRST + 5'(counter)) begin
-        counter_read = counter_q[counter];
+        counter_read = {count_high_q[counter], count_low_q[counter]};
       end
     end
   end

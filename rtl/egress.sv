@@ -3,7 +3,7 @@
 module egress (
   input  logic         clk,
   input  logic         rst,
-  input  logic         reset_n_async,
+  input  logic         port_reset_n,
   input  logic         hold,
 
   input  logic         record_valid,
@@ -43,9 +43,10 @@ module egress (
   logic [1:0]   in_flight;
   logic [255:0] read_data;
   logic [255:0] stage_q [STAGE_ENTRIES];
+  logic [255:0] stage_stay [STAGE_ENTRIES];
+  logic [255:0] stage_shift [STAGE_ENTRIES];
   logic [1:0]   stage_count_q;
   logic [1:0]   stage_count_next;
-  logic [1:0]   push_index;
   logic         out_valid_q;
   logic         space_q;
   logic         pop;
@@ -107,7 +108,6 @@ module egress (
   // Advance the output stage
   assign keep = out_valid_q && !rec_ready;
   assign stage_count_next = hold ? 2'(keep) : (stage_count_q - 2'(pop) + 2'(push));
-  assign push_index = stage_count_q - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,28 +119,41 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Build each entry's next value for a pop and for no pop from registers
+  // alone, so that rec_ready steers only the last multiplexer before the flops.
+  always_comb begin
     for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
-      if (push && (push_index == 2'(entry))) begin
-        stage_q[entry] <= push_data;
-      end else if (pop && (entry < STAGE_ENTRIES - 1)) begin
-        stage_q[entry] <= stage_q[entry + 1];
+      stage_stay[entry] = (push && (stage_count_q == 2'(entry))) ? push_data : stage_q[entry];
+      if (push && (stage_count_q == 2'(entry + 1))) begin
+        stage_shift[entry] = push_data;
+      end else if (entry < STAGE_ENTRIES - 1) begin
+        stage_shift[entry] = stage_q[entry + 1];
+      end else begin
+        stage_shift[entry] = stage_q[entry];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
+      stage_q[entry] <= pop ? stage_shift[entry] : stage_stay[entry];
+    end
+  end
+
   // Drive the record port
-  // The core reset falls asynchronously, so it is gated in after the register
-  // to keep a beat from being taken on the edge where the reset takes effect.
+  // port_reset_n is a register of its own beside this port. It falls on the
+  // edge where the core enters reset, a cycle before out_valid_q is cleared.
   assign rec_data = stage_q[0];
-  assign rec_valid = out_valid_q && reset_n_async;
+  assign rec_valid = out_valid_q && port_reset_n;
 
   // Tell pairing whether a record can start
+  // The count leaves out this cycle's read, which follows rec_ready, to keep
+  // the port input off this path. The flag can fall a beat early, never late.
   always_ff @(posedge clk) begin
     if (rst) begin
       space_q <= 1'b0;
     end else begin
-      space_q <= stored_next <= 7'(DEPTH - RECORD_RESERVE);
+      space_q <= (stored_q + 7'(write)) <= 7'(DEPTH - RECORD_RESERVE);
     end
   end
 

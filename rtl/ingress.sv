@@ -6,7 +6,7 @@ module ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         reset_n_async,
+  input  logic         port_reset_n,
   input  logic         sweep,
   input  logic         bist_hold,
   input  logic         port_enable,
@@ -54,6 +54,7 @@ module ingress #(
 );
 
   logic         tready_q;
+  logic         port_enable_q;
   logic         tready_next;
   logic         accept;
   logic         port_valid;
@@ -83,7 +84,7 @@ module ingress #(
   // Open the port only with room for the beats in flight. BIST closes it only
   // between segments, because the copies of a segment cut by the hold would
   // wait for bytes that can't arrive until BIST is done.
-  assign tready_next = port_enable
+  assign tready_next = port_enable_q
                      & ~sweep
                      & ~(bist_hold & ~segment_open_next)
                      & (held_beats <= 8'(BUFFER_LIMIT))
@@ -97,8 +98,19 @@ module ingress #(
     end
   end
 
-  // The reset takes the port down at once, ahead of the synchronous clear
-  assign s_axis_tready = tready_q & reset_n_async;
+  // Take the port enable from the register block in the west strip a cycle early
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_enable_q <= 1'b1;
+    end else begin
+      port_enable_q <= port_enable;
+    end
+  end
+
+  // Take the port down on the edge where the core enters reset
+  // port_reset_n is a register of its own beside this port, so the gate adds
+  // no path from the core's reset tree to the pin.
+  assign s_axis_tready = tready_q & port_reset_n;
 
   assign accept = s_axis_tvalid & tready_q;
 

@@ -129,17 +129,14 @@ module mbist #(
   logic              sel_a_q;
   logic              sel_b_q;
   logic              sel_c_q;
-  logic              a_read_q;
-  logic              a_value_q;
-  logic              b_read_q;
-  logic              b_value_q;
-  logic              c_read_q;
-  logic              c_half_read_q;
-  logic              c_value_q;
   logic [7:0]        address_delay_q [0:3];
   logic [MACROS-1:0] fail_q;
   logic              done_q;
   logic              sweep_armed_q;
+  logic              idle_q;
+  logic              sweep_done_q;
+  logic              busy_q;
+  logic              sweep_q;
 
   // Run the controller only while it has work
   assign clock_enable = rst | start | busy;
@@ -188,7 +185,7 @@ module mbist #(
         end
       end
       STATE_DRAIN: begin
-        if (!idle) begin
+        if (!idle_q) begin
           quiet_d = 3'd0;
         end else if (quiet_q == QUIET_CYCLES_LAST) begin
           state_d = STATE_MARCH_A;
@@ -225,7 +222,7 @@ module mbist #(
         end
       end
       STATE_SWEEP: begin
-        if (sweep_done && sweep_armed_q) begin
+        if (sweep_done_q && sweep_armed_q) begin
           state_d = STATE_IDLE;
         end
       end
@@ -248,6 +245,25 @@ module mbist #(
       second_q <= second_d;
       address_q <= address_d;
       quiet_q <= quiet_d;
+    end
+  end
+
+  // Register the idle, sweep and state flags
+  // The idle and sweep-done flags come from every unit and the hold and sweep flags go back to
+  // every unit across the die, so each gets a flop of its own here. busy_q and
+  // sweep_q follow state_q exactly. idle_q and sweep_done_q add a cycle to the
+  // drain and to the sweep.
+  always_ff @(posedge controller_clk) begin
+    if (rst) begin
+      idle_q <= 1'b0;
+      sweep_done_q <= 1'b0;
+      busy_q <= 1'b0;
+      sweep_q <= 1'b0;
+    end else begin
+      idle_q <= idle;
+      sweep_done_q <= sweep_done;
+      busy_q <= state_d != STATE_IDLE;
+      sweep_q <= state_d == STATE_SWEEP;
     end
   end
 
@@ -337,37 +353,25 @@ module mbist #(
   end
 
   // Time the compares to the registered read data
+  // Each wrapper registers the compare once more beside its macro, so the
+  // compare leaves here one cycle before the read data are registered.
   always_ff @(posedge controller_clk) begin
     if (rst) begin
-      a_read_q <= 1'b0;
-      a_value_q <= 1'b0;
       a_cmp <= 1'b0;
       a_expect <= 1'b0;
-      b_read_q <= 1'b0;
-      b_value_q <= 1'b0;
       b_cmp <= 1'b0;
       b_expect <= 1'b0;
-      c_read_q <= 1'b0;
-      c_half_read_q <= 1'b0;
-      c_value_q <= 1'b0;
       c_cmp <= 1'b0;
       c_half_cmp <= 1'b0;
       c_expect <= 1'b0;
     end else begin
-      a_read_q <= a_en && !a_we;
-      a_value_q <= a_data;
-      a_cmp <= a_read_q;
-      a_expect <= a_value_q;
-      b_read_q <= b_en && !b_we;
-      b_value_q <= b_data;
-      b_cmp <= b_read_q;
-      b_expect <= b_value_q;
-      c_read_q <= c_rd_en;
-      c_half_read_q <= c_half_rd_en;
-      c_value_q <= c_data;
-      c_cmp <= c_read_q;
-      c_half_cmp <= c_half_read_q;
-      c_expect <= c_value_q;
+      a_cmp <= a_en && !a_we;
+      a_expect <= a_data;
+      b_cmp <= b_en && !b_we;
+      b_expect <= b_data;
+      c_cmp <= c_rd_en;
+      c_half_cmp <= c_half_rd_en;
+      c_expect <= c_data;
     end
   end
 
@@ -393,7 +397,7 @@ module mbist #(
       sweep_armed_q <= 1'b0;
     end else if (state_q != STATE_SWEEP) begin
       sweep_armed_q <= 1'b0;
-    end else if (!sweep_done) begin
+    end else if (!sweep_done_q) begin
       sweep_armed_q <= 1'b1;
     end
   end
@@ -419,16 +423,16 @@ module mbist #(
       if (|(macro_fail & GROUP_C) && !(|(fail_q & GROUP_C))) begin
         fail_addr_c <= address_delay_q[3];
       end
-      if ((state_q == STATE_SWEEP) && sweep_done && sweep_armed_q) begin
+      if ((state_q == STATE_SWEEP) && sweep_done_q && sweep_armed_q) begin
         done_q <= 1'b1;
       end
     end
   end
 
   // Report
-  assign busy = state_q != STATE_IDLE;
-  assign hold = busy;
-  assign sweep = state_q == STATE_SWEEP;
+  assign busy = busy_q;
+  assign hold = busy_q;
+  assign sweep = sweep_q;
   assign state = state_q;
   assign done = done_q;
   assign pass = {MACROS{done_q}} & ~fail_q;
