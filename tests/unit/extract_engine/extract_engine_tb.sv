@@ -129,6 +129,7 @@ module extract_engine_tb;
   int           paths_full = 0;
   int           related_all_ones = 0;
   int           lengths_saturated = 0;
+  int           path_returns = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -379,6 +380,22 @@ module extract_engine_tb;
                     header_part);
   endtask
 
+  // A dropped CREATE request hands its path slot back to pairing
+  task automatic expect_path_return(int slot);
+    logic [1:0]  command;
+    bit          response;
+    bit          related;
+    bit          last;
+    logic [9:0]  flow;
+    logic [3:0]  generation;
+    logic [13:0] path_info;
+    {command, response, related, last, flow, generation, path_info} = expected_fields[slot];
+    if (command == 2'd0 && !response && path_info[13]) begin
+      expected[slot].push_back({3'd5, path_info[3:0], path_info[12:4], 1'b1, 242'd0});
+      path_returns++;
+    end
+  endtask
+
   // Drive one copy write of a slot
   task automatic copy_next(int slot);
     int first;
@@ -543,6 +560,7 @@ module extract_engine_tb;
         drop_slot = 2'(k);
         slot_dropped[k] = 1'b1;
         slot_started[k] = 1'b0;
+        expect_path_return(k);
       end
     end
 
@@ -675,6 +693,11 @@ module extract_engine_tb;
              started, lookups_seen, requests_seen, released);
     $display("extract_engine_tb: paths empty %0d, cut %0d, full %0d; related all-ones FileIds %0d; saturated lengths %0d",
              paths_empty, paths_cut, paths_full, related_all_ones, lengths_saturated);
+    $display("extract_engine_tb: %0d path slots of dropped CREATE requests returned", path_returns);
+    if (path_returns == 0) begin
+      $error("no dropped CREATE request held a path slot, so the return is untested");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS extract_engine_tb (%0d checks)", checks);
     end else begin

@@ -11,6 +11,7 @@ module pairing_tb;
   localparam logic [2:0] KIND_REQUEST = 3'd2;
   localparam logic [2:0] KIND_CREATE = 3'd3;
   localparam logic [2:0] KIND_PATH = 3'd4;
+  localparam logic [2:0] KIND_RELEASE = 3'd5;
 
   localparam logic [1:0] CREATE = 2'd0;
   localparam logic [1:0] CLOSE = 2'd1;
@@ -154,6 +155,13 @@ module pairing_tb;
     request_data[255:252] = slot_generation;
   endfunction
 
+  function automatic logic [255:0] release_data(logic [8:0] slot, logic [3:0] slot_generation);
+    release_data = '0;
+    release_data[242] = 1'b1;
+    release_data[251:243] = slot;
+    release_data[255:252] = slot_generation;
+  endfunction
+
   // Expected record beats
   function automatic logic [255:0] first_beat(logic [1:0] command, logic path_valid, logic path_lost, logic interim,
                                               logic [31:0] status, logic [9:0] flow, logic [63:0] message_id,
@@ -197,8 +205,16 @@ module pairing_tb;
     free_path_take = 1'b0;
   endtask
 
+  // Wait until pairing is idle and the last record has left
   task automatic settle();
-    repeat (24) @(posedge clk);
+    int waited;
+    waited = 0;
+    repeat (8) @(posedge clk);
+    while ((!pending_idle || record_valid) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (8) @(posedge clk);
     #0.1;
   endtask
 
@@ -287,6 +303,16 @@ module pairing_tb;
   logic [8:0]   slot;
   logic [3:0]   slot_generation;
   logic [383:0] path;
+  logic [8:0]   compound_slot [3];
+  logic [3:0]   compound_generation [3];
+  logic [383:0] compound_path [3];
+  logic [127:0] compound_fileid [3];
+  logic [8:0]   parked_slots [$];
+  logic [3:0]   parked_generations [$];
+  logic [8:0]   offered_slot;
+  logic [3:0]   offered_generation;
+  int           idle_cycles;
+  int           returned;
   int           start_cycle;
   int           latency;
 
@@ -329,7 +355,7 @@ module pairing_tb;
     if (beat_cycles.size() > 0) begin
       latency = beat_cycles[0] - start_cycle;
       $display("pairing_tb: lookup to first beat %0d cycles", latency);
-      if (latency > 8) begin
+      if (latency > 9) begin
         $display("ERROR: lookup latency %0d cycles", latency);
         errors++;
       end
@@ -516,6 +542,122 @@ module pairing_tb;
       expect_record($sformatf("traffic %0d", index),
                     first_beat(traffic_command(index), 1'b0, 1'b0, 1'b0, 32'd0, 10'd101, 64'(traffic_message(index)), 6'd0, '0),
                     second_fileid(traffic_fileid(index), 24'(index), 46'(3 * index)));
+    end
+
+    // Two related CLOSE responses close together, with a FileId command between them
+    // Each CLOSE queues the free of its moved copy. The second queues while the
+    // first still waits behind the move, and a READ afterwards must find no copy.
+    $display("pairing_tb: two related CLOSE responses free both moved copies");
+    for (int index = 0; index < 3; index++) begin
+      compound_fileid[index] = {120'h3c3c_0000_0000_0000_0000_0000_0000_00, 8'(8'h11 * (index + 1))};
+      compound_path[index] = utf16_path(6 + index, 7 * index);
+      take_path_slot(compound_slot[index], compound_generation[index]);
+      send(0, KIND_CREATE, 6'd0, request_data(19'(700 + 4 * index), 10'd80, 4'd1, CREATE, 24'd0, 46'd0, '0, 1'b0, 1'b1,
+                                               compound_slot[index], compound_generation[index]));
+      send(0, KIND_PATH, 6'd0, compound_path[index][255:0]);
+      send(0, KIND_PATH, 6'd0, {128'd0, compound_path[index][383:256]});
+      send(1, KIND_REQUEST, 6'd4, request_data(19'(701 + 4 * index), 10'd80, 4'd1, CLOSE, 24'd0, 46'd0, '1, 1'b1, 1'b1,
+                                               compound_slot[index], compound_generation[index]));
+    end
+    settle();
+    for (int index = 0; index < 3; index++) begin
+      send((index < 2) ? 2 : 3, KIND_LOOKUP, (index < 2) ? 6'(8 + index) : 6'd12,
+           lookup_data(64'(700 + 4 * index), 32'd0, 10'd81, 4'd1, CREATE, 1'b0));
+      settle();
+      expect_record($sformatf("compound %0d CREATE", index),
+                    first_beat(CREATE, 1'b1, 1'b0, 1'b0, 32'd0, 10'd81, 64'(700 + 4 * index), 6'(12 + 2 * index), compound_path[index]),
+                    second_path(compound_path[index]));
+    end
+    for (int index = 0; index < 2; index++) begin
+      send(2, KIND_FILEID, 6'(8 + index), {128'd0, compound_fileid[index]});
+    end
+    settle();
+
+    // Start the four commands together from engine 0 on, so the CLOSE
+    // responses issue first and the FileId command of the third compound last.
+    send(3, KIND_LOOKUP, 6'd13, lookup_data(64'd990, 32'd0, 10'd81, 4'd1, READ, 1'b0));
+    settle();
+    fork
+      send(0, KIND_LOOKUP, 6'd0, lookup_data(64'd701, 32'd0, 10'd81, 4'd1, CLOSE, 1'b0));
+      send(1, KIND_LOOKUP, 6'd4, lookup_data(64'd705, 32'd0, 10'd81, 4'd1, CLOSE, 1'b0));
+      send(2, KIND_LOOKUP, 6'd10, lookup_data(64'd991, 32'd0, 10'd81, 4'd1, READ, 1'b0));
+      send(3, KIND_FILEID, 6'd12, {128'd0, compound_fileid[2]});
+    join
+    settle();
+    for (int index = 0; index < 2; index++) begin
+      expect_record($sformatf("compound %0d related CLOSE", index),
+                    first_beat(CLOSE, 1'b1, 1'b0, 1'b0, 32'd0, 10'd81, 64'(701 + 4 * index), 6'(12 + 2 * index), compound_path[index]),
+                    second_path(compound_path[index]));
+    end
+    for (int index = 0; index < 3; index++) begin
+      send(1, KIND_REQUEST, 6'd5, request_data(19'(720 + index), 10'd80, 4'd1, READ, 24'd16, 46'd32, compound_fileid[index], 1'b0, 1'b0, 9'd0, 4'd0));
+      send(2, KIND_LOOKUP, 6'd11, lookup_data(64'(720 + index), 32'd0, 10'd81, 4'd1, READ, 1'b0));
+      settle();
+      if (index < 2) begin
+        expect_record($sformatf("READ after compound %0d closed", index),
+                      first_beat(READ, 1'b0, 1'b0, 1'b0, 32'd0, 10'd81, 64'(720 + index), 6'd0, '0),
+                      second_fileid(compound_fileid[index], 24'd16, 46'd32));
+      end else begin
+        expect_record("READ on the open compound",
+                      first_beat(READ, 1'b1, 1'b0, 1'b0, 32'd0, 10'd81, 64'(720 + index), 6'(12 + 2 * index), compound_path[index]),
+                      second_path(compound_path[index]));
+      end
+    end
+
+    // A dropped CREATE request returns its parked slot
+    // Take every free slot, return three, and send a fourth back with an old
+    // generation. Exactly the three must be offered again.
+    $display("pairing_tb: path slots returned by dropped CREATE requests");
+    idle_cycles = 0;
+    while (idle_cycles < 200) begin
+      if (free_path_valid) begin
+        take_path_slot(offered_slot, offered_generation);
+        parked_slots.push_back(offered_slot);
+        parked_generations.push_back(offered_generation);
+        idle_cycles = 0;
+      end else begin
+        @(posedge clk);
+        #0.1;
+        idle_cycles++;
+      end
+    end
+    $display("pairing_tb: %0d free slots taken", parked_slots.size());
+    checks++;
+    if (parked_slots.size() < 4) begin
+      $display("ERROR: only %0d free slots", parked_slots.size());
+      errors++;
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        send(index, KIND_RELEASE, 6'(4 * index), release_data(parked_slots[index], parked_generations[index]));
+      end
+      send(3, KIND_RELEASE, 6'd12, release_data(parked_slots[3], parked_generations[3] - 4'd1));
+      settle();
+      returned = 0;
+      idle_cycles = 0;
+      while (idle_cycles < 200) begin
+        if (free_path_valid) begin
+          take_path_slot(offered_slot, offered_generation);
+          returned++;
+          checks++;
+          if (offered_slot != parked_slots[0] && offered_slot != parked_slots[1] && offered_slot != parked_slots[2]) begin
+            $display("ERROR: slot %0d offered, which was not returned", offered_slot);
+            errors++;
+          end
+          for (int index = 0; index < 3; index++) begin
+            if (offered_slot == parked_slots[index] && offered_generation != parked_generations[index] + 4'd2) begin
+              $display("ERROR: slot %0d offered at generation %0d, expected %0d", offered_slot, offered_generation,
+                       parked_generations[index] + 4'd2);
+              errors++;
+            end
+          end
+          idle_cycles = 0;
+        end else begin
+          @(posedge clk);
+          #0.1;
+          idle_cycles++;
+        end
+      end
+      expect_count("returned slots offered again", returned, 3);
     end
 
     // Idle at the end

@@ -1,0 +1,9 @@
+tests/unit/pairing/pairing_tb.sv
+rtl/pairing.sv
+rtl/pairing_arbiter.sv
+rtl/pairing_path_flags.sv
+rtl/ram_1p_256x128.sv
+rtl/ram_1p_256x256.sv
+rtl/clock_gate.sv
+models/fakeram_256x128.v
+models/fakeram7_256x256.v
