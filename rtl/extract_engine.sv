@@ -66,6 +66,7 @@ module extract_engine #(
   localparam logic [2:0] KIND_REQUEST = 3'd2;
   localparam logic [2:0] KIND_CREATE_FIRST = 3'd3;
   localparam logic [2:0] KIND_CREATE_PATH = 3'd4;
+  localparam logic [2:0] KIND_RELEASE = 3'd5;
 
   localparam logic [4:0] WORD_REQUEST = 5'd4;
   localparam logic [4:0] WORD_NAME = 5'd6;
@@ -77,6 +78,7 @@ module extract_engine #(
   logic [3:0]   slot_dropped;
   logic [3:0]   lookup_waiting;
   logic [3:0]   decode_waiting;
+  logic [3:0]   path_waiting;
   logic [3:0]   slot_releasable;
   logic [1:0]   release_pick;
 
@@ -123,6 +125,10 @@ module extract_engine #(
   logic         decode_empty;
   logic [1:0]   decode_head;
   logic         decode_skip;
+  logic [3:0]   slot_failed;
+  logic [4:0]   slot_first_word [4];
+  logic [1:0]   slot_first_left [4];
+  logic [3:0]   slot_first_name;
 
   // Decoder
   logic         decode_active;
@@ -176,11 +182,20 @@ module extract_engine #(
   logic [127:0] request_file_id;
   logic         request_file_id_ones;
 
+  // Path slot release
+  logic [3:0]   drop_path;
+  logic [1:0]   path_pick;
+  logic [255:0] release_data;
+  logic [2:0]   queued_kind;
+  logic [1:0]   queued_slot;
+  logic [255:0] queued_data;
+
   // Command register
   logic         command_free;
   logic         load_continue;
   logic         load_lookup;
   logic         load_decode;
+  logic         load_release;
   logic         command_load;
   logic         command_valid_next;
   logic         engine_work;
@@ -388,8 +403,30 @@ module extract_engine #(
   assign decode_push = copy_decode;
   assign decode_pop = ~decode_active & ~decode_empty;
 
+  // Prepare the first read of every slot
+  // Each slot decides its own skip and first word, so that the queue head
+  // selects finished values instead of a status compare.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_failed[k] = slot_response[k] & (slot_status[k] != 32'd0);
+      if (slot_response[k]) begin
+        slot_first_word[k] = WORD_FILE_ID;
+        slot_first_left[k] = 2'd0;
+        slot_first_name[k] = 1'b0;
+      end else if (slot_command[k] == COMMAND_CREATE) begin
+        slot_first_word[k] = WORD_NAME;
+        slot_first_left[k] = 2'd0;
+        slot_first_name[k] = 1'b1;
+      end else begin
+        slot_first_word[k] = WORD_REQUEST;
+        slot_first_left[k] = 2'd1;
+        slot_first_name[k] = 1'b0;
+      end
+    end
+  end
+
   // Skip a failed CREATE response
-  assign decode_skip = slot_response[decode_head] & (slot_status[decode_head] != 32'd0);
+  assign decode_skip = slot_failed[decode_head];
 
   // Decoder state
   assign decode_create = ~slot_response[decode_slot] & (slot_command[decode_slot] == COMMAND_CREATE);
@@ -427,19 +464,9 @@ module extract_engine #(
     end else if (decode_pop && !decode_skip) begin
       read_active <= 1'b1;
       read_index <= 2'd0;
-      if (slot_response[decode_head]) begin
-        read_word <= WORD_FILE_ID;
-        read_left <= 2'd0;
-        read_name <= 1'b0;
-      end else if (slot_command[decode_head] == COMMAND_CREATE) begin
-        read_word <= WORD_NAME;
-        read_left <= 2'd0;
-        read_name <= 1'b1;
-      end else begin
-        read_word <= WORD_REQUEST;
-        read_left <= 2'd1;
-        read_name <= 1'b0;
-      end
+      read_word <= slot_first_word[decode_head];
+      read_left <= slot_first_left[decode_head];
+      read_name <= slot_first_name[decode_head];
     end else if (return2_valid && return2_name) begin
       read_active <= 1'b1;
       read_word <= {1'b0, return_masked[103:100]};
@@ -606,12 +633,54 @@ module extract_engine #(
     end
   end
 
-  // Choose the next command: CREATE beats stay together, then lookups, then decodes
+  // Return the path slot of a dropped CREATE request
+  // The front end took the slot for the request, and nothing else frees it
+  // once the element is dropped, so the engine sends it back to pairing.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      drop_path[k] = drop_valid && (drop_slot == 2'(k)) && slot_busy[k] && !slot_done[k] && !slot_response[k]
+                   && (slot_command[k] == COMMAND_CREATE) && slot_path_valid[k];
+    end
+  end
+
+  always_comb begin
+    path_pick = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (path_waiting[k]) begin
+        path_pick = 2'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    release_data = '0;
+    release_data[242] = 1'b1;
+    release_data[251:243] = slot_path_slot[path_pick];
+    release_data[255:252] = slot_path_generation[path_pick];
+  end
+
+  // Prepare the decoder's beat or, when the decoder has none, a release
+  // The choice depends on registers only, so a lookup from the copy port
+  // meets a single select at the command register.
+  always_comb begin
+    if (decode_ready) begin
+      queued_kind = decode_kind;
+      queued_slot = decode_slot;
+      queued_data = decode_data;
+    end else begin
+      queued_kind = KIND_RELEASE;
+      queued_slot = path_pick;
+      queued_data = release_data;
+    end
+  end
+
+  // Choose the next command: CREATE beats stay together, then lookups, decodes and releases
   assign command_free = ~command_valid | command_ready;
   assign load_continue = command_free & decode_ready & decode_create & (decode_beat != 2'd0);
   assign load_lookup = command_free & ~load_continue & lookup_available;
   assign load_decode = command_free & ~load_continue & ~lookup_available & decode_ready;
-  assign command_load = load_continue | load_lookup | load_decode;
+  assign load_release = command_free & ~load_continue & ~lookup_available & ~decode_ready & (|path_waiting);
+  assign command_load = load_continue | load_lookup | load_decode | load_release;
   assign command_valid_next = command_load | (command_valid & ~command_ready);
 
   always_ff @(posedge clk) begin
@@ -624,9 +693,9 @@ module extract_engine #(
       if (load_lookup) begin
         command_kind <= KIND_LOOKUP;
         command_tag <= {ENGINE_TAG, lookup_slot};
-      end else if (load_continue || load_decode) begin
-        command_kind <= decode_kind;
-        command_tag <= {ENGINE_TAG, decode_slot};
+      end else if (command_load) begin
+        command_kind <= queued_kind;
+        command_tag <= {ENGINE_TAG, queued_slot};
       end
     end
   end
@@ -642,7 +711,7 @@ module extract_engine #(
     if (load_lookup) begin
       command_data <= lookup_data;
     end else begin
-      command_data <= decode_data;
+      command_data <= queued_data;
     end
   end
 
@@ -653,6 +722,7 @@ module extract_engine #(
                          & (slot_done[k] | slot_dropped[k])
                          & ~lookup_waiting[k]
                          & ~decode_waiting[k]
+                         & ~path_waiting[k]
                          & ~(decode_active & (decode_slot == 2'(k)))
                          & ~(command_valid & ~command_ready & (command_tag[1:0] == 2'(k)));
     end
@@ -685,6 +755,7 @@ module extract_engine #(
       slot_dropped <= 4'd0;
       lookup_waiting <= 4'd0;
       decode_waiting <= 4'd0;
+      path_waiting <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if ((|slot_releasable) && release_pick == 2'(k)) begin
@@ -715,6 +786,12 @@ module extract_engine #(
         end else if (decode_pop && decode_head == 2'(k)) begin
           decode_waiting[k] <= 1'b0;
         end
+
+        if (drop_path[k]) begin
+          path_waiting[k] <= 1'b1;
+        end else if (load_release && path_pick == 2'(k)) begin
+          path_waiting[k] <= 1'b0;
+        end
       end
     end
   end
@@ -723,7 +800,7 @@ module extract_engine #(
   // A slot that waits for the rest of a cut element is not work here: its copy
   // resumes only through the front end, which BIST holds, and the table sweep
   // after the march drops it.
-  assign engine_work = (|(slot_busy & (slot_done | slot_dropped))) | (|lookup_waiting) | (|decode_waiting)
+  assign engine_work = (|(slot_busy & (slot_done | slot_dropped))) | (|lookup_waiting) | (|decode_waiting) | (|path_waiting)
                      | decode_active | read_active | return1_valid | return2_valid | command_valid
                      | start_valid | copy_valid | drop_valid | release_valid;
 

@@ -52,11 +52,16 @@ module pairing #(
 
   localparam int TAGS = 4 * ENGINES;
 
+  // A related CLOSE can queue at most one free for itself and one for each
+  // lookup behind it in stages A to C, because no lookup issues while frees wait.
+  localparam int CLOSE_DEPTH = 4;
+
   localparam logic [2:0] KIND_LOOKUP = 3'd0;
   localparam logic [2:0] KIND_FILEID = 3'd1;
   localparam logic [2:0] KIND_REQUEST = 3'd2;
   localparam logic [2:0] KIND_CREATE = 3'd3;
   localparam logic [2:0] KIND_PATH = 3'd4;
+  localparam logic [2:0] KIND_RELEASE = 3'd5;
 
   localparam logic [2:0] OP_LOOKUP = 3'd0;
   localparam logic [2:0] OP_REQUEST = 3'd1;
@@ -65,6 +70,7 @@ module pairing #(
   localparam logic [2:0] OP_MOVE_READ = 3'd4;
   localparam logic [2:0] OP_MOVE_WRITE = 3'd5;
   localparam logic [2:0] OP_CLOSE_FREE = 3'd6;
+  localparam logic [2:0] OP_RELEASE = 3'd7;
 
   localparam logic [1:0] COMMAND_CREATE = 2'd0;
   localparam logic [1:0] COMMAND_CLOSE = 2'd1;
@@ -83,6 +89,9 @@ module pairing #(
   logic [255:0]       held_data [ENGINES];
   logic [7:0]         held_pending_set [ENGINES];
   logic [7:0]         held_path_set [ENGINES];
+  logic               held_tag_valid [ENGINES];
+  logic [8:0]         held_tag_slot [ENGINES];
+  logic [3:0]         held_tag_generation [ENGINES];
   logic               create_open;
   logic               create_last_beat;
   logic [ENGINES-1:0] take;
@@ -108,6 +117,7 @@ module pairing #(
   logic [1:0]   snapshot_parked;
   logic [3:0]   snapshot_generation [2];
   logic         snapshot_lru;
+  logic         look_load;
   logic [8:0]   look_slot;
   logic         look_valid;
   logic         look_parked;
@@ -116,9 +126,9 @@ module pairing #(
   logic [8:0]   update_slot;
   logic         update_free;
   logic [3:0]   update_generation;
-  logic         look_busy;
-  logic [7:0]   busy_set [3];
-  logic [2:0]   busy_valid;
+  logic         update_claim;
+  logic [7:0]   busy_set [4];
+  logic [3:0]   busy_valid;
 
   // Issue
   logic               a_first;
@@ -127,10 +137,27 @@ module pairing #(
   logic               b_last;
   logic               c_first;
   logic               c_last;
+  logic               d_first;
+  logic               d_last;
   logic               sweep_busy;
   logic               slot_open;
+  logic               move_ready;
   logic               move_next;
+  logic               move_waiting_q;
+  logic [127:0]       move_fileid_q;
+  logic [7:0]         move_set_q;
+  logic [8:0]         move_slot_q;
+  logic [3:0]         move_generation_q;
+  logic               move_clk;
+  logic               lookup_slot;
+  logic               lookup_take;
+  logic               fileid_held;
+  logic               move_priority;
   logic               move_busy;
+  logic               path_busy;
+  logic               spare_busy;
+  logic               move_early;
+  logic               close_pending;
   logic               close_conflict;
   logic               close_issue;
   logic               engine_slot;
@@ -141,8 +168,11 @@ module pairing #(
   logic [255:0]       taken_data;
   logic [7:0]         taken_pending_set;
   logic [7:0]         taken_path_set;
+  logic               taken_tag_valid;
+  logic [8:0]         taken_tag_slot;
+  logic [3:0]         taken_tag_generation;
 
-  // Stage A
+  // Stage A: table reads
   logic         a_valid_q;
   logic         a_second_q;
   logic [2:0]   a_op_q;
@@ -160,30 +190,39 @@ module pairing #(
   logic [32:0]  a_key;
   logic         a_interim;
 
-  // Stage B
+  // Stage B: compare and way choice
   logic         b_valid_q;
   logic         b_second_q;
   logic [2:0]   b_op_q;
-  logic [6:0]   b_is_q;
+  logic [7:0]   b_is_q;
   logic [127:0] b_data_q;
   logic [14:0]  b_slot_field_q;
   logic [127:0] b_fileid_q;
   logic [5:0]   b_tag_q;
   logic [7:0]   b_pending_set_q;
+  logic         b_pending_use_q;
   logic [7:0]   b_path_set_q;
   logic         b_path_use_q;
   logic         b_slot_valid_q;
   logic [8:0]   b_slot_q;
   logic [3:0]   b_slot_generation_q;
   logic [32:0]  b_key_q;
+  logic [32:0]  b_way_key_q [8];
   logic         b_interim_q;
 
   logic [7:0]   entry_match;
   logic [7:0]   entry_invalid;
   logic [7:0]   entry_older [8];
-  logic [7:0]   oldest_match;
-  logic [7:0]   oldest_any;
+  logic [7:0]   best_match_way;
+  logic [7:0]   best_any_way;
+  logic [7:0]   lowest_match;
   logic [7:0]   first_invalid;
+  logic [7:0]   preferred_way;
+  logic         preferred_use;
+  logic [7:0]   fallback_way;
+  logic [7:0]   b_preferred_q;
+  logic         b_preferred_use_q;
+  logic [7:0]   b_fallback_q;
   logic [7:0]   chosen_way;
   logic [127:0] chosen_entry;
   logic [1:0]   fileid_match;
@@ -194,14 +233,38 @@ module pairing #(
   logic         dest_way;
   logic [3:0]   dest_generation;
 
-  logic [7:0]   b_way_q;
-  logic [127:0] b_entry_q;
   logic         b_hit_q;
   logic         b_evict_q;
   logic         b_dest_ok_q;
   logic         b_dest_hit_q;
   logic         b_dest_way_q;
   logic [3:0]   b_dest_generation_q;
+
+  // Stage C: table writes
+  logic         c_valid_q;
+  logic         c_second_q;
+  logic [2:0]   c_op_q;
+  logic [7:0]   c_is_q;
+  logic [127:0] c_data_q;
+  logic [14:0]  c_slot_field_q;
+  logic [127:0] c_fileid_q;
+  logic [5:0]   c_tag_q;
+  logic [7:0]   c_pending_set_q;
+  logic [7:0]   c_path_set_q;
+  logic         c_path_use_q;
+  logic         c_slot_valid_q;
+  logic [8:0]   c_slot_q;
+  logic [3:0]   c_slot_generation_q;
+  logic [32:0]  c_key_q;
+  logic         c_interim_q;
+  logic [7:0]   c_way_q;
+  logic [127:0] c_entry_q;
+  logic         c_hit_q;
+  logic         c_evict_q;
+  logic         c_dest_ok_q;
+  logic         c_dest_hit_q;
+  logic         c_dest_way_q;
+  logic [3:0]   c_dest_generation_q;
   logic         parked_ok;
   logic         pending_write;
   logic [127:0] new_entry;
@@ -210,26 +273,27 @@ module pairing #(
   logic [3:0]   new_slot_generation;
   logic [7:0]   stamp_q;
 
-  // Stage C
-  logic         c_valid_q;
-  logic         c_second_q;
-  logic [2:0]   c_op_q;
-  logic [1:0]   c_command_q;
-  logic [9:0]   c_flow_q;
-  logic [31:0]  c_status_q;
-  logic [63:0]  c_message_id_q;
-  logic [127:0] c_entry_q;
-  logic [5:0]   c_tag_q;
-  logic         c_hit_q;
-  logic         c_interim_q;
-  logic         c_evict_q;
-  logic         c_parked_ok_q;
-  logic         c_dest_hit_q;
-  logic         c_path_use_q;
-  logic [7:0]   c_path_set_q;
-  logic [8:0]   c_free_slot_q;
-  logic         c_generation_ok_q;
-  logic         c_close_parked_q;
+  // Stage D: flag results and record
+  logic         d_valid_q;
+  logic         d_second_q;
+  logic [2:0]   d_op_q;
+  logic [1:0]   d_command_q;
+  logic [9:0]   d_flow_q;
+  logic [31:0]  d_status_q;
+  logic [63:0]  d_message_id_q;
+  logic [127:0] d_entry_q;
+  logic         d_hit_q;
+  logic         d_interim_q;
+  logic         d_evict_q;
+  logic         d_parked_ok_q;
+  logic         d_may_free_q;
+  logic         d_dest_hit_q;
+  logic         d_path_use_q;
+  logic [7:0]   d_path_set_q;
+  logic [8:0]   d_free_slot_q;
+  logic [3:0]   d_free_generation_q;
+  logic         d_generation_ok_q;
+  logic         close_expected_q;
   logic         generation_ok;
   logic         lookup_final;
   logic [1:0]   response_command;
@@ -237,9 +301,9 @@ module pairing #(
 
   // Record build
   logic [255:0] record_low;
-  logic [255:0] record_high;
+  logic [383:0] way_bytes [2];
+  logic [5:0]   way_length [2];
   logic [383:0] path_bytes;
-  logic [23:0]  unit_used;
   logic [5:0]   path_length;
   logic         path_valid;
   logic         path_lost;
@@ -253,23 +317,33 @@ module pairing #(
   logic         second_valid_q;
   logic [247:0] second_body_q;
 
-  // Tag memory, path buffer, pending frees
+  // Tag memory, path buffer, close frees
   logic         tag_valid_q [TAGS];
   logic [8:0]   tag_slot_q [TAGS];
   logic [3:0]   tag_generation_q [TAGS];
-  logic         tag_valid;
-  logic [8:0]   tag_slot;
-  logic [3:0]   tag_generation;
   logic [383:0] path_buffer;
   logic [255:0] path_low_q;
   logic [127:0] path_high_q;
+  logic [255:0] path_spare_q;
+  logic [255:0] create_low;
+  logic         create_spare_q;
+  logic         spare_next_q;
+  logic         spare_absorb;
+  logic         spare_clk;
+  logic         a_spare_q;
+  logic         b_spare_q;
+  logic         c_spare_q;
   logic         create_slot_valid_q;
   logic [8:0]   create_slot_q;
-  logic         close_pending_q;
-  logic [127:0] close_fileid_q;
-  logic [7:0]   close_set_q;
   logic         close_request;
   logic [7:0]   close_fold;
+  logic [127:0] close_fileid_q [CLOSE_DEPTH];
+  logic [7:0]   close_set_q [CLOSE_DEPTH];
+  logic [1:0]   close_write_q;
+  logic [1:0]   close_read_q;
+  logic [2:0]   close_count_q;
+  logic [127:0] close_head_fileid;
+  logic [7:0]   close_head_set;
   logic         sweep_done_q;
   logic [7:0]   sweep_address_q;
 
@@ -278,13 +352,11 @@ module pairing #(
   logic         stage_b_clk;
   logic         result_clk;
   logic         stage_c_clk;
+  logic         stage_d_clk;
   logic         second_clk;
   logic         buffer_low_clk;
   logic         buffer_high_clk;
-  logic         close_clk;
   logic         move_capture;
-  logic         close_load;
-  logic [3:0]   c_free_generation_q;
 
   // Fold a FileId into its path-table set
   function automatic logic [7:0] fold(input logic [127:0] fileid);
@@ -318,42 +390,73 @@ module pairing #(
   );
 
   // Stage phases
-  // Every operation spends two cycles in each of stages A, B and C. Issue
-  // never follows an issue one or three cycles earlier, so reads (A0, B1)
-  // and writes (B1) of the single-port macros never meet.
+  // Every operation spends two cycles in each of stages A, B, C and D. The
+  // macros are read in the first cycle of A and written in the last of C, so
+  // issue never follows an issue one, three or five cycles earlier.
   assign a_first = a_valid_q && !a_second_q;
   assign a_last = a_valid_q && a_second_q;
   assign b_first = b_valid_q && !b_second_q;
   assign b_last = b_valid_q && b_second_q;
   assign c_first = c_valid_q && !c_second_q;
   assign c_last = c_valid_q && c_second_q;
+  assign d_first = d_valid_q && !d_second_q;
+  assign d_last = d_valid_q && d_second_q;
 
   assign sweep_busy = sweep && !sweep_done_q;
-  assign slot_open = !a_first && !b_first && !sweep_busy;
-  assign move_next = a_last && (a_op_q == OP_MOVE_READ) && a_slot_valid_q;
-  assign move_busy = (a_valid_q && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_MOVE_WRITE))) || (b_valid_q && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE]));
-  assign close_conflict = a_last && a_path_use_q && (a_path_set_q == close_set_q);
-  assign close_issue = slot_open && !move_next && close_pending_q && !close_conflict;
-  assign engine_slot = slot_open && !move_next && !close_pending_q;
+  assign slot_open = !a_first && !b_first && !c_first && !sweep_busy;
+  assign move_ready = (a_last && (a_op_q == OP_MOVE_READ) && a_slot_valid_q) || move_waiting_q;
+  assign move_next = move_ready && slot_open && !lookup_take;
+  assign move_busy = move_waiting_q
+                   || (a_valid_q && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_MOVE_WRITE)))
+                   || (b_valid_q && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE]))
+                   || (c_valid_q && (c_is_q[OP_MOVE_READ] || c_is_q[OP_MOVE_WRITE]));
+  assign move_early = move_waiting_q || (a_valid_q && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_MOVE_WRITE)));
+  assign path_busy = (a_valid_q && (a_op_q == OP_PATH)) || (b_valid_q && b_is_q[OP_PATH]);
+  assign spare_busy = (a_valid_q && (a_op_q == OP_PATH) && (a_spare_q == spare_next_q))
+                    || (b_valid_q && b_is_q[OP_PATH] && (b_spare_q == spare_next_q));
+  assign close_pending = close_count_q != 3'd0;
+  assign close_conflict = (a_valid_q && a_path_use_q && (a_path_set_q == close_head_set))
+                        || (b_valid_q && b_path_use_q && (b_path_set_q == close_head_set));
+  assign close_issue = slot_open && !move_next && close_pending && !close_conflict;
+  assign lookup_slot = slot_open && !close_pending && !close_expected_q;
+  assign engine_slot = lookup_slot && !move_ready;
+  assign move_priority = move_ready && fileid_held;
+
+  // Read the tag memory of each held command
+  // A tag is 4e + k, so each engine reads only its own four entries.
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      held_tag_valid[e] = tag_valid_q[4 * e + int'(held_tag[e][1:0])];
+      held_tag_slot[e] = tag_slot_q[4 * e + int'(held_tag[e][1:0])];
+      held_tag_generation[e] = tag_generation_q[4 * e + int'(held_tag[e][1:0])];
+    end
+  end
 
   // Decide which held commands may go
-  // A command waits while the operation ahead of it still has to write the
-  // pending set or path set that it reads.
+  // A command waits while an operation in stage A or B still has to write
+  // the pending set or path set that it reads. The path bytes of a CREATE
+  // request and of a move share one buffer, which is written in the last
+  // cycle of stage C, so CREATE requests and FileId commands also wait for
+  // the operations that still read it.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       logic pending_conflict;
       logic path_conflict;
       logic tag_conflict;
-      pending_conflict = a_last && a_pending_use_q && (held_pending_set[e] == a_pending_set_q);
-      path_conflict = a_last && a_path_use_q && (held_path_set[e] == a_path_set_q);
-      tag_conflict = (a_last && (a_op_q == OP_LOOKUP) && (a_tag_q == held_tag[e])) || (b_last && b_is_q[OP_LOOKUP] && (b_tag_q == held_tag[e]));
+      pending_conflict = (a_valid_q && a_pending_use_q && (held_pending_set[e] == a_pending_set_q))
+                       || (b_valid_q && b_pending_use_q && (held_pending_set[e] == b_pending_set_q));
+      path_conflict = (a_valid_q && a_path_use_q && (held_path_set[e] == a_path_set_q))
+                    || (b_valid_q && b_path_use_q && (held_path_set[e] == b_path_set_q));
+      tag_conflict = (a_valid_q && (a_op_q == OP_LOOKUP) && (a_tag_q == held_tag[e]))
+                   || (b_valid_q && b_is_q[OP_LOOKUP] && (b_tag_q == held_tag[e]));
       absorb[e] = (held_kind[e] == KIND_PATH) && create_open && !create_last_beat;
       case (held_kind[e])
-        KIND_LOOKUP: allowed[e] = engine_slot && record_space && !pending_conflict;
-        KIND_FILEID: allowed[e] = engine_slot && !tag_conflict;
+        KIND_LOOKUP: allowed[e] = lookup_slot && !move_priority && record_space && !pending_conflict;
+        KIND_FILEID: allowed[e] = engine_slot && !tag_conflict && !path_busy && !move_early;
         KIND_REQUEST: allowed[e] = engine_slot && !pending_conflict && (held_data[e][241] || !path_conflict);
-        KIND_CREATE: allowed[e] = engine_slot && !pending_conflict && !move_busy;
+        KIND_CREATE: allowed[e] = engine_slot && !pending_conflict && !move_busy && !spare_busy;
         KIND_PATH: allowed[e] = absorb[e] || (engine_slot && create_last_beat) || !create_open;
+        KIND_RELEASE: allowed[e] = engine_slot;
         default: allowed[e] = 1'b1;
       endcase
     end
@@ -361,27 +464,75 @@ module pairing #(
 
   assign take = winner & allowed;
 
-  // Select the taken command
+  // Let a lookup go ahead of the second half of a move
+  // The move waits with its own copy of the stage A fields, so that a lookup
+  // held behind a FileId command loses two cycles fewer. While further FileId
+  // commands are held the move goes first, because a waiting move holds them
+  // back and a stream of CREATE responses would lose two cycles each.
+  always_comb begin
+    lookup_take = 1'b0;
+    fileid_held = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (take[e] && (held_kind[e] == KIND_LOOKUP)) begin
+        lookup_take = 1'b1;
+      end
+      if (held[e] && (held_kind[e] == KIND_FILEID)) begin
+        fileid_held = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      move_waiting_q <= 1'b0;
+    end else begin
+      move_waiting_q <= move_ready && !move_next;
+    end
+  end
+
+  clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      (a_last && (a_op_q == OP_MOVE_READ)),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
+    move_fileid_q <= a_fileid_q;
+    move_set_q <= a_path_set_q;
+    move_slot_q <= a_slot_q;
+    move_generation_q <= a_slot_generation_q;
+  end
+
+  // Select the command of the winning engine
+  // The fields follow the arbiter's winner alone, so that the conflict checks
+  // reach only the load enables of stage A and not its 256-bit data select.
   always_comb begin
     taken_kind = 3'd0;
     taken_tag = 6'd0;
     taken_data = 256'd0;
     taken_pending_set = 8'd0;
     taken_path_set = 8'd0;
+    taken_tag_valid = 1'b0;
+    taken_tag_slot = 9'd0;
+    taken_tag_generation = 4'd0;
     absorb_take = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (take[e]) begin
+      if (winner[e]) begin
         taken_kind = held_kind[e];
         taken_tag = held_tag[e];
         taken_data = held_data[e];
         taken_pending_set = held_pending_set[e];
         taken_path_set = held_path_set[e];
-        absorb_take = absorb[e];
+        taken_tag_valid = held_tag_valid[e];
+        taken_tag_slot = held_tag_slot[e];
+        taken_tag_generation = held_tag_generation[e];
+        absorb_take = absorb[e] && allowed[e];
       end
     end
   end
 
-  assign engine_issue = (|take) && !absorb_take && (taken_kind <= KIND_PATH) && ((taken_kind != KIND_PATH) || create_open);
+  assign engine_issue = (|take) && !absorb_take && (taken_kind <= KIND_RELEASE) && ((taken_kind != KIND_PATH) || create_open);
 
   // Load stage A
   always_ff @(posedge clk) begin
@@ -399,17 +550,38 @@ module pairing #(
       a_op_q <= OP_MOVE_WRITE;
       a_pending_use_q <= 1'b0;
       a_path_use_q <= 1'b1;
+      if (move_waiting_q) begin
+        a_path_set_q <= move_set_q;
+        a_slot_valid_q <= 1'b1;
+        a_slot_q <= move_slot_q;
+        a_slot_generation_q <= move_generation_q;
+      end
     end else if (close_issue) begin
       a_op_q <= OP_CLOSE_FREE;
       a_pending_use_q <= 1'b0;
-      a_path_set_q <= close_set_q;
+      a_path_set_q <= close_head_set;
       a_path_use_q <= 1'b1;
     end else if (engine_issue) begin
       a_tag_q <= taken_tag;
+      a_spare_q <= create_spare_q;
       a_pending_set_q <= taken_pending_set;
       a_path_set_q <= taken_path_set;
-      a_slot_valid_q <= create_slot_valid_q;
-      a_slot_q <= create_slot_q;
+      case (taken_kind)
+        KIND_FILEID: begin
+          a_slot_valid_q <= taken_tag_valid;
+          a_slot_q <= taken_tag_slot;
+          a_slot_generation_q <= taken_tag_generation;
+        end
+        KIND_RELEASE: begin
+          a_slot_valid_q <= taken_data[242];
+          a_slot_q <= taken_data[251:243];
+          a_slot_generation_q <= taken_data[255:252];
+        end
+        default: begin
+          a_slot_valid_q <= create_slot_valid_q;
+          a_slot_q <= create_slot_q;
+        end
+      endcase
       case (taken_kind)
         KIND_LOOKUP: begin
           a_op_q <= OP_LOOKUP;
@@ -431,6 +603,11 @@ module pairing #(
           a_pending_use_q <= 1'b1;
           a_path_use_q <= 1'b0;
         end
+        KIND_RELEASE: begin
+          a_op_q <= OP_RELEASE;
+          a_pending_use_q <= 1'b0;
+          a_path_use_q <= 1'b0;
+        end
         default: begin
           a_op_q <= OP_PATH;
           a_pending_use_q <= 1'b0;
@@ -438,9 +615,6 @@ module pairing #(
         end
       endcase
     end else if (a_first && (a_op_q == OP_MOVE_READ)) begin
-      a_slot_valid_q <= tag_valid;
-      a_slot_q <= tag_slot;
-      a_slot_generation_q <= tag_generation;
       a_path_set_q <= fold(a_fileid_q);
     end
   end
@@ -448,7 +622,7 @@ module pairing #(
   // Load the command fields of stage A
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (engine_issue || close_issue),
+    .enable      (engine_issue || close_issue || (move_next && move_waiting_q)),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -457,7 +631,9 @@ module pairing #(
     a_data_q <= taken_data[127:0];
     a_slot_field_q <= taken_data[255:241];
     if (close_issue) begin
-      a_fileid_q <= close_fileid_q;
+      a_fileid_q <= close_head_fileid;
+    end else if (move_waiting_q) begin
+      a_fileid_q <= move_fileid_q;
     end else if (taken_kind == KIND_FILEID) begin
       a_fileid_q <= taken_data[127:0];
     end else begin
@@ -473,20 +649,6 @@ module pairing #(
     end else if (engine_issue && (taken_kind == KIND_CREATE)) begin
       create_slot_valid_q <= taken_data[242];
       create_slot_q <= taken_data[251:243];
-    end
-  end
-
-  // Read the tag memory for a FileId command
-  always_comb begin
-    tag_valid = 1'b0;
-    tag_slot = 9'd0;
-    tag_generation = 4'd0;
-    for (int t = 0; t < TAGS; t++) begin
-      if (a_tag_q == 6'(t)) begin
-        tag_valid = tag_valid_q[t];
-        tag_slot = tag_slot_q[t];
-        tag_generation = tag_generation_q[t];
-      end
     end
   end
 
@@ -520,12 +682,14 @@ module pairing #(
 
   always_ff @(posedge stage_b_clk) begin
     b_op_q <= a_op_q;
-    b_is_q <= 7'd1 << a_op_q;
+    b_spare_q <= a_spare_q;
+    b_is_q <= 8'd1 << a_op_q;
     b_data_q <= a_data_q;
     b_slot_field_q <= a_slot_field_q;
     b_fileid_q <= a_fileid_q;
     b_tag_q <= a_tag_q;
     b_pending_set_q <= a_pending_set_q;
+    b_pending_use_q <= a_pending_use_q;
     b_path_set_q <= a_path_set_q;
     b_path_use_q <= a_path_use_q;
     b_slot_valid_q <= a_slot_valid_q;
@@ -535,10 +699,23 @@ module pairing #(
     b_interim_q <= a_interim && (a_op_q == OP_LOOKUP);
   end
 
+  // Copy the key for each way
+  // Each copy is placed beside the read register of its way, which keeps the
+  // key's wire out of the compare cycle.
+  for (genvar way = 0; way < 8; way++) begin : g_key
+    logic [32:0] way_key_q;
+
+    always_ff @(posedge stage_b_clk) begin
+      way_key_q <= a_key;
+    end
+
+    assign b_way_key_q[way] = way_key_q;
+  end
+
   // Compare the eight ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
-      entry_match[way] = pending_rd_data[way][127:95] == b_key_q;
+      entry_match[way] = pending_rd_data[way][127:95] == b_way_key_q[way];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
   end
@@ -566,7 +743,6 @@ module pairing #(
   always_comb begin
     logic [7:0] best_match;
     logic [7:0] best_any;
-    logic [7:0] lowest_match;
     for (int i = 0; i < 8; i++) begin
       best_match[i] = entry_match[i];
       best_any[i] = 1'b1;
@@ -589,25 +765,30 @@ module pairing #(
         first_invalid = 8'd1 << i;
       end
     end
-    oldest_match = (|best_match) ? best_match : lowest_match;
-    oldest_any = (|best_any) ? best_any : 8'd1;
+    best_match_way = best_match;
+    best_any_way = best_any;
   end
 
+  // Prepare the way choice
+  // The first cycle of stage B registers a preferred way and a fallback for
+  // ring orders, and the second makes the final choice ahead of the entry select.
   always_comb begin
     if (b_is_q[OP_LOOKUP]) begin
-      chosen_way = oldest_match;
+      preferred_way = best_match_way;
+      preferred_use = |best_match_way;
+      fallback_way = lowest_match;
     end else if (|entry_invalid) begin
-      chosen_way = first_invalid;
+      preferred_way = first_invalid;
+      preferred_use = 1'b1;
+      fallback_way = first_invalid;
     end else begin
-      chosen_way = oldest_any;
-    end
-    chosen_entry = 128'd0;
-    for (int way = 0; way < 8; way++) begin
-      if (chosen_way[way]) begin
-        chosen_entry = chosen_entry | pending_rd_data[way];
-      end
+      preferred_way = best_any_way;
+      preferred_use = |best_any_way;
+      fallback_way = 8'd1;
     end
   end
+
+  assign chosen_way = b_preferred_use_q ? b_preferred_q : b_fallback_q;
 
   // Find the FileId in its set or take a way for it
   // A parked way belongs to an open CREATE and is never taken here.
@@ -632,6 +813,11 @@ module pairing #(
     dest_generation = snapshot_generation[dest_way] + {3'd0, !dest_hit};
   end
 
+  // Register the way choice
+  // The compare takes the first cycle of stage B on its own. The pending read
+  // data stays in the wrapper registers through the second cycle, which
+  // selects the chosen entry, because the next read issues two cycles later
+  // and a write leaves the macro output as it is.
   clock_gate u_result_gate (
     .clk         (clk),
     .enable      (b_first),
@@ -640,8 +826,9 @@ module pairing #(
   );
 
   always_ff @(posedge result_clk) begin
-    b_way_q <= chosen_way;
-    b_entry_q <= chosen_entry;
+    b_preferred_q <= preferred_way;
+    b_preferred_use_q <= preferred_use;
+    b_fallback_q <= fallback_way;
     b_hit_q <= |entry_match;
     b_evict_q <= !b_is_q[OP_LOOKUP] && !(|entry_invalid);
     b_dest_ok_q <= dest_ok;
@@ -650,32 +837,86 @@ module pairing #(
     b_dest_generation_q <= dest_generation;
   end
 
+  // Select the chosen entry
+  always_comb begin
+    chosen_entry = 128'd0;
+    for (int way = 0; way < 8; way++) begin
+      if (chosen_way[way]) begin
+        chosen_entry = chosen_entry | pending_rd_data[way];
+      end
+    end
+  end
+
+  // Load stage C
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid_q <= 1'b0;
+      c_second_q <= 1'b0;
+    end else begin
+      c_valid_q <= b_last || c_first;
+      c_second_q <= c_first;
+    end
+  end
+
+  clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (b_last),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
+    c_op_q <= b_op_q;
+    c_spare_q <= b_spare_q;
+    c_is_q <= b_is_q;
+    c_data_q <= b_data_q;
+    c_slot_field_q <= b_slot_field_q;
+    c_fileid_q <= b_fileid_q;
+    c_tag_q <= b_tag_q;
+    c_pending_set_q <= b_pending_set_q;
+    c_path_set_q <= b_path_set_q;
+    c_path_use_q <= b_path_use_q;
+    c_slot_valid_q <= b_slot_valid_q;
+    c_slot_q <= b_slot_q;
+    c_slot_generation_q <= b_slot_generation_q;
+    c_key_q <= b_key_q;
+    c_interim_q <= b_interim_q;
+    c_way_q <= chosen_way;
+    c_entry_q <= chosen_entry;
+    c_hit_q <= b_hit_q;
+    c_evict_q <= b_evict_q;
+    c_dest_ok_q <= b_dest_ok_q;
+    c_dest_hit_q <= b_dest_hit_q;
+    c_dest_way_q <= b_dest_way_q;
+    c_dest_generation_q <= b_dest_generation_q;
+  end
+
   // Check that the parked slot is still the one named
-  assign parked_ok = b_slot_valid_q && look_parked && (look_generation == b_slot_generation_q);
+  assign parked_ok = c_slot_valid_q && look_parked && (look_generation == c_slot_generation_q);
 
   // Build the pending entry of a request
   always_comb begin
-    if (b_is_q[OP_CREATE] || b_slot_field_q[0]) begin
-      new_has_slot = b_slot_field_q[1];
-      new_slot = b_slot_field_q[10:2];
-      new_slot_generation = b_slot_field_q[14:11];
+    if (c_is_q[OP_CREATE] || c_slot_field_q[0]) begin
+      new_has_slot = c_slot_field_q[1];
+      new_slot = c_slot_field_q[10:2];
+      new_slot_generation = c_slot_field_q[14:11];
     end else begin
-      new_has_slot = b_dest_ok_q;
-      new_slot = {b_dest_way_q, b_path_set_q};
-      new_slot_generation = b_dest_generation_q;
+      new_has_slot = c_dest_ok_q;
+      new_slot = {c_dest_way_q, c_path_set_q};
+      new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {b_key_q, b_data_q[42:41], 1'b0, stamp_q, 70'd0, new_has_slot, new_slot, new_slot_generation};
-    if (b_is_q[OP_REQUEST]) begin
-      new_entry[83:60] = b_data_q[66:43];
-      new_entry[59:14] = b_data_q[112:67];
+    new_entry = {c_key_q, c_data_q[42:41], 1'b0, stamp_q, 70'd0, new_has_slot, new_slot, new_slot_generation};
+    if (c_is_q[OP_REQUEST]) begin
+      new_entry[83:60] = c_data_q[66:43];
+      new_entry[59:14] = c_data_q[112:67];
     end
   end
 
   always_comb begin
     pending_write = 1'b0;
-    if (b_is_q[OP_LOOKUP]) begin
-      pending_write = b_hit_q;
-    end else if (b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]) begin
+    if (c_is_q[OP_LOOKUP]) begin
+      pending_write = c_hit_q;
+    end else if (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) begin
       pending_write = 1'b1;
     end
   end
@@ -683,7 +924,7 @@ module pairing #(
   always_ff @(posedge clk) begin
     if (rst) begin
       stamp_q <= 8'd0;
-    end else if (b_last && (b_is_q[OP_REQUEST] || b_is_q[OP_CREATE])) begin
+    end else if (c_last && (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE])) begin
       stamp_q <= stamp_q + 8'd1;
     end
   end
@@ -691,20 +932,20 @@ module pairing #(
   // Drive the pending ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
-      pending_en[way] = sweep_busy || (a_first && a_pending_use_q) || (b_last && pending_write && b_way_q[way]);
-      pending_we[way] = sweep_busy || (b_last && pending_write && b_way_q[way]);
+      pending_en[way] = sweep_busy || (a_first && a_pending_use_q) || (c_last && pending_write && c_way_q[way]);
+      pending_we[way] = sweep_busy || (c_last && pending_write && c_way_q[way]);
     end
     if (sweep_busy) begin
       pending_addr = sweep_address_q;
     end else if (a_first) begin
       pending_addr = a_pending_set_q;
     end else begin
-      pending_addr = b_pending_set_q;
+      pending_addr = c_pending_set_q;
     end
     if (sweep_busy) begin
       pending_wr_data = 128'd0;
-    end else if (b_is_q[OP_LOOKUP]) begin
-      pending_wr_data = b_interim_q ? (b_entry_q | (128'd1 << ENTRY_INTERIM)) : 128'd0;
+    end else if (c_is_q[OP_LOOKUP]) begin
+      pending_wr_data = c_interim_q ? (c_entry_q | (128'd1 << ENTRY_INTERIM)) : 128'd0;
     end else begin
       pending_wr_data = new_entry;
     end
@@ -716,8 +957,8 @@ module pairing #(
       path_en[macro] = 1'b0;
       path_we[macro] = 1'b0;
     end
-    path_addr = b_slot_q[7:0];
-    path_wr_low = {path_buffer[127:0], b_fileid_q};
+    path_addr = c_slot_q[7:0];
+    path_wr_low = {path_buffer[127:0], c_fileid_q};
     path_wr_high = path_buffer[383:128];
 
     // Issue the table reads of stage A
@@ -727,44 +968,44 @@ module pairing #(
         path_en[0] = 1'b1;
         path_en[2] = 1'b1;
       end else if (a_op_q == OP_MOVE_READ) begin
-        path_addr = tag_slot[7:0];
-        path_en[2 * tag_slot[8]] = tag_valid;
-        path_en[2 * tag_slot[8] + 1] = tag_valid;
+        path_addr = a_slot_q[7:0];
+        path_en[2 * a_slot_q[8]] = a_slot_valid_q;
+        path_en[2 * a_slot_q[8] + 1] = a_slot_valid_q;
       end
     end
 
-    // Issue the reads and writes of stage B
-    if (b_last) begin
-      if (b_is_q[OP_LOOKUP]) begin
-        path_addr = b_entry_q[11:4];
-        path_en[2 * b_entry_q[12]] = b_hit_q && !b_interim_q && b_entry_q[ENTRY_HAS_SLOT];
-        path_en[2 * b_entry_q[12] + 1] = b_hit_q && !b_interim_q && b_entry_q[ENTRY_HAS_SLOT];
-      end else if (b_is_q[OP_REQUEST]) begin
-        path_addr = b_path_set_q;
-        path_wr_low = {128'd0, b_fileid_q};
+    // Issue the reads and writes of stage C
+    if (c_last) begin
+      if (c_is_q[OP_LOOKUP]) begin
+        path_addr = c_entry_q[11:4];
+        path_en[2 * c_entry_q[12]] = c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT];
+        path_en[2 * c_entry_q[12] + 1] = c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT];
+      end else if (c_is_q[OP_REQUEST]) begin
+        path_addr = c_path_set_q;
+        path_wr_low = {128'd0, c_fileid_q};
         path_wr_high = 256'd0;
-        path_en[2 * b_dest_way_q] = b_path_use_q && b_dest_ok_q && !b_dest_hit_q;
-        path_en[2 * b_dest_way_q + 1] = b_path_use_q && b_dest_ok_q && !b_dest_hit_q;
-        path_we[2 * b_dest_way_q] = 1'b1;
-        path_we[2 * b_dest_way_q + 1] = 1'b1;
-      end else if (b_is_q[OP_PATH]) begin
-        path_addr = b_slot_q[7:0];
-        path_wr_low = {path_buffer[127:0], 128'd0};
-        path_wr_high = {b_data_q[127:0], path_buffer[255:128]};
-        path_en[2 * b_slot_q[8]] = b_slot_valid_q;
-        path_en[2 * b_slot_q[8] + 1] = b_slot_valid_q;
-        path_we[2 * b_slot_q[8]] = 1'b1;
-        path_we[2 * b_slot_q[8] + 1] = 1'b1;
-      end else if (b_is_q[OP_MOVE_READ]) begin
-        path_addr = b_slot_q[7:0];
-        path_en[2 * b_slot_q[8]] = parked_ok;
-        path_we[2 * b_slot_q[8]] = 1'b1;
-      end else if (b_is_q[OP_MOVE_WRITE]) begin
-        path_addr = b_path_set_q;
-        path_en[2 * b_dest_way_q] = parked_ok && b_dest_ok_q;
-        path_en[2 * b_dest_way_q + 1] = parked_ok && b_dest_ok_q;
-        path_we[2 * b_dest_way_q] = 1'b1;
-        path_we[2 * b_dest_way_q + 1] = 1'b1;
+        path_en[2 * c_dest_way_q] = c_path_use_q && c_dest_ok_q && !c_dest_hit_q;
+        path_en[2 * c_dest_way_q + 1] = c_path_use_q && c_dest_ok_q && !c_dest_hit_q;
+        path_we[2 * c_dest_way_q] = 1'b1;
+        path_we[2 * c_dest_way_q + 1] = 1'b1;
+      end else if (c_is_q[OP_PATH]) begin
+        path_addr = c_slot_q[7:0];
+        path_wr_low = {create_low[127:0], 128'd0};
+        path_wr_high = {c_data_q[127:0], create_low[255:128]};
+        path_en[2 * c_slot_q[8]] = c_slot_valid_q;
+        path_en[2 * c_slot_q[8] + 1] = c_slot_valid_q;
+        path_we[2 * c_slot_q[8]] = 1'b1;
+        path_we[2 * c_slot_q[8] + 1] = 1'b1;
+      end else if (c_is_q[OP_MOVE_READ]) begin
+        path_addr = c_slot_q[7:0];
+        path_en[2 * c_slot_q[8]] = parked_ok;
+        path_we[2 * c_slot_q[8]] = 1'b1;
+      end else if (c_is_q[OP_MOVE_WRITE]) begin
+        path_addr = c_path_set_q;
+        path_en[2 * c_dest_way_q] = parked_ok && c_dest_ok_q;
+        path_en[2 * c_dest_way_q + 1] = parked_ok && c_dest_ok_q;
+        path_we[2 * c_dest_way_q] = 1'b1;
+        path_we[2 * c_dest_way_q + 1] = 1'b1;
       end
     end
   end
@@ -774,7 +1015,7 @@ module pairing #(
 
   clock_gate u_buffer_low_gate (
     .clk         (clk),
-    .enable      (absorb_take || move_capture),
+    .enable      ((absorb_take && !create_spare_q) || move_capture),
     .test_enable (scan_en),
     .gated_clk   (buffer_low_clk)
   );
@@ -800,39 +1041,64 @@ module pairing #(
 
   assign path_buffer = {path_high_q, path_low_q};
 
-  // Look up the slot flags
-  assign snapshot_set = a_path_set_q;
-  assign look_slot = b_last ? b_entry_q[12:4] : b_slot_q;
+  // Keep the first path beat of every second CREATE request apart
+  // A CREATE request writes its path in the last cycle of stage C, six cycles
+  // after its second beat issues. The next request's first beat can arrive
+  // before that, so requests alternate between the move buffer and a spare.
+  assign spare_absorb = absorb_take && create_spare_q;
 
-  // Claim the flag read port a cycle ahead
-  // The claim is registered so that the slot mux select comes straight from a flop.
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_absorb),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    path_spare_q <= taken_data;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      look_busy <= 1'b0;
-    end else begin
-      look_busy <= (a_last && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_MOVE_WRITE))) || (b_first && (b_is_q[OP_LOOKUP] || b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]));
+      create_spare_q <= 1'b0;
+      spare_next_q <= 1'b0;
+    end else if (engine_issue && (taken_kind == KIND_CREATE)) begin
+      create_spare_q <= spare_next_q;
+      spare_next_q <= !spare_next_q;
     end
   end
 
-  // Take a slot in stage B and free one in stage C
+  assign create_low = c_spare_q ? path_spare_q : path_low_q;
+
+  // Look up the slot flags
+  // A move or release reads its parked slot from the first cycle of stage B,
+  // with the result in the last cycle of C. Lookups and requests read the
+  // slot of the chosen entry from the last cycle of B, with the result in the
+  // first cycle of D.
+  assign snapshot_set = a_path_set_q;
+  assign look_load = (b_first && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE] || b_is_q[OP_RELEASE]))
+                   || (b_last && (b_is_q[OP_LOOKUP] || b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]));
+  assign look_slot = b_second_q ? chosen_entry[12:4] : b_slot_q;
+
+  // Take a slot in stage C and free one in stage D
   always_comb begin
     update_valid = 1'b0;
-    update_slot = {b_dest_way_q, b_path_set_q};
+    update_slot = {c_dest_way_q, c_path_set_q};
     update_free = 1'b0;
-    update_generation = b_dest_generation_q;
-    if (b_last) begin
-      if (b_is_q[OP_REQUEST]) begin
-        update_valid = b_path_use_q && b_dest_ok_q;
-      end else if (b_is_q[OP_MOVE_WRITE]) begin
-        update_valid = parked_ok && b_dest_ok_q;
+    update_generation = c_dest_generation_q;
+    if (c_last) begin
+      if (c_is_q[OP_REQUEST]) begin
+        update_valid = c_path_use_q && c_dest_ok_q;
+      end else if (c_is_q[OP_MOVE_WRITE]) begin
+        update_valid = parked_ok && c_dest_ok_q;
       end
-    end else if (c_first) begin
-      update_slot = c_free_slot_q;
+    end else if (d_first) begin
+      update_slot = d_free_slot_q;
       update_free = 1'b1;
-      update_generation = c_free_generation_q;
-      case (c_op_q)
+      update_generation = d_free_generation_q;
+      case (d_op_q)
         OP_LOOKUP: begin
-          if (c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT] && generation_ok) begin
+          if (d_hit_q && !d_interim_q && d_entry_q[ENTRY_HAS_SLOT] && generation_ok) begin
             if (response_command == COMMAND_CLOSE) begin
               update_valid = look_valid || look_parked;
             end else if (response_command == COMMAND_CREATE) begin
@@ -841,13 +1107,13 @@ module pairing #(
           end
         end
         OP_REQUEST, OP_CREATE: begin
-          update_valid = c_evict_q && (c_entry_q[94:93] == COMMAND_CREATE) && c_entry_q[ENTRY_HAS_SLOT] && generation_ok && look_parked;
+          update_valid = d_evict_q && (d_entry_q[94:93] == COMMAND_CREATE) && d_entry_q[ENTRY_HAS_SLOT] && generation_ok && look_parked;
         end
-        OP_MOVE_WRITE: begin
-          update_valid = c_parked_ok_q;
+        OP_MOVE_WRITE, OP_RELEASE: begin
+          update_valid = d_parked_ok_q;
         end
         OP_CLOSE_FREE: begin
-          update_valid = c_dest_hit_q;
+          update_valid = d_dest_hit_q;
         end
         default: begin
         end
@@ -855,14 +1121,20 @@ module pairing #(
     end
   end
 
+  // Tell the scanner which cycles the pipeline may write the flags in
+  assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE]))
+                      || (d_first && d_may_free_q);
+
   // Keep the scanner out of sets in flight
   always_comb begin
     busy_set[0] = a_path_set_q;
     busy_set[1] = b_path_set_q;
     busy_set[2] = c_path_set_q;
+    busy_set[3] = d_path_set_q;
     busy_valid[0] = a_valid_q && a_path_use_q;
     busy_valid[1] = b_valid_q && b_path_use_q;
     busy_valid[2] = c_valid_q && c_path_use_q;
+    busy_valid[3] = d_valid_q && d_path_use_q;
   end
 
   pairing_path_flags u_path_flags (
@@ -875,7 +1147,7 @@ module pairing #(
     .snapshot_parked      (snapshot_parked),
     .snapshot_generation  (snapshot_generation),
     .snapshot_lru         (snapshot_lru),
-    .look_busy            (look_busy),
+    .look_load            (look_load),
     .look_slot            (look_slot),
     .look_valid           (look_valid),
     .look_parked          (look_parked),
@@ -884,6 +1156,7 @@ module pairing #(
     .update_slot          (update_slot),
     .update_free          (update_free),
     .update_generation    (update_generation),
+    .update_claim         (update_claim),
     .busy_set             (busy_set),
     .busy_valid           (busy_valid),
     .free_path_valid      (free_path_valid),
@@ -892,77 +1165,97 @@ module pairing #(
     .free_path_take       (free_path_take)
   );
 
-  // Load stage C
+  // Load stage D
   always_ff @(posedge clk) begin
     if (rst) begin
-      c_valid_q <= 1'b0;
-      c_second_q <= 1'b0;
+      d_valid_q <= 1'b0;
+      d_second_q <= 1'b0;
     end else begin
-      c_valid_q <= b_last || c_first;
-      c_second_q <= c_first;
+      d_valid_q <= c_last || d_first;
+      d_second_q <= d_first;
     end
   end
 
-  clock_gate u_stage_c_gate (
+  clock_gate u_stage_d_gate (
     .clk         (clk),
-    .enable      (b_last),
+    .enable      (c_last),
     .test_enable (scan_en),
-    .gated_clk   (stage_c_clk)
+    .gated_clk   (stage_d_clk)
   );
 
-  always_ff @(posedge stage_c_clk) begin
-    c_op_q <= b_op_q;
-    c_command_q <= b_data_q[111:110];
-    c_flow_q <= b_data_q[105:96];
-    c_status_q <= b_data_q[95:64];
-    c_message_id_q <= b_data_q[63:0];
-    c_entry_q <= b_entry_q;
-    c_tag_q <= b_tag_q;
-    c_hit_q <= b_hit_q;
-    c_interim_q <= b_interim_q;
-    c_evict_q <= b_evict_q;
-    c_parked_ok_q <= parked_ok;
-    c_dest_hit_q <= b_dest_hit_q;
-    c_path_use_q <= b_path_use_q;
-    c_path_set_q <= b_path_set_q;
-    case (b_op_q)
+  always_ff @(posedge stage_d_clk) begin
+    d_op_q <= c_op_q;
+    d_command_q <= c_data_q[111:110];
+    d_flow_q <= c_data_q[105:96];
+    d_status_q <= c_data_q[95:64];
+    d_message_id_q <= c_data_q[63:0];
+    d_entry_q <= c_entry_q;
+    d_hit_q <= c_hit_q;
+    d_interim_q <= c_interim_q;
+    d_evict_q <= c_evict_q;
+    d_parked_ok_q <= parked_ok;
+    d_may_free_q <= (c_is_q[OP_LOOKUP] && c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT]
+                     && ((c_data_q[111:110] == COMMAND_CLOSE) || ((c_data_q[111:110] == COMMAND_CREATE) && (c_data_q[95:64] != 32'd0))))
+                  || ((c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) && c_evict_q && c_entry_q[ENTRY_HAS_SLOT])
+                  || c_is_q[OP_MOVE_WRITE] || c_is_q[OP_RELEASE] || (c_is_q[OP_CLOSE_FREE] && c_dest_hit_q);
+    d_dest_hit_q <= c_dest_hit_q;
+    d_path_use_q <= c_path_use_q;
+    d_path_set_q <= c_path_set_q;
+    case (c_op_q)
       OP_MOVE_WRITE: begin
-        c_free_slot_q <= b_slot_q;
-        c_free_generation_q <= b_slot_generation_q;
+        d_free_slot_q <= c_slot_q;
+        d_free_generation_q <= c_slot_generation_q;
+      end
+      OP_RELEASE: begin
+        d_free_slot_q <= c_slot_q;
+        d_free_generation_q <= c_slot_generation_q + 4'd1;
       end
       OP_CLOSE_FREE: begin
-        c_free_slot_q <= {b_dest_way_q, b_path_set_q};
-        c_free_generation_q <= b_dest_generation_q;
+        d_free_slot_q <= {c_dest_way_q, c_path_set_q};
+        d_free_generation_q <= c_dest_generation_q;
       end
       default: begin
-        c_free_slot_q <= b_entry_q[12:4];
-        c_free_generation_q <= b_entry_q[3:0];
+        d_free_slot_q <= c_entry_q[12:4];
+        d_free_generation_q <= c_entry_q[3:0];
       end
     endcase
   end
 
   // Check the slot generation named by the entry
-  assign generation_ok = look_generation == c_entry_q[3:0];
-  assign lookup_final = c_hit_q && !c_interim_q;
-  assign response_command = c_command_q;
-  assign response_status = c_status_q;
+  assign generation_ok = look_generation == d_entry_q[3:0];
+  assign lookup_final = d_hit_q && !d_interim_q;
+  assign response_command = d_command_q;
+  assign response_status = d_status_q;
 
+  // Expect a free of the moved copy after a related CLOSE
+  // Lookups wait while the free may still be queued, which bounds the queue.
   always_ff @(posedge clk) begin
-    if (c_first) begin
-      c_generation_ok_q <= generation_ok;
-      c_close_parked_q <= !look_valid;
+    if (d_first) begin
+      d_generation_ok_q <= generation_ok;
     end
   end
 
-  // Note the parked slot of a successful CREATE for its FileId command
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_expected_q <= 1'b0;
+    end else begin
+      close_expected_q <= d_first && (d_op_q == OP_LOOKUP) && lookup_final && (response_command == COMMAND_CLOSE)
+                        && d_entry_q[ENTRY_HAS_SLOT] && generation_ok && !look_valid;
+    end
+  end
+
+  // Note the slot of a successful CREATE for its FileId command
+  // The note is made in stage C, before the flags of the slot are known,
+  // because the move checks again that the slot is parked at this generation.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (rst || sweep) begin
         tag_valid_q[t] <= 1'b0;
         tag_slot_q[t] <= 9'd0;
         tag_generation_q[t] <= 4'd0;
-      end else if (c_first && (c_op_q == OP_LOOKUP) && (c_tag_q == 6'(t))) begin
-        tag_valid_q[t] <= lookup_final && (response_command == COMMAND_CREATE) && (response_status == 32'd0) && c_entry_q[ENTRY_HAS_SLOT] && generation_ok && look_parked;
+      end else if (c_first && c_is_q[OP_LOOKUP] && (c_tag_q == 6'(t))) begin
+        tag_valid_q[t] <= c_hit_q && !c_interim_q && (c_data_q[111:110] == COMMAND_CREATE) && (c_data_q[95:64] == 32'd0)
+                          && c_entry_q[ENTRY_HAS_SLOT];
         tag_slot_q[t] <= c_entry_q[12:4];
         tag_generation_q[t] <= c_entry_q[3:0];
       end else if (a_first && (a_op_q == OP_MOVE_READ) && (a_tag_q == 6'(t))) begin
@@ -972,50 +1265,49 @@ module pairing #(
   end
 
   // Pulse the counters
+  // The pulses need no reset of their own, because stage D is empty from the
+  // first cycle of a reset on.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_eviction <= 1'b0;
-      count_interim <= 1'b0;
-      count_unpaired <= 1'b0;
-    end else begin
-      count_eviction <= c_first && c_evict_q;
-      count_interim <= c_first && (c_op_q == OP_LOOKUP) && c_hit_q && c_interim_q;
-      count_unpaired <= c_first && (c_op_q == OP_LOOKUP) && !c_hit_q;
-    end
+    count_eviction <= d_first && d_evict_q;
+    count_interim <= d_first && (d_op_q == OP_LOOKUP) && d_hit_q && d_interim_q;
+    count_unpaired <= d_first && (d_op_q == OP_LOOKUP) && !d_hit_q;
   end
 
-  // Select the way named by the entry
-  assign record_low = path_rd_data[2 * c_entry_q[12]];
-  assign record_high = path_rd_data[2 * c_entry_q[12] + 1];
-  assign path_bytes = {record_high, record_low[255:128]};
-
-  // Measure the path from its last non-zero UTF-16 unit
+  // Measure the path of each way from its last non-zero UTF-16 unit
   // The table keeps no length, because the path and FileId fill both macros
   // of a way, and path bytes beyond the length are always written as zero.
+  // Both ways are measured before the way named by the entry is selected.
   always_comb begin
-    path_length = 6'd0;
-    for (int unit = 0; unit < 24; unit++) begin
-      unit_used[unit] = |path_bytes[16 * unit +: 16];
-      if (unit_used[unit]) begin
-        path_length = 6'(2 * unit + 2);
+    for (int way = 0; way < 2; way++) begin
+      way_bytes[way] = {path_rd_data[2 * way + 1], path_rd_data[2 * way][255:128]};
+      way_length[way] = 6'd0;
+      for (int unit = 0; unit < 24; unit++) begin
+        if (|way_bytes[way][16 * unit +: 16]) begin
+          way_length[way] = 6'(2 * unit + 2);
+        end
       end
     end
   end
 
+  // Select the way named by the entry
+  assign record_low = path_rd_data[2 * d_entry_q[12]];
+  assign path_bytes = way_bytes[d_entry_q[12]];
+  assign path_length = way_length[d_entry_q[12]];
+
   // Build the two record beats
   always_comb begin
-    path_lost = c_entry_q[ENTRY_HAS_SLOT] && !c_generation_ok_q;
-    path_valid = c_entry_q[ENTRY_HAS_SLOT] && c_generation_ok_q && (path_length != 6'd0);
-    record_fileid = (c_entry_q[ENTRY_HAS_SLOT] && c_generation_ok_q) ? record_low[127:0] : 128'd0;
+    path_lost = d_entry_q[ENTRY_HAS_SLOT] && !d_generation_ok_q;
+    path_valid = d_entry_q[ENTRY_HAS_SLOT] && d_generation_ok_q && (path_length != 6'd0);
+    record_fileid = (d_entry_q[ENTRY_HAS_SLOT] && d_generation_ok_q) ? record_low[127:0] : 128'd0;
     if (response_command[1]) begin
-      record_length = c_entry_q[83:60];
-      record_offset = c_entry_q[59:14];
+      record_length = d_entry_q[83:60];
+      record_offset = d_entry_q[59:14];
     end else begin
       record_length = 24'd0;
       record_offset = 46'd0;
     end
-    beat_head = {1'b1, response_command, path_valid, path_lost, c_entry_q[ENTRY_INTERIM]};
-    beat_first = {response_status, c_flow_q, c_message_id_q, 6'd0, 136'd0};
+    beat_head = {1'b1, response_command, path_valid, path_lost, d_entry_q[ENTRY_INTERIM]};
+    beat_first = {response_status, d_flow_q, d_message_id_q, 6'd0, 136'd0};
     if (path_valid) begin
       beat_first[141:136] = path_length;
       beat_first[135:0] = path_bytes[135:0];
@@ -1030,7 +1322,7 @@ module pairing #(
     if (rst) begin
       record_build <= 1'b0;
     end else begin
-      record_build <= c_first && (c_op_q == OP_LOOKUP) && lookup_final;
+      record_build <= d_first && (d_op_q == OP_LOOKUP) && lookup_final;
     end
   end
 
@@ -1064,30 +1356,45 @@ module pairing #(
 
   // Queue the free of a moved copy after a related CLOSE
   assign close_fold = fold(record_low[127:0]);
-  assign close_request = c_last && (c_op_q == OP_LOOKUP) && lookup_final && (response_command == COMMAND_CLOSE) && c_entry_q[ENTRY_HAS_SLOT] && c_generation_ok_q && c_close_parked_q && (|record_low[127:0]);
+  assign close_request = d_last && close_expected_q && (|record_low[127:0]);
+  assign close_head_fileid = close_fileid_q[close_read_q];
+  assign close_head_set = close_set_q[close_read_q];
 
   always_ff @(posedge clk) begin
     if (rst || sweep) begin
-      close_pending_q <= 1'b0;
-    end else if (close_request) begin
-      close_pending_q <= 1'b1;
-    end else if (close_issue) begin
-      close_pending_q <= 1'b0;
+      close_write_q <= 2'd0;
+      close_read_q <= 2'd0;
+      close_count_q <= 3'd0;
+    end else begin
+      if (close_request) begin
+        close_write_q <= close_write_q + 2'd1;
+      end
+      if (close_issue) begin
+        close_read_q <= close_read_q + 2'd1;
+      end
+      close_count_q <= close_count_q + 3'(close_request) - 3'(close_issue);
     end
   end
 
-  assign close_load = close_request && (!close_pending_q || close_issue);
+  for (genvar entry = 0; entry < CLOSE_DEPTH; entry++) begin : g_close
+    logic         close_clk;
+    logic [127:0] entry_fileid_q;
+    logic [7:0]   entry_set_q;
 
-  clock_gate u_close_gate (
-    .clk         (clk),
-    .enable      (close_load),
-    .test_enable (scan_en),
-    .gated_clk   (close_clk)
-  );
+    clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (close_request && (close_write_q == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
 
-  always_ff @(posedge close_clk) begin
-    close_fileid_q <= record_low[127:0];
-    close_set_q <= close_fold;
+    always_ff @(posedge close_clk) begin
+      entry_fileid_q <= record_low[127:0];
+      entry_set_q <= close_fold;
+    end
+
+    assign close_fileid_q[entry] = entry_fileid_q;
+    assign close_set_q[entry] = entry_set_q;
   end
 
   // Sweep the pending ways
@@ -1102,7 +1409,8 @@ module pairing #(
   end
 
   assign sweep_done = sweep_done_q;
-  assign pending_idle = !(|held) && !a_valid_q && !b_valid_q && !c_valid_q && !record_build && !second_valid_q && !close_pending_q && !create_open;
+  assign pending_idle = !(|held) && !move_waiting_q && !a_valid_q && !b_valid_q && !c_valid_q && !d_valid_q && !record_build
+                      && !second_valid_q && !close_pending && !close_expected_q && !create_open;
 
   // Pending table, one way per macro
   for (genvar way = 0; way < 8; way++) begin : g_way

@@ -12,7 +12,7 @@ module pairing_path_flags (
   output logic [3:0] snapshot_generation [2],
   output logic       snapshot_lru,
 
-  input  logic       look_busy,
+  input  logic       look_load,
   input  logic [8:0] look_slot,
   output logic       look_valid,
   output logic       look_parked,
@@ -22,9 +22,10 @@ module pairing_path_flags (
   input  logic [8:0] update_slot,
   input  logic       update_free,
   input  logic [3:0] update_generation,
+  input  logic       update_claim,
 
-  input  logic [7:0] busy_set [3],
-  input  logic [2:0] busy_valid,
+  input  logic [7:0] busy_set [4],
+  input  logic [3:0] busy_valid,
 
   output logic       free_path_valid,
   output logic [8:0] free_path_slot,
@@ -32,38 +33,19 @@ module pairing_path_flags (
   input  logic       free_path_take
 );
 
-  localparam logic [1:0] SCAN_READ = 2'd0;
-  localparam logic [1:0] SCAN_PICK = 2'd1;
-  localparam logic [1:0] SCAN_CHECK = 2'd2;
+  localparam logic [2:0] SCAN_READ = 3'd0;
+  localparam logic [2:0] SCAN_PICK = 3'd1;
+  localparam logic [2:0] SCAN_WAIT = 3'd2;
+  localparam logic [2:0] SCAN_SETTLE = 3'd3;
+  localparam logic [2:0] SCAN_CHECK = 3'd4;
+  localparam logic [2:0] SCAN_TAKE = 3'd5;
 
   localparam int GROUPS = 16;
   localparam int GROUP_SLOTS = 512 / GROUPS;
 
-  logic       valid_q [512];
-  logic       parked_q [512];
-  logic [3:0] generation_q [512];
   logic       lru_q [256];
 
-  logic [1:0] scan_state_q;
-  logic [5:0] window_q;
-  logic [7:0] window_free;
-  logic [2:0] pick;
-  logic       pick_found;
-  logic [8:0] probe_slot_q;
-  logic [8:0] read_slot;
-  logic       suppressed;
-  logic       offer_open;
-  logic       scan_take;
-  logic       offer_q;
-  logic [8:0] offer_slot_q;
-  logic [3:0] offer_generation_q;
-  logic       write_enable;
-  logic       write_valid;
-  logic       write_parked;
-  logic [3:0] write_generation;
-  logic [8:0] write_slot;
-  logic       write_lru;
-
+  // Flag writes of the last two cycles
   logic       held_write_q;
   logic       held_clear_q;
   logic [8:0] held_slot_q;
@@ -71,125 +53,241 @@ module pairing_path_flags (
   logic       held_parked_q;
   logic [3:0] held_generation_q;
   logic       held_lru_q;
-  logic [1:0] snapshot_hit;
-  logic       look_hit;
-  logic [7:0] window_hit;
+  logic       older_write_q;
+  logic [8:0] older_slot_q;
+  logic       older_valid_q;
+  logic       older_parked_q;
+  logic [3:0] older_generation_q;
+  logic       older_lru_q;
 
-  // Forward the write that is still on its way into the flags
-  // Flag writes land one cycle after they are issued, so every read port
-  // takes the held write in place of the stored value of its slot.
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      snapshot_hit[way] = held_write_q && (held_slot_q == {way[0], snapshot_set});
+  // Two-step reads
+  logic       snapshot_group_valid_q [GROUPS];
+  logic       snapshot_group_parked_q [GROUPS];
+  logic [3:0] snapshot_group_generation_q [GROUPS];
+  logic       snapshot_group_lru_q [8];
+  logic [7:0] snapshot_set_q;
+  logic [8:0] look_index_q;
+  logic [8:0] look_late_q;
+  logic       look_group_valid_q [GROUPS];
+  logic       look_group_parked_q [GROUPS];
+  logic [3:0] look_group_generation_q [GROUPS];
+  logic       look_read_valid;
+  logic       look_read_parked;
+  logic [3:0] look_read_generation;
+
+  // Scanner and offers
+  logic [2:0]  scan_state_q;
+  logic [3:0]  window_q;
+  logic [31:0] window_free_q;
+  logic [4:0]  pick;
+  logic        pick_found;
+  logic [8:0]  probe_slot_q;
+  logic        scan_issue;
+  logic        suppressed;
+  logic        scan_take;
+  logic        offer_q;
+  logic [8:0]  offer_slot_q;
+  logic [3:0]  offer_generation_q;
+  logic        spare_q;
+  logic [8:0]  spare_slot_q;
+  logic [3:0]  spare_generation_q;
+  logic [3:0]  take_generation;
+  logic [31:0] group_free [GROUPS];
+
+  // Flag write of this cycle
+  logic       write_enable;
+  logic       write_valid;
+  logic       write_parked;
+  logic [3:0] write_generation;
+  logic [8:0] write_slot;
+  logic       write_lru;
+
+  // Read the first step of the snapshot and look ports
+  // The first step selects within each group of 32 slots (in g_group below)
+  // from the stored flags alone. A write lands two cycles after it is issued,
+  // so the second step forwards the writes of the last two cycles.
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 8; part++) begin
+      snapshot_group_lru_q[part] <= lru_q[GROUP_SLOTS * part + int'(snapshot_set[4:0])];
     end
-    look_hit = held_write_q && (held_slot_q == read_slot);
-    for (int index = 0; index < 8; index++) begin
-      window_hit[index] = held_write_q && (held_slot_q == {window_q, index[2:0]});
-    end
+    snapshot_set_q <= snapshot_set;
+    look_late_q <= look_index_q;
   end
 
-  // Read the two ways of a set
+  // Finish the snapshot of the two ways of a set
   always_ff @(posedge clk) begin
     for (int way = 0; way < 2; way++) begin
-      snapshot_valid[way] <= snapshot_hit[way] ? held_valid_q : valid_q[{way[0], snapshot_set}];
-      snapshot_parked[way] <= snapshot_hit[way] ? held_parked_q : parked_q[{way[0], snapshot_set}];
-      snapshot_generation[way] <= snapshot_hit[way] ? held_generation_q : generation_q[{way[0], snapshot_set}];
-    end
-    if (held_lru_q && (held_slot_q[7:0] == snapshot_set)) begin
-      snapshot_lru <= !held_slot_q[8];
-    end else begin
-      snapshot_lru <= lru_q[snapshot_set];
-    end
-  end
-
-  // Read one slot for the pipeline, or for the scanner when the pipeline leaves the port free
-  assign read_slot = look_busy ? look_slot : {window_q, pick};
-
-  always_ff @(posedge clk) begin
-    look_valid <= look_hit ? held_valid_q : valid_q[read_slot];
-    look_parked <= look_hit ? held_parked_q : parked_q[read_slot];
-    look_generation <= look_hit ? held_generation_q : generation_q[read_slot];
-  end
-
-  // Find a free slot in a window of eight
-  // The pick is registered, so that the slot mux of the scanner's read starts at a flop.
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      if (window_hit[index]) begin
-        window_free[index] = !held_valid_q && !held_parked_q;
+      logic [8:0] slot;
+      slot = {way[0], snapshot_set_q};
+      if (held_write_q && (held_slot_q == slot)) begin
+        snapshot_valid[way] <= held_valid_q;
+        snapshot_parked[way] <= held_parked_q;
+        snapshot_generation[way] <= held_generation_q;
+      end else if (older_write_q && (older_slot_q == slot)) begin
+        snapshot_valid[way] <= older_valid_q;
+        snapshot_parked[way] <= older_parked_q;
+        snapshot_generation[way] <= older_generation_q;
       end else begin
-        window_free[index] = !valid_q[{window_q, index[2:0]}] && !parked_q[{window_q, index[2:0]}];
+        snapshot_valid[way] <= snapshot_group_valid_q[slot[8:5]];
+        snapshot_parked[way] <= snapshot_group_parked_q[slot[8:5]];
+        snapshot_generation[way] <= snapshot_group_generation_q[slot[8:5]];
       end
     end
+    if (held_lru_q && (held_slot_q[7:0] == snapshot_set_q)) begin
+      snapshot_lru <= !held_slot_q[8];
+    end else if (older_lru_q && (older_slot_q[7:0] == snapshot_set_q)) begin
+      snapshot_lru <= !older_slot_q[8];
+    end else begin
+      snapshot_lru <= snapshot_group_lru_q[snapshot_set_q[7:5]];
+    end
+  end
+
+  // Finish the look read
+  always_comb begin
+    if (held_write_q && (held_slot_q == look_late_q)) begin
+      look_read_valid = held_valid_q;
+      look_read_parked = held_parked_q;
+      look_read_generation = held_generation_q;
+    end else if (older_write_q && (older_slot_q == look_late_q)) begin
+      look_read_valid = older_valid_q;
+      look_read_parked = older_parked_q;
+      look_read_generation = older_generation_q;
+    end else begin
+      look_read_valid = look_group_valid_q[look_late_q[8:5]];
+      look_read_parked = look_group_parked_q[look_late_q[8:5]];
+      look_read_generation = look_group_generation_q[look_late_q[8:5]];
+    end
   end
 
   always_ff @(posedge clk) begin
-    pick <= 3'd0;
-    pick_found <= 1'b0;
-    for (int index = 7; index >= 0; index--) begin
-      if (window_free[index]) begin
-        pick <= index[2:0];
-        pick_found <= 1'b1;
+    look_valid <= look_read_valid;
+    look_parked <= look_read_parked;
+    look_generation <= look_read_generation;
+  end
+
+  // Load the look index a cycle ahead
+  // The pipeline claims the port with look_load, and the scanner probes in
+  // any other cycle, so the index reaches the slot multiplexers from a flop.
+  assign scan_issue = (scan_state_q == SCAN_PICK) && pick_found && !look_load && !spare_q && !clear;
+
+  always_ff @(posedge clk) begin
+    if (look_load) begin
+      look_index_q <= look_slot;
+    end else begin
+      look_index_q <= {window_q, pick};
+    end
+  end
+
+  // Find a free slot in a group of 32
+  // The group is read without forwarding, because the probe checks the slot
+  // again through the look port before it is taken.
+  always_comb begin
+    pick = 5'd0;
+    pick_found = 1'b0;
+    for (int index = 31; index >= 0; index--) begin
+      if (window_free_q[index]) begin
+        pick = 5'(index);
+        pick_found = 1'b1;
       end
     end
   end
 
   // Keep out of sets that the pipeline is deciding on
-  // The pipeline chooses a way from a flag snapshot taken two cycles before it
-  // writes, so the scanner must not park a slot of such a set in between.
+  // The pipeline chooses a way from a flag snapshot taken four cycles before
+  // it writes, so the scanner must not park a slot of such a set in between.
   always_comb begin
     suppressed = 1'b0;
-    for (int stage = 0; stage < 3; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       if (busy_valid[stage] && (busy_set[stage] == probe_slot_q[7:0])) begin
         suppressed = 1'b1;
       end
     end
   end
 
-  assign offer_open = !offer_q || free_path_take;
-  assign scan_take = (scan_state_q == SCAN_CHECK) && !look_valid && !look_parked && !suppressed && !update_valid && offer_open && !clear;
+  // Take the probed slot in a cycle that the pipeline leaves free
+  // update_claim comes from stage registers alone, so the take does not wait
+  // for the pipeline's own flag decision. A take that cannot go probes the
+  // slot again, five cycles later, so that it meets the other cycle parity.
+  assign scan_take = (scan_state_q == SCAN_TAKE) && !suppressed && !update_claim && !clear;
 
   // Step the scanner
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       scan_state_q <= SCAN_READ;
-      window_q <= 6'd0;
+      window_q <= 4'd0;
+      window_free_q <= 32'd0;
       probe_slot_q <= 9'd0;
     end else begin
       case (scan_state_q)
         SCAN_READ: begin
-          if (offer_open) begin
-            scan_state_q <= SCAN_PICK;
-          end
+          window_free_q <= group_free[window_q];
+          scan_state_q <= SCAN_PICK;
         end
         SCAN_PICK: begin
           if (!pick_found) begin
-            window_q <= window_q + 6'd1;
+            window_q <= window_q + 4'd1;
             scan_state_q <= SCAN_READ;
-          end else if (!look_busy) begin
+          end else if (scan_issue) begin
             probe_slot_q <= {window_q, pick};
-            scan_state_q <= SCAN_CHECK;
+            scan_state_q <= SCAN_WAIT;
+          end
+        end
+        SCAN_WAIT: begin
+          scan_state_q <= SCAN_SETTLE;
+        end
+        SCAN_SETTLE: begin
+          scan_state_q <= SCAN_CHECK;
+        end
+        SCAN_CHECK: begin
+          take_generation <= look_generation + 4'd1;
+          if (!look_valid && !look_parked) begin
+            scan_state_q <= SCAN_TAKE;
+          end else begin
+            scan_state_q <= SCAN_READ;
           end
         end
         default: begin
-          scan_state_q <= SCAN_READ;
+          if (scan_take) begin
+            window_free_q[probe_slot_q[4:0]] <= 1'b0;
+            scan_state_q <= SCAN_PICK;
+          end else begin
+            scan_state_q <= SCAN_PICK;
+          end
         end
       endcase
     end
   end
 
-  // Hold the offer until the front end takes it
+  // Hold two offers, so that the next one is ready when the front end takes one
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       offer_q <= 1'b0;
-      offer_slot_q <= 9'd0;
-      offer_generation_q <= 4'd0;
+      spare_q <= 1'b0;
+    end else if (free_path_take) begin
+      offer_q <= spare_q || scan_take;
+      spare_q <= spare_q && scan_take;
     end else if (scan_take) begin
       offer_q <= 1'b1;
+      spare_q <= offer_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_path_take) begin
+      if (spare_q) begin
+        offer_slot_q <= spare_slot_q;
+        offer_generation_q <= spare_generation_q;
+      end else begin
+        offer_slot_q <= probe_slot_q;
+        offer_generation_q <= take_generation;
+      end
+    end else if (scan_take && !offer_q) begin
       offer_slot_q <= probe_slot_q;
-      offer_generation_q <= look_generation + 4'd1;
-    end else if (free_path_take) begin
-      offer_q <= 1'b0;
+      offer_generation_q <= take_generation;
+    end
+    if (scan_take) begin
+      spare_slot_q <= probe_slot_q;
+      spare_generation_q <= take_generation;
     end
   end
 
@@ -204,19 +302,23 @@ module pairing_path_flags (
   assign write_slot = update_valid ? update_slot : probe_slot_q;
   assign write_valid = update_valid && !update_free;
   assign write_parked = !update_valid;
-  assign write_generation = update_valid ? update_generation : look_generation + 4'd1;
+  assign write_generation = update_valid ? update_generation : take_generation;
   assign write_lru = update_valid && !update_free;
 
-  // Hold the write for forwarding and for the set order bits
+  // Hold the writes for forwarding and for the set order bits
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       held_write_q <= 1'b0;
       held_clear_q <= 1'b1;
       held_lru_q <= 1'b0;
+      older_write_q <= 1'b0;
+      older_lru_q <= 1'b0;
     end else begin
       held_write_q <= write_enable;
       held_clear_q <= 1'b0;
       held_lru_q <= write_lru;
+      older_write_q <= held_write_q;
+      older_lru_q <= held_lru_q;
     end
   end
 
@@ -225,6 +327,10 @@ module pairing_path_flags (
     held_valid_q <= write_valid;
     held_parked_q <= write_parked;
     held_generation_q <= write_generation;
+    older_slot_q <= held_slot_q;
+    older_valid_q <= held_valid_q;
+    older_parked_q <= held_parked_q;
+    older_generation_q <= held_generation_q;
   end
 
   // Write the slots from a register copy of their own group
@@ -255,6 +361,33 @@ module pairing_path_flags (
       group_generation_q <= (rst || clear) ? 4'd0 : write_generation;
     end
 
+    logic [31:0] member_valid;
+    logic [31:0] member_parked;
+    logic [3:0]  member_generation [GROUP_SLOTS];
+    logic        snapshot_valid_q;
+    logic        snapshot_parked_q;
+    logic [3:0]  snapshot_generation_q;
+    logic        look_valid_q;
+    logic        look_parked_q;
+    logic [3:0]  look_generation_q;
+
+    always_ff @(posedge clk) begin
+      snapshot_valid_q <= member_valid[snapshot_set[4:0]];
+      snapshot_parked_q <= member_parked[snapshot_set[4:0]];
+      snapshot_generation_q <= member_generation[snapshot_set[4:0]];
+      look_valid_q <= member_valid[look_index_q[4:0]];
+      look_parked_q <= member_parked[look_index_q[4:0]];
+      look_generation_q <= member_generation[look_index_q[4:0]];
+    end
+
+    assign snapshot_group_valid_q[group] = snapshot_valid_q;
+    assign snapshot_group_parked_q[group] = snapshot_parked_q;
+    assign snapshot_group_generation_q[group] = snapshot_generation_q;
+    assign look_group_valid_q[group] = look_valid_q;
+    assign look_group_parked_q[group] = look_parked_q;
+    assign look_group_generation_q[group] = look_generation_q;
+    assign group_free[group] = ~member_valid & ~member_parked;
+
     for (genvar member = 0; member < GROUP_SLOTS; member++) begin : g_slot
       logic       slot_clk;
       logic       slot_write;
@@ -277,9 +410,9 @@ module pairing_path_flags (
         slot_generation_q <= group_generation_q;
       end
 
-      assign valid_q[GROUP_SLOTS * group + member] = slot_valid_q;
-      assign parked_q[GROUP_SLOTS * group + member] = slot_parked_q;
-      assign generation_q[GROUP_SLOTS * group + member] = slot_generation_q;
+      assign member_valid[member] = slot_valid_q;
+      assign member_parked[member] = slot_parked_q;
+      assign member_generation[member] = slot_generation_q;
     end
   end
 
