@@ -143,10 +143,65 @@ Each engine has one command link to pairing, with ``command_valid``, ``command_r
    * - 4
      - CREATE request, beats 1 and 2
      - Path bytes 0 to 31, then 32 to 47 in bits 127:0
+   * - 5
+     - Path slot of a dropped CREATE request
+     - Bits 255:242 of the request beat layout, the rest 0
 
 Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[26:19]`` MessageId[7:0], ``[36:27]`` flow, ``[40:37]`` generation, ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0.
 
-A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. An engine releases a slot when its last command for it has been taken.
+A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
+
+Inside an engine, each slot prepares its own skip flag (a CREATE response with a Status other than 0) and its first buffer word, so that the decode queue head only selects finished values.
+
+Pairing pipeline
+----------------
+
+Pairing issues one operation at a time from the held commands, from the queue of CLOSE frees or as the second half of a move. A FileId command becomes a move, which reads the parked slot and then writes its copy into the FileId's set. A held lookup goes ahead of the second half, which then waits with its own copy of the stage A fields, so that a lookup behind a FileId command waits two cycles less. While another FileId command is held, the second half goes first, because the waiting move would hold that command back. Every operation spends two cycles in each of four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First cycle
+     - Second cycle
+   * - A
+     - Pending-table read, path-table read of the FileId's set (or of a parked slot for a move), first step of the flag snapshot
+     - Second step of the flag snapshot
+   * - B
+     - 8-way compare of the pending ways against a copy of the key beside each way, and FileId compare of the path ways, registered as a preferred way with a fallback and as the destination slot
+     - Final way choice and selection of the chosen entry from the pending read registers, which hold their data through this cycle, flag read of the entry's slot issued
+   * - C
+     - First step of the flag read, tag memory of CREATE responses written
+     - Pending-table write, path-table read of the entry's slot for a record, path-table writes, slot taken in the flags
+   * - D
+     - Flag result, generation check, slot freed in the flags, record decision
+     - First record beat to egress, CLOSE free queued
+
+The macros are read in the first cycle of stage A and written in the last cycle of stage C, so an issue never follows another one, three or five cycles later. Operations therefore issue at most every two cycles, which is the header rate. A held command also waits for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Waits while
+   * - Lookup, request, CREATE request
+     - An operation in stage A or B uses the same pending set, because its write lands after the new read
+   * - Request that names a FileId
+     - An operation in stage A or B uses the same path-table set
+   * - CREATE request
+     - A move waits or is in stages A to C, because they share the path buffer. The first path beats of consecutive CREATE requests alternate between that buffer and a spare, and a request also waits while the second beat of the previous request that used its buffer is in stage A or B
+   * - FileId
+     - A move waits or is in stage A, or a lookup with the same tag or the second path beat of a CREATE request is in stage A or B
+   * - Any command but a lookup
+     - The second half of a move is ready (lookups too, while a FileId command is held)
+   * - Lookup
+     - ``record_space`` is low
+   * - Any command
+     - A CLOSE free is queued or about to be queued
+
+The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Two parked slots are held for the front end, so the next offer is ready when one is taken.
+
+A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 
 Pairing to egress and the front end
 -----------------------------------

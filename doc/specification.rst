@@ -197,14 +197,20 @@ Latencies are counted in core cycles from the cycle in which a beat is accepted 
      - Split, header check, slot choice, copy of header words 0 and 1
    * - 6 to 8
      - Engine reads header words 0 and 1 (MessageId, status, command, flags)
-   * - 9 to 11
-     - Lookup register under the pending row, pending-table read, 8-way compare
+   * - 9
+     - Lookup register under the pending row, issue
+   * - 10 to 11
+     - Pairing stage A, pending-table read and path-flag snapshot
    * - 12 to 13
-     - Path-table read by the entry's slot
-   * - 14 to 18
-     - Record build, wire stage to the south-east, egress-buffer bypass, output register
+     - Pairing stage B, 8-way compare, then selection of the matching entry
+   * - 14 to 15
+     - Pairing stage C, path-table read by the entry's slot, pending-table write and slot-flag read
+   * - 16 to 17
+     - Pairing stage D, slot generation check, record decision and first beat to egress
+   * - 18
+     - Egress-buffer bypass and output register
 
-The tables agree with the stages of *smb_extractor microarchitecture*. The ``copy_header`` write of a response falls in cycle 6 at the latest, and a lookup leaves its engine at most three cycles later, so it reaches the lookup register by cycle 9. Pairing spends two cycles in each of its stages A, B and C, which covers cycles 9 to 14, and the record beat then needs the wire stage, the egress bypass and the output register. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
+The tables agree with the stages of *smb_extractor microarchitecture*. The ``copy_header`` write of a response falls in cycle 6 at the latest, and a lookup leaves its engine at most three cycles later, so it reaches the lookup register by cycle 9. Pairing spends two cycles in each of its stages A to D, which covers cycles 10 to 17, and the first record beat then passes the egress bypass into the output register. The pairing path therefore takes 18 cycles, one less than the specification's limit. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
 
 Floorplan
 ---------
