@@ -358,40 +358,6 @@ module pairing #(
   logic         buffer_high_clk;
   logic         move_capture;
 
-  // Tell whether a stamp lies less than half the range ahead of another
-  // The borrow into bit 7 of (ahead - base) is built as a tree of
-  // less-than and equal terms, because a ripple subtract took most of the
-  // compare cycle.
-  function automatic logic stamp_within(input logic [7:0] base, input logic [7:0] ahead);
-    logic [6:0] less;
-    logic [6:0] same;
-    logic [3:0] less_pair;
-    logic [3:0] same_pair;
-    logic       less_low;
-    logic       same_low;
-    logic       less_high;
-    logic       same_high;
-    logic       borrow;
-    for (int b = 0; b < 7; b++) begin
-      less[b] = !ahead[b] && base[b];
-      same[b] = ahead[b] == base[b];
-    end
-    less_pair[0] = less[1] || (same[1] && less[0]);
-    same_pair[0] = same[1] && same[0];
-    less_pair[1] = less[3] || (same[3] && less[2]);
-    same_pair[1] = same[3] && same[2];
-    less_pair[2] = less[5] || (same[5] && less[4]);
-    same_pair[2] = same[5] && same[4];
-    less_pair[3] = less[6];
-    same_pair[3] = same[6];
-    less_low = less_pair[1] || (same_pair[1] && less_pair[0]);
-    same_low = same_pair[1] && same_pair[0];
-    less_high = less_pair[3] || (same_pair[3] && less_pair[2]);
-    same_high = same_pair[3] && same_pair[2];
-    borrow = less_high || (same_high && less_low);
-    stamp_within = !(ahead[7] ^ base[7] ^ borrow);
-  endfunction
-
   // Fold a FileId into its path-table set
   function automatic logic [7:0] fold(input logic [127:0] fileid);
     fold = 8'd0;
@@ -763,8 +729,10 @@ module pairing #(
     end
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
-        entry_older[i][j] = stamp_within(pending_rd_data[i][91:84], pending_rd_data[j][91:84]);
-        entry_older[j][i] = !entry_older[i][j];
+        logic [7:0] ahead;
+        ahead = pending_rd_data[j][91:84] - pending_rd_data[i][91:84];
+        entry_older[i][j] = ahead < 8'd128;
+        entry_older[j][i] = ahead >= 8'd128;
       end
     end
   end
