@@ -75,7 +75,8 @@
       "+test=compound",
       "+test=paths",
       "+test=bursts",
-      "+test=errors"
+      "+test=errors",
+      "+test=bist_resets +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

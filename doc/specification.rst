@@ -593,3 +593,40 @@ The testbench prints these lines, and the sign-off goals read them.
      - at most 20,000
 
 The workload run sends sustained traffic of many connections in segments of up to 1,448 bytes, with headers no closer than the specification's one every two cycles. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The top-level testbench drives the ingress stream, a record writer and an AHB-Lite master, and checks every record, counter and register read against the reference model. The model counts ``SLOT_SKIPS`` itself, from the slots that cut elements hold, so a test never adds a skip by hand. Throughout every run the testbench samples ``s_axis_tready`` and ``rec_valid`` 1 ps after each rising ``core_clk`` edge and 1 ps before the next, and fails when they differ. It also tracks ``core_rst_n`` through two rising edges as the synchronizer does, resets the model at the second, and from then on fails on any handshake, on either output high while the core is in reset, and on ``s_axis_tready`` high within 256 cycles of the release.
+
+Each run is one line of the bench's plusargs in ``design.json``, and ``signoff run signoff/smb_extractor.toml --only bench`` builds the testbench in Verilator and runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload +seed=1``
+     - Sustained traffic of many connections at the header spacing, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop and the ingress figure
+   * - ``+test=latency``
+     - Directed CREATE, READ, WRITE, CLOSE and compound cases without contention, and both latency figures
+   * - ``+test=bist``
+     - BIST on an idle block and in mid-traffic with ``rec_ready`` low for part of it, pass bits, no beat taken and no record offered while BIST is busy, and the BIST figure
+   * - ``+test=resets +seed=2``
+     - Each reset alone in mid-traffic, AHB writes in the first three cycles after the fabric reset, ``core_rst_n`` falling at a random point in each eighth of the core period with traffic present, and in each cycle of a record with ``rec_ready`` low
+   * - ``+test=reset_lengths +seed=3``
+     - Both resets at their minimum lengths (6 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
+   * - ``+test=slots``
+     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, and eight more cut elements than slots
+   * - ``+test=compound``
+     - Compounds in one segment and split across segments, and both flows of one connection with a cut WRITE on one and the other's segment between
+   * - ``+test=paths``
+     - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
+   * - ``+test=bursts``
+     - CLOSE and READ response bursts at the header spacing and line-rate segments of flows in one context bank
+   * - ``+test=errors``
+     - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
+   * - ``+test=bist_resets +seed=4``
+     - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, and a ``BIST_CONTROL`` write met by each reset: no BIST starts, the port keeps flowing, and requests made before the fabric reset still pair
+
+In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.

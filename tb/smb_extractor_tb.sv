@@ -12,6 +12,10 @@ module smb_extractor_tb;
   localparam int ENGINES_LEAST = 3;
   localparam int ENGINES_MOST = 10;
 
+  // Minimum core_rst_n length in core cycles, two of them for the reset synchronizer
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int SWEEP_CYCLES = 256;
+
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_SCRATCH = 16'h0008;
@@ -19,6 +23,9 @@ module smb_extractor_tb;
   localparam logic [15:0] REG_CONTROL = 16'h0010;
   localparam logic [15:0] REG_COUNTER_CLEAR = 16'h0014;
   localparam logic [15:0] REG_MESSAGE_COUNT = 16'h0020;
+  localparam logic [15:0] REG_SLOT_SKIPS = 16'h0030;
+  localparam logic [15:0] REG_SLOT_TIMEOUTS = 16'h0034;
+  localparam logic [15:0] REG_UNPAIRED_RESPONSES = 16'h0040;
   localparam logic [15:0] REG_DISPATCH_LATENCY = 16'h0044;
   localparam logic [15:0] REG_BIST_CONTROL = 16'h0100;
   localparam logic [15:0] REG_BIST_STATUS = 16'h0104;
@@ -189,10 +196,33 @@ module smb_extractor_tb;
   longint first_beat_after_reset = 0;
   bit watch_first_beat = 0;
 
+  // Core reset as the synchronizer gives it: in from the second rising edge after core_rst_n falls,
+  // out at the second rising edge after it rises, then the table sweep
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_held = 0;
+  int sweep_left = 0;
+  bit timing_armed = 0;
+  longint window_beats = 0;
+  longint window_records = 0;
+  longint stall_run = 0;
+  longint stall_run_most = 0;
+
+  realtime core_edge_time = 0;
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (!core_rst_n && ((s_axis_tvalid && s_axis_tready) || (rec_valid && rec_ready)))
-      fail("handshake while core_rst_n is asserted");
+    core_edge_time = $realtime;
+    if (core_held && ((s_axis_tvalid && s_axis_tready) || (rec_valid && rec_ready)))
+      fail("handshake while the core is in reset");
+    if (!core_rst_n && !core_held && s_axis_tvalid && s_axis_tready) window_beats++;
+    if (!core_rst_n && !core_held && rec_valid && rec_ready) window_records++;
+    if (s_axis_tvalid && !s_axis_tready && !core_held && sweep_left == 0) begin
+      stall_run++;
+      if (stall_run > stall_run_most) stall_run_most = stall_run;
+    end else begin
+      stall_run = 0;
+    end
     if (measuring && s_axis_tvalid) begin
       valid_cycles++;
       if (!s_axis_tready) stall_cycles++;
@@ -208,6 +238,53 @@ module smb_extractor_tb;
       model.put_beat(int'(s_axis_tuser[9:0]), s_axis_tuser[10], s_axis_tuser[11], in_segment ? 1'b0 : 1'b1, s_axis_tlast,
                      s_axis_tdata, $countones(s_axis_tkeep), cycle);
       in_segment = s_axis_tlast ? 1'b0 : 1'b1;
+    end
+  end
+
+  // Sample s_axis_tready and rec_valid 1 ps after each rising edge and 1 ps before the next one.
+  // The reset is tracked in the same step, after every process of the edge has run, so that the
+  // model forgets beats and records taken on the reset edge itself.
+  initial begin
+    logic ready_after;
+    logic valid_after;
+    forever begin
+      @(posedge core_clk);
+      #0.001;
+      if (core_rst_n === 1'b0) begin
+        core_high_edges = 0;
+        core_low_edges++;
+        if (core_low_edges == 2 && !core_held) begin
+          core_held = 1;
+          timing_armed = 1;
+          model.reset_core();
+        end
+      end else begin
+        core_low_edges = 0;
+        if (core_held) begin
+          core_high_edges++;
+          if (core_high_edges == 2) begin
+            core_held = 0;
+            sweep_left = SWEEP_CYCLES;
+          end
+        end
+      end
+
+      // Both outputs stay low in reset, and s_axis_tready through the sweep
+      if (core_held || sweep_left > 0) begin
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is %b %s", s_axis_tready, core_held ? "in core reset" : "during the table sweep"));
+        if (rec_valid !== 1'b0)
+          fail($sformatf("rec_valid is %b %s", rec_valid, core_held ? "in core reset" : "during the table sweep"));
+        if (!core_held) sweep_left--;
+      end
+      ready_after = s_axis_tready;
+      valid_after = rec_valid;
+
+      #(core_period_ns - 0.002);
+      if (timing_armed && s_axis_tready !== ready_after)
+        fail($sformatf("s_axis_tready changed from %b to %b between rising edges", ready_after, s_axis_tready));
+      if (timing_armed && rec_valid !== valid_after)
+        fail($sformatf("rec_valid changed from %b to %b between rising edges", valid_after, rec_valid));
     end
   end
 
@@ -415,6 +492,7 @@ module smb_extractor_tb;
     macros = 28 + 2 * engines;
     header_spacing = (16 + engines - 1) / engines;
     u_driver.header_spacing = header_spacing;
+    model.slots = slots;
     note($sformatf("HW_CONFIG 0x%08h: %0d engines, %0d slots, %0d macros, header spacing %0d cycles", hw_config,
                    engines, slots, macros, header_spacing));
   endtask
@@ -642,6 +720,158 @@ module smb_extractor_tb;
     record_count_low = record_count_low + model.matched;
   endtask
 
+  // READ requests on one connection, and their responses later
+  function automatic void send_requests(int connection, bit [63:0] first_id, int count);
+    byte_queue data;
+    for (int i = 0; i < count; i++)
+      append(data, single(read_request(first_id + i, random_file_id(), 4096 * (i + 1), 64'(i) << 16, 124)));
+    send_stream(2 * connection, data);
+  endfunction
+
+  function automatic void send_responses(int connection, bit [63:0] first_id, int count);
+    byte_queue data;
+    for (int i = 0; i < count; i++) append(data, single(simple_response(COMMAND_READ, first_id + i, 124)));
+    send_stream(2 * connection + 1, data);
+  endfunction
+
+  // Poll both status registers; a BIST that started would hold busy for thousands of cycles
+  task automatic expect_no_bist(string after, int reads = 8);
+    logic [31:0] bist_status;
+    logic [31:0] status;
+    for (int k = 0; k < reads; k++) begin
+      reg_read(REG_BIST_STATUS, bist_status);
+      reg_read(REG_STATUS, status);
+      if (bist_status[0] || bist_status[6:4] != 3'd0 || status[1]) begin
+        fail($sformatf("BIST started after %s: BIST_STATUS 0x%08h, STATUS 0x%08h", after, bist_status, status));
+        break;
+      end
+      core_cycles(20);
+    end
+  endtask
+
+  task automatic expect_flowing(string during);
+    if (stall_run_most > 64)
+      fail($sformatf("s_axis_tready stayed low for %0d cycles %s", stall_run_most, during));
+    stall_run_most = 0;
+  endtask
+
+  // Resets after a finished BIST must never start another one
+  task automatic test_bist_resets();
+    int cycles_taken;
+    bit error;
+
+    note("BIST on an idle block");
+    run_bist(cycles_taken);
+    check_bist_results();
+    wait_ready();
+    expect_no_bist("the BIST run", 2);
+    send_markers(20, 1, 0);
+    send_markers(21, 1, 0);
+    send_markers(22, 1, 0);
+    send_markers(23, 1, 0);
+
+    note("fabric reset alone in mid-traffic, pending requests kept");
+    send_requests(20, 64'h100, 12);
+    ripen();
+    start_traffic(800, 100, 199);
+    core_cycles(300);
+    stall_run_most = 0;
+    fabric_reset();
+    expect_no_bist("the fabric reset");
+    send_responses(20, 64'h100, 12);
+    settle(100, 6000);
+    expect_flowing("after the fabric reset");
+    check_counters();
+
+    note("core reset alone in mid-traffic");
+    start_traffic(800, 200, 299);
+    core_cycles(300);
+    assert_core_reset(random_offset());
+    release_core_reset();
+    wait_ready();
+    stall_run_most = 0;
+    send_markers(21, 1, 0);
+    send_requests(21, 64'h200, 12);
+    ripen();
+    expect_no_bist("the core reset");
+    send_responses(21, 64'h200, 12);
+    settle(100, 6000);
+    expect_flowing("after the core reset");
+    check_counters();
+
+    // Lower fabric_rst_n at the falling edge before the write's data phase is sampled,
+    // so the write never reaches the core
+    note("BIST_CONTROL write whose data phase meets the fabric reset");
+    send_requests(22, 64'h300, 12);
+    ripen();
+    fork
+      u_ahb.write(REG_BIST_CONTROL, 1, error);
+      begin
+        wait (u_ahb.busy);
+        @(negedge fabric_clk);
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        repeat (4) @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    if (!error) fail("BIST_CONTROL write cut by the fabric reset ended OKAY");
+    stall_run_most = 0;
+    expect_no_bist("a BIST_CONTROL write cut by the fabric reset");
+    send_responses(22, 64'h300, 12);
+    settle(100, 6000);
+    expect_flowing("after a BIST_CONTROL write cut by the fabric reset");
+    check_counters();
+
+    // A request that the reset cuts later may still be served, but only as it was written;
+    // served at another address it could start BIST or clear the counters
+    note("CONTROL write cut by the fabric reset in each of its first twelve fabric cycles");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        u_ahb.write(REG_CONTROL, 1, error);
+        begin
+          wait (u_ahb.busy);
+          @(negedge fabric_clk);
+          repeat (k + 1) @(negedge fabric_clk);
+          fabric_rst_n = 1'b0;
+          repeat (4) @(negedge fabric_clk);
+          fabric_rst_n = 1'b1;
+        end
+      join
+      expect_no_bist($sformatf("a CONTROL write cut in its fabric cycle %0d", k), 1);
+    end
+    reg_expect(REG_CONTROL, 1, "CONTROL after the cut writes");
+    check_counters();
+
+    // Either response to the write is allowed; a BIST that it started is ended by the reset
+    note("BIST_CONTROL write as the core reset hits");
+    fork
+      u_ahb.write(REG_BIST_CONTROL, 1, error);
+      begin
+        wait (u_ahb.busy);
+        @(negedge fabric_clk);
+        @(posedge fabric_clk);
+        #(random_offset());
+        drive_core_reset(1'b0);
+        core_reset_fall = $realtime;
+        drop_queued();
+        record_count_low = -1;
+      end
+    join
+    wait (core_held);
+    release_core_reset();
+    wait_ready();
+    stall_run_most = 0;
+    send_markers(23, 1, 0);
+    send_requests(23, 64'h400, 12);
+    ripen();
+    expect_no_bist("a BIST_CONTROL write met by the core reset");
+    send_responses(23, 64'h400, 12);
+    settle(100, 6000);
+    expect_flowing("after a BIST_CONTROL write met by the core reset");
+  endtask
+
   // Queue generated traffic without waiting for it
   function automatic void start_traffic(int beats, int first_connection, int last_connection);
     workload_generator generator = new_generator(beats, first_connection, last_connection);
@@ -649,20 +879,39 @@ module smb_extractor_tb;
     foreach (generator.output_queue[i]) send(generator.output_queue[i]);
   endfunction
 
-  // Assert the core reset at an offset into a core cycle
+  // Pick a point inside the core period, clear of both edges
+  function automatic real random_offset();
+    int period_ps = int'(core_period_ns * 1000.0);
+    return $urandom_range(period_ps - 3, 3) / 1000.0;
+  endfunction
+
+  // Change core_rst_n, moved 5 ps off a rising core_clk edge so that the monitor and the
+  // synchronizer see the same edge
+  task automatic drive_core_reset(logic value);
+    realtime since_edge = $realtime - core_edge_time;
+    if (since_edge < 0.003 || since_edge > core_period_ns - 0.003) #0.005;
+    core_rst_n = value;
+  endtask
+
+  // Lower core_rst_n at an offset into a core cycle and return once the reset has taken effect.
+  // The monitor resets the model at that edge.
+  realtime core_reset_fall = 0;
+
   task automatic assert_core_reset(real offset_ns);
     @(posedge core_clk);
     #(offset_ns);
-    core_rst_n = 1'b0;
-    model.reset_core();
+    drive_core_reset(1'b0);
+    core_reset_fall = $realtime;
     drop_queued();
     record_count_low = -1;
+    wait (core_held);
   endtask
 
-  task automatic release_core_reset(int cycles = 4);
-    repeat (cycles) @(posedge core_clk);
-    #(core_period_ns / 4.0);
-    core_rst_n = 1'b1;
+  // Raise core_rst_n a whole number of core cycles after it fell
+  task automatic release_core_reset(int cycles = CORE_RESET_CYCLES);
+    realtime release_time = core_reset_fall + cycles * core_period_ns;
+    if ($realtime < release_time) #(release_time - $realtime);
+    drive_core_reset(1'b1);
   endtask
 
   task automatic fabric_reset(int cycles = 4);
@@ -729,11 +978,16 @@ module smb_extractor_tb;
     settle(100);
     check_counters();
 
-    note("core reset at eight offsets within a core cycle, traffic present");
+    // One random point in each eighth of the period
+    note("core reset at a random point in each eighth of a core cycle, traffic present");
     for (int k = 0; k < 8; k++) begin
+      real offset = (k + $urandom_range(999, 1) / 1000.0) * core_period_ns / 8.0;
+      longint beats_before = window_beats;
       start_traffic(300, 260 + 16 * k, 275 + 16 * k);
       core_cycles(150);
-      assert_core_reset((k + 0.5) * core_period_ns / 8.0);
+      assert_core_reset(offset);
+      note($sformatf("core_rst_n fell %0.3f ns after the edge, %0d beats taken before the reset edge", offset,
+                     window_beats - beats_before));
       release_core_reset();
       wait_ready();
     end
@@ -756,15 +1010,15 @@ module smb_extractor_tb;
       end
       if (waited >= 200) fail("record did not start");
       core_cycles(k);
-      assert_core_reset(core_period_ns * 0.6);
+      assert_core_reset(random_offset());
       release_core_reset();
       u_writer.hold_low = 0;
       u_writer.hold_after_first = 0;
       wait_ready();
       exchange(connection + 1);
     end
-    note($sformatf("record writer dropped %0d first beats and %0d second beats", u_writer.first_dropped,
-                   u_writer.second_dropped));
+    note($sformatf("record writer dropped %0d first beats and %0d second beats, %0d record beats taken before a reset edge",
+                   u_writer.first_dropped, u_writer.second_dropped, window_records));
     check_counters();
   endtask
 
@@ -777,7 +1031,7 @@ module smb_extractor_tb;
     start_traffic(400, 0, 63);
     core_cycles(200);
     assert_core_reset(core_period_ns * 0.5);
-    release_core_reset(4);
+    release_core_reset();
     wait_ready();
     exchange(70);
 
@@ -794,7 +1048,7 @@ module smb_extractor_tb;
       if (order == 0) begin
         assert_core_reset(0.1);
         fabric_reset(4);
-        release_core_reset(1);
+        release_core_reset();
       end else begin
         @(negedge fabric_clk);
         fabric_rst_n = 1'b0;
@@ -802,7 +1056,7 @@ module smb_extractor_tb;
         fabric_cycles(4);
         @(negedge fabric_clk);
         fabric_rst_n = 1'b1;
-        release_core_reset(4);
+        release_core_reset();
       end
       wait_ready();
       reg_expect(REG_CONTROL, 1, "CONTROL after both resets");
@@ -819,11 +1073,10 @@ module smb_extractor_tb;
           @(negedge fabric_clk);
           repeat (k) @(posedge fabric_clk);
           #0.05;
-          core_rst_n = 1'b0;
-          model.reset_core();
+          drive_core_reset(1'b0);
           fabric_cycles(4);
           #0.1;
-          core_rst_n = 1'b1;
+          drive_core_reset(1'b1);
         end
       join
       wait_ready();
@@ -868,41 +1121,86 @@ module smb_extractor_tb;
     return {56'h1, 8'(connection) ^ 8'(index)};
   endfunction
 
-  task automatic cut_creates(int first_connection, int count);
-    byte_queue messages[$];
+  // Cut a CREATE 100 bytes in on each of count connections, so that each holds a waiting slot
+  function automatic void cut_heads(int first_connection, int count, ref byte_queue messages[$]);
+    messages.delete();
     for (int i = 0; i < count; i++) begin
       messages.push_back(single(create_request(cut_message_id(first_connection + i, i),
                                                $sformatf("slots\\cut_%0d.txt", i), 200)));
       send_cut(2 * (first_connection + i), messages[i], 104);
     end
-    core_cycles(40);
-    for (int i = 0; i < count; i++) send_rest(2 * (first_connection + i), messages[i], 104);
+  endfunction
+
+  // Send the rest of each cut CREATE, then its response
+  task automatic cut_rests(int first_connection, byte_queue messages[$]);
+    foreach (messages[i]) send_rest(2 * (first_connection + i), messages[i], 104);
     ripen(RIPE_BEATS + 40);
-    for (int i = 0; i < count; i++)
+    foreach (messages[i])
       send_bytes(2 * (first_connection + i) + 1, single(create_response(cut_message_id(first_connection + i, i),
                                                                         random_file_id())));
   endtask
 
+  task automatic cut_creates(int first_connection, int count);
+    byte_queue messages[$];
+    cut_heads(first_connection, count, messages);
+    core_cycles(40);
+    cut_rests(first_connection, messages);
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s reads %0d, expected %0d", name, data, value));
+  endtask
+
+  // Send responses at one every two cycles with rec_ready low for hold cycles; nothing may be skipped
+  task automatic hold_records(int connection, int first_id, int count, int hold, bit expect_stall);
+    int client = 2 * connection;
+    byte_queue data;
+    longint stalls_before = stall_cycles_total;
+    longint stalled;
+    logic [31:0] skips;
+    // Eight FileIds are enough, and leave the path table to the other tests
+    for (int i = 0; i < count; i++)
+      append(data, single(read_request(first_id + i, 128'(first_id + i % 8), 4096, 64'(i) << 12, 124)));
+    send_stream(client, data, 1408);
+    ripen();
+    data.delete();
+    for (int i = 0; i < count; i++) append(data, single(simple_response(COMMAND_READ, first_id + i, 124)));
+    u_writer.hold_low = 1;
+    u_driver.header_spacing = 2;
+    send_stream(client + 1, data, 1408);
+
+    // Read SLOT_SKIPS while slots wait for the record port or the one free slot
+    for (int k = 0; k < 4; k++) begin
+      core_cycles(hold / 4);
+      reg_read(REG_SLOT_SKIPS, skips);
+      if (skips != model.slot_skips)
+        fail($sformatf("SLOT_SKIPS reads %0d with rec_ready low for %0d cycles, expected %0d", skips, (k + 1) * hold / 4,
+                       model.slot_skips));
+    end
+    stalled = stall_cycles_total - stalls_before;
+    note($sformatf("s_axis_tready low in %0d of %0d cycles, %0d records waiting", stalled, hold,
+                   model.outstanding()));
+    if (expect_stall && (s_axis_tready !== 1'b0 || stalled == 0))
+      fail($sformatf("s_axis_tready did not fall with rec_ready low for %0d cycles", hold));
+    u_writer.hold_low = 0;
+    u_driver.header_spacing = header_spacing;
+    settle(60, 8000);
+    if (model.outstanding() > 0) fail($sformatf("%0d records missing after rec_ready rose", model.outstanding()));
+  endtask
+
   task automatic test_slots();
     byte_queue data;
-    int lost;
+    byte_queue messages[$];
+    byte_queue others[$];
+    logic [31:0] skips;
     int flows;
+    int flow_a = 84;
 
     note("nine flows each cut a CREATE 100 bytes in");
     cut_creates(20, 9);
     settle();
-
-    note("a cut element dropped by SLOT_AGE");
-    reg_write(REG_CONTROL, 32'h0000_0101);
-    data = single(create_request(64'h200, "slots\\aged.txt", 200));
-    send_cut(80, data, 104);
-    core_cycles(2600);
-    model.drop_cut_element(80);
-    send_rest(80, data, 104);
-    ripen();
-    send_bytes(81, single(create_response(64'h200, random_file_id())));
-    settle();
-    reg_write(REG_CONTROL, 1);
 
     note("a cut element dropped at flow end");
     data = single(create_request(64'h300, "slots\\ended.txt", 200));
@@ -911,18 +1209,57 @@ module smb_extractor_tb;
     exchange(41);
     check_counters();
 
-    // Cut eight more elements than there are slots, so exactly eight find none free
+    note("rec_ready low for 4,000 cycles under responses every two cycles");
+    hold_records(240, 64'h1000, 300, 4000, 1);
+    check_counters();
+
+    note($sformatf("%0d slots wait for cut elements, the last one is decoding", slots - 1));
+    cut_heads(160, slots - 1, messages);
+    core_cycles(40);
+    hold_records(244, 64'h2000, 100, 2000, 0);
+    cut_rests(160, messages);
+    settle();
+    check_counters();
+
+    // Flow A's slot ages out, every slot is then taken by READs that are cut where
+    // A's rest would land, and A's rest must not reach any of them
+    note("slot of a cut element released by SLOT_AGE and taken by other flows");
+    reg_write(REG_CONTROL, 32'h0000_0101);
+    data = single(create_request(64'h400, "slots\\aged.txt", 200));
+    send_cut(flow_a, data, 44);
+    core_cycles(2600);
+    model.drop_cut_element(flow_a);
+    expect_register(REG_SLOT_TIMEOUTS, model.slot_timeouts, "SLOT_TIMEOUTS after the age limit");
+    reg_write(REG_CONTROL, 1);
+    others.delete();
+    for (int i = 0; i < slots; i++) begin
+      others.push_back(single(read_request(64'h410 + i, random_file_id(), 1000 + i, 64'(i + 1) << 20, 196)));
+      send_cut(2 * (200 + i), others[i], 104);
+    end
+    core_cycles(60);
+    expect_register(REG_SLOT_SKIPS, model.slot_skips, "SLOT_SKIPS once every slot is taken again");
+    send_rest(flow_a, data, 44);
+    core_cycles(60);
+    foreach (others[i]) send_rest(2 * (200 + i), others[i], 104);
+    send_bytes(flow_a, single(read_request(64'h401, random_file_id(), 512, 0, 124)));
+    ripen();
+    foreach (others[i]) send_bytes(2 * (200 + i) + 1, single(simple_response(COMMAND_READ, 64'h410 + i, 124)));
+    send_bytes(flow_a + 1, single(create_response(64'h400, random_file_id())));
+    send_bytes(flow_a + 1, single(simple_response(COMMAND_READ, 64'h401, 124)));
+    settle();
+    expect_register(REG_UNPAIRED_RESPONSES, model.unpaired, "UNPAIRED_RESPONSES after the dropped CREATE");
+    check_counters();
+
+    // Cut eight more elements than there are slots, so exactly eight find every slot waiting
     flows = slots + 8;
     note($sformatf("%0d flows exhaust the %0d slots", flows, slots));
-    cut_creates(100, flows);
+    cut_heads(100, flows, messages);
+    core_cycles(60);
+    reg_read(REG_SLOT_SKIPS, skips);
+    note($sformatf("SLOT_SKIPS reads %0d with every slot held by a cut element", skips));
+    if (skips != model.slot_skips) fail($sformatf("SLOT_SKIPS reads %0d, expected %0d", skips, model.slot_skips));
+    cut_rests(100, messages);
     wait_quiet();
-    lost = model.outstanding();
-    note($sformatf("%0d of %0d CREATE records missing, expected %0d skips", lost, flows, flows - slots));
-    if (lost != flows - slots) fail($sformatf("%0d elements skipped with %0d cut at once and %0d slots", lost, flows, slots));
-    model.drop_expected();
-    model.slot_skips += lost;
-    model.record_count -= lost;
-    model.unpaired += lost;
     check_counters();
     exchange(150);
   endtask
@@ -981,6 +1318,67 @@ module smb_extractor_tb;
     send_bytes(63, single(simple_response(COMMAND_READ, 23, 124)));
     settle();
     if (model.latency_max > 19) fail($sformatf("pairing latency %0d in the compound cases", model.latency_max));
+    test_sibling_flows(90);
+  endtask
+
+  // Both directions of one connection: framed apart, paired together
+  task automatic test_sibling_flows(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [127:0] server_file = random_file_id();
+    byte_queue write_message;
+    byte_queue response_message;
+    byte_queue data;
+    int write_head;
+    int response_head = 150;
+
+    note($sformatf("flows %0d and %0d: a WRITE cut with 1,000 bytes to come, the sibling flow between", client,
+                   server));
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(read_request(31, random_file_id(), 8192, 4096, 124)));
+    send_bytes(client, single(read_request(32, random_file_id(), 2048, 0, 124)));
+    ripen();
+
+    // Client segment ends 212 bytes into the WRITE, inside its copy
+    write_message = single(write_request(33, random_file_id(), 1100, 64'h10_0000));
+    write_head = write_message.size() - 1000;
+    data = single(read_request(34, random_file_id(), 512, 64'h2000, 124));
+    for (int i = 0; i < write_head; i++) data.push_back(write_message[i]);
+    send_bytes(client, data);
+    ripen();
+
+    // Server segment: two responses, a request of its own and the start of a third response
+    data = single(simple_response(COMMAND_READ, 31, 124));
+    append(data, single(simple_response(COMMAND_READ, 32, 200)));
+    append(data, single(create_request(40, "server\\side.txt")));
+    response_message = single(simple_response(COMMAND_READ, 34, 296));
+    for (int i = 0; i < response_head; i++) data.push_back(response_message[i]);
+    send_bytes(server, data);
+    ripen();
+
+    // Rest of the WRITE, then the response to the server's CREATE on the client's flow
+    data.delete();
+    for (int i = write_head; i < write_message.size(); i++) data.push_back(write_message[i]);
+    append(data, single(create_response(40, server_file)));
+    send_bytes(client, data);
+    ripen();
+
+    data.delete();
+    for (int i = response_head; i < response_message.size(); i++) data.push_back(response_message[i]);
+    append(data, single(simple_response(COMMAND_WRITE, 33, 124)));
+    send_bytes(server, data);
+    settle();
+
+    note("request on the server's flow, response on the client's");
+    send_bytes(server, single(read_request(41, server_file, 16384, 64'h4000, 124)));
+    ripen();
+    send_bytes(client, single(simple_response(COMMAND_READ, 41, 124)));
+    settle();
+    if (model.framing_errors != 0 || model.unpaired != 0)
+      fail($sformatf("model saw %0d framing errors and %0d unpaired responses on flows %0d and %0d",
+                     model.framing_errors, model.unpaired, client, server));
+    expect_register(REG_UNPAIRED_RESPONSES, 0, "UNPAIRED_RESPONSES after the sibling flows");
+    check_counters();
   endtask
 
   // Path table: unknown FileIds, long paths, reverse order and more than 512 FileIds
@@ -1310,6 +1708,7 @@ module smb_extractor_tb;
       "workload": test_workload();
       "latency": test_latency();
       "bist": test_bist();
+      "bist_resets": test_bist_resets();
       "resets": test_resets();
       "reset_lengths": test_reset_lengths();
       "slots": test_slots();

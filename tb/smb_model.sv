@@ -139,6 +139,9 @@ package smb_model_pkg;
     bit [3:0] generation = 0;
     path_slot open_create;
     longint element_cycle = 0;
+    bit holds_slot = 0;
+    bit holds_store = 0;
+    bit store_refused = 0;
 
     function void restart();
       state = FRAME_HEADER;
@@ -161,6 +164,11 @@ package smb_model_pkg;
     longint unsigned interim_count = 0;
     longint unsigned unpaired = 0;
     longint unsigned message_slack = 0;
+
+    // Message slots and header stores held by elements whose copy is not complete
+    int slots = 12;
+    int held_slots = 0;
+    int held_stores = 0;
 
     flow_state flows[FLOWS];
     pending_entry sets[PENDING_SETS][$];
@@ -195,7 +203,12 @@ package smb_model_pkg;
       foreach (flows[i]) begin
         flows[i].restart();
         flows[i].generation = 0;
+        flows[i].holds_slot = 0;
+        flows[i].holds_store = 0;
+        flows[i].store_refused = 0;
       end
+      held_slots = 0;
+      held_stores = 0;
       foreach (sets[i]) sets[i].delete();
       known.delete();
       resident = 0;
@@ -277,9 +290,12 @@ package smb_model_pkg;
       flow_state state = flows[flow];
       if (first_beat && flow_start) begin
         state.generation++;
+        release_slot(state);
+        release_store(state);
         state.restart();
       end
       for (int i = 0; i < count; i++) put_byte(flow, state, data[8*i +: 8], cycle);
+      if (last_beat) end_segment(flow, state);
       if (last_beat && flow_end) end_flow(flow, state);
     endfunction
 
@@ -292,6 +308,9 @@ package smb_model_pkg;
           if (verbose) $display("  model: flow %0d ends inside an element at byte %0d", flow, state.element_position);
         end
       end
+      release_slot(state);
+      release_store(state);
+      state.store_refused = 0;
       state.restart();
     endfunction
 
@@ -304,6 +323,7 @@ package smb_model_pkg;
         if (state.element_position < copy_length) begin
           slot_timeouts++;
           state.dropped = 1;
+          release_slot(state);
         end
       end
     endfunction
@@ -311,6 +331,51 @@ package smb_model_pkg;
     function bit is_decoded(int command);
       return command == COMMAND_CREATE || command == COMMAND_CLOSE || command == COMMAND_READ ||
              command == COMMAND_WRITE;
+    endfunction
+
+    function void release_slot(flow_state state);
+      if (state.holds_slot) held_slots--;
+      state.holds_slot = 0;
+    endfunction
+
+    function void release_store(flow_state state);
+      if (state.holds_store) held_stores--;
+      state.holds_store = 0;
+    endfunction
+
+    // Take a slot once the header is complete. The element is skipped only when every slot is held
+    // by a cut element of another flow, because an element that is being copied or decoded frees its
+    // slot in time and the dispatcher waits for it.
+    function void take_slot(int flow, flow_state state);
+      if (state.store_refused || held_slots >= slots) begin
+        slot_skips++;
+        state.dropped = 1;
+        if (verbose) $display("  model: flow %0d element skipped, %0d of %0d slots wait for cut elements%s", flow,
+                              held_slots, slots, state.store_refused ? ", no header store" : "");
+        return;
+      end
+      state.holds_slot = 1;
+      held_slots++;
+    endfunction
+
+    // A segment that ends inside an element's header needs a header store, and one with its copy open
+    // keeps its slot
+    function void end_segment(int flow, flow_state state);
+      if (state.state != FRAME_ELEMENT || state.dropped) return;
+      if (state.element_position > 0 && state.element_position < 32 && !state.holds_store &&
+          !state.store_refused) begin
+        if (held_stores >= 2) begin
+          state.store_refused = 1;
+
+          // Whether MESSAGE_COUNT counts an element that found no header store is left open
+          message_slack++;
+          if (verbose) $display("  model: flow %0d cut header at byte %0d finds both stores taken", flow,
+                                state.element_position);
+        end else begin
+          state.holds_store = 1;
+          held_stores++;
+        end
+      end
     endfunction
 
     function void put_byte(int flow, flow_state state, byte unsigned value, longint cycle);
@@ -348,9 +413,12 @@ package smb_model_pkg;
       state.element_available = state.message_left;
       state.command = -1;
       state.dropped = 0;
+      state.store_refused = 0;
     endfunction
 
     function void skip_rest(flow_state state);
+      release_store(state);
+      state.store_refused = 0;
       if (state.message_left == 0) begin
         state.state = FRAME_HEADER;
       end else begin
@@ -410,16 +478,27 @@ package smb_model_pkg;
         state.command = int'(field(state, 12, 2));
       end
 
+      // Take a slot when the header is complete
+      if (state.element_position == 32) begin
+        release_store(state);
+        if (state.element_length >= 64 && is_decoded(state.command) && !state.dropped) take_slot(flow, state);
+        state.store_refused = 0;
+      end
+
       // Decode once the copied bytes are complete
       if (state.element_length >= 64) begin
         copy_length = state.element_length < 256 ? state.element_length : 256;
-        if (state.element_position == copy_length && is_decoded(state.command) && !state.dropped)
+        if (state.element_position == copy_length && is_decoded(state.command) && !state.dropped) begin
+          release_slot(state);
           decode_element(flow, state);
+        end
       end
 
       // Move to the next element or message
       if (state.element_position == state.element_available ||
           (state.element_length > 0 && state.element_position == state.element_length)) begin
+        release_store(state);
+        release_slot(state);
         if (state.message_left == 0) begin
           finish_compound(flow, state);
           state.state = FRAME_HEADER;
