@@ -387,7 +387,15 @@ package smb_model_pkg;
           if (state.frame_count == 4) begin
             state.frame_count = 0;
             length = {state.frame_header[1], state.frame_header[2], state.frame_header[3]};
-            if (length == 0) return;
+
+            // A type 0x00 message without bytes has no ProtocolId, so it counts as a framing error
+            if (length == 0) begin
+              if (state.frame_header[0] == 8'h00) begin
+                framing_errors++;
+                if (verbose) $display("  model: flow %0d empty NetBIOS message of type 0", flow);
+              end
+              return;
+            end
             if (state.frame_header[0] != 8'h00) begin
               state.state = FRAME_SKIP;
               state.skip_left = length;
