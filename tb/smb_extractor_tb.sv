@@ -651,6 +651,9 @@ module smb_extractor_tb;
     u_writer.forbidden_offer_time = -1;
     forbid_beats = 1;
     u_writer.forbid_offers = 1;
+
+    // The segment in progress at the start is still framed with the old state
+    wait (!in_segment);
     model.clear_tables();
     do begin
       read_start = $realtime;
@@ -717,7 +720,9 @@ module smb_extractor_tb;
     foreach (later.output_queue[i]) send(later.output_queue[i]);
     settle(100);
     exchange(200);
-    record_count_low = record_count_low + model.matched;
+
+    // Records lost to BIST were never sent, so only the ones taken bound RECORD_COUNT from below
+    record_count_low = u_writer.records_taken;
   endtask
 
   // READ requests on one connection, and their responses later
@@ -749,8 +754,9 @@ module smb_extractor_tb;
     end
   endtask
 
+  // Allow the extra cycles of beats with many element starts, far short of a BIST drain and march
   task automatic expect_flowing(string during);
-    if (stall_run_most > 64)
+    if (stall_run_most > 1000)
       fail($sformatf("s_axis_tready stayed low for %0d cycles %s", stall_run_most, during));
     stall_run_most = 0;
   endtask
@@ -759,6 +765,7 @@ module smb_extractor_tb;
   task automatic test_bist_resets();
     int cycles_taken;
     bit error;
+    logic [31:0] control_before;
 
     note("BIST on an idle block");
     run_bist(cycles_taken);
@@ -827,9 +834,12 @@ module smb_extractor_tb;
     // A request that the reset cuts later may still be served, but only as it was written;
     // served at another address it could start BIST or clear the counters
     note("CONTROL write cut by the fabric reset in each of its first twelve fabric cycles");
+    control_before = 1;
     for (int k = 0; k < 12; k++) begin
+      logic [31:0] control_written = k[0] ? 32'h0000_0001 : 32'h0000_0301;
+      logic [31:0] control_read;
       fork
-        u_ahb.write(REG_CONTROL, 1, error);
+        u_ahb.write(REG_CONTROL, control_written, error);
         begin
           wait (u_ahb.busy);
           @(negedge fabric_clk);
@@ -840,8 +850,13 @@ module smb_extractor_tb;
         end
       join
       expect_no_bist($sformatf("a CONTROL write cut in its fabric cycle %0d", k), 1);
+      reg_read(REG_CONTROL, control_read);
+      if (control_read !== control_before && control_read !== control_written)
+        fail($sformatf("CONTROL reads 0x%08h after a write of 0x%08h cut in its fabric cycle %0d, before 0x%08h",
+                       control_read, control_written, k, control_before));
+      control_before = control_read;
     end
-    reg_expect(REG_CONTROL, 1, "CONTROL after the cut writes");
+    reg_write(REG_CONTROL, 1);
     check_counters();
 
     // Either response to the write is allowed; a BIST that it started is ended by the reset
@@ -1157,7 +1172,7 @@ module smb_extractor_tb;
   task automatic hold_records(int connection, int first_id, int count, int hold, bit expect_stall);
     int client = 2 * connection;
     byte_queue data;
-    longint stalls_before = stall_cycles_total;
+    longint stalls_before;
     longint stalled;
     logic [31:0] skips;
     // Eight FileIds are enough, and leave the path table to the other tests
@@ -1169,6 +1184,7 @@ module smb_extractor_tb;
     for (int i = 0; i < count; i++) append(data, single(simple_response(COMMAND_READ, first_id + i, 124)));
     u_writer.hold_low = 1;
     u_driver.header_spacing = 2;
+    stalls_before = stall_cycles_total;
     send_stream(client + 1, data, 1408);
 
     // Read SLOT_SKIPS while slots wait for the record port or the one free slot
