@@ -1252,6 +1252,7 @@ module smb_extractor_tb;
       others.push_back(single(read_request(64'h410 + i, random_file_id(), 1000 + i, 64'(i + 1) << 20, 196)));
       send_cut(2 * (200 + i), others[i], 104);
     end
+    wait_sent();
     core_cycles(60);
     expect_register(REG_SLOT_SKIPS, model.slot_skips, "SLOT_SKIPS once every slot is taken again");
     send_rest(flow_a, data, 44);
@@ -1270,6 +1271,7 @@ module smb_extractor_tb;
     flows = slots + 8;
     note($sformatf("%0d flows exhaust the %0d slots", flows, slots));
     cut_heads(100, flows, messages);
+    wait_sent();
     core_cycles(60);
     reg_read(REG_SLOT_SKIPS, skips);
     note($sformatf("SLOT_SKIPS reads %0d with every slot held by a cut element", skips));
