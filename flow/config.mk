@@ -44,8 +44,7 @@ export TAP_CELL     := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
 export MACRO_HALO   := 3.0
 export WEST_STRIP   := 10
-export PIN_STRIP    := 4.0
-export PIN_STRIP_DENSITY := 40
+export PIN_STRIP    := 2.2
 
 # Routing layers
 export SIGNAL_LAYER_MIN := M2

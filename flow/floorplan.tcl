@@ -109,12 +109,13 @@ set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 1.0
 
-# Keep the cell density low along the south pin row. The wires from the 855 pins turn east and west on M4 and
-# M6 in the first rows, and a full row of cells beside them left those gcells over their capacity.
+# Keep global placement off the rows along the south pin row, which the port buffers may still take. The wires
+# from the 855 pins turn east and west on M4 and M6 there, and a full row of cells beside them left those gcells
+# over their capacity. The blockage is soft because the taps and end caps in those rows are fixed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [odb::dbBlockage_create $block 0 0 [expr {round($::env(DIE_WIDTH) * $dbu)}] [expr {round($::env(PIN_STRIP) * $dbu)}]]
-$strip setMaxDensity $::env(PIN_STRIP_DENSITY)
+$strip setSoft
 
 report_design_area
 save_stage 2_1_floorplan
