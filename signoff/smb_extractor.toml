@@ -115,6 +115,16 @@ scheme = "synchroniser"
 from = ["u_ahb_regs.request_q*"]
 reason = "the AHB request level into the core domain, acknowledged back through u_acknowledge_sync"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.index_q", "u_ahb_regs.write_q", "u_ahb_regs.write_bit_q", "u_ahb_regs.write_age_q"]
+reason = "fields of a core register access, held from before the request rises until its acknowledge; the core reads them only while the synchronized request from u_request_sync is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.read_data_q"]
+reason = "core read data, held from the core's serve until hrdata takes it on the synchronized acknowledge from u_acknowledge_sync"
+
 # Power of each accessed macro, the specification's estimates
 [power]
 macro_mw.fakeram7_256x256 = 2.0
