@@ -1,7 +1,7 @@
 smb_extractor design review
 ===========================
 
-The plan of smb_extractor was reviewed against concrete cases before design work began. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
+The plan of smb_extractor was reviewed against concrete cases before design work began, and a second review of the plan against the requirements gave findings 13 to 17. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
 
 Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is made on the routed netlist as well as on the RTL. Flow runs are recorded in ``runs/``.
 
@@ -17,23 +17,23 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 1
      - Flows 1 to 9 each end a segment 100 bytes into a CREATE and continue only after all nine. A cut message held a whole engine, so the ninth found none and ``s_axis_tready`` stayed low for good.
      - serious
-     - A message takes one of the four 256-byte slots of an engine buffer. The flow context keeps the slot and the bytes copied, and the copy resumes with the flow's next segment. Slots are released at flow end or by age. With no free slot the message is skipped and counted, and the port does not stall.
-     - ``+test=review_cut_slots`` (nine flows), ``+test=review_slot_exhaust`` (40 flows, skip count checked), ``+test=workload`` (no ``s_axis_tready`` drop)
+     - A message takes one of the four 256-byte slots of an engine buffer. The flow context keeps the slot and the bytes copied, and the copy resumes with the flow's next segment. Slots are released at flow end or by age. With no free slot the dispatcher waits while a slot is still being copied or decoded, and skips and counts the message only when cut messages hold every slot (case 14).
+     - ``+test=slots`` (nine flows cut a CREATE, then eight more cut elements than slots with the skip count checked), ``+test=workload`` (no ``s_axis_tready`` drop)
    * - 2
      - A request compound CREATE, READ, CLOSE carries no FileId, and in the response the CREATE's FileId sits in another engine's buffer after the READ has paired. The READ and CLOSE records carried all ones.
      - serious
      - The flow context keeps the path-table slot of the open compound's CREATE, and related requests name it. The CREATE response writes its FileId into the slot, which moves to the FileId's set when the response compound ends. A related CLOSE cancels the move. The latency table takes only header words 0 and 1.
-     - ``+test=review_compound`` (in one segment, and split across two with another flow between), ``+test=latency``
+     - ``+test=compound`` (in one segment, and split across two with another flow between), ``+test=latency``
    * - 3
      - A READ response needs the request's FileId, length and offset (at least 250 bits), which did not fit the 128-bit pending entry.
      - serious
      - The FileId is kept only in the path table, where every FileId that a request names gets a slot. The pending entry holds the tag, command, interim flag, age, length, offset and the slot's index and generation, bit by bit as the interface gives.
-     - ``+test=review_unknown_file`` (READ of 65,536 bytes at 1 MiB on an unknown FileId, reverse-order responses, more than 512 open FileIds)
+     - ``+test=paths`` (READ on an unknown FileId, 24 READs answered in reverse order, 520 open FileIds), ``+test=errors``
    * - 4
      - A 48-byte path (384 bits) did not fit the record's second beat. A third beat would need 1.5 beats a cycle, and 100 back-to-back CLOSE responses would fill the egress buffer and stall the ingress.
      - serious
      - A record stays two beats, and the path spans both, as the interface lays out.
-     - ``+test=review_long_path`` (24-character path), ``+test=review_close_burst`` (100 CLOSE responses, sustained READ responses, no ``s_axis_tready`` drop)
+     - ``+test=paths`` (24-character and longer paths), ``+test=bursts`` (100 CLOSE responses back to back and sustained READ responses, no ``s_axis_tready`` drop)
    * - 5
      - A core reset between the two beats of a record, with ``rec_ready`` low, left the record writer one beat out of step for every later record.
      - serious
@@ -43,17 +43,17 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
      - A reused flow ID paired with the old connection's dead request, a ninth request to a full set had to wait (and deadlock) or evict, and the path table started from all ones in gate-level simulation.
      - serious
      - A generation per flow, stepped by ``flow_start``, is part of every pending tag and slot owner. A full set replaces its oldest way and counts it. The path table's valid and owner state is in flops that the reset clears.
-     - ``+test=review_flow_reuse``, ``+test=review_full_set`` (nine colliding requests give 8 records and one eviction), ``+test=review_ones_start`` *netlist*
+     - ``+test=errors`` (reused flow ID, nine requests in one pending set give 8 records and one eviction), ``+test=reset_lengths`` *netlist* (random start state)
    * - 7
      - An AHB write in the first or second cycle after ``fabric_rst_n`` rose completed OKAY and was lost. A beat was accepted and a record beat sent on the edge at which the core reset took effect.
      - serious
-     - ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and timed as an AHB input. The asynchronously asserted core reset is ANDed into ``s_axis_tready`` and ``rec_valid`` after their registers, under a ``set_max_delay``.
+     - ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and timed as an AHB input. The core reset takes effect, and both port outputs fall from registers, on the same ``core_clk`` edge (case 16).
      - ``+test=resets`` (AHB writes in the first three cycles after the fabric reset, core reset at eight offsets within a cycle with traffic present)
    * - 8
      - A BIST start during traffic dropped requests, accepted about 1,280 beats that were never stored, wrote march data into flow contexts and offered march words as records.
      - serious
      - A BIST start closes the ingress port, drains every unit, runs the march, sweeps the tables and opens the port again. No record is offered between start and done.
-     - ``+test=review_bist_traffic`` (start mid-workload with ``rec_ready`` low for part of it)
+     - ``+test=bist`` (start in the middle of traffic with ``rec_ready`` low for part of it)
    * - 9
      - The locked ``cells = 160000`` lets a 240,000-cell synthesis pass the size check.
      - serious
@@ -68,11 +68,36 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
      - Segments of eight flows of one context bank, one a cycle, need a read and a write every cycle of a single-port macro, so the ingress buffer filled after about 256 cycles.
      - serious (budgets), minor (limits)
      - The context is read once per segment start, and the write-back is posted, forwarded and drained in free bank cycles. A port carries at most one segment every 2.37 cycles, so the sustained case cannot occur.
-     - ``+test=workload`` (eight flows of one bank at line rate), ``+test=review_bank_burst`` (one segment a cycle, no loss)
+     - ``+test=bursts`` (eight flows of one bank round-robin at line rate, and one segment a cycle from eight flows of one bank)
    * - 12
      - A lookup from the eastmost engine to the westmost pending way is about 400 um, over the 177 ps stage budget.
      - minor
      - Lookups are registered once under the centre of the pending row. The longest stage is then the eastmost engine's link, about 290 um, which takes 120 ps on M6 and M7.
      - The first placement's record in ``runs/`` (lookup net lengths and slow-corner slack)
+   * - 13
+     - Both directions of a connection under one flow ID: a client segment that ends 1,000 bytes into a WRITE, followed by a server segment, is framed as the rest of the WRITE. Under two IDs, a request stored under one ID is looked up under the other and never pairs.
+     - serious
+     - Held already. Bit 0 of the flow ID is the direction, and ``flow[9:1]`` is the connection. Framing state is kept for each of the 1,024 flow IDs, while pending tags, path owners and the generation use the connection.
+     - ``+test=compound`` (a WRITE cut across a segment of the other direction, and requests paired with responses on the sibling flow ID)
+   * - 14
+     - ``rec_ready`` held low for about 130 cycles fills the egress buffer and then every engine slot, after which each message found no free slot and was skipped, so requests and records were lost while ``s_axis_tready`` stayed high.
+     - serious
+     - The dispatcher waits for a slot while any slot is still being copied or decoded, so the back-pressure reaches ``s_axis_tready`` through the ingress buffer. A message is skipped only when cut messages that wait for later segments hold every slot.
+     - ``+test=slots`` (``rec_ready`` low for 4,000 cycles with responses every two cycles, no skip and the port held; all slots held by cut elements, skip counted), front-end unit bench (``slot_wait``, ``slot_parked``)
+   * - 15
+     - A slot released by the age limit is given to another flow, and the first flow's next segment resumes its copy into that slot and overwrites the other flow's message.
+     - serious
+     - Held already. Each waiting slot keeps its owning flow, and a resumed copy checks the owner. Without a match the rest of the element is dropped and counted in ``SLOT_TIMEOUTS``.
+     - ``+test=slots`` (a cut element aged out, its slot reused by other flows, then the rest of the cut element)
+   * - 16
+     - ``core_rst_n`` falls at any time and reached ``s_axis_tready`` and ``rec_valid`` through AND gates, so either could change inside the setup window of the neighbour's registers. Timing limited the path's length, not its phase.
+     - serious
+     - ``core_rst_n`` is taken on both edges by a two-flop synchronizer. The core enters reset at the second ``core_clk`` edge, and both port outputs are driven from registers beside the ports, so they change only on ``core_clk`` edges. The minimum reset length grows by the two synchronizer cycles.
+     - ``+test=resets`` and ``+test=reset_lengths`` (core reset at random points within the period, checks that both outputs change only at rising edges and are low from the second edge), sign-off ``crossings``
+   * - 17
+     - A BIST start carried as a toggle: after one BIST run, a fabric reset alone returns the toggle to 0 and a core reset alone clears the stored copy, and either starts a second BIST that discards all table state.
+     - serious
+     - Held already. A BIST start is a write to ``BIST_CONTROL`` through the request and acknowledge level handshake of the core registers, whose request and acknowledge are idle and reset at 0. The core takes no request until its sweep after a reset has ended.
+     - ``+test=bist_resets`` (fabric reset alone and core reset alone after a BIST run, and a ``BIST_CONTROL`` write cut by each reset), AHB unit bench
 
 The review also recomputed these and found them sound: the macro area (34,955 um2) and the 400 x 200 um outline (61.8% utilization), the north row's width (362.8 um) and height, the 855 south and 133 west pins, the SRAM read and input budgets, fast-corner hold at the SRAM inputs with the early macro clock (about 3 ps of margin at a 60 ps offset, so the tree aims at the upper end), port-register skew, the BIST cycles (6,400) and group power, scan balance and the bound on the crossings.
