@@ -92,6 +92,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from fabric_clk to core_clk"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "s_axis_tuser[12]", "s_axis_tuser[13]", "s_axis_tuser[14]", "s_axis_tuser[15]"]
+reason = "the AHB burst and protection signals and the reserved bits of s_axis_tuser are ignored, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on htrans[1] (NONSEQ or SEQ), and bit 0 tells only SEQ from NONSEQ, so BUSY is answered as IDLE"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
