@@ -24,7 +24,7 @@ run_bench() {
 
   echo "unit: building $label"
   if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module "$bench" "$@" \
-      -f "tests/unit/$bench.f" > "$dir/build.log" 2>&1; then
+      -f "${list:-tests/unit/$bench.f}" > "$dir/build.log" 2>&1; then
     echo "unit: $label did not build, see $dir/build.log"
     failed=$((failed + 1))
     return
@@ -32,11 +32,12 @@ run_bench() {
 
   echo "unit: running $label"
   "$dir/V$bench" +verilator+rand+reset+2 > "$dir/run.log" 2>&1
-  if grep -qx "BENCH PASS" "$dir/run.log" && ! grep -q "BENCH FAIL" "$dir/run.log"; then
+  if grep -qE '^(BENCH PASS|PASS [a-z_]+|[a-z_]+: PASS)' "$dir/run.log" \
+      && ! grep -qE 'BENCH FAIL|^FAIL |: FAIL|^ERROR' "$dir/run.log"; then
     echo "unit: $label passed"
     passed=$((passed + 1))
   else
-    grep -E "ERROR|BENCH FAIL" "$dir/run.log" | head -5
+    grep -E "ERROR|FAIL" "$dir/run.log" | head -5
     echo "unit: $label failed, see $dir/run.log"
     failed=$((failed + 1))
   fi
@@ -48,6 +49,10 @@ run_bench ahb_regs_tb ahb_regs_tb
 run_bench mbist_tb mbist_tb
 run_bench mbist_tb mbist_tb_engines3 -GENGINES=3
 run_bench mbist_tb mbist_tb_engines10 -GENGINES=10
+list=tests/unit/egress/egress_tb.f run_bench egress_tb egress_tb
+list=tests/unit/extract_engine/extract_engine.f run_bench extract_engine_tb extract_engine_tb
+list=tests/unit/pairing/pairing.f run_bench pairing_tb pairing_tb
+list=tests/unit/front/front.f run_bench front_tb front_tb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

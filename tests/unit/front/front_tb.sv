@@ -102,7 +102,7 @@ module front_tb;
   logic         count_slot_timeout;
 
   ingress u_ingress (
-    .clk (clk), .rst (rst), .reset_n_async (reset_n_async), .sweep (sweep), .bist_hold (bist_hold),
+    .clk (clk), .rst (rst), .port_reset_n (reset_n_async), .sweep (sweep), .bist_hold (bist_hold),
     .port_enable (port_enable),
     .s_axis_tdata (s_axis_tdata), .s_axis_tkeep (s_axis_tkeep), .s_axis_tlast (s_axis_tlast),
     .s_axis_tuser (s_axis_tuser), .s_axis_tvalid (s_axis_tvalid), .s_axis_tready (s_axis_tready),
