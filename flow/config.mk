@@ -60,6 +60,7 @@ export PLACE_DENSITY := 0.62
 export CTS_BUFFER      := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export MACRO_CLOCK_LEAD_PS := 85
+export EGRESS_CLOCK_LEAD_PS := 40
 export HOLD_MARGIN_PS := 20
 
 # Finishing

@@ -76,6 +76,26 @@ for {set pad 0} {$pad < 24} {incr pad} {
     estimate_parasitics -placement
 }
 
+# Delay the record buffer's clock pins until they lead the registers by a smaller margin. Their inputs (the read
+# enable that follows rec_ready, and the record beat from the path table) are the worst setup paths, while their
+# read data goes to the wrapper's own register with several hundred ps to spare.
+set egress_pins [lsearch -all -inline -glob [lmap iterm $sram_pins {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+}] u_egress.*]
+set egress_lead $::env(EGRESS_CLOCK_LEAD_PS)
+for {set pad 0} {$pad < 8} {incr pad} {
+    set register_latency [mean_clock_arrival core_clk]
+    set egress_latency [mean [lmap pin $egress_pins {arrival [get_pins $pin] core_clk}]]
+    puts [format "clock tree: record buffer clock pins at %.1f ps, %d delay buffers" $egress_latency $pad]
+    if {$register_latency - $egress_latency <= $egress_lead + 5} {
+        break
+    }
+    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $egress_pins -buffer_name egress_clock_delay \
+        -net_name egress_clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Delay the fabric tree to the core registers' mean arrival. In shift mode the tester drives both clock pins
 # from one source in phase, and the paths between the domains would otherwise miss hold by the difference.
 set fabric_net [[$block findBTerm fabric_clk] getNet]
@@ -97,7 +117,7 @@ for {set pad 0} {$pad < 40} {incr pad} {
 
 # Keep the branch root and the delay buffers through the repairs, which would take them out as plain buffers
 foreach inst [$block getInsts] {
-    if {[regexp {^(sram_clock_root|core_clock_delay|fabric_clock_delay)} [$inst getName]]} {
+    if {[regexp {^(sram_clock_root|core_clock_delay|egress_clock_delay|fabric_clock_delay)} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
