@@ -90,8 +90,15 @@ for {set pad 0} {$pad < 8} {incr pad} {
     if {$register_latency - $egress_latency <= $egress_lead + 5} {
         break
     }
-    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $egress_pins -buffer_name egress_clock_delay \
-        -net_name egress_clock_delay
+    # Buffer each leaf net's share of the pins, since a buffer takes loads of one net only
+    set by_net [dict create]
+    foreach pin $egress_pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    dict for {net pins} $by_net {
+        insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name egress_clock_delay \
+            -net_name egress_clock_delay
+    }
     detailed_placement
     estimate_parasitics -placement
 }
