@@ -21,10 +21,11 @@ keep_named_cells
 set_propagated_clock [all_clocks]
 extract_routed 5_2_route
 
+# Mean clock arrival at the SRAMs that keep the full lead; the record buffer has a smaller lead of its own
 proc sram_latency {} {
     set times {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock] || [string match u_egress.* [$inst getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
