@@ -16,7 +16,7 @@ Units
      - Job
    * - ``u_core_reset``
      - ``reset_sync``
-     - Releases ``core_rst_n`` into ``rst``
+     - Synchronizes both edges of ``core_rst_n`` into ``rst`` and the two port gates
    * - ``u_ingress``, ``u_framer``, ``u_dispatcher``
      - ``ingress``, ``framer``, ``dispatcher``
      - Port registers, ingress buffer, framing state, element split, slot choice and copy into the engine buffers. These three form the front end.
