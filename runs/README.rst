@@ -63,7 +63,7 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 53,011
      - 113,551
-   * - latest
+   * - CI trial of commit 73ab6e9
      - detailed route
      - -161.3 placed, -216.5 routed
      - -109,384 placed, -237,499 routed
@@ -82,11 +82,65 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      -
      - about 106,000
 
+   * - `signoff_full <signoff_full.rst>`_, whole sign-off run on the layout of bfc8fba
+     - every sign-off check
+     - -210.4 routed (sign-off)
+     - -219,100 (sign-off)
+     - 3.2
+     -
+     - deck: 3,692 markers in 3 rules
+     - 23,531 cells
+     - 118,180
+   * - grid trial, RTL of 73ab6e9 with the new grid, pin-row blockage and M6 derating
+     - detailed route
+     - -191.7 placed, -199.7 routed
+     - -176,330 placed
+     -
+     - 169
+     - 0
+     - 53,414
+     - 118,219
+   * - `second_pass <second_pass.rst>`_, commit ecb74d1
+     - detailed route, fill, GDS, ECO
+     - -124.9 placed, -55.3 routed
+     - -34,483 placed, -10,411 routed
+     - 1.8
+     - 57
+     - 0
+     - 54,172
+     - 121,759
+   * - `signoff_second <signoff_second.rst>`_, layout of ecb74d1
+     - sign-off layout and timing checks
+     - -45.9 routed (sign-off)
+     - -6,140 (sign-off)
+     - 4.3
+     -
+     - deck: pass (160 of 800 windows)
+     -
+     - 121,759
+   * - `second_pass <second_pass.rst>`_, commit cfc96d7, record buffer clocked 30 ps ahead
+     - detailed route, fill, GDS
+     - -124.9 placed, -8.5 routed
+     - -34,483 placed, -599 routed
+     - 20.1, shift 9.7
+     - 62
+     - 0
+     - 54,172
+     - 121,759
+   * - `signoff_second <signoff_second.rst>`_, layout of cfc96d7
+     - sign-off timing, structure, crossings, power
+     - -9.8 routed (sign-off)
+     - -122 (sign-off)
+     - 18.2
+     -
+     -
+     -
+     - 121,759
+
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
 closed every layout without a violation. Slack stays negative because of the RTL's own paths, which
-``signoff/pending`` lists. The picture shows the placed layout of the latest run and is made by
-``make picture``.
+``signoff/pending`` lists. The picture shows the placed layout of the second pass (commit cfc96d7) and is made by ``make picture``.
 
 .. image:: placed.png
    :width: 100%
