@@ -115,6 +115,20 @@ timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
     FAIL  crossings    9 of 10 items passed
             fail reset/core_rst_n: core_rst_n to u_core_reset.stage1_q: stage 1 of 2 (u_core_reset.stage1_q)
                  must feed one flip-flop of its own clock and nothing else
+    PASS  power        4 of 4 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.364 % (at most 3), 37.5 mV at u_egress.g_bank[2].u_buffer.u_macro (357.98, 29.952)
+            fail drop/VSS: 6.7171 % (at most 3), 47 mV at u_egress.g_bank[2].u_buffer.u_macro (357.98, 29.952)
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.009796 ns (at least 0), u_dispatcher.walker_beat[2] to
+                 u_dispatcher.channel_job[2]; 40 of 61327 endpoints miss, by 0.1218 ns in all
+            fail setup/bist/SS: -0.009796 ns; 39 of 60945 endpoints miss, by 0.1216 ns in all
+    PASS  corners      14 of 14 items passed
+
+The static drop is the same as on the layout of ecb74d1 to the tenth of a millivolt, so it does not follow the
+record buffer's clock change. The routing check had not ended when this record was written.
 
 The remaining misses are in the dispatcher (32 endpoints; the worst, -9.8 ps, runs from the walker pointer
 ``walker_beat`` to the registered copy-channel job), the framer (5) and pairing (3), all within 1.4% of the
