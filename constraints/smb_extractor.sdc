@@ -109,11 +109,6 @@ if {$sdc_mode eq "shift"} {
 } else {
     set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
     set_false_path -hold -from [get_ports core_rst_n]
-
-    # test_mode is held at 0 here, so the bypass passes only the synchronizer to the core reset buffer. Synthesis
-    # builds the bypass as a glitch-free multiplexer, whose redundant term still joins the pin to that buffer in the
-    # netlist, so the path from the pin through the buffer is false in this mode.
-    set_false_path -from [get_ports core_rst_n] -through [get_pins u_core_reset_buffer/A]
 }
 
 # Clock domain crossings

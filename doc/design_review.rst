@@ -92,8 +92,8 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 16
      - ``core_rst_n`` falls at any time and reached ``s_axis_tready`` and ``rec_valid`` through AND gates, so either could change inside the setup window of the neighbour's registers. Timing limited the path's length, not its phase.
      - serious
-     - ``core_rst_n`` is taken on both edges by a two-flop synchronizer. The core enters reset at the second ``core_clk`` edge, and both port outputs are driven from registers beside the ports, so they change only on ``core_clk`` edges. The minimum reset length grows by the two synchronizer cycles.
-     - ``+test=resets`` and ``+test=reset_lengths`` (core reset at random points within the period, checks that both outputs change only at rising edges and are low from the second edge), sign-off ``crossings``
+     - ``core_rst_n`` is taken on both edges by a two-flop synchronizer and a register of three copies after it. The core enters reset at the third ``core_clk`` edge, and both port outputs are driven from registers beside the ports, so they change only on ``core_clk`` edges. The minimum reset length grows by the three cycles of the synchronizer.
+     - ``+test=resets`` and ``+test=reset_lengths`` (core reset at random points within the period, checks that both outputs change only at rising edges and are low from the third edge), sign-off ``crossings``
    * - 17
      - A BIST start carried as a toggle: after one BIST run, a fabric reset alone returns the toggle to 0 and a core reset alone clears the stored copy, and either starts a second BIST that discards all table state.
      - serious

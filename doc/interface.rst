@@ -312,7 +312,7 @@ Counted in core cycles from the cycle in which the beat is accepted (cycle 0), w
 Resets
 ------
 
-``core_rst_n`` is taken on both edges by a two-flop synchronizer on ``core_clk``. The core enters reset at the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the second rising edge after ``core_rst_n`` rises. ``s_axis_tready`` and ``rec_valid`` are register outputs, so they change only at rising edges of ``core_clk``. Both are low from the edge at which the core enters reset. ``s_axis_tready`` stays low through the release and the table sweep, and ``rec_valid`` stays low until a record is ready again. A beat accepted before that edge is discarded by the reset, and so is a record beat that was offered and not taken. In test mode (``test_mode`` high) ``core_rst_n`` drives the core's reset directly, and the port gates keep their synchronized copies.
+``core_rst_n`` is taken on both edges by a two-flop synchronizer on ``core_clk`` and a register after it. The core enters reset at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the third rising edge after ``core_rst_n`` rises. ``s_axis_tready`` and ``rec_valid`` are register outputs, so they change only at rising edges of ``core_clk``. Both are low from the edge at which the core enters reset. ``s_axis_tready`` stays low through the release and the table sweep, and ``rec_valid`` stays low until a record is ready again. A beat accepted before that edge is discarded by the reset, and so is a record beat that was offered and not taken. In test mode (``test_mode`` high) ``core_rst_n`` drives the core's reset directly, and the port gates keep their synchronized copies.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ Resets
      - Minimum length
      - What it does
    * - ``core_rst_n``
-     - 6 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
+     - 7 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
      - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles

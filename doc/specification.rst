@@ -165,7 +165,7 @@ The SDC clock names equal the port names in every mode. ``core_clk`` and ``fabri
 
 Each BIST select is one register output per memory group, driven through a named buffer cell (``u_mbist/u_sel_buffer_a`` to ``_c``) that the constraints of each mode hold at a constant value.
 
-Each clock domain has its own active-low reset. ``core_rst_n`` is taken on both edges by a two-flop synchronizer, so the core enters and leaves reset at rising edges of ``core_clk`` and every flop, the port registers included, sees the reset as a synchronous input. The second stage has three copies: one drives the core's reset, and one stands beside each of the ``s_axis_tready`` and ``rec_valid`` registers and gates that output. Both ports therefore fall at the edge at which the core enters reset, and their paths are ordinary ``core_clk`` paths within the port budgets below. Synthesis keeps the copies apart, and the layout keeps all four flops out of the scan chains. In test mode the pin bypasses the synchronizer for the core's reset only. The bypass leaves through a kept buffer (``u_core_reset_buffer``), and outside shift mode the path from the pin through that buffer is a false path, because ``test_mode`` is held at 0 there. ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and is timed as an AHB input. All flops use synchronous reset, because the kit has no scan flop with an asynchronous reset. The minimum lengths of the resets and what a reset of one domain alone does are given in *smb_extractor interface*, section Resets.
+Each clock domain has its own active-low reset. ``core_rst_n`` is taken on both edges by a two-flop synchronizer, so the core enters and leaves reset at rising edges of ``core_clk`` and every flop, the port registers included, sees the reset as a synchronous input. Each stage of the synchronizer is one flop, so that its first stage drives only the second. A third stage of three copies follows: one drives the core's reset, and one stands beside each of the ``s_axis_tready`` and ``rec_valid`` registers and gates that output. The reset takes effect at the third rising edge, and both ports fall at that edge together with the core. Their paths are ordinary ``core_clk`` paths within the port budgets below. Synthesis keeps the copies apart, and the layout keeps all five flops out of the scan chains. In test mode the pin bypasses the synchronizer for the core's reset only. The bypass leaves through a kept buffer (``u_core_reset_buffer``), so that synthesis cannot merge it into the logic that the reset drives, and ``test_mode``, held at 0 outside shift mode, blocks the path from the pin there. ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and is timed as an AHB input. All flops use synchronous reset, because the kit has no scan flop with an asynchronous reset. The minimum lengths of the resets and what a reset of one domain alone does are given in *smb_extractor interface*, section Resets.
 
 Clock domains are crossed in three ways only: a two-flop synchronizer for single bits, a four-phase request and acknowledge handshake with held data for register accesses, counter reads and BIST results, and the reset synchronizer. No pulse crosses on its own. A register write that starts BIST or clears the counters is a level request that rests at 0. The fabric reset clears the request and the core reset clears the acknowledge. A request that is in flight across a core reset ends with an ERROR response during the table sweep, before the core can serve it, so neither reset can make a request out of a changed level. The held data of a request load only as the request rises and are not cleared by the fabric reset, because the core can still take a request that the fabric reset has cut. For the same reason the slave raises no request for six ``fabric_clk`` cycles after the fabric reset, which covers four ``core_clk`` cycles for a cut request to reach the core and three ``fabric_clk`` cycles for its acknowledge to return. Every crossing and the path from ``core_rst_n`` to the synchronizer are bounded by a ``set_max_delay`` of 709 ps, which is the specification's longest allowed ``set_max_delay``, with no hold check.
 
@@ -605,7 +605,7 @@ The workload run sends sustained traffic of many connections in segments of up t
 Testbench runs
 ~~~~~~~~~~~~~~
 
-The top-level testbench drives the ingress stream, a record writer and an AHB-Lite master, and checks every record, counter and register read against the reference model. The model counts ``SLOT_SKIPS`` itself, from the slots that cut elements hold, so a test never adds a skip by hand. Throughout every run the testbench samples ``s_axis_tready`` and ``rec_valid`` 1 ps after each rising ``core_clk`` edge and 1 ps before the next, and fails when they differ. It also tracks ``core_rst_n`` through two rising edges as the synchronizer does, resets the model at the second, and from then on fails on any handshake, on either output high while the core is in reset, and on ``s_axis_tready`` high within 256 cycles of the release.
+The top-level testbench drives the ingress stream, a record writer and an AHB-Lite master, and checks every record, counter and register read against the reference model. The model counts ``SLOT_SKIPS`` itself, from the slots that cut elements hold, so a test never adds a skip by hand. Throughout every run the testbench samples ``s_axis_tready`` and ``rec_valid`` 1 ps after each rising ``core_clk`` edge and 1 ps before the next, and fails when they differ. It also tracks ``core_rst_n`` through three rising edges as the synchronizer does, resets the model at the third, and from then on fails on any handshake, on either output high while the core is in reset, and on ``s_axis_tready`` high within 256 cycles of the release.
 
 Each run is one line of the bench's plusargs in ``design.json``, and ``signoff run signoff/smb_extractor.toml --only bench`` builds the testbench in Verilator and runs them all.
 
@@ -623,7 +623,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=resets +seed=2``
      - Each reset alone in mid-traffic, AHB writes in the first three cycles after the fabric reset, ``core_rst_n`` falling at a random point in each eighth of the core period with traffic present, and in each cycle of a record with ``rec_ready`` low
    * - ``+test=reset_lengths +seed=3``
-     - Both resets at their minimum lengths (6 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
+     - Both resets at their minimum lengths (7 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
    * - ``+test=slots``
      - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, and eight more cut elements than slots
    * - ``+test=compound``

@@ -9,17 +9,20 @@ module reset_sync #(
 );
 
   logic              stage1_q;
-  logic [COPIES-1:0] stage2_q;
+  logic              stage2_q;
+  logic [COPIES-1:0] copy_q;
 
-  // Take both edges through two flops
-  // Each copy of the second stage serves one group of loads, so that a port
-  // gate sees its own flop beside it instead of the core's reset tree. The
-  // copies sample the same first stage and so change on the same edge.
+  // Take both edges through two flops, then fan out
+  // The first two stages form the synchronizer, one flop each, so that the
+  // first stage has a single load. Each copy of the third stage serves one
+  // group of loads, so that a port gate sees its own flop beside it instead
+  // of the core's reset tree.
   always_ff @(posedge clk) begin
     stage1_q <= rst_n_in;
-    stage2_q <= {COPIES{stage1_q}};
+    stage2_q <= stage1_q;
+    copy_q <= {COPIES{stage2_q}};
   end
 
-  assign rst_n_out = stage2_q;
+  assign rst_n_out = copy_q;
 
 endmodule

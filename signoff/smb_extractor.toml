@@ -107,7 +107,7 @@ reason = "a transfer starts on htrans[1] (NONSEQ or SEQ), and bit 0 tells only S
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
-reason = "asynchronous core reset, taken on both edges by the two-flop synchronizer u_core_reset, whose second stage has one copy for the core and one beside each of s_axis_tready and rec_valid"
+reason = "asynchronous core reset, taken on both edges by the two-flop synchronizer u_core_reset, whose third stage has one copy for the core and one beside each of s_axis_tready and rec_valid"
 
 [[crossing]]
 scheme = "other"

@@ -13,7 +13,7 @@ module smb_extractor_tb;
   localparam int ENGINES_MOST = 10;
 
   // Minimum core_rst_n length in core cycles, two of them for the reset synchronizer
-  localparam int CORE_RESET_CYCLES = 6;
+  localparam int CORE_RESET_CYCLES = 7;
   localparam int SWEEP_CYCLES = 256;
 
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -196,8 +196,8 @@ module smb_extractor_tb;
   longint first_beat_after_reset = 0;
   bit watch_first_beat = 0;
 
-  // Core reset as the synchronizer gives it: in from the second rising edge after core_rst_n falls,
-  // out at the second rising edge after it rises, then the table sweep
+  // Core reset as the synchronizer gives it: in from the third rising edge after core_rst_n falls,
+  // out at the third rising edge after it rises, then the table sweep
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_held = 0;
@@ -253,7 +253,7 @@ module smb_extractor_tb;
       if (core_rst_n === 1'b0) begin
         core_high_edges = 0;
         core_low_edges++;
-        if (core_low_edges == 2 && !core_held) begin
+        if (core_low_edges == 3 && !core_held) begin
           core_held = 1;
           timing_armed = 1;
           model.reset_core();
@@ -262,7 +262,7 @@ module smb_extractor_tb;
         core_low_edges = 0;
         if (core_held) begin
           core_high_edges++;
-          if (core_high_edges == 2) begin
+          if (core_high_edges == 3) begin
             core_held = 0;
             sweep_left = SWEEP_CYCLES;
           end

@@ -194,8 +194,8 @@ module sync_tb;
     if (q !== 1'b0) fail("synchronizer reset did not clear the first stage");
 
     $display("sync_tb: reset synchronizer");
-    step(1);
-    if (rst_n_out !== 3'b000) fail("reset not asserted after two edges");
+    step(2);
+    if (rst_n_out !== 3'b000) fail("reset not asserted after three edges");
     #0.1;
     rst_n_in = 1'b1;
     #0.01;
@@ -203,7 +203,9 @@ module sync_tb;
     step(1);
     if (rst_n_out !== 3'b000) fail("reset released after one edge");
     step(1);
-    if (rst_n_out !== 3'b111) fail("reset not released after two edges");
+    if (rst_n_out !== 3'b000) fail("reset released after two edges");
+    step(1);
+    if (rst_n_out !== 3'b111) fail("reset not released after three edges");
     #0.1;
     rst_n_in = 1'b0;
     #0.01;
@@ -211,11 +213,13 @@ module sync_tb;
     step(1);
     if (rst_n_out !== 3'b111) fail("reset asserted after one edge");
     step(1);
-    if (rst_n_out !== 3'b000) fail("reset not asserted after two edges");
+    if (rst_n_out !== 3'b111) fail("reset asserted after two edges");
+    step(1);
+    if (rst_n_out !== 3'b000) fail("reset not asserted after three edges");
     #0.1;
     rst_n_in = 1'b1;
-    step(2);
-    if (rst_n_out !== 3'b111) fail("short reset not released after two edges");
+    step(3);
+    if (rst_n_out !== 3'b111) fail("short reset not released after three edges");
 
     $display("sync_tb: port gates when core_rst_n falls between edges");
     watch_ports = 1'b1;
@@ -236,23 +240,26 @@ module sync_tb;
       @(posedge clk);
       #(fall_at);
       rst_n_in = 1'b0;
+      for (int edge_count = 1; edge_count < 3; edge_count++) begin
+        @(posedge clk);
+        #0.01;
+        if (tready !== 1'b1 || rec_valid !== 1'b1 || core_rst)
+          fail($sformatf("offset %0d: reset took effect at edge %0d", offset, edge_count));
+      end
       @(posedge clk);
       #0.01;
-      if (tready !== 1'b1 || rec_valid !== 1'b1 || core_rst) fail($sformatf("offset %0d: reset took effect at the first edge", offset));
-      @(posedge clk);
-      #0.01;
-      if (tready !== 1'b0 || rec_valid !== 1'b0) fail($sformatf("offset %0d: ports high after the second edge", offset));
-      if (!core_rst) fail($sformatf("offset %0d: core not in reset at the second edge", offset));
+      if (tready !== 1'b0 || rec_valid !== 1'b0) fail($sformatf("offset %0d: ports high after the third edge", offset));
+      if (!core_rst) fail($sformatf("offset %0d: core not in reset at the third edge", offset));
 
       // Release with the sweep running, then end the sweep
       sweep = 1'b1;
       step(2);
       #(fall_at);
       rst_n_in = 1'b1;
+      step(2);
+      if (!core_rst) fail($sformatf("offset %0d: reset released by the second edge", offset));
       step(1);
-      if (!core_rst) fail($sformatf("offset %0d: reset released at the first edge", offset));
-      step(1);
-      if (core_rst) fail($sformatf("offset %0d: reset not released at the second edge", offset));
+      if (core_rst) fail($sformatf("offset %0d: reset not released at the third edge", offset));
       step(8);
       if (tready !== 1'b0) fail($sformatf("offset %0d: s_axis_tready rose during the sweep", offset));
       if (rec_valid !== 1'b0) fail($sformatf("offset %0d: rec_valid rose with no record", offset));
