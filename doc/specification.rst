@@ -517,7 +517,33 @@ Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF. 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails under the standard cells, M5 and M6 straps over the core, with M5 straps over the macros to reach their M4 supply pins, and M8 and M9 straps over the whole block. The M8 and M9 straps are the block's supply pins, and no signal uses M8 or M9.
+The grid has M1 and M2 rails under the standard cells, M5, M6 and M7 straps over the core, and M8 and M9 straps over the whole block. The M8 and M9 straps are the block's supply pins, and no signal uses M8 or M9. Over each macro a grid of its own reaches the M4 supply pins with M5 straps and carries them up on M6 and M7 straps at twice the core's density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch over the logic (um)
+     - Pitch over the macros (um)
+   * - M5
+     - 0.12
+     - 2.7
+     - 2.7
+   * - M6
+     - 0.288
+     - 5.4
+     - 2.7
+   * - M7
+     - 0.544
+     - 10.8
+     - 5.4
+   * - M8, M9
+     - 1.6
+     - 10.0
+     - 10.0
+
+The kit's macro models draw far more than the estimates below: the sign-off power of the sustained workload gave each SRAM 5.1 to 8.4 mW, about 12 mA for the smallest two-port macro, whose footprint is 8.4 x 28 um. With M5 straps at 5.4 um, M7 at 10.8 um over the macros and M8 and M9 at 20 um, the sign-off drop was 5.4% on VDD and 6.7% on VSS at such a macro. The M1 rails carry a cell's current to the nearest M5 strap at about 70 Ohm/um, which sets the drop under dense clock buffers, so the M5 straps stand at 2.7 um everywhere.
 
 Static IR drop must stay within the specification's limit of 3% on each rail, which is 18.9 mV at the 0.63 V of the slow corner. The chip's own grid adds its drop to the block's, so this block is held to its share, and the 3% is that share. The macro load, by the specification's per-macro estimates, is 2.0 mW for a ``fakeram7_256x256``, 1.2 mW for a ``fakeram_256x128`` and 0.6 mW for a two-port macro. With every macro accessed that is 39.2 mW (8.0 + 14.4 + 16.8 mW), or 62 mA at 0.63 V. The standard-cell load comes from the activity of the sustained workload run, and the IR-drop figure is the one that the sign-off run of the routed block reports.
 
