@@ -62,6 +62,8 @@ export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export MACRO_CLOCK_LEAD_PS := 85
 export EGRESS_CLOCK_LEAD_PS := 40
 export HOLD_MARGIN_PS := 20
+# Routed repair aims past zero, since sign-off read 1 to 2 ps less slack than the router's extraction
+export SETUP_MARGIN_PS := 10
 
 # Finishing
 # Fill cells of each threshold voltage, since the filler has to match the implant of its neighbours

@@ -90,7 +90,7 @@ adjust_chain fabric_clk fabric_clock_delay $fabric_steps
 puts [format "post-route: SRAM lead %.1f ps, %+d core and %+d fabric delay buffers" $lead $core_steps $fabric_steps]
 
 # Repair timing on the extracted wires and route the changes
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 reroute_changes $out/reports/route_drc.rpt

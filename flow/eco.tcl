@@ -24,7 +24,7 @@ foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
     puts "eco: $edit"
     source $edit
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 

@@ -19,7 +19,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -allow_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
