@@ -244,7 +244,7 @@ The macro area at the LEF sizes is:
 
 The standard-cell estimate is about 80,000 cells, of which about 24,000 are scan flops. A ``SDFHx1`` flop takes 1.35 x 0.27 um (0.36 um2), so the flops come to 8,750 um2, and the other 56,000 cells at about 0.1 um2 each (a ``NAND2x1`` takes 0.087 um2 and an ``AO22x1`` 0.131 um2) to 5,600 um2. With clock buffers and taps that is about 14,500 um2.
 
-Macros and cells together take 49,455 um2. At the specification's utilization of 63% the outline needs 78,500 um2, which as a 2:1 rectangle is 396 x 198 um. The first floorplan uses 400 x 200 um (80,000 um2, 61.8% utilization), with the long edge south. At RTL freeze the outline is fixed from the standard-cell area that the first placement of the frozen RTL reports, at 63% and 2:1, and that run's record in ``runs/`` gives the resulting width and height.
+Macros and cells together take 49,455 um2. At the specification's utilization of 63% the outline needs 78,500 um2, which as a 2:1 rectangle is 396 x 198 um. The first floorplan used 400 x 200 um (80,000 um2, 61.8% utilization), with the long edge south. The synthesized design came out larger than the estimate, and its placement took 54,173 um2 with taps and macros, 68.9% of that core. The outline is therefore 420 x 210 um, whose core of 86,800 um2 gives 62.4%. At RTL freeze the outline is checked against the area that the first placement of the frozen RTL reports, at 63% and 2:1, and that run's record in ``runs/`` gives the resulting figure.
 
 Macro rows
 ~~~~~~~~~~
@@ -262,8 +262,8 @@ Every macro has its pins on one long side, on M4. Macros therefore stand in faci
    * - North
      - 8 pending ways (west), 4 path-table macros (east)
      - 14 um, 20 um between path-table macros
-     - 12 to 389.8
-     - 112 to 196
+     - 12 to 390.2
+     - 122 to 206
    * - Flow context
      - 4 context banks, two pairs
      - 14 um
@@ -275,19 +275,19 @@ Every macro has its pins on one long side, on M4. Macros therefore stand in faci
      - 112.9 to 244.8
      - 16 to 49.6
    * - Engines
-     - 2 x ``ENGINES``, one pair per engine at a pitch of 34.9 um
+     - 2 x ``ENGINES``, one pair per engine at a pitch of 99.7 um
      - 14 um
-     - 112.9 to 392
+     - 113.0 to 343.1
      - 66 to 94
    * - Egress buffer
      - 4 banks, two pairs
      - 14 um
-     - 320 to 384.4
+     - 340 to 404.6
      - 16 to 44
 
-The north row holds 8 x 16.72 um of pending ways with four 14 um channels and 4 x 33.25 um of path table with two 20 um channels, which is 362.8 um. With five 3 um gaps between pairs it is 377.8 um, and from x = 12 um it ends 10.2 um short of the east edge. The path-table channels are wider because each of those channels carries about 1,040 signal pins (256 bits of read data, 256 of write data and the address and controls of two macros). Wires leave a pin edge on M5 and M7 over the macro as well as along the channel, so the channel is not their only exit.
+The north row holds 8 x 16.72 um of pending ways with four 14 um channels and 4 x 33.25 um of path table with two 20 um channels, which is 362.8 um. With five 3 um gaps between pairs it is 377.8 um, and from x = 12 um it ends 29.8 um short of the east edge. The path-table channels are wider because each of those channels carries about 1,040 signal pins (256 bits of read data, 256 of write data and the address and controls of two macros). Wires leave a pin edge on M5 and M7 over the macro as well as along the channel, so the channel is not their only exit.
 
-The pending ways lie west in the north row and the path table east, nearer the egress pins. The flow context stands 10 um from the west edge, above the ingress pins, so that the 10-bit flow ID and the 128-bit context stay short. The ingress buffer lies just north of the ingress port registers. Each engine's pair faces its own decode logic. The egress buffer lies behind the record pins. The AHB slave, the BIST controller and the scan ports use the 10 um strip along the west edge. The gaps between rows (16.4 um between the ingress buffer and the engines, 18 um between the engines and the north row) and the area east of the ingress buffer hold the dispatcher and the pairing logic.
+The pending ways lie west in the north row and the path table east, nearer the egress pins. The flow context stands 10 um from the west edge, above the ingress pins, so that the 10-bit flow ID and the 128-bit context stay short. The ingress buffer lies just north of the ingress port registers. Each engine's pair faces its own decode logic. The egress buffer lies behind the record pins. The AHB slave, the BIST controller and the scan ports use the 10 um strip along the west edge. The gaps between rows (16.4 um between the ingress buffer and the engines, 28 um between the engines and the north row) and the area east of the ingress buffer hold the dispatcher and the pairing logic.
 
 Pins
 ~~~~
@@ -328,7 +328,7 @@ All pins are placed by the project's pin file, which alone holds the south-edge 
      - 1.30, alternating
      - M4 and M6
 
-The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 400 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.6 um, which is 54 M4 tracks or 40 M6 tracks.
+The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 420 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.6 um, which is 54 M4 tracks or 40 M6 tracks.
 
 Cross-die wiring
 ~~~~~~~~~~~~~~~~

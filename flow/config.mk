@@ -36,8 +36,8 @@ export LOCKUP_CELL  := DLLx1_ASAP7_75t_L
 export SYNTH_EFFORT := high
 
 # Floorplan
-export DIE_WIDTH    := 400
-export DIE_HEIGHT   := 200
+export DIE_WIDTH    := 420
+export DIE_HEIGHT   := 210
 export CORE_MARGIN  := 1.08
 export SITE         := asap7sc7p5t
 export TAP_CELL     := TAPCELL_ASAP7_75t_L

@@ -59,7 +59,7 @@ proc place_pairs {insts x0 y channel} {
 # Pairing unit along the north edge: pending ways west, path table east, nearer the egress pins
 set pending [find_macros fakeram_256x128 {u_pairing\.g_way\[(\d+)\]\.u_pending\.u_macro$}]
 set path [find_macros fakeram7_256x256 {u_pairing\.g_path\[(\d+)\]\.u_path\.u_macro$}]
-set north_y 112.032
+set north_y [expr {0.048 * round(($height - 87.968) / 0.048)}]
 set x [place_pairs $pending 12.0 $north_y 14.0]
 place_pairs $path $x $north_y 20.0
 
@@ -74,7 +74,7 @@ place_pairs $lanes [expr {$context_end + 2.0}] $south_y 14.0
 
 # Egress buffer in the south-east, behind the record pins
 set egress [find_macros fakeregfile_64x64 {u_egress\.g_bank\[(\d+)\]\.u_buffer\.u_macro$}]
-place_pairs $egress 320.0 $south_y 14.0
+place_pairs $egress [expr {$width - 80.0}] $south_y 14.0
 
 # Engine buffers in a row across the middle, each pair facing its own engine's logic
 set engines {}
