@@ -119,6 +119,14 @@ if {$sdc_mode eq "shift"} {
     # sample the other domain. No chain runs through them, and their second stage resolves any arrival, so
     # their hold check is left out.
     set_false_path -hold -to [get_pins -hierarchical *stage1_q*/D]
+} elseif {$sdc_mode eq "flow"} {
+    # The layout times both clocks at their functional periods but must meet hold in shift mode, where the
+    # crossings are timed with the clocks together. There the clock trees leave up to 45 ps of skew between a
+    # core register and a fabric register beside it, so the repair keeps every crossing's data path at 70 ps.
+    set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    set_min_delay 70 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+    set_min_delay 70 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 } else {
     set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

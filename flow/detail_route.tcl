@@ -63,9 +63,17 @@ proc adjust_chain {clock prefix count} {
         set loads [lmap iterm [$net getITerms] {
             expr {[$iterm isOutputSignal] || [string match sram_clock_root [[$iterm getInst] getName]] ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
         }]
+
+        # Free the kept buffers of the chain while the new one goes in ahead of them
+        set kept [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+        foreach load $kept {
+            $load setDoNotTouch 0
+        }
         set inst [insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $loads -buffer_name $prefix -net_name $prefix \
             -location [list [expr {double($x) / $um + 4.0}] [expr {double($y) / $um + 4.0}]]]
-        $inst setDoNotTouch 1
+        foreach load [concat $kept [list $inst]] {
+            $load setDoNotTouch 1
+        }
     }
     for {set step 0} {$step > $count} {incr step -1} {
         set chain [lmap inst [$block getInsts] {expr {[string match ${prefix}* [$inst getName]] ? $inst : [continue]}}]
