@@ -97,9 +97,10 @@ foreach inst $macros {
 judge macro_orientation [expr {[llength $lonely] == 0 && 2 * $facing == [llength $macros]}] \
     "$facing facing pairs[expr {[llength $lonely] ? ", alone or turned: [lrange $lonely 0 3]" : ""}]"
 
-# Pairing row along the north edge from y = 112 um
+# Pairing row along the north edge, 88 um below it
+set north_y [expr {0.048 * round(($::env(DIE_HEIGHT) - 87.968) / 0.048)}]
 set north [lmap inst $macros {expr {[string match *u_pairing* [$inst getName]] ? $inst : [continue]}}]
-set off_row [lmap inst $north {expr {abs([lindex [box_um [$inst getBBox]] 1] - 112.0) < 0.1 ? [continue] : [$inst getName]}}]
+set off_row [lmap inst $north {expr {abs([lindex [box_um [$inst getBBox]] 1] - $north_y) < 0.1 ? [continue] : [$inst getName]}}]
 judge north_row [expr {[llength $north] == 12 && [llength $off_row] == 0}] "[llength $north] pairing macros, [llength $off_row] off the row"
 
 # Keep-outs: no standard cell within the halo of a macro, and no macro in the west strip
