@@ -1822,8 +1822,9 @@ module dispatcher #(
     own_age[2] <= (job_q_any && !job_q_drop) ? {1'b0, 7'(newest - job_q_source[12:6])} + 8'd1 : 8'd0;
   end
 
-  // Halve the candidates twice, register the four that are left one beat older, and take the
-  // oldest of those in the next cycle
+  // Halve the candidates twice, register the four that are left two beats older, and take the
+  // oldest of those in the next cycle. Both beats are added here, which keeps the incrementer off
+  // the last cycle's compare.
   logic [7:0] age_quarter [4];
 
   always_ff @(posedge clk) begin
@@ -1843,7 +1844,7 @@ module dispatcher #(
       end
     end
     for (int i = 0; i < 4; i++) begin
-      age_quarter[i] <= age[i] + 8'd1;
+      age_quarter[i] <= age[i] + 8'd2;
     end
   end
 
@@ -1859,7 +1860,7 @@ module dispatcher #(
       held_beats <= 8'd0;
       front_idle <= 1'b0;
     end else begin
-      held_beats <= hold_max + 8'd1;
+      held_beats <= hold_max;
       front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
                   & ~writeback_valid & ~pending_valid & ~job_q_any & ~cut_q_any
                   & ~window_first_valid & ~window_second_pending & ~window_second_valid
