@@ -185,6 +185,9 @@ module dispatcher #(
   logic [7:0]   channel_lanes [ENGINES];
   logic [55:0]  channel_beat [ENGINES];
   logic         channel_grant [ENGINES];
+  logic         channel_extra [ENGINES];
+  logic [7:0]   channel_extra_lanes [ENGINES];
+  logic         channel_extra_grant [ENGINES];
   logic         channel_write_valid [ENGINES];
   logic [1:0]   channel_write_slot [ENGINES];
   logic [3:0]   channel_write_word [ENGINES];
@@ -1663,7 +1666,10 @@ module dispatcher #(
       .request          (channel_request[e]),
       .request_lanes    (channel_lanes[e]),
       .request_beat     (channel_beat[e]),
+      .extra_request    (channel_extra[e]),
+      .extra_lanes      (channel_extra_lanes[e]),
       .grant            (channel_grant[e]),
+      .extra_grant      (channel_extra_grant[e]),
       .lane_data        (lane_rd_data),
       .write_valid      (channel_write_valid[e]),
       .write_slot       (channel_write_slot[e]),
@@ -1685,8 +1691,11 @@ module dispatcher #(
     .request       (channel_request),
     .request_lanes (channel_lanes),
     .request_beat  (channel_beat),
+    .extra_request (channel_extra),
+    .extra_lanes   (channel_extra_lanes),
     .job_begin     (channel_begin),
     .grant         (channel_grant),
+    .extra_grant   (channel_extra_grant),
     .lane_rd_en    (lane_rd_en),
     .lane_rd_addr  (lane_rd_addr)
   );

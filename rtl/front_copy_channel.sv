@@ -33,7 +33,10 @@ module front_copy_channel (
   output logic         request,
   output logic [7:0]   request_lanes,
   output logic [55:0]  request_beat,
+  output logic         extra_request,
+  output logic [7:0]   extra_lanes,
   input  logic         grant,
+  input  logic         extra_grant,
   input  logic [63:0]  lane_data [8],
 
   // Buffer writes
@@ -62,6 +65,7 @@ module front_copy_channel (
   typedef struct packed {
     logic        drop;
     logic        single;
+    logic        triple;
     logic        write;
     logic [1:0]  slot;
     logic [2:0]  lane;
@@ -96,11 +100,15 @@ module front_copy_channel (
   logic        need_b;
   logic [9:0]  lane_a;
   logic [9:0]  lane_b;
+  logic [9:0]  lane_c;
+  logic        extra_b;
+  logic        extra_c;
   logic        step_ready;
   logic        issue;
   logic        finish;
   logic        load;
   logic        empty_job;
+  logic [4:0]  step_write;
   logic [3:0]  step_word;
   logic [15:0] step_mask;
   step_t       issued;
@@ -184,13 +192,18 @@ module front_copy_channel (
   assign empty_job = active_shape.empty;
 
   // Lanes of the step, one lane first, then two a cycle, prepared a cycle ahead for the
-  // three cases (hold, next step, new job) so that the grant only selects among them
+  // four cases (hold, next step, step after a first word, new job) so that the grants only
+  // select among them. The first step also asks for the next two lanes as an extra, which
+  // the arbiter gives only from lanes left over, and then writes the first word at once.
   typedef struct packed {
     logic [9:0] lane_a;
     logic [5:0] offset_a;
     logic       need_a;
     logic       need_b;
     logic       ready;
+    logic       extra_b;
+    logic       extra_c;
+    logic       extra_ready;
   } plan_t;
 
   logic [5:0]  offset_a_q;
@@ -198,8 +211,12 @@ module front_copy_channel (
   logic        need_a_q;
   logic        need_b_q;
   logic        ready_q;
+  logic        extra_b_q;
+  logic        extra_c_q;
+  logic        extra_ready_q;
   plan_t       plan_hold;
   plan_t       plan_step;
+  plan_t       plan_skip;
   plan_t       plan_load;
   plan_t       plan_next;
 
@@ -212,9 +229,14 @@ module front_copy_channel (
     plan.offset_a = offset_a;
     plan.need_a = (offset_a >= first_needed) & (offset_a <= last_needed);
     plan.need_b = ~single & (offset_a + 6'd1 >= first_needed) & (offset_a + 6'd1 <= last_needed);
+    plan.extra_b = single & (offset_a + 6'd1 >= first_needed) & (offset_a + 6'd1 <= last_needed);
+    plan.extra_c = single & (offset_a + 6'd2 >= first_needed) & (offset_a + 6'd2 <= last_needed);
     distance = mark - first[9:3];
     plan.ready = (distance != 7'd0) & (distance <= 7'd100)
                & (~plan.need_b | (first[2:0] != 3'd7) | (distance != 7'd1));
+    plan.extra_ready = (distance != 7'd0) & (distance <= 7'd100)
+                     & (~plan.extra_b | (first[2:0] != 3'd7) | (distance != 7'd1))
+                     & (~plan.extra_c | (first[2:1] != 2'd3) | (distance != 7'd1));
     return plan;
   endfunction
 
@@ -224,6 +246,8 @@ module front_copy_channel (
   assign plan_step = make_plan(lane_a_q + ((step == 5'd0) ? 10'd1 : 10'd2),
                                offset_a_q + ((step == 5'd0) ? 6'd1 : 6'd2), 1'b0,
                                active_shape.first_needed, active_shape.last_needed, frontier);
+  assign plan_skip = make_plan(lane_a_q + 10'd3, offset_a_q + 6'd3, 1'b0, active_shape.first_needed,
+                               active_shape.last_needed, frontier);
   assign plan_load = make_plan(queue_first[0], 6'd0, 1'b1, queue_shape[0].first_needed, queue_shape[0].last_needed,
                                frontier);
 
@@ -253,7 +277,13 @@ module front_copy_channel (
     end else begin
       plan_refused = plan_hold;
     end
-    plan_next = (request & grant) ? plan_granted : plan_refused;
+    if (extra_grant) begin
+      plan_next = plan_skip;
+    end else if (request && grant) begin
+      plan_next = plan_granted;
+    end else begin
+      plan_next = plan_refused;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -262,10 +292,16 @@ module front_copy_channel (
     need_a_q <= plan_next.need_a;
     need_b_q <= plan_next.need_b;
     ready_q <= plan_next.ready;
+    extra_b_q <= plan_next.extra_b;
+    extra_c_q <= plan_next.extra_c;
+    extra_ready_q <= plan_next.extra_ready;
   end
 
   assign lane_a = lane_a_q;
   assign lane_b = lane_a_q + 10'd1;
+  assign lane_c = lane_a_q + 10'd2;
+  assign extra_b = extra_b_q;
+  assign extra_c = extra_c_q;
   assign need_a = need_a_q;
   assign need_b = need_b_q;
   assign step_ready = active_valid & ~active.drop & ~empty_job & (~(need_a | need_b) | ready_q);
@@ -282,20 +318,35 @@ module front_copy_channel (
       request_lanes[lane_b[2:0]] = 1'b1;
       request_beat[7*lane_b[2:0] +: 7] = lane_b[9:3];
     end
+    extra_lanes = 8'd0;
+    if (extra_b) begin
+      extra_lanes[lane_b[2:0]] = 1'b1;
+      request_beat[7*lane_b[2:0] +: 7] = lane_b[9:3];
+    end
+    if (extra_c) begin
+      extra_lanes[lane_c[2:0]] = 1'b1;
+      request_beat[7*lane_c[2:0] +: 7] = lane_c[9:3];
+    end
   end
+
+  // Only a first step asks for the extra, and only while both of its lanes are final. A job of
+  // one word never asks, so that the extra grant never ends a job and the next load waits for
+  // the ordinary grant only.
+  assign extra_request = step_ready & (step == 5'd0) & (last_step != 5'd1) & (extra_b | extra_c) & extra_ready_q;
 
   assign request = step_ready & (need_a | need_b);
   assign issue = (step_ready & ~(need_a | need_b)) | (request & grant) | (active_valid & active.drop);
   assign finish = active_valid & (active.drop | empty_job | (issue & (step == last_step)));
 
-  // Byte mask of the step's word
-  assign step_word = first_word + step[3:0] - 4'd1;
+  // Byte mask of the step's word, where a first step with the extra writes the first word
+  assign step_write = (step == 5'd0) ? 5'd1 : step;
+  assign step_word = first_word + step_write[3:0] - 4'd1;
 
   always_comb begin
     logic [3:0] low;
     logic [3:0] high;
-    low = (step == 5'd1) ? active.start[3:0] : 4'd0;
-    high = (step == last_step) ? 4'(active.stop - 9'd1) : 4'd15;
+    low = (step_write == 5'd1) ? active.start[3:0] : 4'd0;
+    high = (step_write == last_step) ? 4'(active.stop - 9'd1) : 4'd15;
     for (int j = 0; j < 16; j++) begin
       step_mask[j] = (4'(j) >= low) && (4'(j) <= high);
     end
@@ -303,16 +354,17 @@ module front_copy_channel (
 
   always_comb begin
     issued.drop = active.drop;
-    issued.single = step == 5'd0;
-    issued.write = ~active.drop & (step != 5'd0);
+    issued.single = (step == 5'd0) & ~extra_grant;
+    issued.triple = extra_grant;
+    issued.write = ~active.drop & ((step != 5'd0) | extra_grant);
     issued.slot = active.slot;
     issued.lane = lane_a[2:0];
     issued.rotate = base[2:0];
     issued.word = step_word;
     issued.mask = step_mask;
-    issued.header = active.header_valid & (step_word == {3'd0, active.header_byte[4]})
+    issued.header = issued.write & active.header_valid & (step_word == {3'd0, active.header_byte[4]})
                   & step_mask[active.header_byte[3:0]];
-    issued.done = active.final_write & (step == last_step);
+    issued.done = issued.write & active.final_write & (step_write == last_step);
   end
 
   // Job queue
@@ -346,7 +398,7 @@ module front_copy_channel (
         active_valid <= 1'b0;
         step <= 5'd0;
       end else if (issue) begin
-        step <= step + 5'd1;
+        step <= step + (extra_grant ? 5'd2 : 5'd1);
       end
     end
   end
@@ -417,14 +469,21 @@ module front_copy_channel (
     stage3 <= stage2;
   end
 
-  // Join the carry with the two new lanes and rotate to the word
-  assign data_a = lane_data[stage3.lane];
-  assign data_b = lane_data[stage3.lane + 3'd1];
-  assign joined = {data_b, data_a, carry};
+  // Join the carry with the two new lanes, or a first step's three lanes, and rotate to the word
+  logic [63:0] data_c;
+  logic [2:0]  lane_select_b;
+  logic [2:0]  lane_select_c;
+
+  assign lane_select_b = stage3.triple ? stage3.lane + 3'd1 : stage3.lane;
+  assign lane_select_c = stage3.triple ? stage3.lane + 3'd2 : stage3.lane + 3'd1;
+  assign data_a = stage3.triple ? lane_data[stage3.lane] : carry;
+  assign data_b = lane_data[lane_select_b];
+  assign data_c = lane_data[lane_select_c];
+  assign joined = {data_c, data_b, data_a};
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      carry <= stage3.single ? data_a : data_b;
+      carry <= stage3.single ? data_b : data_c;
     end
   end
 

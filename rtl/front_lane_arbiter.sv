@@ -9,8 +9,11 @@ module front_lane_arbiter #(
   input  logic        request [ENGINES],
   input  logic [7:0]  request_lanes [ENGINES],
   input  logic [55:0] request_beat [ENGINES],
+  input  logic        extra_request [ENGINES],
+  input  logic [7:0]  extra_lanes [ENGINES],
   input  logic        job_begin [ENGINES],
   output logic        grant [ENGINES],
+  output logic        extra_grant [ENGINES],
 
   output logic        lane_rd_en [8],
   output logic [6:0]  lane_rd_addr [8]
@@ -84,12 +87,38 @@ module front_lane_arbiter #(
     end
   end
 
+  // Give a first step its extra lanes when no granted step uses them, oldest first
+  logic [7:0] granted_lanes;
+  logic       extra_try [ENGINES];
+
+  always_comb begin
+    granted_lanes = 8'd0;
+    for (int i = 0; i < ENGINES; i++) begin
+      if (grant[i]) begin
+        granted_lanes = granted_lanes | request_lanes[i];
+      end
+    end
+    for (int i = 0; i < ENGINES; i++) begin
+      extra_try[i] = extra_request[i] & (grant[i] | ~request[i]) & ~(|(extra_lanes[i] & granted_lanes));
+    end
+    for (int i = 0; i < ENGINES; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < ENGINES; j++) begin
+        if (j != i && older[j][i] && extra_try[j] && (|(extra_lanes[i] & extra_lanes[j]))) begin
+          blocked = 1'b1;
+        end
+      end
+      extra_grant[i] = extra_try[i] & ~blocked;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_enable[lane] = 1'b0;
       lane_address[lane] = 7'd0;
       for (int i = 0; i < ENGINES; i++) begin
-        if (grant[i] && request_lanes[i][lane]) begin
+        if ((grant[i] && request_lanes[i][lane]) || (extra_grant[i] && extra_lanes[i][lane])) begin
           lane_enable[lane] = 1'b1;
           lane_address[lane] = lane_address[lane] | request_beat[i][7*lane +: 7];
         end
