@@ -4,7 +4,7 @@
 
 module front_tb;
 
-  localparam int ENGINES = 8;
+  parameter int ENGINES = 8;
   localparam int FLOWS = 36;
   localparam int TRAFFIC_FLOWS = 4;
   localparam int SLOTS = 4 * ENGINES;
@@ -317,7 +317,10 @@ module front_tb;
     stream_length[flow] = base + 4 + length;
   endtask
 
-  // Stream driver, changing inputs on the falling edge
+  bit back_to_back = 0;
+
+  // Stream driver, changing inputs on the falling edge. Back to back, the next segment's first
+  // beat follows the last one in the next cycle.
   task automatic send_segment(input int flow, input int length, input logic flow_start, input logic flow_end);
     int sent;
     int beat_bytes_now;
@@ -340,8 +343,10 @@ module front_tb;
       @(posedge clk);
       sent += beat_bytes_now;
     end while (sent < length);
-    @(negedge clk);
-    s_axis_tvalid = 1'b0;
+    if (!back_to_back) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+    end
     stream_sent[flow] += length;
   endtask
 
@@ -357,6 +362,10 @@ module front_tb;
   always @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       release_valid[e] <= 1'b0;
+      // Ignore the ports in reset, because their first cycle shows the units' random start state
+      if (rst) begin
+        continue;
+      end
       // Hold every release while the engines are told to wait, as for a stalled record port
       for (int k = 0; k < 4 && !release_hold; k++) begin
         if (release_countdown[e][k] == 1) begin
@@ -490,7 +499,7 @@ module front_tb;
       end
     end
 
-    if (free_path_take) begin
+    if (free_path_take && !rst) begin
       free_path_slot <= free_path_slot + 9'd1;
       paths_taken++;
     end
@@ -783,6 +792,43 @@ module front_tb;
       end
       drain();
       check_counts("mixed", 4 * 100);
+      $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
+      if (stall_cycles != 0) begin
+        $display("ERROR the port stalled at the specified rate");
+        errors++;
+      end
+    end
+
+    // Sustained READ responses of one flow at the header spacing, one beat per cycle without a gap
+    // between segments, so that every engine's copy channel runs at its full rate. Run it with
+    // +only=long on the block's own size (-GENGINES=3). With eight engines the walker's segment
+    // end and load steps cost two cycles a segment at headers every two cycles.
+    if (only == "long") begin
+      int spacing;
+      spacing = (16 + ENGINES - 1) / ENGINES;
+      $display("front_tb: sustained %0d-byte responses in back-to-back segments", 64 * spacing);
+      reset_block();
+      for (int m = 0; m < 160; m++) begin
+        begin_message();
+        add_element(8, 1, 64 * spacing - 68);
+        end_message(0);
+      end
+      stall_cycles = 0;
+      valid_cycles = 0;
+      back_to_back = 1;
+      while (stream_sent[0] < stream_length[0]) begin
+        int length;
+        length = stream_length[0] - stream_sent[0];
+        if (length > 1408) begin
+          length = 1408;
+        end
+        send_segment(0, length, stream_sent[0] == 0, 1'b0);
+      end
+      back_to_back = 0;
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      drain();
+      check_counts("long", 160);
       $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
       if (stall_cycles != 0) begin
         $display("ERROR the port stalled at the specified rate");
