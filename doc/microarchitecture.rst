@@ -56,6 +56,8 @@ A channel reads only beats before the frontier, which is normally the walker's o
 
 Jobs, cuts and the frontier pass one register on the way to the channels, which stand beside their engines, so a channel works one cycle behind the walker. The space that the walker sees for a channel counts the job in that register, and the held-beat count includes its source beat. Each queued job carries its shape (first and last lane, steps) and its first lane, so a load in the channel only selects them. A park of a cut element is also registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
 
+A channel reads two lanes of the ingress buffer a step and writes one 16-byte word. The first step of a job reads the lane of the first word's first byte, and also asks for the next two lanes as an extra, which the lane arbiter grants only from lanes that no granted step uses. With the extra, the first step writes the first word at once, and a 256-byte job takes 16 steps instead of 17. This matters at 3 engines, where each engine gets a message every 18 cycles at the header spacing and lost steps to lane conflicts would otherwise fill the job queues. The arbiter gives a lane to the channel with the oldest job first, and a job of one word never asks for the extra, so the extra grant never ends a job.
+
 Front end to engines
 --------------------
 
