@@ -132,8 +132,11 @@ module ingress #(
     end
   end
 
+  // Load the port registers whenever the port is ready, so that s_axis_tvalid
+  // reaches only port_valid and not the enables of 600 flops. Every reader
+  // qualifies them with port_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (tready_q) begin
       port_stamp <= cycle_stamp;
       port_data <= s_axis_tdata;
       port_last <= s_axis_tlast;
