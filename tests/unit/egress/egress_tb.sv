@@ -74,9 +74,14 @@ module egress_tb;
   int           received = 0;
   int           ready_percent = 100;
 
-  // Check every beat taken and that a waiting beat holds still
+  // Check every beat taken and that a waiting beat holds still, once the first reset has acted
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (!rst && reset_seen) begin
       if (waiting && rec_valid && (rec_data !== held_data)) begin
         $display("ERROR: rec_data changed while waiting at cycle %0d", cycle);
         errors++;
@@ -145,7 +150,7 @@ module egress_tb;
   int number = 0;
 
   initial begin
-    repeat (3) @(posedge clk);
+    repeat (7) @(posedge clk);
     #0.1;
     core_rst_n = 1'b1;
     repeat (4) @(posedge clk);
@@ -218,29 +223,31 @@ module egress_tb;
       $display("ERROR: rec_valid fell between clock edges");
       errors++;
     end
-    @(posedge clk);
-    #0.1;
-    checks++;
-    if (!rec_valid) begin
-      $display("ERROR: rec_valid fell at the first edge of the reset");
-      errors++;
+    for (int edge_count = 1; edge_count < 3; edge_count++) begin
+      @(posedge clk);
+      #0.1;
+      checks++;
+      if (!rec_valid) begin
+        $display("ERROR: rec_valid fell at edge %0d of the reset", edge_count);
+        errors++;
+      end
     end
     @(posedge clk);
     #0.01;
     checks++;
     if (rec_valid || !rst) begin
-      $display("ERROR: rec_valid %b and rst %b after the second edge of the reset", rec_valid, rst);
+      $display("ERROR: rec_valid %b and rst %b after the third edge of the reset", rec_valid, rst);
       errors++;
     end
     expected.delete();
     repeat (4) @(posedge clk);
     #0.1;
     core_rst_n = 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     #0.1;
     checks++;
     if (rst) begin
-      $display("ERROR: reset not released two edges after core_rst_n rose");
+      $display("ERROR: reset not released three edges after core_rst_n rose");
       errors++;
     end
     @(posedge clk);
