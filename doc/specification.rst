@@ -481,7 +481,7 @@ The SRAM clock pins are taken off the register tree at an earlier tap, so that e
 
 At the fast corner a macro input must see its data no earlier than the hold time plus the hold uncertainty after the macro clock (50 + 8 = 58 ps). The macro clock is early by the offset, less the 5% OCV on each side of the clock branches that the two taps do not share (about 25 ps on roughly 250 ps of branch). The shortest data path is the launching flop's clock to output at the fast corner (about 28 ps, 26.6 ps with the early derate), and the multiplexer adds little to it. At a 60 ps offset the hold margin is therefore about 3 ps, so you must aim the tree at the upper end of the window. At 100 ps the margin is about 43 ps, and the read and input budgets above already assume it.
 
-The record buffer is the exception. Its read data goes to the wrapper's read-data register, which has several hundred ps to spare, while its inputs (the read enable, which follows ``rec_ready``, and the record beat from the path table) are among the longest paths of the block. Its four macros are therefore clocked only about 30 to 45 ps ahead of the registers (28 to 29 ps in the second layout), by delay buffers of about 16 ps each on their clock pins, and their input hold is met by the logic in front of them and by hold repair rather than by skew.
+The record buffer is the exception. Its read data goes to the wrapper's read-data register, which has several hundred ps to spare, while its inputs (the record beat from the path table and the write enable) are among the longest paths of the block. The read enable is decided from registers alone: the output stage holds four beats, one more than the two reads in flight and the beat on the port need, so ``rec_ready`` never reaches a macro pin. Its four macros are therefore clocked only about 30 to 45 ps ahead of the registers (28 to 29 ps in the second layout), by delay buffers of about 16 ps each on their clock pins, and their input hold is met by the logic in front of them and by hold repair rather than by skew.
 
 Ports
 ~~~~~

@@ -28,7 +28,7 @@ module egress (
 );
 
   localparam int DEPTH = 64;
-  localparam int STAGE_ENTRIES = 3;
+  localparam int STAGE_ENTRIES = 4;
 
   // Pairing decides on record_space up to five operations ahead of the beats
   // it sends, so the flag reserves ten beats rather than the two of one record.
@@ -45,8 +45,8 @@ module egress (
   logic [255:0] stage_q [STAGE_ENTRIES];
   logic [255:0] stage_stay [STAGE_ENTRIES];
   logic [255:0] stage_shift [STAGE_ENTRIES];
-  logic [1:0]   stage_count_q;
-  logic [1:0]   stage_count_next;
+  logic [2:0]   stage_count_q;
+  logic [2:0]   stage_count_next;
   logic         out_valid_q;
   logic         space_q;
   logic         pop;
@@ -64,11 +64,14 @@ module egress (
   // Route each beat past the buffer when nothing is queued
   assign in_flight = 2'(reading_q[0]) + 2'(reading_q[1]);
   assign pop = out_valid_q && rec_ready;
-  assign bypass = record_valid && !hold && queue_empty_q && (stage_count_q != 2'd3);
+  assign bypass = record_valid && !hold && queue_empty_q && (stage_count_q != 3'(STAGE_ENTRIES));
   assign write = record_valid && !hold && !bypass;
 
   // Read ahead while the output stage has room for the data
-  assign read = !hold && (stored_q != 7'd0) && ((3'(stage_count_q) + 3'(in_flight)) < (3'(STAGE_ENTRIES) + 3'(pop)));
+  // The stage has one entry more than the two reads in flight and the beat on
+  // the port need, so the read is decided from registers alone and rec_ready
+  // stays off the SRAM read enable.
+  assign read = !hold && (stored_q != 7'd0) && ((stage_count_q + 3'(in_flight)) < 3'(STAGE_ENTRIES));
   assign land = reading_q[1] && !hold;
   assign push = land || bypass;
   assign push_data = land ? read_data : beat;
@@ -107,15 +110,15 @@ module egress (
 
   // Advance the output stage
   assign keep = out_valid_q && !rec_ready;
-  assign stage_count_next = hold ? 2'(keep) : (stage_count_q - 2'(pop) + 2'(push));
+  assign stage_count_next = hold ? 3'(keep) : (stage_count_q - 3'(pop) + 3'(push));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_count_q <= 2'd0;
+      stage_count_q <= 3'd0;
       out_valid_q <= 1'b0;
     end else begin
       stage_count_q <= stage_count_next;
-      out_valid_q <= stage_count_next != 2'd0;
+      out_valid_q <= stage_count_next != 3'd0;
     end
   end
 
@@ -123,8 +126,8 @@ module egress (
   // alone, so that rec_ready steers only the last multiplexer before the flops.
   always_comb begin
     for (int entry = 0; entry < STAGE_ENTRIES; entry++) begin
-      stage_stay[entry] = (push && (stage_count_q == 2'(entry))) ? push_data : stage_q[entry];
-      if (push && (stage_count_q == 2'(entry + 1))) begin
+      stage_stay[entry] = (push && (stage_count_q == 3'(entry))) ? push_data : stage_q[entry];
+      if (push && (stage_count_q == 3'(entry + 1))) begin
         stage_shift[entry] = push_data;
       end else if (entry < STAGE_ENTRIES - 1) begin
         stage_shift[entry] = stage_q[entry + 1];
@@ -158,7 +161,7 @@ module egress (
   end
 
   assign record_space = space_q;
-  assign egress_idle = (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q == 2'd0) && !record_valid;
+  assign egress_idle = (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q == 3'd0) && !record_valid;
 
   // Record buffer, 64 bits per bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
