@@ -306,26 +306,21 @@ module front_copy_channel (
   assign need_b = need_b_q;
   assign step_ready = active_valid & ~active.drop & ~empty_job & (~(need_a | need_b) | ready_q);
 
+  // Build the lane requests lane by lane
+  // Each field of request_beat is chosen with a constant base. A part-select
+  // with a variable base on the left-hand side is read differently by
+  // different tools once its base can pass the end of the vector.
   always_comb begin
-    request_lanes = 8'd0;
     for (int lane = 0; lane < 8; lane++) begin
-      request_beat[7*lane +: 7] = lane_a[9:3];
-    end
-    if (need_a) begin
-      request_lanes[lane_a[2:0]] = 1'b1;
-    end
-    if (need_b) begin
-      request_lanes[lane_b[2:0]] = 1'b1;
-      request_beat[7*lane_b[2:0] +: 7] = lane_b[9:3];
-    end
-    extra_lanes = 8'd0;
-    if (extra_b) begin
-      extra_lanes[lane_b[2:0]] = 1'b1;
-      request_beat[7*lane_b[2:0] +: 7] = lane_b[9:3];
-    end
-    if (extra_c) begin
-      extra_lanes[lane_c[2:0]] = 1'b1;
-      request_beat[7*lane_c[2:0] +: 7] = lane_c[9:3];
+      request_lanes[lane] = (need_a && (lane_a[2:0] == 3'(lane))) || (need_b && (lane_b[2:0] == 3'(lane)));
+      extra_lanes[lane] = (extra_b && (lane_b[2:0] == 3'(lane))) || (extra_c && (lane_c[2:0] == 3'(lane)));
+      if (extra_c && (lane_c[2:0] == 3'(lane))) begin
+        request_beat[7*lane +: 7] = lane_c[9:3];
+      end else if ((need_b || extra_b) && (lane_b[2:0] == 3'(lane))) begin
+        request_beat[7*lane +: 7] = lane_b[9:3];
+      end else begin
+        request_beat[7*lane +: 7] = lane_a[9:3];
+      end
     end
   end
 
