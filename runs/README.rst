@@ -137,10 +137,56 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      -
      - 121,759
 
+   * - `third_pass <third_pass.rst>`_, commit 151b41b, 420 x 210 um, new grid
+     - detailed route, fill, GDS
+     - -18.9 placed, -22.4 routed
+     - -493 placed, -150 routed
+     - 20.2, shift -3.5
+     - 80
+     - 0
+     - 54,333
+     - 120,795
+   * - `third_pass <third_pass.rst>`_, layout of 151b41b
+     - sign-off layout, timing, IR and power checks
+     - -10.8 routed (sign-off)
+     - -54 (sign-off)
+     - 5.7
+     -
+     -
+     -
+     - 120,795
+   * - `third_pass <third_pass.rst>`_, commit 347f65d, crossings held to 70 ps
+     - detailed route, fill, GDS
+     - -19.3 placed, -8.6 routed
+     - -161 placed, -9 routed
+     - 20.9, shift 13.7
+     - 72
+     - 0
+     - 54,333
+     - 120,795
+   * - `third_pass <third_pass.rst>`_, commit 29edb97, copy-channel extra lanes
+     - detailed route, fill, GDS
+     - -16.0 placed, -29.3 routed
+     - -181 placed, -4,653 routed
+     - 19.4, shift 15.6
+     - 41
+     - 0
+     -
+     - 123,178
+   * - `third_pass <third_pass.rst>`_, commit 0944253, 4 threads
+     - detailed route, fill, GDS
+     - -156.3 placed, +1.6 after the tree, -8.8 routed
+     - -41,624 placed, -144 routed
+     - 20.5, shift 16.5
+     - 45
+     - 0
+     - 54,310
+     - 119,631
+
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
 closed every layout without a violation. Slack stays negative because of the RTL's own paths, which
-``signoff/pending`` lists. The picture shows the placed layout of the second pass (commit cfc96d7) and is made by ``make picture``.
+``signoff/pending`` lists. The picture shows the placed layout of commit 0944253 and is made by ``make picture``.
 
 .. image:: placed.png
    :width: 100%
