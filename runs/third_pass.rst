@@ -109,6 +109,11 @@ The project's own BIST-group drop check (``make ir-groups``) reads 2.43% on VDD 
 default activity on the layout of 347f65d, where it read 6.93% and 7.35% before. Its hot-macro case had to
 be raised from 100 mW to 1 W a macro to fail again.
 
+The project's own checks on the routed layout of 0944253 (``make equivalence scan-sim reset-sim slvt-share``
+with ``CHECK_STAGE=5_2_route``) pass: the routed netlist is EQUIVALENT to the RTL, all 16 chains flush (1,775
+to 1,776 flops, broken chain caught), no control output is unknown after reset (missing reset term caught), and
+23.19% of 176,847 cells are SLVT at 67.1% utilization (all-SLVT case caught).
+
 What was not run
 ----------------
 
