@@ -117,7 +117,17 @@ to 1,776 flops, broken chain caught), no control output is unknown after reset (
 What was not run
 ----------------
 
-The layout of 0944253 had sign-off's slack, crossings, IR, power, structure and routing checks started on
-it at the end of the session; their result is in the README if it arrived. No whole sign-off run was made in
+Sign-off's slack, crossings, IR, power, structure and routing checks on the layout of 0944253::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  power        4 of 4 items passed
+    OPEN  slack        52 of 54 items passed
+            fail setup/func/SS: -0.007985 ns (at least 0), u_dispatcher.continuation$_SDFFE_PP0P_/QN to
+                 u_dispatcher.job_q_header_valid$_DFF_P_/D; 18 of 61878 endpoints miss, by 0.06872 ns in all
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    figures: power_mw=305.24 period_ns=0.709 setup_slack_ns=-0.007985 hold_slack_ns=0.014746
+ No whole sign-off run was made in
 this pass, so DRC, LVS, gate-level simulation, coverage and the timing audit were last judged on earlier
 layouts, and ``runs/signoff.csv`` has no row.
