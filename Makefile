@@ -35,7 +35,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 
 layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all synth floorplan place cts route routed-check finish gds eco views picture targets signoff clean
+.PHONY: all synth floorplan place cts route eco routed-check finish gds views picture targets signoff clean
 all: finish gds
 
 # Content stamps: a stage runs again only when the bytes of its inputs change
@@ -113,17 +113,24 @@ $(OUT)/5_2_route.odb: $(STAMPS)/detail_route.sum
 	$(call layout,detail_route,5_2_route)
 route: $(OUT)/5_2_route.odb
 
+# Timing ECO on the routed database
+$(STAMPS)/eco.sum: $(OUT)/5_2_route.odb flow/eco.tcl flow/reroute.tcl $(FLOW_SDCS) $(FLOW_COMMON)
+$(OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
+	$(call layout,eco,5_3_eco)
+eco: $(OUT)/5_3_eco.odb
+
 # Routed timing per mode, and the routed results against the open items
-$(OUT)/reports/route_timing.txt: $(OUT)/5_2_route.odb flow/report_timing.tcl $(SDC_FILES)
+ROUTED := 5_3_eco
+$(OUT)/reports/route_timing.txt: $(OUT)/$(ROUTED).odb flow/report_timing.tcl $(SDC_FILES)
 	for mode in func bist shift; do \
-	    STAGE=5_2_route MODE=$$mode $(LAYOUT_RUN) flow/report_timing.tcl 2>&1 | tee $(LOGS)/5_3_report_$$mode.log; \
+	    STAGE=$(ROUTED) MODE=$$mode $(LAYOUT_RUN) flow/report_timing.tcl 2>&1 | tee $(LOGS)/5_4_report_$$mode.log; \
 	done
-	cat $(OUT)/reports/5_2_route_{func,bist,shift}.summary > $@
+	cat $(OUT)/reports/$(ROUTED)_{func,bist,shift}.summary > $@
 routed-check: $(OUT)/reports/route_timing.txt
-	tests/check_routed.sh $(OUT)
+	tests/check_routed.sh $(OUT) $(ROUTED)
 
 # Fill and final database
-$(STAMPS)/finish.sum: $(OUT)/5_2_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(STAMPS)/finish.sum: $(OUT)/$(ROUTED).odb flow/finish.tcl $(FLOW_COMMON)
 $(OUT)/6_final.odb: $(STAMPS)/finish.sum
 	$(call layout,finish,6_final)
 finish: $(OUT)/6_final.odb
@@ -133,12 +140,6 @@ $(STAMPS)/gds.sum: $(OUT)/6_final.odb flow/gds_merge.py flow/config.mk
 $(OUT)/6_final.gds: $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(OUT)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 gds: $(OUT)/6_final.gds
-
-# ECO on the routed database
-$(STAMPS)/eco.sum: $(OUT)/6_final.odb flow/eco.tcl flow/reroute.tcl $(wildcard eco/*.tcl) $(FLOW_SDCS) $(FLOW_COMMON)
-$(OUT)/7_eco.odb: $(STAMPS)/eco.sum
-	$(call layout,eco,7_eco)
-eco: $(OUT)/7_eco.odb
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 $(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON)
@@ -185,8 +186,8 @@ MACRO_MODELS := $(wildcard models/*.v)
 checks: scan-sim reset-sim slvt-share equivalence-case ir-groups
 
 # Netlists of the routed and the finished layout
-$(OUT)/5_2_route.v: $(OUT)/5_2_route.odb flow/write_netlist.tcl
-	STAGE=5_2_route $(LAYOUT_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/5_4_netlist.log
+$(OUT)/$(ROUTED).v: $(OUT)/$(ROUTED).odb flow/write_netlist.tcl
+	STAGE=$(ROUTED) $(LAYOUT_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/5_5_netlist.log
 $(OUT)/6_final.v: $(OUT)/6_final.odb
 
 # Cell models under every threshold voltage name
@@ -246,7 +247,7 @@ slvt-share: $(OUT)/$(CHECK_STAGE).odb flow/slvt_share.tcl
 # Static IR drop of each BIST group, after a run with hot path-table macros, which must fail. IR_ACTIVITY sets one
 # toggle rate for every net in place of the default activity.
 IR_ACTIVITY ?=
-ir-groups: $(OUT)/$(CHECK_STAGE).odb $(OUT)/5_2_route.odb flow/ir_groups.tcl constraints/bist.sdc
+ir-groups: $(OUT)/$(CHECK_STAGE).odb $(OUT)/$(ROUTED).odb flow/ir_groups.tcl constraints/bist.sdc
 	if STAGE=$(CHECK_STAGE) IR_CASE=tests/cases/ir_hot_macro.tcl $(LAYOUT_RUN) flow/ir_groups.tcl > $(LOGS)/9_ir_case.log 2>&1; then \
 	    echo "drop check passed hot macros"; exit 1; \
 	fi
@@ -257,11 +258,11 @@ ir-groups: $(OUT)/$(CHECK_STAGE).odb $(OUT)/5_2_route.odb flow/ir_groups.tcl con
 
 # Equivalence of CI's last netlist with the RTL
 EQUIV := $(OUT)/equivalence
-equivalence: $(OUT)/5_2_route.v $(OUT)/1_synth.v
+equivalence: $(OUT)/$(ROUTED).v $(OUT)/1_synth.v
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	$(call equivalence_ref,$(EQUIV)) 2>&1 | tee $(LOGS)/5_5_equivalence_ref.log
-	tests/equivalence/strip_scan_out.sh $(OUT)/5_2_route.v $(EQUIV)/in/net.v
+	tests/equivalence/strip_scan_out.sh $(OUT)/$(ROUTED).v $(EQUIV)/in/net.v
 	cp -r $(OUT)/synth/stages $(EQUIV)/in/stages
 	$(call equivalence_job,$(EQUIV))
 	cd $(EQUIV) && timeout $(CHECK_TIME) $(EQUIV_RUN) 2>&1 | tee $(LOGS)/5_5_equivalence.log

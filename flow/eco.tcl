@@ -1,41 +1,59 @@
 # Timing ECO on the routed database
 source flow/common.tcl
-open_stage 6_final
+source flow/reroute.tcl
+open_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints
 keep_named_cells
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
-set block [ord::get_db_block]
 
 # Time the routed wires
-extract_routed 6_final
+extract_routed 5_3_eco
 report_worst_slack -max
+report_tns
 report_worst_slack -min
-
-# Note the wiring, to find what the repair disturbs
-source flow/reroute.tcl
 note_wiring
-
-# Apply the edits in eco/ in name order, then repair on the extracted wires and legalize without the fillers
-remove_fillers
 global_route -start_incremental
-foreach edit [lsort [glob -nocomplain eco/*.tcl]] {
-    puts "eco: $edit"
-    source $edit
+
+# Swap the registers at both ends of every path within the setup margin to SLVT. The scan flops are kept out of
+# the repair's cell choice, so it never trades their threshold voltage, and on the dispatcher's deepest paths
+# the capture flop's setup time is the last few picoseconds.
+set paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN_PS) -group_path_count 5000 \
+    -endpoint_path_count 1]
+set registers {}
+foreach path $paths {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {[llength [get_lib_cells -quiet -of_objects $cells]] == 1} {
+            dict set registers [get_full_name $cells] $cells
+        }
+    }
 }
+set swapped 0
+dict for {name cell} $registers {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regsub {^(SDFH.*)_ASAP7_75t_L$} $master {\1_ASAP7_75t_SL} faster]} {
+        replace_cell $cell $faster
+        incr swapped
+    }
+}
+puts [format "eco: %d endpoints within %s ps of setup, %d of %d end cells swapped to SLVT" \
+    [llength $paths] $::env(SETUP_MARGIN_PS) $swapped [dict size $registers]]
+report_worst_slack -max
+report_tns
+
+# Repair what is left, then hold, and legalize without the fillers, which the final stage puts back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 
 # Route the disturbed nets again
 reroute_changes $out/reports/eco_drc.rpt
+check_antennas
 
-# Fill again and close
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-extract_routed 7_eco
+# Time the new wires
+extract_routed 5_3_eco
 report_worst_slack -max
 report_worst_slack -min
-save_stage 7_eco
+save_stage 5_3_eco

@@ -1,6 +1,6 @@
 # Fill and final database
 source flow/common.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 
 # Fill every row so that the wells and supplies run through
 filler_placement $::env(FILL_CELLS)

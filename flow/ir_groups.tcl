@@ -5,7 +5,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 open_stage $stage
 read_constraints constraints/bist.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $out/5_2_route.spef
+read_spef -corner slow $out/5_3_eco.spef
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 file mkdir $out/ir

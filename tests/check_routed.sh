@@ -3,6 +3,7 @@
 # Fails on a router violation or a negative slack that signoff/pending does not list.
 set -euo pipefail
 out="$1"
+stage="${2:-5_3_eco}"
 pending=signoff/pending
 listed() {
     [ -f "$pending" ] && grep -q "^$1" "$pending"
@@ -10,9 +11,21 @@ listed() {
 passed=0
 failed=0
 
-# Router violations of the last detailed route
-violations=$(grep -c "violation type" "$out/reports/route_drc.rpt" || true)
-if [ "$violations" -eq 0 ]; then
+# Router violations of the last detailed route, the ECO's where the stage is the ECO
+drc_report="$out/reports/route_drc.rpt"
+if [ "$stage" = 5_3_eco ]; then
+    drc_report="$out/reports/eco_drc.rpt"
+fi
+if [ ! -f "$drc_report" ]; then
+    echo "FAIL  routing  no router report $drc_report"
+    violations=-1
+    failed=$((failed + 1))
+else
+    violations=$(grep -c "violation type" "$drc_report" || true)
+fi
+if [ "$violations" -lt 0 ]; then
+    :
+elif [ "$violations" -eq 0 ]; then
     echo "PASS  routing  no router violations"
     passed=$((passed + 1))
 elif listed "smb_extractor:routing"; then
@@ -45,7 +58,7 @@ fi
 
 # Setup and hold per mode on the extracted wires
 for mode in func bist shift; do
-    read -r _ _ _ _ setup _ _ _ _ _ _ hold _ < "$out/reports/5_2_route_$mode.summary"
+    read -r _ _ _ _ setup _ _ _ _ _ _ hold _ < "$out/reports/${stage}_$mode.summary"
     for check in setup hold; do
         slack=${!check}
         if awk "BEGIN { exit !($slack >= 0) }"; then
