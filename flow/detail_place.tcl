@@ -11,9 +11,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Legalize and repair setup on the placed netlist
+# Legalize and repair setup on the placed netlist. Without close_reachable the repair judged the dispatcher's
+# deepest paths out of reach after its first steps and stopped at -156 ps; the setting stays in the database for
+# the later repairs.
 detailed_placement
 estimate_parasitics -placement
+set_opt_config -close_reachable 1 -effort high
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
