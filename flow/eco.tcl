@@ -43,6 +43,34 @@ puts [format "eco: %d endpoints within %s ps of setup, %d of %d end cells swappe
 report_worst_slack -max
 report_tns
 
+# Buffer again every input whose port buffer the routed repairs took out, since a port must meet a buffer first
+# (fabric_rst_n reached its AND gates directly after the hold repair of detailed routing)
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin] + 2 * $um), [$core xMax] - 2 * $um) / double($um)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $um), [$core yMax] - 2 * $um) / double($um)}]
+    set pins [lmap iterm $loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    set name port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -buffer_name $name -net_name $name \
+        -location [list $x $y]]
+    $buffer setDoNotTouch 1
+    puts "eco: buffer on input [$bterm getName] ahead of [llength $loads] loads"
+}
+
 # Repair what is left, then hold, and legalize without the fillers, which the final stage puts back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
