@@ -312,7 +312,7 @@ Counted in core cycles from the cycle in which the beat is accepted (cycle 0), w
 Resets
 ------
 
-``core_rst_n`` is taken on both edges by a two-flop synchronizer on ``core_clk`` and a register after it. The core enters reset at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the third rising edge after ``core_rst_n`` rises. ``s_axis_tready`` and ``rec_valid`` are register outputs, so they change only at rising edges of ``core_clk``. Both are low from the edge at which the core enters reset. ``s_axis_tready`` stays low through the release and the table sweep, and ``rec_valid`` stays low until a record is ready again. A beat accepted before that edge is discarded by the reset, and so is a record beat that was offered and not taken. In test mode (``test_mode`` high) ``core_rst_n`` drives the core's reset directly, and the port gates keep their synchronized copies.
+``core_rst_n`` is taken on both edges by a two-flop synchronizer on ``core_clk`` and a register after it. The core enters reset at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the third rising edge after ``core_rst_n`` rises. ``s_axis_tready`` and ``rec_valid`` are register outputs, so they change only at rising edges of ``core_clk``. Both are low from the edge at which the core enters reset. ``s_axis_tready`` stays low through the release and the table sweep, and ``rec_valid`` stays low until a record is ready again. A beat accepted before that edge is discarded by the reset, and so is a record beat that was offered and not taken. In test mode (``test_mode`` high) ``core_rst_n`` drives the core's reset directly, and the port gates keep their synchronized copies. From power-up until the first core reset has taken effect, both outputs come from registers that hold no defined value, so the neighbours must ignore them until the third rising edge of ``core_clk`` after ``core_rst_n`` first falls.
 
 .. list-table::
    :header-rows: 1

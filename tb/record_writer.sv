@@ -20,6 +20,7 @@ module record_writer (
   bit hold_low = 0;
   bit hold_after_first = 0;
   bit forbid_offers = 0;
+  bit powered = 0;
   bit have_first = 0;
   bit [255:0] first_beat = 0;
   longint first_cycle = 0;
@@ -45,7 +46,7 @@ module record_writer (
 
   always @(posedge clk) begin
     // Check that an offered beat holds until taken
-    if (waiting && rst_n) begin
+    if (waiting && rst_n && powered) begin
       if (!rec_valid) begin
         protocol_errors++;
         $display("ERROR: rec_valid fell before rec_ready took the beat (cycle %0d)", cycle);
@@ -58,8 +59,9 @@ module record_writer (
     waiting = rec_valid && !rec_ready;
     waiting_data = rec_data;
 
-    // Parse taken beats into records
-    if (rec_valid && rec_ready) begin
+    // Parse taken beats into records. Until the first reset has taken effect the block's registers hold their
+    // power-up values, so beats offered then carry nothing and are dropped.
+    if (rec_valid && rec_ready && powered) begin
       beats_taken++;
       if (rec_data[255]) begin
         if (have_first) first_dropped++;

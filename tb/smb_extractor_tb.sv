@@ -255,6 +255,7 @@ module smb_extractor_tb;
         core_low_edges++;
         if (core_low_edges == 3 && !core_held) begin
           core_held = 1;
+          u_writer.powered = 1;
           timing_armed = 1;
           model.reset_core();
         end
