@@ -76,7 +76,8 @@
       "+test=paths",
       "+test=bursts",
       "+test=errors",
-      "+test=bist_resets +seed=4"
+      "+test=bist_resets +seed=4",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,8 @@ module axis_driver (
   longint last_header_cycle = -1000;
   bit header_offered = 0;
   longint pace_cycles = 0;
+  int beat_gap_most = 0;
+  int beat_gap = 0;
 
   initial begin
     tdata = '0;
@@ -85,6 +87,14 @@ module axis_driver (
       return;
     end
 
+    // Leave idle cycles between the beats of a segment
+    if (started && beat_gap > 0) begin
+      beat_gap--;
+      tvalid = 1'b0;
+      header_offered = 0;
+      return;
+    end
+
     // Hold a beat with an element start until the header spacing has passed
     header_offered = current.has_header(position / 64);
     if (header_offered && cycle + 1 - last_header_cycle < header_spacing) begin
@@ -105,6 +115,7 @@ module axis_driver (
     tvalid = 1'b1;
     position += 64;
     started = 1;
+    if (!tlast && beat_gap_most > 0) beat_gap = $urandom_range(beat_gap_most);
     beats_offered++;
   endtask
 

@@ -16,6 +16,9 @@ module smb_extractor_tb;
   localparam int CORE_RESET_CYCLES = 7;
   localparam int SWEEP_CYCLES = 256;
 
+  // March C- on every group: 10 operations an address over 256, 256 and 128 addresses
+  localparam int MARCH_CYCLES = 6400;
+
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_SCRATCH = 16'h0008;
@@ -498,10 +501,11 @@ module smb_extractor_tb;
   endtask
 
   // One CREATE, READ and CLOSE on a fresh connection, every record checked
-  task automatic exchange(int connection, bit [63:0] first_message_id = 64'h40);
-    bit [127:0] file_id = random_file_id();
+  task automatic exchange(int connection, bit [63:0] first_message_id = 64'h40, bit [127:0] chosen_file_id = '0);
+    bit [127:0] file_id;
     int client = 2 * connection;
     int server = client + 1;
+    file_id = chosen_file_id != '0 ? chosen_file_id : random_file_id();
     send_markers(connection, 1, 0);
     send_bytes(client, single(create_request(first_message_id, $sformatf("exchange\\c%0d.txt", connection))));
     ripen(RIPE_BEATS);
@@ -645,7 +649,9 @@ module smb_extractor_tb;
     realtime started;
     realtime last_busy_read = 0;
     realtime read_start;
+    bit cut_segment;
     reg_write(REG_BIST_CONTROL, 1);
+    cut_segment = in_segment;
     started = u_ahb.data_phase_time;
     forbidden_beat_time = -1;
     u_writer.forbidden_offer_time = -1;
@@ -655,6 +661,12 @@ module smb_extractor_tb;
     // The segment in progress at the start is still framed with the old state
     wait (!in_segment);
     model.clear_tables();
+
+    // The march starts only after that segment has ended
+    if (cut_segment) begin
+      reg_read(REG_BIST_STATUS, status);
+      if (status[1]) fail("the segment in progress at the BIST start ended only after BIST was done");
+    end
     do begin
       read_start = $realtime;
       reg_read(REG_BIST_STATUS, status);
@@ -691,12 +703,16 @@ module smb_extractor_tb;
     note("BIST on an idle block");
     run_bist(cycles_taken);
     check_bist_results();
+    if (cycles_taken < MARCH_CYCLES)
+      fail($sformatf("BIST took %0d cycles, fewer than the %0d of the march alone", cycles_taken, MARCH_CYCLES));
     $display("FIGURE bist_cycles %0d", cycles_taken);
     note($sformatf("BIST took %0d core cycles", cycles_taken));
     wait_ready();
     exchange(300);
 
-    note("BIST in the middle of traffic, rec_ready low for part of it");
+    // Idle cycles between beats leave the port open with no beat, which must not end the segment
+    note("BIST in the middle of traffic with gaps inside segments, rec_ready low for part of it");
+    u_driver.beat_gap_most = 2;
     earlier.run();
     foreach (earlier.output_queue[i]) send(earlier.output_queue[i]);
     core_cycles(900);
@@ -710,6 +726,7 @@ module smb_extractor_tb;
       end
     join
     drop_queued();
+    u_driver.beat_gap_most = 0;
     model.drop_expected();
     record_count_low = u_writer.records_taken;
     check_bist_results();
@@ -1698,6 +1715,265 @@ module smb_extractor_tb;
     settle();
   endtask
 
+  // A FileId that falls in a chosen path-table set
+  function automatic bit [127:0] file_id_in_set(int set);
+    bit [127:0] value;
+    do begin
+      value = random_file_id();
+      value[127:120] = 8'h00;
+      value[127:120] = 8'(path_set(value) ^ set);
+    end while (value == '0 || value == FILE_ID_COMPOUND);
+    return value;
+  endfunction
+
+  // CREATE request whose name bytes are all non-zero and run on past NameLength
+  function automatic byte_queue create_with_length(bit [63:0] message_id, int name_length, int seed_value, int size);
+    smb_element element = create_request(message_id, "", size);
+    byte_queue data;
+    for (int i = 0; i < 56; i++)
+      element.name.push_back(i[0] ? 8'(8'h4E + (i + seed_value) % 5) : 8'(8'h41 + (i / 2 + seed_value) % 26));
+    data = single(element);
+    data[4 + 110] = 8'(name_length);
+    data[4 + 111] = 8'h00;
+    return data;
+  endfunction
+
+  // Related READ and CLOSE whose FileId is all ones in one half only, so each names its own FileId
+  task automatic half_ones_compounds(int connection, int rounds);
+    int client = 2 * connection;
+    int server = client + 1;
+    byte_queue requests[$];
+    bit [127:0] created[$];
+    for (int r = 0; r < rounds; r++) begin
+      smb_element elements[$];
+      bit [63:0] id = 64'h5000 + 16 * r;
+      bit [127:0] read_id = random_file_id();
+      bit [127:0] close_id = random_file_id();
+      if (r[0]) begin
+        read_id[63:0] = '1;
+        close_id[127:64] = '1;
+      end else begin
+        read_id[127:64] = '1;
+        close_id[63:0] = '1;
+      end
+      elements.push_back(create_request(id, $sformatf("corners\\half_%0d.txt", r)));
+      for (int k = 0; k < r % 3; k++) begin
+        elements.push_back(read_request(id + 1 + k, FILE_ID_COMPOUND, 4096, 0, 128));
+        elements[$].related = 1;
+      end
+      elements.push_back(read_request(id + 4, read_id, 2048 + r, 64'(r) << 12, 128));
+      elements[$].related = 1;
+      elements.push_back(close_request(id + 5, close_id, 124));
+      elements[$].related = 1;
+      requests.push_back(message(elements));
+      created.push_back(random_file_id());
+    end
+    foreach (requests[r]) send_bytes(client, requests[r]);
+    ripen();
+
+    // Answer the READ and CLOSE on their own FileIds before the CREATE, while its slot is parked
+    for (int r = 0; r < rounds; r++) begin
+      smb_element elements[$];
+      bit [63:0] id = 64'h5000 + 16 * r;
+      send_bytes(server, single(simple_response(COMMAND_READ, id + 4, 124)));
+      send_bytes(server, single(simple_response(COMMAND_CLOSE, id + 5, 124)));
+      elements.push_back(create_response(id, created[r]));
+      for (int k = 0; k < r % 3; k++) begin
+        elements.push_back(simple_response(COMMAND_READ, id + 1 + k, 128));
+        elements[$].related = 1;
+      end
+      send_bytes(server, message(elements));
+    end
+    settle();
+  endtask
+
+  // CREATE requests far enough apart to find a parked slot each, with every path length on every
+  // engine, answered by failed responses so that the slots walk the whole path table
+  task automatic path_length_walk(int connection, int rounds);
+    int client = 2 * connection;
+    int server = client + 1;
+    int per_round = 49;
+    byte_queue data;
+    for (int r = 0; r < rounds; r++) begin
+      for (int k = 0; k < per_round; k++) begin
+        bit [63:0] id = 64'h8000 + 64 * r + k;
+        send_bytes(client, create_with_length(id, k % 48 + 1, r + k, 508));
+      end
+      ripen();
+      data.delete();
+      for (int k = 0; k < per_round; k++)
+        append(data, single(create_response(64'h8000 + 64 * r + k, '0, STATUS_NOT_FOUND, 124)));
+      send_stream(server, data);
+      settle();
+    end
+  endtask
+
+  // Two FileIds in every path-table set, opened by READs, each record checked for its FileId
+  task automatic fill_path_sets(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    byte_queue data;
+    int degraded_before = model.degraded;
+    int crowded = 0;
+    int lost_sets = 0;
+    int live[256];
+    model.degraded_sets.delete();
+    for (int k = 0; k < 512; k++) begin
+      bit [127:0] file_id = file_id_in_set(k % 256);
+      append(data, single(read_request(64'h3000 + k, file_id, 512 + k, 64'(k) << 9, 124)));
+    end
+    send_stream(client, data, 1408);
+    ripen();
+    data.delete();
+    for (int k = 0; k < 512; k++) append(data, single(simple_response(COMMAND_READ, 64'h3000 + k, 124)));
+    send_stream(server, data, 1408);
+    settle(100, 6000);
+
+    // Only the two slots held parked for CREATE requests may cost a set one of its FileIds
+    foreach (live[s]) live[s] = 0;
+    foreach (model.known[file_id]) if (model.known[file_id].alive) live[path_set(file_id)]++;
+    foreach (model.degraded_sets[s]) begin
+      if (live[s] > 2) crowded++;
+      else lost_sets++;
+    end
+    note($sformatf("%0d of 512 READ records lost their FileId, in %0d sets of two and %0d fuller sets",
+                   model.degraded - degraded_before, lost_sets, crowded));
+    if (lost_sets > 2)
+      fail($sformatf("FileIds lost in %0d path-table sets that held only two, at most 2 expected", lost_sets));
+  endtask
+
+  // Element starts, cut points and skipped message types at every byte offset of a beat
+  task automatic alignment_sweep(int first_flow, int flows, int messages);
+    for (int f = 0; f < flows; f++) begin
+      byte_queue stream;
+      int position = 0;
+      for (int m = 0; m < messages; m++) begin
+        smb_element element = other_element(COMMAND_ECHO, 0, 64'h9000 + 64 * f + m, $urandom_range(160, 64));
+        byte_queue payload = element.build(0);
+        if ($urandom_range(2) == 0) append(stream, netbios(payload, 8'h20));
+        else append(stream, netbios(payload));
+      end
+      while (position < stream.size()) begin
+        segment s = new(first_flow + f, 0, 0);
+        int take = $urandom_range(250, 1);
+        for (int i = position; i < position + take && i < stream.size(); i++) s.data.push_back(stream[i]);
+        position += take;
+        send(s);
+      end
+    end
+  endtask
+
+  // Directed corners of framing, slots, FileIds, paths and the slot age
+  task automatic test_corners();
+    bit [127:0] file_id;
+    byte_queue data;
+    byte_queue aged;
+    byte_queue kept;
+    byte_queue messages[$];
+    longint aged_cycle;
+    int aged_flow = 2 * 300;
+    int kept_flow = 2 * 301;
+
+    // A FileId found in its set by a compare of all 128 bits
+    note("CREATE, READ and CLOSE on a FileId with single bits clear");
+    file_id = random_file_id();
+    file_id[24] = 1'b0;
+    file_id[0] = 1'b0;
+    file_id[127] = 1'b0;
+    exchange(250, 64'h60, file_id);
+
+    note("two FileIds in each of the 256 path-table sets");
+    fill_path_sets(251);
+    check_counters();
+
+    note("core reset to empty the path table");
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+
+    note("related READ and CLOSE on FileIds with one half all ones, through every engine");
+    send_markers(252, 1, 0);
+    half_ones_compounds(252, 2 * engines + 3);
+
+    // SLOT_AGE 2: a slot expires after 2,048 to 4,096 cycles of waiting
+    note("SLOT_AGE 2: one cut element resumed after about 1,500 cycles, one left past 4,096");
+    reg_write(REG_CONTROL, 32'h0000_0201);
+    send_markers(300, 1, 0);
+    send_markers(301, 1, 0);
+    aged = single(create_request(64'h700, "corners\\aged.txt", 200));
+    kept = single(create_request(64'h701, "corners\\kept.txt", 200));
+    send_cut(aged_flow, aged, 104);
+    send_cut(kept_flow, kept, 104);
+    wait_sent();
+    aged_cycle = cycle;
+
+    note("CREATE paths of every length from 1 to 48 bytes through every engine, the slots walking the table");
+    model.strict_parked = 1;
+    fork
+      path_length_walk(253, 8);
+      begin
+        core_cycles(1200);
+        send_rest(kept_flow, kept, 104);
+      end
+    join
+    model.strict_parked = 0;
+
+    while (cycle < aged_cycle + 4200) @(posedge core_clk);
+    model.drop_cut_element(aged_flow);
+    expect_register(REG_SLOT_TIMEOUTS, model.slot_timeouts, "SLOT_TIMEOUTS after twice the age limit");
+    reg_write(REG_CONTROL, 1);
+    send_rest(aged_flow, aged, 104);
+    ripen();
+    send_bytes(aged_flow + 1, single(create_response(64'h700, random_file_id())));
+    send_bytes(kept_flow + 1, single(create_response(64'h701, random_file_id())));
+    settle();
+    check_counters();
+
+    note("segments that end 1 to 3 bytes into a NetBIOS header");
+    messages.delete();
+    for (int cut = 1; cut < 4; cut++) begin
+      int flow = 2 * (310 + cut);
+      data = single(other_element(COMMAND_ECHO, 0, 64'h720 + cut, 60 + 8 * cut));
+      append(data, single(create_request(64'h730 + cut, $sformatf("corners\\nb_%0d.txt", cut))));
+      messages.push_back(data);
+      send_cut(flow, data, 64 + 8 * cut + cut);
+    end
+    send_bytes(2 * 320, single(other_element(COMMAND_ECHO, 0, 64'h740, 100)));
+    for (int cut = 1; cut < 4; cut++) send_rest(2 * (310 + cut), messages[cut - 1], 64 + 8 * cut + cut);
+    ripen();
+    for (int cut = 1; cut < 4; cut++)
+      send_bytes(2 * (310 + cut) + 1, single(create_response(64'h730 + cut, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+
+    // A flow that ends with its header in a store must give the store back
+    note("flows that end while a cut header holds a header store, then two new cut headers");
+    for (int k = 0; k < 2; k++) begin
+      segment finish;
+      data = single(create_request(64'h750 + k, "corners\\ended.txt"));
+      send_cut(2 * (330 + k), data, 4 + 10);
+      finish = new(2 * (330 + k), 0, 1);
+      if (k == 1) for (int i = 14; i < 22; i++) finish.data.push_back(data[i]);
+      send(finish);
+    end
+    wait_sent();
+    messages.delete();
+    for (int k = 0; k < 2; k++) begin
+      messages.push_back(single(create_request(64'h760 + k, $sformatf("corners\\stored_%0d.txt", k))));
+      send_cut(2 * (340 + k), messages[k], 4 + 12 + 6 * k);
+    end
+    send_bytes(2 * 320, single(other_element(COMMAND_ECHO, 0, 64'h741, 100)));
+    for (int k = 0; k < 2; k++) send_rest(2 * (340 + k), messages[k], 4 + 12 + 6 * k);
+    ripen();
+    for (int k = 0; k < 2; k++)
+      send_bytes(2 * (340 + k) + 1, single(create_response(64'h760 + k, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+    check_counters();
+
+    note("messages of type 0x20 and type 0 cut at random points");
+    alignment_sweep(2 * 350, 6, 24);
+    settle();
+  endtask
+
   // Test selection
   initial begin
     int watchdog_ns;
@@ -1734,6 +2010,7 @@ module smb_extractor_tb;
       "paths": test_paths();
       "bursts": test_bursts();
       "errors": test_errors();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -31,6 +31,7 @@ package smb_model_pkg;
 
     bit [127:0] named_file_id = 0;
     bit allow_degrade = 0;
+    bit parked_path = 0;
     longint start_cycle = 0;
     longint receive_cycle = 0;
     bit [255:0] raw_first = 0;
@@ -111,6 +112,13 @@ package smb_model_pkg;
     int freed_allocation = 0;
   endclass
 
+  // Path-table set of a FileId: the XOR of its 16 bytes
+  function automatic int path_set(bit [127:0] file_id);
+    bit [7:0] value = 0;
+    for (int i = 0; i < 16; i++) value ^= file_id[8*i +: 8];
+    return int'(value);
+  endfunction
+
   class pending_entry;
     bit [8:0] connection = 0;
     bit [3:0] generation = 0;
@@ -188,6 +196,10 @@ package smb_model_pkg;
     longint latency_total = 0;
     int latency_count = 0;
     bit verbose = 0;
+
+    // Parked CREATE paths are exact while set; sets of records that lost their slot
+    bit strict_parked = 0;
+    bit degraded_sets[int];
 
     function new();
       foreach (flows[i]) flows[i] = new();
@@ -645,6 +657,10 @@ package smb_model_pkg;
       record.named_file_id = entry.named_file_id;
       record.start_cycle = state.element_cycle;
       record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot);
+
+      // A parked slot is never free, so nothing can take it before the CREATE response
+      record.parked_path = entry.slot != null && entry.slot.has_path && !entry.slot.moved && entry.slot.alive;
+      if (strict_parked && record.parked_path) record.allow_degrade = 0;
       if (entry.command_code >= 2) begin
         record.length = entry.length;
         record.offset = entry.offset;
@@ -734,6 +750,7 @@ package smb_model_pkg;
       if (want.allow_degrade && degraded_form(want, got)) begin
         matched++;
         degraded++;
+        degraded_sets[path_set(want.named_file_id)] = 1;
         note_latency(want, got, latency);
         return;
       end
