@@ -160,7 +160,7 @@ Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command i
 Slots and copies
 ----------------
 
-A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or when it has waited ``SLOT_AGE`` x 1,024 core cycles; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
+A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or once it has waited at least ``SLOT_AGE`` x 1,024 core cycles and at most twice that; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
 
 A segment may also end inside the first 32 bytes of an element's SMB2 header. The element then takes its slot only when the header is complete, and the header bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free.
 
@@ -194,7 +194,7 @@ Pairing
 
 A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 4-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``.
 
-Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by a hash of the FileId. A FileId that is not in the table gets a slot with no path. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one finds a parked slot whenever the table has a free one, and one that follows closer can go without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
 
