@@ -1817,15 +1817,21 @@ module smb_extractor_tb;
     int crowded = 0;
     int lost_sets = 0;
     int live[256];
+    bit [127:0] file_ids[512];
     model.degraded_sets.delete();
     for (int k = 0; k < 512; k++) begin
-      bit [127:0] file_id = file_id_in_set(k % 256);
-      append(data, single(read_request(64'h3000 + k, file_id, 512 + k, 64'(k) << 9, 124)));
+      file_ids[k] = file_id_in_set(k % 256);
+      append(data, single(read_request(64'h3000 + k, file_ids[k], 512 + k, 64'(k) << 9, 124)));
     end
+
+    // Name both FileIds of every fourth set again, which must find them in either way
+    for (int k = 0; k < 512; k += 4)
+      append(data, single(read_request(64'h3200 + k, file_ids[k], 256, 64'(k) << 9, 124)));
     send_stream(client, data, 1408);
     ripen();
     data.delete();
     for (int k = 0; k < 512; k++) append(data, single(simple_response(COMMAND_READ, 64'h3000 + k, 124)));
+    for (int k = 0; k < 512; k += 4) append(data, single(simple_response(COMMAND_READ, 64'h3200 + k, 124)));
     send_stream(server, data, 1408);
     settle(100, 6000);
 
@@ -1836,7 +1842,7 @@ module smb_extractor_tb;
       if (live[s] > 2) crowded++;
       else lost_sets++;
     end
-    note($sformatf("%0d of 512 READ records lost their FileId, in %0d sets of two and %0d fuller sets",
+    note($sformatf("%0d of 640 READ records lost their FileId, in %0d sets of two and %0d fuller sets",
                    model.degraded - degraded_before, lost_sets, crowded));
     if (lost_sets > 2)
       fail($sformatf("FileIds lost in %0d path-table sets that held only two, at most 2 expected", lost_sets));
