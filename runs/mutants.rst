@@ -98,3 +98,109 @@ Result on the current RTL
 Every run now passes on the RTL as Yosys reads it, and the control-logic draw meets its bar. The draw over all
 modules catches 17 of 30, against the bar of 26, so the mutant item stays open. The survivors are largely
 those of the table above; none of the proposed tests has been written yet.
+
+Tests for the survivors
+-----------------------
+
+The testbench gained checks in the BIST run and a twelfth run, ``+test=corners``, each written from the
+interface document for a behaviour that a survivor breaks. The RTL is unchanged. Each new check was first
+tried against its mutant planted by hand in a scratch copy of the RTL, and then the sign-off check was run on
+the branch.
+
+* ``+test=bist`` now fails when BIST takes fewer than the 6,400 cycles of the march alone, and the BIST start in
+  mid-traffic meets segments with idle cycles between their beats. The segment in progress at the start must
+  end before the done bit is set.
+* ``+test=corners`` covers a FileId with bit 24 clear through CREATE, READ and CLOSE, two FileIds in every
+  path-table set with both FileIds of every fourth set named again, a core reset, related READ and CLOSE whose
+  FileId is all ones in one half, ``SLOT_AGE`` 2 with one cut element resumed after about 1,500 cycles and one
+  left past 4,096, 392 CREATE requests 8 cycles apart with path lengths 1 to 48 on every engine and failed
+  responses, segments that end 1 to 3 bytes into a NetBIOS header, flows that end while a cut header holds a
+  header store, and type 0x20 messages cut at random points.
+
+The tests need four behaviours that the interface document left open, and section Slots and copies and
+section Pairing now settle them: the path-table set is the XOR of the FileId's 16 bytes, two free slots are
+held parked ahead of CREATE requests, a CREATE request 8 or more cycles after the previous one always finds a
+parked slot, and a waiting copy is released after between one and two times ``SLOT_AGE`` x 1,024 cycles. The
+reference model checks parked CREATE paths exactly while the corners run asks it to, and the set fill accepts
+a lost FileId in at most the two sets that can hold a parked slot.
+
+Result
+------
+
+``signoff run signoff/smb_extractor.toml -j 3 --only design,bench,mutants`` at commit 7766566 (1,326 s for the
+mutants)::
+
+    PASS  bench        16 of 16 items passed, 190 s
+    FAIL  mutants      2 of 3 items passed, 1326 s
+            fail pending/*: nothing fails under the pending row smb_extractor:mutants: remove the row
+
+    all      pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Both draws met their bars. The survivor ``pairing.sv:797`` (``b_fileid_q[24]``) turned out to sit in the
+compare of one way only, so the exchange on a FileId with bit 24 clear, which puts the FileId in the other
+way, did not catch it. Commit adf01f4 names both FileIds of every fourth set a second time in the set fill, so
+that a miss in either way replaces a FileId of a set of two. The same check at commit adf01f4 (1,376 s for
+the mutants, 21.1 s for the twelve bench runs)::
+
+    PASS  bench        16 of 16 items passed, 278 s
+    FAIL  mutants      2 of 3 items passed, 1376 s
+            fail pending/*: nothing fails under the pending row smb_extractor:mutants: remove the row
+
+    all      pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+    corners: 2 of 640 READ records lost their FileId, in 2 sets of two and 0 fuller sets
+    mutant 27: BENCH FAIL 1 errors, first: FileIds lost in 38 path-table sets that held only two, at most 2 expected
+
+The one failing item asks for the pending row of the mutant check to be removed, which is a change to
+signoff/ and is left to its owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit 0944253
+     - Commit 7766566
+     - Commit adf01f4
+   * - All modules (bar 26 of 30)
+     - 17
+     - 26
+     - 27
+   * - Control logic (bar 14 of 20)
+     - 15
+     - 15
+     - 15
+
+The mutants caught since commit 0944253, and the run that first failed on each at commit adf01f4:
+``pairing_path_flags.sv:398`` and ``clock_gate.sv:10`` (set fill, 3 sets lost a FileId),
+``dispatcher.sv:537`` (header stores after a flow end), ``extract_engine.sv:582`` (path lengths),
+``extract_engine.sv:593`` (half-ones FileIds), ``front_slot_table.sv:75`` (``SLOT_TIMEOUTS`` reads 0 after
+twice the age limit), ``pairing.sv:797`` (set fill) in ``+test=corners``, and ``mbist.sv:153`` (4,143 cycles),
+``ingress.sv:76`` (segment held until done) and ``dispatcher.sv:810`` (``FRAMING_ERRORS`` off by one) in
+``+test=bist``.
+
+Survivors left
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test tried and why it does not catch it
+   * - ``front_lane_arbiter.sv:130``, ``lane_rd_en[3]`` stuck at 1
+     - No test can: the copy channel takes lane data only in the fixed third cycle after its own read, so the
+       extra reads of lane 3 only refresh a register that nothing reads at that time.
+   * - ``front_beat_ring.sv:31``, ring entry 0 byte 0 bit 5 stuck at 0
+     - Type 0x20 NetBIOS messages cut at random points in six flows. Byte 0 of the previous-beat entry is used
+       only for a header that starts at offset 0 of the beat before the walker's, and the walker selects the
+       previous beat only for a start 1 to 31 bytes back (offset 33 to 63), so the bit is never selected.
+   * - ``extract_engine.sv:712``, bit 248 of a lookup command
+     - None written: pairing reads bits 241 to 255 of a command only to build the entry of a request, never
+       for a lookup.
+
+The five survivors of the control-logic draw were not targeted, because that draw meets its bar. They are
+``dispatcher.sv:770`` (``protocol_match``, likely caught by a bad ProtocolId cut 6 or 7 bytes into its
+message), ``pairing.sv:1252`` (``tag_valid_q``), ``dispatcher.sv:1109`` (``pending_space``),
+``front_copy_channel.sv:154`` (``job.stop > limit``, likely a segment that ends exactly at a message's end) and
+``smb_extractor.sv:320`` (a short last beat that carries the flow-end flag).
