@@ -244,7 +244,7 @@ The macro area at the LEF sizes is:
 
 The standard-cell estimate is about 80,000 cells, of which about 24,000 are scan flops. A ``SDFHx1`` flop takes 1.35 x 0.27 um (0.36 um2), so the flops come to 8,750 um2, and the other 56,000 cells at about 0.1 um2 each (a ``NAND2x1`` takes 0.087 um2 and an ``AO22x1`` 0.131 um2) to 5,600 um2. With clock buffers and taps that is about 14,500 um2.
 
-Macros and cells together take 49,455 um2. At the specification's utilization of 63% the outline needs 78,500 um2, which as a 2:1 rectangle is 396 x 198 um. The first floorplan used 400 x 200 um (80,000 um2, 61.8% utilization), with the long edge south. The synthesized design came out larger than the estimate, and its placement took 54,173 um2 with taps and macros, 68.9% of that core. The outline is therefore 420 x 210 um, whose core of 86,800 um2 gives 62.4%. At RTL freeze the outline is checked against the area that the first placement of the frozen RTL reports, at 63% and 2:1, and that run's record in ``runs/`` gives the resulting figure.
+Macros and cells together take 49,455 um2. At the specification's utilization of 63% the outline needs 78,500 um2, which as a 2:1 rectangle is 396 x 198 um. The first floorplan used 400 x 200 um (80,000 um2, 61.8% utilization), with the long edge south. The synthesized design came out larger than the estimate, and its placement took 54,173 um2 with taps and macros, 68.9% of that core. The outline is therefore 420 x 210 um, whose core of 86,800 um2 gives 62.4%. At RTL freeze (commit 0944253) the first placement of the frozen RTL took 54,628 um2. At 63% that needs a core of 86,711 um2, or 416.4 x 208.2 um at 2:1, and a die of 418.6 x 210.4 um with the core margin. The outline therefore stays at 420 x 210 um (88,200 um2 of die, 86,747 um2 of core), where the placement fills 63.0%.
 
 Macro rows
 ~~~~~~~~~~

@@ -182,11 +182,38 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 54,310
      - 119,631
+   * - `signoff_fourth <signoff_fourth.rst>`_ run A, layout of 0944253
+     - whole sign-off run, every mode
+     - -8.0 routed (sign-off)
+     - -69 (sign-off)
+     - 14.7
+     -
+     - deck: pass (177 of 882 windows)
+     -
+     - 119,597
+   * - `fourth_pass <fourth_pass.rst>`_, commits 7bfec8f and a231780, placement repair to the end, ECO
+     - detailed route, ECO, fill, GDS
+     - +6.4 placed, +7.4 after the tree, +0.9 routed, +8.7 after the ECO
+     - 0 placed, 0 routed
+     - 20.1, shift 2.4
+     - 57
+     - 0
+     - 54,628
+     - 119,631
+   * - `fourth_pass <fourth_pass.rst>`_, layout of 7bfec8f
+     - sign-off timing checks
+     - +11.0 routed (sign-off)
+     - 0 (sign-off)
+     - 1.7
+     -
+     -
+     -
+     - 119,631
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation. Slack stays negative because of the RTL's own paths, which
-``signoff/pending`` lists. The picture shows the placed layout of commit 0944253 and is made by ``make picture``.
+closed every layout without a violation. The picture shows the placed layout of commit 7bfec8f and is made by
+``make picture``. The RTL is frozen at 0944253 (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: placed.png
    :width: 100%
