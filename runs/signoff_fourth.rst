@@ -36,5 +36,5 @@ The RTL of the freeze and the layout of the third pass, before the placement rep
 The deck DRC passes on the new grid, where the first whole run had failed M6.W.2, M7.W.2 and V6.S.1-2-3.
 Each miss led to a change of the fourth pass (`fourth_pass <fourth_pass.rst>`_): the gate-level runs to the
 record writer's power-up rule (f12ccf0), the port buffer to the ECO stage (a231780), the slack to the placement
-repair and the ECO (7bfec8f, a0294e9), and the mutants to the corners run. The figures it wrote to
-runs/signoff.csv were replaced by run B's.
+repair and the ECO (7bfec8f, a0294e9), and the mutants to the corners run. runs/signoff.csv holds the
+figures that it wrote (the sign-off command writes the file; it is committed as written).
