@@ -1870,6 +1870,137 @@ module smb_extractor_tb;
     end
   endtask
 
+  // READ requests with a bad ProtocolId byte, their first segment ending 5 to 8 bytes into the
+  // NetBIOS message while cut CREATE headers hold both header stores
+  task automatic cut_protocol_ids(int first_connection);
+    byte_queue holders[$];
+    byte_queue streams[$];
+    int cuts[$];
+    for (int k = 0; k < 2; k++) begin
+      holders.push_back(single(create_request(64'hA180 + k, $sformatf("corners\\store_%0d.txt", k))));
+      send_cut(2 * (first_connection + k), holders[k], 4 + 12);
+    end
+    wait_sent();
+    for (int bad = 1; bad < 4; bad++) begin
+      for (int cut = 5; cut < 9; cut++) begin
+        smb_element elements[$];
+        byte_queue data;
+        elements.push_back(read_request(64'hA100 + 16 * bad + cut, random_file_id(), 4096, 0, 124));
+        data = netbios(compound(elements));
+        data[4 + bad] = 8'(data[4 + bad] ^ 8'h20);
+        streams.push_back(data);
+        cuts.push_back(cut);
+        send_cut(2 * (first_connection + 1 + streams.size()), data, cut);
+      end
+    end
+    wait_sent();
+    core_cycles(20);
+    foreach (streams[i]) send_rest(2 * (first_connection + 2 + i), streams[i], cuts[i]);
+    for (int k = 0; k < 2; k++) send_rest(2 * (first_connection + k), holders[k], 4 + 12);
+    ripen();
+
+    // A request taken for SMB2 would pair with its response and give a record
+    for (int bad = 1; bad < 4; bad++)
+      for (int cut = 5; cut < 9; cut++)
+        send_bytes(2 * (first_connection + 2 + 4 * (bad - 1) + cut - 5) + 1,
+                   single(simple_response(COMMAND_READ, 64'hA100 + 16 * bad + cut, 124)));
+    for (int k = 0; k < 2; k++)
+      send_bytes(2 * (first_connection + k) + 1, single(create_response(64'hA180 + k, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+  endtask
+
+  // Segment that closes a flow whose element waits in a slot, a marker or one beat that leaves
+  // the element cut
+  function automatic void end_holder(int flow, byte_queue data, int first_bytes, bit with_bytes);
+    segment finish = new(flow, 0, 1);
+    int last = with_bytes ? first_bytes + 24 : first_bytes;
+    for (int i = first_bytes; i < last; i++) finish.data.push_back(data[i]);
+    send(finish);
+  endfunction
+
+  // CREATE exchanges with 0 to slots - 3 slots held by cut READ requests, so that the CREATE
+  // response takes every message slot in turn; each holder's flow then ends in one beat
+  task automatic exchanges_beside_held_slots(int first_holder, int first_connection);
+    for (int held = 0; held <= slots - 3; held++) begin
+      byte_queue holders[$];
+      int cut_at[$];
+      for (int h = 0; h < held; h++) begin
+        segment head = new(2 * (first_holder + h), 1, 0);
+        holders.push_back(single(read_request(64'hA800 + 32 * held + h, random_file_id(), 512, 0, 160 + 8 * (h % 4))));
+        cut_at.push_back(60 + 4 * h);
+        for (int i = 0; i < cut_at[h]; i++) head.data.push_back(holders[h][i]);
+        send(head);
+      end
+      wait_sent();
+      exchange(first_connection + held, 64'hB000 + 16 * held);
+      for (int h = 0; h < held; h++) end_holder(2 * (first_holder + h), holders[h], cut_at[h], h % 2);
+      settle();
+    end
+    check_counters();
+  endtask
+
+  // Decoded elements on many flows, cut at, just before and just after their ends, inside and at
+  // the end of their copy, with the segments of all flows interleaved
+  task automatic cut_at_element_ends(int first_connection, int flows, int per_flow);
+    byte_queue streams[$];
+    int ends[$][$];
+    int positions[$];
+    bit busy;
+    for (int f = 0; f < flows; f++) begin
+      byte_queue stream;
+      int stops[$];
+      for (int k = 0; k < per_flow; k++) begin
+        bit [63:0] id = 64'hC000 + 64 * f + k;
+        append(stream, single(read_request(id, random_file_id(), 1024 + k, 64'(f) << 16, $urandom_range(600, 100))));
+        stops.push_back(stream.size());
+      end
+      streams.push_back(stream);
+      ends.push_back(stops);
+      positions.push_back(0);
+    end
+
+    // Choose each segment end near an element end or 256 bytes into an element
+    do begin
+      busy = 0;
+      for (int f = 0; f < flows; f++) begin
+        int stop = streams[f].size();
+        int choice = $urandom_range(7);
+        segment s;
+        if (positions[f] >= streams[f].size()) continue;
+        busy = 1;
+        foreach (ends[f][k]) begin
+          if (ends[f][k] > positions[f]) begin
+            int start = k == 0 ? 0 : ends[f][k - 1];
+            case (choice)
+              0, 1: stop = ends[f][k];
+              2: stop = ends[f][k] - 1;
+              3: stop = ends[f][k] + 1;
+              4: stop = start + 4 + 256;
+              5, 6: stop = start + 4 + $urandom_range(255, 8);
+              default: stop = positions[f] + $urandom_range(300, 1);
+            endcase
+            break;
+          end
+        end
+        if (stop <= positions[f]) stop = positions[f] + 1;
+        if (stop > streams[f].size()) stop = streams[f].size();
+        s = new(2 * (first_connection + f), 0, 0);
+        for (int i = positions[f]; i < stop; i++) s.data.push_back(streams[f][i]);
+        positions[f] = stop;
+        send(s);
+      end
+    end while (busy);
+    ripen();
+    for (int f = 0; f < flows; f++) begin
+      byte_queue data;
+      for (int k = 0; k < per_flow; k++)
+        append(data, single(simple_response(COMMAND_READ, 64'hC000 + 64 * f + k, 124)));
+      send_stream(2 * (first_connection + f) + 1, data, 1408);
+    end
+    settle(100, 6000);
+    check_counters();
+  endtask
+
   // Directed corners of framing, slots, FileIds, paths and the slot age
   task automatic test_corners();
     bit [127:0] file_id;
@@ -1979,6 +2110,20 @@ module smb_extractor_tb;
     note("messages of type 0x20 and type 0 cut at random points");
     alignment_sweep(2 * 350, 6, 24);
     settle();
+
+    note("bad ProtocolIds cut 5 to 8 bytes into their message");
+    cut_protocol_ids(360);
+    check_counters();
+
+    note("READ requests on 16 flows cut at and around their ends and inside their copies");
+    cut_at_element_ends(380, 16, 10);
+
+    // Every exchange is checked exactly, so the path table starts empty
+    note("core reset, then CREATE exchanges beside held slots whose flows end in one beat");
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+    exchanges_beside_held_slots(400, 420);
   endtask
 
   // Test selection
