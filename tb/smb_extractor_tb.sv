@@ -2001,6 +2001,37 @@ module smb_extractor_tb;
     check_counters();
   endtask
 
+  // Cut READ requests in every slot, resumed in bursts of one flow per engine step, so that
+  // resumed copies meet a full copy channel while other channels are idle
+  task automatic resume_bursts(int first_connection, int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      byte_queue streams[$];
+      int flows = slots;
+      for (int f = 0; f < flows; f++) begin
+        streams.push_back(single(read_request(64'hD000 + 64 * r + f, random_file_id(), 2048 + f, 64'(f) << 20, 600)));
+        send_cut(2 * (first_connection + f), streams[f], 40);
+      end
+      wait_sent();
+      core_cycles(20);
+      for (int g = 0; g < engines; g++) begin
+        for (int f = 0; f < flows; f++) begin
+          if ((f + r) % engines == g) begin
+            segment s = new(2 * (first_connection + f), 0, 0);
+            for (int i = 40; i < 240 - 8 * (f % 4); i++) s.data.push_back(streams[f][i]);
+            send(s);
+          end
+        end
+      end
+      wait_sent();
+      foreach (streams[f]) send_rest(2 * (first_connection + f), streams[f], 240 - 8 * (f % 4));
+      ripen();
+      for (int f = 0; f < flows; f++)
+        send_bytes(2 * (first_connection + f) + 1, single(simple_response(COMMAND_READ, 64'hD000 + 64 * r + f, 124)));
+      settle();
+    end
+    check_counters();
+  endtask
+
   // Directed corners of framing, slots, FileIds, paths and the slot age
   task automatic test_corners();
     bit [127:0] file_id;
@@ -2117,6 +2148,9 @@ module smb_extractor_tb;
 
     note("READ requests on 16 flows cut at and around their ends and inside their copies");
     cut_at_element_ends(380, 16, 10);
+
+    note("cut READ requests in every slot, resumed in bursts on one engine at a time");
+    resume_bursts(440, 3);
 
     // Every exchange is checked exactly, so the path table starts empty
     note("core reset, then CREATE exchanges beside held slots whose flows end in one beat");
