@@ -199,8 +199,77 @@ Survivors left
      - None written: pairing reads bits 241 to 255 of a command only to build the entry of a request, never
        for a lookup.
 
-The five survivors of the control-logic draw were not targeted, because that draw meets its bar. They are
-``dispatcher.sv:770`` (``protocol_match``, likely caught by a bad ProtocolId cut 6 or 7 bytes into its
-message), ``pairing.sv:1252`` (``tag_valid_q``), ``dispatcher.sv:1109`` (``pending_space``),
-``front_copy_channel.sv:154`` (``job.stop > limit``, likely a segment that ends exactly at a message's end) and
-``smb_extractor.sv:320`` (a short last beat that carries the flow-end flag).
+The five survivors of the control-logic draw were not targeted in that pass, because that draw met its bar.
+
+Tests for the control-logic survivors
+-------------------------------------
+
+The corners run gained five more groups of checks for the five survivors of the control-logic draw at
+commit adf01f4. Each mutant was planted by hand in a scratch copy of the RTL, in the form that the mutant
+check's netlist gives it, and the corners run was taken with and without it. The RTL and the draw are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Check that catches it
+     - Corners run with the mutant
+   * - ``dispatcher.sv:770``, ``protocol_match``
+     - Byte 5 of the ProtocolId is not checked while only 6 or 7 bytes of the message are in. The verdict
+       is kept in the flow's framing state when no header store is free, and the resumed header is rebuilt
+       from it.
+     - READ requests with one bad ProtocolId byte (bytes 5 to 7), their first segment ending 5 to 8 bytes
+       into the message while two cut CREATE headers hold both header stores, then their responses
+     - ``FRAMING_ERRORS reads 8, expected 12``, with 4 more in ``SLOT_SKIPS``
+   * - ``pairing.sv:1252``, ``tag_valid_q``
+     - The valid bit of tag 7 (engine 1, message slot 3) is cleared in every cycle, so a successful CREATE
+       response decoded in that slot never moves its path to the FileId.
+     - After a core reset, CREATE, READ and CLOSE exchanges with 0 to ``slots - 3`` slots held by cut READ
+       requests, so that the CREATE response visits every message slot, each record checked exactly
+     - READ and CLOSE records of ``exchange\c428.txt`` and later come out without their path
+   * - ``dispatcher.sv:1109``, ``pending_space``
+     - A resumed copy for engine 0 that waits in the pending register goes by the space of channel 1, so it
+       is pushed into a full channel 0.
+     - Every slot holds a cut READ request, and the resumed segments arrive grouped by engine, so that a
+       resumed copy meets a full channel while the others are idle (three rounds)
+     - READ records carry the FileId, length and offset of an earlier request's copy
+   * - ``smb_extractor.sv:320``, ``read_short_end``
+     - A flow that ends in a one-beat segment resumes its waiting copy instead of dropping it at the load.
+     - The same exchanges, each holder's flow ended by a marker or by one beat that leaves its element cut
+     - The ingress stops taking segments, and the watchdog ends the run
+   * - ``front_copy_channel.sv:154``, ``job.stop > limit``
+     - Nothing that a test can reach, see below.
+     - READ requests on 16 flows, their segments ending at, one byte before, one byte after and inside
+       their copies, and at the copy's end, all flows interleaved
+     - Passes
+
+``front_copy_channel.sv:154`` cannot be seen at the ports. The mutant sets the condition of the clamp of
+channel 1's active job to true. A cut reaches the newest job of its slot only, and that is always the job of
+the segment that is ending, from its element start or its resumed copy. The dispatcher sends the cut only
+when that copy runs past the segment's last byte (``end_copy_cut``, ``load_cut``), so the job's stop is
+always above the cut's limit and the condition is already true. A probe in the scratch copy, over the whole
+corners run, found no cut of an active job with its stop at or below the limit. A segment that ends exactly
+at an element's end or at its copy's end sends no cut at all.
+
+The corners run now takes about 29,800 cycles, against 18,700 before.
+
+Open: cut responses give a record
+---------------------------------
+
+While these checks were written, cut READ responses were first used to hold the slots, and the RTL disagreed
+with the model. A response whose segment ends inside its copy is paired at once, from its first bytes, and
+sends its record (or, without an entry, counts in ``UNPAIRED_RESPONSES``). When its flow then ends, the same
+element is also dropped and counted in ``SLOT_TIMEOUTS``. Section Slots and copies of the interface document
+says that such an element is dropped, so no record should come out of it. The testbench keeps the check as
+``+test=dropped_responses``, which is not among the sign-off runs because it fails on the current RTL::
+
+    ERROR: [521] RECORD_COUNT with a response cut 60 bytes in reads 1, expected 0
+    ERROR: record without a request: READ flow 941 msgid 0xe000 status 0x00000000 ... length 4096 offset 0
+    [2231] dropped_responses: counters: messages 8, records 0, transforms 0, framing 0, skips 0, timeouts 4, ...
+    BENCH FAIL 13 errors, first: RECORD_COUNT with a response cut 60 bytes in reads 1, expected 0
+
+Either the RTL or the interface document must change, and the RTL is frozen, so this is left to the
+design's owner. The checks of the corners run hold their slots with cut requests instead, which both agree
+on.

@@ -2160,6 +2160,27 @@ module smb_extractor_tb;
     exchanges_beside_held_slots(400, 420);
   endtask
 
+  // READ responses cut inside their copy and dropped at their flow's end, each with its request
+  // waiting. The interface document drops such an element, so no record may come out.
+  task automatic test_dropped_responses();
+    for (int k = 0; k < 4; k++) begin
+      int connection = 470 + k;
+      int cut = 60 + 16 * k;
+      byte_queue response;
+      send_markers(connection, 1, 0);
+      send_bytes(2 * connection, single(read_request(64'hE000 + k, random_file_id(), 4096, 0, 124)));
+      ripen();
+      response = single(simple_response(COMMAND_READ, 64'hE000 + k, 200));
+      send_cut(2 * connection + 1, response, cut);
+      wait_sent();
+      core_cycles(100);
+      expect_register(REG_MESSAGE_COUNT + 16'd4, model.record_count, $sformatf("RECORD_COUNT with a response cut %0d bytes in", cut));
+      end_holder(2 * connection + 1, response, cut, k[0]);
+      settle();
+      check_counters();
+    end
+  endtask
+
   // Test selection
   initial begin
     int watchdog_ns;
@@ -2197,6 +2218,7 @@ module smb_extractor_tb;
       "bursts": test_bursts();
       "errors": test_errors();
       "corners": test_corners();
+      "dropped_responses": test_dropped_responses();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
