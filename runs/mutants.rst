@@ -255,6 +255,35 @@ at an element's end or at its copy's end sends no cut at all.
 
 The corners run now takes about 29,800 cycles, against 18,700 before.
 
+``signoff run signoff/smb_extractor.toml -j 3 --only design,bench,mutants`` at commit 7a5124f (1,194 s for
+the mutants, 24.2 s for the twelve bench runs, 5.0 s of it the corners run)::
+
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 432 s
+    PASS  mutants      2 of 2 items passed, 1194 s
+
+    all      pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The figures of the workload, latency and BIST runs are those of commit adf01f4: 64.00 bytes per cycle and
+5,789 cycles, dispatch latency 6 and pairing latency 18 cycles, and 6,696 BIST cycles. Every run printed
+``BENCH PASS``. The corners run caught all four mutants that it can reach (``dispatcher.sv:770``,
+``pairing.sv:1252``, ``dispatcher.sv:1109`` and ``smb_extractor.sv:320``), and ``front_copy_channel.sv:154``
+survived as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit adf01f4
+     - Commit 7a5124f
+   * - All modules (bar 26 of 30)
+     - 27
+     - 27
+   * - Control logic (bar 14 of 20)
+     - 15
+     - 19
+
 Open: cut responses give a record
 ---------------------------------
 
