@@ -1870,6 +1870,168 @@ module smb_extractor_tb;
     end
   endtask
 
+  // READ requests with a bad ProtocolId byte, their first segment ending 5 to 8 bytes into the
+  // NetBIOS message while cut CREATE headers hold both header stores
+  task automatic cut_protocol_ids(int first_connection);
+    byte_queue holders[$];
+    byte_queue streams[$];
+    int cuts[$];
+    for (int k = 0; k < 2; k++) begin
+      holders.push_back(single(create_request(64'hA180 + k, $sformatf("corners\\store_%0d.txt", k))));
+      send_cut(2 * (first_connection + k), holders[k], 4 + 12);
+    end
+    wait_sent();
+    for (int bad = 1; bad < 4; bad++) begin
+      for (int cut = 5; cut < 9; cut++) begin
+        smb_element elements[$];
+        byte_queue data;
+        elements.push_back(read_request(64'hA100 + 16 * bad + cut, random_file_id(), 4096, 0, 124));
+        data = netbios(compound(elements));
+        data[4 + bad] = 8'(data[4 + bad] ^ 8'h20);
+        streams.push_back(data);
+        cuts.push_back(cut);
+        send_cut(2 * (first_connection + 1 + streams.size()), data, cut);
+      end
+    end
+    wait_sent();
+    core_cycles(20);
+    foreach (streams[i]) send_rest(2 * (first_connection + 2 + i), streams[i], cuts[i]);
+    for (int k = 0; k < 2; k++) send_rest(2 * (first_connection + k), holders[k], 4 + 12);
+    ripen();
+
+    // A request taken for SMB2 would pair with its response and give a record
+    for (int bad = 1; bad < 4; bad++)
+      for (int cut = 5; cut < 9; cut++)
+        send_bytes(2 * (first_connection + 2 + 4 * (bad - 1) + cut - 5) + 1,
+                   single(simple_response(COMMAND_READ, 64'hA100 + 16 * bad + cut, 124)));
+    for (int k = 0; k < 2; k++)
+      send_bytes(2 * (first_connection + k) + 1, single(create_response(64'hA180 + k, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+  endtask
+
+  // Segment that closes a flow whose element waits in a slot, a marker or one beat that leaves
+  // the element cut
+  function automatic void end_holder(int flow, byte_queue data, int first_bytes, bit with_bytes);
+    segment finish = new(flow, 0, 1);
+    int last = with_bytes ? first_bytes + 24 : first_bytes;
+    for (int i = first_bytes; i < last; i++) finish.data.push_back(data[i]);
+    send(finish);
+  endfunction
+
+  // CREATE exchanges with 0 to slots - 3 slots held by cut READ requests, so that the CREATE
+  // response takes every message slot in turn; each holder's flow then ends in one beat
+  task automatic exchanges_beside_held_slots(int first_holder, int first_connection);
+    for (int held = 0; held <= slots - 3; held++) begin
+      byte_queue holders[$];
+      int cut_at[$];
+      for (int h = 0; h < held; h++) begin
+        segment head = new(2 * (first_holder + h), 1, 0);
+        holders.push_back(single(read_request(64'hA800 + 32 * held + h, random_file_id(), 512, 0, 160 + 8 * (h % 4))));
+        cut_at.push_back(60 + 4 * h);
+        for (int i = 0; i < cut_at[h]; i++) head.data.push_back(holders[h][i]);
+        send(head);
+      end
+      wait_sent();
+      exchange(first_connection + held, 64'hB000 + 16 * held);
+      for (int h = 0; h < held; h++) end_holder(2 * (first_holder + h), holders[h], cut_at[h], h % 2);
+      settle();
+    end
+    check_counters();
+  endtask
+
+  // Decoded elements on many flows, cut at, just before and just after their ends, inside and at
+  // the end of their copy, with the segments of all flows interleaved
+  task automatic cut_at_element_ends(int first_connection, int flows, int per_flow);
+    byte_queue streams[$];
+    int ends[$][$];
+    int positions[$];
+    bit busy;
+    for (int f = 0; f < flows; f++) begin
+      byte_queue stream;
+      int stops[$];
+      for (int k = 0; k < per_flow; k++) begin
+        bit [63:0] id = 64'hC000 + 64 * f + k;
+        append(stream, single(read_request(id, random_file_id(), 1024 + k, 64'(f) << 16, $urandom_range(600, 100))));
+        stops.push_back(stream.size());
+      end
+      streams.push_back(stream);
+      ends.push_back(stops);
+      positions.push_back(0);
+    end
+
+    // Choose each segment end near an element end or 256 bytes into an element
+    do begin
+      busy = 0;
+      for (int f = 0; f < flows; f++) begin
+        int stop = streams[f].size();
+        int choice = $urandom_range(7);
+        segment s;
+        if (positions[f] >= streams[f].size()) continue;
+        busy = 1;
+        foreach (ends[f][k]) begin
+          if (ends[f][k] > positions[f]) begin
+            int start = k == 0 ? 0 : ends[f][k - 1];
+            case (choice)
+              0, 1: stop = ends[f][k];
+              2: stop = ends[f][k] - 1;
+              3: stop = ends[f][k] + 1;
+              4: stop = start + 4 + 256;
+              5, 6: stop = start + 4 + $urandom_range(255, 8);
+              default: stop = positions[f] + $urandom_range(300, 1);
+            endcase
+            break;
+          end
+        end
+        if (stop <= positions[f]) stop = positions[f] + 1;
+        if (stop > streams[f].size()) stop = streams[f].size();
+        s = new(2 * (first_connection + f), 0, 0);
+        for (int i = positions[f]; i < stop; i++) s.data.push_back(streams[f][i]);
+        positions[f] = stop;
+        send(s);
+      end
+    end while (busy);
+    ripen();
+    for (int f = 0; f < flows; f++) begin
+      byte_queue data;
+      for (int k = 0; k < per_flow; k++)
+        append(data, single(simple_response(COMMAND_READ, 64'hC000 + 64 * f + k, 124)));
+      send_stream(2 * (first_connection + f) + 1, data, 1408);
+    end
+    settle(100, 6000);
+    check_counters();
+  endtask
+
+  // Cut READ requests in every slot, resumed in bursts of one flow per engine step, so that
+  // resumed copies meet a full copy channel while other channels are idle
+  task automatic resume_bursts(int first_connection, int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      byte_queue streams[$];
+      int flows = slots;
+      for (int f = 0; f < flows; f++) begin
+        streams.push_back(single(read_request(64'hD000 + 64 * r + f, random_file_id(), 2048 + f, 64'(f) << 20, 600)));
+        send_cut(2 * (first_connection + f), streams[f], 40);
+      end
+      wait_sent();
+      core_cycles(20);
+      for (int g = 0; g < engines; g++) begin
+        for (int f = 0; f < flows; f++) begin
+          if ((f + r) % engines == g) begin
+            segment s = new(2 * (first_connection + f), 0, 0);
+            for (int i = 40; i < 240 - 8 * (f % 4); i++) s.data.push_back(streams[f][i]);
+            send(s);
+          end
+        end
+      end
+      wait_sent();
+      foreach (streams[f]) send_rest(2 * (first_connection + f), streams[f], 240 - 8 * (f % 4));
+      ripen();
+      for (int f = 0; f < flows; f++)
+        send_bytes(2 * (first_connection + f) + 1, single(simple_response(COMMAND_READ, 64'hD000 + 64 * r + f, 124)));
+      settle();
+    end
+    check_counters();
+  endtask
+
   // Directed corners of framing, slots, FileIds, paths and the slot age
   task automatic test_corners();
     bit [127:0] file_id;
@@ -1979,6 +2141,44 @@ module smb_extractor_tb;
     note("messages of type 0x20 and type 0 cut at random points");
     alignment_sweep(2 * 350, 6, 24);
     settle();
+
+    note("bad ProtocolIds cut 5 to 8 bytes into their message");
+    cut_protocol_ids(360);
+    check_counters();
+
+    note("READ requests on 16 flows cut at and around their ends and inside their copies");
+    cut_at_element_ends(380, 16, 10);
+
+    note("cut READ requests in every slot, resumed in bursts on one engine at a time");
+    resume_bursts(440, 3);
+
+    // Every exchange is checked exactly, so the path table starts empty
+    note("core reset, then CREATE exchanges beside held slots whose flows end in one beat");
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+    exchanges_beside_held_slots(400, 420);
+  endtask
+
+  // READ responses cut inside their copy and dropped at their flow's end, each with its request
+  // waiting. The interface document drops such an element, so no record may come out.
+  task automatic test_dropped_responses();
+    for (int k = 0; k < 4; k++) begin
+      int connection = 470 + k;
+      int cut = 60 + 16 * k;
+      byte_queue response;
+      send_markers(connection, 1, 0);
+      send_bytes(2 * connection, single(read_request(64'hE000 + k, random_file_id(), 4096, 0, 124)));
+      ripen();
+      response = single(simple_response(COMMAND_READ, 64'hE000 + k, 200));
+      send_cut(2 * connection + 1, response, cut);
+      wait_sent();
+      core_cycles(100);
+      expect_register(REG_MESSAGE_COUNT + 16'd4, model.record_count, $sformatf("RECORD_COUNT with a response cut %0d bytes in", cut));
+      end_holder(2 * connection + 1, response, cut, k[0]);
+      settle();
+      check_counters();
+    end
   endtask
 
   // Test selection
@@ -2018,6 +2218,7 @@ module smb_extractor_tb;
       "bursts": test_bursts();
       "errors": test_errors();
       "corners": test_corners();
+      "dropped_responses": test_dropped_responses();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
