@@ -665,4 +665,6 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
+The testbench also has a mode outside this list, ``+test=dropped_responses``, in which READ responses are cut inside their copies and their flows then end. The interface document requires no record for them, and the current RTL sends one, so the mode fails and is listed as a miss in the README.
+
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.
