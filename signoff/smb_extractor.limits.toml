@@ -94,3 +94,8 @@ max = 19
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline at RTL freeze: 420 x 210 um, the 2:1 rectangle that holds the frozen design at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 88200
