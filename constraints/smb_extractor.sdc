@@ -85,19 +85,14 @@ set_output_delay {*}$fabric_ports -max 600 $ahb_out
 set_output_delay {*}$fabric_ports -min 0 $ahb_out
 
 # Scan ports
-# The tester shifts at 200 MHz with 1.5 ns on each side. Outside shift mode the chains do not move, and the same
+# The tester shifts at 200 MHz with 1.5 ns on each side. Every chain begins on a core_clk flop, so the layout and
+# shift mode time each scan input against the same clock. Outside shift mode the chains do not move, and the same
 # 30% share of the core period keeps the ports timed there.
 set scan_budget [expr {0.3 * $core_period}]
 set_input_delay {*}$core_ports -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_ports -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_ports -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_ports -min 0 [get_ports {scan_out[*]}]
-
-# A chain may begin on fabric_clk registers, which shift mode times against the scan inputs. The layout
-# repairs hold on those paths as well.
-if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$fabric_ports -min 0 -add_delay [get_ports {scan_in[*]}]
-}
 
 # Core reset
 # core_rst_n is asynchronous and reaches only the first stage of its two-flop synchronizer, so like the other

@@ -586,7 +586,7 @@ Every group draws less than half of the 39.2 mW that the functional worst case d
 Scan
 ----
 
-After the floorplan every flop is replaced by the kit's ``SDFH`` scan flop, except those that stay out of the chains (below). The scan flops are stitched by location after global placement into 16 chains, which the specification requires to be within 5% of each other in length. The stitch orders the ``fabric_clk`` flops first and the ``core_clk`` flops after them along a serpentine of 10 um bands, and cuts the order into 16 equal parts, so chain lengths differ by at most one flop. Only the chain that holds the boundary between the domains changes clock, and a lockup latch (``DLLx1``) is placed at that point.
+After the floorplan every flop is replaced by the kit's ``SDFH`` scan flop, except those that stay out of the chains (below). The scan flops are stitched by location after global placement into 16 chains, which the specification requires to be within 5% of each other in length. The stitch orders the ``core_clk`` flops first and the ``fabric_clk`` flops after them, so that every chain begins on a ``core_clk`` flop and each scan input is timed against that clock in the layout and in shift mode alike. Each domain is ordered along a serpentine of 10 um bands, and the order is cut into 16 equal parts, so chain lengths differ by at most one flop. Only the chain that holds the boundary between the domains changes clock, and a lockup latch (``DLLx1``) is placed at that point.
 
 A chain holds the scan flop count divided by 16. At the plan's estimate of 24,000 flops that is 1,500 flops, or 7.5 us a load at 200 MHz, and the stitch report of the frozen design gives the final length. The following stay out of the chains: both stages of the reset synchronizers, the first stage of every two-flop synchronizer, the lockup latch and the latches inside the clock gates. No chain ends on a synchronizer's first stage. Clock gates are ``ICGx`` cells behind the ``clock_gate`` wrapper, with their test enable driven by ``scan_en``, and ``scan_en`` gets its own buffer tree.
 

@@ -24,8 +24,8 @@ if {$total < $chain_count} {
     error "only $total scan flops for $chain_count chains"
 }
 
-# Order each clock domain along a serpentine of 10 um bands, fabric domain first, so that a chain changes
-# domain at most once
+# Order each clock domain along a serpentine of 10 um bands, core domain first, so that a chain changes
+# domain at most once and every chain begins on a core_clk flop, the clock that times the scan inputs
 proc serpentine {flops band} {
     set keyed {}
     foreach flop $flops {
@@ -37,7 +37,7 @@ proc serpentine {flops band} {
     lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
 }
 set order {}
-foreach clock {fabric_clk core_clk} {
+foreach clock {core_clk fabric_clk} {
     set domain [lsearch -all -inline -index 1 $flops $clock]
     set order [concat $order [serpentine $domain $band]]
 }
