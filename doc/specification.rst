@@ -517,7 +517,7 @@ Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF. 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails under the standard cells, M5, M6 and M7 straps over the core, and M8 and M9 straps over the whole block. The M8 and M9 straps are the block's supply pins, and no signal uses M8 or M9. Over each macro a grid of its own reaches the M4 supply pins with M5 straps and carries them up on M6 and M7 straps at twice the core's density.
+The grid has M1 and M2 rails under the standard cells, M5, M6 and M7 straps over the core, and M8 and M9 straps over the whole block. The M8 and M9 straps are the block's supply pins, and no signal uses M8 or M9. Over each macro a grid of its own reaches the M4 supply pins with M5 straps and carries them up on M6 straps at the core's pitch and M7 straps at twice the core's density. M6 is the only layer on which wires cross a macro from east to west, so its straps keep the core's pitch there.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +533,7 @@ The grid has M1 and M2 rails under the standard cells, M5, M6 and M7 straps over
    * - M6
      - 0.288
      - 5.4
-     - 2.7
+     - 5.4
    * - M7
      - 0.544
      - 10.8

@@ -29,15 +29,17 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.16 0.16}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: M5 straps across each macro reach its M4 supply pins, and M6 and M7 straps over it carry them up to
-# the M8 straps as the core grid does. Each macro draws as much as 12 mA, so M6 and M7 stand twice as dense as
-# over the logic. The core straps keep the macro halo clear, because their via stacks block
+# the M8 straps as the core grid does. Each macro draws as much as 12 mA, so M7 stands twice as dense as over
+# the logic. M6 keeps the core pitch, because it is the only layer on which wires cross an SRAM from east to
+# west, and at half the pitch its straps and their via arrays left detailed routing too few tracks over the path
+# table. The core straps keep the macro halo clear, because their via stacks block
 # the M4 wires that leave the SRAM pins. A stack from M5 straight to M8 would leave M6 pads as tall as an M8
 # strap, over the layer's width limit, so each layer is joined only to the next.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128 fakeram7_256x256 fakeregfile_64x64} \
     -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
