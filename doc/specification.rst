@@ -3,7 +3,7 @@ smb_extractor specification
 
 smb_extractor is the SMB2 and SMB3 stage of the storage-traffic analyzer. It takes the in-order TCP payload of one 400GbE monitor port from the reassembly block, finds the SMB2 messages in it, splits compounds, decodes CREATE, READ, WRITE and CLOSE, pairs each response with its request and sends one file-operation record for every pair to the record writer. The analyzer chip has four monitor ports and four copies of this block, one per port, and every copy is the same GDS. All figures in this document are for one copy.
 
-The block is one flat level in ASAP7, clocked at 1.41 GHz (709 ps), with 44 SRAM macros, memory BIST and 16 scan chains. The level is named ``smb_extractor`` in the RTL, the constraints, the layout and the sign-off configuration. What you see at the ports and registers is specified in *smb_extractor interface*, and the units with the signals between them in *smb_extractor microarchitecture*. This document gives the plan that both follow: sizes, floorplan, clocking, budgets and the figures that verification measures.
+The block is one flat level in ASAP7, clocked at 1.41 GHz (709 ps), with 28 + 2 x ``ENGINES`` SRAM macros (34 at the three engines built), memory BIST and 16 scan chains. The level is named ``smb_extractor`` in the RTL, the constraints, the layout and the sign-off configuration. What you see at the ports and registers is specified in *smb_extractor interface*, and the units with the signals between them in *smb_extractor microarchitecture*. This document gives the plan that both follow: sizes, floorplan, clocking, budgets and the figures that verification measures.
 
 Function and data flow
 ----------------------

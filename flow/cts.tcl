@@ -39,7 +39,7 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# SRAM branch: its own root buffer at the clock pin and its own tree to the 44 macros
+# SRAM branch: its own root buffer at the clock pin and its own tree to every macro (34 at three engines)
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
 set sram_root [odb::dbInst_create $block [$db findMaster $::env(CTS_BUFFER)] sram_clock_root]
 set sram_net [odb::dbNet_create $block sram_clock]
