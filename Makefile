@@ -150,10 +150,10 @@ $(OUT)/views/$(DESIGN).lef: $(STAMPS)/views.sum
 	cp $(OUT)/6_final.gds $(OUT)/views/$(DESIGN).gds
 views: $(OUT)/views/$(DESIGN).lef
 
-# Picture of the placed layout
-$(OUT)/reports/3_3_place.png: $(OUT)/3_3_place.odb flow/picture.tcl
-	STAGE=3_3_place QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
-picture: $(OUT)/reports/3_3_place.png
+# Picture of the routed layout after the ECO
+$(OUT)/reports/$(ROUTED).png: $(OUT)/$(ROUTED).odb flow/picture.tcl
+	STAGE=$(ROUTED) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/5_5_picture.log
+picture: $(OUT)/reports/$(ROUTED).png
 
 # Floorplan and scan targets of the placed design, and the same check on a damaged copy, which must fail
 targets: $(OUT)/3_3_place.odb
