@@ -306,29 +306,29 @@ All pins are placed by the project's pin file, which alone holds the south-edge 
    * - South
      - Ingress, in the reassembly block's output order
      - 595
-     - 14 to 196
-     - 0.306 (6.4 tracks)
+     - 14 to 206
+     - 0.323 (6.7 tracks)
      - M5
    * - South
      - ``core_clk``, ``core_rst_n``
      - 2
-     - 199 to 201
+     - 209 to 211
      -
      - M5
    * - South
      - Records, in the record writer's input order
      - 258
-     - 204 to 388
-     - 0.716 (14.9 tracks)
+     - 214 to 408
+     - 0.755 (15.7 tracks)
      - M5
    * - West
      - Test, fabric clock and reset, AHB-Lite
      - 133
-     - 14 to 186
-     - 1.30, alternating
+     - 14 to 196
+     - 1.38, alternating
      - M4 and M6
 
-The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 420 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.6 um, which is 54 M4 tracks or 40 M6 tracks.
+The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 420 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.76 um, which is 57 M4 tracks or 43 M6 tracks.
 
 Cross-die wiring
 ~~~~~~~~~~~~~~~~

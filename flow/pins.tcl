@@ -55,7 +55,7 @@ proc expand_pins {entries} {
 
 # Spread names evenly between two coordinates
 proc spread_pins {names from to} {
-    set step [expr {($to - $from) / max(1, [llength $names] - 1)}]
+    set step [expr {double($to - $from) / max(1, [llength $names] - 1)}]
     set places {}
     set index 0
     foreach name $names {
