@@ -141,14 +141,25 @@ $(OUT)/6_final.gds: $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(OUT)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 gds: $(OUT)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-$(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON)
-$(OUT)/views/$(DESIGN).lef: $(STAMPS)/views.sum
-	for corner in slow typical fast; do \
+# Hand-off views from the final database: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, the pin
+# file and the BIST macro map
+VIEWS        := $(OUT)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func bist shift
+$(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl flow/view_sdc.tcl flow/bist_map.tcl \
+                     flow/pin_table.py flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_$$corner.log; \
 	done
-	cp $(OUT)/6_final.gds $(OUT)/views/$(DESIGN).gds
-views: $(OUT)/views/$(DESIGN).lef
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode $(LAYOUT_RUN) flow/view_sdc.tcl 2>&1 | tee $(LOGS)/8_views_$$mode.log; \
+	done
+	$(LAYOUT_RUN) flow/bist_map.tcl 2>&1 | tee $(LOGS)/8_views_bist_map.log
+	$(PYTHON) flow/pin_table.py $(OUT)/6_final.def flow/pins.tcl $(VIEWS)/$(DESIGN)_pins.csv 2>&1 | tee $(LOGS)/8_views_pins.log
+	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/$(DESIGN).lef
 
 # Picture of the placed layout
 $(OUT)/reports/3_3_place.png: $(OUT)/3_3_place.odb flow/picture.tcl
