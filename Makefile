@@ -175,6 +175,33 @@ targets: $(OUT)/3_3_place.odb
 	    grep -E '^(FAIL|OPEN)' $(LOGS)/3_7_targets_case.log; echo "target check caught the turned macro"; \
 	fi
 
+# Timing model against the flat layout at every corner, then the fast model against the slow layout, which must fail
+.PHONY: timing-model bist-map
+timing-model: $(VIEWS)/$(DESIGN).lef tests/model/port_timing.tcl tests/model/check_model.py
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(LAYOUT_RUN) tests/model/port_timing.tcl 2>&1 | tee $(LOGS)/9_port_timing_$$corner.log; \
+	    $(PYTHON) tests/model/check_model.py $(VIEWS)/$(DESIGN)_$$corner.lib $(OUT)/reports/port_timing_$$corner.csv \
+	        2>&1 | tee $(LOGS)/9_timing_model_$$corner.log; \
+	done
+	if $(PYTHON) tests/model/check_model.py $(VIEWS)/$(DESIGN)_fast.lib $(OUT)/reports/port_timing_slow.csv \
+	        > $(LOGS)/9_timing_model_case.log 2>&1; then \
+	    echo "model check passed the fast model against the slow layout"; exit 1; \
+	fi
+	grep '^FAIL  timing_model' $(LOGS)/9_timing_model_case.log
+	echo "model check caught the fast model against the slow layout"
+
+# BIST macro map against the interface document, then a copy with two macros swapped, which must fail on both
+bist-map: $(VIEWS)/$(DESIGN).lef tests/check_bist_map.py tests/cases/bist_map_swapped.sh doc/interface.rst
+	$(PYTHON) tests/check_bist_map.py $(VIEWS)/$(DESIGN)_bist_map.csv doc/interface.rst 2>&1 | tee $(LOGS)/9_bist_map.log
+	tests/cases/bist_map_swapped.sh $(VIEWS)/$(DESIGN)_bist_map.csv $(OUT)/reports/bist_map_swapped.csv
+	if $(PYTHON) tests/check_bist_map.py $(OUT)/reports/bist_map_swapped.csv doc/interface.rst \
+	        > $(LOGS)/9_bist_map_case.log 2>&1; then \
+	    echo "map check passed swapped macros"; exit 1; \
+	fi
+	grep '^FAIL  macro 1[26]:' $(LOGS)/9_bist_map_case.log
+	[ "$$(grep -c '^FAIL  macro 1[26]:' $(LOGS)/9_bist_map_case.log)" -eq 2 ]
+	echo "map check caught the swapped macros"
+
 # Sign-off of the finished layout, a run of several minutes, then the project's own checks
 signoff: $(OUT)/6_final.gds
 	signoff run -j $(THREADS) -D build=$(BUILD) signoff/smb_extractor.toml; echo $$? > $(OUT)/signoff.status
