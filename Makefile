@@ -141,14 +141,25 @@ $(OUT)/6_final.gds: $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(OUT)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 gds: $(OUT)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-$(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl $(SDC_FILES) $(FLOW_COMMON)
-$(OUT)/views/$(DESIGN).lef: $(STAMPS)/views.sum
-	for corner in slow typical fast; do \
+# Hand-off views from the final database: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, the pin
+# file and the BIST macro map
+VIEWS        := $(OUT)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func bist shift
+$(STAMPS)/views.sum: $(OUT)/6_final.odb $(OUT)/6_final.gds flow/views.tcl flow/view_sdc.tcl flow/bist_map.tcl \
+                     flow/pin_table.py flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_$$corner.log; \
 	done
-	cp $(OUT)/6_final.gds $(OUT)/views/$(DESIGN).gds
-views: $(OUT)/views/$(DESIGN).lef
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode $(LAYOUT_RUN) flow/view_sdc.tcl 2>&1 | tee $(LOGS)/8_views_$$mode.log; \
+	done
+	$(LAYOUT_RUN) flow/bist_map.tcl 2>&1 | tee $(LOGS)/8_views_bist_map.log
+	$(PYTHON) flow/pin_table.py $(OUT)/6_final.def flow/pins.tcl $(VIEWS)/$(DESIGN)_pins.csv 2>&1 | tee $(LOGS)/8_views_pins.log
+	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/$(DESIGN).lef
 
 # Picture of the routed layout after the ECO
 $(OUT)/reports/$(ROUTED).png: $(OUT)/$(ROUTED).odb flow/picture.tcl
@@ -163,6 +174,33 @@ targets: $(OUT)/3_3_place.odb
 	else \
 	    grep -E '^(FAIL|OPEN)' $(LOGS)/3_7_targets_case.log; echo "target check caught the turned macro"; \
 	fi
+
+# Timing model against the flat layout at every corner, then the fast model against the slow layout, which must fail
+.PHONY: timing-model bist-map
+timing-model: $(VIEWS)/$(DESIGN).lef tests/model/port_timing.tcl tests/model/check_model.py
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(LAYOUT_RUN) tests/model/port_timing.tcl 2>&1 | tee $(LOGS)/9_port_timing_$$corner.log; \
+	    $(PYTHON) tests/model/check_model.py $(VIEWS)/$(DESIGN)_$$corner.lib $(OUT)/reports/port_timing_$$corner.csv \
+	        2>&1 | tee $(LOGS)/9_timing_model_$$corner.log; \
+	done
+	if $(PYTHON) tests/model/check_model.py $(VIEWS)/$(DESIGN)_fast.lib $(OUT)/reports/port_timing_slow.csv \
+	        > $(LOGS)/9_timing_model_case.log 2>&1; then \
+	    echo "model check passed the fast model against the slow layout"; exit 1; \
+	fi
+	grep '^FAIL  timing_model' $(LOGS)/9_timing_model_case.log
+	echo "model check caught the fast model against the slow layout"
+
+# BIST macro map against the interface document, then a copy with two macros swapped, which must fail on both
+bist-map: $(VIEWS)/$(DESIGN).lef tests/check_bist_map.py tests/cases/bist_map_swapped.sh doc/interface.rst
+	$(PYTHON) tests/check_bist_map.py $(VIEWS)/$(DESIGN)_bist_map.csv doc/interface.rst 2>&1 | tee $(LOGS)/9_bist_map.log
+	tests/cases/bist_map_swapped.sh $(VIEWS)/$(DESIGN)_bist_map.csv $(OUT)/reports/bist_map_swapped.csv
+	if $(PYTHON) tests/check_bist_map.py $(OUT)/reports/bist_map_swapped.csv doc/interface.rst \
+	        > $(LOGS)/9_bist_map_case.log 2>&1; then \
+	    echo "map check passed swapped macros"; exit 1; \
+	fi
+	grep '^FAIL  macro 1[26]:' $(LOGS)/9_bist_map_case.log
+	[ "$$(grep -c '^FAIL  macro 1[26]:' $(LOGS)/9_bist_map_case.log)" -eq 2 ]
+	echo "map check caught the swapped macros"
 
 # Sign-off of the finished layout, a run of several minutes, then the project's own checks
 signoff: $(OUT)/6_final.gds
