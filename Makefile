@@ -36,7 +36,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 
 layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all synth floorplan place cts route eco routed-check finish gds views picture targets signoff clean
+.PHONY: all synth floorplan place cts route eco routed-check bus-report finish gds views picture targets signoff clean
 all: finish gds
 
 # Content stamps: a stage runs again only when the bytes of its inputs change
@@ -130,6 +130,17 @@ $(OUT)/reports/route_timing.txt: $(OUT)/$(ROUTED).odb flow/report_timing.tcl $(S
 	cat $(OUT)/reports/$(ROUTED)_{func,bist,shift}.summary > $@
 routed-check: $(OUT)/reports/route_timing.txt
 	tests/check_routed.sh $(OUT) $(ROUTED)
+
+# Layers and wire delay of the cross-die buses on the routed layout, after the same report with a budget of 1 ps
+# and the record bus claimed for M2 and M3, which must fail on both
+bus-report: $(OUT)/$(ROUTED).odb flow/bus_report.tcl flow/bus_layers.tcl
+	if STAGE=$(ROUTED) BUS_CASE=tests/cases/bus_budget.tcl $(LAYOUT_RUN) flow/bus_report.tcl > $(LOGS)/5_7_bus_case.log 2>&1; then \
+	    echo "bus report passed a budget of 1 ps"; exit 1; \
+	fi
+	grep -q '^FAIL  bus_layers  .*over the budget of 1 ps' $(LOGS)/5_7_bus_case.log
+	grep -q '^FAIL  bus_layers  record: .* on M2-M3' $(LOGS)/5_7_bus_case.log
+	echo "bus report caught the budget of 1 ps and the record bus off its layers"
+	STAGE=$(ROUTED) $(LAYOUT_RUN) flow/bus_report.tcl 2>&1 | tee $(LOGS)/5_7_bus_report.log
 
 # Fill and final database
 $(STAMPS)/finish.sum: $(OUT)/$(ROUTED).odb flow/finish.tcl $(FLOW_COMMON)
