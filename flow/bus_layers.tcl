@@ -168,13 +168,26 @@ proc bus_find {bus} {
     dict create nets $nets starts $starts ends $ends
 }
 
-# Nets of a bus that span at least bus_min_span between their pins
+# Nets of a bus that take its layers: those that span at least bus_min_span between their pins and reach no
+# SRAM pin. A net into an SRAM keeps the router's layers, because it has to drop onto an M4 pin at the
+# densest edges of the die. Held to M6 and M7, the nets into the path table left 701 router violations over
+# its macros, and a write-data net into it (45 fF, 256 ps of slew at the pin) missed setup by 36 ps.
 proc bus_routed_nets {found} {
     set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set routed {}
     dict for {name net} [dict get $found nets] {
         set box [$net getTermBBox]
-        if {([$box dx] + [$box dy]) / $um >= $::bus_min_span} {
+        if {([$box dx] + [$box dy]) / $um < $::bus_min_span} {
+            continue
+        }
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
+                break
+            }
+        }
+        if {!$macro} {
             lappend routed $net
         }
     }
@@ -210,8 +223,8 @@ proc bus_find_all {} {
         set found [bus_find $bus]
         set bits [bus_bits $bus $found]
         set expected [expr {[dict get $::bus_table $bus bits] - [dict get $::bus_table $bus unused]}]
-        puts [format "bus %-14s %4d bits (table %d), %5d nets, %4d of them %.0f um or longer, layers %s" $bus $bits \
-            $expected [dict size [dict get $found nets]] [llength [bus_routed_nets $found]] $::bus_min_span \
+        puts [format "bus %-14s %4d bits (table %d), %5d nets, %4d of them on %s" $bus $bits \
+            $expected [dict size [dict get $found nets]] [llength [bus_routed_nets $found]] \
             [dict get $::bus_table $bus layers]]
         if {$bits != $expected} {
             puts "bus $bus: $bits bits found, $expected expected"

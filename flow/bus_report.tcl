@@ -230,7 +230,7 @@ foreach bus [dict keys $bus_table] {
 # Write the table
 set report [open $out/reports/bus_layers.txt w]
 puts $report "Cross-die buses of $stage at the slow corner with the 5% late derate, stage budget [format %.0f $bus_budget_ps] ps"
-puts $report "Length is over the bus nets of $bus_min_span um or longer; a stage runs from a driver through repeaters to a load."
+puts $report "Length is that of the nets that take the bus layers; a stage runs from a driver through repeaters to a load."
 puts $report ""
 puts $report [format "%-14s %-6s %5s %9s %6s   %-12s %8s %9s %8s  %s" Bus Range Nets "Length um" "In range" \
     "Stage layers" "Stage um" Repeaters "Delay ps" Result]
