@@ -48,9 +48,10 @@ set bus_table {
 # record_first in that bit, and record_data[249:248] are zero in both beats, so their buffer pins are tied.
 # record_valid reaches all four banks as one write enable.
 
-# Nets whose pins span less than this stay with the router: on any layer their delay is a few picoseconds,
-# and the upper pair would only add vias
-set bus_min_span 20.0
+# Nets whose pins span less than this stay with the router, since on M4 their wire takes a few picoseconds.
+# With 20 um, 1,845 nets held to the upper pair crowded the pairing logic between the engine row and the path
+# table with via stacks, and the detailed route left 326 violations there.
+set bus_min_span 50.0
 
 # Scan inputs of the flops, which belong to the chains and to no bus
 set bus_scan_pins {SI SE}
