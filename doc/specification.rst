@@ -419,6 +419,11 @@ The copy bus has its register stage at the centre of the engine row (x = 250 um)
 
 These lengths are estimates from the floorplan. The first placement reports the real net lengths and the slow-corner slack of each bus, and that run's record in ``runs/`` compares them with the table.
 
+Layers in the flow
+^^^^^^^^^^^^^^^^^^
+
+Before the first global route, the flow finds the nets of the four buses on the upper pair from the registers that drive them and the cells that they reach, and holds every such net whose pins span 50 um or more to M6 and M7, except the nets into SRAM pins, which drop onto M4 at the densest edges of the die and stay with the router like the buses of the lower pair. ``make bus-report`` gives the routed length of each of the four buses by layer and the wire delay of its longest stage at the slow corner against the 177 ps budget.
+
 Timing budgets
 --------------
 
