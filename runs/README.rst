@@ -209,10 +209,37 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      -
      -
      - 119,631
+   * - `bus_layers <bus_layers.rst>`_, bus nets of 20 um or more on M6 and M7, b11 placement
+     - detailed route, stopped at extraction
+     - -35.9 global route
+     - -3,053 global route
+     - 5.8 global route
+     - 69
+     - 701
+     - 54,628
+     - 119,631
+   * - `bus_layers <bus_layers.rst>`_, as before without the nets into SRAMs
+     - detailed route, stopped at extraction
+     - +16.7 global route
+     - 0 global route
+     - -9.8 global route
+     - 35
+     - 326
+     - 54,628
+     - 119,631
+   * - `bus_layers <bus_layers.rst>`_, bus nets of 50 um or more on M6 and M7, b11 placement
+     - detailed route, ECO
+     - +16.8 global route, +8.0 routed, +10.0 after the ECO
+     - 0 routed
+     - 20.5, shift 3.9
+     - 34
+     - 0
+     - 54,628
+     - 119,631
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation. The picture shows the placed layout of commit 7bfec8f and is made by
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the placed layout of commit 7bfec8f and is made by
 ``make picture``. The RTL is frozen at 0944253 (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: placed.png
