@@ -36,7 +36,7 @@ FLOW_COMMON := flow/common.tcl flow/config.mk tools/tools.mk
 
 layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: all synth floorplan place cts route eco routed-check bus-report finish gds views picture targets signoff clean
+.PHONY: all synth floorplan place cts route eco routed-check bus-report hold-offset finish gds views picture targets signoff clean
 all: finish gds
 
 # Content stamps: a stage runs again only when the bytes of its inputs change
@@ -141,6 +141,14 @@ bus-report: $(OUT)/$(ROUTED).odb flow/bus_report.tcl flow/bus_layers.tcl
 	grep -q '^FAIL  bus_layers  record: .* on M2-M3' $(LOGS)/5_7_bus_case.log
 	echo "bus report caught the budget of 1 ps and the record bus off its layers"
 	STAGE=$(ROUTED) $(LAYOUT_RUN) flow/bus_report.tcl 2>&1 | tee $(LOGS)/5_7_bus_report.log
+
+# Hold slack of the flow against a sign-off run's, endpoint by endpoint, which sets HOLD_MARGIN_PS:
+# make hold-offset SIGNOFF_OUT=FOLDER, where FOLDER holds a sign-off run of this layout's slack check
+HOLD_LIST_PS ?= 60
+hold-offset: $(OUT)/$(ROUTED).odb flow/hold_endpoints.tcl flow/hold_offset.py
+	test -d "$(SIGNOFF_OUT)/timing" || { echo "hold-offset: SIGNOFF_OUT must name a sign-off run with its timing"; exit 1; }
+	STAGE=$(ROUTED) MODE=flow HOLD_LIST_PS=$(HOLD_LIST_PS) $(LAYOUT_RUN) flow/hold_endpoints.tcl 2>&1 | tee $(LOGS)/5_6_hold_endpoints.log
+	$(PYTHON) flow/hold_offset.py $(OUT)/reports/$(ROUTED)_flow_hold_endpoints.tsv $(SIGNOFF_OUT) | tee $(OUT)/reports/hold_offset.txt
 
 # Fill and final database
 $(STAMPS)/finish.sum: $(OUT)/$(ROUTED).odb flow/finish.tcl $(FLOW_COMMON)

@@ -61,7 +61,10 @@ export CTS_BUFFER      := BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export MACRO_CLOCK_LEAD_PS := 85
 export EGRESS_CLOCK_LEAD_PS := 40
-export HOLD_MARGIN_PS := 20
+# Hold repair aims 8 ps past zero: sign-off read at most 6.0 ps less hold slack than the routed flow on the
+# endpoints that the repair holds at its margin, over two layouts (make hold-offset), and 2 ps of guard covers
+# what that largest offset moved between them. At 20 ps the repairs added 39,000 buffers.
+export HOLD_MARGIN_PS := 8
 # Routed repair aims past zero, since sign-off read 1 to 2 ps less slack than the router's extraction
 export SETUP_MARGIN_PS := 10
 
