@@ -13,6 +13,8 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER
 # M6 takes less derating: with 0.25 every edge over its adjusted capacity still had free tracks, and
 # detailed routing routed all of them with no violation
 set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
+
+# Keep the cross-die buses on the layers of their delay budget
 source flow/bus_layers.tcl
 source $::env(NET_LAYERS_HOOK)
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
