@@ -1298,6 +1298,9 @@ module smb_extractor_tb;
     wait_quiet();
     check_counters();
     exchange(150);
+
+    note("READ responses cut inside their copies, then their flows end");
+    test_dropped_responses();
   endtask
 
   // Compounds in one segment and split across segments
