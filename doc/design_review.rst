@@ -1,7 +1,7 @@
 smb_extractor design review
 ===========================
 
-The plan of smb_extractor was reviewed against concrete cases before design work began, and a second review of the plan against the requirements gave findings 13 to 17. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
+The plan of smb_extractor was reviewed against concrete cases before design work began, and a second review of the plan against the requirements gave findings 13 to 17. Findings 18 and 19 came up when the drop of cut elements was checked against the RTL after the freeze. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
 
 Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is made on the routed netlist as well as on the RTL. Flow runs are recorded in ``runs/``.
 
@@ -99,5 +99,15 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
      - serious
      - Held already. A BIST start is a write to ``BIST_CONTROL`` through the request and acknowledge level handshake of the core registers, whose request and acknowledge are idle and reset at 0. The core takes no request until its sweep after a reset has ended.
      - ``+test=bist_resets`` (fabric reset alone and core reset alone after a BIST run, and a ``BIST_CONTROL`` write cut by each reset), AHB unit bench
+   * - 18
+     - A READ response ends its segment 56 bytes in, and its flow then ends. Its lookup had left at byte 32, so its record came out, while the plan dropped such an element without a record.
+     - minor
+     - The record stands. The pairing latency rests on a lookup from the first 32 bytes, so a record once offered cannot be withdrawn, and every field that it carries arrived before the cut. The interface gives what a dropped element leaves for each number of bytes that arrived: nothing before byte 24, a count in ``SLOT_TIMEOUTS`` from byte 24 on, and a response's record from byte 32 on. Requests and the FileId of a CREATE response still need the whole copy.
+     - ``+test=slots`` and ``+test=dropped_responses`` (READ responses ended after 20 to 128 bytes, with both sides of bytes 24 and 32, and a CREATE response ended 4 bytes short whose FileId then gives no path)
+   * - 19
+     - A CREATE response with Status 0 ends its segment after byte 32, and its flow then ends. Its record is sent, but no FileId command follows, so the path slot that its request parked is neither moved nor freed. After about 510 such drops no CREATE request finds a path slot until a core reset or BIST.
+     - serious where segments are lost
+     - Open, since the RTL is frozen, and the interface states the lost slot. The fix would have the engine send a kind 5 command for a dropped CREATE response whose lookup has left, and pairing free the slot that its tag memory holds for that tag, as it does for a dropped CREATE request.
+     - No test yet, because the lost slot shows at the ports only once the path table is full of parked slots
 
 The review also recomputed these and found them sound: the macro area (34,955 um2) and the 400 x 200 um outline (61.8% utilization), the north row's width (362.8 um) and height, the 855 south and 133 west pins, the SRAM read and input budgets, fast-corner hold at the SRAM inputs with the early macro clock (about 3 ps of margin at a 60 ps offset, so the tree aims at the upper end), port-register skew, the BIST cycles (6,400) and group power, scan balance and the bound on the crossings.

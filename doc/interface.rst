@@ -160,9 +160,33 @@ Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command i
 Slots and copies
 ----------------
 
-A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or once it has waited at least ``SLOT_AGE`` x 1,024 core cycles and at most twice that; its element is then dropped and counted in ``SLOT_TIMEOUTS``. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
+A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or once it has waited at least ``SLOT_AGE`` x 1,024 core cycles and at most twice that. The slot is then counted in ``SLOT_TIMEOUTS`` and its element is dropped, with the outcome given below. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
 
-A segment may also end inside the first 32 bytes of an element's SMB2 header. The element then takes its slot only when the header is complete, and the header bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free.
+A segment may also end before byte 24 of an element, where NextCommand ends. The element then takes its slot only when those 24 bytes are in, and the bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free. A header store is freed at the flow's ``flow_end`` segment or by age like a slot, but is not counted.
+
+Each part of the decode waits only for the bytes that it reads. A response is looked up in the pending table as soon as its first 32 bytes are in its slot, because every field of the lookup (Status, Command, Flags and MessageId) lies there, and the pairing latency of 19 cycles could not be met if the lookup waited for the rest of the copy. Requests, and the FileId of a CREATE response, are decoded only when the whole copy is in, even where their fields end earlier (at byte 95 of a READ or WRITE request, at byte 143 of a CREATE response). When a waiting element is dropped, what you see therefore depends on how many of its bytes arrived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes of the element that arrived
+     - Counted in
+     - A response
+     - A request
+   * - 1 to 23
+     - nothing
+     - No lookup and no record
+     - Not entered
+   * - 24 to 31
+     - ``MESSAGE_COUNT``, ``SLOT_TIMEOUTS``
+     - No lookup and no record
+     - Not entered
+   * - 32 up to the end of its copy
+     - ``MESSAGE_COUNT``, ``SLOT_TIMEOUTS``
+     - Paired as if it were complete, so its record is sent (or it counts in ``INTERIM_COUNT`` or ``UNPAIRED_RESPONSES``). The FileId of a CREATE response is not taken.
+     - Not entered
+
+The record of a response that is cut after its first 32 bytes stands, because it carries only fields that arrived before the cut and fields kept from the request. You get the operation with the server's answer, and its request does not stay in the table as if it had gone unanswered. A response that is dropped before its lookup leaves its request in the table until a later response pairs with it or the entry is replaced. A request that is not entered makes its response count in ``UNPAIRED_RESPONSES``. A CREATE response whose FileId is not taken leaves that file out of the path table, so the file's later requests carry its FileId but no path. Note that the path slot of its CREATE request then stays parked until the next core reset or BIST, so each such drop leaves the path table one slot smaller.
 
 Decoding
 --------
@@ -414,7 +438,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RO
      - 0
-     - Cut elements dropped at flow end or by age
+     - Slots released at flow end or by age before their copy was complete, whether or not a record was sent
    * - 0x0038
      - ``PENDING_EVICTIONS``
      - core

@@ -117,7 +117,7 @@ Front end to engines
      - With this write, all ``start_length`` bytes are written
    * - ``drop_valid``, ``drop_slot``
      - 1, 2
-     - A waiting cut element is dropped; the engine releases the slot without decoding it
+     - A waiting cut element is dropped; the engine sends no further command for it and releases the slot
    * - ``release_valid``, ``release_slot``
      - 1, 2
      - From the engine: the slot is free again

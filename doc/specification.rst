@@ -651,7 +651,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=reset_lengths +seed=3``
      - Both resets at their minimum lengths (7 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
    * - ``+test=slots``
-     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, and eight more cut elements than slots
+     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, and responses whose flows end inside their copies
    * - ``+test=compound``
      - Compounds in one segment and split across segments, and both flows of one connection with a cut WRITE on one and the other's segment between
    * - ``+test=paths``
@@ -665,6 +665,6 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
-The testbench also has a mode outside this list, ``+test=dropped_responses``, in which READ responses are cut inside their copies and their flows then end. The interface document requires no record for them, and the current RTL sends one, so the mode fails and is listed as a miss in the README.
+The slots run ends with the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path.
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.

@@ -2163,25 +2163,61 @@ module smb_extractor_tb;
     exchanges_beside_held_slots(400, 420);
   endtask
 
-  // READ responses cut inside their copy and dropped at their flow's end, each with its request
-  // waiting. The interface document drops such an element, so no record may come out.
+  // Responses whose flows end inside their copies. A response is looked up from its first 32 bytes,
+  // so it keeps its record when the cut comes later and has none when it comes earlier. A slot is
+  // taken from byte 24 on, so only a cut from there on counts in SLOT_TIMEOUTS.
   task automatic test_dropped_responses();
-    for (int k = 0; k < 4; k++) begin
+    int heads[11] = '{56, 72, 88, 104, 20, 28, 31, 12, 24, 32, 16};
+    int tails[11] = '{0, 24, 0, 24, 0, 0, 0, 8, 7, 0, 16};
+    bit [127:0] file_id = random_file_id();
+    byte_queue response;
+    segment finish;
+
+    foreach (heads[k]) begin
       int connection = 470 + k;
-      int cut = 60 + 16 * k;
-      byte_queue response;
+      int received = heads[k] + tails[k];
+      longint records = model.record_count + (received >= 32 ? 1 : 0);
+      longint timeouts = model.slot_timeouts + (received >= 24 ? 1 : 0);
       send_markers(connection, 1, 0);
-      send_bytes(2 * connection, single(read_request(64'hE000 + k, random_file_id(), 4096, 0, 124)));
+      send_bytes(2 * connection, single(read_request(64'hE000 + 64'(k), random_file_id(), 4096, 0, 124)));
       ripen();
-      response = single(simple_response(COMMAND_READ, 64'hE000 + k, 200));
-      send_cut(2 * connection + 1, response, cut);
+      response = single(simple_response(COMMAND_READ, 64'hE000 + 64'(k), 200));
+      send_cut(2 * connection + 1, response, 4 + heads[k]);
       wait_sent();
       core_cycles(100);
-      expect_register(REG_MESSAGE_COUNT + 16'd4, model.record_count, $sformatf("RECORD_COUNT with a response cut %0d bytes in", cut));
-      end_holder(2 * connection + 1, response, cut, k[0]);
+
+      // End the flow with the next tails[k] bytes of the response
+      finish = new(2 * connection + 1, 0, 1);
+      for (int i = 0; i < tails[k]; i++) finish.data.push_back(response[4 + heads[k] + i]);
+      send(finish);
       settle();
+      note($sformatf("READ response ended after %0d of its bytes", received));
+      if (model.record_count != records || model.slot_timeouts != timeouts)
+        fail($sformatf("the model gives %0d records and %0d timeouts for a response ended after %0d bytes, expected %0d and %0d",
+                       model.record_count, model.slot_timeouts, received, records, timeouts));
+      expect_register(REG_MESSAGE_COUNT + 16'd4, 32'(records), $sformatf("RECORD_COUNT with a response ended after %0d bytes", received));
+      expect_register(REG_SLOT_TIMEOUTS, 32'(timeouts), $sformatf("SLOT_TIMEOUTS with a response ended after %0d bytes", received));
       check_counters();
     end
+
+    // A CREATE response ended after its FileId but before its copy ends keeps its record, but its
+    // FileId is never taken, so a later READ on that FileId has no path
+    note("CREATE response ended 4 bytes before its end");
+    send_markers(482, 1, 0);
+    send_bytes(964, single(create_request(64'hE100, "dropped\\created.txt")));
+    ripen();
+    response = single(create_response(64'hE100, file_id));
+    send_cut(965, response, response.size() - 4);
+    wait_sent();
+    core_cycles(100);
+    send_markers(482, 0, 1);
+    settle();
+    send_markers(483, 1, 0);
+    send_bytes(966, single(read_request(64'hE200, file_id, 4096, 0, 124)));
+    ripen();
+    send_bytes(967, single(simple_response(COMMAND_READ, 64'hE200, 124)));
+    settle();
+    check_counters();
   endtask
 
   // Test selection

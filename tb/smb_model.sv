@@ -150,6 +150,7 @@ package smb_model_pkg;
     bit holds_slot = 0;
     bit holds_store = 0;
     bit store_refused = 0;
+    path_slot move_slot;
 
     function void restart();
       state = FRAME_HEADER;
@@ -345,6 +346,10 @@ package smb_model_pkg;
              command == COMMAND_WRITE;
     endfunction
 
+    function bit is_response(flow_state state);
+      return state.element[16][0];
+    endfunction
+
     function void release_slot(flow_state state);
       if (state.holds_slot) held_slots--;
       state.holds_slot = 0;
@@ -370,11 +375,11 @@ package smb_model_pkg;
       held_slots++;
     endfunction
 
-    // A segment that ends inside an element's header needs a header store, and one with its copy open
-    // keeps its slot
+    // A segment that ends before an element's NextCommand needs a header store, and one with its copy
+    // open keeps its slot
     function void end_segment(int flow, flow_state state);
       if (state.state != FRAME_ELEMENT || state.dropped) return;
-      if (state.element_position > 0 && state.element_position < 32 && !state.holds_store &&
+      if (state.element_position > 0 && state.element_position < 24 && !state.holds_store &&
           !state.store_refused) begin
         if (held_stores >= 2) begin
           state.store_refused = 1;
@@ -434,6 +439,7 @@ package smb_model_pkg;
       state.command = -1;
       state.dropped = 0;
       state.store_refused = 0;
+      state.move_slot = null;
     endfunction
 
     function void skip_rest(flow_state state);
@@ -496,13 +502,17 @@ package smb_model_pkg;
         end
         state.element_length = next_command != 0 ? next_command : state.element_available;
         state.command = int'(field(state, 12, 2));
-      end
 
-      // Take a slot when the header is complete
-      if (state.element_position == 32) begin
+        // Take a slot once NextCommand is in
         release_store(state);
         if (state.element_length >= 64 && is_decoded(state.command) && !state.dropped) take_slot(flow, state);
         state.store_refused = 0;
+      end
+
+      // Look a response up from its first 32 bytes, so a later cut leaves its record standing
+      if (state.element_position == 32 && state.element_length >= 64 && is_decoded(state.command) &&
+          !state.dropped && is_response(state)) begin
+        decode_element(flow, state);
       end
 
       // Decode once the copied bytes are complete
@@ -510,7 +520,8 @@ package smb_model_pkg;
         copy_length = state.element_length < 256 ? state.element_length : 256;
         if (state.element_position == copy_length && is_decoded(state.command) && !state.dropped) begin
           release_slot(state);
-          decode_element(flow, state);
+          if (is_response(state)) move_created(state);
+          else decode_element(flow, state);
         end
       end
 
@@ -677,26 +688,10 @@ package smb_model_pkg;
       expected[flow].push_back(record);
       match(flow);
 
-      // Copy a created file's slot into its FileId's set and free the parked slot
+      // A created file's slot moves once its FileId is in, and a failed CREATE frees it at once
       if (state.command == COMMAND_CREATE && slot != null) begin
-        if (status == STATUS_SUCCESS) begin
-          path_slot copy = new();
-          slot.has_file_id = 1;
-          slot.file_id = field(state, 128, 16);
-          copy.has_path = slot.has_path;
-          copy.path_length = slot.path_length;
-          copy.path = slot.path;
-          copy.has_file_id = 1;
-          copy.file_id = slot.file_id;
-          copy.moved = 1;
-          if (known.exists(copy.file_id)) free_slot(known[copy.file_id]);
-          allocate_slot();
-          known[copy.file_id] = copy;
-          free_slot(slot);
-          slot.kept = 1;
-        end else begin
-          free_slot(slot);
-        end
+        if (status == STATUS_SUCCESS) state.move_slot = slot;
+        else free_slot(slot);
 
       // Free the closed slot and the FileId's own slot
       end else if (state.command == COMMAND_CLOSE && slot != null) begin
@@ -704,6 +699,28 @@ package smb_model_pkg;
         free_slot(slot);
         if (known.exists(closed_id)) free_slot(known[closed_id]);
       end
+    endfunction
+
+    // Copy a created file's slot into its FileId's set and free the parked slot. A CREATE response
+    // that is dropped before its copy ends never gets here, and its slot stays parked.
+    function void move_created(flow_state state);
+      path_slot slot = state.move_slot;
+      path_slot copy = new();
+      if (slot == null) return;
+      state.move_slot = null;
+      slot.has_file_id = 1;
+      slot.file_id = field(state, 128, 16);
+      copy.has_path = slot.has_path;
+      copy.path_length = slot.path_length;
+      copy.path = slot.path;
+      copy.has_file_id = 1;
+      copy.file_id = slot.file_id;
+      copy.moved = 1;
+      if (known.exists(copy.file_id)) free_slot(known[copy.file_id]);
+      allocate_slot();
+      known[copy.file_id] = copy;
+      free_slot(slot);
+      slot.kept = 1;
     endfunction
 
     // Record port: records of one flow may leave in any order, so pair them by MessageId
