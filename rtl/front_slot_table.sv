@@ -200,30 +200,32 @@ module front_slot_table #(
     end
   end
 
+  // Take the first engine at or after the round-robin pointer, else the first engine. Each engine
+  // compares its own index with the pointer instead of being read at an index formed from it, so no
+  // pointer value can select past the engines.
   always_comb begin
     pick_valid = 1'b0;
     pick_window = 1'b0;
     pick_engine = 4'd0;
-    for (int i = ENGINES - 1; i >= 0; i--) begin
-      int e;
-      e = int'(round_robin) + i;
-      if (e >= ENGINES) begin
-        e = e - ENGINES;
-      end
+    for (int e = ENGINES - 1; e >= 0; e--) begin
       if (engine_queue[e]) begin
         pick_valid = 1'b1;
         pick_engine = 4'(e);
       end
     end
-    for (int i = ENGINES - 1; i >= 0; i--) begin
-      int e;
-      e = int'(round_robin) + i;
-      if (e >= ENGINES) begin
-        e = e - ENGINES;
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (engine_queue[e] && 4'(e) >= round_robin) begin
+        pick_engine = 4'(e);
       end
+    end
+    for (int e = ENGINES - 1; e >= 0; e--) begin
       if (engine_window[e]) begin
-        pick_valid = 1'b1;
         pick_window = 1'b1;
+        pick_engine = 4'(e);
+      end
+    end
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (engine_window[e] && 4'(e) >= round_robin) begin
         pick_engine = 4'(e);
       end
     end
