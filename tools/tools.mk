@@ -20,8 +20,9 @@ equivalence_ref  = $(SYNTH_TOOL) ref --top $(RTL_TOP) $(foreach lib,$(LIBS_SLOW)
 equivalence_job  = printf '%s\n' "$$EQUIV_JOB" > $(1)/job.yaml
 EQUIV_RUN        = $(EQUIV_TOOL) --config job.yaml
 
-# Job of the check. The reference's findings name unknown values (reads past the three engine queues), so an x of
-# the RTL may take any value. With two clocks the glitch rule is off, and the crossings are left to sign-off.
+# Job of the check. The reference's findings name no unknown value since the slot table's engine choice is
+# bounded, and an x of the RTL would still take any value. With two clocks the glitch rule is off, and the
+# crossings are left to sign-off.
 define EQUIV_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
