@@ -4,6 +4,7 @@ DESIGN      := smb_extractor
 BUILD       ?= build
 DESIGN_JSON ?= design.json
 THREADS     ?= 4
+SIGNOFF_JOBS ?= 8
 PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 
@@ -223,9 +224,10 @@ bist-map: $(VIEWS)/$(DESIGN).lef tests/check_bist_map.py tests/cases/bist_map_sw
 	[ "$$(grep -c '^FAIL  macro 1[26]:' $(LOGS)/9_bist_map_case.log)" -eq 2 ]
 	echo "map check caught the swapped macros"
 
-# Sign-off of the finished layout, a run of several minutes, then the project's own checks
+# Sign-off of the finished layout, a run of some three hours at 8 jobs, then the project's own checks. The jobs
+# are set apart from THREADS, so that the layout stays that of the flow's 4 threads.
 signoff: $(OUT)/6_final.gds
-	signoff run -j $(THREADS) -D build=$(BUILD) signoff/smb_extractor.toml; echo $$? > $(OUT)/signoff.status
+	signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) signoff/smb_extractor.toml; echo $$? > $(OUT)/signoff.status
 	$(MAKE) -k checks
 	exit $$(cat $(OUT)/signoff.status)
 
@@ -242,7 +244,7 @@ CELL_MODELS  := $(SIM)/asap7_cells.v
 MACRO_MODELS := $(wildcard models/*.v)
 .PHONY: checks scan-sim reset-sim-rtl reset-sim slvt-share ir-groups equivalence equivalence-case
 
-checks: scan-sim reset-sim slvt-share equivalence-case ir-groups
+checks: scan-sim reset-sim slvt-share equivalence-case ir-groups timing-model bist-map bus-report
 
 # Netlists of the routed and the finished layout
 $(OUT)/$(ROUTED).v: $(OUT)/$(ROUTED).odb flow/write_netlist.tcl

@@ -209,7 +209,7 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      -
      -
      - 119,631
-   * - `bus_layers <bus_layers.rst>`_, bus nets of 20 um or more on M6 and M7, b11 placement
+   * - `bus_layers <bus_layers.rst>`_, bus nets of 20 um or more on M6 and M7, R0 placement
      - detailed route, stopped at extraction
      - -35.9 global route
      - -3,053 global route
@@ -227,7 +227,7 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 326
      - 54,628
      - 119,631
-   * - `bus_layers <bus_layers.rst>`_, bus nets of 50 um or more on M6 and M7, b11 placement
+   * - `bus_layers <bus_layers.rst>`_, bus nets of 50 um or more on M6 and M7, R0 placement
      - detailed route, ECO
      - +16.8 global route, +8.0 routed, +10.0 after the ECO
      - 0 routed

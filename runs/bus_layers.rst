@@ -5,7 +5,7 @@ The specification puts four cross-die buses on M6 and M7: the engine command lin
 the path table, the record build to the egress buffer and the BIST bus of the path table. Until this run the
 router chose their layers. ``flow/bus_layers.tcl`` now finds their nets from the registers that drive them and
 holds them to M6 and M7 before the first global route. These runs took the placed and clock-tree database of the
-b11 build (RTL of 0944253, 119,631 cells) and ran global route, detailed route and the ECO again. The last
+rebuild R0 of the fourth pass (`fifth_pass <fifth_pass.rst>`_, RTL of 0944253, 119,631 cells) and ran global route, detailed route and the ECO again. The last
 took 6.5 minutes on 4 threads from the global route to the report.
 
 Attempts
@@ -18,7 +18,7 @@ table. The worst path ended in such a net (45 fF, 256 ps of slew at ``wd_in[198]
 shorts, so the run ended there.
 
 The second attempt left every net that reaches an SRAM pin to the router (1,845 nets). The global route matched
-b11 (35 tracks, +16.7 ps), but the detailed route still left 326 violations between the engine row and the path
+R0 (35 tracks, +16.7 ps), but the detailed route still left 326 violations between the engine row and the path
 table (x = 320 to 360 um, y = 100 to 140 um), where the pairing logic sits, and 233 of their 514 markers were on
 held nets.
 
@@ -34,9 +34,9 @@ Results
    :header-rows: 1
 
    * - Bus
-     - On M6 and M7, b11
+     - On M6 and M7, R0
      - On M6 and M7, held
-     - Longest stage, b11 (ps)
+     - Longest stage, R0 (ps)
      - Longest stage, held (ps)
    * - Engine command links
      - 56.1%
@@ -60,13 +60,13 @@ Results
      - 326.3
 
 The shares are over the same held nets in both layouts. The routed results, from ``make routed-check`` with this
-branch's constraints on both databases:
+constraints of commit 6c506d7 on both databases:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - b11
+     - R0
      - Held
    * - Setup, func and bist (ps)
      - 10.2 and 10.4
@@ -84,7 +84,7 @@ branch's constraints on both databases:
      - 0
      - 0
 
-The b11 layout was repaired against a later scan-input hold bound, so its shift-mode hold is no measure of the
+The R0 layout was repaired against a later scan-input hold bound, so its shift-mode hold is no measure of the
 layers. The held layout spends the same setup slack, within 0.4 ps.
 
 Stage delays
@@ -108,4 +108,4 @@ Not checked
 
 The five buses of the lower pair are not in the table and keep the router's layers. The bus delays were measured
 at the slow corner alone, the layouts were not finished to GDS, and the sign-off command was not run on them. The
-run used one placement, b11's.
+run used one placement, that of R0.
