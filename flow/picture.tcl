@@ -14,6 +14,6 @@ gui::show "
     gui::set_display_controls Nets/Power visible false
     gui::set_display_controls Nets/Ground visible false
     gui::set_display_controls Instances/* visible true
-    save_image -resolution 0.25 $image
+    save_image -resolution 0.5 $image
 " false
 puts "wrote $image"

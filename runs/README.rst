@@ -236,11 +236,64 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 54,628
      - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R0, rebuild of 7148ab3
+     - detailed route, ECO, fill, GDS
+     - +6.4 placed, +10.2 after the ECO
+     - 0
+     - 21.6 (flow); sign-off -20.4 shift
+     - 35
+     - 0
+     - 54,628
+     - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R1, chains from core_clk, SRAM M6 at 5.4 um
+     - detailed route, ECO, fill, GDS
+     - +22.1 placed, +5.1 after the ECO
+     - 0
+     - 20.1 (flow); sign-off +18.0
+     - 7
+     - 0
+     - 54,607
+     - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R2, R1 with an 8 ps hold margin
+     - detailed route, ECO, fill, GDS
+     - +10.4 after the ECO; sign-off +13.8
+     - 0
+     - 10.2 (flow); sign-off +9.9
+     - 6
+     - 0
+     - 54,607
+     - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R3, west pin spacing
+     - detailed route, ECO, fill, GDS
+     - +10.2 placed, +10.8 after the ECO
+     - 0
+     - 10.2 (flow)
+     - 15
+     - 0
+     - 54,675
+     - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R4, placer with the routing derating (not kept)
+     - detailed route, ECO, fill, GDS
+     - +6.0 placed, +10.8 after the ECO
+     - 0
+     - 10.2 (flow)
+     - 20
+     - 0
+     - 54,514
+     - 119,631
+   * - `fifth_pass <fifth_pass.rst>`_ R5, commit 23d6e9b
+     - detailed route, ECO, fill, GDS
+     - +15.3 placed, +10.0 after the ECO
+     - 0
+     - 10.3 (flow)
+     - 38
+     - 0
+     - 54,753
+     - 118,587
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the placed layout of commit 7bfec8f and is made by
-``make picture``. The RTL is frozen at 0944253 (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout after the ECO of the release and is made by ``make picture``. The RTL is frozen at 0944253 (`rtl_freeze <rtl_freeze.rst>`_).
 
-.. image:: placed.png
+.. image:: layout.png
    :width: 100%
