@@ -65,8 +65,14 @@ foreach {group clock names} [concat $groups {reset core_clk core_rst_n}] {
                 } else {
                     set value $arrival
                 }
-                puts $file [format "%s,%s,%s,%s,%.3f,%d" $group $name [get_name [get_property $end endpoint_clock]] $check \
-                    $value [$end is_path_delay]]
+                # A path under a set_max_delay that ignores clock latency, such as the last chain's fabric_clk
+                # flop into scan_out[15], ends on no clock, so it is named by the clock that launches it
+                set end_clock [get_property $end endpoint_clock]
+                if {$end_clock eq ""} {
+                    set end_clock [get_property $end startpoint_clock]
+                }
+                set clock_name [expr {$end_clock eq "" ? "none" : [get_name $end_clock]}]
+                puts $file [format "%s,%s,%s,%s,%.3f,%d" $group $name $clock_name $check $value [$end is_path_delay]]
                 incr rows
             }
         }
