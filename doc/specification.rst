@@ -59,6 +59,8 @@ The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 G
 
 An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
+The block takes TCP segments of any size from 1 to 9,000 bytes of payload, the largest that a jumbo frame carries. The throughput of 64 bytes a cycle with no stall is required for every segment size at the sustained header spacing, and the bursts run checks it at 512, 1,000, 1,448, 1,460, 4,000 and 9,000 bytes and at sizes drawn from 384 to 9,000 bytes (384 bytes is one element at the spacing of three engines). The current copy channel meets it at 4,000 and 9,000 bytes only, so that run is a listed miss.
+
 Memories
 --------
 
@@ -662,7 +664,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing and line-rate segments of flows in one context bank
+     - CLOSE and READ response bursts at the header spacing and line-rate segments of flows in one context bank, then sustained READ responses and the CREATE, READ, WRITE and CLOSE mix back to back at segments of 512 to 9,000 bytes with no stall allowed
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
