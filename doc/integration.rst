@@ -239,11 +239,10 @@ The GDS is the one that sign-off reads. The kit has no layout for its SRAM macro
 Known open items
 ----------------
 
-The figures below are placeholders, filled from the final runs.
+The open items of the block, with their figures and causes, are listed in the README and in ``signoff/pending``. Those that bear on integration are these:
 
-* Shift-mode hold from ``scan_in[0]`` into the first flop of chain 0, a ``fabric_clk`` flop: ``[FIGURE: worst shift-mode hold slack, ps, slow and fast corner]``.
-* The model's one pessimistic hold arc, on ``s_axis_tvalid``: ``[FIGURE: model minus flat, ps, per corner]``.
-* The pin spans and the west pitch of the layout against *smb_extractor specification*, section Pins: ``[FIGURE: ingress span, record span, west span and pitch, um]``.
-* Static IR drop of the final layout on each rail: ``[FIGURE: VDD %, VSS %]``.
-* Setup and hold slack of the final layout in each mode at sign-off: ``[FIGURE: func, bist, shift, slow and fast, ps]``.
-* Sign-off verdict of the database that the views were written from: ``[RESULT: sign-off verdict and run]``.
+* Sustained traffic stalls ``s_axis_tready`` at segments of 512 to 1,460 bytes (77 stall cycles over the bursts run's 1,000-byte streams), so the reassembly block sees back-pressure under sustained small-segment traffic that the specification does not allow. At 4,000 and 9,000 bytes the port takes 64 bytes a cycle.
+* A successful CREATE response dropped after its first 32 bytes keeps its path-table slot until the next core reset or BIST. Reset the core from time to time where segments are often lost.
+* On the layout of commit 23d6e9b the slow model is pessimistic by up to 6.9 ps (the latest AHB outputs) and 5.2 ps (ingress hold), within the check's 8 ps, and nowhere optimistic by more than 0.01 ps.
+* The paths of ``core_rst_n`` and ``scan_out[15]`` (the last chain ends on a ``fabric_clk`` flop) lie under the reset and crossing ``set_max_delay`` exceptions and are not in the model. Time them from the mode SDCs on the flat netlist.
+* Static IR drop of the block is 2.18% of the supply with the grid fed at its M9 pins (layout R1 of the fifth pass), inside the block's 3% share.
