@@ -135,6 +135,13 @@ scheme = "qualified"
 from = ["u_ahb_regs.read_data_q"]
 reason = "core read data, held from the core's serve until hrdata takes it on the synchronized acknowledge from u_acknowledge_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "every chain starts on core_clk, so the last one ends on a fabric_clk flop that drives scan_out[15]; the tester reads scan_out only in shift mode, where both clocks come from one source and the path is timed, and in func and bist the port carries no data"
+
 # Power of each accessed macro, the specification's estimates
 [power]
 macro_mw.fakeram7_256x256 = 2.0
