@@ -116,6 +116,13 @@ modes = ["shift"]
 reason = "test_mode takes the core reset straight from its pin, and the tester drives it as a timed input in shift mode"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "every chain starts on core_clk, so the last one ends on a fabric_clk flop that drives scan_out[15]; the tester reads scan_out only in shift mode, where both clocks come from one source and the path is timed, and in func and bist the port carries no data. The entry stands ahead of the AHB entries so that it takes every path into scan_out"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.acknowledge_q*", "u_ahb_regs.core_ready_q*", "u_ahb_regs.bist_busy_q*", "u_ahb_regs.bist_done_q*", "u_ahb_regs.bist_fail_q*"]
 reason = "core status levels into the fabric domain through two-flop synchronizers"
@@ -134,13 +141,6 @@ reason = "fields of a core register access, held from before the request rises u
 scheme = "qualified"
 from = ["u_ahb_regs.read_data_q"]
 reason = "core read data, held from the core's serve until hrdata takes it on the synchronized acknowledge from u_acknowledge_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "every chain starts on core_clk, so the last one ends on a fabric_clk flop that drives scan_out[15]; the tester reads scan_out only in shift mode, where both clocks come from one source and the path is timed, and in func and bist the port carries no data"
 
 # Power of each accessed macro, the specification's estimates
 [power]
