@@ -1,7 +1,7 @@
 smb_extractor design review
 ===========================
 
-The plan of smb_extractor was reviewed against concrete cases before design work began, and a second review of the plan against the requirements gave findings 13 to 17. Findings 18 and 19 came up when the drop of cut elements was checked against the RTL after the freeze. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
+The plan of smb_extractor was reviewed against concrete cases before design work began, and a second review of the plan against the requirements gave findings 13 to 17. Findings 18 and 19 came up when the drop of cut elements was checked against the RTL after the freeze, and findings 20 to 24 are those of a fresh review of the changed copy channel and dispatcher, given only the requirements and the plan. Each case was worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards), and only faults that a case could show were kept. The plan was then changed as the table says, and *smb_extractor specification*, *smb_extractor interface* and *smb_extractor microarchitecture* describe the changed design.
 
 Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is made on the routed netlist as well as on the RTL. Flow runs are recorded in ``runs/``.
 
@@ -109,5 +109,30 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
      - serious where segments are lost
      - Open, since the RTL is frozen, and the interface states the lost slot. The fix would have the engine send a kind 5 command for a dropped CREATE response whose lookup has left, and pairing free the slot that its tag memory holds for that tag, as it does for a dropped CREATE request.
      - No test yet, because the lost slot shows at the ports only once the path table is full of parked slots
+   * - 20
+     - Segments shorter than one element at the sustained spacing. At 256-byte segments with 384-byte messages the segment walker needs about 7 cycles for every 6 beats (a load and a segment end every 1.5 segments, an event and three cycles of advance), and back-to-back one-beat segments take at least two walker cycles a beat, so the 8-beat ring overruns within about 8 segments.
+     - serious
+     - Open. The plan states 64 bytes a cycle for 1 to 9,000 bytes, and the bursts run checks 384 to 9,000 bytes only. A walker that costs at most two cycles a segment (the load folded into the first beat) would meet the specification's own bound of one 400GbE segment every 2.37 cycles.
+     - Not yet: the bursts run has no size below 384 bytes
+   * - 21
+     - A cut header held in a header store for long (its flow quiet) blocks the deferred window of every other element, so busy channels copy all 16 words through lanes. An element that spans 33 lanes reads its own carry lane's macro in its last step, and elements two apart read the same macros every cycle at 6-cycle spacing: 17 writes plus a lost cycle fill the 18-cycle budget, and a cut adds a 19th. A cycle model of the plan stalled the port at unaligned element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes in 384-byte segments with windows off.
+     - serious
+     - Open. Age the header stores out like slots, or give them window registers of their own, and rework the lanes-only budget.
+     - Not yet: the bursts run keeps no quiet flow with a cut header
+   * - 22
+     - The extra read of a queued job's carry lane is granted only on a macro that no granted step uses, about a third to a half of the time with three busy channels, so "seldom costs a cycle" is no bound. The cycle model lost two cycles an element at offset 344 (a one-word job, then a 14-word job from lane 0) and held the walker for 183 cycles over 600 elements.
+     - moderate
+     - Open. Give a worst-case count per element, for example by letting a step share a macro read at the same address with another channel.
+     - Not yet
+   * - 23
+     - The engine choice is not stated. With ties broken to the lowest index, engine 0 takes three elements in 24 cycles while engine 2 idles, and the second element of a compound response on a busy engine gets ``copy_header`` at about event + 16, so its record comes near cycle 35 against the 19-cycle limit.
+     - moderate
+     - Open. State the rule (an idle channel first, then free window registers, then the least loaded), and add a compound on a busy engine to the latency run.
+     - ``+test=latency`` covers only an idle engine
+   * - 24
+     - The dispatch table counts cycles 0 to 5 as 6 cycles, and the pairing table runs 0 to 18, which is 19 cycles by the same count, while the text calls it 18.
+     - minor
+     - Open. One count for both tables, under which the pairing path sits at its limit.
+     - ``+test=latency`` (prints 18 by its own count)
 
 The review also recomputed these and found them sound: the macro area (34,955 um2) and the 400 x 200 um outline (61.8% utilization), the north row's width (362.8 um) and height, the 855 south and 133 west pins, the SRAM read and input budgets, fast-corner hold at the SRAM inputs with the early macro clock (about 3 ps of margin at a 60 ps offset, so the tree aims at the upper end), port-register skew, the BIST cycles (6,400) and group power, scan balance and the bound on the crossings.
