@@ -1488,6 +1488,95 @@ module smb_extractor_tb;
     return netbios(filler, 8'h85);
   endfunction
 
+  localparam int SIZED_READS = 160;
+  localparam int SIZED_FILES = 12;
+  longint stall_cycles_sized = 0;
+
+  // Send a byte stream in back-to-back segments of one size, or with size 0 of sizes drawn at random
+  // from the specified range
+  function automatic void send_sized(int flow, byte_queue data, int size);
+    int position = 0;
+    while (position < data.size()) begin
+      segment s = new(flow, 0, 0);
+      int bytes = size > 0 ? size : random_segment_bytes();
+      for (int i = position; i < position + bytes && i < data.size(); i++) s.data.push_back(data[i]);
+      position += bytes;
+      send(s);
+    end
+  endfunction
+
+  // Send a stream with the port measured; any cycle with s_axis_tready low fails
+  task automatic measure_stream(int flow, byte_queue data, int size, string what);
+    longint paced_before = u_driver.pace_cycles;
+    stall_cycles = 0;
+    measuring = 1;
+    send_sized(flow, data, size);
+    wait_sent();
+    measuring = 0;
+    check_unpaced(paced_before, what);
+    if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of %s", stall_cycles, what));
+    stall_cycles_sized += stall_cycles;
+  endtask
+
+  // Sustained READ responses, then CREATE, READ, WRITE and CLOSE exchanges, every element one
+  // header spacing long and every stream sent back to back in segments of the given size
+  task automatic sized_traffic(int connection, int size, bit [63:0] first_id);
+    int client = 2 * connection;
+    int server = client + 1;
+    int message_bytes = 64 * header_spacing;
+    string label = size > 0 ? $sformatf("%0d-byte segments", size) : "segments of random size";
+    byte_queue data;
+    bit [127:0] read_ids[SIZED_FILES];
+    bit [127:0] file_ids[SIZED_FILES];
+    longint stalls_before = stall_cycles_sized;
+
+    foreach (file_ids[i]) begin
+      read_ids[i] = random_file_id();
+      file_ids[i] = random_file_id();
+    end
+    for (int i = 0; i < SIZED_READS; i++)
+      append(data, single(read_request(first_id + i, read_ids[i % SIZED_FILES], 2048, 64'(4096) * i, message_bytes - 4)));
+    measure_stream(client, data, size, {"READ requests in ", label});
+    ripen();
+    data.delete();
+    for (int i = 0; i < SIZED_READS; i++)
+      append(data, single(simple_response(COMMAND_READ, first_id + i, message_bytes - 4)));
+    measure_stream(server, data, size, {"READ responses in ", label});
+    settle();
+
+    // Open the files, then read, write and close each
+    data.delete();
+    for (int i = 0; i < SIZED_FILES; i++)
+      append(data, single(create_request(first_id + 100 + i, $sformatf("sized\\c%0d\\file_%0d.bin", connection, i),
+                                         message_bytes - 4)));
+    measure_stream(client, data, size, {"CREATE requests in ", label});
+    ripen();
+    data.delete();
+    for (int i = 0; i < SIZED_FILES; i++)
+      append(data, single(create_response(first_id + 100 + i, file_ids[i], STATUS_SUCCESS, message_bytes - 4)));
+    measure_stream(server, data, size, {"CREATE responses in ", label});
+    ripen();
+    data.delete();
+    for (int i = 0; i < SIZED_FILES; i++) begin
+      append(data, single(read_request(first_id + 200 + i, file_ids[i], 8192, 64'(65536) * i, message_bytes - 4)));
+      append(data, single(write_request(first_id + 300 + i, file_ids[i], 64, 64'(512) * i, message_bytes - 4)));
+    end
+    for (int i = 0; i < SIZED_FILES; i++)
+      append(data, single(close_request(first_id + 400 + i, file_ids[i], message_bytes - 4)));
+    measure_stream(client, data, size, {"READ, WRITE and CLOSE requests in ", label});
+    ripen();
+    data.delete();
+    for (int i = 0; i < SIZED_FILES; i++) begin
+      append(data, single(simple_response(COMMAND_READ, first_id + 200 + i, message_bytes - 4)));
+      append(data, single(simple_response(COMMAND_WRITE, first_id + 300 + i, message_bytes - 4)));
+    end
+    for (int i = 0; i < SIZED_FILES; i++)
+      append(data, single(simple_response(COMMAND_CLOSE, first_id + 400 + i, message_bytes - 4)));
+    measure_stream(server, data, size, {"READ, WRITE and CLOSE responses in ", label});
+    settle();
+    note($sformatf("%s: %0d stall cycles", label, stall_cycles_sized - stalls_before));
+  endtask
+
   // Bursts at the header rate and above it
   task automatic test_bursts();
     bit [127:0] file_ids[$];
@@ -1539,6 +1628,14 @@ module smb_extractor_tb;
     check_unpaced(paced_before, "READ response");
     if (stall_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the READ response run", stall_cycles));
     settle();
+
+    // Every segment size that the specification allows
+    begin
+      int sizes[6] = '{1000, 1460, 512, 1448, 4000, 9000};
+      foreach (sizes[i]) sized_traffic(100 + i, sizes[i], 64'h1_0000 + 64'(i) * 64'h1000);
+      for (int i = 0; i < 2; i++) sized_traffic(106 + i, 0, 64'h1_6000 + 64'(i) * 64'h1000);
+      note($sformatf("%0d stall cycles in sustained traffic over all segment sizes", stall_cycles_sized));
+    end
 
     // Two-beat segments back to back; a segment carries a message only where the spacing allows,
     // and a keepalive otherwise, so that the context bank sees line rate within the header rate

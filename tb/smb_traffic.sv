@@ -7,6 +7,14 @@ package smb_traffic_pkg;
   localparam int SEGMENT_BYTES = 1448;
   localparam int RIPE_BEATS = 100;
 
+  // Segment sizes at which the specification holds the ingress rate
+  localparam int SEGMENT_LEAST = 384;
+  localparam int SEGMENT_MOST = 9000;
+
+  function automatic int random_segment_bytes();
+    return $urandom_range(SEGMENT_MOST, SEGMENT_LEAST);
+  endfunction
+
   function automatic bit [127:0] random_file_id();
     bit [127:0] value = 0;
     do value = {$urandom(), $urandom(), $urandom(), $urandom()};
