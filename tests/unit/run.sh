@@ -31,7 +31,7 @@ run_bench() {
   fi
 
   echo "unit: running $label"
-  "$dir/V$bench" +verilator+rand+reset+2 > "$dir/run.log" 2>&1
+  "$dir/V$bench" +verilator+rand+reset+2 ${plusargs:-} > "$dir/run.log" 2>&1
   if grep -qE '^(BENCH PASS|PASS [a-z_]+|[a-z_]+: PASS)' "$dir/run.log" \
       && ! grep -qE 'BENCH FAIL|^FAIL |: FAIL|^ERROR' "$dir/run.log"; then
     echo "unit: $label passed"
@@ -53,6 +53,7 @@ list=tests/unit/egress/egress_tb.f run_bench egress_tb egress_tb
 list=tests/unit/extract_engine/extract_engine.f run_bench extract_engine_tb extract_engine_tb
 list=tests/unit/pairing/pairing.f run_bench pairing_tb pairing_tb
 list=tests/unit/front/front.f run_bench front_tb front_tb
+list=tests/unit/front/front.f plusargs=+only=long run_bench front_tb front_tb_engines3 -GENGINES=3
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,7 +8,7 @@ module front_tb;
   localparam int FLOWS = 36;
   localparam int TRAFFIC_FLOWS = 4;
   localparam int SLOTS = 4 * ENGINES;
-  localparam int STREAM_MAX = 65536;
+  localparam int STREAM_MAX = 262144;
   localparam int ELEMENTS_MAX = 4096;
 
   logic clk = 1'b0;
@@ -580,6 +580,46 @@ module front_tb;
     end
   endtask
 
+  // One flow of READ responses at the header spacing in back-to-back segments of one size, or with
+  // size 0 of sizes drawn from 384 to 9,000 bytes
+  task automatic long_run(input int size, input int messages, input bit rate);
+    int spacing;
+    string label;
+    spacing = (16 + ENGINES - 1) / ENGINES;
+    label = (size > 0) ? $sformatf("%0d-byte", size) : "random-size";
+    $display("front_tb: %0d sustained %0d-byte responses in back-to-back %s segments", messages, 64 * spacing,
+             label);
+    reset_block();
+    for (int m = 0; m < messages; m++) begin
+      begin_message();
+      add_element(8, 1, 64 * spacing - 68);
+      end_message(0);
+    end
+    stall_cycles = 0;
+    valid_cycles = 0;
+    back_to_back = 1;
+    while (stream_sent[0] < stream_length[0]) begin
+      int length;
+      int limit;
+      limit = (size > 0) ? size : 384 + int'({next_random(), next_random()}) % (9000 - 384 + 1);
+      length = stream_length[0] - stream_sent[0];
+      if (length > limit) begin
+        length = limit;
+      end
+      send_segment(0, length, stream_sent[0] == 0, 1'b0);
+    end
+    back_to_back = 0;
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    drain();
+    check_counts($sformatf("long %s", label), messages);
+    $display("front_tb: %s segments: %0d stall cycles in %0d valid cycles", label, stall_cycles, valid_cycles);
+    if (rate && stall_cycles != 0) begin
+      $display("ERROR the port stalled in %0d cycles at the specified rate", stall_cycles);
+      errors++;
+    end
+  endtask
+
   int total;
   int seed;
   int flow_rotate = 0;
@@ -802,37 +842,16 @@ module front_tb;
     // Sustained READ responses of one flow at the header spacing, one beat per cycle without a gap
     // between segments, so that every engine's copy channel runs at its full rate. Run it with
     // +only=long on the block's own size (-GENGINES=3). With eight engines the walker's segment
-    // end and load steps cost two cycles a segment at headers every two cycles.
+    // end and load steps cost two cycles a segment at headers every two cycles. Segments from
+    // 384 to 9,000 bytes must not stall the port. Shorter ones are checked for their copies only.
     if (only == "long") begin
-      int spacing;
-      spacing = (16 + ENGINES - 1) / ENGINES;
-      $display("front_tb: sustained %0d-byte responses in back-to-back segments", 64 * spacing);
-      reset_block();
-      for (int m = 0; m < 160; m++) begin
-        begin_message();
-        add_element(8, 1, 64 * spacing - 68);
-        end_message(0);
+      int sizes [7] = '{1000, 1460, 512, 1448, 4000, 9000, 0};
+      int short_sizes [6] = '{1, 16, 63, 64, 121, 233};
+      foreach (sizes[i]) begin
+        long_run(sizes[i], 600, 1'b1);
       end
-      stall_cycles = 0;
-      valid_cycles = 0;
-      back_to_back = 1;
-      while (stream_sent[0] < stream_length[0]) begin
-        int length;
-        length = stream_length[0] - stream_sent[0];
-        if (length > 1408) begin
-          length = 1408;
-        end
-        send_segment(0, length, stream_sent[0] == 0, 1'b0);
-      end
-      back_to_back = 0;
-      @(negedge clk);
-      s_axis_tvalid = 1'b0;
-      drain();
-      check_counts("long", 160);
-      $display("front_tb: %0d stall cycles in %0d valid cycles", stall_cycles, valid_cycles);
-      if (stall_cycles != 0) begin
-        $display("ERROR the port stalled at the specified rate");
-        errors++;
+      foreach (short_sizes[i]) begin
+        long_run(short_sizes[i], 40, 1'b0);
       end
     end
 
