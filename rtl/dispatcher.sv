@@ -1072,8 +1072,8 @@ module dispatcher #(
     job_end = copy_total;
     job_header_valid = ~window_job;
     job_header_byte = header_byte;
-    if (phase == PHASE_EVENT) begin
-      job_valid = event_go & event_job;
+    if (phase == PHASE_EVENT && event_go && event_job) begin
+      job_valid = 1'b1;
     end else if (load_go && (resume_direct || load_drop)) begin
       job_valid = 1'b1;
       job_drop = load_drop;
