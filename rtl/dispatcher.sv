@@ -204,6 +204,7 @@ module dispatcher #(
   logic [7:0]   job_start;
   logic [8:0]   job_end;
   logic         job_header_valid;
+  logic         job_final;
   logic [4:0]   job_header_byte;
   logic         cut_valid;
   logic [5:0]   cut_slot;
@@ -580,6 +581,8 @@ module dispatcher #(
   logic [7:0]   pending_start;
   logic [8:0]   pending_end;
   logic         pending_header_valid;
+  logic         pending_cut;
+  logic         park_cut;
   logic [4:0]   pending_header_byte;
   logic         pending_space;
   logic         pending_push;
@@ -1071,6 +1074,7 @@ module dispatcher #(
     job_start = window_job ? 8'd32 : 8'd0;
     job_end = copy_total;
     job_header_valid = ~window_job;
+    job_final = 1'b1;
     job_header_byte = header_byte;
     if (phase == PHASE_EVENT && event_go && event_job) begin
       job_valid = 1'b1;
@@ -1095,6 +1099,7 @@ module dispatcher #(
       job_start = pending_start;
       job_end = pending_end;
       job_header_valid = pending_header_valid;
+      job_final = ~pending_cut;
       job_header_byte = pending_header_byte;
     end else if (expire_take) begin
       job_valid = 1'b1;
@@ -1133,11 +1138,13 @@ module dispatcher #(
       pending_slot <= base_state.copy_slot;
       pending_source <= {walker_beat, 6'd0};
       pending_start <= walk_state.copy_count;
-      pending_end <= walk_copy_length;
+      pending_end <= park_cut ? {1'b0, end_state_copy_count} : walk_copy_length;
       pending_header_valid <= (walk_copy_length > 9'd31) ? (walk_state.copy_count <= 8'd31) : 1'b1;
       pending_header_byte <= (walk_copy_length > 9'd31) ? 5'd31 : 5'(walk_copy_length - 9'd1);
+      pending_cut <= park_cut;
     end else if (end_cut_pending && !pending_push && pending_end > {1'b0, end_state_copy_count}) begin
       pending_end <= {1'b0, end_state_copy_count};
+      pending_cut <= 1'b1;
     end
   end
 
@@ -1158,8 +1165,11 @@ module dispatcher #(
                 & ~(load_go & base_copy_slot & (base_state.copy_slot == expire_slot));
   end
 
-  // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job
-  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push);
+  // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job.
+  // So does the cut of a one-beat segment that parks its resumed copy in the same cycle. A cut
+  // pending job does not end its element's copy.
+  assign park_cut = load_go & resume_park & walk_go & end_step & end_copy_cut;
+  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push) & ~park_cut;
   assign cut_slot = walk_state.copy_slot;
   assign cut_end = {1'b0, end_state_copy_count};
 
@@ -1594,6 +1604,7 @@ module dispatcher #(
   logic [7:0]   job_q_start;
   logic [8:0]   job_q_end;
   logic         job_q_header_valid;
+  logic         job_q_final;
   logic [4:0]   job_q_header_byte;
   logic [1:0]   cut_q_slot;
   logic [8:0]   cut_q_end;
@@ -1625,6 +1636,7 @@ module dispatcher #(
     job_q_start <= job_start;
     job_q_end <= job_end;
     job_q_header_valid <= job_header_valid;
+    job_q_final <= job_final;
     job_q_header_byte <= job_header_byte;
     cut_q_slot <= cut_slot[1:0];
     cut_q_end <= cut_end;
@@ -1652,6 +1664,7 @@ module dispatcher #(
       .job_end          (job_q_end),
       .job_header_valid (job_q_header_valid),
       .job_header_byte  (job_q_header_byte),
+      .job_final        (job_q_final),
       .job_space        (channel_room[e]),
       .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),

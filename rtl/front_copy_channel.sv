@@ -13,6 +13,7 @@ module front_copy_channel (
   input  logic [8:0]   job_end,
   input  logic         job_header_valid,
   input  logic [4:0]   job_header_byte,
+  input  logic         job_final,
   output logic         job_space,
   output logic         job_vacant,
   output logic         window_ok,
@@ -165,7 +166,7 @@ module front_copy_channel (
     incoming.source = job_source;
     incoming.start = job_start;
     incoming.stop = job_end;
-    incoming.final_write = 1'b1;
+    incoming.final_write = job_final;
     incoming.header_valid = job_header_valid;
     incoming.header_byte = job_header_byte;
     cut_queue[1] = 1'b0;
