@@ -195,6 +195,9 @@ module dispatcher #(
   logic [15:0]  channel_write_mask [ENGINES];
   logic         channel_write_header [ENGINES];
   logic         channel_write_done [ENGINES];
+  logic [1:0]   channel_write_window [ENGINES];
+  logic         channel_idle [ENGINES];
+  logic         window_free [ENGINES];
 
   // Job and cut requests of this cycle
   logic         job_valid;
@@ -205,6 +208,8 @@ module dispatcher #(
   logic [8:0]   job_end;
   logic         job_header_valid;
   logic         job_final;
+  logic         job_window;
+  logic         job_window_two;
   logic [4:0]   job_header_byte;
   logic         cut_valid;
   logic [5:0]   cut_slot;
@@ -734,6 +739,11 @@ module dispatcher #(
   logic [5:0]   window_limit;
   logic [4:0]   header_byte;
   logic         window_job;
+  logic         window_deferred;
+  logic         window_any;
+  logic         candidate_idle;
+  logic         candidate_window_free;
+  logic         store_any;
   logic         direct_job;
   logic         event_job;
   logic         event_space;
@@ -852,13 +862,45 @@ module dispatcher #(
   // for a later segment
   assign slot_wait = element_ok & decodable & has_bytes & ~candidate_valid & ~all_parked;
   assign need_window = store_resume;
-  assign use_window = candidate_window;
+
+  // The slot table offers engines whose window registers are free. The window is written at
+  // once only if the channel was also idle when the offer was registered.
+  logic channel_window_q [ENGINES];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_window_q[e] <= channel_window[e];
+    end
+  end
+
+  always_comb begin
+    candidate_idle = 1'b0;
+    candidate_window_free = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (candidate_slot[5:2] == 4'(e)) begin
+        candidate_idle = channel_window_q[e];
+        candidate_window_free = window_free[e];
+      end
+    end
+    store_any = 1'b0;
+    for (int i = 0; i < STORES; i++) begin
+      store_any = store_any | store_valid[i];
+    end
+  end
+
+  assign use_window = candidate_window & candidate_idle;
+
+  // On a busy channel the window is deferred: its words wait in the engine's window registers
+  // and the channel writes them ahead of the element's job, so a resumed cut header never waits
+  // for an idle channel. Other elements leave the registers alone while a cut header is stored.
+  assign window_deferred = ~use_window & candidate_window_free & (need_window | ~store_any);
+  assign window_any = use_window | window_deferred;
   assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
                       : 6'(event_available - 6'd4);
   assign header_byte = (copy_total > 9'd31) ? 5'd31 : 5'(copy_total - 9'd1);
-  assign window_job = use_window & (copy_total > 9'd32) & (event_available == 6'd36);
-  assign direct_job = ~use_window;
-  assign event_job = slot_ok & (window_job | direct_job);
+  assign window_job = window_any & (copy_total > 9'd32) & (event_available == 6'd36);
+  assign direct_job = ~window_any;
+  assign event_job = slot_ok & (window_job | direct_job | window_deferred);
 
   always_comb begin
     event_space = 1'b1;
@@ -886,7 +928,7 @@ module dispatcher #(
 
   assign event_go = (phase == PHASE_EVENT)
                   & (~event_job | event_space)
-                  & ~(slot_ok & need_window & ~use_window)
+                  & ~(slot_ok & need_window & ~window_any)
                   & ~slot_wait
                   & ~path_hold;
 
@@ -1071,13 +1113,16 @@ module dispatcher #(
     job_drop = 1'b0;
     job_slot = candidate_slot;
     job_source = window_job ? event_source_window : event_source;
-    job_start = window_job ? 8'd32 : 8'd0;
-    job_end = copy_total;
-    job_header_valid = ~window_job;
+    job_start = window_any ? 8'd32 : 8'd0;
+    job_end = (window_deferred && !window_job) ? 9'd32 : copy_total;
+    job_header_valid = ~window_any;
     job_final = 1'b1;
+    job_window = 1'b0;
+    job_window_two = |second_mask;
     job_header_byte = header_byte;
     if (phase == PHASE_EVENT && event_go && event_job) begin
       job_valid = 1'b1;
+      job_window = window_deferred;
     end else if (load_go && (resume_direct || load_drop)) begin
       job_valid = 1'b1;
       job_drop = load_drop;
@@ -1193,7 +1238,7 @@ module dispatcher #(
     .candidate_window (candidate_window),
     .all_parked       (all_parked),
     .resume_possible  (need_load),
-    .channel_idle     (channel_window),
+    .channel_idle     (channel_idle),
     .channel_space    (channel_space),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
@@ -1468,21 +1513,24 @@ module dispatcher #(
   logic         window_second_pending;
   logic         window_first_hit [ENGINES];
   logic         window_second_hit [ENGINES];
-  logic [1:0]   window_slot;
-  logic [127:0] window_first_data;
-  logic [127:0] window_second_data;
-  logic [15:0]  window_first_mask;
-  logic [15:0]  window_second_mask;
-  logic         window_first_header;
-  logic         window_first_done;
-  logic         window_second_header;
-  logic         window_second_done;
+  logic [1:0]   window_slot [ENGINES];
+  logic [127:0] window_first_data [ENGINES];
+  logic [127:0] window_second_data [ENGINES];
+  logic [15:0]  window_first_mask [ENGINES];
+  logic [15:0]  window_second_mask [ENGINES];
+  logic         window_first_header [ENGINES];
+  logic         window_first_done [ENGINES];
+  logic         window_second_header [ENGINES];
+  logic         window_second_done [ENGINES];
+  logic         window_two [ENGINES];
   logic [15:0]  first_mask;
   logic [15:0]  second_mask;
   logic         window_now;
+  logic         window_take;
   logic         window_second_engine [ENGINES];
 
   assign window_now = event_go & slot_ok & use_window;
+  assign window_take = event_go & slot_ok & window_any;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1503,7 +1551,19 @@ module dispatcher #(
       window_second_valid <= 1'b0;
       window_second_pending <= 1'b0;
       free_path_take <= 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        window_free[e] <= 1'b1;
+      end
     end else begin
+      // Hold the window registers from a deferred take until the channel writes the last word
+      for (int e = 0; e < ENGINES; e++) begin
+        if (window_take && window_deferred && candidate_slot[5:2] == 4'(e)) begin
+          window_free[e] <= 1'b0;
+        end else if (channel_write_valid[e]
+                     && (channel_write_window[e][1] || (channel_write_window[e][0] && !window_two[e]))) begin
+          window_free[e] <= 1'b1;
+        end
+      end
       for (int e = 0; e < ENGINES; e++) begin
         start_pulse[e] <= event_go & slot_ok & (candidate_slot[5:2] == 4'(e));
       end
@@ -1535,18 +1595,21 @@ module dispatcher #(
       start_path_slot_q <= create_request ? free_path_slot : state.open_slot;
       start_path_generation_q <= create_request ? free_path_generation : state.open_generation;
     end
-    if (window_now) begin
-      window_slot <= candidate_slot[1:0];
-      for (int j = 0; j < 16; j++) begin
-        window_first_data[8*j +: 8] <= header[4 + j];
-        window_second_data[8*j +: 8] <= header[20 + j];
+    for (int e = 0; e < ENGINES; e++) begin
+      if (window_take && candidate_slot[5:2] == 4'(e)) begin
+        window_slot[e] <= candidate_slot[1:0];
+        for (int j = 0; j < 16; j++) begin
+          window_first_data[e][8*j +: 8] <= header[4 + j];
+          window_second_data[e][8*j +: 8] <= header[20 + j];
+        end
+        window_first_mask[e] <= first_mask;
+        window_second_mask[e] <= second_mask;
+        window_first_header[e] <= ({1'b0, header_byte} < 6'd16) & ({1'b0, header_byte} < window_limit);
+        window_first_done[e] <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
+        window_second_header[e] <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
+        window_second_done[e] <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
+        window_two[e] <= |second_mask;
       end
-      window_first_mask <= first_mask;
-      window_second_mask <= second_mask;
-      window_first_header <= ({1'b0, header_byte} < 6'd16) & ({1'b0, header_byte} < window_limit);
-      window_first_done <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
-      window_second_header <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
-      window_second_done <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
     end
   end
 
@@ -1567,21 +1630,24 @@ module dispatcher #(
     assign start_path_slot[e] = start_path_slot_q;
     assign start_path_generation[e] = start_path_generation_q;
 
-    // Window words and channel writes never meet on one engine
-    assign first_hit = window_first_hit[e];
-    assign second_hit = window_second_hit[e];
+    // Window words written at once and channel writes never meet on one engine. The words of a
+    // deferred window come through the channel's own writes.
+    assign first_hit = window_first_hit[e] | (channel_write_valid[e] & channel_write_window[e][0]);
+    assign second_hit = window_second_hit[e] | (channel_write_valid[e] & channel_write_window[e][1]);
 
-    assign copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
-    assign copy_slot[e] = (first_hit | second_hit) ? window_slot : channel_write_slot[e];
+    assign copy_valid[e] = window_first_hit[e] | window_second_hit[e] | channel_write_valid[e];
+    assign copy_slot[e] = (first_hit | second_hit) ? window_slot[e] : channel_write_slot[e];
     assign copy_word[e] = first_hit ? 4'd0 : (second_hit ? 4'd1 : channel_write_word[e]);
-    assign copy_data[e] = first_hit ? window_first_data
-                        : (second_hit ? window_second_data : channel_write_data[e]);
-    assign copy_mask[e] = first_hit ? window_first_mask
-                        : (second_hit ? window_second_mask : channel_write_mask[e]);
-    assign copy_header[e] = first_hit ? window_first_header
-                          : (second_hit ? window_second_header : channel_write_header[e]);
-    assign copy_done[e] = first_hit ? window_first_done
-                        : (second_hit ? window_second_done : channel_write_done[e]);
+    assign copy_data[e] = first_hit ? window_first_data[e]
+                        : (second_hit ? window_second_data[e] : channel_write_data[e]);
+    assign copy_mask[e] = first_hit ? window_first_mask[e]
+                        : (second_hit ? window_second_mask[e] : channel_write_mask[e]);
+    assign copy_header[e] = first_hit ? window_first_header[e]
+                          : (second_hit ? window_second_header[e] : channel_write_header[e]);
+    assign copy_done[e] = first_hit ? window_first_done[e]
+                        : (second_hit ? window_second_done[e] : channel_write_done[e]);
+
+    assign channel_idle[e] = window_free[e];
   end
 
   // Copy channels
@@ -1605,6 +1671,8 @@ module dispatcher #(
   logic [8:0]   job_q_end;
   logic         job_q_header_valid;
   logic         job_q_final;
+  logic         job_q_window;
+  logic         job_q_window_two;
   logic [4:0]   job_q_header_byte;
   logic [1:0]   cut_q_slot;
   logic [8:0]   cut_q_end;
@@ -1637,6 +1705,8 @@ module dispatcher #(
     job_q_end <= job_end;
     job_q_header_valid <= job_header_valid;
     job_q_final <= job_final;
+    job_q_window <= job_window;
+    job_q_window_two <= job_window_two;
     job_q_header_byte <= job_header_byte;
     cut_q_slot <= cut_slot[1:0];
     cut_q_end <= cut_end;
@@ -1665,6 +1735,8 @@ module dispatcher #(
       .job_header_valid (job_q_header_valid),
       .job_header_byte  (job_q_header_byte),
       .job_final        (job_q_final),
+      .job_window       (job_q_window),
+      .job_window_two   (job_q_window_two),
       .job_space        (channel_room[e]),
       .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),
@@ -1691,6 +1763,7 @@ module dispatcher #(
       .write_mask       (channel_write_mask[e]),
       .write_header     (channel_write_header[e]),
       .write_done       (channel_write_done[e]),
+      .write_window     (channel_write_window[e]),
       .drop_valid       (drop_valid[e]),
       .drop_slot        (drop_slot[e])
     );

@@ -14,6 +14,8 @@ module front_copy_channel (
   input  logic         job_header_valid,
   input  logic [4:0]   job_header_byte,
   input  logic         job_final,
+  input  logic         job_window,
+  input  logic         job_window_two,
   output logic         job_space,
   output logic         job_vacant,
   output logic         window_ok,
@@ -48,6 +50,7 @@ module front_copy_channel (
   output logic [15:0]  write_mask,
   output logic         write_header,
   output logic         write_done,
+  output logic [1:0]   write_window,
   output logic         drop_valid,
   output logic [1:0]   drop_slot
 );
@@ -61,13 +64,18 @@ module front_copy_channel (
     logic        final_write;
     logic        header_valid;
     logic [4:0]  header_byte;
+    logic        window;
+    logic        window_two;
   } job_t;
 
   typedef struct packed {
     logic        drop;
     logic        single;
     logic        triple;
+    logic        preload;
+    logic [2:0]  preload_lane;
     logic        write;
+    logic [1:0]  window;
     logic [1:0]  slot;
     logic [2:0]  lane;
     logic [2:0]  rotate;
@@ -93,6 +101,7 @@ module front_copy_channel (
   job_t        active;
   logic        active_valid;
   logic [4:0]  step;
+  logic [1:0]  window_left;
 
   logic [12:0] base;
   logic [3:0]  first_word;
@@ -104,9 +113,11 @@ module front_copy_channel (
   logic [9:0]  lane_c;
   logic        extra_b;
   logic        extra_c;
+  logic        window_step;
   logic        step_ready;
   logic        issue;
   logic        finish;
+  logic        final_step;
   logic        load;
   logic        empty_job;
   logic [4:0]  step_write;
@@ -169,6 +180,8 @@ module front_copy_channel (
     incoming.final_write = job_final;
     incoming.header_valid = job_header_valid;
     incoming.header_byte = job_header_byte;
+    incoming.window = job_window;
+    incoming.window_two = job_window_two;
     cut_queue[1] = 1'b0;
     cut_queue[0] = 1'b0;
     cut_active = 1'b0;
@@ -192,10 +205,9 @@ module front_copy_channel (
   assign last_step = active_shape.last_step;
   assign empty_job = active_shape.empty;
 
-  // Lanes of the step, one lane first, then two a cycle, prepared a cycle ahead for the
-  // four cases (hold, next step, step after a first word, new job) so that the grants only
-  // select among them. The first step also asks for the next two lanes as an extra, which
-  // the arbiter gives only from lanes left over, and then writes the first word at once.
+  // Lanes of the step, one lane first, then two a cycle, prepared a cycle ahead for each case
+  // (hold, next step, step after a first word, queued job at its first or second step) so that
+  // the grants only select among them
   typedef struct packed {
     logic [9:0] lane_a;
     logic [5:0] offset_a;
@@ -219,6 +231,9 @@ module front_copy_channel (
   plan_t       plan_step;
   plan_t       plan_skip;
   plan_t       plan_load;
+  plan_t       plan_carried;
+  plan_t       plan_queued;
+  plan_t       plan_extra;
   plan_t       plan_next;
 
   function automatic plan_t make_plan(input logic [9:0] first, input logic [5:0] offset_a, input logic single,
@@ -241,7 +256,6 @@ module front_copy_channel (
     return plan;
   endfunction
 
-
   assign plan_hold = make_plan(lane_a_q, offset_a_q, step == 5'd0, active_shape.first_needed,
                                active_shape.last_needed, frontier);
   assign plan_step = make_plan(lane_a_q + ((step == 5'd0) ? 10'd1 : 10'd2),
@@ -251,6 +265,27 @@ module front_copy_channel (
                                active_shape.last_needed, frontier);
   assign plan_load = make_plan(queue_first[0], 6'd0, 1'b1, queue_shape[0].first_needed, queue_shape[0].last_needed,
                                frontier);
+  assign plan_carried = make_plan(queue_first[0] + 10'd1, 6'd1, 1'b0, queue_shape[0].first_needed,
+                                  queue_shape[0].last_needed, frontier);
+
+  // The first step of a job reads only the carry, the lane that holds the first bytes of its
+  // first word, and writes nothing. A job whose carry lane holds none of its bytes skips it. For
+  // the others the step before asks for the carry lane as an extra: the last step of the job
+  // ahead in the queue, or the last window word of the job itself. With the grant the job
+  // starts at its second step.
+  typedef enum logic [1:0] {
+    EXTRA_NONE,
+    EXTRA_FIRST_WORD,
+    EXTRA_OWN_CARRY,
+    EXTRA_NEXT_CARRY
+  } extra_t;
+
+  logic   queue_carry_free;
+  logic   next_carry_ok;
+  extra_t extra_use;
+
+  assign queue_carry_free = |queue_shape[0].first_needed;
+  assign plan_queued = queue_carry_free ? plan_carried : plan_load;
 
   // Resolve the plan for both grant outcomes, then let the grant pick
   logic  issue_free;
@@ -259,27 +294,36 @@ module front_copy_channel (
   plan_t plan_granted;
   plan_t plan_refused;
 
-  assign issue_free = (step_ready & ~(need_a | need_b)) | (active_valid & active.drop);
-  assign finish_granted = active_valid & (active.drop | empty_job | (step == last_step));
-  assign finish_refused = active_valid & (active.drop | empty_job | (issue_free & (step == last_step)));
+  // The words of a deferred window go first, one a step, and read no lane
+  assign window_step = active_valid & ~active.drop & (window_left != 2'd0);
+  assign final_step = window_step ? ((window_left == 2'd1) & empty_job) : (step == last_step);
+  assign issue_free = (step_ready & ~(need_a | need_b)) | (active_valid & active.drop) | window_step;
+  assign finish_granted = active_valid & (active.drop | ((window_left == 2'd0) & empty_job) | final_step);
+  assign finish_refused = active_valid & (active.drop | ((window_left == 2'd0) & empty_job)
+                                          | (issue_free & final_step));
 
   always_comb begin
     if (queue_valid[0] && (!active_valid || finish_granted)) begin
-      plan_granted = plan_load;
+      plan_granted = plan_queued;
     end else if (!finish_granted) begin
       plan_granted = plan_step;
     end else begin
       plan_granted = plan_hold;
     end
     if (queue_valid[0] && (!active_valid || finish_refused)) begin
-      plan_refused = plan_load;
-    end else if (issue_free && !finish_refused) begin
+      plan_refused = plan_queued;
+    end else if (issue_free && !finish_refused && !window_step) begin
       plan_refused = plan_step;
     end else begin
       plan_refused = plan_hold;
     end
+    case (extra_use)
+      EXTRA_FIRST_WORD: plan_extra = plan_skip;
+      EXTRA_OWN_CARRY: plan_extra = plan_step;
+      default: plan_extra = plan_carried;
+    endcase
     if (extra_grant) begin
-      plan_next = plan_skip;
+      plan_next = plan_extra;
     end else if (request && grant) begin
       plan_next = plan_granted;
     end else begin
@@ -305,7 +349,27 @@ module front_copy_channel (
   assign extra_c = extra_c_q;
   assign need_a = need_a_q;
   assign need_b = need_b_q;
-  assign step_ready = active_valid & ~active.drop & ~empty_job & (~(need_a | need_b) | ready_q);
+  assign step_ready = active_valid & ~active.drop & ~empty_job & ~window_step & (~(need_a | need_b) | ready_q);
+
+  // Choose what the extra request carries. A first step asks for its own next two lanes only
+  // while both are final, and a job of one word never does, so that no extra grant ends a job.
+  assign next_carry_ok = queue_valid[0] & ~queue[0].drop & ~queue_shape[0].empty & ~queue_carry_free
+                       & plan_load.need_a & plan_load.ready
+                       & ~(need_a & (lane_a[2:0] == queue_first[0][2:0]))
+                       & ~(need_b & (lane_b[2:0] == queue_first[0][2:0]));
+
+  always_comb begin
+    extra_use = EXTRA_NONE;
+    if (step_ready && step == 5'd0 && last_step != 5'd1 && (extra_b || extra_c) && extra_ready_q) begin
+      extra_use = EXTRA_FIRST_WORD;
+    end else if (window_step && window_left == 2'd1 && !empty_job && step == 5'd0 && need_a && ready_q) begin
+      extra_use = EXTRA_OWN_CARRY;
+    end else if (((step_ready && step != 5'd0) || window_step) && final_step && next_carry_ok) begin
+      extra_use = EXTRA_NEXT_CARRY;
+    end
+  end
+
+  assign extra_request = extra_use != EXTRA_NONE;
 
   // Build the lane requests lane by lane
   // Each field of request_beat is chosen with a constant base. A part-select
@@ -313,9 +377,18 @@ module front_copy_channel (
   // different tools once its base can pass the end of the vector.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      request_lanes[lane] = (need_a && (lane_a[2:0] == 3'(lane))) || (need_b && (lane_b[2:0] == 3'(lane)));
-      extra_lanes[lane] = (extra_b && (lane_b[2:0] == 3'(lane))) || (extra_c && (lane_c[2:0] == 3'(lane)));
-      if (extra_c && (lane_c[2:0] == 3'(lane))) begin
+      request_lanes[lane] = ~window_step
+                          & ((need_a && (lane_a[2:0] == 3'(lane))) || (need_b && (lane_b[2:0] == 3'(lane))));
+      case (extra_use)
+        EXTRA_FIRST_WORD: extra_lanes[lane] = (extra_b && (lane_b[2:0] == 3'(lane)))
+                                            || (extra_c && (lane_c[2:0] == 3'(lane)));
+        EXTRA_OWN_CARRY: extra_lanes[lane] = lane_a[2:0] == 3'(lane);
+        EXTRA_NEXT_CARRY: extra_lanes[lane] = queue_first[0][2:0] == 3'(lane);
+        default: extra_lanes[lane] = 1'b0;
+      endcase
+      if (extra_use == EXTRA_NEXT_CARRY && queue_first[0][2:0] == 3'(lane)) begin
+        request_beat[7*lane +: 7] = queue_first[0][9:3];
+      end else if (extra_c && (lane_c[2:0] == 3'(lane))) begin
         request_beat[7*lane +: 7] = lane_c[9:3];
       end else if ((need_b || extra_b) && (lane_b[2:0] == 3'(lane))) begin
         request_beat[7*lane +: 7] = lane_b[9:3];
@@ -325,14 +398,9 @@ module front_copy_channel (
     end
   end
 
-  // Only a first step asks for the extra, and only while both of its lanes are final. A job of
-  // one word never asks, so that the extra grant never ends a job and the next load waits for
-  // the ordinary grant only.
-  assign extra_request = step_ready & (step == 5'd0) & (last_step != 5'd1) & (extra_b | extra_c) & extra_ready_q;
-
   assign request = step_ready & (need_a | need_b);
-  assign issue = (step_ready & ~(need_a | need_b)) | (request & grant) | (active_valid & active.drop);
-  assign finish = active_valid & (active.drop | empty_job | (issue & (step == last_step)));
+  assign issue = issue_free | (request & grant);
+  assign finish = active_valid & (active.drop | ((window_left == 2'd0) & empty_job) | (issue & final_step));
 
   // Byte mask of the step's word, where a first step with the extra writes the first word
   assign step_write = (step == 5'd0) ? 5'd1 : step;
@@ -350,17 +418,21 @@ module front_copy_channel (
 
   always_comb begin
     issued.drop = active.drop;
-    issued.single = (step == 5'd0) & ~extra_grant;
-    issued.triple = extra_grant;
-    issued.write = ~active.drop & ((step != 5'd0) | extra_grant);
+    issued.single = (step == 5'd0) & ~window_step & ~extra_grant;
+    issued.triple = extra_grant & (extra_use == EXTRA_FIRST_WORD);
+    issued.preload = extra_grant & ((extra_use == EXTRA_OWN_CARRY) | (extra_use == EXTRA_NEXT_CARRY));
+    issued.preload_lane = (extra_use == EXTRA_NEXT_CARRY) ? queue_first[0][2:0] : lane_a[2:0];
+    issued.write = ~active.drop & (window_step | (step != 5'd0) | extra_grant);
+    issued.window[0] = window_step & ((window_left == 2'd2) | ~active.window_two);
+    issued.window[1] = window_step & (window_left == 2'd1) & active.window_two;
     issued.slot = active.slot;
     issued.lane = lane_a[2:0];
     issued.rotate = base[2:0];
     issued.word = step_word;
     issued.mask = step_mask;
-    issued.header = issued.write & active.header_valid & (step_word == {3'd0, active.header_byte[4]})
-                  & step_mask[active.header_byte[3:0]];
-    issued.done = issued.write & active.final_write & (step_write == last_step);
+    issued.header = issued.write & ~window_step & active.header_valid
+                  & (step_word == {3'd0, active.header_byte[4]}) & step_mask[active.header_byte[3:0]];
+    issued.done = issued.write & ~window_step & active.final_write & (step_write == last_step);
   end
 
   // Job queue
@@ -375,6 +447,7 @@ module front_copy_channel (
       queue_valid[1] <= 1'b0;
       active_valid <= 1'b0;
       step <= 5'd0;
+      window_left <= 2'd0;
     end else begin
       if (load) begin
         queue_valid[0] <= queue_valid[1] | job_valid;
@@ -389,10 +462,17 @@ module front_copy_channel (
 
       if (load) begin
         active_valid <= 1'b1;
-        step <= 5'd0;
+        step <= (queue_carry_free | (extra_grant & (extra_use == EXTRA_NEXT_CARRY))) ? 5'd1 : 5'd0;
+        window_left <= queue[0].window ? (queue[0].window_two ? 2'd2 : 2'd1) : 2'd0;
       end else if (finish) begin
         active_valid <= 1'b0;
         step <= 5'd0;
+        window_left <= 2'd0;
+      end else if (issue && window_step) begin
+        window_left <= window_left - 2'd1;
+        if (extra_grant) begin
+          step <= 5'd1;
+        end
       end else if (issue) begin
         step <= step + (extra_grant ? 5'd2 : 5'd1);
       end
@@ -479,7 +559,12 @@ module front_copy_channel (
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      carry <= stage3.single ? data_b : data_c;
+      // A window word leaves the carry alone, since the step before may have read it already
+      if (stage3.preload) begin
+        carry <= lane_data[stage3.preload_lane];
+      end else if (stage3.window == 2'd0) begin
+        carry <= stage3.single ? data_b : data_c;
+      end
     end
   end
 
@@ -488,7 +573,7 @@ module front_copy_channel (
       write_valid <= 1'b0;
       drop_valid <= 1'b0;
     end else begin
-      write_valid <= stage3_valid & stage3.write & (|stage3.mask);
+      write_valid <= stage3_valid & stage3.write & ((|stage3.mask) | (|stage3.window));
       drop_valid <= stage3_valid & stage3.drop;
     end
   end
@@ -501,6 +586,7 @@ module front_copy_channel (
       write_mask <= stage3.mask;
       write_header <= stage3.header;
       write_done <= stage3.done;
+      write_window <= stage3.window;
       drop_slot <= stage3.slot;
     end
   end
