@@ -741,6 +741,8 @@ module dispatcher #(
   logic         window_job;
   logic         window_deferred;
   logic         window_any;
+  logic [15:0]  first_mask;
+  logic [15:0]  second_mask;
   logic         candidate_idle;
   logic         candidate_window_free;
   logic         store_any;
@@ -1513,18 +1515,26 @@ module dispatcher #(
   logic         window_second_pending;
   logic         window_first_hit [ENGINES];
   logic         window_second_hit [ENGINES];
-  logic [1:0]   window_slot [ENGINES];
-  logic [127:0] window_first_data [ENGINES];
-  logic [127:0] window_second_data [ENGINES];
-  logic [15:0]  window_first_mask [ENGINES];
-  logic [15:0]  window_second_mask [ENGINES];
-  logic         window_first_header [ENGINES];
-  logic         window_first_done [ENGINES];
-  logic         window_second_header [ENGINES];
-  logic         window_second_done [ENGINES];
-  logic         window_two [ENGINES];
-  logic [15:0]  first_mask;
-  logic [15:0]  second_mask;
+  logic [1:0]   window_slot;
+  logic [127:0] window_first_data;
+  logic [127:0] window_second_data;
+  logic [15:0]  window_first_mask;
+  logic [15:0]  window_second_mask;
+  logic         window_first_header;
+  logic         window_first_done;
+  logic         window_second_header;
+  logic         window_second_done;
+  logic         held_load [ENGINES];
+  logic [1:0]   held_slot [ENGINES];
+  logic [127:0] held_first_data [ENGINES];
+  logic [127:0] held_second_data [ENGINES];
+  logic [15:0]  held_first_mask [ENGINES];
+  logic [15:0]  held_second_mask [ENGINES];
+  logic         held_first_header [ENGINES];
+  logic         held_first_done [ENGINES];
+  logic         held_second_header [ENGINES];
+  logic         held_second_done [ENGINES];
+  logic         held_two [ENGINES];
   logic         window_now;
   logic         window_take;
   logic         window_second_engine [ENGINES];
@@ -1553,14 +1563,16 @@ module dispatcher #(
       free_path_take <= 1'b0;
       for (int e = 0; e < ENGINES; e++) begin
         window_free[e] <= 1'b1;
+        held_load[e] <= 1'b0;
       end
     end else begin
-      // Hold the window registers from a deferred take until the channel writes the last word
+      // Hold an engine's window registers from a deferred take until its channel writes the last word
       for (int e = 0; e < ENGINES; e++) begin
+        held_load[e] <= window_take & window_deferred & (candidate_slot[5:2] == 4'(e));
         if (window_take && window_deferred && candidate_slot[5:2] == 4'(e)) begin
           window_free[e] <= 1'b0;
         end else if (channel_write_valid[e]
-                     && (channel_write_window[e][1] || (channel_write_window[e][0] && !window_two[e]))) begin
+                     && (channel_write_window[e][1] || (channel_write_window[e][0] && !held_two[e]))) begin
           window_free[e] <= 1'b1;
         end
       end
@@ -1595,20 +1607,36 @@ module dispatcher #(
       start_path_slot_q <= create_request ? free_path_slot : state.open_slot;
       start_path_generation_q <= create_request ? free_path_generation : state.open_generation;
     end
+    if (window_take) begin
+      window_slot <= candidate_slot[1:0];
+      for (int j = 0; j < 16; j++) begin
+        window_first_data[8*j +: 8] <= header[4 + j];
+        window_second_data[8*j +: 8] <= header[20 + j];
+      end
+      window_first_mask <= first_mask;
+      window_second_mask <= second_mask;
+      window_first_header <= ({1'b0, header_byte} < 6'd16) & ({1'b0, header_byte} < window_limit);
+      window_first_done <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
+      window_second_header <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
+      window_second_done <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
+    end
+  end
+
+  // Copy a deferred window into its engine's registers a cycle later, so that the header registers
+  // drive one set only. The channel writes the first word at least four cycles after the take.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (window_take && candidate_slot[5:2] == 4'(e)) begin
-        window_slot[e] <= candidate_slot[1:0];
-        for (int j = 0; j < 16; j++) begin
-          window_first_data[e][8*j +: 8] <= header[4 + j];
-          window_second_data[e][8*j +: 8] <= header[20 + j];
-        end
-        window_first_mask[e] <= first_mask;
-        window_second_mask[e] <= second_mask;
-        window_first_header[e] <= ({1'b0, header_byte} < 6'd16) & ({1'b0, header_byte} < window_limit);
-        window_first_done[e] <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
-        window_second_header[e] <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
-        window_second_done[e] <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
-        window_two[e] <= |second_mask;
+      if (held_load[e]) begin
+        held_slot[e] <= window_slot;
+        held_first_data[e] <= window_first_data;
+        held_second_data[e] <= window_second_data;
+        held_first_mask[e] <= window_first_mask;
+        held_second_mask[e] <= window_second_mask;
+        held_first_header[e] <= window_first_header;
+        held_first_done[e] <= window_first_done;
+        held_second_header[e] <= window_second_header;
+        held_second_done[e] <= window_second_done;
+        held_two[e] <= |window_second_mask;
       end
     end
   end
@@ -1631,21 +1659,53 @@ module dispatcher #(
     assign start_path_generation[e] = start_path_generation_q;
 
     // Window words written at once and channel writes never meet on one engine. The words of a
-    // deferred window come through the channel's own writes.
-    assign first_hit = window_first_hit[e] | (channel_write_valid[e] & channel_write_window[e][0]);
-    assign second_hit = window_second_hit[e] | (channel_write_valid[e] & channel_write_window[e][1]);
+    // deferred window come through the channel's own writes, from the engine's held registers.
+    logic held_first;
+    logic held_second;
 
-    assign copy_valid[e] = window_first_hit[e] | window_second_hit[e] | channel_write_valid[e];
-    assign copy_slot[e] = (first_hit | second_hit) ? window_slot[e] : channel_write_slot[e];
-    assign copy_word[e] = first_hit ? 4'd0 : (second_hit ? 4'd1 : channel_write_word[e]);
-    assign copy_data[e] = first_hit ? window_first_data[e]
-                        : (second_hit ? window_second_data[e] : channel_write_data[e]);
-    assign copy_mask[e] = first_hit ? window_first_mask[e]
-                        : (second_hit ? window_second_mask[e] : channel_write_mask[e]);
-    assign copy_header[e] = first_hit ? window_first_header[e]
-                          : (second_hit ? window_second_header[e] : channel_write_header[e]);
-    assign copy_done[e] = first_hit ? window_first_done[e]
-                        : (second_hit ? window_second_done[e] : channel_write_done[e]);
+    assign first_hit = window_first_hit[e];
+    assign second_hit = window_second_hit[e];
+    assign held_first = channel_write_valid[e] & channel_write_window[e][0];
+    assign held_second = channel_write_valid[e] & channel_write_window[e][1];
+
+    always_comb begin
+      copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
+      copy_slot[e] = channel_write_slot[e];
+      copy_word[e] = channel_write_word[e];
+      copy_data[e] = channel_write_data[e];
+      copy_mask[e] = channel_write_mask[e];
+      copy_header[e] = channel_write_header[e];
+      copy_done[e] = channel_write_done[e];
+      if (first_hit) begin
+        copy_slot[e] = window_slot;
+        copy_word[e] = 4'd0;
+        copy_data[e] = window_first_data;
+        copy_mask[e] = window_first_mask;
+        copy_header[e] = window_first_header;
+        copy_done[e] = window_first_done;
+      end else if (second_hit) begin
+        copy_slot[e] = window_slot;
+        copy_word[e] = 4'd1;
+        copy_data[e] = window_second_data;
+        copy_mask[e] = window_second_mask;
+        copy_header[e] = window_second_header;
+        copy_done[e] = window_second_done;
+      end else if (held_first) begin
+        copy_slot[e] = held_slot[e];
+        copy_word[e] = 4'd0;
+        copy_data[e] = held_first_data[e];
+        copy_mask[e] = held_first_mask[e];
+        copy_header[e] = held_first_header[e];
+        copy_done[e] = held_first_done[e];
+      end else if (held_second) begin
+        copy_slot[e] = held_slot[e];
+        copy_word[e] = 4'd1;
+        copy_data[e] = held_second_data[e];
+        copy_mask[e] = held_second_mask[e];
+        copy_header[e] = held_second_header[e];
+        copy_done[e] = held_second_done[e];
+      end
+    end
 
     assign channel_idle[e] = window_free[e];
   end
