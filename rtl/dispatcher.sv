@@ -195,6 +195,9 @@ module dispatcher #(
   logic [15:0]  channel_write_mask [ENGINES];
   logic         channel_write_header [ENGINES];
   logic         channel_write_done [ENGINES];
+  logic [1:0]   channel_write_window [ENGINES];
+  logic         channel_idle [ENGINES];
+  logic         window_free [ENGINES];
 
   // Job and cut requests of this cycle
   logic         job_valid;
@@ -204,6 +207,9 @@ module dispatcher #(
   logic [7:0]   job_start;
   logic [8:0]   job_end;
   logic         job_header_valid;
+  logic         job_final;
+  logic         job_window;
+  logic         job_window_two;
   logic [4:0]   job_header_byte;
   logic         cut_valid;
   logic [5:0]   cut_slot;
@@ -580,6 +586,8 @@ module dispatcher #(
   logic [7:0]   pending_start;
   logic [8:0]   pending_end;
   logic         pending_header_valid;
+  logic         pending_cut;
+  logic         park_cut;
   logic [4:0]   pending_header_byte;
   logic         pending_space;
   logic         pending_push;
@@ -731,6 +739,13 @@ module dispatcher #(
   logic [5:0]   window_limit;
   logic [4:0]   header_byte;
   logic         window_job;
+  logic         window_deferred;
+  logic         window_any;
+  logic [15:0]  first_mask;
+  logic [15:0]  second_mask;
+  logic         candidate_idle;
+  logic         candidate_window_free;
+  logic         store_any;
   logic         direct_job;
   logic         event_job;
   logic         event_space;
@@ -849,13 +864,45 @@ module dispatcher #(
   // for a later segment
   assign slot_wait = element_ok & decodable & has_bytes & ~candidate_valid & ~all_parked;
   assign need_window = store_resume;
-  assign use_window = candidate_window;
+
+  // The slot table offers engines whose window registers are free. The window is written at
+  // once only if the channel was also idle when the offer was registered.
+  logic channel_window_q [ENGINES];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      channel_window_q[e] <= channel_window[e];
+    end
+  end
+
+  always_comb begin
+    candidate_idle = 1'b0;
+    candidate_window_free = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (candidate_slot[5:2] == 4'(e)) begin
+        candidate_idle = channel_window_q[e];
+        candidate_window_free = window_free[e];
+      end
+    end
+    store_any = 1'b0;
+    for (int i = 0; i < STORES; i++) begin
+      store_any = store_any | store_valid[i];
+    end
+  end
+
+  assign use_window = candidate_window & candidate_idle;
+
+  // On a busy channel the window is deferred: its words wait in the engine's window registers
+  // and the channel writes them ahead of the element's job, so a resumed cut header never waits
+  // for an idle channel. Other elements leave the registers alone while a cut header is stored.
+  assign window_deferred = ~use_window & candidate_window_free & (need_window | ~store_any);
+  assign window_any = use_window | window_deferred;
   assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
                       : 6'(event_available - 6'd4);
   assign header_byte = (copy_total > 9'd31) ? 5'd31 : 5'(copy_total - 9'd1);
-  assign window_job = use_window & (copy_total > 9'd32) & (event_available == 6'd36);
-  assign direct_job = ~use_window;
-  assign event_job = slot_ok & (window_job | direct_job);
+  assign window_job = window_any & (copy_total > 9'd32) & (event_available == 6'd36);
+  assign direct_job = ~window_any;
+  assign event_job = slot_ok & (window_job | direct_job | window_deferred);
 
   always_comb begin
     event_space = 1'b1;
@@ -883,7 +930,7 @@ module dispatcher #(
 
   assign event_go = (phase == PHASE_EVENT)
                   & (~event_job | event_space)
-                  & ~(slot_ok & need_window & ~use_window)
+                  & ~(slot_ok & need_window & ~window_any)
                   & ~slot_wait
                   & ~path_hold;
 
@@ -1068,12 +1115,16 @@ module dispatcher #(
     job_drop = 1'b0;
     job_slot = candidate_slot;
     job_source = window_job ? event_source_window : event_source;
-    job_start = window_job ? 8'd32 : 8'd0;
-    job_end = copy_total;
-    job_header_valid = ~window_job;
+    job_start = window_any ? 8'd32 : 8'd0;
+    job_end = (window_deferred && !window_job) ? 9'd32 : copy_total;
+    job_header_valid = ~window_any;
+    job_final = 1'b1;
+    job_window = 1'b0;
+    job_window_two = |second_mask;
     job_header_byte = header_byte;
     if (phase == PHASE_EVENT && event_go && event_job) begin
       job_valid = 1'b1;
+      job_window = window_deferred;
     end else if (load_go && (resume_direct || load_drop)) begin
       job_valid = 1'b1;
       job_drop = load_drop;
@@ -1095,6 +1146,7 @@ module dispatcher #(
       job_start = pending_start;
       job_end = pending_end;
       job_header_valid = pending_header_valid;
+      job_final = ~pending_cut;
       job_header_byte = pending_header_byte;
     end else if (expire_take) begin
       job_valid = 1'b1;
@@ -1133,11 +1185,13 @@ module dispatcher #(
       pending_slot <= base_state.copy_slot;
       pending_source <= {walker_beat, 6'd0};
       pending_start <= walk_state.copy_count;
-      pending_end <= walk_copy_length;
+      pending_end <= park_cut ? {1'b0, end_state_copy_count} : walk_copy_length;
       pending_header_valid <= (walk_copy_length > 9'd31) ? (walk_state.copy_count <= 8'd31) : 1'b1;
       pending_header_byte <= (walk_copy_length > 9'd31) ? 5'd31 : 5'(walk_copy_length - 9'd1);
+      pending_cut <= park_cut;
     end else if (end_cut_pending && !pending_push && pending_end > {1'b0, end_state_copy_count}) begin
       pending_end <= {1'b0, end_state_copy_count};
+      pending_cut <= 1'b1;
     end
   end
 
@@ -1158,8 +1212,11 @@ module dispatcher #(
                 & ~(load_go & base_copy_slot & (base_state.copy_slot == expire_slot));
   end
 
-  // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job
-  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push);
+  // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job.
+  // So does the cut of a one-beat segment that parks its resumed copy in the same cycle. A cut
+  // pending job does not end its element's copy.
+  assign park_cut = load_go & resume_park & walk_go & end_step & end_copy_cut;
+  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push) & ~park_cut;
   assign cut_slot = walk_state.copy_slot;
   assign cut_end = {1'b0, end_state_copy_count};
 
@@ -1183,7 +1240,7 @@ module dispatcher #(
     .candidate_window (candidate_window),
     .all_parked       (all_parked),
     .resume_possible  (need_load),
-    .channel_idle     (channel_window),
+    .channel_idle     (channel_idle),
     .channel_space    (channel_space),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
@@ -1467,12 +1524,23 @@ module dispatcher #(
   logic         window_first_done;
   logic         window_second_header;
   logic         window_second_done;
-  logic [15:0]  first_mask;
-  logic [15:0]  second_mask;
+  logic         held_load [ENGINES];
+  logic [1:0]   held_slot [ENGINES];
+  logic [127:0] held_first_data [ENGINES];
+  logic [127:0] held_second_data [ENGINES];
+  logic [15:0]  held_first_mask [ENGINES];
+  logic [15:0]  held_second_mask [ENGINES];
+  logic         held_first_header [ENGINES];
+  logic         held_first_done [ENGINES];
+  logic         held_second_header [ENGINES];
+  logic         held_second_done [ENGINES];
+  logic         held_two [ENGINES];
   logic         window_now;
+  logic         window_take;
   logic         window_second_engine [ENGINES];
 
   assign window_now = event_go & slot_ok & use_window;
+  assign window_take = event_go & slot_ok & window_any;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -1493,7 +1561,21 @@ module dispatcher #(
       window_second_valid <= 1'b0;
       window_second_pending <= 1'b0;
       free_path_take <= 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        window_free[e] <= 1'b1;
+        held_load[e] <= 1'b0;
+      end
     end else begin
+      // Hold an engine's window registers from a deferred take until its channel writes the last word
+      for (int e = 0; e < ENGINES; e++) begin
+        held_load[e] <= window_take & window_deferred & (candidate_slot[5:2] == 4'(e));
+        if (window_take && window_deferred && candidate_slot[5:2] == 4'(e)) begin
+          window_free[e] <= 1'b0;
+        end else if (channel_write_valid[e]
+                     && (channel_write_window[e][1] || (channel_write_window[e][0] && !held_two[e]))) begin
+          window_free[e] <= 1'b1;
+        end
+      end
       for (int e = 0; e < ENGINES; e++) begin
         start_pulse[e] <= event_go & slot_ok & (candidate_slot[5:2] == 4'(e));
       end
@@ -1525,7 +1607,7 @@ module dispatcher #(
       start_path_slot_q <= create_request ? free_path_slot : state.open_slot;
       start_path_generation_q <= create_request ? free_path_generation : state.open_generation;
     end
-    if (window_now) begin
+    if (window_take) begin
       window_slot <= candidate_slot[1:0];
       for (int j = 0; j < 16; j++) begin
         window_first_data[8*j +: 8] <= header[4 + j];
@@ -1537,6 +1619,25 @@ module dispatcher #(
       window_first_done <= (copy_total <= 9'd16) & (9'(window_limit) == copy_total);
       window_second_header <= ({1'b0, header_byte} >= 6'd16) & ({1'b0, header_byte} < window_limit);
       window_second_done <= (copy_total > 9'd16) & (9'(window_limit) == copy_total);
+    end
+  end
+
+  // Copy a deferred window into its engine's registers a cycle later, so that the header registers
+  // drive one set only. The channel writes the first word at least four cycles after the take.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (held_load[e]) begin
+        held_slot[e] <= window_slot;
+        held_first_data[e] <= window_first_data;
+        held_second_data[e] <= window_second_data;
+        held_first_mask[e] <= window_first_mask;
+        held_second_mask[e] <= window_second_mask;
+        held_first_header[e] <= window_first_header;
+        held_first_done[e] <= window_first_done;
+        held_second_header[e] <= window_second_header;
+        held_second_done[e] <= window_second_done;
+        held_two[e] <= |window_second_mask;
+      end
     end
   end
 
@@ -1557,21 +1658,56 @@ module dispatcher #(
     assign start_path_slot[e] = start_path_slot_q;
     assign start_path_generation[e] = start_path_generation_q;
 
-    // Window words and channel writes never meet on one engine
+    // Window words written at once and channel writes never meet on one engine. The words of a
+    // deferred window come through the channel's own writes, from the engine's held registers.
+    logic held_first;
+    logic held_second;
+
     assign first_hit = window_first_hit[e];
     assign second_hit = window_second_hit[e];
+    assign held_first = channel_write_valid[e] & channel_write_window[e][0];
+    assign held_second = channel_write_valid[e] & channel_write_window[e][1];
 
-    assign copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
-    assign copy_slot[e] = (first_hit | second_hit) ? window_slot : channel_write_slot[e];
-    assign copy_word[e] = first_hit ? 4'd0 : (second_hit ? 4'd1 : channel_write_word[e]);
-    assign copy_data[e] = first_hit ? window_first_data
-                        : (second_hit ? window_second_data : channel_write_data[e]);
-    assign copy_mask[e] = first_hit ? window_first_mask
-                        : (second_hit ? window_second_mask : channel_write_mask[e]);
-    assign copy_header[e] = first_hit ? window_first_header
-                          : (second_hit ? window_second_header : channel_write_header[e]);
-    assign copy_done[e] = first_hit ? window_first_done
-                        : (second_hit ? window_second_done : channel_write_done[e]);
+    always_comb begin
+      copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
+      copy_slot[e] = channel_write_slot[e];
+      copy_word[e] = channel_write_word[e];
+      copy_data[e] = channel_write_data[e];
+      copy_mask[e] = channel_write_mask[e];
+      copy_header[e] = channel_write_header[e];
+      copy_done[e] = channel_write_done[e];
+      if (first_hit) begin
+        copy_slot[e] = window_slot;
+        copy_word[e] = 4'd0;
+        copy_data[e] = window_first_data;
+        copy_mask[e] = window_first_mask;
+        copy_header[e] = window_first_header;
+        copy_done[e] = window_first_done;
+      end else if (second_hit) begin
+        copy_slot[e] = window_slot;
+        copy_word[e] = 4'd1;
+        copy_data[e] = window_second_data;
+        copy_mask[e] = window_second_mask;
+        copy_header[e] = window_second_header;
+        copy_done[e] = window_second_done;
+      end else if (held_first) begin
+        copy_slot[e] = held_slot[e];
+        copy_word[e] = 4'd0;
+        copy_data[e] = held_first_data[e];
+        copy_mask[e] = held_first_mask[e];
+        copy_header[e] = held_first_header[e];
+        copy_done[e] = held_first_done[e];
+      end else if (held_second) begin
+        copy_slot[e] = held_slot[e];
+        copy_word[e] = 4'd1;
+        copy_data[e] = held_second_data[e];
+        copy_mask[e] = held_second_mask[e];
+        copy_header[e] = held_second_header[e];
+        copy_done[e] = held_second_done[e];
+      end
+    end
+
+    assign channel_idle[e] = window_free[e];
   end
 
   // Copy channels
@@ -1594,6 +1730,9 @@ module dispatcher #(
   logic [7:0]   job_q_start;
   logic [8:0]   job_q_end;
   logic         job_q_header_valid;
+  logic         job_q_final;
+  logic         job_q_window;
+  logic         job_q_window_two;
   logic [4:0]   job_q_header_byte;
   logic [1:0]   cut_q_slot;
   logic [8:0]   cut_q_end;
@@ -1625,6 +1764,9 @@ module dispatcher #(
     job_q_start <= job_start;
     job_q_end <= job_end;
     job_q_header_valid <= job_header_valid;
+    job_q_final <= job_final;
+    job_q_window <= job_window;
+    job_q_window_two <= job_window_two;
     job_q_header_byte <= job_header_byte;
     cut_q_slot <= cut_slot[1:0];
     cut_q_end <= cut_end;
@@ -1652,6 +1794,9 @@ module dispatcher #(
       .job_end          (job_q_end),
       .job_header_valid (job_q_header_valid),
       .job_header_byte  (job_q_header_byte),
+      .job_final        (job_q_final),
+      .job_window       (job_q_window),
+      .job_window_two   (job_q_window_two),
       .job_space        (channel_room[e]),
       .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),
@@ -1678,6 +1823,7 @@ module dispatcher #(
       .write_mask       (channel_write_mask[e]),
       .write_header     (channel_write_header[e]),
       .write_done       (channel_write_done[e]),
+      .write_window     (channel_write_window[e]),
       .drop_valid       (drop_valid[e]),
       .drop_slot        (drop_slot[e])
     );
