@@ -50,13 +50,42 @@ The dispatcher walks the ring of the eight newest beats with one pointer, the wa
 
 A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy. The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
 
-A decoded element takes the slot that the slot table offers. The table prefers an engine whose copy channel is idle, and the first two words of the element are then written from the header registers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late, because any release, expiry or load in the cycle clears it.
+A decoded element takes the slot that the slot table offers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late, because any release, expiry or load in the cycle clears it. A park of a cut element is registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
+
+A resumed copy whose channel is full waits in one pending register, so the walker goes on. A segment end that cuts the pending copy changes the register instead of the channel, which may still hold the slot's earlier job. This also holds for a one-beat segment, which parks its resumed copy and cuts it in the same cycle. When an event issues no job, the walker's other jobs (a pending copy or an expired slot's drop) use that cycle.
+
+Copy channels
+-------------
+
+Each engine has a copy channel (``front_copy_channel``) beside it, which copies element bytes from the ingress buffer into the engine's buffer. The walker gives it jobs: the first bytes of an element in the segment where it starts, the rest of a cut element in each later segment, and drops of waiting slots. A job names its slot, the buffer address of its first byte, the element bytes it covers, whether it writes the header byte (``copy_header``), whether it ends the copy (``copy_done``), and whether two window words go first. Jobs, cuts and the frontier pass one register on the way to the channels, so a channel works one cycle behind the walker and sees them in the walker's order.
+
+Queue and cuts
+~~~~~~~~~~~~~~
+
+A channel holds two queued jobs and the active one. The space that the walker sees for a channel counts the job in the register, and the held-beat count includes its source beat. Each queued job carries its shape (first and last lane it needs, its steps, whether it is empty) and its first lane, computed as it enters, so that a load only selects them. A segment end sends a cut, which stops the newest job of its slot at the end of the segment's bytes. A job cut before its start is empty and reads no lane. A cut job does not end its element's copy.
 
 A channel reads only beats before the frontier, which is normally the walker's own beat, because a segment end there may still cut its job. While the walker holds an event, the frontier moves one beat on, because every job already issued ends at or before the event. Without this, the element before the held one could wait for the beat in which the held one starts, and neither would move.
 
-Jobs, cuts and the frontier pass one register on the way to the channels, which stand beside their engines, so a channel works one cycle behind the walker. The space that the walker sees for a channel counts the job in that register, and the held-beat count includes its source beat. Each queued job carries its shape (first and last lane, steps) and its first lane, so a load in the channel only selects them. A park of a cut element is also registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
+Steps
+~~~~~
 
-A channel reads two lanes of the ingress buffer a step and writes one 16-byte word. The first step of a job reads the lane of the first word's first byte, and also asks for the next two lanes as an extra, which the lane arbiter grants only from lanes that no granted step uses. With the extra, the first step writes the first word at once, and a 256-byte job takes 16 steps instead of 17. This matters at 3 engines, where each engine gets a message every 18 cycles at the header spacing and lost steps to lane conflicts would otherwise fill the job queues. The arbiter gives a lane to the channel with the oldest job first, and a job of one word never asks for the extra, so the extra grant never ends a job.
+A 16-byte word of a job covers parts of up to three 64-bit lanes of the ingress buffer. A step reads two lanes and writes one word, made of the carry (the last lane that the step before read) and the two new lanes, rotated to the word. Lane data return in the third cycle after the step issues, and the word is written in the fourth. The first step of a job, the carry step, reads only the lane of the first word's first bytes and writes nothing. At 3 engines each engine gets an element every 18 cycles at the header spacing, against 16 writes for a 256-byte copy and one more where a cut falls in mid-word, so the carry steps and lost lane grants must stay below the remaining cycle or two. Three rules keep them there:
+
+* A job whose carry lane holds none of its bytes starts at its second step. A job resumed in mid-word has its first bytes in the segment's first beat, one or two lanes after the carry lane.
+* A channel may ask for one extra request a cycle, for one or two lanes that no granted step of any channel uses. The last step of a job asks for the carry lane of the job at the head of the queue, on a lane that the step does not read itself. With the grant, that job loads at its second step, and the carry step costs no cycle.
+* The first step of a job that did not get its carry that way asks for its next two lanes as the extra, and with the grant it writes the first word at once. A job of one word never asks.
+
+Only the ordinary grant, or a step that needs no lane, ends a job, so no extra grant decides a load. The lane arbiter grants the lanes of a step to the channel with the oldest job first. Lanes left over go to channels that an older refused channel blocked, and the extra requests are granted after all steps, oldest first.
+
+Windows
+~~~~~~~
+
+The first two words of an element (bytes 0 to 31) can come from the header registers that the walker extracted, which saves two lane steps. This is the window, and a cut header that resumes from a header store must use it, because its first bytes are no longer in the ingress buffer. The dispatcher captures the window words at the event in one set of registers and writes them in one of two ways:
+
+* At once, on an idle channel (no step in its first two stages when the slot table registered its offer). The words go to the engine in the two cycles after the event, and the element's job starts at byte 32.
+* Deferred, on a busy channel whose engine's held registers are free. A cycle after the event the words are copied into that engine's held registers, and the job carries the window flag. The channel issues the window words as the first steps of the job. They read no lane, so no grant can delay them, and the last of them asks for the job's own carry lane as its extra. The held registers stay busy until the last window word is written.
+
+The slot table offers engines whose held registers are free first. An element that could use neither way copies all its bytes through lanes, and a resumed cut header then waits for a window. To keep one free, other elements do not take a deferred window while a cut header is held in a store. The rate that these rules give, and the segment sizes at which it holds, are derived in the specification, section Throughput.
 
 Front end to engines
 --------------------

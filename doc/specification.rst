@@ -59,7 +59,14 @@ The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 G
 
 An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
-The block takes TCP segments of any size from 1 to 9,000 bytes of payload, the largest that a jumbo frame carries. The throughput of 64 bytes a cycle with no stall is required for every segment size at the sustained header spacing, and the bursts run checks it at 512, 1,000, 1,448, 1,460, 4,000 and 9,000 bytes and at sizes drawn from 384 to 9,000 bytes (384 bytes is one element at the spacing of three engines). The current copy channel meets it at 4,000 and 9,000 bytes only, so that run is a listed miss.
+A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The rate holds without a stall for segments of 384 to 9,000 bytes, which at 3 engines is one header spacing (6 beats) or more. The bound comes from the copy channel of each engine, which writes one 16-byte word a cycle and has 18 cycles for each element at the header spacing:
+
+* A 256-byte copy takes 16 writes. The first two can come from the header registers, also on a busy channel.
+* A segment of 384 bytes or more ends at most once inside the 384 bytes of a message at the header spacing, so at most one cut falls in a copy. The cut word is written twice, which gives 17 writes.
+* Each job's carry lane is read beside the step before it where that lane is free, so a job seldom costs a cycle beyond its writes, and the cycle left over absorbs lane conflicts.
+* The walker spends a load and an end step on each segment, which a segment of 6 beats or more leaves room for.
+
+Shorter segments can stall the port, because each cut adds a write and a job to a copy and each segment adds two walker steps. In the front-end unit bench, 600 READ responses at the header spacing in back-to-back segments stalled the port at every size up to 128 bytes and at some sizes from 158 to 383 bytes (most of 181 to 191 and 244 to 255), and ran without a stall at every size from 384 to 1,300 bytes and at every eleventh size from there to 9,000 bytes. The range is checked at the built size of 3 engines only.
 
 Memories
 --------
@@ -664,7 +671,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing and line-rate segments of flows in one context bank, then sustained READ responses and the CREATE, READ, WRITE and CLOSE mix back to back at segments of 512 to 9,000 bytes with no stall allowed
+     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, with no ``s_axis_tready`` drop
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``

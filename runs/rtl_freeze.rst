@@ -46,10 +46,9 @@ take the final utilization to 66.9%.
 Changes after the freeze
 ------------------------
 
-Each change below had a reason from a failing test or a report, given in its commit message. After them, the
-bench passes every run but ``+test=bursts`` (a listed miss, see the README), the ten unit benches pass but
-the front-end bench at three engines (the same miss), and equivalence of the routed netlist with the RTL is
-judged by the release run.
+Each change below had a reason from a failing test or a report, given in its commit message. After the last of
+them every bench run passes, and equivalence of the routed netlist with the RTL passes in sign-off's equiv and
+rtl checks.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +61,28 @@ judged by the release run.
        instead of reading ``engine_queue`` and ``engine_window`` at an index built from it.
      - Synthesis warned that both reads could pass the end of the three engines, so a netlist could take any
        value there. The warnings are gone, with 118,587 cells instead of 119,631.
-   * - 632e8ad
+   * - c0bda86 (632e8ad)
      - The dispatcher's job select takes its event branch only when the event issues a job.
      - The front-end unit bench at three engines lost a resumed copy that waited behind a full channel: one
        element never completed in each of its 233, 261, 331 and 566-byte segment runs, and none does after.
+   * - 9b794ea
+     - A one-beat segment's cut goes into the pending register with its parked resume, and a channel takes a
+       copy's last write from the job.
+     - The front-end unit bench copied past the end of a one-beat segment whose resume was parked behind a full
+       channel.
+   * - 60afa50
+     - A queued copy job's carry lane is read beside the step before it, a job whose carry lane holds none of
+       its bytes starts at its second step, and an element on a busy channel takes a deferred window.
+     - The bursts run stalled ``s_axis_tready`` for 26, 77, 48 and 47 cycles at 512, 1,000, 1,448 and 1,460-byte
+       segments, and the front-end unit bench for 148, 81, 63 and 50. Both give 0 after, at every size the runs
+       send from 384 to 9,000 bytes.
+   * - f638505
+     - A deferred window is copied into its engine's held registers a cycle after the take.
+     - The first placement of 60afa50 missed the clock by 12.2 ps from the beat ring's read positions into the
+       header registers. It places at -2.1 ps after this change in its own build, and the layout of the
+       merged RTL at +0.8 ps.
 
 The dropped-response rule (d791f1f) changed the interface document, the reference model and the test, not the
-RTL.
+RTL. The changes from 9b794ea on came after release 1.0 and were judged by the bench, coverage and mutant checks
+and by the sign-off checks of their layout that the README lists, not by a whole sign-off run. They raise the
+synthesized design from 118,766 to 129,905 cells, and the placed design from 63% to 65% of the core.
