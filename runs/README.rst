@@ -290,10 +290,28 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 54,753
      - 118,587
+   * - `release_1_0 <release_1_0.rst>`_, v1.0 (cb430ee), ``make signoff``
+     - whole sign-off, then the project's checks
+     - +14.5 placed, +10.4 after the ECO; sign-off +11.7
+     - 0
+     - 10.3 (flow); sign-off +6.8
+     - 15
+     - 0
+     - 54,784
+     - 118,766
+   * - R6, the copy-channel change (92d42fb)
+     - detailed route, ECO, fill, GDS; sign-off checks with ``--only``
+     - +0.8 placed, +10.1 after the ECO; sign-off +18.4 ps
+     - 0
+     - 10.3 (flow); sign-off +9.9 ps
+     - 24
+     - 0
+     - 55,989
+     - 129,905
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout after the ECO of the release and is made by ``make picture``. The RTL is frozen at 0944253 (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R6 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%
