@@ -71,6 +71,11 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer on input [$bterm getName] ahead of [llength $loads] loads"
 }
 
+# Repair slew and capacitance on the extracted wires first. The routed hold and setup repairs string inverters
+# along long side nets, and one such net of 140 um (39 fF) reached 0.35 ns of slew with no earlier repair to see it.
+repair_design
+report_check_types -max_slew -max_capacitance -violators
+
 # Repair what is left, then hold, and legalize without the fillers, which the final stage puts back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
@@ -84,4 +89,5 @@ check_antennas
 extract_routed 5_3_eco
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 save_stage 5_3_eco
