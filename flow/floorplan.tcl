@@ -59,6 +59,11 @@ proc place_pairs {insts x0 y channel} {
 # Pairing unit along the north edge: pending ways west, path table east, nearer the egress pins
 set pending [find_macros fakeram_256x128 {u_pairing\.g_way\[(\d+)\]\.u_pending\.u_macro$}]
 set path [find_macros fakeram7_256x256 {u_pairing\.g_path\[(\d+)\]\.u_path\.u_macro$}]
+
+# Face the path macros that hold the same half of an entry: 0 and 2 share the low write data and one read mux,
+# 1 and 3 the high. Facing 0 with 1 sent 512 shared write-data wires and the read data across a macro on M6,
+# the only layer that crosses it from east to west.
+set path [lmap index {0 2 1 3} {lindex $path $index}]
 set north_y [expr {0.048 * round(($height - 87.968) / 0.048)}]
 set x [place_pairs $pending 12.0 $north_y 14.0]
 place_pairs $path $x $north_y 20.0
@@ -76,14 +81,18 @@ place_pairs $lanes [expr {$context_end + 2.0}] $south_y 14.0
 set egress [find_macros fakeregfile_64x64 {u_egress\.g_bank\[(\d+)\]\.u_buffer\.u_macro$}]
 place_pairs $egress [expr {$width - 80.0}] $south_y 14.0
 
-# Engine buffers in a row across the middle, each pair facing its own engine's logic
+# Engine buffers in a row across the east of the middle, each pair facing its own engine's logic. The engines
+# send their records east to the pairing unit and the egress buffer, so their logic lies east of the beat ring,
+# and the row starts over the ingress buffer's last pair. A row that began at the flow context left engine 0's
+# logic 150 um east of its buffers, with 128 read-data wires across the beat ring, and one that began over the
+# middle of the ingress buffer still left it 80 um east, with its wires across the macros on M6.
 set engines {}
 foreach lo [find_macros fakeregfile_64x64 {g_engine\[(\d+)\]\.u_engine\.u_buffer_lo\.u_macro$}] \
         hi [find_macros fakeregfile_64x64 {g_engine\[(\d+)\]\.u_engine\.u_buffer_hi\.u_macro$}] {
     lappend engines $lo $hi
 }
 set engine_count [expr {[llength $engines] / 2}]
-set engine_x0 [expr {$context_end + 2.0}]
+set engine_x0 [expr {[[[lindex $lanes end-1] getBBox] xMin] / 1000.0}]
 set engine_pitch [expr {($width - 8.0 - $engine_x0) / $engine_count}]
 set x $engine_x0
 foreach {lo hi} $engines {
