@@ -26,7 +26,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental
+
+# Route every net again from the repaired placement. The incremental update routes only the nets that the repair
+# touched, around the others, and its new cells at the path-table channel mouths left 18 gcell edges over.
+global_route -congestion_report_file $out/reports/congestion_repair.rpt -allow_congestion -verbose
 
 # Report the stage
 estimate_parasitics -global_routing
