@@ -195,6 +195,83 @@ proc bus_routed_nets {found} {
     return $routed
 }
 
+# Buffers and inverters, through which a stage runs on
+set bus_repeaters {}
+proc bus_is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::bus_repeaters $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set ::bus_repeaters $master \
+            [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    dict get $::bus_repeaters $master
+}
+
+# Output net of a cell that belongs to the bus, or NULL
+proc bus_output_net {inst nets} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $nets [$net getName]]} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# Stages of a bus, as the bus report counts them: a dict from every bus driver that is no repeater to the pins
+# that it reaches through repeaters alone. An end pin is a pin of the table's end cells or an input of a cell
+# that drives the bus further, so branches that leave the bus and the scan inputs stay out.
+proc bus_stages {found} {
+    set nets [dict get $found nets]
+
+    # Begin at the driver ahead of a start cell that is a repeater (the BIST select buffers)
+    foreach iterm [dict get $found starts] {
+        set inst [$iterm getInst]
+        while {[bus_is_repeater $inst]} {
+            set net [[$inst findITerm A] getNet]
+            if {$net eq "NULL" || [bus_driver $net] eq "NULL"} {
+                break
+            }
+            dict set nets [$net getName] $net
+            set inst [[bus_driver $net] getInst]
+        }
+    }
+
+    set ends {}
+    foreach iterm [dict get $found ends] {
+        dict set ends $iterm 1
+    }
+    set stages {}
+    dict for {name net} $nets {
+        set driver [bus_driver $net]
+        if {$driver eq "NULL" || [bus_is_repeater [$driver getInst]]} {
+            continue
+        }
+        set loads {}
+        set queue [list $net]
+        for {set index 0} {$index < [llength $queue]} {incr index} {
+            foreach iterm [[lindex $queue $index] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set next [bus_output_net $inst $nets]
+                if {[bus_is_repeater $inst]} {
+                    if {$next ne "NULL"} {
+                        lappend queue $next
+                    }
+                } elseif {[dict exists $ends $iterm] || ($next ne "NULL" && ![bus_stops_at $inst])} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        if {[llength $loads] > 0} {
+            dict set stages $driver $loads
+        }
+    }
+    return $stages
+}
+
 # Bits of a bus: one a start pin, or one a net that reaches the end pins
 proc bus_bits {bus found} {
     if {[dict get $::bus_table $bus count] eq "from"} {
