@@ -105,8 +105,8 @@ $(OUT)/4_2_repair.odb: $(STAMPS)/repair.sum
 cts: $(OUT)/4_2_repair.odb
 
 # Global route
-$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl flow/bus_layers.tcl $(NET_LAYERS_HOOK) \
-    tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
+$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl flow/bus_layers.tcl flow/bus_budget.tcl \
+    $(NET_LAYERS_HOOK) tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call layout,global_route,5_1_global_route)
 
