@@ -308,6 +308,15 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,989
      - 129,905
+   * - `bus_layers <bus_layers.rst>`_ R7, bus stages of 50 um or more limited to 177 ps, R6 placement
+     - detailed route, ECO
+     - +13.5 global route, +9.0 routed, +10.2 after the ECO
+     - 0
+     - 10.1 (flow)
+     - 19
+     - 0
+     - 55,989
+     - 129,905
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
