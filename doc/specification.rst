@@ -431,7 +431,7 @@ These lengths are estimates from the floorplan. The first placement reports the 
 Layers in the flow
 ^^^^^^^^^^^^^^^^^^
 
-Before the first global route, the flow finds the nets of the four buses on the upper pair from the registers that drive them and the cells that they reach, and holds every such net whose pins span 50 um or more to M6 and M7, except the nets into SRAM pins, which drop onto M4 at the densest edges of the die and stay with the router like the buses of the lower pair. ``make bus-report`` gives the routed length of each of the four buses by layer and the wire delay of its longest stage at the slow corner against the 177 ps budget.
+Before the first global route, the flow finds the nets of the four buses on the upper pair from the registers that drive them and the cells that they reach, and holds every such net whose pins span 50 um or more to M6 and M7, except the nets into SRAM pins, which drop onto M4 at the densest edges of the die and stay with the router like the buses of the lower pair. The repairs of the global-route stage hold every stage of those buses whose pins span 50 um or more to the 177 ps budget, as a path delay from the stage's driver to its end pins. ``make bus-report`` gives the routed length of each of the four buses by layer and the wire delay of its longest stage at the slow corner against the 177 ps budget.
 
 Timing budgets
 --------------
