@@ -531,7 +531,7 @@ module smb_extractor_tb;
 
   // Sustained workload
   task automatic test_workload();
-    workload_generator generator = new_generator(5000);
+    workload_generator generator = new_generator(4000);
     longint start_cycle;
     longint paced_before;
     real figure;
@@ -539,6 +539,8 @@ module smb_extractor_tb;
     note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers, header spacing %0d cycles",
                    generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers,
                    header_spacing));
+    note($sformatf("segment bytes by 1,000:%s, %0d sent short of their drawn size", generator.size_histogram(),
+                   generator.short_segments));
     u_writer.ready_percent = 97;
     measuring = 1;
     start_cycle = cycle;

@@ -6,6 +6,7 @@ package smb_traffic_pkg;
 
   localparam int SEGMENT_BYTES = 1448;
   localparam int RIPE_BEATS = 100;
+  localparam int HOLD_BEATS = 500;
 
   // Segment sizes at which the specification holds the ingress rate
   localparam int SEGMENT_LEAST = 384;
@@ -137,6 +138,7 @@ package smb_traffic_pkg;
     longint ready_beat = 0;
     int busy = 0;
     bit closing = 0;
+    int operations[$];
   endclass
 
   class request_info;
@@ -149,12 +151,16 @@ package smb_traffic_pkg;
     bit [63:0] async_id = 0;
   endclass
 
-  // Bytes of one direction that are built but not yet sent
+  // Bytes of one direction that are written but not yet sent
   class flow_stream;
     byte_queue pending;
     int element_starts[$];
+    int request_ends[$];
     request_info requests_ending[$];
+    int file_ends[$];
     file_info files_ending[$];
+    int segment_bytes = 0;
+    longint held_since = 0;
     bit started = 0;
     bit ended = 0;
   endclass
@@ -166,20 +172,36 @@ package smb_traffic_pkg;
     flow_stream server = new();
     file_info files[$];
     request_info outstanding[$];
-    int client_segments_left = 0;
+    int files_left = 0;
     int creates_outstanding = 0;
+    longint next_request_beat = 0;
   endclass
 
-  // Sustained traffic of many connections, every segment at most 1,448 bytes
+  // Sustained traffic of many connections. Each client works through its files at its own pace and
+  // each server answers what has ripened, and only then is each stream cut into segments of drawn
+  // sizes, so the message mix does not depend on the segment sizes.
   class workload_generator;
-    int active_target = 6;
+    int active_target = 8;
     int header_spacing = 2;
     longint target_beats = 6000;
+    int segment_least = SEGMENT_LEAST;
+    int segment_most = SEGMENT_MOST;
+    int files_open_most = 12;
+    int files_least = 7;
+    int files_most = 13;
+    int operations_least = 1;
+    int operations_most = 5;
+    int read_percent = 20;
+    int write_percent = 8;
+    int credits = 32;
+    int request_gap_least = 2;
+    int request_gap_most = 8;
     longint beat = 0;
     longint last_header_beat = -10;
     int spacers = 0;
     int connections = 0;
     int segments = 0;
+    int short_segments = 0;
     int messages = 0;
     int names = 0;
     bit used[512];
@@ -187,6 +209,11 @@ package smb_traffic_pkg;
     int last_connection = 511;
     connection active[$];
     segment output_queue[$];
+    int size_counts[int];
+
+    function int draw_segment_bytes();
+      return $urandom_range(segment_most, segment_least);
+    endfunction
 
     function connection open_connection();
       connection c = new();
@@ -197,7 +224,10 @@ package smb_traffic_pkg;
       connections++;
       c.number = number;
       c.next_message_id = {32'h0, $urandom()} & 64'h0000_0000_00FF_FFFF;
-      c.client_segments_left = $urandom_range(4, 2);
+      c.files_left = $urandom_range(files_most, files_least);
+      c.next_request_beat = beat;
+      c.client.segment_bytes = draw_segment_bytes();
+      c.server.segment_bytes = draw_segment_bytes();
 
       // Mark the connection start on the response direction
       begin
@@ -222,6 +252,7 @@ package smb_traffic_pkg;
     // Append a message to a stream, noting where its elements start
     function void add_message(flow_stream stream, byte_queue bytes, int starts[$]);
       int base = stream.pending.size();
+      if (base == 0) stream.held_since = beat;
       foreach (starts[i]) stream.element_starts.push_back(base + starts[i]);
       append(stream.pending, bytes);
       messages++;
@@ -229,11 +260,6 @@ package smb_traffic_pkg;
 
     function int message_size();
       return $urandom_range(300, 124);
-    endfunction
-
-    function smb_element pad(smb_element element, int size);
-      element.size = size - 4;
-      return element;
     endfunction
 
     // Pad elements so that headers in one stream are at least the header spacing apart
@@ -245,97 +271,116 @@ package smb_traffic_pkg;
       end
     endfunction
 
-    // Choose the client's next request; returns 0 when it has nothing to send
-    function bit next_request(connection c, bit winding_down, int room);
-      smb_element elements[$];
+    function void write(flow_stream stream, smb_element elements[$]);
       int starts[$];
+      int position = 4;
+      widen(elements);
+      foreach (elements[i]) begin
+        starts.push_back(position);
+        position += (i + 1 < elements.size()) ? (elements[i].total_size() + 7) / 8 * 8 : elements[i].total_size();
+      end
+      add_message(stream, message(elements), starts);
+    endfunction
+
+    // Draw the requests that a new file gets between its CREATE and its CLOSE
+    function void plan_file(file_info file);
+      int count = $urandom_range(operations_most, operations_least);
+      repeat (count) begin
+        int choice = $urandom_range(99);
+        if (choice < read_percent) file.operations.push_back(COMMAND_READ);
+        else if (choice < read_percent + write_percent) file.operations.push_back(COMMAND_WRITE);
+        else file.operations.push_back(COMMAND_QUERY_INFO);
+      end
+    endfunction
+
+    // Write the client's next request; returns 0 when it must wait for a response
+    function bit next_request(connection c);
+      smb_element elements[$];
       request_info request = new();
       file_info ready[$];
-      file_info idle[$];
-      int choice = $urandom_range(99);
-      foreach (c.files[i]) begin
-        if (!c.files[i].closing && c.files[i].ready_beat <= beat) begin
-          ready.push_back(c.files[i]);
-          if (c.files[i].busy == 0) idle.push_back(c.files[i]);
+      foreach (c.files[i]) if (!c.files[i].closing && c.files[i].ready_beat <= beat) ready.push_back(c.files[i]);
+
+      // Stay within the connection's credits, counting the QUERY_INFO that follows a CREATE
+      if (c.outstanding.size() + 2 > credits) return 0;
+
+      if (c.files_left > 0 && c.files.size() + c.creates_outstanding < files_open_most &&
+          (ready.size() == 0 || $urandom_range(3) == 0)) begin
+        request.command = COMMAND_CREATE;
+        c.files_left--;
+        c.creates_outstanding++;
+        if ($urandom_range(99) < 8) begin
+          // Compound CREATE, READ and CLOSE
+          request.compound_create = 1;
+          for (int i = 0; i < 3; i++) request.message_ids[i] = c.next_message_id++;
+          elements.push_back(create_request(request.message_ids[0], random_name(names++), 128));
+          elements[0].size = (elements[0].total_size() + 7) / 8 * 8;
+          elements.push_back(read_request(request.message_ids[1], FILE_ID_COMPOUND, 4096, 0, 128));
+          elements[1].related = 1;
+          elements.push_back(close_request(request.message_ids[2], FILE_ID_COMPOUND, 124));
+          elements[2].related = 1;
+        end else begin
+          request.message_ids[0] = c.next_message_id++;
+          elements.push_back(create_request(request.message_ids[0], random_name(names++), message_size() - 4));
         end
-      end
-      if (room < 300) return 0;
-
-      if (winding_down) begin
-        if (idle.size() == 0) return 0;
-        choice = 200;
-      end else if (c.files.size() + c.creates_outstanding < 3 && (choice < 35 || ready.size() == 0)) begin
-        choice = choice < 8 ? 100 : 101;
-      end
-
-      if (choice == 100) begin
-        // Compound CREATE, READ and CLOSE
-        request.command = COMMAND_CREATE;
-        request.compound_create = 1;
-        for (int i = 0; i < 3; i++) request.message_ids[i] = c.next_message_id++;
-        elements.push_back(create_request(request.message_ids[0], random_name(names++), 128));
-        elements[0].size = (elements[0].total_size() + 7) / 8 * 8;
-        elements.push_back(read_request(request.message_ids[1], FILE_ID_COMPOUND, 4096, 0, 128));
-        elements[1].related = 1;
-        elements.push_back(close_request(request.message_ids[2], FILE_ID_COMPOUND, 124));
-        elements[2].related = 1;
-        c.creates_outstanding++;
-      end else if (choice == 101) begin
-        request.command = COMMAND_CREATE;
-        request.message_ids[0] = c.next_message_id++;
-        elements.push_back(create_request(request.message_ids[0], random_name(names++), message_size() - 4));
-        c.creates_outstanding++;
-      end else if (choice == 200 || (choice >= 85 && idle.size() > 0)) begin
-        file_info file = idle[$urandom_range(idle.size() - 1)];
-        request.command = COMMAND_CLOSE;
-        request.file = file;
-        file.closing = 1;
-        request.message_ids[0] = c.next_message_id++;
-        elements.push_back(close_request(request.message_ids[0], file.file_id, message_size() - 4));
-      end else if (ready.size() > 0 && choice < 85) begin
+      end else if (ready.size() > 0) begin
         file_info file = ready[$urandom_range(ready.size() - 1)];
         request.file = file;
-        file.busy++;
         request.message_ids[0] = c.next_message_id++;
-        if (choice < 60) begin
-          request.command = COMMAND_READ;
-          elements.push_back(read_request(request.message_ids[0], file.file_id, 1024 * $urandom_range(64, 1),
-                                          64'(4096) * $urandom_range(100000), message_size() - 4));
+        if (file.operations.size() == 0) begin
+          request.command = COMMAND_CLOSE;
+          file.closing = 1;
+          elements.push_back(close_request(request.message_ids[0], file.file_id, message_size() - 4));
         end else begin
-          request.command = COMMAND_WRITE;
-          elements.push_back(write_request(request.message_ids[0], file.file_id, $urandom_range(180, 8),
-                                           64'(512) * $urandom_range(100000)));
-          if (elements[0].total_size() < 124) elements[0].size = 124;
+          request.command = file.operations.pop_front();
+          file.busy++;
+          case (request.command)
+            COMMAND_READ: elements.push_back(read_request(request.message_ids[0], file.file_id,
+                                                          1024 * $urandom_range(64, 1),
+                                                          64'(4096) * $urandom_range(100000), message_size() - 4));
+            COMMAND_WRITE: begin
+              elements.push_back(write_request(request.message_ids[0], file.file_id, $urandom_range(180, 8),
+                                               64'(512) * $urandom_range(100000)));
+              if (elements[0].total_size() < 124) elements[0].size = 124;
+            end
+            default: elements.push_back(other_element(COMMAND_QUERY_INFO, 0, request.message_ids[0],
+                                                      message_size() - 4));
+          endcase
         end
       end else begin
+        return 0;
+      end
+
+      write(c.client, elements);
+      c.client.request_ends.push_back(c.client.pending.size());
+      c.client.requests_ending.push_back(request);
+      c.outstanding.push_back(request);
+
+      // Keep CREATE requests of one client apart, so that a parked path slot is ready for each
+      if (request.command == COMMAND_CREATE && !request.compound_create) begin
+        elements.delete();
+        request = new();
         request.command = COMMAND_QUERY_INFO;
         request.message_ids[0] = c.next_message_id++;
         elements.push_back(other_element(COMMAND_QUERY_INFO, 0, request.message_ids[0], message_size() - 4));
+        write(c.client, elements);
+        c.client.request_ends.push_back(c.client.pending.size());
+        c.client.requests_ending.push_back(request);
+        c.outstanding.push_back(request);
       end
-
-      widen(elements);
-      begin
-        int position = 4;
-        foreach (elements[i]) begin
-          starts.push_back(position);
-          position += (i + 1 < elements.size()) ? (elements[i].total_size() + 7) / 8 * 8 : elements[i].total_size();
-        end
-      end
-      add_message(c.client, message(elements), starts);
-      c.client.requests_ending.push_back(request);
-      c.outstanding.push_back(request);
       return 1;
     endfunction
 
-    // Answer one ripe request; returns 0 when none is ripe
-    function bit next_response(connection c, int room);
+    // Answer one ripe request; returns 0 when none is ripe. A CLOSE waits for the other answers on its file.
+    function bit next_response(connection c);
       request_info ripe[$];
       request_info request;
       smb_element elements[$];
-      int starts[$];
       file_info new_file;
-      if (room < 300) return 0;
-      foreach (c.outstanding[i]) if (c.outstanding[i].ripe_beat <= beat) ripe.push_back(c.outstanding[i]);
+      foreach (c.outstanding[i]) begin
+        request_info waiting = c.outstanding[i];
+        if (waiting.ripe_beat <= beat && !(waiting.command == COMMAND_CLOSE && waiting.file.busy > 0))
+          ripe.push_back(waiting);
+      end
       if (ripe.size() == 0) return 0;
       request = ripe[$urandom_range(ripe.size() - 1)];
 
@@ -356,6 +401,7 @@ package smb_traffic_pkg;
               new_file = new();
               new_file.file_id = random_file_id();
               new_file.ready_beat = 64'h7FFF_FFFF_FFFF_FFFF;
+              plan_file(new_file);
               c.files.push_back(new_file);
               elements.push_back(create_response(request.message_ids[0], new_file.file_id, STATUS_SUCCESS,
                                                  $urandom_range(296, 152)));
@@ -390,6 +436,7 @@ package smb_traffic_pkg;
           end
           default: begin
             elements.push_back(other_element(COMMAND_QUERY_INFO, 1, request.message_ids[0], message_size() - 4));
+            if (request.file != null) request.file.busy--;
           end
         endcase
       end
@@ -400,75 +447,100 @@ package smb_traffic_pkg;
         end
       end
 
-      widen(elements);
-      begin
-        int position = 4;
-        foreach (elements[i]) begin
-          starts.push_back(position);
-          position += (i + 1 < elements.size()) ? (elements[i].total_size() + 7) / 8 * 8 : elements[i].total_size();
-        end
+      write(c.server, elements);
+      if (new_file != null) begin
+        c.server.file_ends.push_back(c.server.pending.size());
+        c.server.files_ending.push_back(new_file);
       end
-      add_message(c.server, message(elements), starts);
-      if (new_file != null) c.server.files_ending.push_back(new_file);
       return 1;
     endfunction
 
-    // Build one segment of a stream; final segments end on a message boundary
-    function segment fill(connection c, bit server);
+    // Write requests at the client's pace while its next segment has room
+    function void write_requests(connection c);
+      while (c.next_request_beat <= beat && c.client.pending.size() < c.client.segment_bytes) begin
+        if (!next_request(c)) begin
+          c.next_request_beat = beat;
+          break;
+        end
+        c.next_request_beat += $urandom_range(request_gap_most, request_gap_least);
+      end
+    endfunction
+
+    // Write every ripe answer while the server's next segment has room
+    function void write_responses(connection c);
+      while (c.server.pending.size() < c.server.segment_bytes) begin
+        if (!next_response(c)) break;
+      end
+    endfunction
+
+    // A side is finished once it will write nothing more
+    function bit finished(connection c, bit server);
+      if (server) return c.client.ended && c.outstanding.size() == 0;
+      return c.files_left == 0 && c.files.size() == 0 && c.creates_outstanding == 0;
+    endfunction
+
+    function bit can_send(connection c, bit server);
+      flow_stream stream = server ? c.server : c.client;
+      if (stream.ended) return 0;
+      return stream.pending.size() > 0 || finished(c, server);
+    endfunction
+
+    // Cut the next segment of a stream, at most its drawn size
+    function void send(connection c, bit server);
       flow_stream stream = server ? c.server : c.client;
       bit first_segment = 1;
       segment s;
       longint first_beat = beat;
-      bit final_segment = 0;
+      int take = stream.pending.size();
+      longint last_beat;
 
       // Pass the flag as a plain variable: an expression in a constructor argument is not masked
       if (stream.started) first_segment = 0;
       s = new(2 * c.number + server, first_segment, 0);
       stream.started = 1;
 
-      // Add messages while the segment has room
-      forever begin
-        int room = SEGMENT_BYTES - stream.pending.size();
-        bit added;
-        if (server) added = next_response(c, room);
-        else added = next_request(c, c.client_segments_left == 0, room);
-        if (!added) break;
+      // Take the drawn size, or all that is written when that is less. Never leave less than the
+      // least size behind, because that rest may have to go out alone.
+      if (take > stream.segment_bytes) begin
+        take = stream.segment_bytes;
+        if (stream.pending.size() - take < segment_least) begin
+          if (stream.pending.size() <= segment_most) take = stream.pending.size();
+          else take = stream.pending.size() - segment_least;
+        end
+      end else if (take < stream.segment_bytes && take > 0) begin
+        short_segments++;
       end
-      if (!server && c.client_segments_left > 0) c.client_segments_left--;
-      else if (!server) final_segment = 1;
-      if (server && c.client.ended && c.outstanding.size() == 0) final_segment = 1;
-      if (stream.pending.size() > SEGMENT_BYTES) final_segment = 0;
+      for (int i = 0; i < take; i++) s.data.push_back(stream.pending.pop_front());
+      while (stream.element_starts.size() > 0 && stream.element_starts[0] < take) begin
+        last_header_beat = first_beat + stream.element_starts[0] / 64;
+        void'(stream.element_starts.pop_front());
+      end
+      foreach (stream.element_starts[i]) stream.element_starts[i] -= take;
+      if (take > 0) begin
+        size_counts[take / 1000]++;
+        stream.segment_bytes = draw_segment_bytes();
+        stream.held_since = beat;
+      end
+
+      // Requests and files whose last byte went out become usable later
+      last_beat = first_beat + s.beats();
+      while (stream.request_ends.size() > 0 && stream.request_ends[0] <= take) begin
+        stream.requests_ending.pop_front().ripe_beat = last_beat + RIPE_BEATS;
+        void'(stream.request_ends.pop_front());
+      end
+      foreach (stream.request_ends[i]) stream.request_ends[i] -= take;
+      while (stream.file_ends.size() > 0 && stream.file_ends[0] <= take) begin
+        stream.files_ending.pop_front().ready_beat = last_beat + RIPE_BEATS;
+        void'(stream.file_ends.pop_front());
+      end
+      foreach (stream.file_ends[i]) stream.file_ends[i] -= take;
 
       // Close a side once nothing is left to send on it
-      if (final_segment) begin
-        if (server) s.end_flag = 1;
-        else s.end_flag = c.files.size() == 0 && c.creates_outstanding == 0;
+      if (stream.pending.size() == 0 && finished(c, server)) begin
+        s.end_flag = 1;
+        stream.ended = 1;
       end
-
-      // Cut the segment, keeping the rest for the flow's next segment
-      begin
-        int take = stream.pending.size();
-        if (!final_segment && take > SEGMENT_BYTES) take = SEGMENT_BYTES;
-        if (!final_segment && take == stream.pending.size() && take > 600) take = take - $urandom_range(200, 20);
-        for (int i = 0; i < take; i++) s.data.push_back(stream.pending.pop_front());
-        while (stream.element_starts.size() > 0 && stream.element_starts[0] < take) begin
-          last_header_beat = first_beat + stream.element_starts[0] / 64;
-          void'(stream.element_starts.pop_front());
-        end
-        foreach (stream.element_starts[i]) stream.element_starts[i] -= take;
-      end
-
-      // Requests and files whose last byte went out now become usable later
-      if (stream.pending.size() == 0) begin
-        longint last_beat = first_beat + s.beats();
-        foreach (stream.requests_ending[i]) stream.requests_ending[i].ripe_beat = last_beat + RIPE_BEATS;
-        foreach (stream.files_ending[i]) stream.files_ending[i].ready_beat = last_beat + RIPE_BEATS;
-        stream.requests_ending.delete();
-        stream.files_ending.delete();
-      end
-      if (s.end_flag) stream.ended = 1;
       emit(s);
-      return s;
     endfunction
 
     // Check the header spacing rule for a stream's next segment
@@ -476,37 +548,60 @@ package smb_traffic_pkg;
       return beat + header_offset(stream) / 64 >= last_header_beat + header_spacing;
     endfunction
 
-    function bit can_send(connection c, bit server);
-      if (server) begin
-        if (c.server.ended) return 0;
-        if (c.server.pending.size() > 0) return 1;
-        if (c.client.ended && c.outstanding.size() == 0) return 1;
-        begin
-          int ripe = 0;
-          foreach (c.outstanding[i]) if (c.outstanding[i].ripe_beat <= beat) ripe++;
-          return ripe >= 6 || (ripe > 0 && c.client_segments_left == 0);
-        end
-      end
-      if (c.client.ended) return 0;
-      if (c.client.pending.size() > 0 || c.client_segments_left > 0) return 1;
-      foreach (c.files[i]) if (!c.files[i].closing && c.files[i].busy == 0 && c.files[i].ready_beat <= beat) return 1;
-      return c.files.size() == 0 && c.creates_outstanding == 0;
+    // Segment sizes in 1,000-byte bins
+    function string size_histogram();
+      string text = "";
+      foreach (size_counts[bin])
+        text = {text, $sformatf(" %0d-%0d:%0d", bin * 1000, bin * 1000 + 999, size_counts[bin])};
+      return text;
     endfunction
 
-    // Build segments until target_beats, then wind every connection down
+    // A stream sends its drawn size once it holds that much, and what it holds once that has waited
+    // HOLD_BEATS or the run winds down. The drawn size alone would starve a stream that waits for its
+    // own answers.
+    function bit due(flow_stream stream);
+      if (beat >= target_beats) return 1;
+      return stream.pending.size() >= stream.segment_bytes || beat - stream.held_since >= HOLD_BEATS;
+    endfunction
+
+    // Build segments until target_beats, then wind every connection down. When no stream is due, the
+    // one chosen sends what it holds rather than leave the port idle.
     function void run();
       while (beat < target_beats || active.size() > 0) begin
         connection choices[$];
         bit sides[$];
+        connection shorter[$];
+        bit shorter_sides[$];
         if (beat < target_beats) while (active.size() < active_target) active.push_back(open_connection());
+
+        // Write what each side can
         foreach (active[i]) begin
-          if (beat >= target_beats) active[i].client_segments_left = 0;
+          if (beat >= target_beats) begin
+            active[i].files_left = 0;
+            foreach (active[i].files[j]) active[i].files[j].operations.delete();
+          end
+          write_requests(active[i]);
+          write_responses(active[i]);
+        end
+
+        // Pick a stream to send
+        foreach (active[i]) begin
           for (int side = 0; side < 2; side++) begin
-            if (can_send(active[i], side[0]) && spacing_ok(side ? active[i].server : active[i].client)) begin
-              choices.push_back(active[i]);
-              sides.push_back(side[0]);
+            flow_stream stream = side ? active[i].server : active[i].client;
+            if (can_send(active[i], side[0]) && spacing_ok(stream)) begin
+              if (due(stream)) begin
+                choices.push_back(active[i]);
+                sides.push_back(side[0]);
+              end else begin
+                shorter.push_back(active[i]);
+                shorter_sides.push_back(side[0]);
+              end
             end
           end
+        end
+        if (choices.size() == 0) begin
+          choices = shorter;
+          sides = shorter_sides;
         end
         if (choices.size() == 0) begin
           segment spacer = new(0, 0, 0);
@@ -514,8 +609,9 @@ package smb_traffic_pkg;
           emit(spacer);
         end else begin
           int pick = $urandom_range(choices.size() - 1);
-          void'(fill(choices[pick], sides[pick]));
+          send(choices[pick], sides[pick]);
         end
+
         foreach (active[i]) begin
           if (active[i].client.ended && active[i].server.ended) begin
             active.delete(i);
