@@ -640,7 +640,7 @@ The testbench prints these lines, and the sign-off goals read them.
      - Cycles from the BIST start write to the done bit, read over AHB
      - at most 20,000
 
-The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments whose sizes are drawn evenly from 384 to 9,000 bytes, so the message mix does not depend on the segment sizes. A stream sends less than its drawn size only when it has held its bytes for 500 cycles or the run is winding down, and no cut leaves less than 384 bytes behind. The run prints its segment-size histogram. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments whose sizes are drawn evenly from 384 to 9,000 bytes, so the message mix does not depend on the segment sizes. A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. No cut leaves less than 384 bytes behind. The run prints its segment-size histogram. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
 
 Testbench runs
 ~~~~~~~~~~~~~~
