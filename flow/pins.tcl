@@ -79,8 +79,8 @@ if {[info exists pin_lists_only]} {
 # to its own channel. Spread from 14 to 206 um, they reached the lanes 40 to 80 um further east, and their
 # wires along the pin row left the gcells under the buffer over their capacity.
 set south [expand_pins $south_pins]
-set data [lsearch -exact $south {s_axis_tdata[0]}]
-set clock [lsearch -exact $south core_clk]
+set data [lsearch $south {s_axis_tdata[0]}]
+set clock [lsearch $south core_clk]
 set framing [lrange $south 0 [expr {$data - 1}]]
 set ingress [lrange $south $data [expr {$clock - 1}]]
 set core [lrange $south $clock [expr {$clock + 1}]]
