@@ -75,23 +75,20 @@ if {[info exists pin_lists_only]} {
     return
 }
 
-# Place the south edge on M5. The data bits lie under the ingress buffer, so that each lane's 64 bits run north
-# to its own channel. Spread from 14 to 206 um, they reached the lanes 40 to 80 um further east, and their
+# Place the south edge on M5. The ingress pins span the ingress buffer, so that each lane's 64 data bits run north
+# to its own channel. Spread from 14 to 206 um, the data pins sat 40 to 80 um west of their lanes, and their
 # wires along the pin row left the gcells under the buffer over their capacity.
 set south [expand_pins $south_pins]
-set data [lsearch $south {s_axis_tdata[0]}]
-set clock [lsearch $south core_clk]
-set framing [lrange $south 0 [expr {$data - 1}]]
-set ingress [lrange $south $data [expr {$clock - 1}]]
+set clock [lsearch -exact $south core_clk]
+set ingress [lrange $south 0 [expr {$clock - 1}]]
 set core [lrange $south $clock [expr {$clock + 1}]]
 set records [lrange $south [expr {$clock + 2}] end]
-set data_from [expr {[[[lindex $lanes 0] getBBox] xMin] / 1000.0}]
-set data_to [expr {[[[lindex $lanes end] getBBox] xMax] / 1000.0}]
+set ingress_from [expr {[[[lindex $lanes 0] getBBox] xMin] / 1000.0}]
+set ingress_to [expr {[[[lindex $lanes end] getBBox] xMax] / 1000.0}]
 set places [concat \
-    [spread_pins $framing 14 [expr {$data_from - 3}]] \
-    [spread_pins $ingress $data_from $data_to] \
-    [spread_pins $core [expr {$data_to + 3}] [expr {$data_to + 5}]] \
-    [spread_pins $records [expr {$data_to + 8}] [expr {$::env(DIE_WIDTH) - 12}]]]
+    [spread_pins $ingress $ingress_from $ingress_to] \
+    [spread_pins $core [expr {$ingress_to + 3}] [expr {$ingress_to + 5}]] \
+    [spread_pins $records [expr {$ingress_to + 8}] [expr {$::env(DIE_WIDTH) - 12}]]]
 foreach {name x} $places {
     set x [on_track $x 0.012 0.048]
     place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.384} -force_to_die_boundary
