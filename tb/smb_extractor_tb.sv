@@ -16,6 +16,10 @@ module smb_extractor_tb;
   localparam int CORE_RESET_CYCLES = 7;
   localparam int SWEEP_CYCLES = 256;
 
+  // Latency bounds without contention, counted from the cycle in which the first beat is accepted
+  localparam int DISPATCH_LATENCY_MOST = 6;
+  localparam int PAIRING_LATENCY_MOST = 19;
+
   // March C- on every group: 10 operations an address over 256, 256 and 128 addresses
   localparam int MARCH_CYCLES = 6400;
 
@@ -561,6 +565,33 @@ module smb_extractor_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // A response into the one slot that cut READ requests leave free. A waiting element contends for
+  // nothing, so the pairing bound still holds. The request of each round takes a slot ahead of the
+  // holders, so that the free slot lies on another engine from round to round.
+  task automatic response_beside_held_slots(int client, int first_holder, bit [63:0] first_id);
+    for (int round = 0; round < engines; round++) begin
+      byte_queue holders[$];
+      byte_queue data;
+      bit [63:0] id = first_id + 64'(16 * round);
+      send_bytes(client, single(read_request(id, random_file_id(), 2048, 64'(round) << 12, 124)));
+      ripen();
+      for (int h = 0; h < slots - 1; h++) begin
+        segment head = new(2 * (first_holder + h), 1, 0);
+        holders.push_back(single(read_request(id + 64'(h + 1), random_file_id(), 512, 0, 160)));
+        for (int i = 0; i < 60; i++) head.data.push_back(holders[h][i]);
+        send(head);
+      end
+      wait_sent();
+      core_cycles(40);
+      data = single(other_element(COMMAND_ECHO, 1, id + 64'h100, 52));
+      append(data, single(simple_response(COMMAND_READ, id, 160)));
+      send_bytes(client + 1, data);
+      settle();
+      foreach (holders[h]) end_holder(2 * (first_holder + h), holders[h], 60, 0);
+      settle();
+    end
+  endtask
+
   // Directed latency cases without contention
   task automatic test_latency();
     bit [127:0] file_id = random_file_id();
@@ -636,9 +667,17 @@ module smb_extractor_tb;
     send_bytes(server, single(simple_response(COMMAND_CLOSE, 113, 124)));
     settle();
 
+    note($sformatf("READ responses into the one slot that %0d cut requests leave free", slots - 1));
+    response_beside_held_slots(client, 30, 120);
+
     // Zero means that the monitor saw no segment, so the figure would be empty
     reg_read(REG_DISPATCH_LATENCY, dispatch_latency);
     if (dispatch_latency < 1) fail($sformatf("DISPATCH_LATENCY reads %0d after the directed cases", dispatch_latency));
+    if (dispatch_latency > DISPATCH_LATENCY_MOST)
+      fail($sformatf("DISPATCH_LATENCY reads %0d, over the bound of %0d", dispatch_latency, DISPATCH_LATENCY_MOST));
+    if (model.latency_max > PAIRING_LATENCY_MOST)
+      fail($sformatf("a record came %0d cycles after its response, over the bound of %0d", model.latency_max,
+                     PAIRING_LATENCY_MOST));
     note($sformatf("DISPATCH_LATENCY reads %0d, worst record latency %0d", dispatch_latency, model.latency_max));
     $display("FIGURE dispatch_latency_cycles %0d", dispatch_latency);
     $display("FIGURE pairing_latency_cycles %0d", model.latency_max);
