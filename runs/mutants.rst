@@ -302,3 +302,106 @@ says that such an element is dropped, so no record should come out of it. The te
 Either the RTL or the interface document must change, and the RTL is frozen, so this is left to the
 design's owner. The checks of the corners run hold their slots with cut requests instead, which both agree
 on.
+
+Survivors of R6
+---------------
+
+The mutant check on R6 caught 26 of 30 mutants over all modules and 18 of 20 in control logic. Three
+survivors were new in the changed copy channel and slot table (7, 96 and 105), and three were those of the
+table above at new line numbers (9, 23 and 26). Each new one was planted by hand in a scratch copy of the
+RTL, in the form that the mutant check's netlist gives it, beside a probe that reports every cycle in which
+the mutant would change its signal. The twelve runs were then taken with each. The RTL is unchanged.
+
+Survivor 96 (``front_slot_table.sv:222``, ``engine_window[2]`` inverted in ``pick_window``) offers the
+window, the first 32 bytes written at once from the header registers, only while engine 0 or 1 could take
+it or engine 2 could not. When engine 2 holds the only free slot, an element there goes through a deferred
+window, and its first 32 bytes reach the slot three cycles later. The latency run now holds every slot but
+one with cut READ requests and sends a response into the last one, with the free slot on each engine in
+turn, and fails when ``DISPATCH_LATENCY`` or any record passes the bound of section Latency. The response
+beside held slots pairs in 16 to 18 cycles on the RTL::
+
+    ERROR: [3213] a record came 22 cycles after its response, over the bound of 19
+    BENCH FAIL 1 errors, first: a record came 22 cycles after its response, over the bound of 19
+
+The dispatch bound was seen to fail once, on a scratch copy of the testbench with the bound set to 5.
+
+The other five cannot change what the ports show, or change only the cycle of a copy under load, where the
+interface sets no bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test sees it
+   * - 105, ``front_copy_channel.sv:166``, ``job.stop > limit`` stuck at 1 in the cut of channel 1's
+       active job
+     - The mutant would also clamp an active job that already stops at or before the cut's limit, which
+       stretches it to the limit and clears its final flag. A cut reaches only the newest job of its slot,
+       and the dispatcher sends one only when the copy of the segment that is ending runs past its last
+       byte, so that job stops above the limit. An earlier job of the slot is still in the channel only
+       while the new segment's copy waits in the pending register, and the cut of a pending job stays out
+       of the channel. The probe saw no cut at or past a job's stop on any channel in the twelve runs, in
+       the corners run with seeds 2 to 7, in the workload run with seeds 2 and 3, or in the slots and bursts
+       runs with other seeds.
+   * - 7, ``front_copy_channel.sv:356``, channel 0's ``next_carry_ok`` reads the drop flag of the second
+       queue entry instead of the first
+     - With a drop job first and a copy behind it, the channel asks for the drop job's carry lane as an
+       extra read. That only loads the carry register, which the next copy reloads or does not use, because
+       a drop job writes nothing. With a copy first and a drop job in the second entry, the copy misses the
+       early read of its carry lane and starts one cycle later from its own carry step. No byte changes in
+       either case. The first case came once in the slots run and the second in none, and every run took
+       the same number of cycles with the mutant as without it. A one-cycle delay behind a busy channel is
+       absorbed by the ingress buffer, and a stall test would need the copy budget without slack, which
+       findings 21 and 22 leave open and which would stall the RTL as well.
+   * - 9, ``front_lane_arbiter.sv:130``, ``lane_rd_en[3]`` stuck at 1
+     - Lane 3 is read at address 0 in every idle cycle. A channel takes lane data only in the third cycle
+       after its own granted read. A lane that a step did not ask for lies past the job's last byte, so its
+       bytes are masked out of the write and its carry is never read by that job. BIST drives the read
+       enable through its own mux.
+   * - 23, ``front_beat_ring.sv:31``, ring entry 0 byte 0 bit 5 stuck at 0
+     - Byte 0 of the beat before the walker's reaches the header only through the first candidate at
+       offset 0. That candidate is chosen only for a header that began in the segment before, and its
+       offset is then the distance less the bytes seen, modulo 64. With at most 31 bytes seen, the offset
+       is 33 to 63.
+   * - 26, ``extract_engine.sv:712``, bit 248 of a lookup command
+     - Pairing keeps bits 241 to 255 of every command as the slot field, but reads it only for a CREATE
+       request or when bit 241 is set, and a lookup carries 0 there. The FileId fold reads bits 113 to 240
+       only.
+
+``signoff run signoff/smb_extractor.toml -j 4`` at commit 5635f1c, with ``--only lock,design,bench``, then
+``--only mutants`` and ``--only coverage``::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  mutants      2 of 2 items passed, 738 s
+    PASS  coverage     3 of 3 items passed, 157 s
+
+    all      pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - Commit 5635f1c
+   * - All modules (bar 26 of 30)
+     - 26
+     - 26
+   * - Control logic (bar 14 of 20)
+     - 18
+     - 19
+   * - Lines and branches covered
+     - 99.2%, 98.0%
+     - 99.2%, 98.0%
+   * - Latency run
+     - 2,275 cycles
+     - 3,432 cycles
+   * - Twelve bench runs, simulated time
+     - 12.1 s
+     - 16.9 s
+
+The bench figures are unchanged: 64.00 bytes per cycle, dispatch latency 6, pairing latency 18 and 6,696
+BIST cycles. The two simulated times were taken on a loaded machine and differ by more than the latency
+run's 1,157 extra cycles account for (0.17 s and 0.30 s for that run). The survivors are now 7, 9, 23 and
+26 over all modules and 105 in control logic. Survivors 7 and 105 were probed and argued, not proved.
