@@ -355,8 +355,8 @@ interface sets no bound:
        findings 21 and 22 leave open and which would stall the RTL as well.
    * - 9, ``front_lane_arbiter.sv:130``, ``lane_rd_en[3]`` stuck at 1
      - Lane 3 is read at address 0 in every idle cycle. A channel takes lane data only in the third cycle
-       after its own granted read. A lane that a step did not ask for lies past the job's last byte, so its
-       bytes are masked out of the write and its carry is never read by that job. BIST drives the read
+       after its own granted read. A lane that a step did not ask for lies before the job's first byte or
+       past its last, so its bytes are masked out of the write and its carry is never read by that job. BIST drives the read
        enable through its own mux.
    * - 23, ``front_beat_ring.sv:31``, ring entry 0 byte 0 bit 5 stuck at 0
      - Byte 0 of the beat before the walker's reaches the header only through the first candidate at
