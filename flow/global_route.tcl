@@ -22,7 +22,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -allow_congesti
 # Repair timing on the routed wire estimates and route the changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-source flow/bus_budget.tcl
+source $::env(BUS_BUDGET_HOOK)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
