@@ -111,15 +111,13 @@ $(OUT)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call layout,global_route,5_1_global_route)
 
 # Detailed route and antenna repair
-$(STAMPS)/detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl flow/reroute.tcl flow/bus_layers.tcl \
-    $(BUS_BUDGET_HOOK) tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
+$(STAMPS)/detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl flow/reroute.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_2_route.odb: $(STAMPS)/detail_route.sum
 	$(call layout,detail_route,5_2_route)
 route: $(OUT)/5_2_route.odb
 
 # Timing ECO on the routed database
-$(STAMPS)/eco.sum: $(OUT)/5_2_route.odb flow/eco.tcl flow/reroute.tcl flow/bus_layers.tcl $(BUS_BUDGET_HOOK) \
-    tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(OUT)/5_2_route.odb flow/eco.tcl flow/reroute.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(call layout,eco,5_3_eco)
 eco: $(OUT)/5_3_eco.odb

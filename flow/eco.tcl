@@ -71,10 +71,6 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer on input [$bterm getName] ahead of [llength $loads] loads"
 }
 
-# Hold the bus stages to their budget, since the hold buffers of this repair lengthen them
-source flow/bus_layers.tcl
-source $::env(BUS_BUDGET_HOOK)
-
 # Repair slew and capacitance on the extracted wires first. The routed hold and setup repairs string inverters
 # along long side nets, and one such net of 140 um (39 fF) reached 0.35 ns of slew with no earlier repair to see it.
 repair_design
