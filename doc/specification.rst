@@ -269,7 +269,7 @@ Every macro has its pins on one long side, on M4. Macros therefore stand in faci
      - x (um)
      - y (um)
    * - North
-     - 8 pending ways (west), 4 path-table macros (east)
+     - 8 pending ways (west), 4 path-table macros (east) in the order 0, 2, 1, 3
      - 14 um, 20 um between path-table macros
      - 12 to 390.2
      - 122 to 206
@@ -284,9 +284,9 @@ Every macro has its pins on one long side, on M4. Macros therefore stand in faci
      - 112.9 to 244.8
      - 16 to 49.6
    * - Engines
-     - 2 x ``ENGINES``, one pair per engine at a pitch of 99.7 um
+     - 2 x ``ENGINES``, one pair per engine at a pitch of 65.9 um
      - 14 um
-     - 113.0 to 343.1
+     - 214.4 to 376.9
      - 66 to 94
    * - Egress buffer
      - 4 banks, two pairs
@@ -296,7 +296,7 @@ Every macro has its pins on one long side, on M4. Macros therefore stand in faci
 
 The north row holds 8 x 16.72 um of pending ways with four 14 um channels and 4 x 33.25 um of path table with two 20 um channels, which is 362.8 um. With five 3 um gaps between pairs it is 377.8 um, and from x = 12 um it ends 29.8 um short of the east edge. The path-table channels are wider because each of those channels carries about 1,040 signal pins (256 bits of read data, 256 of write data and the address and controls of two macros). Wires leave a pin edge on M5 and M7 over the macro as well as along the channel, so the channel is not their only exit.
 
-The pending ways lie west in the north row and the path table east, nearer the egress pins. The flow context stands 10 um from the west edge, above the ingress pins, so that the 10-bit flow ID and the 128-bit context stay short. The ingress buffer lies just north of the ingress port registers. Each engine's pair faces its own decode logic. The egress buffer lies behind the record pins. The AHB slave, the BIST controller and the scan ports use the 10 um strip along the west edge. The gaps between rows (16.4 um between the ingress buffer and the engines, 28 um between the engines and the north row) and the area east of the ingress buffer hold the dispatcher and the pairing logic.
+The pending ways lie west in the north row and the path table east, nearer the egress pins. The path-table macros that hold the same half of an entry face each other (0 with 2, 1 with 3), because they share the write data of that half and feed one read multiplexer, so those 512 wires stay in one channel and never cross a macro. The flow context stands 10 um from the west edge, beside the ingress buffer, so that the 10-bit flow ID and the 128-bit context stay short. The ingress buffer lies just north of the ingress port registers. The engine row starts over the ingress buffer's last pair and fills the east of the middle, because each engine's logic sits between the copy channels and the pairing unit, east of the dispatcher's beat ring, and each engine's pair faces that logic. A row that began beside the flow context left engine 0's logic 150 um from its buffers. The egress buffer lies behind the record pins. The AHB slave, the BIST controller and the scan ports use the 10 um strip along the west edge. The gaps between rows (16.4 um between the ingress buffer and the engines, 28 um between the engines and the north row) and the area east of the ingress buffer hold the dispatcher and the pairing logic.
 
 Pins
 ~~~~
@@ -313,22 +313,22 @@ All pins are placed by the project's pin file, which alone holds the south-edge 
      - Pitch (um)
      - Layer
    * - South
-     - Ingress, in the reassembly block's output order
+     - Ingress, in the reassembly block's output order, under the ingress buffer
      - 595
-     - 14 to 206
-     - 0.323 (6.7 tracks)
+     - 113.0 to 245.2
+     - 0.223 (4.6 tracks)
      - M5
    * - South
      - ``core_clk``, ``core_rst_n``
      - 2
-     - 209 to 211
+     - 248.2 to 250.2
      -
      - M5
    * - South
      - Records, in the record writer's input order
      - 258
-     - 214 to 408
-     - 0.755 (15.7 tracks)
+     - 253.2 to 408
+     - 0.602 (12.5 tracks)
      - M5
    * - West
      - Test, fabric clock and reset, AHB-Lite
@@ -337,7 +337,7 @@ All pins are placed by the project's pin file, which alone holds the south-edge 
      - 1.38, alternating
      - M4 and M6
 
-The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 420 um edge has room for them in the orders that the neighbours give. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.76 um, which is 57 M4 tracks or 43 M6 tracks.
+The south edge carries 855 pins. At the M5 pitch of 48 nm they would need 41 um of edge, so the 420 um edge has room for them in the orders that the neighbours give. The ingress pins span the ingress buffer, so that each lane's 64 data bits run north to its own channel. Spread over the west half of the edge, the data pins reached their lanes 40 to 80 um further east, and those wires along the pin row overflowed the gcells under the buffer. The 133 west pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch), so each layer has a pin every 2.76 um, which is 57 M4 tracks or 43 M6 tracks.
 
 Cross-die wiring
 ~~~~~~~~~~~~~~~~
@@ -424,7 +424,7 @@ A bus stays on the lower pair (M4 horizontal, M5 vertical) when its longest stag
      - 165 (repeated)
      - M6, M7
 
-The copy bus has its register stage at the centre of the engine row (x = 250 um), so no stage is longer than 150 um. The command link of the eastmost engine is the longest data stage, at 290 um. On M4 it would take 188 ps, and on M6 and M7 it takes 120 ps, which leaves 57 ps of the stage budget. The eight links would cross 2,136 wires at the lookup register if all ran there. The held command registers of pairing therefore stand beside their engines, and the select among them is built as a chain along the engine row, so that no cut carries more than two links. The record bus crosses the engine row, where M4 is blocked, so it runs on the upper pair although it is short. The BIST bus is the only one that needs repeaters, which are placed in the standard-cell area between the rows.
+The copy bus has its register stage at the centre of the engine row (x = 296 um), so no stage is longer than 150 um. The command link of the eastmost engine is the longest data stage, at 290 um. On M4 it would take 188 ps, and on M6 and M7 it takes 120 ps, which leaves 57 ps of the stage budget. The eight links would cross 2,136 wires at the lookup register if all ran there. The held command registers of pairing therefore stand beside their engines, and the select among them is built as a chain along the engine row, so that no cut carries more than two links. The record bus crosses the engine row, where M4 is blocked, so it runs on the upper pair although it is short. The BIST bus is the only one that needs repeaters, which are placed in the standard-cell area between the rows.
 
 These lengths are estimates from the floorplan. The first placement reports the real net lengths and the slow-corner slack of each bus, and that run's record in ``runs/`` compares them with the table.
 
