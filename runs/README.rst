@@ -317,10 +317,37 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,989
      - 129,905
+   * - `sixth_pass <sixth_pass.rst>`_ R8, engine row over the middle of the ingress buffer
+     - detailed route, ECO; sign-off slack and electrical with ``--only``
+     - +11.9 placed, +10.6 after the ECO; sign-off +14.1
+     - 0
+     - 10.2 (flow); sign-off +9.9
+     - 9
+     - 0
+     - 55,876
+     - 129,905
+   * - `sixth_pass <sixth_pass.rst>`_ R9 to R11, path halves facing, ingress pins under the buffer, engine row over the last ingress pair
+     - detailed route, ECO
+     - -4.6 to +5.2 placed, +9.7 to +18.4 after the ECO
+     - 0
+     - 10.1 to 10.2 (flow)
+     - 19, 8, 18
+     - 0
+     -
+     - 129,905
+   * - `sixth_pass <sixth_pass.rst>`_ R12, full global route after the repair, bus stage limits
+     - detailed route, ECO, fill, GDS; sign-off checks with ``--only``
+     - +5.2 placed, +10.2 after the ECO
+     - 0
+     - 10.4 (flow)
+     - 3
+     - 0
+     - 55,697
+     - 129,905
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R6 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R12 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%
