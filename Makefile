@@ -5,6 +5,7 @@ BUILD       ?= build
 DESIGN_JSON ?= design.json
 THREADS     ?= 4
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 
@@ -227,7 +228,7 @@ bist-map: $(VIEWS)/$(DESIGN).lef tests/check_bist_map.py tests/cases/bist_map_sw
 # Sign-off of the finished layout, a run of some three hours at 8 jobs, then the project's own checks. The jobs
 # are set apart from THREADS, so that the layout stays that of the flow's 4 threads.
 signoff: $(OUT)/6_final.gds
-	status=0; signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) signoff/smb_extractor.toml || status=$$?; echo $$status > $(OUT)/signoff.status
+	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(BUILD) signoff/smb_extractor.toml || status=$$?; echo $$status > $(OUT)/signoff.status
 	$(MAKE) -k checks
 	exit $$(cat $(OUT)/signoff.status)
 
