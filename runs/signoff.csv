@@ -15,5 +15,5 @@ smb_extractor,period_ns,0.709
 smb_extractor,power_mw,304.986
 smb_extractor,setup_slack_ns,0.011853
 smb_extractor,synth_cells,129871
-smb_extractor,timed_endpoints,186177
+smb_extractor,timed_endpoints,192051
 smb_extractor,wire_length_um,1.74576e+06
