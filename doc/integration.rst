@@ -243,7 +243,7 @@ The open items of the block, with their figures and causes, are listed in the RE
 
 * Sustained traffic at the full rate can stall ``s_axis_tready`` in segments shorter than 384 bytes, one element at the spacing of three engines (*smb_extractor specification*, section Throughput). From 384 to 9,000 bytes the port takes 64 bytes a cycle. Release 1.0 still stalled at 512 to 1,460 bytes.
 * A successful CREATE response dropped after its first 32 bytes keeps its path-table slot until the next core reset or BIST. Reset the core from time to time where segments are often lost.
-* On the release layout the slow model is pessimistic by up to 7.2 ps (the latest AHB outputs) and 4.3 ps (ingress hold), within the check's 8 ps, and optimistic by 0.88 ps at most (the setup of ``rec_ready``), within its 1 ps.
-* The paths of ``core_rst_n`` and ``scan_out[15]`` (the last chain ends on a ``fabric_clk`` flop) lie under the reset and crossing ``set_max_delay`` exceptions and are not in the model. Time them from the mode SDCs on the flat netlist.
-* Static IR drop of the block is 2.18% of the supply with the grid fed at its M9 pins at sign-off, inside the block's 3% share, but the drop of each BIST group alone by the project's own check reaches 3.47% on VSS on the release layout, at the standard cells between the flow context and the ingress buffer.
-* The current layout has one pin over the 0.32 ns slew limit (0.349 ns), and no whole sign-off run was made on it.
+* On the layout of a02789b the slow model agrees with the flat timing within 0.63 ps on every compared port. It also holds a setup arc from ``core_clk`` on ``core_rst_n`` (about -229 ps) that the flat timing gives only under the reset's ``set_max_delay``, so ``make timing-model`` fails on it. Time ``core_rst_n`` from the mode SDCs.
+* The paths of ``core_rst_n`` and ``scan_out[15]`` (the last chain ends on a ``fabric_clk`` flop) lie under the reset and crossing ``set_max_delay`` exceptions. Time them from the mode SDCs on the flat netlist, not from the model.
+* Static IR drop of the block is 2.20% of the supply with the grid fed at its M9 pins at sign-off, inside the block's 3% share, and each BIST group alone drops 2.42% at most on the layout of a02789b. On the release layout a group reached 3.47% on VSS, at the standard cells between the flow context and the ingress buffer.
+* The ingress pins now span the ingress buffer (x = 113.0 to 245.2 um) and ``core_clk`` stands at x = 248.2 um (*smb_extractor specification*, section Pins). Take the places from the pin file of the current build.

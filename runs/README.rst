@@ -344,6 +344,15 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,697
      - 129,905
+   * - `signoff_sixth <signoff_sixth.rst>`_, a02789b, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole sign-off (SIGNOFF PASS, record written), then the project's checks
+     - +5.2 placed, +10.2 after the ECO; sign-off +11.9
+     - 0
+     - 10.4 (flow); sign-off +10.0
+     - 3
+     - 0
+     - 55,697
+     - 129,871
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
