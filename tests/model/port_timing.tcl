@@ -40,6 +40,16 @@ foreach {group clock names} $groups {
 # Write each port's worst setup and hold requirement, or its latest and earliest output, against the clock pin
 # Times count from the clock edge at the pin, so an input's requirement is its arrival less the required time
 # after that edge. A path under a set_max_delay is marked, because the model leaves out exceptions to a clock.
+proc internal_ends {ends} {
+    set count 0
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property $end endpoint_clock] eq "" && [get_ports -quiet [get_full_name $pin]] eq ""} {
+            incr count
+        }
+    }
+    return $count
+}
 set file [open $out/reports/port_timing_$corner.csv w]
 puts $file "group,port,clock,check,value_ps,path_delay"
 set rows 0
@@ -51,6 +61,24 @@ foreach {group clock names} [concat $groups {reset core_clk core_rst_n}] {
             if {$input} {
                 set ends [find_timing_paths -from $port -path_delay $delay]
                 set check [expr {$delay eq "max" ? "setup" : "hold"}]
+                # A path that case analysis cuts inside the block, such as core_rst_n into the test-mode reset
+                # bypass with test_mode held at 0, ends on an internal pin with no clock and no check. It is no
+                # arc of the model, so the port's next paths are read until one ends on a register or a port.
+                if {[internal_ends $ends] > 0} {
+                    set all [find_timing_paths -from $port -path_delay $delay -group_path_count 50 \
+                        -endpoint_path_count 1]
+                    set ends {}
+                    foreach end $all {
+                        if {[internal_ends [list $end]] == 0} {
+                            set ends [list $end]
+                            break
+                        }
+                    }
+                    puts "port timing: $name $check skips [internal_ends $all] path ends cut by case analysis"
+                    if {$ends eq ""} {
+                        error "port timing: every $check path of $name ends inside the block"
+                    }
+                }
             } else {
                 set ends [find_timing_paths -to $port -path_delay $delay]
                 set check [expr {$delay eq "max" ? "output_max" : "output_min"}]
