@@ -118,7 +118,8 @@ $(OUT)/5_2_route.odb: $(STAMPS)/detail_route.sum
 route: $(OUT)/5_2_route.odb
 
 # Timing ECO on the routed database
-$(STAMPS)/eco.sum: $(OUT)/5_2_route.odb flow/eco.tcl flow/reroute.tcl $(FLOW_SDCS) $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(OUT)/5_2_route.odb flow/eco.tcl flow/reroute.tcl flow/bus_layers.tcl flow/bus_timing.tcl \
+    flow/bus_repair.tcl $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(call layout,eco,5_3_eco)
 eco: $(OUT)/5_3_eco.odb
@@ -135,7 +136,7 @@ routed-check: $(OUT)/reports/route_timing.txt
 
 # Layers and wire delay of the cross-die buses on the routed layout, after the same report with a budget of 1 ps
 # and the record bus claimed for M2 and M3, which must fail on both
-bus-report: $(OUT)/$(ROUTED).odb flow/bus_report.tcl flow/bus_layers.tcl
+bus-report: $(OUT)/$(ROUTED).odb flow/bus_report.tcl flow/bus_layers.tcl flow/bus_timing.tcl
 	if STAGE=$(ROUTED) BUS_CASE=tests/cases/bus_budget.tcl $(LAYOUT_RUN) flow/bus_report.tcl > $(LOGS)/5_7_bus_case.log 2>&1; then \
 	    echo "bus report passed a budget of 1 ps"; exit 1; \
 	fi

@@ -3,6 +3,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_3_eco"}]
 set corners slow
 source flow/common.tcl
 source flow/bus_layers.tcl
+source flow/bus_timing.tcl
 if {![file exists $out/$stage.odb]} {
     puts "FAIL  bus_layers  no database $out/$stage.odb"
     exit 1
@@ -79,37 +80,6 @@ proc main_layers {length} {
     join $names ,
 }
 
-proc is_repeater {pin} {
-    set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
-    expr {[llength $cell] == 1 && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
-}
-
-# Split a timing path into stages at every cell that is no repeater, and give the stage of the greatest wire
-# delay as a list of delay, first pin and last pin
-proc longest_stage {path} {
-    set best {-1.0 {} {}}
-    set first {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output"} {
-            if {$first eq "" || ![is_repeater $pin]} {
-                set first $pin
-                set start $arrival
-            }
-            continue
-        }
-        if {$first ne "" && ![is_repeater $pin]} {
-            set delay [expr {$arrival - $start}]
-            if {$delay > [lindex $best 0]} {
-                set best [list $delay $first $pin]
-            }
-            set first {}
-        }
-    }
-    return $best
-}
-
 # Nets from one pin through repeaters to another
 proc stage_nets {first last} {
     set nets {}
@@ -123,7 +93,7 @@ proc stage_nets {first last} {
         }
         set next {}
         foreach load $loads {
-            if {[is_repeater $load]} {
+            if {[bus_pin_is_repeater $load]} {
                 set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
                 lappend next $output
             }
@@ -149,7 +119,7 @@ proc reaches {pin last} {
         return 1
     }
     foreach load $loads {
-        if {[is_repeater $load]} {
+        if {[bus_pin_is_repeater $load]} {
             set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
             if {[reaches $output $last]} {
                 return 1
@@ -186,7 +156,7 @@ foreach bus [dict keys $bus_table] {
         -endpoint_path_count 1]
     set longest {-1.0 {} {}}
     foreach path $paths {
-        set candidate [longest_stage $path]
+        set candidate [bus_longest_stage $path]
         if {[lindex $candidate 0] > [lindex $longest 0]} {
             set longest $candidate
         }

@@ -1,6 +1,9 @@
 # Timing ECO on the routed database
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/bus_layers.tcl
+source flow/bus_timing.tcl
+source flow/bus_repair.tcl
 open_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints
@@ -70,6 +73,9 @@ foreach bterm [$block getBTerms] {
     $buffer setDoNotTouch 1
     puts "eco: buffer on input [$bterm getName] ahead of [llength $loads] loads"
 }
+
+# Bring the cross-die bus stages within their budget of a quarter of the core period
+bus_repair_stages 177.0 $::env(HOLD_MARGIN_PS)
 
 # Repair slew and capacitance on the extracted wires first. The routed hold and setup repairs string inverters
 # along long side nets, and one such net of 140 um (39 fF) reached 0.35 ns of slew with no earlier repair to see it.
