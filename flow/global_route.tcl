@@ -29,13 +29,5 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental
 
-# Route every net again from the repaired placement. The incremental update routes only the nets that the repair
-# touched, around the others, and its new cells at the path-table channel mouths left 18 gcell edges over.
-global_route -congestion_report_file $out/reports/congestion_repair.rpt -allow_congestion -verbose
-
-# Report the stage
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-save_stage 5_1_global_route
+# Save the repaired placement; the next stage routes every net again from it
+save_stage 5_1_repair
