@@ -4,16 +4,16 @@ smb_extractor,bench_cycles,5559
 smb_extractor,bench_dispatch_latency_cycles,6
 smb_extractor,bench_ingress_bytes_per_cycle,64
 smb_extractor,bench_pairing_latency_cycles,18
-smb_extractor,cell_area_um2,24622.1
+smb_extractor,cell_area_um2,24685.8
 smb_extractor,core_area_um2,86747.4
 smb_extractor,die_area_um2,88200
 smb_extractor,excepted_endpoints,1571
 smb_extractor,exceptions,13
-smb_extractor,hold_slack_ns,0.009971
+smb_extractor,hold_slack_ns,0.009897
 smb_extractor,max_delays_ns,0.709
 smb_extractor,period_ns,0.709
-smb_extractor,power_mw,304.986
-smb_extractor,setup_slack_ns,0.011853
+smb_extractor,power_mw,305.009
+smb_extractor,setup_slack_ns,0.014011
 smb_extractor,synth_cells,129871
 smb_extractor,timed_endpoints,192051
-smb_extractor,wire_length_um,1.74576e+06
+smb_extractor,wire_length_um,1.74828e+06
