@@ -353,10 +353,28 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,697
      - 129,871
+   * - `seventh_pass <seventh_pass.rst>`_ R16, bus stage repair in the ECO, untimed full global route in a stage of its own
+     - detailed route, ECO, fill, GDS, views, the project's checks
+     - +5.2 placed, +12.1 after the ECO
+     - 0
+     - 10.3 (flow)
+     - 0
+     - 0
+     - 55,697
+     - 129,871
+   * - `seventh_pass <seventh_pass.rst>`_, ca548d6, ``make signoff SIGNOFF_FLAGS=--record``
+     - whole sign-off (SIGNOFF PASS, record written), with the project's checks
+     - +5.2 placed, +12.1 after the ECO; sign-off +14.0
+     - 0
+     - 10.3 (flow); sign-off +9.9
+     - 0
+     - 0
+     - 55,697
+     - 129,871
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R12 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R16 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%
