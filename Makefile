@@ -106,13 +106,13 @@ $(OUT)/4_2_repair.odb: $(STAMPS)/repair.sum
 cts: $(OUT)/4_2_repair.odb
 
 # Global route
-$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl flow/bus_layers.tcl $(BUS_BUDGET_HOOK) \
+$(STAMPS)/global_route.sum: $(OUT)/4_2_repair.odb flow/global_route.tcl flow/route_setup.tcl flow/bus_layers.tcl $(BUS_BUDGET_HOOK) \
     $(NET_LAYERS_HOOK) tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_1_repair.odb: $(STAMPS)/global_route.sum
 	$(call layout,global_route,5_1_repair)
 
 # Global route of every net from the repaired placement, in a session of its own
-$(STAMPS)/global_reroute.sum: $(OUT)/5_1_repair.odb flow/global_reroute.tcl flow/bus_layers.tcl $(NET_LAYERS_HOOK) \
+$(STAMPS)/global_reroute.sum: $(OUT)/5_1_repair.odb flow/global_reroute.tcl flow/route_setup.tcl flow/bus_layers.tcl $(NET_LAYERS_HOOK) \
     tools/hooks.mk $(FLOW_SDCS) $(FLOW_COMMON)
 $(OUT)/5_1_global_route.odb: $(STAMPS)/global_reroute.sum
 	$(call layout,global_reroute,5_1_global_route)

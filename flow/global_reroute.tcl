@@ -6,12 +6,8 @@ read_constraints
 keep_named_cells
 set_propagated_clock [all_clocks]
 
-# The layers and derating of the first route
-set_routing_layers -signal $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) 0.25
-set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
-source flow/bus_layers.tcl
-source $::env(NET_LAYERS_HOOK)
+# The layers, derating and buses' layers of the first route
+source flow/route_setup.tcl
 
 # Route every net again. The incremental update after the repair routes only the nets that the repair touched,
 # around the others, and its new cells at the path-table channel mouths left 18 gcell edges over. The route runs
