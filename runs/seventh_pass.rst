@@ -158,7 +158,15 @@ ECO and the final DEF match those of the development build) and ended::
      - 192,051, 13, 1,571
 
 The run wrote the record's 18 figures to runs/signoff.csv (cac4825); the record check was therefore not
-judged in it. The project's checks ran in the same ``make signoff`` and on R16's development build, and all pass,
+judged in it. ``signoff run --only size,placement,bench,slack,power,routing,record`` on the run's build folder,
+after cac4825, compared the figures of those checks with the committed file; the constraint audit's three
+figures were not compared in it::
+
+    PASS  record       15 of 15 items passed, 0 s
+
+CI on a clean checkout of ca548d6 with an empty HOME, beside that run, ended with rc=0 in 19.1 minutes. The
+later commit 2cf4859 moves the route stages' shared layer setup into one script; a clean build of it gave the
+DEF of the ECO and the final DEF of R16 to the byte, and no overflow. The project's checks ran in the same ``make signoff`` and on R16's development build, and all pass,
 each after catching its bad input:
 
 .. list-table::
