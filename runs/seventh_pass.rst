@@ -192,3 +192,18 @@ each after catching its bad input:
      - pass at slow, typical and fast
    * - ``bus-report``
      - pass, longest stages 143.1, 134.0, 160.6 and 169.4 ps
+
+Whole run of 0a732ed, with the record compared
+----------------------------------------------
+
+``make signoff THREADS=4`` ran without ``--record`` on a clean clone of 0a732ed with an empty build folder
+(from 15:05 to 17:01, with the project checks after it until 17:10). It built R16 again to the byte (the DEF of
+the ECO starts ``7a0850dc``, the final DEF ``33afe509``, as in the development build and the run of ca548d6), and
+its record check compared the run's figures with runs/signoff.csv::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS smb_extractor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the run equals that of the run of ca548d6: setup +14.0 ps, hold +9.9 ps, 305.01 mW, IR drop
+2.20%, 164,785 cells, 0 DRC and 0 router violations, bench 16 of 16, gate-level simulation 24 of 24, mutants
+86.7% and 95.0%. The project checks in the same ``make signoff`` all passed, each after catching its bad input.
