@@ -1398,7 +1398,78 @@ module smb_extractor_tb;
     send_bytes(63, single(simple_response(COMMAND_READ, 23, 124)));
     settle();
     if (model.latency_max > 19) fail($sformatf("pairing latency %0d in the compound cases", model.latency_max));
+    compound_on_idle_engines(36);
+    compound_on_busy_engine(35);
     test_sibling_flows(90);
+  endtask
+
+  // Latency of one checked record, from the beat that holds its element's first byte
+  function automatic int record_latency(int flow, bit [63:0] message_id);
+    if (!model.latency_of.exists({10'(flow), message_id})) begin
+      fail($sformatf("no record of MessageId 0x%0h on flow %0d", message_id, flow));
+      return -1;
+    end
+    return model.latency_of[{10'(flow), message_id}];
+  endfunction
+
+  // A short READ response goes ahead of the compound in its segment. Its engine is still copying when the
+  // compound's first element arrives, but every engine has a free slot and free window registers, so all
+  // tie. The rotation gives each element the next engine, wrapping past the last, and no element waits
+  // behind a copy, so every record must meet the pairing bound.
+  task automatic compound_on_idle_engines(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [127:0] file_id = random_file_id();
+    byte_queue data;
+    int latency[3];
+
+    note("compound response behind a short READ response, ties taken in turn");
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(read_request(64'h300, random_file_id(), 4096, 0, 124)));
+    send_bytes(client, compound_request(64'h310, "compound\\idle.txt"));
+    ripen();
+    data = single(simple_response(COMMAND_READ, 64'h300, 124));
+    append(data, compound_response(64'h310, file_id));
+    send_bytes(server, data);
+    settle();
+    foreach (latency[i]) begin
+      latency[i] = record_latency(server, 64'h310 + 64'(i));
+      if (latency[i] > PAIRING_LATENCY_MOST)
+        fail($sformatf("element %0d of a compound on idle engines took %0d cycles, over the bound of %0d", i + 1,
+                       latency[i], PAIRING_LATENCY_MOST));
+    end
+    note($sformatf("compound on idle engines: first beat to record %0d, %0d and %0d cycles for elements 1 to 3",
+                   latency[0], latency[1], latency[2]));
+  endtask
+
+  // READ responses of 384 bytes at the header spacing occupy every engine but one. The compound's first
+  // element takes the idle engine, and its second takes the engine that is still copying the first
+  // response, so its window is deferred behind that copy. The pairing bound holds only without contention,
+  // so only the first element is judged and the others are reported.
+  task automatic compound_on_busy_engine(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [127:0] file_id = random_file_id();
+    byte_queue data;
+    int latency[3];
+
+    note("compound response behind READ responses, its second element on a busy engine");
+    send_markers(connection, 1, 0);
+    for (int i = 0; i < engines - 1; i++)
+      send_bytes(client, single(read_request(64'h400 + 64'(i), random_file_id(), 4096, 64'(i) << 12, 124)));
+    send_bytes(client, compound_request(64'h410, "compound\\busy.txt"));
+    ripen();
+    for (int i = 0; i < engines - 1; i++)
+      append(data, single(simple_response(COMMAND_READ, 64'h400 + 64'(i), 380)));
+    append(data, compound_response(64'h410, file_id));
+    send_bytes(server, data);
+    settle();
+    foreach (latency[i]) latency[i] = record_latency(server, 64'h410 + 64'(i));
+    if (latency[0] > PAIRING_LATENCY_MOST)
+      fail($sformatf("the compound's first element took %0d cycles on an idle engine, over the bound of %0d",
+                     latency[0], PAIRING_LATENCY_MOST));
+    note($sformatf("compound on a busy engine: first beat to record %0d, %0d and %0d cycles for elements 1 to 3",
+                   latency[0], latency[1], latency[2]));
   endtask
 
   // Both directions of one connection: framed apart, paired together

@@ -196,6 +196,7 @@ package smb_model_pkg;
     int latency_max = 0;
     longint latency_total = 0;
     int latency_count = 0;
+    int latency_of[bit [73:0]];
     bit verbose = 0;
 
     // Parked CREATE paths are exact while set; sets of records that lost their slot
@@ -776,6 +777,7 @@ package smb_model_pkg;
 
     function void note_latency(smb_record want, smb_record got, int latency);
       if (latency > latency_max) latency_max = latency;
+      latency_of[{want.flow, want.message_id}] = latency;
       latency_total += latency;
       latency_count++;
     endfunction
