@@ -127,8 +127,8 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 23
      - The engine choice is not stated. With ties broken to the lowest index, engine 0 takes three elements in 24 cycles while engine 2 idles, and the second element of a compound response on a busy engine gets ``copy_header`` at about event + 16, so its record comes near cycle 35 against the 19-cycle limit.
      - moderate
-     - Open. State the rule (an idle channel first, then free window registers, then the least loaded), and add a compound on a busy engine to the latency run.
-     - ``+test=latency`` covers only an idle engine
+     - Closed. The rule of the RTL is stated in *smb_extractor microarchitecture*, section Engine choice. An engine with a free slot and room in its copy channel can take an element, engines with free window registers come first, and ties go to the first engine at or after a rotating pointer that moves past each allocation. Ties therefore do not fall to the lowest index, and consecutive elements go to consecutive engines. They reach one engine in turn only when the others have no free slot or channel room. The latency limits hold without contention, so an element on a busy engine is checked for its record and its latency is reported, as *smb_extractor specification*, section Latency, gives it. Behind two READ responses of 384 bytes, the second and third elements of a compound took 22 and 24 cycles.
+     - ``+test=compound`` (a compound whose elements tie between a busy engine and idle ones, each within the limit, and a compound whose second and third elements land on busy engines, with records checked and latencies printed)
    * - 24
      - The dispatch table counts cycles 0 to 5 as 6 cycles, and the pairing table runs 0 to 18, which is 19 cycles by the same count, while the text calls it 18.
      - minor

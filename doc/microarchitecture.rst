@@ -85,7 +85,14 @@ The first two words of an element (bytes 0 to 31) can come from the header regis
 * At once, on an idle channel (no step in its first two stages when the slot table registered its offer). The words go to the engine in the two cycles after the event, and the element's job starts at byte 32.
 * Deferred, on a busy channel whose engine's held registers are free. A cycle after the event the words are copied into that engine's held registers, and the job carries the window flag. The channel issues the window words as the first steps of the job. They read no lane, so no grant can delay them, and the last of them asks for the job's own carry lane as its extra. The held registers stay busy until the last window word is written.
 
-The slot table offers engines whose held registers are free first. An element that could use neither way copies all its bytes through lanes, and a resumed cut header then waits for a window. To keep one free, other elements do not take a deferred window while a cut header is held in a store. The rate that these rules give, and the segment sizes at which it holds, are derived in the specification, section Throughput.
+An element that could use neither way copies all its bytes through lanes, and a resumed cut header then waits for a window. To keep one free, other elements do not take a deferred window while a cut header is held in a store. The rate that these rules give, and the segment sizes at which it holds, are derived in the specification, section Throughput.
+
+Engine choice
+~~~~~~~~~~~~~
+
+The slot table (``front_slot_table``) chooses the engine and slot of each element. An engine can take an element when one of its four slots is free and its copy channel has room for another job, counting a job in the register before the channel. Among these engines, those whose window registers are free are preferred. Within the preferred engines, or among all that can take an element when none is preferred, the table takes the first engine at or after a rotating pointer and otherwise wraps to the lowest-numbered one. At each allocation the pointer moves to the engine after the one that took the element. The engine's lowest-numbered free slot is offered. The offer comes from a register, so it follows the state of the cycle before, and no offer stands in the cycle after an allocation. Note that the slot table's input ``channel_idle`` carries the free flags of the window registers, not the state of the channel.
+
+Whether a channel is copying plays no part in the choice. Engines of one group tie, and the rotation breaks the tie, so consecutive elements go to consecutive engines while all have room. The dispatcher does not wait for an idle engine. An element that the rotation gives to an engine that is still copying has its window deferred behind that copy, which adds to its latency (specification, section Latency). At 3 engines and the header spacing, an engine gets every third element, 18 cycles after its last one, while a 256-byte copy on an idle channel writes its last word about 20 cycles after its event. The next element on that engine therefore often finds the channel busy. An engine without a free slot or channel room is passed over, so elements gather on the other engines while slots are held.
 
 Front end to engines
 --------------------

@@ -221,6 +221,8 @@ Latencies are counted in core cycles from the cycle in which a beat is accepted 
 
 The tables agree with the stages of *smb_extractor microarchitecture*. The ``copy_header`` write of a response falls in cycle 6 at the latest, and a lookup leaves its engine at most three cycles later, so it reaches the lookup register by cycle 9. Pairing spends two cycles in each of its stages A to D, which covers cycles 10 to 17, and the first record beat then passes the egress bypass into the output register. The pairing path therefore takes 18 cycles, one less than the specification's limit. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
 
+An element that starts later in a segment needs no context read, so its record comes earlier (16 cycles from the beat that holds its first byte). Contention lengthens both paths. The engine choice in *smb_extractor microarchitecture*, section Engine choice, can give an element an engine that is still copying, and its window then waits behind that copy. In the compound run, a compound response behind two READ responses of 384 bytes has its first element on an idle engine (16 cycles), and its second and third elements on busy engines, whose records come 22 and 24 cycles after their first beats.
+
 Floorplan
 ---------
 
@@ -667,7 +669,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=slots``
      - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, and responses whose flows end inside their copies
    * - ``+test=compound``
-     - Compounds in one segment and split across segments, and both flows of one connection with a cut WRITE on one and the other's segment between
+     - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, and both flows of one connection with a cut WRITE on one and the other's segment between
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
