@@ -132,7 +132,7 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 24
      - The dispatch table counts cycles 0 to 5 as 6 cycles, and the pairing table runs 0 to 18, which is 19 cycles by the same count, while the text calls it 18.
      - minor
-     - Open. One count for both tables, under which the pairing path sits at its limit.
-     - ``+test=latency`` (prints 18 by its own count)
+     - Closed. Both tables number the cycles from the acceptance (cycle 0) to the cycle in which the result is first seen, which is the count that the latency run prints. By that count the first copy write is seen in cycle 6, a cycle later than the old table gave, and the record in cycle 18. The dispatch path meets its limit of 6 with no margin, and the pairing path is one cycle under its limit of 19.
+     - ``+test=latency`` (``FIGURE dispatch_latency_cycles 6``, ``FIGURE pairing_latency_cycles 18``)
 
 The review also recomputed these and found them sound: the macro area (34,955 um2) and the 400 x 200 um outline (61.8% utilization), the north row's width (362.8 um) and height, the 855 south and 133 west pins, the SRAM read and input budgets, fast-corner hold at the SRAM inputs with the early macro clock (about 3 ps of margin at a 60 ps offset, so the tree aims at the upper end), port-register skew, the BIST cycles (6,400) and group power, scan balance and the bound on the crossings.

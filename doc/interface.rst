@@ -328,7 +328,7 @@ Ingress flow control
 Latency
 -------
 
-Counted in core cycles from the cycle in which the beat is accepted (cycle 0), without contention:
+Counted in core cycles without contention, as the number of the cycle in which the result is first seen, where cycle 0 is the cycle in which the beat is accepted:
 
 * A segment's first beat to the first copy write of the first element that starts in it: at most 6, also for back-to-back segments of one flow.
 * A response's first beat to the first beat of its record at ``rec_data`` with ``rec_valid``: at most 19, with ``rec_ready`` high.

@@ -181,31 +181,37 @@ Clock domains are crossed in three ways only: a two-flop synchronizer for single
 Latency
 -------
 
-Latencies are counted in core cycles from the cycle in which a beat is accepted at the port (cycle 0), without contention. The specification's limits are 6 cycles for the dispatch path and 19 for the pairing path.
+Latencies are counted in core cycles. Cycle 0 is the cycle in which a beat is accepted at the port, and a path's latency is the number of the cycle in which its result is first seen, which equals the number of rising edges from the acceptance to the result. For the dispatch path the result is ``start_valid`` with the first copy write at the engine, and for the pairing path it is the first record beat on ``rec_data`` with ``rec_valid``. The latency run prints both figures by this count. The specification's limits, without contention, are 6 cycles for the dispatch path and 19 for the pairing path.
 
 .. list-table:: Dispatch path, a segment's first beat to its first copy write
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Step
-   * - 0 to 1
-     - Port register, ingress-buffer write, flow-context read issued
+   * - 0
+     - Beat at the port, loaded into the port register
+   * - 1
+     - Ingress-buffer write, flow-context read issued
    * - 2 to 3
-     - Context data, NetBIOS arithmetic, forwarding from the post buffer
-   * - 4 to 5
-     - Split, header check, slot choice, first copy write
+     - Context read and read register, forwarding from the post buffer, next-header hint, context head register
+   * - 4
+     - Walker load, header bytes extracted
+   * - 5
+     - Event: split, header check, slot choice
+   * - 6
+     - ``start_valid`` and the first copy write at the engine
 
 .. list-table:: Pairing path, a response's first beat to the first beat of its record
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Step
-   * - 0 to 3
+   * - 0 to 5
      - As for the dispatch path
-   * - 4 to 6
-     - Split, header check, slot choice, copy of header words 0 and 1
-   * - 6 to 8
-     - Engine reads header words 0 and 1 (MessageId, status, command, flags)
+   * - 6 to 7
+     - Window words 0 and 1 written into the engine buffer, ``copy_header`` with word 1
+   * - 8
+     - Engine decodes header words 0 and 1 (MessageId, status, command, flags) and offers the lookup
    * - 9
      - Lookup register under the pending row, issue
    * - 10 to 11
@@ -215,11 +221,11 @@ Latencies are counted in core cycles from the cycle in which a beat is accepted 
    * - 14 to 15
      - Pairing stage C, path-table read by the entry's slot, pending-table write and slot-flag read
    * - 16 to 17
-     - Pairing stage D, slot generation check, record decision and first beat to egress
+     - Pairing stage D, slot generation check, record decision, first beat through the egress-buffer bypass into the output register
    * - 18
-     - Egress-buffer bypass and output register
+     - First record beat on ``rec_data`` with ``rec_valid``
 
-The tables agree with the stages of *smb_extractor microarchitecture*. The ``copy_header`` write of a response falls in cycle 6 at the latest, and a lookup leaves its engine at most three cycles later, so it reaches the lookup register by cycle 9. Pairing spends two cycles in each of its stages A to D, which covers cycles 10 to 17, and the first record beat then passes the egress bypass into the output register. The pairing path therefore takes 18 cycles, one less than the specification's limit. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
+The tables agree with the stages of *smb_extractor microarchitecture*. On an idle engine the window is written at once, so the ``copy_header`` write of a response falls in cycle 7. The engine offers the lookup in the next cycle, and pairing issues it in cycle 9. Pairing spends two cycles in each of its stages A to D, cycles 10 to 17. The dispatch path therefore takes exactly its limit of 6 cycles and leaves no margin, and the pairing path takes 18 cycles, one cycle under its limit of 19. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
 
 An element that starts later in a segment needs no context read, so its record comes earlier (16 cycles from the beat that holds its first byte). Contention lengthens both paths. The engine choice in *smb_extractor microarchitecture*, section Engine choice, can give an element an engine that is still copying, and its window then waits behind that copy. In the compound run, a compound response behind two READ responses of 384 bytes has its first element on an idle engine (16 cycles), and its second and third elements on busy engines, whose records come 22 and 24 cycles after their first beats.
 
