@@ -1412,32 +1412,40 @@ module smb_extractor_tb;
     return model.latency_of[{10'(flow), message_id}];
   endfunction
 
+  // Send READ responses ahead of a compound response in one segment, and read each element's latency
+  task automatic compound_behind_reads(int connection, int reads, int response_bytes, bit [63:0] base,
+                                       string path, output int latency[3]);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [127:0] file_id = random_file_id();
+    byte_queue data;
+
+    send_markers(connection, 1, 0);
+    for (int i = 0; i < reads; i++)
+      send_bytes(client, single(read_request(base + 64'(i), random_file_id(), 4096, 64'(i) << 12, 124)));
+    send_bytes(client, compound_request(base + 64'h10, path));
+    ripen();
+    for (int i = 0; i < reads; i++)
+      append(data, single(simple_response(COMMAND_READ, base + 64'(i), response_bytes)));
+    append(data, compound_response(base + 64'h10, file_id));
+    send_bytes(server, data);
+    settle();
+    foreach (latency[i]) latency[i] = record_latency(server, base + 64'h10 + 64'(i));
+  endtask
+
   // A short READ response goes ahead of the compound in its segment. Its engine is still copying when the
   // compound's first element arrives, but every engine has a free slot and free window registers, so all
   // tie. The rotation gives each element the next engine, wrapping past the last, and no element waits
   // behind a copy, so every record must meet the pairing bound.
   task automatic compound_on_idle_engines(int connection);
-    int client = 2 * connection;
-    int server = client + 1;
-    bit [127:0] file_id = random_file_id();
-    byte_queue data;
     int latency[3];
 
     note("compound response behind a short READ response, ties taken in turn");
-    send_markers(connection, 1, 0);
-    send_bytes(client, single(read_request(64'h300, random_file_id(), 4096, 0, 124)));
-    send_bytes(client, compound_request(64'h310, "compound\\idle.txt"));
-    ripen();
-    data = single(simple_response(COMMAND_READ, 64'h300, 124));
-    append(data, compound_response(64'h310, file_id));
-    send_bytes(server, data);
-    settle();
-    foreach (latency[i]) begin
-      latency[i] = record_latency(server, 64'h310 + 64'(i));
+    compound_behind_reads(connection, 1, 124, 64'h300, "compound\\idle.txt", latency);
+    foreach (latency[i])
       if (latency[i] > PAIRING_LATENCY_MOST)
         fail($sformatf("element %0d of a compound on idle engines took %0d cycles, over the bound of %0d", i + 1,
                        latency[i], PAIRING_LATENCY_MOST));
-    end
     note($sformatf("compound on idle engines: first beat to record %0d, %0d and %0d cycles for elements 1 to 3",
                    latency[0], latency[1], latency[2]));
   endtask
@@ -1447,24 +1455,10 @@ module smb_extractor_tb;
   // response, so its window is deferred behind that copy. The pairing bound holds only without contention,
   // so only the first element is judged and the others are reported.
   task automatic compound_on_busy_engine(int connection);
-    int client = 2 * connection;
-    int server = client + 1;
-    bit [127:0] file_id = random_file_id();
-    byte_queue data;
     int latency[3];
 
     note("compound response behind READ responses, its second element on a busy engine");
-    send_markers(connection, 1, 0);
-    for (int i = 0; i < engines - 1; i++)
-      send_bytes(client, single(read_request(64'h400 + 64'(i), random_file_id(), 4096, 64'(i) << 12, 124)));
-    send_bytes(client, compound_request(64'h410, "compound\\busy.txt"));
-    ripen();
-    for (int i = 0; i < engines - 1; i++)
-      append(data, single(simple_response(COMMAND_READ, 64'h400 + 64'(i), 380)));
-    append(data, compound_response(64'h410, file_id));
-    send_bytes(server, data);
-    settle();
-    foreach (latency[i]) latency[i] = record_latency(server, 64'h410 + 64'(i));
+    compound_behind_reads(connection, engines - 1, 380, 64'h400, "compound\\busy.txt", latency);
     if (latency[0] > PAIRING_LATENCY_MOST)
       fail($sformatf("the compound's first element took %0d cycles on an idle engine, over the bound of %0d",
                      latency[0], PAIRING_LATENCY_MOST));
