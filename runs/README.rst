@@ -380,6 +380,24 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,697
      - 129,871
+   * - `eighth_pass <eighth_pass.rst>`_, global placement seeds 2 and 3 on the RTL of R16
+     - global route
+     -
+     -
+     -
+     - 0 and 3
+     -
+     -
+     - 129,871
+   * - `eighth_pass <eighth_pass.rst>`_, 536af6e, ``make signoff``
+     - whole sign-off (SIGNOFF PASS, record compared, 20 of 20), with the project's checks
+     - +5.2 placed, +12.1 after the ECO; sign-off +14.0
+     - 0
+     - 10.3 (flow); sign-off +9.9
+     - 0
+     - 0
+     - 55,697
+     - 129,871
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
