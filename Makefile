@@ -191,10 +191,10 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
 	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
 views: $(VIEWS)/$(DESIGN).lef
 
-# Picture of the routed layout after the ECO
-$(OUT)/reports/$(ROUTED).png: $(OUT)/$(ROUTED).odb flow/picture.tcl
-	STAGE=$(ROUTED) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/5_5_picture.log
-picture: $(OUT)/reports/$(ROUTED).png
+# Picture of the finished layout, with the macros labelled by unit
+$(OUT)/reports/6_final.png: $(OUT)/6_final.odb flow/picture.tcl
+	STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
+picture: $(OUT)/reports/6_final.png
 
 # Floorplan and scan targets of the placed design, and the same check on a damaged copy, which must fail
 targets: $(OUT)/3_3_place.odb
