@@ -236,14 +236,20 @@ Views
 
 The GDS is the one that sign-off reads. The kit has no layout for its SRAM macros, so they stay as empty cells named after their masters, and your stream-out must not expect their geometry from this file. The kit has one set of extraction rules, so the three SPEF files come from the same rules, and they differ only in the last digits between runs of the extraction. The constraints are written as plain commands on the flat netlist, with the drivers named by cell alone. The writer drops the comments, and each exception's reason stands in ``constraints/smb_extractor.sdc``.
 
-Known open items
-----------------
+Release 1.1 and its errata
+--------------------------
 
-The open items of the block, with their figures and causes, are listed in the README and in ``signoff/pending``. Those that bear on integration are these:
+This guide describes release 1.1, commit 70bf8c4 with the tag ``v1.1``, whose whole sign-off run and release run passed on a clean clone (runs/release_1_1.rst). Build its views from that commit. Release 1.0 failed its release run and must not be used.
 
-* Sustained traffic at the full rate can stall ``s_axis_tready`` in segments shorter than 384 bytes, one element at the spacing of three engines (*smb_extractor specification*, section Throughput). From 384 to 9,000 bytes the port takes 64 bytes a cycle. Release 1.0 still stalled at 512 to 1,460 bytes.
-* A successful CREATE response dropped after its first 32 bytes keeps its path-table slot until the next core reset or BIST. Reset the core from time to time where segments are often lost.
-* On the layout of ca548d6 the models of all three corners agree with the flat timing within the limits of section Boundary timing model on every compared port (``make timing-model``). The slow model also holds a setup arc from ``core_clk`` on ``core_rst_n``, against the synchronizer's first stage, which the check leaves out because that path lies under the reset's ``set_max_delay``. Time ``core_rst_n`` from the mode SDCs.
+Release 1.1 does not do the following, and the README lists the same errata with their figures:
+
+* A successful CREATE response dropped after its first 32 bytes keeps its path-table slot until the next core reset or BIST, and after about 510 such drops CREATE requests get no path (*smb_extractor design review*, finding 19). Reset the core from time to time where segments are often lost. The fix is in the history of the repository but not in release 1.1.
+* Sustained traffic at the full rate can stall ``s_axis_tready`` in segments shorter than 384 bytes, at the header spacing of three engines (*smb_extractor specification*, section Throughput, and finding 20). From 384 to 9,000 bytes the port takes 64 bytes a cycle in the bench.
+* A cut header held long in a header store, with other flows at the header spacing, can take a copy channel over its 18-cycle budget at unaligned element offsets, and a queued job's carry-lane read has no worst-case bound (findings 21 and 22). Either can stall ``s_axis_tready`` at segments of 384 bytes or more. The bench has no case of either.
+
+These items bear on integration too:
+
+* The models of all three corners agree with the flat timing within the limits of section Boundary timing model on every compared port (``make timing-model`` on the release build). The slow model also holds a setup arc from ``core_clk`` on ``core_rst_n``, against the synchronizer's first stage, which the check leaves out because that path lies under the reset's ``set_max_delay``. Time ``core_rst_n`` from the mode SDCs.
 * The paths of ``core_rst_n`` and ``scan_out[15]`` (the last chain ends on a ``fabric_clk`` flop) lie under the reset and crossing ``set_max_delay`` exceptions. Time them from the mode SDCs on the flat netlist, not from the model.
-* Static IR drop of the block is 2.20% of the supply with the grid fed at its M9 pins at sign-off, inside the block's 3% share, and each BIST group alone drops 2.38% at most on the layout of ca548d6. On the release layout a group reached 3.47% on VSS, at the standard cells between the flow context and the ingress buffer.
-* The ingress pins now span the ingress buffer (x = 113.0 to 245.2 um) and ``core_clk`` stands at x = 248.2 um (*smb_extractor specification*, section Pins). Take the places from the pin file of the current build.
+* Static IR drop of the block is 2.20% of the supply with the grid fed at its M9 pins at sign-off, inside the block's 3% share, and each BIST group alone drops 2.38% at most on the release layout. The group figure depends on the placement (3.47% on the layout of release 1.0), at the standard cells between the flow context and the ingress buffer.
+* The ingress pins span the ingress buffer (x = 113.0 to 245.2 um) and ``core_clk`` stands at x = 248.2 um (*smb_extractor specification*, section Pins). Take the places from the pin file of the release build.

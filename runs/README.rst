@@ -398,10 +398,51 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,697
      - 129,871
+   * - `release_1_1 <release_1_1.rst>`_, 70bf8c4 (``v1.1``), ``make signoff`` and ``signoff run --release``
+     - whole sign-off (SIGNOFF PASS, record compared, 20 of 20) with the project's checks, and the release run
+     - +5.2 placed, +12.1 after the ECO; sign-off +14.0
+     - 0
+     - 10.3 (flow); sign-off +9.9
+     - 0
+     - 0
+     - 55,697
+     - 129,871
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the routed layout of R16 after the ECO and is made by ``make picture``. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the finished layout of release 1.1 (R16 to the byte), drawn by ``make picture`` with the macros labelled and the wires left out. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%
+
+Closed items
+------------
+
+These items were closed in the passes before release 1.1, in this order, with the commit or record that closed each.
+
+* Specification, interface, microarchitecture, integration and design review documents, and the findings of the reviews with their tests (doc/design_review.rst).
+* Full-size RTL of every unit with the wrappers of all macros, at ``ENGINES = 3`` (runs/first_synthesis.rst), frozen at 0944253 and changed since only for the reasons in runs/rtl_freeze.rst.
+* 64 bytes a cycle with no stall at segments of 384 to 9,000 bytes: a queued copy job's carry lane is read beside the step before it, and an element on a busy channel takes a deferred window (60afa50, f638505). The bursts run checks it at six fixed sizes and at random ones, and passes on the RTL and in gate-level simulation (R6). Two lost-copy faults that the front-end unit bench found were mended on the way (632e8ad, 9b794ea).
+* The workload run writes its message streams first and then cuts them into segments drawn evenly from 384 to 9,000 bytes, so its message mix no longer follows the segment size (59e8b56). Sign-off's power and IR checks on its activity pass on R12 (304.99 mW, 2.20%). Its segments are longer and fewer than before, so the flow context is read and written back less often. Before, each segment was filled with whatever the client could send at that moment, and QUERY_INFO filled the rest. On bench 59e8b56 the run gives 64.00 bytes a cycle and pairs 216 records (210 before) in 5,559 cycles (5,789 before). It sends 87 data segments instead of 388, from 8 connections of 7 to 13 files instead of 37 shorter ones, and 36 of those segments go out short of their drawn size (18 while the run winds down, 13 after the 500-cycle hold and 5 when no stream held a whole segment).
+* Reference model and self-checking testbench from the interface document, twelve runs, all passing (``--only bench`` on R6: 16 of 16 items), and the eleven unit benches.
+* A READ response cut after its first 32 bytes keeps its record, as the interface document (section Slots and copies) states with its reason, and the slots run checks both sides of the cut (d791f1f, findings 18 and 19).
+* The slot table chooses its engine by comparison, so no netlist reads past the three engines (7c16e58).
+* Every scan chain starts on a ``core_clk`` flop, so the flow and sign-off time each scan input alike: the shift-mode hold miss on ``scan_in[0]`` (+0.09 ps in the fourth pass, -20.4 ps on R0) is gone (49c1611). The last chain's ``fabric_clk`` flop into ``scan_out[15]`` is listed as a crossing of func and bist, which failed the release run (2759e7b, a88068d).
+* The SRAM grid's M6 straps at the core's pitch free the only east-west layer over the macros: global-route overflow fell from 35 to 7 tracks on the same RTL (d86929f, runs/fifth_pass.rst).
+* The hold margin is derived from the measured gap to sign-off, 8 ps instead of 20, which took about 23,000 hold buffers out (155,807 cells instead of 179,118 on the same placement, 302.90 mW instead of 303.44 mW) with sign-off hold still positive (d254cb4, ``make hold-offset``).
+* The cross-die buses that the specification puts on M6 and M7 are held there by the router (about 99% of their length), and ``make bus-report`` gives their layers and stage delays (runs/bus_layers.rst).
+* The repairs before detailed routing hold every stage of the cross-die buses whose pins span 50 um or more to the 177 ps stage budget (runs/bus_layers.rst). On R7, the R6 placement routed again, ``make bus-report`` passes, with the record bus's longest stage at 173.0 ps instead of 200.9 ps.
+* The engine row starts over the ingress buffer's last pair, so each engine's buffers stand by its logic, the path-table macros face by entry half, the ingress pins span the ingress buffer, and the global-route stage routes every net again after its repair. Global-route overflow fell from 24 tracks (R6) to 3 (R12), with 0 router violations, setup +11.9 ps and hold +10.0 ps at sign-off (runs/sixth_pass.rst).
+* The ECO repairs slew and capacitance on the extracted wires before its timing repair. R6's slew miss on ``rebuffer26017/A`` (0.349 ns) is gone, and sign-off's electrical check passes on R8 and R12.
+* The west pins sit at the planned 1.38 um pitch (e377218).
+* Hand-off views from ``make views`` (GDS, LEF, netlists, SPEF, SDC per mode, Liberty per corner, pin file, BIST macro map), with the timing model and the BIST map held to the flat layout and the interface document; both checks pass on the release layout and fail on their bad inputs (runs/release_1_0.rst).
+* CI runs the flow through the ECO, equivalence, the scan, reset and SLVT checks, the early check, the targets, coverage and mutants in 16.5 to 20.4 minutes (clean checkouts of 23d6e9b and 0ed11a4, the second beside other runs), down from 41.
+* Release 1.0 tagged at cb430ee with its release run recorded.
+* ``make signoff`` on a clean checkout of a02789b ends with SIGNOFF PASS (runs/signoff_sixth.rst), and CI on the same commit passed in 19.7 minutes.
+* The global-route stage saves the repaired placement, and a stage of its own routes every net from it in a fresh session without timing weights: overflow handed to detailed routing fell from 3 tracks (R12) to 0 (R16), with 0 router violations (c338baa, runs/seventh_pass.rst).
+* The ECO sizes up the repeaters of any cross-die bus stage over the budget on the extracted wires, and takes out hold buffers only where the hold slack allows. The BIST stage that took 254.8 ps on R12 is gone, and ``make bus-report`` passes on R16 with the longest stages at 143.1, 134.0, 160.6 and 169.4 ps of 177 (ad90aaf).
+* ``make timing-model`` passes at every corner on R16 and on the layout of a02789b: the port timing no longer reads ``core_rst_n`` on a path that case analysis cuts at the test-mode reset bypass (1688368).
+* ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ca548d6 ends with SIGNOFF PASS, 28 checks passed, setup +14.0 ps and hold +9.9 ps, and every project check passes on the same layout (runs/seventh_pass.rst). CI on a clean checkout of ca548d6 passed in 19.1 minutes.
+* ``make signoff`` on a clean checkout of 0a732ed, which compares the figures with the record, ends with SIGNOFF PASS, 29 checks passed and record 20 of 20, and builds R16 again to the byte (runs/seventh_pass.rst, section Whole run of 0a732ed).
+* The engine choice is stated, and the compound run checks a compound whose elements tie between engines and one whose later elements wait behind a copy (16, 22 and 24 cycles, reported, since the limits hold without contention). Both latency tables of the specification use one cycle count, under which dispatch takes exactly its 6 cycles and pairing 18 (findings 23 and 24, 7c75bba, runs/eighth_pass.rst).
+* ``make signoff`` on a clean checkout of 536af6e ends with SIGNOFF PASS, 29 checks passed with the record compared (20 of 20), setup +14.0 ps and hold +9.9 ps, and every project check passes in the same run (runs/eighth_pass.rst). CI on a clean checkout of 536af6e passed in 22.1 minutes.

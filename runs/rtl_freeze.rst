@@ -86,3 +86,14 @@ The dropped-response rule (d791f1f) changed the interface document, the referenc
 RTL. The changes from 9b794ea on came after release 1.0 and were judged by the bench, coverage and mutant checks
 and by the sign-off checks of their layout that the README lists, not by a whole sign-off run. They raise the
 synthesized design from 118,766 to 129,905 cells, and the placed design from 63% to 65% of the core.
+
+Release 1.1
+-----------
+
+Release 1.1 (70bf8c4, ``v1.1``) holds the RTL of f638505 and the changes above, and nothing later. It does not
+contain the path-slot release of finding 19 in *smb_extractor design review*. That fix (1791786), its test
+(cd6e8ed) and its freeze record (a175ded) appear in ``git log`` of main, because e29488c merged them with the
+tree of the time kept unchanged, but the RTL, the testbench and this record of release 1.1 have none of them.
+The fix was kept out because its layout left 1 track of global-route overflow (runs/eighth_pass.rst). In
+release 1.1 a dropped successful CREATE response therefore leaves its path-table slot taken, as the errata of
+the README state.
