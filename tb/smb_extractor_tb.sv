@@ -2421,6 +2421,43 @@ module smb_extractor_tb;
     send_bytes(967, single(simple_response(COMMAND_READ, 64'hE200, 124)));
     settle();
     check_counters();
+
+    note("520 successful CREATE responses ended between their lookup and their FileId");
+    dropped_creates(300, 5, 104);
+  endtask
+
+  // Open a connection with a CREATE request, then end it with the first 96 bytes of a successful
+  // response. Every such response gives its parked path slot back, so with more of them than the
+  // path table has slots each later CREATE request must still find one and keep its path.
+  task automatic dropped_creates(int first_connection, int rounds, int per_round);
+    byte_queue response;
+    segment opening;
+    longint timeouts;
+    model.strict_parked = 1;
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < per_round; i++) begin
+        int connection = first_connection + i;
+        opening = new(2 * connection + 1, 1, 0);
+        send(opening);
+        send_bytes(2 * connection, single(create_request({48'hF0, 8'(r), 8'(connection) ^ 8'(i)},
+                                                         $sformatf("dropped\\r%0d\\c%0d.txt", r, i))), 1, 0, 4);
+      end
+      ripen();
+      timeouts = model.slot_timeouts + per_round;
+      for (int i = 0; i < per_round; i++) begin
+        int connection = first_connection + i;
+        response = single(create_response({48'hF0, 8'(r), 8'(connection) ^ 8'(i)}, random_file_id()));
+        send_cut(2 * connection + 1, response, 4 + 96, 1);
+      end
+      settle();
+      note($sformatf("round %0d: %0d CREATE responses dropped after byte 96", r, per_round));
+      if (model.slot_timeouts != timeouts)
+        fail($sformatf("the model counts %0d timeouts, expected %0d", model.slot_timeouts, timeouts));
+      check_counters();
+    end
+    exchange(first_connection + per_round);
+    exchange(first_connection + per_round + 1);
+    model.strict_parked = 0;
   endtask
 
   // Test selection

@@ -319,6 +319,7 @@ package smb_model_pkg;
         copy_length = state.element_length > 0 && state.element_length < 256 ? state.element_length : 256;
         if (state.element_position < copy_length) begin
           slot_timeouts++;
+          give_back_created(state);
           if (verbose) $display("  model: flow %0d ends inside an element at byte %0d", flow, state.element_position);
         end
       end
@@ -338,6 +339,7 @@ package smb_model_pkg;
           slot_timeouts++;
           state.dropped = 1;
           release_slot(state);
+          give_back_created(state);
         end
       end
     endfunction
@@ -702,8 +704,17 @@ package smb_model_pkg;
       end
     endfunction
 
-    // Copy a created file's slot into its FileId's set and free the parked slot. A CREATE response
-    // that is dropped before its copy ends never gets here, and its slot stays parked.
+    // Free the parked slot of a successful CREATE response that is dropped after its lookup. The
+    // slot keeps its path until it is taken again, as after a move.
+    function void give_back_created(flow_state state);
+      path_slot slot = state.move_slot;
+      if (slot == null) return;
+      state.move_slot = null;
+      free_slot(slot);
+      slot.kept = 1;
+    endfunction
+
+    // Copy a created file's slot into its FileId's set and free the parked slot
     function void move_created(flow_state state);
       path_slot slot = state.move_slot;
       path_slot copy = new();

@@ -130,6 +130,7 @@ module extract_engine_tb;
   int           related_all_ones = 0;
   int           lengths_saturated = 0;
   int           path_returns = 0;
+  int           response_returns = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -380,7 +381,8 @@ module extract_engine_tb;
                     header_part);
   endtask
 
-  // A dropped CREATE request hands its path slot back to pairing
+  // A dropped CREATE hands its path slot back to pairing: a request names the
+  // slot, and a response leaves bit 242 clear for pairing to take its own note
   task automatic expect_path_return(int slot);
     logic [1:0]  command;
     bit          response;
@@ -393,6 +395,10 @@ module extract_engine_tb;
     if (command == 2'd0 && !response && path_info[13]) begin
       expected[slot].push_back({3'd5, path_info[3:0], path_info[12:4], 1'b1, 242'd0});
       path_returns++;
+    end
+    if (command == 2'd0 && response) begin
+      expected[slot].push_back({3'd5, path_info[3:0], path_info[12:4], 1'b0, 242'd0});
+      response_returns++;
     end
   endtask
 
@@ -693,9 +699,10 @@ module extract_engine_tb;
              started, lookups_seen, requests_seen, released);
     $display("extract_engine_tb: paths empty %0d, cut %0d, full %0d; related all-ones FileIds %0d; saturated lengths %0d",
              paths_empty, paths_cut, paths_full, related_all_ones, lengths_saturated);
-    $display("extract_engine_tb: %0d path slots of dropped CREATE requests returned", path_returns);
-    if (path_returns == 0) begin
-      $error("no dropped CREATE request held a path slot, so the return is untested");
+    $display("extract_engine_tb: %0d path slots of dropped CREATE requests and %0d of responses returned",
+             path_returns, response_returns);
+    if (path_returns == 0 || response_returns == 0) begin
+      $error("no dropped CREATE request held a path slot or no CREATE response was dropped, so a return is untested");
       errors++;
     end
     if (errors == 0) begin

@@ -658,6 +658,43 @@ module pairing_tb;
         end
       end
       expect_count("returned slots offered again", returned, 3);
+
+      // A dropped CREATE response returns the slot that its lookup noted
+      // The release follows the lookup on the same link at once, so it must
+      // wait for the note. The slot keeps its generation, and a release on a
+      // tag whose lookup paired no CREATE returns nothing.
+      $display("pairing_tb: path slot returned by a dropped CREATE response");
+      path = utf16_path(7, 11);
+      send(0, KIND_CREATE, 6'd1, request_data(19'd900, 10'd90, 4'd2, CREATE, 24'd14, 46'd0, '0, 1'b0, 1'b1, parked_slots[4], parked_generations[4]));
+      send(0, KIND_PATH, 6'd1, path[255:0]);
+      send(0, KIND_PATH, 6'd1, {128'd0, path[383:256]});
+      settle();
+      send(2, KIND_LOOKUP, 6'd9, lookup_data(64'd901, 32'd0, 10'd91, 4'd2, CREATE, 1'b0));
+      send(1, KIND_LOOKUP, 6'd5, lookup_data(64'd900, 32'd0, 10'd91, 4'd2, CREATE, 1'b0));
+      send(1, KIND_RELEASE, 6'd5, '0);
+      send(2, KIND_RELEASE, 6'd9, '0);
+      settle();
+      expect_record("dropped CREATE response", first_beat(CREATE, 1'b1, 1'b0, 1'b0, 32'd0, 10'd91, 64'd900, 6'd14, path), second_path(path));
+      returned = 0;
+      idle_cycles = 0;
+      while (idle_cycles < 200) begin
+        if (free_path_valid) begin
+          take_path_slot(offered_slot, offered_generation);
+          returned++;
+          checks++;
+          if (offered_slot != parked_slots[4] || offered_generation != parked_generations[4] + 4'd1) begin
+            $display("ERROR: slot %0d offered at generation %0d, expected slot %0d at %0d", offered_slot,
+                     offered_generation, parked_slots[4], parked_generations[4] + 4'd1);
+            errors++;
+          end
+          idle_cycles = 0;
+        end else begin
+          @(posedge clk);
+          #0.1;
+          idle_cycles++;
+        end
+      end
+      expect_count("slots offered after the dropped response", returned, 1);
     end
 
     // Idle at the end
