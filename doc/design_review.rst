@@ -107,8 +107,8 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 19
      - A CREATE response with Status 0 ends its segment after byte 32, and its flow then ends. Its record is sent, but no FileId command follows, so the path slot that its request parked is neither moved nor freed. After about 510 such drops no CREATE request finds a path slot until a core reset or BIST.
      - serious where segments are lost
-     - Open, and the interface states the lost slot. The fix has the engine send a kind 5 command for every dropped CREATE response, and pairing free the slot that the response's lookup noted for its tag if the slot is still parked at the noted generation, after any lookup of the same tag in stages A and B. It stands in the history of main (1791786) but not in the tree, because its layout left one track of global-route overflow (runs/eighth_pass.rst).
-     - In the same history, not in the tree: ``+test=slots`` with 520 successful CREATE responses cut after 96 bytes (cd6e8ed), which fails on the RTL of the tree with CREATE records without their path from the 439th drop on
+     - Closed. The engine sends a kind 5 command for a dropped CREATE response, after its lookup. Pairing frees the slot that its tag memory noted for that tag, if the slot is still parked at the noted generation, and keeps the generation as a move does. The interface states the freed slot.
+     - ``+test=slots`` and ``+test=dropped_responses`` (520 successful CREATE responses ended after 96 bytes, with exact path checks, then two exchanges), pairing unit bench (a release right behind its lookup), engine unit bench (kind 5 for every dropped CREATE response)
    * - 20
      - Segments shorter than one element at the sustained spacing. At 256-byte segments with 384-byte messages the segment walker needs about 7 cycles for every 6 beats (a load and a segment end every 1.5 segments, an event and three cycles of advance), and back-to-back one-beat segments take at least two walker cycles a beat, so the 8-beat ring overruns within about 8 segments.
      - serious

@@ -242,7 +242,6 @@ Known open items
 The open items of the block, with their figures and causes, are listed in the README and in ``signoff/pending``. Those that bear on integration are these:
 
 * Sustained traffic at the full rate can stall ``s_axis_tready`` in segments shorter than 384 bytes, one element at the spacing of three engines (*smb_extractor specification*, section Throughput). From 384 to 9,000 bytes the port takes 64 bytes a cycle. Release 1.0 still stalled at 512 to 1,460 bytes.
-* A successful CREATE response dropped after its first 32 bytes keeps its path-table slot until the next core reset or BIST. Reset the core from time to time where segments are often lost.
 * On the layout of ca548d6 the models of all three corners agree with the flat timing within the limits of section Boundary timing model on every compared port (``make timing-model``). The slow model also holds a setup arc from ``core_clk`` on ``core_rst_n``, against the synchronizer's first stage, which the check leaves out because that path lies under the reset's ``set_max_delay``. Time ``core_rst_n`` from the mode SDCs.
 * The paths of ``core_rst_n`` and ``scan_out[15]`` (the last chain ends on a ``fabric_clk`` flop) lie under the reset and crossing ``set_max_delay`` exceptions. Time them from the mode SDCs on the flat netlist, not from the model.
 * Static IR drop of the block is 2.20% of the supply with the grid fed at its M9 pins at sign-off, inside the block's 3% share, and each BIST group alone drops 2.38% at most on the layout of ca548d6. On the release layout a group reached 3.47% on VSS, at the standard cells between the flow context and the ingress buffer.

@@ -186,7 +186,7 @@ Each part of the decode waits only for the bytes that it reads. A response is lo
      - Paired as if it were complete, so its record is sent (or it counts in ``INTERIM_COUNT`` or ``UNPAIRED_RESPONSES``). The FileId of a CREATE response is not taken.
      - Not entered
 
-The record of a response that is cut after its first 32 bytes stands, because it carries only fields that arrived before the cut and fields kept from the request. You get the operation with the server's answer, and its request does not stay in the table as if it had gone unanswered. A response that is dropped before its lookup leaves its request in the table until a later response pairs with it or the entry is replaced. A request that is not entered makes its response count in ``UNPAIRED_RESPONSES``. A CREATE response whose FileId is not taken leaves that file out of the path table, so the file's later requests carry its FileId but no path. Note that the path slot of its CREATE request then stays parked until the next core reset or BIST, so each such drop leaves the path table one slot smaller.
+The record of a response that is cut after its first 32 bytes stands, because it carries only fields that arrived before the cut and fields kept from the request. You get the operation with the server's answer, and its request does not stay in the table as if it had gone unanswered. A response that is dropped before its lookup leaves its request in the table until a later response pairs with it or the entry is replaced. A request that is not entered makes its response count in ``UNPAIRED_RESPONSES``. A CREATE response whose FileId is not taken leaves that file out of the path table, so the file's later requests carry its FileId but no path. The slot that its CREATE request parked is freed when the response is dropped. As after a successful CREATE, the freed slot keeps its path and generation until it is taken again, so a related response later in the same compound still reads the path.
 
 Decoding
 --------

@@ -202,12 +202,12 @@ Each engine has one command link to pairing, with ``command_valid``, ``command_r
      - CREATE request, beats 1 and 2
      - Path bytes 0 to 31, then 32 to 47 in bits 127:0
    * - 5
-     - Path slot of a dropped CREATE request
-     - Bits 255:242 of the request beat layout, the rest 0
+     - Release of a dropped CREATE request or response
+     - Bits 255:242 of the request beat layout for a request, the rest 0 (bit 242 is 0 for a response)
 
 Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[26:19]`` MessageId[7:0], ``[36:27]`` flow, ``[40:37]`` generation, ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0.
 
-A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
+A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. A dropped CREATE response also sends kind 5, with bit 242 at 0, after its lookup if it had one. Pairing then takes the slot and generation from the tag memory, which the lookup wrote in stage C when it paired with a successful CREATE, and clears the entry as a move does. An unpaired or failed response, or one dropped before its lookup, leaves no valid entry, so its kind 5 frees nothing. That slot is freed at the same generation, as after a move, because it holds the request's path and a related response later in the compound still reads it. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
 
 Inside an engine, each slot prepares its own skip flag (a CREATE response with a Status other than 0) and its first buffer word, so that the decode queue head only selects finished values.
 
@@ -250,6 +250,8 @@ The macros are read in the first cycle of stage A and written in the last cycle 
      - A move waits or is in stages A to C, because they share the path buffer. The first path beats of consecutive CREATE requests alternate between that buffer and a spare, and a request also waits while the second beat of the previous request that used its buffer is in stage A or B
    * - FileId
      - A move waits or is in stage A, or a lookup with the same tag or the second path beat of a CREATE request is in stage A or B
+   * - Release
+     - A lookup with the same tag is in stage A or B, because a dropped response's release reads the tag memory that the lookup writes in stage C
    * - Any command but a lookup
      - The second half of a move is ready (lookups too, while a FileId command is held)
    * - Lookup

@@ -633,13 +633,15 @@ module extract_engine #(
     end
   end
 
-  // Return the path slot of a dropped CREATE request
-  // The front end took the slot for the request, and nothing else frees it
-  // once the element is dropped, so the engine sends it back to pairing.
+  // Return the path slot of a dropped CREATE
+  // The front end took the slot for the request, and only the FileId of a
+  // successful response would free it, so the engine sends it back to pairing
+  // when either element is dropped. A response names no slot, and pairing
+  // takes the one that its lookup noted for the tag.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      drop_path[k] = drop_valid && (drop_slot == 2'(k)) && slot_busy[k] && !slot_done[k] && !slot_response[k]
-                   && (slot_command[k] == COMMAND_CREATE) && slot_path_valid[k];
+      drop_path[k] = drop_valid && (drop_slot == 2'(k)) && slot_busy[k] && !slot_done[k]
+                   && (slot_command[k] == COMMAND_CREATE) && (slot_response[k] || slot_path_valid[k]);
     end
   end
 
@@ -654,7 +656,7 @@ module extract_engine #(
 
   always_comb begin
     release_data = '0;
-    release_data[242] = 1'b1;
+    release_data[242] = !slot_response[path_pick];
     release_data[251:243] = slot_path_slot[path_pick];
     release_data[255:252] = slot_path_generation[path_pick];
   end

@@ -456,7 +456,7 @@ module pairing #(
         KIND_REQUEST: allowed[e] = engine_slot && !pending_conflict && (held_data[e][241] || !path_conflict);
         KIND_CREATE: allowed[e] = engine_slot && !pending_conflict && !move_busy && !spare_busy;
         KIND_PATH: allowed[e] = absorb[e] || (engine_slot && create_last_beat) || !create_open;
-        KIND_RELEASE: allowed[e] = engine_slot;
+        KIND_RELEASE: allowed[e] = engine_slot && !tag_conflict;
         default: allowed[e] = 1'b1;
       endcase
     end
@@ -573,9 +573,15 @@ module pairing #(
           a_slot_generation_q <= taken_tag_generation;
         end
         KIND_RELEASE: begin
-          a_slot_valid_q <= taken_data[242];
-          a_slot_q <= taken_data[251:243];
-          a_slot_generation_q <= taken_data[255:252];
+          if (taken_data[242]) begin
+            a_slot_valid_q <= 1'b1;
+            a_slot_q <= taken_data[251:243];
+            a_slot_generation_q <= taken_data[255:252];
+          end else begin
+            a_slot_valid_q <= taken_tag_valid;
+            a_slot_q <= taken_tag_slot;
+            a_slot_generation_q <= taken_tag_generation;
+          end
         end
         default: begin
           a_slot_valid_q <= create_slot_valid_q;
@@ -1206,9 +1212,11 @@ module pairing #(
         d_free_slot_q <= c_slot_q;
         d_free_generation_q <= c_slot_generation_q;
       end
+      // Step the generation of a dropped request's slot, whose path was never
+      // written. A dropped response's slot keeps its path, as after a move.
       OP_RELEASE: begin
         d_free_slot_q <= c_slot_q;
-        d_free_generation_q <= c_slot_generation_q + 4'd1;
+        d_free_generation_q <= c_slot_generation_q + {3'd0, c_slot_field_q[1]};
       end
       OP_CLOSE_FREE: begin
         d_free_slot_q <= {c_dest_way_q, c_path_set_q};
@@ -1244,9 +1252,10 @@ module pairing #(
     end
   end
 
-  // Note the slot of a successful CREATE for its FileId command
+  // Note the slot of a successful CREATE for its FileId or release command
   // The note is made in stage C, before the flags of the slot are known,
-  // because the move checks again that the slot is parked at this generation.
+  // because the move or release checks again that the slot is parked at this
+  // generation. Either command clears the note as it reads it.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (rst || sweep) begin
@@ -1258,7 +1267,7 @@ module pairing #(
                           && c_entry_q[ENTRY_HAS_SLOT];
         tag_slot_q[t] <= c_entry_q[12:4];
         tag_generation_q[t] <= c_entry_q[3:0];
-      end else if (a_first && (a_op_q == OP_MOVE_READ) && (a_tag_q == 6'(t))) begin
+      end else if (a_first && ((a_op_q == OP_MOVE_READ) || (a_op_q == OP_RELEASE)) && (a_tag_q == 6'(t))) begin
         tag_valid_q[t] <= 1'b0;
       end
     end
