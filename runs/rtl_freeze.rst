@@ -81,8 +81,48 @@ rtl checks.
      - The first placement of 60afa50 missed the clock by 12.2 ps from the beat ring's read positions into the
        header registers. It places at -2.1 ps after this change in its own build, and the layout of the
        merged RTL at +0.8 ps.
+   * - 1791786 (test cd6e8ed)
+     - An engine sends a kind 5 command for a dropped CREATE response, and pairing frees the path slot that
+       the response's lookup noted for its tag, if the slot is still parked at the noted generation.
+     - The slots run's new sequence of 520 successful CREATE responses ended after 96 bytes failed with 88
+       record mismatches. From the 439th drop on, CREATE records came without their path, because every
+       drop left its request's slot parked (design review, finding 19). Every run passes after.
 
 The dropped-response rule (d791f1f) changed the interface document, the reference model and the test, not the
-RTL. The changes from 9b794ea on came after release 1.0 and were judged by the bench, coverage and mutant checks
+RTL. The failure that led to 1791786, on the RTL before it:
+
+.. code-block:: text
+
+   [32399] slots: round 3: 104 CREATE responses dropped after byte 96
+   ERROR: record differs
+       expected CREATE flow 645 msgid 0xf00454 status 0x00000000 path len 36 "dropped\r4\c22.txt"
+       received CREATE flow 645 msgid 0xf00454 status 0x00000000 fid 00000000000000000000000000000000 length 0 offset 0
+   BENCH FAIL 88 errors, first: record mismatch
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before 1791786
+     - After
+   * - bench runs
+     - slots fails, the other runs were not repeated
+     - 12 of 12 pass, 18.2 s of simulation together
+   * - unit benches
+     - pairing and engine benches fail
+     - 11 of 11 pass
+   * - coverage, lines
+     - 99.2%
+     - 99.2% (3,004 of 3,028)
+   * - coverage, branches
+     - 97.95%
+     - 97.95% (1,149 of 1,173)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20, with the same survivors (7, 9, 23, 26 and 105)
+
+1791786 was not synthesized or laid out, and the gate-level runs were not made on it.
+
+The changes from 9b794ea on came after release 1.0 and were judged by the bench, coverage and mutant checks
 and by the sign-off checks of their layout that the README lists, not by a whole sign-off run. They raise the
 synthesized design from 118,766 to 129,905 cells, and the placed design from 63% to 65% of the core.
