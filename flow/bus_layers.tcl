@@ -272,14 +272,25 @@ proc bus_stages {found} {
     return $stages
 }
 
-# Bits of a bus: one a start pin, or one a net that reaches the end pins
+# Bits of a bus: one a start pin, or one a net that reaches the end pins, counted ahead of its repeaters. A repair
+# that splits the loads of one end net over two buffers then adds no bit.
 proc bus_bits {bus found} {
     if {[dict get $::bus_table $bus count] eq "from"} {
         return [llength [dict get $found starts]]
     }
     set names {}
     foreach iterm [dict get $found ends] {
-        dict set names [[$iterm getNet] getName] 1
+        set net [$iterm getNet]
+        set driver [bus_driver $net]
+        while {$driver ne "NULL" && [bus_is_repeater [$driver getInst]]} {
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+            set driver [bus_driver $net]
+        }
+        dict set names [$net getName] 1
     }
     dict size $names
 }
