@@ -151,6 +151,13 @@ bus-report: $(OUT)/$(ROUTED).odb flow/bus_report.tcl flow/bus_layers.tcl flow/bu
 	echo "bus report caught the budget of 1 ps and the record bus off its layers"
 	STAGE=$(ROUTED) $(LAYOUT_RUN) flow/bus_report.tcl 2>&1 | tee $(LOGS)/5_7_bus_report.log
 
+# Cells by unit in a window, and the nets across cuts of a channel, on the global route:
+# make channel-study WINDOW="255 97 315 122" BAND="95 125" CUTS="265 286 303"
+.PHONY: channel-study
+channel-study: $(OUT)/5_1_global_route.odb flow/channel_units.tcl flow/channel_cut.tcl
+	STAGE=5_1_global_route WINDOW="$(WINDOW)" $(LAYOUT_RUN) flow/channel_units.tcl 2>&1 | tee $(LOGS)/5_8_channel_units.log
+	STAGE=5_1_global_route BAND="$(BAND)" CUTS="$(CUTS)" $(LAYOUT_RUN) flow/channel_cut.tcl 2>&1 | tee $(LOGS)/5_8_channel_cut.log
+
 # Hold slack of the flow against a sign-off run's, endpoint by endpoint, which sets HOLD_MARGIN_PS:
 # make hold-offset SIGNOFF_OUT=FOLDER, where FOLDER holds a sign-off run of this layout's slack check
 HOLD_LIST_PS ?= 60
