@@ -1820,6 +1820,71 @@ module smb_extractor_tb;
       end
     end
     settle();
+
+    quiet_store_offsets(150, 151);
+    carry_lane_offset(152);
+  endtask
+
+  // READ requests or responses in one stream, each element starting at the given offset of its
+  // 384-byte segment for per_offset elements in turn. A keepalive of one segment leads, so that its
+  // header stays a header spacing ahead of the first element. The last element at an offset is longer
+  // by the step to the next one, so the stream runs on without a gap.
+  function automatic byte_queue offset_stream(int offsets[$], int per_offset, bit response, bit [63:0] first_id);
+    byte_queue data = keepalive(SEGMENT_LEAST + offsets[0] - 4);
+    bit [63:0] id = first_id;
+    foreach (offsets[k]) begin
+      for (int i = 0; i < per_offset; i++) begin
+        int bytes = SEGMENT_LEAST - 4;
+        if (i == per_offset - 1 && k + 1 < offsets.size()) bytes += offsets[k + 1] - offsets[k];
+        if (response) append(data, single(simple_response(COMMAND_READ, id, bytes)));
+        else append(data, single(read_request(id, 128'(id) << 32, 4096, 64'(id) << 12, bytes)));
+        id++;
+      end
+    end
+    return data;
+  endfunction
+
+  // Requests, then their responses, at the given element offsets in back-to-back 384-byte segments
+  task automatic offset_traffic(int connection, int offsets[$], int per_offset, bit [63:0] first_id, string label);
+    measure_stream(2 * connection, offset_stream(offsets, per_offset, 0, first_id), SEGMENT_LEAST,
+                   {"READ requests ", label});
+    ripen();
+    measure_stream(2 * connection + 1, offset_stream(offsets, per_offset, 1, first_id), SEGMENT_LEAST,
+                   {"READ responses ", label});
+    settle();
+  endtask
+
+  // A cut header held in a header store by a quiet flow, while other elements start one header
+  // spacing apart at unaligned offsets of their segments
+  task automatic quiet_store_offsets(int quiet_connection, int connection);
+    int ranges[4][2] = '{'{33, 63}, '{97, 151}, '{161, 191}, '{313, 319}};
+    int offsets[$];
+    byte_queue holder = single(create_request(64'h2_F000, "bursts\\quiet.txt"));
+    longint stalls_before = stall_cycles_sized;
+
+    foreach (ranges[r]) for (int offset = ranges[r][0]; offset <= ranges[r][1]; offset++) offsets.push_back(offset);
+    note($sformatf("a quiet flow holds a cut header, %0d element offsets from 33 to 319", offsets.size()));
+    send_markers(quiet_connection, 1, 0);
+    send_cut(2 * quiet_connection, holder, 4 + 12);
+    wait_sent();
+    offset_traffic(connection, offsets, 4, 64'h2_0000, "beside a held header store");
+    note($sformatf("%0d stall cycles beside the held header store", stall_cycles_sized - stalls_before));
+
+    // End the quiet flow's element, which must still pair
+    send_rest(2 * quiet_connection, holder, 4 + 12);
+    ripen();
+    send_bytes(2 * quiet_connection + 1, single(create_response(64'h2_F000, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+  endtask
+
+  // Elements 344 bytes into their segments: a one-word job in the first segment, then a 14-word
+  // job from lane 0 of the next
+  task automatic carry_lane_offset(int connection);
+    int offsets[$] = '{344};
+    longint stalls_before = stall_cycles_sized;
+    note("300 requests and 300 responses at element offset 344");
+    offset_traffic(connection, offsets, 300, 64'h3_0000, "at offset 344");
+    note($sformatf("%0d stall cycles at offset 344", stall_cycles_sized - stalls_before));
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
