@@ -196,6 +196,7 @@ module dispatcher #(
   logic         channel_write_header [ENGINES];
   logic         channel_write_done [ENGINES];
   logic [1:0]   channel_write_window [ENGINES];
+  logic         channel_write_resume [ENGINES];
   logic         channel_idle [ENGINES];
   logic         window_free [ENGINES];
 
@@ -210,6 +211,7 @@ module dispatcher #(
   logic         job_final;
   logic         job_window;
   logic         job_window_two;
+  logic         job_window_resume;
   logic [4:0]   job_header_byte;
   logic         cut_valid;
   logic [5:0]   cut_slot;
@@ -740,12 +742,14 @@ module dispatcher #(
   logic [4:0]   header_byte;
   logic         window_job;
   logic         window_deferred;
+  logic         window_held;
+  logic         window_resume;
+  logic         resume_free;
   logic         window_any;
   logic [15:0]  first_mask;
   logic [15:0]  second_mask;
   logic         candidate_idle;
   logic         candidate_window_free;
-  logic         store_any;
   logic         direct_job;
   logic         event_job;
   logic         event_space;
@@ -884,18 +888,17 @@ module dispatcher #(
         candidate_window_free = window_free[e];
       end
     end
-    store_any = 1'b0;
-    for (int i = 0; i < STORES; i++) begin
-      store_any = store_any | store_valid[i];
-    end
   end
 
   assign use_window = candidate_window & candidate_idle;
 
   // On a busy channel the window is deferred: its words wait in the engine's window registers
-  // and the channel writes them ahead of the element's job, so a resumed cut header never waits
-  // for an idle channel. Other elements leave the registers alone while a cut header is stored.
-  assign window_deferred = ~use_window & candidate_window_free & (need_window | ~store_any);
+  // and the channel writes them ahead of the element's job. A resumed cut header that finds those
+  // registers taken uses the resume window registers instead, so it never waits for another
+  // element's window to be written.
+  assign window_held = ~use_window & candidate_window_free;
+  assign window_resume = ~use_window & ~candidate_window_free & need_window & resume_free;
+  assign window_deferred = window_held | window_resume;
   assign window_any = use_window | window_deferred;
   assign window_limit = (copy_total < 9'(event_available - 6'd4)) ? 6'(copy_total)
                       : 6'(event_available - 6'd4);
@@ -1121,6 +1124,7 @@ module dispatcher #(
     job_final = 1'b1;
     job_window = 1'b0;
     job_window_two = |second_mask;
+    job_window_resume = window_resume;
     job_header_byte = header_byte;
     if (phase == PHASE_EVENT && event_go && event_job) begin
       job_valid = 1'b1;
@@ -1535,6 +1539,18 @@ module dispatcher #(
   logic         held_second_header [ENGINES];
   logic         held_second_done [ENGINES];
   logic         held_two [ENGINES];
+  logic         resume_load;
+  logic [1:0]   resume_slot;
+  logic [127:0] resume_first_data;
+  logic [127:0] resume_second_data;
+  logic [15:0]  resume_first_mask;
+  logic [15:0]  resume_second_mask;
+  logic         resume_first_header;
+  logic         resume_first_done;
+  logic         resume_second_header;
+  logic         resume_second_done;
+  logic         resume_two;
+  logic         resume_written;
   logic         window_now;
   logic         window_take;
   logic         window_second_engine [ENGINES];
@@ -1565,16 +1581,26 @@ module dispatcher #(
         window_free[e] <= 1'b1;
         held_load[e] <= 1'b0;
       end
+      resume_free <= 1'b1;
+      resume_load <= 1'b0;
     end else begin
       // Hold an engine's window registers from a deferred take until its channel writes the last word
       for (int e = 0; e < ENGINES; e++) begin
-        held_load[e] <= window_take & window_deferred & (candidate_slot[5:2] == 4'(e));
-        if (window_take && window_deferred && candidate_slot[5:2] == 4'(e)) begin
+        held_load[e] <= window_take & window_held & (candidate_slot[5:2] == 4'(e));
+        if (window_take && window_held && candidate_slot[5:2] == 4'(e)) begin
           window_free[e] <= 1'b0;
-        end else if (channel_write_valid[e]
+        end else if (channel_write_valid[e] && !channel_write_resume[e]
                      && (channel_write_window[e][1] || (channel_write_window[e][0] && !held_two[e]))) begin
           window_free[e] <= 1'b1;
         end
+      end
+
+      // Hold the resume window registers the same way, whichever channel writes them
+      resume_load <= window_take & window_resume;
+      if (window_take && window_resume) begin
+        resume_free <= 1'b0;
+      end else if (resume_written) begin
+        resume_free <= 1'b1;
       end
       for (int e = 0; e < ENGINES; e++) begin
         start_pulse[e] <= event_go & slot_ok & (candidate_slot[5:2] == 4'(e));
@@ -1639,6 +1665,28 @@ module dispatcher #(
         held_two[e] <= |window_second_mask;
       end
     end
+    if (resume_load) begin
+      resume_slot <= window_slot;
+      resume_first_data <= window_first_data;
+      resume_second_data <= window_second_data;
+      resume_first_mask <= window_first_mask;
+      resume_second_mask <= window_second_mask;
+      resume_first_header <= window_first_header;
+      resume_first_done <= window_first_done;
+      resume_second_header <= window_second_header;
+      resume_second_done <= window_second_done;
+      resume_two <= |window_second_mask;
+    end
+  end
+
+  always_comb begin
+    resume_written = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (channel_write_valid[e] && channel_write_resume[e]
+          && (channel_write_window[e][1] || (channel_write_window[e][0] && !resume_two))) begin
+        resume_written = 1'b1;
+      end
+    end
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_port
@@ -1662,11 +1710,13 @@ module dispatcher #(
     // deferred window come through the channel's own writes, from the engine's held registers.
     logic held_first;
     logic held_second;
+    logic from_resume;
 
     assign first_hit = window_first_hit[e];
     assign second_hit = window_second_hit[e];
     assign held_first = channel_write_valid[e] & channel_write_window[e][0];
     assign held_second = channel_write_valid[e] & channel_write_window[e][1];
+    assign from_resume = channel_write_resume[e];
 
     always_comb begin
       copy_valid[e] = first_hit | second_hit | channel_write_valid[e];
@@ -1690,6 +1740,20 @@ module dispatcher #(
         copy_mask[e] = window_second_mask;
         copy_header[e] = window_second_header;
         copy_done[e] = window_second_done;
+      end else if (held_first && from_resume) begin
+        copy_slot[e] = resume_slot;
+        copy_word[e] = 4'd0;
+        copy_data[e] = resume_first_data;
+        copy_mask[e] = resume_first_mask;
+        copy_header[e] = resume_first_header;
+        copy_done[e] = resume_first_done;
+      end else if (held_second && from_resume) begin
+        copy_slot[e] = resume_slot;
+        copy_word[e] = 4'd1;
+        copy_data[e] = resume_second_data;
+        copy_mask[e] = resume_second_mask;
+        copy_header[e] = resume_second_header;
+        copy_done[e] = resume_second_done;
       end else if (held_first) begin
         copy_slot[e] = held_slot[e];
         copy_word[e] = 4'd0;
@@ -1733,6 +1797,7 @@ module dispatcher #(
   logic         job_q_final;
   logic         job_q_window;
   logic         job_q_window_two;
+  logic         job_q_window_resume;
   logic [4:0]   job_q_header_byte;
   logic [1:0]   cut_q_slot;
   logic [8:0]   cut_q_end;
@@ -1767,6 +1832,7 @@ module dispatcher #(
     job_q_final <= job_final;
     job_q_window <= job_window;
     job_q_window_two <= job_window_two;
+    job_q_window_resume <= job_window_resume;
     job_q_header_byte <= job_header_byte;
     cut_q_slot <= cut_slot[1:0];
     cut_q_end <= cut_end;
@@ -1797,6 +1863,7 @@ module dispatcher #(
       .job_final        (job_q_final),
       .job_window       (job_q_window),
       .job_window_two   (job_q_window_two),
+      .job_window_resume (job_q_window_resume),
       .job_space        (channel_room[e]),
       .job_vacant       (channel_vacant[e]),
       .window_ok        (channel_window[e]),
@@ -1824,6 +1891,7 @@ module dispatcher #(
       .write_header     (channel_write_header[e]),
       .write_done       (channel_write_done[e]),
       .write_window     (channel_write_window[e]),
+      .write_resume     (channel_write_resume[e]),
       .drop_valid       (drop_valid[e]),
       .drop_slot        (drop_slot[e])
     );

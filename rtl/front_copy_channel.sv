@@ -16,6 +16,7 @@ module front_copy_channel (
   input  logic         job_final,
   input  logic         job_window,
   input  logic         job_window_two,
+  input  logic         job_window_resume,
   output logic         job_space,
   output logic         job_vacant,
   output logic         window_ok,
@@ -51,6 +52,7 @@ module front_copy_channel (
   output logic         write_header,
   output logic         write_done,
   output logic [1:0]   write_window,
+  output logic         write_resume,
   output logic         drop_valid,
   output logic [1:0]   drop_slot
 );
@@ -66,6 +68,7 @@ module front_copy_channel (
     logic [4:0]  header_byte;
     logic        window;
     logic        window_two;
+    logic        window_resume;
   } job_t;
 
   typedef struct packed {
@@ -76,6 +79,7 @@ module front_copy_channel (
     logic [2:0]  preload_lane;
     logic        write;
     logic [1:0]  window;
+    logic        resume;
     logic [1:0]  slot;
     logic [2:0]  lane;
     logic [2:0]  rotate;
@@ -182,6 +186,7 @@ module front_copy_channel (
     incoming.header_byte = job_header_byte;
     incoming.window = job_window;
     incoming.window_two = job_window_two;
+    incoming.window_resume = job_window_resume;
     cut_queue[1] = 1'b0;
     cut_queue[0] = 1'b0;
     cut_active = 1'b0;
@@ -425,6 +430,7 @@ module front_copy_channel (
     issued.write = ~active.drop & (window_step | (step != 5'd0) | extra_grant);
     issued.window[0] = window_step & ((window_left == 2'd2) | ~active.window_two);
     issued.window[1] = window_step & (window_left == 2'd1) & active.window_two;
+    issued.resume = active.window_resume;
     issued.slot = active.slot;
     issued.lane = lane_a[2:0];
     issued.rotate = base[2:0];
@@ -587,6 +593,7 @@ module front_copy_channel (
       write_header <= stage3.header;
       write_done <= stage3.done;
       write_window <= stage3.window;
+      write_resume <= stage3.resume;
       drop_slot <= stage3.slot;
     end
   end
