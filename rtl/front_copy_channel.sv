@@ -276,7 +276,7 @@ module front_copy_channel (
   // The first step of a job reads only the carry, the lane that holds the first bytes of its
   // first word, and writes nothing. A job whose carry lane holds none of its bytes skips it. For
   // the others the step before asks for the carry lane as an extra: the last step of the job
-  // ahead in the queue, or the last window word of the job itself. With the grant the job
+  // ahead in the queue, or a window word of the job itself. With the grant the job
   // starts at its second step.
   typedef enum logic [1:0] {
     EXTRA_NONE,
@@ -367,7 +367,7 @@ module front_copy_channel (
     extra_use = EXTRA_NONE;
     if (step_ready && step == 5'd0 && last_step != 5'd1 && (extra_b || extra_c) && extra_ready_q) begin
       extra_use = EXTRA_FIRST_WORD;
-    end else if (window_step && window_left == 2'd1 && !empty_job && step == 5'd0 && need_a && ready_q) begin
+    end else if (window_step && !empty_job && step == 5'd0 && need_a && ready_q) begin
       extra_use = EXTRA_OWN_CARRY;
     end else if (((step_ready && step != 5'd0) || window_step) && final_step && next_carry_ok) begin
       extra_use = EXTRA_NEXT_CARRY;

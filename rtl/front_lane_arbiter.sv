@@ -87,19 +87,27 @@ module front_lane_arbiter #(
     end
   end
 
-  // Give a first step its extra lanes when no granted step uses them, oldest first
-  logic [7:0] granted_lanes;
+  // Give a channel its extra lanes when no granted step reads them at another beat, oldest first.
+  // The beats are compared beside the grants, so that a grant only masks the result.
   logic       extra_try [ENGINES];
+  logic [7:0] extra_clash [ENGINES][ENGINES];
 
   always_comb begin
-    granted_lanes = 8'd0;
     for (int i = 0; i < ENGINES; i++) begin
-      if (grant[i]) begin
-        granted_lanes = granted_lanes | request_lanes[i];
+      for (int j = 0; j < ENGINES; j++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          extra_clash[i][j][lane] = extra_lanes[i][lane] & request_lanes[j][lane]
+                                  & ((i == j) || (request_beat[i][7*lane +: 7] != request_beat[j][7*lane +: 7]));
+        end
       end
     end
     for (int i = 0; i < ENGINES; i++) begin
-      extra_try[i] = extra_request[i] & (grant[i] | ~request[i]) & ~(|(extra_lanes[i] & granted_lanes));
+      logic clash;
+      clash = 1'b0;
+      for (int j = 0; j < ENGINES; j++) begin
+        clash = clash | (grant[j] & (|extra_clash[i][j]));
+      end
+      extra_try[i] = extra_request[i] & (grant[i] | ~request[i]) & ~clash;
     end
     for (int i = 0; i < ENGINES; i++) begin
       logic blocked;
