@@ -59,12 +59,37 @@ The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 G
 
 An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
-A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The rate holds without a stall for segments of 384 to 9,000 bytes, which at 3 engines is one header spacing (6 beats) or more. The bound comes from the copy channel of each engine, which writes one 16-byte word a cycle and has 18 cycles for each element at the header spacing:
+A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The rate is specified without a stall for segments of 384 to 9,000 bytes, which at 3 engines is one header spacing (6 beats) or more. The walker spends a load and an end step on each segment, which a segment of 6 beats or more leaves room for, so the bound comes from the copy channel of each engine.
 
-* A 256-byte copy takes 16 writes. The first two can come from the header registers, also on a busy channel.
-* A segment of 384 bytes or more ends at most once inside the 384 bytes of a message at the header spacing, so at most one cut falls in a copy. The cut word is written twice, which gives 17 writes.
-* Each job's carry lane is read beside the step before it where that lane is free, so a job seldom costs a cycle beyond its writes, and the cycle left over absorbs lane conflicts.
-* The walker spends a load and an end step on each segment, which a segment of 6 beats or more leaves room for.
+Copy cycles per element
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the header spacing an engine gets every ``ENGINES``-th element, so its copy channel has ``ENGINES`` times the header spacing for each element, which is 18 cycles at 3 engines (3 x 6). A channel spends one cycle on every step that it issues and one on every cycle in which the lane arbiter refuses its step. For an element whose first 256 bytes contain ``c`` segment ends, the steps are at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - At most
+     - Case that sets it
+   * - Word writes
+     - 16
+     - A copy of 256 bytes. A deferred window's two words are steps of the channel that read no lane. A window written at once takes no channel cycle, but only an idle channel gets one.
+   * - Carry step of the first job
+     - 1
+     - Neither window word got the job's carry lane as an extra read, or the job has no deferred window and the job ahead did not get it.
+   * - Cuts
+     - ``c``
+     - A cut in mid-word writes that word twice. A cut at a word boundary starts the next job on a carry step unless the step before got that lane. A job resumed in mid-word needs no carry step, because its carry lane holds none of its bytes.
+   * - Total
+     - 17 + ``c``
+     -
+
+A segment of ``s`` bytes ends at most ceil(255 / ``s``) times inside a copy, so ``c`` is at most 1 for segments of 256 bytes or more, and the worst case there is 18 steps for every element offset. It is reached by an element whose cut falls in mid-word and whose first job's carry read is refused. In 384-byte segments these are the elements at offsets of 129 to 383 bytes where 384 minus the offset is not a multiple of 16. At offset 344, for example, the channel writes the two window words, takes the carry step, writes the one word of bytes 32 to 39 and then the 14 words of bytes 40 to 255 from lane 0 of the next segment.
+
+The 18 steps equal the 18-cycle budget at 3 engines, so at these offsets the rate holds only while no step of the element is refused. Refused steps are not bounded by this count. The arbiter never refuses the oldest job, both window words ask for the carry lane, and an extra read is granted beside a step that reads the same macro at the same beat. A refusal can still happen where two channels need one macro at different beats.
+
+A channel that needed a 19th cycle for each element would fill its queue and then the ring within a few dozen elements, so ``+test=bursts`` checks the count with 600 elements at offset 344 and no ``s_axis_tready`` drop. Its sweep of offsets beside a held header store, where the offset steps by one byte every four elements, still stalls the port for 20 cycles in about 1,000 elements, which is the cost of refused steps that this count leaves out.
 
 Shorter segments can stall the port, because each cut adds a write and a job to a copy and each segment adds two walker steps. In the front-end unit bench, 600 READ responses at the header spacing in back-to-back segments stalled the port at every size up to 128 bytes and at some sizes from 158 to 383 bytes (most of 181 to 191 and 244 to 255), and ran without a stall at every size from 384 to 1,300 bytes and at every eleventh size from there to 9,000 bytes. The range is checked at the built size of 3 engines only.
 
@@ -679,7 +704,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, with no ``s_axis_tready`` drop
+     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, with no ``s_axis_tready`` drop
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
