@@ -69,10 +69,10 @@ A channel reads only beats before the frontier, which is normally the walker's o
 Steps
 ~~~~~
 
-A 16-byte word of a job covers parts of up to three 64-bit lanes of the ingress buffer. A step reads two lanes and writes one word, made of the carry (the last lane that the step before read) and the two new lanes, rotated to the word. Lane data return in the third cycle after the step issues, and the word is written in the fourth. The first step of a job, the carry step, reads only the lane of the first word's first bytes and writes nothing. At 3 engines each engine gets an element every 18 cycles at the header spacing, against 16 writes for a 256-byte copy and one more where a cut falls in mid-word, so the carry steps and lost lane grants must stay below the remaining cycle or two. Three rules keep them there:
+A 16-byte word of a job covers parts of up to three 64-bit lanes of the ingress buffer. A step reads two lanes and writes one word, made of the carry (the last lane that the step before read) and the two new lanes, rotated to the word. Lane data return in the third cycle after the step issues, and the word is written in the fourth. The first step of a job, the carry step, reads only the lane of the first word's first bytes and writes nothing. At 3 engines each engine gets an element every 18 cycles at the header spacing, against 16 writes for a 256-byte copy, one more where a cut falls in mid-word and one carry step, so a carry step and a lost lane grant cannot both be afforded (specification, section Copy cycles per element). Three rules keep the carry steps off the channel:
 
 * A job whose carry lane holds none of its bytes starts at its second step. A job resumed in mid-word has its first bytes in the segment's first beat, one or two lanes after the carry lane.
-* A channel may ask for one extra request a cycle, for one or two lanes that no granted step of any channel uses. The last step of a job asks for the carry lane of the job at the head of the queue, on a lane that the step does not read itself. With the grant, that job loads at its second step, and the carry step costs no cycle.
+* A channel may ask for one extra request a cycle, for one or two lanes that no granted step of any channel reads at another beat. A granted step that reads the same macro at the same beat shares its read. The last step of a job asks for the carry lane of the job at the head of the queue, on a lane that the step does not read itself. With the grant, that job loads at its second step, and the carry step costs no cycle.
 * The first step of a job that did not get its carry that way asks for its next two lanes as the extra, and with the grant it writes the first word at once. A job of one word never asks.
 
 Only the ordinary grant, or a step that needs no lane, ends a job, so no extra grant decides a load. The lane arbiter grants the lanes of a step to the channel with the oldest job first. Lanes left over go to channels that an older refused channel blocked, and the extra requests are granted after all steps, oldest first.
@@ -83,9 +83,9 @@ Windows
 The first two words of an element (bytes 0 to 31) can come from the header registers that the walker extracted, which saves two lane steps. This is the window, and a cut header that resumes from a header store must use it, because its first bytes are no longer in the ingress buffer. The dispatcher captures the window words at the event in one set of registers and writes them in one of two ways:
 
 * At once, on an idle channel (no step in its first two stages when the slot table registered its offer). The words go to the engine in the two cycles after the event, and the element's job starts at byte 32.
-* Deferred, on a busy channel whose engine's held registers are free. A cycle after the event the words are copied into that engine's held registers, and the job carries the window flag. The channel issues the window words as the first steps of the job. They read no lane, so no grant can delay them, and the last of them asks for the job's own carry lane as its extra. The held registers stay busy until the last window word is written.
+* Deferred, on a busy channel whose engine's held registers are free. A cycle after the event the words are copied into that engine's held registers, and the job carries the window flag. The channel issues the window words as the first steps of the job. They read no lane, so no grant can delay them, and each of them asks for the job's own carry lane as its extra until one is granted. The held registers stay busy until the last window word is written.
 
-An element that could use neither way copies all its bytes through lanes, and a resumed cut header then waits for a window. To keep one free, other elements do not take a deferred window while a cut header is held in a store. The rate that these rules give, and the segment sizes at which it holds, are derived in the specification, section Throughput.
+An element that could use neither way copies all its bytes through lanes. A resumed cut header must have a window, so when its engine's held registers are taken it uses the dispatcher's one set of resume window registers instead. Its job then carries the resume flag, the channel marks the window writes with ``write_resume``, and the dispatcher takes their words from the resume registers. These stay busy until the last of those words is written, and only a resumed cut header that finds the channel busy, its engine's held registers taken and the resume registers taken waits for a window. A cut header held in a store therefore never keeps other elements from a deferred window. The rate that these rules give, and the segment sizes at which it holds, are derived in the specification, section Copy cycles per element.
 
 Engine choice
 ~~~~~~~~~~~~~
