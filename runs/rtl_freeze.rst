@@ -46,9 +46,9 @@ take the final utilization to 66.9%.
 Changes after the freeze
 ------------------------
 
-Each change below had a reason from a failing test or a report, given in its commit message. After the last of
-them every bench run passes, and equivalence of the routed netlist with the RTL passes in sign-off's equiv and
-rtl checks.
+Each change below had a reason from a failing test or a report, given in its commit message. After 1791786
+every bench run passed, and equivalence of the routed netlist with the RTL passed in sign-off's equiv and rtl
+checks. The bursts case added in c70e762 still fails after the last change (below).
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,18 @@ rtl checks.
      - The slots run's new sequence of 520 successful CREATE responses ended after 96 bytes failed with 88
        record mismatches. From the 439th drop on, CREATE records came without their path, because every
        drop left its request's slot parked (design review, finding 19). Every run passes after.
+   * - 8057722 (test c70e762)
+     - A resumed cut header whose engine's held window registers are taken writes its window from one set of
+       resume window registers, and other elements take deferred windows while a header store is held.
+     - The bursts run's case of element offsets 33 to 319 in 384-byte segments beside a quiet flow's held
+       header store stalled ``s_axis_tready`` for 180 cycles (design review, finding 21). It stalls 28
+       after, the same without the held store.
+   * - 240f267 (test c70e762)
+     - Both words of a deferred window ask for the job's carry lane, and the lane arbiter grants an extra read
+       beside a granted step that reads the same macro at the same beat.
+     - The same case stalled for 28 cycles where the offset steps by one byte every four elements, the
+       walker waiting at segment loads for channels that had fallen behind. It stalls 20 after and still
+       fails (design review, findings 21 and 22).
 
 The dropped-response rule (d791f1f) changed the interface document, the reference model and the test, not the
 RTL. The failure that led to 1791786, on the RTL before it:
@@ -126,3 +138,50 @@ RTL. The failure that led to 1791786, on the RTL before it:
 The changes from 9b794ea on came after release 1.0 and were judged by the bench, coverage and mutant checks
 and by the sign-off checks of their layout that the README lists, not by a whole sign-off run. They raise the
 synthesized design from 118,766 to 129,905 cells, and the placed design from 63% to 65% of the core.
+
+Copy channel at unaligned offsets
+---------------------------------
+
+The bursts run's two cases from design review findings 21 and 22 were added in c70e762. On the RTL before
+8057722 the first failed and the second passed:
+
+.. code-block:: text
+
+   [34576] bursts: a quiet flow holds a cut header, 124 element offsets from 33 to 319
+   ERROR: [37672] s_axis_tready fell in 102 cycles of READ requests beside a held header store
+   ERROR: [40861] s_axis_tready fell in 78 cycles of READ responses beside a held header store
+   [40955] bursts: 180 stall cycles beside the held header store
+   [41161] bursts: 300 requests and 300 responses at element offset 344
+   [44988] bursts: 0 stall cycles at offset 344
+
+The cause was the rule that kept deferred windows free while a header store was held, so that a quiet flow
+turned them off for every busy channel. Sent one offset at a time (48 READ responses each, offsets 5 to 388),
+the held store stalled the port for 2 to 16 cycles at offsets 129 to 319 that are not multiples of 8, and not
+at all without it. 8057722 gives resumed cut headers their own window registers and drops the rule. The
+offset sweep then stalled the same with and without the held store, so 240f267 went after the carry reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before 8057722
+     - After 8057722
+     - After 240f267
+   * - bursts, offsets beside a held store
+     - 102 and 78 stall cycles
+     - 20 and 8
+     - 14 and 6, fails
+   * - bursts, offset 344
+     - 0 stall cycles
+     - 0
+     - 0
+   * - other bench runs
+     - pass
+     - not repeated
+     - 11 of 11 pass, 17.8 s of simulation for all 12
+
+Still open: the offset sweep stalls where two channels need one macro at different beats, which the count in
+*smb_extractor specification*, section Copy cycles per element, leaves out. 8057722 and 240f267 were not
+synthesized or laid out, so their timing against the 709 ps clock is unchecked. The resume window registers
+add about 300 flops and one more input to each engine's copy multiplexer, and the arbiter's beat compare runs
+beside the grants.
