@@ -85,7 +85,7 @@ At the header spacing an engine gets every ``ENGINES``-th element, so its copy c
      - 17 + ``c``
      -
 
-A segment of ``s`` bytes ends at most ceil(255 / ``s``) times inside a copy, so ``c`` is at most 1 for segments of 256 bytes or more, and the worst case there is 18 steps for every element offset. It is reached by an element whose cut falls in mid-word and whose first job's carry read is refused. In 384-byte segments these are the elements at offsets of 129 to 383 bytes where 384 minus the offset is not a multiple of 16. At offset 344, for example, the channel writes the two window words, takes the carry step, writes the one word of bytes 32 to 39 and then the 14 words of bytes 40 to 255 from lane 0 of the next segment.
+A segment of ``s`` bytes ends at most ceil(255 / ``s``) times inside a copy, so ``c`` is at most 1 for segments of 256 bytes or more, and the worst case there is 18 steps for every element offset. It is reached by an element whose cut falls in mid-word and whose first job's carry read is refused. In 384-byte segments these are the elements at offsets of 129 to 351 bytes where 384 minus the offset is not a multiple of 16. At offset 344, for example, the channel writes the two window words, takes the carry step, writes the one word of bytes 32 to 39 and then the 14 words of bytes 40 to 255 from lane 0 of the next segment.
 
 The 18 steps equal the 18-cycle budget at 3 engines, so at these offsets the rate holds only while no step of the element is refused. Refused steps are not bounded by this count. The arbiter never refuses the oldest job, both window words ask for the carry lane, and an extra read is granted beside a step that reads the same macro at the same beat. A refusal can still happen where two channels need one macro at different beats.
 
