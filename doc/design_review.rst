@@ -113,7 +113,7 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
      - Segments shorter than one element at the sustained spacing. At 256-byte segments with 384-byte messages the segment walker needs about 7 cycles for every 6 beats (a load and a segment end every 1.5 segments, an event and three cycles of advance), and back-to-back one-beat segments take at least two walker cycles a beat, so the 8-beat ring overruns within about 8 segments.
      - serious
      - Open. The plan states 64 bytes a cycle for 1 to 9,000 bytes, and the bursts run checks 384 to 9,000 bytes only. A walker that costs at most two cycles a segment (the load folded into the first beat) would meet the specification's own bound of one 400GbE segment every 2.37 cycles.
-     - Not yet: the bursts run has no size below 384 bytes
+     - ``+test=workload`` (30% of its segments are 1 to 127 bytes), which fails on the current RTL with 1 stall cycle at seed 1 (4, 2, 0 and 4 at seeds 2 to 5). The first stall at seeds 1 to 3 came within 10 cycles of a segment under 128 bytes, and with that share set to 0 seeds 1 to 5 run without a stall.
    * - 21
      - A cut header held in a header store for long (its flow quiet) blocks the deferred window of every other element, so busy channels copy all 16 words through lanes. An element that spans 33 lanes reads its own carry lane's macro in its last step, and elements two apart read the same macros every cycle at 6-cycle spacing: 17 writes plus a lost cycle fill the 18-cycle budget, and a cut adds a 19th. A cycle model of the plan stalled the port at unaligned element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes in 384-byte segments with windows off.
      - serious

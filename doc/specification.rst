@@ -648,7 +648,28 @@ The testbench prints these lines, and the sign-off goals read them.
      - Cycles from the BIST start write to the done bit, read over AHB
      - at most 20,000
 
-The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments whose sizes are drawn evenly from 384 to 9,000 bytes, so the message mix does not depend on the segment sizes. A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. No cut leaves less than 384 bytes behind. The run prints its segment-size histogram. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments, so the message mix does not depend on the segment sizes. Each segment size is drawn from 1 to 9,000 bytes in this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of segments
+     - Size in bytes
+     - Stands for
+   * - 30%
+     - 1 to 127, evenly
+     - Small requests and answers, and the tails of messages
+   * - 30%
+     - 1,448 to 1,460, evenly
+     - Full segments at the Ethernet MSS, with and without TCP timestamps
+   * - 10%
+     - 9,000
+     - Jumbo frames
+   * - 30%
+     - 128 to 8,999, evenly
+     - Everything in between
+
+A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. Segments start no faster than the port's bound of one every 2.37 cycles. The testbench gives each segment an arrival time at least 2.37 cycles after the one before, in hundredths of a cycle, and holds the segment back with idle cycles until that time has passed. The run prints its segment-size histogram in the bins of the mix and the idle cycles that the segment rate took. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -663,7 +684,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - Run
      - What it checks
    * - ``+test=workload +seed=1``
-     - Sustained traffic of many connections at the header spacing in segments of 384 to 9,000 bytes, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
+     - Sustained traffic of many connections at the header spacing and the port's segment rate, in segments of 1 to 9,000 bytes of the stated mix, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
    * - ``+test=latency``
      - Directed CREATE, READ, WRITE, CLOSE and compound cases without contention, and both latency figures
    * - ``+test=bist``

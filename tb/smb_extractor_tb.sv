@@ -539,12 +539,19 @@ module smb_extractor_tb;
     longint start_cycle;
     longint paced_before;
     real figure;
+
+    // Draw sizes from 1 to 9,000 bytes at no more than the port's segment rate
+    generator.segment_least = 1;
+    generator.short_percent = 30;
+    generator.mss_percent = 30;
+    generator.jumbo_percent = 10;
+    generator.segment_interval = LINE_SEGMENT_INTERVAL;
     generator.run();
     note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers, header spacing %0d cycles",
                    generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers,
                    header_spacing));
-    note($sformatf("segment bytes by 1,000:%s, %0d sent short of their drawn size", generator.size_histogram(),
-                   generator.short_segments));
+    note($sformatf("segment bytes:%s, %0d sent short of their drawn size, %0d idle cycles for the segment rate",
+                   generator.size_histogram(), generator.short_segments, generator.rate_cycles));
     u_writer.ready_percent = 97;
     measuring = 1;
     start_cycle = cycle;

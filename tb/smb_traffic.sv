@@ -12,6 +12,15 @@ package smb_traffic_pkg;
   localparam int SEGMENT_LEAST = 384;
   localparam int SEGMENT_MOST = 9000;
 
+  // Shortest segment spacing of a 400GbE port, in hundredths of a core cycle
+  localparam int LINE_SEGMENT_INTERVAL = 237;
+
+  // Size mix of the workload: short segments, the Ethernet MSS with and without TCP timestamps, and jumbo
+  localparam int SHORT_MOST = 127;
+  localparam int MSS_LEAST = 1448;
+  localparam int MSS_MOST = 1460;
+  localparam int SIZE_BINS[6] = '{1, 128, 384, 1448, 1461, 9000};
+
   function automatic int random_segment_bytes();
     return $urandom_range(SEGMENT_MOST, SEGMENT_LEAST);
   endfunction
@@ -186,6 +195,12 @@ package smb_traffic_pkg;
     longint target_beats = 6000;
     int segment_least = SEGMENT_LEAST;
     int segment_most = SEGMENT_MOST;
+    int short_percent = 0;
+    int mss_percent = 0;
+    int jumbo_percent = 0;
+    int segment_interval = 0;
+    int arrival = -100;
+    int rate_cycles = 0;
     int files_open_most = 12;
     int files_least = 7;
     int files_most = 13;
@@ -211,8 +226,32 @@ package smb_traffic_pkg;
     segment output_queue[$];
     int size_counts[int];
 
+    // With no mix set every size is drawn evenly, and no extra draw changes the other runs' traffic
     function int draw_segment_bytes();
-      return $urandom_range(segment_most, segment_least);
+      int choice;
+      if (short_percent + mss_percent + jumbo_percent == 0) return $urandom_range(segment_most, segment_least);
+      choice = $urandom_range(99);
+      if (choice < short_percent) return $urandom_range(SHORT_MOST, segment_least);
+      choice -= short_percent;
+      if (choice < mss_percent) return $urandom_range(MSS_MOST, MSS_LEAST);
+      choice -= mss_percent;
+      if (choice < jumbo_percent) return segment_most;
+      return $urandom_range(segment_most - 1, SHORT_MOST + 1);
+    endfunction
+
+    // Hold a segment back to the port's segment rate. Arrivals are kept in hundredths of a cycle, and a
+    // segment that starts at a beat may have arrived up to one cycle before it.
+    function void hold_rate(segment s);
+      int start;
+      if (segment_interval == 0) return;
+      start = 100 * int'(beat);
+      if (arrival < start - 99) arrival = start - 99;
+      if (arrival > start) begin
+        s.gap_before = (arrival - start + 99) / 100;
+        beat += s.gap_before;
+        rate_cycles += s.gap_before;
+      end
+      arrival += segment_interval;
     endfunction
 
     function connection open_connection();
@@ -233,6 +272,7 @@ package smb_traffic_pkg;
       begin
         segment marker = new(2 * number + 1, 1, 0);
         c.server.started = 1;
+        hold_rate(marker);
         emit(marker);
       end
       return c;
@@ -490,7 +530,7 @@ package smb_traffic_pkg;
       flow_stream stream = server ? c.server : c.client;
       bit first_segment = 1;
       segment s;
-      longint first_beat = beat;
+      longint first_beat;
       int take = stream.pending.size();
       longint last_beat;
 
@@ -498,6 +538,8 @@ package smb_traffic_pkg;
       if (stream.started) first_segment = 0;
       s = new(2 * c.number + server, first_segment, 0);
       stream.started = 1;
+      hold_rate(s);
+      first_beat = beat;
 
       // Take the drawn size, or all that is written when that is less. Never leave less than the
       // least size behind, because that rest may have to go out alone.
@@ -517,7 +559,7 @@ package smb_traffic_pkg;
       end
       foreach (stream.element_starts[i]) stream.element_starts[i] -= take;
       if (take > 0) begin
-        size_counts[take / 1000]++;
+        count_size(take);
         stream.segment_bytes = draw_segment_bytes();
         stream.held_since = beat;
       end
@@ -548,11 +590,20 @@ package smb_traffic_pkg;
       return beat + header_offset(stream) / 64 >= last_header_beat + header_spacing;
     endfunction
 
-    // Segment sizes in 1,000-byte bins
+    // Segment sizes in the bins of the mix
+    function void count_size(int bytes);
+      int bin = 0;
+      while (bin + 1 < $size(SIZE_BINS) && bytes >= SIZE_BINS[bin + 1]) bin++;
+      size_counts[bin]++;
+    endfunction
+
     function string size_histogram();
       string text = "";
-      foreach (size_counts[bin])
-        text = {text, $sformatf(" %0d-%0d:%0d", bin * 1000, bin * 1000 + 999, size_counts[bin])};
+      foreach (SIZE_BINS[bin]) begin
+        int last = bin + 1 < $size(SIZE_BINS) ? SIZE_BINS[bin + 1] - 1 : SEGMENT_MOST;
+        int count = size_counts.exists(bin) ? size_counts[bin] : 0;
+        text = {text, $sformatf(" %0d-%0d:%0d", SIZE_BINS[bin], last, count)};
+      end
       return text;
     endfunction
 
@@ -606,6 +657,7 @@ package smb_traffic_pkg;
         if (choices.size() == 0) begin
           segment spacer = new(0, 0, 0);
           spacers++;
+          hold_rate(spacer);
           emit(spacer);
         end else begin
           int pick = $urandom_range(choices.size() - 1);
