@@ -188,6 +188,8 @@ Each part of the decode waits only for the bytes that it reads. A response is lo
 
 The record of a response that is cut after its first 32 bytes stands, because it carries only fields that arrived before the cut and fields kept from the request. You get the operation with the server's answer, and its request does not stay in the table as if it had gone unanswered. A response that is dropped before its lookup leaves its request in the table until a later response pairs with it or the entry is replaced. A request that is not entered makes its response count in ``UNPAIRED_RESPONSES``. A CREATE response whose FileId is not taken leaves that file out of the path table, so the file's later requests carry its FileId but no path. The slot that its CREATE request parked is freed when the response is dropped. As after a successful CREATE, the freed slot keeps its path and generation until it is taken again, so a related response later in the same compound still reads the path.
 
+A drop reads nothing from the ingress buffer and is queued behind the copies that its engine already holds. A flow end that drops a waiting element therefore does not delay the records of the elements that are being copied on that engine.
+
 Decoding
 --------
 

@@ -694,7 +694,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=reset_lengths +seed=3``
      - Both resets at their minimum lengths (7 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
    * - ``+test=slots``
-     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, and responses whose flows end inside their copies
+     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, responses whose flows end inside their copies, and flow ends that drop a waiting element behind two copies on its engine, whose records must keep their cycles
    * - ``+test=compound``
      - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, and both flows of one connection with a cut WRITE on one and the other's segment between
    * - ``+test=paths``

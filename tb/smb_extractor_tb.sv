@@ -1349,6 +1349,97 @@ module smb_extractor_tb;
 
     note("READ responses cut inside their copies, then their flows end");
     test_dropped_responses();
+
+    note("flow ends that drop a waiting element behind two copies on its engine");
+    drop_behind_copies(420);
+  endtask
+
+  // A flow end drops a waiting element on an engine whose channel is still copying two READ responses,
+  // so the drop job queues behind both copies and must not delay their records. Every slot of the other
+  // engines holds a cut request, a cut header keeps the second response off a deferred window, and the
+  // rest of one cut request competes for the lanes from 0 to 4 cycles later. Each case runs once with the
+  // drop and once with an empty segment of an idle flow in its place, and the records must take the same
+  // cycles.
+  task automatic drop_behind_copies(int first_connection);
+    int holder_bytes = 60;
+    int client = 2 * (first_connection + slots);
+    int server = client + 1;
+    int header_flow = client + 2;
+    int idle_flow = client + 4;
+    int pause_flow = client + 6;
+    bit [63:0] id = 64'hD000;
+    int cases = 0;
+
+    send_markers(first_connection + slots, 1, 0);
+    for (int delay = 0; delay <= 4; delay++) begin
+      for (int turn = 0; turn < engines; turn++) begin
+        int latency[2][2];
+        for (int drop = 0; drop < 2; drop++) begin
+          byte_queue holders[$];
+          byte_queue header;
+          byte_queue data;
+          segment finish;
+          segment pause;
+
+          // Hold every slot. Holders take the engines in turn from one past the engine of the last pass, so
+          // class 0 lands on the next engine and the last class on the same engine again.
+          int freed = drop ? engines - 1 : 0;
+          int victim = freed + slots - engines;
+          int rest = (freed + 1) % engines;
+          for (int h = 0; h < slots; h++) begin
+            segment head = new(2 * (first_connection + h), 1, 0);
+            holders.push_back(single(read_request(id + 64'h10 + 64'(h), random_file_id(), 512, 0, 296)));
+            for (int i = 0; i < holder_bytes; i++) head.data.push_back(holders[h][i]);
+            send(head);
+          end
+          header = single(read_request(id + 64'hF, random_file_id(), 512, 0, 124));
+          send_cut(header_flow, header, 14);
+          wait_sent();
+          core_cycles(40);
+
+          // Free all slots of one engine but the victim's
+          for (int h = freed; h < victim; h += engines) end_holder(2 * (first_connection + h), holders[h], holder_bytes, 0);
+          settle();
+
+          // Two responses in one segment, then the drop and the competing rest
+          send_bytes(client, single(read_request(id, random_file_id(), 4096, 0, 124)));
+          send_bytes(client, single(read_request(id + 1, random_file_id(), 4096, 0, 124)));
+          ripen();
+          data = single(simple_response(COMMAND_READ, id, 428));
+          append(data, single(simple_response(COMMAND_READ, id + 1, 124)));
+          send_bytes(server, data);
+          if (drop) begin
+            end_holder(2 * (first_connection + victim), holders[victim], holder_bytes, 0);
+          end else begin
+            finish = new(idle_flow, 0, 1);
+            send(finish);
+          end
+          pause = new(pause_flow, 0, 0);
+          pause.gap_before = delay;
+          send(pause);
+          send_rest(2 * (first_connection + rest), holders[rest], holder_bytes);
+          settle();
+          latency[drop][0] = record_latency(server, id);
+          latency[drop][1] = record_latency(server, id + 1);
+
+          // End every flow still holding a slot or a header store
+          for (int h = 0; h < slots; h++) begin
+            if ((h % engines == freed && h < victim) || (drop && h == victim) || h == rest) continue;
+            end_holder(2 * (first_connection + h), holders[h], holder_bytes, 0);
+          end
+          finish = new(header_flow, 0, 1);
+          send(finish);
+          settle();
+          id += 64'h20;
+        end
+        if (latency[1] != latency[0])
+          fail($sformatf("a drop behind two copies moved their records from %0d and %0d to %0d and %0d cycles (rest %0d cycles later, case %0d)",
+                         latency[0][0], latency[0][1], latency[1][0], latency[1][1], delay, cases));
+        cases++;
+      end
+    end
+    note($sformatf("%0d cases of a drop behind two copies compared", cases));
+    check_counters();
   endtask
 
   // Compounds in one segment and split across segments
