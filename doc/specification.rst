@@ -653,7 +653,7 @@ The workload run sends sustained traffic of eight connections at a time, with he
 .. list-table::
    :header-rows: 1
 
-   * - Share of segments
+   * - Share of drawn sizes
      - Size in bytes
      - Stands for
    * - 30%
@@ -669,7 +669,7 @@ The workload run sends sustained traffic of eight connections at a time, with he
      - 128 to 8,999, evenly
      - Everything in between
 
-A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. Segments start no faster than the port's bound of one every 2.37 cycles. The testbench gives each segment an arrival time at least 2.37 cycles after the one before, in hundredths of a cycle, and holds the segment back with idle cycles until that time has passed. The run prints its segment-size histogram in the bins of the mix and the idle cycles that the segment rate took. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. Segments start no faster than the port's bound in section Throughput. The testbench gives each segment an arrival time at least that bound after the one before, kept in hundredths of a cycle, and holds the segment back with idle cycles until that time has passed. The run prints its segment-size histogram in the bins of the mix and the idle cycles that the segment rate took. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
 
 Testbench runs
 ~~~~~~~~~~~~~~
