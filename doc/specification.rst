@@ -708,6 +708,8 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
-The slots run ends with the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path. Then 520 successful CREATE responses, 104 at a time on connections of their own, end 96 bytes in, between their lookup and their FileId. Each must free the slot that its request parked, so the model checks the path of every CREATE record exactly, and two CREATE, READ and CLOSE exchanges follow.
+The slots run contains the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path. Then 520 successful CREATE responses, 104 at a time on connections of their own, end 96 bytes in, between their lookup and their FileId. Each must free the slot that its request parked, so the model checks the path of every CREATE record exactly, and two CREATE, READ and CLOSE exchanges follow.
+
+The slots run then ends with 15 flow ends that drop a waiting element behind two copies on its engine. Cut READ requests hold every slot of the other engines, a cut header holds a header store so that the second copy takes no deferred window, and the rest of a cut request on another engine follows 0 to 4 cycles after the flow end to compete for the lanes. Each case is sent once with the drop and once with an empty segment in its place, and both records must take the same cycles in the two.
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.

@@ -326,7 +326,7 @@ beside held slots pairs in 16 to 18 cycles on the RTL::
 The dispatch bound was seen to fail once, on a scratch copy of the testbench with the bound set to 5.
 
 The other five cannot change what the ports show, or change only the cycle of a copy under load, where the
-interface sets no bound:
+interface set no bound. Survivor 7 was answered later, in section Survivor 7 and short segments below.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +405,89 @@ The bench figures are unchanged: 64.00 bytes per cycle, dispatch latency 6, pair
 BIST cycles. The two simulated times were taken on a loaded machine and differ by more than the latency
 run's 1,157 extra cycles account for (0.17 s and 0.30 s for that run). The survivors are now 7, 9, 23 and
 26 over all modules and 105 in control logic. Survivors 7 and 105 were probed and argued, not proved.
+
+Survivor 7 and short segments
+-----------------------------
+
+Survivor 7 (``front_copy_channel.sv:356``, bit 0 of the queue index in ``next_carry_ok`` of channel 0) makes
+the channel read the drop flag of its second queue entry where it decides the early carry read of the first.
+With a copy first in the queue and a drop job behind it, the copy misses the read of its carry lane beside
+the last step of the job ahead, so it loads at its first step instead of its second. The triple read of a
+first step wins that cycle back when both extra lanes are free. The cycle is lost only when an older channel
+reads the copy's carry lane in the cycle after the load, and the record of a response copied so then comes a
+cycle later. A drop that makes a record later is seen at the record port, so the mutant is not equivalent.
+
+The slots run now ends with 15 such cases. Cut READ requests hold every slot of two engines, a cut header
+holds a header store so that the second response takes no deferred window, and two READ responses go to the
+third engine in one segment. The flow end of the last cut request on that engine follows at once, so its
+drop job queues behind both copies, and the rest of a cut request on the next engine follows 0 to 4 cycles
+later to compete for the lanes. Each case runs once with the drop and once with an empty segment of an idle
+flow in its place, and both records must take the same cycles, as *smb_extractor interface*, section Slots
+and copies, now states. On the RTL the two passes agree in every case (18 and 32 to 34 cycles). The mutant,
+planted by hand in a scratch copy of the RTL and then drawn by the sign-off check, fails one case on
+engine 0::
+
+    ERROR: [48705] a drop behind two copies moved their records from 18 and 32 to 18 and 33 cycles (rest 4 cycles later, case 13)
+
+The workload run moved to segments of 1 to 9,000 bytes in the same work (*smb_extractor specification*,
+section Verification figures). It stalls this RTL near short segments, which is finding 20 of
+*smb_extractor design review*, and the RTL is not changed here. Every check that needs all runs to pass on
+the RTL stops on that run. ``signoff run -j 2`` at commit 4a21d8a, with ``--only design,bench``, then
+``--only design,coverage`` and ``--only design,mutants``::
+
+    FAIL  bench        15 of 16 items passed, 190 s
+            fail run/test=workload,seed=1: BENCH FAIL 1 errors, first: s_axis_tready fell in 1 cycles of the workload
+    ERROR coverage     1 of 2 items passed, 220 s
+            error run: run test=workload,seed=1 of smb_extractor_tb does not pass
+    ERROR mutants      0 of 1 items passed, 270 s
+            error run: with no mutant on, run test=workload,seed=1 of smb_extractor_tb does not pass on the RTL as Yosys reads it
+
+The workload run of that commit prints::
+
+    segment bytes: 1-127:51 128-383:3 384-1447:21 1448-1460:54 1461-8999:40 9000-9000:6, 37 sent short of their drawn size, 78 idle cycles for the segment rate
+    traffic took 5534 cycles, 5453 beats in 5454 valid cycles, 1 stall cycles
+    ERROR: [5927] s_axis_tready fell in 1 cycles of the workload
+    221 records matched, 1 without their path, worst pairing latency 27
+    FIGURE ingress_bytes_per_cycle 63.99
+
+The other eleven runs pass, and the twelve take 22.4 s together, of which the slots run takes 4.2 s. To get
+the coverage and mutant figures, both checks were run once more on a copy of the same commit whose workload
+draws no size under 128 bytes (the short share set to 0, all else unchanged). That copy is not the branch,
+and its figures stand for the branch only once finding 20 is fixed::
+
+    PASS  coverage     3 of 3 items passed, 233 s
+    PASS  mutants      2 of 2 items passed, 1288 s
+
+    all      pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 7 was caught by ``+test=slots`` with the line above. The survivors are now 9, 23 and 26 over all
+modules and 105 in control logic, whose reasons in section Survivors of R6 still hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 2df5f6a
+     - Commit 4a21d8a
+   * - All modules (bar 26 of 30)
+     - 26
+     - 27 (copy without short segments)
+   * - Control logic (bar 14 of 20)
+     - 19
+     - 19 (copy without short segments)
+   * - Lines and branches covered
+     - 99.2%, 98.0% (at commit 5635f1c, not run again)
+     - 99.2%, 98.0% (copy without short segments)
+   * - Workload run
+     - 5,559 cycles, 64.00 bytes a cycle, 216 records, no stall
+     - 5,927 cycles, 63.99 bytes a cycle, 221 records, 1 stall cycle
+   * - Slots run
+     - 35,544 cycles, 985 records
+     - 50,010 cycles, 1,045 records
+   * - Twelve bench runs, wall time
+     - 20.8 s
+     - 22.4 s
+
+The times were taken on a loaded machine. The unit benches were not run, because they use no file of the
+testbench that changed.
