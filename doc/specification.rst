@@ -673,7 +673,28 @@ The testbench prints these lines, and the sign-off goals read them.
      - Cycles from the BIST start write to the done bit, read over AHB
      - at most 20,000
 
-The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments whose sizes are drawn evenly from 384 to 9,000 bytes, so the message mix does not depend on the segment sizes. A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. No cut leaves less than 384 bytes behind. The run prints its segment-size histogram. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments, so the message mix does not depend on the segment sizes. Each segment size is drawn from 1 to 9,000 bytes in this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of drawn sizes
+     - Size in bytes
+     - Stands for
+   * - 30%
+     - 1 to 127, evenly
+     - Small requests and answers, and the tails of messages
+   * - 30%
+     - 1,448 to 1,460, evenly
+     - Full segments at the Ethernet MSS, with and without TCP timestamps
+   * - 10%
+     - 9,000
+     - Jumbo frames
+   * - 30%
+     - 128 to 8,999, evenly
+     - Everything in between
+
+A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. Segments start no faster than the port's bound in section Throughput. The testbench gives each segment an arrival time at least that bound after the one before, kept in hundredths of a cycle, and holds the segment back with idle cycles until that time has passed. The run prints its segment-size histogram in the bins of the mix and the idle cycles that the segment rate took. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -688,7 +709,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - Run
      - What it checks
    * - ``+test=workload +seed=1``
-     - Sustained traffic of many connections at the header spacing in segments of 384 to 9,000 bytes, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
+     - Sustained traffic of many connections at the header spacing and the port's segment rate, in segments of 1 to 9,000 bytes of the stated mix, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
    * - ``+test=latency``
      - Directed CREATE, READ, WRITE, CLOSE and compound cases without contention, and both latency figures
    * - ``+test=bist``
@@ -698,7 +719,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=reset_lengths +seed=3``
      - Both resets at their minimum lengths (7 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
    * - ``+test=slots``
-     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, and responses whose flows end inside their copies
+     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, responses whose flows end inside their copies, and flow ends that drop a waiting element behind two copies on its engine, whose records must keep their cycles
    * - ``+test=compound``
      - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, and both flows of one connection with a cut WRITE on one and the other's segment between
    * - ``+test=paths``
@@ -712,6 +733,8 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
-The slots run ends with the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path. Then 520 successful CREATE responses, 104 at a time on connections of their own, end 96 bytes in, between their lookup and their FileId. Each must free the slot that its request parked, so the model checks the path of every CREATE record exactly, and two CREATE, READ and CLOSE exchanges follow.
+The slots run contains the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path. Then 520 successful CREATE responses, 104 at a time on connections of their own, end 96 bytes in, between their lookup and their FileId. Each must free the slot that its request parked, so the model checks the path of every CREATE record exactly, and two CREATE, READ and CLOSE exchanges follow.
+
+The slots run then ends with 15 flow ends that drop a waiting element behind two copies on its engine. Cut READ requests hold every slot of the other engines, a cut header holds a header store so that the second copy takes no deferred window, and the rest of a cut request on another engine follows 0 to 4 cycles after the flow end to compete for the lanes. Each case is sent once with the drop and once with an empty segment in its place, and both records must take the same cycles in the two.
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.
