@@ -1686,6 +1686,147 @@ module smb_extractor_tb;
     note($sformatf("%s: %0d stall cycles", label, stall_cycles_sized - stalls_before));
   endtask
 
+  // A 400GbE port carries at most one segment every 2.37 core cycles (the 84 byte times of the
+  // shortest frame), counted here in hundredths of a cycle
+  localparam int SEGMENT_PERIOD_HUNDREDTHS = 237;
+
+  // Short segments are drawn from below the first header spacing as often as from the whole range
+  localparam int SEGMENT_SHORT_MOST = 383;
+
+  bit ready_watch = 0;
+  longint ready_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (ready_watch && s_axis_tready !== 1'b1) ready_low_cycles++;
+  end
+
+  function automatic int any_segment_bytes();
+    return $urandom_range(1) ? $urandom_range(SEGMENT_SHORT_MOST, 1) : $urandom_range(SEGMENT_MOST, 1);
+  endfunction
+
+  // READ, WRITE and CLOSE requests in turn, or their responses, each message_bytes long
+  function automatic byte_queue mixed_stream(bit response, bit [63:0] first_id, int count, int message_bytes);
+    byte_queue data;
+    for (int i = 0; i < count; i++) begin
+      bit [63:0] id = first_id + 64'(i);
+      int command = i % 3 == 0 ? COMMAND_READ : (i % 3 == 1 ? COMMAND_WRITE : COMMAND_CLOSE);
+      if (response) append(data, single(simple_response(command, id, message_bytes - 4)));
+      else if (command == COMMAND_READ) append(data, single(read_request(id, random_file_id(), 4096, 64'(8192) * i, message_bytes - 4)));
+      else if (command == COMMAND_WRITE) append(data, single(write_request(id, random_file_id(), 8, 64'(512) * i, message_bytes - 4)));
+      else append(data, single(close_request(id, random_file_id(), message_bytes - 4)));
+    end
+    return data;
+  endfunction
+
+  // Queue the streams as segments of the flows in turn, each of at most size bytes, or with size 0
+  // of random size. A segment starts no sooner than the port's segment bound allows after the one
+  // before, and later where its first element start would come within the header spacing.
+  function automatic void send_at_segment_rate(int flows[$], byte_queue streams[$], int size,
+                                               output int segments);
+    int position[$];
+    longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
+    longint free_at = 0;
+    longint last_header = -1000;
+    bit left = 1;
+    segments = 0;
+    foreach (flows[i]) position.push_back(0);
+    while (left) begin
+      left = 0;
+      foreach (flows[i]) begin
+        segment s;
+        header_finder finder = finders[flows[i]];
+        int bytes = size > 0 ? size : any_segment_bytes();
+        longint start;
+        if (position[i] >= streams[i].size()) continue;
+        s = new(flows[i], 0, 0);
+        for (int j = position[i]; j < position[i] + bytes && j < streams[i].size(); j++) s.data.push_back(streams[i][j]);
+        position[i] += s.data.size();
+        foreach (s.data[j]) begin
+          if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
+        end
+
+        // Place the segment after the one before, at the segment bound and the header spacing
+        line_time += SEGMENT_PERIOD_HUNDREDTHS;
+        start = (line_time + 99) / 100;
+        if (start < free_at) start = free_at;
+        if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
+          start = last_header + header_spacing - s.header_beats[0];
+        if (start > (line_time + 99) / 100) line_time = 100 * start;
+        if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
+        s.gap_before = int'(start - free_at);
+        free_at = start + s.beats();
+        u_driver.queue.push_back(s);
+        segments++;
+        left = 1;
+      end
+    end
+  endfunction
+
+  // Segments of one size at the port's segment bound, from two flows of requests and two of
+  // responses in all four context banks, or from two flows of responses in one bank. In four banks
+  // each flow opens with a keepalive a quarter message longer than the flow before, so that element
+  // starts are spread out. In one bank both flows start their elements together, and their cut
+  // headers take both header stores.
+  task automatic segment_rate_case(int size, bit one_bank, int connection, bit [63:0] first_id);
+    int message_bytes = (size == 0 || size > 64) ? 64 * header_spacing : (size > 6 ? 192 : 128);
+    int count = size == 0 ? 40 : (size == 1 ? 1 : (size <= 6 ? 2 : 6));
+    int flow_count = one_bank ? 2 : 4;
+    string sizes = size > 0 ? $sformatf("%0d-byte segments", size) : "segments of random size";
+    string banks = one_bank ? "one context bank" : "four context banks";
+    string label = {sizes, " in ", banks};
+    int flows[$];
+    byte_queue streams[$];
+    int answered[$];
+    int segments;
+    longint paced_before;
+    longint start_cycle;
+    longint skips_before = model.slot_skips;
+
+    // Send ahead the requests that the responses answer, in full-size segments
+    for (int k = 0; k < flow_count; k++) begin
+      int pair = one_bank ? connection + 2 * k : connection + k;
+      bit [63:0] id = first_id + 64'(64 * k);
+      byte_queue data;
+      if (!one_bank && k > 0) data = keepalive((k * message_bytes / 4) & ~7);
+      if (one_bank || k >= 2) begin
+        send_stream(2 * pair, mixed_stream(0, id, count, message_bytes));
+        append(data, mixed_stream(1, id, count, message_bytes));
+        flows.push_back(2 * pair + 1);
+      end else begin
+        append(data, mixed_stream(0, id, count, message_bytes));
+        flows.push_back(2 * pair);
+        answered.push_back(k);
+      end
+      streams.push_back(data);
+    end
+    ripen();
+
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    send_at_segment_rate(flows, streams, size, segments);
+    wait_sent();
+    ready_watch = 0;
+    check_unpaced(paced_before, label);
+    note($sformatf("%s: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", label, segments,
+                   cycle - start_cycle, ready_low_cycles));
+    if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of %s", ready_low_cycles, label));
+
+    // Answer the requests of the case
+    if (answered.size() > 0) begin
+      ripen();
+      foreach (answered[i]) begin
+        int k = answered[i];
+        send_stream(2 * (connection + k) + 1, mixed_stream(1, first_id + 64'(64 * k), count, message_bytes));
+      end
+    end
+    settle();
+    model.check_drained();
+    if (model.slot_skips != skips_before)
+      fail($sformatf("%0d elements skipped in %s", model.slot_skips - skips_before, label));
+  endtask
+
   // Bursts at the header rate and above it
   task automatic test_bursts();
     bit [127:0] file_ids[$];
@@ -1820,6 +1961,15 @@ module smb_extractor_tb;
       end
     end
     settle();
+
+    // Segments shorter than the header spacing, and of random size, at the port's segment bound
+    begin
+      int sizes[12] = '{1, 6, 63, 64, 65, 128, 191, 255, 256, 320, 383, 0};
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (sizes[i]) segment_rate_case(sizes[i], bank == 1, 200 + 8 * (12 * bank + i),
+                                             64'h2_0000 + 64'h400 * (12 * bank + i));
+      end
+    end
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
@@ -2468,6 +2618,7 @@ module smb_extractor_tb;
     u_writer.model = model;
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "bursts") watchdog_ns = 80000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));

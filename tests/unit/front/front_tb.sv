@@ -319,12 +319,31 @@ module front_tb;
 
   bit back_to_back = 0;
 
+  // A 400GbE port carries at most one segment every 2.37 cycles, here in hundredths of a cycle
+  localparam int SEGMENT_PERIOD_HUNDREDTHS = 237;
+
+  bit     port_bound = 0;
+  longint line_time = 0;
+
   // Stream driver, changing inputs on the falling edge. Back to back, the next segment's first
-  // beat follows the last one in the next cycle.
+  // beat follows the last one in the next cycle, or at the port's bound when that comes later.
   task automatic send_segment(input int flow, input int length, input logic flow_start, input logic flow_end);
     int sent;
     int beat_bytes_now;
     sent = 0;
+
+    // Hold the segment until the line has delivered it, and restart the line when it idled
+    if (port_bound) begin
+      line_time += SEGMENT_PERIOD_HUNDREDTHS;
+      if (cycle > (line_time + 99) / 100) begin
+        line_time = 100 * cycle;
+      end
+      while (cycle < (line_time + 99) / 100) begin
+        @(negedge clk);
+        s_axis_tvalid = 1'b0;
+        @(posedge clk);
+      end
+    end
     do begin
       @(negedge clk);
       beat_bytes_now = (length - sent > 64) ? 64 : length - sent;
@@ -581,7 +600,7 @@ module front_tb;
   endtask
 
   // One flow of READ responses at the header spacing in back-to-back segments of one size, or with
-  // size 0 of sizes drawn from 384 to 9,000 bytes
+  // size 0 of sizes drawn from 384 to 9,000 bytes, no faster than the port's segment bound
   task automatic long_run(input int size, input int messages, input bit rate);
     int spacing;
     string label;
@@ -598,6 +617,8 @@ module front_tb;
     stall_cycles = 0;
     valid_cycles = 0;
     back_to_back = 1;
+    port_bound = 1;
+    line_time = 100 * cycle;
     while (stream_sent[0] < stream_length[0]) begin
       int length;
       int limit;
@@ -609,6 +630,7 @@ module front_tb;
       send_segment(0, length, stream_sent[0] == 0, 1'b0);
     end
     back_to_back = 0;
+    port_bound = 0;
     @(negedge clk);
     s_axis_tvalid = 1'b0;
     drain();
@@ -840,18 +862,24 @@ module front_tb;
     end
 
     // Sustained READ responses of one flow at the header spacing, one beat per cycle without a gap
-    // between segments, so that every engine's copy channel runs at its full rate. Run it with
-    // +only=long on the block's own size (-GENGINES=3). With eight engines the walker's segment
-    // end and load steps cost two cycles a segment at headers every two cycles. Segments from
-    // 384 to 9,000 bytes must not stall the port. Shorter ones are checked for their copies only.
+    // between segments of three beats or more, so that every engine's copy channel runs at its
+    // full rate. Shorter segments come at the port's segment bound. Run it with +only=long on the
+    // block's own size (-GENGINES=3), where no size may stall the port, and with +only=sweep for
+    // every size from 384 to 9,000 bytes. With eight engines the header spacing is two cycles,
+    // which the walker meets only for segments of 384 bytes or more.
     if (only == "long") begin
       int sizes [7] = '{1000, 1460, 512, 1448, 4000, 9000, 0};
-      int short_sizes [6] = '{1, 16, 63, 64, 121, 233};
       foreach (sizes[i]) begin
         long_run(sizes[i], 600, 1'b1);
       end
-      foreach (short_sizes[i]) begin
-        long_run(short_sizes[i], 40, 1'b0);
+      for (int size = 1; size < 384; size++) begin
+        long_run(size, 8, 1'b1);
+      end
+    end
+
+    if (only == "sweep") begin
+      for (int size = 384; size <= 9000; size++) begin
+        long_run(size, 4 + 2 * size / 384, 1'b1);
       end
     end
 
@@ -967,8 +995,12 @@ module front_tb;
     $finish;
   end
 
+  // Give the sweep over 8,617 sizes ten times as long as the other tests
   initial begin
     #4000000;
+    if (only == "sweep") begin
+      #36000000;
+    end
     $fatal(1, "front_tb: timeout");
   end
 
