@@ -408,10 +408,17 @@ module dispatcher #(
   end
 
   // Look for the boundary in the next beat at once when it lies there, so that a header three
-  // beats after the last costs no cycle of its own
+  // beats after the last costs no cycle of its own. A load tests the framer's head or the walker's
+  // own state directly, because both are registers, so the second beat of a segment costs no cycle
+  // either.
+  logic state_skip;
+  logic head_skip;
+
   assign present_after = present_next & (7'(walker_beat + 7'd2) != newest);
-  assign skip = ~need_load & ~meta_beat.last & present_next
-              & (state.distance[24:7] == 18'd0) & state.distance[6];
+  assign state_skip = (state.distance[24:7] == 18'd0) & state.distance[6];
+  assign head_skip = (head.distance[24:7] == 18'd0) & head.distance[6];
+  assign skip = ~meta_beat.last & present_next
+              & (need_load ? ~context_flow_start & (continuation ? state_skip : head_skip) : state_skip);
 
   always_comb begin
     probe_state = walk_state;
@@ -457,7 +464,7 @@ module dispatcher #(
       extract_previous = 1'b0;
     end else if (need_load && !continuation) begin
       extract_offset = context_hint[5:0];
-      extract_previous = context_hint[6];
+      extract_previous = skip ? (head.distance[5:0] < {1'b0, head.seen}) : context_hint[6];
     end
   end
 
@@ -1018,21 +1025,25 @@ module dispatcher #(
     logic        previous;
     logic        finish;
     logic [24:0] end_distance;
+    logic [5:0]  end_offset;
+    logic        end_previous;
   } settle_t;
 
-  // A boundary that lies past the next beat, when that beat ends the segment, also finishes the
-  // segment, so the event can do the segment end as well
+  // A boundary at or past the segment's end, when this beat or the next one ends the segment, also
+  // finishes the segment, so the event does the segment end as well
   function automatic settle_t settle(input logic [25:0] position, input logic [4:0] seen,
-                                     input logic beat_last, input logic next_open, input logic next_last,
-                                     input logic [6:0] next_bytes);
+                                     input logic beat_last, input logic next_open, input logic finish_ok,
+                                     input logic [7:0] end_bytes);
     settle_t result;
     result.one = ~beat_last & ~position[25] & (position[24:0] >= 25'd64);
     result.two = result.one & next_open & (position[24:0] >= 25'd128);
     result.distance = less_beats(position[24:0], result.two ? 2'd2 : {1'b0, result.one});
     result.offset = position[5:0] - {1'b0, seen};
     result.previous = result.distance < {20'd0, seen};
-    result.finish = result.one & next_last & (position[24:0] >= 25'd64 + {18'd0, next_bytes});
-    result.end_distance = position[24:0] - 25'd64 - {18'd0, next_bytes};
+    result.finish = finish_ok & ~position[25] & (position[24:0] >= {17'd0, end_bytes});
+    result.end_distance = position[24:0] - {17'd0, end_bytes};
+    result.end_offset = result.end_distance[5:0] - {1'b0, seen};
+    result.end_previous = result.end_distance < {20'd0, seen};
     return result;
   endfunction
 
@@ -1042,19 +1053,32 @@ module dispatcher #(
   settle_t     settle_end;
   settle_t     event_settle;
   logic        next_open;
+  logic        next_last;
   logic [24:0] event_nb_end;
 
-  logic        next_last;
+  // Segment end as the event's beat sees it: the end of this beat when it is the segment's last,
+  // else the end of the next beat. A flow end still takes the ordinary segment end, which handles
+  // drops and store frees.
+  logic [7:0]  end_bytes;
+  logic        end_flow_end;
+  logic        end_continuation;
+  logic        finish_ok;
 
   assign next_open = present_next & ~meta_next.last;
   assign next_last = present_next & meta_next.last;
+  assign end_bytes = meta_beat.last ? {1'b0, meta_beat.bytes} : 8'd64 + {1'b0, meta_next.bytes};
+  assign end_flow_end = meta_beat.last ? meta_beat.flow_end : meta_next.flow_end;
+  assign end_continuation = meta_beat.last ? present_next & (meta_next.flow == meta_beat.flow)
+                                           : present_after & (meta_after.flow == meta_next.flow);
+  assign finish_ok = (meta_beat.last | next_last) & ~end_flow_end & (~writeback_valid | writeback_ready);
+
   assign settle_cut = settle({{18{event_vstart[7]}}, event_vstart} + {20'd0, event_available},
-                             5'(event_available), meta_beat.last, next_open, next_last, meta_next.bytes);
-  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open, next_last,
-                              meta_next.bytes);
+                             5'(event_available), meta_beat.last, next_open, finish_ok, end_bytes);
+  assign settle_type = settle(event_element_wide + {2'd0, nb_length}, 5'd0, meta_beat.last, next_open, finish_ok,
+                              end_bytes);
   assign settle_next = settle(event_element_wide + {2'd0, next_command}, 5'd4, meta_beat.last, next_open,
-                              next_last, meta_next.bytes);
-  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open, next_last, meta_next.bytes);
+                              finish_ok, end_bytes);
+  assign settle_end = settle(message_end, 5'd0, meta_beat.last, next_open, finish_ok, end_bytes);
 
   always_comb begin
     if (cut_any) begin
@@ -1071,20 +1095,29 @@ module dispatcher #(
   assign event_advance_one = event_settle.one;
   assign event_advance_two = event_settle.two;
 
-  // Finish the segment in the event when it skips a NetBIOS message of another type (a keepalive)
-  // that reaches past the segment's last beat. A two-beat segment that opens with one then takes two
-  // cycles, not three. Only that outcome qualifies, because its check is early and it leaves no
-  // copy behind. A flow end still takes the ordinary segment end, which handles drops.
+  // Finish the segment in the event when the next boundary lies at or past the segment's end, so
+  // that an event costs no segment end step of its own. An element copy that runs past the end is
+  // cut and parked in the same cycle. Compare the copy's source length with the element's bytes in
+  // the segment, which come from registers, instead of comparing after the copy length is formed.
   logic     event_finish;
+  logic [8:0] element_to_end;
+  logic     finish_cut;
+  logic     event_park;
   context_t finish_state;
 
-  assign event_finish = (phase == PHASE_EVENT) & skip_type & settle_type.finish
-                      & ~meta_next.flow_end & (~writeback_valid | writeback_ready);
+  assign event_finish = (phase == PHASE_EVENT) & event_settle.finish;
+  assign element_to_end = {1'b0, end_bytes} - {event_element[7], event_element};
+  assign finish_cut = next_zero ? (room > {16'd0, element_to_end}) : ({1'b0, next_command} > {16'd0, element_to_end});
+  assign event_park = event_go & event_finish & slot_ok & finish_cut;
 
   always_comb begin
     finish_state = event_state;
-    finish_state.distance = settle_type.end_distance;
-    finish_state.nb_end = settle_type.end_distance;
+    finish_state.distance = event_settle.end_distance;
+    finish_state.nb_end = (cut_nb || skip_type) ? event_settle.end_distance : room - {16'd0, element_to_end};
+    if (element_ok) begin
+      finish_state.copy_valid = slot_ok & finish_cut;
+      finish_state.copy_count = element_to_end[7:0];
+    end
   end
 
   // The message end moves with the walker like the distance
@@ -1216,11 +1249,15 @@ module dispatcher #(
   // So does the cut of a one-beat segment that parks its resumed copy in the same cycle. A cut
   // pending job does not end its element's copy.
   assign park_cut = load_go & resume_park & walk_go & end_step & end_copy_cut;
-  assign cut_valid = walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push) & ~park_cut;
-  assign cut_slot = walk_state.copy_slot;
-  assign cut_end = {1'b0, end_state_copy_count};
+  // An event that finishes its segment cuts and parks the slot that it has just taken
+  logic [5:0] end_slot;
 
-  assign park_valid = walk_go & end_step & end_copy_cut & ~meta_beat.flow_end;
+  assign end_slot = (phase == PHASE_EVENT) ? candidate_slot : walk_state.copy_slot;
+  assign cut_valid = (walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push) & ~park_cut) | event_park;
+  assign cut_slot = end_slot;
+  assign cut_end = (phase == PHASE_EVENT) ? element_to_end : {1'b0, end_state_copy_count};
+
+  assign park_valid = (walk_go & end_step & end_copy_cut & ~meta_beat.flow_end) | event_park;
   assign resume_valid = load_go & resume_job;
   assign unpark_valid = load_go & load_drop;
   assign allocate_valid = event_go & slot_ok;
@@ -1245,7 +1282,7 @@ module dispatcher #(
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .park_valid       (park_valid),
-    .park_slot        (walk_state.copy_slot),
+    .park_slot        (end_slot),
     .park_flow        (walk_flow),
     .resume_valid     (resume_valid),
     .resume_slot      (base_state.copy_slot),
@@ -1272,7 +1309,7 @@ module dispatcher #(
         offset_next = extract_offset;
       end
     end else if (event_go) begin
-      offset_next = event_finish ? settle_type.end_distance[5:0] : event_settle.offset;
+      offset_next = event_finish ? event_settle.end_offset : event_settle.offset;
     end
   end
 
@@ -1359,11 +1396,11 @@ module dispatcher #(
             if (event_finish) begin
               state <= finish_state;
               element <= 11'h600;
-              walker_beat <= walker_plus_two;
+              walker_beat <= meta_beat.last ? walker_plus_one : walker_plus_two;
               at_start <= 1'b1;
-              vstart_offset <= settle_type.end_distance[5:0];
-              vstart_previous <= 1'b0;
-              continuation <= present_after & (meta_after.flow == meta_next.flow);
+              vstart_offset <= event_settle.end_offset;
+              vstart_previous <= event_settle.end_previous;
+              continuation <= end_continuation;
             end
           end
         end
@@ -1381,7 +1418,11 @@ module dispatcher #(
     end else if (phase == PHASE_WALK && walk_go && !walk_event) begin
       walker_advance = (end_step || !advance_two) ? 2'd1 : 2'd2;
     end else if (phase == PHASE_EVENT && event_go) begin
-      walker_advance = (event_advance_two || event_finish) ? 2'd2 : {1'b0, event_advance_one};
+      if (event_finish) begin
+        walker_advance = meta_beat.last ? 2'd1 : 2'd2;
+      end else begin
+        walker_advance = event_advance_two ? 2'd2 : {1'b0, event_advance_one};
+      end
     end
   end
 
