@@ -107,23 +107,23 @@ Testbench runs are named by their ``+test=`` argument. A run marked *netlist* is
    * - 19
      - A CREATE response with Status 0 ends its segment after byte 32, and its flow then ends. Its record is sent, but no FileId command follows, so the path slot that its request parked is neither moved nor freed. After about 510 such drops no CREATE request finds a path slot until a core reset or BIST.
      - serious where segments are lost
-     - Open, and the interface states the lost slot. The fix has the engine send a kind 5 command for every dropped CREATE response, and pairing free the slot that the response's lookup noted for its tag if the slot is still parked at the noted generation, after any lookup of the same tag in stages A and B. It stands in the history of main (1791786) but not in the tree, because its layout left one track of global-route overflow (runs/eighth_pass.rst).
-     - In the same history, not in the tree: ``+test=slots`` with 520 successful CREATE responses cut after 96 bytes (cd6e8ed), which fails on the RTL of the tree with CREATE records without their path from the 439th drop on
+     - Closed. The engine sends a kind 5 command for a dropped CREATE response, after its lookup. Pairing frees the slot that its tag memory noted for that tag, if the slot is still parked at the noted generation, and keeps the generation as a move does. The interface states the freed slot.
+     - ``+test=slots`` and ``+test=dropped_responses`` (520 successful CREATE responses ended after 96 bytes, with exact path checks, then two exchanges), pairing unit bench (a release right behind its lookup), engine unit bench (kind 5 for every dropped CREATE response)
    * - 20
      - Segments shorter than one element at the sustained spacing. At 256-byte segments with 384-byte messages the segment walker needs about 7 cycles for every 6 beats (a load and a segment end every 1.5 segments, an event and three cycles of advance), and back-to-back one-beat segments take at least two walker cycles a beat, so the 8-beat ring overruns within about 8 segments.
      - serious
-     - Open. The plan states 64 bytes a cycle for 1 to 9,000 bytes, and the bursts run checks 384 to 9,000 bytes only. A walker that costs at most two cycles a segment (the load folded into the first beat) would meet the specification's own bound of one 400GbE segment every 2.37 cycles.
-     - Not yet: the bursts run has no size below 384 bytes
+     - Closed. An event now finishes its segment whenever its next boundary lies at or past the segment's end, cutting a copy that runs past it in the same cycle, and a load looks into the second beat, so a segment costs at most two walker cycles and a one-beat segment with a header no longer takes three.
+     - ``+test=bursts`` (back-to-back segments of 1, 6, 63, 64, 65, 128, 191, 255, 256, 320 and 383 bytes and of random sizes from 1 to 9,000 bytes at the port's segment bound and the header spacing, spread over the context banks and in one bank), which stalled at 1, 191, 255 and 256 bytes before the change, and ``+test=workload`` (30% of its segments are 1 to 127 bytes), which stalled for 1 cycle at seed 1 before it
    * - 21
      - A cut header held in a header store for long (its flow quiet) blocks the deferred window of every other element, so busy channels copy all 16 words through lanes. An element that spans 33 lanes reads its own carry lane's macro in its last step, and elements two apart read the same macros every cycle at 6-cycle spacing: 17 writes plus a lost cycle fill the 18-cycle budget, and a cut adds a 19th. A cycle model of the plan stalled the port at unaligned element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes in 384-byte segments with windows off.
      - serious
-     - Open. Age the header stores out like slots, or give them window registers of their own, and rework the lanes-only budget.
-     - Not yet: the bursts run keeps no quiet flow with a cut header
+     - Partly closed. Ageing the stores would not help, because ``SLOT_AGE`` is 0 (never) after reset and a store is held for at least 1,024 cycles otherwise. A resumed cut header whose engine's held window registers are taken now writes its window from one set of resume window registers, so a held store no longer keeps other elements from deferred windows (*smb_extractor microarchitecture*, section Windows). Run one offset at a time, the held store costs no stall at any offset from 5 to 388. The bursts case still stalls the port for 14 and 6 cycles, with or without the held store, where the element offset steps by one byte every four elements, because the channels then lose cycles to refused lane grants (finding 22).
+     - ``+test=bursts`` (a quiet flow holds a cut header while READ requests and then responses run at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes in 384-byte segments, four elements at each). It fails with 20 stall cycles, against 180 before the change
    * - 22
      - The extra read of a queued job's carry lane is granted only on a macro that no granted step uses, about a third to a half of the time with three busy channels, so "seldom costs a cycle" is no bound. The cycle model lost two cycles an element at offset 344 (a one-word job, then a 14-word job from lane 0) and held the walker for 183 cycles over 600 elements.
      - moderate
-     - Open. Give a worst-case count per element, for example by letting a step share a macro read at the same address with another channel.
-     - Not yet
+     - Partly closed. The RTL did not stall at offset 344, with 300 requests and 300 responses before and after the changes. Both window words of a deferred window now ask for the job's carry lane, and an extra read is granted beside a step that reads the same macro at the same beat. *smb_extractor specification*, section Copy cycles per element, counts at most 17 + ``c`` steps for an element with ``c`` cuts, which is 18 for segments of 256 bytes or more and equals the 18-cycle budget at 3 engines. Refused steps are not bounded by that count, and the offset sweep of finding 21 still loses cycles to them.
+     - ``+test=bursts`` (300 requests and 300 responses at element offset 344 without a stall, and the offset sweep of finding 21)
    * - 23
      - The engine choice is not stated. With ties broken to the lowest index, engine 0 takes three elements in 24 cycles while engine 2 idles, and the second element of a compound response on a busy engine gets ``copy_header`` at about event + 16, so its record comes near cycle 35 against the 19-cycle limit.
      - moderate

@@ -239,7 +239,7 @@ The GDS is the one that sign-off reads. The kit has no layout for its SRAM macro
 Release 1.1 and its errata
 --------------------------
 
-This guide describes release 1.1, commit 70bf8c4 with the tag ``v1.1``, whose whole sign-off run and release run passed on a clean clone (runs/release_1_1.rst). Build its views from that commit. Release 1.0 failed its release run and must not be used.
+This guide describes release 1.1, commit 70bf8c4 with the tag ``v1.1``, whose whole sign-off run and release run passed on a clean clone (runs/release_1_1.rst). Build its views from that commit. Release 1.0 failed its release run and must not be used. The RTL after ``v1.1`` removes some of the errata below but is not signed off, so take no views from it.
 
 Release 1.1 does not do the following, and the README lists the same errata with their figures:
 

@@ -59,12 +59,37 @@ The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 G
 
 An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
-A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The rate holds without a stall for segments of 384 to 9,000 bytes, which at 3 engines is one header spacing (6 beats) or more. The bound comes from the copy channel of each engine, which writes one 16-byte word a cycle and has 18 cycles for each element at the header spacing:
+A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The port must take every segment size from 1 to 9,000 bytes without a stall while segments arrive no faster than one every 2.37 cycles and headers no closer than the header spacing. The segment walker spends at most two cycles on a segment: its load shares the first beat's step, and the step that finds a beat's last event also ends the segment when the next boundary lies at or past the segment's end, so even a one-beat segment that holds a header takes two cycles, inside the 2.37 of the bound. For segments of 384 bytes or more the bound therefore comes from the copy channel of each engine. How long a burst above the segment rate the 8-beat ingress ring absorbs is not derived yet.
 
-* A 256-byte copy takes 16 writes. The first two can come from the header registers, also on a busy channel.
-* A segment of 384 bytes or more ends at most once inside the 384 bytes of a message at the header spacing, so at most one cut falls in a copy. The cut word is written twice, which gives 17 writes.
-* Each job's carry lane is read beside the step before it where that lane is free, so a job seldom costs a cycle beyond its writes, and the cycle left over absorbs lane conflicts.
-* The walker spends a load and an end step on each segment, which a segment of 6 beats or more leaves room for.
+Copy cycles per element
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the header spacing an engine gets every ``ENGINES``-th element, so its copy channel has ``ENGINES`` times the header spacing for each element, which is 18 cycles at 3 engines (3 x 6). A channel spends one cycle on every step that it issues and one on every cycle in which the lane arbiter refuses its step. For an element whose first 256 bytes contain ``c`` segment ends, the steps are at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - At most
+     - Case that sets it
+   * - Word writes
+     - 16
+     - A copy of 256 bytes. A deferred window's two words are steps of the channel that read no lane. A window written at once takes no channel cycle, but only an idle channel gets one.
+   * - Carry step of the first job
+     - 1
+     - Neither window word got the job's carry lane as an extra read, or the job has no deferred window and the job ahead did not get it.
+   * - Cuts
+     - ``c``
+     - A cut in mid-word writes that word twice. A cut at a word boundary starts the next job on a carry step unless the step before got that lane. A job resumed in mid-word needs no carry step, because its carry lane holds none of its bytes.
+   * - Total
+     - 17 + ``c``
+     -
+
+A segment of ``s`` bytes ends at most ceil(255 / ``s``) times inside a copy, so ``c`` is at most 1 for segments of 256 bytes or more, and the worst case there is 18 steps for every element offset. It is reached by an element whose cut falls in mid-word and whose first job's carry read is refused. In 384-byte segments these are the elements at offsets of 129 to 351 bytes where 384 minus the offset is not a multiple of 16. At offset 344, for example, the channel writes the two window words, takes the carry step, writes the one word of bytes 32 to 39 and then the 14 words of bytes 40 to 255 from lane 0 of the next segment.
+
+The 18 steps equal the 18-cycle budget at 3 engines, so at these offsets the rate holds only while no step of the element is refused. Refused steps are not bounded by this count. The arbiter never refuses the oldest job, both window words ask for the carry lane, and an extra read is granted beside a step that reads the same macro at the same beat. A refusal can still happen where two channels need one macro at different beats.
+
+A channel that needed a 19th cycle for each element would fill its queue and then the ring within a few dozen elements, so ``+test=bursts`` checks the count with 600 elements at offset 344 and no ``s_axis_tready`` drop. Its sweep of offsets beside a held header store, where the offset steps by one byte every four elements, still stalls the port for 20 cycles in about 1,000 elements, which is the cost of refused steps that this count leaves out.
 
 Shorter segments can stall the port, because each cut adds a write and a job to a copy and each segment adds two walker steps. In the front-end unit bench, 600 READ responses at the header spacing in back-to-back segments stalled the port at every size up to 128 bytes and at some sizes from 158 to 383 bytes (most of 181 to 191 and 244 to 255), and ran without a stall at every size from 384 to 1,300 bytes and at every eleventh size from there to 9,000 bytes. The range is checked at the built size of 3 engines only.
 
@@ -648,7 +673,28 @@ The testbench prints these lines, and the sign-off goals read them.
      - Cycles from the BIST start write to the done bit, read over AHB
      - at most 20,000
 
-The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments whose sizes are drawn evenly from 384 to 9,000 bytes, so the message mix does not depend on the segment sizes. A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. No cut leaves less than 384 bytes behind. The run prints its segment-size histogram. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
+The workload run sends sustained traffic of eight connections at a time, with headers no closer than the specification's one every two cycles. Each client opens 7 to 13 files, at most 12 at once and within 32 outstanding requests, and sends each file one to five READ (20%), WRITE (8%) or QUERY_INFO (72%) requests between its CREATE and its CLOSE. A QUERY_INFO follows every plain CREATE, which keeps a client's CREATE requests far enough apart for the path table's parked slots. The message streams of both directions are written first and then cut into segments, so the message mix does not depend on the segment sizes. Each segment size is drawn from 1 to 9,000 bytes in this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of drawn sizes
+     - Size in bytes
+     - Stands for
+   * - 30%
+     - 1 to 127, evenly
+     - Small requests and answers, and the tails of messages
+   * - 30%
+     - 1,448 to 1,460, evenly
+     - Full segments at the Ethernet MSS, with and without TCP timestamps
+   * - 10%
+     - 9,000
+     - Jumbo frames
+   * - 30%
+     - 128 to 8,999, evenly
+     - Everything in between
+
+A stream sends less than its drawn size only when it has held its bytes for 500 cycles, when no stream holds a whole segment and the port would otherwise idle, or while the run winds down. Segments start no faster than the port's bound in section Throughput. The testbench gives each segment an arrival time at least that bound after the one before, kept in hundredths of a cycle, and holds the segment back with idle cycles until that time has passed. The run prints its segment-size histogram in the bins of the mix and the idle cycles that the segment rate took. It also gives the switching activity for the power and IR-drop checks. The latency run is directed and has no contention, so its figures are not taken from the workload. Each of these runs is made on the RTL and on the routed netlist.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -663,7 +709,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - Run
      - What it checks
    * - ``+test=workload +seed=1``
-     - Sustained traffic of many connections at the header spacing in segments of 384 to 9,000 bytes, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
+     - Sustained traffic of many connections at the header spacing and the port's segment rate, in segments of 1 to 9,000 bytes of the stated mix, with ``rec_ready`` high 97% of the time, no ``s_axis_tready`` drop, the segment-size histogram and the ingress figure
    * - ``+test=latency``
      - Directed CREATE, READ, WRITE, CLOSE and compound cases without contention, and both latency figures
    * - ``+test=bist``
@@ -673,13 +719,13 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=reset_lengths +seed=3``
      - Both resets at their minimum lengths (7 core cycles for ``core_rst_n``), alone and together, and in each fabric cycle of a core register access, from a random start state
    * - ``+test=slots``
-     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, and responses whose flows end inside their copies
+     - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, responses whose flows end inside their copies, and flow ends that drop a waiting element behind two copies on its engine, whose records must keep their cycles
    * - ``+test=compound``
      - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, and both flows of one connection with a cut WRITE on one and the other's segment between
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, with no ``s_axis_tready`` drop
+     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, with no ``s_axis_tready`` drop
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
@@ -687,6 +733,8 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
-The slots run ends with the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path.
+The slots run contains the sequence of ``+test=dropped_responses``, which also runs alone as a mode outside this list. READ responses are cut inside their copies and their flows then end after 20 to 128 of their bytes. Each must give a record when at least 32 bytes arrived and a count in ``SLOT_TIMEOUTS`` when at least 24 did, as the interface document (section Slots and copies) states. A CREATE response ended 4 bytes short must give its record, and a later READ on its FileId must have no path. Then 520 successful CREATE responses, 104 at a time on connections of their own, end 96 bytes in, between their lookup and their FileId. Each must free the slot that its request parked, so the model checks the path of every CREATE record exactly, and two CREATE, READ and CLOSE exchanges follow.
+
+The slots run then ends with 15 flow ends that drop a waiting element behind two copies on its engine. Cut READ requests hold every slot of the other engines, a cut header holds a header store so that the second copy takes no deferred window, and the rest of a cut request on another engine follows 0 to 4 cycles after the flow end to compete for the lanes. Each case is sent once with the drop and once with an empty segment in its place, and both records must take the same cycles in the two.
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.

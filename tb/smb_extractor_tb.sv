@@ -539,12 +539,19 @@ module smb_extractor_tb;
     longint start_cycle;
     longint paced_before;
     real figure;
+
+    // Draw sizes from 1 to 9,000 bytes at no more than the port's segment rate
+    generator.segment_least = 1;
+    generator.short_percent = 30;
+    generator.mss_percent = 30;
+    generator.jumbo_percent = 10;
+    generator.segment_interval = LINE_SEGMENT_INTERVAL;
     generator.run();
     note($sformatf("%0d connections, %0d segments, %0d messages, %0d beats planned, %0d spacers, header spacing %0d cycles",
                    generator.connections, generator.segments, generator.messages, generator.beat, generator.spacers,
                    header_spacing));
-    note($sformatf("segment bytes by 1,000:%s, %0d sent short of their drawn size", generator.size_histogram(),
-                   generator.short_segments));
+    note($sformatf("segment bytes:%s, %0d sent short of their drawn size, %0d idle cycles for the segment rate",
+                   generator.size_histogram(), generator.short_segments, generator.rate_cycles));
     u_writer.ready_percent = 97;
     measuring = 1;
     start_cycle = cycle;
@@ -1342,6 +1349,97 @@ module smb_extractor_tb;
 
     note("READ responses cut inside their copies, then their flows end");
     test_dropped_responses();
+
+    note("flow ends that drop a waiting element behind two copies on its engine");
+    drop_behind_copies(420);
+  endtask
+
+  // A flow end drops a waiting element on an engine whose channel is still copying two READ responses,
+  // so the drop job queues behind both copies and must not delay their records. Every slot of the other
+  // engines holds a cut request, a cut header keeps the second response off a deferred window, and the
+  // rest of one cut request competes for the lanes from 0 to 4 cycles later. Each case runs once with the
+  // drop and once with an empty segment of an idle flow in its place, and the records must take the same
+  // cycles.
+  task automatic drop_behind_copies(int first_connection);
+    int holder_bytes = 60;
+    int client = 2 * (first_connection + slots);
+    int server = client + 1;
+    int header_flow = client + 2;
+    int idle_flow = client + 4;
+    int pause_flow = client + 6;
+    bit [63:0] id = 64'hD000;
+    int cases = 0;
+
+    send_markers(first_connection + slots, 1, 0);
+    for (int delay = 0; delay <= 4; delay++) begin
+      for (int turn = 0; turn < engines; turn++) begin
+        int latency[2][2];
+        for (int drop = 0; drop < 2; drop++) begin
+          byte_queue holders[$];
+          byte_queue header;
+          byte_queue data;
+          segment finish;
+          segment pause;
+
+          // Hold every slot. Holders take the engines in turn from one past the engine of the last pass, so
+          // class 0 lands on the next engine and the last class on the same engine again.
+          int freed = drop ? engines - 1 : 0;
+          int victim = freed + slots - engines;
+          int rest = (freed + 1) % engines;
+          for (int h = 0; h < slots; h++) begin
+            segment head = new(2 * (first_connection + h), 1, 0);
+            holders.push_back(single(read_request(id + 64'h10 + 64'(h), random_file_id(), 512, 0, 296)));
+            for (int i = 0; i < holder_bytes; i++) head.data.push_back(holders[h][i]);
+            send(head);
+          end
+          header = single(read_request(id + 64'hF, random_file_id(), 512, 0, 124));
+          send_cut(header_flow, header, 14);
+          wait_sent();
+          core_cycles(40);
+
+          // Free all slots of one engine but the victim's
+          for (int h = freed; h < victim; h += engines) end_holder(2 * (first_connection + h), holders[h], holder_bytes, 0);
+          settle();
+
+          // Two responses in one segment, then the drop and the competing rest
+          send_bytes(client, single(read_request(id, random_file_id(), 4096, 0, 124)));
+          send_bytes(client, single(read_request(id + 1, random_file_id(), 4096, 0, 124)));
+          ripen();
+          data = single(simple_response(COMMAND_READ, id, 428));
+          append(data, single(simple_response(COMMAND_READ, id + 1, 124)));
+          send_bytes(server, data);
+          if (drop) begin
+            end_holder(2 * (first_connection + victim), holders[victim], holder_bytes, 0);
+          end else begin
+            finish = new(idle_flow, 0, 1);
+            send(finish);
+          end
+          pause = new(pause_flow, 0, 0);
+          pause.gap_before = delay;
+          send(pause);
+          send_rest(2 * (first_connection + rest), holders[rest], holder_bytes);
+          settle();
+          latency[drop][0] = record_latency(server, id);
+          latency[drop][1] = record_latency(server, id + 1);
+
+          // End every flow still holding a slot or a header store
+          for (int h = 0; h < slots; h++) begin
+            if ((h % engines == freed && h < victim) || (drop && h == victim) || h == rest) continue;
+            end_holder(2 * (first_connection + h), holders[h], holder_bytes, 0);
+          end
+          finish = new(header_flow, 0, 1);
+          send(finish);
+          settle();
+          id += 64'h20;
+        end
+        if (latency[1] != latency[0])
+          fail($sformatf("a drop behind two copies moved their records from %0d and %0d to %0d and %0d cycles (rest %0d cycles later, case %0d)",
+                         latency[0][0], latency[0][1], latency[1][0], latency[1][1], delay, cases));
+        cases++;
+      end
+    end
+    note($sformatf("%0d cases of a drop behind two copies compared", cases));
+    check_counters();
   endtask
 
   // Compounds in one segment and split across segments
@@ -1686,6 +1784,147 @@ module smb_extractor_tb;
     note($sformatf("%s: %0d stall cycles", label, stall_cycles_sized - stalls_before));
   endtask
 
+  // A 400GbE port carries at most one segment every 2.37 core cycles (the 84 byte times of the
+  // shortest frame), counted here in hundredths of a cycle
+  localparam int SEGMENT_PERIOD_HUNDREDTHS = 237;
+
+  // Short segments are drawn from below the first header spacing as often as from the whole range
+  localparam int SEGMENT_SHORT_MOST = 383;
+
+  bit ready_watch = 0;
+  longint ready_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (ready_watch && s_axis_tready !== 1'b1) ready_low_cycles++;
+  end
+
+  function automatic int any_segment_bytes();
+    return $urandom_range(1) ? $urandom_range(SEGMENT_SHORT_MOST, 1) : $urandom_range(SEGMENT_MOST, 1);
+  endfunction
+
+  // READ, WRITE and CLOSE requests in turn, or their responses, each message_bytes long
+  function automatic byte_queue mixed_stream(bit response, bit [63:0] first_id, int count, int message_bytes);
+    byte_queue data;
+    for (int i = 0; i < count; i++) begin
+      bit [63:0] id = first_id + 64'(i);
+      int command = i % 3 == 0 ? COMMAND_READ : (i % 3 == 1 ? COMMAND_WRITE : COMMAND_CLOSE);
+      if (response) append(data, single(simple_response(command, id, message_bytes - 4)));
+      else if (command == COMMAND_READ) append(data, single(read_request(id, random_file_id(), 4096, 64'(8192) * i, message_bytes - 4)));
+      else if (command == COMMAND_WRITE) append(data, single(write_request(id, random_file_id(), 8, 64'(512) * i, message_bytes - 4)));
+      else append(data, single(close_request(id, random_file_id(), message_bytes - 4)));
+    end
+    return data;
+  endfunction
+
+  // Queue the streams as segments of the flows in turn, each of at most size bytes, or with size 0
+  // of random size. A segment starts no sooner than the port's segment bound allows after the one
+  // before, and later where its first element start would come within the header spacing.
+  function automatic void send_at_segment_rate(int flows[$], byte_queue streams[$], int size,
+                                               output int segments);
+    int position[$];
+    longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
+    longint free_at = 0;
+    longint last_header = -1000;
+    bit left = 1;
+    segments = 0;
+    foreach (flows[i]) position.push_back(0);
+    while (left) begin
+      left = 0;
+      foreach (flows[i]) begin
+        segment s;
+        header_finder finder = finders[flows[i]];
+        int bytes = size > 0 ? size : any_segment_bytes();
+        longint start;
+        if (position[i] >= streams[i].size()) continue;
+        s = new(flows[i], 0, 0);
+        for (int j = position[i]; j < position[i] + bytes && j < streams[i].size(); j++) s.data.push_back(streams[i][j]);
+        position[i] += s.data.size();
+        foreach (s.data[j]) begin
+          if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
+        end
+
+        // Place the segment after the one before, at the segment bound and the header spacing
+        line_time += SEGMENT_PERIOD_HUNDREDTHS;
+        start = (line_time + 99) / 100;
+        if (start < free_at) start = free_at;
+        if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
+          start = last_header + header_spacing - s.header_beats[0];
+        if (start > (line_time + 99) / 100) line_time = 100 * start;
+        if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
+        s.gap_before = int'(start - free_at);
+        free_at = start + s.beats();
+        u_driver.queue.push_back(s);
+        segments++;
+        left = 1;
+      end
+    end
+  endfunction
+
+  // Segments of one size at the port's segment bound, from two flows of requests and two of
+  // responses in all four context banks, or from two flows of responses in one bank. In four banks
+  // each flow opens with a keepalive a quarter message longer than the flow before, so that element
+  // starts are spread out. In one bank both flows start their elements together, and their cut
+  // headers take both header stores.
+  task automatic segment_rate_case(int size, bit one_bank, int connection, bit [63:0] first_id);
+    int message_bytes = (size == 0 || size > 64) ? 64 * header_spacing : (size > 6 ? 192 : 128);
+    int count = size == 0 ? 40 : (size == 1 ? 1 : (size <= 6 ? 2 : 6));
+    int flow_count = one_bank ? 2 : 4;
+    string sizes = size > 0 ? $sformatf("%0d-byte segments", size) : "segments of random size";
+    string banks = one_bank ? "one context bank" : "four context banks";
+    string label = {sizes, " in ", banks};
+    int flows[$];
+    byte_queue streams[$];
+    int answered[$];
+    int segments;
+    longint paced_before;
+    longint start_cycle;
+    longint skips_before = model.slot_skips;
+
+    // Send ahead the requests that the responses answer, in full-size segments
+    for (int k = 0; k < flow_count; k++) begin
+      int pair = one_bank ? connection + 2 * k : connection + k;
+      bit [63:0] id = first_id + 64'(64 * k);
+      byte_queue data;
+      if (!one_bank && k > 0) data = keepalive((k * message_bytes / 4) & ~7);
+      if (one_bank || k >= 2) begin
+        send_stream(2 * pair, mixed_stream(0, id, count, message_bytes));
+        append(data, mixed_stream(1, id, count, message_bytes));
+        flows.push_back(2 * pair + 1);
+      end else begin
+        append(data, mixed_stream(0, id, count, message_bytes));
+        flows.push_back(2 * pair);
+        answered.push_back(k);
+      end
+      streams.push_back(data);
+    end
+    ripen();
+
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    send_at_segment_rate(flows, streams, size, segments);
+    wait_sent();
+    ready_watch = 0;
+    check_unpaced(paced_before, label);
+    note($sformatf("%s: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", label, segments,
+                   cycle - start_cycle, ready_low_cycles));
+    if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of %s", ready_low_cycles, label));
+
+    // Answer the requests of the case
+    if (answered.size() > 0) begin
+      ripen();
+      foreach (answered[i]) begin
+        int k = answered[i];
+        send_stream(2 * (connection + k) + 1, mixed_stream(1, first_id + 64'(64 * k), count, message_bytes));
+      end
+    end
+    settle();
+    model.check_drained();
+    if (model.slot_skips != skips_before)
+      fail($sformatf("%0d elements skipped in %s", model.slot_skips - skips_before, label));
+  endtask
+
   // Bursts at the header rate and above it
   task automatic test_bursts();
     bit [127:0] file_ids[$];
@@ -1820,6 +2059,80 @@ module smb_extractor_tb;
       end
     end
     settle();
+
+    // Segments shorter than the header spacing, and of random size, at the port's segment bound
+    begin
+      int sizes[12] = '{1, 6, 63, 64, 65, 128, 191, 255, 256, 320, 383, 0};
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (sizes[i]) segment_rate_case(sizes[i], bank == 1, 200 + 8 * (12 * bank + i),
+                                             64'h4_0000 + 64'h400 * (12 * bank + i));
+      end
+    end
+
+    quiet_store_offsets(150, 151);
+    carry_lane_offset(152);
+  endtask
+
+  // READ requests or responses in one stream, each element starting at the given offset of its
+  // 384-byte segment for per_offset elements in turn. A keepalive of one segment leads, so that its
+  // header stays a header spacing ahead of the first element. The last element at an offset is longer
+  // by the step to the next one, so the stream runs on without a gap.
+  function automatic byte_queue offset_stream(int offsets[$], int per_offset, bit response, bit [63:0] first_id);
+    byte_queue data = keepalive(SEGMENT_LEAST + offsets[0] - 4);
+    bit [63:0] id = first_id;
+    foreach (offsets[k]) begin
+      for (int i = 0; i < per_offset; i++) begin
+        int bytes = SEGMENT_LEAST - 4;
+        if (i == per_offset - 1 && k + 1 < offsets.size()) bytes += offsets[k + 1] - offsets[k];
+        if (response) append(data, single(simple_response(COMMAND_READ, id, bytes)));
+        else append(data, single(read_request(id, 128'(id) << 32, 4096, 64'(id) << 12, bytes)));
+        id++;
+      end
+    end
+    return data;
+  endfunction
+
+  // Requests, then their responses, at the given element offsets in back-to-back 384-byte segments
+  task automatic offset_traffic(int connection, int offsets[$], int per_offset, bit [63:0] first_id, string label);
+    measure_stream(2 * connection, offset_stream(offsets, per_offset, 0, first_id), SEGMENT_LEAST,
+                   {"READ requests ", label});
+    ripen();
+    measure_stream(2 * connection + 1, offset_stream(offsets, per_offset, 1, first_id), SEGMENT_LEAST,
+                   {"READ responses ", label});
+    settle();
+  endtask
+
+  // A cut header held in a header store by a quiet flow, while other elements start one header
+  // spacing apart at unaligned offsets of their segments
+  task automatic quiet_store_offsets(int quiet_connection, int connection);
+    int ranges[4][2] = '{'{33, 63}, '{97, 151}, '{161, 191}, '{313, 319}};
+    int offsets[$];
+    byte_queue holder = single(create_request(64'h2_F000, "bursts\\quiet.txt"));
+    longint stalls_before = stall_cycles_sized;
+
+    foreach (ranges[r]) for (int offset = ranges[r][0]; offset <= ranges[r][1]; offset++) offsets.push_back(offset);
+    note($sformatf("a quiet flow holds a cut header, %0d element offsets from 33 to 319", offsets.size()));
+    send_markers(quiet_connection, 1, 0);
+    send_cut(2 * quiet_connection, holder, 4 + 12);
+    wait_sent();
+    offset_traffic(connection, offsets, 4, 64'h2_0000, "beside a held header store");
+    note($sformatf("%0d stall cycles beside the held header store", stall_cycles_sized - stalls_before));
+
+    // End the quiet flow's element, which must still pair
+    send_rest(2 * quiet_connection, holder, 4 + 12);
+    ripen();
+    send_bytes(2 * quiet_connection + 1, single(create_response(64'h2_F000, '0, STATUS_NOT_FOUND, 124)));
+    settle();
+  endtask
+
+  // Elements 344 bytes into their segments: a one-word job in the first segment, then a 14-word
+  // job from lane 0 of the next
+  task automatic carry_lane_offset(int connection);
+    int offsets[$] = '{344};
+    longint stalls_before = stall_cycles_sized;
+    note("300 requests and 300 responses at element offset 344");
+    offset_traffic(connection, offsets, 300, 64'h3_0000, "at offset 344");
+    note($sformatf("%0d stall cycles at offset 344", stall_cycles_sized - stalls_before));
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
@@ -2421,6 +2734,43 @@ module smb_extractor_tb;
     send_bytes(967, single(simple_response(COMMAND_READ, 64'hE200, 124)));
     settle();
     check_counters();
+
+    note("520 successful CREATE responses ended between their lookup and their FileId");
+    dropped_creates(300, 5, 104);
+  endtask
+
+  // Open a connection with a CREATE request, then end it with the first 96 bytes of a successful
+  // response. Every such response gives its parked path slot back, so with more of them than the
+  // path table has slots each later CREATE request must still find one and keep its path.
+  task automatic dropped_creates(int first_connection, int rounds, int per_round);
+    byte_queue response;
+    segment opening;
+    longint timeouts;
+    model.strict_parked = 1;
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < per_round; i++) begin
+        int connection = first_connection + i;
+        opening = new(2 * connection + 1, 1, 0);
+        send(opening);
+        send_bytes(2 * connection, single(create_request({48'hF0, 8'(r), 8'(connection) ^ 8'(i)},
+                                                         $sformatf("dropped\\r%0d\\c%0d.txt", r, i))), 1, 0, 4);
+      end
+      ripen();
+      timeouts = model.slot_timeouts + per_round;
+      for (int i = 0; i < per_round; i++) begin
+        int connection = first_connection + i;
+        response = single(create_response({48'hF0, 8'(r), 8'(connection) ^ 8'(i)}, random_file_id()));
+        send_cut(2 * connection + 1, response, 4 + 96, 1);
+      end
+      settle();
+      note($sformatf("round %0d: %0d CREATE responses dropped after byte 96", r, per_round));
+      if (model.slot_timeouts != timeouts)
+        fail($sformatf("the model counts %0d timeouts, expected %0d", model.slot_timeouts, timeouts));
+      check_counters();
+    end
+    exchange(first_connection + per_round);
+    exchange(first_connection + per_round + 1);
+    model.strict_parked = 0;
   endtask
 
   // Test selection
@@ -2431,6 +2781,7 @@ module smb_extractor_tb;
     u_writer.model = model;
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "bursts") watchdog_ns = 80000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));
