@@ -407,6 +407,24 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      - 55,697
      - 129,871
+   * - `ninth_pass <ninth_pass.rst>`_, engine row 10 um lower, seeds 1, 2 and 3 (RTL with the path-slot release)
+     - global route; seed 1 detailed route
+     - -19.3, -17.9, -10.6 (global route)
+     -
+     -
+     - 0, 3 and 0
+     - 29 (seed 1)
+     -
+     -
+   * - `ninth_pass <ninth_pass.rst>`_, 11bcb1c, the merged RTL after release 1.1
+     - detailed route and the ECO
+     - +1.7 placed, +10.4 after the ECO
+     - 0
+     - 10.2 (flow)
+     - 1
+     - 0
+     -
+     - 131,554
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router

@@ -135,7 +135,41 @@ The select fans out to the multiplexers of every path-table bit, so the stage is
 register for the select beside the path-table group would halve the stage, at one more cycle of BIST read
 latency that the controller must count. This was not made in this pass.
 
+Layout of the merged RTL
+------------------------
+
+The work after release 1.1 was merged (11bcb1c) and laid out by the committed flow at global placement seed 1
+(``make routed-check``, 4 threads). Synthesis gives 131,554 cells (129,871 at release 1.1). The bench on the
+merge passes 15 of 16 runs in 20.1 s of simulation, with the workload at 64 bytes a cycle over 5,927 cycles,
+and only the bursts run's offset sweep failing (``s_axis_tready fell in 6 cycles of READ responses beside a held
+header store``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Merged RTL
+   * - Placed setup slack, TNS
+     - +5.2 ps, 0
+     - +1.7 ps, 0
+   * - Global-route overflow handed to detailed routing
+     - 0
+     - 1 track, at (314.1, 108.9) um
+   * - Router violations after routing and the ECO
+     - 0
+     - 0
+   * - Setup and hold after the ECO, func and bist
+     - +12.1 ps, +10.3 ps
+     - +10.4 ps, +10.2 ps
+
+The overflow lies in the channel under the north macro row again, between engine 1 and engine 2. A layout of the
+branch before the walker change gave 3 tracks there.
+
 What was not run
 ----------------
 
-No layout of the RTL after findings 20 to 22 was made, and none of the layouts above went through sign-off.
+None of the layouts above went through sign-off, gate-level simulation or equivalence, and the merged RTL was laid
+out at one placement draw only. Coverage and mutants were not measured on the merged RTL, because the bursts run
+fails. No fresh review of the changed plan was made, and the burst that the ingress ring absorbs above the
+segment rate is not derived.
