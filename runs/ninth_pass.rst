@@ -163,6 +163,12 @@ header store``).
      - +12.1 ps, +10.3 ps
      - +10.4 ps, +10.2 ps
 
+CI on a clean clone of 3fb6fe3 (the merge with its pending rows) with an empty HOME passed with exit code 0 in
+21 minutes. It built the same layout (setup +10.4 ps, hold +10.2 ps, 0 router violations, 1
+track of overflow, open under its pending row), proved the ECO's netlist EQUIVALENT to the RTL, flushed 16 chains
+of 1,856 to 1,857 flops, found no control output unknown after reset and 19.54% SLVT cells, and gave the bench,
+coverage and mutants as open under their pending rows.
+
 The overflow lies in the channel under the north macro row again, between engine 1 and engine 2. A layout of the
 branch before the walker change gave 3 tracks there.
 
