@@ -1,6 +1,8 @@
 // smb_extractor testbench
 
-module smb_extractor_tb;
+module smb_extractor_tb #(
+  parameter int ENGINES = 3
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -76,7 +78,9 @@ module smb_extractor_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  smb_extractor dut (
+  smb_extractor #(
+    .ENGINES(ENGINES)
+  ) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .s_axis_tdata  (s_axis_tdata),

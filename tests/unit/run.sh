@@ -55,5 +55,35 @@ list=tests/unit/pairing/pairing.f run_bench pairing_tb pairing_tb
 list=tests/unit/front/front.f run_bench front_tb front_tb
 list=tests/unit/front/front.f plusargs=+only=long run_bench front_tb front_tb_engines3 -GENGINES=3
 
+# Whole block at the most engines, built once and run once per test
+run_chip() {
+  local dir=$build/chip_engines10
+  mkdir -p "$dir"
+  echo "unit: building chip_engines10"
+  if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module smb_extractor_tb -GENGINES=10 \
+      --timescale 1ns/1ps -f tests/unit/chip/chip.f > "$dir/build.log" 2>&1; then
+    echo "unit: chip_engines10 did not build, see $dir/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  local args
+  for args in "$@"; do
+    local label=chip_engines10_${args//[^a-z0-9]/_}
+    echo "unit: running $label"
+    # shellcheck disable=SC2086
+    "$dir/Vsmb_extractor_tb" +verilator+rand+reset+2 $args > "$build/$label.log" 2>&1
+    if grep -q '^BENCH PASS' "$build/$label.log" && ! grep -q 'BENCH FAIL' "$build/$label.log"; then
+      echo "unit: $label passed"
+      passed=$((passed + 1))
+    else
+      grep -E "ERROR|FAIL" "$build/$label.log" | head -5
+      echo "unit: $label failed, see $build/$label.log"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+run_chip "+test=paths"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
