@@ -59,9 +59,17 @@ list=tests/unit/front/front.f plusargs=+only=long run_bench front_tb front_tb_en
 run_chip() {
   local dir=$build/chip_engines10
   mkdir -p "$dir"
+
+  # List the bench, the RTL and the models as the design description gives them
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"] + d["files"]))' \
+      > "$dir/chip.f"
+  ls models/*.v >> "$dir/chip.f"
+  grep '^-v' tests/unit/pairing/pairing.f >> "$dir/chip.f"
   echo "unit: building chip_engines10"
+  # Split the bench's long tasks and compile at -O1, since one unsplit file takes over half an hour at -O2
   if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module smb_extractor_tb -GENGINES=10 \
-      --timescale 1ns/1ps -f tests/unit/chip/chip.f > "$dir/build.log" 2>&1; then
+      --timescale 1ns/1ps --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      -f "$dir/chip.f" > "$dir/build.log" 2>&1; then
     echo "unit: chip_engines10 did not build, see $dir/build.log"
     failed=$((failed + 1))
     return
