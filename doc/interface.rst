@@ -153,16 +153,16 @@ The first four bytes of a type 0x00 message decide what it is:
 
 A type 0x00 message of fewer than 64 bytes, including one of length 0, cannot hold an SMB2 header and is counted in ``FRAMING_ERRORS`` whatever its first bytes are. Note that a flow that resumes in the middle of a message after a core reset or BIST (section Resets) often meets zero bytes, which read as a run of such length-0 messages, each counted.
 
-An SMB2 message whose NextCommand (header bytes 20 to 23) is not zero is followed by the next element of its compound at that offset from its own start. A NextCommand that is below 64, not a multiple of 8, or reaches past the NetBIOS message is a framing error: the rest of the NetBIOS message is skipped and counted. The last element ends with its NetBIOS message.
+An SMB2 message whose NextCommand (header bytes 20 to 23) is not zero is followed by the next element of its compound at that offset from its own start. A NextCommand that is below 64, not a multiple of 8, or points at or past the end of the NetBIOS message is a framing error and is counted in ``FRAMING_ERRORS``. The element that carries it is skipped with the rest of the NetBIOS message, is not counted in ``MESSAGE_COUNT`` and is not decoded, so a response is not paired. The last element ends with its NetBIOS message. A later element of a compound is checked like the first. One of fewer than 64 bytes is counted in ``FRAMING_ERRORS`` whatever its first bytes are, one that begins with ``FD 'S' 'M' 'B'`` or ``FC 'S' 'M' 'B'`` in ``TRANSFORM_COUNT``, and one that begins with anything else but ``FE 'S' 'M' 'B'`` in ``FRAMING_ERRORS``. In each case the rest of the NetBIOS message is skipped, that element is not counted in ``MESSAGE_COUNT``, and the elements before it are counted and decoded as usual.
 
-Every SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command is CREATE (5), CLOSE (6), READ (8) or WRITE (9) are decoded. Others are counted only.
+Every other SMB2 element is counted in ``MESSAGE_COUNT``. The elements whose Command is CREATE (5), CLOSE (6), READ (8) or WRITE (9) are decoded. Others are counted only.
 
 Slots and copies
 ----------------
 
 A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or once it has waited at least ``SLOT_AGE`` x 1,024 core cycles and at most twice that. The slot is then counted in ``SLOT_TIMEOUTS`` and its element is dropped, with the outcome given below. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
 
-A segment may also end before byte 24 of an element, where NextCommand ends. The element then takes its slot only when those 24 bytes are in, and the bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free. A header store is freed at the flow's ``flow_end`` segment or by age like a slot, but is not counted. After a release by age, when the flow's next segment brings the rest of those 24 bytes, the block skips the element, because its header bytes are gone, frames what follows from its NextCommand or the NetBIOS length, and counts the element in ``MESSAGE_COUNT`` and, where its Command is one that is decoded, in ``SLOT_SKIPS``.
+A segment may also end before byte 24 of an element, where NextCommand ends. The element then takes its slot only when those 24 bytes are in, and the bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free. A header store is freed at the flow's ``flow_end`` segment or by age like a slot, but is not counted. A ``flow_start`` segment releases what the flow's previous connection left waiting, as a ``flow_end`` segment does. After a release by age, when the flow's next segment brings the rest of those 24 bytes, the block skips the element, because its header bytes are gone, frames what follows from its NextCommand or the NetBIOS length, and counts the element in ``MESSAGE_COUNT`` and, where its Command is one that is decoded, in ``SLOT_SKIPS``.
 
 Each part of the decode waits only for the bytes that it reads. A response is looked up in the pending table as soon as its first 32 bytes are in its slot, because every field of the lookup (Status, Command, Flags and MessageId) lies there, and the pairing latency of 19 cycles could not be met if the lookup waited for the rest of the copy. Requests, and the FileId of a CREATE response, are decoded only when the whole copy is in, even where their fields end earlier (at byte 95 of a READ or WRITE request, at byte 143 of a CREATE response). When a waiting element is dropped, what you see therefore depends on how many of its bytes arrived:
 
@@ -213,7 +213,7 @@ Offsets are from the start of the SMB2 header, little-endian. Flags bit 0 (SERVE
    * - CLOSE request
      - FileId 72:87
 
-The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less any part that lies beyond byte 255 of the element. The path table keeps no length, so the record's path length counts the bytes up to and including the last UTF-16 code unit that is not zero. It is always even, and a name that ends in zero code units is reported shorter than its NameLength. A FileId of all ones in a related request stands for the FileId of the compound's CREATE.
+The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less any part that lies beyond the element's end or its byte 255. The path table keeps no length, so the record's path length counts the bytes up to and including the last UTF-16 code unit that is not zero. It is always even, and a name that ends in zero code units is reported shorter than its NameLength. A FileId of all ones in a related request stands for the FileId of the compound's CREATE.
 
 Pairing
 -------
@@ -222,7 +222,7 @@ A request is entered into the pending table under the key (connection, generatio
 
 Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one finds a parked slot whenever the table has a free one, and one that follows closer can go without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
 
-A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
+A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 
 A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port. A response that arrives earlier may not pair. Real request-to-response times are many microseconds, so this bound never binds in use.
 
@@ -243,7 +243,7 @@ First beat:
    * - 254:253
      - Command: 0 CREATE, 1 CLOSE, 2 READ, 3 WRITE
    * - 252
-     - Path valid: the path bytes hold the request's path
+     - Path valid: the path bytes hold the request's path. A path of length 0 (NameLength 0, or a name of zero code units) gives Path valid 0.
    * - 251
      - Path lost: the request had a slot, but it was taken again before the response
    * - 250
@@ -279,7 +279,7 @@ Second beat:
      - Path bytes 17 to 47, byte *17+i* in bits ``8i+7:8i``
      - FileId in 247:120, request Length in 119:96 (0xFFFFFF for 16 MiB or more), request Offset[45:0] in 95:50, 0 in 49:0
 
-Path bytes beyond the path length are 0. For CREATE and CLOSE the Length and Offset fields are 0. The FileId field is the one that the request named, or all zeros where none is known.
+Path bytes beyond the path length are 0. For CREATE and CLOSE the Length and Offset fields are 0. The FileId field is the one that the request named, or all zeros where none is known. With Path lost set, it is 0.
 
 The record writer drops a second beat that has no first beat before it, because a core reset can cut a record between its beats.
 
@@ -325,7 +325,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. A beat that holds more than one header start takes one extra cycle for each further header, and the ingress buffer absorbs that.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
 
 Latency
 -------
@@ -348,7 +348,7 @@ Resets
      - What it does
    * - ``core_rst_n``
      - 7 ``core_clk`` cycles, and 4 ``fabric_clk`` cycles when a register access is in flight
-     - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register while the core is in reset or sweeping ends with an ERROR response. Fabric registers keep working.
+     - Clears every core register, the path table's flags and all counters. Every flow's framing state is cleared, so a flow that goes on in the middle of a message is framed from the next byte that arrives, which usually gives framing errors until its next ``flow_start``. After release the block sweeps the flow-context and pending tables for 256 cycles with ``s_axis_tready`` low. An AHB access to a core register ends with an ERROR response while ``STATUS`` bit 0 reads 1. That bit falls through a two-flop synchronizer at most 3 ``fabric_clk`` cycles after the sweep ends, so wait for it to read 0 before the first core register access. Fabric registers keep working.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - Clears the AHB slave and the fabric registers. A core register access in flight is abandoned and its result discarded. The core keeps running. The slave takes a transfer in the first cycle after the reset ends.
@@ -358,7 +358,7 @@ Both resets may be asserted together, in any order and at any time. Neither rese
 AHB registers
 -------------
 
-Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or an address that is not listed, ends with an ERROR response. ``hburst`` and ``hprot`` are ignored. Registers marked *core* sit in the core domain and are reached through a request/acknowledge handshake, so an access to them takes wait states (at most 16 ``fabric_clk`` cycles). Fabric registers answer with no wait state.
+Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or an address that is not listed, ends with an ERROR response. ``hburst`` and ``hprot`` are ignored. Registers marked *core* sit in the core domain and are reached through a request/acknowledge handshake, so an access to them takes wait states (at most 16 ``fabric_clk`` cycles). Fabric registers answer with no wait state. A write to a read-only register is ignored, and a read of ``COUNTER_CLEAR`` or ``BIST_CONTROL`` returns 0, both with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RW
      - 0x0000_0001
-     - Bit 0 port enable (0 holds ``s_axis_tready`` low), bits 15:8 ``SLOT_AGE`` (0 means never)
+     - Bit 0 port enable (0 holds ``s_axis_tready`` low), bits 15:8 ``SLOT_AGE`` (0 means never). Other bits read as 0.
    * - 0x0014
      - ``COUNTER_CLEAR``
      - core
@@ -440,7 +440,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RO
      - 0
-     - Slots released at flow end or by age before their copy was complete, whether or not a record was sent
+     - Slots released at flow start or flow end, by age or by BIST before their copy was complete, whether or not a record was sent
    * - 0x0038
      - ``PENDING_EVICTIONS``
      - core
@@ -464,7 +464,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RO
      - 0
-     - Worst cycles from a segment's first beat to its first element leaving the dispatcher, cleared by ``COUNTER_CLEAR``
+     - Worst cycles from a segment's first beat to its first element leaving the dispatcher, cleared by ``COUNTER_CLEAR``. A segment is measured only when the first SMB2 header that the dispatcher completes in it starts in its first beat and takes a message slot, so a segment that only continues a cut element is not measured.
    * - 0x0100
      - ``BIST_CONTROL``
      - core
@@ -503,7 +503,7 @@ A write to a core register (``CONTROL``, ``COUNTER_CLEAR`` or ``BIST_CONTROL``) 
 Memory BIST
 -----------
 
-A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. The whole run takes under 20,000 core cycles from the start write to the done bit.
+A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. Record beats that have not been offered when BIST starts are dropped, so a record can lose its second beat. The whole run takes under 20,000 core cycles from the start write to the done bit.
 
 .. list-table:: BIST macro map
    :header-rows: 1
