@@ -1,8 +1,6 @@
 // smb_extractor testbench
 
-module smb_extractor_tb #(
-  parameter int ENGINES = 3
-);
+module smb_extractor_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -78,9 +76,7 @@ module smb_extractor_tb #(
 
   assign ahb_hready = ahb_hreadyout;
 
-  smb_extractor #(
-    .ENGINES(ENGINES)
-  ) dut (
+  smb_extractor dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .s_axis_tdata  (s_axis_tdata),

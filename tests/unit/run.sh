@@ -60,14 +60,22 @@ run_chip() {
   local dir=$build/chip_engines10
   mkdir -p "$dir"
 
+  # Copy the bench with a ten-engine block, since the bench itself sets no parameter of the block
+  sed 's/^  smb_extractor dut (/  smb_extractor #(.ENGINES(10)) dut (/' tb/smb_extractor_tb.sv > "$dir/smb_extractor_tb.sv"
+  if ! grep -q 'ENGINES(10)' "$dir/smb_extractor_tb.sv"; then
+    echo "unit: the bench copy has no ten-engine block"
+    failed=$((failed + 1))
+    return
+  fi
+
   # List the bench, the RTL and the models as the design description gives them
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"] + d["files"]))' \
-      > "$dir/chip.f"
+      | sed "s#^tb/smb_extractor_tb.sv\$#$dir/smb_extractor_tb.sv#" > "$dir/chip.f"
   ls models/*.v >> "$dir/chip.f"
   grep '^-v' tests/unit/pairing/pairing.f >> "$dir/chip.f"
   echo "unit: building chip_engines10"
   # Split the bench's long tasks and compile at -O1, since one unsplit file takes over half an hour at -O2
-  if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module smb_extractor_tb -GENGINES=10 \
+  if ! verilator --binary --timing -j 4 -Wno-fatal --Mdir "$dir" --top-module smb_extractor_tb \
       --timescale 1ns/1ps --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
       -f "$dir/chip.f" > "$dir/build.log" 2>&1; then
     echo "unit: chip_engines10 did not build, see $dir/build.log"
