@@ -1628,11 +1628,218 @@ module smb_extractor_tb #(
     check_counters();
   endtask
 
+  // Commands under record back-pressure
+  // With rec_ready low the egress fills, and every lookup then waits for record space. The requests, CREATE
+  // paths, FileIds and lookups of elements that arrive meanwhile must still take effect in arrival order
+  // once rec_ready rises, on whichever engines they land.
+  string order_case = "";
+  int order_fillers = 34;
+  int order_variants = 6;
+  bit [127:0] filler_file_ids[8];
+
+  function automatic bit order_case_runs(string name);
+    return order_case == "" || order_case == name;
+  endfunction
+
+  // Enter READ requests whose responses fill the record port later
+  // Eight FileIds in sets of their own keep the fillers from taking the path slots of the case.
+  task automatic enter_fillers(int connection, bit [63:0] first_id, int count);
+    byte_queue data;
+    send_markers(connection, 1, 0);
+    for (int i = 0; i < count; i++)
+      append(data, single(read_request(first_id + 64'(i), filler_file_ids[i % 8], 512, 64'(i) << 12, 124)));
+    send_stream(2 * connection, data, 1408);
+    ripen();
+  endtask
+
+  // Send the filler responses one segment each, so that their lookups spread over the engines
+  function automatic void send_fillers(int connection, bit [63:0] first_id, int count);
+    for (int i = 0; i < count; i++)
+      send_bytes(2 * connection + 1, single(simple_response(COMMAND_READ, first_id + 64'(i), 124)), 0, 0, 1);
+  endfunction
+
+  // Let the held records go and wait for every record that the model expects
+  task automatic release_records(int held_cycles);
+    core_cycles(held_cycles);
+    u_writer.hold_low = 0;
+    settle(100, 3000);
+  endtask
+
+  // Count the records of a case that came out without the path that the model gave them
+  function automatic void check_paths_kept(int degraded_before, string what);
+    if (model.degraded != degraded_before)
+      fail($sformatf("%s: %0d records reported no path or a lost path where the model kept it", what,
+                     model.degraded - degraded_before));
+  endfunction
+
+  // READ requests of one connection, each followed 80 cycles later by its response, amid a long run of held records
+  task automatic requests_behind_held_records();
+    bit [127:0] file_ids[8];
+    logic [31:0] unpaired_before;
+    logic [31:0] unpaired_after;
+    int degraded_before = model.degraded;
+
+    note("80 READ responses with rec_ready low for 6,000 cycles, 20 requests and responses of another connection among them");
+    foreach (file_ids[i]) file_ids[i] = file_id_in_set(8 + i);
+    send_markers(180, 1, 0);
+    send_markers(181, 1, 0);
+    for (int i = 0; i < 80; i++)
+      send_bytes(360, single(read_request(64'h5000 + 64'(i), file_ids[i % 8], 4096, 64'(i) << 12, 124)), 0, 0, 3);
+    wait_sent();
+    core_cycles(150);
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired_before);
+
+    u_writer.hold_low = 1;
+    for (int i = 0; i < 80; i++) begin
+      send_bytes(361, single(simple_response(COMMAND_READ, 64'h5000 + 64'(i), 124)), 0, 0, 1);
+      if (i % 4 == 3) begin
+        bit [63:0] id = 64'h6000 + 64'(i / 4);
+        send_bytes(362, single(read_request(id, file_ids[i % 8], 8192, 64'(i) << 16, 124)));
+        send_bytes(363, single(simple_response(COMMAND_READ, id, 124)), 0, 0, 80);
+      end
+    end
+    release_records(6000);
+
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired_after);
+    note($sformatf("%0d of the 20 responses of connection 181 found no request", unpaired_after - unpaired_before));
+    if (unpaired_after != unpaired_before)
+      fail($sformatf("%0d responses of connection 181 found no request after rec_ready was held low",
+                     unpaired_after - unpaired_before));
+    check_paths_kept(degraded_before, "READs amid held records");
+    model.check_drained();
+    check_counters();
+  endtask
+
+  // A compound CREATE, related WRITE and related CLOSE entered while lookups wait for record space, their
+  // responses behind them. The WRITE's record must carry the CREATE's path, never the slot's earlier bytes.
+  task automatic compound_behind_held_records(int connection, int extra);
+    int client = 2 * connection;
+    bit [63:0] filler_id = 64'h7000 + 64'(extra) * 64'h100;
+    bit [63:0] id = 64'h7080 + 64'(extra) * 64'h100;
+    int fillers = order_fillers + extra;
+    smb_element elements[$];
+    int degraded_before;
+
+    note($sformatf("compound behind %0d held READ responses", fillers));
+    enter_fillers(connection, filler_id, fillers);
+    send_markers(connection + 1, 1, 0);
+    degraded_before = model.degraded;
+    u_writer.hold_low = 1;
+    send_fillers(connection, filler_id, fillers);
+
+    elements.push_back(create_request(id, "dir\\ab"));
+    elements.push_back(write_request(id + 1, FILE_ID_COMPOUND, 64, 64'h2000));
+    elements[1].related = 1;
+    elements.push_back(close_request(id + 2, FILE_ID_COMPOUND, 124));
+    elements[2].related = 1;
+    send_bytes(client + 2, message(elements));
+
+    elements.delete();
+    elements.push_back(create_response(id, file_id_in_set(120 + extra)));
+    elements.push_back(simple_response(COMMAND_WRITE, id + 1, 124));
+    elements[1].related = 1;
+    elements.push_back(simple_response(COMMAND_CLOSE, id + 2, 124));
+    elements[2].related = 1;
+    send_bytes(client + 3, message(elements), 0, 0, 150);
+
+    model.strict_parked = 1;
+    release_records(600);
+    model.strict_parked = 0;
+    check_paths_kept(degraded_before, $sformatf("compound behind %0d held READ responses", fillers));
+    model.check_drained();
+  endtask
+
+  // Interim and final responses of 20 READs amid a long run of held records, with requests of a third flow among
+  // them. Each final response must carry Interim seen, and no interim response may go unpaired.
+  task automatic interims_behind_held_records();
+    byte_queue data;
+    int degraded_before = model.degraded;
+
+    note("80 READ responses with rec_ready low for 3,000 cycles, 20 interim and final responses among them");
+    send_markers(174, 1, 0);
+    send_markers(175, 1, 0);
+    send_markers(176, 1, 0);
+    for (int i = 0; i < 80; i++)
+      append(data, single(read_request(64'hA000 + 64'(i), filler_file_ids[i % 8], 4096, 64'(i) << 12, 124)));
+    send_stream(348, data, 1408);
+    data.delete();
+    for (int i = 0; i < 20; i++)
+      append(data, single(read_request(64'hA100 + 64'(i), filler_file_ids[i % 8], 65536, 64'(i) << 16, 124)));
+    send_stream(350, data, 1408);
+    ripen();
+
+    u_writer.hold_low = 1;
+    for (int i = 0; i < 80; i++) begin
+      send_bytes(349, single(simple_response(COMMAND_READ, 64'hA000 + 64'(i), 124)), 0, 0, 1);
+      if (i % 4 == 3) begin
+        bit [63:0] id = 64'hA100 + 64'(i / 4);
+        send_bytes(352, single(read_request(64'hA200 + 64'(i / 4), filler_file_ids[i % 8], 512, 0, 124)));
+        send_bytes(351, single(interim_response(COMMAND_READ, id, 64'hAA00 + 64'(i / 4))));
+        send_bytes(351, single(simple_response(COMMAND_READ, id, 124)), 0, 0, 80);
+      end
+    end
+    release_records(3000);
+    check_paths_kept(degraded_before, "interim responses amid held records");
+    model.check_drained();
+    check_counters();
+  endtask
+
+  // A READ sent after a successful CREATE response and its response, all behind held records: the READ must
+  // find the path
+  task automatic read_after_create_behind_held_records(int connection, int extra);
+    int client = 2 * connection + 2;
+    bit [63:0] filler_id = 64'h9000 + 64'(extra) * 64'h100;
+    bit [63:0] id = 64'h9080 + 64'(extra) * 64'h100;
+    bit [127:0] file_id = file_id_in_set(140 + extra);
+    int fillers = order_fillers + extra;
+    int degraded_before;
+
+    note($sformatf("READ after a CREATE response behind %0d held READ responses", fillers));
+    enter_fillers(connection, filler_id, fillers);
+    send_markers(connection + 1, 1, 0);
+    send_bytes(client, single(create_request(id, $sformatf("held\\create_%0d.txt", extra))));
+    ripen();
+    degraded_before = model.degraded;
+    u_writer.hold_low = 1;
+    send_fillers(connection, filler_id, fillers);
+    send_bytes(client + 1, single(create_response(id, file_id)));
+    send_bytes(client, single(read_request(id + 1, file_id, 4096, 0, 124)), 0, 0, 20);
+    send_bytes(client + 1, single(simple_response(COMMAND_READ, id + 1, 124)), 0, 0, 80);
+    release_records(600);
+    check_paths_kept(degraded_before, $sformatf("READ after a CREATE response behind %0d held READ responses", fillers));
+    model.check_drained();
+  endtask
+
+  // Run the cases, or only the one that +case names; returns 1 when a single case was asked for
+  task automatic order_under_back_pressure(output bit only_one);
+    foreach (filler_file_ids[i]) filler_file_ids[i] = file_id_in_set(16 + i);
+    void'($value$plusargs("case=%s", order_case));
+    void'($value$plusargs("order_fillers=%d", order_fillers));
+    void'($value$plusargs("order_variants=%d", order_variants));
+    only_one = order_case != "";
+    if (order_case_runs("held_requests")) requests_behind_held_records();
+    if (order_case_runs("held_compound")) begin
+      note("compound CREATE, WRITE and CLOSE behind held READ responses, 34 to 39 of them");
+      for (int extra = 0; extra < order_variants; extra++) compound_behind_held_records(184 + 4 * extra, extra);
+      check_counters();
+    end
+    if (order_case_runs("held_interim")) interims_behind_held_records();
+    if (order_case_runs("held_create")) begin
+      note("READ after a CREATE response behind held READ responses, 34 to 39 of them");
+      for (int extra = 0; extra < order_variants; extra++) read_after_create_behind_held_records(300 + 4 * extra, extra);
+      check_counters();
+    end
+  endtask
+
   // Path table: unknown FileIds, long paths, reverse order and more than 512 FileIds
   task automatic test_paths();
     bit [127:0] file_ids[$];
     byte_queue data;
     int valid;
+    bit only_one;
+
+    order_under_back_pressure(only_one);
+    if (only_one) return;
 
     note("READ on an unknown FileId");
     send_bytes(40, single(read_request(1, random_file_id(), 65536, 64'd1048576, 124)));
