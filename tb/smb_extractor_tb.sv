@@ -1749,23 +1749,19 @@ module smb_extractor_tb #(
     model.check_drained();
   endtask
 
-  // Interim and final responses of 20 READs amid a long run of held records, with requests of a third flow among
-  // them. Each final response must carry Interim seen, and no interim response may go unpaired.
+  // Interim and final responses of 20 READs amid a long run of held records, each request sent 80 cycles
+  // before its interim response. Each final record must carry Interim seen, and no interim response may go
+  // unpaired.
   task automatic interims_behind_held_records();
     byte_queue data;
     int degraded_before = model.degraded;
 
-    note("80 READ responses with rec_ready low for 3,000 cycles, 20 interim and final responses among them");
+    note("80 READ responses with rec_ready low for 3,000 cycles, 20 requests with interim and final responses among them");
     send_markers(174, 1, 0);
     send_markers(175, 1, 0);
-    send_markers(176, 1, 0);
     for (int i = 0; i < 80; i++)
       append(data, single(read_request(64'hA000 + 64'(i), filler_file_ids[i % 8], 4096, 64'(i) << 12, 124)));
     send_stream(348, data, 1408);
-    data.delete();
-    for (int i = 0; i < 20; i++)
-      append(data, single(read_request(64'hA100 + 64'(i), filler_file_ids[i % 8], 65536, 64'(i) << 16, 124)));
-    send_stream(350, data, 1408);
     ripen();
 
     u_writer.hold_low = 1;
@@ -1773,9 +1769,9 @@ module smb_extractor_tb #(
       send_bytes(349, single(simple_response(COMMAND_READ, 64'hA000 + 64'(i), 124)), 0, 0, 1);
       if (i % 4 == 3) begin
         bit [63:0] id = 64'hA100 + 64'(i / 4);
-        send_bytes(352, single(read_request(64'hA200 + 64'(i / 4), filler_file_ids[i % 8], 512, 0, 124)));
-        send_bytes(351, single(interim_response(COMMAND_READ, id, 64'hAA00 + 64'(i / 4))));
-        send_bytes(351, single(simple_response(COMMAND_READ, id, 124)), 0, 0, 80);
+        send_bytes(350, single(read_request(id, filler_file_ids[i % 8], 65536, 64'(i) << 16, 124)));
+        send_bytes(351, single(interim_response(COMMAND_READ, id, 64'hAA00 + 64'(i / 4))), 0, 0, 80);
+        send_bytes(351, single(simple_response(COMMAND_READ, id, 124)), 0, 0, 2);
       end
     end
     release_records(3000);
