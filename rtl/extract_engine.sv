@@ -36,12 +36,18 @@ module extract_engine #(
   output logic         release_valid,
   output logic [1:0]   release_slot,
 
+  // Arrival count from pairing
+  input  logic [8:0]   order_stamp,
+
   // Command link
   output logic         command_valid,
   input  logic         command_ready,
   output logic [2:0]   command_kind,
   output logic [5:0]   command_tag,
   output logic [255:0] command_data,
+  output logic [8:0]   command_stamp,
+  output logic         order_wait,
+  output logic [8:0]   order_wait_stamp,
 
   output logic         engine_idle,
 
@@ -122,7 +128,6 @@ module extract_engine #(
   // Decode queue
   logic         decode_push;
   logic         decode_pop;
-  logic         decode_empty;
   logic [1:0]   decode_head;
   logic         decode_skip;
   logic [3:0]   slot_failed;
@@ -189,6 +194,30 @@ module extract_engine #(
   logic [2:0]   queued_kind;
   logic [1:0]   queued_slot;
   logic [255:0] queued_data;
+
+  // Turns in arrival order
+  logic [8:0]   start_stamp [4];
+  logic [8:0]   slot_stamp [4];
+  logic         stamp_fresh;
+  logic [8:0]   copy_stamp;
+  logic [4:0]   slot_idle [4];
+  logic [3:0]   slot_repush;
+  logic [1:0]   slot_turns [4];
+  logic         turn_push_copy;
+  logic         turn_copy_decode;
+  logic         turn_push_start;
+  logic         turn_pop;
+  logic         turn_stale;
+  logic         turn_gone;
+  logic [2:0]   turn_entry [8];
+  logic [2:0]   turn_read;
+  logic [2:0]   turn_write;
+  logic [3:0]   turn_count;
+  logic         turn_empty;
+  logic         turn_decode;
+  logic [1:0]   turn_slot;
+  logic         lookup_turn;
+  logic         decode_turn;
 
   // Command register
   logic         command_free;
@@ -389,19 +418,10 @@ module extract_engine #(
     lookup_data[114] = slot_related[lookup_slot];
   end
 
-  // Order decodes by their last copy writes
-  engine_slot_queue u_decode_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (decode_push),
-    .push_slot (copy_slot),
-    .pop       (decode_pop),
-    .empty     (decode_empty),
-    .head_slot (decode_head)
-  );
-
+  // Decode the slot whose turn is next, once its copy is in
   assign decode_push = copy_decode;
-  assign decode_pop = ~decode_active & ~decode_empty;
+  assign decode_head = turn_slot;
+  assign decode_pop = ~decode_active & decode_turn & decode_waiting[turn_slot];
 
   // Prepare the first read of every slot
   // Each slot decides its own skip and first word, so that the queue head
@@ -676,11 +696,120 @@ module extract_engine #(
     end
   end
 
-  // Choose the next command: CREATE beats stay together, then lookups, decodes and releases
+  // Stamp each element with the arrival of its first bytes
+  // A turn pushed long after the start, for an element that was cut and
+  // resumed, takes the stamp of its own write instead, so that no stamp in
+  // the queue falls far behind the count.
+  assign stamp_fresh = ~copy_start_hit & ((order_stamp - start_stamp[copy_slot]) < 9'd64);
+  assign copy_stamp = stamp_fresh ? start_stamp[copy_slot] : order_stamp;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (start_valid && start_slot == 2'(k)) begin
+        start_stamp[k] <= order_stamp;
+        slot_stamp[k] <= order_stamp;
+      end else if (turn_push_copy && copy_slot == 2'(k)) begin
+        slot_stamp[k] <= copy_stamp;
+      end
+    end
+  end
+
+  // Count the cycles since each slot's last start or copy write
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if ((start_valid && start_slot == 2'(k)) || (copy_valid && copy_slot == 2'(k))) begin
+        slot_idle[k] <= 5'd0;
+      end else if (slot_idle[k] != 5'd31) begin
+        slot_idle[k] <= slot_idle[k] + 5'd1;
+      end
+    end
+  end
+
+  // Push turns in arrival order
+  // A request takes its turn at its start, so that a response that follows it
+  // on another engine waits while the request's bytes are still being copied.
+  // A lookup takes its turn at its header write and the FileId of a CREATE
+  // response at its last copy write, which can be the same write. The turns
+  // of a copy write go ahead of that of a start in the same cycle, whose
+  // element arrived later.
+  assign turn_copy_decode = copy_decode & (copy_response | slot_repush[copy_slot]);
+  assign turn_push_copy = lookup_push | turn_copy_decode;
+  assign turn_push_start = start_valid & ~start_response;
+  assign turn_empty = turn_count == 4'd0;
+  assign turn_decode = turn_entry[turn_read][2];
+  assign turn_slot = turn_entry[turn_read][1:0];
+
+  always_ff @(posedge clk) begin
+    if (lookup_push) begin
+      turn_entry[turn_write] <= {1'b0, copy_slot};
+    end
+    if (turn_copy_decode) begin
+      turn_entry[turn_write + 3'(lookup_push)] <= {1'b1, copy_slot};
+    end
+    if (turn_push_start) begin
+      turn_entry[turn_write + 3'(lookup_push) + 3'(turn_copy_decode)] <= {1'b1, start_slot};
+    end
+  end
+
+  // Drop the turn of a request that will not be decoded soon
+  // A request that was dropped gives up its turn. One whose copy stopped for
+  // 31 cycles waits for a later segment, so it gives up its turn and takes a
+  // new one at its last copy write, instead of holding back every later
+  // element until then.
+  assign turn_gone = ~slot_busy[turn_slot] | slot_dropped[turn_slot];
+  assign turn_stale = ~turn_empty & turn_decode & ~decode_waiting[turn_slot] & ~slot_done[turn_slot]
+                    & ~(decode_active & (decode_slot == turn_slot)) & (turn_gone | (slot_idle[turn_slot] == 5'd31));
+  assign turn_pop = lookup_pop | load_decode | (decode_pop & decode_skip) | turn_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_read <= 3'd0;
+      turn_write <= 3'd0;
+      turn_count <= 4'd0;
+    end else begin
+      turn_write <= turn_write + 3'(lookup_push) + 3'(turn_copy_decode) + 3'(turn_push_start);
+      turn_read <= turn_read + 3'(turn_pop);
+      turn_count <= turn_count + 4'(lookup_push) + 4'(turn_copy_decode) + 4'(turn_push_start) - 4'(turn_pop);
+    end
+  end
+
+  // Track the turns of each slot and the requests that gave theirs up
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_repush <= 4'd0;
+      for (int k = 0; k < 4; k++) begin
+        slot_turns[k] <= 2'd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        slot_turns[k] <= slot_turns[k] + 2'(lookup_push && copy_slot == 2'(k)) + 2'(turn_copy_decode && copy_slot == 2'(k))
+                       + 2'(turn_push_start && start_slot == 2'(k)) - 2'(turn_pop && turn_slot == 2'(k));
+        if (start_valid && start_slot == 2'(k)) begin
+          slot_repush[k] <= 1'b0;
+        end else if (turn_stale && !turn_gone && turn_slot == 2'(k)) begin
+          slot_repush[k] <= 1'b1;
+        end else if (turn_copy_decode && copy_slot == 2'(k)) begin
+          slot_repush[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lookup_turn = turn_empty | ~turn_decode;
+  assign decode_turn = ~turn_empty & turn_decode;
+
+  // Tell pairing the stamp of the next turn
+  // A request may still be copied or decoded, and any command takes two
+  // cycles to reach pairing's input register, so pairing keeps the turn's
+  // place among the held commands meanwhile.
+  assign order_wait = ~turn_empty;
+  assign order_wait_stamp = slot_stamp[turn_slot];
+
+  // Choose the next command: CREATE beats stay together, then lookups and decodes in turn, then releases
   assign command_free = ~command_valid | command_ready;
   assign load_continue = command_free & decode_ready & decode_create & (decode_beat != 2'd0);
-  assign load_lookup = command_free & ~load_continue & lookup_available;
-  assign load_decode = command_free & ~load_continue & ~lookup_available & decode_ready;
+  assign load_lookup = command_free & ~load_continue & lookup_available & lookup_turn;
+  assign load_decode = command_free & ~load_continue & decode_ready & decode_turn;
   assign load_release = command_free & ~load_continue & ~lookup_available & ~decode_ready & (|path_waiting);
   assign command_load = load_continue | load_lookup | load_decode | load_release;
   assign command_valid_next = command_load | (command_valid & ~command_ready);
@@ -717,6 +846,18 @@ module extract_engine #(
     end
   end
 
+  // Stamp the command with the arrival of its element
+  // A release takes the current count, because no later command reads it.
+  always_ff @(posedge command_clk) begin
+    if (load_lookup) begin
+      command_stamp <= lookup_empty ? copy_stamp : slot_stamp[lookup_head];
+    end else if (load_release) begin
+      command_stamp <= order_stamp;
+    end else begin
+      command_stamp <= slot_stamp[decode_slot];
+    end
+  end
+
   // Free a slot once nothing of it is left to send
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -725,6 +866,7 @@ module extract_engine #(
                          & ~lookup_waiting[k]
                          & ~decode_waiting[k]
                          & ~path_waiting[k]
+                         & (slot_turns[k] == 2'd0)
                          & ~(decode_active & (decode_slot == 2'(k)))
                          & ~(command_valid & ~command_ready & (command_tag[1:0] == 2'(k)));
     end
@@ -802,7 +944,7 @@ module extract_engine #(
   // A slot that waits for the rest of a cut element is not work here: its copy
   // resumes only through the front end, which BIST holds, and the table sweep
   // after the march drops it.
-  assign engine_work = (|(slot_busy & (slot_done | slot_dropped))) | (|lookup_waiting) | (|decode_waiting) | (|path_waiting)
+  assign engine_work = (|(slot_busy & (slot_done | slot_dropped))) | (|lookup_waiting) | (|decode_waiting) | (|path_waiting) | ~turn_empty
                      | decode_active | read_active | return1_valid | return2_valid | command_valid
                      | start_valid | copy_valid | drop_valid | release_valid;
 

@@ -12,6 +12,12 @@ module pairing_arbiter #(
   input  logic [2:0]         command_kind [ENGINES],
   input  logic [5:0]         command_tag [ENGINES],
   input  logic [255:0]       command_data [ENGINES],
+  input  logic [8:0]         command_stamp [ENGINES],
+  input  logic               order_wait [ENGINES],
+  input  logic [8:0]         order_wait_stamp [ENGINES],
+
+  input  logic [ENGINES-1:0] copy_event,
+  output logic [8:0]         order_stamp,
 
   output logic [ENGINES-1:0] held,
   output logic [ENGINES-1:0] winner,
@@ -36,6 +42,13 @@ module pairing_arbiter #(
   logic [ENGINES-1:0]    arrive;
   logic [ENGINES-1:0]    waited_q;
   logic [ENGINES-1:0]    older_q [ENGINES];
+  logic [ENGINES-1:0]    place_q;
+  logic [ENGINES-1:0]    place;
+  logic [ENGINES-1:0]    enter;
+  logic [8:0]            enter_stamp [ENGINES];
+  logic [8:0]            stamp_q [ENGINES];
+  logic [8:0]            other_stamp [ENGINES];
+  logic [ENGINES-1:0]    earlier [ENGINES];
   logic [INDEX_BITS-1:0] pointer_q;
   logic [INDEX_BITS-1:0] distance [ENGINES];
   logic [ENGINES-1:0]    eligible;
@@ -61,6 +74,39 @@ module pairing_arbiter #(
     end
   end
 
+  // Hold a place for the next turn of an engine
+  // A place never wins a take, but it keeps younger commands of other
+  // engines waiting while a decode reads its buffer or a command is on its
+  // way to the input register. It is taken a cycle after the input register
+  // empties, which is early enough, because no command issues in the cycle
+  // after a take.
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      place[e] = order_wait[e] && !command_valid[e] && !held_q[e];
+      enter[e] = arrive[e] || place[e];
+      enter_stamp[e] = arrive[e] ? command_stamp[e] : order_wait_stamp[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_q <= '0;
+    end else begin
+      place_q <= place;
+    end
+  end
+
+  // Count the cycles with an element start, header write or last copy write
+  // Every such event takes the count before it, so events of different
+  // cycles get different stamps and events of one cycle share one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_stamp <= 9'd0;
+    end else if (|copy_event) begin
+      order_stamp <= order_stamp + 9'd1;
+    end
+  end
+
   // Capture the command and its table sets
   // The FileId fold is done here, ahead of the register, so that the issue
   // stage compares sets without a 128-bit XOR tree in its path.
@@ -70,6 +116,7 @@ module pairing_arbiter #(
     logic [255:0] data_q;
     logic [7:0]   pending_set_q;
     logic [7:0]   path_set_q;
+    logic [8:0]   entry_stamp_q;
     logic [7:0]   lookup_set;
     logic [7:0]   request_set;
     logic [7:0]   request_fold;
@@ -100,11 +147,18 @@ module pairing_arbiter #(
       path_set_q <= request_fold;
     end
 
+    always_ff @(posedge clk) begin
+      if (enter[e]) begin
+        entry_stamp_q <= enter_stamp[e];
+      end
+    end
+
     assign held_kind[e] = kind_q;
     assign held_tag[e] = tag_q;
     assign held_data[e] = data_q;
     assign held_pending_set[e] = pending_set_q;
     assign held_path_set[e] = path_set_q;
+    assign stamp_q[e] = entry_stamp_q;
   end
 
   assign held = held_q;
@@ -131,42 +185,62 @@ module pairing_arbiter #(
     end
   end
 
-  // Keep the arrival order
-  // older_q[i][j] is set when engine i has waited longer than engine j.
-  // Rows of engines that hold nothing are masked, so the matrix needs no reset.
-  // Of two commands that arrive together, one that was offered earlier and had
-  // to wait goes first, so that lookups of one flow keep their order.
-  always_ff @(posedge clk) begin
+  // Compare each entering stamp with every other engine's
+  // The other stamp is the held one, or the entering one when both enter
+  // together. Stamps are 9 bits and wrap, so a stamp is earlier when the
+  // other lies less than half the range ahead of it.
+  always_comb begin
     for (int i = 0; i < ENGINES; i++) begin
       for (int j = 0; j < ENGINES; j++) begin
-        if (i != j) begin
-          if (arrive[i] && arrive[j]) begin
-            if (waited_q[i] != waited_q[j]) begin
-              older_q[i][j] <= waited_q[i];
-            end else begin
-              older_q[i][j] <= distance[i] < distance[j];
-            end
-          end else if (arrive[i]) begin
-            older_q[i][j] <= 1'b0;
-          end else if (arrive[j]) begin
-            older_q[i][j] <= 1'b1;
-          end
-        end else begin
-          older_q[i][j] <= 1'b0;
-        end
+        logic [8:0] ahead;
+        other_stamp[j] = enter[j] ? enter_stamp[j] : stamp_q[j];
+        ahead = other_stamp[j] - enter_stamp[i];
+        earlier[i][j] = (i != j) && (ahead != 9'd0) && !ahead[8];
       end
     end
   end
 
-  // Pick the engine that has waited longest
+  // Keep the arrival order
+  // older_q[i][j] is set when the command held by engine i, or the turn
+  // whose place it holds, arrived at its engine before the one of engine j.
+  // Rows of engines that hold nothing are masked, so the matrix needs no
+  // reset. Of two commands with one stamp, the one held first goes first. Of
+  // two such that arrive together, one that was offered earlier and had to
+  // wait goes first, so that lookups of one flow keep their order.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENGINES; i++) begin
+      for (int j = i + 1; j < ENGINES; j++) begin
+        logic tie_older;
+        logic pair_older;
+        if (waited_q[i] != waited_q[j]) begin
+          tie_older = waited_q[i];
+        end else begin
+          tie_older = distance[i] < distance[j];
+        end
+        pair_older = older_q[i][j];
+        if (enter[i] && enter[j]) begin
+          pair_older = earlier[i][j] || (!earlier[j][i] && tie_older);
+        end else if (enter[i]) begin
+          pair_older = earlier[i][j];
+        end else if (enter[j]) begin
+          pair_older = !earlier[j][i];
+        end
+        older_q[i][j] <= pair_older;
+        older_q[j][i] <= !pair_older;
+      end
+      older_q[i][i] <= 1'b0;
+    end
+  end
+
+  // Pick the engine whose command arrived first
   // Beats of an open CREATE request come from its own engine only, so that
   // its path beats reach the table in order.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      eligible[e] = held_q[e] && (!lock_q || (lock_engine_q == INDEX_BITS'(e)));
+      eligible[e] = (held_q[e] || place_q[e]) && (!lock_q || (lock_engine_q == INDEX_BITS'(e)));
     end
     for (int i = 0; i < ENGINES; i++) begin
-      winner[i] = eligible[i];
+      winner[i] = eligible[i] && held_q[i];
       for (int j = 0; j < ENGINES; j++) begin
         if (eligible[j] && older_q[j][i]) begin
           winner[i] = 1'b0;

@@ -225,6 +225,11 @@ module smb_extractor #(
   logic [2:0]   command_kind [ENGINES];
   logic [5:0]   command_tag [ENGINES];
   logic [255:0] command_data [ENGINES];
+  logic [8:0]   command_stamp [ENGINES];
+  logic         order_wait [ENGINES];
+  logic [8:0]   order_wait_stamp [ENGINES];
+  logic [ENGINES-1:0] copy_event;
+  logic [8:0]   order_stamp;
   logic         engine_idle [ENGINES];
 
   // Path slots for CREATE requests
@@ -394,6 +399,8 @@ module smb_extractor #(
 
   // Extractor engines
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    assign copy_event[e] = start_valid[e] | (copy_valid[e] & (copy_header[e] | copy_done[e]));
+
     extract_engine #(
       .ENGINE_INDEX (e)
     ) u_engine (
@@ -423,11 +430,15 @@ module smb_extractor #(
       .drop_slot             (drop_slot[e]),
       .release_valid         (release_valid[e]),
       .release_slot          (release_slot[e]),
+      .order_stamp           (order_stamp),
       .command_valid         (command_valid[e]),
       .command_ready         (command_ready[e]),
       .command_kind          (command_kind[e]),
       .command_tag           (command_tag[e]),
       .command_data          (command_data[e]),
+      .command_stamp         (command_stamp[e]),
+      .order_wait            (order_wait[e]),
+      .order_wait_stamp      (order_wait_stamp[e]),
       .engine_idle           (engine_idle[e]),
       .bist_sel              (c_sel),
       .bist_rd_en            (c_half_rd_en),
@@ -452,6 +463,11 @@ module smb_extractor #(
     .command_kind         (command_kind),
     .command_tag          (command_tag),
     .command_data         (command_data),
+    .command_stamp        (command_stamp),
+    .order_wait           (order_wait),
+    .order_wait_stamp     (order_wait_stamp),
+    .copy_event           (copy_event),
+    .order_stamp          (order_stamp),
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),

@@ -44,6 +44,10 @@ module extract_engine_tb;
   logic [2:0]   command_kind;
   logic [5:0]   command_tag;
   logic [255:0] command_data;
+  logic [8:0]   command_stamp;
+  logic [8:0]   order_stamp = '0;
+
+  always @(posedge clk) order_stamp <= order_stamp + 9'd1;
   logic         engine_idle;
   logic [1:0]   bist_fail;
 
@@ -76,11 +80,13 @@ module extract_engine_tb;
     .drop_slot             (drop_slot),
     .release_valid         (release_valid),
     .release_slot          (release_slot),
+    .order_stamp           (order_stamp),
     .command_valid         (command_valid),
     .command_ready         (command_ready),
     .command_kind          (command_kind),
     .command_tag           (command_tag),
     .command_data          (command_data),
+    .command_stamp         (command_stamp),
     .engine_idle           (engine_idle),
     .bist_sel              (1'b0),
     .bist_rd_en            (1'b0),
@@ -124,6 +130,8 @@ module extract_engine_tb;
   bit           hold_headers = 1'b0;
   int           header_hold [4];
   int           lookups_at_three = 0;
+  int           lookups_behind_older = 0;
+  bit           slot_behind_older [4];
   int           paths_empty = 0;
   int           paths_cut = 0;
   int           paths_full = 0;
@@ -435,6 +443,7 @@ module extract_engine_tb;
     if (copy_header) begin
       slot_header_written[slot] = 1'b1;
       slot_header_cycle[slot] = cycle;
+      slot_behind_older[slot] = turns_ahead(slot);
       if (slot_response[slot]) begin
         lookup_order.push_back(slot);
         expect_element(slot, 1'b1);
@@ -447,6 +456,23 @@ module extract_engine_tb;
       slot_pause[slot] = $urandom_range(1, 30);
     end
   endtask
+
+  // Note whether another element holds a turn in the engine ahead of a lookup
+  // A request takes its turn at its start and keeps it until its decode leaves,
+  // and a response takes one at its header write and keeps it until its last
+  // command leaves. A lookup waits behind every turn taken before its header
+  // write, so only a lookup with none ahead is held to the three-cycle bound.
+  function automatic bit turns_ahead(int slot);
+    for (int k = 0; k < 4; k++) begin
+      if (k != slot && slot_used[k] && !slot_dropped[k]) begin
+        if (!slot_response[k] && slot_position[k] < element_length[k]) return 1'b1;
+        foreach (expected[k][i]) begin
+          if (expected[k][i][258:256] != 3'd5) return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Check every command taken
   always @(posedge clk) begin
@@ -485,11 +511,15 @@ module extract_engine_tb;
       if (command_kind == 3'd0) begin
         lookups_seen++;
         latency = cycle - slot_header_cycle[slot];
-        if (latency == 3) begin
-          lookups_at_three++;
-        end
-        if (latency > worst_lookup_latency) begin
-          worst_lookup_latency = latency;
+        if (slot_behind_older[slot]) begin
+          lookups_behind_older++;
+        end else begin
+          if (latency == 3) begin
+            lookups_at_three++;
+          end
+          if (latency > worst_lookup_latency) begin
+            worst_lookup_latency = latency;
+          end
         end
         if (lookup_order.size() == 0 || lookup_order[0] != slot) begin
           $error("lookup of slot %0d left out of header order", slot);
@@ -676,12 +706,12 @@ module extract_engine_tb;
       $error("lookup left %0d cycles after its header write", worst_lookup_latency);
       errors++;
     end
-    if (lookups_at_three == 0) begin
-      $error("no lookup met a CREATE request on the link");
+    if (lookups_behind_older == 0) begin
+      $error("no lookup waited behind the turn of another element");
       errors++;
     end
-    $display("extract_engine_tb: worst held lookup latency %0d cycles, %0d lookups at 3 cycles",
-             worst_lookup_latency, lookups_at_three);
+    $display("extract_engine_tb: worst held lookup latency %0d cycles, %0d lookups at 3 cycles, %0d behind other turns",
+             worst_lookup_latency, lookups_at_three, lookups_behind_older);
 
     repeat (4) @(negedge clk);
     if (engine_idle !== 1'b1) begin

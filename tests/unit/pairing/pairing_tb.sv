@@ -35,6 +35,8 @@ module pairing_tb;
   logic [2:0]   command_kind [ENGINES];
   logic [5:0]   command_tag [ENGINES];
   logic [255:0] command_data [ENGINES];
+  logic [8:0]   command_stamp [ENGINES];
+  logic [8:0]   order_stamp;
 
   logic         free_path_valid;
   logic [8:0]   free_path_slot;
@@ -65,6 +67,9 @@ module pairing_tb;
     .command_kind         (command_kind),
     .command_tag          (command_tag),
     .command_data         (command_data),
+    .command_stamp        (command_stamp),
+    .copy_event           ('0),
+    .order_stamp          (order_stamp),
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
@@ -183,6 +188,7 @@ module pairing_tb;
     command_kind[engine] = kind;
     command_tag[engine] = tag;
     command_data[engine] = data;
+    command_stamp[engine] = 9'(cycle);
     @(posedge clk);
     while (!command_ready[engine]) begin
       @(posedge clk);
@@ -322,6 +328,7 @@ module pairing_tb;
       command_kind[e] = 3'd0;
       command_tag[e] = 6'd0;
       command_data[e] = '0;
+      command_stamp[e] = '0;
     end
 
     // Reset, then sweep the pending table
