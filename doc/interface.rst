@@ -224,7 +224,15 @@ Every FileId that a request names gets a slot in the path table, which has 256 s
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
 
-A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port. A response that arrives earlier may not pair. Real request-to-response times are many microseconds, so this bound never binds in use.
+A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port, while ``rec_ready`` takes every record beat as it is offered. While ``rec_ready`` holds records back, lookups wait for room in the record buffer and the commands behind them wait as well, so that time then has no bound.
+
+The order of the table operations is kept in both cases. Request entries, CREATE paths, FileIds of successful CREATE responses and lookups take effect in the order in which their elements arrived, however long records are held back. This gives these bounds:
+
+* A request is in the table before the lookup of any response that arrives after it, so that response pairs with it.
+* The path of a CREATE request is in its parked slot before the lookup of any related response, so the related records carry that path.
+* The FileId of a successful CREATE response is in the path table before any request that arrives after the response's whole copy is in its slot, so that request's record carries the path.
+
+An element that is cut by a segment end and waits for a later segment counts as arriving with its last copied bytes, so a response that arrives between the parts of its request may not pair.
 
 Records
 -------
@@ -544,7 +552,7 @@ Where requests meet
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow
-     - The order of their records is free as well, because engines decode in parallel and a later response can pair first. Each record carries its flow and MessageId.
+     - The order of their records is free as well, because engines decode in parallel. Their lookups still take effect in arrival order, also while ``rec_ready`` holds records back, so a later response never pairs first. An interim response is counted before its final response pairs, and the final record has Interim seen 1. Each record carries its flow and MessageId.
    * - No free message slot
      - The element waits, with the port stalled once the ingress buffer fills, while any slot is held by an element being copied or decoded. It is skipped and counted only when every slot holds a cut element that waits for a later segment.
    * - BIST start during traffic

@@ -178,7 +178,7 @@ The front end takes path slots for CREATE requests from a queue that pairing fil
 Engines to pairing
 ------------------
 
-Each engine has one command link to pairing, with ``command_valid``, ``command_ready``, ``command_kind[2:0]``, ``command_tag[5:0]`` (``4e + k``) and ``command_data[255:0]``. A command is one beat, except CREATE requests, which take three. Pairing takes commands from the engines in the order in which they became valid (round robin among equals).
+Each engine has one command link to pairing, with ``command_valid``, ``command_ready``, ``command_kind[2:0]``, ``command_tag[5:0]`` (``4e + k``), ``command_data[255:0]`` and ``command_stamp[8:0]``. A command is one beat, except CREATE requests, which take three. Pairing takes commands from the engines in the order of their stamps, as described in section Command order.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +207,41 @@ Each engine has one command link to pairing, with ``command_valid``, ``command_r
 
 Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[26:19]`` MessageId[7:0], ``[36:27]`` flow, ``[40:37]`` generation, ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0.
 
-A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element, and lookups of one engine leave in the order of their ``copy_header`` writes. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. A dropped CREATE response also sends kind 5, with bit 242 at 0, after its lookup if it had one. Pairing then takes the slot and generation from the tag memory, which the lookup wrote in stage C when it paired with a successful CREATE, and clears the entry as a move does. An unpaired or failed response, or one dropped before its lookup, leaves no valid entry, so its kind 5 frees nothing. That slot is freed at the same generation, as after a move, because it holds the request's path and a related response later in the compound still reads it. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
+A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element when its engine has no older turn left. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. A dropped CREATE response also sends kind 5, with bit 242 at 0, after its lookup if it had one. Pairing then takes the slot and generation from the tag memory, which the lookup wrote in stage C when it paired with a successful CREATE, and clears the entry as a move does. An unpaired or failed response, or one dropped before its lookup, leaves no valid entry, so its kind 5 frees nothing. That slot is freed at the same generation, as after a move, because it holds the request's path and a related response later in the compound still reads it. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
 
 Inside an engine, each slot prepares its own skip flag (a CREATE response with a Status other than 0) and its first buffer word, so that the decode queue head only selects finished values.
+
+Command order
+-------------
+
+A command must not take effect ahead of a command of an element that arrived earlier and whose effect it reads: a request entry, a CREATE path, a FileId move or a lookup. Lookups wait for ``record_space``, and while the oldest held command waits nothing else issues, so with ``rec_ready`` low the commands queue up in the engines for as long as records are held back. Their order therefore follows the arrival of their elements, not the time at which they reach pairing's input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``copy_event``
+     - ``ENGINES``
+     - To pairing: the engine takes ``start_valid``, or a copy write with ``copy_header`` or ``copy_done``, in this cycle
+   * - ``order_stamp``
+     - 9
+     - From pairing: the number of cycles with a ``copy_event`` so far, wrapping at 512
+   * - ``command_stamp``
+     - 9
+     - From an engine: the stamp of the command's element, or ``order_stamp`` for a release
+   * - ``order_wait``, ``order_wait_stamp``
+     - 1, 9
+     - From an engine: it has a turn left, and the stamp of its next turn
+
+An element's stamp is ``order_stamp`` at its ``start_valid``. A turn that an element takes 64 or more counts after its start, because it was cut and resumed, takes the count of that moment instead, so that no stamp in a queue falls far behind the count.
+
+Each engine sends its lookups and decodes in turns, from a queue of eight. A request takes its turn at its start, so that its place is kept while its bytes are still being copied and decoded. A response takes a lookup turn at its ``copy_header`` write, and a CREATE response a second turn for its FileId at its ``copy_done`` write. The turn of a copy write goes ahead of that of a start in the same cycle. The decoder reads only the slot whose turn is next. A request that is dropped gives up its turn. One whose copy stops for 31 cycles waits for a later segment, so it gives up its turn and takes a new one at its ``copy_done`` write, instead of holding back every later element until then. A slot is released only when it has no turn left.
+
+Pairing keeps the stamp of every held command beside its input register. In the cycle in which a command enters, it compares the stamp with those of the other engines and registers the result in its order matrix. The oldest stamp wins. A tie goes to the command held first, and a tie of two that enter together goes to the one that had to wait and then in turn from the round-robin pointer. An engine whose input register is empty while it has a turn left holds a place in the matrix with the stamp of that turn. The place never issues, but commands with younger stamps wait behind it while the request is copied and decoded, and in the two cycles that any command takes from the turn queue to the input register. The place is taken a cycle after the input register empties, which is early enough, because no command issues in the cycle after a take.
+
+Stamps wrap at 512, and a stamp is taken as the earlier one when the other lies less than 256 ahead. A command waits only behind older stamps, so while it waits the counts that follow it come from elements that still hold a slot, or from the few commands that issue while its engine moves a turn to the input register. An element adds at most three counts (start, header write and last copy write), so two waiting stamps stay within about 150 counts of each other at ten engines. Elements that are dropped while they wait for a later segment add counts without commands, so the order can be lost only when about 100 of them fall while one command waits.
 
 Pairing pipeline
 ----------------
