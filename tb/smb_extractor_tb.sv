@@ -34,6 +34,7 @@ module smb_extractor_tb #(
   localparam logic [15:0] REG_MESSAGE_COUNT = 16'h0020;
   localparam logic [15:0] REG_SLOT_SKIPS = 16'h0030;
   localparam logic [15:0] REG_SLOT_TIMEOUTS = 16'h0034;
+  localparam logic [15:0] REG_PENDING_EVICTIONS = 16'h0038;
   localparam logic [15:0] REG_UNPAIRED_RESPONSES = 16'h0040;
   localparam logic [15:0] REG_DISPATCH_LATENCY = 16'h0044;
   localparam logic [15:0] REG_BIST_CONTROL = 16'h0100;
@@ -2555,6 +2556,158 @@ module smb_extractor_tb #(
     check_counters();
   endtask
 
+  // Watch the record port for the first beat of one flow and MessageId
+  task automatic watch_record(int flow, bit [63:0] message_id, int limit, output bit seen, output bit [255:0] beat);
+    seen = 0;
+    beat = '0;
+    for (int waited = 0; waited < limit && !seen; waited++) begin
+      @(posedge core_clk);
+      if (rec_valid && rec_ready && rec_data[255] && rec_data[215:206] == 10'(flow) && rec_data[205:142] == message_id) begin
+        seen = 1;
+        beat = rec_data;
+      end
+    end
+  endtask
+
+  // A flow ID reused by 16 more connections, which brings a 4-bit generation back to the first one's
+  task automatic flow_generation_wrap(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [63:0] message_id = 64'd5;
+    logic [31:0] unpaired;
+    logic [31:0] records;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("flow generation: a READ request left open on flow %0d, then 16 more connections", client));
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    reg_read(REG_MESSAGE_COUNT + 16'd4, records);
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(read_request(message_id, random_file_id(), 1111, 0, 124)));
+    ripen();
+    send_markers(connection, 0, 1);
+    for (int k = 0; k < 16; k++) begin
+      send_markers(connection, 1, 0);
+      if (k < 15) send_markers(connection, 0, 1);
+    end
+
+    // The second step into a half may wait for two scrub passes of the pending table
+    wait_sent(80000);
+
+    note("flow generation: a READ response with the old MessageId on the 17th connection");
+    fork
+      watch_record(server, message_id, 1500, seen, beat);
+      begin
+        send_bytes(server, single(simple_response(COMMAND_READ, message_id, 124)));
+        settle();
+      end
+    join
+    if (seen) fail("the 17th connection's response paired with the first one's request");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the reused flow's response");
+    expect_register(REG_MESSAGE_COUNT + 16'd4, records, "RECORD_COUNT after the reused flow's response");
+  endtask
+
+  // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
+  // generation back to the one that the pending entry holds
+  task automatic path_generation_wrap(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int set = 77;
+    bit [127:0] file_a = file_id_in_set(set);
+    bit [63:0] read_id = 64'h901;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("path slot generation: file-a in path-table set %0d and a READ of it left open", set));
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(create_request(64'h900, "corners\\file-a")));
+    ripen(RIPE_BEATS);
+    send_bytes(server, single(create_response(64'h900, file_a)));
+    ripen(RIPE_BEATS);
+    send_bytes(client, single(read_request(read_id, file_a, 4096, 0, 124)));
+    ripen(RIPE_BEATS);
+
+    note($sformatf("path slot generation: 32 CREATE exchanges of other FileIds in set %0d", set));
+    for (int k = 0; k < 32; k++) begin
+      send_bytes(client, single(create_request(64'h910 + 64'(k), $sformatf("corners\\other_%0d", k))));
+      ripen(RIPE_BEATS);
+      send_bytes(server, single(create_response(64'h910 + 64'(k), file_id_in_set(set))));
+      ripen(RIPE_BEATS);
+    end
+    settle();
+
+    note("path slot generation: the READ's response");
+    fork
+      watch_record(server, read_id, 1500, seen, beat);
+      begin
+        send_bytes(server, single(simple_response(COMMAND_READ, read_id, 124)));
+        settle();
+      end
+    join
+    if (!seen) fail("the READ response gave no record");
+    else if (beat[252] || !beat[251])
+      fail($sformatf("the READ's record has Path valid %0d and Path lost %0d after its slot was taken 16 times, expected 0 and 1",
+                     beat[252], beat[251]));
+  endtask
+
+  // A pending set whose first entry is 150 insertions older than the next seven
+  task automatic pending_order_wrap(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [7:0] set = 8'd200;
+    bit [7:0] low = set ^ 8'(connection);
+    bit [127:0] file_id = random_file_id();
+    byte_queue data;
+    logic [31:0] evictions;
+    logic [31:0] unpaired;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("entry order: E1 into pending set %0d, 150 requests into other sets, then E2 to E9", set));
+    reg_read(REG_PENDING_EVICTIONS, evictions);
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(read_request({48'h0, 8'd1, low}, file_id, 1001, 0, 124)));
+    ripen(RIPE_BEATS);
+    for (int k = 0; k < 150; k++) begin
+      bit [7:0] other = 8'(k + 1);
+      if (other == low) other = 8'd255;
+      append(data, single(read_request({48'h0, 8'h40, other}, file_id, 2000 + k, 0, 124)));
+    end
+    send_stream(client, data, 1408);
+    ripen(RIPE_BEATS);
+    data.delete();
+    for (int k = 2; k <= 8; k++) append(data, single(read_request({48'h0, 8'(k), low}, file_id, 1000 + k, 0, 124)));
+    send_stream(client, data, 1408);
+    ripen(RIPE_BEATS);
+    send_bytes(client, single(read_request({48'h0, 8'd9, low}, file_id, 1009, 0, 124)));
+    ripen(RIPE_BEATS);
+
+    note("entry order: responses to E1 to E9");
+    data.delete();
+    for (int k = 1; k <= 9; k++) append(data, single(simple_response(COMMAND_READ, {48'h0, 8'(k), low}, 124)));
+    fork
+      watch_record(server, {48'h0, 8'd1, low}, 1500, seen, beat);
+      begin
+        send_stream(server, data, 1408);
+        settle();
+      end
+    join
+    if (seen) fail("E1's response gave a record, so a newer entry of its full set was replaced instead");
+    expect_register(REG_PENDING_EVICTIONS, evictions + 1, "PENDING_EVICTIONS after E9");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the responses to E1 to E9");
+  endtask
+
+  // Generation and order fields brought round to a value that they held before
+  task automatic wrapping_fields();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only == "" || only == "flow_generation") flow_generation_wrap(41);
+    if (only == "" || only == "path_generation") path_generation_wrap(42);
+    if (only == "" || only == "entry_order") pending_order_wrap(43);
+    check_counters();
+  endtask
+
   // Directed corners of framing, slots, FileIds, paths and the slot age
   task automatic test_corners();
     bit [127:0] file_id;
@@ -2565,6 +2718,11 @@ module smb_extractor_tb #(
     longint aged_cycle;
     int aged_flow = 2 * 300;
     int kept_flow = 2 * 301;
+
+    if ($test$plusargs("case=")) begin
+      wrapping_fields();
+      return;
+    end
 
     // A FileId found in its set by a compare of all 128 bits
     note("CREATE, READ and CLOSE on a FileId with single bits clear");
@@ -2681,6 +2839,9 @@ module smb_extractor_tb #(
     release_core_reset();
     wait_ready();
     exchanges_beside_held_slots(400, 420);
+
+    note("generation and order fields brought round by the traffic between a request and its response");
+    wrapping_fields();
   endtask
 
   // Responses whose flows end inside their copies. A response is looked up from its first 32 bytes,
@@ -2786,6 +2947,7 @@ module smb_extractor_tb #(
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
+    if (test_name == "corners") watchdog_ns = 120000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));

@@ -121,7 +121,7 @@ package smb_model_pkg;
 
   class pending_entry;
     bit [8:0] connection = 0;
-    bit [3:0] generation = 0;
+    int unsigned generation = 0;
     bit [18:0] message_id = 0;
     int command_code = 0;
     bit interim = 0;
@@ -144,7 +144,7 @@ package smb_model_pkg;
     int unsigned element_available = 0;
     int command = 0;
     bit dropped = 0;
-    bit [3:0] generation = 0;
+    int unsigned generation = 0;
     path_slot open_create;
     longint element_cycle = 0;
     bit holds_slot = 0;
