@@ -226,8 +226,8 @@ Pairing issues one operation at a time from the held commands, from the queue of
      - Pending-table read, path-table read of the FileId's set (or of a parked slot for a move), first step of the flag snapshot
      - Second step of the flag snapshot
    * - B
-     - 8-way compare of the pending ways against a copy of the key beside each way, and FileId compare of the path ways, registered as a preferred way with a fallback and as the destination slot
-     - Final way choice and selection of the chosen entry from the pending read registers, which hold their data through this cycle, flag read of the entry's slot issued
+     - 8-way compare of the pending ways against a copy of the key beside each way, ordered by the set's ranks, and FileId compare of the path ways, registered as the chosen way and as the destination slot
+     - Selection of the chosen entry from the pending read registers, which hold their data through this cycle, flag read of the entry's slot issued
    * - C
      - First step of the flag read, tag memory of CREATE responses written
      - Pending-table write, path-table read of the entry's slot for a record, path-table writes, slot taken in the flags
@@ -258,6 +258,8 @@ The macros are read in the first cycle of stage A and written in the last cycle 
      - ``record_space`` is low
    * - Any command
      - A CLOSE free is queued or about to be queued
+
+The order of entry in each pending set is kept as a rank of its eight ways, from 0 for the way entered first to 7 for the way entered last, in 256 x 24 flops beside the pipeline (``pairing_order``). The ranks of a set are read in the two cycles of stage A, from within each group of 32 sets and then across the groups, and stage B orders the ways by them. The write of an entered request gives its way rank 7 and moves every way above its old rank one down, in the last cycle of stage C together with the pending-table write, so the next operation on the set reads the new ranks without a bypass. A removed entry keeps its rank until its way is entered again. The ranks are always a permutation of 0 to 7, so the order cannot wrap, and the table sweep sets every set to ranks 0 to 7 in way order.
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 

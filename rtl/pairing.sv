@@ -210,19 +210,15 @@ module pairing #(
   logic [32:0]  b_way_key_q [8];
   logic         b_interim_q;
 
+  logic [2:0]   way_rank [8];
+  logic [2:0]   b_rank_q [8];
   logic [7:0]   entry_match;
   logic [7:0]   entry_invalid;
   logic [7:0]   entry_older [8];
   logic [7:0]   best_match_way;
   logic [7:0]   best_any_way;
-  logic [7:0]   lowest_match;
   logic [7:0]   first_invalid;
   logic [7:0]   preferred_way;
-  logic         preferred_use;
-  logic [7:0]   fallback_way;
-  logic [7:0]   b_preferred_q;
-  logic         b_preferred_use_q;
-  logic [7:0]   b_fallback_q;
   logic [7:0]   chosen_way;
   logic [127:0] chosen_entry;
   logic [1:0]   fileid_match;
@@ -257,6 +253,7 @@ module pairing #(
   logic [3:0]   c_slot_generation_q;
   logic [32:0]  c_key_q;
   logic         c_interim_q;
+  logic [2:0]   c_rank_q [8];
   logic [7:0]   c_way_q;
   logic [127:0] c_entry_q;
   logic         c_hit_q;
@@ -271,7 +268,6 @@ module pairing #(
   logic         new_has_slot;
   logic [8:0]   new_slot;
   logic [3:0]   new_slot_generation;
-  logic [7:0]   stamp_q;
 
   // Stage D: flag results and record
   logic         d_valid_q;
@@ -726,26 +722,31 @@ module pairing #(
     end
   end
 
-  // Order the ways by their insertion stamps
-  // Stamps wrap, so a way is older when the other stamp lies less than half
-  // the range ahead of its own.
+  // Keep the entry order of every pending set
+  // The ranks of the set read in stage A arrive in the first cycle of stage
+  // B, and the ranks of an entered request's set change with its write.
+  pairing_order u_order (
+    .clk            (clk),
+    .clear          (sweep),
+    .scan_en        (scan_en),
+    .read_set       (a_pending_set_q),
+    .read_rank      (way_rank),
+    .write_load     (c_first && (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE])),
+    .write_set      (c_pending_set_q),
+    .write_way      (c_way_q),
+    .write_old_rank (c_rank_q)
+  );
+
+  // Order the ways by their ranks
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      entry_older[i] = 8'd0;
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        logic [7:0] ahead;
-        ahead = pending_rd_data[j][91:84] - pending_rd_data[i][91:84];
-        entry_older[i][j] = ahead < 8'd128;
-        entry_older[j][i] = ahead >= 8'd128;
+      for (int j = 0; j < 8; j++) begin
+        entry_older[i][j] = way_rank[i] < way_rank[j];
       end
     end
   end
 
   // Pick the oldest matching way and the way to replace
-  // Three stamps spread over more than half the range can order in a ring,
-  // and the lowest candidate is taken then.
   always_comb begin
     logic [7:0] best_match;
     logic [7:0] best_any;
@@ -761,12 +762,8 @@ module pairing #(
         end
       end
     end
-    lowest_match = 8'd0;
     first_invalid = 8'd0;
     for (int i = 7; i >= 0; i--) begin
-      if (entry_match[i]) begin
-        lowest_match = 8'd1 << i;
-      end
       if (entry_invalid[i]) begin
         first_invalid = 8'd1 << i;
       end
@@ -775,26 +772,16 @@ module pairing #(
     best_any_way = best_any;
   end
 
-  // Prepare the way choice
-  // The first cycle of stage B registers a preferred way and a fallback for
-  // ring orders, and the second makes the final choice ahead of the entry select.
+  // Choose the way in the first cycle of stage B
   always_comb begin
     if (b_is_q[OP_LOOKUP]) begin
       preferred_way = best_match_way;
-      preferred_use = |best_match_way;
-      fallback_way = lowest_match;
     end else if (|entry_invalid) begin
       preferred_way = first_invalid;
-      preferred_use = 1'b1;
-      fallback_way = first_invalid;
     end else begin
       preferred_way = best_any_way;
-      preferred_use = |best_any_way;
-      fallback_way = 8'd1;
     end
   end
-
-  assign chosen_way = b_preferred_use_q ? b_preferred_q : b_fallback_q;
 
   // Find the FileId in its set or take a way for it
   // A parked way belongs to an open CREATE and is never taken here.
@@ -832,9 +819,8 @@ module pairing #(
   );
 
   always_ff @(posedge result_clk) begin
-    b_preferred_q <= preferred_way;
-    b_preferred_use_q <= preferred_use;
-    b_fallback_q <= fallback_way;
+    chosen_way <= preferred_way;
+    b_rank_q <= way_rank;
     b_hit_q <= |entry_match;
     b_evict_q <= !b_is_q[OP_LOOKUP] && !(|entry_invalid);
     b_dest_ok_q <= dest_ok;
@@ -887,6 +873,7 @@ module pairing #(
     c_slot_generation_q <= b_slot_generation_q;
     c_key_q <= b_key_q;
     c_interim_q <= b_interim_q;
+    c_rank_q <= b_rank_q;
     c_way_q <= chosen_way;
     c_entry_q <= chosen_entry;
     c_hit_q <= b_hit_q;
@@ -911,7 +898,7 @@ module pairing #(
       new_slot = {c_dest_way_q, c_path_set_q};
       new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {c_key_q, c_data_q[42:41], 1'b0, stamp_q, 70'd0, new_has_slot, new_slot, new_slot_generation};
+    new_entry = {c_key_q, c_data_q[42:41], 1'b0, 8'd0, 70'd0, new_has_slot, new_slot, new_slot_generation};
     if (c_is_q[OP_REQUEST]) begin
       new_entry[83:60] = c_data_q[66:43];
       new_entry[59:14] = c_data_q[112:67];
@@ -924,14 +911,6 @@ module pairing #(
       pending_write = c_hit_q;
     end else if (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) begin
       pending_write = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stamp_q <= 8'd0;
-    end else if (c_last && (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE])) begin
-      stamp_q <= stamp_q + 8'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 tests/unit/pairing/pairing_tb.sv
 rtl/pairing.sv
 rtl/pairing_arbiter.sv
+rtl/pairing_order.sv
 rtl/pairing_path_flags.sv
 rtl/ram_1p_256x128.sv
 rtl/ram_1p_256x256.sv
