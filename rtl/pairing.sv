@@ -18,6 +18,11 @@ module pairing #(
   output logic [3:0]   free_path_generation,
   input  logic         free_path_take,
 
+  output logic         scrub_pass_end,
+  input  logic         restart_valid,
+  input  logic [8:0]   restart_connection,
+  input  logic         restart_half,
+
   output logic         record_valid,
   output logic [255:0] record_data,
   output logic         record_first,
@@ -63,14 +68,21 @@ module pairing #(
   localparam logic [2:0] KIND_PATH = 3'd4;
   localparam logic [2:0] KIND_RELEASE = 3'd5;
 
-  localparam logic [2:0] OP_LOOKUP = 3'd0;
-  localparam logic [2:0] OP_REQUEST = 3'd1;
-  localparam logic [2:0] OP_CREATE = 3'd2;
-  localparam logic [2:0] OP_PATH = 3'd3;
-  localparam logic [2:0] OP_MOVE_READ = 3'd4;
-  localparam logic [2:0] OP_MOVE_WRITE = 3'd5;
-  localparam logic [2:0] OP_CLOSE_FREE = 3'd6;
-  localparam logic [2:0] OP_RELEASE = 3'd7;
+  localparam logic [3:0] OP_LOOKUP = 4'd0;
+  localparam logic [3:0] OP_REQUEST = 4'd1;
+  localparam logic [3:0] OP_CREATE = 4'd2;
+  localparam logic [3:0] OP_PATH = 4'd3;
+  localparam logic [3:0] OP_MOVE_READ = 4'd4;
+  localparam logic [3:0] OP_MOVE_WRITE = 4'd5;
+  localparam logic [3:0] OP_CLOSE_FREE = 4'd6;
+  localparam logic [3:0] OP_RELEASE = 4'd7;
+  localparam logic [3:0] OP_SCRUB = 4'd8;
+
+  // A scrub of one pending way falls due SCRUB_INTERVAL cycles after the last
+  // one issued. It takes a cycle in which no engine command is held, or goes
+  // first once it has waited SCRUB_PATIENCE cycles.
+  localparam int SCRUB_INTERVAL = 8;
+  localparam int SCRUB_PATIENCE = 256;
 
   localparam logic [1:0] COMMAND_CREATE = 2'd0;
   localparam logic [1:0] COMMAND_CLOSE = 2'd1;
@@ -79,6 +91,8 @@ module pairing #(
   // Entry fields
   localparam int ENTRY_VALID = 127;
   localparam int ENTRY_INTERIM = 92;
+  localparam int ENTRY_LOST = 91;
+  localparam int ENTRY_CLOSED = 90;
   localparam int ENTRY_HAS_SLOT = 13;
 
   // Command links
@@ -116,16 +130,19 @@ module pairing #(
   logic [1:0]   snapshot_valid;
   logic [1:0]   snapshot_parked;
   logic [3:0]   snapshot_generation [2];
+  logic [1:0]   snapshot_blocked;
   logic         snapshot_lru;
   logic         look_load;
   logic [8:0]   look_slot;
   logic         look_valid;
   logic         look_parked;
   logic [3:0]   look_generation;
+  logic [3:0]   look_generation_early;
   logic         update_valid;
   logic [8:0]   update_slot;
   logic         update_free;
   logic [3:0]   update_generation;
+  logic         update_step;
   logic         update_claim;
   logic [7:0]   busy_set [4];
   logic [3:0]   busy_valid;
@@ -160,6 +177,22 @@ module pairing #(
   logic               close_pending;
   logic               close_conflict;
   logic               close_issue;
+  logic               scrub_due_q;
+  logic               scrub_force_q;
+  logic               scrub_busy_q;
+  logic [2:0]         scrub_timer_q;
+  logic [7:0]         scrub_wait_q;
+  logic [7:0]         scrub_set_q;
+  logic [2:0]         scrub_way_q;
+  logic               scrub_conflict;
+  logic               scrub_issue;
+  logic               scrub_stale_q;
+  logic               scrub_closed_q;
+  logic               scrub_cancel_q;
+  logic               scrub_done;
+  logic               half_q [512];
+  logic               scrub_last;
+  logic [8:0]         scrub_slot;
   logic               engine_slot;
   logic               engine_issue;
   logic               absorb_take;
@@ -175,7 +208,7 @@ module pairing #(
   // Stage A: table reads
   logic         a_valid_q;
   logic         a_second_q;
-  logic [2:0]   a_op_q;
+  logic [3:0]   a_op_q;
   logic [127:0] a_data_q;
   logic [14:0]  a_slot_field_q;
   logic [127:0] a_fileid_q;
@@ -193,8 +226,8 @@ module pairing #(
   // Stage B: compare and way choice
   logic         b_valid_q;
   logic         b_second_q;
-  logic [2:0]   b_op_q;
-  logic [7:0]   b_is_q;
+  logic [3:0]   b_op_q;
+  logic [8:0]   b_is_q;
   logic [127:0] b_data_q;
   logic [14:0]  b_slot_field_q;
   logic [127:0] b_fileid_q;
@@ -239,8 +272,8 @@ module pairing #(
   // Stage C: table writes
   logic         c_valid_q;
   logic         c_second_q;
-  logic [2:0]   c_op_q;
-  logic [7:0]   c_is_q;
+  logic [3:0]   c_op_q;
+  logic [8:0]   c_is_q;
   logic [127:0] c_data_q;
   logic [14:0]  c_slot_field_q;
   logic [127:0] c_fileid_q;
@@ -272,7 +305,7 @@ module pairing #(
   // Stage D: flag results and record
   logic         d_valid_q;
   logic         d_second_q;
-  logic [2:0]   d_op_q;
+  logic [3:0]   d_op_q;
   logic [1:0]   d_command_q;
   logic [9:0]   d_flow_q;
   logic [31:0]  d_status_q;
@@ -288,6 +321,7 @@ module pairing #(
   logic [7:0]   d_path_set_q;
   logic [8:0]   d_free_slot_q;
   logic [3:0]   d_free_generation_q;
+  logic         d_free_step_q;
   logic         d_generation_ok_q;
   logic         close_expected_q;
   logic         generation_ok;
@@ -414,7 +448,11 @@ module pairing #(
   assign close_conflict = (a_valid_q && a_path_use_q && (a_path_set_q == close_head_set))
                         || (b_valid_q && b_path_use_q && (b_path_set_q == close_head_set));
   assign close_issue = slot_open && !move_next && close_pending && !close_conflict;
-  assign lookup_slot = slot_open && !close_pending && !close_expected_q;
+  assign scrub_conflict = (a_valid_q && a_pending_use_q && (a_pending_set_q == scrub_set_q))
+                        || (b_valid_q && b_pending_use_q && (b_pending_set_q == scrub_set_q));
+  assign scrub_issue = slot_open && !move_next && !close_issue && scrub_due_q && !scrub_conflict
+                     && (scrub_force_q || !(|held));
+  assign lookup_slot = slot_open && !close_pending && !close_expected_q && !scrub_force_q;
   assign engine_slot = lookup_slot && !move_ready;
   assign move_priority = move_ready && fileid_held;
 
@@ -439,8 +477,8 @@ module pairing #(
       logic pending_conflict;
       logic path_conflict;
       logic tag_conflict;
-      pending_conflict = (a_valid_q && a_pending_use_q && (held_pending_set[e] == a_pending_set_q))
-                       || (b_valid_q && b_pending_use_q && (held_pending_set[e] == b_pending_set_q));
+      pending_conflict = (a_valid_q && a_pending_use_q && (a_op_q != OP_SCRUB) && (held_pending_set[e] == a_pending_set_q))
+                       || (b_valid_q && b_pending_use_q && !b_is_q[OP_SCRUB] && (held_pending_set[e] == b_pending_set_q));
       path_conflict = (a_valid_q && a_path_use_q && (held_path_set[e] == a_path_set_q))
                     || (b_valid_q && b_path_use_q && (held_path_set[e] == b_path_set_q));
       tag_conflict = (a_valid_q && (a_op_q == OP_LOOKUP) && (a_tag_q == held_tag[e]))
@@ -483,6 +521,83 @@ module pairing #(
       move_waiting_q <= 1'b0;
     end else begin
       move_waiting_q <= move_ready && !move_next;
+    end
+  end
+
+  // Scrub one pending way at a time
+  // A scrub that has waited too long goes ahead of engine commands, so a pass
+  // of the table is bounded whatever the traffic. The next way is taken when
+  // the scrub leaves stage C.
+  always_ff @(posedge clk) begin
+    if (rst || sweep) begin
+      scrub_due_q <= 1'b0;
+      scrub_force_q <= 1'b0;
+      scrub_busy_q <= 1'b0;
+      scrub_timer_q <= 3'd0;
+      scrub_wait_q <= 8'd0;
+      scrub_set_q <= 8'd0;
+      scrub_way_q <= 3'd0;
+    end else begin
+      if (scrub_issue) begin
+        scrub_timer_q <= 3'd0;
+      end else if (scrub_timer_q != 3'(SCRUB_INTERVAL - 1)) begin
+        scrub_timer_q <= scrub_timer_q + 3'd1;
+      end
+      if (scrub_issue) begin
+        scrub_due_q <= 1'b0;
+      end else if ((scrub_timer_q == 3'(SCRUB_INTERVAL - 1)) && !scrub_busy_q) begin
+        scrub_due_q <= 1'b1;
+      end
+      if (scrub_issue || !scrub_due_q) begin
+        scrub_wait_q <= 8'd0;
+        scrub_force_q <= 1'b0;
+      end else begin
+        scrub_wait_q <= scrub_wait_q + 8'd1;
+        scrub_force_q <= scrub_force_q || (scrub_wait_q == 8'(SCRUB_PATIENCE - 2));
+      end
+      if (scrub_issue) begin
+        scrub_busy_q <= 1'b1;
+      end else if (c_last && c_is_q[OP_SCRUB]) begin
+        scrub_busy_q <= 1'b0;
+      end
+      if (scrub_done) begin
+        {scrub_set_q, scrub_way_q} <= {scrub_set_q, scrub_way_q} + 11'd1;
+      end
+    end
+  end
+
+  // Give way to an operation that enters the scrubbed set behind the scrub
+  // The scrub then writes nothing and visits the same way again, so a lookup
+  // never waits for a scrub of its set.
+  always_ff @(posedge clk) begin
+    if (rst || scrub_issue) begin
+      scrub_cancel_q <= 1'b0;
+    end else if (engine_issue && (taken_kind <= KIND_CREATE) && (taken_kind != KIND_FILEID) && (taken_pending_set == scrub_set_q)
+                 && ((a_valid_q && (a_op_q == OP_SCRUB)) || (b_valid_q && b_is_q[OP_SCRUB]))) begin
+      scrub_cancel_q <= 1'b1;
+    end
+  end
+
+  assign scrub_done = c_last && c_is_q[OP_SCRUB] && !scrub_cancel_q;
+  assign scrub_last = scrub_done && (&{scrub_set_q, scrub_way_q});
+
+  // Tell the front end and the slot flags that a scrub pass has ended
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_pass_end <= 1'b0;
+    end else begin
+      scrub_pass_end <= scrub_last;
+    end
+  end
+
+  // Keep the generation half of every connection
+  always_ff @(posedge clk) begin
+    for (int connection = 0; connection < 512; connection++) begin
+      if (rst || sweep) begin
+        half_q[connection] <= 1'b0;
+      end else if (restart_valid && (restart_connection == 9'(connection))) begin
+        half_q[connection] <= restart_half;
+      end
     end
   end
 
@@ -536,7 +651,7 @@ module pairing #(
       a_valid_q <= 1'b0;
       a_second_q <= 1'b0;
     end else begin
-      a_valid_q <= move_next || close_issue || engine_issue || a_first;
+      a_valid_q <= move_next || close_issue || engine_issue || scrub_issue || a_first;
       a_second_q <= a_first;
     end
   end
@@ -557,6 +672,12 @@ module pairing #(
       a_pending_use_q <= 1'b0;
       a_path_set_q <= close_head_set;
       a_path_use_q <= 1'b1;
+    end else if (scrub_issue) begin
+      a_op_q <= OP_SCRUB;
+      a_pending_set_q <= scrub_set_q;
+      a_pending_use_q <= 1'b1;
+      a_path_use_q <= 1'b0;
+      a_slot_valid_q <= 1'b0;
     end else if (engine_issue) begin
       a_tag_q <= taken_tag;
       a_spare_q <= create_spare_q;
@@ -685,7 +806,7 @@ module pairing #(
   always_ff @(posedge stage_b_clk) begin
     b_op_q <= a_op_q;
     b_spare_q <= a_spare_q;
-    b_is_q <= 8'd1 << a_op_q;
+    b_is_q <= 9'd1 << a_op_q;
     b_data_q <= a_data_q;
     b_slot_field_q <= a_slot_field_q;
     b_fileid_q <= a_fileid_q;
@@ -717,7 +838,7 @@ module pairing #(
   // Compare the eight ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
-      entry_match[way] = pending_rd_data[way][127:95] == b_way_key_q[way];
+      entry_match[way] = (pending_rd_data[way][127:95] == b_way_key_q[way]) && !pending_rd_data[way][ENTRY_CLOSED];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
   end
@@ -776,6 +897,8 @@ module pairing #(
   always_comb begin
     if (b_is_q[OP_LOOKUP]) begin
       preferred_way = best_match_way;
+    end else if (b_is_q[OP_SCRUB]) begin
+      preferred_way = 8'd1 << scrub_way_q;
     end else if (|entry_invalid) begin
       preferred_way = first_invalid;
     end else begin
@@ -789,7 +912,7 @@ module pairing #(
     for (int way = 0; way < 2; way++) begin
       fileid_match[way] = path_rd_data[2 * way][127:0] == b_fileid_q;
       fileid_hit[way] = fileid_match[way] && snapshot_valid[way];
-      way_free[way] = !snapshot_valid[way] && !snapshot_parked[way];
+      way_free[way] = !snapshot_valid[way] && !snapshot_parked[way] && !snapshot_blocked[way];
     end
     dest_hit = |fileid_hit;
     dest_ok = 1'b1;
@@ -797,11 +920,11 @@ module pairing #(
       dest_way = !fileid_hit[0];
     end else if (|way_free) begin
       dest_way = !way_free[0];
-    end else if (!snapshot_parked[snapshot_lru]) begin
+    end else if (!snapshot_parked[snapshot_lru] && !snapshot_blocked[snapshot_lru]) begin
       dest_way = snapshot_lru;
     end else begin
       dest_way = !snapshot_lru;
-      dest_ok = !snapshot_parked[!snapshot_lru];
+      dest_ok = !snapshot_parked[!snapshot_lru] && !snapshot_blocked[!snapshot_lru];
     end
     dest_generation = snapshot_generation[dest_way] + {3'd0, !dest_hit};
   end
@@ -822,7 +945,7 @@ module pairing #(
     chosen_way <= preferred_way;
     b_rank_q <= way_rank;
     b_hit_q <= |entry_match;
-    b_evict_q <= !b_is_q[OP_LOOKUP] && !(|entry_invalid);
+    b_evict_q <= (b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]) && !(|entry_invalid);
     b_dest_ok_q <= dest_ok;
     b_dest_hit_q <= dest_hit;
     b_dest_way_q <= dest_way;
@@ -887,6 +1010,19 @@ module pairing #(
   // Check that the parked slot is still the one named
   assign parked_ok = c_slot_valid_q && look_parked && (look_generation == c_slot_generation_q);
 
+  // Mark a scrubbed entry lost once its slot has been taken again, and closed
+  // once its connection's generation has entered the other half
+  // The early look result of the first cycle of stage C is registered, so the
+  // pending write of the last cycle starts from a flop. A closed entry keeps
+  // its way until it is replaced, so a parked slot that it holds is freed as
+  // for any replaced CREATE request.
+  always_ff @(posedge clk) begin
+    scrub_stale_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && c_entry_q[ENTRY_HAS_SLOT]
+                     && !c_entry_q[ENTRY_LOST] && (look_generation_early != c_entry_q[3:0]);
+    scrub_closed_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && !c_entry_q[ENTRY_CLOSED]
+                      && (half_q[c_entry_q[126:118]] != c_entry_q[117]);
+  end
+
   // Build the pending entry of a request
   always_comb begin
     if (c_is_q[OP_CREATE] || c_slot_field_q[0]) begin
@@ -911,6 +1047,8 @@ module pairing #(
       pending_write = c_hit_q;
     end else if (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) begin
       pending_write = 1'b1;
+    end else if (c_is_q[OP_SCRUB]) begin
+      pending_write = (scrub_stale_q || scrub_closed_q) && !scrub_cancel_q;
     end
   end
 
@@ -931,6 +1069,8 @@ module pairing #(
       pending_wr_data = 128'd0;
     end else if (c_is_q[OP_LOOKUP]) begin
       pending_wr_data = c_interim_q ? (c_entry_q | (128'd1 << ENTRY_INTERIM)) : 128'd0;
+    end else if (c_is_q[OP_SCRUB]) begin
+      pending_wr_data = c_entry_q | ({127'd0, scrub_stale_q} << ENTRY_LOST) | ({127'd0, scrub_closed_q} << ENTRY_CLOSED);
     end else begin
       pending_wr_data = new_entry;
     end
@@ -1061,9 +1201,10 @@ module pairing #(
   // slot of the chosen entry from the last cycle of B, with the result in the
   // first cycle of D.
   assign snapshot_set = a_path_set_q;
-  assign look_load = (b_first && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE] || b_is_q[OP_RELEASE]))
+  assign look_load = (b_first && (b_is_q[OP_MOVE_READ] || b_is_q[OP_MOVE_WRITE] || b_is_q[OP_RELEASE] || b_is_q[OP_SCRUB]))
                    || (b_last && (b_is_q[OP_LOOKUP] || b_is_q[OP_REQUEST] || b_is_q[OP_CREATE]));
-  assign look_slot = b_second_q ? chosen_entry[12:4] : b_slot_q;
+  assign scrub_slot = pending_rd_data[scrub_way_q][12:4];
+  assign look_slot = b_second_q ? chosen_entry[12:4] : (b_is_q[OP_SCRUB] ? scrub_slot : b_slot_q);
 
   // Take a slot in stage C and free one in stage D
   always_comb begin
@@ -1071,6 +1212,7 @@ module pairing #(
     update_slot = {c_dest_way_q, c_path_set_q};
     update_free = 1'b0;
     update_generation = c_dest_generation_q;
+    update_step = !c_dest_hit_q;
     if (c_last) begin
       if (c_is_q[OP_REQUEST]) begin
         update_valid = c_path_use_q && c_dest_ok_q;
@@ -1081,6 +1223,7 @@ module pairing #(
       update_slot = d_free_slot_q;
       update_free = 1'b1;
       update_generation = d_free_generation_q;
+      update_step = d_free_step_q;
       case (d_op_q)
         OP_LOOKUP: begin
           if (d_hit_q && !d_interim_q && d_entry_q[ENTRY_HAS_SLOT] && generation_ok) begin
@@ -1131,17 +1274,21 @@ module pairing #(
     .snapshot_valid       (snapshot_valid),
     .snapshot_parked      (snapshot_parked),
     .snapshot_generation  (snapshot_generation),
+    .snapshot_blocked     (snapshot_blocked),
     .snapshot_lru         (snapshot_lru),
     .look_load            (look_load),
     .look_slot            (look_slot),
     .look_valid           (look_valid),
     .look_parked          (look_parked),
     .look_generation      (look_generation),
+    .look_generation_early (look_generation_early),
     .update_valid         (update_valid),
     .update_slot          (update_slot),
     .update_free          (update_free),
     .update_generation    (update_generation),
+    .update_step          (update_step),
     .update_claim         (update_claim),
+    .pass_end             (scrub_pass_end),
     .busy_set             (busy_set),
     .busy_valid           (busy_valid),
     .free_path_valid      (free_path_valid),
@@ -1186,6 +1333,7 @@ module pairing #(
     d_dest_hit_q <= c_dest_hit_q;
     d_path_use_q <= c_path_use_q;
     d_path_set_q <= c_path_set_q;
+    d_free_step_q <= c_is_q[OP_RELEASE] && c_slot_field_q[1];
     case (c_op_q)
       OP_MOVE_WRITE: begin
         d_free_slot_q <= c_slot_q;
@@ -1209,7 +1357,7 @@ module pairing #(
   end
 
   // Check the slot generation named by the entry
-  assign generation_ok = look_generation == d_entry_q[3:0];
+  assign generation_ok = (look_generation == d_entry_q[3:0]) && !d_entry_q[ENTRY_LOST];
   assign lookup_final = d_hit_q && !d_interim_q;
   assign response_command = d_command_q;
   assign response_status = d_status_q;
@@ -1397,7 +1545,10 @@ module pairing #(
   end
 
   assign sweep_done = sweep_done_q;
-  assign pending_idle = !(|held) && !move_waiting_q && !a_valid_q && !b_valid_q && !c_valid_q && !d_valid_q && !record_build
+  // Leave scrubs out of the idle flag, because BIST takes the macros through
+  // the wrappers' test inputs, which a scrub's write cannot reach.
+  assign pending_idle = !(|held) && !move_waiting_q && !(a_valid_q && (a_op_q != OP_SCRUB)) && !(b_valid_q && !b_is_q[OP_SCRUB])
+                      && !(c_valid_q && !c_is_q[OP_SCRUB]) && !(d_valid_q && (d_op_q != OP_SCRUB)) && !record_build
                       && !second_valid_q && !close_pending && !close_expected_q && !create_open;
 
   // Pending table, one way per macro

@@ -10,6 +10,7 @@ module pairing_path_flags (
   output logic [1:0] snapshot_valid,
   output logic [1:0] snapshot_parked,
   output logic [3:0] snapshot_generation [2],
+  output logic [1:0] snapshot_blocked,
   output logic       snapshot_lru,
 
   input  logic       look_load,
@@ -17,12 +18,15 @@ module pairing_path_flags (
   output logic       look_valid,
   output logic       look_parked,
   output logic [3:0] look_generation,
+  output logic [3:0] look_generation_early,
 
   input  logic       update_valid,
   input  logic [8:0] update_slot,
   input  logic       update_free,
   input  logic [3:0] update_generation,
+  input  logic       update_step,
   input  logic       update_claim,
+  input  logic       pass_end,
 
   input  logic [7:0] busy_set [4],
   input  logic [3:0] busy_valid,
@@ -52,18 +56,21 @@ module pairing_path_flags (
   logic       held_valid_q;
   logic       held_parked_q;
   logic [3:0] held_generation_q;
+  logic       held_cross_q;
   logic       held_lru_q;
   logic       older_write_q;
   logic [8:0] older_slot_q;
   logic       older_valid_q;
   logic       older_parked_q;
   logic [3:0] older_generation_q;
+  logic       older_cross_q;
   logic       older_lru_q;
 
   // Two-step reads
   logic       snapshot_group_valid_q [GROUPS];
   logic       snapshot_group_parked_q [GROUPS];
   logic [3:0] snapshot_group_generation_q [GROUPS];
+  logic       snapshot_group_recent_q [GROUPS];
   logic       snapshot_group_lru_q [8];
   logic [7:0] snapshot_set_q;
   logic [8:0] look_index_q;
@@ -71,9 +78,12 @@ module pairing_path_flags (
   logic       look_group_valid_q [GROUPS];
   logic       look_group_parked_q [GROUPS];
   logic [3:0] look_group_generation_q [GROUPS];
+  logic       look_group_recent_q [GROUPS];
   logic       look_read_valid;
   logic       look_read_parked;
   logic [3:0] look_read_generation;
+  logic       look_read_recent;
+  logic       look_blocked;
 
   // Scanner and offers
   logic [2:0]  scan_state_q;
@@ -100,6 +110,7 @@ module pairing_path_flags (
   logic       write_parked;
   logic [3:0] write_generation;
   logic [8:0] write_slot;
+  logic       write_cross;
   logic       write_lru;
 
   // Read the first step of the snapshot and look ports
@@ -118,20 +129,27 @@ module pairing_path_flags (
   always_ff @(posedge clk) begin
     for (int way = 0; way < 2; way++) begin
       logic [8:0] slot;
+      logic [3:0] generation;
+      logic       recent;
       slot = {way[0], snapshot_set_q};
+      recent = snapshot_group_recent_q[slot[8:5]];
       if (held_write_q && (held_slot_q == slot)) begin
         snapshot_valid[way] <= held_valid_q;
         snapshot_parked[way] <= held_parked_q;
-        snapshot_generation[way] <= held_generation_q;
+        generation = held_generation_q;
+        recent = recent || held_cross_q || (older_write_q && (older_slot_q == slot) && older_cross_q);
       end else if (older_write_q && (older_slot_q == slot)) begin
         snapshot_valid[way] <= older_valid_q;
         snapshot_parked[way] <= older_parked_q;
-        snapshot_generation[way] <= older_generation_q;
+        generation = older_generation_q;
+        recent = recent || older_cross_q;
       end else begin
         snapshot_valid[way] <= snapshot_group_valid_q[slot[8:5]];
         snapshot_parked[way] <= snapshot_group_parked_q[slot[8:5]];
-        snapshot_generation[way] <= snapshot_group_generation_q[slot[8:5]];
+        generation = snapshot_group_generation_q[slot[8:5]];
       end
+      snapshot_generation[way] <= generation;
+      snapshot_blocked[way] <= recent && (generation[2:0] == 3'd7);
     end
     if (held_lru_q && (held_slot_q[7:0] == snapshot_set_q)) begin
       snapshot_lru <= !held_slot_q[8];
@@ -144,14 +162,17 @@ module pairing_path_flags (
 
   // Finish the look read
   always_comb begin
+    look_read_recent = look_group_recent_q[look_late_q[8:5]];
     if (held_write_q && (held_slot_q == look_late_q)) begin
       look_read_valid = held_valid_q;
       look_read_parked = held_parked_q;
       look_read_generation = held_generation_q;
+      look_read_recent = look_read_recent || held_cross_q || (older_write_q && (older_slot_q == look_late_q) && older_cross_q);
     end else if (older_write_q && (older_slot_q == look_late_q)) begin
       look_read_valid = older_valid_q;
       look_read_parked = older_parked_q;
       look_read_generation = older_generation_q;
+      look_read_recent = look_read_recent || older_cross_q;
     end else begin
       look_read_valid = look_group_valid_q[look_late_q[8:5]];
       look_read_parked = look_group_parked_q[look_late_q[8:5]];
@@ -159,10 +180,13 @@ module pairing_path_flags (
     end
   end
 
+  assign look_generation_early = look_read_generation;
+
   always_ff @(posedge clk) begin
     look_valid <= look_read_valid;
     look_parked <= look_read_parked;
     look_generation <= look_read_generation;
+    look_blocked <= look_read_recent && (look_read_generation[2:0] >= 3'd6);
   end
 
   // Load the look index a cycle ahead
@@ -240,7 +264,7 @@ module pairing_path_flags (
         end
         SCAN_CHECK: begin
           take_generation <= look_generation + 4'd1;
-          if (!look_valid && !look_parked) begin
+          if (!look_valid && !look_parked && !look_blocked) begin
             scan_state_q <= SCAN_TAKE;
           end else begin
             scan_state_q <= SCAN_READ;
@@ -305,6 +329,12 @@ module pairing_path_flags (
   assign write_generation = update_valid ? update_generation : take_generation;
   assign write_lru = update_valid && !update_free;
 
+  // Mark a step into the other half of the generations
+  // A park counts the step that a release of the slot may add later, so that
+  // the release never needs to wait.
+  assign write_cross = update_valid ? (update_step && (update_generation[2:0] == 3'd0))
+                                    : ((take_generation[2:0] == 3'd0) || (take_generation[2:0] == 3'd7));
+
   // Hold the writes for forwarding and for the set order bits
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -327,10 +357,12 @@ module pairing_path_flags (
     held_valid_q <= write_valid;
     held_parked_q <= write_parked;
     held_generation_q <= write_generation;
+    held_cross_q <= write_cross;
     older_slot_q <= held_slot_q;
     older_valid_q <= held_valid_q;
     older_parked_q <= held_parked_q;
     older_generation_q <= held_generation_q;
+    older_cross_q <= held_cross_q;
   end
 
   // Write the slots from a register copy of their own group
@@ -339,18 +371,22 @@ module pairing_path_flags (
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic       group_write_q;
     logic       group_clear_q;
+    logic       group_pass_end_q;
     logic [4:0] group_index_q;
     logic       group_valid_q;
     logic       group_parked_q;
     logic [3:0] group_generation_q;
+    logic       group_cross_q;
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         group_write_q <= 1'b0;
         group_clear_q <= 1'b1;
+        group_pass_end_q <= 1'b0;
       end else begin
         group_write_q <= write_enable && (write_slot[8:5] == 4'(group));
         group_clear_q <= 1'b0;
+        group_pass_end_q <= pass_end;
       end
     end
 
@@ -359,34 +395,43 @@ module pairing_path_flags (
       group_valid_q <= write_valid && !rst && !clear;
       group_parked_q <= write_parked && !rst && !clear;
       group_generation_q <= (rst || clear) ? 4'd0 : write_generation;
+      group_cross_q <= write_cross;
     end
 
     logic [31:0] member_valid;
     logic [31:0] member_parked;
+    logic [31:0] member_recent;
+    logic [31:0] member_blocked;
     logic [3:0]  member_generation [GROUP_SLOTS];
     logic        snapshot_valid_q;
     logic        snapshot_parked_q;
     logic [3:0]  snapshot_generation_q;
+    logic        snapshot_recent_q;
     logic        look_valid_q;
     logic        look_parked_q;
     logic [3:0]  look_generation_q;
+    logic        look_recent_q;
 
     always_ff @(posedge clk) begin
       snapshot_valid_q <= member_valid[snapshot_set[4:0]];
       snapshot_parked_q <= member_parked[snapshot_set[4:0]];
       snapshot_generation_q <= member_generation[snapshot_set[4:0]];
+      snapshot_recent_q <= member_recent[snapshot_set[4:0]];
       look_valid_q <= member_valid[look_index_q[4:0]];
       look_parked_q <= member_parked[look_index_q[4:0]];
       look_generation_q <= member_generation[look_index_q[4:0]];
+      look_recent_q <= member_recent[look_index_q[4:0]];
     end
 
     assign snapshot_group_valid_q[group] = snapshot_valid_q;
     assign snapshot_group_parked_q[group] = snapshot_parked_q;
     assign snapshot_group_generation_q[group] = snapshot_generation_q;
+    assign snapshot_group_recent_q[group] = snapshot_recent_q;
     assign look_group_valid_q[group] = look_valid_q;
     assign look_group_parked_q[group] = look_parked_q;
     assign look_group_generation_q[group] = look_generation_q;
-    assign group_free[group] = ~member_valid & ~member_parked;
+    assign look_group_recent_q[group] = look_recent_q;
+    assign group_free[group] = ~member_valid & ~member_parked & ~member_blocked;
 
     for (genvar member = 0; member < GROUP_SLOTS; member++) begin : g_slot
       logic       slot_clk;
@@ -394,8 +439,33 @@ module pairing_path_flags (
       logic       slot_valid_q;
       logic       slot_parked_q;
       logic [3:0] slot_generation_q;
+      logic       crossed_current_q;
+      logic       crossed_previous_q;
 
       assign slot_write = group_clear_q || (group_write_q && (group_index_q == 5'(member)));
+
+      // Note a step into the other half in this scrub pass and the one before
+      // A slot that stepped there since the previous pass began may not step
+      // back yet, because the pending entries that still name its old half are
+      // marked lost only by a whole pass that starts after the step.
+      always_ff @(posedge clk) begin
+        if (group_clear_q) begin
+          crossed_current_q <= 1'b0;
+          crossed_previous_q <= 1'b0;
+        end else begin
+          if (group_pass_end_q) begin
+            crossed_previous_q <= crossed_current_q;
+          end
+          if (slot_write && group_cross_q) begin
+            crossed_current_q <= 1'b1;
+          end else if (group_pass_end_q) begin
+            crossed_current_q <= 1'b0;
+          end
+        end
+      end
+
+      assign member_recent[member] = crossed_current_q || crossed_previous_q;
+      assign member_blocked[member] = member_recent[member] && (slot_generation_q[2:1] == 2'b11);
 
       clock_gate u_clock_gate (
         .clk         (clk),

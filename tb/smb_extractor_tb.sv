@@ -2556,11 +2556,13 @@ module smb_extractor_tb #(
     check_counters();
   endtask
 
-  // Watch the record port for the first beat of one flow and MessageId
+  // Watch the record port for the first beat of one flow and MessageId, until told to stop
+  bit watch_stop = 0;
+
   task automatic watch_record(int flow, bit [63:0] message_id, int limit, output bit seen, output bit [255:0] beat);
     seen = 0;
     beat = '0;
-    for (int waited = 0; waited < limit && !seen; waited++) begin
+    for (int waited = 0; waited < limit && !seen && !watch_stop; waited++) begin
       @(posedge core_clk);
       if (rec_valid && rec_ready && rec_data[255] && rec_data[215:206] == 10'(flow) && rec_data[205:142] == message_id) begin
         seen = 1;
@@ -2591,15 +2593,27 @@ module smb_extractor_tb #(
       if (k < 15) send_markers(connection, 0, 1);
     end
 
-    // The second step into a half may wait for two scrub passes of the pending table
-    wait_sent(80000);
+    wait_sent();
 
     note("flow generation: a READ response with the old MessageId on the 17th connection");
+    watch_stop = 0;
     fork
-      watch_record(server, message_id, 1500, seen, beat);
+      watch_record(server, message_id, 100000, seen, beat);
       begin
+        logic [31:0] unpaired_now;
+        logic [31:0] records_now;
         send_bytes(server, single(simple_response(COMMAND_READ, message_id, 124)));
+
+        // The second step into a half may wait two scrub passes of the pending table
+        wait_sent(80000);
+        for (int polls = 0; polls < 400; polls++) begin
+          reg_read(REG_UNPAIRED_RESPONSES, unpaired_now);
+          reg_read(REG_MESSAGE_COUNT + 16'd4, records_now);
+          if (unpaired_now != unpaired || records_now != records) break;
+          core_cycles(200);
+        end
         settle();
+        watch_stop = 1;
       end
     join
     if (seen) fail("the 17th connection's response paired with the first one's request");
@@ -2637,11 +2651,13 @@ module smb_extractor_tb #(
     settle();
 
     note("path slot generation: the READ's response");
+    watch_stop = 0;
     fork
-      watch_record(server, read_id, 1500, seen, beat);
+      watch_record(server, read_id, 100000, seen, beat);
       begin
         send_bytes(server, single(simple_response(COMMAND_READ, read_id, 124)));
         settle();
+        watch_stop = 1;
       end
     join
     if (!seen) fail("the READ response gave no record");
@@ -2686,11 +2702,13 @@ module smb_extractor_tb #(
     note("entry order: responses to E1 to E9");
     data.delete();
     for (int k = 1; k <= 9; k++) append(data, single(simple_response(COMMAND_READ, {48'h0, 8'(k), low}, 124)));
+    watch_stop = 0;
     fork
-      watch_record(server, {48'h0, 8'd1, low}, 1500, seen, beat);
+      watch_record(server, {48'h0, 8'd1, low}, 100000, seen, beat);
       begin
         send_stream(server, data, 1408);
         settle();
+        watch_stop = 1;
       end
     join
     if (seen) fail("E1's response gave a record, so a newer entry of its full set was replaced instead");
