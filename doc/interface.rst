@@ -222,12 +222,9 @@ A request is entered into the pending table under the key (connection, generatio
 
 Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one finds a parked slot whenever the table has a free one, and one that follows closer can go without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
 
-The flow generation and the slot generation are both 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued, and takes a cycle in which no decoded element waits for pairing, or goes ahead of them once it has waited 256 cycles. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
+The slot generation is 4 bits, so the block keeps it from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time and marks the path of an entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again. A scrub falls due 8 cycles after the previous one issued. It issues in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic.
 
-* It closes the entry when its generation lies in the other half of the range (0 to 7 or 8 to 15) from the connection's latest generation. A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
-* It marks the path of the entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again.
-
-Each generation may enter a half again only after two scrub passes have ended since it last entered one. A ``flow_start`` that takes a flow's generation from 7 to 8 or from 15 to 0 before then waits in the dispatcher, and ``s_axis_tready`` falls once the ingress buffer fills. The dispatcher lists the flows whose generation entered a half within the last two passes, 8 flows at most, so a ``flow_start`` that would take a ninth flow into a half waits as well. Only 8 connections on one flow ID, or steps into a half on 9 flow IDs, within two passes can cause this wait. A path slot whose generation would step from 7 to 8 or from 15 to 0 before then is neither free nor replaced, so a request that names a new FileId in its set can get no slot, and its records have Path valid 0. Until then a free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. The rules rely on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
+A slot's generation may step into the other half of its range (from 7 to 8 or from 15 to 0) only after two scrub passes have ended since it last did, so a whole pass that began after the last step has marked every entry that still names the old half. Until then the slot, at generation 7 or 15, is neither free nor replaced, so a request that names a new FileId in its set can get no slot, and its records have Path valid 0. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``.
 
@@ -314,9 +311,7 @@ The pending entry is 128 bits:
      - Interim seen
    * - 91
      - Path lost (set by the scrub)
-   * - 90
-     - Closed (set by the scrub, never pairs)
-   * - 89:84
+   * - 90:84
      - 0
    * - 83:60
      - Length[23:0]
@@ -336,7 +331,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. A beat that holds more than one header start takes one extra cycle for each further header, and the ingress buffer absorbs that.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. A beat that holds more than one header start takes one extra cycle for each further header, and the ingress buffer absorbs that.
 
 Latency
 -------
@@ -552,8 +547,6 @@ Where requests meet
      - The oldest entry is replaced and counted
    * - A slot taken again while named
      - The record reports the path as lost, also after the slot's generation comes round
-   * - A flow ID that starts connections faster than its generation may come round
-     - The ``flow_start`` waits for the scrub (section Pairing)
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow

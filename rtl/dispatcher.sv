@@ -80,12 +80,6 @@ module dispatcher #(
   input  logic [3:0]   free_path_generation,
   output logic         free_path_take,
 
-  // Generation steps to pairing and its scrub passes
-  input  logic         scrub_pass_end,
-  output logic         restart_valid,
-  output logic [8:0]   restart_connection,
-  output logic         restart_half,
-
   // Counter events
   output logic         count_message,
   output logic         count_transform,
@@ -131,7 +125,6 @@ module dispatcher #(
   } phase_t;
 
   localparam int STORES = 2;
-  localparam int CROSSINGS = 8;
 
   // Walker state
   phase_t       phase;
@@ -144,13 +137,6 @@ module dispatcher #(
   logic         vstart_previous;
   logic         continuation;
   context_t     state;
-  logic         generation_crossing;
-  logic         crossing_held;
-  logic         crossing_recent;
-  logic         crossing_full;
-  logic         crossing_valid_q [CROSSINGS];
-  logic [9:0]   crossing_flow_q [CROSSINGS];
-  logic         crossing_aged_q [CROSSINGS];
   logic [10:0]  element;
   logic [8:0]   copy_length;
   logic [9:0]   flow;
@@ -648,33 +634,9 @@ module dispatcher #(
     end
   end
 
-  // Hold a flow_start whose generation would enter the other half of its range
-  // before a whole scrub pass of the pending table has begun and ended since
-  // the flow's previous entry into a half. Pairing closes the entries of a
-  // connection whose generation half has changed, and the hold keeps the
-  // generation from coming back round to an entry before that pass. The
-  // flows that entered a half within the last two passes are listed, and a
-  // step waits while its flow is listed or the list is full.
-  always_comb begin
-    crossing_recent = 1'b0;
-    crossing_full = 1'b1;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (crossing_valid_q[i] && (crossing_flow_q[i] == context_flow)) begin
-        crossing_recent = 1'b1;
-      end
-      if (!crossing_valid_q[i]) begin
-        crossing_full = 1'b0;
-      end
-    end
-  end
-
-  assign generation_crossing = base_state.generation[2:0] == 3'd7;
-  assign crossing_held = context_flow_start & generation_crossing & (crossing_recent | crossing_full);
-
-  assign load_block = crossing_held
-                    | (base_copy_slot
-                       & ((pending_valid & (~load_space | pending_hit_load))
-                          | (~load_space & (context_flow_start | context_short_end))));
+  assign load_block = base_copy_slot
+                    & ((pending_valid & (~load_space | pending_hit_load))
+                       | (~load_space & (context_flow_start | context_short_end)));
   assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
 
@@ -1555,39 +1517,6 @@ module dispatcher #(
         store_age[i] <= store_age[i] + 2'd1;
       end
     end
-  end
-
-  // List a flow that enters a half, and drop it at the second pass end after
-  always_ff @(posedge clk) begin
-    logic placed;
-    placed = 1'b0;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (rst || sweep) begin
-        crossing_valid_q[i] <= 1'b0;
-        crossing_aged_q[i] <= 1'b0;
-      end else if (crossing_valid_q[i]) begin
-        if (scrub_pass_end) begin
-          crossing_valid_q[i] <= !crossing_aged_q[i];
-          crossing_aged_q[i] <= 1'b1;
-        end
-      end else if (load_go && context_flow_start && generation_crossing && !placed) begin
-        crossing_valid_q[i] <= 1'b1;
-        crossing_aged_q[i] <= 1'b0;
-        crossing_flow_q[i] <= context_flow;
-        placed = 1'b1;
-      end
-    end
-  end
-
-  // Tell pairing the generation half of every connection that restarts
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      restart_valid <= 1'b0;
-    end else begin
-      restart_valid <= load_go & context_flow_start;
-    end
-    restart_connection <= context_flow[9:1];
-    restart_half <= walk_state.generation[3];
   end
 
   // Write-back of the state at a segment end

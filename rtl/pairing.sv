@@ -18,11 +18,6 @@ module pairing #(
   output logic [3:0]   free_path_generation,
   input  logic         free_path_take,
 
-  output logic         scrub_pass_end,
-  input  logic         restart_valid,
-  input  logic [8:0]   restart_connection,
-  input  logic         restart_half,
-
   output logic         record_valid,
   output logic [255:0] record_data,
   output logic         record_first,
@@ -92,7 +87,6 @@ module pairing #(
   localparam int ENTRY_VALID = 127;
   localparam int ENTRY_INTERIM = 92;
   localparam int ENTRY_LOST = 91;
-  localparam int ENTRY_CLOSED = 90;
   localparam int ENTRY_HAS_SLOT = 13;
 
   // Command links
@@ -179,6 +173,10 @@ module pairing #(
   logic               close_issue;
   logic               scrub_due_q;
   logic               scrub_force_q;
+  logic               scrub_locked_q;
+  logic               scrub_first;
+  logic               scrub_abort;
+  logic               slot_clear;
   logic               scrub_busy_q;
   logic [2:0]         scrub_timer_q;
   logic [7:0]         scrub_wait_q;
@@ -187,11 +185,10 @@ module pairing #(
   logic               scrub_conflict;
   logic               scrub_issue;
   logic               scrub_stale_q;
-  logic               scrub_closed_q;
   logic               scrub_cancel_q;
   logic               scrub_done;
-  logic               half_q [512];
   logic               scrub_last;
+  logic               scrub_pass_end;
   logic [8:0]         scrub_slot;
   logic               engine_slot;
   logic               engine_issue;
@@ -433,7 +430,17 @@ module pairing #(
   assign d_last = d_valid_q && d_second_q;
 
   assign sweep_busy = sweep && !sweep_done_q;
-  assign slot_open = !a_first && !b_first && !c_first && !sweep_busy;
+  assign slot_clear = !a_first && !b_first && !c_first && !sweep_busy;
+
+  // Let any other operation issue over a scrub in the first cycle of a stage
+  // The scrub is then dropped and visits its way again, so a scrub never
+  // delays a lookup. A scrub that has waited too long cannot be dropped.
+  assign scrub_first = (a_first && (a_op_q == OP_SCRUB)) || (b_first && b_is_q[OP_SCRUB]) || (c_first && c_is_q[OP_SCRUB]);
+  assign slot_open = !sweep_busy
+                   && !(a_first && ((a_op_q != OP_SCRUB) || scrub_locked_q))
+                   && !(b_first && (!b_is_q[OP_SCRUB] || scrub_locked_q))
+                   && !(c_first && (!c_is_q[OP_SCRUB] || scrub_locked_q));
+  assign scrub_abort = scrub_first && !scrub_locked_q && (move_next || close_issue || engine_issue);
   assign move_ready = (a_last && (a_op_q == OP_MOVE_READ) && a_slot_valid_q) || move_waiting_q;
   assign move_next = move_ready && slot_open && !lookup_take;
   assign move_busy = move_waiting_q
@@ -450,9 +457,9 @@ module pairing #(
   assign close_issue = slot_open && !move_next && close_pending && !close_conflict;
   assign scrub_conflict = (a_valid_q && a_pending_use_q && (a_pending_set_q == scrub_set_q))
                         || (b_valid_q && b_pending_use_q && (b_pending_set_q == scrub_set_q));
-  assign scrub_issue = slot_open && !move_next && !close_issue && scrub_due_q && !scrub_conflict
+  assign scrub_issue = slot_clear && !move_next && !close_issue && scrub_due_q && !scrub_conflict
                      && (scrub_force_q || !(|held));
-  assign lookup_slot = slot_open && !close_pending && !close_expected_q && !scrub_force_q;
+  assign lookup_slot = slot_open && !close_pending && !close_expected_q && !(scrub_force_q && scrub_due_q);
   assign engine_slot = lookup_slot && !move_ready;
   assign move_priority = move_ready && fileid_held;
 
@@ -532,6 +539,7 @@ module pairing #(
     if (rst || sweep) begin
       scrub_due_q <= 1'b0;
       scrub_force_q <= 1'b0;
+      scrub_locked_q <= 1'b0;
       scrub_busy_q <= 1'b0;
       scrub_timer_q <= 3'd0;
       scrub_wait_q <= 8'd0;
@@ -545,19 +553,26 @@ module pairing #(
       end
       if (scrub_issue) begin
         scrub_due_q <= 1'b0;
-      end else if ((scrub_timer_q == 3'(SCRUB_INTERVAL - 1)) && !scrub_busy_q) begin
+      end else if (scrub_abort || ((scrub_timer_q == 3'(SCRUB_INTERVAL - 1)) && !scrub_busy_q)) begin
         scrub_due_q <= 1'b1;
       end
-      if (scrub_issue || !scrub_due_q) begin
+
+      // Count the wait from the due cycle to the end of the scrub, over drops
+      if (scrub_done || (!scrub_due_q && !scrub_busy_q)) begin
         scrub_wait_q <= 8'd0;
         scrub_force_q <= 1'b0;
-      end else begin
+      end else if (!scrub_force_q) begin
         scrub_wait_q <= scrub_wait_q + 8'd1;
-        scrub_force_q <= scrub_force_q || (scrub_wait_q == 8'(SCRUB_PATIENCE - 2));
+        scrub_force_q <= scrub_wait_q == 8'(SCRUB_PATIENCE - 2);
+      end
+      if (scrub_issue) begin
+        scrub_locked_q <= scrub_force_q;
+      end else if (scrub_done) begin
+        scrub_locked_q <= 1'b0;
       end
       if (scrub_issue) begin
         scrub_busy_q <= 1'b1;
-      end else if (c_last && c_is_q[OP_SCRUB]) begin
+      end else if (scrub_abort || (c_last && c_is_q[OP_SCRUB])) begin
         scrub_busy_q <= 1'b0;
       end
       if (scrub_done) begin
@@ -581,23 +596,12 @@ module pairing #(
   assign scrub_done = c_last && c_is_q[OP_SCRUB] && !scrub_cancel_q;
   assign scrub_last = scrub_done && (&{scrub_set_q, scrub_way_q});
 
-  // Tell the front end and the slot flags that a scrub pass has ended
+  // Tell the slot flags that a scrub pass has ended
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_pass_end <= 1'b0;
     end else begin
       scrub_pass_end <= scrub_last;
-    end
-  end
-
-  // Keep the generation half of every connection
-  always_ff @(posedge clk) begin
-    for (int connection = 0; connection < 512; connection++) begin
-      if (rst || sweep) begin
-        half_q[connection] <= 1'b0;
-      end else if (restart_valid && (restart_connection == 9'(connection))) begin
-        half_q[connection] <= restart_half;
-      end
     end
   end
 
@@ -651,8 +655,8 @@ module pairing #(
       a_valid_q <= 1'b0;
       a_second_q <= 1'b0;
     end else begin
-      a_valid_q <= move_next || close_issue || engine_issue || scrub_issue || a_first;
-      a_second_q <= a_first;
+      a_valid_q <= move_next || close_issue || engine_issue || scrub_issue || (a_first && !(scrub_abort && (a_op_q == OP_SCRUB)));
+      a_second_q <= a_first && !(scrub_abort && (a_op_q == OP_SCRUB));
     end
   end
 
@@ -791,8 +795,8 @@ module pairing #(
       b_valid_q <= 1'b0;
       b_second_q <= 1'b0;
     end else begin
-      b_valid_q <= a_last || b_first;
-      b_second_q <= b_first;
+      b_valid_q <= a_last || (b_first && !(scrub_abort && b_is_q[OP_SCRUB]));
+      b_second_q <= b_first && !(scrub_abort && b_is_q[OP_SCRUB]);
     end
   end
 
@@ -838,7 +842,7 @@ module pairing #(
   // Compare the eight ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
-      entry_match[way] = (pending_rd_data[way][127:95] == b_way_key_q[way]) && !pending_rd_data[way][ENTRY_CLOSED];
+      entry_match[way] = pending_rd_data[way][127:95] == b_way_key_q[way];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
   end
@@ -968,8 +972,8 @@ module pairing #(
       c_valid_q <= 1'b0;
       c_second_q <= 1'b0;
     end else begin
-      c_valid_q <= b_last || c_first;
-      c_second_q <= c_first;
+      c_valid_q <= b_last || (c_first && !(scrub_abort && c_is_q[OP_SCRUB]));
+      c_second_q <= c_first && !(scrub_abort && c_is_q[OP_SCRUB]);
     end
   end
 
@@ -1010,17 +1014,12 @@ module pairing #(
   // Check that the parked slot is still the one named
   assign parked_ok = c_slot_valid_q && look_parked && (look_generation == c_slot_generation_q);
 
-  // Mark a scrubbed entry lost once its slot has been taken again, and closed
-  // once its connection's generation has entered the other half
+  // Mark a scrubbed entry lost once its slot has been taken again
   // The early look result of the first cycle of stage C is registered, so the
-  // pending write of the last cycle starts from a flop. A closed entry keeps
-  // its way until it is replaced, so a parked slot that it holds is freed as
-  // for any replaced CREATE request.
+  // pending write of the last cycle starts from a flop.
   always_ff @(posedge clk) begin
     scrub_stale_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && c_entry_q[ENTRY_HAS_SLOT]
                      && !c_entry_q[ENTRY_LOST] && (look_generation_early != c_entry_q[3:0]);
-    scrub_closed_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && !c_entry_q[ENTRY_CLOSED]
-                      && (half_q[c_entry_q[126:118]] != c_entry_q[117]);
   end
 
   // Build the pending entry of a request
@@ -1048,7 +1047,7 @@ module pairing #(
     end else if (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) begin
       pending_write = 1'b1;
     end else if (c_is_q[OP_SCRUB]) begin
-      pending_write = (scrub_stale_q || scrub_closed_q) && !scrub_cancel_q;
+      pending_write = scrub_stale_q && !scrub_cancel_q;
     end
   end
 
@@ -1070,7 +1069,7 @@ module pairing #(
     end else if (c_is_q[OP_LOOKUP]) begin
       pending_wr_data = c_interim_q ? (c_entry_q | (128'd1 << ENTRY_INTERIM)) : 128'd0;
     end else if (c_is_q[OP_SCRUB]) begin
-      pending_wr_data = c_entry_q | ({127'd0, scrub_stale_q} << ENTRY_LOST) | ({127'd0, scrub_closed_q} << ENTRY_CLOSED);
+      pending_wr_data = c_entry_q | (128'd1 << ENTRY_LOST);
     end else begin
       pending_wr_data = new_entry;
     end

@@ -231,10 +231,6 @@ module smb_extractor #(
   logic       free_path_valid;
   logic [8:0] free_path_slot;
   logic [3:0] free_path_generation;
-  logic       scrub_pass_end;
-  logic       restart_valid;
-  logic [8:0] restart_connection;
-  logic       restart_half;
   logic       free_path_take;
 
   // Pairing to egress
@@ -387,10 +383,6 @@ module smb_extractor #(
     .free_path_slot        (free_path_slot),
     .free_path_generation  (free_path_generation),
     .free_path_take        (free_path_take),
-    .scrub_pass_end        (scrub_pass_end),
-    .restart_valid         (restart_valid),
-    .restart_connection    (restart_connection),
-    .restart_half          (restart_half),
     .count_message         (count_message),
     .count_transform       (count_transform),
     .count_framing_error   (count_framing_error),
@@ -464,10 +456,6 @@ module smb_extractor #(
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
     .free_path_take       (free_path_take),
-    .scrub_pass_end       (scrub_pass_end),
-    .restart_valid        (restart_valid),
-    .restart_connection   (restart_connection),
-    .restart_half         (restart_half),
     .record_valid         (record_valid),
     .record_data          (record_data),
     .record_first         (record_first),

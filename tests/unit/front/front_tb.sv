@@ -95,9 +95,6 @@ module front_tb;
   logic [3:0]   free_path_generation = 4'd0;
   logic         free_path_take;
 
-  // Scrub pass ends of pairing, every cycle so that a generation hold lasts at most two cycles
-  logic         scrub_pass_end = 1'b1;
-
   logic         count_message;
   logic         count_transform;
   logic         count_framing_error;
@@ -157,7 +154,6 @@ module front_tb;
     .release_slot (release_slot),
     .free_path_valid (free_path_valid), .free_path_slot (free_path_slot),
     .free_path_generation (free_path_generation), .free_path_take (free_path_take),
-    .scrub_pass_end (scrub_pass_end), .restart_valid (), .restart_connection (), .restart_half (),
     .count_message (count_message), .count_transform (count_transform),
     .count_framing_error (count_framing_error), .count_slot_skip (count_slot_skip),
     .count_slot_timeout (count_slot_timeout),
