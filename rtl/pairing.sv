@@ -853,7 +853,6 @@ module pairing #(
   pairing_order u_order (
     .clk            (clk),
     .clear          (sweep),
-    .scan_en        (scan_en),
     .read_set       (a_pending_set_q),
     .read_rank      (way_rank),
     .write_load     (c_first && (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE])),

@@ -3,7 +3,6 @@
 module pairing_order (
   input  logic       clk,
   input  logic       clear,
-  input  logic       scan_en,
 
   input  logic [7:0] read_set,
   output logic [2:0] read_rank [8],
@@ -78,18 +77,12 @@ module pairing_order (
     end
 
     for (genvar member = 0; member < GROUP_SETS; member++) begin : g_set
-      logic        set_clk;
       logic [23:0] set_rank_q;
 
-      clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (group_clear_q || (group_write_q && (group_index_q == 5'(member)))),
-        .test_enable (scan_en),
-        .gated_clk   (set_clk)
-      );
-
-      always_ff @(posedge set_clk) begin
-        set_rank_q <= group_data_q;
+      always_ff @(posedge clk) begin
+        if (group_clear_q || (group_write_q && (group_index_q == 5'(member)))) begin
+          set_rank_q <= group_data_q;
+        end
       end
 
       assign member_rank[member] = set_rank_q;
