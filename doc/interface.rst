@@ -218,9 +218,13 @@ The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less a
 Pairing
 -------
 
-A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 4-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``.
+A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 4-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
 
 Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one finds a parked slot whenever the table has a free one, and one that follows closer can go without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
+
+The slot generation is 4 bits, so the block keeps it from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time and marks the path of an entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again. A scrub falls due 8 cycles after the previous one issued. It issues in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic.
+
+A slot's generation may step into the other half of its range (from 7 to 8 or from 15 to 0) only after two scrub passes have ended since it last did, so a whole pass that began after the last step has marked every entry that still names the old half. Until then the slot, at generation 7 or 15, is neither free nor replaced, so a request that names a new FileId in its set can get no slot, and its records have Path valid 0. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 
@@ -313,8 +317,10 @@ The pending entry is 128 bits:
      - Command
    * - 92
      - Interim seen
-   * - 91:84
-     - Entry order (8-bit insertion stamp, oldest replaced first)
+   * - 91
+     - Path lost (set by the scrub)
+   * - 90:84
+     - 0
    * - 83:60
      - Request Length, 0xFFFFFF for 16 MiB or more
    * - 59:14
@@ -548,7 +554,7 @@ Where requests meet
    * - A full pending set
      - The oldest entry is replaced and counted
    * - A slot taken again while named
-     - The record reports the path as lost
+     - The record reports the path as lost, also after the slot's generation comes round
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow

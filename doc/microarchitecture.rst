@@ -246,7 +246,7 @@ Stamps wrap at 512, and a stamp is taken as the earlier one when the other lies 
 Pairing pipeline
 ----------------
 
-Pairing issues one operation at a time from the held commands, from the queue of CLOSE frees or as the second half of a move. A FileId command becomes a move, which reads the parked slot and then writes its copy into the FileId's set. A held lookup goes ahead of the second half, which then waits with its own copy of the stage A fields, so that a lookup behind a FileId command waits two cycles less. While another FileId command is held, the second half goes first, because the waiting move would hold that command back. Every operation spends two cycles in each of four stages:
+Pairing issues one operation at a time from the held commands, from the queue of CLOSE frees, as the second half of a move or as a scrub of one pending way. A FileId command becomes a move, which reads the parked slot and then writes its copy into the FileId's set. A held lookup goes ahead of the second half, which then waits with its own copy of the stage A fields, so that a lookup behind a FileId command waits two cycles less. While another FileId command is held, the second half goes first, because the waiting move would hold that command back. Every operation spends two cycles in each of four stages:
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,8 @@ Pairing issues one operation at a time from the held commands, from the queue of
      - Pending-table read, path-table read of the FileId's set (or of a parked slot for a move), first step of the flag snapshot
      - Second step of the flag snapshot
    * - B
-     - 8-way compare of the pending ways against a copy of the key beside each way, and FileId compare of the path ways, registered as a preferred way with a fallback and as the destination slot
-     - Final way choice and selection of the chosen entry from the pending read registers, which hold their data through this cycle, flag read of the entry's slot issued
+     - 8-way compare of the pending ways against a copy of the key beside each way, ordered by the set's ranks, and FileId compare of the path ways, registered as the chosen way and as the destination slot
+     - Selection of the chosen entry from the pending read registers, which hold their data through this cycle, flag read of the entry's slot issued
    * - C
      - First step of the flag read, tag memory of CREATE responses written
      - Pending-table write, path-table read of the entry's slot for a record, path-table writes, slot taken in the flags
@@ -289,9 +289,15 @@ The macros are read in the first cycle of stage A and written in the last cycle 
    * - Lookup
      - ``record_space`` is low
    * - Any command
-     - A CLOSE free is queued or about to be queued
+     - A CLOSE free is queued or about to be queued, or a scrub that has waited 256 cycles is due or in the first cycle of a stage
+   * - Scrub
+     - Any command is held (until the scrub has waited 256 cycles), an operation is in the first cycle of a stage, or an operation in stage A or B uses its pending set
 
-The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Two parked slots are held for the front end, so the next offer is ready when one is taken.
+The order of entry in each pending set is kept as a rank of its eight ways, from 0 for the way entered first to 7 for the way entered last, in 256 x 24 flops beside the pipeline (``pairing_order``). The ranks of a set are read in the two cycles of stage A, from within each group of 32 sets and then across the groups, and stage B orders the ways by them. The write of an entered request gives its way rank 7 and moves every way above its old rank one down, in the last cycle of stage C together with the pending-table write, so the next operation on the set reads the new ranks without a bypass. A removed entry keeps its rank until its way is entered again. The ranks are always a permutation of 0 to 7, so the order cannot wrap, and the table sweep sets every set to ranks 0 to 7 in way order.
+
+A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and the last cycle of stage C writes the entry back with its lost bit set when they differ. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which the slot flags count.
+
+The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 

@@ -250,7 +250,7 @@ Latencies are counted in core cycles. Cycle 0 is the cycle in which a beat is ac
    * - 18
      - First record beat on ``rec_data`` with ``rec_valid``
 
-The tables agree with the stages of *smb_extractor microarchitecture*. On an idle engine the window is written at once, so the ``copy_header`` write of a response falls in cycle 7. The engine offers the lookup in the next cycle, and pairing issues it in cycle 9. Pairing spends two cycles in each of its stages A to D, cycles 10 to 17. The dispatch path therefore takes exactly its limit of 6 cycles and leaves no margin, and the pairing path takes 18 cycles, one cycle under its limit of 19. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
+The tables agree with the stages of *smb_extractor microarchitecture*. On an idle engine the window is written at once, so the ``copy_header`` write of a response falls in cycle 7. The engine offers the lookup in the next cycle, and pairing issues it in cycle 9. Pairing spends two cycles in each of its stages A to D, cycles 10 to 17. The dispatch path therefore takes exactly its limit of 6 cycles and leaves no margin, and the pairing path takes 18 cycles, one cycle under its limit of 19. A scrub of the pending table (*smb_extractor interface*, section Pairing) issues only in a cycle in which no command waits and gives way to a lookup that arrives while it is in flight, so it adds no cycle to the pairing path. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
 
 An element that starts later in a segment needs no context read, so its record comes earlier (16 cycles from the beat that holds its first byte). Contention lengthens both paths. The engine choice in *smb_extractor microarchitecture*, section Engine choice, can give an element an engine that is still copying, and its window then waits behind that copy. In the compound run, a compound response behind two READ responses of 384 bytes has its first element on an idle engine (16 cycles), and its second and third elements on busy engines, whose records come 22 and 24 cycles after their first beats.
 
@@ -729,7 +729,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
-     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, and segments cut 1 to 3 bytes into a NetBIOS header
+     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, and a full pending set whose first entry is 150 requests older than the rest (``+case=flow_generation``, ``path_generation`` or ``entry_order`` runs one of these three alone)
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
