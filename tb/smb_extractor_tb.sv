@@ -1937,6 +1937,17 @@ module smb_extractor_tb #(
     int position[8];
     int message_bytes = 64 * header_spacing;
     longint paced_before;
+    string case_name = "";
+
+    // Run one case when it is named, else all of them
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "header_spacing") begin
+      header_spacing_case();
+      return;
+    end else if (case_name != "") begin
+      fail($sformatf("unknown case %s", case_name));
+      return;
+    end
 
     note($sformatf("header spacing %0d cycles, so the sustained runs use %0d-byte messages", header_spacing,
                    message_bytes));
@@ -2075,6 +2086,7 @@ module smb_extractor_tb #(
 
     quiet_store_offsets(150, 151);
     carry_lane_offset(152);
+    header_spacing_case();
   endtask
 
   // READ requests or responses in one stream, each element starting at the given offset of its
@@ -2137,6 +2149,110 @@ module smb_extractor_tb #(
     note("300 requests and 300 responses at element offset 344");
     offset_traffic(connection, offsets, 300, 64'h3_0000, "at offset 344");
     note($sformatf("%0d stall cycles at offset 344", stall_cycles_sized - stalls_before));
+  endtask
+
+  // Queue one flow's stream in segments of the listed sizes, each repeated, and then of the last
+  // size to the end. Segments follow each other at the port's segment bound, and later only where
+  // an element start would come within the header spacing.
+  function automatic void send_sizes_at_bound(int flow, byte_queue data, int sizes[$], int repeats,
+                                              output int segments);
+    header_finder finder = finders[flow];
+    longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
+    longint free_at = 0;
+    longint last_header = -1000;
+    int position = 0;
+    segments = 0;
+    while (position < data.size()) begin
+      segment s = new(flow, 0, 0);
+      int index = segments / repeats;
+      int bytes = sizes[index < sizes.size() ? index : sizes.size() - 1];
+      longint start;
+      for (int j = position; j < position + bytes && j < data.size(); j++) s.data.push_back(data[j]);
+      position += s.data.size();
+      foreach (s.data[j]) begin
+        if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
+      end
+
+      // Place the segment as send_at_segment_rate does
+      line_time += SEGMENT_PERIOD_HUNDREDTHS;
+      start = (line_time + 99) / 100;
+      if (start < free_at) start = free_at;
+      if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
+        start = last_header + header_spacing - s.header_beats[0];
+      if (start > (line_time + 99) / 100) line_time = 100 * start;
+      if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
+      s.gap_before = int'(start - free_at);
+      free_at = start + s.beats();
+      u_driver.queue.push_back(s);
+      segments++;
+    end
+  endfunction
+
+  // READ requests of one header spacing each, then their responses in segments of the listed sizes
+  // at the port's segment bound, with s_axis_tready watched through the responses
+  task automatic spacing_run(int connection, int sizes[$], int repeats, int beats, bit [63:0] first_id,
+                             string label);
+    int message_bytes = 64 * header_spacing;
+    int count = (64 * beats + message_bytes - 1) / message_bytes;
+    byte_queue data;
+    int segments;
+    longint paced_before;
+    longint start_cycle;
+
+    if (count == 0) begin
+      foreach (sizes[i]) count += repeats * sizes[i];
+      count = (count + message_bytes - 1) / message_bytes;
+    end
+    for (int i = 0; i < count; i++)
+      append(data, single(read_request(first_id + 64'(i), random_file_id(), 4096, 64'(4096) * i, message_bytes - 4)));
+    send_stream(2 * connection, data);
+    ripen();
+
+    data.delete();
+    for (int i = 0; i < count; i++) append(data, single(simple_response(COMMAND_READ, first_id + 64'(i), message_bytes - 4)));
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    send_sizes_at_bound(2 * connection + 1, data, sizes, repeats, segments);
+    wait_sent();
+    ready_watch = 0;
+    check_unpaced(paced_before, label);
+    note($sformatf("%0d READ responses in %s: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", count,
+                   label, segments, cycle - start_cycle, ready_low_cycles));
+    if (ready_low_cycles > 0)
+      fail($sformatf("s_axis_tready fell in %0d cycles of READ responses in %s", ready_low_cycles, label));
+    settle();
+    model.check_drained();
+  endtask
+
+  // One flow of READ responses, one header spacing long each, in segments of one byte more than a
+  // message, then in every size from 117 to 400 bytes and in four longer sizes. Sizes below 384
+  // bytes are left out where the header spacing is over two cycles, because the copy channels set
+  // the bound there.
+  task automatic header_spacing_case();
+    int message_bytes = 64 * header_spacing;
+    int sweep[$];
+    int longer[4] = '{385, 500, 1000, 1500};
+    int lowest = header_spacing > 2 ? SEGMENT_LEAST : 117;
+
+    note($sformatf("%0d-byte READ responses, one header every %0d cycles, in segments near the message length",
+                   message_bytes, header_spacing));
+    spacing_run(400, '{message_bytes + 1}, 1, 400, 64'h5_0000, $sformatf("%0d-byte segments", message_bytes + 1));
+
+    // Sweep in four runs, so that no run holds more requests than the pending table
+    for (int part = 0; part < 4; part++) begin
+      int first = lowest + part * (401 - lowest) / 4;
+      int last = lowest + (part + 1) * (401 - lowest) / 4 - 1;
+      sweep.delete();
+      for (int size = first; size <= last; size++) sweep.push_back(size);
+      spacing_run(401 + part, sweep, 3, 0, 64'h5_1000 + 64'(part) * 64'h1000,
+                  $sformatf("segments of %0d to %0d bytes, three of each size", first, last));
+    end
+
+    foreach (longer[i])
+      spacing_run(405 + i, '{longer[i]}, 1, 820, 64'h5_5000 + 64'(i) * 64'h1000,
+                  $sformatf("%0d-byte segments", longer[i]));
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers

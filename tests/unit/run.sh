@@ -54,6 +54,7 @@ list=tests/unit/extract_engine/extract_engine.f run_bench extract_engine_tb extr
 list=tests/unit/pairing/pairing.f run_bench pairing_tb pairing_tb
 list=tests/unit/front/front.f run_bench front_tb front_tb
 list=tests/unit/front/front.f plusargs=+only=long run_bench front_tb front_tb_engines3 -GENGINES=3
+list=tests/unit/front/front.f plusargs=+only=spacing run_bench front_tb front_tb_engines10 -GENGINES=10
 
 # Whole block at the most engines, built once and run once per test
 run_chip() {
@@ -83,7 +84,7 @@ run_chip() {
   done
 }
 
-run_chip "+test=paths"
+run_chip "+test=paths" "+test=bursts +case=header_spacing"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -883,6 +883,23 @@ module front_tb;
       end
     end
 
+    // Segments a little longer than one message, so that most segments hold a header and end
+    // beside one, and a sweep of sizes near the message length. Sizes below 384 bytes are left out
+    // where the header spacing is over two cycles, because the copy channels set the bound there.
+    if (only == "spacing") begin
+      int spacing;
+      int sizes [4] = '{385, 500, 1000, 1500};
+      spacing = (16 + ENGINES - 1) / ENGINES;
+      $display("front_tb: header spacing %0d cycles at %0d engines", spacing, ENGINES);
+      long_run(64 * spacing + 1, 200, 1'b1);
+      for (int size = (spacing > 2) ? 384 : 117; size <= 400; size++) begin
+        long_run(size, 64, 1'b1);
+      end
+      foreach (sizes[i]) begin
+        long_run(sizes[i], 410, 1'b1);
+      end
+    end
+
     // Finish a cut element in a one-beat segment that ends the flow
     if (only == "" || only == "short_end") begin
       $display("front_tb: cut element completed by a one-beat flow end");
