@@ -520,9 +520,10 @@ module dispatcher #(
   // A header with fewer than four bytes before the segment's end has none of its element there.
   // The step that finds it saves those bytes and ends the segment, as a cut event would, so that
   // the header takes one event, in the next segment.
-  logic       length_cut;
-  logic [6:0] length_cut_beat;
-  logic       length_cut_continuation;
+  logic        length_cut;
+  logic [6:0]  length_cut_beat;
+  logic        length_cut_continuation;
+  logic [23:0] length_cut_bytes;
 
   assign length_cut = walk_event
                     & (walk_available < 9'd4)
@@ -636,7 +637,7 @@ module dispatcher #(
       end_state.distance = 25'd0;
       end_state.nb_end = 25'd0;
       end_state.seen = 5'(walk_available);
-      end_state.saved = {12'd0, merged[2], merged[1], merged[0]};
+      end_state.saved = {12'd0, length_cut_bytes};
       end_state.copy_valid = 1'b0;
       end_state.copy_store = 1'b0;
     end
@@ -798,6 +799,8 @@ module dispatcher #(
       end
     end
   end
+
+  assign length_cut_bytes = {merged[2], merged[1], merged[0]};
 
   // Event: header checks, next boundary, slot and copy
 
@@ -1052,6 +1055,7 @@ module dispatcher #(
   meta_t        fill_meta;
   logic         fill_present;
   logic [255:0] fill_source;
+  logic [287:0] fill_bytes;
   logic         fill_ok;
   logic         splice_fill;
   logic         splice_give_up;
@@ -1068,6 +1072,7 @@ module dispatcher #(
     end
   end
 
+  assign fill_bytes = 288'(fill_source) << {event_available, 3'd0};
   assign fill_ok = (fill_meta.flow == meta_beat.flow) & ~fill_meta.flow_start
                  & (~fill_meta.last | (fill_meta.bytes >= 7'd32));
   assign splice_fill = (phase == PHASE_EVENT) & splice_waiting & fill_present & fill_ok;
@@ -1658,7 +1663,7 @@ module dispatcher #(
     end else if (splice_fill) begin
       for (int k = 0; k < 36; k++) begin
         if (6'(k) >= event_available) begin
-          header[k] <= fill_source[8*(k - int'(event_available)) +: 8];
+          header[k] <= fill_bytes[8*k +: 8];
         end
       end
       event_spliced <= 1'b1;
