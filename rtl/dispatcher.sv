@@ -514,7 +514,7 @@ module dispatcher #(
                      & ~splice_meta.flow_start
                      & (~splice_meta.last | (splice_meta.bytes >= 7'd32));
 
-  // A beat that has not arrived yet is waited for in the event, see below
+  // Leave a beat that has not arrived yet to the event's wait
   assign splice_defer = splice_candidate & ~splice_present;
 
   // A header with fewer than four bytes before the segment's end has none of its element there.
