@@ -508,7 +508,7 @@ module front_tb;
     end
 
     // Check the ring's copies of the walker's beat
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       for (int part = 0; part < 4; part++) begin
         if (!rst && u_dispatcher.ring_position[k][part] != 3'(u_dispatcher.walker_beat[2:0] + 3'(k) - 3'd1)) begin
           $display("ERROR ring position %0d.%0d is %0d with the walker at beat %0d", k, part,
@@ -880,6 +880,23 @@ module front_tb;
     if (only == "sweep") begin
       for (int size = 384; size <= 9000; size++) begin
         long_run(size, 4 + 2 * size / 384, 1'b1);
+      end
+    end
+
+    // Segments a little longer than one message, so that most segments hold a header and end
+    // beside one, and a sweep of sizes near the message length. Sizes below 384 bytes are left out
+    // where the header spacing is over two cycles, because the copy channels set the bound there.
+    if (only == "spacing") begin
+      int spacing;
+      int sizes [4] = '{385, 500, 1000, 1500};
+      spacing = (16 + ENGINES - 1) / ENGINES;
+      $display("front_tb: header spacing %0d cycles at %0d engines", spacing, ENGINES);
+      long_run(64 * spacing + 1, 200, 1'b1);
+      for (int size = (spacing > 2) ? 384 : 117; size <= 400; size++) begin
+        long_run(size, 64, 1'b1);
+      end
+      foreach (sizes[i]) begin
+        long_run(sizes[i], 410, 1'b1);
       end
     end
 
