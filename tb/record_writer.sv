@@ -55,7 +55,9 @@ module record_writer (
         $display("ERROR: rec_data changed while waiting for rec_ready (cycle %0d)", cycle);
       end
     end
-    if (rec_valid && forbid_offers && !waiting && forbidden_offer_time < 0) forbidden_offer_time = $realtime;
+    // The second beat of a record whose first beat was taken may still follow
+    if (rec_valid && forbid_offers && !waiting && !(have_first && !rec_data[255]) && forbidden_offer_time < 0)
+      forbidden_offer_time = $realtime;
     waiting = rec_valid && !rec_ready;
     waiting_data = rec_data;
 

@@ -32,6 +32,7 @@ module smb_extractor_tb #(
   localparam logic [15:0] REG_CONTROL = 16'h0010;
   localparam logic [15:0] REG_COUNTER_CLEAR = 16'h0014;
   localparam logic [15:0] REG_MESSAGE_COUNT = 16'h0020;
+  localparam logic [15:0] REG_RECORD_COUNT = 16'h0024;
   localparam logic [15:0] REG_SLOT_SKIPS = 16'h0030;
   localparam logic [15:0] REG_SLOT_TIMEOUTS = 16'h0034;
   localparam logic [15:0] REG_UNPAIRED_RESPONSES = 16'h0040;
@@ -748,6 +749,179 @@ module smb_extractor_tb #(
     if (data[3:1] !== 3'b010) fail($sformatf("STATUS reads 0x%08h after BIST, expected done and no fail", data));
   endtask
 
+  // Count the first beats that the record port hands over
+  int first_beats_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (rec_valid && rec_ready && rec_data[255] && u_writer.powered) first_beats_taken++;
+  end
+
+  task automatic wait_offer(int limit = 2000);
+    int waited = 0;
+    while (!(rec_valid === 1'b1) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) fail("no record beat was offered");
+  endtask
+
+  // Hold rec_ready low until some cycles after the BIST_CONTROL write has completed
+  task automatic bist_with_ready_after(int ready_cycles);
+    int cycles_taken;
+    fork
+      run_bist(cycles_taken);
+      begin
+        wait (forbid_beats);
+        core_cycles(ready_cycles);
+        u_writer.hold_low = 0;
+      end
+    join
+    check_bist_results();
+    wait_ready();
+  endtask
+
+  // A record whose first beat waits at the port as BIST starts must arrive whole
+  task automatic bist_beside_offered_record(int connection);
+    bit [63:0] id = 64'h500;
+    int records_before = u_writer.records_taken;
+    note("BIST while the first beat of a record waits at the port");
+    send_markers(connection, 1, 0);
+    send_bytes(2 * connection, single(read_request(id, random_file_id(), 4096, 64'h3000, 124)));
+    ripen(120);
+    u_writer.hold_low = 1;
+    send_bytes(2 * connection + 1, single(simple_response(COMMAND_READ, id, 124)));
+    wait_offer();
+    core_cycles(20);
+    bist_with_ready_after(200);
+    if (u_writer.have_first) fail("the record on the port at the BIST start lost its second beat");
+    if (u_writer.records_taken != records_before + 1)
+      fail($sformatf("%0d records arrived across BIST, expected the one on the port",
+                     u_writer.records_taken - records_before));
+    if (model.outstanding() != 0) begin
+      fail("the record on the port at the BIST start never arrived whole");
+      model.drop_expected();
+    end
+    u_writer.have_first = 0;
+    exchange(connection + 1);
+  endtask
+
+  // RECORD_COUNT counts only records whose first beat left the port
+  task automatic bist_beside_held_records(int connection);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int firsts_before;
+    note("BIST with ten records held behind rec_ready");
+    send_markers(connection, 1, 0);
+    send_requests(connection, 64'h600, 10);
+    ripen();
+    reg_read(REG_RECORD_COUNT, count_before);
+    firsts_before = first_beats_taken;
+    u_writer.hold_low = 1;
+    send_responses(connection, 64'h600, 10);
+    wait_sent();
+    core_cycles(100);
+    bist_with_ready_after(300);
+    model.drop_expected();
+    reg_read(REG_RECORD_COUNT, count_after);
+    note($sformatf("RECORD_COUNT rose by %0d, %0d first beats taken", count_after - count_before,
+                   first_beats_taken - firsts_before));
+    if (count_after - count_before != 32'(first_beats_taken - firsts_before))
+      fail($sformatf("RECORD_COUNT rose by %0d across BIST, while %0d first beats left the port",
+                     count_after - count_before, first_beats_taken - firsts_before));
+    if (first_beats_taken - firsts_before != 1)
+      fail($sformatf("%0d records left the port across BIST, expected the one on the port",
+                     first_beats_taken - firsts_before));
+    exchange(connection + 1);
+  endtask
+
+  // BIST started inside a segment must not march before that segment's last beat
+  task automatic bist_inside_open_segment(int connection, int pause);
+    segment open_segment = new(2 * connection, 0, 0);
+    byte_queue data;
+    bit [63:0] id = 64'h700;
+    logic [31:0] status;
+    realtime started;
+    realtime last_busy_read = 0;
+    realtime read_start;
+    longint released;
+    longint segment_end;
+    bit marched = 0;
+    note($sformatf("BIST inside an open segment, tvalid low for %0d cycles", pause));
+
+    // Build a segment of about 3,900 bytes
+    append(data, single(write_request(id, random_file_id(), 1024, 64'h2000)));
+    for (int i = 0; i < 12; i++) append(data, single(other_element(COMMAND_ECHO, 0, id + 1 + i, 68)));
+    append(data, netbios(transform(8'hFD, 200)));
+    for (int i = 0; i < 6; i++) append(data, single(simple_response(COMMAND_READ, id + 20 + i, 300)));
+    open_segment.data = data;
+    send_markers(connection, 1, 0);
+    wait_sent();
+    send(open_segment);
+
+    // Stop the driver after the twelfth beat
+    while (!(u_driver.current == open_segment && u_driver.position >= 12 * 64)) @(posedge core_clk);
+    u_driver.beat_gap = 1 << 30;
+    core_cycles(20);
+    if (!in_segment) fail("the segment was not open at the BIST start");
+
+    reg_write(REG_BIST_CONTROL, 1);
+    started = u_ahb.data_phase_time;
+    forbidden_beat_time = -1;
+    u_writer.forbidden_offer_time = -1;
+    forbid_beats = 1;
+    u_writer.forbid_offers = 1;
+
+    // Poll through the pause and until the last beat is taken
+    released = cycle + pause;
+    while (in_segment && cycle < released + 5000) begin
+      if (cycle >= released) u_driver.beat_gap = 0;
+      reg_read(REG_BIST_STATUS, status);
+      if (in_segment && !marched && (status[1] || status[6:4] > 3'd1)) begin
+        fail($sformatf("BIST_STATUS reads 0x%08h %0d cycles after the start, with the segment still open", status,
+                       int'(($realtime - started) / core_period_ns)));
+        marched = 1;
+      end
+    end
+    if (in_segment) fail("the rest of the open segment was not taken");
+    segment_end = last_beat_cycle;
+    model.clear_tables();
+
+    do begin
+      read_start = $realtime;
+      reg_read(REG_BIST_STATUS, status);
+      if (!status[1]) last_busy_read = read_start;
+    end while (!status[1] && cycle < segment_end + 25000);
+    forbid_beats = 0;
+    u_writer.forbid_offers = 0;
+    if (!status[1]) fail("BIST done bit did not rise");
+    if (cycle - segment_end < MARCH_CYCLES)
+      fail($sformatf("BIST was done %0d cycles after the segment's last beat, less than the march alone",
+                     cycle - segment_end));
+    if (forbidden_beat_time >= 0 && forbidden_beat_time < last_busy_read)
+      fail($sformatf("beat accepted %0.1f ns after the BIST start while BIST was busy", forbidden_beat_time - started));
+    if (u_writer.forbidden_offer_time >= 0 && u_writer.forbidden_offer_time < last_busy_read)
+      fail($sformatf("record beat offered %0.1f ns after the BIST start while BIST was busy",
+                     u_writer.forbidden_offer_time - started));
+    note($sformatf("BIST done %0d cycles after the start, %0d after the segment's last beat",
+                   int'(($realtime - started) / core_period_ns), cycle - segment_end));
+    check_bist_results();
+    wait_ready();
+    settle(100);
+    exchange(connection + 1);
+  endtask
+
+  // BIST against a record on the port and a segment left open, one case alone with +case=NAME
+  task automatic test_bist_cases();
+    string chosen = "";
+    int pauses[] = '{100, 3000, 5400, 8000};
+    void'($value$plusargs("case=%s", chosen));
+    if (chosen == "" || chosen == "offered_record") bist_beside_offered_record(400);
+    if (chosen == "" || chosen == "held_records") bist_beside_held_records(402);
+    foreach (pauses[i]) begin
+      if (chosen == "" || chosen == "open_segment") bist_inside_open_segment(404 + 2 * i, pauses[i]);
+    end
+  endtask
+
   task automatic test_bist();
     int cycles_taken;
     workload_generator earlier = new_generator(1500, 0, 255);
@@ -790,6 +964,7 @@ module smb_extractor_tb #(
     foreach (later.output_queue[i]) send(later.output_queue[i]);
     settle(100);
     exchange(200);
+    test_bist_cases();
 
     // Records lost to BIST were never sent, so only the ones taken bound RECORD_COUNT from below
     record_count_low = u_writer.records_taken;
@@ -2786,6 +2961,7 @@ module smb_extractor_tb #(
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
+    if (test_name == "bist") watchdog_ns = 100000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));

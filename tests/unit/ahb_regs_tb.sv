@@ -239,6 +239,85 @@ module ahb_regs_tb;
     rst = 1'b0;
   endtask
 
+  // Let every synchronizer take a change one cycle late at random
+  bind sync_2ff sync_resolution u_resolution (
+    .clk    (clk),
+    .d      (d),
+    .stage1 (stage1_q)
+  );
+
+  // Read STATUS in every fabric cycle while BIST runs start and end at many
+  // phases, and check that each read shows one state of the run
+  bit status_reading = 1'b0;
+  bit status_fail_last = 1'b0;
+  int status_reads = 0;
+  int status_faults = 0;
+
+  task automatic read_status_continuously();
+    logic [3:1] shown;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = 16'h0004;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    fabric_step();
+    while (status_reading) begin
+      fabric_step();
+      shown = hrdata[3:1];
+      status_reads++;
+      if (shown[2:1] == 2'b00 || shown[2:1] == 2'b11 || (shown[2] && shown[3] != status_fail_last)
+          || (!shown[2] && shown[3])) begin
+        status_faults++;
+        fail($sformatf("STATUS reads busy %b, done %b, fail %b, last run ended with fail %b", shown[1], shown[2],
+                       shown[3], status_fail_last));
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    fabric_step();
+  endtask
+
+  task automatic run_bist_phases(int runs);
+    for (int run = 0; run < runs; run++) begin
+      bit fails = ($urandom_range(1) == 1);
+      @(posedge fabric_clk);
+      #((run % 25) * 0.05);
+      @(posedge clk);
+      #0.05;
+      bist_busy = 1'b1;
+      bist_done = 1'b0;
+      bist_pass = '0;
+      fabric_step($urandom_range(12, 4));
+      @(posedge fabric_clk);
+      #((run % 25) * 0.05);
+      @(posedge clk);
+      #0.05;
+      status_fail_last = fails;
+      bist_busy = 1'b0;
+      bist_done = 1'b1;
+      bist_pass = {MACROS{1'b1}};
+      if (fails) bist_pass[$urandom_range(MACROS - 1)] = 1'b0;
+      fabric_step($urandom_range(12, 4));
+    end
+  endtask
+
+  task automatic status_across_run_ends(int runs);
+    status_fail_last = (bist_pass != {MACROS{1'b1}});
+    status_reads = 0;
+    status_faults = 0;
+    sync_resolution_pkg::enable = 1'b1;
+    status_reading = 1'b1;
+    fork
+      read_status_continuously();
+      begin
+        run_bist_phases(runs);
+        status_reading = 1'b0;
+      end
+    join
+    sync_resolution_pkg::enable = 1'b0;
+    $display("ahb_regs_tb: %0d STATUS reads over %0d runs, %0d incoherent", status_reads, runs, status_faults);
+  endtask
+
   logic [31:0] data;
 
   initial begin
@@ -541,6 +620,10 @@ module ahb_regs_tb;
       if (pulses_after_reset != 0) fail($sformatf("%0d pulses after a core reset at offset %0d", pulses_after_reset, offset));
       check_read(16'h0010, 32'h0000_0001);
     end
+
+    $display("ahb_regs_tb: STATUS read in every fabric cycle as BIST runs start and end");
+    status_across_run_ends(400);
+    check_read(16'h0004, {28'd0, status_fail_last, 3'b100});
 
     $display("ahb_regs_tb: most wait states %0d", most_waits);
     if (most_waits > 16) fail("more than 16 wait states");

@@ -105,6 +105,25 @@ module egress_tb;
     end
   end
 
+  // Check the port while BIST holds the block
+  // A beat offered before the hold reached egress is finished, and so is the
+  // second beat of a record whose first beat was taken. No record starts.
+  bit hold_seen = 1'b0;
+  bit half_taken = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      if (hold_seen && rec_valid && !waiting && rec_data[255]) begin
+        $display("ERROR: record started under hold at cycle %0d", cycle);
+        errors++;
+      end
+      if (rec_valid && rec_ready) begin
+        half_taken <= rec_data[255];
+      end
+    end
+    hold_seen <= hold;
+  end
+
   // Drive rec_ready at a chosen duty
   always @(posedge clk) begin
     #0.1;
@@ -148,6 +167,42 @@ module egress_tb;
   endtask
 
   int number = 0;
+
+  // Raise the hold at a chosen cycle of steady traffic, let egress empty, then release it
+  task automatic hold_in_traffic(int offset, int duty);
+    int limit;
+    ready_percent = duty;
+    fork
+      begin
+        for (int index = 0; index < 12; index++) begin
+          send_record(number++);
+        end
+      end
+      begin
+        repeat (offset + 2) @(posedge clk);
+        #0.1;
+        hold = 1'b1;
+      end
+    join
+    repeat (20) @(posedge clk);
+    #0.1;
+    ready_percent = 60;
+    limit = 0;
+    while (!egress_idle && limit < 2000) begin
+      @(posedge clk);
+      #0.1;
+      limit++;
+    end
+    checks++;
+    if (!egress_idle || half_taken) begin
+      $display("ERROR: hold at offset %0d left egress %s", offset, half_taken ? "with a record cut" : "busy");
+      errors++;
+    end
+    expected.delete();
+    hold = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.1;
+  endtask
 
   initial begin
     repeat (7) @(posedge clk);
@@ -256,6 +311,19 @@ module egress_tb;
     if (rec_valid || !egress_idle) begin
       $display("ERROR: not empty after reset");
       errors++;
+    end
+    ready_percent = 70;
+    for (int index = 0; index < 50; index++) begin
+      send_record(number++);
+    end
+    drain();
+
+    // BIST hold at every point of a record, with the port stalled or slow
+    $display("egress_tb: BIST hold in traffic");
+    for (int offset = 0; offset < 24; offset++) begin
+      hold_in_traffic(offset, 0);
+      hold_in_traffic(offset, 30);
+      hold_in_traffic(offset, 100);
     end
     ready_percent = 70;
     for (int index = 0; index < 50; index++) begin
