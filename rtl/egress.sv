@@ -56,31 +56,49 @@ module egress (
   logic         land;
   logic         push;
   logic [255:0] push_data;
-  logic         keep;
   logic         queue_empty_q;
+  logic         open_q;
+  logic         flush;
+  logic         head_first;
+  logic [2:0]   count_if_pop;
+  logic [2:0]   count_if_stay;
 
   assign beat = {record_first, record_data[254:0]};
+
+  // Empty the buffer while BIST holds the block
+  // A record whose first beat has been offered is finished first, so the
+  // buffer runs on while a beat is on the port or a record is half taken.
+  // Once the second beat is taken, or no record was started, every other
+  // beat is dropped.
+  assign head_first = stage_q[0][255];
+  assign flush = hold && !out_valid_q && !open_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= 1'b0;
+    end else if (pop) begin
+      open_q <= head_first;
+    end
+  end
 
   // Route each beat past the buffer when nothing is queued
   assign in_flight = 2'(reading_q[0]) + 2'(reading_q[1]);
   assign pop = out_valid_q && rec_ready;
-  assign bypass = record_valid && !hold && queue_empty_q && (stage_count_q != 3'(STAGE_ENTRIES));
-  assign write = record_valid && !hold && !bypass;
+  assign bypass = record_valid && !flush && queue_empty_q && (stage_count_q != 3'(STAGE_ENTRIES));
+  assign write = record_valid && !flush && !bypass;
 
   // Read ahead while the output stage has room for the data
   // The stage has one entry more than the two reads in flight and the beat on
   // the port need, so the read is decided from registers alone and rec_ready
   // stays off the SRAM read enable.
-  assign read = !hold && (stored_q != 7'd0) && ((stage_count_q + 3'(in_flight)) < 3'(STAGE_ENTRIES));
-  assign land = reading_q[1] && !hold;
+  assign read = !flush && (stored_q != 7'd0) && ((stage_count_q + 3'(in_flight)) < 3'(STAGE_ENTRIES));
+  assign land = reading_q[1] && !flush;
   assign push = land || bypass;
   assign push_data = land ? read_data : beat;
 
-  // Empty the buffer while BIST holds the block
-  // Only a beat that is already on the port stays until it is taken. Every
-  // other beat is dropped, so a record can be cut between its beats.
+  // Buffer pointers
   always_ff @(posedge clk) begin
-    if (rst || hold) begin
+    if (rst || flush) begin
       write_pointer_q <= 6'd0;
       read_pointer_q <= 6'd0;
       stored_q <= 7'd0;
@@ -101,7 +119,7 @@ module egress (
 
   // Note an empty buffer a cycle ahead, to keep the bypass decision short
   always_ff @(posedge clk) begin
-    if (rst || hold) begin
+    if (rst || flush) begin
       queue_empty_q <= 1'b1;
     end else begin
       queue_empty_q <= (stored_next == 7'd0) && !reading_q[0] && !read;
@@ -109,8 +127,10 @@ module egress (
   end
 
   // Advance the output stage
-  assign keep = out_valid_q && !rec_ready;
-  assign stage_count_next = hold ? 3'(keep) : (stage_count_q - 3'(pop) + 3'(push));
+  // Under BIST the stage empties as the second beat of the last record leaves.
+  assign count_if_pop = (hold && !head_first) ? 3'd0 : (stage_count_q - 3'd1 + 3'(push));
+  assign count_if_stay = stage_count_q + 3'(push);
+  assign stage_count_next = pop ? count_if_pop : count_if_stay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,6 +181,7 @@ module egress (
   end
 
   assign record_space = space_q;
+
   assign egress_idle = (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q == 3'd0) && !record_valid;
 
   // Record buffer, 64 bits per bank
