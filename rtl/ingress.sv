@@ -36,6 +36,7 @@ module ingress #(
   input  logic [7:0]   held_beats,
   input  logic [3:0]   window_beats,
   output logic         ingress_empty,
+  output logic         segment_open,
 
   // Lane reads
   input  logic         lane_rd_en [8],
@@ -186,6 +187,7 @@ module ingress #(
   assign beat_address = write_pointer;
   assign beat_stamp = port_stamp;
   assign ingress_empty = ~port_valid;
+  assign segment_open = segment_open_q;
 
   // Beat buffer, one lane of eight bytes per macro
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane

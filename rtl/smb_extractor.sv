@@ -171,6 +171,7 @@ module smb_extractor #(
   logic [7:0]   held_beats;
   logic [3:0]   window_beats;
   logic         ingress_empty;
+  logic         segment_open;
   logic         lane_rd_en [8];
   logic [6:0]   lane_rd_addr [8];
   logic [63:0]  lane_rd_data [8];
@@ -269,6 +270,7 @@ module smb_extractor #(
     .held_beats      (held_beats),
     .window_beats    (window_beats),
     .ingress_empty   (ingress_empty),
+    .segment_open    (segment_open),
     .lane_rd_en      (lane_rd_en),
     .lane_rd_addr    (lane_rd_addr),
     .lane_rd_data    (lane_rd_data),
@@ -564,8 +566,10 @@ module smb_extractor #(
     end
   end
 
+  // Count a segment that is still open at the port as work in hand, so that
+  // the march waits for its last beat however long the sender pauses.
   always_comb begin
-    bist_idle = front_idle & pending_idle & egress_idle;
+    bist_idle = front_idle & pending_idle & egress_idle & ~segment_open;
     for (int e = 0; e < ENGINES; e++) begin
       bist_idle = bist_idle & engine_idle[e];
     end
