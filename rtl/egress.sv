@@ -16,6 +16,7 @@ module egress (
   input  logic         rec_ready,
 
   output logic         egress_idle,
+  output logic         count_record,
 
   input  logic         bist_sel,
   input  logic         bist_rd_en,
@@ -181,6 +182,15 @@ module egress (
   end
 
   assign record_space = space_q;
+
+  // Count each record as its first beat is taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_record <= 1'b0;
+    end else begin
+      count_record <= rec_valid && rec_ready && head_first;
+    end
+  end
 
   assign egress_idle = (stored_q == 7'd0) && (reading_q == 2'd0) && (stage_count_q == 3'd0) && !record_valid;
 

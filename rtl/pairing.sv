@@ -27,7 +27,6 @@ module pairing #(
   output logic         sweep_done,
   output logic         pending_idle,
 
-  output logic         count_record,
   output logic         count_eviction,
   output logic         count_interim,
   output logic         count_unpaired,
@@ -1341,10 +1340,8 @@ module pairing #(
   always_ff @(posedge clk) begin
     if (rst) begin
       second_valid_q <= 1'b0;
-      count_record <= 1'b0;
     end else begin
       second_valid_q <= record_build;
-      count_record <= record_build;
     end
   end
 

@@ -30,6 +30,7 @@ module egress_tb;
   logic         rec_valid;
   logic         rec_ready = 1'b0;
   logic         egress_idle;
+  logic         count_record;
   logic [3:0]   bist_fail;
 
   // Core reset as the top level builds it
@@ -57,6 +58,7 @@ module egress_tb;
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .egress_idle   (egress_idle),
+    .count_record  (count_record),
     .bist_sel      (1'b0),
     .bist_rd_en    (1'b0),
     .bist_wr_en    (1'b0),
@@ -110,6 +112,8 @@ module egress_tb;
   // second beat of a record whose first beat was taken. No record starts.
   bit hold_seen = 1'b0;
   bit half_taken = 1'b0;
+  int first_beats = 0;
+  int records_counted = 0;
 
   always @(posedge clk) begin
     if (!rst && reset_seen) begin
@@ -119,7 +123,9 @@ module egress_tb;
       end
       if (rec_valid && rec_ready) begin
         half_taken <= rec_data[255];
+        first_beats += int'(rec_data[255]);
       end
+      records_counted += int'(count_record);
     end
     hold_seen <= hold;
   end
@@ -334,6 +340,11 @@ module egress_tb;
     checks++;
     if (expected.size() != 0 || !egress_idle) begin
       $display("ERROR: %0d beats never left", expected.size());
+      errors++;
+    end
+    checks++;
+    if (records_counted != first_beats) begin
+      $display("ERROR: %0d records counted, %0d first beats taken", records_counted, first_beats);
       errors++;
     end
     $display("egress_tb: %0d beats, %0d checks, %0d errors", received, checks, errors);

@@ -47,7 +47,6 @@ module pairing_tb;
   logic         sweep = 1'b0;
   logic         sweep_done;
   logic         pending_idle;
-  logic         count_record;
   logic         count_eviction;
   logic         count_interim;
   logic         count_unpaired;
@@ -76,7 +75,6 @@ module pairing_tb;
     .sweep                (sweep),
     .sweep_done           (sweep_done),
     .pending_idle         (pending_idle),
-    .count_record         (count_record),
     .count_eviction       (count_eviction),
     .count_interim        (count_interim),
     .count_unpaired       (count_unpaired),
@@ -116,7 +114,7 @@ module pairing_tb;
           errors++;
         end
       end
-      records += int'(count_record);
+      records += int'(record_valid && record_first);
       evictions += int'(count_eviction);
       interims += int'(count_interim);
       unpaired += int'(count_unpaired);
