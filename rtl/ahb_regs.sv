@@ -94,9 +94,10 @@ module ahb_regs #(
   logic [7:0]  write_age_q;
   logic        acknowledge_sync;
   logic        core_ready_sync;
-  logic        bist_busy_sync;
-  logic        bist_done_sync;
-  logic        bist_fail_sync;
+  logic [2:0]  bist_code_sync;
+  logic        bist_busy_shown;
+  logic        bist_done_shown;
+  logic        bist_fail_shown;
 
   // Core side
   logic                request_sync;
@@ -105,9 +106,7 @@ module ahb_regs #(
   logic [31:0]         read_data_q;
   logic [31:0]         core_read_data;
   logic                core_ready_q;
-  logic                bist_busy_q;
-  logic                bist_done_q;
-  logic                bist_fail_q;
+  logic [2:0]          bist_code_q;
   logic                clear_counters;
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_event_q;
@@ -152,13 +151,18 @@ module ahb_regs #(
 
   assign legal = address_known && (hsize == 3'd2);
 
+  // Decode the BIST status code
+  assign bist_busy_shown = bist_code_sync == 3'b001;
+  assign bist_done_shown = bist_code_sync[1] | bist_code_sync[2];
+  assign bist_fail_shown = bist_code_sync[2];
+
   // Read fabric registers
   // A SCRATCH write in its data phase is forwarded, so that a read right
   // behind it returns the new value.
   always_comb begin
     case (haddr[3:2])
       2'd0: fabric_read_data = BLOCK_ID;
-      2'd1: fabric_read_data = {28'd0, bist_fail_sync, bist_done_sync, bist_busy_sync, !core_ready_sync};
+      2'd1: fabric_read_data = {28'd0, bist_fail_shown, bist_done_shown, bist_busy_shown, !core_ready_sync};
       2'd2: fabric_read_data = scratch_write_q ? hwdata : scratch_q;
       default: fabric_read_data = HW_CONFIG;
     endcase
@@ -266,26 +270,14 @@ module ahb_regs #(
     .q   (core_ready_sync)
   );
 
-  sync_2ff u_bist_busy_sync (
-    .clk (fabric_clk),
-    .rst (1'b0),
-    .d   (bist_busy_q),
-    .q   (bist_busy_sync)
-  );
-
-  sync_2ff u_bist_done_sync (
-    .clk (fabric_clk),
-    .rst (1'b0),
-    .d   (bist_done_q),
-    .q   (bist_done_sync)
-  );
-
-  sync_2ff u_bist_fail_sync (
-    .clk (fabric_clk),
-    .rst (1'b0),
-    .d   (bist_fail_q),
-    .q   (bist_fail_sync)
-  );
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bist_code_sync
+    sync_2ff u_sync (
+      .clk (fabric_clk),
+      .rst (1'b0),
+      .d   (bist_code_q[bit_index]),
+      .q   (bist_code_sync[bit_index])
+    );
+  end
 
   // Take requests into the core domain
   // The core reset leaves this synchronizer alone, so that its first stage
@@ -311,19 +303,22 @@ module ahb_regs #(
   end
 
   // Report core status
+  // The BIST status crosses as a code in which every change of state moves one
+  // bit: 000 idle, 001 busy, 011 done and passed, 101 done and failed. Each
+  // synchronizer then resolves the one bit that changes, and a STATUS read
+  // shows the state before the change or after it. The controller lowers busy
+  // on the edge that raises done, so bit 0 stays high from the start on.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ready_q <= 1'b0;
-      bist_busy_q <= 1'b0;
-      bist_done_q <= 1'b0;
-      bist_fail_q <= 1'b0;
+      bist_code_q <= 3'b000;
     end else begin
       if (sweep_done) begin
         core_ready_q <= 1'b1;
       end
-      bist_busy_q <= bist_busy;
-      bist_done_q <= bist_done;
-      bist_fail_q <= bist_done && (bist_pass != {MACROS{1'b1}});
+      bist_code_q[0] <= bist_busy || bist_done;
+      bist_code_q[1] <= bist_done && (bist_pass == {MACROS{1'b1}});
+      bist_code_q[2] <= bist_done && (bist_pass != {MACROS{1'b1}});
     end
   end
 

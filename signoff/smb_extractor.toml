@@ -124,8 +124,8 @@ reason = "every chain starts on core_clk, so the last one ends on a fabric_clk f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.acknowledge_q*", "u_ahb_regs.core_ready_q*", "u_ahb_regs.bist_busy_q*", "u_ahb_regs.bist_done_q*", "u_ahb_regs.bist_fail_q*"]
-reason = "core status levels into the fabric domain through two-flop synchronizers"
+from = ["u_ahb_regs.acknowledge_q*", "u_ahb_regs.core_ready_q*", "u_ahb_regs.bist_code_q*"]
+reason = "core status levels into the fabric domain through two-flop synchronizers; the three bits of bist_code_q form a code in which every change of BIST state moves one bit, so STATUS shows the state before or after a change whatever the skew between them"
 
 [[crossing]]
 scheme = "synchroniser"
