@@ -380,7 +380,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - fabric
      - RO
      - 0
-     - Bit 0 core in reset or sweeping, bit 1 BIST busy, bit 2 BIST done, bit 3 BIST fail (any macro failed)
+     - Bit 0 core in reset or sweeping, bit 1 BIST busy, bit 2 BIST done, bit 3 BIST fail (any macro failed). Bits 3:1 are read as one state, so a read that shows done shows the run's final fail bit, and once a read has shown busy, every read up to the next core reset shows busy or done
    * - 0x0008
      - ``SCRATCH``
      - fabric
@@ -416,7 +416,7 @@ Word accesses only (``hsize`` 2), 32-bit aligned. A byte or halfword access, or 
      - core
      - RO
      - 0
-     - Records sent (counted at the first beat)
+     - Records sent, counted as ``rec_ready`` takes the first beat
    * - 0x0028
      - ``TRANSFORM_COUNT``
      - core
@@ -503,7 +503,7 @@ A write to a core register (``CONTROL``, ``COUNTER_CLEAR`` or ``BIST_CONTROL``) 
 Memory BIST
 -----------
 
-A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record beat is offered between the start and the done bit, and a record beat that was offered before the start is completed first. The whole run takes under 20,000 core cycles from the start write to the done bit.
+A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. The march waits for that segment's last beat however long the sender pauses within it. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record starts on ``rec_data`` between the start and the done bit. A record whose first beat was offered before the start is completed first, with its second beat offered once the first is taken, and every other record that the block holds is discarded. The whole run takes under 20,000 core cycles to the done bit, counted from the start write or, if it comes later, from the last beat of the segment in progress.
 
 .. list-table:: BIST macro map
    :header-rows: 1

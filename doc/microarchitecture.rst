@@ -281,11 +281,14 @@ Pairing to egress and the front end
    * - ``pending_idle``, ``egress_idle``, ``front_idle``, ``engine_idle``
      - 1 each
      - The unit holds nothing; used by BIST before the march
+   * - ``segment_open``
+     - 1
+     - From ingress: a segment has started at the port and its last beat has not been taken; BIST counts it as work in hand
 
 Counters
 --------
 
-Each counted event is a one-cycle pulse into ``ahb_regs``: ``count_message``, ``count_transform``, ``count_framing_error``, ``count_slot_skip``, ``count_slot_timeout`` from the front end, and ``count_record``, ``count_eviction``, ``count_interim``, ``count_unpaired`` from pairing. The configuration reaches the units as ``port_enable`` and ``slot_age[7:0]``.
+Each counted event is a one-cycle pulse into ``ahb_regs``: ``count_message``, ``count_transform``, ``count_framing_error``, ``count_slot_skip``, ``count_slot_timeout`` from the front end, ``count_eviction``, ``count_interim``, ``count_unpaired`` from pairing, and ``count_record`` from egress when ``rec_ready`` takes a first beat. The configuration reaches the units as ``port_enable`` and ``slot_age[7:0]``.
 
 Table sweep
 -----------

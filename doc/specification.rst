@@ -201,7 +201,7 @@ Each BIST select is one register output per memory group, driven through a named
 
 Each clock domain has its own active-low reset. ``core_rst_n`` is taken on both edges by a two-flop synchronizer, so the core enters and leaves reset at rising edges of ``core_clk`` and every flop, the port registers included, sees the reset as a synchronous input. Each stage of the synchronizer is one flop, so that its first stage drives only the second. A third stage of three copies follows: one drives the core's reset, and one stands beside each of the ``s_axis_tready`` and ``rec_valid`` registers and gates that output. The reset takes effect at the third rising edge, and both ports fall at that edge together with the core. Their paths are ordinary ``core_clk`` paths within the port budgets below. Synthesis keeps the copies apart, and the layout keeps all five flops out of the scan chains. In test mode the pin bypasses the synchronizer for the core's reset only. The bypass leaves through a kept buffer (``u_core_reset_buffer``), so that synthesis cannot merge it into the logic that the reset drives, and ``test_mode``, held at 0 outside shift mode, blocks the path from the pin there. ``fabric_rst_n`` is released synchronously to ``fabric_clk`` and is timed as an AHB input. All flops use synchronous reset, because the kit has no scan flop with an asynchronous reset. The minimum lengths of the resets and what a reset of one domain alone does are given in *smb_extractor interface*, section Resets.
 
-Clock domains are crossed in three ways only: a two-flop synchronizer for single bits, a four-phase request and acknowledge handshake with held data for register accesses, counter reads and BIST results, and the reset synchronizer. No pulse crosses on its own. A register write that starts BIST or clears the counters is a level request that rests at 0. The fabric reset clears the request and the core reset clears the acknowledge. A request that is in flight across a core reset ends with an ERROR response during the table sweep, before the core can serve it, so neither reset can make a request out of a changed level. The held data of a request load only as the request rises and are not cleared by the fabric reset, because the core can still take a request that the fabric reset has cut. For the same reason the slave raises no request for six ``fabric_clk`` cycles after the fabric reset, which covers four ``core_clk`` cycles for a cut request to reach the core and three ``fabric_clk`` cycles for its acknowledge to return. Every crossing and the path from ``core_rst_n`` to the synchronizer are bounded by a ``set_max_delay`` of 709 ps, which is the specification's longest allowed ``set_max_delay``, with no hold check. In shift mode the clocks are timed together and the crossings do get a hold check, so the layout keeps the data path of every crossing at 70 ps or more, which covers the 45 ps of skew that the clock trees leave between neighbouring core and fabric registers.
+Clock domains are crossed in three ways only: a two-flop synchronizer for single bits, a four-phase request and acknowledge handshake with held data for register accesses, counter reads and BIST results, and the reset synchronizer. No pulse crosses on its own. The BIST busy, done and fail bits that ``STATUS`` shows cross as a three-bit code in which every change of state moves one bit, so each bit has its own synchronizer and a read never mixes two states. A register write that starts BIST or clears the counters is a level request that rests at 0. The fabric reset clears the request and the core reset clears the acknowledge. A request that is in flight across a core reset ends with an ERROR response during the table sweep, before the core can serve it, so neither reset can make a request out of a changed level. The held data of a request load only as the request rises and are not cleared by the fabric reset, because the core can still take a request that the fabric reset has cut. For the same reason the slave raises no request for six ``fabric_clk`` cycles after the fabric reset, which covers four ``core_clk`` cycles for a cut request to reach the core and three ``fabric_clk`` cycles for its acknowledge to return. Every crossing and the path from ``core_rst_n`` to the synchronizer are bounded by a ``set_max_delay`` of 709 ps, which is the specification's longest allowed ``set_max_delay``, with no hold check. In shift mode the clocks are timed together and the crossings do get a hold check, so the layout keeps the data path of every crossing at 70 ps or more, which covers the 45 ps of skew that the clock trees leave between neighbouring core and fabric registers.
 
 Latency
 -------
@@ -628,7 +628,7 @@ BIST runs a March C- on every macro, with 10 operations an address. The groups r
      -
      - 6,400
 
-Every group draws less than half of the 39.2 mW that the functional worst case draws, so the IR-drop check of functional mode covers BIST. The march takes 6,400 cycles. The drain before it, the table sweep of 256 cycles after it and the register crossings add the overhead, and the whole run from the start write to the done bit must stay within the specification's limit of 20,000 cycles. The BIST run measures it. The BIST macro map, the registers and what BIST does to traffic are given in *smb_extractor interface*, section Memory BIST.
+Every group draws less than half of the 39.2 mW that the functional worst case draws, so the IR-drop check of functional mode covers BIST. The march takes 6,400 cycles. The drain before it, the table sweep of 256 cycles after it and the register crossings add the overhead, and the whole run from the start write (or from the last beat of a segment left open at the start) to the done bit must stay within the specification's limit of 20,000 cycles. The BIST run measures it. The BIST macro map, the registers and what BIST does to traffic are given in *smb_extractor interface*, section Memory BIST.
 
 Scan
 ----
