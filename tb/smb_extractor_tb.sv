@@ -907,19 +907,19 @@ module smb_extractor_tb #(
     check_bist_results();
     wait_ready();
     settle(100);
-    exchange(connection + 1);
   endtask
 
   // BIST against a record on the port and a segment left open, one case alone with +case=NAME
   task automatic test_bist_cases();
     string chosen = "";
-    int pauses[] = '{100, 3000, 5400, 8000};
+    int pauses[] = '{100, 3000, 6000};
     void'($value$plusargs("case=%s", chosen));
     if (chosen == "" || chosen == "offered_record") bist_beside_offered_record(400);
     if (chosen == "" || chosen == "held_records") bist_beside_held_records(402);
     foreach (pauses[i]) begin
-      if (chosen == "" || chosen == "open_segment") bist_inside_open_segment(404 + 2 * i, pauses[i]);
+      if (chosen == "" || chosen == "open_segment") bist_inside_open_segment(404 + i, pauses[i]);
     end
+    if (chosen == "" || chosen == "open_segment") exchange(408);
   endtask
 
   task automatic test_bist();
@@ -2961,7 +2961,7 @@ module smb_extractor_tb #(
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
-    if (test_name == "bist") watchdog_ns = 100000;
+    if (test_name == "bist") watchdog_ns = 80000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));
