@@ -171,6 +171,7 @@ module smb_extractor #(
   logic [7:0]   held_beats;
   logic [3:0]   window_beats;
   logic         ingress_empty;
+  logic         segment_open;
   logic         lane_rd_en [8];
   logic [6:0]   lane_rd_addr [8];
   logic [63:0]  lane_rd_data [8];
@@ -274,6 +275,7 @@ module smb_extractor #(
     .held_beats      (held_beats),
     .window_beats    (window_beats),
     .ingress_empty   (ingress_empty),
+    .segment_open    (segment_open),
     .lane_rd_en      (lane_rd_en),
     .lane_rd_addr    (lane_rd_addr),
     .lane_rd_data    (lane_rd_data),
@@ -479,7 +481,6 @@ module smb_extractor #(
     .sweep                (sweep),
     .sweep_done           (pairing_sweep_done),
     .pending_idle         (pending_idle),
-    .count_record         (count_record),
     .count_eviction       (count_eviction),
     .count_interim        (count_interim),
     .count_unpaired       (count_unpaired),
@@ -515,6 +516,7 @@ module smb_extractor #(
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .egress_idle   (egress_idle),
+    .count_record  (count_record),
     .bist_sel      (c_sel),
     .bist_rd_en    (c_half_rd_en),
     .bist_wr_en    (c_half_wr_en),
@@ -580,8 +582,10 @@ module smb_extractor #(
     end
   end
 
+  // Count a segment that is still open at the port as work in hand, so that
+  // the march waits for its last beat however long the sender pauses.
   always_comb begin
-    bist_idle = front_idle & pending_idle & egress_idle;
+    bist_idle = front_idle & pending_idle & egress_idle & ~segment_open;
     for (int e = 0; e < ENGINES; e++) begin
       bist_idle = bist_idle & engine_idle[e];
     end

@@ -30,6 +30,7 @@ module egress_tb;
   logic         rec_valid;
   logic         rec_ready = 1'b0;
   logic         egress_idle;
+  logic         count_record;
   logic [3:0]   bist_fail;
 
   // Core reset as the top level builds it
@@ -57,6 +58,7 @@ module egress_tb;
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .egress_idle   (egress_idle),
+    .count_record  (count_record),
     .bist_sel      (1'b0),
     .bist_rd_en    (1'b0),
     .bist_wr_en    (1'b0),
@@ -105,6 +107,29 @@ module egress_tb;
     end
   end
 
+  // Check the port while BIST holds the block
+  // A beat offered before the hold reached egress is finished, and so is the
+  // second beat of a record whose first beat was taken. No record starts.
+  bit hold_seen = 1'b0;
+  bit half_taken = 1'b0;
+  int first_beats = 0;
+  int records_counted = 0;
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      if (hold_seen && rec_valid && !waiting && rec_data[255]) begin
+        $display("ERROR: record started under hold at cycle %0d", cycle);
+        errors++;
+      end
+      if (rec_valid && rec_ready) begin
+        half_taken <= rec_data[255];
+        first_beats += int'(rec_data[255]);
+      end
+      records_counted += int'(count_record);
+    end
+    hold_seen <= hold;
+  end
+
   // Drive rec_ready at a chosen duty
   always @(posedge clk) begin
     #0.1;
@@ -148,6 +173,42 @@ module egress_tb;
   endtask
 
   int number = 0;
+
+  // Raise the hold at a chosen cycle of steady traffic, let egress empty, then release it
+  task automatic hold_in_traffic(int offset, int duty);
+    int limit;
+    ready_percent = duty;
+    fork
+      begin
+        for (int index = 0; index < 12; index++) begin
+          send_record(number++);
+        end
+      end
+      begin
+        repeat (offset + 2) @(posedge clk);
+        #0.1;
+        hold = 1'b1;
+      end
+    join
+    repeat (20) @(posedge clk);
+    #0.1;
+    ready_percent = 60;
+    limit = 0;
+    while (!egress_idle && limit < 2000) begin
+      @(posedge clk);
+      #0.1;
+      limit++;
+    end
+    checks++;
+    if (!egress_idle || half_taken) begin
+      $display("ERROR: hold at offset %0d left egress %s", offset, half_taken ? "with a record cut" : "busy");
+      errors++;
+    end
+    expected.delete();
+    hold = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.1;
+  endtask
 
   initial begin
     repeat (7) @(posedge clk);
@@ -263,9 +324,27 @@ module egress_tb;
     end
     drain();
 
+    // BIST hold at every point of a record, with the port stalled or slow
+    $display("egress_tb: BIST hold in traffic");
+    for (int offset = 0; offset < 24; offset++) begin
+      hold_in_traffic(offset, 0);
+      hold_in_traffic(offset, 30);
+      hold_in_traffic(offset, 100);
+    end
+    ready_percent = 70;
+    for (int index = 0; index < 50; index++) begin
+      send_record(number++);
+    end
+    drain();
+
     checks++;
     if (expected.size() != 0 || !egress_idle) begin
       $display("ERROR: %0d beats never left", expected.size());
+      errors++;
+    end
+    checks++;
+    if (records_counted != first_beats) begin
+      $display("ERROR: %0d records counted, %0d first beats taken", records_counted, first_beats);
       errors++;
     end
     $display("egress_tb: %0d beats, %0d checks, %0d errors", received, checks, errors);
