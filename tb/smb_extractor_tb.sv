@@ -1503,6 +1503,139 @@ module smb_extractor_tb #(
     compound_on_idle_engines(36);
     compound_on_busy_engine(35);
     test_sibling_flows(90);
+    creates_under_path_load(350);
+  endtask
+
+  // CREATE requests under pairing load
+  // Each round sends a burst of CREATE responses (moves), READ requests and CLOSE responses on other
+  // connections, so that pairing claims the path-flag write in most cycles, and then one segment with
+  // CREATE requests at beats 0, 3 and 11. The second takes the other parked slot, and the third starts 8
+  // cycles after it, so it must find a slot that pairing parked under that load. Every CREATE record
+  // must carry its path.
+  localparam int LOAD_ROUNDS = 24;
+  localparam int LOAD_BURST = 6;
+  localparam int LOAD_KNOWN = 240;
+
+  task automatic creates_under_path_load(int first_connection);
+    int client = 2 * first_connection;
+    int server = client + 1;
+    int mover = 2 * (first_connection + 1) + 1;
+    int closer = 2 * (first_connection + 2);
+    int rounds = LOAD_ROUNDS;
+    int burst = LOAD_BURST;
+    bit [127:0] known[$];
+    longint beat_cycles[$];
+    int missing = 0;
+    int protected_missing = 0;
+    byte_queue data;
+
+    void'($value$plusargs("load_rounds=%d", rounds));
+    void'($value$plusargs("load_burst=%d", burst));
+    note($sformatf("%0d READs on new FileIds fill about half the path table", LOAD_KNOWN));
+    send_markers(first_connection, 1, 0);
+    send_markers(first_connection + 1, 1, 0);
+    send_markers(first_connection + 2, 1, 0);
+    data.delete();
+    for (int i = 0; i < LOAD_KNOWN; i++) begin
+      known.push_back(random_file_id());
+      append(data, single(read_request(64'h5000 + 64'(i), known[i], 512, 0, 124)));
+    end
+    send_stream(closer, data);
+    ripen();
+    data.delete();
+    for (int i = 0; i < LOAD_KNOWN; i++) append(data, single(simple_response(COMMAND_READ, 64'h5000 + 64'(i), 124)));
+    send_stream(closer + 1, data);
+    settle();
+
+    // Open the files whose responses load pairing, 16 cycles apart so that each parks a slot, and send
+    // the CLOSE requests whose responses free slots
+    note($sformatf("%0d CREATE requests on flow %0d and %0d CLOSE requests on flow %0d", rounds * burst, mover - 1,
+                   rounds * burst, closer));
+    for (int i = 0; i < rounds * burst; i++)
+      send_bytes(mover - 1, single(create_request(64'h6000 + 64'(i), $sformatf("load\\m%0d", i), 188)), 0, 0, 16);
+    data.delete();
+    for (int i = 0; i < rounds * burst; i++)
+      append(data, single(close_request(64'h8000 + 64'(i), known[i % LOAD_KNOWN], 124)));
+    send_stream(closer, data);
+    ripen();
+
+    note($sformatf("%0d rounds of three CREATE requests on flow %0d behind %0d moves, READs and CLOSEs each",
+                   rounds, client, burst));
+    fork
+      watch_flow_beats(client, 14 * rounds, beat_cycles);
+      for (int round = 0; round < rounds; round++) begin
+        data.delete();
+        for (int i = burst * round; i < burst * (round + 1); i++)
+          append(data, single(create_response(64'h6000 + 64'(i), random_file_id(), STATUS_SUCCESS, 188)));
+        send_bytes(mover, data);
+        data.delete();
+        for (int i = burst * round; i < burst * (round + 1); i++)
+          append(data, single(read_request(64'h9000 + 64'(i), known[(7 * i + 3) % LOAD_KNOWN], 4096, 0, 124)));
+        send_bytes(closer, data);
+        data.delete();
+        for (int i = burst * round; i < burst * (round + 1); i++)
+          append(data, single(simple_response(COMMAND_CLOSE, 64'h8000 + 64'(i), 124)));
+        send_bytes(closer + 1, data);
+        data.delete();
+        append(data, single(create_request(64'h7000 + 64'(3 * round), $sformatf("load\\a%0d", round), 188)));
+        append(data, single(create_request(64'h7001 + 64'(3 * round), $sformatf("load\\b%0d", round), 188)));
+        append(data, keepalive(320));
+        append(data, single(create_request(64'h7002 + 64'(3 * round), $sformatf("load\\c%0d", round), 188)));
+        send_bytes(client, data, 0, 0, round % 8);
+        wait_sent();
+        core_cycles(150);
+      end
+    join
+    for (int round = 0; round < rounds; round++) begin
+      int spacing = int'(beat_cycles[14 * round + 11] - beat_cycles[14 * round + 3]);
+      if (spacing < 8) fail($sformatf("round %0d: the third CREATE request started only %0d cycles after the second",
+                                     round, spacing));
+    end
+
+    // Answer every CREATE request; each record must carry the request's path
+    model.strict_parked = 1;
+    fork
+      watch_create_paths(server, 3 * rounds, missing, protected_missing);
+      begin
+        data.delete();
+        for (int i = 0; i < 3 * rounds; i++) append(data, single(create_response(64'h7000 + 64'(i), random_file_id())));
+        send_stream(server, data);
+        settle();
+      end
+    join
+    model.strict_parked = 0;
+    note($sformatf("%0d of %0d CREATE records under pairing load have no path, %0d of them 8 or more cycles apart",
+                   missing, 3 * rounds, protected_missing));
+    if (protected_missing > 0)
+      fail($sformatf("%0d CREATE requests that started 8 cycles after the previous one got no parked path slot",
+                     protected_missing));
+    check_counters();
+  endtask
+
+  // Collect the port cycle of each beat of one flow, until count of them are seen
+  task automatic watch_flow_beats(int flow, int count, ref longint cycles[$]);
+    while (cycles.size() < count) begin
+      @(posedge core_clk);
+      if (s_axis_tvalid && s_axis_tready && int'(s_axis_tuser[9:0]) == flow) cycles.push_back(cycle);
+    end
+  endtask
+
+  // Count the CREATE records of one flow that leave without a path, until count of them are seen. Only
+  // the second request of each round (MessageId 1 modulo 3) follows the previous one by fewer than 8 cycles.
+  task automatic watch_create_paths(int flow, int count, ref int missing, ref int protected_missing);
+    int seen = 0;
+    for (int waited = 0; seen < count && waited < 20000; waited++) begin
+      @(posedge core_clk);
+      if (rec_valid && rec_ready && rec_data[255] && rec_data[254:253] == 2'd0 && int'(rec_data[215:206]) == flow) begin
+        seen++;
+        if (!rec_data[252]) begin
+          missing++;
+          if ((rec_data[205:142] - 64'h7000) % 3 != 1) protected_missing++;
+          note($sformatf("CREATE record of MessageId 0x%0h has Path valid 0", rec_data[205:142]));
+        end
+      end
+    end
+    if (seen < count) fail($sformatf("only %0d of %0d CREATE records on flow %0d", seen, count, flow));
   endtask
 
   // Latency of one checked record, from the beat that holds its element's first byte

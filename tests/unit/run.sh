@@ -83,7 +83,7 @@ run_chip() {
   done
 }
 
-run_chip "+test=paths"
+run_chip "+test=paths" "+test=compound"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
