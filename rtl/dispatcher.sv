@@ -923,12 +923,31 @@ module dispatcher #(
     end
   end
 
-  // A CREATE request waits a few cycles for pairing's next free path slot, which follows a take
-  // after about four cycles. Past the limit it goes on without a path, so the walker never hangs.
+  // A CREATE request waits for pairing's next free path slot for 7 cycles, and for as long as the
+  // last take is younger than PATH_REFILL cycles, because pairing parks a slot within that time of a
+  // take whenever the table has a free one. Past both limits it goes on without a path, so the walker
+  // never hangs.
+  localparam int PATH_REFILL = 54;
+
   logic [2:0] path_wait;
+  logic [5:0] path_since;
+  logic       path_recent;
   logic       path_hold;
 
-  assign path_hold = slot_ok & create_request & ~free_path_valid & (path_wait != 3'd7);
+  assign path_hold = slot_ok & create_request & ~free_path_valid & ((path_wait != 3'd7) | path_recent);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      path_since <= 6'd0;
+      path_recent <= 1'b0;
+    end else if (free_path_take) begin
+      path_since <= 6'd0;
+      path_recent <= 1'b1;
+    end else if (path_recent) begin
+      path_since <= path_since + 6'd1;
+      path_recent <= path_since != 6'(PATH_REFILL - 1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || phase != PHASE_EVENT) begin

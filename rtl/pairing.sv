@@ -127,6 +127,7 @@ module pairing #(
   logic         update_free;
   logic [3:0]   update_generation;
   logic         update_claim;
+  logic         scan_hold;
   logic [7:0]   busy_set [4];
   logic [3:0]   busy_valid;
 
@@ -403,7 +404,7 @@ module pairing #(
   assign d_last = d_valid_q && d_second_q;
 
   assign sweep_busy = sweep && !sweep_done_q;
-  assign slot_open = !a_first && !b_first && !c_first && !sweep_busy;
+  assign slot_open = !a_first && !b_first && !c_first && !sweep_busy && !scan_hold;
   assign move_ready = (a_last && (a_op_q == OP_MOVE_READ) && a_slot_valid_q) || move_waiting_q;
   assign move_next = move_ready && slot_open && !lookup_take;
   assign move_busy = move_waiting_q
@@ -1168,7 +1169,8 @@ module pairing #(
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
-    .free_path_take       (free_path_take)
+    .free_path_take       (free_path_take),
+    .scan_hold            (scan_hold)
   );
 
   // Load stage D

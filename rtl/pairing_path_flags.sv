@@ -30,7 +30,9 @@ module pairing_path_flags (
   output logic       free_path_valid,
   output logic [8:0] free_path_slot,
   output logic [3:0] free_path_generation,
-  input  logic       free_path_take
+  input  logic       free_path_take,
+
+  output logic       scan_hold
 );
 
   localparam logic [2:0] SCAN_READ = 3'd0;
@@ -85,6 +87,8 @@ module pairing_path_flags (
   logic        scan_issue;
   logic        suppressed;
   logic        scan_take;
+  logic        probe_stale_q;
+  logic        take_waited_q;
   logic        offer_q;
   logic [8:0]  offer_slot_q;
   logic [3:0]  offer_generation_q;
@@ -206,9 +210,38 @@ module pairing_path_flags (
 
   // Take the probed slot in a cycle that the pipeline leaves free
   // update_claim comes from stage registers alone, so the take does not wait
-  // for the pipeline's own flag decision. A take that cannot go probes the
-  // slot again, five cycles later, so that it meets the other cycle parity.
+  // for the pipeline's own flag decision. A blocked take keeps its probe and
+  // tries again in the next cycle, unless a claimed write may have named its
+  // slot since the check read the flags.
   assign scan_take = (scan_state_q == SCAN_TAKE) && !suppressed && !update_claim && !clear;
+
+  // Note a claimed write to the probed slot
+  always_ff @(posedge clk) begin
+    if (rst || clear || scan_issue) begin
+      probe_stale_q <= 1'b0;
+    end else if (update_claim && (update_slot == probe_slot_q)) begin
+      probe_stale_q <= 1'b1;
+    end
+  end
+
+  // Hold pipeline issue from the third blocked cycle of a take until a take
+  // The operations in flight then leave stage D within eight cycles, after
+  // which no claim or busy set can block the take. The hold ends when the
+  // scanner reads a group again, so a table without a free slot never stops
+  // the pipeline.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      take_waited_q <= 1'b0;
+      scan_hold <= 1'b0;
+    end else begin
+      take_waited_q <= (scan_state_q == SCAN_TAKE) && !scan_take;
+      if (scan_take || (scan_state_q == SCAN_READ)) begin
+        scan_hold <= 1'b0;
+      end else if ((scan_state_q == SCAN_TAKE) && take_waited_q) begin
+        scan_hold <= 1'b1;
+      end
+    end
+  end
 
   // Step the scanner
   always_ff @(posedge clk) begin
@@ -247,10 +280,8 @@ module pairing_path_flags (
           end
         end
         default: begin
-          if (scan_take) begin
+          if (scan_take || probe_stale_q) begin
             window_free_q[probe_slot_q[4:0]] <= 1'b0;
-            scan_state_q <= SCAN_PICK;
-          end else begin
             scan_state_q <= SCAN_PICK;
           end
         end
