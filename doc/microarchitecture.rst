@@ -258,8 +258,40 @@ The macros are read in the first cycle of stage A and written in the last cycle 
      - ``record_space`` is low
    * - Any command
      - A CLOSE free is queued or about to be queued
+   * - Any command
+     - The path-flag scanner holds issue (``scan_hold``, below)
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Two parked slots are held for the front end, so the next offer is ready when one is taken.
+
+The pipeline and the scanner share one flag write. The pipeline claims it (``update_claim``) in the last cycle of stage C and the first cycle of stage D of every operation that may write the flags, and the scanner takes its slot in a cycle without a claim. A blocked take keeps its probe and tries again in the next cycle. Only a claimed write that names the probed slot makes the scanner drop that slot and probe another, because the flags that it checked may then be out of date. From the third blocked cycle the scanner raises ``scan_hold``, which stops pipeline issue until the scanner parks a slot or reads a group again. The last operation issued then leaves stage D eight cycles later, so a take waits at most 10 cycles.
+
+This bounds the refill, the time from the walker's take of a slot (cycle 0) to the next offer that it can take, while both parked slots are gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``free_path_take`` registered, then the offer registers
+     - 2
+   * - Look port used by the pipeline (at most two cycles in a row)
+     - 2
+   * - Probe issued to its first take cycle (look read, check)
+     - 4
+   * - Take blocked by claims or busy sets, then held, up to the take
+     - 10
+   * - Offer registered
+     - 1
+   * - Total when no operation takes the probed slot
+     - 19
+   * - Probe started again once, after an operation took the probed slot
+     - 7
+   * - Groups of 32 slots without a free slot, 2 cycles each, at most 15
+     - 30
+   * - Bound
+     - 56
+
+The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 

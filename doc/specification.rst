@@ -721,7 +721,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=slots``
      - Cut elements, ``rec_ready`` low for 4,000 cycles under responses every two cycles, one free slot with all others held by cut elements, a slot released by ``SLOT_AGE`` and taken by other flows before its flow's rest arrives, eight more cut elements than slots, responses whose flows end inside their copies, and flow ends that drop a waiting element behind two copies on its engine, whose records must keep their cycles
    * - ``+test=compound``
-     - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, and both flows of one connection with a cut WRITE on one and the other's segment between
+     - Compounds in one segment and split across segments, a compound whose elements tie between a busy engine and idle ones and must each meet the pairing limit, a compound whose second and third elements land on busy engines with their latencies reported, both flows of one connection with a cut WRITE on one and the other's segment between, and 24 rounds of three CREATE requests in one segment, the third 8 cycles after the second, each behind a burst of CREATE responses, READ requests and CLOSE responses of other connections with about half the path table in use, whose records must all carry their paths
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds
    * - ``+test=bursts``
