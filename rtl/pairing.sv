@@ -143,6 +143,7 @@ module pairing #(
   logic [3:0]   update_generation;
   logic         update_step;
   logic         update_claim;
+  logic         scan_hold;
   logic [7:0]   busy_set [4];
   logic [3:0]   busy_valid;
 
@@ -446,7 +447,7 @@ module pairing #(
   // The scrub is then dropped and visits its way again, so a scrub never
   // delays a lookup. A scrub that has waited too long cannot be dropped.
   assign scrub_first = (a_first && (a_op_q == OP_SCRUB)) || (b_first && b_is_q[OP_SCRUB]) || (c_first && c_is_q[OP_SCRUB]);
-  assign slot_open = !sweep_busy
+  assign slot_open = !sweep_busy && !scan_hold
                    && !(a_first && ((a_op_q != OP_SCRUB) || scrub_locked_q))
                    && !(b_first && (!b_is_q[OP_SCRUB] || scrub_locked_q))
                    && !(c_first && (!c_is_q[OP_SCRUB] || scrub_locked_q));
@@ -1302,7 +1303,8 @@ module pairing #(
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
-    .free_path_take       (free_path_take)
+    .free_path_take       (free_path_take),
+    .scan_hold            (scan_hold)
   );
 
   // Load stage D

@@ -100,7 +100,7 @@ run_chip() {
   done
 }
 
-run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=header_spacing"
+run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=header_spacing" "+test=compound"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
