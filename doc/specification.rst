@@ -59,7 +59,7 @@ The ingress port takes 64 bytes a cycle, which is 90.2 GB/s (722 Gb/s) at 1.41 G
 
 An engine buffer holds four message slots of 256 bytes, and an engine decodes a slot at 16 bytes a cycle, so it needs at most 16 cycles a message. Messages may start every two cycles, which 16 / 2 = 8 engines sustain. With fewer engines the sustained header spacing is 16 / ``ENGINES`` cycles, rounded up (6 cycles at 3 engines). When no slot is free the dispatcher waits for one while any slot is still being copied or decoded, so back-pressure from the record port reaches ``s_axis_tready``. A message is skipped and counted only when cut messages that wait for later segments hold every slot.
 
-A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The port must take every segment size from 1 to 9,000 bytes without a stall while segments arrive no faster than one every 2.37 cycles and headers no closer than the header spacing. The segment walker takes two cycles for each header, the step that finds it and the event, and a step without a header moves it on by one or two beats. A segment's end costs it no cycle of its own in the common cases. The load shares the step of the segment's first beat, an event whose next boundary lies past the segment's end also ends the segment when the last beat is at most two beats on, and a header that the segment's end cuts is completed from the flow's next segment, so it takes one event (*smb_extractor microarchitecture*, Dispatcher). At a header spacing of two cycles (8 to 10 engines) a header's 128 bytes take two cycles at the port, exactly the walker's two cycles. A segment of ``s`` bytes then holds ``s`` / 128 headers on average, which take ``s`` / 64 walker cycles against ceil(``s`` / 64) cycles at the port, so the walker gains the unused part of each segment's last beat. A segment of one or two beats holds at most one header and takes two walker cycles, inside the 2.37 of the segment bound. The walker loses one cycle for a header with fewer than 4 bytes before the segment's end, and two for a cut header that cannot be completed, because the next segment belongs to another flow or comes more than four cycles late. The window of 5 beats between the walker and the port absorbs such losses while they are rare. A segment of a multiple of 64 bytes gains nothing, though, so a stream whose segments are all of such a size and each end less than 4 bytes after a header start stalls the port. At a spacing of three cycles or more the walker has at least one cycle to spare for every header, so there the bound comes from the copy channel of each engine. How long a burst above the segment rate the 8-beat ingress ring absorbs is not derived yet.
+A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The port must take every segment size from 1 to 9,000 bytes without a stall while segments arrive no faster than one every 2.37 cycles and headers no closer than the header spacing. The segment walker spends at most two cycles on a segment: its load shares the first beat's step, and the step that finds a beat's last event also ends the segment when the next boundary lies at or past the segment's end, so even a one-beat segment that holds a header takes two cycles, inside the 2.37 of the bound. For segments of 384 bytes or more the bound therefore comes from the copy channel of each engine. How long a burst above the segment rate the 8-beat ingress ring absorbs is not derived yet.
 
 Copy cycles per element
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,9 +91,7 @@ The 18 steps equal the 18-cycle budget at 3 engines, so at these offsets the rat
 
 A channel that needed a 19th cycle for each element would fill its queue and then the ring within a few dozen elements, so ``+test=bursts`` checks the count with 600 elements at offset 344 and no ``s_axis_tready`` drop. Its sweep of offsets beside a held header store, where the offset steps by one byte every four elements, still stalls the port for 20 cycles in about 1,000 elements, which is the cost of refused steps that this count leaves out.
 
-Shorter segments can stall the port at 3 engines, because each cut adds a write and a job to a copy. In the front-end unit bench at 3 engines, 600 READ responses at the header spacing in back-to-back segments stalled the port at 31 sizes from 181 to 383 bytes (181 to 191, 230, 243 to 255, 308, 309, 311, 313, 317 and 383), and ran without a stall at every other size up to 1,300 bytes and at every eleventh size from there to 9,000 bytes.
-
-At 10 engines, where the header spacing is two cycles, the unit bench's ``+only=spacing`` run sends READ responses at that spacing in segments at the segment bound. It runs without a stall in segments of 129, 385, 500, 1,000 and 1,500 bytes and at every size from 117 to 400 bytes except 253 and 315. At those two sizes the walker waits at a segment's load for a copy channel that has no room while the pending register is taken, and the ingress buffer then holds about 40 beats, so there the copy channels fall behind. Their bound at a spacing of two cycles is not derived yet.
+Shorter segments can stall the port, because each cut adds a write and a job to a copy and each segment adds two walker steps. In the front-end unit bench, 600 READ responses at the header spacing in back-to-back segments stalled the port at every size up to 128 bytes and at some sizes from 158 to 383 bytes (most of 181 to 191 and 244 to 255), and ran without a stall at every size from 384 to 1,300 bytes and at every eleventh size from there to 9,000 bytes. The range is checked at the built size of 3 engines only.
 
 Memories
 --------
