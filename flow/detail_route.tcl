@@ -14,6 +14,10 @@ if {[check_antennas] > 0} {
         -top_routing_layer $::env(SIGNAL_LAYER_MAX) -verbose 1
 }
 
+# Route the knots that are left once more, with the wires near them taken out
+for {set round 0} {$round < 2 && [reroute_violations $out/reports/route_drc.rpt 4.0]} {incr round} {
+}
+
 # Time the routed wires
 set ::clock_tree_built 1
 read_constraints
