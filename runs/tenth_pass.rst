@@ -1,0 +1,135 @@
+Tenth pass: faults at the ports mended in one revision, and its layout
+======================================================================
+
+This pass mended five groups of RTL faults found at the block's ports: the order of table operations while
+``rec_ready`` holds records back, wrapping generation and order fields, the refill of parked path slots, BIST
+beside the record port and the open segment with ``RECORD_COUNT`` and ``STATUS``, and the header rate of the
+segment walker at ten engines. Each group got its test first, committed alone and seen to fail on the RTL of
+b827585, and then its mend. The five lines of work were merged into one revision. The walker's mend was taken
+out of it again after the first layout (75598b2, see Layout), and the revision without it was laid out by the
+committed flow and signed off in one whole run. The same pass corrected eighteen statements of
+*smb_extractor interface* against the RTL (29f7880, 305b483).
+
+Tests and mends
+---------------
+
+Every case below runs in the sign-off bench at three engines unless the table says otherwise. The ten-engine
+runs are the ``run_chip`` arguments of tests/unit/run.sh, which build a copy of the bench whose block has ten
+engines. Figures come from the simulator runs named in the commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault, test (run and case)
+     - On the RTL of b827585
+     - After the mend
+   * - Order under back-pressure, Input A (``paths``, ``held_requests``)
+     - 2 of 20 responses unpaired (5 at ten engines)
+     - 0 at three and ten engines (52db4c8)
+   * - Order, compound CREATE with related WRITE and CLOSE (``paths``, ``held_compound``)
+     - 12 responses unpaired; no failure at ten engines
+     - passes
+   * - Order, interim and final responses (``paths``, ``held_interim``)
+     - 4 unpaired (9 at ten engines)
+     - passes
+   * - Order, READ after a successful CREATE response (``paths``, ``held_create``)
+     - all 6 READ records without a path
+     - passes
+   * - Flow generation after 16 reused connections (``corners``, ``flow_generation``)
+     - the 17th connection's response pairs with the first one's request
+     - still fails (open)
+   * - Path slot generation after 16 re-takes (``corners``, ``path_generation``)
+     - Path valid 1 and Path lost 0
+     - passes: a scrub of the pending table marks lost paths (928ce8c)
+   * - Entry order after 128 requests elsewhere (``corners``, ``entry_order``)
+     - a newer entry of the full set replaced
+     - passes: a rank of the eight ways in each set (33110a3)
+   * - Parked slot for a CREATE 8 cycles after the previous one (``compound``, ten engines)
+     - 6 of 72 CREATE records without a path
+     - 0 of 72 (21ef341); no failure could be made at three engines
+   * - BIST beside an offered record (``bist``, ``offered_record``)
+     - the record lost its second beat
+     - passes (c05fe22)
+   * - BIST inside an open segment (``bist``, ``open_segment``)
+     - march state while the segment was open
+     - done 6,723 cycles after the last beat at every pause (3f52757)
+   * - ``RECORD_COUNT`` across BIST (``bist``, ``held_records``)
+     - rose by 10 with 1 first beat taken
+     - rose by 1 (8410511)
+   * - ``STATUS`` read as a run ends (ahb_regs unit bench, 400 runs)
+     - 504 of 7,416 reads incoherent
+     - 0 of 7,345 (e608abe)
+   * - Header every two cycles, 129-byte segments (``bursts``, ``header_spacing``, ten engines)
+     - 54 stall cycles in 200 elements
+     - 0 with the walker mend (4272f78), which was taken out again (see Layout); open
+   * - Same, segments of 117 to 400 bytes (ten engines)
+     - 244 stall cycles
+     - 8 with the walker mend; open
+
+The order mend gives each command the count of element events at its arrival and lets the pairing arbiter
+serve the oldest count, while each engine keeps lookups and decodes in arrival order behind a turn queue. The
+pending ways of a set are ordered by a permutation rank kept in 256 x 24 flops, which cannot wrap. The slot
+generation is kept from coming round to a pending entry by a scrub of the pending table, one entry every 8
+cycles, which gives way to every other operation until it has waited 256 cycles. The path-flag scanner keeps a
+blocked probe and can hold pipeline issue, so a take waits at most 10 cycles, and the walker waits for the
+refill of a parked slot instead of 7 cycles. BIST completes the record on the port, waits for the last beat
+of the segment open at the port, and ``STATUS`` carries busy, done and fail as a code that changes one bit at
+a time. The walker mend completed a cut header from the first beat of the flow's next segment through a fifth
+read of the beat ring; it is not in the laid-out revision.
+
+Layout
+------
+
+The committed flow at 4 threads on the merge with the walker mend (a11ab21) gave 166,661 synthesized cells,
+72.1% utilization after placement and setup -17.4 ps there, on the walker's header registers. After the clock
+tree's repair setup was +6.8 ps, but the global route then overflowed by 122 tracks and setup fell to
+-177 ps (TNS -17,404 ps). The overflow lay at the south edge, x 200 to 260 um and y 0 to 20 um, where the
+dispatcher's beat ring had 436 of the 741 um2 of cells in the 70 x 22 um window, and 780 nets crossed
+x = 217 um below y = 22 um (``make channel-study WINDOW="195 0 265 22" BAND="0 22" CUTS="217 240"``). The
+fifth read port of the ring that the walker mend added is the cause, so the run was stopped before detailed
+routing and the mend was taken out. A layout of the order and wrapping mends alone had given 5 tracks of
+overflow and setup -51.8 ps at the global route, on the copy channels' writes into the engine buffers and on
+the engines' command registers.
+
+Bench of the merged revision
+----------------------------
+
+``signoff run --only design,bench`` on a4bf35a::
+
+    PASS  design       14 of 14 items passed, 11 s
+    FAIL  bench        14 of 16 items passed, 578 s
+            fail run/test=corners: BENCH FAIL 8 errors, first: the 17th connection's response paired with the first one's request
+            fail run/test=bursts: BENCH FAIL 1 errors, first: s_axis_tready fell in 6 cycles of READ responses beside a held header store
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_ingress_bytes_per_cycle=64 bench_cycles=5927 bench_dispatch_latency_cycles=6 bench_pairing_latency_cycles=18 bench_bist_cycles=6696
+
+The bursts failure is the stall of findings 21 and 22 and is unchanged by this pass. The 49 s were measured on
+a machine loaded by other builds.
+
+What failed or was not checked
+------------------------------
+
+* The flow-generation case fails. A hold of ``flow_start`` until two scrub passes had ended mended it but held
+  the slots run, which restarts 12 flows 30 times in about 20,000 cycles, past its watchdog, so it was taken
+  out again (0a53cbf). A mend needs either a wide count of restarts for each connection in pairing or a much
+  faster scrub.
+* At ten engines the header-spacing case still stalls for 8 cycles, and the workload, slots and bursts runs
+  fail there both before and after this pass. The sign-off bench runs three engines only.
+* The compound case of the order fault shows lost records, not the wrong path of the fault report, and the
+  interim case fails because the request is overtaken, not the interim response. Neither case fails at ten
+  engines in the exact form reported.
+* The command count that orders the pairing arbiter is 9 bits, so the order can be lost if about 100 cut
+  elements are dropped while one command waits. A request whose copy pauses 31 cycles in one segment gives up
+  its place.
+* CREATE requests close together now hold the walker, and ``s_axis_tready``, until a parked slot is refilled,
+  up to 56 cycles, where before they went on without a path after 7. Two restarted probes in one refill can
+  exceed that bound.
+* A related request takes its compound's CREATE slot generation from the framing state, which the scrub does
+  not see. Its record can show another file's path if the CREATE response frees the slot early and the slot
+  comes round to the same generation over at least two scrub passes.
+* BIST now waits without limit for a segment that the sender never finishes.
+* A cut header whose store is released by age, when the flow's next segment still ends before byte 24, takes a
+  header store again filled with rebuilt bytes and is copied with wrong header bytes. This was found by reading
+  the RTL against the interface and confirmed in the front-end unit bench, and is not mended.
+* Coverage and mutants cannot run while two bench runs fail, and the plan has had no fresh review of these
+  changes.
