@@ -81,8 +81,18 @@ proc reroute_violations {drc_report margin} {
         lappend areas [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
             [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
     }
+    set near [lindex $areas 0]
+    foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        set near [list [expr {min([lindex $near 0], $ax0)}] [expr {min([lindex $near 1], $ay0)}] \
+            [expr {max([lindex $near 2], $ax1)}] [expr {max([lindex $near 3], $ay1)}]]
+    }
+    lassign $near nx0 ny0 nx1 ny1
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
+        if {[$box xMax] < $nx0 || [$box xMin] > $nx1 || [$box yMax] < $ny0 || [$box yMin] > $ny1} {
+            continue
+        }
         foreach area $areas {
             lassign $area ax0 ay0 ax1 ay1
             if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} {
@@ -93,7 +103,7 @@ proc reroute_violations {drc_report margin} {
                 if {$net eq "NULL"} {
                     continue
                 }
-                if {[$inst getMaster] isBlock} {
+                if {[[$inst getMaster] isBlock]} {
                     # Take only the macro pins that lie in the area
                     set pin_box [$iterm getBBox]
                     if {[$pin_box xMax] < $ax0 || [$pin_box xMin] > $ax1 || [$pin_box yMax] < $ay0 || [$pin_box yMin] > $ay1} {
