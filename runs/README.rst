@@ -425,6 +425,24 @@ record of its own. The testbench rounds are in `bench_first_pass <bench_first_pa
      - 0
      -
      - 131,554
+   * - `tenth_pass <tenth_pass.rst>`_, a11ab21, the mends at the ports with the walker mend
+     - global route, stopped
+     - -17.4 placed, -177.1 global route
+     - -17,404 global route
+     - -16.3 global route
+     - 122
+     -
+     -
+     - 166,661
+   * - `tenth_pass <tenth_pass.rst>`_, 75598b2 with ad8801a, without the walker mend, ``make signoff``
+     - detailed route with one reroute round, ECO, GDS
+     - +7.9 placed, -27.3 global route, +10.3 after the ECO
+     - 0 after the ECO
+     - 9.6 (flow)
+     - 38
+     - 35, then 0
+     -
+     - 164,177
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router

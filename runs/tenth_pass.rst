@@ -91,6 +91,45 @@ routing and the mend was taken out. A layout of the order and wrapping mends alo
 overflow and setup -51.8 ps at the global route, on the copy channels' writes into the engine buffers and on
 the engines' command registers.
 
+Without the walker mend (75598b2) the flow gave the figures below, all at 4 threads and the first placement
+draw. The global route still overflowed, by 38 tracks, and 28 of its 35 gcells over capacity lay in the same south strip at x 220 to 240 um,
+and detailed routing then left 35 violations on M4 (shorts, spacing and end-of-line rules) at the pin edges of
+ingress lanes 1 and 7, so extraction refused the layout. The detailed route stage now takes out the wires of
+every net with a pin within 4 um of a violation that is left, 1,636 nets here, and routes them again (2ed8980,
+ad8801a). One such round ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other figures
+   * - Synthesis
+     - -108 (estimate)
+     -
+     - 164,177 cells, 37,940 registers
+   * - Placement
+     - +7.9
+     -
+     - 71.0% utilization
+   * - Clock tree and repair
+     - +9.9
+     - +7.9
+     -
+   * - Global route (estimate)
+     - -27.3
+     - -29.7
+     - 38 tracks of overflow
+   * - Detailed route and repair
+     - +8.2
+     - +9.6
+     - 35 violations, 0 after one reroute round
+   * - Timing ECO
+     - +10.3
+     - +9.6
+     - 0 violations, 73.7% utilization
+
 Bench of the merged revision
 ----------------------------
 
