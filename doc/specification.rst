@@ -725,7 +725,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds. First, with ``rec_ready`` low: 80 held READ responses with 20 requests of another connection among them, each answered 80 cycles later, which must all pair; 80 held READ responses with 20 requests that each get an interim and a final response, whose final records must carry Interim seen; and a compound CREATE, WRITE and CLOSE, and a READ on the FileId of a successful CREATE response, each behind 34 to 39 held READ responses, whose records must carry the CREATE's path
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, with no ``s_axis_tready`` drop
+     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, and READ responses 64 bytes long for each cycle of the header spacing in segments one byte longer, of every size from 384 to 400 bytes (from 117 bytes at a spacing of two cycles) and of 385, 500, 1,000 and 1,500 bytes (``+case=header_spacing``), with no ``s_axis_tready`` drop
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
