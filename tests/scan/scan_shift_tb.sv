@@ -5,7 +5,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam int SEARCH = 2048;
+  localparam int SEARCH = 4096;
   localparam int WINDOW = 512;
   localparam int CYCLES = SEARCH + WINDOW;
 
