@@ -170,5 +170,10 @@ What failed or was not checked
 * A cut header whose store is released by age, when the flow's next segment still ends before byte 24, takes a
   header store again filled with rebuilt bytes and is copied with wrong header bytes. This was found by reading
   the RTL against the interface and confirmed in the front-end unit bench, and is not mended.
+* The placement fills 70.6% of the core against the 63% within two points of RTL freeze, where the outline was
+  sized. The floorplan targets check reports it as open under signoff/pending.
+* The mended RTL has 37,940 registers, so a scan chain holds about 2,370 flops, past the 2,048 cycles that the
+  scan flush bench searched for each chain's pattern. CI on ad8801a failed there for every chain, and the search
+  is now 4,096 cycles (8c50cd1).
 * Coverage and mutants cannot run while two bench runs fail, and the plan has had no fresh review of these
   changes.
