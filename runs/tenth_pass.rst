@@ -145,6 +145,14 @@ Bench of the merged revision
 The bursts failure is the stall of findings 21 and 22 and is unchanged by this pass. The 49 s were measured on
 a machine loaded by other builds.
 
+CI
+--
+
+CI on a clean clone of 80c7e29 with an empty HOME passed (rc 0) in 29 minutes on a machine shared with the
+whole run. It built the same layout through the ECO, proved the routed netlist EQUIVALENT, flushed 16 chains
+of 2,370 to 2,371 flops, found no control output unknown after reset, and held the floorplan and scan targets,
+with the utilization open. Bench, coverage and mutants were OPEN under their pending rows.
+
 What failed or was not checked
 ------------------------------
 
