@@ -145,6 +145,67 @@ Bench of the merged revision
 The bursts failure is the stall of findings 21 and 22 and is unchanged by this pass. The 49 s were measured on
 a machine loaded by other builds.
 
+Whole run
+---------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` ran on a clean clone of 75598b2 with an empty build folder.
+Its detailed route stage stopped on the 35 knots, and the clone was brought to ad8801a, so that the run went on
+from the global route. It was brought to 8c50cd1 again before the project checks, whose scan flush needed the
+longer search. The sign-off command took 141 minutes at 8 jobs on a machine shared with CI::
+
+    OPEN  bench        14 of 16 items passed, 506 s
+    OPEN  coverage     1 of 2 items passed, 502 s
+    OPEN  mutants      0 of 1 items passed, 1879 s
+    OPEN  gatesim      20 of 24 items passed, 2153 s
+    PASS  slack        54 of 54 items passed, 3047 s
+    PASS  drc          3 of 3 items passed, 3063 s
+    PASS  ir           2 of 2 items passed, 7631 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row smb_extractor:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL smb_extractor (not signed off): 24 passed; failed: record; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record row is now removed and runs/signoff.csv holds the run's figures (4e26d1e), so the same layout reads
+SIGNOFF OPEN. The gatesim items that are open are the bursts and corners runs on the synthesized and final
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Tenth pass
+   * - Setup slack, func and bist, slow corner
+     - +14.0 ps
+     - +15.4 ps
+   * - Hold slack, fast corner
+     - +9.9 ps
+     - +8.8 ps
+   * - Power, sustained workload (macros)
+     - 305.01 mW (235.09)
+     - 329.33 mW (235.22)
+   * - Static IR drop
+     - 2.20%
+     - 2.20% (15.4 mV)
+   * - Cells synthesized and placed
+     - 129,871 and 164,785
+     - 164,143 and 202,449
+   * - Utilization, finished
+     - 66.5%
+     - 73.3%
+   * - Wire length, clock skew
+     - 1.748 m, 35.1 ps
+     - 1.925 m, 41.1 ps
+   * - Timed endpoints, exceptions
+     - 192,051, 13
+     - 243,276, 13
+   * - Scan chains
+     - 16 of 1,837 flops
+     - 16 of 2,370 to 2,371 flops
+   * - SLVT share of cells
+     - 14.84%
+     - 18.17%
+
 CI
 --
 
