@@ -206,6 +206,35 @@ netlists.
      - 14.84%
      - 18.17%
 
+The project's checks ran on the same build. Every check was also run on its bad input, and caught it. All
+passed but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-sim``
+     - 16 chains of 2,370 to 2,371 flops flushed
+   * - ``reset-sim-rtl``, ``reset-sim``
+     - no control output unknown in 400 core cycles, on the RTL and the netlist
+   * - ``slvt-share``
+     - 18.17% of 202,449 cells
+   * - ``equivalence``
+     - EQUIVALENT
+   * - ``ir-groups``
+     - fails: every BIST group drops 2.63% on VDD and 3.02% on VSS, over the 3% limit, the worst at (58.1, 13.0) um
+       in the south strip under the flow context
+   * - ``timing-model``
+     - every port within 1.0 ps optimistic and 8.0 ps pessimistic at three corners
+   * - ``bist-map``
+     - 34 macros with the document's number, group and pass bit
+   * - ``bus-report``
+     - 4 buses within 177 ps a stage, the longest the BIST path bus at 157.6 ps over 326.0 um
+
+The BIST-group drop was 2.38% at most on the layout of release 1.1. The same strip, where the core grid stops
+at the macro halos, holds the worst point now that the placement is 7 points denser, and it is not mended.
+
 CI
 --
 
@@ -244,5 +273,6 @@ What failed or was not checked
 * The mended RTL has 37,940 registers, so a scan chain holds about 2,370 flops, past the 2,048 cycles that the
   scan flush bench searched for each chain's pattern. CI on ad8801a failed there for every chain, and the search
   is now 4,096 cycles (8c50cd1).
+* ``make ir-groups`` fails at 3.02% on VSS under BIST.
 * Coverage and mutants cannot run while two bench runs fail, and the plan has had no fresh review of these
   changes.
