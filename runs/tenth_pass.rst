@@ -243,6 +243,8 @@ whole run. It built the same layout through the ECO, proved the routed netlist E
 of 2,370 to 2,371 flops, found no control output unknown after reset, and held the floorplan and scan targets,
 with the utilization open. Bench, coverage and mutants were OPEN under their pending rows.
 
+CI on a clean clone of 963d46c, with the whole run's record committed, passed the same way (rc 0, 30 minutes).
+
 What failed or was not checked
 ------------------------------
 
