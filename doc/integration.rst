@@ -131,7 +131,7 @@ The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]`` on the w
 BIST procedure
 --------------
 
-BIST runs a March C- on every macro in three groups, one after the other, and completes within 20,000 ``core_clk`` cycles of the start write, or of the last beat of the segment in progress if that beat comes later. It closes the ingress port once that segment has ended, drains the block, discards the records that it holds (a record already started on ``rec_data`` is finished first) and clears the flow and pending tables, so start it only when you can lose the block's state. The BIST registers are core registers, and an access to them takes wait states (at most 16 ``fabric_clk`` cycles).
+BIST runs a March C- on every macro in three groups, one after the other, and completes within 20,000 ``core_clk`` cycles, counted from the start write or, if later, from the last beat of the segment in progress or the taking of the second beat of a record started before it. It closes the ingress port once that segment has ended, drains the block, discards the records that it holds (a record already started on ``rec_data`` is finished first) and clears the flow and pending tables, so start it only when you can lose the block's state. The BIST registers are core registers, and an access to them takes wait states (at most 16 ``fabric_clk`` cycles).
 
 1. Write 1 to ``BIST_CONTROL`` (0x0100).
 2. Poll ``BIST_STATUS`` (0x0104) until bit 1 (done) is set. Bits 6:4 give the state. You can poll ``STATUS`` (0x0004) instead, which answers without wait states and shows busy, done and fail as one state, so a read that shows done also shows the final fail bit.

@@ -526,7 +526,7 @@ A write to a core register (``CONTROL``, ``COUNTER_CLEAR`` or ``BIST_CONTROL``) 
 Memory BIST
 -----------
 
-A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. The march waits for that segment's last beat however long the sender pauses within it. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record starts on ``rec_data`` between the start and the done bit. A record whose first beat was offered before the start is completed first, with its second beat offered once the first is taken. Records whose first beat has not been offered when BIST starts are dropped. The whole run takes under 20,000 core cycles to the done bit, counted from the start write or, if it comes later, from the last beat of the segment in progress.
+A write of 1 to ``BIST_CONTROL`` lowers ``s_axis_tready`` once the segment in progress has ended, lets every unit finish what it holds, and then runs a March C- (10 operations an address) on all macros in three groups one after the other: group A holds the path table and pending ways 0 to 3, group B pending ways 4 to 7 and the flow-context banks, group C every two-port macro. It then sweeps the flow-context and pending tables, clears the path table's flags and opens the port again. The segment in progress when the ``BIST_CONTROL`` write completes is taken whole and framed with the state from before BIST, and no segment starts after it until the done bit is set. The march waits for that segment's last beat however long the sender pauses within it. BIST discards all table state, so no pending request pairs afterwards, and a flow that goes on in the middle of a message after BIST is framed from its next byte, as after a core reset. No record starts on ``rec_data`` between the start and the done bit. A record whose first beat was offered before the start is completed first, with its second beat offered once the first is taken. Records whose first beat has not been offered when BIST starts are dropped. The whole run takes under 20,000 core cycles to the done bit, counted from the start write or, if later, from the last beat of the segment in progress or the taking of the second beat of a record started before it.
 
 .. list-table:: BIST macro map
    :header-rows: 1

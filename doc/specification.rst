@@ -728,7 +728,7 @@ BIST runs a March C- on every macro, with 10 operations an address. The groups r
      -
      - 6,400
 
-Every group draws less than half of the 39.2 mW that the functional worst case draws, so the IR-drop check of functional mode covers BIST. The march takes 6,400 cycles. The drain before it, the table sweep of 256 cycles after it and the register crossings add the overhead, and the whole run from the start write (or from the last beat of a segment left open at the start) to the done bit must stay within the specification's limit of 20,000 cycles. The BIST run measures it. The BIST macro map, the registers and what BIST does to traffic are given in *smb_extractor interface*, section Memory BIST.
+Every group draws less than half of the 39.2 mW that the functional worst case draws, so the IR-drop check of functional mode covers BIST. The march takes 6,400 cycles. The drain before it, the table sweep of 256 cycles after it and the register crossings add the overhead, and the whole run to the done bit must stay within the specification's limit of 20,000 cycles, counted from the start write or, if later, from the last beat of the segment in progress or the taking of the second beat of a record started before it. The BIST run measures it. The BIST macro map, the registers and what BIST does to traffic are given in *smb_extractor interface*, section Memory BIST.
 
 Scan
 ----
