@@ -122,9 +122,52 @@ for {set pad 0} {$pad < 40} {incr pad} {
     estimate_parasitics -placement
 }
 
+# Delay the BIST compare strobe until it trails the compare registers by strobe_lag. u_mbist.a_cmp and
+# a_expect reach compare registers beside the path table and the pending ways, whose clock arrived up to 70 ps
+# later at the fast corner once routed. Hold repair then put its buffers on the strobe's shared trunk, and the
+# stage to the farthest path-table group carried them over its budget. The strobe has over 300 ps of setup slack.
+set strobe_lag 60.0
+set strobe_pins {}
+set capture_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_mbist\.a_(cmp|expect)\$} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend strobe_pins [$inst getName]/CLK
+        foreach path [find_timing_paths -from [get_cells [$inst getName]] -path_delay min -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            if {[get_property $endpoint lib_pin_name] eq "D"} {
+                lappend capture_pins [get_full_name [get_cells -of_objects $endpoint]]/CLK
+            }
+        }
+    }
+}
+set capture_pins [lsort -unique $capture_pins]
+if {[llength $strobe_pins] != 2 || [llength $capture_pins] == 0} {
+    error "BIST strobe: [llength $strobe_pins] launch registers and [llength $capture_pins] compare registers found"
+}
+set capture_latency [tcl::mathfunc::max {*}[lmap pin $capture_pins {arrival [get_pins $pin] core_clk}]]
+for {set pad 0} {$pad < 8} {incr pad} {
+    set strobe_latency [tcl::mathfunc::min {*}[lmap pin $strobe_pins {arrival [get_pins $pin] core_clk}]]
+    puts [format "clock tree: BIST strobe at %.1f ps, %d compare registers up to %.1f ps, %d delay buffers" \
+        $strobe_latency [llength $capture_pins] $capture_latency $pad]
+    if {$strobe_latency >= $capture_latency + $strobe_lag} {
+        break
+    }
+    set by_net [dict create]
+    foreach pin $strobe_pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    dict for {net pins} $by_net {
+        insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name bist_strobe_delay \
+            -net_name bist_strobe_delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Keep the branch root and the delay buffers through the repairs, which would take them out as plain buffers
 foreach inst [$block getInsts] {
-    if {[regexp {^(sram_clock_root|core_clock_delay|egress_clock_delay|fabric_clock_delay)} [$inst getName]]} {
+    if {[regexp {^(sram_clock_root|core_clock_delay|egress_clock_delay|fabric_clock_delay|bist_strobe_delay)} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
