@@ -2353,32 +2353,38 @@ module smb_extractor_tb;
       left = 0;
       foreach (flows[i]) begin
         segment s;
-        header_finder finder = finders[flows[i]];
         int bytes = size > 0 ? size : any_segment_bytes();
-        longint start;
         if (position[i] >= streams[i].size()) continue;
         s = new(flows[i], 0, 0);
         for (int j = position[i]; j < position[i] + bytes && j < streams[i].size(); j++) s.data.push_back(streams[i][j]);
         position[i] += s.data.size();
-        foreach (s.data[j]) begin
-          if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
-        end
-
-        // Place the segment after the one before, at the segment bound and the header spacing
-        line_time += SEGMENT_PERIOD_HUNDREDTHS;
-        start = (line_time + 99) / 100;
-        if (start < free_at) start = free_at;
-        if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
-          start = last_header + header_spacing - s.header_beats[0];
-        if (start > (line_time + 99) / 100) line_time = 100 * start;
-        if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
-        s.gap_before = int'(start - free_at);
-        free_at = start + s.beats();
-        u_driver.queue.push_back(s);
+        pace_segment(s, line_time, free_at, last_header);
         segments++;
         left = 1;
       end
     end
+  endfunction
+
+  // Queue one segment after the one before, at the segment bound and the header spacing
+  function automatic void pace_segment(segment s, inout longint line_time, inout longint free_at,
+                                       inout longint last_header);
+    header_finder finder = finders[s.flow];
+    longint start;
+    if (s.start_flag) finder.restart();
+    foreach (s.data[j]) begin
+      if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
+    end
+
+    line_time += SEGMENT_PERIOD_HUNDREDTHS;
+    start = (line_time + 99) / 100;
+    if (start < free_at) start = free_at;
+    if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
+      start = last_header + header_spacing - s.header_beats[0];
+    if (start > (line_time + 99) / 100) line_time = 100 * start;
+    if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
+    s.gap_before = int'(start - free_at);
+    free_at = start + s.beats();
+    u_driver.queue.push_back(s);
   endfunction
 
   // Segments of one size at the port's segment bound, from two flows of requests and two of
@@ -3332,6 +3338,73 @@ module smb_extractor_tb;
     expect_register(REG_MESSAGE_COUNT + 16'd4, records, "RECORD_COUNT after the response of the 65th connection");
   endtask
 
+  // READ responses in full-size segments at the segment bound, with a restart of another connection
+  // after each of the first 70 segments. The restarts step that connection's generation into a half
+  // twice within one scrub pass, and the port must not stall for it.
+  localparam int RESTARTS = 70;
+  localparam int RESTART_SEGMENT_BYTES = 1460;
+  localparam int RESTART_FILES = 8;
+
+  task automatic restart_stall(int connection, int restarted);
+    int client = 2 * connection;
+    int server = client + 1;
+    int message_bytes = 64 * header_spacing;
+    int count = (RESTARTS + 8) * RESTART_SEGMENT_BYTES / message_bytes;
+    bit [63:0] first_id = 64'h5000;
+    bit [127:0] file_ids[RESTART_FILES];
+    byte_queue data;
+    longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
+    longint free_at = 0;
+    longint last_header = -1000;
+    longint start_cycle;
+    longint paced_before;
+    int segments = 0;
+
+    note($sformatf("restart stall: %0d READ requests on flow %0d", count, client));
+    foreach (file_ids[i]) file_ids[i] = random_file_id();
+    for (int i = 0; i < count; i++)
+      append(data, single(read_request(first_id + i, file_ids[i % RESTART_FILES], 4096, 64'(8192) * i, message_bytes - 4)));
+    send_stream(client, data);
+    ripen();
+
+    // Build the responses, each segment followed by a restart of the other connection while they last
+    data.delete();
+    for (int i = 0; i < count; i++)
+      append(data, single(simple_response(COMMAND_READ, first_id + i, message_bytes - 4)));
+    for (int position = 0; position < data.size(); position += RESTART_SEGMENT_BYTES) begin
+      segment s = new(server, 0, 0);
+      for (int j = position; j < position + RESTART_SEGMENT_BYTES && j < data.size(); j++) s.data.push_back(data[j]);
+      pace_segment(s, line_time, free_at, last_header);
+      segments++;
+      if (segments <= RESTARTS) begin
+        segment request_end = new(2 * restarted, 0, 1);
+        segment response_end = new(2 * restarted + 1, 0, 1);
+        segment request_start = new(2 * restarted, 1, 0);
+        segment response_start = new(2 * restarted + 1, 1, 0);
+        pace_segment(request_end, line_time, free_at, last_header);
+        pace_segment(response_end, line_time, free_at, last_header);
+        pace_segment(request_start, line_time, free_at, last_header);
+        pace_segment(response_start, line_time, free_at, last_header);
+      end
+    end
+
+    note($sformatf("restart stall: %0d response segments, %0d restarts of connection %0d", segments, RESTARTS,
+                   restarted));
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    wait_sent(200000);
+    ready_watch = 0;
+    check_unpaced(paced_before, "restart stall");
+    note($sformatf("restart stall: traffic took %0d cycles, s_axis_tready low in %0d cycles", cycle - start_cycle,
+                   ready_low_cycles));
+    if (ready_low_cycles > 0)
+      fail($sformatf("s_axis_tready fell in %0d cycles while connection %0d restarted", ready_low_cycles, restarted));
+    settle();
+    model.check_drained();
+  endtask
+
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
   // generation back to the one that the pending entry holds
   task automatic path_generation_wrap(int connection);
@@ -3567,6 +3640,7 @@ module smb_extractor_tb;
     if (only == "" || only == "path_slot_hold") path_slot_hold(45);
     if (only == "" || only == "entry_order") pending_order_wrap(43);
     if (only == "flow_generation_round") flow_generation_round(44);
+    if (only == "" || only == "restart_stall") restart_stall(482, 483);
     check_counters();
   endtask
 
