@@ -224,10 +224,12 @@ Every FileId that a request names gets a slot in the path table, which has 256 s
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued. It issues in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 
-* It closes the entry when the generation of its connection has stepped into the other half of the range (0 to 31 or 32 to 63) from the entry's flow generation within the last two passes. A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
+* It closes the entry when the generation of its connection has stepped into the other half of the range (0 to 31 or 32 to 63) from the entry's flow generation within the last two passes, or when its connection is blocked (below). A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
 * It marks the path of the entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again.
 
-Each generation may step into the other half of its range again only after two scrub passes have ended since it last did, so a whole pass that began after the last step has closed or marked every entry of the old half. A ``flow_start`` that would take a flow's generation from 31 to 32 or from 63 to 0 before then waits in the dispatcher, and ``s_axis_tready`` falls once the ingress buffer fills. The dispatcher lists the flows whose generation stepped into a half within the last two passes, 8 flows at most, so a ``flow_start`` that would step a ninth flow into a half waits as well. Only 32 connections on one flow ID, or steps into a half on 9 flow IDs, within two passes can cause this wait. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
+A ``flow_start`` always steps its flow's generation and never waits. Pairing lists the connections whose generation stepped into a half within the last two passes, 8 connections at most. The first flow of a connection to step into a half lists the connection, and the step of its second flow into the same half starts the two passes again. A step into the other half while the connection is listed, or a step of a ninth connection, blocks the connection instead, until two scrub passes have ended. The whole pass that follows the refusal closes every entry of the connection, and its requests are entered closed while the block lasts, so it holds no open entry when the block ends and its generation may then take any value. A generation therefore comes back to a half that it left only after a whole pass has closed the entries of that half, or after a block has closed them all.
+
+While a connection is blocked, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``. A request that was entered during the block never pairs, also after the block has ended. Connections are blocked in 64 groups by ``flow[6:1]``, so a block applies to every connection of the group, including the requests that they left open before it. Only 32 connections on one flow ID, or steps into a half on 9 connections, within two passes cause a block. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
 A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15, where it is neither free nor replaced, so a request that names a new FileId in its set can get no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. This is most likely in a set that also holds a parked slot. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
@@ -348,7 +350,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
 
 Latency
 -------
@@ -565,7 +567,7 @@ Where requests meet
    * - A slot taken again while named
      - The record reports the path as lost, also after the slot's generation comes round
    * - A flow ID that starts connections faster than its generation may come round
-     - The ``flow_start`` waits for the scrub (section Pairing)
+     - No stall. The connection's group is blocked for two scrub passes, and its responses do not pair (section Pairing)
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow

@@ -52,7 +52,7 @@ At 8 to 10 engines, where the header spacing is two cycles, the walker completes
 
 Completion takes a fifth read port of the beat ring, a third beat of reach for the walker and the wait registers. At 3 to 7 engines the walker is built without them, because its spare cycle at a header spacing of three cycles or more pays for the second event of a cut header. There a cut header takes a cut event at the segment's end and its own event in the next segment, and the ring has four read ports.
 
-A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy, or it is a ``flow_start`` that would step the generation from 31 to 32 or from 63 to 0 while its flow is on the list of recent steps or the list is full. The list holds 8 flows, each for the pass in which its generation stepped into a half and the pass after it, and drops a flow at the second ``scrub_pass_end`` from pairing (section Pairing pipeline). A load that steps a generation into a half also sends its connection and bit 5 of the new generation to pairing (``step_valid``). The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
+A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy. A ``flow_start`` load that steps the generation from 31 to 32 or from 63 to 0 sends its connection and bit 5 of the new generation to pairing (``step_valid``), which decides how the old entries are closed (section Generation steps). The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
 
 A decoded element takes the slot that the slot table offers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late, because any release, expiry or load in the cycle clears it. A park of a cut element is registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
 
@@ -332,7 +332,7 @@ The macros are read in the first cycle of stage A and written in the last cycle 
 
 The order of entry in each pending set is kept as a rank of its eight ways, from 0 for the way entered first to 7 for the way entered last, in 256 x 24 flops beside the pipeline (``pairing_order``). The ranks of a set are read in the two cycles of stage A, from within each group of 32 sets and then across the groups, and stage B orders the ways by them. The write of an entered request gives its way rank 7 and moves every way above its old rank one down, in the last cycle of stage C together with the pending-table write, so the next operation on the set reads the new ranks without a bypass. A removed entry keeps its rank until its way is entered again. The ranks are always a permutation of 0 to 7, so the order cannot wrap, and the table sweep sets every set to ranks 0 to 7 in way order.
 
-A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and looks the entry's connection up in a list of the steps into a half that the front end sent within the last two passes. The list holds 8 entries of connection and new half, which age and drop on the same pass ends as the dispatcher's list, so it never holds more than that list. The last cycle of stage C writes the entry back with its lost bit set when the slot generations differ, or its closed bit set when a listed step of its connection went into the other half from bit 5 of the entry's flow generation, and a closed entry never matches a key. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which ``scrub_pass_end`` tells the front end and the slot flags.
+A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and looks the entry's connection up in the list of steps into a half and in the blocked groups (section Generation steps). The last cycle of stage C writes the entry back with its lost bit set when the slot generations differ, or its closed bit set when a listed step of its connection went into the other half from bit 5 of the entry's flow generation or its connection is blocked, and a closed entry never matches a key. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which ``scrub_pass_end`` tells the slot flags and the list of steps.
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
@@ -368,6 +368,29 @@ The walker holds a CREATE request without an offer for 7 cycles, and for as long
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 
+Generation steps
+----------------
+
+A pending entry holds the 6-bit flow generation of its request, and the scrub closes the entries of a connection once its generation has stepped into the other half. A scrub pass takes 2,048 x 8 = 16,384 cycles while pairing has free cycles and up to 2,048 x 300 = 614,400 cycles under full traffic. ``flow_start`` segments can reach the port once every 2.37 cycles, so one flow can step into a half every 32 x 2.37, about 76 cycles. To keep the generation from coming round within the two passes that the scrub needs, a half would have to hold 32,768 / 2.37, about 13,800 steps, with the scrub idle and 1,228,800 / 2.37, about 518,500 steps, under full traffic, which takes a 15- to 20-bit generation. The flow context has no spare bits for that, and no scrub rate that pairing can afford comes close, so no rule that holds a ``flow_start`` can be kept out of reach of the port's rates. The block of a connection replaces that hold, so a step into a half is never delayed.
+
+Pairing lists the connections whose generation stepped into a half within the last two passes, in 8 entries of connection, half and age. On ``step_valid`` the list is compared with the step's connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Action
+   * - Connection listed with the same half
+     - The second flow of the connection has stepped. The entry's age starts again, so two pass ends follow that step as well.
+   * - Connection not listed, a free entry
+     - The connection is listed with its new half
+   * - Connection listed with the other half, or not listed and the list full
+     - The step is refused and the connection's group is blocked
+
+The blocked groups are two 64-bit registers indexed by ``connection[5:0]``, one for the current pass and one for the previous pass. A pass end moves the current register into the previous one and clears it, so a block ends at the second pass end after its refusal, and a refusal that comes with a pass end counts in both. Stage A reads the group of a lookup's key, and each way's key copy in stage B carries the flag, so a blocked lookup matches no way. The first cycle of stage C reads the group of the scrubbed entry or of the entered request. The scrub then closes the entry, and the request is written with its closed bit set.
+
+A connection that steps into a half and is refused on its next step is blocked from that step on, and the whole pass that follows closes every entry that it had open, whatever its half. Its requests during the block enter closed, so it leaves the block without an open entry, and its generation may then hold any value. A listed step needs no block, because the connection cannot step into the other half before the entry drops, and a whole pass closes the entries of that half in the meantime. The same holds when the second flow of a connection steps later than the first, because the entry then ages from the later step. A request that ``rec_ready`` holds back in its engine for two whole passes can still reach the table after the pass that should have closed it.
+
 Pairing to egress and the front end
 -----------------------------------
 
@@ -386,9 +409,6 @@ Pairing to egress and the front end
    * - ``step_valid``, ``step_connection``, ``step_half``
      - 1, 9, 1
      - From the front end: a ``flow_start`` stepped its generation into a half, with its connection and bit 5 of the new generation
-   * - ``scrub_pass_end``
-     - 1
-     - To the front end: a scrub pass of the pending table has ended
    * - ``pending_idle``, ``egress_idle``, ``front_idle``, ``engine_idle``
      - 1 each
      - The unit holds nothing; used by BIST before the march

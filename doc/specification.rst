@@ -350,7 +350,7 @@ Latencies are counted in core cycles. Cycle 0 is the cycle in which a beat is ac
    * - 18
      - First record beat on ``rec_data`` with ``rec_valid``
 
-The tables agree with the stages of *smb_extractor microarchitecture*. On an idle engine the window is written at once, so the ``copy_header`` write of a response falls in cycle 7. The engine offers the lookup in the next cycle, and pairing issues it in cycle 9. Pairing spends two cycles in each of its stages A to D, cycles 10 to 17. The dispatch path therefore takes exactly its limit of 6 cycles and leaves no margin, and the pairing path takes 18 cycles, one cycle under its limit of 19. A scrub of the pending table (*smb_extractor interface*, section Pairing) issues only in a cycle in which no command waits and gives way to a lookup that arrives while it is in flight, so it adds no cycle to the pairing path. A ``flow_start`` that waits for a scrub pass is not bounded by the dispatch path. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
+The tables agree with the stages of *smb_extractor microarchitecture*. On an idle engine the window is written at once, so the ``copy_header`` write of a response falls in cycle 7. The engine offers the lookup in the next cycle, and pairing issues it in cycle 9. Pairing spends two cycles in each of its stages A to D, cycles 10 to 17. The dispatch path therefore takes exactly its limit of 6 cycles and leaves no margin, and the pairing path takes 18 cycles, one cycle under its limit of 19. A scrub of the pending table (*smb_extractor interface*, section Pairing) issues only in a cycle in which no command waits and gives way to a lookup that arrives while it is in flight, so it adds no cycle to the pairing path. The FileId of a CREATE response (bytes 128 to 143) is needed only when its path-table slot moves, so it is not on the record's latency path. Back-to-back segments of one flow keep the dispatch latency because the flow context is forwarded from the post buffer and never waits for its write-back.
 
 An element that starts later in a segment needs no context read, so its record comes earlier (16 cycles from the beat that holds its first byte). Contention lengthens both paths. The engine choice in *smb_extractor microarchitecture*, section Engine choice, can give an element an engine that is still copying, and its window then waits behind that copy. In the compound run, a compound response behind two READ responses of 384 bytes has its first element on an idle engine (16 cycles), and its second and third elements on busy engines, whose records come 22 and 24 cycles after their first beats.
 
@@ -829,7 +829,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
-     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 16 in each set must get one and the rest none, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry (``+case=flow_generation``, ``path_generation``, ``path_slot_hold`` or ``entry_order`` runs one of these four alone)
+     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 16 in each set must get one and the rest none, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry, and READ responses at the header spacing in 1,460-byte segments at the segment bound with ``flow_end`` and ``flow_start`` segments of another connection after each of the first 70, during which ``s_axis_tready`` must stay high (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``entry_order`` or ``restart_stall`` runs one of these five alone)
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
@@ -839,4 +839,4 @@ The slots run then ends with 15 flow ends that drop a waiting element behind two
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.
 
-The corners run also holds the case ``+case=flow_generation_round``, which is left out of this list and runs in the ten-engine unit run. A READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair, and it must be counted in ``UNPAIRED_RESPONSES`` no sooner than 4,096 cycles after it is sent, because the 64th ``flow_start`` waits for the scrub (*smb_extractor interface*, Pairing).
+The corners run also holds the case ``+case=flow_generation_round``, which is left out of this list and runs in the ten-engine unit run. A READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair and must be counted in ``UNPAIRED_RESPONSES``, and ``s_axis_tready`` must stay high while the connections start, because the 64th ``flow_start`` blocks the connection instead of waiting for the scrub (*smb_extractor interface*, Pairing).

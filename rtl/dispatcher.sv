@@ -80,8 +80,7 @@ module dispatcher #(
   input  logic [3:0]   free_path_generation,
   output logic         free_path_take,
 
-  // Generation steps to pairing and its scrub passes
-  input  logic         scrub_pass_end,
+  // Generation steps to pairing
   output logic         step_valid,
   output logic [8:0]   step_connection,
   output logic         step_half,
@@ -130,7 +129,6 @@ module dispatcher #(
   } phase_t;
 
   localparam int STORES = 2;
-  localparam int CROSSINGS = 8;
 
   // Complete cut headers only where the header spacing leaves the walker no cycle to spare
   localparam int HEADER_SPACING = (16 + ENGINES - 1) / ENGINES;
@@ -150,12 +148,6 @@ module dispatcher #(
   logic         continuation;
   context_t     state;
   logic         generation_crossing;
-  logic         crossing_held;
-  logic         crossing_recent;
-  logic         crossing_full;
-  logic         crossing_valid_q [CROSSINGS];
-  logic [9:0]   crossing_flow_q [CROSSINGS];
-  logic         crossing_aged_q [CROSSINGS];
   logic [10:0]  element;
   logic [8:0]   copy_length;
   logic [9:0]   flow;
@@ -759,33 +751,9 @@ module dispatcher #(
     end
   end
 
-  // Hold a flow_start whose generation would enter the other half of its range
-  // before a whole scrub pass of the pending table has begun and ended since
-  // the flow's previous entry into a half. Pairing closes the entries of a
-  // connection whose generation half has changed, and the hold keeps the
-  // generation from coming back round to an entry before that pass. The
-  // flows that entered a half within the last two passes are listed, and a
-  // step waits while its flow is listed or the list is full.
-  always_comb begin
-    crossing_recent = 1'b0;
-    crossing_full = 1'b1;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (crossing_valid_q[i] && (crossing_flow_q[i] == context_flow)) begin
-        crossing_recent = 1'b1;
-      end
-      if (!crossing_valid_q[i]) begin
-        crossing_full = 1'b0;
-      end
-    end
-  end
-
-  assign generation_crossing = base_state.generation[4:0] == 5'd31;
-  assign crossing_held = context_flow_start & generation_crossing & (crossing_recent | crossing_full);
-
-  assign load_block = crossing_held
-                    | (base_copy_slot
-                       & ((pending_valid & (~load_space | pending_hit_load))
-                          | (~load_space & (context_flow_start | context_short_end))));
+  assign load_block = base_copy_slot
+                    & ((pending_valid & (~load_space | pending_hit_load))
+                       | (~load_space & (context_flow_start | context_short_end)));
   assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
 
@@ -1813,29 +1781,9 @@ module dispatcher #(
     end
   end
 
-  // List a flow that enters a half, and drop it at the second pass end after
-  always_ff @(posedge clk) begin
-    logic placed;
-    placed = 1'b0;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (rst || sweep) begin
-        crossing_valid_q[i] <= 1'b0;
-        crossing_aged_q[i] <= 1'b0;
-      end else if (crossing_valid_q[i]) begin
-        if (scrub_pass_end) begin
-          crossing_valid_q[i] <= !crossing_aged_q[i];
-          crossing_aged_q[i] <= 1'b1;
-        end
-      end else if (load_go && context_flow_start && generation_crossing && !placed) begin
-        crossing_valid_q[i] <= 1'b1;
-        crossing_aged_q[i] <= 1'b0;
-        crossing_flow_q[i] <= context_flow;
-        placed = 1'b1;
-      end
-    end
-  end
-
   // Tell pairing of every step into a half, with the connection and the new half
+  assign generation_crossing = base_state.generation[4:0] == 5'd31;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       step_valid <= 1'b0;

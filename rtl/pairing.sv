@@ -24,7 +24,6 @@ module pairing #(
   output logic [3:0]   free_path_generation,
   input  logic         free_path_take,
 
-  output logic         scrub_pass_end,
   input  logic         step_valid,
   input  logic [8:0]   step_connection,
   input  logic         step_half,
@@ -62,6 +61,7 @@ module pairing #(
 
   localparam int TAGS = 4 * ENGINES;
   localparam int CROSSINGS = 8;
+  localparam int BLOCK_GROUPS = 64;
 
   // A related CLOSE can queue at most one free for itself and one for each
   // lookup behind it in stages A to C, because no lookup issues while frees wait.
@@ -202,6 +202,18 @@ module pairing #(
   logic               scrub_cancel_q;
   logic               scrub_done;
   logic               scrub_last;
+  logic               scrub_pass_end;
+  logic               step_listed;
+  logic               step_same;
+  logic               step_full;
+  logic               step_refused;
+  logic [BLOCK_GROUPS-1:0] blocked_current_q;
+  logic [BLOCK_GROUPS-1:0] blocked_previous_q;
+  logic [BLOCK_GROUPS-1:0] blocked;
+  logic               a_blocked;
+  logic [5:0]         c_group;
+  logic               c_blocked;
+  logic               c_blocked_q;
   logic               crossing_valid_q [CROSSINGS];
   logic               crossing_aged_q [CROSSINGS];
   logic [8:0]         crossing_connection_q [CROSSINGS];
@@ -256,6 +268,7 @@ module pairing #(
   logic [3:0]   b_slot_generation_q;
   logic [34:0]  b_key_q;
   logic [34:0]  b_way_key_q [8];
+  logic         b_way_blocked_q [8];
   logic         b_interim_q;
 
   logic [2:0]   way_rank [8];
@@ -619,7 +632,7 @@ module pairing #(
   assign scrub_done = c_last && c_is_q[OP_SCRUB] && !scrub_cancel_q;
   assign scrub_last = scrub_done && (&{scrub_set_q, scrub_way_q});
 
-  // Tell the front end and the slot flags that a scrub pass has ended
+  // Tell the slot flags and the lists below that a scrub pass has ended
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_pass_end <= 1'b0;
@@ -628,10 +641,29 @@ module pairing #(
     end
   end
 
+  // Find the connection of a step on the list
+  always_comb begin
+    step_listed = 1'b0;
+    step_same = 1'b0;
+    step_full = 1'b1;
+    for (int i = 0; i < CROSSINGS; i++) begin
+      if (crossing_valid_q[i] && (crossing_connection_q[i] == step_connection)) begin
+        step_listed = 1'b1;
+        step_same = crossing_half_q[i] == step_half;
+      end
+      if (!crossing_valid_q[i]) begin
+        step_full = 1'b0;
+      end
+    end
+  end
+
+  // Refuse a step into the other half while the connection is listed, or a new one while the list is full
+  assign step_refused = step_valid && (step_listed ? !step_same : step_full);
+
   // List the connections whose generation stepped into a half within the last two passes
-  // The front end holds every further step on a list of the same size that takes each step a
-  // cycle earlier, so this copy cannot overflow. A step that arrives with a pass end counts it,
-  // because the front end's entry saw that pass end a cycle after its own step.
+  // The second flow of a connection steps into the same half and restarts the entry's two
+  // passes, because requests of its old connection can still enter the table until then. A step
+  // that arrives with a pass end counts it, since the next pass begins after the step.
   always_ff @(posedge clk) begin
     logic placed;
     placed = 1'b0;
@@ -640,11 +672,13 @@ module pairing #(
         crossing_valid_q[i] <= 1'b0;
         crossing_aged_q[i] <= 1'b0;
       end else if (crossing_valid_q[i]) begin
-        if (scrub_pass_end) begin
+        if (step_valid && (crossing_connection_q[i] == step_connection) && (crossing_half_q[i] == step_half)) begin
+          crossing_aged_q[i] <= scrub_pass_end;
+        end else if (scrub_pass_end) begin
           crossing_valid_q[i] <= !crossing_aged_q[i];
           crossing_aged_q[i] <= 1'b1;
         end
-      end else if (step_valid && !placed) begin
+      end else if (step_valid && !step_listed && !placed) begin
         crossing_valid_q[i] <= 1'b1;
         crossing_aged_q[i] <= scrub_pass_end;
         crossing_connection_q[i] <= step_connection;
@@ -653,6 +687,27 @@ module pairing #(
       end
     end
   end
+
+  // Block the connections of refused steps for two passes, in groups by connection[5:0]
+  // A blocked connection never pairs, its requests enter the table closed and the scrub closes
+  // its older entries, so it holds no open entry when the block ends and its generation may be
+  // anything. A group that is refused again in the pass that clears it stays blocked.
+  always_ff @(posedge clk) begin
+    logic [BLOCK_GROUPS-1:0] refused;
+    refused = '0;
+    refused[step_connection[5:0]] = step_refused;
+    if (rst || sweep) begin
+      blocked_current_q <= '0;
+      blocked_previous_q <= '0;
+    end else if (scrub_pass_end) begin
+      blocked_current_q <= refused;
+      blocked_previous_q <= blocked_current_q | refused;
+    end else begin
+      blocked_current_q <= blocked_current_q | refused;
+    end
+  end
+
+  assign blocked = blocked_current_q | blocked_previous_q;
 
   clock_gate u_move_gate (
     .clk         (clk),
@@ -875,24 +930,30 @@ module pairing #(
     b_interim_q <= a_interim && (a_op_q == OP_LOOKUP);
   end
 
+  // Look up the block of the key's connection
+  assign a_blocked = blocked[a_key[30:25]];
+
   // Copy the key for each way
   // Each copy is placed beside the read register of its way, which keeps the
   // key's wire out of the compare cycle.
   for (genvar way = 0; way < 8; way++) begin : g_key
     logic [34:0] way_key_q;
+    logic        way_blocked_q;
 
     always_ff @(posedge stage_b_clk) begin
       way_key_q <= a_key;
+      way_blocked_q <= a_blocked;
     end
 
     assign b_way_key_q[way] = way_key_q;
+    assign b_way_blocked_q[way] = way_blocked_q;
   end
 
   // Compare the eight ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       entry_match[way] = ({pending_rd_data[way][127:95], pending_rd_data[way][89:88]} == b_way_key_q[way])
-                         && !pending_rd_data[way][ENTRY_CLOSED];
+                         && !pending_rd_data[way][ENTRY_CLOSED] && !b_way_blocked_q[way];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
   end
@@ -1073,8 +1134,16 @@ module pairing #(
     end
   end
 
+  // Look up the block of the scrubbed entry's connection or the entered request's
+  assign c_group = c_is_q[OP_SCRUB] ? c_entry_q[123:118] : c_key_q[30:25];
+  assign c_blocked = blocked[c_group];
+
+  always_ff @(posedge clk) begin
+    c_blocked_q <= c_blocked;
+  end
+
   // Mark a scrubbed entry lost once its slot has been taken again, and closed
-  // once its connection's generation has stepped into the other half
+  // once its connection's generation has stepped into the other half or its connection is blocked
   // The early look result of the first cycle of stage C is registered, so the
   // pending write of the last cycle starts from a flop. A closed entry keeps
   // its way until it is replaced, so a parked slot that it holds is freed as
@@ -1083,7 +1152,7 @@ module pairing #(
     scrub_stale_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && c_entry_q[ENTRY_HAS_SLOT]
                      && !c_entry_q[ENTRY_LOST] && (look_generation_early != c_entry_q[3:0]);
     scrub_closed_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && !c_entry_q[ENTRY_CLOSED]
-                      && entry_crossed;
+                      && (entry_crossed || c_blocked);
   end
 
   // Build the pending entry of a request
@@ -1097,7 +1166,7 @@ module pairing #(
       new_slot = {c_dest_way_q, c_path_set_q};
       new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {c_key_q[34:2], c_data_q[42:41], 1'b0, 2'd0, c_key_q[1:0], 4'd0, 70'd0, new_has_slot, new_slot, new_slot_generation};
+    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_blocked_q, c_key_q[1:0], 4'd0, 70'd0, new_has_slot, new_slot, new_slot_generation};
     if (c_is_q[OP_REQUEST]) begin
       new_entry[83:60] = c_data_q[66:43];
       new_entry[59:14] = c_data_q[112:67];

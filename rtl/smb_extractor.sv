@@ -237,7 +237,6 @@ module smb_extractor #(
   logic       free_path_valid;
   logic [8:0] free_path_slot;
   logic [3:0] free_path_generation;
-  logic       scrub_pass_end;
   logic       step_valid;
   logic [8:0] step_connection;
   logic       step_half;
@@ -394,7 +393,6 @@ module smb_extractor #(
     .free_path_slot        (free_path_slot),
     .free_path_generation  (free_path_generation),
     .free_path_take        (free_path_take),
-    .scrub_pass_end        (scrub_pass_end),
     .step_valid         (step_valid),
     .step_connection    (step_connection),
     .step_half          (step_half),
@@ -482,7 +480,6 @@ module smb_extractor #(
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
     .free_path_take       (free_path_take),
-    .scrub_pass_end       (scrub_pass_end),
     .step_valid        (step_valid),
     .step_connection   (step_connection),
     .step_half         (step_half),

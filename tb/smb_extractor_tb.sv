@@ -3284,8 +3284,8 @@ module smb_extractor_tb;
   endtask
 
   // A flow ID reused by 64 more connections, past the 6-bit generation, with the first one's READ open
-  // The 64th connection's flow_start steps the generation into half 0 again and waits for the
-  // second scrub pass end after the step into half 1, so the response comes a pass or more later.
+  // The 64th connection's flow_start steps the generation into half 0 again within a pass of the
+  // step into half 1. It must not wait, and the connection is blocked instead.
   task automatic flow_generation_round(int connection);
     int client = 2 * connection;
     int server = client + 1;
@@ -3306,11 +3306,15 @@ module smb_extractor_tb;
     send_bytes(client, single(read_request(message_id, random_file_id(), 1111, 0, 124)));
     ripen();
     send_markers(connection, 0, 1);
+    ready_low_cycles = 0;
+    ready_watch = 1;
     for (int k = 0; k < 64; k++) begin
       send_markers(connection, 1, 0);
       if (k < 63) send_markers(connection, 0, 1);
     end
     wait_sent();
+    ready_watch = 0;
+    if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the 64 connections", ready_low_cycles));
 
     note("flow generation round: a READ response with the old MessageId on the 65th connection");
     watch_stop = 0;
@@ -3333,7 +3337,6 @@ module smb_extractor_tb;
     join
     note($sformatf("flow generation round: the response was counted %0d cycles after it was queued", waited));
     if (seen) fail("the 65th connection's response paired with the first one's request");
-    if (waited < 4096) fail($sformatf("the response was counted after %0d cycles, so the 64th flow_start was not held", waited));
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the response of the 65th connection");
     expect_register(REG_MESSAGE_COUNT + 16'd4, records, "RECORD_COUNT after the response of the 65th connection");
   endtask

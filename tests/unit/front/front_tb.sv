@@ -95,8 +95,6 @@ module front_tb;
   logic [3:0]   free_path_generation = 4'd0;
   logic         free_path_take;
 
-  // Scrub pass ends of pairing, every cycle so that a generation hold lasts at most two cycles
-  logic         scrub_pass_end = 1'b1;
   logic         step_valid;
   logic [8:0]   step_connection;
   logic         step_half;
@@ -160,7 +158,7 @@ module front_tb;
     .release_slot (release_slot),
     .free_path_valid (free_path_valid), .free_path_slot (free_path_slot),
     .free_path_generation (free_path_generation), .free_path_take (free_path_take),
-    .scrub_pass_end (scrub_pass_end), .step_valid (step_valid), .step_connection (step_connection),
+    .step_valid (step_valid), .step_connection (step_connection),
     .step_half (step_half),
     .count_message (count_message), .count_transform (count_transform),
     .count_framing_error (count_framing_error), .count_slot_skip (count_slot_skip),
@@ -1077,13 +1075,12 @@ module front_tb;
       end
     end
 
-    // Reuse flows 20 and 21 past the 6-bit generation while no scrub pass ends
-    // Both flows step into half 1 at their 32nd flow_start and are listed, so their 64th, which
-    // would step into half 0, must wait for the second pass end after that.
+    // Reuse flows 20 and 21 past the 6-bit generation
+    // Both flows step into half 1 at their 32nd flow_start and into half 0 at their 64th, and
+    // each step goes to pairing at once.
     if (only == "" || only == "generation") begin
-      $display("front_tb: 65 connections on flows 20 and 21 with the scrub passes held");
+      $display("front_tb: 65 connections on flows 20 and 21");
       reset_block();
-      scrub_pass_end = 1'b0;
       step_base = steps;
       step_watch = 1;
       for (int connection = 1; connection < 64; connection++) begin
@@ -1093,25 +1090,13 @@ module front_tb;
       drain();
       expect_steps("63 connections", 0, 2);
       connection_start();
-      repeat (2000) @(posedge clk);
-      expect_steps("64th connection held", 0, 2);
-      for (int pass = 0; pass < 2; pass++) begin
-        @(negedge clk);
-        scrub_pass_end = 1'b1;
-        @(negedge clk);
-        scrub_pass_end = 1'b0;
-        repeat (40) @(posedge clk);
-        if (pass == 0) begin
-          expect_steps("64th connection after one pass end", 0, 2);
-        end
-      end
-      expect_steps("64th connection after two pass ends", 2, 2);
+      repeat (40) @(posedge clk);
+      expect_steps("64th connection", 2, 2);
       connection_end();
       connection_start();
       connection_end();
       drain();
       expect_steps("65 connections", 2, 2);
-      scrub_pass_end = 1'b1;
       step_watch = 0;
       $display("front_tb: generation: %0d steps into half 0 and %0d into half 1", steps[0] - step_base[0],
                steps[1] - step_base[1]);

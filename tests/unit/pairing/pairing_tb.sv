@@ -54,7 +54,7 @@ module pairing_tb;
   logic         count_unpaired;
   logic [7:0]   bist_pending_fail;
   logic [3:0]   bist_path_fail;
-  logic         scrub_pass_end;
+  wire          scrub_pass_end;
   logic         step_valid = 1'b0;
   logic [8:0]   step_connection = 9'd0;
   logic         step_half = 1'b0;
@@ -77,7 +77,6 @@ module pairing_tb;
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
     .free_path_take       (free_path_take),
-    .scrub_pass_end       (scrub_pass_end),
     .step_valid        (step_valid),
     .step_connection   (step_connection),
     .step_half         (step_half),
@@ -219,6 +218,8 @@ module pairing_tb;
   endtask
 
   // Count the scrub pass ends since the last step into a generation half
+  assign scrub_pass_end = u_dut.scrub_pass_end;
+
   int pass_ends = 0;
   int step_pass_ends = 0;
 
@@ -740,8 +741,8 @@ module pairing_tb;
     end
 
     // A connection ID reused past the 6-bit flow generation with the first connection's READ still open
-    // The front end holds the step into half 0 until two scrub passes have ended since the step into
-    // half 1, and the bench waits for them in the same way.
+    // The bench waits two scrub passes after the step into half 1 before it steps into half 0, so
+    // that step is taken and the connection stays open.
     $display("pairing_tb: flow generation round with an open READ of the first connection");
     unpaired = 0;
     records = 0;
@@ -773,6 +774,45 @@ module pairing_tb;
     expect_record("READ of the 65th connection",
                   first_beat(READ, 1'b0, 1'b0, 1'b0, 32'd0, 10'd41, 64'd5, 6'd0, '0), second_fileid(fileid_a, 24'd2222, 46'd0));
     expect_count("records after the generation round", records, 2);
+
+    // A connection that steps into half 0 one pass after its step into half 1
+    // The step is refused, so the connection is blocked for two passes. Its new request enters
+    // closed, and the scrub closes the request left in half 1, which must not pair when the
+    // connection comes back to half 1 after the block.
+    $display("pairing_tb: a step back into half 0 before two scrub passes");
+    unpaired = 0;
+    records = 0;
+    start_connection(9'd30, 6'd32);
+    send(0, KIND_REQUEST, 6'd0, request_data(19'd7, 10'd60, 6'd32, READ, 24'd4444, 46'd0, fileid_a, 1'b0, 1'b0, 9'd0, 4'd0));
+    settle();
+    while (pass_ends < step_pass_ends + 1) begin
+      @(posedge clk);
+      #0.1;
+    end
+    start_connection(9'd30, 6'd0);
+    send(1, KIND_REQUEST, 6'd4, request_data(19'd8, 10'd60, 6'd0, READ, 24'd5555, 46'd0, fileid_a, 1'b0, 1'b0, 9'd0, 4'd0));
+    settle();
+    send(2, KIND_LOOKUP, 6'd8, lookup_data(64'd8, 32'd0, 10'd61, 6'd0, READ, 1'b0));
+    settle();
+    expect_no_beats("response of a blocked connection");
+    expect_count("unpaired in the block", unpaired, 1);
+    while (pass_ends < step_pass_ends + 2) begin
+      @(posedge clk);
+      #0.1;
+    end
+    repeat (4) @(posedge clk);
+    #0.1;
+    start_connection(9'd30, 6'd32);
+    send(2, KIND_LOOKUP, 6'd9, lookup_data(64'd7, 32'd0, 10'd61, 6'd32, READ, 1'b0));
+    settle();
+    expect_no_beats("response to the request left in half 1 before the block");
+    expect_count("unpaired after the block", unpaired, 2);
+    send(3, KIND_REQUEST, 6'd12, request_data(19'd9, 10'd60, 6'd32, READ, 24'd6666, 46'd0, fileid_a, 1'b0, 1'b0, 9'd0, 4'd0));
+    send(2, KIND_LOOKUP, 6'd10, lookup_data(64'd9, 32'd0, 10'd61, 6'd32, READ, 1'b0));
+    settle();
+    expect_record("READ after the block",
+                  first_beat(READ, 1'b0, 1'b0, 1'b0, 32'd0, 10'd61, 64'd9, 6'd0, '0), second_fileid(fileid_a, 24'd6666, 46'd0));
+    expect_count("records after the block", records, 1);
 
     // Idle at the end
     settle();
