@@ -3558,6 +3558,165 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 4 * sets.size(), "UNPAIRED_RESPONSES after the responses to E1 to E12");
   endtask
 
+  // Wait for the record of one case and forget it when it does not come
+  task automatic expect_case_record(string what, int limit = 400);
+    int waited = 0;
+    wait_sent();
+    while (model.outstanding() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.outstanding() > 0) begin
+      fail($sformatf("%s: the response gave no record", what));
+      model.drop_expected();
+    end
+  endtask
+
+  // A READ request whose last 1 to 8 bytes come 0 to 50 idle cycles after the rest, then its response
+  task automatic cut_turn_stale(int connection);
+    int client = 2 * connection;
+    int missed = 0;
+    logic [31:0] unpaired;
+    note("cut READ requests resumed 0 to 50 idle cycles later, each answered 30 cycles after its last bytes");
+    send_markers(connection, 1, 0);
+    wait_sent();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    for (int rest = 1; rest <= 8; rest++) begin
+      for (int gap = 0; gap <= 50; gap++) begin
+        bit [63:0] id = 64'h9000 + 64'(64 * rest + gap);
+        byte_queue data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
+        byte_queue tail;
+        int errors_before = errors;
+        send_cut(client, data, data.size() - rest);
+        for (int i = data.size() - rest; i < data.size(); i++) tail.push_back(data[i]);
+        send_bytes(client, tail, 0, 0, gap);
+        send_bytes(client + 1, single(simple_response(COMMAND_READ, id, 124)), 0, 0, 30);
+        expect_case_record($sformatf("rest of %0d bytes after %0d idle cycles", rest, gap));
+        if (errors != errors_before) missed++;
+        core_cycles(8);
+      end
+    end
+    note($sformatf("%0d of 408 cut requests lost their record", missed));
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the cut requests");
+  endtask
+
+  // A cut READ or CREATE request whose rest comes 40 to 60 idle cycles later, answered 0 to 8 cycles
+  // after the rest, alone and with six responses of another flow between the parts
+  task automatic cut_rest_response(int connection, int other);
+    int client = 2 * connection;
+    int rest_gaps[3] = '{40, 50, 60};
+    int missed = 0;
+    int cases = 0;
+    logic [31:0] unpaired;
+    foreach (filler_file_ids[i]) filler_file_ids[i] = file_id_in_set(16 + i);
+    send_markers(connection, 1, 0);
+    send_markers(other, 1, 0);
+    wait_sent();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    for (int traffic_index = 0; traffic_index < 2; traffic_index++) begin
+      for (int create_index = 0; create_index < 2; create_index++) begin
+        bit traffic = traffic_index == 1;
+        bit create = create_index == 1;
+        string command_name = "READ";
+        string between_parts = "";
+        if (create) command_name = "CREATE";
+        if (traffic) between_parts = " with six READ responses between the parts";
+        note($sformatf("%s requests cut after 80 bytes%s, answered 0 to 8 cycles after the rest", command_name,
+                       between_parts));
+        foreach (rest_gaps[r]) begin
+          for (int gap = 0; gap <= 8; gap++) begin
+            bit [63:0] id = 64'hA000 + 64'(256 * traffic_index + 128 * create_index + 16 * r + gap);
+            bit [63:0] other_id = 64'hB000 + 64'(8 * cases);
+            byte_queue data;
+            byte_queue answer;
+            byte_queue between;
+            byte_queue tail;
+            int errors_before = errors;
+            if (traffic) begin
+              for (int i = 0; i < 6; i++)
+                append(between, single(read_request(other_id + 64'(i), filler_file_ids[i], 512, 64'(i) << 12, 124)));
+              send_bytes(2 * other, between);
+              ripen(40);
+              between.delete();
+              for (int i = 0; i < 6; i++) append(between, single(simple_response(COMMAND_READ, other_id + 64'(i), 124)));
+            end
+            if (create) begin
+              data = single(create_request(id, $sformatf("order\\cut_%0d.txt", gap)));
+              answer = single(create_response(id, '0, STATUS_NOT_FOUND, 124));
+            end else begin
+              data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
+              answer = single(simple_response(COMMAND_READ, id, 124));
+            end
+            send_cut(client, data, 80);
+            if (traffic) send_bytes(2 * other + 1, between);
+            for (int i = 80; i < data.size(); i++) tail.push_back(data[i]);
+            send_bytes(client, tail, 0, 0, rest_gaps[r]);
+            send_bytes(client + 1, answer, 0, 0, gap);
+            expect_case_record($sformatf("%s rest after %0d idle cycles, response %0d cycles later%s", command_name,
+                                         rest_gaps[r], gap, between_parts));
+            if (errors != errors_before) missed++;
+            cases++;
+            core_cycles(8);
+          end
+        end
+      end
+    end
+    note($sformatf("%0d of %0d responses after the rest of a cut request gave no record", missed, cases));
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the cut requests");
+  endtask
+
+  // A READ request that waits behind held records while dropped cut requests step the order count
+  task automatic order_wrap(int filler_connection, int connection);
+    int client = 2 * connection;
+    int counts[2] = '{150, 250};
+    foreach (filler_file_ids[i]) filler_file_ids[i] = file_id_in_set(16 + i);
+    foreach (counts[n]) begin
+      bit [63:0] first_id = 64'hE000 + 64'(64 * n);
+      bit [63:0] id = 64'hE800 + 64'(n);
+      byte_queue data;
+      bit seen;
+      bit [255:0] beat;
+      note($sformatf("READ request behind 36 held records, then %0d dropped cut requests, then its response",
+                     counts[n]));
+      u_writer.hold_low = 1;
+      send_markers(filler_connection, n == 0, 0);
+      send_markers(connection, n == 0, 0);
+      for (int i = 0; i < 36; i++)
+        append(data, single(read_request(first_id + 64'(i), filler_file_ids[i % 8], 512, 64'(i) << 12, 124)));
+      send_stream(2 * filler_connection, data, 1408);
+      ripen();
+      data.delete();
+      for (int i = 0; i < 36; i++) append(data, single(simple_response(COMMAND_READ, first_id + 64'(i), 124)));
+      send_stream(2 * filler_connection + 1, data, 1408);
+      ripen();
+      send_bytes(client, single(read_request(id, random_file_id(), 8192, 0)));
+      for (int f = 0; f < counts[n]; f++) begin
+        segment finish = new(2 * (100 + f), 0, 1);
+        send_cut(2 * (100 + f), single(read_request(64'hF000 + 64'(f), random_file_id(), 512, 0)), 70);
+        send(finish);
+      end
+      send_bytes(client + 1, single(simple_response(COMMAND_READ, id, 124)));
+
+      // Let rec_ready rise once the port has taken everything or has stalled for long
+      for (int waited = 0; waited < 6000 && !u_driver.idle(); waited++) @(posedge core_clk);
+      core_cycles(100);
+      watch_stop = 0;
+      fork
+        watch_record(client + 1, id, 8000, seen, beat);
+        begin
+          core_cycles(2);
+          u_writer.hold_low = 0;
+        end
+      join
+      if (!seen) fail($sformatf("the response behind %0d dropped requests gave no record", counts[n]));
+      settle(100, 4000);
+      if (model.outstanding() > 0) begin
+        fail($sformatf("%0d records missing after rec_ready rose", model.outstanding()));
+        model.drop_expected();
+      end
+    end
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -3567,6 +3726,9 @@ module smb_extractor_tb;
     if (only == "" || only == "path_slot_hold") path_slot_hold(45);
     if (only == "" || only == "entry_order") pending_order_wrap(43);
     if (only == "flow_generation_round") flow_generation_round(44);
+    if (only == "" || only == "cut_turn_stale") cut_turn_stale(46);
+    if (only == "" || only == "cut_rest_response") cut_rest_response(47, 48);
+    if (only == "" || only == "order_wrap") order_wrap(49, 50);
     check_counters();
   endtask
 
