@@ -235,13 +235,15 @@ A response pairs when an entry with its key exists. A response with Status STATU
 
 A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port, while ``rec_ready`` takes every record beat as it is offered. While ``rec_ready`` holds records back, lookups wait for room in the record buffer and the commands behind them wait as well, so that time then has no bound.
 
-The order of the table operations is kept in both cases. Request entries, CREATE paths, FileIds of successful CREATE responses and lookups take effect in the order in which their elements arrived, however long records are held back. This gives these bounds:
+The order of the table operations is kept in both cases. Request entries, CREATE paths, FileIds of successful CREATE responses and lookups take effect in the order in which their elements arrived at the port, however long records are held back and whatever traffic comes in between. This gives these bounds:
 
 * A request is in the table before the lookup of any response that arrives after it, so that response pairs with it.
 * The path of a CREATE request is in its parked slot before the lookup of any related response, so the related records carry that path.
 * The FileId of a successful CREATE response is in the path table before any request that arrives after the response's whole copy is in its slot, so that request's record carries the path.
 
-An element that is cut by a segment end and waits for a later segment counts as arriving with its last copied bytes, so a response that arrives between the parts of its request may not pair.
+An element that is cut by a segment end and waits for a later segment counts as arriving with its last copied bytes, so a response that arrives after the rest of its request pairs with it, however soon it follows. Whether a response that arrives between the parts of its request pairs is not specified.
+
+While records are held back, elements that are dropped keep the port moving and the commands behind the held records keep waiting. To keep their order, the block stops taking new elements once a waiting command has fallen a set distance behind the arrivals that followed it (*smb_extractor microarchitecture*, Command order), so ``s_axis_tready`` falls as soon as the ingress buffer fills. The port opens again when ``rec_ready`` lets the waiting commands go.
 
 Records
 -------
@@ -348,7 +350,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass or a command that waits long behind held records (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
 
 Latency
 -------

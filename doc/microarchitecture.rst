@@ -186,6 +186,12 @@ Front end to engines
    * - ``copy_done``
      - 1
      - With this write, all ``start_length`` bytes are written
+   * - ``cut_park_valid``, ``cut_park_slot``
+     - 1, 2
+     - A segment end cuts the element in this slot, which now waits for its flow's next segment
+   * - ``cut_resume_valid``, ``cut_resume_slot``
+     - 1, 2
+     - A later segment resumes the cut element in this slot
    * - ``drop_valid``, ``drop_slot``
      - 1, 2
      - A waiting cut element is dropped; the engine sends no further command for it and releases the slot
@@ -193,7 +199,7 @@ Front end to engines
      - 1, 2
      - From the engine: the slot is free again
 
-Copy writes to a slot cover each of its ``start_length`` bytes exactly once, in ascending order, at most one write a cycle to an engine. ``copy_header`` comes before or with ``copy_done``.
+Copy writes to a slot cover each of its ``start_length`` bytes exactly once, in ascending order, at most one write a cycle to an engine. ``copy_header`` comes before or with ``copy_done``. ``start_valid``, ``cut_park_valid`` and ``cut_resume_valid`` are registered from the walker's event, segment end and load, so they reach the engines in the order of the walker, one cycle after it, while copy writes trail them by the channel's lag. A start and a resume never share a cycle. A park and a resume of one slot can, when a one-beat segment resumes a copy and cuts it again, and the park then holds.
 
 The front end takes path slots for CREATE requests from a queue that pairing fills:
 
@@ -213,7 +219,7 @@ The front end takes path slots for CREATE requests from a queue that pairing fil
 Engines to pairing
 ------------------
 
-Each engine has one command link to pairing, with ``command_valid``, ``command_ready``, ``command_kind[2:0]``, ``command_tag[5:0]`` (``4e + k``), ``command_data[255:0]`` and ``command_stamp[8:0]``. A command is one beat, except CREATE requests, which take three. Pairing takes commands from the engines in the order of their stamps, as described in section Command order.
+Each engine has one command link to pairing, with ``command_valid``, ``command_ready``, ``command_kind[2:0]``, ``command_tag[5:0]`` (``4e + k``), ``command_data[255:0]`` and ``command_stamp[9:0]``. A command is one beat, except CREATE requests, which take three. Pairing takes commands from the engines in the order of their stamps, as described in section Command order.
 
 .. list-table::
    :header-rows: 1
@@ -259,24 +265,27 @@ A command must not take effect ahead of a command of an element that arrived ear
      - Meaning
    * - ``copy_event``
      - ``ENGINES``
-     - To pairing: the engine takes ``start_valid``, or a copy write with ``copy_header`` or ``copy_done``, in this cycle
+     - To pairing: the engine takes ``start_valid`` or ``cut_resume_valid``, or a copy write with ``copy_header`` or ``copy_done``, in this cycle
    * - ``order_stamp``
-     - 9
-     - From pairing: the number of cycles with a ``copy_event`` so far, wrapping at 512
+     - 10
+     - From pairing: the number of cycles with a ``copy_event`` so far, wrapping at 1,024
    * - ``command_stamp``
-     - 9
+     - 10
      - From an engine: the stamp of the command's element, or ``order_stamp`` for a release
    * - ``order_wait``, ``order_wait_stamp``
-     - 1, 9
+     - 1, 10
      - From an engine: it has a turn left, and the stamp of its next turn
+   * - ``order_hold``
+     - 1
+     - From pairing to the dispatcher: a waiting command lies 192 or more counts behind ``order_stamp``
 
-An element's stamp is ``order_stamp`` at its ``start_valid``. A turn that an element takes 64 or more counts after its start, because it was cut and resumed, takes the count of that moment instead, so that no stamp in a queue falls far behind the count.
+An element's stamp is ``order_stamp`` at its ``start_valid``, and again at each ``cut_resume_valid`` of its slot, because a cut element arrives with the segment that brings its last bytes. Both come from the walker, so an element that the walker reaches later never gets an earlier stamp, however far its copy writes trail. A turn that an element takes 64 or more counts after that stamp takes the count of that moment instead, so that no stamp in a queue falls far behind the count.
 
-Each engine sends its lookups and decodes in turns, from a queue of eight. A request takes its turn at its start, so that its place is kept while its bytes are still being copied and decoded. A response takes a lookup turn at its ``copy_header`` write, and a CREATE response a second turn for its FileId at its ``copy_done`` write. The turn of a copy write goes ahead of that of a start in the same cycle. The decoder reads only the slot whose turn is next. A request that is dropped gives up its turn. One whose copy stops for 31 cycles waits for a later segment, so it gives up its turn and takes a new one at its ``copy_done`` write, instead of holding back every later element until then. A slot is released only when it has no turn left.
+Each engine sends its lookups and decodes in turns, from a queue of eight. A request takes its turn at its start, so that its place is kept while its bytes are still being copied and decoded. A response takes a lookup turn at its ``copy_header`` write, and a CREATE response a second turn for its FileId at its ``copy_done`` write. The turns of copy writes go ahead of that of a start or resume in the same cycle. The decoder reads only the slot whose turn is next. A request that is dropped gives up its turn. A request whose slot is parked gives up its turn when the turn reaches the head of the queue, instead of holding back every later element until a later segment comes. It takes a new turn, with a new stamp, at its ``cut_resume_valid``. A slot that has a copy write or a resume in the cycle keeps its turn, because that write may be its last and the resume must find the turn given up. An element that waits for later beats of its own segment keeps its turn, because no later element can arrive before those beats. A slot is released only when it has no turn left.
 
 Pairing keeps the stamp of every held command beside its input register. In the cycle in which a command enters, it compares the stamp with those of the other engines and registers the result in its order matrix. The oldest stamp wins. A tie goes to the command held first, and a tie of two that enter together goes to the one that had to wait and then in turn from the round-robin pointer. An engine whose input register is empty while it has a turn left holds a place in the matrix with the stamp of that turn. The place never issues, but commands with younger stamps wait behind it while the request is copied and decoded, and in the two cycles that any command takes from the turn queue to the input register. The place is taken a cycle after the input register empties, which is early enough, because no command issues in the cycle after a take.
 
-Stamps wrap at 512, and a stamp is taken as the earlier one when the other lies less than 256 ahead. A command waits only behind older stamps, so while it waits the counts that follow it come from elements that still hold a slot, or from the few commands that issue while its engine moves a turn to the input register. An element adds at most three counts (start, header write and last copy write), so two waiting stamps stay within about 150 counts of each other at ten engines. Elements that are dropped while they wait for a later segment add counts without commands, so the order can be lost only when about 100 of them fall while one command waits.
+Stamps wrap at 1,024, and a stamp is taken as the earlier one when the other lies less than 512 ahead. While records are held back a command can wait for ever, and elements that are dropped while they wait for a later segment free their slots for more, so the count could run round a waiting stamp. Pairing therefore registers, for every engine that holds a command or a place, whether its stamp lies 192 or more counts behind ``order_stamp``, and sends the OR of these flags as ``order_hold``. The dispatcher registers it once more and then holds every walker step (load, walk and event) while it is high. The ingress buffer fills and ``s_axis_tready`` falls. The hold reaches the walker three cycles after the flag is set, and the jobs that the walker has already issued then add at most two counts a slot (a header write and a last copy write), 80 at ten engines. A command that waits behind another in its own engine took its stamp at most a copy's lag before the stamp in the matrix. Every waiting stamp therefore stays well within 512 counts of the count, so no compare can reverse. The hold cannot stall the block for good. Until an element's copy has its last bytes, no other element starts or resumes, so only the jobs already issued for other slots step the count, and a turn whose element waits for the walker is never 192 counts old. A parked element has no turn. Once ``rec_ready`` lets the older commands issue, every flag falls and the walker goes on.
 
 Pairing pipeline
 ----------------

@@ -68,6 +68,15 @@ module dispatcher #(
   output logic         copy_header [ENGINES],
   output logic         copy_done [ENGINES],
 
+  // Cut elements parked at a segment end and resumed by a later one
+  output logic         cut_park_valid [ENGINES],
+  output logic [1:0]   cut_park_slot [ENGINES],
+  output logic         cut_resume_valid [ENGINES],
+  output logic [1:0]   cut_resume_slot [ENGINES],
+
+  // Walker hold while a command waits far behind the order count
+  input  logic         order_hold,
+
   // Slot drops and releases
   output logic         drop_valid [ENGINES],
   output logic [1:0]   drop_slot [ENGINES],
@@ -736,7 +745,21 @@ module dispatcher #(
   assign resume_direct = resume_job & walk_space & ~pending_hit_load;
   assign resume_park = resume_job & ~resume_direct & ~pending_valid;
 
+  // Stop the walker while pairing reports a command far behind the order count
+  // Every element start, resume and copy write steps the count. With the walker
+  // stopped, only copies that it has already issued can step it further.
+  logic order_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_hold_q <= 1'b0;
+    end else begin
+      order_hold_q <= order_hold;
+    end
+  end
+
   assign walk_go = (phase == PHASE_WALK)
+                 & ~order_hold_q
                  & present_beat
                  & (~need_load | load_go)
                  & ~walk_blocked
@@ -786,7 +809,7 @@ module dispatcher #(
                     | (base_copy_slot
                        & ((pending_valid & (~load_space | pending_hit_load))
                           | (~load_space & (context_flow_start | context_short_end))));
-  assign load_go = (phase == PHASE_WALK) & need_load & present_beat & context_valid & ~load_block;
+  assign load_go = (phase == PHASE_WALK) & ~order_hold_q & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
 
   // Merge the bytes seen before a cut into the extract
@@ -1187,6 +1210,7 @@ module dispatcher #(
   end
 
   assign event_go = (phase == PHASE_EVENT)
+                  & ~order_hold_q
                   & ~(COMPLETE_CUTS & splice_waiting)
                   & (~event_job | event_space)
                   & ~(slot_ok & need_window & ~window_any)
@@ -1867,6 +1891,31 @@ module dispatcher #(
     end
   end
 
+  // Tell the engines of parks and resumes in step with the element starts
+  logic       park_pulse [ENGINES];
+  logic       resume_pulse [ENGINES];
+  logic [1:0] park_slot_q;
+  logic [1:0] resume_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        park_pulse[e] <= 1'b0;
+        resume_pulse[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        park_pulse[e] <= park_valid & (end_slot[5:2] == 4'(e));
+        resume_pulse[e] <= resume_valid & (base_state.copy_slot[5:2] == 4'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_slot_q <= end_slot[1:0];
+    resume_slot_q <= base_state.copy_slot[1:0];
+  end
+
   // Start descriptors and window writes
 
   logic         start_pulse [ENGINES];
@@ -2062,6 +2111,10 @@ module dispatcher #(
     logic second_hit;
 
     assign start_valid[e] = start_pulse[e];
+    assign cut_park_valid[e] = park_pulse[e];
+    assign cut_park_slot[e] = park_slot_q;
+    assign cut_resume_valid[e] = resume_pulse[e];
+    assign cut_resume_slot[e] = resume_slot_q;
     assign start_slot[e] = start_slot_q;
     assign start_flow[e] = start_flow_q;
     assign start_generation[e] = start_generation_q;

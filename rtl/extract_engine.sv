@@ -30,6 +30,12 @@ module extract_engine #(
   input  logic         copy_header,
   input  logic         copy_done,
 
+  // Cut elements parked at a segment end and resumed by a later segment
+  input  logic         park_valid,
+  input  logic [1:0]   park_slot,
+  input  logic         resume_valid,
+  input  logic [1:0]   resume_slot,
+
   // Drops and releases
   input  logic         drop_valid,
   input  logic [1:0]   drop_slot,
@@ -37,7 +43,7 @@ module extract_engine #(
   output logic [1:0]   release_slot,
 
   // Arrival count from pairing
-  input  logic [8:0]   order_stamp,
+  input  logic [9:0]   order_stamp,
 
   // Command link
   output logic         command_valid,
@@ -45,9 +51,9 @@ module extract_engine #(
   output logic [2:0]   command_kind,
   output logic [5:0]   command_tag,
   output logic [255:0] command_data,
-  output logic [8:0]   command_stamp,
+  output logic [9:0]   command_stamp,
   output logic         order_wait,
-  output logic [8:0]   order_wait_stamp,
+  output logic [9:0]   order_wait_stamp,
 
   output logic         engine_idle,
 
@@ -196,19 +202,23 @@ module extract_engine #(
   logic [255:0] queued_data;
 
   // Turns in arrival order
-  logic [8:0]   start_stamp [4];
-  logic [8:0]   slot_stamp [4];
+  logic [9:0]   start_stamp [4];
+  logic [9:0]   slot_stamp [4];
   logic         stamp_fresh;
-  logic [8:0]   copy_stamp;
-  logic [4:0]   slot_idle [4];
+  logic [9:0]   copy_stamp;
+  logic [3:0]   slot_parked;
   logic [3:0]   slot_repush;
   logic [1:0]   slot_turns [4];
   logic         turn_push_copy;
   logic         turn_copy_decode;
   logic         turn_push_start;
+  logic         turn_push_resume;
+  logic         turn_push_arrival;
+  logic [1:0]   arrival_slot;
   logic         turn_pop;
   logic         turn_stale;
   logic         turn_gone;
+  logic         turn_touched;
   logic [2:0]   turn_entry [8];
   logic [2:0]   turn_read;
   logic [2:0]   turn_write;
@@ -697,17 +707,20 @@ module extract_engine #(
     end
   end
 
-  // Stamp each element with the arrival of its first bytes
-  // A turn pushed long after the start, for an element that was cut and
-  // resumed, takes the stamp of its own write instead, so that no stamp in
-  // the queue falls far behind the count.
-  assign stamp_fresh = ~copy_start_hit & ((order_stamp - start_stamp[copy_slot]) < 9'd64);
+  // Stamp each element with its arrival at the walker
+  // A cut element arrives again when a later segment resumes it, so its
+  // lookup and any new turn take the count of the resume, not that of copy
+  // writes, which trail the walker. A turn pushed long after the arrival
+  // takes the count of its own write, so that no stamp falls far behind.
+  assign stamp_fresh = ~copy_start_hit & ((order_stamp - start_stamp[copy_slot]) < 10'd64);
   assign copy_stamp = stamp_fresh ? start_stamp[copy_slot] : order_stamp;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (start_valid && start_slot == 2'(k)) begin
+      if ((start_valid && start_slot == 2'(k)) || (resume_valid && resume_slot == 2'(k))) begin
         start_stamp[k] <= order_stamp;
+      end
+      if ((start_valid && start_slot == 2'(k)) || (turn_push_resume && resume_slot == 2'(k))) begin
         slot_stamp[k] <= order_stamp;
       end else if (turn_push_copy && copy_slot == 2'(k)) begin
         slot_stamp[k] <= copy_stamp;
@@ -715,13 +728,19 @@ module extract_engine #(
     end
   end
 
-  // Count the cycles since each slot's last start or copy write
+  // Note the slots parked at a segment end
+  // A one-beat segment can resume a slot and park it again in one cycle, so
+  // the park wins.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if ((start_valid && start_slot == 2'(k)) || (copy_valid && copy_slot == 2'(k))) begin
-        slot_idle[k] <= 5'd0;
-      end else if (slot_idle[k] != 5'd31) begin
-        slot_idle[k] <= slot_idle[k] + 5'd1;
+    if (rst) begin
+      slot_parked <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (park_valid && park_slot == 2'(k)) begin
+          slot_parked[k] <= 1'b1;
+        end else if ((start_valid && start_slot == 2'(k)) || (resume_valid && resume_slot == 2'(k))) begin
+          slot_parked[k] <= 1'b0;
+        end
       end
     end
   end
@@ -729,13 +748,18 @@ module extract_engine #(
   // Push turns in arrival order
   // A request takes its turn at its start, so that a response that follows it
   // on another engine waits while the request's bytes are still being copied.
-  // A lookup takes its turn at its header write and the FileId of a CREATE
+  // A request that gave up its turn takes a new one when it is resumed. A
+  // lookup takes its turn at its header write and the FileId of a CREATE
   // response at its last copy write, which can be the same write. The turns
-  // of a copy write go ahead of that of a start in the same cycle, whose
-  // element arrived later.
-  assign turn_copy_decode = copy_decode & (copy_response | slot_repush[copy_slot]);
-  assign turn_push_copy = lookup_push | turn_copy_decode;
+  // of a copy write go ahead of that of a start or resume in the same cycle,
+  // whose element arrived later. Starts and resumes come from different
+  // walker steps, so they never share a cycle.
   assign turn_push_start = start_valid & ~start_response;
+  assign turn_push_resume = resume_valid & slot_repush[resume_slot];
+  assign turn_push_arrival = turn_push_start | turn_push_resume;
+  assign arrival_slot = start_valid ? start_slot : resume_slot;
+  assign turn_copy_decode = copy_decode & (copy_response | (slot_repush[copy_slot] & ~(turn_push_resume & (resume_slot == copy_slot))));
+  assign turn_push_copy = lookup_push | turn_copy_decode;
   assign turn_empty = turn_count == 4'd0;
   assign turn_decode = turn_entry[turn_read][2];
   assign turn_slot = turn_entry[turn_read][1:0];
@@ -747,19 +771,22 @@ module extract_engine #(
     if (turn_copy_decode) begin
       turn_entry[turn_write + 3'(lookup_push)] <= {1'b1, copy_slot};
     end
-    if (turn_push_start) begin
-      turn_entry[turn_write + 3'(lookup_push) + 3'(turn_copy_decode)] <= {1'b1, start_slot};
+    if (turn_push_arrival) begin
+      turn_entry[turn_write + 3'(lookup_push) + 3'(turn_copy_decode)] <= {1'b1, arrival_slot};
     end
   end
 
   // Drop the turn of a request that will not be decoded soon
-  // A request that was dropped gives up its turn. One whose copy stopped for
-  // 31 cycles waits for a later segment, so it gives up its turn and takes a
-  // new one at its last copy write, instead of holding back every later
-  // element until then.
+  // A request that was dropped gives up its turn. One that is parked waits
+  // for a later segment, so it gives up its turn and takes a new one when it
+  // is resumed, instead of holding back every later element until then. A
+  // slot with a copy write or resume in this cycle keeps its turn, because
+  // the write may be its last and the resume must see the turn given up.
   assign turn_gone = ~slot_busy[turn_slot] | slot_dropped[turn_slot];
+  assign turn_touched = (copy_valid & (copy_slot == turn_slot)) | (resume_valid & (resume_slot == turn_slot));
   assign turn_stale = ~turn_empty & turn_decode & ~decode_waiting[turn_slot] & ~slot_done[turn_slot]
-                    & ~(decode_active & (decode_slot == turn_slot)) & (turn_gone | (slot_idle[turn_slot] == 5'd31));
+                    & ~(decode_active & (decode_slot == turn_slot)) & ~turn_touched
+                    & (turn_gone | slot_parked[turn_slot]);
   assign turn_pop = lookup_pop | load_decode | (decode_pop & decode_skip) | turn_stale;
 
   always_ff @(posedge clk) begin
@@ -768,9 +795,9 @@ module extract_engine #(
       turn_write <= 3'd0;
       turn_count <= 4'd0;
     end else begin
-      turn_write <= turn_write + 3'(lookup_push) + 3'(turn_copy_decode) + 3'(turn_push_start);
+      turn_write <= turn_write + 3'(lookup_push) + 3'(turn_copy_decode) + 3'(turn_push_arrival);
       turn_read <= turn_read + 3'(turn_pop);
-      turn_count <= turn_count + 4'(lookup_push) + 4'(turn_copy_decode) + 4'(turn_push_start) - 4'(turn_pop);
+      turn_count <= turn_count + 4'(lookup_push) + 4'(turn_copy_decode) + 4'(turn_push_arrival) - 4'(turn_pop);
     end
   end
 
@@ -784,12 +811,12 @@ module extract_engine #(
     end else begin
       for (int k = 0; k < 4; k++) begin
         slot_turns[k] <= slot_turns[k] + 2'(lookup_push && copy_slot == 2'(k)) + 2'(turn_copy_decode && copy_slot == 2'(k))
-                       + 2'(turn_push_start && start_slot == 2'(k)) - 2'(turn_pop && turn_slot == 2'(k));
+                       + 2'(turn_push_arrival && arrival_slot == 2'(k)) - 2'(turn_pop && turn_slot == 2'(k));
         if (start_valid && start_slot == 2'(k)) begin
           slot_repush[k] <= 1'b0;
         end else if (turn_stale && !turn_gone && turn_slot == 2'(k)) begin
           slot_repush[k] <= 1'b1;
-        end else if (turn_copy_decode && copy_slot == 2'(k)) begin
+        end else if ((turn_push_resume && resume_slot == 2'(k)) || (turn_copy_decode && copy_slot == 2'(k))) begin
           slot_repush[k] <= 1'b0;
         end
       end

@@ -12,12 +12,13 @@ module pairing_arbiter #(
   input  logic [2:0]         command_kind [ENGINES],
   input  logic [5:0]         command_tag [ENGINES],
   input  logic [255:0]       command_data [ENGINES],
-  input  logic [8:0]         command_stamp [ENGINES],
+  input  logic [9:0]         command_stamp [ENGINES],
   input  logic               order_wait [ENGINES],
-  input  logic [8:0]         order_wait_stamp [ENGINES],
+  input  logic [9:0]         order_wait_stamp [ENGINES],
 
   input  logic [ENGINES-1:0] copy_event,
-  output logic [8:0]         order_stamp,
+  output logic [9:0]         order_stamp,
+  output logic               order_hold,
 
   output logic [ENGINES-1:0] held,
   output logic [ENGINES-1:0] winner,
@@ -45,9 +46,10 @@ module pairing_arbiter #(
   logic [ENGINES-1:0]    place_q;
   logic [ENGINES-1:0]    place;
   logic [ENGINES-1:0]    enter;
-  logic [8:0]            enter_stamp [ENGINES];
-  logic [8:0]            stamp_q [ENGINES];
-  logic [8:0]            other_stamp [ENGINES];
+  logic [9:0]            enter_stamp [ENGINES];
+  logic [9:0]            stamp_q [ENGINES];
+  logic [9:0]            other_stamp [ENGINES];
+  logic [ENGINES-1:0]    far_q;
   logic [ENGINES-1:0]    earlier [ENGINES];
   logic [INDEX_BITS-1:0] pointer_q;
   logic [INDEX_BITS-1:0] distance [ENGINES];
@@ -96,14 +98,34 @@ module pairing_arbiter #(
     end
   end
 
-  // Count the cycles with an element start, header write or last copy write
+  // Count the cycles with an element start or resume, header write or last copy write
   // Every such event takes the count before it, so events of different
   // cycles get different stamps and events of one cycle share one.
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_stamp <= 9'd0;
+      order_stamp <= 10'd0;
     end else if (|copy_event) begin
-      order_stamp <= order_stamp + 9'd1;
+      order_stamp <= order_stamp + 10'd1;
+    end
+  end
+
+  // Stop the walker while a waiting command lies 192 or more counts behind
+  // Stamps compare correctly only while they lie within 512 counts of each
+  // other, and records held back by rec_ready can make a command wait for
+  // ever. The hold reaches the walker three cycles later, and the copies it
+  // has already issued then add at most two counts a slot, so every waiting
+  // stamp stays well inside that range.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_q <= '0;
+      order_hold <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        logic [9:0] behind;
+        behind = order_stamp - stamp_q[e];
+        far_q[e] <= (held_q[e] || place_q[e]) && (behind >= 10'd192);
+      end
+      order_hold <= |far_q;
     end
   end
 
@@ -116,7 +138,7 @@ module pairing_arbiter #(
     logic [255:0] data_q;
     logic [7:0]   pending_set_q;
     logic [7:0]   path_set_q;
-    logic [8:0]   entry_stamp_q;
+    logic [9:0]   entry_stamp_q;
     logic [7:0]   lookup_set;
     logic [7:0]   request_set;
     logic [7:0]   request_fold;
@@ -187,15 +209,15 @@ module pairing_arbiter #(
 
   // Compare each entering stamp with every other engine's
   // The other stamp is the held one, or the entering one when both enter
-  // together. Stamps are 9 bits and wrap, so a stamp is earlier when the
+  // together. Stamps are 10 bits and wrap, so a stamp is earlier when the
   // other lies less than half the range ahead of it.
   always_comb begin
     for (int i = 0; i < ENGINES; i++) begin
       for (int j = 0; j < ENGINES; j++) begin
-        logic [8:0] ahead;
+        logic [9:0] ahead;
         other_stamp[j] = enter[j] ? enter_stamp[j] : stamp_q[j];
         ahead = other_stamp[j] - enter_stamp[i];
-        earlier[i][j] = (i != j) && (ahead != 9'd0) && !ahead[8];
+        earlier[i][j] = (i != j) && (ahead != 10'd0) && !ahead[9];
       end
     end
   end

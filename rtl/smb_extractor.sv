@@ -215,6 +215,10 @@ module smb_extractor #(
   logic [15:0]  copy_mask [ENGINES];
   logic         copy_header [ENGINES];
   logic         copy_done [ENGINES];
+  logic         cut_park_valid [ENGINES];
+  logic [1:0]   cut_park_slot [ENGINES];
+  logic         cut_resume_valid [ENGINES];
+  logic [1:0]   cut_resume_slot [ENGINES];
   logic         drop_valid [ENGINES];
   logic [1:0]   drop_slot [ENGINES];
   logic         release_valid [ENGINES];
@@ -226,11 +230,12 @@ module smb_extractor #(
   logic [2:0]   command_kind [ENGINES];
   logic [5:0]   command_tag [ENGINES];
   logic [255:0] command_data [ENGINES];
-  logic [8:0]   command_stamp [ENGINES];
+  logic [9:0]   command_stamp [ENGINES];
   logic         order_wait [ENGINES];
-  logic [8:0]   order_wait_stamp [ENGINES];
+  logic [9:0]   order_wait_stamp [ENGINES];
   logic [ENGINES-1:0] copy_event;
-  logic [8:0]   order_stamp;
+  logic [9:0]   order_stamp;
+  logic         order_hold;
   logic         engine_idle [ENGINES];
 
   // Path slots for CREATE requests
@@ -386,6 +391,11 @@ module smb_extractor #(
     .copy_mask             (copy_mask),
     .copy_header           (copy_header),
     .copy_done             (copy_done),
+    .cut_park_valid        (cut_park_valid),
+    .cut_park_slot         (cut_park_slot),
+    .cut_resume_valid      (cut_resume_valid),
+    .cut_resume_slot       (cut_resume_slot),
+    .order_hold            (order_hold),
     .drop_valid            (drop_valid),
     .drop_slot             (drop_slot),
     .release_valid         (release_valid),
@@ -409,7 +419,7 @@ module smb_extractor #(
 
   // Extractor engines
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    assign copy_event[e] = start_valid[e] | (copy_valid[e] & (copy_header[e] | copy_done[e]));
+    assign copy_event[e] = start_valid[e] | cut_resume_valid[e] | (copy_valid[e] & (copy_header[e] | copy_done[e]));
 
     extract_engine #(
       .ENGINE_INDEX (e)
@@ -436,6 +446,10 @@ module smb_extractor #(
       .copy_mask             (copy_mask[e]),
       .copy_header           (copy_header[e]),
       .copy_done             (copy_done[e]),
+      .park_valid            (cut_park_valid[e]),
+      .park_slot             (cut_park_slot[e]),
+      .resume_valid          (cut_resume_valid[e]),
+      .resume_slot           (cut_resume_slot[e]),
       .drop_valid            (drop_valid[e]),
       .drop_slot             (drop_slot[e]),
       .release_valid         (release_valid[e]),
@@ -478,6 +492,7 @@ module smb_extractor #(
     .order_wait_stamp     (order_wait_stamp),
     .copy_event           (copy_event),
     .order_stamp          (order_stamp),
+    .order_hold           (order_hold),
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),

@@ -44,10 +44,10 @@ module extract_engine_tb;
   logic [2:0]   command_kind;
   logic [5:0]   command_tag;
   logic [255:0] command_data;
-  logic [8:0]   command_stamp;
-  logic [8:0]   order_stamp = '0;
+  logic [9:0]   command_stamp;
+  logic [9:0]   order_stamp = '0;
 
-  always @(posedge clk) order_stamp <= order_stamp + 9'd1;
+  always @(posedge clk) order_stamp <= order_stamp + 10'd1;
   logic         engine_idle;
   logic [1:0]   bist_fail;
 
@@ -76,6 +76,10 @@ module extract_engine_tb;
     .copy_mask             (copy_mask),
     .copy_header           (copy_header),
     .copy_done             (copy_done),
+    .park_valid            (1'b0),
+    .park_slot             (2'd0),
+    .resume_valid          (1'b0),
+    .resume_slot           (2'd0),
     .drop_valid            (drop_valid),
     .drop_slot             (drop_slot),
     .release_valid         (release_valid),

@@ -156,6 +156,7 @@ module front_tb;
     .start_path_generation (start_path_generation),
     .copy_valid (copy_valid), .copy_slot (copy_slot), .copy_word (copy_word), .copy_data (copy_data),
     .copy_mask (copy_mask), .copy_header (copy_header), .copy_done (copy_done),
+    .order_hold (1'b0),
     .drop_valid (drop_valid), .drop_slot (drop_slot), .release_valid (release_valid),
     .release_slot (release_slot),
     .free_path_valid (free_path_valid), .free_path_slot (free_path_slot),

@@ -35,8 +35,9 @@ module pairing_tb;
   logic [2:0]   command_kind [ENGINES];
   logic [5:0]   command_tag [ENGINES];
   logic [255:0] command_data [ENGINES];
-  logic [8:0]   command_stamp [ENGINES];
-  logic [8:0]   order_stamp;
+  logic [9:0]   command_stamp [ENGINES];
+  logic [9:0]   order_stamp;
+  logic         order_hold;
 
   logic         free_path_valid;
   logic [8:0]   free_path_slot;
@@ -73,6 +74,7 @@ module pairing_tb;
     .command_stamp        (command_stamp),
     .copy_event           ('0),
     .order_stamp          (order_stamp),
+    .order_hold           (order_hold),
     .free_path_valid      (free_path_valid),
     .free_path_slot       (free_path_slot),
     .free_path_generation (free_path_generation),
@@ -195,7 +197,7 @@ module pairing_tb;
     command_kind[engine] = kind;
     command_tag[engine] = tag;
     command_data[engine] = data;
-    command_stamp[engine] = 9'(cycle);
+    command_stamp[engine] = 10'(cycle);
     @(posedge clk);
     while (!command_ready[engine]) begin
       @(posedge clk);
