@@ -829,7 +829,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
-     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 16 in each set must get one and the rest none, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry, READ requests of 117 bytes whose last 1 to 8 bytes come as a segment of their own after 0 to 50 idle cycles, each answered 30 cycles later, READ and CREATE requests cut after 80 bytes whose rest comes 40, 50 or 60 idle cycles later, alone and with six READ responses of another flow between the parts, each answered 0 to 8 idle cycles after the rest, and with ``rec_ready`` low a READ request behind 36 held records, followed by 150 or 250 requests cut after 70 bytes on other flows and dropped by a ``flow_end``, whose response must pair once ``rec_ready`` rises (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``entry_order``, ``cut_turn_stale``, ``cut_rest_response`` or ``order_wrap`` runs one of these seven alone)
+     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 16 in each set must get one and the rest none, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry, READ requests of 117 bytes whose last 1 to 8 bytes come as a segment of their own after 0 to 50 idle cycles, each answered 30 cycles later, READ and CREATE requests cut after 80 bytes whose rest comes 40, 50 or 60 idle cycles later, alone and with six READ responses of another flow between the parts, each answered 0 to 8 idle cycles after the rest, the same READ and CREATE requests sent whole in a segment that pauses 40, 50 or 60 cycles after its first beat, and with ``rec_ready`` low a READ request behind 36 held records, followed by 150 or 250 requests cut after 70 bytes on other flows and dropped by a ``flow_end``, whose response must pair once ``rec_ready`` rises (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``entry_order``, ``cut_turn_stale``, ``cut_rest_response``, ``paused_request`` or ``order_wrap`` runs one of these eight alone)
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 

@@ -3665,6 +3665,54 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the cut requests");
   endtask
 
+  // A READ or CREATE request whose segment pauses 40, 50 or 60 cycles after its first beat, answered
+  // 0 to 8 idle cycles after the segment's last beat
+  task automatic paused_request(int connection);
+    int client = 2 * connection;
+    int pauses[3] = '{40, 50, 60};
+    int missed = 0;
+    int cases = 0;
+    logic [31:0] unpaired;
+    send_markers(connection, 1, 0);
+    wait_sent();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    for (int create_index = 0; create_index < 2; create_index++) begin
+      bit create = create_index == 1;
+      string command_name = "READ";
+      if (create) command_name = "CREATE";
+      note($sformatf("%s requests whose segment pauses after its first beat, answered 0 to 8 cycles after its end",
+                     command_name));
+      foreach (pauses[p]) begin
+        for (int gap = 0; gap <= 8; gap++) begin
+          bit [63:0] id = 64'hA800 + 64'(128 * create_index + 16 * p + gap);
+          byte_queue data;
+          byte_queue answer;
+          int errors_before = errors;
+          if (create) begin
+            data = single(create_request(id, $sformatf("order\\paused_%0d.txt", gap)));
+            answer = single(create_response(id, '0, STATUS_NOT_FOUND, 124));
+          end else begin
+            data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
+            answer = single(simple_response(COMMAND_READ, id, 124));
+          end
+
+          // Pause the segment after its first beat, which the idle driver takes first
+          wait_sent();
+          u_driver.beat_gap = pauses[p];
+          send_bytes(client, data);
+          send_bytes(client + 1, answer, 0, 0, gap);
+          expect_case_record($sformatf("%s paused for %0d cycles, response %0d cycles after its end", command_name,
+                                       pauses[p], gap));
+          if (errors != errors_before) missed++;
+          cases++;
+          core_cycles(8);
+        end
+      end
+    end
+    note($sformatf("%0d of %0d responses after a paused request gave no record", missed, cases));
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the paused requests");
+  endtask
+
   // A READ request that waits behind held records while dropped cut requests step the order count
   task automatic order_wrap(int filler_connection, int connection);
     int client = 2 * connection;
@@ -3728,6 +3776,7 @@ module smb_extractor_tb;
     if (only == "flow_generation_round") flow_generation_round(44);
     if (only == "" || only == "cut_turn_stale") cut_turn_stale(46);
     if (only == "" || only == "cut_rest_response") cut_rest_response(47, 48);
+    if (only == "" || only == "paused_request") paused_request(51);
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
     check_counters();
   endtask
