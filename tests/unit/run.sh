@@ -101,7 +101,9 @@ run_chip() {
 }
 
 run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=header_spacing" "+test=compound" \
-  "+test=corners +case=flow_generation_round" "+test=corners +case=path_slot_hold"
+  "+test=corners +case=flow_generation_round" "+test=corners +case=path_slot_hold" \
+  "+test=corners +case=cut_turn_stale" "+test=corners +case=cut_rest_response" \
+  "+test=corners +case=paused_request" "+test=corners +case=order_wrap"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
