@@ -243,7 +243,7 @@ The order of the table operations is kept in both cases. Request entries, CREATE
 
 An element that is cut by a segment end and waits for a later segment counts as arriving with its last copied bytes, so a response that arrives after the rest of its request pairs with it, however soon it follows. Whether a response that arrives between the parts of its request pairs is not specified.
 
-While records are held back, elements that are dropped keep the port moving and the commands behind the held records keep waiting. To keep their order, the block stops taking new elements once a waiting command has fallen a set distance behind the arrivals that followed it (*smb_extractor microarchitecture*, Command order), so ``s_axis_tready`` falls as soon as the ingress buffer fills. The port opens again when ``rec_ready`` lets the waiting commands go.
+While records are held back, the port goes on taking elements that need no command, such as cut elements that their flow's end drops, and the commands behind the held records keep waiting. To keep their order, the dispatcher stops once a waiting command lies far enough behind the elements that arrived after it (*smb_extractor microarchitecture*, Command order). ``s_axis_tready`` then falls once the ingress buffer fills, and the port opens again when ``rec_ready`` lets the waiting commands go.
 
 Records
 -------
