@@ -3558,6 +3558,132 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 4 * sets.size(), "UNPAIRED_RESPONSES after the responses to E1 to E12");
   endtask
 
+  // READ exchanges of 40 new FileIds in one path-table set, one after the other, so that each way
+  // is taken again more often than two scrub passes allow it to step into the other half. Then a
+  // CLOSE of each and a CREATE whose FileId falls in the same set.
+  task automatic held_slot_fileids(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int set = 77;
+    int exchanges = 40;
+    bit [63:0] first_id = 64'h40;
+    bit [63:0] close_id = 64'h100;
+    bit [63:0] create_id = 64'h200;
+    bit [63:0] read_id = 64'h201;
+    bit [127:0] file_ids[$];
+    bit [127:0] created = file_id_in_set(set);
+    bit [63:0] message_id;
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    bit seen_read;
+    int wrong = 0;
+
+    // Send the READ exchanges with the records collected
+    note($sformatf("held slot FileIds: %0d READ exchanges of new FileIds in path-table set %0d", exchanges, set));
+    send_markers(connection, 1, 0);
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int k = 0; k < exchanges; k++) begin
+          file_ids.push_back(file_id_in_set(set));
+          send_bytes(client, single(read_request(first_id + 64'(k), file_ids[k], 4096, 0, 124)));
+          wait_sent();
+          core_cycles(100);
+          send_bytes(server, single(simple_response(COMMAND_READ, first_id + 64'(k), 124)));
+          wait_sent();
+          core_cycles(100);
+        end
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check that every record carries its own FileId
+    for (int k = 0; k < exchanges; k++) begin
+      message_id = first_id + 64'(k);
+      if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
+        fail($sformatf("held slot FileIds: READ %0d (MessageId 0x%0h) gave no record", k, message_id));
+        continue;
+      end
+      first_beat = collected_first[message_id];
+      second_beat = collected_second[message_id];
+      if (second_beat[247:120] != file_ids[k] || first_beat[251]) begin
+        if (wrong < 4)
+          fail($sformatf("held slot FileIds: READ %0d (MessageId 0x%0h) has FileId %h and Path lost %0d, expected %h and 0",
+                         k, message_id, second_beat[247:120], first_beat[251], file_ids[k]));
+        wrong++;
+      end
+    end
+    note($sformatf("held slot FileIds: %0d of %0d READ records lack their own FileId", wrong, exchanges));
+
+    // Close every file, then CREATE a file of the same set and READ it
+    note("held slot FileIds: a CLOSE exchange of each file, then a CREATE and a READ in the same set");
+    for (int k = 0; k < exchanges; k++) begin
+      send_bytes(client, single(close_request(close_id + 64'(k), file_ids[k])));
+      ripen(RIPE_BEATS);
+      send_bytes(server, single(simple_response(COMMAND_CLOSE, close_id + 64'(k))));
+      ripen(RIPE_BEATS);
+    end
+    send_bytes(client, single(create_request(create_id, "corners\\hot")));
+    ripen(RIPE_BEATS);
+    send_bytes(server, single(create_response(create_id, created)));
+    ripen(RIPE_BEATS);
+    send_bytes(client, single(read_request(read_id, created, 4096, 0, 124)));
+    ripen(RIPE_BEATS);
+    watch_stop = 0;
+    fork
+      watch_record(server, read_id, 100000, seen_read, first_beat);
+      begin
+        send_bytes(server, single(simple_response(COMMAND_READ, read_id, 124)));
+        settle();
+        watch_stop = 1;
+      end
+    join
+    if (!seen_read) fail("held slot FileIds: the READ of the created file gave no record");
+    else if (!first_beat[252] || first_beat[251])
+      fail($sformatf("held slot FileIds: the READ of the created file has Path valid %0d and Path lost %0d, expected 1 and 0",
+                     first_beat[252], first_beat[251]));
+  endtask
+
+  // CREATE requests one header spacing long, back to back in 1,460-byte segments at the port's
+  // segment bound. It stalls only where the header spacing is two cycles, so the ten-engine unit
+  // run holds it too.
+  task automatic create_run_stall(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int count = 200;
+    int message_bytes = 64 * header_spacing;
+    bit [63:0] first_id = 64'h300;
+    byte_queue data;
+    int segments;
+    longint paced_before;
+    longint start_cycle;
+
+    // Send the CREATE requests with the port watched
+    note($sformatf("CREATE run: %0d CREATE requests of %0d bytes in 1,460-byte segments", count, message_bytes));
+    send_markers(connection, 1, 0);
+    wait_sent();
+    for (int k = 0; k < count; k++) append(data, single(create_request(first_id + 64'(k), "ab", message_bytes)));
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    send_sizes_at_bound(client, data, '{1460}, 1, segments);
+    wait_sent();
+    ready_watch = 0;
+    check_unpaced(paced_before, "the CREATE run");
+    note($sformatf("CREATE run: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", segments,
+                   cycle - start_cycle, ready_low_cycles));
+    if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of the CREATE run", ready_low_cycles));
+
+    // Fail every CREATE, which frees its parked slot
+    data.delete();
+    for (int k = 0; k < count; k++) append(data, single(create_response(first_id + 64'(k), '0, STATUS_NOT_FOUND)));
+    send_stream(server, data, 1460);
+    settle();
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -3566,6 +3692,8 @@ module smb_extractor_tb;
     if (only == "" || only == "path_generation") path_generation_wrap(42);
     if (only == "" || only == "path_slot_hold") path_slot_hold(45);
     if (only == "" || only == "entry_order") pending_order_wrap(43);
+    if (only == "" || only == "held_slot_fileids") held_slot_fileids(46);
+    if (only == "" || only == "create_run_stall") create_run_stall(47);
     if (only == "flow_generation_round") flow_generation_round(44);
     check_counters();
   endtask

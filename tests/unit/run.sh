@@ -101,7 +101,8 @@ run_chip() {
 }
 
 run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=header_spacing" "+test=compound" \
-  "+test=corners +case=flow_generation_round" "+test=corners +case=path_slot_hold"
+  "+test=corners +case=flow_generation_round" "+test=corners +case=path_slot_hold" \
+  "+test=corners +case=held_slot_fileids" "+test=corners +case=create_run_stall"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
