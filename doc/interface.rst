@@ -220,7 +220,7 @@ Pairing
 
 A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 6-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
 
-Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it, so a run of CREATE requests can hold ``s_axis_tready`` low. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so a CREATE request finds a parked slot whenever the table has a free one, however closely it follows the previous one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that finds no parked slot by then, and at least 7 cycles after it reached the dispatcher, goes on without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry still names it changes its generation, so that entry's record reports the path as lost instead of another file's path.
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one and finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so such a request finds a parked slot whenever the table has a free one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that follows the previous one more closely waits only as long as the header spacing leaves beyond the two cycles that the dispatcher takes for every header (4 cycles at 3 engines, 2 at 4 and 5, 1 at 6 and 7, none at 8 to 10), because a longer wait in a run of CREATE requests would stall the port. It goes on without a slot when none is parked by then, as does a request that finds none by the end of the longer wait and at least 7 cycles after it reached the dispatcher. The records of a CREATE request without a slot, and of the related requests of its compound, have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued. It issues in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 
@@ -229,7 +229,7 @@ The flow generation is 6 bits and the slot generation 4 bits, so the block keeps
 
 Each generation may step into the other half of its range again only after two scrub passes have ended since it last did, so a whole pass that began after the last step has closed or marked every entry of the old half. A ``flow_start`` that would take a flow's generation from 31 to 32 or from 63 to 0 before then waits in the dispatcher, and ``s_axis_tready`` falls once the ingress buffer fills. The dispatcher lists the flows whose generation stepped into a half within the last two passes, 8 flows at most, so a ``flow_start`` that would step a ninth flow into a half waits as well. Only 32 connections on one flow ID, or steps into a half on 9 flow IDs, within two passes can cause this wait. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
-A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15, where it is neither free nor replaced, so a request that names a new FileId in its set can get no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. This is most likely in a set that also holds a parked slot. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
+A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A way is held only after it has been replaced 8 times within two scrub passes, each time while a pending entry still named the FileId that it replaced. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 
@@ -348,7 +348,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass or a CREATE request that waits for a parked path slot (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. The exception is a run of CREATE requests at 8 to 10 engines, because pairing spends two operations, four cycles at least, on each CREATE request. 200 CREATE requests of 128 bytes at the segment bound hold ``s_axis_tready`` low for 563 cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
 
 Latency
 -------

@@ -299,7 +299,7 @@ Pairing issues one operation at a time from the held commands, from the queue of
      - First step of the flag read, tag memory of CREATE responses written
      - Pending-table write, path-table read of the entry's slot for a record, path-table writes, slot taken in the flags
    * - D
-     - Flag result, generation check, slot freed in the flags, record decision
+     - Flag result, generation check, slot freed or its entry counted off in the flags, record decision
      - First record beat to egress, CLOSE free queued
 
 The macros are read in the first cycle of stage A and written in the last cycle of stage C, so an issue never follows another one, three or five cycles later. Operations therefore issue at most every two cycles, which is the header rate. A held command also waits for these reasons:
@@ -336,6 +336,8 @@ A scrub falls due 8 cycles after the previous one issued and visits the pending 
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
+Each slot also keeps a count of the pending entries that name it at its current generation: none, one, or more (which also stands for not known). A request that takes the slot for a new FileId sets it to one, and a request that finds its FileId there adds one. A move into a new way sets it to none, because the CREATE and its related requests name the parked slot. A final response whose entry passes the generation check counts its entry off in the first cycle of stage D, which is a flag write of its own when the slot stays valid. A CLOSE response that frees its slot counts its entry off in the same write. A slot parked by the scanner, and every other free, sets the count to more. Only a slot with a count above none steps its generation when it is taken for a new FileId, and only such a slot is reported blocked, so a way that its own responses have cleared is taken again at the same generation. Entries that are evicted, closed or marked lost are never counted off, and a request decides from a snapshot that can miss a count-off in between, which in both cases only leaves a count too high. A final response claims the flag write in stage D only when its look result shows a count of one.
+
 The pipeline and the scanner share one flag write. The pipeline claims it (``update_claim``) in the last cycle of stage C and the first cycle of stage D of every operation that may write the flags, and the scanner takes its slot in a cycle without a claim. A blocked take keeps its probe and tries again in the next cycle. Only a claimed write that names the probed slot makes the scanner drop that slot and probe another, because the flags that it checked may then be out of date. From the third blocked cycle the scanner raises ``scan_hold``, which stops pipeline issue until the scanner parks a slot or reads a group again. The last operation issued then leaves stage D eight cycles later, so a take waits at most 10 cycles.
 
 This bounds the refill, the time from the walker's take of a slot (cycle 0) to the next offer that it can take, while both parked slots are gone:
@@ -364,7 +366,7 @@ This bounds the refill, the time from the walker's take of a slot (cycle 0) to t
    * - Bound
      - 56
 
-The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
+The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. It holds a CREATE request that long only when it comes 8 or more cycles after the previous one left the walker. A closer one is held for at most the header spacing less two cycles (``CLOSE_WAIT``, 4 at 3 engines and 0 at 8 to 10) and then goes on without a slot, so a run of CREATE requests holds the walker no longer than the header spacing allows. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 

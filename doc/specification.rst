@@ -829,7 +829,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
-     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 16 in each set must get one and the rest none, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry (``+case=flow_generation``, ``path_generation``, ``path_slot_hold`` or ``entry_order`` runs one of these four alone)
+     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 18 in each set must get one and the rest none, 40 READ exchanges of new FileIds in set 77 one after the other, each of whose records must carry its own FileId, followed by a CLOSE of each and a CREATE and a READ of a FileId in that set, whose record must carry the CREATE's path, 200 CREATE requests one header spacing long in 1,460-byte segments at the segment bound, with no ``s_axis_tready`` drop, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``held_slot_fileids``, ``create_run_stall`` or ``entry_order`` runs one of these six alone)
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 

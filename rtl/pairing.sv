@@ -101,6 +101,10 @@ module pairing #(
   localparam int ENTRY_CLOSED = 90;
   localparam int ENTRY_HAS_SLOT = 13;
 
+  localparam logic [1:0] NAMED_NONE = 2'd0;
+  localparam logic [1:0] NAMED_ONE = 2'd1;
+  localparam logic [1:0] NAMED_MANY = 2'd2;
+
   // Command links
   logic [ENGINES-1:0] held;
   logic [ENGINES-1:0] winner;
@@ -137,6 +141,7 @@ module pairing #(
   logic [1:0]   snapshot_parked;
   logic [3:0]   snapshot_generation [2];
   logic [1:0]   snapshot_blocked;
+  logic [1:0]   snapshot_named [2];
   logic         snapshot_lru;
   logic         look_load;
   logic [8:0]   look_slot;
@@ -144,11 +149,14 @@ module pairing #(
   logic         look_parked;
   logic [3:0]   look_generation;
   logic [3:0]   look_generation_early;
+  logic [1:0]   look_named;
   logic         update_valid;
   logic [8:0]   update_slot;
   logic         update_free;
   logic [3:0]   update_generation;
   logic         update_step;
+  logic [1:0]   update_named;
+  logic         update_retain;
   logic         update_claim;
   logic         scan_hold;
   logic [7:0]   busy_set [4];
@@ -275,6 +283,7 @@ module pairing #(
   logic         dest_ok;
   logic         dest_hit;
   logic         dest_way;
+  logic         dest_step;
   logic [3:0]   dest_generation;
 
   logic         b_hit_q;
@@ -282,6 +291,8 @@ module pairing #(
   logic         b_dest_ok_q;
   logic         b_dest_hit_q;
   logic         b_dest_way_q;
+  logic         b_dest_step_q;
+  logic [1:0]   b_dest_named_q;
   logic [3:0]   b_dest_generation_q;
 
   // Stage C: table writes
@@ -309,6 +320,8 @@ module pairing #(
   logic         c_dest_ok_q;
   logic         c_dest_hit_q;
   logic         c_dest_way_q;
+  logic         c_dest_step_q;
+  logic [1:0]   c_dest_named_q;
   logic [3:0]   c_dest_generation_q;
   logic         parked_ok;
   logic         pending_write;
@@ -331,6 +344,7 @@ module pairing #(
   logic         d_evict_q;
   logic         d_parked_ok_q;
   logic         d_may_free_q;
+  logic         d_may_release_q;
   logic         d_dest_hit_q;
   logic         d_path_use_q;
   logic [7:0]   d_path_set_q;
@@ -979,7 +993,10 @@ module pairing #(
       dest_way = !snapshot_lru;
       dest_ok = !snapshot_parked[!snapshot_lru] && !snapshot_blocked[!snapshot_lru];
     end
-    dest_generation = snapshot_generation[dest_way] + {3'd0, !dest_hit};
+
+    // Step the generation only when a pending entry may still name the way
+    dest_step = !dest_hit && (snapshot_named[dest_way] != NAMED_NONE);
+    dest_generation = snapshot_generation[dest_way] + {3'd0, dest_step};
   end
 
   // Register the way choice
@@ -1002,6 +1019,8 @@ module pairing #(
     b_dest_ok_q <= dest_ok;
     b_dest_hit_q <= dest_hit;
     b_dest_way_q <= dest_way;
+    b_dest_step_q <= dest_step;
+    b_dest_named_q <= snapshot_named[dest_way];
     b_dest_generation_q <= dest_generation;
   end
 
@@ -1057,6 +1076,8 @@ module pairing #(
     c_dest_ok_q <= b_dest_ok_q;
     c_dest_hit_q <= b_dest_hit_q;
     c_dest_way_q <= b_dest_way_q;
+    c_dest_step_q <= b_dest_step_q;
+    c_dest_named_q <= b_dest_named_q;
     c_dest_generation_q <= b_dest_generation_q;
   end
 
@@ -1275,12 +1296,20 @@ module pairing #(
     update_slot = {c_dest_way_q, c_path_set_q};
     update_free = 1'b0;
     update_generation = c_dest_generation_q;
-    update_step = !c_dest_hit_q;
+    update_step = c_dest_step_q;
+    update_named = NAMED_MANY;
+    update_retain = 1'b0;
     if (c_last) begin
       if (c_is_q[OP_REQUEST]) begin
         update_valid = c_path_use_q && c_dest_ok_q;
+        if (!c_dest_hit_q) begin
+          update_named = NAMED_ONE;
+        end else if (c_dest_named_q == NAMED_NONE) begin
+          update_named = NAMED_ONE;
+        end
       end else if (c_is_q[OP_MOVE_WRITE]) begin
         update_valid = parked_ok && c_dest_ok_q;
+        update_named = c_dest_hit_q ? c_dest_named_q : NAMED_NONE;
       end
     end else if (d_first) begin
       update_slot = d_free_slot_q;
@@ -1288,12 +1317,19 @@ module pairing #(
       update_generation = d_free_generation_q;
       update_step = d_free_step_q;
       case (d_op_q)
+        // Count off the entry that the final response removes
         OP_LOOKUP: begin
+          update_named = (look_named == NAMED_ONE) ? NAMED_NONE : look_named;
           if (d_hit_q && !d_interim_q && d_entry_q[ENTRY_HAS_SLOT] && generation_ok) begin
             if (response_command == COMMAND_CLOSE) begin
               update_valid = look_valid || look_parked;
             end else if (response_command == COMMAND_CREATE) begin
               update_valid = look_parked && (response_status != 32'd0);
+            end
+            if (!update_valid && look_valid && (look_named == NAMED_ONE)) begin
+              update_valid = 1'b1;
+              update_free = 1'b0;
+              update_retain = 1'b1;
             end
           end
         end
@@ -1314,7 +1350,7 @@ module pairing #(
 
   // Tell the scanner which cycles the pipeline may write the flags in
   assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE]))
-                      || (d_first && d_may_free_q);
+                      || (d_first && (d_may_free_q || (d_may_release_q && (look_named == NAMED_ONE))));
 
   // Keep the scanner out of sets in flight
   always_comb begin
@@ -1338,6 +1374,7 @@ module pairing #(
     .snapshot_parked      (snapshot_parked),
     .snapshot_generation  (snapshot_generation),
     .snapshot_blocked     (snapshot_blocked),
+    .snapshot_named       (snapshot_named),
     .snapshot_lru         (snapshot_lru),
     .look_load            (look_load),
     .look_slot            (look_slot),
@@ -1345,11 +1382,14 @@ module pairing #(
     .look_parked          (look_parked),
     .look_generation      (look_generation),
     .look_generation_early (look_generation_early),
+    .look_named           (look_named),
     .update_valid         (update_valid),
     .update_slot          (update_slot),
     .update_free          (update_free),
     .update_generation    (update_generation),
     .update_step          (update_step),
+    .update_named         (update_named),
+    .update_retain        (update_retain),
     .update_claim         (update_claim),
     .pass_end             (scrub_pass_end),
     .busy_set             (busy_set),
@@ -1394,6 +1434,7 @@ module pairing #(
                      && ((c_data_q[111:110] == COMMAND_CLOSE) || ((c_data_q[111:110] == COMMAND_CREATE) && (c_data_q[95:64] != 32'd0))))
                   || ((c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) && c_evict_q && c_entry_q[ENTRY_HAS_SLOT])
                   || c_is_q[OP_MOVE_WRITE] || c_is_q[OP_RELEASE] || (c_is_q[OP_CLOSE_FREE] && c_dest_hit_q);
+    d_may_release_q <= c_is_q[OP_LOOKUP] && c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT];
     d_dest_hit_q <= c_dest_hit_q;
     d_path_use_q <= c_path_use_q;
     d_path_set_q <= c_path_set_q;

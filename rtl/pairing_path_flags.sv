@@ -11,6 +11,7 @@ module pairing_path_flags (
   output logic [1:0] snapshot_parked,
   output logic [3:0] snapshot_generation [2],
   output logic [1:0] snapshot_blocked,
+  output logic [1:0] snapshot_named [2],
   output logic       snapshot_lru,
 
   input  logic       look_load,
@@ -19,12 +20,15 @@ module pairing_path_flags (
   output logic       look_parked,
   output logic [3:0] look_generation,
   output logic [3:0] look_generation_early,
+  output logic [1:0] look_named,
 
   input  logic       update_valid,
   input  logic [8:0] update_slot,
   input  logic       update_free,
   input  logic [3:0] update_generation,
   input  logic       update_step,
+  input  logic [1:0] update_named,
+  input  logic       update_retain,
   input  logic       update_claim,
   input  logic       pass_end,
 
@@ -47,6 +51,7 @@ module pairing_path_flags (
   localparam logic [2:0] SCAN_TAKE = 3'd5;
 
   localparam int GROUPS = 16;
+  localparam logic [1:0] NAMED_MANY = 2'd2;
   localparam int GROUP_SLOTS = 512 / GROUPS;
 
   logic       lru_q [256];
@@ -58,6 +63,7 @@ module pairing_path_flags (
   logic       held_valid_q;
   logic       held_parked_q;
   logic [3:0] held_generation_q;
+  logic [1:0] held_named_q;
   logic       held_cross_q;
   logic       held_lru_q;
   logic       older_write_q;
@@ -65,6 +71,7 @@ module pairing_path_flags (
   logic       older_valid_q;
   logic       older_parked_q;
   logic [3:0] older_generation_q;
+  logic [1:0] older_named_q;
   logic       older_cross_q;
   logic       older_lru_q;
 
@@ -72,6 +79,7 @@ module pairing_path_flags (
   logic       snapshot_group_valid_q [GROUPS];
   logic       snapshot_group_parked_q [GROUPS];
   logic [3:0] snapshot_group_generation_q [GROUPS];
+  logic [1:0] snapshot_group_named_q [GROUPS];
   logic       snapshot_group_recent_q [GROUPS];
   logic       snapshot_group_lru_q [8];
   logic [7:0] snapshot_set_q;
@@ -80,10 +88,12 @@ module pairing_path_flags (
   logic       look_group_valid_q [GROUPS];
   logic       look_group_parked_q [GROUPS];
   logic [3:0] look_group_generation_q [GROUPS];
+  logic [1:0] look_group_named_q [GROUPS];
   logic       look_group_recent_q [GROUPS];
   logic       look_read_valid;
   logic       look_read_parked;
   logic [3:0] look_read_generation;
+  logic [1:0] look_read_named;
   logic       look_read_recent;
   logic       look_blocked;
 
@@ -113,6 +123,7 @@ module pairing_path_flags (
   logic       write_valid;
   logic       write_parked;
   logic [3:0] write_generation;
+  logic [1:0] write_named;
   logic [8:0] write_slot;
   logic       write_cross;
   logic       write_lru;
@@ -134,6 +145,7 @@ module pairing_path_flags (
     for (int way = 0; way < 2; way++) begin
       logic [8:0] slot;
       logic [3:0] generation;
+      logic [1:0] named;
       logic       recent;
       slot = {way[0], snapshot_set_q};
       recent = snapshot_group_recent_q[slot[8:5]];
@@ -141,19 +153,26 @@ module pairing_path_flags (
         snapshot_valid[way] <= held_valid_q;
         snapshot_parked[way] <= held_parked_q;
         generation = held_generation_q;
+        named = held_named_q;
         recent = recent || held_cross_q || (older_write_q && (older_slot_q == slot) && older_cross_q);
       end else if (older_write_q && (older_slot_q == slot)) begin
         snapshot_valid[way] <= older_valid_q;
         snapshot_parked[way] <= older_parked_q;
         generation = older_generation_q;
+        named = older_named_q;
         recent = recent || older_cross_q;
       end else begin
         snapshot_valid[way] <= snapshot_group_valid_q[slot[8:5]];
         snapshot_parked[way] <= snapshot_group_parked_q[slot[8:5]];
         generation = snapshot_group_generation_q[slot[8:5]];
+        named = snapshot_group_named_q[slot[8:5]];
       end
       snapshot_generation[way] <= generation;
-      snapshot_blocked[way] <= recent && (generation[2:0] == 3'd7);
+      snapshot_named[way] <= named;
+
+      // A slot that no pending entry names is taken at its own generation, so
+      // only a named slot is held at the end of its half.
+      snapshot_blocked[way] <= recent && (generation[2:0] == 3'd7) && (named != 2'd0);
     end
     if (held_lru_q && (held_slot_q[7:0] == snapshot_set_q)) begin
       snapshot_lru <= !held_slot_q[8];
@@ -171,16 +190,19 @@ module pairing_path_flags (
       look_read_valid = held_valid_q;
       look_read_parked = held_parked_q;
       look_read_generation = held_generation_q;
+      look_read_named = held_named_q;
       look_read_recent = look_read_recent || held_cross_q || (older_write_q && (older_slot_q == look_late_q) && older_cross_q);
     end else if (older_write_q && (older_slot_q == look_late_q)) begin
       look_read_valid = older_valid_q;
       look_read_parked = older_parked_q;
       look_read_generation = older_generation_q;
+      look_read_named = older_named_q;
       look_read_recent = look_read_recent || older_cross_q;
     end else begin
       look_read_valid = look_group_valid_q[look_late_q[8:5]];
       look_read_parked = look_group_parked_q[look_late_q[8:5]];
       look_read_generation = look_group_generation_q[look_late_q[8:5]];
+      look_read_named = look_group_named_q[look_late_q[8:5]];
     end
   end
 
@@ -190,6 +212,7 @@ module pairing_path_flags (
     look_valid <= look_read_valid;
     look_parked <= look_read_parked;
     look_generation <= look_read_generation;
+    look_named <= look_read_named;
     look_blocked <= look_read_recent && (look_read_generation[2:0] >= 3'd6);
   end
 
@@ -358,7 +381,8 @@ module pairing_path_flags (
   assign write_valid = update_valid && !update_free;
   assign write_parked = !update_valid;
   assign write_generation = update_valid ? update_generation : take_generation;
-  assign write_lru = update_valid && !update_free;
+  assign write_named = update_valid ? update_named : NAMED_MANY;
+  assign write_lru = update_valid && !update_free && !update_retain;
 
   // Mark a step into the other half of the generations
   // A park counts the step that a release of the slot may add later, so that
@@ -388,11 +412,13 @@ module pairing_path_flags (
     held_valid_q <= write_valid;
     held_parked_q <= write_parked;
     held_generation_q <= write_generation;
+    held_named_q <= write_named;
     held_cross_q <= write_cross;
     older_slot_q <= held_slot_q;
     older_valid_q <= held_valid_q;
     older_parked_q <= held_parked_q;
     older_generation_q <= held_generation_q;
+    older_named_q <= held_named_q;
     older_cross_q <= held_cross_q;
   end
 
@@ -407,6 +433,7 @@ module pairing_path_flags (
     logic       group_valid_q;
     logic       group_parked_q;
     logic [3:0] group_generation_q;
+    logic [1:0] group_named_q;
     logic       group_cross_q;
 
     always_ff @(posedge clk) begin
@@ -426,6 +453,7 @@ module pairing_path_flags (
       group_valid_q <= write_valid && !rst && !clear;
       group_parked_q <= write_parked && !rst && !clear;
       group_generation_q <= (rst || clear) ? 4'd0 : write_generation;
+      group_named_q <= (rst || clear) ? 2'd0 : write_named;
       group_cross_q <= write_cross;
     end
 
@@ -434,33 +462,40 @@ module pairing_path_flags (
     logic [31:0] member_recent;
     logic [31:0] member_blocked;
     logic [3:0]  member_generation [GROUP_SLOTS];
+    logic [1:0]  member_named [GROUP_SLOTS];
     logic        snapshot_valid_q;
     logic        snapshot_parked_q;
     logic [3:0]  snapshot_generation_q;
+    logic [1:0]  snapshot_named_q;
     logic        snapshot_recent_q;
     logic        look_valid_q;
     logic        look_parked_q;
     logic [3:0]  look_generation_q;
+    logic [1:0]  look_named_q;
     logic        look_recent_q;
 
     always_ff @(posedge clk) begin
       snapshot_valid_q <= member_valid[snapshot_set[4:0]];
       snapshot_parked_q <= member_parked[snapshot_set[4:0]];
       snapshot_generation_q <= member_generation[snapshot_set[4:0]];
+      snapshot_named_q <= member_named[snapshot_set[4:0]];
       snapshot_recent_q <= member_recent[snapshot_set[4:0]];
       look_valid_q <= member_valid[look_index_q[4:0]];
       look_parked_q <= member_parked[look_index_q[4:0]];
       look_generation_q <= member_generation[look_index_q[4:0]];
+      look_named_q <= member_named[look_index_q[4:0]];
       look_recent_q <= member_recent[look_index_q[4:0]];
     end
 
     assign snapshot_group_valid_q[group] = snapshot_valid_q;
     assign snapshot_group_parked_q[group] = snapshot_parked_q;
     assign snapshot_group_generation_q[group] = snapshot_generation_q;
+    assign snapshot_group_named_q[group] = snapshot_named_q;
     assign snapshot_group_recent_q[group] = snapshot_recent_q;
     assign look_group_valid_q[group] = look_valid_q;
     assign look_group_parked_q[group] = look_parked_q;
     assign look_group_generation_q[group] = look_generation_q;
+    assign look_group_named_q[group] = look_named_q;
     assign look_group_recent_q[group] = look_recent_q;
     assign group_free[group] = ~member_valid & ~member_parked & ~member_blocked;
 
@@ -470,6 +505,7 @@ module pairing_path_flags (
       logic       slot_valid_q;
       logic       slot_parked_q;
       logic [3:0] slot_generation_q;
+      logic [1:0] slot_named_q;
       logic       crossed_current_q;
       logic       crossed_previous_q;
 
@@ -509,11 +545,13 @@ module pairing_path_flags (
         slot_valid_q <= group_valid_q;
         slot_parked_q <= group_parked_q;
         slot_generation_q <= group_generation_q;
+        slot_named_q <= group_named_q;
       end
 
       assign member_valid[member] = slot_valid_q;
       assign member_parked[member] = slot_parked_q;
       assign member_generation[member] = slot_generation_q;
+      assign member_named[member] = slot_named_q;
     end
   end
 

@@ -3378,10 +3378,12 @@ module smb_extractor_tb;
   endtask
 
   // READs of new FileIds in a spread of path-table sets, interleaved across the sets.
-  // The first round runs each way to the end of the half that it stepped into, where it is
-  // held, so the last READ of each set finds no slot. After two scrub passes every way may step
-  // into the other half once more and climbs to its end, so exactly 16 READs of the second round
-  // in each set get a slot.
+  // All READs of a round are pending together, so every replacement steps its way. The first
+  // round runs each way to the end of the half that it stepped into, where it is held, so the
+  // last READ of each set finds no slot. Its responses leave no entry naming either way. After two
+  // scrub passes the first READ on each way takes it at its own generation, and the way then steps
+  // into the other half once more and climbs to its end, so exactly 18 READs of the second round in
+  // each set get a slot.
   task automatic path_slot_hold(int connection);
     int client = 2 * connection;
     int server = client + 1;
@@ -3477,9 +3479,9 @@ module smb_extractor_tb;
         if (!had_slot && (first_beat[252] || second_beat[247:120] != '0))
           fail($sformatf("set %0d: READ %0d of the second round has Path valid %0d and FileId %h without a slot",
                          sets[s], k, first_beat[252], second_beat[247:120]));
-        if (had_slot && k >= 16)
+        if (had_slot && k >= 18)
           fail($sformatf("set %0d: READ %0d of the second round got a slot, expected none", sets[s], k));
-        if (!had_slot && k < 16)
+        if (!had_slot && k < 18)
           fail($sformatf("set %0d: READ %0d of the second round found no slot, expected one", sets[s], k));
         slotted += int'(had_slot);
       end
