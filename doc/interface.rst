@@ -220,7 +220,7 @@ Pairing
 
 A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 6-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
 
-Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that starts 8 or more cycles after the previous one and finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so such a request finds a parked slot whenever the table has a free one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that follows the previous one more closely waits only as long as the header spacing leaves beyond the two cycles that the dispatcher takes for every header (4 cycles at 3 engines, 2 at 4 and 5, 1 at 6 and 7, none at 8 to 10), because a longer wait in a run of CREATE requests would stall the port. It goes on without a slot when none is parked by then, as does a request that finds none by the end of the longer wait and at least 7 cycles after it reached the dispatcher. The records of a CREATE request without a slot, and of the related requests of its compound, have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it, so a run of CREATE requests can hold ``s_axis_tready`` low. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so a CREATE request finds a parked slot whenever the table has a free one, however closely it follows the previous one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that finds no parked slot by then, and at least 7 cycles after it reached the dispatcher, goes on without a slot, so that its records have Path valid 0. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued. It issues in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 16,384 cycles while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 
@@ -348,7 +348,7 @@ The flow context is 128 bits for each of the 1,024 flows, in four banks by ``flo
 Ingress flow control
 --------------------
 
-``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass or a CREATE request that waits for a parked path slot (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. The exception is a run of CREATE requests at 8 to 10 engines, because pairing spends two operations, four cycles at least, on each CREATE request. 200 CREATE requests of 128 bytes at the segment bound hold ``s_axis_tready`` low for 563 cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
+``s_axis_tready`` is low while the core is in reset, during the 256-cycle table sweep after the core reset is released, while BIST holds the port, and while the ingress buffer (128 beats) is nearly full, which a ``flow_start`` that waits for a scrub pass (section Pairing) can cause. It does not fall for traffic that keeps the specification's rate: 64 bytes a cycle, with SMB2 headers no closer than one every two cycles. Every NetBIOS header counts against this spacing like an SMB2 header, whatever its type. Each header start takes the dispatcher two cycles, so a beat that holds more than one header start can stall the port.
 
 Latency
 -------

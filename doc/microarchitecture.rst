@@ -366,7 +366,7 @@ This bounds the refill, the time from the walker's take of a slot (cycle 0) to t
    * - Bound
      - 56
 
-The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. It holds a CREATE request that long only when it comes 8 or more cycles after the previous one left the walker. A closer one is held for at most the header spacing less two cycles (``CLOSE_WAIT``, 4 at 3 engines and 0 at 8 to 10) and then goes on without a slot, so a run of CREATE requests holds the walker no longer than the header spacing allows. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
+The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 

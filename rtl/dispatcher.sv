@@ -1102,36 +1102,18 @@ module dispatcher #(
     end
   end
 
-  // A CREATE request that starts 8 or more cycles after the previous one waits for pairing's next
-  // free path slot for 7 cycles, and for as long as the last take is younger than PATH_REFILL
-  // cycles, because pairing parks a slot within that time of a take whenever the table has a free
-  // one. Past both limits it goes on without a path, so the walker never hangs. A closer CREATE
-  // request waits only for the cycles that the header spacing leaves beyond the walker's own two,
-  // none at 8 to 10 engines, because a longer wait in a run of them would stall the port.
+  // A CREATE request waits for pairing's next free path slot for 7 cycles, and for as long as the
+  // last take is younger than PATH_REFILL cycles, because pairing parks a slot within that time of a
+  // take whenever the table has a free one. Past both limits it goes on without a path, so the walker
+  // never hangs.
   localparam int PATH_REFILL = 54;
-  localparam int CLOSE_WAIT = (HEADER_SPACING > 9) ? 7 : HEADER_SPACING - 2;
 
   logic [2:0] path_wait;
   logic [5:0] path_since;
   logic       path_recent;
-  logic [2:0] create_since;
-  logic       create_spaced;
   logic       path_hold;
 
-  assign create_spaced = create_since == 3'd7;
-  assign path_hold = slot_ok & create_request & ~free_path_valid
-                   & (create_spaced ? ((path_wait != 3'd7) | path_recent) : (path_wait < 3'(CLOSE_WAIT)));
-
-  // Count the cycles since the last CREATE request left the walker
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      create_since <= 3'd7;
-    end else if (event_go & slot_ok & create_request) begin
-      create_since <= 3'd0;
-    end else if (!create_spaced) begin
-      create_since <= create_since + 3'd1;
-    end
-  end
+  assign path_hold = slot_ok & create_request & ~free_path_valid & ((path_wait != 3'd7) | path_recent);
 
   always_ff @(posedge clk) begin
     if (rst) begin

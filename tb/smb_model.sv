@@ -111,7 +111,6 @@ package smb_model_pkg;
     bit moved = 0;
     bit kept = 0;
     int freed_allocation = 0;
-    bit may_be_missing = 0;
   endclass
 
   // Path-table set of a FileId: the XOR of its 16 bytes
@@ -192,11 +191,6 @@ package smb_model_pkg;
     // Upper bound on the generation steps of each path-table set since the last table sweep
     int set_steps[256];
     int create_requests = 0;
-
-    // A CREATE request close behind the previous one goes on without a slot when none is parked.
-    // The port-side gap only bounds the walker's gap from above, so the window is wide.
-    localparam int CREATE_CLOSE_CYCLES = 64;
-    longint last_create_cycle = -1000;
 
     smb_record expected[FLOWS][$];
     smb_record received[FLOWS][$];
@@ -613,11 +607,8 @@ package smb_model_pkg;
         for (int i = 0; i < 48; i += 2) if (slot.path[i] != 0 || slot.path[i + 1] != 0) slot.path_length = i + 2;
         allocate_slot();
         create_requests++;
-        slot.may_be_missing = state.element_cycle - last_create_cycle < CREATE_CLOSE_CYCLES;
-        last_create_cycle = state.element_cycle;
         state.open_create = slot;
         entry.slot = slot;
-        entry.may_lack_slot = slot.may_be_missing;
       end else begin
         if (state.command == COMMAND_CLOSE) begin
           file_id = field(state, 72, 16);
@@ -629,7 +620,6 @@ package smb_model_pkg;
         entry.named_file_id = file_id;
         if (flags[2] && file_id == FILE_ID_COMPOUND && state.open_create != null) begin
           entry.slot = state.open_create;
-          entry.may_lack_slot = state.open_create.may_be_missing;
         end else if (known.exists(file_id) && known[file_id].alive) begin
           entry.slot = known[file_id];
           note_set_step(entry, file_id);
@@ -701,7 +691,7 @@ package smb_model_pkg;
       record.interim = entry.interim;
       record.named_file_id = entry.named_file_id;
       record.start_cycle = state.element_cycle;
-      record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot) || (entry.slot != null && entry.slot.may_be_missing);
+      record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot);
 
       // A parked slot is never free, so nothing can take it before the CREATE response
       record.parked_path = entry.slot != null && entry.slot.has_path && !entry.slot.moved && entry.slot.alive;
