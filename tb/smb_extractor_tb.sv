@@ -3558,6 +3558,184 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 4 * sets.size(), "UNPAIRED_RESPONSES after the responses to E1 to E12");
   endtask
 
+  // READ responses cut 4, 10 or 16 bytes into their SMB2 header and left until SLOT_AGE 1 has
+  // released their header store. The next segment still ends before byte 24, so the element must
+  // be skipped and counted, and the request must pair with a later response. Two connections take
+  // both stores in each age period, and the second cuts spread from 2 bytes after the first to 23.
+  task automatic aged_header_store(int first_connection);
+    int first_cuts[3] = '{4, 10, 16};
+    int second_cuts[2];
+    bit [127:0] file_id = random_file_id();
+    bit [63:0] message_ids[2];
+    byte_queue responses[2];
+    byte_queue middle;
+    logic [31:0] messages_before;
+    logic [31:0] skips_before;
+    bit seen[2];
+    bit [255:0] beats[2];
+    int pairs = 0;
+    int misses = 0;
+
+    watch_stop = 0;
+    reg_write(REG_CONTROL, 32'h0000_0101);
+    for (int k = 0; k < 2; k++) send_markers(first_connection + k, 1, 0);
+    foreach (first_cuts[c]) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        int errors_before = errors;
+
+        for (int k = 0; k < 2; k++) begin
+          second_cuts[k] = first_cuts[c] + 2 + (2 * pair + k) * (21 - first_cuts[c]) / 3;
+          message_ids[k] = 64'hB40 + 64'(4 * c + 2 * pair + k);
+          send_bytes(2 * (first_connection + k), single(read_request(message_ids[k], file_id, 4096, 0, 124)));
+        end
+        note($sformatf("aged header store: READ responses cut at header bytes %0d, then %0d and %0d",
+                       first_cuts[c], second_cuts[0], second_cuts[1]));
+        wait_sent();
+        core_cycles(120);
+        reg_read(REG_MESSAGE_COUNT, messages_before);
+        reg_read(REG_SLOT_SKIPS, skips_before);
+
+        // Cut both responses, then let their header stores age out
+        for (int k = 0; k < 2; k++) begin
+          responses[k] = single(simple_response(COMMAND_READ, message_ids[k], 124, 32'h8000_0005));
+          send_cut(2 * (first_connection + k) + 1, responses[k], 4 + first_cuts[c]);
+        end
+        wait_sent();
+        core_cycles(2248);
+        for (int k = 0; k < 2; k++) model.release_store_by_age(2 * (first_connection + k) + 1);
+
+        // Send bytes up to the second cuts, then the rest
+        for (int k = 0; k < 2; k++) begin
+          middle.delete();
+          for (int i = 4 + first_cuts[c]; i < 4 + second_cuts[k]; i++) middle.push_back(responses[k][i]);
+          send_bytes(2 * (first_connection + k) + 1, middle);
+        end
+        wait_sent();
+        core_cycles(20);
+        fork
+          watch_record(2 * first_connection + 1, message_ids[0], 400, seen[0], beats[0]);
+          watch_record(2 * first_connection + 3, message_ids[1], 400, seen[1], beats[1]);
+          for (int k = 0; k < 2; k++) send_rest(2 * (first_connection + k) + 1, responses[k], 4 + second_cuts[k]);
+        join
+        for (int k = 0; k < 2; k++)
+          if (seen[k])
+            fail($sformatf("cut at %0d and %0d: the response gave a record with Status 0x%08h, expected none",
+                           first_cuts[c], second_cuts[k], beats[k][247:216]));
+        expect_register(REG_MESSAGE_COUNT, messages_before + 2, "MESSAGE_COUNT after the aged responses");
+        expect_register(REG_SLOT_SKIPS, skips_before + 2, "SLOT_SKIPS after the aged responses");
+
+        // Pair each request with a whole response
+        fork
+          watch_record(2 * first_connection + 1, message_ids[0], 400, seen[0], beats[0]);
+          watch_record(2 * first_connection + 3, message_ids[1], 400, seen[1], beats[1]);
+          for (int k = 0; k < 2; k++)
+            send_bytes(2 * (first_connection + k) + 1, single(simple_response(COMMAND_READ, message_ids[k], 124)));
+        join
+        for (int k = 0; k < 2; k++) begin
+          if (!seen[k])
+            fail($sformatf("cut at %0d and %0d: the request did not pair with its later response",
+                           first_cuts[c], second_cuts[k]));
+          else if (beats[k][247:216] != 32'h0)
+            fail($sformatf("cut at %0d and %0d: the later response's record has Status 0x%08h, expected 0",
+                           first_cuts[c], second_cuts[k], beats[k][247:216]));
+        end
+        settle();
+        pairs++;
+        misses += int'(errors != errors_before);
+      end
+    end
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    note($sformatf("aged header store: %0d of %0d pairs failed", misses, pairs));
+  endtask
+
+  // READ responses cut while two other flows hold both header stores, then continued by a segment
+  // that still ends before byte 24 after one store is free again. The element must still be skipped.
+  task automatic refused_header_store(int connection, int first_holder);
+    int client = 2 * connection;
+    int server = client + 1;
+    int first_cuts[3] = '{4, 10, 16};
+    bit [127:0] file_id = random_file_id();
+    bit [63:0] message_id = 64'hC40;
+    bit [63:0] holder_id = 64'hC80;
+    byte_queue response;
+    byte_queue middle;
+    byte_queue holders[2];
+    logic [31:0] skips_before;
+    bit seen;
+    bit [255:0] beat;
+    int cases = 0;
+    int misses = 0;
+
+    watch_stop = 0;
+    send_markers(connection, 1, 0);
+    for (int h = 0; h < 2; h++) send_markers(first_holder + h, 1, 0);
+    foreach (first_cuts[c]) begin
+      for (int n = 0; n < 2; n++) begin
+        int second_cut = n == 0 ? first_cuts[c] + 2 : 23;
+        int errors_before = errors;
+
+        note($sformatf("refused header store: READ response cut at header bytes %0d and %0d", first_cuts[c], second_cut));
+        message_id++;
+        send_bytes(client, single(read_request(message_id, file_id, 4096, 0, 124)));
+        ripen();
+        reg_read(REG_SLOT_SKIPS, skips_before);
+
+        // Take both stores with cut CREATE headers of other flows
+        for (int h = 0; h < 2; h++) begin
+          holders[h] = single(create_request(holder_id + 64'(h), $sformatf("corners\\holder_%0d.txt", h)));
+          send_cut(2 * (first_holder + h), holders[h], 4 + 10);
+        end
+        wait_sent();
+        core_cycles(20);
+
+        // Cut the response while no store is free, then free one
+        response = single(simple_response(COMMAND_READ, message_id, 124, 32'h8000_0005));
+        send_cut(server, response, 4 + first_cuts[c]);
+        wait_sent();
+        core_cycles(20);
+        send_rest(2 * first_holder, holders[0], 4 + 10);
+        wait_sent();
+        core_cycles(20);
+
+        // Send bytes up to the second cut, then the rest
+        middle.delete();
+        for (int i = 4 + first_cuts[c]; i < 4 + second_cut; i++) middle.push_back(response[i]);
+        send_bytes(server, middle);
+        wait_sent();
+        core_cycles(20);
+        fork
+          watch_record(server, message_id, 400, seen, beat);
+          send_rest(server, response, 4 + second_cut);
+        join
+        if (seen)
+          fail($sformatf("cut at %0d and %0d: the response gave a record with Status 0x%08h, expected none",
+                         first_cuts[c], second_cut, beat[247:216]));
+        expect_register(REG_SLOT_SKIPS, skips_before + 1, "SLOT_SKIPS after the refused response");
+
+        // Close the holders' CREATEs and pair the READ with a whole response
+        send_rest(2 * (first_holder + 1), holders[1], 4 + 10);
+        ripen();
+        for (int h = 0; h < 2; h++)
+          send_bytes(2 * (first_holder + h) + 1, single(create_response(holder_id + 64'(h), '0, STATUS_NOT_FOUND, 124)));
+        fork
+          watch_record(server, message_id, 400, seen, beat);
+          send_bytes(server, single(simple_response(COMMAND_READ, message_id, 124)));
+        join
+        if (!seen)
+          fail($sformatf("cut at %0d and %0d: the request did not pair with its later response",
+                         first_cuts[c], second_cut));
+        else if (beat[247:216] != 32'h0)
+          fail($sformatf("cut at %0d and %0d: the later response's record has Status 0x%08h, expected 0",
+                         first_cuts[c], second_cut, beat[247:216]));
+        settle();
+        holder_id += 2;
+        cases++;
+        misses += int'(errors != errors_before);
+      end
+    end
+    note($sformatf("refused header store: %0d of %0d cases failed", misses, cases));
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -3566,6 +3744,8 @@ module smb_extractor_tb;
     if (only == "" || only == "path_generation") path_generation_wrap(42);
     if (only == "" || only == "path_slot_hold") path_slot_hold(45);
     if (only == "" || only == "entry_order") pending_order_wrap(43);
+    if (only == "" || only == "aged_header_store") aged_header_store(46);
+    if (only == "" || only == "refused_header_store") refused_header_store(48, 49);
     if (only == "flow_generation_round") flow_generation_round(44);
     check_counters();
   endtask

@@ -352,6 +352,14 @@ package smb_model_pkg;
       end
     endfunction
 
+    // A header store released by age leaves its element to be skipped once NextCommand is in
+    function void release_store_by_age(int flow);
+      flow_state state = flows[flow];
+      if (!state.holds_store) return;
+      release_store(state);
+      state.store_refused = 1;
+    endfunction
+
     function bit is_decoded(int command);
       return command == COMMAND_CREATE || command == COMMAND_CLOSE || command == COMMAND_READ ||
              command == COMMAND_WRITE;
