@@ -1213,7 +1213,9 @@ module dispatcher #(
     end
   end
 
-  assign new_store = (cut_protocol | cut_header) & possibly_decoded & ~keep_store
+  // Give no store to a header that resumes without its own, after a release by age or a refusal.
+  // Its first bytes are gone, and a new store would hold rebuilt bytes in their place.
+  assign new_store = (cut_protocol | cut_header) & possibly_decoded & ~keep_store & ~store_resume
                    & (event_available > 6'd4) & store_free_any;
 
   always_comb begin
