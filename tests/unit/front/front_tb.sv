@@ -942,6 +942,14 @@ module front_tb;
       end
     end
 
+    // Segments of 185 to 191 bytes at the header spacing, which may stall the port because the
+    // walker spends two steps on a segment; the stall cycles are reported, not judged
+    if (only == "short") begin
+      for (int size = 185; size <= 191; size++) begin
+        long_run(size, 200, 1'b0);
+      end
+    end
+
     // Segments a little longer than one message, so that most segments hold a header and end
     // beside one, and a sweep of sizes near the message length. Sizes below 384 bytes are left out
     // where the header spacing is over two cycles, because the copy channels set the bound there.
