@@ -76,7 +76,7 @@ proc bus_repair_stages {budget_ps hold_margin_ps} {
         set found [dict get $all $bus]
         set starts [lmap iterm [dict get $found starts] {sta::db_to_sta_pin $iterm}]
         set ends [lmap iterm [dict get $found ends] {sta::db_to_sta_pin $iterm}]
-        for {set round 0} {$round < 30} {incr round} {
+        for {set round 0} {$round < 80} {incr round} {
             set paths [find_timing_paths -path_delay max -through $starts -to $ends \
                 -group_path_count [llength $ends] -endpoint_path_count 1]
             set worst {-1.0 {} {} {}}
