@@ -4147,6 +4147,74 @@ module smb_extractor_tb;
     note($sformatf("refused header store: %0d of %0d cases failed", misses, cases));
   endtask
 
+  // A compound of READs that name one new FileId, so that each request counts itself on the slot
+  // right behind the previous one. The first READ's response leaves the others pending, and the
+  // slot must step its generation when new FileIds of the set take it again.
+  task automatic compound_shared_slot(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int set = 166;
+    int reads = 4;
+    int others = 3;
+    bit [63:0] first_id = 64'hC00;
+    bit [63:0] other_id = 64'hC10;
+    bit [127:0] shared = file_id_in_set(set);
+    smb_element elements[$];
+    bit [63:0] message_id;
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+
+    // Send the READs in one compound
+    note($sformatf("compound shared slot: %0d READs of one new FileId in path-table set %0d in one compound", reads, set));
+    send_markers(connection, 1, 0);
+    for (int k = 0; k < reads; k++)
+      elements.push_back(read_request(first_id + 64'(k), shared, 4096, 64'(k) * 64'd4096));
+    send_bytes(client, message(elements));
+    ripen(RIPE_BEATS);
+
+    // Answer the first READ alone
+    send_bytes(server, single(simple_response(COMMAND_READ, first_id, 124)));
+    ripen(RIPE_BEATS);
+
+    // Take both ways of the set with new FileIds
+    note($sformatf("compound shared slot: %0d READ exchanges of new FileIds in set %0d", others, set));
+    for (int k = 0; k < others; k++) begin
+      send_bytes(client, single(read_request(other_id + 64'(k), file_id_in_set(set), 4096, 0, 124)));
+      ripen(RIPE_BEATS);
+      send_bytes(server, single(simple_response(COMMAND_READ, other_id + 64'(k), 124)));
+      ripen(RIPE_BEATS);
+    end
+
+    // Answer the pending READs
+    note("compound shared slot: the other READs' responses");
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int k = 1; k < reads; k++)
+          send_bytes(server, single(simple_response(COMMAND_READ, first_id + 64'(k), 124)));
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check that each reports its path as lost
+    for (int k = 1; k < reads; k++) begin
+      message_id = first_id + 64'(k);
+      if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
+        fail($sformatf("compound shared slot: READ %0d (MessageId 0x%0h) gave no record", k, message_id));
+        continue;
+      end
+      first_beat = collected_first[message_id];
+      second_beat = collected_second[message_id];
+      if (first_beat[252] || !first_beat[251] || second_beat[247:120] != '0)
+        fail($sformatf("compound shared slot: READ %0d has Path valid %0d, Path lost %0d and FileId %h after its slot was taken again, expected 0, 1 and 0",
+                       k, first_beat[252], first_beat[251], second_beat[247:120]));
+    end
+    settle();
+    model.check_drained();
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -4165,6 +4233,7 @@ module smb_extractor_tb;
     if (only == "" || only == "paused_request") paused_request(51);
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
     if (only == "" || only == "restart_stall") restart_stall(482, 483);
+    if (only == "" || only == "compound_shared_slot") compound_shared_slot(58);
     check_counters();
   endtask
 
