@@ -3408,6 +3408,43 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
+  // Eight connections step into a half within one scrub pass. The list of steps holds eight, so
+  // none of them may be refused. A core reset empties the list first, because the earlier cases
+  // leave their connections on it for two passes.
+  localparam int LISTED_CONNECTIONS = 8;
+
+  task automatic eight_listed(int first_connection);
+    bit [63:0] first_id = 64'h6A0;
+
+    note($sformatf("eight listed: core reset, then connections %0d to %0d step into half 1", first_connection,
+                   first_connection + LISTED_CONNECTIONS - 1));
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+
+    // Step both flows of each connection from generation 0 to 32
+    for (int k = 0; k < LISTED_CONNECTIONS; k++) begin
+      int connection = first_connection + k;
+      send_markers(connection, 1, 0);
+      for (int step = 1; step < 32; step++) begin
+        send_markers(connection, 0, 1);
+        send_markers(connection, 1, 0);
+      end
+    end
+    wait_sent();
+
+    // Pair a READ of the new generation on each connection
+    note("eight listed: a READ exchange on each connection, all of which must pair");
+    for (int k = 0; k < LISTED_CONNECTIONS; k++)
+      send_bytes(2 * (first_connection + k), single(read_request(first_id + 64'(k), random_file_id(), 4096, 0, 124)));
+    ripen();
+    for (int k = 0; k < LISTED_CONNECTIONS; k++)
+      send_bytes(2 * (first_connection + k) + 1, single(simple_response(COMMAND_READ, first_id + 64'(k), 124)));
+    settle();
+    model.check_drained();
+  endtask
+
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
   // generation back to the one that the pending entry holds
   task automatic path_generation_wrap(int connection);
@@ -4165,6 +4202,7 @@ module smb_extractor_tb;
     if (only == "" || only == "paused_request") paused_request(51);
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
     if (only == "" || only == "restart_stall") restart_stall(482, 483);
+    if (only == "" || only == "eight_listed") eight_listed(218);
     check_counters();
   endtask
 
