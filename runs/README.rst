@@ -463,6 +463,15 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_.
      - 42, then 0
      -
      - 156,469
+   * - `twelfth_pass <twelfth_pass.rst>`_, c9da2ee, ``make signoff --record`` with the 80-round bus repair of 4121b8b
+     - detailed route, ECO, GDS
+     - +2.0 placed, -8.9 global route, +10.3 after the ECO
+     - 0 after the ECO
+     - 8.8 (flow), 6.6 (sign-off)
+     - 3
+     - 0
+     -
+     - 160,355
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
