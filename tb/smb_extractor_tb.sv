@@ -3413,6 +3413,18 @@ module smb_extractor_tb;
   // leave their connections on it for two passes.
   localparam int LISTED_CONNECTIONS = 8;
 
+  // Step both flows of each connection from generation 0 to 32
+  function automatic void step_into_half(int first_connection, int count);
+    for (int k = 0; k < count; k++) begin
+      int connection = first_connection + k;
+      send_markers(connection, 1, 0);
+      for (int step = 1; step < 32; step++) begin
+        send_markers(connection, 0, 1);
+        send_markers(connection, 1, 0);
+      end
+    end
+  endfunction
+
   task automatic eight_listed(int first_connection);
     bit [63:0] first_id = 64'h6A0;
 
@@ -3423,15 +3435,7 @@ module smb_extractor_tb;
     release_core_reset();
     wait_ready();
 
-    // Step both flows of each connection from generation 0 to 32
-    for (int k = 0; k < LISTED_CONNECTIONS; k++) begin
-      int connection = first_connection + k;
-      send_markers(connection, 1, 0);
-      for (int step = 1; step < 32; step++) begin
-        send_markers(connection, 0, 1);
-        send_markers(connection, 1, 0);
-      end
-    end
+    step_into_half(first_connection, LISTED_CONNECTIONS);
     wait_sent();
 
     // Pair a READ of the new generation on each connection
@@ -4252,6 +4256,53 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
+  // A READ left open on a ninth connection while eight others fill the list of steps. The ninth
+  // connection's step into half 1 must block it, so once its flows have come round to the READ's
+  // generation, the response of its 65th connection must not pair.
+  task automatic ninth_blocked(int first_connection);
+    int ninth = first_connection + LISTED_CONNECTIONS;
+    bit [63:0] message_id = 64'h7B1;
+    logic [31:0] unpaired;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("ninth blocked: core reset, then a READ left open on connection %0d", ninth));
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+
+    // Open the READ at generation 1
+    send_markers(ninth, 1, 0);
+    send_bytes(2 * ninth, single(read_request(message_id, random_file_id(), 4096, 0, 124)));
+    ripen();
+
+    note($sformatf("ninth blocked: connections %0d to %0d step into half 1, then 64 more connections on %0d",
+                   first_connection, ninth - 1, ninth));
+    step_into_half(first_connection, LISTED_CONNECTIONS);
+
+    // Step the ninth through half 1 and round to generation 1
+    for (int step = 0; step < 64; step++) begin
+      send_markers(ninth, 0, 1);
+      send_markers(ninth, 1, 0);
+    end
+    wait_sent();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+
+    note("ninth blocked: the READ response on the 65th connection");
+    watch_stop = 0;
+    fork
+      watch_record(2 * ninth + 1, message_id, 5000, seen, beat);
+      begin
+        send_bytes(2 * ninth + 1, single(simple_response(COMMAND_READ, message_id, 124)));
+        settle(200);
+        watch_stop = 1;
+      end
+    join
+    if (seen) fail("ninth blocked: the 65th connection's response paired with the first one's request");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the ninth connection's response");
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -4271,6 +4322,7 @@ module smb_extractor_tb;
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
     if (only == "" || only == "restart_stall") restart_stall(482, 483);
     if (only == "" || only == "compound_shared_slot") compound_shared_slot(58);
+    if (only == "" || only == "ninth_blocked") ninth_blocked(226);
     if (only == "" || only == "eight_listed") eight_listed(218);
     check_counters();
   endtask
