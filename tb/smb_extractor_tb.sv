@@ -4303,6 +4303,33 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the ninth connection's response");
   endtask
 
+  // READ requests cut 48 bytes into their element, each with an empty segment of its flow before
+  // the rest, two for each engine. The empty segment copies nothing, so every record must still
+  // carry the FileId, Length and Offset of its request.
+  task automatic empty_segment_resume(int first_connection);
+    bit [63:0] first_id = 64'h7C0;
+    byte_queue data;
+    byte_queue none;
+
+    note($sformatf("empty segment resume: %0d READ requests cut 48 bytes in, an empty segment, then the rest", 2 * engines));
+    // Send each request as head, empty segment and rest
+    for (int k = 0; k < 2 * engines; k++) begin
+      int client = 2 * (first_connection + k);
+      data = single(read_request(first_id + 64'(k), random_file_id(), 3000 + k, 64'(k + 1) << 20, 160));
+      send_markers(first_connection + k, 1, 0);
+      send_cut(client, data, 52);
+      send_bytes(client, none);
+      send_rest(client, data, 52);
+    end
+    ripen();
+
+    // Answer every request
+    for (int k = 0; k < 2 * engines; k++)
+      send_bytes(2 * (first_connection + k) + 1, single(simple_response(COMMAND_READ, first_id + 64'(k), 124)));
+    settle();
+    model.check_drained();
+  endtask
+
   // Generation and order fields brought round to a value that they held before
   task automatic wrapping_fields();
     string only = "";
@@ -4322,6 +4349,7 @@ module smb_extractor_tb;
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
     if (only == "" || only == "restart_stall") restart_stall(482, 483);
     if (only == "" || only == "compound_shared_slot") compound_shared_slot(58);
+    if (only == "" || only == "empty_segment_resume") empty_segment_resume(490);
     if (only == "" || only == "ninth_blocked") ninth_blocked(226);
     if (only == "" || only == "eight_listed") eight_listed(218);
     check_counters();
