@@ -382,7 +382,7 @@ A related CLOSE response whose slot was moved queues a free of the copy in the F
 Generation steps
 ----------------
 
-A pending entry holds the 6-bit flow generation of its request, and the scrub closes the entries of a connection once its generation has stepped into the other half. A scrub pass takes 2,048 x 8 = 16,384 cycles while pairing has free cycles and up to 2,048 x 300 = 614,400 cycles under full traffic. ``flow_start`` segments can reach the port once every 2.37 cycles, so one flow can step into a half every 32 x 2.37, about 76 cycles. To keep the generation from coming round within the two passes that the scrub needs, a half would have to hold 32,768 / 2.37, about 13,800 steps, with the scrub idle and 1,228,800 / 2.37, about 518,500 steps, under full traffic, which takes a 15- to 20-bit generation. The flow context has no spare bits for that, and no scrub rate that pairing can afford comes close, so no rule that holds a ``flow_start`` can be kept out of reach of the port's rates. The block of a connection replaces that hold, so a step into a half is never delayed.
+A pending entry holds the 6-bit flow generation of its request, and the scrub closes the entries of a connection once its generation has stepped into the other half. A scrub falls due 8 cycles after the previous one issued and issues one cycle later, so a pass takes 2,048 x 9 = 18,432 cycles while pairing has free cycles and up to 2,048 x 300 = 614,400 cycles under full traffic. ``flow_start`` segments can reach the port once every 2.37 cycles, so one flow can step into a half every 32 x 2.37, about 76 cycles. To keep the generation from coming round within the two passes that the scrub needs, a half would have to hold 36,864 / 2.37, about 15,600 steps, with the scrub idle and 1,228,800 / 2.37, about 518,500 steps, under full traffic, which takes a 15- to 20-bit generation. The flow context has no spare bits for that, and no scrub rate that pairing can afford comes close, so no rule that holds a ``flow_start`` can be kept out of reach of the port's rates. The block of a connection replaces that hold, so a step into a half is never delayed.
 
 Pairing lists the connections whose generation stepped into a half within the last two passes, in 8 entries of connection, half and age. On ``step_valid`` the list is compared with the step's connection:
 

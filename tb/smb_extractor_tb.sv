@@ -20,6 +20,9 @@ module smb_extractor_tb;
   localparam int DISPATCH_LATENCY_MOST = 6;
   localparam int PAIRING_LATENCY_MOST = 19;
 
+  // Scrub pass of the 2,048 pending entries with pairing idle, 9 cycles a scrub
+  localparam int SCRUB_PASS_IDLE = 2048 * 9;
+
   // March C- on every group: 10 operations an address over 256, 256 and 128 addresses
   localparam int MARCH_CYCLES = 6400;
 
@@ -3556,7 +3559,7 @@ module smb_extractor_tb;
 
     // Wait for two scrub passes to end after the last step into a half
     note("path slot hold: two scrub passes");
-    core_cycles(2 * 16384 + 2048);
+    core_cycles(2 * SCRUB_PASS_IDLE + 2048);
 
     note($sformatf("path slot hold: %0d more READs of new FileIds in each set", second_round));
     requests.delete();
