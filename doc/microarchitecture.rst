@@ -48,9 +48,9 @@ Dispatcher
 
 The dispatcher walks the ring of the eight newest beats with one pointer, the walker. In a walk cycle it advances one or two beats, loads a segment's context at its first beat, or ends the segment and writes the state back. When a boundary falls in the beat, it extracts 36 header bytes into registers and spends the next cycle on the event: the header checks, the next boundary, the slot and the copy job. Every boundary that the event can reach is settled in parallel, so the header checks only select one of them. An event whose next boundary lies at or past the segment's end also ends the segment when the segment's last beat is at most one beat on (two where cut headers are completed). An event that skips a NetBIOS message of another type (a keepalive, for example) reaching past the segment's last beat also ends the segment, so a two-beat segment that opens with one takes two cycles instead of three. A segment that ends its flow still takes an ordinary end step. The ring and the header shifter read by copies of the walker's pointer and of the extract position, and the unit bench checks that every copy equals its original.
 
-At 8 to 10 engines, where the header spacing is two cycles, the walker completes cut headers (``COMPLETE_CUTS``). A header that the segment's end cuts after 4 to 27 of its bytes is completed from the first beat of the flow's next segment, so that it takes one event. The walk step reads that beat from the ring, up to three beats after the walker's, and puts its first bytes in place of the header bytes past the segment's end. The event then checks the whole header, while the window and the copy still count only the segment's own bytes, so the element is cut and parked at the segment's end like any other. When the beat has not arrived yet, the event waits for it for up to four cycles and then fills the header registers from it. The header is cut as before when the segment ends its flow, when that beat belongs to another flow or starts the flow again, when it is a last beat of fewer than 32 bytes, or when the wait runs out. A header with fewer than 4 bytes before the segment's end has none of its element there. The step that finds it saves those bytes, as a cut event would, and ends the segment, so the header takes its one event in the next segment.
+At 8 to 10 engines, where the header spacing is two cycles, the walker completes cut headers (``COMPLETE_CUTS``). A header that the segment's end cuts after 4 to 27 of its bytes is completed from the first beat of the flow's next segment, so that it takes one event. The walk step reads that beat from the ring, up to three beats after the walker's, and puts its first bytes in place of the header bytes past the segment's end. The event then checks the whole header, while the window and the copy still count only the segment's own bytes, so the element is cut and parked at the segment's end like any other. When the beat has not arrived yet, the event waits for it for up to four cycles and then fills the header registers from it. The header is cut as before when the segment ends its flow, when that beat belongs to another flow or starts the flow again, when it is a last beat of fewer than 32 bytes, or when the wait runs out. A header with fewer than 4 bytes before the segment's end has none of its element there. The step that finds it saves those bytes, as a cut event would, and ends the segment, so the header takes its one event in the next segment. When the event of the header before finds it in the segment's last beat, that event ends the segment instead and saves the bytes, which it takes from a register of the last three bytes of each ring beat, written with the beat. Such a header then costs no walk step.
 
-Completion takes a fifth read port of the beat ring, a third beat of reach for the walker and the wait registers. At 3 to 7 engines the walker is built without them, because its spare cycle at a header spacing of three cycles or more pays for the second event of a cut header. There a cut header takes a cut event at the segment's end and its own event in the next segment, and the ring has four read ports.
+Completion takes a fifth read port of the beat ring, a third beat of reach for the walker, the wait registers and the 8 x 24 flops of the beats' last bytes. At 3 to 7 engines the walker is built without them, because its spare cycle at a header spacing of three cycles or more pays for the second event of a cut header. There a cut header takes a cut event at the segment's end and its own event in the next segment, and the ring has four read ports.
 
 A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy. A ``flow_start`` load that steps the generation from 31 to 32 or from 63 to 0 sends its connection and bit 5 of the new generation to pairing (``step_valid``), which decides how the old entries are closed (section Generation steps). The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
 

@@ -61,7 +61,7 @@ An engine buffer holds four message slots of 256 bytes, and an engine decodes a 
 
 A segment carries 1 to 9,000 bytes of TCP payload, 9,000 being a jumbo frame's. Segments of every length are framed and copied correctly. The port must take every segment size from 1 to 9,000 bytes without a stall while segments arrive no faster than one every 2.37 cycles and headers no closer than the header spacing. The segment walker takes two cycles for each header, the step that finds it and the event, and a step without a header moves it on by one or two beats. It spends at most two cycles on a segment: its load shares the first beat's step, and the step that finds a beat's last event also ends the segment when the next boundary lies at or past the segment's end, so even a one-beat segment that holds a header takes two cycles, inside the 2.37 of the bound. A header that the segment's end cuts takes a cut event there and its own event in the next segment. At a header spacing of three cycles or more (3 to 7 engines) the walker has a cycle to spare for every header, which pays for that second event.
 
-At a header spacing of two cycles (8 to 10 engines) a header's 128 bytes take two cycles at the port, exactly the walker's two cycles, so the walker completes a cut header from the flow's next segment and it takes one event (*smb_extractor microarchitecture*, Dispatcher). A segment of ``s`` bytes then holds ``s`` / 128 headers on average, which take ``s`` / 64 walker cycles against ceil(``s`` / 64) cycles at the port, so the walker gains the unused part of each segment's last beat. The walker loses one cycle for a header with fewer than 4 bytes before the segment's end, and two for a cut header that cannot be completed, because the next segment belongs to another flow or comes more than four cycles late. The window of 5 beats between the walker and the port absorbs such losses while they are rare. A segment of a multiple of 64 bytes gains nothing, though, so a stream whose segments are all of such a size and each end less than 4 bytes after a header start stalls the port.
+At a header spacing of two cycles (8 to 10 engines) a header's 128 bytes take two cycles at the port, exactly the walker's two cycles, so the walker completes a cut header from the flow's next segment and it takes one event (*smb_extractor microarchitecture*, Dispatcher). A segment of ``s`` bytes then holds ``s`` / 128 headers on average, which take ``s`` / 64 walker cycles against ceil(``s`` / 64) cycles at the port, so the walker gains the unused part of each segment's last beat. A header that starts in the last three bytes of a segment has no byte of its element there. The event that finds it in the segment's last beat saves those bytes and ends the segment, so it costs no cycle either. The walker loses one cycle for such a header only when a walk step finds it, which happens for the first boundary of a loaded context and for a last beat of fewer than 3 bytes. It loses two for a cut header that cannot be completed, because the next segment belongs to another flow or comes more than four cycles late. The window of 5 beats between the walker and the port absorbs such losses while they are rare. A segment of a multiple of 64 bytes gains nothing, so at these sizes every cycle that the walker waits for a copy channel or a slot must be absorbed by the window.
 
 At every ``ENGINES`` value the bound for longer segments then comes from the copy channel of each engine (section Copy cycles per element). How long a burst above the segment rate the 8-beat ingress ring absorbs is not derived yet.
 
@@ -825,7 +825,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=paths``
      - Unknown FileIds, long paths, responses in reverse order and more open FileIds than the path table holds. First, with ``rec_ready`` low: 80 held READ responses with 20 requests of another connection among them, each answered 80 cycles later, which must all pair; 80 held READ responses with 20 requests that each get an interim and a final response, whose final records must carry Interim seen; and a compound CREATE, WRITE and CLOSE, and a READ on the FileId of a successful CREATE response, each behind 34 to 39 held READ responses, whose records must carry the CREATE's path
    * - ``+test=bursts``
-     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, and READ responses 64 bytes long for each cycle of the header spacing in segments one byte longer, of every size from 384 to 400 bytes (from 117 bytes at a spacing of two cycles) and of 385, 500, 1,000 and 1,500 bytes (``+case=header_spacing``), with no ``s_axis_tready`` drop
+     - CLOSE and READ response bursts at the header spacing, line-rate segments of flows in one context bank, and READ responses and CREATE, READ, WRITE and CLOSE exchanges at the header spacing in back-to-back segments of 1,000, 1,460, 512, 1,448, 4,000 and 9,000 bytes and of random sizes from 384 to 9,000 bytes, READ requests and responses in 384-byte segments at element offsets of 33 to 63, 97 to 151, 161 to 191 and 313 to 319 bytes while a quiet flow holds a cut header in a header store, and 300 requests and 300 responses at element offset 344, which reaches the count of section Copy cycles per element, and READ responses 64 bytes long for each cycle of the header spacing in segments one byte longer, of every size from 384 to 400 bytes (from 117 bytes at a spacing of two cycles) and of 385, 500, 1,000 and 1,500 bytes, and in segments of two messages (one where a message is 384 bytes or more) that each end 1, 2 or 3 bytes into a header (``+case=header_spacing``), with no ``s_axis_tready`` drop
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``

@@ -1367,6 +1367,58 @@ module dispatcher #(
   assign event_advance_one = event_settle.one;
   assign event_advance_two = event_settle.two;
 
+  // Finish the segment in the event also when the next NetBIOS header starts in its last three
+  // bytes, and save those bytes as a step that finds such a header does. Without this, a stream
+  // whose segments each end just after a header start spends a walk step on every segment end,
+  // which at a header spacing of two cycles is a cycle that the walker never wins back.
+  logic        near_finish;
+  logic [1:0]  near_seen;
+  logic [23:0] near_saved;
+
+  if (COMPLETE_CUTS) begin : g_near_end
+    logic [23:0] tail [8];
+    logic [535:0] tail_source;
+    logic [23:0] last_tail;
+    logic [6:0]  last_bytes;
+    logic [24:0] gap;
+    logic        end_selected;
+
+    // Keep the last three bytes of every beat
+    assign tail_source = {beat_data, 24'd0};
+
+    always_ff @(posedge clk) begin
+      if (beat_valid) begin
+        tail[beat_address[2:0]] <= tail_source[{beat_bytes, 3'd0} +: 24];
+      end
+    end
+
+    always_comb begin
+      if (meta_beat.last) begin
+        last_tail = tail[walker_beat[2:0]];
+        last_bytes = meta_beat.bytes;
+      end else if (next_last) begin
+        last_tail = tail[3'(walker_beat[2:0] + 3'd1)];
+        last_bytes = meta_next.bytes;
+      end else begin
+        last_tail = tail[3'(walker_beat[2:0] + 3'd2)];
+        last_bytes = meta_after.bytes;
+      end
+    end
+
+    // Take only a header that lies in the last beat, with one to three bytes before the end
+    assign gap = settle_end.end_distance;
+    assign end_selected = ~cut_any & ~skip_type & ~(element_ok & ~next_zero);
+    assign near_finish = end_selected & finish_ok & ~message_end[25]
+                       & (&gap[24:2]) & (|gap[1:0])
+                       & ((|last_bytes[6:2]) | (&last_bytes[1:0]));
+    assign near_seen = 2'd0 - gap[1:0];
+    assign near_saved = last_tail >> {2'd3 - near_seen, 3'd0};
+  end else begin : g_no_near_end
+    assign near_finish = 1'b0;
+    assign near_seen = 2'd0;
+    assign near_saved = 24'd0;
+  end
+
   // Finish the segment in the event when the next boundary lies at or past the segment's end, so
   // that an event costs no segment end step of its own. An element copy that runs past the end is
   // cut and parked in the same cycle. Compare the copy's source length with the element's bytes in
@@ -1377,7 +1429,7 @@ module dispatcher #(
   logic     event_park;
   context_t finish_state;
 
-  assign event_finish = (phase == PHASE_EVENT) & event_settle.finish;
+  assign event_finish = (phase == PHASE_EVENT) & (event_settle.finish | (COMPLETE_CUTS & near_finish));
   assign element_to_end = {1'b0, end_bytes} - {event_element[7], event_element};
   assign finish_cut = next_zero ? (room > {16'd0, element_to_end}) : ({1'b0, next_command} > {16'd0, element_to_end});
   assign event_park = event_go & event_finish & slot_ok & finish_cut;
@@ -1389,6 +1441,12 @@ module dispatcher #(
     if (element_ok) begin
       finish_state.copy_valid = slot_ok & finish_cut;
       finish_state.copy_count = element_to_end[7:0];
+    end
+    if (COMPLETE_CUTS && near_finish) begin
+      finish_state.distance = 25'd0;
+      finish_state.nb_end = 25'd0;
+      finish_state.seen = {3'd0, near_seen};
+      finish_state.saved = {12'd0, near_saved};
     end
   end
 
@@ -1682,7 +1740,7 @@ module dispatcher #(
                                             : ((next_last || !COMPLETE_CUTS) ? walker_plus_two : walker_beat + 7'd3);
               at_start <= 1'b1;
               vstart_offset <= event_settle.end_offset;
-              vstart_previous <= event_settle.end_previous;
+              vstart_previous <= event_settle.end_previous | (COMPLETE_CUTS & near_finish);
               continuation <= end_continuation;
             end
           end

@@ -2758,6 +2758,7 @@ module smb_extractor_tb;
     int sweep[$];
     int longer[4] = '{385, 500, 1000, 1500};
     int lowest = header_spacing > 2 ? SEGMENT_LEAST : 117;
+    int end_bytes = message_bytes >= SEGMENT_LEAST ? message_bytes : 2 * message_bytes;
 
     note($sformatf("%0d-byte READ responses, one header every %0d cycles, in segments near the message length",
                    message_bytes, header_spacing));
@@ -2776,6 +2777,13 @@ module smb_extractor_tb;
     foreach (longer[i])
       spacing_run(405 + i, '{longer[i]}, 1, 820, 64'h5_5000 + 64'(i) * 64'h1000,
                   $sformatf("%0d-byte segments", longer[i]));
+
+    // Segments of a multiple of 64 bytes that each end 1, 2 or 3 bytes into a header, where the walker
+    // gains no cycle from a short last beat
+    for (int ahead = 1; ahead <= 3; ahead++)
+      spacing_run(409 + ahead - 1, '{end_bytes + ahead, end_bytes}, 1, 400, 64'h5_9000 + 64'(ahead) * 64'h1000,
+                  $sformatf("%0d-byte segments that end %0d byte%s into a header", end_bytes, ahead,
+                            ahead > 1 ? "s" : ""));
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
