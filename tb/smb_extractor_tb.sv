@@ -2780,10 +2780,11 @@ module smb_extractor_tb;
 
     // Segments of a multiple of 64 bytes that each end 1, 2 or 3 bytes into a header, where the walker
     // gains no cycle from a short last beat
-    for (int ahead = 1; ahead <= 3; ahead++)
+    for (int ahead = 1; ahead <= 3; ahead++) begin
+      string into = ahead > 1 ? $sformatf("%0d bytes", ahead) : "1 byte";
       spacing_run(409 + ahead - 1, '{end_bytes + ahead, end_bytes}, 1, 400, 64'h5_9000 + 64'(ahead) * 64'h1000,
-                  $sformatf("%0d-byte segments that end %0d byte%s into a header", end_bytes, ahead,
-                            ahead > 1 ? "s" : ""));
+                  $sformatf("%0d-byte segments that end %s into a header", end_bytes, into));
+    end
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
