@@ -87,7 +87,9 @@ Stall cycles of ``+test=bursts +case=header_spacing``:
      - 96 each
      - 0
 
-The 385, 1,000 and 1,500-byte runs had no stall in any build. At three engines the new runs send 67
+The 385, 1,000 and 1,500-byte runs had no stall in any build. A nine-engine build, run after the change
+only, stalled 2 cycles in 259 to 329 bytes and 13 in 330 to 400 bytes, which were not traced, and passed
+every other run of the case. At three engines the new runs send 67
 responses each in 384-byte segments, and the whole bench passes all 16 runs.
 
 What is left
@@ -103,7 +105,9 @@ These are the copy path's limits of *smb_extractor specification*, Copy cycles p
 change does not touch.
 
 In the monitor the window reached 8 beats at eight engines while a load waited 5 cycles for a channel. The
-ring holds the 8 newest beats, so the beat before the walker's was then overwritten. Whether a header that
-began in that beat can be read wrong was not checked.
+ring holds the 8 newest beats, so the beat before the walker's was then overwritten. A check bound into the
+front-end unit bench found no step that read a header from such a beat in its default run and its
+``+only=spacing`` run at eight engines and its ``+only=short`` run at ten, where the window also reached 8.
+The whole block was not checked for it.
 
 The timing of the new logic was not checked, because only the three-engine block is laid out.
