@@ -2682,7 +2682,6 @@ module smb_extractor_tb;
   // an element start would come within the header spacing.
   function automatic void send_sizes_at_bound(int flow, byte_queue data, int sizes[$], int repeats,
                                               output int segments);
-    header_finder finder = finders[flow];
     longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
     longint free_at = 0;
     longint last_header = -1000;
@@ -2692,24 +2691,9 @@ module smb_extractor_tb;
       segment s = new(flow, 0, 0);
       int index = segments / repeats;
       int bytes = sizes[index < sizes.size() ? index : sizes.size() - 1];
-      longint start;
       for (int j = position; j < position + bytes && j < data.size(); j++) s.data.push_back(data[j]);
       position += s.data.size();
-      foreach (s.data[j]) begin
-        if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
-      end
-
-      // Place the segment as send_at_segment_rate does
-      line_time += SEGMENT_PERIOD_HUNDREDTHS;
-      start = (line_time + 99) / 100;
-      if (start < free_at) start = free_at;
-      if (s.header_beats.size() > 0 && start + s.header_beats[0] < last_header + header_spacing)
-        start = last_header + header_spacing - s.header_beats[0];
-      if (start > (line_time + 99) / 100) line_time = 100 * start;
-      if (s.header_beats.size() > 0) last_header = start + s.header_beats[$];
-      s.gap_before = int'(start - free_at);
-      free_at = start + s.beats();
-      u_driver.queue.push_back(s);
+      pace_segment(s, line_time, free_at, last_header);
       segments++;
     end
   endfunction
