@@ -5,8 +5,9 @@ Each row is one run of the flow at full size, with ``ENGINES`` as the RTL sets i
 worst of the functional and BIST modes at the slow corner, hold at both corners on extracted wires. Area is
 the placed design with its macros, and cells are the synthesized count. A run that decided something has a
 record of its own. The testbench rounds are in `bench_first_pass <bench_first_pass.rst>`_. The stalls of the copy
-channels at 4 to 10 engines are traced in `spacing_trace <spacing_trace.rst>`_, and the READ records without a
-FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_.
+channels at 4 to 10 engines are traced in `spacing_trace <spacing_trace.rst>`_, the READ records without a
+FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, and the walker's segment ends at a header spacing of two cycles in
+`walker_segment_ends <walker_segment_ends.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +469,15 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_.
      - +2.0 placed, -8.9 global route, +10.3 after the ECO
      - 0 after the ECO
      - 8.8 (flow), 6.6 (sign-off)
+     - 3
+     - 0
+     -
+     - 160,355
+   * - `thirteenth_pass <thirteenth_pass.rst>`_, whole sign-off runs of 0e348ec and f96a87b on the twelfth pass's layout
+     - sign-off, no stage ran again
+     - +17.9 (sign-off)
+     - 0
+     - 6.6 (sign-off)
      - 3
      - 0
      -
