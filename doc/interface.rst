@@ -162,7 +162,7 @@ Slots and copies
 
 A decoded element takes one of the ``4 x ENGINES`` message slots, each 256 bytes of an engine buffer, and the block copies its first ``min(256, element length)`` bytes there. When a segment ends inside those bytes, the flow's framing state keeps the slot and the count copied, and the copy resumes with the flow's next segment. A slot that waits so is released at the flow's ``flow_end`` segment, or once it has waited at least ``SLOT_AGE`` x 1,024 core cycles and at most twice that. The slot is then counted in ``SLOT_TIMEOUTS`` and its element is dropped, with the outcome given below. When no slot is free at an element's start, the dispatcher waits for one as long as any slot is held by an element that is still being copied or decoded, including one whose decode waits for pairing or the record port. The ingress buffer then fills and ``s_axis_tready`` falls, so a long pause of ``rec_ready`` loses no message. The element is skipped and counted in ``SLOT_SKIPS`` only when every slot is held by a cut element that waits for its flow's next segment.
 
-A segment may also end before byte 24 of an element, where NextCommand ends. The element then takes its slot only when those 24 bytes are in, and the bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free. A header store is freed at the flow's ``flow_end`` segment or by age like a slot, but is not counted. A ``flow_start`` segment releases what the flow's previous connection left waiting, as a ``flow_end`` segment does. After a release by age the block skips the element, because its header bytes are gone, also when the rest of those 24 bytes comes in more than one segment. It frames what follows from the element's NextCommand or the NetBIOS length, and counts the element in ``MESSAGE_COUNT`` and, where its Command is one that is decoded, in ``SLOT_SKIPS``. An element that found both stores taken is skipped as well, even when a store is free again at its next cut.
+A segment may also end before byte 24 of an element, where NextCommand ends. The element then takes its slot only when those 24 bytes are in, and the bytes seen so far wait in one of two header stores. When both stores are taken by other flows, the element is skipped and counted in ``SLOT_SKIPS`` as well, so that count can rise while slots are free. A header store is freed at the flow's ``flow_end`` segment or by age like a slot, but is not counted. A ``flow_start`` segment releases what the flow's previous connection left waiting, as a ``flow_end`` segment does. After a release by age the block skips the element, because its header bytes are gone, also when the rest of those 24 bytes comes in more than one segment, unless the release falls in the few cycles between the load of the flow's next segment and its event, where the element may be decoded whole and is not counted in ``SLOT_SKIPS``. It frames what follows from the element's NextCommand or the NetBIOS length, and counts the element in ``MESSAGE_COUNT`` and, where its Command is one that is decoded, in ``SLOT_SKIPS``. An element that found both stores taken is skipped as well, even when a store is free again at its next cut.
 
 Each part of the decode waits only for the bytes that it reads. A response is looked up in the pending table as soon as its first 32 bytes are in its slot, because every field of the lookup (Status, Command, Flags and MessageId) lies there, and the pairing latency of 19 cycles could not be met if the lookup waited for the rest of the copy. Requests, and the FileId of a CREATE response, are decoded only when the whole copy is in, even where their fields end earlier (at byte 95 of a READ or WRITE request, at byte 143 of a CREATE response). When a waiting element is dropped, what you see therefore depends on how many of its bytes arrived:
 
