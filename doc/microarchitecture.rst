@@ -246,7 +246,7 @@ Each engine has one command link to pairing, with ``command_valid``, ``command_r
      - Release of a dropped CREATE request or response
      - Bits 255:242 of the request beat layout for a request, the rest 0 (bit 242 is 0 for a response)
 
-Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[20:19]`` generation[5:4], ``[26:21]`` 0, ``[36:27]`` flow, ``[40:37]`` generation[3:0], ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0.
+Request beat layout, exactly: ``[18:0]`` MessageId[18:0], ``[20:19]`` generation[5:4], ``[26:21]`` 0, ``[36:27]`` flow, ``[40:37]`` generation[3:0], ``[42:41]`` command, ``[66:43]`` Length[23:0] (saturated at 0xFFFFFF), ``[112:67]`` Offset[45:0], ``[240:113]`` FileId, ``[241]`` FileId is the compound's (all ones, related), ``[242]`` path slot valid, ``[251:243]`` path slot, ``[255:252]`` path slot generation. A CREATE request's beat 0 uses the same bits 42:0 and 255:242, with the path length in 48:43 and the rest 0. Pairing takes beats 1 and 2 from the same engine before any other engine's command (the CREATE lock), so that the path reaches the table in order.
 
 A lookup leaves the engine at most three cycles after the ``copy_header`` write of its element when its engine has no older turn left. Requests and FileIds leave after ``copy_done``. When the front end drops a CREATE request that holds a path slot (``drop_valid`` before ``copy_done``), the engine sends kind 5 with that slot and its generation, because no other command would free it. Pairing frees the slot if it is still parked at that generation, and steps its generation so that any entry naming it reports the path as lost. A dropped CREATE response also sends kind 5, with bit 242 at 0, after its lookup if it had one. Pairing then takes the slot and generation from the tag memory, which the lookup wrote in stage C when it paired with a successful CREATE, and clears the entry as a move does. An unpaired or failed response, or one dropped before its lookup, leaves no valid entry, so its kind 5 frees nothing. That slot is freed at the same generation, as after a move, because it holds the request's path and a related response later in the compound still reads it. An engine releases a slot when its last command for it has been taken, the kind 5 command included.
 
@@ -376,6 +376,10 @@ This bounds the refill, the time from the walker's take of a slot (cycle 0) to t
      - 56
 
 The walker holds a CREATE request without an offer for 7 cycles, and for as long as the last take is younger than the bound (``PATH_REFILL``, 54 cycles after ``free_path_take``), so it gets the refill whenever the table has a free slot. The bound allows one probe started again per refill. Two in one refill, each needing an operation that takes the very slot being probed, can exceed it when the scanner also passes most groups.
+
+At 8 to 10 engines (``CLOSE_CREATES``) a run of CREATE requests one header spacing apart would outpace both the refill and pairing, which spends three command beats and two operations on a request with a slot. The walker therefore holds only a CREATE request that starts 8 or more cycles after the previous one at the port. A closer request takes an offer that stands, but it is held for one only while the walker lags the port by fewer than 3 beats (``window_beats`` below ``CREATE_LAG``), because the port closes at a lag of 6. After 7 close requests in a row (``CREATE_RUN``) the rest of the run takes no offers, because a request with a slot costs pairing two more issue turns than one without. The gap is taken from the port stamps of the beats (``beat_stamp``), not from the walker, whose lag behind the port varies with load. The event keeps the stamp of the beat in which its walk step found the element. A CREATE request that goes keeps that stamp as the previous start only when its SMB2 header starts in that beat and none of its bytes came from a header store, and a request whose header starts in a later beat is never taken as close. A kept start is therefore never later than the real one, and a gap can only come out too long. Stamps wrap at 256, so a kept start is dropped 128 cycles after its stamp.
+
+A CREATE request without a slot needs no path in the table, so at 8 to 10 engines pairing drops its beats 1 and 2 as they reach the input register and takes no CREATE lock for it. Such a request costs one command turn and one operation, which is the header rate.
 
 A related CLOSE response whose slot was moved queues a free of the copy in the FileId's set. The queue holds four frees. Lookups stop issuing while a free is queued and in the cycle before one may be queued, so the CLOSE itself and the lookups behind it in stages A to C can queue at most four.
 

@@ -1103,8 +1103,84 @@ module dispatcher #(
   logic [5:0] path_since;
   logic       path_recent;
   logic       path_hold;
+  logic       create_hurried;
+  logic       create_unparked;
 
-  assign path_hold = slot_ok & create_request & ~free_path_valid & ((path_wait != 3'd7) | path_recent);
+  assign path_hold = slot_ok & create_request & ~free_path_valid & ~create_hurried & ((path_wait != 3'd7) | path_recent);
+
+  // Where the header spacing is two cycles, a run of CREATE requests outpaces the refill and pairing
+  // spends three command beats on each one that holds a slot. A CREATE request that starts less than
+  // 8 cycles after the previous one at the port therefore waits only while the walker lags the port
+  // by fewer than CREATE_LAG beats, because the port closes at a lag of 6, and it takes no slot once
+  // CREATE_RUN close requests have gone before it. The gap is measured between the port stamps of
+  // the beats in which the SMB2 headers start. A start that the ring cannot place is not kept, so a
+  // gap can only come out too long.
+  localparam bit CLOSE_CREATES = HEADER_SPACING < 3;
+  localparam int CREATE_SPACING = 8;
+  localparam int CREATE_LAG = 3;
+  localparam int CREATE_RUN = 7;
+
+  if (CLOSE_CREATES) begin : g_close_creates
+    logic [7:0] event_stamp;
+    logic [7:0] event_next_stamp;
+    logic       event_last;
+    logic       start_later;
+    logic       start_exact;
+    logic [7:0] start_stamp;
+    logic [7:0] create_stamp;
+    logic       create_known;
+    logic       create_close;
+    logic [2:0] create_run;
+    logic [7:0] create_gap;
+    logic       create_old;
+
+    // Note the port stamps of the event's beat and the one after it
+    always_ff @(posedge clk) begin
+      if (phase == PHASE_WALK) begin
+        event_stamp <= probe_meta.stamp;
+        event_next_stamp <= probe_next.stamp;
+        event_last <= probe_meta.last;
+      end
+    end
+
+    // Find the beat in which the SMB2 header starts
+    // A header that starts past the end of a segment's last beat starts in a later segment, which
+    // the ring does not place, so such a request is never taken as close.
+    assign start_later = event_element[7:6] == 2'b01;
+    assign start_exact = ~store_resume & ~event_element[7] & ~(start_later & event_last);
+    assign start_stamp = start_later ? event_next_stamp : event_stamp;
+
+    assign create_gap = start_stamp - create_stamp;
+    assign create_old = 8'(cycle_stamp - create_stamp) >= 8'd128;
+    assign create_close = create_known & ~(start_later & event_last) & (create_gap < 8'(CREATE_SPACING));
+    assign create_hurried = create_close & ((window_beats >= 4'(CREATE_LAG)) | (create_run == 3'(CREATE_RUN)));
+    assign create_unparked = create_close & (create_run == 3'(CREATE_RUN));
+
+    // Keep the start of the last CREATE request
+    // The stamps wrap at 256 cycles, so a start is forgotten once it is 128 cycles old.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        create_known <= 1'b0;
+        create_run <= 3'd0;
+        create_stamp <= 8'd0;
+      end else if (event_go & slot_ok & create_request) begin
+        create_known <= start_exact | (create_known & ~create_old);
+        if (!create_close) begin
+          create_run <= 3'd0;
+        end else if (create_run != 3'(CREATE_RUN)) begin
+          create_run <= create_run + 3'd1;
+        end
+        if (start_exact) begin
+          create_stamp <= start_stamp;
+        end
+      end else if (create_old) begin
+        create_known <= 1'b0;
+      end
+    end
+  end else begin : g_spaced_creates
+    assign create_hurried = 1'b0;
+    assign create_unparked = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1187,7 +1263,7 @@ module dispatcher #(
 
   // Path slot of the compound
   assign create_request = decodable & (command_code == 2'd0) & ~response;
-  assign take_path = event_go & slot_ok & create_request & free_path_valid;
+  assign take_path = event_go & slot_ok & create_request & free_path_valid & ~create_unparked;
 
   // Cut header bookkeeping
   assign possibly_decoded = (~have_protocol | is_smb2) & (~have_command | decodable);

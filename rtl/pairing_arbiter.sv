@@ -59,13 +59,51 @@ module pairing_arbiter #(
   logic                  lock_last_q;
   logic [INDEX_BITS-1:0] taken_index;
   logic [2:0]            taken_kind;
+  logic [ENGINES-1:0]    discard;
+  logic                  lock_start;
 
   // Accept into an empty input register
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       command_ready[e] = !held_q[e];
-      arrive[e] = command_valid[e] && !held_q[e];
+      arrive[e] = command_valid[e] && !held_q[e] && !discard[e];
     end
+  end
+
+  // Drop the path beats of a CREATE request without a slot as they arrive
+  // At a header spacing of two cycles such requests come in runs, and three beats under the lock
+  // would take three issue turns each. The lock is kept for a request with a slot, whose path the
+  // table needs. A dropped beat counts as no command for the engine's place, so that younger
+  // commands of other engines still wait behind its next turn.
+  localparam bit DROP_PATHS = ((16 + ENGINES - 1) / ENGINES) < 3;
+
+  if (DROP_PATHS) begin : g_drop_paths
+    logic [1:0] drop_q [ENGINES];
+
+    always_comb begin
+      for (int e = 0; e < ENGINES; e++) begin
+        discard[e] = (drop_q[e] != 2'd0) && (command_kind[e] == KIND_PATH);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (rst) begin
+          drop_q[e] <= 2'd0;
+        end else if (command_valid[e] && !held_q[e]) begin
+          if (command_kind[e] == KIND_CREATE) begin
+            drop_q[e] <= command_data[e][242] ? 2'd0 : 2'd2;
+          end else if (discard[e]) begin
+            drop_q[e] <= drop_q[e] - 2'd1;
+          end
+        end
+      end
+    end
+
+    assign lock_start = held_data[taken_index][242];
+  end else begin : g_keep_paths
+    assign discard = '0;
+    assign lock_start = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -84,7 +122,7 @@ module pairing_arbiter #(
   // after a take.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      place[e] = order_wait[e] && !command_valid[e] && !held_q[e];
+      place[e] = order_wait[e] && (!command_valid[e] || discard[e]) && !held_q[e];
       enter[e] = arrive[e] || place[e];
       enter_stamp[e] = arrive[e] ? command_stamp[e] : order_wait_stamp[e];
     end
@@ -304,7 +342,7 @@ module pairing_arbiter #(
       lock_last_q <= 1'b0;
     end else if (|take) begin
       if (taken_kind == KIND_CREATE) begin
-        lock_q <= 1'b1;
+        lock_q <= lock_start;
         lock_engine_q <= taken_index;
         lock_last_q <= 1'b0;
       end else if (taken_kind == KIND_PATH && lock_q) begin

@@ -111,6 +111,7 @@ package smb_model_pkg;
     bit moved = 0;
     bit kept = 0;
     int freed_allocation = 0;
+    bit may_be_missing = 0;
   endclass
 
   // Path-table set of a FileId: the XOR of its 16 bytes
@@ -149,6 +150,7 @@ package smb_model_pkg;
     int unsigned generation = 0;
     path_slot open_create;
     longint element_cycle = 0;
+    bit create_close = 0;
     bit holds_slot = 0;
     bit holds_store = 0;
     bit store_refused = 0;
@@ -191,6 +193,11 @@ package smb_model_pkg;
     // Upper bound on the generation steps of each path-table set since the last table sweep
     int set_steps[256];
     int create_requests = 0;
+
+    // Where the header spacing is two cycles, a CREATE request that starts less than 8 cycles after
+    // the previous one at the port may go on without a parked slot
+    localparam int CREATE_SPACING = 8;
+    longint last_create_cycle = -1000;
 
     smb_record expected[FLOWS][$];
     smb_record received[FLOWS][$];
@@ -522,6 +529,16 @@ package smb_model_pkg;
         state.element_length = next_command != 0 ? next_command : state.element_available;
         state.command = int'(field(state, 12, 2));
 
+        // Measure the gap to the previous CREATE request at the port
+        // A cut request is decoded only when its rest arrives, so the gap is taken from the header.
+        // A header resumed from a store comes in after later starts, and its start is not kept.
+        state.create_close = 0;
+        if (state.command == COMMAND_CREATE && !is_response(state)) begin
+          state.create_close = (16 + slots / 4 - 1) / (slots / 4) < 3
+                               && state.element_cycle - last_create_cycle < CREATE_SPACING;
+          if (state.element_cycle > last_create_cycle) last_create_cycle = state.element_cycle;
+        end
+
         // Take a slot once NextCommand is in
         release_store(state);
         if (state.element_length >= 64 && is_decoded(state.command) && !state.dropped) take_slot(flow, state);
@@ -615,6 +632,7 @@ package smb_model_pkg;
         for (int i = 0; i < 48; i += 2) if (slot.path[i] != 0 || slot.path[i + 1] != 0) slot.path_length = i + 2;
         allocate_slot();
         create_requests++;
+        slot.may_be_missing = state.create_close;
         state.open_create = slot;
         entry.slot = slot;
       end else begin
@@ -699,12 +717,14 @@ package smb_model_pkg;
       record.interim = entry.interim;
       record.named_file_id = entry.named_file_id;
       record.start_cycle = state.element_cycle;
-      record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot);
+      record.allow_degrade = resident_peak > 2 || slot_may_be_lost(entry.slot)
+                             || (entry.slot != null && entry.slot.may_be_missing);
 
       // A parked slot is never free, so nothing can take it before the CREATE response
-      record.parked_path = entry.slot != null && entry.slot.has_path && !entry.slot.moved && entry.slot.alive;
+      record.parked_path = entry.slot != null && entry.slot.has_path && !entry.slot.moved && entry.slot.alive
+                           && !entry.slot.may_be_missing;
       if (strict_parked && record.parked_path) record.allow_degrade = 0;
-      record.may_lack_slot = entry.may_lack_slot;
+      record.may_lack_slot = entry.may_lack_slot || (entry.slot != null && entry.slot.may_be_missing);
       if (entry.command_code >= 2) begin
         record.length = entry.length;
         record.offset = entry.offset;
@@ -758,6 +778,7 @@ package smb_model_pkg;
       copy.has_file_id = 1;
       copy.file_id = slot.file_id;
       copy.moved = 1;
+      copy.may_be_missing = slot.may_be_missing;
       if (known.exists(copy.file_id)) free_slot(known[copy.file_id]);
       set_steps[path_set(copy.file_id)]++;
       allocate_slot();
