@@ -3229,6 +3229,20 @@ module smb_extractor_tb;
     end
   endtask
 
+  // Both beats of a collected record, or a failure that names it
+  function automatic bit collected(bit [63:0] message_id, string what,
+                                   output bit [255:0] first_beat, output bit [255:0] second_beat);
+    first_beat = '0;
+    second_beat = '0;
+    if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
+      fail($sformatf("%s gave no record", what));
+      return 0;
+    end
+    first_beat = collected_first[message_id];
+    second_beat = collected_second[message_id];
+    return 1;
+  endfunction
+
   // A flow ID reused by 16 more connections with the first one's READ left open
   task automatic flow_generation_wrap(int connection);
     int client = 2 * connection;
@@ -3539,12 +3553,7 @@ module smb_extractor_tb;
     join
     foreach (sets[s]) begin
       message_id = first_id + 64'((first_round - 1) * sets.size() + s);
-      if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
-        fail($sformatf("set %0d: the last READ of the first round gave no record", sets[s]));
-        continue;
-      end
-      first_beat = collected_first[message_id];
-      second_beat = collected_second[message_id];
+      if (!collected(message_id, $sformatf("set %0d: the last READ of the first round", sets[s]), first_beat, second_beat)) continue;
       if (first_beat[252] || first_beat[251] || second_beat[247:120] != '0)
         fail($sformatf("set %0d: the last READ of the first round has Path valid %0d, Path lost %0d and FileId %h with both ways held, expected 0, 0 and 0",
                        sets[s], first_beat[252], first_beat[251], second_beat[247:120]));
@@ -3582,12 +3591,7 @@ module smb_extractor_tb;
       slotted = 0;
       for (int k = 0; k < second_round; k++) begin
         message_id = second_id + 64'(k * sets.size() + s);
-        if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
-          fail($sformatf("set %0d: READ %0d of the second round gave no record", sets[s], k));
-          continue;
-        end
-        first_beat = collected_first[message_id];
-        second_beat = collected_second[message_id];
+        if (!collected(message_id, $sformatf("set %0d: READ %0d of the second round", sets[s], k), first_beat, second_beat)) continue;
         had_slot = first_beat[251] || second_beat[247:120] == file_ids[message_id];
         if (!had_slot && (first_beat[252] || second_beat[247:120] != '0))
           fail($sformatf("set %0d: READ %0d of the second round has Path valid %0d and FileId %h without a slot",
@@ -3687,6 +3691,27 @@ module smb_extractor_tb;
     end
   endtask
 
+  // The request of one order case, a CREATE of the named file or a READ at an offset of the gap, and its
+  // failed or plain response
+  function automatic void order_exchange(bit create, bit [63:0] id, string name, int gap,
+                                         output byte_queue data, output byte_queue answer);
+    if (create) begin
+      data = single(create_request(id, name));
+      answer = single(create_response(id, '0, STATUS_NOT_FOUND, 124));
+    end else begin
+      data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
+      answer = single(simple_response(COMMAND_READ, id, 124));
+    end
+  endfunction
+
+  // Wait for an order case's record, count the case and whether it missed, and leave 8 idle cycles
+  task automatic count_case(string what, int errors_before, inout int missed, inout int cases);
+    expect_case_record(what);
+    if (errors != errors_before) missed++;
+    cases++;
+    core_cycles(8);
+  endtask
+
   // A READ request whose last 1 to 8 bytes come 0 to 50 idle cycles after the rest, then its response
   task automatic cut_turn_stale(int connection);
     int client = 2 * connection;
@@ -3755,23 +3780,14 @@ module smb_extractor_tb;
               between.delete();
               for (int i = 0; i < 6; i++) append(between, single(simple_response(COMMAND_READ, other_id + 64'(i), 124)));
             end
-            if (create) begin
-              data = single(create_request(id, $sformatf("order\\cut_%0d.txt", gap)));
-              answer = single(create_response(id, '0, STATUS_NOT_FOUND, 124));
-            end else begin
-              data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
-              answer = single(simple_response(COMMAND_READ, id, 124));
-            end
+            order_exchange(create, id, $sformatf("order\\cut_%0d.txt", gap), gap, data, answer);
             send_cut(client, data, 80);
             if (traffic) send_bytes(2 * other + 1, between);
             for (int i = 80; i < data.size(); i++) tail.push_back(data[i]);
             send_bytes(client, tail, 0, 0, rest_gaps[r]);
             send_bytes(client + 1, answer, 0, 0, gap);
-            expect_case_record($sformatf("%s rest after %0d idle cycles, response %0d cycles later%s", command_name,
-                                         rest_gaps[r], gap, between_parts));
-            if (errors != errors_before) missed++;
-            cases++;
-            core_cycles(8);
+            count_case($sformatf("%s rest after %0d idle cycles, response %0d cycles later%s", command_name,
+                                 rest_gaps[r], gap, between_parts), errors_before, missed, cases);
           end
         end
       end
@@ -3803,24 +3819,15 @@ module smb_extractor_tb;
           byte_queue data;
           byte_queue answer;
           int errors_before = errors;
-          if (create) begin
-            data = single(create_request(id, $sformatf("order\\paused_%0d.txt", gap)));
-            answer = single(create_response(id, '0, STATUS_NOT_FOUND, 124));
-          end else begin
-            data = single(read_request(id, random_file_id(), 4096, 64'(gap) << 12));
-            answer = single(simple_response(COMMAND_READ, id, 124));
-          end
+          order_exchange(create, id, $sformatf("order\\paused_%0d.txt", gap), gap, data, answer);
 
           // Pause the segment after its first beat, which the idle driver takes first
           wait_sent();
           u_driver.beat_gap = pauses[p];
           send_bytes(client, data);
           send_bytes(client + 1, answer, 0, 0, gap);
-          expect_case_record($sformatf("%s paused for %0d cycles, response %0d cycles after its end", command_name,
-                                       pauses[p], gap));
-          if (errors != errors_before) missed++;
-          cases++;
-          core_cycles(8);
+          count_case($sformatf("%s paused for %0d cycles, response %0d cycles after its end", command_name,
+                               pauses[p], gap), errors_before, missed, cases);
         end
       end
     end
@@ -3924,12 +3931,7 @@ module smb_extractor_tb;
     // Check that every record carries its own FileId
     for (int k = 0; k < exchanges; k++) begin
       message_id = first_id + 64'(k);
-      if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
-        fail($sformatf("held slot FileIds: READ %0d (MessageId 0x%0h) gave no record", k, message_id));
-        continue;
-      end
-      first_beat = collected_first[message_id];
-      second_beat = collected_second[message_id];
+      if (!collected(message_id, $sformatf("held slot FileIds: READ %0d (MessageId 0x%0h)", k, message_id), first_beat, second_beat)) continue;
       if (second_beat[247:120] != file_ids[k] || first_beat[251]) begin
         if (wrong < 4)
           fail($sformatf("held slot FileIds: READ %0d (MessageId 0x%0h) has FileId %h and Path lost %0d, expected %h and 0",
@@ -4238,12 +4240,7 @@ module smb_extractor_tb;
     // Check that each reports its path as lost
     for (int k = 1; k < reads; k++) begin
       message_id = first_id + 64'(k);
-      if (!collected_first.exists(message_id) || !collected_second.exists(message_id)) begin
-        fail($sformatf("compound shared slot: READ %0d (MessageId 0x%0h) gave no record", k, message_id));
-        continue;
-      end
-      first_beat = collected_first[message_id];
-      second_beat = collected_second[message_id];
+      if (!collected(message_id, $sformatf("compound shared slot: READ %0d (MessageId 0x%0h)", k, message_id), first_beat, second_beat)) continue;
       if (first_beat[252] || !first_beat[251] || second_beat[247:120] != '0)
         fail($sformatf("compound shared slot: READ %0d has Path valid %0d, Path lost %0d and FileId %h after its slot was taken again, expected 0, 1 and 0",
                        k, first_beat[252], first_beat[251], second_beat[247:120]));
