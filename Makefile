@@ -42,9 +42,11 @@ layout = $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 all: finish gds
 
 # Content stamps: a stage runs again only when the bytes of its inputs change
+# Built inputs are named relative to the build folder, so that a clone elsewhere that links the same
+# folder finds its stages done.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS) $(LOGS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's#  $(OUT)/#  build/$(DESIGN)/#' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
