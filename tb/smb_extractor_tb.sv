@@ -2368,14 +2368,15 @@ module smb_extractor_tb;
     end
   endfunction
 
-  // Queue one segment after the one before, at the segment bound and the header spacing
+  // Queue one segment after the one before, at the segment bound and the header spacing. A
+  // keepalive's header counts against the spacing like an element's.
   function automatic void pace_segment(segment s, inout longint line_time, inout longint free_at,
                                        inout longint last_header);
     header_finder finder = finders[s.flow];
     longint start;
     if (s.start_flag) finder.restart();
     foreach (s.data[j]) begin
-      if (finder.take(s.data[j]) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
+      if (finder.take(s.data[j], 1) && !s.has_header(j / 64)) s.header_beats.push_back(j / 64);
     end
 
     line_time += SEGMENT_PERIOD_HUNDREDTHS;
@@ -2392,9 +2393,10 @@ module smb_extractor_tb;
 
   // Segments of one size at the port's segment bound, from two flows of requests and two of
   // responses in all four context banks, or from two flows of responses in one bank. In four banks
-  // each flow opens with a keepalive a quarter message longer than the flow before, so that element
-  // starts are spread out. In one bank both flows start their elements together, and their cut
-  // headers take both header stores.
+  // each flow after the first opens with a keepalive a quarter message longer than the flow before,
+  // so that element starts are spread out. The keepalive is at least a message long, so that its
+  // header keeps the header spacing from the flow's first element. In one bank both flows start
+  // their elements together, and their cut headers take both header stores.
   task automatic segment_rate_case(int size, bit one_bank, int connection, bit [63:0] first_id);
     int message_bytes = (size == 0 || size > 64) ? 64 * header_spacing : (size > 6 ? 192 : 128);
     int count = size == 0 ? 40 : (size == 1 ? 1 : (size <= 6 ? 2 : 6));
@@ -2415,7 +2417,7 @@ module smb_extractor_tb;
       int pair = one_bank ? connection + 2 * k : connection + k;
       bit [63:0] id = first_id + 64'(64 * k);
       byte_queue data;
-      if (!one_bank && k > 0) data = keepalive((k * message_bytes / 4) & ~7);
+      if (!one_bank && k > 0) data = keepalive(message_bytes + ((k * message_bytes / 4) & ~7));
       if (one_bank || k >= 2) begin
         send_stream(2 * pair, mixed_stream(0, id, count, message_bytes));
         append(data, mixed_stream(1, id, count, message_bytes));

@@ -281,11 +281,13 @@ package smb_message_pkg;
       count = 0;
     endfunction
 
-    // Take one byte; returns 1 when it is the first byte of an element
-    function bit take(byte unsigned value);
+    // Take one byte; returns 1 when it is the first byte of an element, and with other_types
+    // also when it starts the NetBIOS header of a message of another type
+    function bit take(byte unsigned value, bit other_types = 0);
       bit start = 0;
       case (state)
         0: begin
+          start = other_types && count == 0 && value != 8'h00;
           netbios[count] = value;
           count++;
           if (count == 4) begin
