@@ -68,43 +68,67 @@ still spread a quarter message apart.
 Results
 -------
 
-Cycles with ``s_axis_tready`` low at ten engines:
+Cycles with ``s_axis_tready`` low in ``+test=bursts``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run of ``+test=bursts``
-     - 0bd5294
-     - After
+   * - Run
+     - 10 engines, 0bd5294
+     - 10 engines, after
+     - 8 engines, 0bd5294
+     - 8 engines, after
    * - 65-byte segments in four context banks
+     - 1
+     - 0
      - 1
      - 0
    * - 128, 191, 255, 256, 320 and 383-byte segments in four context banks
      - 3, 4, 5, 5, 4 and 4
      - 0 each
+     - 3, 4, 5, 5, 4 and 4
+     - 0 each
    * - Segments of random size in four context banks
+     - 4
+     - 0
      - 4
      - 0
    * - Segments of random size in one context bank
      - 2
      - 2
+     - 2
+     - 2
+   * - ``header_spacing``, 259 to 329 bytes
+     - 0
+     - 0
+     - 14
+     - 14
    * - ``header_spacing``, 330 to 400 bytes
      - 3
      - 3
+     - 17
+     - 17
+   * - ``header_spacing``, 500-byte segments
+     - 0
+     - 0
+     - 8
+     - 8
    * - Errors of the run
      - 10
      - 2
+     - 12
+     - 4
 
-The burst of one segment a cycle from eight flows, which runs above the segment rate and does not fail on
-a stall, stalled 338 cycles before and after. The other measured runs of ``+test=bursts`` had no stall before
-or after, and no run needed extra idle cycles from the driver. After the change the ten-engine build also passed ``+test=bursts
+The burst of one segment a cycle from eight flows, which runs above the segment rate and does not fail on a
+stall, stalled 338 cycles in every build. No other run of ``+test=bursts`` stalled, and no run needed extra
+idle cycles from the driver. After the change the ten-engine build also passed ``+test=bursts
 +case=header_spacing``, ``+test=compound``, ``+test=paths``, ``+test=workload +seed=1`` and ``+test=corners``.
-At eight engines ``+case=header_spacing`` still stalls 12 cycles in 259 to 329 bytes and 15 in 330 to 400
-bytes, as on 0bd5294. The whole bursts run at eight engines, which was not run on 0bd5294, passes every
-segment-rate run in four context banks and stalls 2 cycles in the run of random size in one context bank,
-14 and 17 cycles in those two sweeps and 8 in the 500-byte segments of ``header_spacing`` (4 errors). The
-500-byte stall is not seen when the case runs alone and was not traced. The sign-off bench passed at three engines, where the four-bank runs of more than 64 bytes now
-open three flows with keepalives of 480, 576 and 672 bytes::
+At eight engines ``+case=header_spacing`` alone still stalls 12 cycles in 259 to 329 bytes and 15 in 330 to
+400 bytes, as on 0bd5294. The 500-byte stall appears only in the whole run and was not traced.
+
+The three-engine synthesis gives the netlist of 0bd5294 byte for byte (SHA-256 aa87b341). The sign-off bench
+passed at three engines, where the four-bank runs of more than 64 bytes now open three flows with keepalives
+of 480, 576 and 672 bytes::
 
    PASS  design       14 of 14 items passed, 8 s
    PASS  bench        16 of 16 items passed, 571 s
