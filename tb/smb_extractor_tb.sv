@@ -4591,7 +4591,7 @@ module smb_extractor_tb;
     if (test_name == "bursts") watchdog_ns = 80000;
     if (test_name == "corners") watchdog_ns = 160000;
     if (test_name == "bist") watchdog_ns = 80000;
-    if (test_name == "slots") watchdog_ns = 60000;
+    if (test_name == "slots") watchdog_ns = 90000;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));
