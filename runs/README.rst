@@ -483,6 +483,15 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 160,355
+   * - `fourteenth_pass <fourteenth_pass.rst>`_, the flow again from the floorplan (routed database byte-identical), whole sign-off run of 288a1a5
+     - sign-off
+     - +17.9 (sign-off)
+     - 0
+     - 6.6 (sign-off)
+     - 3
+     - 0
+     -
+     - 160,355
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
