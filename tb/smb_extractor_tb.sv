@@ -3461,6 +3461,81 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
+  // Restarts of one connection beside others of the same connection[5:0], and steps into a half
+  // on nine connections within two scrub passes. None of the responses can meet a request of an
+  // earlier connection, so all five must pair, and the port must not stall.
+  localparam int RESTARTED_CONNECTIONS = 9;
+
+  // Restart a connection, each time a flow_end marker on both flows and then a flow_start marker
+  function automatic void restart_connection(int connection, int count);
+    for (int k = 0; k < count; k++) begin
+      send_markers(connection, 0, 1);
+      send_markers(connection, 1, 0);
+    end
+  endfunction
+
+  // Answer a READ request after 120 idle cycles
+  task automatic read_pair(int connection, bit [63:0] message_id);
+    send_bytes(2 * connection, single(read_request(message_id, random_file_id(), 4096, 0, 124)));
+    wait_sent();
+    core_cycles(120);
+    send_bytes(2 * connection + 1, single(simple_response(COMMAND_READ, message_id, 124)));
+    wait_sent();
+  endtask
+
+  task automatic restart_groups();
+    logic [31:0] unpaired;
+
+    note("restart groups: core reset, a READ open on connection 24, 64 restarts of connection 88");
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    ready_low_cycles = 0;
+    ready_watch = 1;
+
+    // Open a READ on connection 24, restart connection 88 of the same group, then answer it
+    send_markers(24, 1, 0);
+    send_markers(88, 1, 0);
+    send_bytes(48, single(read_request(64'h10, random_file_id(), 4096, 0, 124)));
+    wait_sent();
+    core_cycles(120);
+    restart_connection(88, 64);
+    wait_sent();
+    core_cycles(50);
+    send_bytes(49, single(simple_response(COMMAND_READ, 64'h10, 124)));
+    wait_sent();
+
+    // Pair a READ on the restarted connection and on a new one of the group
+    read_pair(88, 64'h11);
+    send_markers(152, 1, 0);
+    read_pair(152, 64'h12);
+    settle();
+
+    note($sformatf("restart groups: 45,000 idle cycles, a READ open on connection 16, connections 200 to %0d restarted 32 times",
+                   200 + RESTARTED_CONNECTIONS - 1));
+    core_cycles(45000);
+    send_markers(16, 1, 0);
+    send_bytes(32, single(read_request(64'h20, random_file_id(), 4096, 0, 124)));
+    wait_sent();
+    for (int k = 0; k < RESTARTED_CONNECTIONS; k++) begin
+      send_markers(200 + k, 1, 0);
+      restart_connection(200 + k, 32);
+    end
+    wait_sent();
+    send_bytes(33, single(simple_response(COMMAND_READ, 64'h20, 124)));
+    wait_sent();
+    read_pair(200 + RESTARTED_CONNECTIONS - 1, 64'h21);
+    settle();
+    ready_watch = 0;
+
+    if (ready_low_cycles > 0) fail($sformatf("restart groups: s_axis_tready fell in %0d cycles", ready_low_cycles));
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the restarts");
+    model.check_drained();
+    check_counters();
+  endtask
+
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
   // generation back to the one that the pending entry holds
   task automatic path_generation_wrap(int connection);
@@ -4347,6 +4422,7 @@ module smb_extractor_tb;
     if (only == "" || only == "empty_segment_resume") empty_segment_resume(490);
     if (only == "" || only == "ninth_blocked") ninth_blocked(226);
     if (only == "" || only == "eight_listed") eight_listed(218);
+    if (only == "" || only == "restart_groups") restart_groups();
     check_counters();
   endtask
 
