@@ -218,18 +218,18 @@ The path is the first ``min(NameLength, 48)`` bytes of the UTF-16LE name, less a
 Pairing
 -------
 
-A request is entered into the pending table under the key (connection, generation, MessageId). The generation is a 6-bit count of the flow's ``flow_start`` segments, kept in the framing state, so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
+A request is entered into the pending table under the key (connection, generation, epoch, MessageId). The generation is a 6-bit count of the flow's ``flow_start`` segments, kept in the framing state, and the epoch counts the connection's steps into a half of the generation's range (below), so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
 
 Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so a CREATE request finds a parked slot whenever the table has a free one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that finds no parked slot by then, and at least 7 cycles after it reached the dispatcher, goes on without a slot, so that its records have Path valid 0. At 3 to 7 engines every CREATE request waits in this way. At 8 to 10 engines, where headers can start every two cycles, only a CREATE request that starts 8 or more cycles after the previous CREATE request at the port waits, on whatever flow the two arrive, counted between the cycles of the beats in which their SMB2 headers start. A closer CREATE request takes a parked slot when one is there. When none is, it waits only while the block keeps up with the port, and otherwise goes on without a slot. From the eighth CREATE request in a row that starts less than 8 cycles after the one before, the requests take no slot at all. The records of a request without a slot, and those of its related requests, have Path valid 0. A run of CREATE requests at the header spacing therefore never holds ``s_axis_tready`` low. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued, and it issues from the next cycle on, in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 18,432 cycles (9 a scrub) while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 
-* It closes the entry when the generation of its connection has stepped into the other half of the range (0 to 31 or 32 to 63) from the entry's flow generation within the last two passes, or when its connection is blocked (below). A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
+* It closes the entry when its epoch is no longer live, or when its connection is barred (below). A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
 * It marks the path of the entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again.
 
-A ``flow_start`` always steps its flow's generation and never waits. Pairing lists the connections whose generation stepped into a half within the last two passes, 8 connections at most. The first flow of a connection to step into a half lists the connection, and the step of its second flow into the same half starts the two passes again. A step into the other half while the connection is listed, or a step of a ninth connection, blocks the connection instead, until two scrub passes have ended. The whole pass that follows the refusal closes every entry of the connection, and its requests are entered closed while the block lasts, so it holds no open entry when the block ends and its generation may then take any value. A generation therefore comes back to a half that it left only after a whole pass has closed the entries of that half, or after a block has closed them all.
+A ``flow_start`` always steps its flow's generation and never waits. Pairing keeps a 2-bit epoch for each connection. When a ``flow_start`` steps the generation of either flow of a connection into the half of the range (0 to 31 or 32 to 63) that the connection has not yet entered, the epoch counts up, and the step of the other flow into the same half leaves it. Two epochs are live at a time: the connection's epoch for generations of the half that it stepped into last, and the one before it for the other half, so requests and responses of the old connection that arrive after the first flow's step still pair. A request's entry holds the live epoch of its generation's half, and a response pairs only with an entry of the live epoch of its own. An epoch that is no longer live comes round again only after two more steps into a half, 64 connections on one flow ID, and the scrub closes its entries within the pass after the one in which it stopped being live.
 
-While a connection is blocked, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``. A request that was entered during the block never pairs, also after the block has ended. Connections are blocked in 64 groups by ``flow[6:1]``, so a block applies to every connection of the group, including the requests that they left open before it. Only 32 connections on one flow ID, or steps into a half on 9 connections, within two passes cause a block. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
+A step into a half is close to the one before it when it comes before the end of the pass that follows the one in which the earlier step came. The third of three steps into a half in a row that are each close to the one before could bring back an epoch whose entries are still open, so it bars the connection instead. While a connection is barred, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``, its requests are entered closed and the scrub closes its open entries. A request that was entered during the bar never pairs, also after the bar has ended. The bar ends when a whole pass has followed the connection's last step into a half, so the connection then holds no open entry. Only the connection that stepped is barred, never another one, and only after 64 ``flow_start`` segments on one flow ID within at most four passes. Restarts cost no other connection a record, and a step never lowers ``s_axis_tready``. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
 A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A way is held only after it has been replaced 8 times within two scrub passes, each time while a pending entry still named the FileId that it replaced. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
@@ -569,7 +569,7 @@ Where requests meet
    * - A slot taken again while named
      - The record reports the path as lost, also after the slot's generation comes round
    * - A flow ID that starts connections faster than its generation may come round
-     - No stall. The connection's group is blocked for two scrub passes, and its responses do not pair (section Pairing)
+     - No stall. After three steps into a half in a row, each close to the one before, that connection alone is barred until a whole scrub pass has followed its last step, and its responses do not pair (section Pairing)
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow

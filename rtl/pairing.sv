@@ -61,8 +61,7 @@ module pairing #(
 );
 
   localparam int TAGS = 4 * ENGINES;
-  localparam int CROSSINGS = 8;
-  localparam int BLOCK_GROUPS = 64;
+  localparam int CONNECTIONS = 512;
 
   // A related CLOSE can queue at most one free for itself and one for each
   // lookup behind it in stages A to C, because no lookup issues while frees wait.
@@ -100,6 +99,7 @@ module pairing #(
   localparam int ENTRY_INTERIM = 92;
   localparam int ENTRY_LOST = 91;
   localparam int ENTRY_CLOSED = 90;
+  localparam int ENTRY_EPOCH = 87;
   localparam int ENTRY_HAS_SLOT = 13;
 
   localparam logic [1:0] NAMED_NONE = 2'd0;
@@ -212,22 +212,22 @@ module pairing #(
   logic               scrub_done;
   logic               scrub_last;
   logic               scrub_pass_end;
-  logic               step_listed;
-  logic               step_same;
-  logic               step_full;
-  logic               step_refused;
-  logic [BLOCK_GROUPS-1:0] blocked_current_q;
-  logic [BLOCK_GROUPS-1:0] blocked_previous_q;
-  logic [BLOCK_GROUPS-1:0] blocked;
-  logic               a_blocked;
-  logic [5:0]         c_group;
-  logic               c_blocked;
-  logic               c_blocked_q;
-  logic               crossing_valid_q [CROSSINGS];
-  logic               crossing_aged_q [CROSSINGS];
-  logic [8:0]         crossing_connection_q [CROSSINGS];
-  logic               crossing_half_q [CROSSINGS];
-  logic               entry_crossed;
+  logic [1:0]         epoch_q [CONNECTIONS];
+  logic               crossed_current_q [CONNECTIONS];
+  logic               crossed_previous_q [CONNECTIONS];
+  logic               crossed_close_q [CONNECTIONS];
+  logic               barred_q [CONNECTIONS];
+  logic [1:0]         a_epoch;
+  logic               a_epoch_bit;
+  logic               a_barred;
+  logic               b_epoch_bit_q;
+  logic               b_barred_q;
+  logic               c_epoch_bit_q;
+  logic               c_barred_q;
+  logic [8:0]         c_entry_connection;
+  logic [1:0]         c_entry_epoch;
+  logic               c_entry_live;
+  logic               c_entry_barred;
   logic [8:0]         scrub_slot;
   logic               engine_slot;
   logic               engine_issue;
@@ -277,7 +277,8 @@ module pairing #(
   logic [3:0]   b_slot_generation_q;
   logic [34:0]  b_key_q;
   logic [34:0]  b_way_key_q [8];
-  logic         b_way_blocked_q [8];
+  logic         b_way_epoch_bit_q [8];
+  logic         b_way_barred_q [8];
   logic         b_interim_q;
 
   logic [2:0]   way_rank [8];
@@ -657,73 +658,42 @@ module pairing #(
     end
   end
 
-  // Find the connection of a step on the list
-  always_comb begin
-    step_listed = 1'b0;
-    step_same = 1'b0;
-    step_full = 1'b1;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (crossing_valid_q[i] && (crossing_connection_q[i] == step_connection)) begin
-        step_listed = 1'b1;
-        step_same = crossing_half_q[i] == step_half;
-      end
-      if (!crossing_valid_q[i]) begin
-        step_full = 1'b0;
-      end
-    end
-  end
-
-  // Refuse a step into the other half while the connection is listed, or a new one while the list is full
-  assign step_refused = step_valid && (step_listed ? !step_same : step_full);
-
-  // List the connections whose generation stepped into a half within the last two passes
-  // The second flow of a connection steps into the same half and restarts the entry's two
-  // passes, because requests of its old connection can still enter the table until then. A step
-  // that arrives with a pass end counts it, since the next pass begins after the step.
+  // Keep an epoch for each connection that counts its steps into a half
+  // A request's entry holds bit 1 of the epoch that was live for its generation's half, so a
+  // flow ID reused 64 times meets its old entries only if the epoch has come round as well.
+  // The entries of an epoch that is no longer live are closed by the scrub within the pass
+  // after the one in which it stopped being live. A step into a half within that time of the
+  // step before, when that step came as soon after its own predecessor, could bring back an
+  // epoch whose entries are still open, so it bars the connection instead until a whole pass
+  // has followed its last step.
   always_ff @(posedge clk) begin
-    logic placed;
-    placed = 1'b0;
-    for (int i = 0; i < CROSSINGS; i++) begin
+    for (int connection = 0; connection < CONNECTIONS; connection++) begin
+      logic crossing;
+      logic recent;
+      crossing = step_valid && (step_connection == 9'(connection)) && (epoch_q[connection][0] != step_half);
+      recent = crossed_current_q[connection] || crossed_previous_q[connection];
       if (rst || sweep) begin
-        crossing_valid_q[i] <= 1'b0;
-        crossing_aged_q[i] <= 1'b0;
-      end else if (crossing_valid_q[i]) begin
-        if (step_valid && (crossing_connection_q[i] == step_connection) && (crossing_half_q[i] == step_half)) begin
-          crossing_aged_q[i] <= scrub_pass_end;
-        end else if (scrub_pass_end) begin
-          crossing_valid_q[i] <= !crossing_aged_q[i];
-          crossing_aged_q[i] <= 1'b1;
+        epoch_q[connection] <= 2'd0;
+        crossed_current_q[connection] <= 1'b0;
+        crossed_previous_q[connection] <= 1'b0;
+        crossed_close_q[connection] <= 1'b0;
+        barred_q[connection] <= 1'b0;
+      end else if (crossing) begin
+        epoch_q[connection] <= epoch_q[connection] + 2'd1;
+        crossed_current_q[connection] <= 1'b1;
+        if (scrub_pass_end) crossed_previous_q[connection] <= crossed_current_q[connection];
+        crossed_close_q[connection] <= recent;
+        barred_q[connection] <= recent && (crossed_close_q[connection] || barred_q[connection]);
+      end else if (scrub_pass_end) begin
+        crossed_current_q[connection] <= 1'b0;
+        crossed_previous_q[connection] <= crossed_current_q[connection];
+        if (!crossed_current_q[connection]) begin
+          crossed_close_q[connection] <= 1'b0;
+          barred_q[connection] <= 1'b0;
         end
-      end else if (step_valid && !step_listed && !placed) begin
-        crossing_valid_q[i] <= 1'b1;
-        crossing_aged_q[i] <= scrub_pass_end;
-        crossing_connection_q[i] <= step_connection;
-        crossing_half_q[i] <= step_half;
-        placed = 1'b1;
       end
     end
   end
-
-  // Block the connections of refused steps for two passes, in groups by connection[5:0]
-  // A blocked connection never pairs, its requests enter the table closed and the scrub closes
-  // its older entries, so it holds no open entry when the block ends and its generation may be
-  // anything. A group that is refused again in the pass that clears it stays blocked.
-  always_ff @(posedge clk) begin
-    logic [BLOCK_GROUPS-1:0] refused;
-    refused = '0;
-    refused[step_connection[5:0]] = step_refused;
-    if (rst || sweep) begin
-      blocked_current_q <= '0;
-      blocked_previous_q <= '0;
-    end else if (scrub_pass_end) begin
-      blocked_current_q <= refused;
-      blocked_previous_q <= blocked_current_q | refused;
-    end else begin
-      blocked_current_q <= blocked_current_q | refused;
-    end
-  end
-
-  assign blocked = blocked_current_q | blocked_previous_q;
 
   clock_gate u_move_gate (
     .clk         (clk),
@@ -946,30 +916,41 @@ module pairing #(
     b_interim_q <= a_interim && (a_op_q == OP_LOOKUP);
   end
 
-  // Look up the block of the key's connection
-  assign a_blocked = blocked[a_key[30:25]];
+  // Find the live epoch of the key's generation half
+  assign a_epoch = epoch_q[a_key[33:25]];
+  assign a_epoch_bit = (a_epoch[0] == a_key[1]) ? a_epoch[1] : (a_epoch[1] ^ a_key[1]);
+  assign a_barred = barred_q[a_key[33:25]];
+
+  always_ff @(posedge stage_b_clk) begin
+    b_epoch_bit_q <= a_epoch_bit;
+    b_barred_q <= a_barred;
+  end
 
   // Copy the key for each way
   // Each copy is placed beside the read register of its way, which keeps the
   // key's wire out of the compare cycle.
   for (genvar way = 0; way < 8; way++) begin : g_key
     logic [34:0] way_key_q;
-    logic        way_blocked_q;
+    logic        way_epoch_bit_q;
+    logic        way_barred_q;
 
     always_ff @(posedge stage_b_clk) begin
       way_key_q <= a_key;
-      way_blocked_q <= a_blocked;
+      way_epoch_bit_q <= a_epoch_bit;
+      way_barred_q <= a_barred;
     end
 
     assign b_way_key_q[way] = way_key_q;
-    assign b_way_blocked_q[way] = way_blocked_q;
+    assign b_way_epoch_bit_q[way] = way_epoch_bit_q;
+    assign b_way_barred_q[way] = way_barred_q;
   end
 
   // Compare the eight ways
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       entry_match[way] = ({pending_rd_data[way][127:95], pending_rd_data[way][89:88]} == b_way_key_q[way])
-                         && !pending_rd_data[way][ENTRY_CLOSED] && !b_way_blocked_q[way];
+                         && (pending_rd_data[way][ENTRY_EPOCH] == b_way_epoch_bit_q[way])
+                         && !pending_rd_data[way][ENTRY_CLOSED] && !b_way_barred_q[way];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
   end
@@ -1131,6 +1112,8 @@ module pairing #(
     c_slot_generation_q <= b_slot_generation_q;
     c_key_q <= b_key_q;
     c_interim_q <= b_interim_q;
+    c_epoch_bit_q <= b_epoch_bit_q;
+    c_barred_q <= b_barred_q;
     c_rank_q <= b_rank_q;
     c_way_q <= chosen_way;
     c_entry_q <= chosen_entry;
@@ -1147,26 +1130,15 @@ module pairing #(
   // Check that the parked slot is still the one named
   assign parked_ok = c_slot_valid_q && look_parked && (look_generation == c_slot_generation_q);
 
-  // Find a listed step of the entry's connection into the other half
-  always_comb begin
-    entry_crossed = 1'b0;
-    for (int i = 0; i < CROSSINGS; i++) begin
-      if (crossing_valid_q[i] && (crossing_connection_q[i] == c_entry_q[126:118]) && (crossing_half_q[i] != c_entry_q[89])) begin
-        entry_crossed = 1'b1;
-      end
-    end
-  end
-
-  // Look up the block of the scrubbed entry's connection or the entered request's
-  assign c_group = c_is_q[OP_SCRUB] ? c_entry_q[123:118] : c_key_q[30:25];
-  assign c_blocked = blocked[c_group];
-
-  always_ff @(posedge clk) begin
-    c_blocked_q <= c_blocked;
-  end
+  // Check the scrubbed entry's epoch against the live ones of its connection
+  assign c_entry_connection = c_entry_q[126:118];
+  assign c_entry_epoch = epoch_q[c_entry_connection];
+  assign c_entry_live = c_entry_q[ENTRY_EPOCH] == ((c_entry_epoch[0] == c_entry_q[89]) ? c_entry_epoch[1]
+                                                   : (c_entry_epoch[1] ^ c_entry_q[89]));
+  assign c_entry_barred = barred_q[c_entry_connection];
 
   // Mark a scrubbed entry lost once its slot has been taken again, and closed
-  // once its connection's generation has stepped into the other half or its connection is blocked
+  // once its epoch is no longer live or its connection is barred
   // The early look result of the first cycle of stage C is registered, so the
   // pending write of the last cycle starts from a flop. A closed entry keeps
   // its way until it is replaced, so a parked slot that it holds is freed as
@@ -1175,7 +1147,7 @@ module pairing #(
     scrub_stale_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && c_entry_q[ENTRY_HAS_SLOT]
                      && !c_entry_q[ENTRY_LOST] && (look_generation_early != c_entry_q[3:0]);
     scrub_closed_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && !c_entry_q[ENTRY_CLOSED]
-                      && (entry_crossed || c_blocked);
+                      && (!c_entry_live || c_entry_barred);
   end
 
   // Build the pending entry of a request
@@ -1189,7 +1161,8 @@ module pairing #(
       new_slot = {c_dest_way_q, c_path_set_q};
       new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_blocked_q, c_key_q[1:0], 4'd0, 70'd0, new_has_slot, new_slot, new_slot_generation};
+    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_barred_q, c_key_q[1:0], c_epoch_bit_q, 3'd0, 70'd0, new_has_slot, new_slot,
+                 new_slot_generation};
     if (c_is_q[OP_REQUEST]) begin
       new_entry[83:60] = c_data_q[66:43];
       new_entry[59:14] = c_data_q[112:67];

@@ -3420,9 +3420,8 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
-  // Eight connections step into a half within one scrub pass. The list of steps holds eight, so
-  // none of them may be refused. A core reset empties the list first, because the earlier cases
-  // leave their connections on it for two passes.
+  // Eight connections step into a half within one scrub pass, and a READ of the new generation
+  // on each must pair. A core reset clears the connections' steps of the earlier cases first.
   localparam int LISTED_CONNECTIONS = 8;
 
   // Step both flows of each connection from generation 0 to 32
@@ -3534,6 +3533,49 @@ module smb_extractor_tb;
     expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the restarts");
     model.check_drained();
     check_counters();
+  endtask
+
+  // A READ left open while its connection restarts 128 times, so that the epoch comes round to
+  // the READ's as well. The third of the close steps into a half bars the connection, so the
+  // READ's response on the 129th connection must not pair, and once two scrub passes have
+  // followed the last step a new READ exchange pairs again.
+  task automatic bar_round(int connection);
+    int client = 2 * connection;
+    bit [63:0] message_id = 64'h7C5;
+    logic [31:0] unpaired;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("bar round: a READ left open on flow %0d, then 128 more connections", client));
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(read_request(message_id, random_file_id(), 4096, 0, 124)));
+    ripen();
+    ready_low_cycles = 0;
+    ready_watch = 1;
+    restart_connection(connection, 128);
+    wait_sent();
+    ready_watch = 0;
+    if (ready_low_cycles > 0) fail($sformatf("bar round: s_axis_tready fell in %0d cycles", ready_low_cycles));
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+
+    note("bar round: the READ response with the old MessageId on the 129th connection");
+    watch_stop = 0;
+    fork
+      watch_record(client + 1, message_id, 5000, seen, beat);
+      begin
+        send_bytes(client + 1, single(simple_response(COMMAND_READ, message_id, 124)));
+        settle(200);
+        watch_stop = 1;
+      end
+    join
+    if (seen) fail("bar round: the 129th connection's response paired with the first one's request");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the 129th connection's response");
+
+    note("bar round: 40,000 idle cycles, then a READ exchange on the same connection");
+    core_cycles(40000);
+    read_pair(connection, 64'h7C6);
+    settle();
+    model.check_drained();
   endtask
 
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
@@ -4326,9 +4368,9 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
-  // A READ left open on a ninth connection while eight others fill the list of steps. The ninth
-  // connection's step into half 1 must block it, so once its flows have come round to the READ's
-  // generation, the response of its 65th connection must not pair.
+  // A READ left open on a ninth connection while eight others step into half 1. Its 65th
+  // connection comes round to the READ's generation two epochs later, so its response with the
+  // READ's MessageId must not pair.
   task automatic ninth_blocked(int first_connection);
     int ninth = first_connection + LISTED_CONNECTIONS;
     bit [63:0] message_id = 64'h7B1;
@@ -4423,6 +4465,7 @@ module smb_extractor_tb;
     if (only == "" || only == "ninth_blocked") ninth_blocked(226);
     if (only == "" || only == "eight_listed") eight_listed(218);
     if (only == "" || only == "restart_groups") restart_groups();
+    if (only == "bar_round") bar_round(228);
     check_counters();
   endtask
 
