@@ -406,7 +406,7 @@ Pairing keeps, for each of the 512 connections, a 2-bit epoch and four flags in 
 
 A pass end moves each current-pass flag into the previous-pass flag and clears it. Where the current-pass flag was clear, the close and barred flags clear as well, because no recent step is left.
 
-Epoch bit 0 always equals the half that the connection stepped into last, so an entry stores only bit 1, in bit 87. Stage A reads the epoch and barred flag of the key's connection and forms the live epoch of the key's half: the epoch itself when bit 5 of the key's generation equals epoch bit 0, and the epoch less one otherwise. Each way's key copy in stage B carries bit 1 of it and the barred flag, and a way matches only when its entry holds the same bit and the connection is not barred. An entered request is written with that bit, carried through stages B and C, and with its closed bit set when the connection is barred. The first cycle of stage C reads the scrubbed entry's connection, and the scrub closes the entry when its epoch bit differs from the live one of its half or the connection is barred.
+Epoch bit 0 always equals the half that the connection stepped into last, so an entry stores only bit 1, in bit 87. The first cycle of stage A reads the epoch and barred flag of the key's connection into a register, and the second forms the live epoch of the key's half: the epoch itself when bit 5 of the key's generation equals epoch bit 0, and the epoch less one otherwise. Each way's key copy in stage B carries bit 1 of it and the barred flag, and a way matches only when its entry holds the same bit and the connection is not barred. An entered request is written with that bit, carried through stages B and C, and with its closed bit set when the connection is barred. The first cycle of stage C reads the scrubbed entry's connection, and the scrub closes the entry when its epoch bit differs from the live one of its half or the connection is barred.
 
 An epoch value stops being live at a step into a half and is live again two steps later. The entries that hold it cannot match in between, and the whole pass that ends the step's recency closes them. When the step two later comes while the step in between is recent, and that one came while the first was recent, the whole pass may not have run, so that step bars the connection. The bar also holds when the first step's recency has just ended, which only makes it longer than it needs to be. While barred, no lookup of the connection matches and the scrub closes all its entries. The bar lasts until the recency of the connection's last step ends, so a whole pass has then closed every entry that the connection had open, and its requests during the bar entered closed. The epoch may then hold any value. A request that ``rec_ready`` holds back in its engine while its connection steps twice into a half is entered with the live epoch of its half at entry, which can be the one of a later connection.
 

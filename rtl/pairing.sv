@@ -916,10 +916,16 @@ module pairing #(
     b_interim_q <= a_interim && (a_op_q == OP_LOOKUP);
   end
 
+  // Read the flags of the key's connection in the first cycle of stage A
+  always_ff @(posedge clk) begin
+    if (a_first) begin
+      a_epoch <= epoch_q[a_key[33:25]];
+      a_barred <= barred_q[a_key[33:25]];
+    end
+  end
+
   // Find the live epoch of the key's generation half
-  assign a_epoch = epoch_q[a_key[33:25]];
   assign a_epoch_bit = (a_epoch[0] == a_key[1]) ? a_epoch[1] : (a_epoch[1] ^ a_key[1]);
-  assign a_barred = barred_q[a_key[33:25]];
 
   always_ff @(posedge stage_b_clk) begin
     b_epoch_bit_q <= a_epoch_bit;
