@@ -105,7 +105,8 @@ run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=hea
   "+test=corners +case=cut_turn_stale" "+test=corners +case=cut_rest_response" \
   "+test=corners +case=paused_request" "+test=corners +case=order_wrap" \
   "+test=corners +case=held_slot_fileids" "+test=corners +case=create_run_stall" \
-  "+test=corners +case=aged_header_store" "+test=corners +case=refused_header_store"
+  "+test=corners +case=aged_header_store" "+test=corners +case=refused_header_store" \
+  "+test=corners +case=restart_groups" "+test=corners +case=bar_round"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
