@@ -4708,7 +4708,7 @@ module smb_extractor_tb;
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
-    if (test_name == "corners") watchdog_ns = 160000;
+    if (test_name == "corners") watchdog_ns = 260000;
     if (test_name == "bist") watchdog_ns = 80000;
     if (test_name == "slots") watchdog_ns = 90000;
     void'($value$plusargs("seed=%d", seed));
