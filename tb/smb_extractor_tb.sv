@@ -3972,6 +3972,78 @@ module smb_extractor_tb;
                      first_beat[252], first_beat[251]));
   endtask
 
+  // Exchanges of 40 new FileIds in one path-table set, one file after the other. Each file is
+  // named by two READs that are pending together and then closed, so no pending entry names a
+  // slot when the next FileId comes, and every file must keep its FileId in its records.
+  task automatic named_slot_return(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int set = 77;
+    int files = 40;
+    bit [63:0] first_id = 64'h60;
+    bit [127:0] file_ids[$];
+    bit [63:0] message_id;
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    byte_queue reads;
+    string kind;
+    string what;
+    int wrong = 0;
+
+    note($sformatf("named slot return: %0d files in path-table set %0d, each read twice at once and closed", files, set));
+    send_markers(connection, 1, 0);
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int k = 0; k < files; k++) begin
+          message_id = first_id + 64'(3 * k);
+          file_ids.push_back(file_id_in_set(set));
+
+          // Send both READs in one segment, then their responses
+          reads.delete();
+          append(reads, single(read_request(message_id, file_ids[k], 4096, 0, 124)));
+          append(reads, single(read_request(message_id + 64'd1, file_ids[k], 4096, 4096, 124)));
+          send_bytes(client, reads);
+          wait_sent();
+          core_cycles(100);
+          send_bytes(server, single(simple_response(COMMAND_READ, message_id, 124)));
+          send_bytes(server, single(simple_response(COMMAND_READ, message_id + 64'd1, 124)));
+          wait_sent();
+
+          // Close the file
+          send_bytes(client, single(close_request(message_id + 64'd2, file_ids[k])));
+          wait_sent();
+          core_cycles(100);
+          send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id + 64'd2)));
+          wait_sent();
+          core_cycles(100);
+          if (k % 10 == 9) note($sformatf("named slot return: %0d files sent", k + 1));
+        end
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check that every record carries its own FileId and no path
+    for (int k = 0; k < files; k++) begin
+      for (int n = 0; n < 3; n++) begin
+        message_id = first_id + 64'(3 * k + n);
+        kind = "READ";
+        if (n == 2) kind = "CLOSE";
+        what = $sformatf("named slot return: file %0d, %s (MessageId 0x%0h)", k, kind, message_id);
+        if (!collected(message_id, what, first_beat, second_beat)) continue;
+        if (second_beat[247:120] != file_ids[k] || first_beat[252] || first_beat[251]) begin
+          if (wrong < 4)
+            fail($sformatf("%s has FileId %h, Path valid %0d and Path lost %0d, expected %h, 0 and 0",
+                           what, second_beat[247:120], first_beat[252], first_beat[251], file_ids[k]));
+          wrong++;
+        end
+      end
+    end
+    note($sformatf("named slot return: %0d of %0d records lack their own FileId", wrong, 3 * files));
+  endtask
+
   // CREATE requests one header spacing long, back to back in 1,460-byte segments at the port's
   // segment bound. It stalls only where the header spacing is two cycles, so the ten-engine unit
   // run holds it too.
@@ -4334,6 +4406,7 @@ module smb_extractor_tb;
     if (only == "" || only == "path_slot_hold") path_slot_hold(45);
     if (only == "" || only == "entry_order") pending_order_wrap(43);
     if (only == "" || only == "held_slot_fileids") held_slot_fileids(52);
+    if (only == "" || only == "named_slot_return") named_slot_return(78);
     if (only == "" || only == "create_run_stall") create_run_stall(53);
     if (only == "" || only == "aged_header_store") aged_header_store(54);
     if (only == "" || only == "refused_header_store") refused_header_store(56, 57);
@@ -4589,7 +4662,7 @@ module smb_extractor_tb;
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
-    if (test_name == "corners") watchdog_ns = 160000;
+    if (test_name == "corners") watchdog_ns = 180000;
     if (test_name == "bist") watchdog_ns = 80000;
     if (test_name == "slots") watchdog_ns = 90000;
     void'($value$plusargs("seed=%d", seed));

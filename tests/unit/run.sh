@@ -104,7 +104,8 @@ run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=hea
   "+test=corners +case=flow_generation_round" "+test=corners +case=path_slot_hold" \
   "+test=corners +case=cut_turn_stale" "+test=corners +case=cut_rest_response" \
   "+test=corners +case=paused_request" "+test=corners +case=order_wrap" \
-  "+test=corners +case=held_slot_fileids" "+test=corners +case=create_run_stall" \
+  "+test=corners +case=held_slot_fileids" "+test=corners +case=named_slot_return" \
+  "+test=corners +case=create_run_stall" \
   "+test=corners +case=aged_header_store" "+test=corners +case=refused_header_store"
 
 echo "$passed passed, $failed failed"
