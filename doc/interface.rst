@@ -231,7 +231,7 @@ A ``flow_start`` always steps its flow's generation and never waits. Pairing lis
 
 While a connection is blocked, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``. A request that was entered during the block never pairs, also after the block has ended. Connections are blocked in 64 groups by ``flow[6:1]``, so a block applies to every connection of the group, including the requests that they left open before it. Only 32 connections on one flow ID, or steps into a half on 9 connections, within two passes cause a block. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
-A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A way is held only after it has been replaced 8 times within two scrub passes, each time while a pending entry still named the FileId that it replaced. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
+A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A pending entry names a slot in this sense while it was entered with a take of the slot at the slot's current generation and has not yet been paired by its final response, replaced, closed or marked lost. Pairing counts these entries exactly up to four. A slot that has more counts as named until a whole scrub pass has found none of its entries and no request has taken it since. A parked slot counts as named from the park until it is next taken, because the CREATE request and its related requests name it without being counted. A way is therefore held only after it has stepped 8 times within two scrub passes, each time taken while it was named. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 
@@ -332,8 +332,10 @@ The pending entry is 128 bits:
      - Closed (set by the scrub, never pairs)
    * - 89:88
      - Generation[5:4]
-   * - 87:84
+   * - 87:85
      - 0
+   * - 84
+     - Counted in the named count of its path slot
    * - 83:60
      - Request Length, 0xFFFFFF for 16 MiB or more
    * - 59:14

@@ -345,9 +345,33 @@ A scrub falls due 8 cycles after the previous one issued and visits the pending 
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
-Each slot also keeps a count of the pending entries that name it at its current generation: none, one, or more (which also stands for not known). A request that takes the slot for a new FileId sets it to one, and a request that finds its FileId there adds one. A move into a new way sets it to none, because the CREATE and its related requests name the parked slot. A final response whose entry passes the generation check counts its entry off in the first cycle of stage D, which is a flag write of its own when the slot stays valid. A CLOSE response that frees its slot counts its entry off in the same write. A slot parked by the scanner, and every other free, sets the count to more. Only a slot with a count above none steps its generation when it is taken for a new FileId, and only such a slot is reported blocked, so a way that its own responses have cleared is taken again at the same generation. Entries that are evicted, closed or marked lost are never counted off, and a request decides from a snapshot that can miss a count-off in between, which in both cases only leaves a count too high. A final response claims the flag write in stage D only when its look result shows a count of one.
+Each slot also keeps a 3-bit count of the pending entries that name it at its current generation. Values 0 to 4 are exact, 5 marks a slot parked since it was last taken, and 6 (CHECK) and 7 (MANY) stand for more than four. Bit 84 of a pending entry marks an entry that was counted. The pipeline sends a change of the count with every flag write:
 
-The pipeline and the scanner share one flag write. The pipeline claims it (``update_claim``) in the last cycle of stage C and the first cycle of stage D of every operation that may write the flags, and the scanner takes its slot in a cycle without a claim. A blocked take keeps its probe and tries again in the next cycle. Only a claimed write that names the probed slot makes the scanner drop that slot and probe another, because the flags that it checked may then be out of date. From the third blocked cycle the scanner raises ``scan_hold``, which stops pipeline issue until the scanner parks a slot or reads a group again. The last operation issued then leaves stage D eight cycles later, so a take waits at most 10 cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Change
+   * - Request takes a slot without a step, or finds its FileId there
+     - Add one (4 and CHECK become MANY)
+   * - Request takes a slot with a step
+     - Set to 1, because the entries of the old generation no longer count
+   * - Request that is entered closed, or a move into a new way, with a step
+     - Set to 0
+   * - Scanner parks a slot
+     - Set to 5
+   * - Final response, replacement or scrub close of a counted entry whose generation matches the slot
+     - Subtract one (only from 1 to 4)
+   * - Scrub visits a counted entry that it leaves open
+     - CHECK becomes MANY
+   * - Any other write, such as a free
+     - None
+
+The CREATE request and its related requests name a parked slot without a count, so the 5 that the park writes stays through the free of the slot, and the next take steps it. A pass end turns MANY into CHECK and CHECK into 0, so a saturated count falls to 0 once a whole pass has found no open counted entry on the slot and no request has taken it since. The final response counts off in the first cycle of stage D, together with the free of a CLOSE response or as a write of the count alone. The request that replaces a counted entry counts it off in the same cycle, except when its own take in stage C stepped the same slot, which the look result does not yet show. The scrub counts off an entry that it closes in the last cycle of stage C, as a write of the count alone.
+
+The slot's group applies the change to the stored count of the written slot in the cycle before the slot's register loads, so a change never starts from a count that an earlier write has left out of date. A write of the count alone leaves the valid, parked, generation and set order flags as they are, so that a count-off cannot undo a park that its look result missed. The snapshot forwards only whether the count is above 0, and it takes a subtraction of the last two cycles as above 0. This can step a slot that has just been cleared, but never leaves a named slot unstepped. Only a slot whose count is above 0 steps its generation when it is taken for a new FileId, and only such a slot is reported blocked, so a way whose entries have all been answered is taken again at the same generation.
+
+The pipeline and the scanner share one flag write. The pipeline claims it (``update_claim``) in the last cycle of stage C and the first cycle of stage D of every operation that may write the flags, and the scanner takes its slot in a cycle without a claim. A blocked take keeps its probe and tries again in the next cycle. Only a claimed write that names the probed slot makes the scanner drop that slot and probe another, because the flags that it checked may then be out of date. From the third blocked cycle the scanner raises ``scan_hold``, which stops pipeline issue, scrubs included, until the scanner parks a slot or reads a group again. A scrub that finds a counted entry claims the write in the last cycle of stage C. The last operation issued then leaves stage D eight cycles later, so a take waits at most 10 cycles.
 
 This bounds the refill, the time from the walker's take of a slot (cycle 0) to the next offer that it can take, while both parked slots are gone:
 

@@ -100,11 +100,16 @@ module pairing #(
   localparam int ENTRY_INTERIM = 92;
   localparam int ENTRY_LOST = 91;
   localparam int ENTRY_CLOSED = 90;
+  localparam int ENTRY_COUNTED = 84;
   localparam int ENTRY_HAS_SLOT = 13;
 
-  localparam logic [1:0] NAMED_NONE = 2'd0;
-  localparam logic [1:0] NAMED_ONE = 2'd1;
-  localparam logic [1:0] NAMED_MANY = 2'd2;
+  // Changes to the count of pending entries that name a path slot
+  localparam logic [2:0] COUNT_KEEP = 3'd0;
+  localparam logic [2:0] COUNT_ADD = 3'd1;
+  localparam logic [2:0] COUNT_SUB = 3'd2;
+  localparam logic [2:0] COUNT_ONE = 3'd3;
+  localparam logic [2:0] COUNT_ZERO = 3'd4;
+  localparam logic [2:0] COUNT_FOUND = 3'd5;
 
   // Command links
   logic [ENGINES-1:0] held;
@@ -142,7 +147,7 @@ module pairing #(
   logic [1:0]   snapshot_parked;
   logic [3:0]   snapshot_generation [2];
   logic [1:0]   snapshot_blocked;
-  logic [1:0]   snapshot_named [2];
+  logic [1:0]   snapshot_named;
   logic         snapshot_lru;
   logic         look_load;
   logic [8:0]   look_slot;
@@ -150,14 +155,13 @@ module pairing #(
   logic         look_parked;
   logic [3:0]   look_generation;
   logic [3:0]   look_generation_early;
-  logic [1:0]   look_named;
   logic         update_valid;
   logic [8:0]   update_slot;
   logic         update_free;
   logic [3:0]   update_generation;
   logic         update_step;
-  logic [1:0]   update_named;
-  logic         update_retain;
+  logic [2:0]   update_count;
+  logic         update_count_only;
   logic         update_claim;
   logic         scan_hold;
   logic [7:0]   busy_set [4];
@@ -208,6 +212,7 @@ module pairing #(
   logic               scrub_issue;
   logic               scrub_stale_q;
   logic               scrub_closed_q;
+  logic               scrub_named_q;
   logic               scrub_cancel_q;
   logic               scrub_done;
   logic               scrub_last;
@@ -306,7 +311,6 @@ module pairing #(
   logic         b_dest_hit_q;
   logic         b_dest_way_q;
   logic         b_dest_step_q;
-  logic [1:0]   b_dest_named_q;
   logic [3:0]   b_dest_generation_q;
 
   // Stage C: table writes
@@ -335,7 +339,8 @@ module pairing #(
   logic         c_dest_hit_q;
   logic         c_dest_way_q;
   logic         c_dest_step_q;
-  logic [1:0]   c_dest_named_q;
+  logic         c_counted;
+  logic [2:0]   c_take_count;
   logic [3:0]   c_dest_generation_q;
   logic         parked_ok;
   logic         pending_write;
@@ -358,7 +363,9 @@ module pairing #(
   logic         d_evict_q;
   logic         d_parked_ok_q;
   logic         d_may_free_q;
-  logic         d_may_release_q;
+  logic         d_may_count_q;
+  logic         d_count_lookup_q;
+  logic         d_count_evict_q;
   logic         d_dest_hit_q;
   logic         d_path_use_q;
   logic [7:0]   d_path_set_q;
@@ -509,7 +516,9 @@ module pairing #(
   assign close_issue = slot_open && !move_next && close_pending && !close_conflict;
   assign scrub_conflict = (a_valid_q && a_pending_use_q && (a_pending_set_q == scrub_set_q))
                         || (b_valid_q && b_pending_use_q && (b_pending_set_q == scrub_set_q));
-  assign scrub_issue = slot_clear && !move_next && !close_issue && scrub_due_q && !scrub_conflict
+  // A scrub can write a named count, so it also waits while the scanner holds
+  // issue, which keeps the refill bound of a parked slot.
+  assign scrub_issue = slot_clear && !move_next && !close_issue && scrub_due_q && !scrub_conflict && !scan_hold
                      && (scrub_force_q || !(|held));
   assign lookup_slot = slot_open && !close_pending && !close_expected_q && !(scrub_force_q && scrub_due_q);
   assign engine_slot = lookup_slot && !move_ready;
@@ -1058,7 +1067,7 @@ module pairing #(
     end
 
     // Step the generation only when a pending entry may still name the way
-    dest_step = !dest_hit && (snapshot_named[dest_way] != NAMED_NONE);
+    dest_step = !dest_hit && snapshot_named[dest_way];
     dest_generation = snapshot_generation[dest_way] + {3'd0, dest_step};
   end
 
@@ -1083,7 +1092,6 @@ module pairing #(
     b_dest_hit_q <= dest_hit;
     b_dest_way_q <= dest_way;
     b_dest_step_q <= dest_step;
-    b_dest_named_q <= snapshot_named[dest_way];
     b_dest_generation_q <= dest_generation;
   end
 
@@ -1140,7 +1148,6 @@ module pairing #(
     c_dest_hit_q <= b_dest_hit_q;
     c_dest_way_q <= b_dest_way_q;
     c_dest_step_q <= b_dest_step_q;
-    c_dest_named_q <= b_dest_named_q;
     c_dest_generation_q <= b_dest_generation_q;
   end
 
@@ -1176,6 +1183,21 @@ module pairing #(
                      && !c_entry_q[ENTRY_LOST] && (look_generation_early != c_entry_q[3:0]);
     scrub_closed_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && !c_entry_q[ENTRY_CLOSED]
                       && (entry_crossed || c_blocked);
+    scrub_named_q <= c_first && c_is_q[OP_SCRUB] && c_entry_q[ENTRY_VALID] && c_entry_q[ENTRY_HAS_SLOT] && c_entry_q[ENTRY_COUNTED]
+                     && !c_entry_q[ENTRY_LOST] && !c_entry_q[ENTRY_CLOSED] && (look_generation_early == c_entry_q[3:0]);
+  end
+
+  // Count a request that takes a slot of its FileId's set
+  // A request entered closed never pairs, so its take leaves the count as it
+  // is, and a take that steps the generation starts the count again.
+  assign c_counted = c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q && !c_blocked_q;
+
+  always_comb begin
+    if (c_dest_step_q) begin
+      c_take_count = c_counted ? COUNT_ONE : COUNT_ZERO;
+    end else begin
+      c_take_count = c_counted ? COUNT_ADD : COUNT_KEEP;
+    end
   end
 
   // Build the pending entry of a request
@@ -1189,7 +1211,7 @@ module pairing #(
       new_slot = {c_dest_way_q, c_path_set_q};
       new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_blocked_q, c_key_q[1:0], 4'd0, 70'd0, new_has_slot, new_slot, new_slot_generation};
+    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_blocked_q, c_key_q[1:0], 1'b0, 2'd0, c_counted, 70'd0, new_has_slot, new_slot, new_slot_generation};
     if (c_is_q[OP_REQUEST]) begin
       new_entry[83:60] = c_data_q[66:43];
       new_entry[59:14] = c_data_q[112:67];
@@ -1368,19 +1390,21 @@ module pairing #(
     update_free = 1'b0;
     update_generation = c_dest_generation_q;
     update_step = c_dest_step_q;
-    update_named = NAMED_MANY;
-    update_retain = 1'b0;
+    update_count = COUNT_KEEP;
+    update_count_only = 1'b0;
     if (c_last) begin
       if (c_is_q[OP_REQUEST]) begin
         update_valid = c_path_use_q && c_dest_ok_q;
-        if (!c_dest_hit_q) begin
-          update_named = NAMED_ONE;
-        end else if (c_dest_named_q == NAMED_NONE) begin
-          update_named = NAMED_ONE;
-        end
+        update_count = c_take_count;
       end else if (c_is_q[OP_MOVE_WRITE]) begin
         update_valid = parked_ok && c_dest_ok_q;
-        update_named = c_dest_hit_q ? c_dest_named_q : NAMED_NONE;
+        update_count = c_dest_step_q ? COUNT_ZERO : COUNT_KEEP;
+      end else if (c_is_q[OP_SCRUB]) begin
+        // Count off an entry that the scrub closes, and note one that it finds named
+        update_slot = c_entry_q[12:4];
+        update_valid = scrub_named_q && !scrub_cancel_q;
+        update_count = scrub_closed_q ? COUNT_SUB : COUNT_FOUND;
+        update_count_only = 1'b1;
       end
     end else if (d_first) begin
       update_slot = d_free_slot_q;
@@ -1390,22 +1414,27 @@ module pairing #(
       case (d_op_q)
         // Count off the entry that the final response removes
         OP_LOOKUP: begin
-          update_named = (look_named == NAMED_ONE) ? NAMED_NONE : look_named;
           if (d_hit_q && !d_interim_q && d_entry_q[ENTRY_HAS_SLOT] && generation_ok) begin
             if (response_command == COMMAND_CLOSE) begin
               update_valid = look_valid || look_parked;
             end else if (response_command == COMMAND_CREATE) begin
               update_valid = look_parked && (response_status != 32'd0);
             end
-            if (!update_valid && look_valid && (look_named == NAMED_ONE)) begin
+            if (d_count_lookup_q) begin
+              update_count = COUNT_SUB;
+              update_count_only = !update_valid;
               update_valid = 1'b1;
-              update_free = 1'b0;
-              update_retain = 1'b1;
             end
           end
         end
+        // Count off a replaced entry, unless this request's own take stepped its slot
         OP_REQUEST, OP_CREATE: begin
           update_valid = d_evict_q && (d_entry_q[94:93] == COMMAND_CREATE) && d_entry_q[ENTRY_HAS_SLOT] && generation_ok && look_parked;
+          if (d_count_evict_q && generation_ok) begin
+            update_valid = 1'b1;
+            update_count = COUNT_SUB;
+            update_count_only = 1'b1;
+          end
         end
         OP_MOVE_WRITE, OP_RELEASE: begin
           update_valid = d_parked_ok_q;
@@ -1420,8 +1449,9 @@ module pairing #(
   end
 
   // Tell the scanner which cycles the pipeline may write the flags in
-  assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE]))
-                      || (d_first && (d_may_free_q || (d_may_release_q && (look_named == NAMED_ONE))));
+  assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE]
+                                    || (c_is_q[OP_SCRUB] && scrub_named_q && !scrub_cancel_q)))
+                      || (d_first && (d_may_free_q || d_may_count_q));
 
   // Keep the scanner out of sets in flight
   always_comb begin
@@ -1453,14 +1483,13 @@ module pairing #(
     .look_parked          (look_parked),
     .look_generation      (look_generation),
     .look_generation_early (look_generation_early),
-    .look_named           (look_named),
     .update_valid         (update_valid),
     .update_slot          (update_slot),
     .update_free          (update_free),
     .update_generation    (update_generation),
     .update_step          (update_step),
-    .update_named         (update_named),
-    .update_retain        (update_retain),
+    .update_count         (update_count),
+    .update_count_only    (update_count_only),
     .update_claim         (update_claim),
     .pass_end             (scrub_pass_end),
     .busy_set             (busy_set),
@@ -1505,7 +1534,12 @@ module pairing #(
                      && ((c_data_q[111:110] == COMMAND_CLOSE) || ((c_data_q[111:110] == COMMAND_CREATE) && (c_data_q[95:64] != 32'd0))))
                   || ((c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) && c_evict_q && c_entry_q[ENTRY_HAS_SLOT])
                   || c_is_q[OP_MOVE_WRITE] || c_is_q[OP_RELEASE] || (c_is_q[OP_CLOSE_FREE] && c_dest_hit_q);
-    d_may_release_q <= c_is_q[OP_LOOKUP] && c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT];
+    d_count_lookup_q <= c_is_q[OP_LOOKUP] && c_hit_q && !c_interim_q && c_entry_q[ENTRY_HAS_SLOT] && c_entry_q[ENTRY_COUNTED];
+    d_count_evict_q <= (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) && c_evict_q && c_entry_q[ENTRY_HAS_SLOT] && c_entry_q[ENTRY_COUNTED]
+                       && !c_entry_q[ENTRY_CLOSED]
+                       && !(c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q && c_dest_step_q && ({c_dest_way_q, c_path_set_q} == c_entry_q[12:4]));
+    d_may_count_q <= ((c_is_q[OP_LOOKUP] && c_hit_q && !c_interim_q) || ((c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) && c_evict_q))
+                     && c_entry_q[ENTRY_HAS_SLOT] && c_entry_q[ENTRY_COUNTED];
     d_dest_hit_q <= c_dest_hit_q;
     d_path_use_q <= c_path_use_q;
     d_path_set_q <= c_path_set_q;

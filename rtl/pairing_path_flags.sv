@@ -11,7 +11,7 @@ module pairing_path_flags (
   output logic [1:0] snapshot_parked,
   output logic [3:0] snapshot_generation [2],
   output logic [1:0] snapshot_blocked,
-  output logic [1:0] snapshot_named [2],
+  output logic [1:0] snapshot_named,
   output logic       snapshot_lru,
 
   input  logic       look_load,
@@ -20,15 +20,14 @@ module pairing_path_flags (
   output logic       look_parked,
   output logic [3:0] look_generation,
   output logic [3:0] look_generation_early,
-  output logic [1:0] look_named,
 
   input  logic       update_valid,
   input  logic [8:0] update_slot,
   input  logic       update_free,
   input  logic [3:0] update_generation,
   input  logic       update_step,
-  input  logic [1:0] update_named,
-  input  logic       update_retain,
+  input  logic [2:0] update_count,
+  input  logic       update_count_only,
   input  logic       update_claim,
   input  logic       pass_end,
 
@@ -51,8 +50,22 @@ module pairing_path_flags (
   localparam logic [2:0] SCAN_TAKE = 3'd5;
 
   localparam int GROUPS = 16;
-  localparam logic [1:0] NAMED_MANY = 2'd2;
   localparam int GROUP_SLOTS = 512 / GROUPS;
+
+  localparam logic [2:0] COUNT_KEEP = 3'd0;
+  localparam logic [2:0] COUNT_ADD = 3'd1;
+  localparam logic [2:0] COUNT_SUB = 3'd2;
+  localparam logic [2:0] COUNT_ONE = 3'd3;
+  localparam logic [2:0] COUNT_ZERO = 3'd4;
+  localparam logic [2:0] COUNT_FOUND = 3'd5;
+  localparam logic [2:0] COUNT_PARK = 3'd6;
+
+  // Named counts 0 to 4 are exact. The pass end moves MANY to CHECK and
+  // CHECK to 0, and FOUND or ADD moves CHECK back to MANY.
+  localparam logic [2:0] NAMED_FOUR = 3'd4;
+  localparam logic [2:0] NAMED_PARKED = 3'd5;
+  localparam logic [2:0] NAMED_CHECK = 3'd6;
+  localparam logic [2:0] NAMED_MANY = 3'd7;
 
   logic       lru_q [256];
 
@@ -63,7 +76,8 @@ module pairing_path_flags (
   logic       held_valid_q;
   logic       held_parked_q;
   logic [3:0] held_generation_q;
-  logic [1:0] held_named_q;
+  logic       held_count_q;
+  logic       held_named_q;
   logic       held_cross_q;
   logic       held_lru_q;
   logic       older_write_q;
@@ -71,7 +85,8 @@ module pairing_path_flags (
   logic       older_valid_q;
   logic       older_parked_q;
   logic [3:0] older_generation_q;
-  logic [1:0] older_named_q;
+  logic       older_count_q;
+  logic       older_named_q;
   logic       older_cross_q;
   logic       older_lru_q;
 
@@ -79,7 +94,7 @@ module pairing_path_flags (
   logic       snapshot_group_valid_q [GROUPS];
   logic       snapshot_group_parked_q [GROUPS];
   logic [3:0] snapshot_group_generation_q [GROUPS];
-  logic [1:0] snapshot_group_named_q [GROUPS];
+  logic       snapshot_group_named_q [GROUPS];
   logic       snapshot_group_recent_q [GROUPS];
   logic       snapshot_group_lru_q [8];
   logic [7:0] snapshot_set_q;
@@ -88,12 +103,10 @@ module pairing_path_flags (
   logic       look_group_valid_q [GROUPS];
   logic       look_group_parked_q [GROUPS];
   logic [3:0] look_group_generation_q [GROUPS];
-  logic [1:0] look_group_named_q [GROUPS];
   logic       look_group_recent_q [GROUPS];
   logic       look_read_valid;
   logic       look_read_parked;
   logic [3:0] look_read_generation;
-  logic [1:0] look_read_named;
   logic       look_read_recent;
   logic       look_blocked;
 
@@ -123,7 +136,10 @@ module pairing_path_flags (
   logic       write_valid;
   logic       write_parked;
   logic [3:0] write_generation;
-  logic [1:0] write_named;
+  logic       write_flags;
+  logic [2:0] write_count;
+  logic       write_counted;
+  logic       write_named;
   logic [8:0] write_slot;
   logic       write_cross;
   logic       write_lru;
@@ -145,7 +161,7 @@ module pairing_path_flags (
     for (int way = 0; way < 2; way++) begin
       logic [8:0] slot;
       logic [3:0] generation;
-      logic [1:0] named;
+      logic       named;
       logic       recent;
       slot = {way[0], snapshot_set_q};
       recent = snapshot_group_recent_q[slot[8:5]];
@@ -153,18 +169,25 @@ module pairing_path_flags (
         snapshot_valid[way] <= held_valid_q;
         snapshot_parked[way] <= held_parked_q;
         generation = held_generation_q;
-        named = held_named_q;
         recent = recent || held_cross_q || (older_write_q && (older_slot_q == slot) && older_cross_q);
       end else if (older_write_q && (older_slot_q == slot)) begin
         snapshot_valid[way] <= older_valid_q;
         snapshot_parked[way] <= older_parked_q;
         generation = older_generation_q;
-        named = older_named_q;
         recent = recent || older_cross_q;
       end else begin
         snapshot_valid[way] <= snapshot_group_valid_q[slot[8:5]];
         snapshot_parked[way] <= snapshot_group_parked_q[slot[8:5]];
         generation = snapshot_group_generation_q[slot[8:5]];
+      end
+
+      // Forward the named flag of a recent count write
+      // A subtraction may or may not reach 0, so it is taken as still named.
+      if (held_count_q && (held_slot_q == slot)) begin
+        named = held_named_q;
+      end else if (older_count_q && (older_slot_q == slot)) begin
+        named = older_named_q;
+      end else begin
         named = snapshot_group_named_q[slot[8:5]];
       end
       snapshot_generation[way] <= generation;
@@ -172,7 +195,7 @@ module pairing_path_flags (
 
       // A slot that no pending entry names is taken at its own generation, so
       // only a named slot is held at the end of its half.
-      snapshot_blocked[way] <= recent && (generation[2:0] == 3'd7) && (named != 2'd0);
+      snapshot_blocked[way] <= recent && (generation[2:0] == 3'd7) && named;
     end
     if (held_lru_q && (held_slot_q[7:0] == snapshot_set_q)) begin
       snapshot_lru <= !held_slot_q[8];
@@ -190,19 +213,16 @@ module pairing_path_flags (
       look_read_valid = held_valid_q;
       look_read_parked = held_parked_q;
       look_read_generation = held_generation_q;
-      look_read_named = held_named_q;
       look_read_recent = look_read_recent || held_cross_q || (older_write_q && (older_slot_q == look_late_q) && older_cross_q);
     end else if (older_write_q && (older_slot_q == look_late_q)) begin
       look_read_valid = older_valid_q;
       look_read_parked = older_parked_q;
       look_read_generation = older_generation_q;
-      look_read_named = older_named_q;
       look_read_recent = look_read_recent || older_cross_q;
     end else begin
       look_read_valid = look_group_valid_q[look_late_q[8:5]];
       look_read_parked = look_group_parked_q[look_late_q[8:5]];
       look_read_generation = look_group_generation_q[look_late_q[8:5]];
-      look_read_named = look_group_named_q[look_late_q[8:5]];
     end
   end
 
@@ -212,7 +232,6 @@ module pairing_path_flags (
     look_valid <= look_read_valid;
     look_parked <= look_read_parked;
     look_generation <= look_read_generation;
-    look_named <= look_read_named;
     look_blocked <= look_read_recent && (look_read_generation[2:0] >= 3'd6);
   end
 
@@ -377,32 +396,43 @@ module pairing_path_flags (
   // The pipeline and the scanner share one write word, so the scanner waits
   // for a cycle in which the pipeline writes no flags.
   assign write_enable = update_valid || scan_take;
+  assign write_flags = write_enable && !(update_valid && update_count_only);
   assign write_slot = update_valid ? update_slot : probe_slot_q;
   assign write_valid = update_valid && !update_free;
   assign write_parked = !update_valid;
   assign write_generation = update_valid ? update_generation : take_generation;
-  assign write_named = update_valid ? update_named : NAMED_MANY;
-  assign write_lru = update_valid && !update_free && !update_retain;
+  assign write_lru = update_valid && !update_free && !update_count_only;
+
+  // Choose the count change
+  // A park marks the slot as named, because the CREATE request and its related
+  // requests name a parked slot without a count, so the next take must step it.
+  assign write_count = update_valid ? update_count : COUNT_PARK;
+  assign write_counted = write_enable && (write_count != COUNT_KEEP) && (write_count != COUNT_FOUND);
+  assign write_named = write_count != COUNT_ZERO;
 
   // Mark a step into the other half of the generations
   // A park counts the step that a release of the slot may add later, so that
   // the release never needs to wait.
-  assign write_cross = update_valid ? (update_step && (update_generation[2:0] == 3'd0))
+  assign write_cross = update_valid ? (update_step && !update_count_only && (update_generation[2:0] == 3'd0))
                                     : ((take_generation[2:0] == 3'd0) || (take_generation[2:0] == 3'd7));
 
   // Hold the writes for forwarding and for the set order bits
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       held_write_q <= 1'b0;
+      held_count_q <= 1'b0;
       held_clear_q <= 1'b1;
       held_lru_q <= 1'b0;
       older_write_q <= 1'b0;
+      older_count_q <= 1'b0;
       older_lru_q <= 1'b0;
     end else begin
-      held_write_q <= write_enable;
+      held_write_q <= write_flags;
+      held_count_q <= write_counted;
       held_clear_q <= 1'b0;
       held_lru_q <= write_lru;
       older_write_q <= held_write_q;
+      older_count_q <= held_count_q;
       older_lru_q <= held_lru_q;
     end
   end
@@ -427,22 +457,27 @@ module pairing_path_flags (
   // that no net after the last register fans out to more than one group.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic       group_write_q;
+    logic       group_count_q;
     logic       group_clear_q;
     logic       group_pass_end_q;
     logic [4:0] group_index_q;
     logic       group_valid_q;
     logic       group_parked_q;
     logic [3:0] group_generation_q;
-    logic [1:0] group_named_q;
+    logic [2:0] group_change_q;
     logic       group_cross_q;
+    logic [2:0] group_named;
+    logic [2:0] group_named_next;
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         group_write_q <= 1'b0;
+        group_count_q <= 1'b0;
         group_clear_q <= 1'b1;
         group_pass_end_q <= 1'b0;
       end else begin
-        group_write_q <= write_enable && (write_slot[8:5] == 4'(group));
+        group_write_q <= write_flags && (write_slot[8:5] == 4'(group));
+        group_count_q <= write_enable && (write_count != COUNT_KEEP) && (write_slot[8:5] == 4'(group));
         group_clear_q <= 1'b0;
         group_pass_end_q <= pass_end;
       end
@@ -453,7 +488,7 @@ module pairing_path_flags (
       group_valid_q <= write_valid && !rst && !clear;
       group_parked_q <= write_parked && !rst && !clear;
       group_generation_q <= (rst || clear) ? 4'd0 : write_generation;
-      group_named_q <= (rst || clear) ? 2'd0 : write_named;
+      group_change_q <= (rst || clear) ? COUNT_ZERO : write_count;
       group_cross_q <= write_cross;
     end
 
@@ -461,17 +496,17 @@ module pairing_path_flags (
     logic [31:0] member_parked;
     logic [31:0] member_recent;
     logic [31:0] member_blocked;
+    logic [31:0] member_named;
     logic [3:0]  member_generation [GROUP_SLOTS];
-    logic [1:0]  member_named [GROUP_SLOTS];
+    logic [2:0]  member_count [GROUP_SLOTS];
     logic        snapshot_valid_q;
     logic        snapshot_parked_q;
     logic [3:0]  snapshot_generation_q;
-    logic [1:0]  snapshot_named_q;
+    logic        snapshot_named_q;
     logic        snapshot_recent_q;
     logic        look_valid_q;
     logic        look_parked_q;
     logic [3:0]  look_generation_q;
-    logic [1:0]  look_named_q;
     logic        look_recent_q;
 
     always_ff @(posedge clk) begin
@@ -483,7 +518,6 @@ module pairing_path_flags (
       look_valid_q <= member_valid[look_index_q[4:0]];
       look_parked_q <= member_parked[look_index_q[4:0]];
       look_generation_q <= member_generation[look_index_q[4:0]];
-      look_named_q <= member_named[look_index_q[4:0]];
       look_recent_q <= member_recent[look_index_q[4:0]];
     end
 
@@ -495,21 +529,57 @@ module pairing_path_flags (
     assign look_group_valid_q[group] = look_valid_q;
     assign look_group_parked_q[group] = look_parked_q;
     assign look_group_generation_q[group] = look_generation_q;
-    assign look_group_named_q[group] = look_named_q;
     assign look_group_recent_q[group] = look_recent_q;
     assign group_free[group] = ~member_valid & ~member_parked & ~member_blocked;
 
+    // Apply the count change to the stored count of the written slot
+    // The group reads the slot's own count in the cycle of the write, so a
+    // change never starts from a count that an earlier write has left stale.
+    assign group_named = member_count[group_index_q];
+
+    always_comb begin
+      group_named_next = group_named;
+      case (group_change_q)
+        COUNT_ADD: begin
+          if (group_named < NAMED_FOUR) begin
+            group_named_next = group_named + 3'd1;
+          end else if (group_named != NAMED_PARKED) begin
+            group_named_next = NAMED_MANY;
+          end
+        end
+        COUNT_SUB: begin
+          if ((group_named != 3'd0) && (group_named <= NAMED_FOUR)) begin
+            group_named_next = group_named - 3'd1;
+          end
+        end
+        COUNT_ONE: group_named_next = 3'd1;
+        COUNT_ZERO: group_named_next = 3'd0;
+        COUNT_FOUND: begin
+          if (group_named == NAMED_CHECK) begin
+            group_named_next = NAMED_MANY;
+          end
+        end
+        COUNT_PARK: group_named_next = NAMED_PARKED;
+        default: begin
+        end
+      endcase
+    end
+
     for (genvar member = 0; member < GROUP_SLOTS; member++) begin : g_slot
       logic       slot_clk;
+      logic       count_clk;
       logic       slot_write;
+      logic       count_write;
+      logic       count_age;
       logic       slot_valid_q;
       logic       slot_parked_q;
       logic [3:0] slot_generation_q;
-      logic [1:0] slot_named_q;
+      logic [2:0] slot_count_q;
       logic       crossed_current_q;
       logic       crossed_previous_q;
 
       assign slot_write = group_clear_q || (group_write_q && (group_index_q == 5'(member)));
+      assign count_write = group_clear_q || (group_count_q && (group_index_q == 5'(member)));
 
       // Note a step into the other half in this scrub pass and the one before
       // A slot that stepped there since the previous pass began may not step
@@ -545,13 +615,32 @@ module pairing_path_flags (
         slot_valid_q <= group_valid_q;
         slot_parked_q <= group_parked_q;
         slot_generation_q <= group_generation_q;
-        slot_named_q <= group_named_q;
+      end
+
+      // Age a saturated count at the pass end
+      // MANY (7) becomes CHECK (6) and CHECK becomes 0, which only bit 0 tells apart.
+      assign count_age = group_pass_end_q && slot_count_q[2] && slot_count_q[1];
+
+      clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_write || count_age),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (count_write) begin
+          slot_count_q <= group_named_next;
+        end else begin
+          slot_count_q <= {slot_count_q[0], slot_count_q[0], 1'b0};
+        end
       end
 
       assign member_valid[member] = slot_valid_q;
       assign member_parked[member] = slot_parked_q;
       assign member_generation[member] = slot_generation_q;
-      assign member_named[member] = slot_named_q;
+      assign member_count[member] = slot_count_q;
+      assign member_named[member] = slot_count_q != 3'd0;
     end
   end
 
