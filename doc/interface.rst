@@ -231,7 +231,7 @@ A ``flow_start`` always steps its flow's generation and never waits. Pairing kee
 
 A step into a half is close to the one before it when it comes before the end of the pass that follows the one in which the earlier step came. The third of three steps into a half in a row that are each close to the one before could bring back an epoch whose entries are still open, so it bars the connection instead. While a connection is barred, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``, its requests are entered closed and the scrub closes its open entries. A request that was entered during the bar never pairs, also after the bar has ended. The bar ends when a whole pass has followed the connection's last step into a half, so the connection then holds no open entry. Only the connection that stepped is barred, never another one, and only after 64 ``flow_start`` segments on one flow ID within at most four passes. Restarts cost no other connection a record, and a step never lowers ``s_axis_tready``. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
-A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A way is held only after it has been replaced 8 times within two scrub passes, each time while a pending entry still named the FileId that it replaced. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
+A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A pending entry names a slot in this sense while it was entered with a take of the slot at the slot's current generation and has not yet been paired by its final response, replaced, closed or marked lost. Pairing counts these entries exactly up to four. A slot that has more counts as named until a whole scrub pass has found none of its entries and no request has taken it since. A parked slot counts as named from the park until it is next taken, because the CREATE request and its related requests name it without being counted. A way is therefore held only after it has stepped 8 times within two scrub passes, each time taken while it was named. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 
@@ -329,11 +329,15 @@ The pending entry is 128 bits:
    * - 91
      - Path lost (set by the scrub)
    * - 90
-     - Closed (set by the scrub, never pairs)
+     - Closed (set by the scrub or at entry while the connection is barred, never pairs)
    * - 89:88
      - Generation[5:4]
-   * - 87:84
+   * - 87
+     - Epoch[1], with Generation[5] standing for Epoch[0]
+   * - 86:85
      - 0
+   * - 84
+     - Counted in the named count of its path slot
    * - 83:60
      - Request Length, 0xFFFFFF for 16 MiB or more
    * - 59:14
