@@ -37,6 +37,7 @@ module smb_extractor_tb;
   localparam logic [15:0] REG_SLOT_SKIPS = 16'h0030;
   localparam logic [15:0] REG_SLOT_TIMEOUTS = 16'h0034;
   localparam logic [15:0] REG_PENDING_EVICTIONS = 16'h0038;
+  localparam logic [15:0] REG_INTERIM_COUNT = 16'h003C;
   localparam logic [15:0] REG_UNPAIRED_RESPONSES = 16'h0040;
   localparam logic [15:0] REG_DISPATCH_LATENCY = 16'h0044;
   localparam logic [15:0] REG_BIST_CONTROL = 16'h0100;
@@ -3889,6 +3890,78 @@ module smb_extractor_tb;
     end
   endtask
 
+  // A READ request whose interim response is cut after 32 bytes, its rest coming 100 cycles later with
+  // the final response 0 to 4 idle cycles behind it, and 0 to 6 READ responses of another flow just
+  // before the rest
+  task automatic interim_rest_order(int connection, int other);
+    int client = 2 * connection;
+    int missed = 0;
+    int cases = 0;
+    logic [31:0] unpaired;
+    logic [31:0] interims;
+    foreach (filler_file_ids[i]) filler_file_ids[i] = file_id_in_set(16 + i);
+    send_markers(connection, 1, 0);
+    send_markers(other, 1, 0);
+    wait_sent();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    reg_read(REG_INTERIM_COUNT, interims);
+    note("interim responses cut after 32 bytes, the final response 0 to 4 cycles after the rest");
+    for (int fillers = -1; fillers <= 6; fillers++) begin
+      for (int gap = 0; gap <= 4; gap++) begin
+        bit directed = fillers < 0;
+        bit [63:0] id = directed ? 64'h900 : 64'h901 + 64'(cases);
+        bit [63:0] other_id = 64'hC000 + 64'(8 * cases);
+        bit [63:0] async_id = 64'h5000 + id;
+        smb_element interim = interim_response(COMMAND_READ, id, async_id);
+        smb_element final_response = simple_response(COMMAND_READ, id, 124);
+        byte_queue data;
+        byte_queue head;
+        byte_queue tail;
+        byte_queue between;
+        int rest_gap = 100;
+        int errors_before = errors;
+        int model_errors_before = model.errors;
+        string what;
+        if (directed && gap > 0) continue;
+
+        // Enter the other flow's requests first
+        if (fillers > 0) begin
+          for (int i = 0; i < fillers; i++)
+            append(between, single(read_request(other_id + 64'(i), filler_file_ids[i], 512, 64'(i) << 12, 124)));
+          send_bytes(2 * other, between);
+          ripen(40);
+          between.delete();
+          for (int i = 0; i < fillers; i++)
+            append(between, single(simple_response(COMMAND_READ, other_id + 64'(i), 320)));
+        end
+
+        // Send the request, the interim head 120 cycles later and its last 45 bytes 100 cycles after that
+        interim.size = 0;
+        data = single(interim);
+        for (int i = 0; i < 32; i++) head.push_back(data[i]);
+        for (int i = 32; i < data.size(); i++) tail.push_back(data[i]);
+        final_response.async_header = 1;
+        final_response.async_id = async_id;
+        send_bytes(client, single(read_request(id, random_file_id(), 4096, 0, 124)));
+        send_bytes(client + 1, head, 0, 0, 120);
+        if (fillers > 0) begin
+          send_bytes(2 * other + 1, between, 0, 0, rest_gap);
+          rest_gap = 0;
+        end
+        send_bytes(client + 1, tail, 0, 0, rest_gap);
+        send_bytes(client + 1, single(final_response), 0, 0, gap);
+        if (directed) what = "interim cut after 32 bytes, final response right behind its rest";
+        else what = $sformatf("final %0d cycles after the rest, %0d READ responses before the rest", gap,
+                              fillers);
+        count_case(what, errors_before, missed, cases);
+        if (model.errors != model_errors_before && errors == errors_before) missed++;
+      end
+    end
+    note($sformatf("%0d of %0d final responses after a cut interim response went wrong", missed, cases));
+    expect_register(REG_INTERIM_COUNT, interims + 32'(cases), "INTERIM_COUNT after the cut interim responses");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the cut interim responses");
+  endtask
+
   // READ exchanges of 40 new FileIds in one path-table set, one after the other, so that each way
   // is taken again more often than two scrub passes allow it to step into the other half. Then a
   // CLOSE of each and a CREATE whose FileId falls in the same set.
@@ -4342,6 +4415,7 @@ module smb_extractor_tb;
     if (only == "" || only == "cut_rest_response") cut_rest_response(47, 48);
     if (only == "" || only == "paused_request") paused_request(51);
     if (only == "" || only == "order_wrap") order_wrap(49, 50);
+    if (only == "" || only == "interim_rest_order") interim_rest_order(60, 61);
     if (only == "" || only == "restart_stall") restart_stall(482, 483);
     if (only == "" || only == "compound_shared_slot") compound_shared_slot(58);
     if (only == "" || only == "empty_segment_resume") empty_segment_resume(490);
