@@ -5,7 +5,6 @@
     "rtl/clock_gate.sv",
     "rtl/dispatcher.sv",
     "rtl/egress.sv",
-    "rtl/engine_slot_queue.sv",
     "rtl/extract_engine.sv",
     "rtl/framer.sv",
     "rtl/front_beat_ring.sv",

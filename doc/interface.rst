@@ -237,7 +237,7 @@ A response pairs when an entry with its key exists. A response with Status STATU
 
 A request is in the table 64 core cycles after the last of its first 256 bytes is accepted at the port, while ``rec_ready`` takes every record beat as it is offered. While ``rec_ready`` holds records back, lookups wait for room in the record buffer and the commands behind them wait as well, so that time then has no bound.
 
-The order of the table operations is kept in both cases. Request entries, CREATE paths, FileIds of successful CREATE responses and lookups take effect in the order in which their elements arrived at the port, however long records are held back and whatever traffic comes in between. This gives these bounds:
+The order of the table operations is kept in both cases. Request entries, CREATE paths, FileIds of successful CREATE responses and lookups take effect in the order in which their elements arrived at the port, however long records are held back, however far an element's copy into its engine trails its arrival and whatever traffic comes in between. This gives these bounds:
 
 * A request is in the table before the lookup of any response that arrives after it, so that response pairs with it.
 * The path of a CREATE request is in its parked slot before the lookup of any related response, so the related records carry that path.
@@ -573,7 +573,7 @@ Where requests meet
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow
-     - The order of their records is free as well, because engines decode in parallel. Their lookups still take effect in arrival order, also while ``rec_ready`` holds records back, so a later response never pairs first. An interim response is counted before its final response pairs, and the final record has Interim seen 1. Each record carries its flow and MessageId.
+     - The order of their records is free as well, because engines decode in parallel. Their lookups still take effect in arrival order, also while ``rec_ready`` holds records back, so a later response never pairs first. An interim response is counted before its final response pairs, and the final record has Interim seen 1, also when the interim response is cut by a segment end and the final response directly follows its rest. Each record carries its flow and MessageId.
    * - No free message slot
      - The element waits, with the port stalled once the ingress buffer fills, while any slot is held by an element being copied or decoded. It is skipped and counted only when every slot holds a cut element that waits for a later segment.
    * - BIST start during traffic

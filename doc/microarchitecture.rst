@@ -279,11 +279,11 @@ A command must not take effect ahead of a command of an element that arrived ear
      - 1
      - From pairing to the dispatcher: a waiting command lies 192 or more counts behind ``order_stamp``
 
-An element's stamp is ``order_stamp`` at its ``start_valid``, and again at each ``cut_resume_valid`` of its slot, because a cut element arrives with the segment that brings its last bytes. Both come from the walker, so an element that the walker reaches later never gets an earlier stamp, however far its copy writes trail. A turn that an element takes 64 or more counts after that stamp takes the count of that moment instead, so that no stamp in a queue falls far behind the count.
+An element's stamp is ``order_stamp`` at its ``start_valid``, and again at each ``cut_resume_valid`` of its slot, because a cut element arrives with the segment that brings its last bytes. Both come from the walker, so an element that the walker reaches later never gets an earlier stamp, however far its copy writes trail. A turn that an element takes 64 or more counts after that stamp takes the count of that moment instead, so that no stamp in a queue falls far behind the count. A slot that still has a turn in the queue keeps its stamp for its next turn, because the turns behind it may carry earlier stamps.
 
-Each engine sends its lookups and decodes in turns, from a queue of eight. A request takes its turn at its start, so that its place is kept while its bytes are still being copied and decoded. A response takes a lookup turn at its ``copy_header`` write, and a CREATE response a second turn for its FileId at its ``copy_done`` write. The turns of copy writes go ahead of that of a start or resume in the same cycle. The decoder reads only the slot whose turn is next. A request that is dropped gives up its turn. A request whose slot is parked gives up its turn when the turn reaches the head of the queue, instead of holding back every later element until a later segment comes. It takes a new turn, with a new stamp, at its ``cut_resume_valid``. A slot that has a copy write or a resume in the cycle keeps its turn, because that write may be its last and the resume must find the turn given up. An element that waits for later beats of its own segment keeps its turn, because no later element can arrive before those beats. A slot is released only when it has no turn left.
+Each engine sends its lookups and decodes in turns, from a queue of eight. Every element takes its turn at its start, a request for its decode and a response for its lookup, so that its place is kept while its bytes are still being copied and decoded. The ``copy_header`` write of a response can trail its start or resume by several cycles, for example while the copy channel finishes an earlier copy, and the turn keeps its place meanwhile. A CREATE response takes a second turn for its FileId at its ``copy_done`` write. The turns of copy writes go ahead of that of a start or resume in the same cycle, except for a write to the slot that starts, which belongs to the new element. The decoder reads only the slot whose turn is next, and a lookup leaves only from the head of the queue, at the earliest in the cycle of its ``copy_header`` write. An element that is dropped gives up its turn, and so does a response whose copy ends without a whole header. An element whose slot is parked gives up its turn when the turn reaches the head of the queue, instead of holding back every later element until a later segment comes. It takes a new turn, with a new stamp, at its ``cut_resume_valid``, or at its ``copy_header`` or ``copy_done`` write if that write comes first. A slot that has a copy write or a resume in the cycle keeps its turn, because that write may be its last and the resume must find the turn given up. An element that waits for later beats of its own segment keeps its turn, because no later element can arrive before those beats. A slot is released only when it has no turn left.
 
-Pairing keeps the stamp of every held command beside its input register. In the cycle in which a command enters, it compares the stamp with those of the other engines and registers the result in its order matrix. The oldest stamp wins. A tie goes to the command held first, and a tie of two that enter together goes to the one that had to wait and then in turn from the round-robin pointer. An engine whose input register is empty while it has a turn left holds a place in the matrix with the stamp of that turn. The place never issues, but commands with younger stamps wait behind it while the request is copied and decoded, and in the two cycles that any command takes from the turn queue to the input register. The place is taken a cycle after the input register empties, which is early enough, because no command issues in the cycle after a take.
+Pairing keeps the stamp of every held command beside its input register. In the cycle in which a command enters, it compares the stamp with those of the other engines and registers the result in its order matrix. The oldest stamp wins. A tie goes to the command held first, and a tie of two that enter together goes to the one that had to wait and then in turn from the round-robin pointer. An engine whose input register is empty while it has a turn left holds a place in the matrix with the stamp of that turn. The place never issues, but commands with younger stamps wait behind it while the element is copied and decoded, and in the two cycles that any command takes from the turn queue to the input register. The place is taken a cycle after the input register empties, which is early enough, because no command issues in the cycle after a take.
 
 Stamps wrap at 1,024, and a stamp is taken as the earlier one when the other lies less than 512 ahead. While records are held back a command can wait for ever, and elements that are dropped while they wait for a later segment free their slots for more, so the count could run round a waiting stamp. Pairing therefore registers, for every engine that holds a command or a place, whether its stamp lies 192 or more counts behind ``order_stamp``, and sends the OR of these flags as ``order_hold``. The dispatcher registers it once more and then holds every walker step (load, walk and event) while it is high. The ingress buffer fills and ``s_axis_tready`` falls. The hold reaches the walker three cycles after the flag is set, and the jobs that the walker has already issued then add at most two counts a slot (a header write and a last copy write), 80 at ten engines. A command that waits behind another in its own engine took its stamp at most a copy's lag before the stamp in the matrix. Every waiting stamp therefore stays well within 512 counts of the count, so no compare can reverse. The hold cannot stall the block for good. Until an element's copy has its last bytes, no other element starts or resumes, so only the jobs already issued for other slots step the count, and a turn whose element waits for the walker is never 192 counts old. A parked element has no turn. Once ``rec_ready`` lets the older commands issue, every flag falls and the walker goes on.
 

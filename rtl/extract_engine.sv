@@ -118,11 +118,8 @@ module extract_engine #(
   logic         copy_lookup;
   logic         copy_decode;
 
-  // Lookup queue
-  logic         lookup_push;
-  logic         lookup_pop;
-  logic         lookup_empty;
-  logic [1:0]   lookup_head;
+  // Lookups
+  logic         lookup_head;
   logic         lookup_bypass;
   logic         lookup_available;
   logic [1:0]   lookup_slot;
@@ -208,17 +205,22 @@ module extract_engine #(
   logic [9:0]   copy_stamp;
   logic [3:0]   slot_parked;
   logic [3:0]   slot_repush;
+  logic [3:0]   lookup_repush;
   logic [1:0]   slot_turns [4];
   logic         turn_push_copy;
+  logic         turn_copy_lookup;
   logic         turn_copy_decode;
   logic         turn_push_start;
   logic         turn_push_resume;
   logic         turn_push_arrival;
   logic [1:0]   arrival_slot;
+  logic         arrival_decode;
   logic         turn_pop;
   logic         turn_stale;
   logic         turn_gone;
   logic         turn_touched;
+  logic         turn_waiting;
+  logic         turn_ended;
   logic [2:0]   turn_entry [8];
   logic [2:0]   turn_read;
   logic [2:0]   turn_write;
@@ -226,7 +228,6 @@ module extract_engine #(
   logic         turn_empty;
   logic         turn_decode;
   logic [1:0]   turn_slot;
-  logic         lookup_turn;
   logic         decode_turn;
 
   // Command register
@@ -373,23 +374,13 @@ module extract_engine #(
     end
   end
 
-  // Order lookups by their header writes
-  engine_slot_queue u_lookup_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (lookup_push),
-    .push_slot (copy_slot),
-    .pop       (lookup_pop),
-    .empty     (lookup_empty),
-    .head_slot (lookup_head)
-  );
-
-  // A header write with nothing queued goes straight to the command register
-  assign lookup_bypass = copy_lookup & lookup_empty & ~copy_start_hit;
-  assign lookup_available = ~lookup_empty | lookup_bypass;
-  assign lookup_slot = lookup_empty ? copy_slot : lookup_head;
-  assign lookup_pop = load_lookup & ~lookup_empty;
-  assign lookup_push = copy_lookup & ~(load_lookup & lookup_empty);
+  // Send the lookup whose turn is next, once its header is written
+  // A header write for the slot at the head goes straight to the command
+  // register.
+  assign lookup_head = ~turn_empty & ~turn_decode;
+  assign lookup_bypass = copy_lookup & ~copy_start_hit & (copy_slot == turn_slot);
+  assign lookup_available = lookup_head & (lookup_waiting[turn_slot] | lookup_bypass);
+  assign lookup_slot = turn_slot;
 
   // Merge header bytes written in this cycle
   always_comb begin
@@ -708,10 +699,11 @@ module extract_engine #(
   end
 
   // Stamp each element with its arrival at the walker
-  // A cut element arrives again when a later segment resumes it, so its
-  // lookup and any new turn take the count of the resume, not that of copy
-  // writes, which trail the walker. A turn pushed long after the arrival
-  // takes the count of its own write, so that no stamp falls far behind.
+  // A cut element arrives again when a later segment resumes it, so any new
+  // turn takes the count of the resume, not that of copy writes, which trail
+  // the walker. A turn pushed long after the arrival takes the count of its
+  // own write, so that no stamp falls far behind. A slot whose turn is still
+  // queued keeps its stamp, because turns behind it may carry earlier ones.
   assign stamp_fresh = ~copy_start_hit & ((order_stamp - start_stamp[copy_slot]) < 10'd64);
   assign copy_stamp = stamp_fresh ? start_stamp[copy_slot] : order_stamp;
 
@@ -722,7 +714,7 @@ module extract_engine #(
       end
       if ((start_valid && start_slot == 2'(k)) || (turn_push_resume && resume_slot == 2'(k))) begin
         slot_stamp[k] <= order_stamp;
-      end else if (turn_push_copy && copy_slot == 2'(k)) begin
+      end else if (turn_push_copy && copy_slot == 2'(k) && slot_turns[k] == 2'd0) begin
         slot_stamp[k] <= copy_stamp;
       end
     end
@@ -746,48 +738,55 @@ module extract_engine #(
   end
 
   // Push turns in arrival order
-  // A request takes its turn at its start, so that a response that follows it
-  // on another engine waits while the request's bytes are still being copied.
-  // A request that gave up its turn takes a new one when it is resumed. A
-  // lookup takes its turn at its header write and the FileId of a CREATE
-  // response at its last copy write, which can be the same write. The turns
-  // of a copy write go ahead of that of a start or resume in the same cycle,
-  // whose element arrived later. Starts and resumes come from different
+  // Every element takes its turn at its start, a request for its decode and a
+  // response for its lookup, so that pairing holds later elements of other
+  // engines back while the header write trails the walker. An element that
+  // gave up its turn takes a new one when it is resumed, or at its header or
+  // last copy write if that comes first. A CREATE response takes its FileId
+  // turn at its last copy write. Copy-write turns go ahead of a start or
+  // resume turn in the same cycle, whose element arrived later, except for a
+  // write to the slot that starts. Starts and resumes come from different
   // walker steps, so they never share a cycle.
-  assign turn_push_start = start_valid & ~start_response;
-  assign turn_push_resume = resume_valid & slot_repush[resume_slot];
+  assign turn_push_start = start_valid;
+  assign turn_push_resume = resume_valid & (slot_repush[resume_slot] | lookup_repush[resume_slot]);
   assign turn_push_arrival = turn_push_start | turn_push_resume;
   assign arrival_slot = start_valid ? start_slot : resume_slot;
-  assign turn_copy_decode = copy_decode & (copy_response | (slot_repush[copy_slot] & ~(turn_push_resume & (resume_slot == copy_slot))));
-  assign turn_push_copy = lookup_push | turn_copy_decode;
+  assign arrival_decode = start_valid ? ~start_response : ~lookup_repush[resume_slot];
+  assign turn_copy_lookup = copy_lookup & lookup_repush[copy_slot] & ~(resume_valid & (resume_slot == copy_slot));
+  assign turn_copy_decode = copy_decode & (copy_response | (slot_repush[copy_slot] & ~(resume_valid & (resume_slot == copy_slot))));
+  assign turn_push_copy = turn_copy_lookup | turn_copy_decode;
   assign turn_empty = turn_count == 4'd0;
   assign turn_decode = turn_entry[turn_read][2];
   assign turn_slot = turn_entry[turn_read][1:0];
 
   always_ff @(posedge clk) begin
-    if (lookup_push) begin
+    if (turn_copy_lookup) begin
       turn_entry[turn_write] <= {1'b0, copy_slot};
     end
     if (turn_copy_decode) begin
-      turn_entry[turn_write + 3'(lookup_push)] <= {1'b1, copy_slot};
+      turn_entry[turn_write + 3'(turn_copy_lookup) + 3'(copy_start_hit)] <= {1'b1, copy_slot};
     end
     if (turn_push_arrival) begin
-      turn_entry[turn_write + 3'(lookup_push) + 3'(turn_copy_decode)] <= {1'b1, arrival_slot};
+      turn_entry[turn_write + 3'(turn_copy_lookup) + 3'(turn_copy_decode && !copy_start_hit)] <= {arrival_decode, arrival_slot};
     end
   end
 
-  // Drop the turn of a request that will not be decoded soon
-  // A request that was dropped gives up its turn. One that is parked waits
-  // for a later segment, so it gives up its turn and takes a new one when it
-  // is resumed, instead of holding back every later element until then. A
-  // slot with a copy write or resume in this cycle keeps its turn, because
-  // the write may be its last and the resume must see the turn given up.
+  // Drop the turn of an element that will not be served soon
+  // An element that was dropped before its header or last copy write gives up
+  // its turn, and so does a response whose copy ended before a whole header.
+  // One that is parked waits for a later segment, so it gives up its
+  // turn and takes a new one when it is resumed, instead of holding back every
+  // later element until then. A slot with a copy write or resume in this cycle
+  // keeps its turn, because the write may be its last and the resume must see
+  // the turn given up.
   assign turn_gone = ~slot_busy[turn_slot] | slot_dropped[turn_slot];
   assign turn_touched = (copy_valid & (copy_slot == turn_slot)) | (resume_valid & (resume_slot == turn_slot));
-  assign turn_stale = ~turn_empty & turn_decode & ~decode_waiting[turn_slot] & ~slot_done[turn_slot]
-                    & ~(decode_active & (decode_slot == turn_slot)) & ~turn_touched
-                    & (turn_gone | slot_parked[turn_slot]);
-  assign turn_pop = lookup_pop | load_decode | (decode_pop & decode_skip) | turn_stale;
+  assign turn_waiting = turn_decode ? (~decode_waiting[turn_slot] & ~slot_done[turn_slot]
+                                       & ~(decode_active & (decode_slot == turn_slot)))
+                                    : ~lookup_waiting[turn_slot];
+  assign turn_ended = turn_gone | slot_parked[turn_slot] | (~turn_decode & slot_done[turn_slot]);
+  assign turn_stale = ~turn_empty & turn_waiting & ~turn_touched & turn_ended;
+  assign turn_pop = load_lookup | load_decode | (decode_pop & decode_skip) | turn_stale;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -795,39 +794,50 @@ module extract_engine #(
       turn_write <= 3'd0;
       turn_count <= 4'd0;
     end else begin
-      turn_write <= turn_write + 3'(lookup_push) + 3'(turn_copy_decode) + 3'(turn_push_arrival);
+      turn_write <= turn_write + 3'(turn_copy_lookup) + 3'(turn_copy_decode) + 3'(turn_push_arrival);
       turn_read <= turn_read + 3'(turn_pop);
-      turn_count <= turn_count + 4'(lookup_push) + 4'(turn_copy_decode) + 4'(turn_push_arrival) - 4'(turn_pop);
+      turn_count <= turn_count + 4'(turn_copy_lookup) + 4'(turn_copy_decode) + 4'(turn_push_arrival) - 4'(turn_pop);
     end
   end
 
-  // Track the turns of each slot and the requests that gave theirs up
+  // Track the turns of each slot and the elements that gave theirs up
+  // A response that gave up its lookup turn takes a new one at its header
+  // write if no resume comes first. Both flags clear when the slot is
+  // released, so a copy write in the cycle of a start never sees them.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_repush <= 4'd0;
+      lookup_repush <= 4'd0;
       for (int k = 0; k < 4; k++) begin
         slot_turns[k] <= 2'd0;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        slot_turns[k] <= slot_turns[k] + 2'(lookup_push && copy_slot == 2'(k)) + 2'(turn_copy_decode && copy_slot == 2'(k))
+        slot_turns[k] <= slot_turns[k] + 2'(turn_copy_lookup && copy_slot == 2'(k)) + 2'(turn_copy_decode && copy_slot == 2'(k))
                        + 2'(turn_push_arrival && arrival_slot == 2'(k)) - 2'(turn_pop && turn_slot == 2'(k));
-        if (start_valid && start_slot == 2'(k)) begin
+        if ((|slot_releasable) && release_pick == 2'(k)) begin
           slot_repush[k] <= 1'b0;
-        end else if (turn_stale && !turn_gone && turn_slot == 2'(k)) begin
+        end else if (turn_stale && turn_decode && !turn_gone && turn_slot == 2'(k)) begin
           slot_repush[k] <= 1'b1;
         end else if ((turn_push_resume && resume_slot == 2'(k)) || (turn_copy_decode && copy_slot == 2'(k))) begin
           slot_repush[k] <= 1'b0;
+        end
+
+        if ((|slot_releasable) && release_pick == 2'(k)) begin
+          lookup_repush[k] <= 1'b0;
+        end else if (turn_stale && !turn_decode && turn_slot == 2'(k)) begin
+          lookup_repush[k] <= 1'b1;
+        end else if ((turn_push_resume && resume_slot == 2'(k)) || (turn_copy_lookup && copy_slot == 2'(k))) begin
+          lookup_repush[k] <= 1'b0;
         end
       end
     end
   end
 
-  assign lookup_turn = turn_empty | ~turn_decode;
   assign decode_turn = ~turn_empty & turn_decode;
 
   // Tell pairing the stamp of the next turn
-  // A request may still be copied or decoded, and any command takes two
+  // An element may still be copied or decoded, and any command takes two
   // cycles to reach pairing's input register, so pairing keeps the turn's
   // place among the held commands meanwhile.
   assign order_wait = ~turn_empty;
@@ -836,9 +846,9 @@ module extract_engine #(
   // Choose the next command: CREATE beats stay together, then lookups and decodes in turn, then releases
   assign command_free = ~command_valid | command_ready;
   assign load_continue = command_free & decode_ready & decode_create & (decode_beat != 2'd0);
-  assign load_lookup = command_free & ~load_continue & lookup_available & lookup_turn;
+  assign load_lookup = command_free & ~load_continue & lookup_available;
   assign load_decode = command_free & ~load_continue & decode_ready & decode_turn;
-  assign load_release = command_free & ~load_continue & ~lookup_available & ~decode_ready & (|path_waiting);
+  assign load_release = command_free & ~load_continue & ~lookup_available & ~(|lookup_waiting) & ~decode_ready & (|path_waiting);
   assign command_load = load_continue | load_lookup | load_decode | load_release;
   assign command_valid_next = command_load | (command_valid & ~command_ready);
 
@@ -878,7 +888,7 @@ module extract_engine #(
   // A release takes the current count, because no later command reads it.
   always_ff @(posedge command_clk) begin
     if (load_lookup) begin
-      command_stamp <= lookup_empty ? copy_stamp : slot_stamp[lookup_head];
+      command_stamp <= slot_stamp[turn_slot];
     end else if (load_release) begin
       command_stamp <= order_stamp;
     end else begin
@@ -947,10 +957,10 @@ module extract_engine #(
           slot_dropped[k] <= slot_busy[k];
         end
 
-        if (lookup_push && copy_slot == 2'(k)) begin
-          lookup_waiting[k] <= 1'b1;
-        end else if (lookup_pop && lookup_head == 2'(k)) begin
+        if (load_lookup && lookup_slot == 2'(k)) begin
           lookup_waiting[k] <= 1'b0;
+        end else if (copy_lookup && copy_slot == 2'(k)) begin
+          lookup_waiting[k] <= 1'b1;
         end
 
         if (decode_push && copy_slot == 2'(k)) begin

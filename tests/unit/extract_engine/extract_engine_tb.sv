@@ -125,6 +125,7 @@ module extract_engine_tb;
   bit           slot_header_written [4];
   bit           slot_response [4];
   int           slot_header_cycle [4];
+  int           slot_start_order [4];
   logic [258:0] expected [4][$];
   int           lookup_order [$];
   int           create_beats_left = 0;
@@ -359,6 +360,10 @@ module extract_engine_tb;
     slot_header_written[slot] = 1'b0;
     header_hold[slot] = 0;
     slot_response[slot] = response;
+    slot_start_order[slot] = started;
+    if (response) begin
+      lookup_order.push_back(slot);
+    end
     slot_drop_planned[slot] = !paced && ($urandom_range(0, 15) == 0);
     slot_drop_at[slot] = $urandom_range(0, length - 1);
     started++;
@@ -450,7 +455,6 @@ module extract_engine_tb;
       slot_header_cycle[slot] = cycle;
       slot_behind_older[slot] = turns_ahead(slot);
       if (slot_response[slot]) begin
-        lookup_order.push_back(slot);
         expect_element(slot, 1'b1);
       end
     end
@@ -463,14 +467,16 @@ module extract_engine_tb;
   endtask
 
   // Note whether another element holds a turn in the engine ahead of a lookup
-  // A request takes its turn at its start and keeps it until its decode leaves,
-  // and a response takes one at its header write and keeps it until its last
-  // command leaves. A lookup waits behind every turn taken before its header
-  // write, so only a lookup with none ahead is held to the three-cycle bound.
+  // Every element takes its turn at its start. A request keeps it until its
+  // decode leaves, and a response until its lookup leaves, with a second turn
+  // for the FileId of a CREATE response from its last copy write. A lookup
+  // waits behind every turn taken before its start, so only a lookup with none
+  // ahead is held to the three-cycle bound.
   function automatic bit turns_ahead(int slot);
     for (int k = 0; k < 4; k++) begin
       if (k != slot && slot_used[k] && !slot_dropped[k]) begin
         if (!slot_response[k] && slot_position[k] < element_length[k]) return 1'b1;
+        if (slot_response[k] && !slot_header_written[k] && slot_start_order[k] < slot_start_order[slot]) return 1'b1;
         foreach (expected[k][i]) begin
           if (expected[k][i][258:256] != 3'd5) return 1'b1;
         end
@@ -527,7 +533,7 @@ module extract_engine_tb;
           end
         end
         if (lookup_order.size() == 0 || lookup_order[0] != slot) begin
-          $error("lookup of slot %0d left out of header order", slot);
+          $error("lookup of slot %0d left out of start order", slot);
           errors++;
         end else begin
           void'(lookup_order.pop_front());
@@ -602,6 +608,14 @@ module extract_engine_tb;
         slot_dropped[k] = 1'b1;
         slot_started[k] = 1'b0;
         expect_path_return(k);
+        if (slot_response[k] && !slot_header_written[k]) begin
+          foreach (lookup_order[i]) begin
+            if (lookup_order[i] == k) begin
+              lookup_order.delete(i);
+              break;
+            end
+          end
+        end
       end
     end
 
