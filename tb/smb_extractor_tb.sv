@@ -2472,6 +2472,9 @@ module smb_extractor_tb;
     if (case_name == "header_spacing") begin
       header_spacing_case();
       return;
+    end else if (case_name == "read_spacing") begin
+      read_spacing_case();
+      return;
     end else if (case_name != "") begin
       fail($sformatf("unknown case %s", case_name));
       return;
@@ -2774,6 +2777,54 @@ module smb_extractor_tb;
       spacing_run(409 + ahead - 1, '{end_bytes + ahead, end_bytes}, 1, 400, 64'h5_9000 + 64'(ahead) * 64'h1000,
                   $sformatf("%0d-byte segments that end %s into a header", end_bytes, into));
     end
+  endtask
+
+  // READ requests of one header spacing each, then each followed at once by its response on the
+  // other flow of the connection, one message a segment, at the port's segment bound
+  task automatic paired_spacing_run(int connection, int count, bit [63:0] first_id);
+    int message_bytes = 64 * header_spacing;
+    int flows[$] = '{2 * connection, 2 * connection + 1};
+    byte_queue requests;
+    byte_queue responses;
+    byte_queue streams[$];
+    int segments;
+    longint paced_before;
+    longint start_cycle;
+    string label = $sformatf("%0d READ requests each followed by its response", count);
+
+    for (int i = 0; i < count; i++) begin
+      append(requests, single(read_request(first_id + 64'(i), random_file_id(), 4096, 64'(4096) * i, message_bytes - 4)));
+      append(responses, single(simple_response(COMMAND_READ, first_id + 64'(i), message_bytes - 4)));
+    end
+    streams.push_back(requests);
+    streams.push_back(responses);
+
+    ready_low_cycles = 0;
+    paced_before = u_driver.pace_cycles;
+    start_cycle = cycle;
+    ready_watch = 1;
+    send_at_segment_rate(flows, streams, message_bytes, segments);
+    wait_sent();
+    ready_watch = 0;
+    check_unpaced(paced_before, label);
+    note($sformatf("%s: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", label, segments,
+                   cycle - start_cycle, ready_low_cycles));
+    if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of %s", ready_low_cycles, label));
+    settle();
+    model.check_drained();
+  endtask
+
+  // One flow of READ responses, one header spacing long each, in back-to-back segments of 190, 191,
+  // 255, 383 and 1,460 bytes at the port's segment bound, then READ exchanges at the header spacing
+  task automatic read_spacing_case();
+    int sizes[5] = '{190, 191, 255, 383, 1460};
+    int counts[5] = '{200, 200, 200, 400, 1200};
+
+    note($sformatf("%0d-byte READ responses, one header every %0d cycles", 64 * header_spacing, header_spacing));
+    foreach (sizes[i])
+      spacing_run(430 + i, '{sizes[i]}, 1, counts[i] * header_spacing, 64'h6_0000 + 64'(i) * 64'h1000,
+                  $sformatf("%0d-byte segments", sizes[i]));
+    paired_spacing_run(436, 200, 64'h6_8000);
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
