@@ -52,11 +52,11 @@ At 8 to 10 engines, where the header spacing is two cycles, the walker completes
 
 Completion takes a fifth read port of the beat ring, a third beat of reach for the walker, the wait registers and the 8 x 24 flops of the beats' last bytes. At 3 to 7 engines the walker is built without them, because its spare cycle at a header spacing of three cycles or more pays for the second event of a cut header. There a cut header takes a cut event at the segment's end and its own event in the next segment, and the ring has four read ports.
 
-A load goes ahead unless the context names a copy that might need a full channel or the pending register while it is busy. A ``flow_start`` load that steps the generation from 31 to 32 or from 63 to 0 sends its connection and bit 5 of the new generation to pairing (``step_valid``), which decides how the old entries are closed (section Generation steps). The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
+A load goes ahead unless the context names a copy that might need a full channel or a pending register while it is busy. A ``flow_start`` load that steps the generation from 31 to 32 or from 63 to 0 sends its connection and bit 5 of the new generation to pairing (``step_valid``), which decides how the old entries are closed (section Generation steps). The owner check of the slot table and the drop decision are therefore not on the path that advances the framer's head.
 
 A decoded element takes the slot that the slot table offers. When no slot is offered, the walker holds the event while any slot is busy without a cut, and skips the element only when every slot waits for its flow's next segment. The flag that says so is a register that can rise a cycle late but never falls late, because any release, expiry or load in the cycle clears it. A park of a cut element is registered before it reaches the slot table, and a resume of the same slot in the next cycle wins over it.
 
-A resumed copy whose channel is full waits in one pending register, so the walker goes on. A segment end that cuts the pending copy changes the register instead of the channel, which may still hold the slot's earlier job. This also holds for a one-beat segment, which parks its resumed copy and cuts it in the same cycle. When an event issues no job, the walker's other jobs (a pending copy or an expired slot's drop) use that cycle.
+A resumed copy whose channel is full waits in one pending register, so the walker goes on. At ten engines a second pending register takes such a copy while the first is taken, and a load waits only when both are taken or one of them holds its own slot. The first register drains ahead of the second. A segment end that cuts a pending copy changes its register instead of the channel, which may still hold the slot's earlier job. This also holds for a one-beat segment, which parks its resumed copy and cuts it in the same cycle. When an event issues no job, the walker's other jobs (a pending copy or an expired slot's drop) use that cycle.
 
 Copy channels
 -------------
@@ -73,7 +73,7 @@ A channel reads only beats before the frontier, which is normally the walker's o
 Held beats and the port's limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress buffer holds 128 beats, and every unit addresses them by a 7-bit beat number, so the port must close before the oldest beat that a copy still reads comes round again. Each channel reports its hold, the first beat that it still reads. For the active job this is the beat of its first word, and for a queued job the beat of its first lane, which can lie one beat before the job's source. The dispatcher registers the age of every hold (the next beat number to be written minus the hold) and the ages of the walker, the pending register and the job register, and sends the largest of them plus two beats as ``held_beats``. The ingress opens the port only while ``held_beats`` is at most its limit.
+The ingress buffer holds 128 beats, and every unit addresses them by a 7-bit beat number, so the port must close before the oldest beat that a copy still reads comes round again. Each channel reports its hold, the first beat that it still reads. For the active job this is the beat of its first word, and for a queued job the beat of its first lane, which can lie one beat before the job's source. The dispatcher registers the age of every hold (the next beat number to be written minus the hold) and the ages of the walker, the pending registers and the job register, and sends the largest of them plus two beats as ``held_beats``. The ingress opens the port only while ``held_beats`` is at most its limit.
 
 Three constants must agree:
 

@@ -737,6 +737,26 @@ module dispatcher #(
   assign resume_direct = resume_job & walk_space & ~pending_hit_load;
   assign resume_park = resume_job & ~resume_direct & ~pending_valid;
 
+  // A second pending register at ten engines, so that a resumed copy whose channel is full does not
+  // hold the load while the first register waits on another channel. At eight engines it added
+  // stalls to runs of the header spacing that pass without it, so it is built only at ten.
+  localparam bit SECOND_PENDING = ENGINES > 9;
+
+  logic         second_valid;
+  logic [5:0]   second_slot;
+  logic [12:0]  second_source;
+  logic [7:0]   second_start;
+  logic [8:0]   second_end;
+  logic         second_header_valid;
+  logic         second_cut;
+  logic [4:0]   second_header_byte;
+  logic         second_park;
+  logic         second_room;
+  logic         second_push;
+  logic         second_hit_load;
+  logic         second_hit_end;
+  logic [7:0]   second_age;
+
   // Stop the walker while pairing reports a command far behind the order count
   // Every element start, resume and copy write steps the count. With the walker
   // stopped, only copies that it has already issued can step it further.
@@ -755,7 +775,7 @@ module dispatcher #(
                  & present_beat
                  & (~need_load | load_go)
                  & ~walk_blocked
-                 & (~(end_step & end_drop) | (drop_space & ~pending_hit_end))
+                 & (~(end_step & end_drop) | (drop_space & ~pending_hit_end & ~second_hit_end))
                  & (~end_step | ~writeback_valid | writeback_ready);
 
   // A load commits on its own, so that the framer's queue sees a short path. It waits while a copy
@@ -775,7 +795,8 @@ module dispatcher #(
   end
 
   assign load_block = base_copy_slot
-                    & ((pending_valid & (~load_space | pending_hit_load))
+                    & ((pending_valid & (~load_space | pending_hit_load) & ~second_room)
+                       | (second_valid & (second_hit_load | (pending_valid & ~load_space)))
                        | (~load_space & (context_flow_start | context_short_end)));
   assign load_go = (phase == PHASE_WALK) & ~order_hold_q & need_load & present_beat & context_valid & ~load_block;
   assign context_take = load_go;
@@ -1588,6 +1609,15 @@ module dispatcher #(
       job_header_valid = pending_header_valid;
       job_final = ~pending_cut;
       job_header_byte = pending_header_byte;
+    end else if (second_push) begin
+      job_valid = 1'b1;
+      job_slot = second_slot;
+      job_source = second_source;
+      job_start = second_start;
+      job_end = second_end;
+      job_header_valid = second_header_valid;
+      job_final = ~second_cut;
+      job_header_byte = second_header_byte;
     end else if (expire_take) begin
       job_valid = 1'b1;
       job_drop = 1'b1;
@@ -1635,6 +1665,76 @@ module dispatcher #(
     end
   end
 
+  // Second pending register, filled only while the first is taken, and drained after it
+  if (SECOND_PENDING) begin : g_second_pending
+    logic second_space;
+    logic second_end_cut;
+
+    always_comb begin
+      second_space = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (second_slot[5:2] == 4'(e)) begin
+          second_space = channel_space[e];
+        end
+      end
+    end
+
+    assign second_hit_load = second_valid & (second_slot == base_state.copy_slot);
+    assign second_hit_end = second_valid & (second_slot == walk_state.copy_slot);
+    assign second_room = ~second_valid & ~pending_hit_load;
+    assign second_park = resume_job & ~resume_direct & pending_valid & second_room;
+    assign second_push = second_valid & second_space & ~pending_push
+                       & ~((phase == PHASE_EVENT) & event_go & event_job)
+                       & ~(load_go & (resume_direct | load_drop))
+                       & ~(walk_go & end_step & end_drop);
+    assign second_end_cut = walk_go & end_step & end_copy_cut & second_hit_end;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_valid <= 1'b0;
+      end else if (load_go && second_park) begin
+        second_valid <= 1'b1;
+      end else if (second_push) begin
+        second_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_go && second_park) begin
+        second_slot <= base_state.copy_slot;
+        second_source <= {walker_beat, 6'd0};
+        second_start <= walk_state.copy_count;
+        second_end <= park_cut ? {1'b0, end_state_copy_count} : walk_copy_length;
+        second_header_valid <= (walk_copy_length > 9'd31) ? (walk_state.copy_count <= 8'd31) : 1'b1;
+        second_header_byte <= (walk_copy_length > 9'd31) ? 5'd31 : 5'(walk_copy_length - 9'd1);
+        second_cut <= park_cut;
+      end else if (second_end_cut && !second_push && second_end > {1'b0, end_state_copy_count}) begin
+        second_end <= {1'b0, end_state_copy_count};
+        second_cut <= 1'b1;
+      end
+    end
+
+    // Age the held source like the first register's
+    always_ff @(posedge clk) begin
+      second_age <= second_valid ? {1'b0, 7'(newest - second_source[12:6])} + 8'd1 : 8'd0;
+    end
+  end else begin : g_one_pending
+    assign second_valid = 1'b0;
+    assign second_slot = 6'd0;
+    assign second_source = 13'd0;
+    assign second_start = 8'd0;
+    assign second_end = 9'd0;
+    assign second_header_valid = 1'b0;
+    assign second_cut = 1'b0;
+    assign second_header_byte = 5'd0;
+    assign second_park = 1'b0;
+    assign second_room = 1'b0;
+    assign second_push = 1'b0;
+    assign second_hit_load = 1'b0;
+    assign second_hit_end = 1'b0;
+    assign second_age = 8'd0;
+  end
+
   // Expired slots go out when the walker leaves the channels alone
   always_comb begin
     logic space;
@@ -1649,18 +1749,20 @@ module dispatcher #(
                 & ~(load_go & (resume_direct | load_drop))
                 & ~(walk_go & end_step & end_drop)
                 & ~pending_push
+                & ~second_push
                 & ~(load_go & base_copy_slot & (base_state.copy_slot == expire_slot));
   end
 
   // A cut of the pending job stays out of the channel, which may still hold the slot's earlier job.
   // So does the cut of a one-beat segment that parks its resumed copy in the same cycle. A cut
   // pending job does not end its element's copy.
-  assign park_cut = load_go & resume_park & walk_go & end_step & end_copy_cut;
+  assign park_cut = load_go & (resume_park | second_park) & walk_go & end_step & end_copy_cut;
   // An event that finishes its segment cuts and parks the slot that it has just taken
   logic [5:0] end_slot;
 
   assign end_slot = (phase == PHASE_EVENT) ? candidate_slot : walk_state.copy_slot;
-  assign cut_valid = (walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push) & ~park_cut) | event_park;
+  assign cut_valid = (walk_go & end_step & end_copy_cut & (~pending_hit_end | pending_push)
+                      & (~second_hit_end | second_push) & ~park_cut) | event_park;
   assign cut_slot = end_slot;
   assign cut_end = (phase == PHASE_EVENT) ? element_to_end : {1'b0, end_state_copy_count};
 
@@ -2570,6 +2672,9 @@ module dispatcher #(
     for (int e = 0; e < ENGINES; e++) begin
       age[3 + e] = {1'b0, hold_age[e]};
     end
+    if (SECOND_PENDING) begin
+      age[3 + ENGINES] = second_age;
+    end
     for (int width = 8; width >= 4; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
         age[i] = (age[2*i + 1] > age[2*i]) ? age[2*i + 1] : age[2*i];
@@ -2594,7 +2699,7 @@ module dispatcher #(
     end else begin
       held_beats <= hold_max;
       front_idle <= ingress_empty & framer_idle & (walker_beat == newest) & (phase == PHASE_WALK)
-                  & ~writeback_valid & ~pending_valid & ~job_q_any & ~cut_q_any
+                  & ~writeback_valid & ~pending_valid & ~second_valid & ~job_q_any & ~cut_q_any
                   & ~window_first_valid & ~window_second_pending & ~window_second_valid
                   & channels_empty;
     end
