@@ -7,8 +7,9 @@ the placed design with its macros, and cells are the synthesized count. A run th
 record of its own. The testbench rounds are in `bench_first_pass <bench_first_pass.rst>`_. The stalls of the copy
 channels at 4 to 10 engines are traced in `spacing_trace <spacing_trace.rst>`_, the READ records without a
 FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walker's segment ends at a header spacing of two cycles in
-`walker_segment_ends <walker_segment_ends.rst>`_, and the stalls of the ten-engine bursts run in
-`ten_engine_bursts <ten_engine_bursts.rst>`_.
+`walker_segment_ends <walker_segment_ends.rst>`_, the stalls of the ten-engine bursts run in
+`ten_engine_bursts <ten_engine_bursts.rst>`_, and the READ responses at the header spacing of ten engines in
+`read_spacing <read_spacing.rst>`_.
 
 .. list-table::
    :header-rows: 1
