@@ -3590,8 +3590,8 @@ module smb_extractor_tb;
   // A READ left open while its connection restarts 128 times, so that the epoch comes round to
   // the READ's as well. The third of the close steps into a half bars the connection, so the
   // READ's response on the 129th connection must not pair, and once two scrub passes have
-  // followed the last step a new READ exchange pairs again.
-  task automatic bar_round(int connection);
+  // followed the last step a new READ exchange pairs again, unless only the bar is checked.
+  task automatic bar_round(int connection, bit after_bar = 1);
     int client = 2 * connection;
     bit [63:0] message_id = 64'h7C5;
     logic [31:0] unpaired;
@@ -3623,6 +3623,7 @@ module smb_extractor_tb;
     if (seen) fail("bar round: the 129th connection's response paired with the first one's request");
     expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the 129th connection's response");
 
+    if (!after_bar) return;
     note("bar round: 40,000 idle cycles, then a READ exchange on the same connection");
     core_cycles(40000);
     read_pair(connection, 64'h7C6);
@@ -3632,17 +3633,30 @@ module smb_extractor_tb;
 
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
   // generation back to the one that the pending entry holds
-  task automatic path_generation_wrap(int connection);
+  // With second_way set, a core reset empties the table and another file takes way 0 of the set
+  // first, so file-a and its READ hold way 1.
+  task automatic path_generation_wrap(int connection, int set = 77, bit second_way = 0);
     int client = 2 * connection;
     int server = client + 1;
-    int set = 77;
     bit [127:0] file_a = file_id_in_set(set);
     bit [63:0] read_id = 64'h901;
     bit seen;
     bit [255:0] beat;
 
+    if (second_way) begin
+      note($sformatf("path slot generation: core reset, then file-b in way 0 of path-table set %0d", set));
+      check_counters();
+      assert_core_reset(core_period_ns * 0.4);
+      release_core_reset();
+      wait_ready();
+      send_markers(connection, 1, 0);
+      send_bytes(client, single(create_request(64'h8F0, "corners\\file-b")));
+      ripen(RIPE_BEATS);
+      send_bytes(server, single(create_response(64'h8F0, file_id_in_set(set))));
+      ripen(RIPE_BEATS);
+    end
     note($sformatf("path slot generation: file-a in path-table set %0d and a READ of it left open", set));
-    send_markers(connection, 1, 0);
+    if (!second_way) send_markers(connection, 1, 0);
     send_bytes(client, single(create_request(64'h900, "corners\\file-a")));
     ripen(RIPE_BEATS);
     send_bytes(server, single(create_response(64'h900, file_a)));
@@ -4664,6 +4678,8 @@ module smb_extractor_tb;
     if (only == "" || only == "eight_listed") eight_listed(218);
     if (only == "" || only == "restart_groups") restart_groups();
     if (only == "bar_round") bar_round(228);
+    if (only == "") bar_round(236, 0);
+    if (only == "" || only == "path_generation_way1") path_generation_wrap(59, 89, 1);
     check_counters();
   endtask
 
@@ -4906,7 +4922,7 @@ module smb_extractor_tb;
     foreach (finders[i]) finders[i] = new();
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "bursts") watchdog_ns = 80000;
-    if (test_name == "corners") watchdog_ns = 260000;
+    if (test_name == "corners") watchdog_ns = 320000;
     if (test_name == "bist") watchdog_ns = 80000;
     if (test_name == "slots") watchdog_ns = 90000;
     void'($value$plusargs("seed=%d", seed));
