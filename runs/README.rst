@@ -493,6 +493,15 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 160,355
+   * - `fifteenth_pass <fifteenth_pass.rst>`_, epochs, named counts and turns at the ports, the flow again from synthesis, whole sign-off run of f34f1d2 ended without a verdict
+     - sign-off (partial)
+     - +9.3 (sign-off slack check)
+     - 0
+     - 6.0 (sign-off slack check)
+     - 40
+     - 0
+     -
+     - 181,427
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router

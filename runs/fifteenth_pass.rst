@@ -68,3 +68,94 @@ One-off build of the merged RTL at ten engines (76b4ea1, the same RTL as f34f1d2
 its cases ``restart_groups``, ``bar_round``, ``named_slot_return``, ``interim_rest_order`` and
 ``flow_generation_round``, ``+test=paths`` with and without ``+case=held_requests``, ``+test=compound``,
 ``+test=workload`` and ``+test=bursts +case=header_spacing`` pass.
+
+Layout
+------
+
+The flow ran from synthesis to the timing ECO on 40bf5d8 (``make eco THREADS=4``, 36 minutes), and the
+RTL of f34f1d2 synthesizes to the same netlist, byte for byte (SHA-256 737888c8...), since the later RTL
+change only builds a second pending register at ten engines. An earlier trial layout of the epoch change alone
+(70ad76d) showed the 512-way read of a key's connection on the way copies' path (-55 ps after the clock-tree
+repair), which 1565166 registers in the first cycle of stage A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twelfth pass (c9da2ee)
+     - Fifteenth pass (40bf5d8)
+   * - Synthesized cells, registers, area
+     - 160,355, 39,368, 56,433 um2
+     - 181,427, 42,688, 59,031 um2
+   * - Placed utilization of the core
+     - 71.1%
+     - 75.1%
+   * - Global-route overflow
+     - 3 tracks
+     - 40 tracks (20 on M4, 10 on M6), most between x 260 and 320 um and y 60 and 120 um
+   * - Router violations after detailed routing and the ECO
+     - 0
+     - 0
+   * - Setup and hold slack after the ECO, by the flow's timing
+     - not kept
+     - +7.6 ps and +8.0 ps
+
+The layout picture (runs/layout.png) shows the same floorplan as before.
+
+Sign-off run
+------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of f34f1d2, with its build folder linked
+to the new layout, gave no verdict. Its sign-off process was ended by the kernel's out-of-memory killer
+after 8,340 s, when a second sign-off run was started beside it, and two of its checks had already lost a
+tool to the same cause when a CI run shared the machine. Until then these checks ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 150 s
+   PASS  design       14 of 14 items passed, 158 s
+   PASS  structure    7 of 7 items passed, 196 s
+   PASS  equiv        6 of 6 items passed, 926 s
+   PASS  grid         7 of 7 items passed, 1010 s
+   PASS  bench        16 of 16 items passed, 1808 s
+   ERROR rtl          0 of 1 items passed, 1818 s
+           error run: read_slang: yosys exited with -9: no output
+   PASS  lvs          7 of 7 items passed, 2618 s
+   PASS  crossings    11 of 11 items passed, 3118 s
+   PASS  coverage     3 of 3 items passed, 3485 s
+   PASS  macros       19 of 19 items passed, 6392 s
+   PASS  electrical   19 of 19 items passed, 6407 s
+   PASS  parasitics   3 of 3 items passed, 6412 s
+   PASS  slack        54 of 54 items passed, 6429 s
+   PASS  corners      14 of 14 items passed, 6431 s
+   PASS  power        4 of 4 items passed, 6530 s
+   PASS  gatesim      24 of 24 items passed, 6551 s
+   PASS  drc          3 of 3 items passed, 7187 s
+   FAIL  mutants      1 of 2 items passed, 8340 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The worst paths in the slack check's reports are +9.3 ps of setup at the slow corner and +6.0 ps of hold at
+the fast corner. The ``rtl`` check's error is the out-of-memory kill of its tool, not a finding. The checks
+``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` did not
+end, so they were not run on this layout, and runs/signoff.csv keeps the figures of 288a1a5.
+
+The mutants that survived in the draw over all modules were 7, 9 and 23 (the copy channel, lane arbiter and
+header-extract ring, as before), 20 (the entry count of path slot 345 never written), 25 (the named bit of the
+path flags' forwarded write inverted) and 27 (the bar written to the neighbouring connection). In the control
+draw 90, 91, 104 and 109 survived, which is still within its limit (16 of 20). Two cases were added to the
+whole corners run for 20 and 27 (23222a6): the bar check of ``bar_round`` on its own connection, and a slot
+generation case on way 1 of path-table set 89 after a core reset (``path_generation_way1``). Each was first run
+on a copy of the RTL with the mutant put in by hand, where it fails (``bar_round``: the 129th connection's
+response pairs; ``path_generation_way1``: Path valid 1 and Path lost 0 after the slot was taken 16 times, with
+the registers starting at zero as in the sign-off bench), and passes on the RTL as it is.
+
+Project checks
+--------------
+
+``make -k checks`` ran on the same layout after the sign-off process had ended, and every check passed and
+caught its bad input: 16 scan chains of 2,667 to 2,668 flops flushed on the netlist, no control output
+unknown after reset on the RTL and the netlist, SLVT 16.74% of 227,247 cells (78.0% of the core finished),
+the routed netlist equivalent to the RTL, IR drop per BIST group at most 2.58% (16.3 mV) on VDD and 2.23%
+on VSS at 351.0 mW of logic power, the timing model within its bounds at three corners, 34 macros in the BIST
+map, and the four buses within 177 ps a stage on their layers.
