@@ -148,7 +148,23 @@ whole corners run for 20 and 27 (23222a6): the bar check of ``bar_round`` on its
 generation case on way 1 of path-table set 89 after a core reset (``path_generation_way1``). Each was first run
 on a copy of the RTL with the mutant put in by hand, where it fails (``bar_round``: the 129th connection's
 response pairs; ``path_generation_way1``: Path valid 1 and Path lost 0 after the slot was taken 16 times, with
-the registers starting at zero as in the sign-off bench), and passes on the RTL as it is.
+the registers starting at zero), and passes on the RTL as it is.
+
+The bench and mutants checks alone on 23222a6 (``signoff run --only bench,mutants``, 3,394 s) still count 24 of 30
+in the draw over all modules, and 17 of 20 in control logic (90 is caught now):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1565 s
+   FAIL  mutants      1 of 2 items passed, 3394 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The hand-made copies did not match the sign-off command's mutants. In its mutated netlist, mutant 27 sends
+only the pass-end clear of connection 299's bar to connection 298, so ``bar_round`` on connection 236 cannot see
+it, and mutant 20 leaves slot 345's count at its starting value, which need not be zero in the sign-off command's
+runs, and only a start at zero shows in ``path_generation_way1``. The whole corners run now runs ``bar_round`` on
+connection 299 with the exchange after the bar, which a copy of the RTL with that clear sent to connection 298
+fails. A test that catches a count of slot 345 stuck at any value is not written.
 
 Project checks
 --------------
