@@ -138,7 +138,12 @@ tool to the same cause when a CI run shared the machine. Until then these checks
 The worst paths in the slack check's reports are +9.3 ps of setup at the slow corner and +6.0 ps of hold at
 the fast corner. The ``rtl`` check's error is the out-of-memory kill of its tool, not a finding. The checks
 ``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` did not
-end, so they were not run on this layout, and runs/signoff.csv keeps the figures of 288a1a5.
+end, and runs/signoff.csv keeps the figures of 288a1a5. A run of those checks and ``rtl`` alone on the same
+layout (``signoff run --only rtl,ir,routing,clocks,sdc,constrained,exceptions,goals``) passed ``ir`` (2 of 2
+items, worst static drop 15.4 mV, 2.20%). Its ``rtl`` check lost its tool to the out-of-memory killer again
+(``yosys exited with -9``, at 24 GB beside the timing audits), and its other checks had not ended when the
+session closed, so ``rtl``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals``
+are not run on this layout.
 
 The mutants that survived in the draw over all modules were 7, 9 and 23 (the copy channel, lane arbiter and
 header-extract ring, as before), 20 (the entry count of path slot 345 never written), 25 (the named bit of the
