@@ -3689,6 +3689,158 @@ module smb_extractor_tb;
                      beat[252], beat[251]));
   endtask
 
+  // After a core reset, a file in way 0 of a path-table set with a READ of it left open, while
+  // new FileIds in that set are each read and closed one after the other. Way 1 is free at each
+  // of their takes and no pending entry names it, so it keeps its generation and is never held,
+  // and no take may replace way 0 while way 1 is free. Every record must carry its own FileId,
+  // and the open READ's record must carry the file's path.
+  task automatic unnamed_slot_takes(int connection, int set = 89);
+    int client = 2 * connection;
+    int server = client + 1;
+    int files = 24;
+    bit [127:0] file_b = file_id_in_set(set);
+    bit [63:0] open_id = 64'hB01;
+    bit [63:0] first_id = 64'hB10;
+    bit [63:0] message_id;
+    bit [127:0] file_ids[$];
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    string what;
+    int wrong = 0;
+
+    note($sformatf("unnamed slot takes: core reset, then file-b in way 0 of path-table set %0d and a READ of it left open", set));
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+    send_markers(connection, 1, 0);
+    send_bytes(client, single(create_request(64'hB00, "corners\\file-b")));
+    ripen(RIPE_BEATS);
+    send_bytes(server, single(create_response(64'hB00, file_b)));
+    ripen(RIPE_BEATS);
+    send_bytes(client, single(read_request(open_id, file_b, 4096, 0, 124)));
+    ripen(RIPE_BEATS);
+
+    note($sformatf("unnamed slot takes: %0d new FileIds in set %0d, each read and closed", files, set));
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int k = 0; k < files; k++) begin
+          message_id = first_id + 64'(2 * k);
+          file_ids.push_back(file_id_in_set(set));
+          send_bytes(client, single(read_request(message_id, file_ids[k], 4096, 0, 124)));
+          ripen(RIPE_BEATS);
+          send_bytes(server, single(simple_response(COMMAND_READ, message_id, 124)));
+          wait_sent();
+          send_bytes(client, single(close_request(message_id + 64'd1, file_ids[k])));
+          ripen(RIPE_BEATS);
+          send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id + 64'd1)));
+          wait_sent();
+          core_cycles(100);
+        end
+        send_bytes(server, single(simple_response(COMMAND_READ, open_id, 124)));
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check that every record carries its own FileId, and the open READ its path
+    for (int k = 0; k < files; k++) begin
+      for (int n = 0; n < 2; n++) begin
+        message_id = first_id + 64'(2 * k + n);
+        what = $sformatf("unnamed slot takes: file %0d, %s (MessageId 0x%0h)", k, n == 0 ? "READ" : "CLOSE", message_id);
+        if (!collected(message_id, what, first_beat, second_beat)) continue;
+        if (second_beat[247:120] != file_ids[k] || first_beat[252] || first_beat[251]) begin
+          if (wrong < 4)
+            fail($sformatf("%s has FileId %h, Path valid %0d and Path lost %0d, expected %h, 0 and 0",
+                           what, second_beat[247:120], first_beat[252], first_beat[251], file_ids[k]));
+          wrong++;
+        end
+      end
+    end
+    note($sformatf("unnamed slot takes: %0d of %0d records lack their own FileId", wrong, 2 * files));
+    // The path corners\file-b is 14 UTF-16 code units, 28 bytes
+    if (collected(open_id, "unnamed slot takes: the open READ of file-b", first_beat, second_beat)) begin
+      if (!first_beat[252] || first_beat[251] || first_beat[141:136] != 6'd28)
+        fail($sformatf("unnamed slot takes: the open READ of file-b has Path valid %0d, Path lost %0d and path length %0d, expected 1, 0 and 28",
+                       first_beat[252], first_beat[251], first_beat[141:136]));
+    end
+  endtask
+
+  // READs of new FileIds in one path-table set sent together, as one compound or as messages of
+  // one segment, so that each take after the first two replaces a way that a pending entry of
+  // this burst names. Each record must carry its own FileId with Path lost 0, or a FileId of all
+  // zeros with Path lost 1, and never another file's FileId. The last READ's record keeps its
+  // own.
+  task automatic new_fileid_burst(int connection, int set = 150);
+    int client = 2 * connection;
+    int server = client + 1;
+    int counts[3] = '{4, 4, 6};
+    bit [63:0] message_id = 64'hD00;
+    bit [127:0] file_ids[$];
+    bit [63:0] first_ids[$];
+    smb_element elements[$];
+    byte_queue data;
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    string what;
+    int kept;
+    int index = 0;
+
+    note($sformatf("new FileId burst: READs of new FileIds in path-table set %0d sent together", set));
+    send_markers(connection, 1, 0);
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int shape = 0; shape < 3; shape++) begin
+          first_ids.push_back(message_id);
+          elements.delete();
+          data.delete();
+          for (int k = 0; k < counts[shape]; k++) begin
+            file_ids.push_back(file_id_in_set(set));
+            if (shape == 1) append(data, single(read_request(message_id + 64'(k), file_ids[$], 4096, 0, 124)));
+            else elements.push_back(read_request(message_id + 64'(k), file_ids[$], 4096, 64'(k) * 64'd4096));
+          end
+          if (shape != 1) data = message(elements);
+          send_bytes(client, data);
+          ripen(RIPE_BEATS);
+          for (int k = 0; k < counts[shape]; k++)
+            send_bytes(server, single(simple_response(COMMAND_READ, message_id + 64'(k), 124)));
+          ripen(RIPE_BEATS);
+          message_id += 64'h10;
+        end
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check each record's FileId
+    for (int shape = 0; shape < 3; shape++) begin
+      kept = 0;
+      for (int k = 0; k < counts[shape]; k++) begin
+        message_id = first_ids[shape] + 64'(k);
+        what = $sformatf("new FileId burst: shape %0d, READ %0d (MessageId 0x%0h)", shape, k, message_id);
+        if (!collected(message_id, what, first_beat, second_beat)) continue;
+        if (first_beat[252])
+          fail($sformatf("%s has Path valid 1, expected 0 for a FileId without a path", what));
+        if (second_beat[247:120] == file_ids[index + k] && !first_beat[251]) begin
+          kept++;
+        end else if (second_beat[247:120] != '0 || !first_beat[251]) begin
+          fail($sformatf("%s has FileId %h and Path lost %0d, expected its own FileId %h with Path lost 0 or zeros with Path lost 1",
+                         what, second_beat[247:120], first_beat[251], file_ids[index + k]));
+        end else if (k == counts[shape] - 1) begin
+          fail($sformatf("%s, the last of its burst, reports its path as lost", what));
+        end
+      end
+      index += counts[shape];
+      note($sformatf("new FileId burst: shape %0d, %0d of %0d READs kept their own FileId", shape, kept, counts[shape]));
+    end
+    settle();
+    model.check_drained();
+  endtask
+
   // READs of new FileIds in a spread of path-table sets, interleaved across the sets.
   // All READs of a round are pending together, so every replacement steps its way. The first
   // round runs each way to the end of the half that it stepped into, where it is held, so the
@@ -4680,6 +4832,8 @@ module smb_extractor_tb;
     if (only == "bar_round") bar_round(228);
     if (only == "") bar_round(299);
     if (only == "" || only == "path_generation_way1") path_generation_wrap(59, 89, 1);
+    if (only == "" || only == "unnamed_slot_takes") unnamed_slot_takes(93);
+    if (only == "" || only == "new_fileid_burst") new_fileid_burst(94);
     check_counters();
   endtask
 

@@ -108,7 +108,8 @@ run_chip "+test=paths" "+test=paths +case=held_requests" "+test=bursts +case=hea
   "+test=corners +case=create_run_stall" \
   "+test=corners +case=aged_header_store" "+test=corners +case=refused_header_store" \
   "+test=corners +case=restart_groups" "+test=corners +case=bar_round" \
-  "+test=corners +case=interim_rest_order"
+  "+test=corners +case=interim_rest_order" "+test=corners +case=unnamed_slot_takes" \
+  "+test=corners +case=new_fileid_burst"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
