@@ -3769,14 +3769,18 @@ module smb_extractor_tb;
   endtask
 
   // READs of new FileIds in one path-table set sent together, as one compound or as messages of
-  // one segment, so that each take after the first two replaces a way that a pending entry of
-  // this burst names. Each record must carry its own FileId with Path lost 0, or a FileId of all
-  // zeros with Path lost 1, and never another file's FileId. The last READ's record keeps its
-  // own.
-  task automatic new_fileid_burst(int connection, int set = 150);
+  // one segment, so that each take after the first replaces a way that a pending entry of this
+  // burst names. Right after a core reset, way 0 of set 1 holds one of the two slots parked ahead
+  // of the next CREATE requests (the flag scanner parks the first free slots, 0 and 1), so every
+  // READ of a burst in set 1 after the first replaces the way that the READ before it took, in
+  // the cycle after that take. The same bursts then go to set 150, whose ways are both open.
+  // Each record must carry its own FileId with Path lost 0, or a FileId of all zeros with Path
+  // lost 1, and never another file's FileId. The last READ's record keeps its own.
+  task automatic new_fileid_burst(int connection);
     int client = 2 * connection;
     int server = client + 1;
     int counts[3] = '{4, 4, 6};
+    int sets[2] = '{1, 150};
     bit [63:0] message_id = 64'hD00;
     bit [127:0] file_ids[$];
     bit [63:0] first_ids[$];
@@ -3788,25 +3792,29 @@ module smb_extractor_tb;
     int kept;
     int index = 0;
 
-    note($sformatf("new FileId burst: READs of new FileIds in path-table set %0d sent together", set));
+    note("new FileId burst: core reset, then READs of new FileIds in path-table sets 1 and 150 sent together");
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
     send_markers(connection, 1, 0);
     watch_stop = 0;
     fork
       collect_records(server);
       begin
-        for (int shape = 0; shape < 3; shape++) begin
+        for (int shape = 0; shape < 6; shape++) begin
           first_ids.push_back(message_id);
           elements.delete();
           data.delete();
-          for (int k = 0; k < counts[shape]; k++) begin
-            file_ids.push_back(file_id_in_set(set));
-            if (shape == 1) append(data, single(read_request(message_id + 64'(k), file_ids[$], 4096, 0, 124)));
+          for (int k = 0; k < counts[shape % 3]; k++) begin
+            file_ids.push_back(file_id_in_set(sets[shape / 3]));
+            if (shape % 3 == 1) append(data, single(read_request(message_id + 64'(k), file_ids[$], 4096, 0, 124)));
             else elements.push_back(read_request(message_id + 64'(k), file_ids[$], 4096, 64'(k) * 64'd4096));
           end
-          if (shape != 1) data = message(elements);
+          if (shape % 3 != 1) data = message(elements);
           send_bytes(client, data);
           ripen(RIPE_BEATS);
-          for (int k = 0; k < counts[shape]; k++)
+          for (int k = 0; k < counts[shape % 3]; k++)
             send_bytes(server, single(simple_response(COMMAND_READ, message_id + 64'(k), 124)));
           ripen(RIPE_BEATS);
           message_id += 64'h10;
@@ -3817,11 +3825,11 @@ module smb_extractor_tb;
     join
 
     // Check each record's FileId
-    for (int shape = 0; shape < 3; shape++) begin
+    for (int shape = 0; shape < 6; shape++) begin
       kept = 0;
-      for (int k = 0; k < counts[shape]; k++) begin
+      for (int k = 0; k < counts[shape % 3]; k++) begin
         message_id = first_ids[shape] + 64'(k);
-        what = $sformatf("new FileId burst: shape %0d, READ %0d (MessageId 0x%0h)", shape, k, message_id);
+        what = $sformatf("new FileId burst: set %0d, shape %0d, READ %0d (MessageId 0x%0h)", sets[shape / 3], shape % 3, k, message_id);
         if (!collected(message_id, what, first_beat, second_beat)) continue;
         if (first_beat[252])
           fail($sformatf("%s has Path valid 1, expected 0 for a FileId without a path", what));
@@ -3830,12 +3838,13 @@ module smb_extractor_tb;
         end else if (second_beat[247:120] != '0 || !first_beat[251]) begin
           fail($sformatf("%s has FileId %h and Path lost %0d, expected its own FileId %h with Path lost 0 or zeros with Path lost 1",
                          what, second_beat[247:120], first_beat[251], file_ids[index + k]));
-        end else if (k == counts[shape] - 1) begin
+        end else if (k == counts[shape % 3] - 1) begin
           fail($sformatf("%s, the last of its burst, reports its path as lost", what));
         end
       end
-      index += counts[shape];
-      note($sformatf("new FileId burst: shape %0d, %0d of %0d READs kept their own FileId", shape, kept, counts[shape]));
+      index += counts[shape % 3];
+      note($sformatf("new FileId burst: set %0d, shape %0d, %0d of %0d READs kept their own FileId",
+                     sets[shape / 3], shape % 3, kept, counts[shape % 3]));
     end
     settle();
     model.check_drained();
