@@ -217,11 +217,11 @@ module pairing #(
   logic               scrub_done;
   logic               scrub_last;
   logic               scrub_pass_end;
-  logic [1:0]         epoch_q [CONNECTIONS];
-  logic               crossed_current_q [CONNECTIONS];
-  logic               crossed_previous_q [CONNECTIONS];
-  logic               crossed_close_q [CONNECTIONS];
-  logic               barred_q [CONNECTIONS];
+  logic [CONNECTIONS-1:0][1:0] epoch_q;
+  logic [CONNECTIONS-1:0] crossed_current_q;
+  logic [CONNECTIONS-1:0] crossed_previous_q;
+  logic [CONNECTIONS-1:0] crossed_close_q;
+  logic [CONNECTIONS-1:0] barred_q;
   logic [1:0]         a_epoch;
   logic               a_epoch_bit;
   logic               a_barred;
