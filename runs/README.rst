@@ -502,10 +502,19 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 181,427
+   * - `sixteenth_pass <sixteenth_pass.rst>`_, cases for the path-flag mutants, the connections' epochs and flags as packed vectors, the flow again from synthesis
+     - sign-off (partial)
+     - +2.4 (sign-off slack check)
+     - 0
+     - 1.5 (sign-off slack check)
+     - 26
+     - 0
+     -
+     - 179,189
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the finished layout of release 1.1 (R16 to the byte), drawn by ``make picture`` with the macros labelled and the wires left out. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the finished layout of the sixteenth pass (6a91f23), drawn by ``make picture`` with the macros labelled and the wires left out. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%

@@ -1,0 +1,136 @@
+Sixteenth pass: tests for the path-slot mutants, the rtl check's memory, and a new layout
+=========================================================================================
+
+The whole sign-off run of the fifteenth pass's layout gave no verdict, and the mutants check counted 24 and
+then 25 of 30 caught in the draw over all modules, against 26 needed (85%). This pass adds two corners cases
+that catch the surviving mutants of the path flags, finds why the ``rtl`` check's tool ran out of memory,
+mends that in the RTL and lays the block out again.
+
+Cases for the surviving mutants
+-------------------------------
+
+Two survivors of the draw lie in the path flags (*smb_extractor microarchitecture*, Pairing pipeline):
+
+* 20: the enable of the count gate of path slot 345 (set 89, way 1) stuck at 0, so the slot's entry count
+  keeps the value that it starts with and is never written, not even by a reset.
+* 25: ``held_named_q`` inverted, which inverts the named flag that a snapshot forwards from a count write of
+  the last two cycles.
+
+Each new case was run on one-off builds of the bench (-O0, three engines) of the RTL and of hand-made copies
+of the RTL with the fault. The copies are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL
+     - Copy with the fault
+   * - ``+case=unnamed_slot_takes`` (33c9026): after a core reset, a CREATE puts file-b in way 0 of set 89
+       and a READ of it stays open, then 24 new FileIds in set 89 are each read and closed one after the
+       other. Way 1 is free at each take and no entry names it, so it keeps its generation
+       (*smb_extractor interface*, Pairing) and is never held. No take may replace way 0 while way 1 is
+       free, so the open READ's record must carry file-b's path (Path valid 1, path length 28).
+     - passes
+     - slot 345 counted as named (count 5): fails, 2 errors, the open READ's record has Path valid 0 and
+       Path lost 1, because every take stepped way 1 until it was held at 15 and the next FileId replaced
+       way 0. Slot 345's count held at 0: passes this case, and ``+case=path_generation_way1`` fails it
+       (2 errors: the READ's record has Path valid 1 and Path lost 0 after its slot was taken 16 times)
+   * - ``+case=new_fileid_burst`` (33c9026): after a core reset, READs of new FileIds sent together, four in
+       one compound, four as messages of one segment and six in one compound, first in set 1, whose way 0
+       holds one of the two parked slots, then in set 150. Each record must carry its own FileId with Path
+       lost 0, or zeros with Path lost 1, and never another file's FileId; the last of each burst keeps its
+       own
+     - passes; in set 1, 1 of 4, 1 of 4 and 1 of 6 READs keep their FileId, in set 150 2 of each
+     - ``held_named_q`` inverted: fails with 22 errors, for example the first READ of the first burst in
+       set 1 has the second READ's FileId with Path lost 0. The same bursts in set 150 alone, the first
+       form of the case, pass on the copy
+
+Both cases run in the whole corners run, alone with ``+case=``, and in the ten-engine unit run
+(``tests/unit/run.sh``). The whole corners run on the RTL of 33c9026 passes and ends at 343,030 cycles.
+
+Two whole runs that ran out of memory
+-------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` ran on clean clones of c096bd4 and then 33c9026, with the
+build folder of the fifteenth pass, on the machine alone. Neither gave a verdict.
+
+* c096bd4, 8 jobs: lock, size, placement, design, grid, structure, equiv, crossings, bench (16 of 16, 177 s
+  of runs) and coverage passed. The kernel's out-of-memory killer ended the mutants check's two proof reads
+  (16 and 18 GB) and then the ``rtl`` check's read of the RTL (21 GB), so ``rtl`` gave ERROR after 2,579 s,
+  and the run was stopped.
+* 33c9026, 6 jobs, with the OOM score of the mutants check's proof reads raised to 1,000 by a watcher
+  script outside the project, so that the kernel would end them first: lock, size, placement, design, grid,
+  structure and equiv passed. The ``rtl`` check's read finished and wrote a gate-level netlist of
+  7,140,062,856 bytes (JSON), the sign-off process that loads it grew to 42.6 GB, and after ending the two
+  proof reads the killer ended the sign-off process itself, after 2,640 s.
+
+Cause. The word-level netlist that the mutants check reads (rtl.json, 68 MB) names 8,892 memory write ports
+and 5,628 read ports. Five of the memories are the connections' epoch and flags in pairing, which the RTL
+declared as unpacked arrays of 512 and writes in a loop over every connection: ``epoch_q`` (2 bits, 1,024
+write and 1,026 read ports), ``crossed_current_q`` (1,536 and 2,048), ``barred_q``, ``crossed_previous_q`` and
+``crossed_close_q`` (1,536 write ports each). A gate-level mapping gives every word a select per port, about
+7.1 million word-bits of muxes for these five against 0.13 million for the next memory (``lru_q`` of the path
+flags). 6a91f23 declares them as packed vectors, so the same 3,072 flops are written by bit selects and no
+memory is inferred. Synthesis then gives 179,189 cells (181,427 before) and the same 42,688 registers.
+
+The bench passes on the RTL of 6a91f23 in one-off builds at three engines: ``+test=corners`` whole (244 us,
+478 s), ``+test=paths``, and alone ``restart_groups``, ``bar_round``, ``ninth_blocked``, ``eight_listed``,
+``flow_generation_round`` and ``flow_generation``, the cases of the epochs and the bar.
+
+Layout of 6a91f23
+-----------------
+
+``make gds views picture THREADS=4`` on a clean clone of 6a91f23 with an empty build folder, 36 minutes from
+synthesis to the picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifteenth pass (f34f1d2)
+     - Sixteenth pass (6a91f23)
+   * - Synthesis
+     - 181,427 cells, 42,688 registers, area 59,031 um2
+     - 179,189 cells, 42,688 registers, area 59,005 um2
+   * - Placement
+     - 75.1% of the core
+     - 75.3% of the core
+   * - Setup and hold slack after the clock tree's repair (the flow's own timing)
+     - +11.0 ps, +7.7 ps
+     - -4.6 ps, +8.0 ps
+   * - Global route, after its repair
+     - 40 tracks of overflow; slack -36.3 ps setup, -51.2 ps hold
+     - 26 tracks of overflow (15 on M4, 6 on M2, 3 on M6, 2 on M7, most between x 268 and 287 um and y 95
+       and 110 um); slack -46.2 ps setup, -12.3 ps hold
+   * - Detailed route
+     - 0 violations; +8.3 ps, +7.9 ps
+     - 0 violations; -17.9 ps, +8.1 ps
+   * - Timing ECO on the routed database
+     - +7.6 ps, +8.0 ps
+     - +1.4 ps, +1.5 ps
+   * - Sign-off command, ``--only slack,electrical,parasitics,corners`` (its own out folder)
+     - slack 54 of 54, setup +9.3 ps, hold +6.0 ps
+     - slack 54 of 54, setup +2.4 ps, hold +1.5 ps; electrical 19 of 19, parasitics 3 of 3, corners 14
+       of 14
+
+The slack is thinner than on the fifteenth pass's layout. The worst path after the clock tree's repair ran from
+``u_pairing.a_data_q[32]`` to ``u_pairing.a_epoch[0]``, the read of the connection's epoch in the first cycle
+of stage A, which is now a select from a 1,024-bit vector where it was a read of a memory. runs/layout.png is
+the picture of this layout.
+
+Whole run of 6a91f23
+--------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of 6a91f23 with the layout above, the
+machine to itself, with the same watcher on the mutants check's proof reads. It had not ended when this
+record was written.
+
+Not run or not met
+------------------
+
+* No run of the mutants check has counted the two new cases yet; they were seen to fail only on the
+  hand-made copies above.
+* The control survivors 90, 91, 104 and 109 have no test (16 of 20 caught, 70% needed).
+* ``+test=bursts +case=read_spacing`` still fails at ten engines, as in runs/read_spacing.rst.
+* CI was not run on this pass's commits: a local run of ``.ci/run`` on 33c9026 was stopped after 3 minutes
+  to free the machine for the layout.
