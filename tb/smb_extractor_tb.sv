@@ -3297,6 +3297,20 @@ module smb_extractor_tb;
     return 1;
   endfunction
 
+  // Check that a collected record carries its own FileId with Path valid 0 and Path lost 0, and
+  // report the first four that do not
+  function automatic void expect_own_fileid(bit [63:0] message_id, string what, bit [127:0] file_id, ref int wrong);
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    if (!collected(message_id, what, first_beat, second_beat)) return;
+    if (second_beat[247:120] != file_id || first_beat[252] || first_beat[251]) begin
+      if (wrong < 4)
+        fail($sformatf("%s has FileId %h, Path valid %0d and Path lost %0d, expected %h, 0 and 0",
+                       what, second_beat[247:120], first_beat[252], first_beat[251], file_id));
+      wrong++;
+    end
+  endfunction
+
   // A flow ID reused by 16 more connections with the first one's READ left open
   task automatic flow_generation_wrap(int connection);
     int client = 2 * connection;
@@ -3750,13 +3764,7 @@ module smb_extractor_tb;
       for (int n = 0; n < 2; n++) begin
         message_id = first_id + 64'(2 * k + n);
         what = $sformatf("unnamed slot takes: file %0d, %s (MessageId 0x%0h)", k, n == 0 ? "READ" : "CLOSE", message_id);
-        if (!collected(message_id, what, first_beat, second_beat)) continue;
-        if (second_beat[247:120] != file_ids[k] || first_beat[252] || first_beat[251]) begin
-          if (wrong < 4)
-            fail($sformatf("%s has FileId %h, Path valid %0d and Path lost %0d, expected %h, 0 and 0",
-                           what, second_beat[247:120], first_beat[252], first_beat[251], file_ids[k]));
-          wrong++;
-        end
+        expect_own_fileid(message_id, what, file_ids[k], wrong);
       end
     end
     note($sformatf("unnamed slot takes: %0d of %0d records lack their own FileId", wrong, 2 * files));
@@ -4448,13 +4456,7 @@ module smb_extractor_tb;
         kind = "READ";
         if (n == 2) kind = "CLOSE";
         what = $sformatf("named slot return: file %0d, %s (MessageId 0x%0h)", k, kind, message_id);
-        if (!collected(message_id, what, first_beat, second_beat)) continue;
-        if (second_beat[247:120] != file_ids[k] || first_beat[252] || first_beat[251]) begin
-          if (wrong < 4)
-            fail($sformatf("%s has FileId %h, Path valid %0d and Path lost %0d, expected %h, 0 and 0",
-                           what, second_beat[247:120], first_beat[252], first_beat[251], file_ids[k]));
-          wrong++;
-        end
+        expect_own_fileid(message_id, what, file_ids[k], wrong);
       end
     end
     note($sformatf("named slot return: %0d of %0d records lack their own FileId", wrong, 3 * files));
