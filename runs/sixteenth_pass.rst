@@ -121,16 +121,59 @@ the picture of this layout.
 Whole run of 6a91f23
 --------------------
 
-``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of 6a91f23 with the layout above, the
-machine to itself, with the same watcher on the mutants check's proof reads. It had not ended when this
-record was written.
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of 6a91f23 with the layout above, 8 jobs,
+the machine to itself, with the same watcher on the mutants check's proof reads. No process was ended by the
+out-of-memory killer. After 5,288 s these checks had passed, and routing, clocks, sdc, constrained,
+exceptions, goals, levels, faults and record were still running when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  design       14 of 14 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 1135 s
+   PASS  bench        16 of 16 items passed, 1359 s
+           note: the runs took 156 s in all; over 40 s makes gatesim and mutants slow
+   PASS  lvs          7 of 7 items passed, 1365 s
+   PASS  coverage     3 of 3 items passed, 2459 s
+   PASS  power        4 of 4 items passed, 3244 s
+   PASS  crossings    11 of 11 items passed, 3495 s
+   PASS  rtl          6 of 6 items passed, 3726 s
+   PASS  ir           2 of 2 items passed, 3766 s
+   PASS  parasitics   3 of 3 items passed, 3799 s
+   PASS  electrical   19 of 19 items passed, 3800 s
+   PASS  slack        54 of 54 items passed, 3811 s
+   PASS  corners      14 of 14 items passed, 3811 s
+   PASS  gatesim      24 of 24 items passed, 3883 s
+   PASS  macros       19 of 19 items passed, 3908 s
+   PASS  drc          3 of 3 items passed, 4268 s
+   PASS  mutants      2 of 2 items passed, 5288 s
+           note: survivor 2 (all): rtl/pairing.sv:683: 'crossed_current_q[connection] || crossed_previous_q[connection]' stuck at 0, in the logic of u_pairing.crossed_close_q
+           note: survivor 7 (all): rtl/front_copy_channel.sv:363: bit 0 of a constant inverted in 'queue[0]', in the logic of u_dispatcher.g_channel[0].u_channel.next_carry_ok
+           note: survivor 9 (all): rtl/front_lane_arbiter.sv:154: u_dispatcher.u_arbiter.lane_rd_en[3] stuck at 1
+           note: survivor 23 (all): rtl/front_beat_ring.sv:32: u_dispatcher.u_extract.entries[5] stuck at 0 (Yosys's $memrd_v2, pin DATA, bit 5 of 512)
+           note: survivor 95 (control): rtl/pairing.sv:696: u_pairing.scrub_pass_end stuck at 1 as the condition of 'end else if (scrub_pass_end) begin', in the logic of u_pairing.crossed_close_q
+           note: survivor 102 (control): rtl/front_copy_channel.sv:170: 'job.stop > limit' stuck at 1, in the logic of u_dispatcher.g_channel[1].u_channel.active
+           note: survivor 104 (control): rtl/pairing.sv:684: bit 1 of the value after 'end else if (crossing) begin' inverted in 'if (rst || sweep) begin', in the logic of u_pairing.epoch_q (Yosys's $mux, pin A, bit 1 of 2)
+           note: survivor 108 (control): rtl/pairing_path_flags.sv:622: 'group_pass_end_q && slot_count_q[2]' stuck at 1, in the logic of u_pairing.u_path_flags.g_group[1].g_slot[11].count_age
+
+The mutants check caught 26 of 30 in the draw over all modules (86.7%, 85% needed) and 16 of 20 in control
+logic (80%, 70% needed). The RTL change of 6a91f23 moved the draw: slot 345's count gate and
+``held_named_q`` are no longer in it, so this run does not count the two new cases against them. The new
+survivor 2 keeps a connection's close flag at 0, so no step is ever taken as close and no connection is
+barred. The whole corners run's ``bar_round`` on connection 299 does not catch it. The case alone, on
+connection 228, failed on a copy of the RTL with the bar taken out (runs/fifteenth_pass.rst); it was not
+run on this mutant. It has no better test yet.
 
 Not run or not met
 ------------------
 
-* No run of the mutants check has counted the two new cases yet; they were seen to fail only on the
-  hand-made copies above.
-* The control survivors 90, 91, 104 and 109 have no test (16 of 20 caught, 70% needed).
+* No run of the mutants check has counted the two new cases: the draw of 6a91f23 no longer holds the two
+  mutants, and the cases were seen to fail only on the hand-made copies above.
+* Survivor 2 (the close flag held at 0) and the control survivors 95, 102, 104 and 108 have no test.
 * ``+test=bursts +case=read_spacing`` still fails at ten engines, as in runs/read_spacing.rst.
 * CI was not run on this pass's commits: a local run of ``.ci/run`` on 33c9026 was stopped after 3 minutes
   to free the machine for the layout.
