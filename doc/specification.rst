@@ -839,4 +839,4 @@ The slots run then ends with 15 flow ends that drop a waiting element behind two
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.
 
-The corners run also holds the cases ``+case=flow_generation_round`` and ``+case=bar_round``, which run alone and in the ten-engine unit run. The whole corners run also runs the second, on connection 299. In the first a READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair and must be counted in ``UNPAIRED_RESPONSES``, and ``s_axis_tready`` must stay high while the connections start, because the connection's epoch has moved on instead of the ``flow_start`` waiting for the scrub (*smb_extractor interface*, Pairing). In the second the flow ID starts 128 more connections, which brings the epoch round as well. The third close step into a half bars the connection, so the response must not pair, and a READ exchange 40,000 idle cycles later, after the bar, must pair.
+The corners run also holds the cases ``+case=flow_generation_round`` and ``+case=bar_round``, which run alone and in the ten-engine unit run. The whole corners run also runs the second, on connection 230 without the exchange after the bar and then on connection 299. In the first a READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair and must be counted in ``UNPAIRED_RESPONSES``, and ``s_axis_tready`` must stay high while the connections start, because the connection's epoch has moved on instead of the ``flow_start`` waiting for the scrub (*smb_extractor interface*, Pairing). In the second the flow ID starts 128 more connections, which brings the epoch round as well. The third close step into a half bars the connection, so the response must not pair, and a READ exchange 40,000 idle cycles later, after the bar, must pair.

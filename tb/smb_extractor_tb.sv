@@ -4841,6 +4841,7 @@ module smb_extractor_tb;
     if (only == "" || only == "eight_listed") eight_listed(218);
     if (only == "" || only == "restart_groups") restart_groups();
     if (only == "bar_round") bar_round(228);
+    if (only == "") bar_round(230, 0);
     if (only == "") bar_round(299);
     if (only == "" || only == "path_generation_way1") path_generation_wrap(59, 89, 1);
     if (only == "" || only == "unnamed_slot_takes") unnamed_slot_takes(93);
