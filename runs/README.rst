@@ -502,11 +502,11 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 181,427
-   * - `sixteenth_pass <sixteenth_pass.rst>`_, cases for the path-flag mutants, the connections' epochs and flags as packed vectors, the flow again from synthesis
-     - sign-off (partial)
-     - +2.4 (sign-off slack check)
+   * - `sixteenth_pass <sixteenth_pass.rst>`_, cases for the path-flag mutants, the connections' epochs and flags as packed vectors, the flow again from synthesis, whole sign-off run of 6a91f23 with SIGNOFF PASS
+     - sign-off (SIGNOFF PASS)
+     - +2.4 (sign-off)
      - 0
-     - 1.5 (sign-off slack check)
+     - 1.5 (sign-off)
      - 26
      - 0
      -

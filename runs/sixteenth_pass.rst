@@ -122,33 +122,23 @@ Whole run of 6a91f23
 --------------------
 
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of 6a91f23 with the layout above, 8 jobs,
-the machine to itself, with the same watcher on the mutants check's proof reads. No process was ended by the
-out-of-memory killer. After 5,288 s these checks had passed, and routing, clocks, sdc, constrained,
-exceptions, goals, levels, faults and record were still running when this record was written:
+the machine to itself, with the same watcher on the mutants check's proof reads. No stage of the flow ran
+again and no process was ended by the out-of-memory killer. The run took 8,262 s (2 hours 18 minutes):
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 52 s
    PASS  placement    4 of 4 items passed, 97 s
-   PASS  grid         7 of 7 items passed, 126 s
-   PASS  structure    7 of 7 items passed, 128 s
-   PASS  design       14 of 14 items passed, 146 s
    PASS  equiv        6 of 6 items passed, 1135 s
    PASS  bench        16 of 16 items passed, 1359 s
            note: the runs took 156 s in all; over 40 s makes gatesim and mutants slow
    PASS  lvs          7 of 7 items passed, 1365 s
    PASS  coverage     3 of 3 items passed, 2459 s
    PASS  power        4 of 4 items passed, 3244 s
-   PASS  crossings    11 of 11 items passed, 3495 s
    PASS  rtl          6 of 6 items passed, 3726 s
    PASS  ir           2 of 2 items passed, 3766 s
-   PASS  parasitics   3 of 3 items passed, 3799 s
-   PASS  electrical   19 of 19 items passed, 3800 s
    PASS  slack        54 of 54 items passed, 3811 s
-   PASS  corners      14 of 14 items passed, 3811 s
    PASS  gatesim      24 of 24 items passed, 3883 s
-   PASS  macros       19 of 19 items passed, 3908 s
    PASS  drc          3 of 3 items passed, 4268 s
    PASS  mutants      2 of 2 items passed, 5288 s
            note: survivor 2 (all): rtl/pairing.sv:683: 'crossed_current_q[connection] || crossed_previous_q[connection]' stuck at 0, in the logic of u_pairing.crossed_close_q
@@ -159,21 +149,58 @@ exceptions, goals, levels, faults and record were still running when this record
            note: survivor 102 (control): rtl/front_copy_channel.sv:170: 'job.stop > limit' stuck at 1, in the logic of u_dispatcher.g_channel[1].u_channel.active
            note: survivor 104 (control): rtl/pairing.sv:684: bit 1 of the value after 'end else if (crossing) begin' inverted in 'if (rst || sweep) begin', in the logic of u_pairing.epoch_q (Yosys's $mux, pin A, bit 1 of 2)
            note: survivor 108 (control): rtl/pairing_path_flags.sv:622: 'group_pass_end_q && slot_count_q[2]' stuck at 1, in the logic of u_pairing.u_path_flags.g_group[1].g_slot[11].count_age
+   PASS  exceptions   3 of 3 items passed, 7455 s
+   PASS  constrained  26 of 26 items passed, 7458 s
+   PASS  clocks       24 of 24 items passed, 7458 s
+   PASS  sdc          33 of 33 items passed, 7459 s
+   PASS  routing      6 of 6 items passed, 8262 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS smb_extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lock, grid, structure, design, crossings, parasitics, electrical, corners and macros passed as well (the
+excerpt leaves their lines out). Figures of the run (its report.json and runs/signoff.csv, which the
+command's ``--record`` wrote): setup slack +2.4 ps and hold slack +1.5 ps, 339.1 mW on the workload run, IR
+drop 2.20% (15.4 mV) on VDD and 1.83% (12.8 mV) on VSS, coverage 98.87% of lines and 98.09% of branches,
+179,155 synthesized cells as the command counts them, 2,050,870 um of wire, 0 of 227,444 signal nets open.
 
 The mutants check caught 26 of 30 in the draw over all modules (86.7%, 85% needed) and 16 of 20 in control
 logic (80%, 70% needed). The RTL change of 6a91f23 moved the draw: slot 345's count gate and
 ``held_named_q`` are no longer in it, so this run does not count the two new cases against them. The new
 survivor 2 keeps a connection's close flag at 0, so no step is ever taken as close and no connection is
-barred. The whole corners run's ``bar_round`` on connection 299 does not catch it. The case alone, on
-connection 228, failed on a copy of the RTL with the bar taken out (runs/fifteenth_pass.rst); it was not
-run on this mutant. It has no better test yet.
+barred. 7e8a1cd, after this run, adds a ``bar_round`` on connection 230 to the whole corners run: on a
+hand-made copy of the RTL with the close flag always 0, the whole corners run with seed 1 fails both rounds
+(on connections 230 and 299, 8 errors), and so does ``+case=bar_round`` alone (7 errors); the RTL passes.
+Why the mutants check's run of the whole corners run on this mutant passed was not traced, and no run of
+the mutants check has counted the new round.
+
+The project's checks ran in the same make (``make -k checks``):
+
+* scan: 16 chains of 2,667 to 2,668 flops, each flushed on the netlist, and the broken chain is caught;
+* reset: no control output unknown in 400 core cycles after reset, on the RTL and the netlist, and the bad
+  case is caught;
+* SLVT: 18.52% of 222,521 cells, utilization 77.5% of the 86,747 um2 core;
+* equivalence of the RTL and the routed netlist: EQUIVALENT, and the inverted port is caught;
+* IR drop per BIST group: at most 2.283% on VDD and 2.328% on VSS (14.4 and 14.7 mV), and the hot macros
+  are caught;
+* timing model: every port within the bounds at each corner, and the fast model against the slow layout is
+  caught;
+* BIST map: 34 macros with the document's number, group and pass bit, and the swapped macros are caught;
+* bus report: **fails**. The bist_path bus's longest stage, from ``u_mbist.a_expect`` to
+  ``u_pairing.g_path[1].u_path.expect_q`` through 3 repeaters over 346.6 um, takes 195.2 ps against the
+  177 ps budget of *smb_extractor specification*, Cross-die wiring; command_links (137.3 ps), path_write
+  (108.3 ps) and record (163.2 ps) are within it. The fifteenth pass's layout passed this check. The case
+  with a budget of 1 ps is caught. No ECO of the stage was run.
 
 Not run or not met
 ------------------
 
+* The bus report fails on the bist_path bus (195.2 ps against 177 ps), and no ECO of that stage was run.
 * No run of the mutants check has counted the two new cases: the draw of 6a91f23 no longer holds the two
-  mutants, and the cases were seen to fail only on the hand-made copies above.
-* Survivor 2 (the close flag held at 0) and the control survivors 95, 102, 104 and 108 have no test.
+  mutants, and the cases were seen to fail only on the hand-made copies above. No run of the mutants check
+  has counted the ``bar_round`` on connection 230 either.
+* The control survivors 95, 102, 104 and 108 have no test.
+* The bench's runs take 156 s together, against the 40 s that the sign-off command asks for.
 * ``+test=bursts +case=read_spacing`` still fails at ten engines, as in runs/read_spacing.rst.
 * CI was not run on this pass's commits: a local run of ``.ci/run`` on 33c9026 was stopped after 3 minutes
-  to free the machine for the layout.
+  to free the machine for the layout, and the whole run then had the machine to itself.
