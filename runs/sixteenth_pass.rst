@@ -202,5 +202,12 @@ Not run or not met
 * The control survivors 95, 102, 104 and 108 have no test.
 * The bench's runs take 156 s together, against the 40 s that the sign-off command asks for.
 * ``+test=bursts +case=read_spacing`` still fails at ten engines, as in runs/read_spacing.rst.
-* CI was not run on this pass's commits: a local run of ``.ci/run`` on 33c9026 was stopped after 3 minutes
-  to free the machine for the layout, and the whole run then had the machine to itself.
+* CI: a local run of ``.ci/run`` on 33c9026 was stopped after 3 minutes to free the machine for the layout.
+  A local run on a clean clone of dd1ce57 with an empty HOME, after the whole run, took about 50 minutes and
+  printed no failure but those of the bad inputs that its checks must catch: bench 16 of 16, coverage,
+  mutants (26 of 30 and 16 of 20, the same survivors as the whole run, 2 among them), the flow from
+  synthesis through the ECO with the same figures as above (222,521 cells, 77.5%, 26 tracks of overflow,
+  0 router violations, setup +1.4 ps and hold +1.5 ps in the flow's timing) and the routed checks. Its exit
+  status was not captured.
+* The whole corners run's new ``bar_round`` on connection 230 does not make the mutants check catch survivor
+  2 (the CI run above), although it fails on the hand-made copy; the difference was not traced.
