@@ -171,8 +171,8 @@ survivor 2 keeps a connection's close flag at 0, so no step is ever taken as clo
 barred. 7e8a1cd, after this run, adds a ``bar_round`` on connection 230 to the whole corners run: on a
 hand-made copy of the RTL with the close flag always 0, the whole corners run with seed 1 fails both rounds
 (on connections 230 and 299, 8 errors), and so does ``+case=bar_round`` alone (7 errors); the RTL passes.
-Why the mutants check's run of the whole corners run on this mutant passed was not traced, and no run of
-the mutants check has counted the new round.
+Why the mutants check's run of the whole corners run on this mutant passed was not traced, and the
+mutants check of the local CI run below, which runs the new round, still counts 2 as a survivor.
 
 The project's checks ran in the same make (``make -k checks``):
 
@@ -197,8 +197,7 @@ Not run or not met
 
 * The bus report fails on the bist_path bus (195.2 ps against 177 ps), and no ECO of that stage was run.
 * No run of the mutants check has counted the two new cases: the draw of 6a91f23 no longer holds the two
-  mutants, and the cases were seen to fail only on the hand-made copies above. No run of the mutants check
-  has counted the ``bar_round`` on connection 230 either.
+  mutants, and the cases were seen to fail only on the hand-made copies above.
 * The control survivors 95, 102, 104 and 108 have no test.
 * The bench's runs take 156 s together, against the 40 s that the sign-off command asks for.
 * ``+test=bursts +case=read_spacing`` still fails at ten engines, as in runs/read_spacing.rst.
