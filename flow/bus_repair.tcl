@@ -7,7 +7,8 @@
 # the global-route repair took out neither. This step reads each over-budget stage on the extracted wires, takes
 # out its hold buffers where the stage's hold slack keeps the hold margin without them, and then sizes up the
 # slowest repeater of the stage, one drive step at a time, until the stage meets its budget less a guard for the
-# reroute or no repeater is left to size.
+# reroute. When no repeater is left to size it sizes up the scan flop that drives the stage, and a stage with
+# neither left is reported and passed over, so the other stages of the bus are still repaired.
 
 # Drive steps of the repeaters that the sizing may take, weakest first
 set bus_repair_steps {
@@ -66,6 +67,18 @@ proc bus_repair_hold_slack {pin} {
     get_property [lindex $paths 0] slack
 }
 
+# The next stronger scan flop of the same threshold voltage, or an empty string
+proc bus_repair_stronger_register {master} {
+    if {![regexp {^SDFHx([1-3])_ASAP7_75t_(L|SL)$} $master -> drive flavor]} {
+        return ""
+    }
+    set stronger SDFHx[expr {$drive + 1}]_ASAP7_75t_$flavor
+    if {[llength [get_lib_cells -quiet */$stronger]] == 0} {
+        return ""
+    }
+    return $stronger
+}
+
 # Repair every over-budget stage of every bus; returns the number of cells removed and resized
 proc bus_repair_stages {budget_ps hold_margin_ps} {
     set target [expr {$budget_ps - $::bus_repair_guard_ps}]
@@ -73,6 +86,7 @@ proc bus_repair_stages {budget_ps hold_margin_ps} {
     set removed 0
     set resized 0
     foreach bus [dict keys $::bus_table] {
+        set given_up {}
         set found [dict get $all $bus]
         set starts [lmap iterm [dict get $found starts] {sta::db_to_sta_pin $iterm}]
         set ends [lmap iterm [dict get $found ends] {sta::db_to_sta_pin $iterm}]
@@ -82,6 +96,9 @@ proc bus_repair_stages {budget_ps hold_margin_ps} {
             set worst {-1.0 {} {} {}}
             foreach path $paths {
                 set stage [bus_longest_stage $path]
+                if {[lindex $stage 2] ne "" && [dict exists $given_up [get_full_name [lindex $stage 2]]]} {
+                    continue
+                }
                 if {[lindex $stage 0] > [lindex $worst 0]} {
                     set worst [concat $stage [list $path]]
                 }
@@ -166,10 +183,29 @@ proc bus_repair_stages {budget_ps hold_margin_ps} {
                     break
                 }
             }
-            if {!$done} {
-                puts [format "bus repair: %s stage at %.1f ps has no repeater left to size" $bus $delay]
-                break
+            if {$done} {
+                continue
             }
+
+            # Size up the scan flop that drives the stage, since its weak output slows every repeater behind it.
+            # A flop of a larger drive keeps its pins and its place in the scan chain.
+            set register [get_cells -of_objects $first]
+            set master [get_property [get_lib_cells -of_objects $register] name]
+            set stronger [bus_repair_stronger_register $master]
+            if {$stronger ne "" && ![[sta::sta_to_db_inst $register] isDoNotTouch]} {
+                puts [format "bus repair: %s sizes register %s from %s to %s" $bus [get_full_name $register] \
+                    $master $stronger]
+                replace_cell $register $stronger
+                if {[info exists ::wired_places]} {
+                    dict set ::wired_places [get_full_name $register] resized
+                }
+                incr resized
+                continue
+            }
+
+            # Leave the stage and go on with the next one over the target
+            puts [format "bus repair: %s stage at %.1f ps has no repeater or register left to size" $bus $delay]
+            dict set given_up [get_full_name $last] 1
         }
     }
     puts "bus repair: $removed hold buffers removed, $resized repeaters sized up"
