@@ -42,8 +42,11 @@ module extract_engine #(
   output logic         release_valid,
   output logic [1:0]   release_slot,
 
-  // Arrival count from pairing
+  // Arrival count and epoch steps from pairing
   input  logic [9:0]   order_stamp,
+  input  logic         cross_valid,
+  input  logic [8:0]   cross_connection,
+  input  logic         cross_half,
 
   // Command link
   output logic         command_valid,
@@ -52,6 +55,7 @@ module extract_engine #(
   output logic [5:0]   command_tag,
   output logic [255:0] command_data,
   output logic [9:0]   command_stamp,
+  output logic [1:0]   command_steps,
   output logic         order_wait,
   output logic [9:0]   order_wait_stamp,
 
@@ -110,6 +114,7 @@ module extract_engine #(
   logic [31:0]  slot_status [4];
   logic [63:0]  slot_message_id [4];
   logic [3:0]   slot_async;
+  logic [1:0]   slot_steps [4];
 
   // Copy port decode
   logic         copy_start_hit;
@@ -370,6 +375,23 @@ module extract_engine #(
         slot_async[k] <= copy_data[1];
       end else if (start_valid && start_slot == 2'(k)) begin
         slot_async[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Count the steps of the slot's connection into its generation's half
+  // The count stops at 2. A step reaches the engines two cycles after the
+  // walker loaded the flow_start segment, and an element of that segment
+  // starts two or more cycles after the load, so the start's clear wins over
+  // its own segment's step. Every element of an earlier segment started by
+  // the load, so the step counts for it.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst || (start_valid && start_slot == 2'(k))) begin
+        slot_steps[k] <= 2'd0;
+      end else if (cross_valid && (cross_connection == slot_flow[k][9:1]) && (cross_half == slot_generation[k][5])
+                   && (slot_steps[k] != 2'd2)) begin
+        slot_steps[k] <= slot_steps[k] + 2'd1;
       end
     end
   end
@@ -895,6 +917,10 @@ module extract_engine #(
       command_stamp <= slot_stamp[decode_slot];
     end
   end
+
+  // Pass on the step count of the waiting command's slot
+  // The slot is not freed while its command waits here, so the count stays live.
+  assign command_steps = slot_steps[command_tag[1:0]];
 
   // Free a slot once nothing of it is left to send
   always_comb begin

@@ -13,6 +13,7 @@ module pairing #(
   input  logic [5:0]   command_tag [ENGINES],
   input  logic [255:0] command_data [ENGINES],
   input  logic [9:0]   command_stamp [ENGINES],
+  input  logic [1:0]   command_steps [ENGINES],
   input  logic         order_wait [ENGINES],
   input  logic [9:0]   order_wait_stamp [ENGINES],
 
@@ -28,6 +29,9 @@ module pairing #(
   input  logic         step_valid,
   input  logic [8:0]   step_connection,
   input  logic         step_half,
+  output logic         cross_valid,
+  output logic [8:0]   cross_connection,
+  output logic         cross_half,
 
   output logic         record_valid,
   output logic [255:0] record_data,
@@ -99,7 +103,7 @@ module pairing #(
   localparam int ENTRY_INTERIM = 92;
   localparam int ENTRY_LOST = 91;
   localparam int ENTRY_CLOSED = 90;
-  localparam int ENTRY_EPOCH = 87;
+  localparam int ENTRY_EPOCH = 85;
   localparam int ENTRY_COUNTED = 84;
   localparam int ENTRY_HAS_SLOT = 13;
 
@@ -117,6 +121,7 @@ module pairing #(
   logic [2:0]         held_kind [ENGINES];
   logic [5:0]         held_tag [ENGINES];
   logic [255:0]       held_data [ENGINES];
+  logic [1:0]         held_steps [ENGINES];
   logic [7:0]         held_pending_set [ENGINES];
   logic [7:0]         held_path_set [ENGINES];
   logic               held_tag_valid [ENGINES];
@@ -217,20 +222,25 @@ module pairing #(
   logic               scrub_done;
   logic               scrub_last;
   logic               scrub_pass_end;
-  logic [CONNECTIONS-1:0][1:0] epoch_q;
+  logic [CONNECTIONS-1:0][3:0] epoch_q;
   logic [CONNECTIONS-1:0] crossed_current_q;
-  logic [CONNECTIONS-1:0] crossed_previous_q;
-  logic [CONNECTIONS-1:0] crossed_close_q;
-  logic [CONNECTIONS-1:0] barred_q;
-  logic [1:0]         a_epoch;
-  logic               a_epoch_bit;
+  logic [CONNECTIONS-1:0][3:0] step_count_q;
+  logic [3:0]         a_epoch;
+  logic [2:0]         a_epoch_live;
+  logic [1:0]         taken_steps;
+  logic [1:0]         a_steps_q;
+  logic [1:0]         a_steps;
+  logic               a_stepped;
+  logic               a_element_barred;
   logic               a_barred;
-  logic               b_epoch_bit_q;
+  logic [2:0]         b_epoch_live_q;
   logic               b_barred_q;
-  logic               c_epoch_bit_q;
+  logic [2:0]         c_epoch_live_q;
   logic               c_barred_q;
   logic [8:0]         c_entry_connection;
-  logic [1:0]         c_entry_epoch;
+  logic [3:0]         c_entry_epoch;
+  logic [2:0]         c_entry_epoch_next;
+  logic [2:0]         c_entry_epoch_after;
   logic               c_entry_live;
   logic               c_entry_barred;
   logic [8:0]         scrub_slot;
@@ -282,7 +292,7 @@ module pairing #(
   logic [3:0]   b_slot_generation_q;
   logic [34:0]  b_key_q;
   logic [34:0]  b_way_key_q [8];
-  logic         b_way_epoch_bit_q [8];
+  logic [2:0]   b_way_epoch_live_q [8];
   logic         b_way_barred_q [8];
   logic         b_interim_q;
 
@@ -459,6 +469,10 @@ module pairing #(
     .command_tag      (command_tag),
     .command_data     (command_data),
     .command_stamp    (command_stamp),
+    .command_steps    (command_steps),
+    .cross_valid      (cross_valid),
+    .cross_connection (cross_connection),
+    .cross_half       (cross_half),
     .order_wait       (order_wait),
     .order_wait_stamp (order_wait_stamp),
     .copy_event       (copy_event),
@@ -469,6 +483,7 @@ module pairing #(
     .held_kind        (held_kind),
     .held_tag         (held_tag),
     .held_data        (held_data),
+    .held_steps       (held_steps),
     .held_pending_set (held_pending_set),
     .held_path_set    (held_path_set),
     .create_open      (create_open),
@@ -668,40 +683,43 @@ module pairing #(
   end
 
   // Keep an epoch for each connection that counts its steps into a half
-  // A request's entry holds bit 1 of the epoch that was live for its generation's half, so a
-  // flow ID reused 64 times meets its old entries only if the epoch has come round as well.
-  // The entries of an epoch that is no longer live are closed by the scrub within the pass
-  // after the one in which it stopped being live. A step into a half within that time of the
-  // step before, when that step came as soon after its own predecessor, could bring back an
-  // epoch whose entries are still open, so it bars the connection instead until a whole pass
-  // has followed its last step.
+  // An entry holds bits 3:1 of its epoch, and bit 0 is its generation's half. An entry stays
+  // open while its epoch is the live one of its half or the one before, so the count of steps
+  // since the last scrub pass that had none bounds every open entry of the connection to the
+  // count + 4 epochs up to the current one. A step at a count of 12 would bring back the
+  // oldest of them, so it bars the connection instead (count 15) until a whole pass has none.
   always_ff @(posedge clk) begin
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       logic crossing;
-      logic recent;
       crossing = step_valid && (step_connection == 9'(connection)) && (epoch_q[connection][0] != step_half);
-      recent = crossed_current_q[connection] || crossed_previous_q[connection];
       if (rst || sweep) begin
-        epoch_q[connection] <= 2'd0;
+        epoch_q[connection] <= 4'd0;
         crossed_current_q[connection] <= 1'b0;
-        crossed_previous_q[connection] <= 1'b0;
-        crossed_close_q[connection] <= 1'b0;
-        barred_q[connection] <= 1'b0;
+        step_count_q[connection] <= 4'd0;
       end else if (crossing) begin
-        epoch_q[connection] <= epoch_q[connection] + 2'd1;
+        epoch_q[connection] <= epoch_q[connection] + 4'd1;
         crossed_current_q[connection] <= 1'b1;
-        if (scrub_pass_end) crossed_previous_q[connection] <= crossed_current_q[connection];
-        crossed_close_q[connection] <= recent;
-        barred_q[connection] <= recent && (crossed_close_q[connection] || barred_q[connection]);
+        if (step_count_q[connection] >= 4'd12) begin
+          step_count_q[connection] <= 4'd15;
+        end else begin
+          step_count_q[connection] <= step_count_q[connection] + 4'd1;
+        end
       end else if (scrub_pass_end) begin
         crossed_current_q[connection] <= 1'b0;
-        crossed_previous_q[connection] <= crossed_current_q[connection];
-        if (!crossed_current_q[connection]) begin
-          crossed_close_q[connection] <= 1'b0;
-          barred_q[connection] <= 1'b0;
-        end
+        if (!crossed_current_q[connection]) step_count_q[connection] <= 4'd0;
       end
     end
+  end
+
+  // Tell the engines and the command links of each step that changes an epoch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cross_valid <= 1'b0;
+    end else begin
+      cross_valid <= step_valid && (epoch_q[step_connection][0] != step_half);
+    end
+    cross_connection <= step_connection;
+    cross_half <= step_half;
   end
 
   clock_gate u_move_gate (
@@ -730,6 +748,7 @@ module pairing #(
     taken_tag_valid = 1'b0;
     taken_tag_slot = 9'd0;
     taken_tag_generation = 4'd0;
+    taken_steps = 2'd0;
     absorb_take = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (winner[e]) begin
@@ -741,6 +760,7 @@ module pairing #(
         taken_tag_valid = held_tag_valid[e];
         taken_tag_slot = held_tag_slot[e];
         taken_tag_generation = held_tag_generation[e];
+        taken_steps = held_steps[e];
         absorb_take = absorb[e] && allowed[e];
       end
     end
@@ -925,20 +945,42 @@ module pairing #(
     b_interim_q <= a_interim && (a_op_q == OP_LOOKUP);
   end
 
-  // Read the flags of the key's connection in the first cycle of stage A
+  // Take the step count of an engine command's element with the command
   always_ff @(posedge clk) begin
-    if (a_first) begin
-      a_epoch <= epoch_q[a_key[33:25]];
-      a_barred <= barred_q[a_key[33:25]];
+    if (engine_issue) begin
+      a_steps_q <= taken_steps;
     end
   end
 
-  // Find the live epoch of the key's generation half
-  assign a_epoch_bit = (a_epoch[0] == a_key[1]) ? a_epoch[1] : (a_epoch[1] ^ a_key[1]);
+  // Read the flags of the key's connection in the first cycle of stage A
+  // The step of this cycle is added to the element's count, because the
+  // epoch read here already holds it.
+  assign a_stepped = cross_valid && (cross_connection == a_key[33:25]) && (cross_half == a_key[1]) && (a_steps_q != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (a_first) begin
+      a_epoch <= epoch_q[a_key[33:25]];
+      a_barred <= &step_count_q[a_key[33:25]];
+      a_steps <= a_stepped ? (a_steps_q + 2'd1) : a_steps_q;
+    end
+  end
+
+  // Find the epoch of the key's element
+  // The live epoch of a half is the connection's epoch for the half that it
+  // stepped into last, and the one before it for the other half. An element
+  // whose connection has stepped into its half once since it arrived takes
+  // the epoch before the live one, and after two steps it is treated as
+  // barred.
+  always_comb begin
+    logic engine_op;
+    engine_op = (a_op_q == OP_LOOKUP) || (a_op_q == OP_REQUEST) || (a_op_q == OP_CREATE);
+    a_epoch_live = a_epoch[3:1] - {2'd0, a_key[1] & !a_epoch[0]} - {2'd0, engine_op && (a_steps == 2'd1)};
+    a_element_barred = a_barred || (engine_op && (a_steps == 2'd2));
+  end
 
   always_ff @(posedge stage_b_clk) begin
-    b_epoch_bit_q <= a_epoch_bit;
-    b_barred_q <= a_barred;
+    b_epoch_live_q <= a_epoch_live;
+    b_barred_q <= a_element_barred;
   end
 
   // Copy the key for each way
@@ -946,17 +988,17 @@ module pairing #(
   // key's wire out of the compare cycle.
   for (genvar way = 0; way < 8; way++) begin : g_key
     logic [34:0] way_key_q;
-    logic        way_epoch_bit_q;
+    logic [2:0]  way_epoch_live_q;
     logic        way_barred_q;
 
     always_ff @(posedge stage_b_clk) begin
       way_key_q <= a_key;
-      way_epoch_bit_q <= a_epoch_bit;
-      way_barred_q <= a_barred;
+      way_epoch_live_q <= a_epoch_live;
+      way_barred_q <= a_element_barred;
     end
 
     assign b_way_key_q[way] = way_key_q;
-    assign b_way_epoch_bit_q[way] = way_epoch_bit_q;
+    assign b_way_epoch_live_q[way] = way_epoch_live_q;
     assign b_way_barred_q[way] = way_barred_q;
   end
 
@@ -964,7 +1006,7 @@ module pairing #(
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       entry_match[way] = ({pending_rd_data[way][127:95], pending_rd_data[way][89:88]} == b_way_key_q[way])
-                         && (pending_rd_data[way][ENTRY_EPOCH] == b_way_epoch_bit_q[way])
+                         && (pending_rd_data[way][ENTRY_EPOCH +: 3] == b_way_epoch_live_q[way])
                          && !pending_rd_data[way][ENTRY_CLOSED] && !b_way_barred_q[way];
       entry_invalid[way] = !pending_rd_data[way][ENTRY_VALID];
     end
@@ -1126,7 +1168,7 @@ module pairing #(
     c_slot_generation_q <= b_slot_generation_q;
     c_key_q <= b_key_q;
     c_interim_q <= b_interim_q;
-    c_epoch_bit_q <= b_epoch_bit_q;
+    c_epoch_live_q <= b_epoch_live_q;
     c_barred_q <= b_barred_q;
     c_rank_q <= b_rank_q;
     c_way_q <= chosen_way;
@@ -1145,10 +1187,15 @@ module pairing #(
 
   // Check the scrubbed entry's epoch against the live ones of its connection
   assign c_entry_connection = c_entry_q[126:118];
+  // An entry stays open while its epoch is the live one of its half or the one before.
+  // The sums are formed from the entry alone, so no subtraction follows the wide read.
   assign c_entry_epoch = epoch_q[c_entry_connection];
-  assign c_entry_live = c_entry_q[ENTRY_EPOCH] == ((c_entry_epoch[0] == c_entry_q[89]) ? c_entry_epoch[1]
-                                                   : (c_entry_epoch[1] ^ c_entry_q[89]));
-  assign c_entry_barred = barred_q[c_entry_connection];
+  assign c_entry_epoch_next = c_entry_q[ENTRY_EPOCH +: 3] + 3'd1;
+  assign c_entry_epoch_after = c_entry_q[ENTRY_EPOCH +: 3] + 3'd2;
+  assign c_entry_live = (c_entry_q[89] && !c_entry_epoch[0])
+                      ? ((c_entry_epoch_next == c_entry_epoch[3:1]) || (c_entry_epoch_after == c_entry_epoch[3:1]))
+                      : ((c_entry_q[ENTRY_EPOCH +: 3] == c_entry_epoch[3:1]) || (c_entry_epoch_next == c_entry_epoch[3:1]));
+  assign c_entry_barred = &step_count_q[c_entry_connection];
 
   // Mark a scrubbed entry lost once its slot has been taken again, and closed
   // once its epoch is no longer live or its connection is barred
@@ -1189,7 +1236,7 @@ module pairing #(
       new_slot = {c_dest_way_q, c_path_set_q};
       new_slot_generation = c_dest_generation_q;
     end
-    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_barred_q, c_key_q[1:0], c_epoch_bit_q, 2'd0, c_counted, 70'd0, new_has_slot,
+    new_entry = {c_key_q[34:2], c_data_q[42:41], 2'd0, c_barred_q, c_key_q[1:0], c_epoch_live_q, c_counted, 70'd0, new_has_slot,
                  new_slot, new_slot_generation};
     if (c_is_q[OP_REQUEST]) begin
       new_entry[83:60] = c_data_q[66:43];

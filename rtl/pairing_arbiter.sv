@@ -13,10 +13,14 @@ module pairing_arbiter #(
   input  logic [5:0]         command_tag [ENGINES],
   input  logic [255:0]       command_data [ENGINES],
   input  logic [9:0]         command_stamp [ENGINES],
+  input  logic [1:0]         command_steps [ENGINES],
   input  logic               order_wait [ENGINES],
   input  logic [9:0]         order_wait_stamp [ENGINES],
 
   input  logic [ENGINES-1:0] copy_event,
+  input  logic               cross_valid,
+  input  logic [8:0]         cross_connection,
+  input  logic               cross_half,
   output logic [9:0]         order_stamp,
   output logic               order_hold,
 
@@ -25,6 +29,7 @@ module pairing_arbiter #(
   output logic [2:0]         held_kind [ENGINES],
   output logic [5:0]         held_tag [ENGINES],
   output logic [255:0]       held_data [ENGINES],
+  output logic [1:0]         held_steps [ENGINES],
   output logic [7:0]         held_pending_set [ENGINES],
   output logic [7:0]         held_path_set [ENGINES],
   output logic               create_open,
@@ -210,6 +215,41 @@ module pairing_arbiter #(
     always_ff @(posedge clk) begin
       if (enter[e]) begin
         entry_stamp_q <= enter_stamp[e];
+      end
+    end
+
+    // Count the steps into the half of a waiting command's element
+    // The held count takes in the step of its own cycle, so the epoch that
+    // stage A reads after the take and the count agree.
+    logic [1:0]   steps_q;
+    logic [1:0]   arrive_steps;
+
+    always_comb begin
+      if (cross_valid && (command_kind[e] == KIND_LOOKUP) && (command_data[e][105:97] == cross_connection)
+          && (command_data[e][116] == cross_half) && (command_steps[e] != 2'd2)) begin
+        arrive_steps = command_steps[e] + 2'd1;
+      end else if (cross_valid && (command_kind[e] != KIND_LOOKUP) && (command_data[e][36:28] == cross_connection)
+                   && (command_data[e][20] == cross_half) && (command_steps[e] != 2'd2)) begin
+        arrive_steps = command_steps[e] + 2'd1;
+      end else begin
+        arrive_steps = command_steps[e];
+      end
+      if (cross_valid && (kind_q == KIND_LOOKUP) && (data_q[105:97] == cross_connection)
+          && (data_q[116] == cross_half) && (steps_q != 2'd2)) begin
+        held_steps[e] = steps_q + 2'd1;
+      end else if (cross_valid && (kind_q != KIND_LOOKUP) && (data_q[36:28] == cross_connection)
+                   && (data_q[20] == cross_half) && (steps_q != 2'd2)) begin
+        held_steps[e] = steps_q + 2'd1;
+      end else begin
+        held_steps[e] = steps_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive[e]) begin
+        steps_q <= arrive_steps;
+      end else begin
+        steps_q <= held_steps[e];
       end
     end
 

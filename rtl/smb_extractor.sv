@@ -231,6 +231,7 @@ module smb_extractor #(
   logic [5:0]   command_tag [ENGINES];
   logic [255:0] command_data [ENGINES];
   logic [9:0]   command_stamp [ENGINES];
+  logic [1:0]   command_steps [ENGINES];
   logic         order_wait [ENGINES];
   logic [9:0]   order_wait_stamp [ENGINES];
   logic [ENGINES-1:0] copy_event;
@@ -245,6 +246,9 @@ module smb_extractor #(
   logic       step_valid;
   logic [8:0] step_connection;
   logic       step_half;
+  logic       cross_valid;
+  logic [8:0] cross_connection;
+  logic       cross_half;
   logic       free_path_take;
 
   // Pairing to egress
@@ -453,12 +457,16 @@ module smb_extractor #(
       .release_valid         (release_valid[e]),
       .release_slot          (release_slot[e]),
       .order_stamp           (order_stamp),
+      .cross_valid           (cross_valid),
+      .cross_connection      (cross_connection),
+      .cross_half            (cross_half),
       .command_valid         (command_valid[e]),
       .command_ready         (command_ready[e]),
       .command_kind          (command_kind[e]),
       .command_tag           (command_tag[e]),
       .command_data          (command_data[e]),
       .command_stamp         (command_stamp[e]),
+      .command_steps         (command_steps[e]),
       .order_wait            (order_wait[e]),
       .order_wait_stamp      (order_wait_stamp[e]),
       .engine_idle           (engine_idle[e]),
@@ -486,6 +494,7 @@ module smb_extractor #(
     .command_tag          (command_tag),
     .command_data         (command_data),
     .command_stamp        (command_stamp),
+    .command_steps        (command_steps),
     .order_wait           (order_wait),
     .order_wait_stamp     (order_wait_stamp),
     .copy_event           (copy_event),
@@ -498,6 +507,9 @@ module smb_extractor #(
     .step_valid        (step_valid),
     .step_connection   (step_connection),
     .step_half         (step_half),
+    .cross_valid       (cross_valid),
+    .cross_connection  (cross_connection),
+    .cross_half        (cross_half),
     .record_valid         (record_valid),
     .record_data          (record_data),
     .record_first         (record_first),
