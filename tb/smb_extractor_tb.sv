@@ -3601,10 +3601,13 @@ module smb_extractor_tb;
     check_counters();
   endtask
 
-  // A READ left open while its connection restarts 128 times, so that the epoch comes round to
-  // the READ's as well. The third of the close steps into a half bars the connection, so the
-  // READ's response on the 129th connection must not pair, and once two scrub passes have
-  // followed the last step a new READ exchange pairs again, unless only the bar is checked.
+  // A READ left open while its connection restarts 512 times, so that the generation and the
+  // 4-bit epoch both come round to the READ's. The 13th step into a half within the scrub passes
+  // bars the connection, so the READ's response on the 513th connection must not pair, and once
+  // two scrub passes have followed the last step a new READ exchange pairs again, unless only
+  // the bar is checked.
+  localparam int BAR_RESTARTS = 512;
+
   task automatic bar_round(int connection, bit after_bar = 1);
     int client = 2 * connection;
     bit [63:0] message_id = 64'h7C5;
@@ -3612,19 +3615,20 @@ module smb_extractor_tb;
     bit seen;
     bit [255:0] beat;
 
-    note($sformatf("bar round: a READ left open on flow %0d, then 128 more connections", client));
+    note($sformatf("bar round: a READ left open on flow %0d, then %0d more connections", client, BAR_RESTARTS));
     send_markers(connection, 1, 0);
     send_bytes(client, single(read_request(message_id, random_file_id(), 4096, 0, 124)));
     ripen();
     ready_low_cycles = 0;
     ready_watch = 1;
-    restart_connection(connection, 128);
-    wait_sent();
+    restart_connection(connection, BAR_RESTARTS);
+    wait_sent(40000);
     ready_watch = 0;
     if (ready_low_cycles > 0) fail($sformatf("bar round: s_axis_tready fell in %0d cycles", ready_low_cycles));
     reg_read(REG_UNPAIRED_RESPONSES, unpaired);
 
-    note("bar round: the READ response with the old MessageId on the 129th connection");
+    note($sformatf("bar round: the READ response with the old MessageId on the connection after %0d restarts",
+                   BAR_RESTARTS));
     watch_stop = 0;
     fork
       watch_record(client + 1, message_id, 5000, seen, beat);
@@ -3634,8 +3638,8 @@ module smb_extractor_tb;
         watch_stop = 1;
       end
     join
-    if (seen) fail("bar round: the 129th connection's response paired with the first one's request");
-    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the 129th connection's response");
+    if (seen) fail("bar round: the last connection's response paired with the first one's request");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the last connection's response");
 
     if (!after_bar) return;
     note("bar round: 40,000 idle cycles, then a READ exchange on the same connection");
@@ -3643,6 +3647,103 @@ module smb_extractor_tb;
     read_pair(connection, 64'h7C6);
     settle();
     model.check_drained();
+  endtask
+
+  // Reset the core and check the counters first
+  task automatic fresh_core();
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  // A READ exchange after 100 restarts of its connection with nothing open
+  // The restarts step into a half three times within one scrub pass, which
+  // must cost the new connection no record and never lower s_axis_tready.
+  task automatic restarted_read(int connection);
+    logic [31:0] unpaired;
+
+    note($sformatf("restarted read: core reset, 100 restarts of connection %0d, then a READ exchange", connection));
+    fresh_core();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    ready_low_cycles = 0;
+    ready_watch = 1;
+    send_markers(connection, 1, 0);
+    restart_connection(connection, 100);
+    wait_sent();
+    core_cycles(50);
+    read_pair(connection, 64'h20);
+    settle();
+    ready_watch = 0;
+
+    if (ready_low_cycles > 0) fail($sformatf("restarted read: s_axis_tready fell in %0d cycles", ready_low_cycles));
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired, "UNPAIRED_RESPONSES after the restarted connection's READ");
+    model.check_drained();
+    check_counters();
+  endtask
+
+  // A READ held back in its engine by rec_ready while its connection restarts 64 times
+  // The response with the same MessageId on the 65th connection meets the
+  // same generation, and it must not pair with the first connection's READ.
+  // With answered set, the READ's own response follows it before the
+  // restarts, and the two must still pair.
+  localparam int HELD_FILLERS = 36;
+
+  task automatic held_request_key(int filler_connection, int connection, bit answered = 0);
+    int client = 2 * connection;
+    bit [63:0] message_id = 64'd5;
+    logic [31:0] unpaired;
+    int closed = 0;
+    bit seen;
+    bit [255:0] beat;
+
+    note($sformatf("held request key: core reset, rec_ready low, %0d READ exchanges on connection %0d", HELD_FILLERS,
+                   filler_connection));
+    fresh_core();
+    reg_read(REG_UNPAIRED_RESPONSES, unpaired);
+    u_writer.hold_low = 1;
+    send_markers(filler_connection, 1, 0);
+    send_markers(connection, 1, 0);
+    for (int i = 0; i < HELD_FILLERS; i++)
+      send_bytes(2 * filler_connection, single(read_request(64'h1000 + 64'(i), random_file_id(), 4096, 64'(i) << 12, 124)));
+    for (int i = 0; i < HELD_FILLERS; i++)
+      send_bytes(2 * filler_connection + 1, single(simple_response(COMMAND_READ, 64'h1000 + 64'(i), 124)), 0, 0,
+                 (i == 0) ? 100 : 0);
+
+    // Send the READ, the restarts and the response of the 65th connection
+    send_bytes(client, single(read_request(message_id, random_file_id(), 1111, 64'h5000, 124)), 0, 0, 200);
+    if (answered) send_bytes(client + 1, single(simple_response(COMMAND_READ, message_id, 124)));
+    for (int k = 0; k < 64; k++) begin
+      segment request_end = new(client, 0, 1);
+      segment response_end = new(client + 1, 0, 1);
+      if (k == 0) request_end.gap_before = 50;
+      send(request_end);
+      send(response_end);
+      send_markers(connection, 1, 0);
+    end
+    send_bytes(client + 1, single(simple_response(COMMAND_READ, message_id, 124)), 0, 0, 50);
+
+    // Release the records once the port has taken everything or stayed closed
+    while (!u_driver.idle() && closed < 2000) begin
+      @(posedge core_clk);
+      closed = s_axis_tready ? 0 : closed + 1;
+    end
+    note($sformatf("held request key: port %s, rec_ready high in 200 cycles", u_driver.idle() ? "drained" : "closed"));
+    core_cycles(200);
+    watch_stop = 0;
+    fork
+      watch_record(client + 1, message_id, 20000, seen, beat);
+      begin
+        u_writer.hold_low = 0;
+        wait_sent();
+        settle(100, 5000);
+        watch_stop = 1;
+      end
+    join
+    if (seen && !answered) fail("held request key: the 65th connection's response paired with the first connection's READ");
+    expect_register(REG_UNPAIRED_RESPONSES, unpaired + 1, "UNPAIRED_RESPONSES after the 65th connection's response");
+    model.check_drained();
+    check_counters();
   endtask
 
   // A READ whose path slot is taken 16 more times before its response, which brings a 4-bit slot
@@ -4843,6 +4944,9 @@ module smb_extractor_tb;
     if (only == "bar_round") bar_round(228);
     if (only == "") bar_round(230, 0);
     if (only == "") bar_round(299);
+    if (only == "" || only == "restarted_read") restarted_read(88);
+    if (only == "" || only == "held_request_key") held_request_key(40, 45);
+    if (only == "" || only == "held_exchange_key") held_request_key(40, 45, 1);
     if (only == "" || only == "path_generation_way1") path_generation_wrap(59, 89, 1);
     if (only == "" || only == "unnamed_slot_takes") unnamed_slot_takes(93);
     if (only == "" || only == "new_fileid_burst") new_fileid_burst(94);
