@@ -224,12 +224,12 @@ Every FileId that a request names gets a slot in the path table, which has 256 s
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued, and it issues from the next cycle on, in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 18,432 cycles (9 a scrub) while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 
-* It closes the entry when its epoch is no longer live, or when its connection is barred (below). A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
+* It closes the entry when its epoch is neither the live epoch of its half nor the one before it, or when its connection is barred (below). A closed entry never pairs, and it stays in its way until it is replaced, which counts in ``PENDING_EVICTIONS`` like any replacement.
 * It marks the path of the entry as lost when the slot that it names has changed its generation. The record then reports the path as lost even if the slot's generation comes round again.
 
-A ``flow_start`` always steps its flow's generation and never waits. Pairing keeps a 2-bit epoch for each connection. When a ``flow_start`` steps the generation of either flow of a connection into the half of the range (0 to 31 or 32 to 63) that the connection has not yet entered, the epoch counts up, and the step of the other flow into the same half leaves it. Two epochs are live at a time: the connection's epoch for generations of the half that it stepped into last, and the one before it for the other half, so requests and responses of the old connection that arrive after the first flow's step still pair. A request's entry holds the live epoch of its generation's half, and a response pairs only with an entry of the live epoch of its own. An epoch that is no longer live comes round again only after two more steps into a half, 64 connections on one flow ID, and the scrub closes its entries within the pass after the one in which it stopped being live.
+A ``flow_start`` always steps its flow's generation and never waits. Pairing keeps a 4-bit epoch for each connection. When a ``flow_start`` steps the generation of either flow of a connection into the half of the range (0 to 31 or 32 to 63) that the connection has not yet entered, the epoch counts up, and the step of the other flow into the same half leaves it. The live epoch of a half is the connection's epoch for the half that it stepped into last, and the one before it for the other half, so requests and responses of the old connection that arrive after the first flow's step still pair. Each request and response carries the epoch of its half that was live when its element arrived at the port, however long ``rec_ready`` holds it back in its engine. A request's entry holds that epoch, and a response pairs only with an entry that holds its own. An element whose connection has stepped into its half twice since the element arrived, which takes at least 96 ``flow_start`` segments on one of its flow IDs, never pairs: a request is entered closed, and a response counts in ``UNPAIRED_RESPONSES``. A flow ID meets the generation and epoch of an earlier connection again only after 512 more connections, and the scrub closes an entry once its epoch is two steps behind the live one of its half, within the pass after the one in which that happened.
 
-A step into a half is close to the one before it when it comes before the end of the pass that follows the one in which the earlier step came. The third of three steps into a half in a row that are each close to the one before could bring back an epoch whose entries are still open, so it bars the connection instead. While a connection is barred, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``, its requests are entered closed and the scrub closes its open entries. A request that was entered during the bar never pairs, also after the bar has ended. The bar ends when a whole pass has followed the connection's last step into a half, so the connection then holds no open entry. Only the connection that stepped is barred, never another one, and only after 64 ``flow_start`` segments on one flow ID within at most four passes. Restarts cost no other connection a record, and a step never lowers ``s_axis_tready``. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
+Pairing counts each connection's steps into a half since the end of the last scrub pass in which it made none. The 13th step in that time could bring back an epoch whose entries are still open, so it bars the connection instead. While a connection is barred, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``, its requests are entered closed and the scrub closes its open entries. A request that was entered during the bar never pairs, also after the bar has ended. The bar ends with the first whole scrub pass in which the connection makes no step into a half, so the connection then holds no open entry. Only the connection that stepped is barred, never another one. A bar therefore takes at least 385 ``flow_start`` segments on one flow ID with no whole scrub pass (18,432 to 614,400 cycles) free of steps into a half among them. Below that, and apart from elements held back across two steps into their half, restarts cost no connection a record. A step never lowers ``s_axis_tready``. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
 A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A pending entry names a slot in this sense while it was entered with a take of the slot at the slot's current generation and has not yet been paired by its final response, replaced, closed or marked lost. Pairing counts these entries exactly up to four. A slot that has more counts as named until a whole scrub pass has found none of its entries and no request has taken it since. A parked slot counts as named from the park until it is next taken, because the CREATE request and its related requests name it without being counted. A way is therefore held only after it has stepped 8 times within two scrub passes, each time taken while it was named. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
 
@@ -329,13 +329,11 @@ The pending entry is 128 bits:
    * - 91
      - Path lost (set by the scrub)
    * - 90
-     - Closed (set by the scrub or at entry while the connection is barred, never pairs)
+     - Closed (set by the scrub, or at entry while the connection is barred or after two steps into the request's half since it arrived, never pairs)
    * - 89:88
      - Generation[5:4]
-   * - 87
-     - Epoch[1], with Generation[5] standing for Epoch[0]
-   * - 86:85
-     - 0
+   * - 87:85
+     - Epoch[3:1], with Generation[5] standing for Epoch[0]
    * - 84
      - Counted in the named count of its path slot
    * - 83:60
@@ -573,7 +571,7 @@ Where requests meet
    * - A slot taken again while named
      - The record reports the path as lost, also after the slot's generation comes round
    * - A flow ID that starts connections faster than its generation may come round
-     - No stall. After three steps into a half in a row, each close to the one before, that connection alone is barred until a whole scrub pass has followed its last step, and its responses do not pair (section Pairing)
+     - No stall and no record lost, until the 13th step of a connection into a half with no whole scrub pass free of steps between them, which bars that connection alone until such a pass has ended (section Pairing)
    * - Responses of different flows
      - The order of their records is free
    * - Responses of one flow

@@ -341,7 +341,7 @@ The macros are read in the first cycle of stage A and written in the last cycle 
 
 The order of entry in each pending set is kept as a rank of its eight ways, from 0 for the way entered first to 7 for the way entered last, in 256 x 24 flops beside the pipeline (``pairing_order``). The ranks of a set are read in the two cycles of stage A, from within each group of 32 sets and then across the groups, and stage B orders the ways by them. The write of an entered request gives its way rank 7 and moves every way above its old rank one down, in the last cycle of stage C together with the pending-table write, so the next operation on the set reads the new ranks without a bypass. A removed entry keeps its rank until its way is entered again. The ranks are always a permutation of 0 to 7, so the order cannot wrap, and the table sweep sets every set to ranks 0 to 7 in way order.
 
-A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and reads the epoch and barred flag of the entry's connection (section Generation steps). The last cycle of stage C writes the entry back with its lost bit set when the slot generations differ, or its closed bit set when its epoch is no longer live or its connection is barred, and a closed entry never matches a key. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which ``scrub_pass_end`` tells the slot flags and the connection flags.
+A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and reads the epoch and barred flag of the entry's connection (section Generation steps). The last cycle of stage C writes the entry back with its lost bit set when the slot generations differ, or its closed bit set when its epoch is two steps behind the live one of its half or its connection is barred, and a closed entry never matches a key. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which ``scrub_pass_end`` tells the slot flags and the connection flags.
 
 The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
@@ -410,9 +410,9 @@ A related CLOSE response whose slot was moved queues a free of the copy in the F
 Generation steps
 ----------------
 
-A pending entry holds the 6-bit flow generation of its request and bit 1 of its connection's epoch, and the scrub closes the entries whose epoch is no longer live. A scrub falls due 8 cycles after the previous one issued and issues one cycle later, so a pass takes 2,048 x 9 = 18,432 cycles while pairing has free cycles and up to 2,048 x 300 = 614,400 cycles under full traffic. ``flow_start`` segments can reach the port once every 2.37 cycles, so one flow can step into a half every 32 x 2.37, about 76 cycles. To keep the generation from coming round within the two passes that the scrub needs, a half would have to hold 36,864 / 2.37, about 15,600 steps, with the scrub idle and 1,228,800 / 2.37, about 518,500 steps, under full traffic, which takes a 15- to 20-bit generation. The flow context has no spare bits for that, and no scrub rate that pairing can afford comes close, so no rule that holds a ``flow_start`` can be kept out of reach of the port's rates. The epoch and the bar of a connection replace that hold, so a step into a half is never delayed.
+A pending entry holds the 6-bit flow generation of its request and bits 3:1 of its connection's epoch, and the scrub closes the entries whose epoch has fallen two steps behind. A scrub falls due 8 cycles after the previous one issued and issues one cycle later, so a pass takes 2,048 x 9 = 18,432 cycles while pairing has free cycles and up to 2,048 x 300 = 614,400 cycles under full traffic. ``flow_start`` segments can reach the port once every 2.37 cycles, so one flow can step into a half every 32 x 2.37, about 76 cycles. To keep the generation from coming round within the two passes that the scrub needs, a half would have to hold 36,864 / 2.37, about 15,600 steps, with the scrub idle and 1,228,800 / 2.37, about 518,500 steps, under full traffic, which takes a 15- to 20-bit generation. The flow context has no spare bits for that, and no scrub rate that pairing can afford comes close, so no rule that holds a ``flow_start`` can be kept out of reach of the port's rates. The epoch and the bar of a connection replace that hold, so a step into a half is never delayed.
 
-Pairing keeps, for each of the 512 connections, a 2-bit epoch and four flags in flops (3,072 in all): a step into a half in the current pass, a step in the previous pass, a close step and the bar. A step is recent until the second pass end after it. On ``step_valid`` the flags of the step's connection change as follows:
+Pairing keeps, for each of the 512 connections, a 4-bit epoch, a flag for a step into a half in the current scrub pass and a 4-bit step count in flops (4,608 in all). On ``step_valid`` the step's connection changes as follows:
 
 .. list-table::
    :header-rows: 1
@@ -421,18 +421,16 @@ Pairing keeps, for each of the 512 connections, a 2-bit epoch and four flags in 
      - Action
    * - Half equal to epoch bit 0
      - The second flow of the connection has stepped, and nothing changes
-   * - Other half, no recent step
-     - The epoch counts up, the current-pass flag sets and the close flag clears
-   * - Other half, a recent step, close flag clear
-     - The epoch counts up, the current-pass flag and the close flag set
-   * - Other half, a recent step, close flag set
-     - As the row above, and the connection is barred
+   * - Other half, count 0 to 11
+     - The epoch and the count step, and the current-pass flag sets
+   * - Other half, count 12 or 15
+     - The epoch steps, the current-pass flag sets and the count becomes 15, which bars the connection
 
-A pass end moves each current-pass flag into the previous-pass flag and clears it. Where the current-pass flag was clear, the close and barred flags clear as well, because no recent step is left.
+A pass end clears each current-pass flag. Where it was already clear, the count clears as well, which ends a bar.
 
-Epoch bit 0 always equals the half that the connection stepped into last, so an entry stores only bit 1, in bit 87. The first cycle of stage A reads the epoch and barred flag of the key's connection into a register, and the second forms the live epoch of the key's half: the epoch itself when bit 5 of the key's generation equals epoch bit 0, and the epoch less one otherwise. Each way's key copy in stage B carries bit 1 of it and the barred flag, and a way matches only when its entry holds the same bit and the connection is not barred. An entered request is written with that bit, carried through stages B and C, and with its closed bit set when the connection is barred. The first cycle of stage C reads the scrubbed entry's connection, and the scrub closes the entry when its epoch bit differs from the live one of its half or the connection is barred.
+Epoch bit 0 always equals the half that the connection stepped into last, so an entry stores bits 3:1, in bits 87:85. The live epoch of a half is the epoch itself when bit 5 of the generation equals epoch bit 0, and the epoch less one otherwise, and the scrub keeps an entry open while it holds the live epoch of its half or the one before. At a step into a half at count *n*, every open entry of the connection holds one of the *n* + 4 epochs up to the current one, because a pass with no step left only the four of the two halves open, and each step since added one. The new epoch is distinct from all of them while *n* is at most 11. While barred, no lookup of the connection matches, its requests are entered closed and the scrub closes all its entries, so the whole pass that ends the bar leaves none open and the count can start again from 0.
 
-An epoch value stops being live at a step into a half and is live again two steps later. The entries that hold it cannot match in between, and the whole pass that ends the step's recency closes them. When the step two later comes while the step in between is recent, and that one came while the first was recent, the whole pass may not have run, so that step bars the connection. The bar also holds when the first step's recency has just ended, which only makes it longer than it needs to be. While barred, no lookup of the connection matches and the scrub closes all its entries. The bar lasts until the recency of the connection's last step ends, so a whole pass has then closed every entry that the connection had open, and its requests during the bar entered closed. The epoch may then hold any value. A request that ``rec_ready`` holds back in its engine while its connection steps twice into a half is entered with the live epoch of its half at entry, which can be the one of a later connection.
+Each step that changes an epoch is also sent, one cycle later, to the engines and the command links as ``cross_valid`` with the connection and the half. Every engine slot counts the steps into the half of its element's generation, from 0 at the element's start up to 2. The walker loads a ``flow_start`` segment two cycles before its step reaches the engines, and the elements of that segment start two or more cycles after the load, so the start's clear wins over its own segment's step, while every element of an earlier segment has started by the load. A command that waits in its engine's output register reads the count of its slot, which is not freed while it waits. The arbiter's input register keeps the count of its command and adds the step of each cycle, and stage A takes the count with the command and adds the step of its first cycle, in which it reads the epoch. The count and the epoch read therefore hold the same steps. The second cycle of stage A forms the element's epoch, the live one of its half at count 0 and the one before at count 1, and treats the element as barred at count 2. Each way's key copy in stage B carries bits 3:1 of that epoch and the barred flag, and a way matches only when its entry holds the same bits and the flag is clear. An entered request is written with those bits, carried through stages B and C, and with its closed bit set when the flag is set. The first cycle of stage C reads the scrubbed entry's connection and compares the entry's epoch bits and their sums with 1 and 2 against the connection's, so no subtraction follows the wide read, and the scrub closes the entry when its epoch is two steps behind the live one of its half or the connection is barred.
 
 Pairing to egress and the front end
 -----------------------------------
