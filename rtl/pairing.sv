@@ -225,6 +225,7 @@ module pairing #(
   logic [CONNECTIONS-1:0][3:0] epoch_q;
   logic [CONNECTIONS-1:0] crossed_current_q;
   logic [CONNECTIONS-1:0][3:0] step_count_q;
+  logic [CONNECTIONS-1:0] barred;
   logic [3:0]         a_epoch;
   logic [2:0]         a_epoch_live;
   logic [1:0]         taken_steps;
@@ -711,6 +712,14 @@ module pairing #(
     end
   end
 
+  // Mark the barred connections
+  // The stage A and scrub reads then take one bit through the connection mux instead of the count.
+  always_comb begin
+    for (int connection = 0; connection < CONNECTIONS; connection++) begin
+      barred[connection] = &step_count_q[connection];
+    end
+  end
+
   // Tell the engines and the command links of each step that changes an epoch
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -960,7 +969,7 @@ module pairing #(
   always_ff @(posedge clk) begin
     if (a_first) begin
       a_epoch <= epoch_q[a_key[33:25]];
-      a_barred <= &step_count_q[a_key[33:25]];
+      a_barred <= barred[a_key[33:25]];
       a_steps <= a_stepped ? (a_steps_q + 2'd1) : a_steps_q;
     end
   end
@@ -1195,7 +1204,7 @@ module pairing #(
   assign c_entry_live = (c_entry_q[89] && !c_entry_epoch[0])
                       ? ((c_entry_epoch_next == c_entry_epoch[3:1]) || (c_entry_epoch_after == c_entry_epoch[3:1]))
                       : ((c_entry_q[ENTRY_EPOCH +: 3] == c_entry_epoch[3:1]) || (c_entry_epoch_next == c_entry_epoch[3:1]));
-  assign c_entry_barred = &step_count_q[c_entry_connection];
+  assign c_entry_barred = barred[c_entry_connection];
 
   // Mark a scrubbed entry lost once its slot has been taken again, and closed
   // once its epoch is no longer live or its connection is barred
