@@ -110,6 +110,7 @@ module pairing #(
   localparam logic [2:0] COUNT_ONE = 3'd3;
   localparam logic [2:0] COUNT_ZERO = 3'd4;
   localparam logic [2:0] COUNT_FOUND = 3'd5;
+  localparam logic [2:0] COUNT_JOIN = 3'd6;
 
   // Command links
   logic [ENGINES-1:0] held;
@@ -341,6 +342,7 @@ module pairing #(
   logic         c_dest_way_q;
   logic         c_dest_step_q;
   logic         c_counted;
+  logic         c_joined;
   logic [2:0]   c_take_count;
   logic [3:0]   c_dest_generation_q;
   logic         parked_ok;
@@ -1168,7 +1170,8 @@ module pairing #(
   // Count a request that takes a slot of its FileId's set
   // A request entered closed never pairs, so its take leaves the count as it
   // is, and a take that steps the generation starts the count again.
-  assign c_counted = c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q && !c_barred_q;
+  assign c_joined = (c_is_q[OP_CREATE] || (c_is_q[OP_REQUEST] && !c_path_use_q)) && c_slot_field_q[1] && !c_barred_q;
+  assign c_counted = (c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q && !c_barred_q) || c_joined;
 
   always_comb begin
     if (c_dest_step_q) begin
@@ -1372,9 +1375,18 @@ module pairing #(
     update_count = COUNT_KEEP;
     update_count_only = 1'b0;
     if (c_last) begin
-      if (c_is_q[OP_REQUEST]) begin
-        update_valid = c_path_use_q && c_dest_ok_q;
+      if (c_is_q[OP_REQUEST] && c_path_use_q) begin
+        update_valid = c_dest_ok_q;
         update_count = c_take_count;
+      end else if (c_is_q[OP_REQUEST] || c_is_q[OP_CREATE]) begin
+        // Count a CREATE request or a related request on the CREATE slot
+        // The count is added only while the slot is still at the entry's
+        // generation, because every later subtraction checks it too.
+        update_slot = c_slot_field_q[10:2];
+        update_generation = c_slot_field_q[14:11];
+        update_valid = c_joined;
+        update_count = COUNT_JOIN;
+        update_count_only = 1'b1;
       end else if (c_is_q[OP_MOVE_WRITE]) begin
         update_valid = parked_ok && c_dest_ok_q;
         update_count = c_dest_step_q ? COUNT_ZERO : COUNT_KEEP;
@@ -1428,7 +1440,7 @@ module pairing #(
   end
 
   // Tell the scanner which cycles the pipeline may write the flags in
-  assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE]
+  assign update_claim = (c_last && ((c_is_q[OP_REQUEST] && c_path_use_q && c_dest_ok_q) || c_is_q[OP_MOVE_WRITE] || c_joined
                                     || (c_is_q[OP_SCRUB] && scrub_named_q && !scrub_cancel_q)))
                       || (d_first && (d_may_free_q || d_may_count_q));
 

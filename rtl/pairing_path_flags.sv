@@ -51,6 +51,7 @@ module pairing_path_flags (
 
   localparam int GROUPS = 16;
   localparam int GROUP_SLOTS = 512 / GROUPS;
+  localparam int SPILLS = 4;
 
   localparam logic [2:0] COUNT_KEEP = 3'd0;
   localparam logic [2:0] COUNT_ADD = 3'd1;
@@ -58,16 +59,29 @@ module pairing_path_flags (
   localparam logic [2:0] COUNT_ONE = 3'd3;
   localparam logic [2:0] COUNT_ZERO = 3'd4;
   localparam logic [2:0] COUNT_FOUND = 3'd5;
-  localparam logic [2:0] COUNT_PARK = 3'd6;
+  localparam logic [2:0] COUNT_JOIN = 3'd6;
 
-  // Named counts 0 to 4 are exact. The pass end moves MANY to CHECK and
-  // CHECK to 0, and FOUND or ADD moves CHECK back to MANY.
-  localparam logic [2:0] NAMED_FOUR = 3'd4;
-  localparam logic [2:0] NAMED_PARKED = 3'd5;
+  // Named counts 0 to 5 are exact, and FIVE with a spill entry adds the
+  // entry's count. The pass end moves MANY to CHECK and CHECK to 0, and FOUND
+  // or ADD moves CHECK back to MANY.
+  localparam logic [2:0] NAMED_FIVE = 3'd5;
   localparam logic [2:0] NAMED_CHECK = 3'd6;
   localparam logic [2:0] NAMED_MANY = 3'd7;
 
   logic       lru_q [256];
+
+  // Spill entries of slots named more than five times
+  logic [SPILLS-1:0]       spill_valid_q;
+  logic [SPILLS-1:0][8:0]  spill_slot_q;
+  logic [SPILLS-1:0][10:0] spill_extra_q;
+  logic [SPILLS-1:0]       spill_match;
+  logic [SPILLS-1:0]       spill_first_free;
+  logic                    spill_hit;
+  logic                    spill_room;
+  logic [GROUPS-1:0]       group_spill_add;
+  logic [GROUPS-1:0]       group_spill_sub;
+  logic [GROUPS-1:0]       group_spill_reset;
+  logic [GROUPS-1:0]       group_spill_new;
 
   // Flag writes of the last two cycles
   logic       held_write_q;
@@ -104,11 +118,14 @@ module pairing_path_flags (
   logic       look_group_parked_q [GROUPS];
   logic [3:0] look_group_generation_q [GROUPS];
   logic       look_group_recent_q [GROUPS];
+  logic       look_group_named_q [GROUPS];
   logic       look_read_valid;
   logic       look_read_parked;
   logic [3:0] look_read_generation;
   logic       look_read_recent;
+  logic       look_read_named;
   logic       look_blocked;
+  logic       look_named;
 
   // Scanner and offers
   logic [2:0]  scan_state_q;
@@ -129,6 +146,7 @@ module pairing_path_flags (
   logic [8:0]  spare_slot_q;
   logic [3:0]  spare_generation_q;
   logic [3:0]  take_generation;
+  logic        take_step;
   logic [31:0] group_free [GROUPS];
 
   // Flag write of this cycle
@@ -224,6 +242,13 @@ module pairing_path_flags (
       look_read_parked = look_group_parked_q[look_late_q[8:5]];
       look_read_generation = look_group_generation_q[look_late_q[8:5]];
     end
+    if (held_count_q && (held_slot_q == look_late_q)) begin
+      look_read_named = held_named_q;
+    end else if (older_count_q && (older_slot_q == look_late_q)) begin
+      look_read_named = older_named_q;
+    end else begin
+      look_read_named = look_group_named_q[look_late_q[8:5]];
+    end
   end
 
   assign look_generation_early = look_read_generation;
@@ -233,6 +258,7 @@ module pairing_path_flags (
     look_parked <= look_read_parked;
     look_generation <= look_read_generation;
     look_blocked <= look_read_recent && (look_read_generation[2:0] >= 3'd6);
+    look_named <= look_read_named;
   end
 
   // Load the look index a cycle ahead
@@ -338,7 +364,8 @@ module pairing_path_flags (
           scan_state_q <= SCAN_CHECK;
         end
         SCAN_CHECK: begin
-          take_generation <= look_generation + 4'd1;
+          take_generation <= look_generation + {3'd0, look_named};
+          take_step <= look_named;
           if (!look_valid && !look_parked && !look_blocked) begin
             scan_state_q <= SCAN_TAKE;
           end else begin
@@ -404,9 +431,8 @@ module pairing_path_flags (
   assign write_lru = update_valid && !update_free && !update_count_only;
 
   // Choose the count change
-  // A park marks the slot as named, because the CREATE request and its related
-  // requests name a parked slot without a count, so the next take must step it.
-  assign write_count = update_valid ? update_count : COUNT_PARK;
+  // A park steps a named slot, so the count starts again at 0 in either case.
+  assign write_count = update_valid ? update_count : COUNT_ZERO;
   assign write_counted = write_enable && (write_count != COUNT_KEEP) && (write_count != COUNT_FOUND);
   assign write_named = write_count != COUNT_ZERO;
 
@@ -414,7 +440,7 @@ module pairing_path_flags (
   // A park counts the step that a release of the slot may add later, so that
   // the release never needs to wait.
   assign write_cross = update_valid ? (update_step && !update_count_only && (update_generation[2:0] == 3'd0))
-                                    : ((take_generation[2:0] == 3'd0) || (take_generation[2:0] == 3'd7));
+                                    : ((take_step && (take_generation[2:0] == 3'd0)) || (take_generation[2:0] == 3'd7));
 
   // Hold the writes for forwarding and for the set order bits
   always_ff @(posedge clk) begin
@@ -468,6 +494,8 @@ module pairing_path_flags (
     logic       group_cross_q;
     logic [2:0] group_named;
     logic [2:0] group_named_next;
+    logic       group_joined;
+    logic       group_added;
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
@@ -508,6 +536,7 @@ module pairing_path_flags (
     logic        look_parked_q;
     logic [3:0]  look_generation_q;
     logic        look_recent_q;
+    logic        look_named_q;
 
     always_ff @(posedge clk) begin
       snapshot_valid_q <= member_valid[snapshot_set[4:0]];
@@ -519,6 +548,7 @@ module pairing_path_flags (
       look_parked_q <= member_parked[look_index_q[4:0]];
       look_generation_q <= member_generation[look_index_q[4:0]];
       look_recent_q <= member_recent[look_index_q[4:0]];
+      look_named_q <= member_named[look_index_q[4:0]];
     end
 
     assign snapshot_group_valid_q[group] = snapshot_valid_q;
@@ -530,26 +560,33 @@ module pairing_path_flags (
     assign look_group_parked_q[group] = look_parked_q;
     assign look_group_generation_q[group] = look_generation_q;
     assign look_group_recent_q[group] = look_recent_q;
+    assign look_group_named_q[group] = look_named_q;
     assign group_free[group] = ~member_valid & ~member_parked & ~member_blocked;
 
     // Apply the count change to the stored count of the written slot
     // The group reads the slot's own count in the cycle of the write, so a
     // change never starts from a count that an earlier write has left stale.
     assign group_named = member_count[group_index_q];
+    assign group_joined = member_generation[group_index_q] == group_generation_q;
+    assign group_added = (group_change_q == COUNT_ADD) || ((group_change_q == COUNT_JOIN) && group_joined);
 
     always_comb begin
       group_named_next = group_named;
       case (group_change_q)
-        COUNT_ADD: begin
-          if (group_named < NAMED_FOUR) begin
-            group_named_next = group_named + 3'd1;
-          end else if (group_named != NAMED_PARKED) begin
-            group_named_next = NAMED_MANY;
+        COUNT_ADD, COUNT_JOIN: begin
+          if (group_added) begin
+            if (group_named < NAMED_FIVE) begin
+              group_named_next = group_named + 3'd1;
+            end else if (!((group_named == NAMED_FIVE) && (spill_hit || spill_room))) begin
+              group_named_next = NAMED_MANY;
+            end
           end
         end
         COUNT_SUB: begin
-          if ((group_named != 3'd0) && (group_named <= NAMED_FOUR)) begin
+          if ((group_named != 3'd0) && (group_named < NAMED_FIVE)) begin
             group_named_next = group_named - 3'd1;
+          end else if ((group_named == NAMED_FIVE) && !spill_hit) begin
+            group_named_next = NAMED_FIVE - 3'd1;
           end
         end
         COUNT_ONE: group_named_next = 3'd1;
@@ -559,11 +596,16 @@ module pairing_path_flags (
             group_named_next = NAMED_MANY;
           end
         end
-        COUNT_PARK: group_named_next = NAMED_PARKED;
         default: begin
         end
       endcase
     end
+
+    // Report the written slot's change to the spill entries
+    assign group_spill_add[group] = group_count_q && group_added;
+    assign group_spill_sub[group] = group_count_q && (group_change_q == COUNT_SUB);
+    assign group_spill_reset[group] = group_count_q && ((group_change_q == COUNT_ONE) || (group_change_q == COUNT_ZERO));
+    assign group_spill_new[group] = group_count_q && group_added && (group_named == NAMED_FIVE);
 
     for (genvar member = 0; member < GROUP_SLOTS; member++) begin : g_slot
       logic       slot_clk;
@@ -641,6 +683,46 @@ module pairing_path_flags (
       assign member_generation[member] = slot_generation_q;
       assign member_count[member] = slot_count_q;
       assign member_named[member] = slot_count_q != 3'd0;
+    end
+  end
+
+  // Find the spill entry of the written slot and a free one
+  always_comb begin
+    spill_first_free = '0;
+    for (int entry = SPILLS - 1; entry >= 0; entry--) begin
+      spill_match[entry] = spill_valid_q[entry] && (spill_slot_q[entry] == held_slot_q);
+      if (!spill_valid_q[entry]) begin
+        spill_first_free = SPILLS'(1) << entry;
+      end
+    end
+  end
+
+  assign spill_hit = |spill_match;
+  assign spill_room = !(&spill_valid_q);
+
+  // Count the entries of a slot beyond five
+  // A slot holds a spill entry only while its stored count is FIVE, so a
+  // restart of the count frees the entry. Without a free entry the slot goes
+  // to MANY and waits for the scrub.
+  always_ff @(posedge clk) begin
+    if (held_clear_q) begin
+      spill_valid_q <= '0;
+    end else begin
+      for (int entry = 0; entry < SPILLS; entry++) begin
+        if (spill_match[entry]) begin
+          if ((|group_spill_reset) || ((|group_spill_sub) && (spill_extra_q[entry] == 11'd1))) begin
+            spill_valid_q[entry] <= 1'b0;
+          end else if (|group_spill_add) begin
+            spill_extra_q[entry] <= spill_extra_q[entry] + 11'd1;
+          end else if (|group_spill_sub) begin
+            spill_extra_q[entry] <= spill_extra_q[entry] - 11'd1;
+          end
+        end else if (spill_first_free[entry] && !spill_hit && (|group_spill_new)) begin
+          spill_valid_q[entry] <= 1'b1;
+          spill_slot_q[entry] <= held_slot_q;
+          spill_extra_q[entry] <= 11'd1;
+        end
+      end
     end
   end
 
