@@ -3601,6 +3601,165 @@ module smb_extractor_tb;
     check_counters();
   endtask
 
+  // After a core reset, READ exchanges fill every path slot but the two parked ones, a CLOSE
+  // frees a third, and CREATE exchanges follow one at a time. No pending entry names any of the
+  // three slots that hold no FileId while they are parked in turn, so they keep their generation
+  // and every CREATE record must have its path. A READ of a new FileId in set 0 comes last.
+  task automatic unnamed_parks(int connection);
+    int client = 2 * connection;
+    int server = client + 1;
+    int creates = 30;
+    bit [63:0] read_base = 64'h1000;
+    bit [63:0] close_id = 64'h1300;
+    bit [63:0] create_base = 64'h1310;
+    bit [63:0] last_id = 64'h1340;
+    bit [127:0] file_ids[$];
+    bit [127:0] last_file = file_id_in_set(0);
+    bit [255:0] first_beat;
+    bit [255:0] second_beat;
+    byte_queue data;
+    string what;
+    int wrong = 0;
+    int pathless = 0;
+
+    note("unnamed parks: core reset, then 510 READ exchanges that fill every path slot but the parked two");
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
+    send_markers(connection, 1, 0);
+
+    // Draw one FileId of set 0, one of set 1 and two of every other set
+    file_ids.push_back(file_id_in_set(0));
+    file_ids.push_back(file_id_in_set(1));
+    for (int set = 2; set < 256; set++) begin
+      file_ids.push_back(file_id_in_set(set));
+      file_ids.push_back(file_id_in_set(set));
+    end
+
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        // Send the READs in batches of 32, each after the records of the one before
+        for (int first = 0; first < file_ids.size(); first += 32) begin
+          data.delete();
+          for (int k = first; k < first + 32 && k < file_ids.size(); k++)
+            append(data, single(read_request(read_base + 64'(k), file_ids[k], 4096, 0, 124)));
+          send_stream(client, data, 1408);
+          wait_sent();
+          core_cycles(100);
+          data.delete();
+          for (int k = first; k < first + 32 && k < file_ids.size(); k++)
+            append(data, single(simple_response(COMMAND_READ, read_base + 64'(k), 124)));
+          send_stream(server, data, 1408);
+          settle();
+        end
+
+        // Close the FileId of set 0, which frees way 1 of that set
+        note("unnamed parks: a CLOSE of the set-0 FileId, then CREATE exchanges one at a time");
+        send_bytes(client, single(close_request(close_id, file_ids[0])));
+        ripen(RIPE_BEATS);
+        send_bytes(server, single(simple_response(COMMAND_CLOSE, close_id)));
+        settle();
+
+        for (int k = 0; k < creates; k++) begin
+          send_bytes(client, single(create_request(create_base + 64'(k), $sformatf("corners\\new_%02d", k))));
+          wait_sent();
+          core_cycles(100);
+          send_bytes(server, single(create_response(create_base + 64'(k), file_id_in_set(2 + k))));
+          settle(100);
+          if (k % 10 == 9) note($sformatf("unnamed parks: %0d CREATE exchanges sent", k + 1));
+        end
+
+        // Read a new FileId of set 0
+        send_bytes(client, single(read_request(last_id, last_file, 4096, 0, 124)));
+        ripen(RIPE_BEATS);
+        send_bytes(server, single(simple_response(COMMAND_READ, last_id, 124)));
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check the READ records, the CREATE paths and the last READ
+    for (int k = 0; k < file_ids.size(); k++)
+      expect_own_fileid(read_base + 64'(k), $sformatf("unnamed parks: READ %0d (MessageId 0x%0h)", k, read_base + 64'(k)),
+                        file_ids[k], wrong);
+    note($sformatf("unnamed parks: %0d of %0d READ records lack their own FileId", wrong, file_ids.size()));
+    for (int k = 0; k < creates; k++) begin
+      what = $sformatf("unnamed parks: CREATE %0d (MessageId 0x%0h)", k, create_base + 64'(k));
+      if (!collected(create_base + 64'(k), what, first_beat, second_beat)) continue;
+      if (!first_beat[252] || first_beat[251]) begin
+        if (pathless < 4)
+          fail($sformatf("%s has Path valid %0d and Path lost %0d, expected 1 and 0", what, first_beat[252], first_beat[251]));
+        pathless++;
+      end
+    end
+    note($sformatf("unnamed parks: %0d of %0d CREATE records lack their path", pathless, creates));
+    wrong = 0;
+    expect_own_fileid(last_id, $sformatf("unnamed parks: the READ of a new FileId in set 0 (MessageId 0x%0h)", last_id),
+                      last_file, wrong);
+    model.check_drained();
+  endtask
+
+  // New FileIds in one path-table set, one file after the other, each named by up to 15 READs
+  // that are pending together and then closed. No pending entry names a slot when the next FileId
+  // comes, so every record must carry its own FileId.
+  task automatic read_burst_files(int connection, int reads, int files, int set, string label);
+    int client = 2 * connection;
+    int server = client + 1;
+    bit [127:0] file_ids[$];
+    bit [63:0] message_id;
+    byte_queue data;
+    string what;
+    int wrong = 0;
+
+    note($sformatf("%s: %0d files in path-table set %0d, each read %0d times at once and closed", label, files, set, reads));
+    send_markers(connection, 1, 0);
+    watch_stop = 0;
+    fork
+      collect_records(server);
+      begin
+        for (int k = 0; k < files; k++) begin
+          message_id = 64'h40 + 64'(16 * k);
+          file_ids.push_back(file_id_in_set(set));
+
+          // Send the READs in one segment, then their responses
+          data.delete();
+          for (int n = 0; n < reads; n++)
+            append(data, single(read_request(message_id + 64'(n), file_ids[k], 4096, 64'(n) * 64'd4096, 124)));
+          send_bytes(client, data);
+          wait_sent();
+          core_cycles(100);
+          data.delete();
+          for (int n = 0; n < reads; n++) append(data, single(simple_response(COMMAND_READ, message_id + 64'(n), 124)));
+          send_bytes(server, data);
+          wait_sent();
+
+          // Close the file
+          send_bytes(client, single(close_request(message_id + 64'd15, file_ids[k])));
+          wait_sent();
+          core_cycles(100);
+          send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id + 64'd15)));
+          wait_sent();
+          if (k % 10 == 9) note($sformatf("%s: %0d files sent", label, k + 1));
+        end
+        settle();
+        watch_stop = 1;
+      end
+    join
+
+    // Check that every record carries its own FileId and no path
+    for (int k = 0; k < files; k++) begin
+      for (int n = 0; n <= reads; n++) begin
+        message_id = 64'h40 + 64'(16 * k) + ((n == reads) ? 64'd15 : 64'(n));
+        what = $sformatf("%s: file %0d, %s (MessageId 0x%0h)", label, k, (n == reads) ? "CLOSE" : "READ", message_id);
+        expect_own_fileid(message_id, what, file_ids[k], wrong);
+      end
+    end
+    note($sformatf("%s: %0d of %0d records lack their own FileId", label, wrong, (reads + 1) * files));
+  endtask
+
   // A READ left open while its connection restarts 128 times, so that the epoch comes round to
   // the READ's as well. The third of the close steps into a half bars the connection, so the
   // READ's response on the 129th connection must not pair, and once two scrub passes have
@@ -4825,6 +4984,9 @@ module smb_extractor_tb;
     if (only == "" || only == "entry_order") pending_order_wrap(43);
     if (only == "" || only == "held_slot_fileids") held_slot_fileids(52);
     if (only == "" || only == "named_slot_return") named_slot_return(78);
+    if (only == "" || only == "unnamed_parks") unnamed_parks(176);
+    if (only == "" || only == "five_read_files") read_burst_files(177, 5, 40, 77, "five read files");
+    if (only == "" || only == "twelve_read_files") read_burst_files(178, 12, 36, 78, "twelve read files");
     if (only == "" || only == "create_run_stall") create_run_stall(53);
     if (only == "" || only == "aged_header_store") aged_header_store(54);
     if (only == "" || only == "refused_header_store") refused_header_store(56, 57);
