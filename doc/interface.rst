@@ -231,7 +231,7 @@ A ``flow_start`` always steps its flow's generation and never waits. Pairing kee
 
 A step into a half is close to the one before it when it comes before the end of the pass that follows the one in which the earlier step came. The third of three steps into a half in a row that are each close to the one before could bring back an epoch whose entries are still open, so it bars the connection instead. While a connection is barred, no response of it pairs, and each counts in ``UNPAIRED_RESPONSES``, its requests are entered closed and the scrub closes its open entries. A request that was entered during the bar never pairs, also after the bar has ended. The bar ends when a whole pass has followed the connection's last step into a half, so the connection then holds no open entry. Only the connection that stepped is barred, never another one, and only after 64 ``flow_start`` segments on one flow ID within at most four passes. Restarts cost no other connection a record, and a step never lowers ``s_axis_tready``. The rule relies on the reassembly block giving ``flow_start`` on both flow IDs of a connection, as section Ingress stream requires.
 
-A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A pending entry names a slot in this sense while it was entered with a take of the slot at the slot's current generation and has not yet been paired by its final response, replaced, closed or marked lost. Pairing counts these entries exactly up to four. A slot that has more counts as named until a whole scrub pass has found none of its entries and no request has taken it since. A parked slot counts as named from the park until it is next taken, because the CREATE request and its related requests name it without being counted. A way is therefore held only after it has stepped 8 times within two scrub passes, each time taken while it was named. A free slot at generation 6 or 14 is not parked for a CREATE request either, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state, which the scrub does not see. Its record can therefore show another file's path only if the CREATE's response frees the slot before the related request is decoded and the slot comes round to the same generation in between, which takes at least two scrub passes.
+A slot whose generation would step from 7 to 8 or from 15 to 0 before then is held at generation 7 or 15 while a pending entry may still name it. A held slot is neither free nor replaced, so a request that names a new FileId in a set whose ways are both held, or held and parked, gets no slot. Its records have Path valid 0, Path lost 0 and a FileId of all zeros, because the pending entry keeps no FileId of its own. A pending entry names a slot in this sense while it was entered with the slot at the slot's current generation and has not yet been paired by its final response, replaced, closed or marked lost. The entries of a CREATE request and of its related requests name its parked slot in the same way, also after the slot is freed. Pairing counts these entries exactly for every slot that has up to five of them, and for up to four slots at a time that have more. A further slot with more than five counts as named until a whole scrub pass has found none of its entries and no request has taken it since. A way is therefore held only after it has stepped 8 times within two scrub passes, each time taken while an entry named it. A free slot at generation 6, 7, 14 or 15 that stepped into its half in the current or the previous scrub pass is not parked for a CREATE request, because the release of a dropped CREATE request steps its slot once more. A related request takes its compound's CREATE slot and generation from the framing state. When the CREATE response reaches the port before a related request of the same compound, the response frees the slot first. If no entry names the slot then, it keeps its generation, and a later CREATE request can be given it, so the related request's record carries that later CREATE's path.
 
 A response pairs when an entry with its key exists. A response with Status STATUS_PENDING (0x00000103) and the async flag is an interim response: the entry stays, its interim flag is set, no record is sent, and ``INTERIM_COUNT`` counts it. Any other response removes the entry and sends one record. A response without an entry is counted in ``UNPAIRED_RESPONSES``. An interim response without an entry counts in ``UNPAIRED_RESPONSES`` only.
 

@@ -343,9 +343,9 @@ The order of entry in each pending set is kept as a rank of its eight ways, from
 
 A scrub falls due 8 cycles after the previous one issued and visits the pending ways in order, way 0 to 7 of set 0 first. Stage A reads its set, and the first cycle of stage B sends the slot of the scrubbed entry to the look port. The first cycle of stage C compares the early look result, before its output register, with the entry's slot generation, and reads the epoch and barred flag of the entry's connection (section Generation steps). The last cycle of stage C writes the entry back with its lost bit set when the slot generations differ, or its closed bit set when its epoch is no longer live or its connection is barred, and a closed entry never matches a key. Any other operation may issue while the scrub is in the first cycle of stage A, B or C. The scrub is then dropped from the pipeline and visits the same way again, so it never delays a command. An operation that issues on the scrubbed set while the scrub is in the second cycle of stage A or B makes the scrub write nothing, for the same reason. A scrub that issued after waiting 256 cycles is neither dropped nor overtaken. The scrub of set 255 way 7 ends a pass, which ``scrub_pass_end`` tells the slot flags and the connection flags.
 
-The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
+The flags of the 512 path slots are read in two steps, first within each group of 32 slots from the stored flags, then across groups with the writes of the last two cycles forwarded. The look port takes its slot index from a register that the pipeline loads a cycle ahead, and the scanner uses the port in every other cycle. The scanner reads a group of 32 slots, probes the first free one through the look port and parks it if it is still free and its set is in no stage. The park steps the slot's generation only when the look port reports its count above 0. Each slot also notes whether its generation entered a half (0 to 7 or 8 to 15) in the current or the previous scrub pass. Such a slot cannot step into the other half yet: at generation 7 or 15 the snapshot reports it blocked, and a request or move neither takes it as a free way nor replaces it. At 6, 7, 14 or 15 the scanner skips it, because a release adds one more step to a parked slot. Two parked slots are held for the front end, so the next offer is ready when one is taken.
 
-Each slot also keeps a 3-bit count of the pending entries that name it at its current generation. Values 0 to 4 are exact, 5 marks a slot parked since it was last taken, and 6 (CHECK) and 7 (MANY) stand for more than four. Bit 84 of a pending entry marks an entry that was counted. The pipeline sends a change of the count with every flag write:
+Each slot also keeps a 3-bit count of the pending entries that name it at its current generation. Values 0 to 5 are exact, and 6 (CHECK) and 7 (MANY) stand for more than five. Four spill entries, each a slot number and an 11-bit count, hold the entries beyond five of up to four slots, so a slot at 5 with a spill entry has 5 plus that count. Bit 84 of a pending entry marks an entry that was counted. Requests that take a slot of their FileId's set are counted, and so are CREATE requests on their parked slot and related requests on their compound's CREATE slot. The pipeline sends a change of the count with every flag write:
 
 .. list-table::
    :header-rows: 1
@@ -353,23 +353,25 @@ Each slot also keeps a 3-bit count of the pending entries that name it at its cu
    * - Event
      - Change
    * - Request takes a slot without a step, or finds its FileId there
-     - Add one (4 and CHECK become MANY)
+     - Add one (5 takes or adds to a spill entry, or becomes MANY when all four are taken, and CHECK becomes MANY)
+   * - CREATE request or related request entered with a slot
+     - Add one, as above, only when the slot is still at the entry's generation
    * - Request takes a slot with a step
      - Set to 1, because the entries of the old generation no longer count
    * - Request that is entered closed, or a move into a new way, with a step
      - Set to 0
    * - Scanner parks a slot
-     - Set to 5
+     - Set to 0, after a step if the count was above 0
    * - Final response, replacement or scrub close of a counted entry whose generation matches the slot
-     - Subtract one (only from 1 to 4)
+     - Subtract one (from 1 to 5, or from the spill entry, which is freed when its count reaches 0)
    * - Scrub visits a counted entry that it leaves open
      - CHECK becomes MANY
    * - Any other write, such as a free
      - None
 
-The CREATE request and its related requests name a parked slot without a count, so the 5 that the park writes stays through the free of the slot, and the next take steps it. A pass end turns MANY into CHECK and CHECK into 0, so a saturated count falls to 0 once a whole pass has found no open counted entry on the slot and no request has taken it since. The final response counts off in the first cycle of stage D, together with the free of a CLOSE response or as a write of the count alone. The request that replaces a counted entry counts it off in the same cycle, except when its own take in stage C stepped the same slot, which the look result does not yet show. The scrub counts off an entry that it closes in the last cycle of stage C, as a write of the count alone.
+A CREATE slot's count therefore stays through the free by the move or the failed response while related requests are still open, and falls to 0 when the last of them is answered. A related request that is entered after its slot was taken again finds another generation, and its count is not added, because no subtraction would match it. A set to 0 or 1 also frees the slot's spill entry. A pass end turns MANY into CHECK and CHECK into 0, so a saturated count falls to 0 once a whole pass has found no open counted entry on the slot and no request has taken it since. The final response counts off in the first cycle of stage D, together with the free of a CLOSE response or as a write of the count alone. The request that replaces a counted entry counts it off in the same cycle, except when its own take in stage C stepped the same slot, which the look result does not yet show. The scrub counts off an entry that it closes in the last cycle of stage C, as a write of the count alone.
 
-The slot's group applies the change to the stored count of the written slot in the cycle before the slot's register loads, so a change never starts from a count that an earlier write has left out of date. A write of the count alone leaves the valid, parked, generation and set order flags as they are, so that a count-off cannot undo a park that its look result missed. The snapshot forwards only whether the count is above 0, and it takes a subtraction of the last two cycles as above 0. This can step a slot that has just been cleared, but never leaves a named slot unstepped. Only a slot whose count is above 0 steps its generation when it is taken for a new FileId, and only such a slot is reported blocked, so a way whose entries have all been answered is taken again at the same generation.
+The slot's group applies the change to the stored count of the written slot in the cycle before the slot's register loads, so a change never starts from a count that an earlier write has left out of date. In the same cycle the spill entries compare their slot numbers with the written slot, and they load with the slot's register. A CREATE or related request's addition compares the slot's stored generation there as well. A write of the count alone leaves the valid, parked, generation and set order flags as they are, so that a count-off cannot undo a park that its look result missed. The snapshot and the look port forward only whether the count is above 0, and they take a subtraction or an addition of the last two cycles as above 0. This can step a slot that has just been cleared, but never leaves a named slot unstepped. Only a slot whose count is above 0 steps its generation when it is taken for a new FileId or parked, and only such a slot is reported blocked, so a way whose entries have all been answered is taken again at the same generation.
 
 The pipeline and the scanner share one flag write. The pipeline claims it (``update_claim``) in the last cycle of stage C and the first cycle of stage D of every operation that may write the flags, and the scanner takes its slot in a cycle without a claim. A blocked take keeps its probe and tries again in the next cycle. Only a claimed write that names the probed slot makes the scanner drop that slot and probe another, because the flags that it checked may then be out of date. From the third blocked cycle the scanner raises ``scan_hold``, which stops pipeline issue, scrubs included, until the scanner parks a slot or reads a group again. A scrub that finds a counted entry claims the write in the last cycle of stage C. The last operation issued then leaves stage D eight cycles later, so a take waits at most 10 cycles.
 
