@@ -1422,9 +1422,9 @@ module pairing #(
         OP_REQUEST, OP_CREATE: begin
           update_valid = d_evict_q && (d_entry_q[94:93] == COMMAND_CREATE) && d_entry_q[ENTRY_HAS_SLOT] && generation_ok && look_parked;
           if (d_count_evict_q && generation_ok) begin
-            update_valid = 1'b1;
             update_count = COUNT_SUB;
-            update_count_only = 1'b1;
+            update_count_only = !update_valid;
+            update_valid = 1'b1;
           end
         end
         OP_MOVE_WRITE, OP_RELEASE: begin
