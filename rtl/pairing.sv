@@ -1429,6 +1429,7 @@ module pairing #(
         end
         OP_MOVE_WRITE, OP_RELEASE: begin
           update_valid = d_parked_ok_q;
+          update_count = d_free_step_q ? COUNT_ZERO : COUNT_KEEP;
         end
         OP_CLOSE_FREE: begin
           update_valid = d_dest_hit_q;
