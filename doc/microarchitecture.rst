@@ -358,7 +358,7 @@ Each slot also keeps a 3-bit count of the pending entries that name it at its cu
      - Add one, as above, only when the slot is still at the entry's generation
    * - Request takes a slot with a step
      - Set to 1, because the entries of the old generation no longer count
-   * - Request that is entered closed, or a move into a new way, with a step
+   * - Request that is entered closed, a move into a new way or the release of a dropped CREATE request, with a step
      - Set to 0
    * - Scanner parks a slot
      - Set to 0, after a step if the count was above 0
