@@ -3700,6 +3700,13 @@ module smb_extractor_tb;
     expect_own_fileid(last_id, $sformatf("unnamed parks: the READ of a new FileId in set 0 (MessageId 0x%0h)", last_id),
                       last_file, wrong);
     model.check_drained();
+
+    // Empty the path table again, because the cases after this one need free slots
+    note("unnamed parks: core reset to empty the path table");
+    check_counters();
+    assert_core_reset(core_period_ns * 0.4);
+    release_core_reset();
+    wait_ready();
   endtask
 
   // New FileIds in one path-table set, one file after the other, each named by up to 15 READs
