@@ -2815,17 +2815,83 @@ module smb_extractor_tb;
     model.check_drained();
   endtask
 
-  // One flow of READ responses, one header spacing long each, in back-to-back segments of 190, 191,
-  // 255, 383 and 1,460 bytes at the port's segment bound, then READ exchanges at the header spacing
+  // READ responses, one header spacing long each, in back-to-back segments at the port's segment bound.
+  // Unpaired responses come first, and the 1,460-byte run is repeated with a connection restarted
+  // after each of its first 71 segments.
   task automatic read_spacing_case();
-    int sizes[5] = '{190, 191, 255, 383, 1460};
-    int counts[5] = '{200, 200, 200, 400, 1200};
+    int message_bytes = 64 * header_spacing;
+    int sizes[$] = '{190, 191, 255, 383, 1460};
+    int counts[$] = '{200, 200, 200, 400, 1200};
+    int restarts = 71;
+    int long_sizes[$];
+    longint stalls_total = 0;
 
-    note($sformatf("%0d-byte READ responses, one header every %0d cycles", 64 * header_spacing, header_spacing));
-    foreach (sizes[i])
-      spacing_run(430 + i, '{sizes[i]}, 1, counts[i] * header_spacing, 64'h6_0000 + 64'(i) * 64'h1000,
-                  $sformatf("%0d-byte segments", sizes[i]));
-    paired_spacing_run(436, 200, 64'h6_8000);
+    note($sformatf("%0d-byte READ responses, one header every %0d cycles", message_bytes, header_spacing));
+
+    // Send unpaired responses
+    for (int run = 0; run <= sizes.size(); run++) begin
+      int flow = 2 * (440 + run) + 1;
+      int size = run < sizes.size() ? sizes[run] : 1460;
+      int count = run < sizes.size() ? counts[run] : 1200;
+      int restarted = 450;
+      bit [63:0] first_id = 64'h7_0000 + 64'(run) * 64'h1000;
+      string label = run < sizes.size() ? $sformatf("%0d unpaired responses in %0d-byte segments", count, size)
+                                        : $sformatf("%0d unpaired responses in %0d-byte segments, %0d restarts",
+                                                    count, size, restarts);
+      byte_queue data;
+      longint line_time = -SEGMENT_PERIOD_HUNDREDTHS;
+      longint free_at = 0;
+      longint last_header = -1000;
+      longint paced_before;
+      longint start_cycle;
+      int segments = 0;
+
+      for (int i = 0; i < count; i++)
+        append(data, single(simple_response(COMMAND_READ, first_id + 64'(i), message_bytes - 4)));
+      for (int position = 0; position < data.size(); position += size) begin
+        segment s = new(flow, 0, 0);
+        for (int j = position; j < position + size && j < data.size(); j++) s.data.push_back(data[j]);
+        pace_segment(s, line_time, free_at, last_header);
+        segments++;
+        if (run == sizes.size() && segments <= restarts) begin
+          segment request_end = new(2 * restarted, 0, 1);
+          segment response_end = new(2 * restarted + 1, 0, 1);
+          segment request_start = new(2 * restarted, 1, 0);
+          segment response_start = new(2 * restarted + 1, 1, 0);
+          pace_segment(request_end, line_time, free_at, last_header);
+          pace_segment(response_end, line_time, free_at, last_header);
+          pace_segment(request_start, line_time, free_at, last_header);
+          pace_segment(response_start, line_time, free_at, last_header);
+        end
+      end
+
+      ready_low_cycles = 0;
+      paced_before = u_driver.pace_cycles;
+      start_cycle = cycle;
+      ready_watch = 1;
+      wait_sent(200000);
+      ready_watch = 0;
+      check_unpaced(paced_before, label);
+      note($sformatf("%s: %0d segments in %0d cycles, s_axis_tready low in %0d cycles", label, segments,
+                     cycle - start_cycle, ready_low_cycles));
+      if (ready_low_cycles > 0) fail($sformatf("s_axis_tready fell in %0d cycles of %s", ready_low_cycles, label));
+      stalls_total += ready_low_cycles;
+      settle();
+      model.check_drained();
+    end
+
+    // Answer 1,200 requests in segments of 1,024 to 9,000 bytes
+    for (int size = 1024; size < 9000; size += 499) long_sizes.push_back(size);
+    long_sizes.push_back(9000);
+    ready_low_cycles = 0;
+    spacing_run(448, long_sizes, 1, 1200 * header_spacing, 64'h7_8000, "segments of 1,024 to 9,000 bytes");
+    stalls_total += ready_low_cycles;
+
+    // Pair each request with its response at once
+    ready_low_cycles = 0;
+    paired_spacing_run(449, 200, 64'h7_C000);
+    stalls_total += ready_low_cycles;
+    note($sformatf("read_spacing: s_axis_tready low in %0d cycles in all", stalls_total));
   endtask
 
   // Framing errors, transforms, pairing corner cases and registers
