@@ -1,12 +1,13 @@
 READ responses at the header spacing of ten engines
 ===================================================
 
-At ten engines the bursts run's ``+case=read_spacing`` sends one flow of 128-byte READ responses, one
-header every two cycles, in back-to-back segments at the port's segment bound: 200 each in segments of
-190, 191 and 255 bytes, 400 in 383-byte segments and 1,200 in 1,460-byte segments, with their requests
-sent earlier. It then sends 200 READ requests, each followed at once by its response on the other flow of
-the connection, one 128-byte message a segment. Every run must keep ``s_axis_tready`` high. On the RTL
-of d51939d all six runs stall.
+Up to 9ae71d6 the bursts run's ``+case=read_spacing`` sent, at ten engines, one flow of 128-byte READ
+responses, one header every two cycles, in back-to-back segments at the port's segment bound: 200 each in
+segments of 190, 191 and 255 bytes, 400 in 383-byte segments and 1,200 in 1,460-byte segments, with their
+requests sent earlier. It then sent 200 READ requests, each followed at once by its response on the other
+flow of the connection, one 128-byte message a segment. Every run must keep ``s_axis_tready`` high. On the
+RTL of d51939d all six runs stall. The case as it is now is in section Unpaired responses, restarts and
+long segments.
 
 The runs below are simulator builds of the whole block at -O0, with ``ENGINES`` set in a copy of the
 testbench. A monitor added to a build copy of the testbench printed, in every measured cycle, the walker's
@@ -184,17 +185,206 @@ The three-engine block was synthesized from this tree and gives the netlist of 9
 (SHA-256 aa87b341). Lint of the design at 3, 8 and 10 engines gives the warnings of d51939d and no new
 one.
 
+After the second pending register, the case still failed at ten engines with 6 errors. The monitor
+counted, in the 190-byte run, 25 loads held with both pending registers taken and 4 events held by a full
+channel, and 3.2 of the 10 channels were full on average. The pending registers move the wait from the load
+to the channels. The layout was not run, and no timing run covers the ten-engine build.
+
+Unpaired responses, restarts and long segments
+----------------------------------------------
+
+The case now sends the inputs below at ten engines, each 128-byte READ response one header spacing long,
+in back-to-back segments at the segment bound:
+
+* unpaired responses (no request sent for them), 200 each in 190, 191 and 255-byte segments, 400 in
+  383-byte segments and 1,200 in 1,460-byte segments,
+* the 1,460-byte run again, with a ``flow_end`` and a ``flow_start`` segment on both flows of connection
+  450 after each of its first 71 segments,
+* 1,200 READ requests, then their responses in segments of 1,024 bytes and every 499 bytes more up to
+  8,509, then 9,000 bytes to the end,
+* the 200 requests each followed at once by its response, as before.
+
+Each run counts the cycles in which ``s_axis_tready`` is low, and any such cycle fails the case. The runs
+are simulator builds of the whole block at -O0, with ``ENGINES`` set in a copy of the RTL top. A monitor
+like the one above counted the walker's waits by reason, the elements by the way they got their window, the
+full channels, the lanes granted and the refused step requests. The figures of the RTL of 9ae71d6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stall cycles
+     - Load held, both pending registers taken
+     - Event held by a full channel
+     - Event held for a slot
+     - Elements without a window
+     - Channels full, mean of 10
+     - Lanes granted a cycle
+     - Step requests refused
+   * - 190-byte segments
+     - 27
+     - 25
+     - 4
+     - 0
+     - 5 of 199
+     - 3.2
+     - 5.27
+     - 2,577 of 3,897
+   * - 191-byte segments
+     - 15
+     - 13
+     - 3
+     - 0
+     - 6 of 199
+     - 2.6
+     - 5.46
+     - 2,318 of 3,640
+   * - 255-byte segments
+     - 15
+     - 3
+     - 6
+     - 6
+     - 7 of 199
+     - 1.9
+     - 5.44
+     - 2,258 of 3,584
+   * - 383-byte segments
+     - 39
+     - 33
+     - 5
+     - 4
+     - 59 of 398
+     - 3.3
+     - 5.71
+     - 4,926 of 7,650
+   * - 1,460-byte segments
+     - 123
+     - 0
+     - 43
+     - 87
+     - 526 of 1,199
+     - 6.4
+     - 6.26
+     - 14,761 of 23,795
+   * - 1,460-byte segments, 71 restarts
+     - 10
+     - 0
+     - 6
+     - 5
+     - 49 of 1,199
+     - 0.6
+     - 4.47
+     - 4,917 of 13,124
+   * - 1,024 to 9,000-byte segments
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 1,199
+     - 0.0
+     - 6.00
+     - 8,308 of 16,603
+   * - Requests each followed by its response
+     - 521
+     - 0
+     - 0
+     - 577
+     - 0 of 397
+     - 0.0
+     - 2.91
+     - 82 of 2,537
+
+The stalls of the unpaired runs come from the copy path. A 128-byte element with a window needs 12 lane
+reads in its two cycles, which is 6 of the 8 lanes a cycle. Every stalling run has most step requests
+refused, because steps of different channels meet on one macro at different beats, and the channels get
+5.3 to 6.3 lanes a cycle. In the short segments many elements are cut, so that they need two jobs and a
+resumed copy, and the loads wait with both pending registers taken. In the 1,460-byte run the
+channels fall so far behind that 44% of the elements find their engine's held window registers still
+taken and copy all 128 bytes through lanes, 16 reads instead of 12. That adds to the lag, and the walker
+then waits for a channel with room or for a slot. The run with restarts has fewer elements a cycle,
+because the marker segments take port cycles, and it stalls 10 cycles where the channels fill for a while.
+The run of 1,024 to 9,000-byte segments needs exactly 6 lanes a cycle and never falls behind. In the
+exchanges every slot is taken while every channel is empty, as before, and that cause was not traced.
+
+The 4 stall cycles that the issue gives for responses to 1,200 requests in segments of 1,024 to 9,000
+bytes were not reproduced. Segments of 1,024 bytes alone, the listed sizes four times each, three draws of
+60 random sizes, 9,000 then 1,024 bytes, 1,100 bytes alone, and requests and responses both in random or
+listed sizes at the segment bound with no pause between them all ran without a stall on 9ae71d6.
+
+Changes tried
+~~~~~~~~~~~~~
+
+Two changes were built at ten engines and run on the case. Neither is committed.
+
+* Lane sharing and channel preference. Two steps that read one lane at the same beat share the read, as
+  the extra requests already do, and the slot table prefers an engine whose channel has no job queued
+  among those with free window registers. No flop is added.
+* Spare window registers. Each engine gets a second set of held window registers (295 flops, 2,950 at ten
+  engines). A deferred window that finds the held set taken waits in the spare set and moves into the held
+  set when its channel has written the last window word, so the channel still writes windows in job order.
+
+Cycles with ``s_axis_tready`` low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 9ae71d6
+     - Lane sharing and channel preference
+     - Spare window registers
+   * - 190-byte segments
+     - 27
+     - 32
+     - 29
+   * - 191-byte segments
+     - 15
+     - 24
+     - 23
+   * - 255-byte segments
+     - 15
+     - 14
+     - 7
+   * - 383-byte segments
+     - 39
+     - 42
+     - 34
+   * - 1,460-byte segments
+     - 123
+     - 120
+     - 114
+   * - 1,460-byte segments, 71 restarts
+     - 10
+     - 9
+     - 11
+   * - 1,024 to 9,000-byte segments
+     - 0
+     - 0
+     - 0
+   * - Requests each followed by its response
+     - 521
+     - 521
+     - 521
+
+With the spare set the elements without a window in the 1,460-byte run fell from 526 to 259, but the
+channels then granted 5.91 lanes a cycle instead of 6.26 and the stalls fell by 9 cycles only. The 190 and
+191-byte runs stalled more. Neither change meets the header spacing, and the spare set costs 2,950 flops,
+so neither is kept.
+
 What is left
-------------
+~~~~~~~~~~~~
 
-``+case=read_spacing`` still fails at ten engines with 6 errors and stays in the bench as a listed miss.
-After the change the monitor counted, in the 190-byte run, 25 loads held with both pending registers taken
-and 4 events held by a full channel, and 3.2 of the 10 channels were full on average. In the 383-byte run
-the figures were 16 and 12. The pending registers move the wait from the load to the channels, and a third
-register was not tried. The 255-byte run stalls 3 cycles more than before, where the events now wait for
-full channels (4 cycles) instead of the loads. The 1,460-byte run is held by the lane reads of the copy path, as
-above, which the change does not touch. The run of requests and responses waits for slots while every
-channel has room, and that cause was not traced.
+``+case=read_spacing`` fails at ten engines with 7 errors and stays in the bench as a listed miss. The RTL
+is that of 9ae71d6, so the three-engine block and its layout are unchanged. The copy path reads every copied
+byte a second time through the 8 lanes that the port writes, and with the window of 32 bytes a 128-byte
+element needs three quarters of them, more than the arbiter can grant once steps meet on a macro. A mend
+needs fewer lane reads for each element, for example a window that covers the first 64 element bytes from
+the walker's beat ring, or a second source of lane data. Neither was built. At eight engines the case was
+run on 9ae71d6 only (section Eight engines).
 
-The layout was not run. The change adds gates to the path of the load decision, which advances the
-framer's head, at ten engines only, and no timing run covers that build.
+Eight engines
+~~~~~~~~~~~~~
+
+At eight engines, where the header spacing is also two cycles, the case fails on 9ae71d6 with 7 errors:
+62, 39, 15, 38 and 148 stall cycles in the unpaired runs of 190, 191, 255, 383 and 1,460 bytes, 20 with
+the restarts, 0 in the segments of 1,024 to 9,000 bytes and 566 in the exchanges. Nine engines were not
+run.
