@@ -66,7 +66,7 @@ Each engine has a copy channel (``front_copy_channel``) beside it, which copies 
 Queue and cuts
 ~~~~~~~~~~~~~~
 
-A channel holds two queued jobs and the active one. The space that the walker sees for a channel counts the job in the register, and the held-beat count includes its source beat (section Held beats and the port's limit). Each queued job carries its shape (first and last lane it needs, its steps, whether it is empty) and its first lane, computed as it enters, so that a load only selects them. A segment end sends a cut, which stops the newest job of its slot at the end of the segment's bytes. A job cut before its start is empty and reads no lane. A cut job does not end its element's copy.
+A channel holds two queued jobs and the active one, and three queued jobs at 8 to 10 engines. There a cut element in a short segment brings a second job to its channel within a few cycles, and the third place lets the resumed copy join the queue instead of waiting in a pending register, so that the load waits less often. The space that the walker sees for a channel counts the job in the register, and the held-beat count includes its source beat (section Held beats and the port's limit). Each queued job carries its shape (first and last lane it needs, its steps, whether it is empty) and its first lane, computed as it enters, so that a load only selects them. A segment end sends a cut, which stops the newest job of its slot at the end of the segment's bytes. A job cut before its start is empty and reads no lane. A cut job does not end its element's copy.
 
 A channel reads only beats before the frontier, which is normally the walker's own beat, because a segment end there may still cut its job. While the walker holds an event, the frontier moves one beat on, because every job already issued ends at or before the event. Without this, the element before the held one could wait for the beat in which the held one starts, and neither would move.
 
@@ -110,7 +110,7 @@ A 16-byte word of a job covers parts of up to three 64-bit lanes of the ingress 
 
 Only the ordinary grant, or a step that needs no lane, ends a job, so no extra grant decides a load.
 
-The lane arbiter (``front_lane_arbiter``) ranks the channels first by the jobs in their queues (two, one or none), and then by the age of their current jobs, the job that began first ranking higher. It grants the lanes of a step to the channel of the highest rank first. Lanes left over go to channels that a refused channel of higher rank blocked, and the extra requests are granted after all steps, in the same order. The queue counts come from the channels' ``job_space`` and ``job_vacant`` flags, so the rank adds no register. A channel that has fallen behind is refused only by another channel with as many queued jobs and an older job, and the lost cycles go to channels that have room (specification, section Copy cycles per element).
+The lane arbiter (``front_lane_arbiter``) ranks the channels first by the jobs in their queues (a full queue, some jobs or none), and then by the age of their current jobs, the job that began first ranking higher. It grants the lanes of a step to the channel of the highest rank first. Lanes left over go to channels that a refused channel of higher rank blocked, and the extra requests are granted after all steps, in the same order. The queue counts come from the channels' ``job_space`` and ``job_vacant`` flags, so the rank adds no register. A channel that has fallen behind is refused only by another channel with as many queued jobs and an older job, and the lost cycles go to channels that have room (specification, section Copy cycles per element).
 
 Windows
 ~~~~~~~

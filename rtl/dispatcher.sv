@@ -196,6 +196,7 @@ module dispatcher #(
   logic         channel_space [ENGINES];
   logic         channel_room [ENGINES];
   logic         channel_vacant [ENGINES];
+  logic         channel_pair_space [ENGINES];
   logic         channel_window [ENGINES];
   logic         channel_empty [ENGINES];
   logic         channel_begin [ENGINES];
@@ -2451,12 +2452,14 @@ module dispatcher #(
   // A job in the register takes one more place in its channel's queue
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      channel_space[e] = channel_job[e] ? channel_vacant[e] : channel_room[e];
+      channel_space[e] = channel_job[e] ? channel_pair_space[e] : channel_room[e];
     end
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_channel
-    front_copy_channel u_channel (
+    front_copy_channel #(
+      .QUEUE_JOBS (COMPLETE_CUTS ? 3 : 2)
+    ) u_channel (
       .clk              (clk),
       .rst              (rst),
       .job_valid        (channel_job[e]),
@@ -2473,6 +2476,7 @@ module dispatcher #(
       .job_window_resume (job_q_window_resume),
       .job_space        (channel_room[e]),
       .job_vacant       (channel_vacant[e]),
+      .job_pair_space   (channel_pair_space[e]),
       .window_ok        (channel_window[e]),
       .empty            (channel_empty[e]),
       .job_begin        (channel_begin[e]),

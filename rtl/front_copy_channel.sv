@@ -1,6 +1,8 @@
 // Copy channel of one engine
 
-module front_copy_channel (
+module front_copy_channel #(
+  parameter int QUEUE_JOBS = 2
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -19,6 +21,7 @@ module front_copy_channel (
   input  logic         job_window_resume,
   output logic         job_space,
   output logic         job_vacant,
+  output logic         job_pair_space,
   output logic         window_ok,
   output logic         empty,
   output logic         job_begin,
@@ -98,10 +101,10 @@ module front_copy_channel (
 
   job_t        incoming;
   shape_t      incoming_shape;
-  job_t        queue [2];
-  shape_t      queue_shape [2];
-  logic [9:0]  queue_first [2];
-  logic        queue_valid [2];
+  job_t        queue [QUEUE_JOBS];
+  shape_t      queue_shape [QUEUE_JOBS];
+  logic [9:0]  queue_first [QUEUE_JOBS];
+  logic        queue_valid [QUEUE_JOBS];
   job_t        active;
   logic        active_valid;
   logic [4:0]  step;
@@ -138,7 +141,7 @@ module front_copy_channel (
   logic [63:0] data_a;
   logic [63:0] data_b;
   logic [191:0] joined;
-  logic        cut_queue [2];
+  logic        cut_queue [QUEUE_JOBS];
   logic        cut_active;
 
   shape_t      active_shape;
@@ -187,11 +190,15 @@ module front_copy_channel (
     incoming.window = job_window;
     incoming.window_two = job_window_two;
     incoming.window_resume = job_window_resume;
-    cut_queue[1] = 1'b0;
-    cut_queue[0] = 1'b0;
+    for (int k = 0; k < QUEUE_JOBS; k++) begin
+      cut_queue[k] = 1'b0;
+    end
     cut_active = 1'b0;
     if (cut_valid && job_valid && !job_drop && job_slot == cut_slot) begin
       incoming = clamp(incoming, cut_end);
+    end else if (QUEUE_JOBS > 2 && cut_valid && queue_valid[QUEUE_JOBS - 1] && !queue[QUEUE_JOBS - 1].drop
+                 && queue[QUEUE_JOBS - 1].slot == cut_slot) begin
+      cut_queue[QUEUE_JOBS - 1] = 1'b1;
     end else if (cut_valid && queue_valid[1] && !queue[1].drop && queue[1].slot == cut_slot) begin
       cut_queue[1] = 1'b1;
     end else if (cut_valid && queue_valid[0] && !queue[0].drop && queue[0].slot == cut_slot) begin
@@ -444,27 +451,33 @@ module front_copy_channel (
   end
 
   // Job queue
-  assign job_space = ~queue_valid[1];
+  assign job_space = ~queue_valid[QUEUE_JOBS - 1];
   assign job_vacant = ~queue_valid[0];
+  assign job_pair_space = ~queue_valid[QUEUE_JOBS - 2];
   assign load = queue_valid[0] & (~active_valid | finish);
   assign job_begin = load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid[0] <= 1'b0;
-      queue_valid[1] <= 1'b0;
+      for (int k = 0; k < QUEUE_JOBS; k++) begin
+        queue_valid[k] <= 1'b0;
+      end
       active_valid <= 1'b0;
       step <= 5'd0;
       window_left <= 2'd0;
     end else begin
       if (load) begin
-        queue_valid[0] <= queue_valid[1] | job_valid;
-        queue_valid[1] <= queue_valid[1] & job_valid;
+        for (int k = 0; k < QUEUE_JOBS - 1; k++) begin
+          queue_valid[k] <= queue_valid[k + 1] | (job_valid & (k == 0 || queue_valid[k]));
+        end
+        queue_valid[QUEUE_JOBS - 1] <= queue_valid[QUEUE_JOBS - 1] & job_valid;
       end else if (job_valid) begin
         if (!queue_valid[0]) begin
           queue_valid[0] <= 1'b1;
-        end else begin
+        end else if (QUEUE_JOBS == 2 || !queue_valid[1]) begin
           queue_valid[1] <= 1'b1;
+        end else begin
+          queue_valid[QUEUE_JOBS - 1] <= 1'b1;
         end
       end
 
@@ -493,43 +506,92 @@ module front_copy_channel (
     return base_byte[12:3];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
-      active_shape <= cut_queue[0] ? clamp_shape(queue[0], queue_shape[0], cut_end) : queue_shape[0];
-      if (queue_valid[1]) begin
-        queue[0] <= cut_queue[1] ? clamp(queue[1], cut_end) : queue[1];
-        queue_shape[0] <= cut_queue[1] ? clamp_shape(queue[1], queue_shape[1], cut_end) : queue_shape[1];
-        queue_first[0] <= queue_first[1];
-        queue[1] <= incoming;
-        queue_shape[1] <= incoming_shape;
-        queue_first[1] <= first_lane(incoming);
+  // A third queued job from 8 engines, where cut elements in short segments bring two jobs each
+  if (QUEUE_JOBS == 2) begin : g_two_jobs
+    always_ff @(posedge clk) begin
+      if (load) begin
+        active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
+        active_shape <= cut_queue[0] ? clamp_shape(queue[0], queue_shape[0], cut_end) : queue_shape[0];
+        if (queue_valid[1]) begin
+          queue[0] <= cut_queue[1] ? clamp(queue[1], cut_end) : queue[1];
+          queue_shape[0] <= cut_queue[1] ? clamp_shape(queue[1], queue_shape[1], cut_end) : queue_shape[1];
+          queue_first[0] <= queue_first[1];
+          queue[1] <= incoming;
+          queue_shape[1] <= incoming_shape;
+          queue_first[1] <= first_lane(incoming);
+        end else begin
+          queue[0] <= incoming;
+          queue_shape[0] <= incoming_shape;
+          queue_first[0] <= first_lane(incoming);
+        end
       end else begin
-        queue[0] <= incoming;
-        queue_shape[0] <= incoming_shape;
-        queue_first[0] <= first_lane(incoming);
+        if (cut_active) begin
+          active <= clamp(active, cut_end);
+          active_shape <= clamp_shape(active, active_shape, cut_end);
+        end
+        if (cut_queue[0]) begin
+          queue[0] <= clamp(queue[0], cut_end);
+          queue_shape[0] <= clamp_shape(queue[0], queue_shape[0], cut_end);
+        end
+        if (cut_queue[1]) begin
+          queue[1] <= clamp(queue[1], cut_end);
+          queue_shape[1] <= clamp_shape(queue[1], queue_shape[1], cut_end);
+        end
+        if (job_valid && !queue_valid[0]) begin
+          queue[0] <= incoming;
+          queue_shape[0] <= incoming_shape;
+          queue_first[0] <= first_lane(incoming);
+        end else if (job_valid && !queue_valid[1]) begin
+          queue[1] <= incoming;
+          queue_shape[1] <= incoming_shape;
+          queue_first[1] <= first_lane(incoming);
+        end
       end
-    end else begin
-      if (cut_active) begin
-        active <= clamp(active, cut_end);
-        active_shape <= clamp_shape(active, active_shape, cut_end);
-      end
-      if (cut_queue[0]) begin
-        queue[0] <= clamp(queue[0], cut_end);
-        queue_shape[0] <= clamp_shape(queue[0], queue_shape[0], cut_end);
-      end
-      if (cut_queue[1]) begin
-        queue[1] <= clamp(queue[1], cut_end);
-        queue_shape[1] <= clamp_shape(queue[1], queue_shape[1], cut_end);
-      end
-      if (job_valid && !queue_valid[0]) begin
-        queue[0] <= incoming;
-        queue_shape[0] <= incoming_shape;
-        queue_first[0] <= first_lane(incoming);
-      end else if (job_valid && !queue_valid[1]) begin
-        queue[1] <= incoming;
-        queue_shape[1] <= incoming_shape;
-        queue_first[1] <= first_lane(incoming);
+    end
+  end else begin : g_three_jobs
+    always_ff @(posedge clk) begin
+      if (load) begin
+        active <= cut_queue[0] ? clamp(queue[0], cut_end) : queue[0];
+        active_shape <= cut_queue[0] ? clamp_shape(queue[0], queue_shape[0], cut_end) : queue_shape[0];
+        for (int k = 0; k < QUEUE_JOBS - 1; k++) begin
+          if (queue_valid[k + 1]) begin
+            queue[k] <= cut_queue[k + 1] ? clamp(queue[k + 1], cut_end) : queue[k + 1];
+            queue_shape[k] <= cut_queue[k + 1] ? clamp_shape(queue[k + 1], queue_shape[k + 1], cut_end)
+                                               : queue_shape[k + 1];
+            queue_first[k] <= queue_first[k + 1];
+          end else begin
+            queue[k] <= incoming;
+            queue_shape[k] <= incoming_shape;
+            queue_first[k] <= first_lane(incoming);
+          end
+        end
+        queue[QUEUE_JOBS - 1] <= incoming;
+        queue_shape[QUEUE_JOBS - 1] <= incoming_shape;
+        queue_first[QUEUE_JOBS - 1] <= first_lane(incoming);
+      end else begin
+        if (cut_active) begin
+          active <= clamp(active, cut_end);
+          active_shape <= clamp_shape(active, active_shape, cut_end);
+        end
+        for (int k = 0; k < QUEUE_JOBS; k++) begin
+          if (cut_queue[k]) begin
+            queue[k] <= clamp(queue[k], cut_end);
+            queue_shape[k] <= clamp_shape(queue[k], queue_shape[k], cut_end);
+          end
+        end
+        if (job_valid && !queue_valid[0]) begin
+          queue[0] <= incoming;
+          queue_shape[0] <= incoming_shape;
+          queue_first[0] <= first_lane(incoming);
+        end else if (job_valid && !queue_valid[1]) begin
+          queue[1] <= incoming;
+          queue_shape[1] <= incoming_shape;
+          queue_first[1] <= first_lane(incoming);
+        end else if (job_valid) begin
+          queue[QUEUE_JOBS - 1] <= incoming;
+          queue_shape[QUEUE_JOBS - 1] <= incoming_shape;
+          queue_first[QUEUE_JOBS - 1] <= first_lane(incoming);
+        end
       end
     end
   end
