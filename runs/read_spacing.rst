@@ -306,15 +306,25 @@ because the marker segments take port cycles, and it stalls 10 cycles where the 
 The run of 1,024 to 9,000-byte segments needs exactly 6 lanes a cycle and never falls behind. In the
 exchanges every slot is taken while every channel is empty, as before, and that cause was not traced.
 
-The 4 stall cycles that the issue gives for responses to 1,200 requests in segments of 1,024 to 9,000
-bytes were not reproduced. Segments of 1,024 bytes alone, the listed sizes four times each, three draws of
+A stall of 4 cycles has been seen with the responses to 1,200 requests in segments of 1,024 to 9,000
+bytes, and it was not reproduced here. Segments of 1,024 bytes alone, the listed sizes four times each, three draws of
 60 random sizes, 9,000 then 1,024 bytes, 1,100 bytes alone, and requests and responses both in random or
 listed sizes at the segment bound with no pause between them all ran without a stall on 9ae71d6.
 
-Changes tried
-~~~~~~~~~~~~~
+Change
+~~~~~~
 
-Two changes were built at ten engines and run on the case. Neither is committed.
+At 8 to 10 engines each copy channel now holds three queued jobs besides the active one
+(``QUEUE_JOBS``). A cut element brings a second job to its channel, the resumed copy, within a few cycles
+of the first, so in short segments the channel was full while its lanes were still being read, and the
+resumed copy took a pending register. The third place takes such a copy, and a channel counts as having
+room for a job in the register beside a new one while two places are free. A cut still stops the newest job
+of its slot, now among three. The oldest hold is still that of the active job or the first queued job, so
+the held-beat count is unchanged. This adds 72 flops a channel (the job, its shape, its first lane and its
+valid flag), 720 at ten engines and 576 at eight. At 3 to 7 engines the channel keeps two queued jobs and
+its two-job logic as it was.
+
+Two other changes were built at ten engines and run on the case, and neither is kept:
 
 * Lane sharing and channel preference. Two steps that read one lane at the same beat share the read, as
   the extra requests already do, and the slot table prefers an engine whose channel has no job queued
@@ -323,7 +333,10 @@ Two changes were built at ten engines and run on the case. Neither is committed.
   engines). A deferred window that finds the held set taken waits in the spare set and moves into the held
   set when its channel has written the last window word, so the channel still writes windows in job order.
 
-Cycles with ``s_axis_tready`` low:
+Results
+~~~~~~~
+
+Cycles with ``s_axis_tready`` low at ten engines:
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +345,39 @@ Cycles with ``s_axis_tready`` low:
      - 9ae71d6
      - Lane sharing and channel preference
      - Spare window registers
+     - Three queued jobs
    * - 190-byte segments
      - 27
      - 32
      - 29
+     - 18
    * - 191-byte segments
      - 15
      - 24
      - 23
+     - 4
    * - 255-byte segments
      - 15
      - 14
      - 7
+     - 2
    * - 383-byte segments
      - 39
      - 42
      - 34
+     - 13
    * - 1,460-byte segments
      - 123
      - 120
      - 114
+     - 115
    * - 1,460-byte segments, 71 restarts
      - 10
      - 9
      - 11
+     - 0
    * - 1,024 to 9,000-byte segments
+     - 0
      - 0
      - 0
      - 0
@@ -364,27 +385,57 @@ Cycles with ``s_axis_tready`` low:
      - 521
      - 521
      - 521
+     - 521
 
-With the spare set the elements without a window in the 1,460-byte run fell from 526 to 259, but the
-channels then granted 5.91 lanes a cycle instead of 6.26 and the stalls fell by 9 cycles only. The 190 and
-191-byte runs stalled more. Neither change meets the header spacing, and the spare set costs 2,950 flops,
-so neither is kept.
+With three queued jobs the loads held with both pending registers taken fell from 25 to 13 cycles in the
+190-byte run and from 33 to 1 in the 383-byte run, and 1.5 instead of 3.2 channels were full on average in
+the 190-byte run. The lanes granted a cycle did not change (5.30 in the 190-byte run). In the 1,460-byte run
+the events now wait for an offered slot (118 cycles) instead of a channel with room (1 cycle). With the spare set the elements without a window in the 1,460-byte run fell from 526 to 259, but
+the stalls fell by 9 cycles only, and the 190 and 191-byte runs stalled more.
 
 What is left
 ~~~~~~~~~~~~
 
-``+case=read_spacing`` fails at ten engines with 7 errors and stays in the bench as a listed miss. The RTL
-is that of 9ae71d6, so the three-engine block and its layout are unchanged. The copy path reads every copied
-byte a second time through the 8 lanes that the port writes, and with the window of 32 bytes a 128-byte
-element needs three quarters of them, more than the arbiter can grant once steps meet on a macro. A mend
-needs fewer lane reads for each element, for example a window that covers the first 64 element bytes from
-the walker's beat ring, or a second source of lane data. Neither was built. At eight engines the case was
-run on 9ae71d6 only (section Eight engines).
+``+case=read_spacing`` fails at ten engines with 6 errors and stays in the bench as a listed miss. The short
+segments still stall 18, 4, 2 and 13 cycles and the 1,460-byte run 115 cycles. The copy path reads every
+copied byte a second time through the 8 lanes that the port writes, and with the window of 32 bytes a
+128-byte element needs three quarters of them, more than the arbiter can grant once steps meet on a macro.
+The channels then lag, their slots stay taken, and in 1,460-byte segments the walker waits for a slot. A
+mend needs fewer lane reads for each element, for example a window that covers the first 64 element bytes
+from the walker's beat ring, or a second source of lane data. Neither was built. The exchanges wait for
+slots while every channel is empty, which was not traced. The timing of the third queued job was not
+checked, because only the three-engine block is laid out.
 
-Eight engines
-~~~~~~~~~~~~~
+Eight engines and three engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At eight engines, where the header spacing is also two cycles, the case fails on 9ae71d6 with 7 errors:
-62, 39, 15, 38 and 148 stall cycles in the unpaired runs of 190, 191, 255, 383 and 1,460 bytes, 20 with
-the restarts, 0 in the segments of 1,024 to 9,000 bytes and 566 in the exchanges. Nine engines were not
-run.
+At eight engines, where the header spacing is also two cycles, the case fails with 7 errors before and
+after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 9ae71d6
+     - Three queued jobs
+   * - 190, 191, 255 and 383-byte segments
+     - 62, 39, 15 and 38
+     - 43, 33, 13 and 32
+   * - 1,460-byte segments
+     - 148
+     - 149
+   * - 1,460-byte segments, 71 restarts
+     - 20
+     - 18
+   * - 1,024 to 9,000-byte segments
+     - 0
+     - 0
+   * - Requests each followed by its response
+     - 566
+     - 566
+
+Nine engines were not run. At ten engines ``+test=bursts +case=header_spacing`` still passes. At three
+engines, where the channel is unchanged, the bench passed the whole corners run with the simulator seed
+1, ``+test=workload +seed=1`` and ``+test=bursts`` on the new RTL. Lint of the design at 3, 8 and 10
+engines gives the warnings of 9ae71d6 and no new one. The three-engine block was not synthesized from this
+tree.
