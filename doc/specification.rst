@@ -829,7 +829,7 @@ Each run is one line of the bench's plusargs in ``design.json``, and ``signoff r
    * - ``+test=errors``
      - Framing errors, transforms, reused flow IDs, a full pending set, duplicate keys, interim and unpaired responses, and register access errors
    * - ``+test=corners``
-     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 18 in each set must get one and the rest none, 40 READ exchanges of new FileIds in set 77 one after the other, each of whose records must carry its own FileId, followed by a CLOSE of each and a CREATE and a READ of a FileId in that set, whose record must carry the CREATE's path, 40 new FileIds in set 77 one after the other, each named by two READs pending together and then closed, whose READ and CLOSE records must all carry their own FileId with Path valid 0 and Path lost 0, 200 CREATE requests one header spacing long in 1,460-byte segments at the segment bound, with no ``s_axis_tready`` drop, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry, READ requests of 117 bytes whose last 1 to 8 bytes come as a segment of their own after 0 to 50 idle cycles, each answered 30 cycles later, READ and CREATE requests cut after 80 bytes whose rest comes 40, 50 or 60 idle cycles later, alone and with six READ responses of another flow between the parts, each answered 0 to 8 idle cycles after the rest, the same READ and CREATE requests sent whole in a segment that pauses 40, 50 or 60 cycles after its first beat, and with ``rec_ready`` low a READ request behind 36 held records, followed by 150 or 250 requests cut after 70 bytes on other flows and dropped by a ``flow_end``, whose response must pair once ``rec_ready`` rises, and READ responses at the header spacing in 1,460-byte segments at the segment bound with ``flow_end`` and ``flow_start`` segments of another connection after each of the first 70, during which ``s_axis_tready`` must stay high, and READ responses cut 4, 10 or 16 bytes into their SMB2 header, continued by a segment that still ends before byte 24 after ``SLOT_AGE`` 1 has released their header store or after both stores were taken at the first cut, each of which must be skipped and counted while its request pairs with a later response, and a compound of four READs of one new FileId in path-table set 166, of which the first is answered alone before three READ exchanges of new FileIds take that set's ways again, so that the records of the other three must report the path as lost, READ requests cut 48 bytes into their element, two for each engine, each with an empty segment of its flow before the rest, whose records must carry their own FileId, Length and Offset, after a core reset a READ left open on a ninth connection whose flows step into half 1 while eight other connections do and then on round to the READ's generation, whose epoch has then moved on, so that the response of its 65th connection does not pair and counts in ``UNPAIRED_RESPONSES``, after a further core reset eight connections whose flows all step into half 1 of the generation within one scrub pass, after which a READ exchange of the new generation on each connection pairs, and after another core reset a READ left open on connection 24 while connection 88 restarts 64 times, a READ exchange on each of connections 88 and 152, and 45,000 idle cycles later a READ left open on connection 16 while connections 200 to 208 each restart 32 times, and a READ exchange on connection 208, whose five responses must all pair with no ``s_axis_tready`` drop, and a READ request whose interim response is cut after 32 bytes, with the rest 100 cycles later behind 0 to 6 READ responses of another flow and the final response 0 to 4 idle cycles after the rest (36 cases), each of whose final records must have Interim seen 1 while every interim counts in ``INTERIM_COUNT``, a READ left open while its flow ID starts 128 more connections, whose response on the last one must not pair because the third close step into a half bars the connection, with a READ exchange that must pair 40,000 idle cycles later, after the bar, and after a core reset a READ of a file that another file's CREATE has pushed to way 1 of path-table set 89, whose record must report the path as lost after 32 CREATE exchanges of other FileIds in that set, after a further core reset a READ left open on a file in way 0 of path-table set 89 while 24 new FileIds in that set are each read and closed one after the other, whose takes of the free way 1 must never step it, so that it is never held, none replaces way 0, every READ and CLOSE record carries its own FileId and the open READ's record carries the file's path, and after another core reset READs of new FileIds sent together, four in one compound, four as messages of one segment and six in one compound, first in path-table set 1, whose way 0 then holds one of the two parked slots, so that each READ after the first replaces the way that the READ before it took, then in set 150, each of whose records must carry its own FileId with Path lost 0 or a FileId of all zeros with Path lost 1, never another file's FileId, the last of each burst its own (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``held_slot_fileids``, ``named_slot_return``, ``create_run_stall``, ``entry_order``, ``cut_turn_stale``, ``cut_rest_response``, ``paused_request``, ``order_wrap``, ``restart_stall``, ``aged_header_store``, ``refused_header_store``, ``compound_shared_slot``, ``empty_segment_resume``, ``ninth_blocked``, ``eight_listed``, ``restart_groups``, ``interim_rest_order``, ``path_generation_way1``, ``unnamed_slot_takes`` or ``new_fileid_burst`` runs one of these twenty-three alone)
+     - Two FileIds in every path-table set with some named again, FileIds all ones in one half only, CREATE paths of every length from 1 to 48 bytes on every engine with exact path checks, ``SLOT_AGE`` of 2 with a cut element resumed just under the limit and one left past twice the limit, flows that end while a cut header holds a header store, segments cut 1 to 3 bytes into a NetBIOS header, a READ request left open while its flow ID starts 16 more connections, a READ whose path slot is taken 16 more times before its response, 34 READs of new FileIds in each of eight path-table sets spread over the table (20, 57, 99, 111, 140, 177, 205 and 240), whose last READ in each set must find no slot, and after two scrub passes 24 more, of which the first 18 in each set must get one and the rest none, 40 READ exchanges of new FileIds in set 77 one after the other, each of whose records must carry its own FileId, followed by a CLOSE of each and a CREATE and a READ of a FileId in that set, whose record must carry the CREATE's path, 40 new FileIds in set 77 one after the other, each named by two READs pending together and then closed, whose READ and CLOSE records must all carry their own FileId with Path valid 0 and Path lost 0, 200 CREATE requests one header spacing long in 1,460-byte segments at the segment bound, with no ``s_axis_tready`` drop, and 17 pending sets (every 16th set from set 3, and set 200), each filled with a first entry 150 requests older than the next seven and then given four more requests, which must replace the first four entries in the order of entry, READ requests of 117 bytes whose last 1 to 8 bytes come as a segment of their own after 0 to 50 idle cycles, each answered 30 cycles later, READ and CREATE requests cut after 80 bytes whose rest comes 40, 50 or 60 idle cycles later, alone and with six READ responses of another flow between the parts, each answered 0 to 8 idle cycles after the rest, the same READ and CREATE requests sent whole in a segment that pauses 40, 50 or 60 cycles after its first beat, and with ``rec_ready`` low a READ request behind 36 held records, followed by 150 or 250 requests cut after 70 bytes on other flows and dropped by a ``flow_end``, whose response must pair once ``rec_ready`` rises, and READ responses at the header spacing in 1,460-byte segments at the segment bound with ``flow_end`` and ``flow_start`` segments of another connection after each of the first 70, during which ``s_axis_tready`` must stay high, and READ responses cut 4, 10 or 16 bytes into their SMB2 header, continued by a segment that still ends before byte 24 after ``SLOT_AGE`` 1 has released their header store or after both stores were taken at the first cut, each of which must be skipped and counted while its request pairs with a later response, and a compound of four READs of one new FileId in path-table set 166, of which the first is answered alone before three READ exchanges of new FileIds take that set's ways again, so that the records of the other three must report the path as lost, READ requests cut 48 bytes into their element, two for each engine, each with an empty segment of its flow before the rest, whose records must carry their own FileId, Length and Offset, after a core reset a READ left open on a ninth connection whose flows step into half 1 while eight other connections do and then on round to the READ's generation, whose epoch has then moved on, so that the response of its 65th connection does not pair and counts in ``UNPAIRED_RESPONSES``, after a further core reset eight connections whose flows all step into half 1 of the generation within one scrub pass, after which a READ exchange of the new generation on each connection pairs, and after another core reset a READ left open on connection 24 while connection 88 restarts 64 times, a READ exchange on each of connections 88 and 152, and 45,000 idle cycles later a READ left open on connection 16 while connections 200 to 208 each restart 32 times, and a READ exchange on connection 208, whose five responses must all pair with no ``s_axis_tready`` drop, and a READ request whose interim response is cut after 32 bytes, with the rest 100 cycles later behind 0 to 6 READ responses of another flow and the final response 0 to 4 idle cycles after the rest (36 cases), each of whose final records must have Interim seen 1 while every interim counts in ``INTERIM_COUNT``, a READ left open while its flow ID starts 512 more connections, whose response on the last one must not pair because the 13th step into a half without a step-free scrub pass bars the connection, with a READ exchange that must pair 40,000 idle cycles later, after the bar, after a core reset a READ exchange after 100 restarts of its connection with nothing open, which must pair with no ``s_axis_tready`` drop, after a further core reset and with ``rec_ready`` low a READ request behind 36 held exchanges while its connection restarts 64 times, whose MessageId the response of the 65th connection repeats, which must not pair and must count in ``UNPAIRED_RESPONSES``, and the same with the READ's own response sent before the restarts, which must pair, after another core reset 510 READ exchanges that fill every path slot but the two parked ones, a CLOSE that frees a third and 30 CREATE exchanges one after the other, each of whose records must carry its path, and a READ of a new FileId in set 0 whose record must carry that FileId, and new FileIds in path-table sets 77 and 78 one after the other, 40 named by five READs and 36 by twelve READs pending together before a CLOSE of each, whose records must all carry their own FileId, and after a core reset a READ of a file that another file's CREATE has pushed to way 1 of path-table set 89, whose record must report the path as lost after 32 CREATE exchanges of other FileIds in that set, after a further core reset a READ left open on a file in way 0 of path-table set 89 while 24 new FileIds in that set are each read and closed one after the other, whose takes of the free way 1 must never step it, so that it is never held, none replaces way 0, every READ and CLOSE record carries its own FileId and the open READ's record carries the file's path, and after another core reset READs of new FileIds sent together, four in one compound, four as messages of one segment and six in one compound, first in path-table set 1, whose way 0 then holds one of the two parked slots, so that each READ after the first replaces the way that the READ before it took, then in set 150, each of whose records must carry its own FileId with Path lost 0 or a FileId of all zeros with Path lost 1, never another file's FileId, the last of each burst its own (``+case=flow_generation``, ``path_generation``, ``path_slot_hold``, ``held_slot_fileids``, ``named_slot_return``, ``create_run_stall``, ``entry_order``, ``cut_turn_stale``, ``cut_rest_response``, ``paused_request``, ``order_wrap``, ``restart_stall``, ``aged_header_store``, ``refused_header_store``, ``compound_shared_slot``, ``empty_segment_resume``, ``ninth_blocked``, ``eight_listed``, ``restart_groups``, ``interim_rest_order``, ``path_generation_way1``, ``unnamed_slot_takes``, ``new_fileid_burst``, ``restarted_read``, ``held_request_key``, ``held_exchange_key``, ``unnamed_parks``, ``five_read_files`` or ``twelve_read_files`` runs one of these twenty-nine alone)
    * - ``+test=bist_resets +seed=4``
      - After a finished BIST, the fabric reset alone in mid-traffic, the core reset alone, a ``BIST_CONTROL`` write met by each reset, and ``CONTROL`` writes cut by the fabric reset in each of their first twelve cycles: no BIST starts, the port keeps flowing, requests made before the fabric reset still pair, and ``CONTROL`` reads back as written or unchanged
 
@@ -839,4 +839,4 @@ The slots run then ends with 15 flow ends that drop a waiting element behind two
 
 In the slots run, no element may be skipped while ``rec_ready`` is low, ``SLOT_SKIPS`` is read four times during the pause, and ``s_axis_tready`` must be low at its end. When the aged slot is taken again, the rest of its element is dropped and the other flows' READ records must carry their own FileId, Length and Offset. Those READs are cut so that a copy resumed into the wrong slot would overwrite these fields.
 
-The corners run also holds the cases ``+case=flow_generation_round`` and ``+case=bar_round``, which run alone and in the ten-engine unit run. The whole corners run also runs the second, on connection 230 without the exchange after the bar and then on connection 299. In the first a READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair and must be counted in ``UNPAIRED_RESPONSES``, and ``s_axis_tready`` must stay high while the connections start, because the connection's epoch has moved on instead of the ``flow_start`` waiting for the scrub (*smb_extractor interface*, Pairing). In the second the flow ID starts 128 more connections, which brings the epoch round as well. The third close step into a half bars the connection, so the response must not pair, and a READ exchange 40,000 idle cycles later, after the bar, must pair.
+The corners run also holds the cases ``+case=flow_generation_round`` and ``+case=bar_round``, which run alone and in the ten-engine unit run. The whole corners run also runs the second, on connection 230 without the exchange after the bar and then on connection 299. In the first a READ request stays open while its flow ID starts 64 more connections, which brings the 6-bit generation back to the value of the request. The response of the last connection must not pair and must be counted in ``UNPAIRED_RESPONSES``, and ``s_axis_tready`` must stay high while the connections start, because the connection's epoch has moved on instead of the ``flow_start`` waiting for the scrub (*smb_extractor interface*, Pairing). In the second the flow ID starts 512 more connections, which brings the 4-bit epoch round as well. The 13th step into a half without a step-free scrub pass bars the connection, so the response must not pair, and a READ exchange 40,000 idle cycles later, after the bar, must pair.
