@@ -2392,6 +2392,19 @@ module smb_extractor_tb;
     u_driver.queue.push_back(s);
   endfunction
 
+  // Queue a flow_end and then a flow_start segment on both flows of a connection
+  function automatic void pace_restart(int connection, inout longint line_time, inout longint free_at,
+                                       inout longint last_header);
+    segment request_end = new(2 * connection, 0, 1);
+    segment response_end = new(2 * connection + 1, 0, 1);
+    segment request_start = new(2 * connection, 1, 0);
+    segment response_start = new(2 * connection + 1, 1, 0);
+    pace_segment(request_end, line_time, free_at, last_header);
+    pace_segment(response_end, line_time, free_at, last_header);
+    pace_segment(request_start, line_time, free_at, last_header);
+    pace_segment(response_start, line_time, free_at, last_header);
+  endfunction
+
   // Segments of one size at the port's segment bound, from two flows of requests and two of
   // responses in all four context banks, or from two flows of responses in one bank. In four banks
   // each flow after the first opens with a keepalive a quarter message longer than the flow before,
@@ -2853,16 +2866,7 @@ module smb_extractor_tb;
         for (int j = position; j < position + size && j < data.size(); j++) s.data.push_back(data[j]);
         pace_segment(s, line_time, free_at, last_header);
         segments++;
-        if (run == sizes.size() && segments <= restarts) begin
-          segment request_end = new(2 * restarted, 0, 1);
-          segment response_end = new(2 * restarted + 1, 0, 1);
-          segment request_start = new(2 * restarted, 1, 0);
-          segment response_start = new(2 * restarted + 1, 1, 0);
-          pace_segment(request_end, line_time, free_at, last_header);
-          pace_segment(response_end, line_time, free_at, last_header);
-          pace_segment(request_start, line_time, free_at, last_header);
-          pace_segment(response_start, line_time, free_at, last_header);
-        end
+        if (run == sizes.size() && segments <= restarts) pace_restart(restarted, line_time, free_at, last_header);
       end
 
       ready_low_cycles = 0;
@@ -3523,16 +3527,7 @@ module smb_extractor_tb;
       for (int j = position; j < position + RESTART_SEGMENT_BYTES && j < data.size(); j++) s.data.push_back(data[j]);
       pace_segment(s, line_time, free_at, last_header);
       segments++;
-      if (segments <= RESTARTS) begin
-        segment request_end = new(2 * restarted, 0, 1);
-        segment response_end = new(2 * restarted + 1, 0, 1);
-        segment request_start = new(2 * restarted, 1, 0);
-        segment response_start = new(2 * restarted + 1, 1, 0);
-        pace_segment(request_end, line_time, free_at, last_header);
-        pace_segment(response_end, line_time, free_at, last_header);
-        pace_segment(request_start, line_time, free_at, last_header);
-        pace_segment(response_start, line_time, free_at, last_header);
-      end
+      if (segments <= RESTARTS) pace_restart(restarted, line_time, free_at, last_header);
     end
 
     note($sformatf("restart stall: %0d response segments, %0d restarts of connection %0d", segments, RESTARTS,
