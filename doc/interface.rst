@@ -220,7 +220,7 @@ Pairing
 
 A request is entered into the pending table under the key (connection, generation, epoch, MessageId). The generation is a 6-bit count of the flow's ``flow_start`` segments, kept in the framing state, and the epoch counts the connection's steps into a half of the generation's range (below), so a flow ID that is reused by a new connection never pairs with a request of the old one. The table has 256 sets of 8 ways. The set is ``MessageId[7:0] xor flow[8:1]``. A request whose set is full replaces the way that was entered first, and the replacement is counted in ``PENDING_EVICTIONS``. The order of entry is kept for each set, so it holds however many requests enter the table between two entries of a set.
 
-Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. A CREATE request that finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so a CREATE request finds a parked slot whenever the table has a free one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that finds no parked slot by then, and at least 7 cycles after it reached the dispatcher, goes on without a slot, so that its records have Path valid 0. At 3 to 7 engines every CREATE request waits in this way. At 8 to 10 engines, where headers can start every two cycles, only a CREATE request that starts 8 or more cycles after the previous CREATE request at the port waits, on whatever flow the two arrive, counted between the cycles of the beats in which their SMB2 headers start. A closer CREATE request takes a parked slot when one is there. When none is, it waits only while the block keeps up with the port, and otherwise goes on without a slot. From the eighth CREATE request in a row that starts less than 8 cycles after the one before, the requests take no slot at all. The records of a request without a slot, and those of its related requests, have Path valid 0. A run of CREATE requests at the header spacing therefore never holds ``s_axis_tready`` low. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
+Every FileId that a request names gets a slot in the path table, which has 256 sets of 2 ways and is indexed by the XOR of the FileId's 16 bytes. A FileId that is not in the table gets a slot with no path. A new FileId takes a free way of its set, and when neither way is free it replaces a way that no CREATE holds, whose entries then report the path as lost. A CREATE request parks its path in a free slot, and the related requests that follow it in the same compound name that slot. When the CREATE response succeeds (Status 0) its FileId is written into the slot, the slot is copied into the FileId's set, and the parked slot is freed. A related response later in the same compound still reads the parked slot, which keeps its path and generation until the slot is taken again. Two free slots are always held parked ahead of the next CREATE requests, so a set in which one of them lies holds one FileId fewer. After a core reset the parked slots are way 0 of sets 0 and 1 until a CREATE request takes one. A CREATE request that finds no parked slot waits in the dispatcher until pairing parks one, and the segment walker waits with it. Pairing parks the next slot at most 56 cycles after the previous CREATE request took one, and the wait lasts that long, so a CREATE request finds a parked slot whenever the table has a free one. The bound allows pairing's own operations to take the slot being parked once in that time (*smb_extractor microarchitecture*, Pairing pipeline). A CREATE request that finds no parked slot by then, and at least 7 cycles after it reached the dispatcher, goes on without a slot, so that its records have Path valid 0. At 3 to 7 engines every CREATE request waits in this way. At 8 to 10 engines, where headers can start every two cycles, only a CREATE request that starts 8 or more cycles after the previous CREATE request at the port waits, on whatever flow the two arrive, counted between the cycles of the beats in which their SMB2 headers start. A closer CREATE request takes a parked slot when one is there. When none is, it waits only while the block keeps up with the port, and otherwise goes on without a slot. From the eighth CREATE request in a row that starts less than 8 cycles after the one before, the requests take no slot at all. The records of a request without a slot, and those of its related requests, have Path valid 0. A run of CREATE requests at the header spacing therefore never holds ``s_axis_tready`` low. A failed CREATE frees the slot. A CLOSE response frees the slot that its request named and any slot in its FileId's set that holds the same FileId. A slot that is taken again while a pending entry may still name it changes its generation, so that entry's record reports the path as lost instead of another file's path. A slot that no pending entry names keeps its generation when it is taken again, so FileIds that are opened, used and closed one after the other never step it.
 
 The flow generation is 6 bits and the slot generation 4 bits, so the block keeps each from coming back round to a value that a pending entry still holds. Pairing scrubs the pending table one entry at a time. A scrub falls due 8 cycles after the previous one issued, and it issues from the next cycle on, in a cycle in which no decoded element waits for pairing, and gives way to any element that arrives while it is in flight, so it never delays a record. Once a scrub has waited 256 cycles it goes ahead of the elements. A scrub pass visits all 2,048 entries, so it takes 18,432 cycles (9 a scrub) while pairing has free cycles and at most 2,048 x 300 cycles in any traffic. The scrub does two things to an entry:
 

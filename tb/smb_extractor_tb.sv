@@ -4181,6 +4181,11 @@ module smb_extractor_tb;
       index += counts[shape % 3];
       note($sformatf("new FileId burst: set %0d, shape %0d, %0d of %0d READs kept their own FileId",
                      sets[shape / 3], shape % 3, kept, counts[shape % 3]));
+
+      // Check that way 0 of set 1 holds a parked slot since the reset, so only the last READ keeps its way
+      if (sets[shape / 3] == 1 && kept != 1)
+        fail($sformatf("new FileId burst: set 1, shape %0d, %0d of %0d READs kept their own FileId, expected 1 beside the parked way 0",
+                       shape % 3, kept, counts[shape % 3]));
     end
     settle();
     model.check_drained();
