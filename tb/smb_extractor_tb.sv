@@ -3568,10 +3568,7 @@ module smb_extractor_tb;
 
     note($sformatf("eight listed: core reset, then connections %0d to %0d step into half 1", first_connection,
                    first_connection + LISTED_CONNECTIONS - 1));
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
 
     step_into_half(first_connection, LISTED_CONNECTIONS);
     wait_sent();
@@ -3601,6 +3598,15 @@ module smb_extractor_tb;
   endfunction
 
   // Answer a READ request after 120 idle cycles
+  // Close a file and answer the CLOSE 100 cycles later
+  task automatic close_exchange(int client, int server, bit [63:0] message_id, bit [127:0] file_id);
+    send_bytes(client, single(close_request(message_id, file_id)));
+    wait_sent();
+    core_cycles(100);
+    send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id)));
+    wait_sent();
+  endtask
+
   task automatic read_pair(int connection, bit [63:0] message_id);
     send_bytes(2 * connection, single(read_request(message_id, random_file_id(), 4096, 0, 124)));
     wait_sent();
@@ -3613,10 +3619,7 @@ module smb_extractor_tb;
     logic [31:0] unpaired;
 
     note("restart groups: core reset, a READ open on connection 24, 64 restarts of connection 88");
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
     reg_read(REG_UNPAIRED_RESPONSES, unpaired);
     ready_low_cycles = 0;
     ready_watch = 1;
@@ -3684,10 +3687,7 @@ module smb_extractor_tb;
     int pathless = 0;
 
     note("unnamed parks: core reset, then 510 READ exchanges that fill every path slot but the parked two");
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
     send_markers(connection, 1, 0);
 
     // Draw one FileId of set 0, one of set 1 and two of every other set
@@ -3764,10 +3764,7 @@ module smb_extractor_tb;
 
     // Empty the path table again, because the cases after this one need free slots
     note("unnamed parks: core reset to empty the path table");
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
   endtask
 
   // New FileIds in one path-table set, one file after the other, each named by up to 15 READs
@@ -3805,11 +3802,7 @@ module smb_extractor_tb;
           wait_sent();
 
           // Close the file
-          send_bytes(client, single(close_request(message_id + 64'd15, file_ids[k])));
-          wait_sent();
-          core_cycles(100);
-          send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id + 64'd15)));
-          wait_sent();
+          close_exchange(client, server, message_id + 64'd15, file_ids[k]);
           if (k % 10 == 9) note($sformatf("%s: %0d files sent", label, k + 1));
         end
         settle();
@@ -4051,10 +4044,7 @@ module smb_extractor_tb;
     int wrong = 0;
 
     note($sformatf("unnamed slot takes: core reset, then file-b in way 0 of path-table set %0d and a READ of it left open", set));
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
     send_markers(connection, 1, 0);
     send_bytes(client, single(create_request(64'hB00, "corners\\file-b")));
     ripen(RIPE_BEATS);
@@ -4129,10 +4119,7 @@ module smb_extractor_tb;
     int index = 0;
 
     note("new FileId burst: core reset, then READs of new FileIds in path-table sets 1 and 150 sent together");
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
     send_markers(connection, 1, 0);
     watch_stop = 0;
     fork
@@ -4769,11 +4756,7 @@ module smb_extractor_tb;
           wait_sent();
 
           // Close the file
-          send_bytes(client, single(close_request(message_id + 64'd2, file_ids[k])));
-          wait_sent();
-          core_cycles(100);
-          send_bytes(server, single(simple_response(COMMAND_CLOSE, message_id + 64'd2)));
-          wait_sent();
+          close_exchange(client, server, message_id + 64'd2, file_ids[k]);
           core_cycles(100);
           if (k % 10 == 9) note($sformatf("named slot return: %0d files sent", k + 1));
         end
@@ -5085,10 +5068,7 @@ module smb_extractor_tb;
     bit [255:0] beat;
 
     note($sformatf("ninth blocked: core reset, then a READ left open on connection %0d", ninth));
-    check_counters();
-    assert_core_reset(core_period_ns * 0.4);
-    release_core_reset();
-    wait_ready();
+    fresh_core();
 
     // Open the READ at generation 1
     send_markers(ninth, 1, 0);
