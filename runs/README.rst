@@ -511,10 +511,19 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 179,189
+   * - `seventeenth_pass <seventeenth_pass.rst>`_, path slots, epochs and held requests mended at the ports, a third copy job at ten engines, the bus repair's flop sizing, the flow again from synthesis, whole sign-off run of 1b6e398
+     - sign-off (in progress)
+     - +6.3 (flow, after the ECO)
+     - 0
+     - 7.6 (flow, after the ECO)
+     - 21
+     - 0
+     -
+     - 192,238
 
 The RTL changed between these runs while its units were being finished, so the cell counts differ. Overflow
 is the global router's count of tracks over capacity at the end of its own repair, and the detailed router
-closed every layout without a violation but the first two bus-layer attempts. The picture shows the finished layout of the sixteenth pass (6a91f23), drawn by ``make picture`` with the macros labelled and the wires left out. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
+closed every layout without a violation but the first two bus-layer attempts. The picture shows the finished layout of the seventeenth pass (1b6e398), drawn by ``make picture`` with the macros labelled and the wires left out. The RTL was frozen at 0944253, and runs/rtl_freeze.rst lists each change since with its reason (`rtl_freeze <rtl_freeze.rst>`_).
 
 .. image:: layout.png
    :width: 100%

@@ -205,3 +205,27 @@ Still open: the offset sweep stalls where two channels need one macro at differe
 synthesized or laid out, so their timing against the 709 ps clock is unchecked. The resume window registers
 add about 300 flops and one more input to each engine's copy multiplexer, and the arbiter's beat compare runs
 beside the grants.
+
+Faults at the ports after the sixteenth pass
+--------------------------------------------
+
+Each change below answers a case of the corners run or of the bursts run that failed on 9ae71d6 (runs/seventeenth_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 7b87e40, 0a19b59, 0bcdf75
+     - CREATE and related requests count on their path slot, a park steps the slot only while an entry names it, four spill entries count beyond five
+     - ``unnamed_parks``, ``five_read_files`` and ``twelve_read_files`` failed: free slots stepped at every park and slots with more than four entries at every take, until they were held and FileIds and paths were lost
+   * - b5af010, eb3f836
+     - 4-bit connection epochs, a step count that bars only at the 13th step into a half, and the epoch of each element's arrival carried to its entry
+     - ``restarted_read`` failed (100 restarts with nothing open barred the connection) and ``held_request_key`` failed (a held READ paired with the 65th connection's response)
+   * - f1c6c2e
+     - A third queued job in each copy channel at 8 to 10 engines
+     - ``+test=bursts +case=read_spacing`` stalled in short segments at ten engines; it still fails (runs/read_spacing.rst)
+
+Synthesis at three engines gives 192,238 cells and 44,393 registers (179,189 and 42,688 on 6a91f23), and the
+placement fills 76.7% of the core (75.3%).
