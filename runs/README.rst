@@ -511,11 +511,11 @@ FileId at ten engines in `ten_engine_fileid <ten_engine_fileid.rst>`_, the walke
      - 0
      -
      - 179,189
-   * - `seventeenth_pass <seventeenth_pass.rst>`_, path slots, epochs and held requests mended at the ports, a third copy job at ten engines, the bus repair's flop sizing, the flow again from synthesis, whole sign-off run of 1b6e398
-     - sign-off (in progress)
-     - +6.3 (flow, after the ECO)
+   * - `seventeenth_pass <seventeenth_pass.rst>`_, path slots, epochs and held requests mended at the ports, a third copy job at ten engines, the bus repair's flop sizing, the flow again from synthesis, whole sign-off run of 1b6e398 with SIGNOFF PASS
+     - sign-off (SIGNOFF PASS)
+     - +6.5 (sign-off)
      - 0
-     - 7.6 (flow, after the ECO)
+     - 6.6 (sign-off)
      - 21
      - 0
      -

@@ -174,15 +174,51 @@ Whole run of 1b6e398
 the machine to itself but for one-off bench builds, with a watcher outside the project that raises the OOM
 score of the mutants check's proof reads. No stage of the flow ran again.
 
-The run is in progress: lock, size, placement, grid, structure, design, equiv, lvs, crossings, coverage and
-bench (16 of 16, the runs 202 s in all) have passed.
+The run took 11,938 s (3 hours 19 minutes) and ended with SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  placement    4 of 4 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 1333 s
+   PASS  lvs          7 of 7 items passed, 1371 s
+   PASS  coverage     3 of 3 items passed, 2480 s
+   PASS  bench        16 of 16 items passed, 2828 s
+           note: the runs took 202 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 5642 s
+   PASS  rtl          6 of 6 items passed, 5904 s
+   PASS  power        4 of 4 items passed, 5977 s
+   PASS  slack        54 of 54 items passed, 6018 s
+   PASS  drc          3 of 3 items passed, 6418 s
+   PASS  mutants      2 of 2 items passed, 7649 s
+           note: survivor 7 (all): rtl/front_copy_channel.sv:370: bit 0 of a constant inverted in 'queue[0]', in the logic of u_dispatcher.g_channel[0].u_channel.next_carry_ok
+           note: survivor 9 (all): rtl/front_lane_arbiter.sv:154: u_dispatcher.u_arbiter.lane_rd_en[3] stuck at 1
+           note: survivor 23 (all): rtl/front_beat_ring.sv:32: u_dispatcher.u_extract.entries[5] stuck at 0 (Yosys's $memrd_v2, pin DATA, bit 5 of 512)
+           note: survivor 90 (control): rtl/pairing_path_flags.sv:340: 'rst || clear' stuck at 0 as the condition of 'if (rst || clear) begin', in the logic of u_pairing.u_path_flags.take_step
+           note: survivor 103 (control): rtl/front_copy_channel.sv:173: 'job.stop > limit' stuck at 1, in the logic of u_dispatcher.g_channel[1].u_channel.active
+           note: survivor 105 (control): rtl/pairing.sv:698: bit 2 of the value after 'end else if (crossing) begin' inverted in 'if (rst || sweep) begin', in the logic of u_pairing.epoch_q (Yosys's $mux, pin A, bit 2 of 4)
+           note: survivor 109 (control): rtl/pairing_path_flags.sv:664: 'group_pass_end_q && slot_count_q[2]' stuck at 1, in the logic of u_pairing.u_path_flags.g_group[1].g_slot[11].count_age
+   PASS  ir           2 of 2 items passed, 10394 s
+   PASS  exceptions   3 of 3 items passed, 10928 s
+   PASS  routing      6 of 6 items passed, 11938 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS smb_extractor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Grid, structure, design, crossings, macros, electrical, parasitics, corners, clocks, constrained and sdc
+passed as well (the excerpt leaves their lines out). Figures of the run (its report.json and runs/signoff.csv,
+which the command's ``--record`` wrote): setup slack +6.5 ps and hold slack +6.6 ps (func and bist, slow and
+fast corner), 342.6 mW on the workload run, IR drop 2.20% (15.4 mV), coverage 98.76% of lines and 98.00% of
+branches, 192,204 synthesized cells as the command counts them, 2,073,849 um of wire. The mutants check drew
+the same places as the run alone on daed6ba, whose control survivors 102, 104 and 108 are this run's 103, 105
+and 109.
 
 Not run or not met
 ------------------
 
 * ``+test=bursts +case=read_spacing`` still fails at ten engines (6 errors), and the 4 stall cycles that the
   fault report gives for answered responses in segments of 1,024 to 9,000 bytes were not reproduced.
-* The control survivors 102, 104 and 108 and the survivors 7, 9 and 23 over all modules have no test.
 * A related request that reaches the port after its CREATE's response can now land on the slot after it was
   parked again at the same generation, so its record shows the later CREATE's path (*smb_extractor interface*,
   Pairing). No test sends that order.
@@ -190,4 +226,6 @@ Not run or not met
   held back across two steps into its half never pairs; no test holds an element across the tightest
   spacing of a step and its own arrival.
 * The bench's runs take 202 s together, against the 40 s that the sign-off command asks for.
+* The survivors 7, 9, 23, 103, 105 and 109 have no test, and no mutants check has run with e1bca88's
+  stricter ``new_fileid_burst``.
 * No local CI run was made on this revision.
