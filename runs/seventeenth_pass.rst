@@ -214,6 +214,9 @@ branches, 192,204 synthesized cells as the command counts them, 2,073,849 um of 
 the same places as the run alone on daed6ba, whose control survivors 102, 104 and 108 are this run's 103, 105
 and 109.
 
+``make -k checks`` ran again in the same make after the verdict, with the same results as in section Project
+checks, and the make took 206 minutes in all.
+
 Not run or not met
 ------------------
 
